@@ -1,0 +1,44 @@
+CORES ?= $(shell nproc)
+CMAKE_BUILD := build/cmake
+
+.PHONY: all engine test test-unit stock-reduced stock-full start-full signoff-start-full \
+	signoff-start-reduced bench full clean-cmake
+
+all: engine
+
+# engine and tests
+engine:
+	cmake -S . -B $(CMAKE_BUILD) -DCMAKE_BUILD_TYPE=Release
+	cmake --build $(CMAKE_BUILD) -j $(CORES)
+
+test-unit: engine
+	ctest --test-dir $(CMAKE_BUILD) --output-on-failure -LE block
+
+test: engine stock-reduced
+	ctest --test-dir $(CMAKE_BUILD) --output-on-failure
+
+# stock results, kept by the content of their inputs
+stock-reduced:
+	flow/stock.sh vecunit_reduced $(CORES)
+
+stock-full:
+	flow/stock.sh vecunit $(CORES)
+
+# start record of the full-size block
+start-full: stock-full
+	scripts/start_record.sh vecunit
+
+signoff-start-full: stock-full
+	signoff run signoff/vecunit.toml --out build/signoff-start-vecunit
+
+signoff-start-reduced: stock-reduced
+	signoff run signoff/vecunit_reduced.toml --out build/signoff-start-vecunit_reduced
+
+bench:
+	signoff run signoff/vecunit.toml --only design,bench --out build/signoff-bench
+
+# every full-size result from committed files
+full: engine start-full signoff-start-full
+
+clean-cmake:
+	rm -rf $(CMAKE_BUILD)

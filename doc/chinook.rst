@@ -1,0 +1,418 @@
+chinook user guide
+==================
+
+chinook lowers the standard-cell leakage of a block that the stock flow has already routed and extracted, and gives up no timing in any mode at any corner to do it. It moves cells to a less leaky threshold flavor, downsizes drivers that repair left oversized, and removes buffers and hold cells that the routed wires no longer need. The tool chooses each edit itself. It applies the edits with OpenROAD's legalizer and router, extracts the block again, and times the result in fresh processes before it hands you anything.
+
+The tool has two parts. The Tcl package ``chinook`` runs inside ``openroad``. It loads the routed database with the Liberty of each flavor at each corner, the SDC of each mode and the parasitics, exports what the engine needs as text, and applies the edits that come back. The C++ engine ``chinook-engine`` reads the export and the Liberty files, chooses the edits and writes them as an ordered change list. You normally drive both through the launcher ``bin/chinook``.
+
+The file formats named in this guide (setup, export, change list, pinning report, run record) are given in the chapter "Data formats".
+
+How the tool sees a block
+-------------------------
+
+A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. The six processes run side by side. Setup, hold, slew and capacitance are checked in all six scenes.
+
+Each instance is in one of three classes:
+
+* free, which can be swapped to another flavor or downsized
+* buffer (one input and an identity function, delay cells included), which can also be removed
+* untouchable, which no edit changes
+
+Untouchable covers the clock network of every mode as the timer traces it, including the source path of each generated clock (the divider's register, the gate after it and the clock mux). It also covers every object that any SDC names, every cell with a pin on a net that reaches a macro pin, dont-touch nets with their drivers and loads, port buffers, tie, tap, fill and decap cells, and registers whose clock-pin capacitance differs between two masters of their family. The class is taken over all modes together, because a cell that carries a clock in one mode can look idle in the other.
+
+The engine groups masters into families of one function and pin set. A master's flavor is the flavor of the Liberty file it comes from, never a guess from its name, and its size is its area. A flavor swap is only made between masters with the same LEF footprint (size and pin shapes), so it needs no routing. On ASAP7 the L, R and SL cells of one function and size share their layout. Any other change of master is a resize, which only ever makes a cell smaller and keeps its origin, so the cell fits inside its old place.
+
+Setup
+-----
+
+You describe the block in a setup file. It is a Tcl file with one command a line, and the commands are listed in the chapter "Data formats", section "Setup file".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Input
+     - Setup command
+     - Notes
+   * - Routed database
+     - ``database``
+     - The netlist is taken from it. It is read and never written.
+   * - Constraints
+     - ``mode``
+     - One line for each mode, with its SDC files in reading order.
+   * - Corners
+     - ``corner``
+     - Exactly one typical corner and at least one slow and one fast corner.
+   * - Flavors
+     - ``flavors``
+     - Most leaky first.
+   * - Cell Liberty
+     - ``liberty``
+     - Every flavor at every corner. Gzipped files are read directly.
+   * - Macro Liberty
+     - ``macro_liberty``
+     - For each corner. A macro with one view is named at every corner.
+   * - Parasitics
+     - ``spef``, ``extraction``
+     - SPEF of the start is optional. The extraction rules are always needed, because the edited layout is extracted again.
+   * - Dont-touch lists
+     - ``dont_touch``
+     - Added to what the tool finds itself.
+   * - Guards and margins
+     - ``guard``, ``margin``, ``noise``
+     - See "Guards, margins and budgets". The noise file is required by ``run``.
+   * - Edit kinds
+     - ``edits``
+     - Any of ``swap``, ``resize`` and ``remove``. All three by default.
+   * - Threads
+     - ``threads``
+     - Worker processes and engine threads.
+
+The reroute guard can be left out of the setup. It is then taken from the noise file as the largest endpoint change of the null ECO, rounded up to a whole picosecond. A reroute guard that you give must not be below that figure.
+
+The setup below is for the vector unit, with the file placed at the root of the repository. The kit ships two ``SIMPLE_RVT_FF`` files (``211120`` and ``250407``). You must name only one of them, because both define the same cells.
+
+::
+
+    design vecunit
+    database build/stock-vecunit/results/asap7/vecunit/base/6_final.odb
+    extraction -rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules
+
+    mode func flow/vecunit/func.sdc
+    mode half flow/vecunit/half.sdc
+
+    corner SS -role slow
+    corner TT -role typical
+    corner FF -role fast
+
+    flavors SLVT LVT RVT
+
+    liberty SLVT SS \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+    liberty SLVT TT \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz
+    liberty SLVT FF \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz
+    liberty LVT SS \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+    liberty LVT TT \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz
+    liberty LVT FF \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz
+    liberty RVT SS \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+    liberty RVT TT \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+    liberty RVT FF \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
+
+    macro_liberty SS \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+    macro_liberty TT \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+    macro_liberty FF \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+    guard swap 2
+    margin slew 2
+    margin cap 2
+    noise build/null_eco-vecunit/record.tsv
+
+    edits swap resize remove
+    threads 6
+
+Commands
+--------
+
+The launcher takes a command and a setup, starts ``openroad`` with the package on its path, and runs the command::
+
+    bin/chinook COMMAND SETUP [options]
+
+Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto_path``, ``package require chinook`` and a call such as ``chinook::run SETUP -out DIR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Command
+     - Options
+     - What it does
+   * - ``check``
+     -
+     - Runs every input check and writes nothing.
+   * - ``run``
+     - ``-out DIR``
+     - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``.
+   * - ``export``
+     - ``-out DIR`` [``-changes FILE``]
+     - Exports the start, or the start with the change list applied, as an export folder for the engine.
+   * - ``replay``
+     - ``-changes FILE -out DIR``
+     - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/`` and ``DIR/record.tsv``.
+   * - ``null_eco``
+     - ``-nets FILE -out DIR``
+     - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/record.tsv`` and the change of each endpoint as ``DIR/endpoints.tsv``.
+
+The engine can also be run by hand on an export folder, which is how you inspect a plan or measure the engine's error. Its binary is ``build/cmake/engine/chinook-engine``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Subcommand
+     - Options
+     - What it does
+   * - ``plan``
+     - ``--export DIR --out CHANGES`` [``--pinning FILE``] [``--structural-only``] [``--threads N``]
+     - Plans removals, downsizes and flavor swaps together, ordered by leakage saved per ps of budget used. With ``--structural-only`` it writes only the removals and downsizes, chosen with the reroute guard and the swap guard both added to every target.
+   * - ``recover``
+     - ``--export DIR --round N --out CHANGES`` [``--exclude FILE``]
+     - One batch of flavor swaps on the current state, with the swap guard, as step ``roundN``. Instances listed in the exclude file (one a line) are not swapped in this round.
+   * - ``review``
+     - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO``
+     - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
+   * - ``mend``
+     - ``--start DIR --after DIR --noise FILE --out CHANGES``
+     - After the structural reroute, writes the flavor edits that mend only what breaks a bar.
+   * - ``predict``
+     - ``--export DIR --changes CHANGES --out PREDICTED``
+     - Writes the predicted slack (columns ``scene``, ``pin``, ``check``, ``slack``) of every endpoint and limit pin in every scene after the changes.
+   * - ``pinning``
+     - ``--export DIR`` [``--changes CHANGES``] ``--out PINNING``
+     - Writes the pinning report for the state.
+
+Both programs use the same exit codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Code
+     - Meaning
+   * - 0
+     - Success. For ``review``, the state after the round with the undo applied is predicted to pass.
+   * - 1
+     - A check failed: a bar in the judgement of ``run``, a replay that differs from the run, or a ``review`` whose state still fails with the undo applied.
+   * - 2
+     - Bad or unsupported input. One line ``chinook: error: FILE: ITEM: reason`` (``chinook-engine: error: ...`` from the engine) is printed on stderr, and no output is written.
+
+The run
+-------
+
+Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so.
+
+A run then goes through six steps.
+
+**1. Inputs.** Every input check in "Errors" runs before anything is written. The first failure stops the run.
+
+**2. Start.** The start layout is extracted once, because ASAP7 has one rule set for SS, TT and FF. The six scene sessions are opened and the start is recorded. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix and the leakage that the block would have with every free cell at RVT, which is the ceiling of what recovery can reach.
+
+**3. Joint plan and structural edits.** The engine plans removals, downsizes and swaps together, so that a downsize never takes slack that a swap would use better. Only the removals and downsizes of that plan are committed in this step, in one batch, with both guards on every target. The Tcl layer edits the netlist, legalizes with every other cell locked, fills the gaps, and routes incrementally with the wires of each touched net destroyed. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+
+**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. Where flavors cannot mend an added hold, slew or capacitance violation, the structural edits in the item's fanin cone or on a net that loads it are dropped and step 3 is repeated from the start database without them, once. An item that still fails after the repeat, or whose cone contains no structural edit, stops the run with exit 1 and is named in the message.
+
+**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout. A round is then reviewed against the state just before it. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. Each scene's WNS and TNS are also held to the start, both when swaps are chosen and after each round. A scene that is worse after a round has the round's least valuable swaps (least leakage saved per ps of setup slack lost) undone until both figures hold. Where the reroute already left a scene worse than the start within the rerun noise, recovery may not make it any worse than it was after the mend. Swaps undone in one round are excluded from the next. Recovery stops after five rounds, or earlier when a round adds nothing, and the block returns to the last state that passed in all six scenes.
+
+**6. Judgement.** The written block is timed in fresh OpenSTA processes from the files alone and compared with the start by the rules of "Bars". If a bar fails, the run exits with 1 and names the bar, the block is written to ``DIR/rejected/`` rather than ``DIR/block/``, and the record shows the failing verdict.
+
+Swaps come last because they keep the footprint. They need no routing and are checked on the final wires, so the one reroute of step 3 serves the whole run and anything that reroute costs is paid back with flavors.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``changes.tsv``
+     - The change list. Every edit in order of application with its precondition. ``replay`` applies it to the start database in a fresh session and must give an identical netlist and placement, and figures equal to the run's within the rerun noise.
+   * - ``block/``
+     - The routed block as ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v`` and one ``DESIGN_CORNER.spef`` for each corner.
+   * - ``pinning.tsv``
+     - For every cell left below the least leaky flavor and every buffer or hold cell kept, the scene and path (or limit pin) that pinned it, or the rule that excluded it.
+   * - ``record.tsv``
+     - Start and result figures of each scene with their verdicts, leakage by flavor, cell area, and the time and peak memory of each step.
+   * - ``violations.tsv``
+     - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks.
+
+Bars
+----
+
+A release is judged in fresh processes by signoff and OpenSTA, never by the run itself. signoff runs on the result with its own ``--out``, from a configuration whose frozen start is the stock database::
+
+    signoff run signoff/NAME.toml --only timing,power,placement,routing,drc,lvs,equiv,frozen --out DIR
+
+The same timing and power checks run on the stock result. signoff gives WNS in each scene and leakage from its power instance table. TNS, the hold slack of each endpoint and the slack of each slew and capacitance limit pin come from a fresh OpenSTA session on the SPEF that signoff extracted, one scene at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Bar
+     - Figure
+     - Passes when
+   * - Leakage
+     - Standard-cell leakage at TT. SRAMs are left out because their models carry no real power data.
+     - The result is at least 20% below the stock routed result.
+   * - Setup
+     - WNS and TNS in each of the six scenes.
+     - Neither is worse than the start by more than that scene's rerun noise.
+   * - Hold, slew and capacitance
+     - Slack of each hold and removal endpoint and of each slew and capacitance limit pin, in each scene.
+     - No endpoint or pin that meets its check at the start misses it in the result. There is no rerun-noise exemption.
+   * - Cell area
+     - Total standard-cell area.
+     - The result is not larger than the start.
+
+The third bar is judged by endpoint and by pin, never by a count or by hold WNS. A block can keep its hold WNS and its violation count while one endpoint is cleared and another broken. The signoff checks of placement, routing, DRC, LVS, equivalence and the frozen comparison (ports, logic and clock tree unchanged, placement unchanged except the cells the change list names) must pass as well.
+
+Guards, margins and budgets
+---------------------------
+
+The engine predicts an edit's effect from OpenSTA's figures and its own table lookups, and the router changes wires it never edited. Two guards and two margins cover these errors when edits are chosen. They are never applied when a result is judged.
+
+**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest difference between the engine's predicted slack and OpenSTA's slack over all endpoints and scenes, rounded up to a whole ps. To measure it, run ``chinook-engine predict`` with a round's swaps on the state before the round, export the state after the round with ``bin/chinook export SETUP -changes FILE``, and compare the slacks in ``endpoints_S.tsv``.
+
+**Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent.
+
+**Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. No figure has been measured on the vector unit yet.
+
+**Time budget.** The tool's own time must stay under 40 minutes a block. Routing, the null ECO and signoff's judgement of a release are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Budget (min)
+     - Measured
+   * - Input checks, one extraction, six sessions loaded and exported
+     - 6
+     - not yet
+   * - Joint plan in the engine
+     - 3
+     - not yet
+   * - Edits, legalization, fill, supply connection, database written
+     - 3
+     - not yet
+   * - Extraction of the new layout, sessions reloaded
+     - 6
+     - not yet
+   * - Mend
+     - 2
+     - not yet
+   * - Flavor recovery, five rounds of about one minute in open sessions
+     - 5
+     - not yet
+   * - Outputs written, judgement in fresh sessions
+     - 6
+     - not yet
+   * - Total
+     - 31
+     -
+
+Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. Six sessions at about 3 GB each fit in 48 GB beside a route.
+
+**Why mends must be few.** At TT an ASAP7 INVx1 leaks 49 pW in RVT, 486 pW in LVT and 5,064 pW in SLVT. A block of 48,000 cells with 3% in SLVT and 10% in LVT leaks about 11.7 uW, three fifths of it in the SLVT cells. The 20% bar is then 2.3 uW, which is about 500 swaps from SLVT to LVT. A mend from LVT to SLVT costs about 4.6 nW, so some 500 mends would cancel the whole bar. This is why step 4 mends only what breaks a bar and leaves reroute noise alone for setup.
+
+Errors
+------
+
+Bad or unsupported input stops the tool with exit 2 and one message that names the file and the item. No output is written, and the input database is never changed. ``check`` runs the same checks as ``run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Named in the message
+   * - The setup has an unknown command, a wrong argument count or a number that does not parse.
+     - setup file, line
+   * - A file named in the setup is missing or unreadable.
+     - setup file, the path
+   * - The corners are not exactly one typical with at least one slow and one fast.
+     - setup file, ``corner``
+   * - A flavor has no Liberty at some corner, or a Liberty line names an unknown flavor or corner.
+     - setup file, flavor and corner
+   * - A master is defined in two Liberty files of one flavor and corner.
+     - both Liberty files, the master
+   * - A master of the database is in no family, or lacks a view at some flavor and corner.
+     - database, the master
+   * - A given reroute guard is below the noise file's largest endpoint change, or ``run`` has no noise file.
+     - setup file, ``guard`` or ``noise``
+   * - A cell is not placed.
+     - database, the instance
+   * - A signal net is not routed.
+     - database, the net
+   * - A SPEF does not name the layout's nets.
+     - SPEF file, the first missing net
+   * - An SDC creates no clock.
+     - SDC file, the mode
+   * - An SDC object matches nothing, or reading an SDC gives any warning.
+     - SDC file, the object or warning
+   * - A register is unclocked in some scene.
+     - the scene, the instance
+   * - An export or change list has an unknown format, version or unit, or a record with the wrong field count.
+     - the file, the line
+   * - A change list edit fails its precondition on replay.
+     - change list, the line and instance
+   * - The structural batch rips up more nets than the null ECO of the noise file did (checked in step 3, before routing).
+     - noise file, ``nets_rerouted``
+
+The SDC checks and the clock check are run again at the judgement, because a removed cell can leave an SDC object matching nothing.
+
+Changes after the second review
+-------------------------------
+
+A second review of the plan found four cases that the first design let through. The rules that answer them are given in "The run" and "Bars". Their reasons are these, and the cases are rows N1 to N4 of the design review table.
+
+* **Scene totals in recovery** (N1). Per-endpoint targets do not bound a scene's TNS. If the reroute makes 200 endpoints 5 ps worse and 200 others 5 ps better, and recovery spends 3 ps of each gain, every target is met and TNS is 600 ps worse than the start.
+* **No noise exemption for hold, slew and capacitance** (N2). The bars allow no added violation of these in any scene, so an endpoint that the reroute alone moves from +0.5 ps to -0.5 ps of hold at FF must be mended, even though the move lies within the null ECO's change.
+* **Comparison by endpoint and pin** (N3). Hold WNS and violation counts can stay the same while a new violation appears. One endpoint failing hold by 5 ps at both ends and a second going from +2 ps to -3 ps leave hold WNS at -5 ps.
+* **Undo over sibling loads** (N4). A swap changes its cell's input capacitance and with it the delay and slew of the shared driver. A swap of X from SLVT to RVT can slow driver D and break endpoint E through Y, another load of D, while X lies outside E's fanin cone.
+
+Background
+----------
+
+Flavor assignment under timing is NP-hard, and on a single chain of gates it is a knapsack problem ("Multiple threshold voltage assignment", sections "Definition" and "Reductions"). The engine therefore takes edits in the greedy knapsack order of leakage saved per ps of budget, and the timer checks each batch. A sequential method that swaps first and downsizes afterwards, each under a feasibility check, is described in "ECE 260B Mini Project 2 Report", section 1.1 "Design Methodology". The joint plan of step 3 differs from it on purpose. The control of slew and capacitance violations during discrete gate sizing is discussed in the thesis chapter on discrete gate sizing by Lagrangian relaxation (in Portuguese), Algorithm 6 and Figure 14.

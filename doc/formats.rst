@@ -1,0 +1,203 @@
+Data formats
+============
+
+chinook passes data between its Tcl layer and its engine as plain text, so that every step can be read, diffed and replayed by hand. This chapter gives the exact formats of the setup file, the export, the change list, the pinning report and the run record. The commands that write and read them are described in the user guide.
+
+Common rules
+------------
+
+Every table is a UTF-8 text file with one record a line and fields separated by a single tab. The first line is the format line, the second the column names, and the rest are records::
+
+    #chinook export 1 instances time=ps cap=fF length=um power=pW res=ohm
+    name	master	x	y	orient	status	class	reason
+
+The format line names the format (``export``, ``changes``, ``pinning``, ``record``), its version, the table and the units. A reader must reject a file whose format, version or unit it does not know, and must reject a record whose field count differs from the header. A missing value is written as ``-``. Numbers are written in C locale with at most four decimals. Instance, net and pin names are written as OpenDB gives them, without escapes. A pin is named ``INSTANCE/PIN``, and a top-level port by its bare name.
+
+Version 1 uses the units ps, fF, um, pW and ohm, and no others.
+
+Setup file
+----------
+
+The setup is a Tcl file that the Tcl layer reads in a safe interpreter, with one command a line. Paths are relative to the root folder unless absolute, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded. The root is the setup file's folder unless ``root`` names another, and every OpenROAD session runs in it, so SDC files that source other files by relative path read the same files as in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``design NAME``
+     - top module
+   * - ``database FILE``
+     - the routed start database (.odb); it is read and never written
+   * - ``spef CORNER FILE``
+     - optional parasitics of the start layout for one corner; without it the tool extracts
+   * - ``root DIR``
+     - the folder that paths are taken from and sessions run in, relative to the setup file's folder
+   * - ``extraction -rules FILE [-layer_rc FILE]``
+     - the OpenRCX rules used for every extraction, and a Tcl file of ``set_layer_rc`` commands sourced before it (the via resistances)
+   * - ``routing -signal LAYERS -clock LAYERS [-adjustment FRACTION]``
+     - the routing layers (``M2-M7``) and the global-route capacity adjustment used when edits are routed
+   * - ``mode NAME FILE...``
+     - the SDC files of one mode, in the order they are read
+   * - ``corner NAME -role slow|typical|fast``
+     - a corner; exactly one typical corner, at least one slow and one fast
+   * - ``flavors NAME...``
+     - the threshold flavors from the most to the least leaky (``SLVT LVT RVT``)
+   * - ``liberty FLAVOR CORNER FILE...``
+     - the Liberty files of one flavor at one corner (gzip allowed)
+   * - ``macro_liberty CORNER FILE...``
+     - Liberty files of macros at one corner
+   * - ``dont_touch -nets PATTERN... | -instances PATTERN...``
+     - objects that no edit may change, besides those the tool finds itself
+   * - ``guard swap|reroute PS``
+     - the guards, in ps (default 2 and 10)
+   * - ``margin slew|cap PERCENT``
+     - the margins kept below slew and capacitance limits (default 2 each)
+   * - ``noise FILE``
+     - the null-ECO record whose per-scene WNS and TNS changes set the rerun noise
+   * - ``edits swap resize remove``
+     - the kinds of edit the run may make (default: all three)
+   * - ``threads N``
+     - worker processes and engine threads
+
+A scene is a mode at a corner and is named ``MODE_CORNER`` (``func_SS``).
+
+Export
+------
+
+The Tcl layer exports one folder per state of the block. The engine reads it with the Liberty files that the manifest names.
+
+``manifest.tsv`` has the columns ``key`` and ``value`` and one record per item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``design``
+     - top module
+   * - ``state``
+     - ``start``, ``structural`` or ``round<N>``
+   * - ``flavors``
+     - comma-separated, most leaky first
+   * - ``scene``
+     - ``NAME,MODE,CORNER,ROLE``
+   * - ``liberty``
+     - ``FLAVOR,CORNER,FILE`` (one record per file)
+   * - ``macro_liberty``
+     - ``CORNER,FILE``
+   * - ``guard_swap``, ``guard_reroute``
+     - ps
+   * - ``margin_slew``, ``margin_cap``
+     - percent
+   * - ``table``
+     - the file name of each table below that is present
+
+A file path in the manifest is absolute, relative to the export folder, or begins with ``$FLOW_HOME`` or ``$PDK_ROOT``, which the reader expands from the environment. Hand-written exports use the last two forms, so that they do not depend on one machine.
+
+``masters.tsv``: ``name``, ``width``, ``height``, ``footprint``, ``lef_class``. The footprint is a hash of the LEF size and every signal pin's shapes, so two masters with the same footprint can be swapped without routing. Every master of the database is listed, used or not, because the engine picks swap and resize targets from this table.
+
+``instances.tsv``: ``name``, ``master``, ``x``, ``y`` (origin in um), ``orient``, ``status`` (``PLACED``, ``FIRM``, ``LOCKED``), ``class`` (``free``, ``buffer``, ``untouchable``), ``reason``. The reason of an untouchable instance is one of ``clock``, ``clock_source``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``, ``clock_pin_cap``.
+
+``nets.tsv``: ``name``, ``driver``, ``sinks`` (comma-separated pins and ports), ``flags`` (comma-separated: ``clock``, ``dont_touch``, ``special``, ``macro``, or ``-``), ``wire_cap`` (fF, total extracted wire capacitance without pins), ``wire_res`` (ohm, total). Pin locations are in ``pins.tsv``.
+
+``pins.tsv``: ``pin``, ``net``, ``direction`` (``in``, ``out``), ``x``, ``y`` (um), ``cap`` (fF, pin capacitance at the typical corner).
+
+For each scene ``S``, ``timing_S.tsv`` has one record per pin: ``pin``, ``arr_rise_late``, ``arr_fall_late``, ``arr_rise_early``, ``arr_fall_early``, ``req_rise_late``, ``req_fall_late``, ``req_rise_early``, ``req_fall_early``, ``slew_rise``, ``slew_fall``, ``load`` (fF, total load on an output pin, else ``-``), ``max_slew``, ``max_cap`` (the tighter of Liberty and SDC, ``-`` where there is none), ``constant`` (``0``, ``1`` or ``-`` from case analysis). Late times are the setup view and early times the hold view, both with the scene's derates applied. A required time of ``-`` means that the pin reaches no endpoint in that view. The required time is the arrival plus the pin's worst slack for that transition (less the slack in the hold view), so the difference of the two is the pin's slack. Top-level ports are listed by their bare names.
+
+``arcs_S.tsv``: ``instance``, ``from``, ``to``, ``delay_rise_late``, ``delay_fall_late``, ``delay_rise_early``, ``delay_fall_early``, ``sense``, where rise and fall name the output transition and the sense is ``positive_unate``, ``negative_unate`` or ``non_unate``. Every combinational and clock-to-output arc of every instance is exported, so the engine can build the whole timing graph from the arcs and the nets. A net's wire delay to each sink is the sink's arrival less the driver's. There is one record per input and output pin pair. Where OpenSTA has several arcs for a pair (a non-unate cell or conditional arcs), the late columns take the largest delay, the early columns the smallest, and the sense is ``non_unate`` unless every arc has the same sense. Delays are OpenSTA's delay calculation multiplied by the scene's cell derates (the ``cell`` record of ``derates_S.tsv``), so they add up along a path as the arrival times do.
+
+``endpoints_S.tsv``: ``pin``, ``check`` (``setup``, ``hold``, ``recovery``, ``removal``), ``clock``, ``slack``.
+
+``derates_S.tsv``: ``kind`` (``cell``, ``net``), ``early``, ``late`` (factors, such as 0.95 and 1.05).
+
+``limits_S.tsv``: ``pin``, ``kind`` (``slew``, ``cap``, ``fanout``), ``value``, ``limit``, ``slack``, for every pin with a limit at that scene, so that violations are compared by pin and never by count.
+
+Change list
+-----------
+
+The change list is the ordered record of every edit, with its precondition. Replay applies it from the first line to the last on the start database.
+
+::
+
+    #chinook changes 1 list time=ps cap=fF length=um power=pW res=ohm
+    step	edit	instance	old	new	x	y	orient	nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - fields
+     - precondition
+   * - ``swap``
+     - instance, old master, new master
+     - the instance exists with the old master, and both masters have one footprint
+   * - ``resize``
+     - instance, old master, new master, x, y, orient
+     - the instance exists with the old master; the new master fits inside the old one at its origin
+   * - ``remove``
+     - instance, old master, ``-``, ``-``, ``-``, ``-``, nets as ``INPUT_NET,OUTPUT_NET,KEPT_NET``
+     - the instance exists with that master and is a buffer between the two nets
+   * - ``reroute``
+     - ``-`` in the instance and master fields, nets as a comma-separated list
+     - the nets exist
+   * - ``route``
+     - every field ``-``
+     - marks where the legalize, route and extract steps run
+
+``step`` names the step of the run that made the edit (``structural``, ``mend``, ``round1`` to ``round5``, ``undo``). An undone swap is written as a second swap back to the old master, so the list stays a plain sequence.
+
+Pinning report
+--------------
+
+``pinning.tsv`` has one record for every free or buffer instance that is left below the least leaky flavor, every buffer that is kept, and every untouchable instance::
+
+    #chinook pinning 1 report time=ps cap=fF length=um power=pW res=ohm
+    instance	master	flavor	kind	scene	startpoint	endpoint	slack	target	rule
+
+``kind`` is ``setup``, ``hold``, ``slew``, ``cap`` (a path or limit pinned it), or ``rule`` (a class excluded it, named in ``rule``). For a path, ``slack`` is the endpoint's slack in that scene and ``target`` the slack it had to keep; for a limit, ``endpoint`` is the limit pin and ``slack`` its margin.
+
+Run record
+----------
+
+``record.tsv`` holds the figures of the start and the result in each scene and the time and peak memory of each step::
+
+    #chinook record 1 run time=ps cap=fF length=um power=pW res=ohm
+    item	scene	start	result	limit	verdict
+
+For ``wns`` and ``tns`` the limit is the start figure, or 0 where the start passes, less the rerun noise of that scene. The hold, slew and capacitance verdicts compare pin by pin, and fail where a pin violates that did not at the start or violates by more than it did.
+
+Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
+
+The verdicts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` are ``fail`` whenever ``violations.tsv`` has an added record for that scene and check (``removal`` counts with ``hold``), whatever the counts.
+
+The null ECO writes a ``record.tsv`` of the same format. ``start`` and ``result`` are the figures before and after the reroute. Its items are ``wns`` and ``tns`` of each scene, whose change is that scene's rerun noise, ``endpoint_change`` of each scene (in ``result``, the largest change in ps of any endpoint's setup or hold slack), and ``nets_rerouted`` (scene ``-``).
+
+Pin lists
+---------
+
+A pin list gives start and result slacks by endpoint or limit pin::
+
+    #chinook record 1 pins time=ps cap=fF length=um power=pW res=ohm
+    scene	pin	check	start	result	verdict
+
+``check`` is ``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``. For a limit, the slack is the limit less the value (ps for slew, fF for capacitance).
+
+``violations.tsv`` in a run's output has one record for every endpoint or pin that misses a ``hold``, ``removal``, ``slew`` or ``cap`` check in the start or the result, in each scene. ``verdict`` is ``fail`` for an added violation (met at the start, missed in the result) and ``-`` otherwise.
+
+``endpoints.tsv`` of a null ECO has one record for every endpoint and check in each scene, with the verdict ``-``.
+
+The engine's ``predict`` writes its predicted slacks in a pin list of its own, with the slack of every endpoint and limit pin after the changes (the worst one where a pin has several records of one check)::
+
+    #chinook record 1 predicted time=ps cap=fF length=um power=pW res=ohm
+    scene	pin	check	slack
+
+Null-ECO record
+---------------
+
+The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``reroute_extra_nets`` counts the nets that had to be rerouted after DRT-1231. The setup's ``noise`` command reads ``wns_noise`` and ``tns_noise`` from this file.
+
+``noise_endpoints.tsv`` lists every endpoint's change::
+
+    #chinook record 1 endpoints time=ps cap=fF length=um power=pW res=ohm
+    scene	pin	check	start	result	change

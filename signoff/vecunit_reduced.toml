@@ -1,0 +1,28 @@
+include = "signoff/vecunit_reduced.limits.toml"
+design = "designs/vecunit_reduced.json"
+
+[files]
+synth = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/1_2_yosys.v"
+odb = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb"
+gds = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/vecunit_reduced/func.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["flow/vecunit_reduced/half.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "io_rst_n"]
+reason = "each domain's reset is asserted asynchronously and released through its own synchronizer"
