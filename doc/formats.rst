@@ -165,7 +165,7 @@ Run record
     #chinook record 1 run time=ps cap=fF length=um power=pW res=ohm
     item	scene	start	result	limit	verdict
 
-For ``wns`` and ``tns`` the limit is the start figure, or 0 where the start passes, less the rerun noise of that scene. The hold, slew and capacitance verdicts compare pin by pin, and fail where a pin violates that did not at the start or violates by more than it did.
+For ``wns`` and ``tns`` the limit is the start figure, or 0 where the start passes, less the rerun noise of that scene. The hold, slew and capacitance verdicts compare pin by pin, and fail where a pin violates that did not violate at the start.
 
 Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
 

@@ -1,0 +1,96 @@
+// Block model over all scenes
+#pragma once
+
+#include "chinook/timing.h"
+
+#include <memory>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+namespace chinook {
+
+struct Change {
+  std::string step;
+  std::string edit;
+  std::string instance;
+  std::string oldMaster;
+  std::string newMaster;
+  std::string x = "-";
+  std::string y = "-";
+  std::string orient = "-";
+  std::string nets = "-";
+};
+
+std::vector<Change> readChanges(const std::string& path);
+void writeChanges(const std::string& path, const std::vector<Change>& changes);
+
+class Model {
+public:
+  Model(const Design& design, const Design* start, int threads);
+
+  const Design& design;
+  int threads;
+  std::vector<int> masters;
+  std::vector<std::unique_ptr<SceneTiming>> scenes;
+
+  Guard swapGuard() const;
+
+  // Every scene side by side; keeps the overlays for commit()
+  TrialResult evaluate(const std::vector<Edit>& edits, const Guard& guard,
+                       std::vector<TrialResult>* perScene = nullptr, double threshold = 0.1);
+  void commit(const std::vector<Edit>& edits);
+  // One scene after another on the caller's own overlay, for parallel screening
+  TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch) const;
+  // Apply edits without any guard
+  void apply(const std::vector<Edit>& edits, double threshold = 0.02);
+
+  // Apply swap, resize and remove lines of a change list; returns the edits applied.
+  // With reflected set, lines whose result the export already shows are skipped.
+  std::vector<Edit> applyChanges(const std::vector<Change>& changes, const std::string& path, bool reflected = false);
+
+  Scratch& workerScratch(int worker) { return *scratches[static_cast<size_t>(worker)]; }
+  double leakageOf(int master) const {
+    return master < 0 ? 0.0 : design.masters[static_cast<size_t>(master)].leakage;
+  }
+
+private:
+  std::vector<std::unique_ptr<Scratch>> scratches;
+  std::unique_ptr<WorkerPool> pool;
+};
+
+// Instances whose swaps can move a pin: its fanin cone and every load of each net in it
+std::vector<int> coneInstances(const Design& design, const SceneTiming& timing, const std::vector<int>& pins);
+
+std::vector<std::string> readNameList(const std::string& path);
+
+// Slacks of one scene of an export, by pin name, with its WNS and TNS
+struct SceneReference {
+  std::unordered_map<std::string, double> late, early, slew, cap;
+  double wns = 0.0;
+  double tns = 0.0;
+};
+SceneReference referenceOf(const Design& design, const std::string& scene);
+
+struct SceneFigures {
+  double wns = 0.0;
+  double tns = 0.0;
+  int newHold = 0;
+  int newSlew = 0;
+  int newCap = 0;
+};
+// Predicted figures of a scene in the model's state, against the start
+SceneFigures figuresOf(const SceneTiming& timing, const SceneReference& start);
+
+// Rerun noise per scene, from a run record
+struct Noise {
+  double wns = 0.0;
+  double tns = 0.0;
+  double endpoint = -1.0; // largest endpoint change, -1 when the record has none
+};
+std::unordered_map<std::string, Noise> readNoise(const std::string& path);
+
+// Pinning report of the model's state
+void writePinning(Model& model, const std::string& path);
+
+} // namespace chinook

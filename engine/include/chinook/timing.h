@@ -1,0 +1,152 @@
+// Delta timing of one scene
+#pragma once
+
+#include "chinook/design.h"
+#include "chinook/text.h"
+
+#include <cstdint>
+#include <queue>
+#include <vector>
+
+namespace chinook {
+
+// A removed buffer carries this master
+constexpr int removedMaster = -2;
+
+struct Edit {
+  int instance = -1;
+  int master = -1;
+};
+
+struct Guard {
+  bool enabled = true;
+  double setup = 2.0;
+  double hold = 2.0;
+  double slewMargin = 0.0; // percent
+  double capMargin = 0.0;  // percent
+  bool stopAtFailure = true;
+  bool endpointsOnly = false; // judge setup and hold at endpoints alone
+};
+
+enum class BlockKind { None, Setup, Hold, Slew, Cap };
+
+struct TrialResult {
+  bool ok = true;
+  double use = 0.0;             // largest budget loss over the reached pins
+  double gain = 0.0;            // largest setup budget gained
+  double holdGain = 0.0;        // largest hold budget gained
+  BlockKind kind = BlockKind::None;
+  int pin = -1;                 // worst blocking pin
+  double margin = infinity;     // its budget less the guard (negative when blocked)
+  size_t reached = 0;
+
+  void merge(const TrialResult& other);
+};
+
+// Per-thread overlay of changed pin values
+class Scratch {
+public:
+  void prepare(size_t pins, size_t instances);
+
+private:
+  friend class SceneTiming;
+  uint32_t epoch = 0;
+  std::vector<uint32_t> stamp;
+  std::vector<uint32_t> queued;
+  std::vector<uint32_t> masterStamp;
+  std::vector<int> master;
+  std::vector<double> arrival; // 4 per pin
+  std::vector<double> slew;    // 2 per pin
+  std::vector<double> load;
+  std::vector<double> holdLoad; // lower bound of the load, for early delays
+  std::vector<double> shift;   // 4 per pin, required time shift from constraint changes
+  std::vector<int> touched;
+  std::vector<Edit> edits;
+  std::priority_queue<std::pair<int, int>, std::vector<std::pair<int, int>>, std::greater<>> queue;
+};
+
+class SceneTiming {
+public:
+  // The start export sets the targets of failing endpoints (null for this export)
+  SceneTiming(const Design& design, size_t scene, const Design* start);
+
+  TrialResult evaluate(const std::vector<Edit>& edits, const std::vector<int>& masters,
+                       Scratch& scratch, const Guard& guard, double threshold) const;
+  void commit(const Scratch& scratch);
+
+  const Design& design;
+  size_t scene;
+  int corner;
+  const SceneData& data;
+
+  // budgets against the targets (infinity where there is no requirement)
+  double setupBudget(int pin) const;
+  double holdBudget(int pin) const;
+  double targetSlack(int endpoint) const { return endpointTarget[static_cast<size_t>(endpoint)]; }
+
+  // predicted figures in the current state
+  double endpointSlack(int endpoint) const;
+  double limitValue(int limit) const;
+  double limitSlack(int limit) const;
+  double arrivalOf(int pin, int index) const { return arrival[static_cast<size_t>(pin) * 4 + static_cast<size_t>(index)]; }
+  double slewLimitOf(int pin) const { return limitFor(pin, masterNow(pin), false); }
+  double capLimitOf(int pin) const { return limitFor(pin, masterNow(pin), true); }
+
+  // graph queries
+  struct Arc {
+    int instance = -1;
+    int from = -1;
+    int to = -1;
+    Sense sense = Sense::NonUnate;
+    int edge = 0; // 1 rising, 2 falling clock edge
+    double delay[4] = {0, 0, 0, 0};
+    double table[6] = {0, 0, 0, 0, 0, 0};
+    bool matched = false;
+  };
+  const std::vector<Arc>& arcList() const { return arcs; }
+  std::vector<int> inArcs(int pin) const;
+  std::vector<int> outArcs(int pin) const;
+  int driverOf(int pin) const { return driver[static_cast<size_t>(pin)]; }
+  int levelOf(int pin) const { return level[static_cast<size_t>(pin)]; }
+  double wireDelay(int sink, int index) const;
+  double arcDelay(int arc, int index) const { return arcs[static_cast<size_t>(arc)].delay[index]; }
+
+private:
+  size_t pinCount;
+  double derate[2];
+  std::vector<double> baseArrival, baseSlew, baseLoad;
+  std::vector<double> arrival, slew, load, holdLoad, shift;
+  std::vector<double> target;        // 4 per pin
+  std::vector<double> slewLimit, capLimit;
+  std::vector<double> anchorArrival; // 4 per cell output pin
+  std::vector<double> anchorSlew;    // 2 per cell output pin
+  std::vector<double> endpointTarget; // target slack per endpoint record
+  std::vector<int> level;
+  std::vector<int> driver;
+  std::vector<int> constraintClock; // clock pin of a constrained data pin, else -1
+  std::vector<char> endpointViews;  // bit 0 setup, bit 1 hold
+  double resistancePerUm = 0.0;
+  double capacitancePerUm = 0.0;
+
+  std::vector<int> committedMaster;
+
+  int inputPinOf(int instance) const;
+  int masterNow(int pin) const;
+  // Limit of a pin under another master, which follows the Liberty limit where that was the tighter one
+  double limitFor(int pin, int master, bool cap) const;
+  double directWire(int from, int to, double sinkCap) const;
+  std::vector<Arc> arcs;
+  std::vector<int> inStart, inIndex, outStart, outIndex;
+
+  void buildGraph();
+  void computeLevels();
+  void computeTargets(const Design* start);
+
+  void tables(const LibertyCell* cell, const Arc& arc, const double* inputSlew, double outputLoad,
+              double* result, bool& found) const;
+  void constraintShift(const LibertyCell* cell, const LibertyCell* baseCell, int pin,
+                       int clockPin, const double* pinSlew, const double* clockSlew,
+                       double* result) const;
+};
+
+} // namespace chinook

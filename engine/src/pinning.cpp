@@ -1,0 +1,256 @@
+// Pinning report
+#include "chinook/commands.h"
+#include "chinook/model.h"
+
+#include <algorithm>
+#include <cstdio>
+
+namespace chinook {
+
+namespace {
+
+double budgetOf(const SceneTiming& timing, int pin, int view) {
+  return view == Late ? timing.setupBudget(pin) : timing.holdBudget(pin);
+}
+
+// Follow the tightest successor to an endpoint
+int walkForward(const Design& design, const SceneTiming& timing, int pin, int view) {
+  int current = pin;
+  for (size_t step = 0; step < design.pins.size(); ++step) {
+    int best = -1;
+    double bestBudget = infinity;
+    auto consider = [&](int next) {
+      if (timing.levelOf(next) <= timing.levelOf(current))
+        return;
+      double budget = budgetOf(timing, next, view);
+      if (budget < bestBudget) {
+        bestBudget = budget;
+        best = next;
+      }
+    };
+    const Pin& info = design.pins[static_cast<size_t>(current)];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == current)
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
+        consider(sink);
+    for (int arc : timing.outArcs(current))
+      consider(timing.arcList()[static_cast<size_t>(arc)].to);
+    if (best < 0)
+      return current;
+    current = best;
+  }
+  return current;
+}
+
+// Follow the tightest predecessor to a startpoint
+int walkBackward(const Design& design, const SceneTiming& timing, int pin, int view) {
+  int current = pin;
+  for (size_t step = 0; step < design.pins.size(); ++step) {
+    int source = timing.driverOf(current);
+    if (source >= 0) {
+      current = source;
+      continue;
+    }
+    int best = -1;
+    double bestBudget = infinity;
+    for (int arc : timing.inArcs(current)) {
+      const auto& entry = timing.arcList()[static_cast<size_t>(arc)];
+      if (entry.edge != 0)
+        return entry.from;
+      double budget = budgetOf(timing, entry.from, view);
+      if (best < 0 || budget < bestBudget) {
+        bestBudget = budget;
+        best = entry.from;
+      }
+    }
+    if (best < 0)
+      return current;
+    current = best;
+  }
+  return current;
+}
+
+struct Row {
+  std::string kind = "rule";
+  std::string scene = "-";
+  std::string startpoint = "-";
+  std::string endpoint = "-";
+  std::string slack = "-";
+  std::string target = "-";
+  std::string rule = "-";
+};
+
+// Path from a startpoint through one pin (through) to an endpoint past another (pin)
+Row describePath(const Model& model, size_t sceneIndex, int pin, int view, int through) {
+  const Design& design = model.design;
+  const SceneTiming& timing = *model.scenes[sceneIndex];
+  Row row;
+  row.kind = view == Late ? "setup" : "hold";
+  row.scene = design.scenes[sceneIndex].name;
+  int endpoint = walkForward(design, timing, pin, view);
+  int startpoint = walkBackward(design, timing, through >= 0 ? through : pin, view);
+  row.endpoint = design.pins[static_cast<size_t>(endpoint)].name;
+  row.startpoint = design.pins[static_cast<size_t>(startpoint)].name;
+  double slack = infinity;
+  double target = infinity;
+  for (size_t index = 0; index < timing.data.endpoints.size(); ++index) {
+    const auto& record = timing.data.endpoints[index];
+    if (record.pin != endpoint || (isLateCheck(record.check) ? Late : Early) != view)
+      continue;
+    slack = std::min(slack, timing.endpointSlack(static_cast<int>(index)));
+    target = std::min(target, timing.targetSlack(static_cast<int>(index)));
+  }
+  if (std::isfinite(slack)) {
+    row.slack = formatNumber(slack);
+    row.target = formatNumber(target);
+  }
+  return row;
+}
+
+Row describeLimit(const Model& model, size_t sceneIndex, int pin, BlockKind kind) {
+  const Design& design = model.design;
+  const SceneTiming& timing = *model.scenes[sceneIndex];
+  Row row;
+  row.kind = kind == BlockKind::Slew ? "slew" : "cap";
+  row.scene = design.scenes[sceneIndex].name;
+  row.endpoint = design.pins[static_cast<size_t>(pin)].name;
+  LimitKind wanted = kind == BlockKind::Slew ? LimitKind::Slew : LimitKind::Cap;
+  double slack = infinity;
+  double limitValue = missing;
+  for (size_t index = 0; index < timing.data.limits.size(); ++index) {
+    const auto& record = timing.data.limits[index];
+    if (record.pin == pin && record.kind == wanted) {
+      slack = std::min(slack, timing.limitSlack(static_cast<int>(index)));
+      limitValue = record.limit;
+    }
+  }
+  if (!present(limitValue))
+    limitValue = kind == BlockKind::Slew ? timing.slewLimitOf(pin) : timing.capLimitOf(pin);
+  double margin = kind == BlockKind::Slew ? design.marginSlew : design.marginCap;
+  if (std::isfinite(slack))
+    row.slack = formatNumber(slack);
+  if (present(limitValue))
+    row.target = formatNumber(limitValue * margin / 100.0);
+  return row;
+}
+
+// The scene and output pin with the least budget on an instance
+Row tightestPath(const Model& model, int instance) {
+  const Design& design = model.design;
+  double best = infinity;
+  size_t bestScene = 0;
+  int bestPin = -1;
+  int bestView = Late;
+  for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex)
+    for (int pin : design.instances[static_cast<size_t>(instance)].pins) {
+      if (!design.pins[static_cast<size_t>(pin)].output)
+        continue;
+      for (int view : {Late, Early}) {
+        double budget = budgetOf(*model.scenes[sceneIndex], pin, view);
+        if (budget < best) {
+          best = budget;
+          bestScene = sceneIndex;
+          bestPin = pin;
+          bestView = view;
+        }
+      }
+    }
+  if (bestPin < 0) {
+    Row row;
+    row.rule = "unconstrained";
+    return row;
+  }
+  return describePath(model, bestScene, bestPin, bestView, bestPin);
+}
+
+} // namespace
+
+void writePinning(Model& model, const std::string& path) {
+  const Design& design = model.design;
+  int threads = model.threads;
+  Guard guard = model.swapGuard();
+  guard.stopAtFailure = false;
+
+  // pick the instances to report
+  std::vector<int> listed;
+  for (size_t index = 0; index < design.instances.size(); ++index) {
+    const Instance& instance = design.instances[index];
+    if (model.masters[index] < 0)
+      continue;
+    int flavor = design.masters[static_cast<size_t>(model.masters[index])].flavor;
+    bool below = flavor >= 0 && flavor < design.leastLeakyFlavor();
+    if (instance.kind == InstanceClass::Untouchable || instance.kind == InstanceClass::Buffer ||
+        (instance.kind == InstanceClass::Free && below))
+      listed.push_back(static_cast<int>(index));
+  }
+
+  // try each swap to find what pinned it
+  std::vector<Row> rows(listed.size());
+  parallelFor(listed.size(), threads, [&](size_t position, int worker) {
+    int instance = listed[position];
+    const Instance& info = design.instances[static_cast<size_t>(instance)];
+    Row& row = rows[position];
+    if (info.kind == InstanceClass::Untouchable) {
+      row.rule = info.reason;
+      return;
+    }
+    int master = model.masters[static_cast<size_t>(instance)];
+    int flavor = design.masters[static_cast<size_t>(master)].flavor;
+    if (flavor < 0 || flavor >= design.leastLeakyFlavor()) {
+      row = tightestPath(model, instance);
+      return;
+    }
+    int target = design.flavorNeighbor(master, +1);
+    if (target < 0) {
+      row.rule = "no_swap_master";
+      return;
+    }
+    TrialResult worst;
+    size_t worstScene = 0;
+    for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex) {
+      TrialResult result = model.scenes[sceneIndex]->evaluate({{instance, target}}, model.masters,
+                                                              model.workerScratch(worker), guard, 0.1);
+      if (!result.ok && result.margin < worst.margin) {
+        worst = result;
+        worstScene = sceneIndex;
+      }
+    }
+    int output = -1;
+    for (int pin : info.pins)
+      if (design.pins[static_cast<size_t>(pin)].output && output < 0)
+        output = pin;
+    if (worst.kind == BlockKind::Setup || worst.kind == BlockKind::Hold)
+      row = describePath(model, worstScene, worst.pin, worst.kind == BlockKind::Setup ? Late : Early, output);
+    else if (worst.kind == BlockKind::Slew || worst.kind == BlockKind::Cap)
+      row = describeLimit(model, worstScene, worst.pin, worst.kind);
+    else
+      row = tightestPath(model, instance);
+  });
+
+  TableWriter writer("pinning", "report",
+                     {"instance", "master", "flavor", "kind", "scene", "startpoint", "endpoint", "slack", "target", "rule"});
+  for (size_t position = 0; position < listed.size(); ++position) {
+    int instance = listed[position];
+    int master = model.masters[static_cast<size_t>(instance)];
+    int flavor = design.masters[static_cast<size_t>(master)].flavor;
+    const Row& row = rows[position];
+    writer.add({design.instances[static_cast<size_t>(instance)].name, design.masters[static_cast<size_t>(master)].name,
+                flavor >= 0 ? design.flavors[static_cast<size_t>(flavor)] : "-", row.kind, row.scene,
+                row.startpoint, row.endpoint, row.slack, row.target, row.rule});
+  }
+  writer.save(path);
+  std::printf("pinning: %zu instances reported\n", listed.size());
+}
+
+int runPinning(const Options& options) {
+  int threads = static_cast<int>(options.integer("threads", 1));
+  Design design = readExport(options.text("export"), threads);
+  Model model(design, nullptr, threads);
+  if (options.has("changes")) {
+    std::string path = options.text("changes");
+    model.applyChanges(readChanges(path), path, true);
+  }
+  writePinning(model, options.text("out"));
+  return ExitPass;
+}
+
+} // namespace chinook

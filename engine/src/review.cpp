@@ -1,0 +1,192 @@
+// Review of a recovery round
+#include "chinook/commands.h"
+#include "chinook/model.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <set>
+
+namespace chinook {
+
+namespace {
+
+constexpr double tolerance = 1e-4;
+// Scene totals add many slacks written with four decimals
+constexpr double totalTolerance = 0.01;
+
+struct RoundSwap {
+  int instance = -1;
+  int oldMaster = -1;
+  int newMaster = -1;
+  bool undone = false;
+};
+
+// Undo holds each scene to the lower of the start and the state before the round. The verdict
+// allows the rerun noise on the start.
+bool beyondLimit(const SceneFigures& figures, const SceneReference& start, const SceneReference& before,
+                 const Noise& noise) {
+  double wnsLimit = std::min(start.wns - noise.wns, before.wns);
+  double tnsLimit = std::min(start.tns - noise.tns, before.tns);
+  return figures.wns < wnsLimit - totalTolerance || figures.tns < tnsLimit - totalTolerance;
+}
+
+} // namespace
+
+int runReview(const Options& options) {
+  int threads = static_cast<int>(options.integer("threads", 1));
+  Design after = readExport(options.text("after"), threads);
+  Design before = readExport(options.text("before"), threads, false);
+  Design start = readExport(options.text("start"), threads, false);
+  std::unordered_map<std::string, Noise> noise;
+  if (options.has("noise"))
+    noise = readNoise(options.text("noise"));
+  std::printf("review: exports read, %zu scenes\n", after.scenes.size());
+
+  // read the round's swaps and check the after-state has them
+  std::string changesPath = options.text("changes");
+  std::vector<RoundSwap> swaps;
+  std::map<int, size_t> swapOf;
+  size_t line = 2;
+  for (const auto& change : readChanges(changesPath)) {
+    ++line;
+    if (change.edit != "swap")
+      continue;
+    RoundSwap swap;
+    swap.instance = after.findInstance(change.instance);
+    swap.oldMaster = after.findMaster(change.oldMaster);
+    swap.newMaster = after.findMaster(change.newMaster);
+    if (swap.instance < 0 || swap.oldMaster < 0 || swap.newMaster < 0)
+      throw InputError(changesPath, "line " + std::to_string(line), "instance or master is not in the after export");
+    if (after.instances[static_cast<size_t>(swap.instance)].master != swap.newMaster)
+      throw InputError(changesPath, "line " + std::to_string(line),
+                       "instance '" + change.instance + "' does not have master '" + change.newMaster + "' after the round");
+    swapOf[swap.instance] = swaps.size();
+    swaps.push_back(swap);
+  }
+
+  Model model(after, &start, threads);
+  std::vector<SceneReference> startReference, beforeReference;
+  for (const auto& scene : after.scenes) {
+    startReference.push_back(referenceOf(start, scene.name));
+    beforeReference.push_back(referenceOf(before, scene.name));
+  }
+  auto noiseOf = [&noise](const std::string& scene) {
+    auto found = noise.find(scene);
+    if (found == noise.end())
+      found = noise.find("-");
+    return found == noise.end() ? Noise{} : found->second;
+  };
+
+  // undo around items that got worse in the round and break their target
+  std::set<int> undo;
+  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
+    const SceneData& data = after.sceneData[sceneIndex];
+    const SceneTiming& timing = *model.scenes[sceneIndex];
+    const SceneReference& startSlacks = startReference[sceneIndex];
+    const SceneReference& beforeSlacks = beforeReference[sceneIndex];
+    std::vector<int> broken;
+    auto judge = [&](int pin, double slack, const std::unordered_map<std::string, double>& beforeMap,
+                     const std::unordered_map<std::string, double>& startMap) {
+      const std::string& name = after.pins[static_cast<size_t>(pin)].name;
+      auto previous = beforeMap.find(name);
+      auto initial = startMap.find(name);
+      double beforeValue = previous != beforeMap.end() ? previous->second : infinity;
+      double target = std::min(0.0, initial != startMap.end() ? initial->second : 0.0);
+      if (slack < beforeValue - tolerance && slack < target - tolerance)
+        broken.push_back(pin);
+    };
+    for (const auto& endpoint : data.endpoints) {
+      bool late = isLateCheck(endpoint.check);
+      judge(endpoint.pin, endpoint.slack, late ? beforeSlacks.late : beforeSlacks.early,
+            late ? startSlacks.late : startSlacks.early);
+    }
+    for (const auto& limit : data.limits) {
+      if (limit.kind == LimitKind::Slew)
+        judge(limit.pin, limit.slack, beforeSlacks.slew, startSlacks.slew);
+      else if (limit.kind == LimitKind::Cap)
+        judge(limit.pin, limit.slack, beforeSlacks.cap, startSlacks.cap);
+    }
+    std::sort(broken.begin(), broken.end());
+    broken.erase(std::unique(broken.begin(), broken.end()), broken.end());
+    for (int pin : broken)
+      for (int instance : coneInstances(after, timing, {pin}))
+        if (swapOf.count(instance))
+          undo.insert(instance);
+    std::printf("review: %s has %zu items that got worse and break their target\n",
+                after.scenes[sceneIndex].name.c_str(), broken.size());
+  }
+  std::vector<Edit> edits;
+  for (int instance : undo) {
+    RoundSwap& swap = swaps[swapOf[instance]];
+    swap.undone = true;
+    edits.push_back({instance, swap.oldMaster});
+  }
+  model.apply(edits);
+
+  // hold each scene's WNS and TNS to the start or the state before the round
+  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
+    const std::string& name = after.scenes[sceneIndex].name;
+    SceneTiming& timing = *model.scenes[sceneIndex];
+    if (!beyondLimit(figuresOf(timing, startReference[sceneIndex]), startReference[sceneIndex],
+                     beforeReference[sceneIndex], Noise{}))
+      continue;
+
+    // rank the remaining swaps on failing paths by leakage saved per ps given back
+    std::vector<int> failing;
+    for (size_t index = 0; index < timing.data.endpoints.size(); ++index)
+      if (isLateCheck(timing.data.endpoints[index].check) && timing.endpointSlack(static_cast<int>(index)) < 0.0)
+        failing.push_back(timing.data.endpoints[index].pin);
+    std::vector<std::pair<double, size_t>> ranked;
+    Guard none;
+    none.enabled = false;
+    none.stopAtFailure = false;
+    for (int instance : coneInstances(after, timing, failing)) {
+      auto found = swapOf.find(instance);
+      if (found == swapOf.end() || swaps[found->second].undone)
+        continue;
+      const RoundSwap& swap = swaps[found->second];
+      TrialResult result = timing.evaluate({{instance, swap.oldMaster}}, model.masters, model.workerScratch(0), none, 0.1);
+      if (result.gain <= tolerance)
+        continue;
+      double saved = model.leakageOf(swap.oldMaster) - model.leakageOf(swap.newMaster);
+      ranked.push_back({saved / result.gain, found->second});
+    }
+    std::sort(ranked.begin(), ranked.end());
+    size_t count = 0;
+    for (const auto& [ratio, index] : ranked) {
+      RoundSwap& swap = swaps[index];
+      swap.undone = true;
+      model.apply({{swap.instance, swap.oldMaster}});
+      ++count;
+      if (!beyondLimit(figuresOf(timing, startReference[sceneIndex]), startReference[sceneIndex],
+                       beforeReference[sceneIndex], Noise{}))
+        break;
+    }
+    std::printf("review: %s needed %zu more undos for WNS and TNS\n", name.c_str(), count);
+  }
+
+  // write the undo list and the predicted figures
+  std::vector<Change> changes;
+  for (const auto& swap : swaps)
+    if (swap.undone)
+      changes.push_back({"undo", "swap", after.instances[static_cast<size_t>(swap.instance)].name,
+                         after.masters[static_cast<size_t>(swap.newMaster)].name,
+                         after.masters[static_cast<size_t>(swap.oldMaster)].name});
+  writeChanges(options.text("out"), changes);
+  bool pass = true;
+  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
+    const std::string& name = after.scenes[sceneIndex].name;
+    SceneFigures figures = figuresOf(*model.scenes[sceneIndex], startReference[sceneIndex]);
+    bool scenePass = !beyondLimit(figures, startReference[sceneIndex], beforeReference[sceneIndex], noiseOf(name)) &&
+                     figures.newHold == 0 &&
+                     figures.newSlew == 0 && figures.newCap == 0;
+    pass = pass && scenePass;
+    std::printf("%s\t%s\t%s\t%d\t%d\t%d\n", name.c_str(), formatNumber(figures.wns).c_str(),
+                formatNumber(figures.tns).c_str(), figures.newHold, figures.newSlew, figures.newCap);
+  }
+  std::printf("review: %zu of %zu swaps undone, predicted %s\n", changes.size(), swaps.size(), pass ? "pass" : "fail");
+  return pass ? ExitPass : ExitFail;
+}
+
+} // namespace chinook

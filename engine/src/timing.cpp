@@ -1,0 +1,1048 @@
+// Delta timing of one scene
+#include "chinook/timing.h"
+
+#include <algorithm>
+#include <unordered_map>
+
+namespace chinook {
+
+namespace {
+
+constexpr double tiny = 1e-6;
+
+double sanitize(double value) { return present(value) ? value : 0.0; }
+
+// Input arrival that launches output transition of an arc in a view
+double inputArrival(const double* input, int view, int transition, Sense sense, int edge) {
+  if (edge == 1)
+    return input[view * 2 + Rise];
+  if (edge == 2)
+    return input[view * 2 + Fall];
+  switch (sense) {
+  case Sense::Positive:
+    return input[view * 2 + transition];
+  case Sense::Negative:
+    return input[view * 2 + 1 - transition];
+  default: {
+    double rise = input[view * 2 + Rise];
+    double fall = input[view * 2 + Fall];
+    if (!present(rise))
+      return fall;
+    if (!present(fall))
+      return rise;
+    return view == Late ? std::max(rise, fall) : std::min(rise, fall);
+  }
+  }
+}
+
+} // namespace
+
+void TrialResult::merge(const TrialResult& other) {
+  ok = ok && other.ok;
+  use = std::max(use, other.use);
+  gain = std::max(gain, other.gain);
+  holdGain = std::max(holdGain, other.holdGain);
+  reached += other.reached;
+  if (other.margin < margin) {
+    margin = other.margin;
+    kind = other.kind;
+    pin = other.pin;
+  }
+}
+
+void Scratch::prepare(size_t pins, size_t instances) {
+  if (stamp.size() == pins && masterStamp.size() == instances)
+    return;
+  epoch = 0;
+  stamp.assign(pins, 0);
+  queued.assign(pins, 0);
+  masterStamp.assign(instances, 0);
+  master.assign(instances, -1);
+  arrival.assign(pins * 4, 0.0);
+  slew.assign(pins * 2, 0.0);
+  load.assign(pins, 0.0);
+  holdLoad.assign(pins, 0.0);
+  shift.assign(pins * 4, 0.0);
+}
+
+SceneTiming::SceneTiming(const Design& design, size_t scene, const Design* start)
+    : design(design), scene(scene), corner(design.scenes[scene].cornerIndex),
+      data(design.sceneData[scene]), pinCount(design.pins.size()) {
+  derate[Late] = data.cellDerate[Late];
+  derate[Early] = data.cellDerate[Early];
+
+  // copy the exported values
+  baseArrival.assign(pinCount * 4, missing);
+  baseSlew.assign(pinCount * 2, missing);
+  baseLoad.assign(pinCount, missing);
+  for (size_t pin = 0; pin < pinCount; ++pin) {
+    for (size_t index = 0; index < 4; ++index)
+      baseArrival[pin * 4 + index] = data.arrival[index][pin];
+    baseSlew[pin * 2 + Rise] = data.slew[Rise][pin];
+    baseSlew[pin * 2 + Fall] = data.slew[Fall][pin];
+    baseLoad[pin] = data.load[pin];
+  }
+
+  // estimate loads that the export left out
+  for (const auto& net : design.nets) {
+    if (net.driver < 0 || present(baseLoad[static_cast<size_t>(net.driver)]))
+      continue;
+    double total = net.wireCap;
+    for (int sink : net.sinks) {
+      const Pin& pin = design.pins[static_cast<size_t>(sink)];
+      if (pin.instance >= 0)
+        total += design.pinCap(design.instances[static_cast<size_t>(pin.instance)].master, pin.libraryPin, corner);
+      else
+        total += pin.cap;
+    }
+    baseLoad[static_cast<size_t>(net.driver)] = total;
+  }
+
+  arrival = baseArrival;
+  slew = baseSlew;
+  load = baseLoad;
+  holdLoad = baseLoad;
+  committedMaster.resize(design.instances.size());
+  for (size_t index = 0; index < design.instances.size(); ++index)
+    committedMaster[index] = design.instances[index].master;
+  shift.assign(pinCount * 4, 0.0);
+
+  // take limits from the limits table, else from the timing table
+  slewLimit = data.maxSlew;
+  capLimit = data.maxCap;
+  for (const auto& limit : data.limits) {
+    size_t pin = static_cast<size_t>(limit.pin);
+    if (limit.kind == LimitKind::Slew)
+      slewLimit[pin] = present(slewLimit[pin]) ? std::min(slewLimit[pin], limit.limit) : limit.limit;
+    else if (limit.kind == LimitKind::Cap)
+      capLimit[pin] = present(capLimit[pin]) ? std::min(capLimit[pin], limit.limit) : limit.limit;
+  }
+
+  // derive wire resistance and capacitance per um from every routed net
+  double totalLength = 0.0, totalResistance = 0.0, totalCapacitance = 0.0;
+  for (const auto& net : design.nets) {
+    double low[2] = {infinity, infinity}, high[2] = {-infinity, -infinity};
+    std::vector<int> members = net.sinks;
+    if (net.driver >= 0)
+      members.push_back(net.driver);
+    for (int member : members) {
+      const Pin& pin = design.pins[static_cast<size_t>(member)];
+      if (!present(pin.x) || !present(pin.y))
+        continue;
+      low[0] = std::min(low[0], pin.x);
+      high[0] = std::max(high[0], pin.x);
+      low[1] = std::min(low[1], pin.y);
+      high[1] = std::max(high[1], pin.y);
+    }
+    double length = std::isfinite(low[0]) ? (high[0] - low[0]) + (high[1] - low[1]) : 0.0;
+    if (length <= 0.0)
+      continue;
+    totalLength += length;
+    totalResistance += net.wireRes;
+    totalCapacitance += net.wireCap;
+  }
+  if (totalLength > 0.0) {
+    resistancePerUm = totalResistance / totalLength;
+    capacitancePerUm = totalCapacitance / totalLength;
+  }
+
+  buildGraph();
+  computeLevels();
+  computeTargets(start);
+}
+
+int SceneTiming::masterNow(int pin) const {
+  int owner = design.pins[static_cast<size_t>(pin)].instance;
+  return owner >= 0 ? committedMaster[static_cast<size_t>(owner)] : -1;
+}
+
+double SceneTiming::limitFor(int pin, int master, bool cap) const {
+  double exported = cap ? capLimit[static_cast<size_t>(pin)] : slewLimit[static_cast<size_t>(pin)];
+  const Pin& info = design.pins[static_cast<size_t>(pin)];
+  if (info.instance < 0 || master < 0)
+    return exported;
+  int baseMaster = design.instances[static_cast<size_t>(info.instance)].master;
+  if (master == baseMaster)
+    return exported;
+  const LibertyCell* oldCell = design.cellOf(baseMaster, corner);
+  const LibertyCell* newCell = design.cellOf(master, corner);
+  const LibertyPin* oldPin = oldCell ? oldCell->findPin(info.libraryPin) : nullptr;
+  const LibertyPin* newPin = newCell ? newCell->findPin(info.libraryPin) : nullptr;
+  double oldLimit = oldPin ? (cap ? oldPin->maxCapacitance : oldPin->maxTransition) : -1.0;
+  double newLimit = newPin ? (cap ? newPin->maxCapacitance : newPin->maxTransition) : -1.0;
+  if (newLimit <= 0.0)
+    return exported;
+  if (!present(exported) || (oldLimit > 0.0 && std::abs(exported - oldLimit) < 1e-6))
+    return newLimit;
+  return std::min(exported, newLimit);
+}
+
+int SceneTiming::inputPinOf(int instance) const {
+  for (int pin : design.instances[static_cast<size_t>(instance)].pins)
+    if (!design.pins[static_cast<size_t>(pin)].output)
+      return pin;
+  return -1;
+}
+
+double SceneTiming::directWire(int from, int to, double sinkCap) const {
+  // Elmore delay of a straight wire between the two pins, ohm times fF in ps
+  const Pin& source = design.pins[static_cast<size_t>(from)];
+  const Pin& sink = design.pins[static_cast<size_t>(to)];
+  if (!present(source.x) || !present(source.y) || !present(sink.x) || !present(sink.y))
+    return 0.0;
+  double length = std::abs(source.x - sink.x) + std::abs(source.y - sink.y);
+  double resistance = resistancePerUm * length;
+  double capacitance = capacitancePerUm * length;
+  return resistance * (capacitance / 2.0 + sinkCap) * 1e-3 * data.netDerate[Early];
+}
+
+void SceneTiming::tables(const LibertyCell* cell, const Arc& arc, const double* inputSlew,
+                         double outputLoad, double* result, bool& found) const {
+  found = false;
+  result[0] = result[1] = result[4] = result[5] = -infinity;
+  result[2] = result[3] = infinity;
+  if (cell) {
+    int from = design.pins[static_cast<size_t>(arc.from)].libraryPin;
+    int to = design.pins[static_cast<size_t>(arc.to)].libraryPin;
+    double slewRise = sanitize(inputSlew[Rise]);
+    double slewFall = sanitize(inputSlew[Fall]);
+    double loadValue = sanitize(outputLoad);
+
+    // Match the exported arc's sense where the library splits one pin pair by sense (XOR). The
+    // unconditional non-unate groups count too, because some flavors have them and others not.
+    auto timingArc = [&](const LibertyArc& libraryArc) {
+      return libraryArc.from == from && libraryArc.to == to &&
+             (libraryArc.kind == ArcKind::Combinational || libraryArc.kind == ArcKind::RisingEdge ||
+              libraryArc.kind == ArcKind::FallingEdge);
+    };
+    bool senseSplit = false;
+    for (const auto& libraryArc : cell->arcs)
+      senseSplit = senseSplit || (timingArc(libraryArc) && libraryArc.sense == arc.sense);
+    for (const auto& libraryArc : cell->arcs) {
+      if (!timingArc(libraryArc) ||
+          (senseSplit && libraryArc.sense != arc.sense && libraryArc.sense != Sense::NonUnate))
+        continue;
+      for (int transition : {Rise, Fall}) {
+        const LookupTable& delayTable = transition == Rise ? libraryArc.cellRise : libraryArc.cellFall;
+        const LookupTable& slewTable = transition == Rise ? libraryArc.riseTransition : libraryArc.fallTransition;
+        if (delayTable.empty())
+          continue;
+        double inputValue;
+        if (libraryArc.kind == ArcKind::RisingEdge)
+          inputValue = slewRise;
+        else if (libraryArc.kind == ArcKind::FallingEdge)
+          inputValue = slewFall;
+        else if (libraryArc.sense == Sense::Positive)
+          inputValue = transition == Rise ? slewRise : slewFall;
+        else if (libraryArc.sense == Sense::Negative)
+          inputValue = transition == Rise ? slewFall : slewRise;
+        else
+          inputValue = std::max(slewRise, slewFall);
+        double delay = delayTable.lookup(inputValue, loadValue);
+        result[transition] = std::max(result[transition], delay);
+        result[2 + transition] = std::min(result[2 + transition], delay);
+        if (!slewTable.empty())
+          result[4 + transition] = std::max(result[4 + transition], slewTable.lookup(inputValue, loadValue));
+        found = true;
+      }
+    }
+  }
+  for (int index = 0; index < 6; ++index)
+    if (!std::isfinite(result[index]))
+      result[index] = 0.0;
+}
+
+void SceneTiming::constraintShift(const LibertyCell* cell, const LibertyCell* baseCell, int pin,
+                                  int clockPin, const double* pinSlew, const double* clockSlew,
+                                  double* result) const {
+  // setup and hold times now, less those of the exported master at the exported slews
+  auto constraint = [&](const LibertyCell* which, ArcKind kind, int transition, const double* dataSlew,
+                        const double* relatedSlew) {
+    double worst = -infinity;
+    if (!which)
+      return 0.0;
+    int to = design.pins[static_cast<size_t>(pin)].libraryPin;
+    int from = design.pins[static_cast<size_t>(clockPin)].libraryPin;
+    double clock = std::max(sanitize(relatedSlew[Rise]), sanitize(relatedSlew[Fall]));
+    for (const auto& arc : which->arcs) {
+      if (arc.kind != kind || arc.to != to || arc.from != from)
+        continue;
+      const LookupTable& table = transition == Rise ? arc.riseConstraint : arc.fallConstraint;
+      if (!table.empty())
+        worst = std::max(worst, table.lookup(sanitize(dataSlew[transition]), 0.0, clock));
+    }
+    return std::isfinite(worst) ? worst : 0.0;
+  };
+  const double* basePin = &baseSlew[static_cast<size_t>(pin) * 2];
+  const double* baseClock = &baseSlew[static_cast<size_t>(clockPin) * 2];
+  for (int transition : {Rise, Fall}) {
+    result[Late * 2 + transition] = -(constraint(cell, ArcKind::Setup, transition, pinSlew, clockSlew) -
+                                      constraint(baseCell, ArcKind::Setup, transition, basePin, baseClock));
+    result[Early * 2 + transition] = constraint(cell, ArcKind::Hold, transition, pinSlew, clockSlew) -
+                                     constraint(baseCell, ArcKind::Hold, transition, basePin, baseClock);
+  }
+}
+
+void SceneTiming::buildGraph() {
+  driver.assign(pinCount, -1);
+  for (const auto& net : design.nets)
+    for (int sink : net.sinks)
+      driver[static_cast<size_t>(sink)] = net.driver;
+
+  // find data pins with setup or hold checks, and their clock pins
+  constraintClock.assign(pinCount, -1);
+  for (const auto& instance : design.instances) {
+    const LibertyCell* cell = design.cellOf(instance.master, corner);
+    if (!cell)
+      continue;
+    for (const auto& libraryArc : cell->arcs) {
+      if (libraryArc.kind != ArcKind::Setup && libraryArc.kind != ArcKind::Hold)
+        continue;
+      int dataPin = -1, clockPin = -1;
+      for (int pin : instance.pins) {
+        int name = design.pins[static_cast<size_t>(pin)].libraryPin;
+        if (name == libraryArc.to)
+          dataPin = pin;
+        if (name == libraryArc.from)
+          clockPin = pin;
+      }
+      if (dataPin >= 0 && clockPin >= 0)
+        constraintClock[static_cast<size_t>(dataPin)] = clockPin;
+    }
+  }
+
+  arcs.reserve(data.arcs.size());
+  for (const auto& record : data.arcs) {
+    Arc arc;
+    arc.instance = record.instance;
+    arc.from = record.from;
+    arc.to = record.to;
+    arc.sense = record.sense;
+    for (int index = 0; index < 4; ++index)
+      arc.delay[index] = record.delay[index];
+    const LibertyCell* cell = design.cellOf(design.instances[static_cast<size_t>(arc.instance)].master, corner);
+    if (cell) {
+      int from = design.pins[static_cast<size_t>(arc.from)].libraryPin;
+      int to = design.pins[static_cast<size_t>(arc.to)].libraryPin;
+      for (const auto& libraryArc : cell->arcs)
+        if (libraryArc.from == from && libraryArc.to == to) {
+          if (libraryArc.kind == ArcKind::RisingEdge)
+            arc.edge = 1;
+          else if (libraryArc.kind == ArcKind::FallingEdge)
+            arc.edge = 2;
+        }
+    }
+    tables(cell, arc, &baseSlew[static_cast<size_t>(arc.from) * 2], baseLoad[static_cast<size_t>(arc.to)],
+           arc.table, arc.matched);
+    arcs.push_back(arc);
+  }
+
+  // index arcs by their pins
+  inStart.assign(pinCount + 1, 0);
+  outStart.assign(pinCount + 1, 0);
+  for (const auto& arc : arcs) {
+    ++inStart[static_cast<size_t>(arc.to) + 1];
+    ++outStart[static_cast<size_t>(arc.from) + 1];
+  }
+  for (size_t pin = 0; pin < pinCount; ++pin) {
+    inStart[pin + 1] += inStart[pin];
+    outStart[pin + 1] += outStart[pin];
+  }
+  inIndex.assign(arcs.size(), 0);
+  outIndex.assign(arcs.size(), 0);
+  std::vector<int> inFill(inStart.begin(), inStart.end() - 1);
+  std::vector<int> outFill(outStart.begin(), outStart.end() - 1);
+  for (size_t index = 0; index < arcs.size(); ++index) {
+    inIndex[static_cast<size_t>(inFill[static_cast<size_t>(arcs[index].to)]++)] = static_cast<int>(index);
+    outIndex[static_cast<size_t>(outFill[static_cast<size_t>(arcs[index].from)]++)] = static_cast<int>(index);
+  }
+
+  // Anchor every recomputed arrival and slew to the exported value. Only the difference between
+  // two table lookups is added, so the model's own error against the timer cancels.
+  anchorArrival.assign(pinCount * 4, missing);
+  anchorSlew.assign(pinCount * 2, missing);
+  for (size_t pin = 0; pin < pinCount; ++pin) {
+    if (inStart[pin] == inStart[pin + 1])
+      continue;
+    double best[4] = {-infinity, -infinity, infinity, infinity};
+    double worstSlew[2] = {-infinity, -infinity};
+    for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+      const double* input = &baseArrival[static_cast<size_t>(arc.from) * 4];
+      for (int view : {Late, Early})
+        for (int transition : {Rise, Fall}) {
+          double value = inputArrival(input, view, transition, arc.sense, arc.edge);
+          if (!present(value))
+            continue;
+          value += arc.delay[view * 2 + transition];
+          double& slot = best[view * 2 + transition];
+          slot = view == Late ? std::max(slot, value) : std::min(slot, value);
+        }
+      if (arc.matched)
+        for (int transition : {Rise, Fall})
+          worstSlew[transition] = std::max(worstSlew[transition], arc.table[4 + transition]);
+    }
+    for (int index = 0; index < 4; ++index)
+      if (std::isfinite(best[index]))
+        anchorArrival[pin * 4 + static_cast<size_t>(index)] = best[index];
+    for (int transition : {Rise, Fall})
+      if (std::isfinite(worstSlew[transition]))
+        anchorSlew[pin * 2 + static_cast<size_t>(transition)] = worstSlew[transition];
+  }
+}
+
+void SceneTiming::computeLevels() {
+  std::vector<int> indegree(pinCount, 0);
+  for (const auto& arc : arcs)
+    ++indegree[static_cast<size_t>(arc.to)];
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    if (driver[pin] >= 0)
+      ++indegree[pin];
+  level.assign(pinCount, 0);
+  std::vector<char> done(pinCount, 0);
+  std::vector<int> ready;
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    if (indegree[pin] == 0)
+      ready.push_back(static_cast<int>(pin));
+  size_t processed = 0;
+  size_t scan = 0;
+  while (processed < pinCount) {
+    if (ready.empty()) {
+      // break a loop at the first pin left
+      while (done[scan])
+        ++scan;
+      indegree[scan] = 0;
+      ready.push_back(static_cast<int>(scan));
+    }
+    int pin = ready.back();
+    ready.pop_back();
+    if (done[static_cast<size_t>(pin)])
+      continue;
+    done[static_cast<size_t>(pin)] = 1;
+    ++processed;
+    auto visit = [&](int next) {
+      size_t index = static_cast<size_t>(next);
+      if (done[index])
+        return;
+      level[index] = std::max(level[index], level[static_cast<size_t>(pin)] + 1);
+      if (--indegree[index] == 0)
+        ready.push_back(next);
+    };
+    for (int position = outStart[static_cast<size_t>(pin)]; position < outStart[static_cast<size_t>(pin) + 1]; ++position)
+      visit(arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])].to);
+    const Pin& info = design.pins[static_cast<size_t>(pin)];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == pin)
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
+        visit(sink);
+  }
+}
+
+void SceneTiming::computeTargets(const Design* start) {
+  // set the target slack of every endpoint record
+  std::unordered_map<std::string, double> startSlack[2];
+  const Design* reference = start ? start : &design;
+  const SceneData* referenceData = nullptr;
+  for (size_t index = 0; index < reference->scenes.size(); ++index)
+    if (reference->scenes[index].name == design.scenes[scene].name)
+      referenceData = &reference->sceneData[index];
+  if (!referenceData)
+    throw InputError(joinPath(reference->folder, "manifest.tsv"), "scene " + design.scenes[scene].name,
+                     "missing from the start export");
+  for (const auto& endpoint : referenceData->endpoints) {
+    int view = isLateCheck(endpoint.check) ? Late : Early;
+    const std::string& name = reference->pins[static_cast<size_t>(endpoint.pin)].name;
+    auto [entry, inserted] = startSlack[view].emplace(name, endpoint.slack);
+    if (!inserted)
+      entry->second = std::min(entry->second, endpoint.slack);
+  }
+
+  endpointViews.assign(pinCount, 0);
+  for (const auto& endpoint : data.endpoints)
+    endpointViews[static_cast<size_t>(endpoint.pin)] |= isLateCheck(endpoint.check) ? 1 : 2;
+
+  std::vector<double> endpointRequired(pinCount * 4, missing);
+  endpointTarget.assign(data.endpoints.size(), 0.0);
+  for (size_t index = 0; index < data.endpoints.size(); ++index) {
+    const auto& endpoint = data.endpoints[index];
+    int view = isLateCheck(endpoint.check) ? Late : Early;
+    size_t pin = static_cast<size_t>(endpoint.pin);
+    auto found = startSlack[view].find(design.pins[pin].name);
+    double startValue = found != startSlack[view].end() ? found->second : endpoint.slack;
+    endpointTarget[index] = std::min(0.0, startValue);
+    double relax = std::max(0.0, -startValue);
+    for (int transition : {Rise, Fall}) {
+      size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
+      double required = data.required[static_cast<size_t>(view * 2 + transition)][pin];
+      if (!present(required)) {
+        double arrivalValue = baseArrival[slot];
+        if (!present(arrivalValue))
+          continue;
+        required = view == Late ? arrivalValue + endpoint.slack : arrivalValue - endpoint.slack;
+      }
+      double value = view == Late ? required + relax : required - relax;
+      double& entry = endpointRequired[slot];
+      if (!present(entry))
+        entry = value;
+      else
+        entry = view == Late ? std::min(entry, value) : std::max(entry, value);
+    }
+  }
+
+  // propagate backward from the endpoints, highest level first
+  target.assign(pinCount * 4, 0.0);
+  for (size_t slot = 0; slot < pinCount * 4; ++slot) {
+    bool late = (slot % 4) < 2;
+    target[slot] = present(endpointRequired[slot]) ? endpointRequired[slot] : (late ? infinity : -infinity);
+  }
+  std::vector<int> order(pinCount);
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    order[pin] = static_cast<int>(pin);
+  std::sort(order.begin(), order.end(), [this](int left, int right) {
+    return level[static_cast<size_t>(left)] > level[static_cast<size_t>(right)];
+  });
+  for (int pinValue : order) {
+    size_t pin = static_cast<size_t>(pinValue);
+    double* own = &target[pin * 4];
+    auto tighten = [own](int slot, double value) {
+      if (slot < 2)
+        own[slot] = std::min(own[slot], value);
+      else
+        own[slot] = std::max(own[slot], value);
+    };
+    for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])];
+      const double* next = &target[static_cast<size_t>(arc.to) * 4];
+      for (int view : {Late, Early})
+        for (int output : {Rise, Fall}) {
+          double value = next[view * 2 + output];
+          if (!std::isfinite(value))
+            continue;
+          value -= arc.delay[view * 2 + output];
+          if (arc.edge == 1) {
+            tighten(view * 2 + Rise, value);
+          } else if (arc.edge == 2) {
+            tighten(view * 2 + Fall, value);
+          } else if (arc.sense == Sense::Positive) {
+            tighten(view * 2 + output, value);
+          } else if (arc.sense == Sense::Negative) {
+            tighten(view * 2 + 1 - output, value);
+          } else {
+            tighten(view * 2 + Rise, value);
+            tighten(view * 2 + Fall, value);
+          }
+        }
+    }
+    const Pin& info = design.pins[pin];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == pinValue) {
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks) {
+        const double* next = &target[static_cast<size_t>(sink) * 4];
+        for (int slot = 0; slot < 4; ++slot) {
+          if (!std::isfinite(next[slot]))
+            continue;
+          tighten(slot, next[slot] - wireDelay(sink, slot));
+        }
+      }
+    }
+  }
+
+  // keep only requirements that the timer also sees
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    for (size_t slot = 0; slot < 4; ++slot) {
+      double required = data.required[slot][pin];
+      double& value = target[pin * 4 + slot];
+      if (!present(required))
+        value = missing;
+      else if (!std::isfinite(value))
+        value = required;
+    }
+}
+
+double SceneTiming::wireDelay(int sink, int index) const {
+  int source = driver[static_cast<size_t>(sink)];
+  if (source < 0)
+    return 0.0;
+  double to = baseArrival[static_cast<size_t>(sink) * 4 + static_cast<size_t>(index)];
+  double from = baseArrival[static_cast<size_t>(source) * 4 + static_cast<size_t>(index)];
+  return present(to) && present(from) ? to - from : 0.0;
+}
+
+std::vector<int> SceneTiming::inArcs(int pin) const {
+  return std::vector<int>(inIndex.begin() + inStart[static_cast<size_t>(pin)],
+                          inIndex.begin() + inStart[static_cast<size_t>(pin) + 1]);
+}
+
+std::vector<int> SceneTiming::outArcs(int pin) const {
+  return std::vector<int>(outIndex.begin() + outStart[static_cast<size_t>(pin)],
+                          outIndex.begin() + outStart[static_cast<size_t>(pin) + 1]);
+}
+
+double SceneTiming::setupBudget(int pinValue) const {
+  size_t pin = static_cast<size_t>(pinValue);
+  double budget = infinity;
+  for (size_t transition : {0, 1}) {
+    size_t slot = pin * 4 + Late * 2 + transition;
+    if (present(target[slot]) && present(arrival[slot]))
+      budget = std::min(budget, target[slot] + shift[slot] - arrival[slot]);
+  }
+  return budget;
+}
+
+double SceneTiming::holdBudget(int pinValue) const {
+  size_t pin = static_cast<size_t>(pinValue);
+  double budget = infinity;
+  for (size_t transition : {0, 1}) {
+    size_t slot = pin * 4 + Early * 2 + transition;
+    if (present(target[slot]) && present(arrival[slot]))
+      budget = std::min(budget, arrival[slot] - target[slot] - shift[slot]);
+  }
+  return budget;
+}
+
+double SceneTiming::endpointSlack(int index) const {
+  const auto& endpoint = data.endpoints[static_cast<size_t>(index)];
+  int view = isLateCheck(endpoint.check) ? Late : Early;
+  size_t pin = static_cast<size_t>(endpoint.pin);
+  double now = infinity;
+  double before = infinity;
+  for (int transition : {Rise, Fall}) {
+    size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
+    double required = data.required[static_cast<size_t>(view * 2 + transition)][pin];
+    if (!present(required) || !present(arrival[slot]) || !present(baseArrival[slot]))
+      continue;
+    if (view == Late) {
+      now = std::min(now, required + shift[slot] - arrival[slot]);
+      before = std::min(before, required - baseArrival[slot]);
+    } else {
+      now = std::min(now, arrival[slot] - required - shift[slot]);
+      before = std::min(before, baseArrival[slot] - required);
+    }
+  }
+  if (!std::isfinite(now) || !std::isfinite(before)) {
+    // move by the arrival change alone where no required time was exported
+    double change = 0.0;
+    for (int transition : {Rise, Fall}) {
+      size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
+      if (present(arrival[slot]) && present(baseArrival[slot]))
+        change = view == Late ? std::max(change, arrival[slot] - shift[slot] - baseArrival[slot])
+                              : std::min(change, arrival[slot] - shift[slot] - baseArrival[slot]);
+    }
+    return view == Late ? endpoint.slack - change : endpoint.slack + change;
+  }
+  return endpoint.slack + (now - before);
+}
+
+double SceneTiming::limitValue(int index) const {
+  const auto& limit = data.limits[static_cast<size_t>(index)];
+  size_t pin = static_cast<size_t>(limit.pin);
+  if (limit.kind == LimitKind::Slew) {
+    double now = -infinity, before = -infinity;
+    for (size_t transition : {0, 1}) {
+      if (present(slew[pin * 2 + transition]))
+        now = std::max(now, slew[pin * 2 + transition]);
+      if (present(baseSlew[pin * 2 + transition]))
+        before = std::max(before, baseSlew[pin * 2 + transition]);
+    }
+    return std::isfinite(now) && std::isfinite(before) ? limit.value + now - before : limit.value;
+  }
+  if (limit.kind == LimitKind::Cap && present(load[pin]) && present(baseLoad[pin]))
+    return limit.value + load[pin] - baseLoad[pin];
+  return limit.value;
+}
+
+double SceneTiming::limitSlack(int index) const {
+  const auto& limit = data.limits[static_cast<size_t>(index)];
+  double moved = 0.0;
+  if (limit.kind != LimitKind::Fanout) {
+    bool cap = limit.kind == LimitKind::Cap;
+    double before = cap ? capLimit[static_cast<size_t>(limit.pin)] : slewLimit[static_cast<size_t>(limit.pin)];
+    double now = limitFor(limit.pin, masterNow(limit.pin), cap);
+    if (present(before) && present(now))
+      moved = now - before;
+  }
+  return limit.slack + moved - (limitValue(index) - limit.value);
+}
+
+TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vector<int>& masters,
+                                  Scratch& scratch, const Guard& guard, double threshold) const {
+  TrialResult result;
+  scratch.prepare(pinCount, design.instances.size());
+  if (++scratch.epoch == 0) {
+    std::fill(scratch.stamp.begin(), scratch.stamp.end(), 0);
+    std::fill(scratch.queued.begin(), scratch.queued.end(), 0);
+    std::fill(scratch.masterStamp.begin(), scratch.masterStamp.end(), 0);
+    scratch.epoch = 1;
+  }
+  uint32_t epoch = scratch.epoch;
+  scratch.touched.clear();
+  while (!scratch.queue.empty())
+    scratch.queue.pop();
+
+  scratch.edits = edits;
+  for (const auto& edit : edits) {
+    scratch.masterStamp[static_cast<size_t>(edit.instance)] = epoch;
+    scratch.master[static_cast<size_t>(edit.instance)] = edit.master;
+  }
+  auto masterOf = [&](int instance) {
+    size_t index = static_cast<size_t>(instance);
+    return scratch.masterStamp[index] == epoch ? scratch.master[index] : masters[index];
+  };
+  auto touch = [&](size_t pin) {
+    if (scratch.stamp[pin] == epoch)
+      return;
+    scratch.stamp[pin] = epoch;
+    for (size_t index = 0; index < 4; ++index) {
+      scratch.arrival[pin * 4 + index] = arrival[pin * 4 + index];
+      scratch.shift[pin * 4 + index] = shift[pin * 4 + index];
+    }
+    scratch.slew[pin * 2] = slew[pin * 2];
+    scratch.slew[pin * 2 + 1] = slew[pin * 2 + 1];
+    scratch.load[pin] = load[pin];
+    scratch.holdLoad[pin] = holdLoad[pin];
+    scratch.touched.push_back(static_cast<int>(pin));
+  };
+  auto push = [&](int pin) {
+    size_t index = static_cast<size_t>(pin);
+    if (scratch.queued[index] == epoch)
+      return;
+    scratch.queued[index] = epoch;
+    scratch.queue.push({level[index], pin});
+  };
+  auto arrivalAt = [&](size_t pin) {
+    return scratch.stamp[pin] == epoch ? &scratch.arrival[pin * 4] : &arrival[pin * 4];
+  };
+  auto slewAt = [&](size_t pin) {
+    return scratch.stamp[pin] == epoch ? &scratch.slew[pin * 2] : &slew[pin * 2];
+  };
+
+  // find the driver of a pin with removed buffers bypassed
+  auto sourceOf = [&](size_t pin) {
+    int source = driver[pin];
+    for (size_t step = 0; source >= 0 && step < 64; ++step) {
+      int owner = design.pins[static_cast<size_t>(source)].instance;
+      if (owner < 0 || masterOf(owner) != removedMaster)
+        break;
+      int input = inputPinOf(owner);
+      source = input >= 0 ? driver[static_cast<size_t>(input)] : -1;
+    }
+    return source;
+  };
+
+  // seed the edited instances and the drivers of their inputs
+  for (const auto& edit : edits) {
+    const Instance& instance = design.instances[static_cast<size_t>(edit.instance)];
+    int oldMaster = masters[static_cast<size_t>(edit.instance)];
+    for (int pinValue : instance.pins) {
+      size_t pin = static_cast<size_t>(pinValue);
+      const Pin& info = design.pins[pin];
+      if (info.output) {
+        push(pinValue);
+        continue;
+      }
+      double change = design.pinCap(edit.master, info.libraryPin, corner) -
+                      design.pinCap(oldMaster, info.libraryPin, corner);
+      double holdChange = change;
+      if (edit.master == removedMaster) {
+        // the driver takes over the buffer's output net, wire and loads
+        for (int other : instance.pins)
+          if (design.pins[static_cast<size_t>(other)].output)
+            change += load[static_cast<size_t>(other)];
+      }
+      int source = sourceOf(pin);
+      if (source >= 0 && change != 0.0) {
+        touch(static_cast<size_t>(source));
+        scratch.load[static_cast<size_t>(source)] += change;
+        scratch.holdLoad[static_cast<size_t>(source)] += holdChange;
+        push(source);
+      }
+
+      if (constraintClock[pin] >= 0)
+        push(pinValue);
+    }
+  }
+
+  // hold sees a removed buffer's driver with the direct wire to every merged load
+  for (const auto& edit : edits) {
+    if (edit.master != removedMaster)
+      continue;
+    int input = inputPinOf(edit.instance);
+    int source = input >= 0 ? sourceOf(static_cast<size_t>(input)) : -1;
+    if (source < 0)
+      continue;
+    const Pin& sourcePin = design.pins[static_cast<size_t>(source)];
+    if (sourcePin.net < 0)
+      continue;
+    double pinTotal = 0.0;
+    double low[2] = {infinity, infinity}, high[2] = {-infinity, -infinity};
+    auto extend = [&](const Pin& pin) {
+      if (!present(pin.x) || !present(pin.y))
+        return;
+      low[0] = std::min(low[0], pin.x);
+      high[0] = std::max(high[0], pin.x);
+      low[1] = std::min(low[1], pin.y);
+      high[1] = std::max(high[1], pin.y);
+    };
+    extend(sourcePin);
+    std::vector<int> nets = {sourcePin.net};
+    for (size_t position = 0; position < nets.size() && position < 64; ++position) {
+      for (int sink : design.nets[static_cast<size_t>(nets[position])].sinks) {
+        const Pin& pin = design.pins[static_cast<size_t>(sink)];
+        if (pin.instance >= 0 && masterOf(pin.instance) == removedMaster) {
+          for (int other : design.instances[static_cast<size_t>(pin.instance)].pins)
+            if (design.pins[static_cast<size_t>(other)].output && design.pins[static_cast<size_t>(other)].net >= 0)
+              nets.push_back(design.pins[static_cast<size_t>(other)].net);
+          continue;
+        }
+        pinTotal += pin.instance >= 0 ? design.pinCap(masterOf(pin.instance), pin.libraryPin, corner) : pin.cap;
+        extend(pin);
+      }
+    }
+    double wire = std::isfinite(low[0]) ? capacitancePerUm * ((high[0] - low[0]) + (high[1] - low[1])) : 0.0;
+    touch(static_cast<size_t>(source));
+    scratch.holdLoad[static_cast<size_t>(source)] = std::min(pinTotal + wire, scratch.load[static_cast<size_t>(source)]);
+    push(source);
+  }
+
+  double slewFactor = 1.0 - guard.slewMargin / 100.0;
+  double capFactor = 1.0 - guard.capMargin / 100.0;
+  auto block = [&](BlockKind kind, int pin, double margin) {
+    result.ok = false;
+    if (margin < result.margin) {
+      result.margin = margin;
+      result.kind = kind;
+      result.pin = pin;
+    }
+  };
+
+  while (!scratch.queue.empty()) {
+    int pinValue = scratch.queue.top().second;
+    scratch.queue.pop();
+    size_t pin = static_cast<size_t>(pinValue);
+    touch(pin);
+    ++result.reached;
+    double* newArrival = &scratch.arrival[pin * 4];
+    double* newSlew = &scratch.slew[pin * 2];
+
+    int owner = design.pins[pin].instance;
+    bool removed = owner >= 0 && masterOf(owner) == removedMaster;
+    int removedSource = driver[pin] >= 0 ? design.pins[static_cast<size_t>(driver[pin])].instance : -1;
+    bool afterRemoved = removedSource >= 0 && masterOf(removedSource) == removedMaster;
+
+    if (removed && design.pins[pin].output) {
+      // pass the input of a removed buffer through
+      int input = inputPinOf(owner);
+      if (input >= 0) {
+        const double* inputArrival = arrivalAt(static_cast<size_t>(input));
+        const double* inputSlew = slewAt(static_cast<size_t>(input));
+        for (size_t slot = 0; slot < 4; ++slot)
+          newArrival[slot] = inputArrival[slot];
+        newSlew[0] = inputSlew[0];
+        newSlew[1] = inputSlew[1];
+      }
+    } else if (afterRemoved) {
+      // Time a load of a removed buffer on the sum of both wires for setup and on the direct wire
+      // for hold. The sum overstates delay, so it would hide hold loss.
+      size_t source = static_cast<size_t>(driver[pin]);
+      int input = inputPinOf(removedSource);
+      int merged = sourceOf(pin);
+      if (input >= 0) {
+        const double* inputArrival = arrivalAt(static_cast<size_t>(input));
+        const double* inputSlew = slewAt(static_cast<size_t>(input));
+        const double* mergedArrival = merged >= 0 ? arrivalAt(static_cast<size_t>(merged)) : nullptr;
+        double sinkCap = design.pins[pin].instance >= 0
+                             ? design.pinCap(masterOf(design.pins[pin].instance), design.pins[pin].libraryPin, corner)
+                             : design.pins[pin].cap;
+        double direct = merged >= 0 ? directWire(merged, pinValue, sinkCap) : 0.0;
+        for (size_t slot = 0; slot < 4; ++slot) {
+          double base = baseArrival[pin * 4 + slot];
+          double baseSource = baseArrival[source * 4 + slot];
+          if (!present(base) || !present(baseSource) || !present(inputArrival[slot]))
+            continue;
+          double summed = inputArrival[slot] + base - baseSource;
+          newArrival[slot] = summed;
+          if (slot >= 2 && mergedArrival && present(mergedArrival[slot]))
+            newArrival[slot] = std::min(summed, mergedArrival[slot] + direct);
+        }
+        for (size_t transition : {0, 1}) {
+          double base = baseSlew[pin * 2 + transition];
+          double baseSource = baseSlew[source * 2 + transition];
+          if (present(base) && present(baseSource) && present(inputSlew[transition]))
+            newSlew[transition] = inputSlew[transition] + base - baseSource;
+        }
+      }
+    } else if (inStart[pin] < inStart[pin + 1]) {
+      // recompute every arc into a cell output
+      const Pin& info = design.pins[pin];
+      const LibertyCell* cell = design.cellOf(masterOf(info.instance), corner);
+      double best[4] = {-infinity, -infinity, infinity, infinity};
+      double worstSlew[2] = {-infinity, -infinity};
+      double outputLoad = scratch.load[pin];
+      for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
+        const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+        size_t from = static_cast<size_t>(arc.from);
+        double values[6];
+        bool found = false;
+        tables(cell, arc, slewAt(from), outputLoad, values, found);
+        double lowLoad = scratch.holdLoad[pin];
+        if (found && present(lowLoad) && std::abs(lowLoad - outputLoad) > tiny) {
+          double early[6];
+          bool earlyFound = false;
+          tables(cell, arc, slewAt(from), lowLoad, early, earlyFound);
+          values[2] = early[2];
+          values[3] = early[3];
+        }
+        double delay[4];
+        for (int view : {Late, Early})
+          for (int transition : {Rise, Fall}) {
+            int slot = view * 2 + transition;
+            delay[slot] = arc.delay[slot];
+            if (arc.matched && found)
+              delay[slot] += derate[view] * (values[slot] - arc.table[slot]);
+          }
+        const double* input = arrivalAt(from);
+        for (int view : {Late, Early})
+          for (int transition : {Rise, Fall}) {
+            double value = inputArrival(input, view, transition, arc.sense, arc.edge);
+            if (!present(value))
+              continue;
+            value += delay[view * 2 + transition];
+            double& slot = best[view * 2 + transition];
+            slot = view == Late ? std::max(slot, value) : std::min(slot, value);
+          }
+        if (arc.matched && found)
+          for (int transition : {Rise, Fall})
+            worstSlew[transition] = std::max(worstSlew[transition], values[4 + transition]);
+      }
+      for (size_t slot = 0; slot < 4; ++slot) {
+        double base = baseArrival[pin * 4 + slot];
+        double anchor = anchorArrival[pin * 4 + slot];
+        if (present(base) && present(anchor) && std::isfinite(best[slot]))
+          newArrival[slot] = base + best[slot] - anchor;
+      }
+      for (size_t transition : {0, 1}) {
+        double base = baseSlew[pin * 2 + transition];
+        double anchor = anchorSlew[pin * 2 + transition];
+        if (present(base) && present(anchor) && std::isfinite(worstSlew[transition]))
+          newSlew[transition] = base + worstSlew[transition] - anchor;
+      }
+    } else if (driver[pin] >= 0) {
+      // follow the driver on a net sink, wire kept as extracted
+      size_t source = static_cast<size_t>(driver[pin]);
+      const double* sourceArrival = arrivalAt(source);
+      const double* sourceSlew = slewAt(source);
+      for (size_t slot = 0; slot < 4; ++slot) {
+        double base = baseArrival[pin * 4 + slot];
+        double baseSource = baseArrival[source * 4 + slot];
+        if (present(base) && present(baseSource) && present(sourceArrival[slot]))
+          newArrival[slot] = base + sourceArrival[slot] - baseSource;
+      }
+      for (size_t transition : {0, 1}) {
+        double base = baseSlew[pin * 2 + transition];
+        double baseSource = baseSlew[source * 2 + transition];
+        if (present(base) && present(baseSource) && present(sourceSlew[transition]))
+          newSlew[transition] = base + sourceSlew[transition] - baseSource;
+      }
+    }
+
+    // setup and hold times follow the data slew and the master
+    int clockPin = constraintClock[pin];
+    if (clockPin >= 0 && !removed) {
+      constraintShift(design.cellOf(masterOf(owner), corner),
+                      design.cellOf(design.instances[static_cast<size_t>(owner)].master, corner), pinValue,
+                      clockPin, newSlew, slewAt(static_cast<size_t>(clockPin)), &scratch.shift[pin * 4]);
+    }
+
+    // measure the change against the committed state
+    double change = 0.0;
+    for (size_t slot = 0; slot < 4; ++slot)
+      if (present(newArrival[slot]) && present(arrival[pin * 4 + slot]))
+        change = std::max(change, std::abs(newArrival[slot] - arrival[pin * 4 + slot]));
+    for (size_t transition : {0, 1})
+      if (present(newSlew[transition]) && present(slew[pin * 2 + transition]))
+        change = std::max(change, std::abs(newSlew[transition] - slew[pin * 2 + transition]));
+
+    // Always carry a removed buffer's pins forward and never judge them, because their loads
+    // now hang on the driver whatever the size of the change.
+    if (removed) {
+      change = infinity;
+    } else {
+      // check budgets and limits
+      const double* newShift = &scratch.shift[pin * 4];
+      bool judgeSetup = !guard.endpointsOnly || (endpointViews[pin] & 1);
+      bool judgeHold = !guard.endpointsOnly || (endpointViews[pin] & 2);
+      double slewLimitNow = limitFor(pinValue, owner >= 0 ? masterOf(owner) : -1, false);
+      for (size_t transition : {0, 1}) {
+        size_t late = Late * 2 + transition;
+        size_t early = Early * 2 + transition;
+        double lateTarget = target[pin * 4 + late];
+        if (present(lateTarget) && present(newArrival[late])) {
+          double before = lateTarget + shift[pin * 4 + late] - arrival[pin * 4 + late];
+          double after = lateTarget + newShift[late] - newArrival[late];
+          double loss = before - after;
+          if (loss > tiny) {
+            result.use = std::max(result.use, loss);
+            if (guard.enabled && judgeSetup && after < guard.setup)
+              block(BlockKind::Setup, pinValue, after - guard.setup);
+          } else {
+            result.gain = std::max(result.gain, -loss);
+          }
+        }
+        double earlyTarget = target[pin * 4 + early];
+        if (present(earlyTarget) && present(newArrival[early])) {
+          double before = arrival[pin * 4 + early] - earlyTarget - shift[pin * 4 + early];
+          double after = newArrival[early] - earlyTarget - newShift[early];
+          double loss = before - after;
+          if (loss > tiny) {
+            result.use = std::max(result.use, loss);
+            if (guard.enabled && judgeHold && after < guard.hold)
+              block(BlockKind::Hold, pinValue, after - guard.hold);
+          } else {
+            result.holdGain = std::max(result.holdGain, -loss);
+          }
+        }
+        double limit = slewLimitNow;
+        if (guard.enabled && present(limit) && present(newSlew[transition]) &&
+            newSlew[transition] > slew[pin * 2 + transition] + tiny && newSlew[transition] > limit * slewFactor)
+          block(BlockKind::Slew, pinValue, limit * slewFactor - newSlew[transition]);
+      }
+      double capacity = limitFor(pinValue, owner >= 0 ? masterOf(owner) : -1, true);
+      if (guard.enabled && present(capacity) && present(scratch.load[pin]) &&
+          scratch.load[pin] > load[pin] + tiny && scratch.load[pin] > capacity * capFactor)
+        block(BlockKind::Cap, pinValue, capacity * capFactor - scratch.load[pin]);
+      if (!result.ok && guard.stopAtFailure)
+        return result;
+    }
+
+    // carry the change forward
+    if (change < threshold)
+      continue;
+    const Pin& info = design.pins[pin];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == pinValue)
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
+        if (level[static_cast<size_t>(sink)] > level[pin])
+          push(sink);
+    for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
+      int next = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])].to;
+      if (level[static_cast<size_t>(next)] > level[pin])
+        push(next);
+    }
+  }
+  return result;
+}
+
+void SceneTiming::commit(const Scratch& scratch) {
+  for (int pinValue : scratch.touched) {
+    size_t pin = static_cast<size_t>(pinValue);
+    for (size_t index = 0; index < 4; ++index) {
+      arrival[pin * 4 + index] = scratch.arrival[pin * 4 + index];
+      shift[pin * 4 + index] = scratch.shift[pin * 4 + index];
+    }
+    slew[pin * 2] = scratch.slew[pin * 2];
+    slew[pin * 2 + 1] = scratch.slew[pin * 2 + 1];
+    load[pin] = scratch.load[pin];
+    holdLoad[pin] = scratch.holdLoad[pin];
+  }
+  for (const auto& edit : scratch.edits)
+    committedMaster[static_cast<size_t>(edit.instance)] = edit.master;
+}
+
+} // namespace chinook

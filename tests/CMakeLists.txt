@@ -1,0 +1,64 @@
+# chinook tests
+
+find_package(Python3 REQUIRED COMPONENTS Interpreter)
+
+if(TARGET chinook-engine)
+  set(CHINOOK_ENGINE $<TARGET_FILE:chinook-engine>)
+else()
+  set(CHINOOK_ENGINE ${CMAKE_BINARY_DIR}/engine/chinook-engine)
+endif()
+
+# engine cases
+set(ENGINE_TESTS
+  engine_liberty_reader
+  engine_export_rejects_bad_version
+  engine_export_rejects_bad_unit
+  engine_export_rejects_bad_field_count
+  engine_guard_not_target
+  engine_round_blames_only_new
+  engine_slew_margin
+  engine_removal_hold_lower_bound
+  engine_joint_plan_prefers_swap
+  engine_tns_limit_per_scene
+  engine_hold_mended_without_noise_exemption
+  engine_new_violation_by_endpoint
+  engine_undo_includes_sibling_loads)
+
+foreach(name ${ENGINE_TESTS})
+  add_test(NAME ${name}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/engine/engine_cases.py ${name}
+      --engine ${CHINOOK_ENGINE}
+      --cases ${CMAKE_CURRENT_SOURCE_DIR}/cases/engine
+      --work ${CMAKE_CURRENT_BINARY_DIR}/engine)
+  set_tests_properties(${name} PROPERTIES LABELS engine TIMEOUT 600)
+endforeach()
+
+# reduced vector unit
+get_filename_component(CHINOOK_ROOT ${CMAKE_CURRENT_SOURCE_DIR} DIRECTORY)
+set(BLOCK_SETUP ${CHINOOK_ROOT}/tests/cases/vecunit_reduced/setup.tcl)
+set(BLOCK_DATABASE ${CHINOOK_ROOT}/build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb)
+set(BLOCK_WORK ${CMAKE_CURRENT_BINARY_DIR}/block)
+
+function(block_test name timeout)
+  add_test(NAME ${name}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/block_tests.py ${name}
+      --root ${CHINOOK_ROOT}
+      --setup ${BLOCK_SETUP}
+      --database ${BLOCK_DATABASE}
+      --work ${BLOCK_WORK}
+    WORKING_DIRECTORY ${CHINOOK_ROOT})
+  set_tests_properties(${name} PROPERTIES LABELS block TIMEOUT ${timeout})
+endfunction()
+
+block_test(bad_input_missing_liberty_corner 1800)
+block_test(bad_input_foreign_spef 1800)
+block_test(bad_input_unplaced_cell 1800)
+block_test(bad_input_sdc_no_clock 1800)
+block_test(bad_input_sdc_object_removed 1800)
+block_test(tcl_divider_gate_untouchable 1800)
+block_test(e2e_reduced 10800)
+block_test(replay_reduced 5400)
+
+# Replay takes the change list of the end-to-end run.
+set_tests_properties(e2e_reduced PROPERTIES FIXTURES_SETUP reduced_run)
+set_tests_properties(replay_reduced PROPERTIES FIXTURES_REQUIRED reduced_run)

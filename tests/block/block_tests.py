@@ -1,0 +1,570 @@
+#!/usr/bin/env python3
+# Tcl-layer tests on the reduced vector unit
+
+import argparse
+import fnmatch
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+DESIGN = "vecunit_reduced"
+FILE_ARGUMENTS = {"database": 1, "root": 1, "spef": 2, "extraction": 1, "mode": 2, "liberty": 3, "macro_liberty": 2,
+                  "noise": 1}
+
+
+class Failure(Exception):
+    pass
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def check(condition, text):
+    if not condition:
+        raise Failure(text)
+    say(f"  ok: {text}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run(command, log, timeout, cwd):
+    """Run a command, echo its output as it comes, and keep it in a log."""
+    say("run: " + " ".join(str(item) for item in command))
+    lines = []
+    with open(log, "w") as stream:
+        try:
+            process = subprocess.Popen([str(item) for item in command], cwd=cwd, stdout=subprocess.PIPE,
+                                       stderr=subprocess.STDOUT, text=True)
+        except FileNotFoundError as error:
+            raise Failure(f"cannot start {command[0]}: {error}")
+        try:
+            for line in process.stdout:
+                stream.write(line)
+                lines.append(line.rstrip("\n"))
+                say(f"  | {line.rstrip()}")
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise Failure(f"{command[0]} ran past {timeout} s")
+    say(f"  exit {process.returncode}")
+    return process.returncode, lines
+
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise Failure(f"{path} was not written")
+    with open(path) as stream:
+        lines = [line.rstrip("\n") for line in stream if line.strip() and not line.startswith("#")]
+    header = lines[0].split("\t")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Failure(f"{path}: record with {len(fields)} fields under a header of {len(header)}")
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+# setup files
+
+def tcl_words(command):
+    words = []
+    position = 0
+    while position < len(command):
+        if command[position].isspace():
+            position += 1
+            continue
+        if command[position] == "{":
+            depth, end = 1, position + 1
+            while depth:
+                if end >= len(command):
+                    raise Failure(f"unbalanced brace in setup line: {command}")
+                depth += {"{": 1, "}": -1}.get(command[end], 0)
+                end += 1
+            words.append(command[position + 1:end - 1])
+            position = end
+        elif command[position] == '"':
+            end = command.index('"', position + 1)
+            words.append(command[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(command) and not command[end].isspace():
+                end += 1
+            words.append(command[position:end])
+            position = end
+    return words
+
+
+def read_setup(path):
+    """Commands of a setup as word lists, with continuation lines joined and comments dropped."""
+    with open(path) as stream:
+        text = stream.read().replace("\\\n", " ")
+    commands = []
+    for line in text.splitlines():
+        if line.strip() and not line.strip().startswith("#"):
+            commands.append(tcl_words(line.strip()))
+    return commands
+
+
+def absolute(word, folder):
+    if word.startswith(("/", "$FLOW_HOME", "$PDK_ROOT", "${FLOW_HOME}", "${PDK_ROOT}")):
+        return word
+    return os.path.normpath(os.path.join(folder, word))
+
+
+def root_folder(commands, setup_folder):
+    """Folder that setup paths are relative to: the setup's own, unless root names another."""
+    for words in commands:
+        if words[0] == "root":
+            return absolute(words[1], setup_folder)
+    return setup_folder
+
+
+def write_setup(path, commands, setup_folder):
+    base = root_folder(commands, setup_folder)
+    with open(path, "w") as stream:
+        for words in commands:
+            first = FILE_ARGUMENTS.get(words[0])
+            if first is not None:
+                folder = setup_folder if words[0] == "root" else base
+                words = words[:first] + [word if word.startswith("-") else absolute(word, folder)
+                                         for word in words[first:]]
+            stream.write(" ".join("{" + word + "}" if re.search(r"\s", word) or not word else word
+                                  for word in words) + "\n")
+
+
+def corner_with_role(commands, role):
+    for words in commands:
+        if words[0] == "corner" and "-role" in words and words[words.index("-role") + 1] == role:
+            return words[1]
+    raise Failure(f"the setup has no {role} corner")
+
+
+def mode_files(commands):
+    for words in commands:
+        if words[0] == "mode":
+            return words[1], words[2:]
+    raise Failure("the setup has no mode")
+
+
+# fixtures
+
+class Block:
+    def __init__(self, options, name):
+        self.root = options.root
+        self.setup = options.setup
+        self.database = options.database
+        self.work = os.path.join(options.work, name)
+        self.work_root = options.work
+        for label, path in (("setup", self.setup), ("stock database", self.database)):
+            if not os.path.isfile(path):
+                raise Failure(f"{label} {path} is missing (setup: written with the Tcl layer;"
+                              f" database: flow/stock.sh {DESIGN})")
+        self.launcher = os.path.join(self.root, "bin", "chinook")
+        if not os.access(self.launcher, os.X_OK):
+            raise Failure(f"launcher {self.launcher} is missing or not executable")
+        if shutil.which("openroad") is None:
+            raise Failure("openroad is not on PATH")
+        if not os.environ.get("FLOW_HOME"):
+            raise Failure("FLOW_HOME is not set")
+        self.commands = read_setup(self.setup)
+        self.setup_folder = os.path.dirname(os.path.abspath(self.setup))
+        self.base = root_folder(self.commands, self.setup_folder)
+        self.database_sum = sha256(self.database)
+
+    def fresh(self, name=None):
+        folder = os.path.join(self.work_root, name) if name else self.work
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        return folder
+
+    def chinook(self, *arguments, timeout=1800, log="chinook.log"):
+        return run([self.launcher] + list(arguments), os.path.join(self.work, log), timeout, self.root)
+
+    def variant(self, name, commands):
+        path = os.path.join(self.work, name)
+        write_setup(path, commands, self.setup_folder)
+        say(f"setup variant {path}")
+        return path
+
+    def database_unchanged(self, extra=None):
+        check(sha256(self.database) == self.database_sum, "stock database unchanged (sha256)")
+        if extra:
+            path, digest = extra
+            check(sha256(path) == digest, f"{os.path.basename(path)} unchanged (sha256)")
+
+
+def expect_error(lines, code, file_part, items):
+    """A 'chinook: error: FILE: ITEM: reason' line that names the file and every item."""
+    check(code == 2, "check exits 2")
+    errors = [line for line in lines if line.startswith("chinook: error: ")]
+    check(errors, "an error line 'chinook: error: ...' is printed")
+    for message in errors:
+        parts = message[len("chinook: error: "):].split(": ", 2)
+        if len(parts) == 3 and file_part in parts[0] and all(item in message for item in items):
+            say(f"  ok: error names {file_part} and {' '.join(items) or 'an item'} ({message})")
+            return
+    raise Failure(f"no error line names {file_part} and {' '.join(items)}")
+
+
+def bad_input_missing_liberty_corner(options):
+    block = Block(options, "bad_input_missing_liberty_corner")
+    block.fresh()
+    fast = corner_with_role(block.commands, "fast")
+    kept = [words for words in block.commands
+            if not (words[0] == "liberty" and words[1] == "LVT" and words[2] == fast)]
+    check(len(kept) < len(block.commands), f"setup names LVT Liberty at {fast}, now dropped")
+    setup = block.variant("missing_liberty_corner.tcl", kept)
+    code, lines = block.chinook("check", setup)
+    expect_error(lines, code, "missing_liberty_corner.tcl", ["LVT", fast])
+    block.database_unchanged()
+
+
+def bad_input_foreign_spef(options):
+    block = Block(options, "bad_input_foreign_spef")
+    block.fresh()
+    spef = os.path.join(options.root, "tests", "cases", "bad_input", "foreign.spef")
+    commands = [words for words in block.commands if words[0] != "spef"]
+    commands += [["spef", words[1], spef] for words in block.commands if words[0] == "corner"]
+    setup = block.variant("foreign_spef.tcl", commands)
+    code, lines = block.chinook("check", setup)
+    expect_error(lines, code, "foreign.spef", [])
+    block.database_unchanged()
+
+
+def bad_input_unplaced_cell(options):
+    block = Block(options, "bad_input_unplaced_cell")
+    block.fresh()
+    copy = os.path.join(block.work, "unplaced.odb")
+    script = os.path.join(block.work, "unplace.tcl")
+    with open(script, "w") as stream:
+        stream.write(f"""read_db {{{block.database}}}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {{
+    set master [$inst getMaster]
+    if {{[$master getType] ne "CORE"}} continue
+    if {{[regexp {{^(TAPCELL|FILLER|DECAP|TIE)}} [$master getName]]}} continue
+    $inst setPlacementStatus UNPLACED
+    puts "unplaced: [$inst getName]"
+    break
+}}
+write_db {{{copy}}}
+""")
+    code, lines = run(["openroad", "-no_splash", "-no_init", "-exit", script],
+                      os.path.join(block.work, "unplace.log"), 600, block.work)
+    names = [line.split("unplaced: ", 1)[1] for line in lines if line.startswith("unplaced: ")]
+    check(code == 0 and names and os.path.isfile(copy), "database copy with one cell unplaced is written")
+    copy_sum = sha256(copy)
+    commands = [["database", copy] if words[0] == "database" else words for words in block.commands]
+    setup = block.variant("unplaced_cell.tcl", commands)
+    code, lines = block.chinook("check", setup)
+    expect_error(lines, code, "unplaced.odb", [names[0]])
+    block.database_unchanged((copy, copy_sum))
+
+
+def bad_input_sdc_no_clock(options):
+    block = Block(options, "bad_input_sdc_no_clock")
+    block.fresh()
+    mode, _ = mode_files(block.commands)
+    sdc = os.path.join(block.work, "no_clock.sdc")
+    with open(sdc, "w") as stream:
+        stream.write("set_timing_derate -early 0.95\nset_timing_derate -late 1.05\nset_load 4 [all_outputs]\n")
+    commands = [["mode", mode, sdc] if words[0] == "mode" and words[1] == mode else words for words in block.commands]
+    setup = block.variant("sdc_no_clock.tcl", commands)
+    code, lines = block.chinook("check", setup)
+    expect_error(lines, code, "no_clock.sdc", [mode, "clock"])
+    block.database_unchanged()
+
+
+def bad_input_sdc_object_removed(options):
+    block = Block(options, "bad_input_sdc_object_removed")
+    block.fresh()
+    mode, files = mode_files(block.commands)
+    sdc = os.path.join(block.work, "missing_object.sdc")
+    with open(sdc, "w") as stream:
+        for path in files:
+            with open(absolute(path, block.base).replace("$FLOW_HOME", os.environ["FLOW_HOME"])) as source:
+                stream.write(source.read().rstrip("\n") + "\n")
+        stream.write("set_false_path -to [get_pins u_chinook_missing/D]\n")
+    commands = [["mode", mode, sdc] if words[0] == "mode" and words[1] == mode else words for words in block.commands]
+    setup = block.variant("sdc_object_removed.tcl", commands)
+    code, lines = block.chinook("check", setup)
+    expect_error(lines, code, "missing_object.sdc", ["u_chinook_missing"])
+    block.database_unchanged()
+
+
+def tcl_divider_gate_untouchable(options):
+    block = Block(options, "tcl_divider_gate_untouchable")
+    block.fresh()
+    out = os.path.join(block.work, "export")
+    code, _ = block.chinook("export", block.setup, "-out", out)
+    check(code == 0, "export exits 0")
+    rows = read_table(os.path.join(out, "instances.tsv"))
+    for pattern in ("*u_clkdiv", "*u_clkdiv_buf", "*u_clkmux*"):
+        matches = [row for row in rows if fnmatch.fnmatchcase(row["name"], pattern)]
+        check(matches, f"{pattern} matches {len(matches)} instance(s)")
+        for row in matches:
+            check(row["class"] == "untouchable", f"{row['name']} is untouchable ({row['reason']})")
+    block.database_unchanged()
+
+
+# end to end
+
+def record_noise(block):
+    """Per-scene setup allowance from the setup's null-ECO record; none without one."""
+    noise = {}
+    for words in block.commands:
+        if words[0] == "noise":
+            path = absolute(words[1], block.base)
+            for row in read_table(path):
+                if row["item"] in ("wns", "tns") and row["start"] != "-" and row["result"] != "-":
+                    noise[(row["scene"], row["item"])] = abs(float(row["result"]) - float(row["start"]))
+    return noise
+
+
+def signoff(block, config, out):
+    code, lines = run(["signoff", "run", config, "--only", "timing,power,placement,routing", "--out", out],
+                      os.path.join(block.work, os.path.basename(out) + ".log"), 7200, block.root)
+    report = os.path.join(out, "report.json")
+    if not os.path.isfile(report):
+        raise Failure(f"signoff wrote no {report}")
+    with open(report) as stream:
+        return code, json.load(stream)
+
+
+def figures(report):
+    """Every number in a signoff report, by its path of keys."""
+    found = {}
+
+    def walk(node, path):
+        if isinstance(node, dict):
+            for key, value in node.items():
+                walk(value, path + [str(key)])
+        elif isinstance(node, list):
+            for index, value in enumerate(node):
+                label = value.get("name", index) if isinstance(value, dict) else index
+                walk(value, path + [str(label)])
+        elif isinstance(node, (int, float)) and not isinstance(node, bool):
+            found["/".join(path)] = float(node)
+
+    walk(report, [])
+    return found
+
+
+def check_verdict(report, name):
+    """Verdict of one signoff check, wherever the report keeps it."""
+    found = []
+
+    def walk(node):
+        if isinstance(node, dict):
+            if node.get("name") == name or node.get("check") == name:
+                for key in ("verdict", "status", "result"):
+                    if isinstance(node.get(key), str):
+                        found.append(node[key].lower())
+            for key, value in node.items():
+                if key == name and isinstance(value, dict):
+                    for field in ("verdict", "status", "result"):
+                        if isinstance(value.get(field), str):
+                            found.append(value[field].lower())
+                walk(value)
+        elif isinstance(node, list):
+            for value in node:
+                walk(value)
+
+    walk(report)
+    if not found:
+        raise Failure(f"signoff report names no verdict for {name}")
+    return "pass" if all(verdict in ("pass", "passed", "ok") for verdict in found) else ",".join(found)
+
+
+def leakage(report):
+    numbers = figures(report)
+    keys = [key for key in numbers if key.endswith("leakage_power_mw")]
+    if not keys:
+        raise Failure("signoff report has no leakage_power_mw figure: " + ", ".join(sorted(numbers)[:40]))
+    return numbers[sorted(keys, key=len)[0]]
+
+
+def sta_scene(block, signoff_out, mode, corner, log_name):
+    """TNS and the hold, slew and capacitance violators of one scene from signoff's SPEF."""
+    spefs = sorted(glob.glob(os.path.join(signoff_out, "**", f"*{corner}*.spef"), recursive=True)) or \
+        sorted(glob.glob(os.path.join(signoff_out, "**", "*.spef"), recursive=True))
+    netlists = sorted(glob.glob(os.path.join(signoff_out, "**", f"{DESIGN}*.v"), recursive=True)) or \
+        sorted(glob.glob(os.path.join(signoff_out, "**", "*.v"), recursive=True))
+    if not spefs or not netlists:
+        raise Failure(f"no SPEF or netlist from signoff under {signoff_out}")
+    liberty = []
+    for words in block.commands:
+        if (words[0] == "liberty" and words[2] == corner) or (words[0] == "macro_liberty" and words[1] == corner):
+            first = FILE_ARGUMENTS[words[0]]
+            liberty += [absolute(word, block.base) for word in words[first:]]
+    sdc = next(words[2:] for words in block.commands if words[0] == "mode" and words[1] == mode)
+    liberty = [os.path.expandvars(path) for path in liberty]
+    script = os.path.join(block.work, f"{log_name}.tcl")
+    with open(script, "w") as stream:
+        for path in liberty:
+            stream.write(f"read_liberty {path}\n")
+        stream.write(f"read_verilog {netlists[0]}\nlink_design {DESIGN}\n")
+        stream.write(f"read_spef {spefs[0]}\n")
+        for path in sdc:
+            stream.write(f"read_sdc {os.path.expandvars(absolute(path, block.base))}\n")
+        stream.write("set_propagated_clock [all_clocks]\n")
+        stream.write("report_tns -digits 4\nreport_wns -digits 4\n")
+        stream.write("report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1"
+                     " -slack_max 0 -format end\n")
+        stream.write("report_check_types -max_slew -max_capacitance -violators\n")
+    code, lines = run(["sta", "-no_splash", "-exit", script], os.path.join(block.work, f"{log_name}.log"), 1800, block.base)
+    if code != 0:
+        raise Failure(f"OpenSTA failed on {mode} {corner}")
+    totals = {}
+    violators = set()
+    section = None
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in ("tns", "wns"):
+            totals[fields[0]] = float(fields[1])
+        elif line.startswith("min_delay/hold"):
+            section = "hold"
+        elif line.startswith("max slew"):
+            section = "slew"
+        elif line.startswith("max capacitance"):
+            section = "cap"
+        elif line.rstrip().endswith("(VIOLATED)") and section:
+            violators.add(f"{section} {fields[0]}")
+    if set(totals) != {"tns", "wns"}:
+        raise Failure(f"OpenSTA printed no TNS or WNS for {mode} {corner}")
+    return totals, violators
+
+
+def e2e_reduced(options):
+    block = Block(options, "e2e_reduced")
+    block.fresh()
+    out = block.fresh("e2e_output")
+    code, _ = block.chinook("run", block.setup, "-out", out, timeout=10800, log="run.log")
+    check(code == 0, "chinook run exits 0")
+    for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
+                 f"block/{DESIGN}.v"):
+        check(os.path.isfile(os.path.join(out, name)), f"{name} written")
+    block.database_unchanged()
+
+    # Judge start and result alike, the result through a copy of the configuration.
+    config = os.path.join(block.root, "signoff", f"{DESIGN}.toml")
+    if not os.path.isfile(config):
+        raise Failure(f"{config} is missing")
+    with open(config) as stream:
+        text = stream.read()
+    result_odb = os.path.join(out, "block", f"{DESIGN}.odb")
+    derived, count = re.subn(r'(?m)^odb\s*=\s*".*"$', f'odb = "{result_odb}"', text)
+    if count != 1:
+        raise Failure(f"{config} has no single [files] odb entry to point at the result")
+    result_config = os.path.join(block.work, f"{DESIGN}_result.toml")
+    with open(result_config, "w") as stream:
+        stream.write(derived)
+    start_out = os.path.join(block.work, "signoff_start")
+    result_out = os.path.join(block.work, "signoff_result")
+    _, start_report = signoff(block, config, start_out)
+    _, result_report = signoff(block, result_config, result_out)
+    for group in ("placement", "routing"):
+        verdict = check_verdict(result_report, group)
+        check(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
+
+    before, after = leakage(start_report), leakage(result_report)
+    say(f"leakage: start {before:.6f} mW, result {after:.6f} mW ({100 * (1 - after / before):.1f}% lower)")
+    check(after <= 0.8 * before, "leakage at least 20% below the start")
+
+    noise = record_noise(block)
+    modes = [words[1] for words in block.commands if words[0] == "mode"]
+    corners = [words[1] for words in block.commands if words[0] == "corner"]
+    for mode in modes:
+        for corner in corners:
+            scene = f"{mode}_{corner}"
+            start_totals, start_bad = sta_scene(block, start_out, mode, corner, f"sta_start_{scene}")
+            result_totals, result_bad = sta_scene(block, result_out, mode, corner, f"sta_result_{scene}")
+            for item in ("wns", "tns"):
+                allowance = noise.get((scene, item), 0.0)
+                check(result_totals[item] >= start_totals[item] - allowance - 1e-3,
+                      f"{scene}: {item.upper()} {result_totals[item]:.2f} ps against start"
+                      f" {start_totals[item]:.2f} ps, noise {allowance:.2f} ps")
+            added = sorted(result_bad - start_bad)
+            check(not added, f"{scene}: no added hold, slew or capacitance violation ({' '.join(added[:5])})")
+
+
+def replay_reduced(options):
+    block = Block(options, "replay_reduced")
+    block.fresh()
+    run_out = os.path.join(options.work, "e2e_output")
+    changes = os.path.join(run_out, "changes.tsv")
+    if not os.path.isfile(changes):
+        raise Failure(f"{changes} is missing: e2e_reduced must run first")
+    out = os.path.join(block.work, "replay")
+    code, _ = block.chinook("replay", block.setup, "-changes", changes, "-out", out, timeout=5400, log="replay.log")
+    check(code == 0, "replay exits 0")
+
+    def section(path, start, end):
+        with open(path) as stream:
+            text = stream.read()
+        begin = text.find(start)
+        if begin < 0:
+            raise Failure(f"{path} has no {start}")
+        return text[begin:text.index(end, begin)]
+
+    def netlist(path):
+        with open(path) as stream:
+            return [line for line in stream if line.strip() and not line.lstrip().startswith("//")]
+
+    run_block = os.path.join(run_out, "block")
+    replay_block = os.path.join(out, "block")
+    check(netlist(f"{run_block}/{DESIGN}.v") == netlist(f"{replay_block}/{DESIGN}.v"), "netlists identical")
+    check(section(f"{run_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS") ==
+          section(f"{replay_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS"), "placement identical")
+    block.database_unchanged()
+
+
+TESTS = {
+    "bad_input_missing_liberty_corner": bad_input_missing_liberty_corner,
+    "bad_input_foreign_spef": bad_input_foreign_spef,
+    "bad_input_unplaced_cell": bad_input_unplaced_cell,
+    "bad_input_sdc_no_clock": bad_input_sdc_no_clock,
+    "bad_input_sdc_object_removed": bad_input_sdc_object_removed,
+    "tcl_divider_gate_untouchable": tcl_divider_gate_untouchable,
+    "e2e_reduced": e2e_reduced,
+    "replay_reduced": replay_reduced,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("test", choices=sorted(TESTS))
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--work", required=True)
+    options = parser.parse_args()
+    for name in ("root", "setup", "database", "work"):
+        setattr(options, name, os.path.abspath(getattr(options, name)))
+    os.makedirs(options.work, exist_ok=True)
+    say(f"{options.test}: setup {options.setup}")
+    try:
+        TESTS[options.test](options)
+    except Failure as failure:
+        say(f"FAIL {options.test}: {failure}")
+        return 1
+    say(f"PASS {options.test}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,552 @@
+# ASAP7 tables and a small timer
+
+import copy
+import gzip
+import hashlib
+import os
+import re
+
+FLAVORS = ["SLVT", "LVT", "RVT"]
+SUFFIX = {"SLVT": "SL", "LVT": "L", "RVT": "R"}
+CORNERS = [("SS", "slow"), ("TT", "typical"), ("FF", "fast")]
+MODE = "func"
+DERATE_EARLY = 0.95
+DERATE_LATE = 1.05
+UNCERTAINTY_SETUP = 20.0
+UNCERTAINTY_HOLD = 5.0
+CLOCK_SLEW = 15.0
+SLEW_LIMIT_DEFAULT = 320.0
+UNITS = "time=ps cap=fF length=um power=pW res=ohm"
+
+
+def flow_home():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise SystemExit("make_cases: FLOW_HOME is not set")
+    return home
+
+
+def liberty_files(flavor, corner):
+    """Paths as the manifest writes them, unexpanded."""
+    return [
+        f"$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_{flavor}_{corner}_nldm_220122.lib.gz",
+        f"$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{flavor}_{corner}_nldm_220123.lib",
+    ]
+
+
+def master_name(base, flavor):
+    return f"{base}_ASAP7_75t_{SUFFIX[flavor]}"
+
+
+def split_master(name):
+    base, _, suffix = name.rpartition("_ASAP7_75t_")
+    flavor = {value: key for key, value in SUFFIX.items()}[suffix]
+    return base, flavor
+
+
+# Liberty reading
+
+TOKEN = re.compile(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def tokenize(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    return TOKEN.findall(text)
+
+
+def parse_group(tokens, position):
+    group = {"attrs": {}, "complex": {}, "groups": []}
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "}":
+            return group, position + 1
+        if token == ";":
+            position += 1
+            continue
+        name = token
+        following = tokens[position + 1]
+        if following == ":":
+            value = tokens[position + 2].strip('"')
+            group["attrs"][name] = value
+            position += 3
+            continue
+        if following != "(":
+            raise ValueError(f"liberty: unexpected {following!r} after {name}")
+        arguments = []
+        position += 2
+        while tokens[position] != ")":
+            if tokens[position] != ",":
+                arguments.append(tokens[position].strip('"'))
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position] == "{":
+            child, position = parse_group(tokens, position + 1)
+            child["type"] = name
+            child["args"] = arguments
+            group["groups"].append(child)
+        else:
+            group["complex"][name] = arguments
+    return group, position
+
+
+def numbers(text):
+    return [float(item) for item in text.replace(",", " ").split()]
+
+
+class Table:
+    def __init__(self, group):
+        self.index1 = numbers(group["complex"]["index_1"][0])
+        second = group["complex"].get("index_2")
+        self.index2 = numbers(second[0]) if second else None
+        self.values = [numbers(row) for row in group["complex"]["values"]]
+
+    @staticmethod
+    def bracket(axis, value):
+        low = 0
+        while low < len(axis) - 2 and value > axis[low + 1]:
+            low += 1
+        return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+    def __call__(self, first, second=None):
+        i, fraction1 = self.bracket(self.index1, first)
+        if self.index2 is None:
+            row = self.values[0]
+            return row[i] + fraction1 * (row[i + 1] - row[i])
+        j, fraction2 = self.bracket(self.index2, second)
+        v00 = self.values[i][j]
+        v01 = self.values[i][j + 1]
+        v10 = self.values[i + 1][j]
+        v11 = self.values[i + 1][j + 1]
+        low = v00 + fraction2 * (v01 - v00)
+        high = v10 + fraction2 * (v11 - v10)
+        return low + fraction1 * (high - low)
+
+
+class Master:
+    def __init__(self, group, default_max_transition):
+        self.name = group["args"][0]
+        self.area = float(group["attrs"]["area"])
+        self.leakage = None
+        states = []
+        for child in group["groups"]:
+            if child["type"] != "leakage_power":
+                continue
+            if child["attrs"].get("related_pg_pin", "VDD") != "VDD":
+                continue
+            value = float(child["attrs"]["value"])
+            if "when" in child["attrs"]:
+                states.append(value)
+            else:
+                self.leakage = value
+        if self.leakage is None:
+            self.leakage = sum(states) / len(states) if states else float(group["attrs"].get("cell_leakage_power", 0))
+        self.pins = {}
+        self.arcs = []
+        self.checks = []
+        for pin in group["groups"]:
+            if pin["type"] != "pin":
+                continue
+            name = pin["args"][0]
+            attrs = pin["attrs"]
+            self.pins[name] = {
+                "direction": "in" if attrs["direction"] == "input" else "out",
+                "cap": float(attrs.get("capacitance", 0)),
+                "max_transition": float(attrs.get("max_transition", default_max_transition)),
+                "max_capacitance": float(attrs["max_capacitance"]) if "max_capacitance" in attrs else None,
+                "function": attrs.get("function"),
+            }
+            for timing in pin["groups"]:
+                if timing["type"] != "timing":
+                    continue
+                kind = timing["attrs"].get("timing_type", "combinational")
+                tables = {child["type"]: Table(child) for child in timing["groups"]}
+                related = timing["attrs"]["related_pin"]
+                if kind in ("combinational", "rising_edge"):
+                    self.arcs.append({
+                        "from": related, "to": name, "type": kind,
+                        "sense": timing["attrs"].get("timing_sense", "non_unate"),
+                        "tables": tables,
+                    })
+                elif kind in ("setup_rising", "hold_rising"):
+                    self.checks.append({"pin": name, "clock": related, "type": kind, "tables": tables})
+
+    def is_buffer(self):
+        inputs = [name for name, pin in self.pins.items() if pin["direction"] == "in"]
+        outputs = [pin for pin in self.pins.values() if pin["direction"] == "out"]
+        return len(inputs) == 1 and len(outputs) == 1 and outputs[0]["function"] == inputs[0]
+
+
+class Library:
+    """Every master of the INVBUF files and DFFHQNx1, per flavor and corner."""
+
+    def __init__(self):
+        self.cells = {}
+        home = flow_home()
+        for corner, _ in CORNERS:
+            self.cells[corner] = {}
+            for flavor in FLAVORS:
+                for path in liberty_files(flavor, corner):
+                    real = path.replace("$FLOW_HOME", home)
+                    opener = gzip.open if real.endswith(".gz") else open
+                    with opener(real, "rt") as stream:
+                        text = stream.read()
+                    if "_SEQ_" in real:
+                        text = self.only_cell(text, master_name("DFFHQNx1", flavor))
+                    self.read(text, corner)
+        self.footprints, self.sizes = read_lef(home, self.cells["TT"].keys())
+
+    @staticmethod
+    def only_cell(text, name):
+        header_end = text.index("  cell (")
+        start = text.index(f"cell ({name})")
+        end = text.index("\n  cell (", start)
+        return text[:header_end] + text[start:end] + "\n}\n"
+
+    def read(self, text, corner):
+        tokens = tokenize(text)
+        library, _ = parse_group(tokens[5:], 0)
+        default_max = float(library["attrs"].get("default_max_transition", SLEW_LIMIT_DEFAULT))
+        for group in library["groups"]:
+            if group["type"] == "cell":
+                master = Master(group, default_max)
+                self.cells[corner][master.name] = master
+
+    def master(self, corner, name):
+        return self.cells[corner][name]
+
+
+def read_lef(home, names):
+    footprints = {}
+    sizes = {}
+    wanted = set(names)
+    for suffix in ("R", "L", "SL"):
+        path = f"{home}/platforms/asap7/lef/asap7sc7p5t_28_{suffix}_1x_220121a.lef"
+        with open(path) as stream:
+            text = stream.read()
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            if name not in wanted:
+                continue
+            size = re.search(r"SIZE (\S+) BY (\S+) ;", body)
+            shapes = []
+            for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
+                if "USE SIGNAL" in pin.group(2):
+                    rects = sorted(re.findall(r"RECT ([^;]+);", pin.group(2)))
+                    shapes.append(pin.group(1) + ":" + "|".join(rect.strip() for rect in rects))
+            key = size.group(0) + ";" + ";".join(sorted(shapes))
+            footprints[name] = hashlib.sha1(key.encode()).hexdigest()[:12]
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return footprints, sizes
+
+
+# Circuit and timer
+
+class Circuit:
+    def __init__(self, design, period):
+        self.design = design
+        self.period = period
+        self.instances = {}
+        self.nets = {}
+        self.outputs = {}
+        self.latency = {}
+        self.clock_port = "core_clk"
+        self.classes = {}
+
+    def add(self, name, base, flavor, x, y, latency=20.0):
+        self.instances[name] = {"master": master_name(base, flavor), "x": x, "y": y}
+        if base.startswith("DFF"):
+            self.latency[name] = latency
+
+    def net(self, name, driver, sinks, cap=0.5, res=20.0, adjust=0.0):
+        """adjust is extra wire delay in ps before derating, as a reroute leaves it."""
+        self.nets[name] = {"driver": driver, "sinks": list(sinks), "cap": cap, "res": res, "adjust": adjust}
+
+    def output(self, port, x, y, delay_max=0.0, delay_min=0.0, load=4.0):
+        self.outputs[port] = {"x": x, "y": y, "max": delay_max, "min": delay_min, "load": load}
+
+    def copy(self):
+        return copy.deepcopy(self)
+
+    def swap(self, instance, flavor):
+        base, _ = split_master(self.instances[instance]["master"])
+        old = self.instances[instance]["master"]
+        self.instances[instance]["master"] = master_name(base, flavor)
+        return old, self.instances[instance]["master"]
+
+    def clock_net(self):
+        registers = sorted(name for name in self.instances if name in self.latency)
+        self.nets[self.clock_port] = {
+            "driver": self.clock_port, "sinks": [f"{name}/CLK" for name in registers],
+            "cap": 2.0, "res": 0.0, "adjust": 0.0, "clock": True,
+        }
+
+    def pin_position(self, pin):
+        if "/" not in pin:
+            if pin in self.outputs:
+                return self.outputs[pin]["x"], self.outputs[pin]["y"]
+            return 0.0, 0.0
+        instance, name = pin.split("/")
+        place = self.instances[instance]
+        offset = {"A": 0.05, "D": 0.1, "CLK": 0.3, "Y": 0.15, "QN": 0.9}.get(name, 0.1)
+        return round(place["x"] + offset, 4), round(place["y"] + 0.135, 4)
+
+    def class_of(self, library, name):
+        if name in self.classes:
+            return self.classes[name]
+        master = library.master("TT", self.instances[name]["master"])
+        return "buffer" if master.is_buffer() else "free"
+
+
+class Timing:
+    """Arrival, required and slew of every pin in one scene."""
+
+    def __init__(self, circuit, library, corner):
+        self.circuit = circuit
+        self.corner = corner
+        self.cells = library.cells[corner]
+        self.sink_net = {}
+        self.driver_net = {}
+        for name, net in circuit.nets.items():
+            self.driver_net[net["driver"]] = name
+            for sink in net["sinks"]:
+                self.sink_net[sink] = name
+        self.load = {}
+        for name, net in circuit.nets.items():
+            self.load[net["driver"]] = net["cap"] + sum(self.pin_cap(sink) for sink in net["sinks"])
+        self.run()
+
+    def master(self, instance):
+        return self.cells[self.circuit.instances[instance]["master"]]
+
+    def pin_cap(self, pin):
+        if "/" not in pin:
+            return self.circuit.outputs[pin]["load"]
+        instance, name = pin.split("/")
+        return self.master(instance).pins[name]["cap"]
+
+    def wire_delay(self, net, sink):
+        """Elmore delay of a star net, before derating."""
+        data = self.circuit.nets[net]
+        if data.get("clock"):
+            return self.circuit.latency[sink.split("/")[0]]
+        return data["res"] * (data["cap"] / 2 + self.pin_cap(sink)) / 1000.0 + data["adjust"]
+
+    def run(self):
+        circuit = self.circuit
+        self.arrival = {}
+        self.slew = {}
+        self.arcs = []
+        order = self.order()
+        for pin in order:
+            if pin == circuit.clock_port:
+                self.arrival[pin] = {"rise_late": 0.0, "fall_late": circuit.period / 2,
+                                     "rise_early": 0.0, "fall_early": circuit.period / 2}
+                self.slew[pin] = {"rise": CLOCK_SLEW, "fall": CLOCK_SLEW}
+                continue
+            if pin in self.sink_net:
+                net = self.sink_net[pin]
+                driver = circuit.nets[net]["driver"]
+                delay = self.wire_delay(net, pin)
+                if circuit.nets[net].get("clock"):
+                    self.arrival[pin] = {key: value + delay for key, value in self.arrival[driver].items()}
+                else:
+                    self.arrival[pin] = {key: value + delay * (DERATE_LATE if key.endswith("late") else DERATE_EARLY)
+                                         for key, value in self.arrival[driver].items()}
+                self.slew[pin] = dict(self.slew[driver])
+                continue
+            instance, name = pin.split("/")
+            master = self.master(instance)
+            load = self.load.get(pin, 0.0)
+            arrival = {"rise_late": None, "fall_late": None, "rise_early": None, "fall_early": None}
+            slew = {"rise": 0.0, "fall": 0.0}
+            for arc in master.arcs:
+                if arc["to"] != name:
+                    continue
+                source = f"{instance}/{arc['from']}"
+                record = {"instance": instance, "from": arc["from"], "to": name, "sense": arc["sense"]}
+                for out in ("rise", "fall"):
+                    if arc["type"] == "rising_edge":
+                        inputs = ["rise"]
+                    elif arc["sense"] == "positive_unate":
+                        inputs = [out]
+                    elif arc["sense"] == "negative_unate":
+                        inputs = ["fall" if out == "rise" else "rise"]
+                    else:
+                        inputs = ["rise", "fall"]
+                    worst = max(inputs, key=lambda edge: self.arrival[source][edge + "_late"])
+                    delay = arc["tables"]["cell_" + out](self.slew[source][worst], load)
+                    transition = arc["tables"][out + "_transition"](self.slew[source][worst], load)
+                    record[f"delay_{out}_late"] = delay * DERATE_LATE
+                    record[f"delay_{out}_early"] = delay * DERATE_EARLY
+                    record[f"slew_{out}"] = transition
+                    record[f"input_{out}"] = worst
+                    late = self.arrival[source][worst + "_late"] + delay * DERATE_LATE
+                    early = min(self.arrival[source][edge + "_early"] for edge in inputs) + delay * DERATE_EARLY
+                    if arrival[out + "_late"] is None or late > arrival[out + "_late"]:
+                        arrival[out + "_late"] = late
+                    if arrival[out + "_early"] is None or early < arrival[out + "_early"]:
+                        arrival[out + "_early"] = early
+                    slew[out] = max(slew[out], transition)
+                self.arcs.append(record)
+            self.arrival[pin] = arrival
+            self.slew[pin] = slew
+        self.endpoints = self.checks()
+        self.required(order)
+
+    def order(self):
+        """Pins in forward order: driver before net sinks, cell inputs before outputs."""
+        circuit = self.circuit
+        pins = {circuit.clock_port}
+        edges = {}
+        for net in circuit.nets.values():
+            pins.add(net["driver"])
+            for sink in net["sinks"]:
+                pins.add(sink)
+                edges.setdefault(net["driver"], []).append(sink)
+        for instance in circuit.instances:
+            for arc in self.master(instance).arcs:
+                source = f"{instance}/{arc['from']}"
+                target = f"{instance}/{arc['to']}"
+                if target not in self.driver_net:
+                    continue
+                pins.update((source, target))
+                edges.setdefault(source, []).append(target)
+        indegree = {pin: 0 for pin in pins}
+        for source, targets in edges.items():
+            for target in targets:
+                indegree[target] += 1
+        ready = sorted(pin for pin, count in indegree.items() if count == 0)
+        order = []
+        while ready:
+            pin = ready.pop(0)
+            order.append(pin)
+            for target in edges.get(pin, []):
+                indegree[target] -= 1
+                if indegree[target] == 0:
+                    ready.append(target)
+        if len(order) != len(pins):
+            raise ValueError("timer: loop in circuit")
+        self.edges = edges
+        return order
+
+    def checks(self):
+        circuit = self.circuit
+        endpoints = []
+        self.required_at = {}
+        for instance in sorted(circuit.instances):
+            master = self.master(instance)
+            for check in master.checks:
+                pin = f"{instance}/{check['pin']}"
+                if pin not in self.arrival:
+                    continue
+                latency = circuit.latency[instance]
+                setup = check["type"] == "setup_rising"
+                required = {}
+                for edge in ("rise", "fall"):
+                    constraint = check["tables"][edge + "_constraint"](self.slew[pin][edge], CLOCK_SLEW)
+                    if setup:
+                        required[edge] = circuit.period + latency - constraint - UNCERTAINTY_SETUP
+                    else:
+                        required[edge] = latency + constraint + UNCERTAINTY_HOLD
+                view = "late" if setup else "early"
+                for edge in ("rise", "fall"):
+                    self.required_at[(pin, f"{edge}_{view}")] = required[edge]
+                if setup:
+                    slack = min(required[edge] - self.arrival[pin][edge + "_late"] for edge in ("rise", "fall"))
+                else:
+                    slack = min(self.arrival[pin][edge + "_early"] - required[edge] for edge in ("rise", "fall"))
+                endpoints.append({"pin": pin, "check": "setup" if setup else "hold", "slack": slack})
+        for port, data in sorted(circuit.outputs.items()):
+            if port not in self.arrival:
+                continue
+            for edge in ("rise", "fall"):
+                self.required_at[(port, f"{edge}_late")] = circuit.period - data["max"]
+                self.required_at[(port, f"{edge}_early")] = -data["min"]
+            setup = min(circuit.period - data["max"] - self.arrival[port][edge + "_late"] for edge in ("rise", "fall"))
+            hold = min(self.arrival[port][edge + "_early"] + data["min"] for edge in ("rise", "fall"))
+            endpoints.append({"pin": port, "check": "setup", "slack": setup})
+            endpoints.append({"pin": port, "check": "hold", "slack": hold})
+        return endpoints
+
+    def required(self, order):
+        circuit = self.circuit
+        required = {pin: {} for pin in order}
+        for (pin, key), value in self.required_at.items():
+            required[pin][key] = value
+        arcs_into = {}
+        for record in self.arcs:
+            arcs_into.setdefault(f"{record['instance']}/{record['to']}", []).append(record)
+        for pin in reversed(order):
+            if pin == circuit.clock_port:
+                continue
+            # Push this pin's required times to its fanin.
+            if pin in self.sink_net:
+                net = self.sink_net[pin]
+                driver = circuit.nets[net]["driver"]
+                if circuit.nets[net].get("clock"):
+                    continue
+                delay = self.wire_delay(net, pin)
+                for key, value in required[pin].items():
+                    factor = DERATE_LATE if key.endswith("late") else DERATE_EARLY
+                    shifted = value - delay * factor
+                    self.merge(required[driver], key, shifted)
+                continue
+            for record in arcs_into.get(pin, []):
+                source = f"{record['instance']}/{record['from']}"
+                for out in ("rise", "fall"):
+                    if record["sense"] == "positive_unate":
+                        inputs = [out]
+                    elif record["sense"] == "negative_unate":
+                        inputs = ["fall" if out == "rise" else "rise"]
+                    else:
+                        inputs = ["rise"] if source.endswith("/CLK") else ["rise", "fall"]
+                    for view in ("late", "early"):
+                        key = f"{out}_{view}"
+                        if key not in required[pin]:
+                            continue
+                        value = required[pin][key] - record[f"delay_{out}_{view}"]
+                        for edge in inputs:
+                            self.merge(required[source], f"{edge}_{view}", value)
+        self.required_times = required
+
+    @staticmethod
+    def merge(table, key, value):
+        if key.endswith("late"):
+            table[key] = min(table.get(key, value), value)
+        else:
+            table[key] = max(table.get(key, value), value)
+
+    def limits(self):
+        """(pin, kind, value, limit) for every pin with a slew or capacitance limit."""
+        rows = []
+        for pin in sorted(self.arrival):
+            if pin == self.circuit.clock_port or "/" not in pin:
+                continue
+            instance, name = pin.split("/")
+            data = self.master(instance).pins[name]
+            slew = max(self.slew[pin].values())
+            rows.append((pin, "slew", slew, data["max_transition"]))
+            if data["direction"] == "out" and data["max_capacitance"] is not None:
+                rows.append((pin, "cap", self.load.get(pin, 0.0), data["max_capacitance"]))
+        return rows
+
+    def slack(self, pin, check):
+        for endpoint in self.endpoints:
+            if endpoint["pin"] == pin and endpoint["check"] == check:
+                return endpoint["slack"]
+        raise KeyError((pin, check))
+
+    def tns(self):
+        return sum(min(0.0, item["slack"]) for item in self.endpoints if item["check"] == "setup")
+
+    def wns(self):
+        return min(item["slack"] for item in self.endpoints if item["check"] == "setup")
+
+
+def scene_name(corner):
+    return f"{MODE}_{corner}"
+
+
+def time_all(circuit, library):
+    return {scene_name(corner): Timing(circuit, library, corner) for corner, _ in CORNERS}
