@@ -1,0 +1,203 @@
+# chinook package
+
+package provide chinook 1.0
+
+namespace eval chinook {
+    variable home [file dirname [file normalize [info script]]]
+    variable units "time=ps cap=fF length=um power=pW res=ohm"
+    variable version 1
+}
+
+foreach part {setup table session scene design edit check run} {
+    source [file join $chinook::home $part.tcl]
+}
+
+# messages and errors
+
+proc chinook::say {message} {
+    puts "chinook: $message"
+    flush stdout
+}
+
+# Bad input exits 2, a failed check or bar exits 1.
+proc chinook::input_error {file item reason} {
+    return -code error -errorcode {CHINOOK INPUT} "$file: $item: $reason"
+}
+
+proc chinook::fail {message} {
+    return -code error -errorcode {CHINOOK FAIL} $message
+}
+
+proc chinook::bar_failed {message} {
+    return -code error -errorcode {CHINOOK BAR} $message
+}
+
+# numbers
+
+proc chinook::number {value} {
+    if {$value eq "-" || $value eq ""} {
+        return -
+    }
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] \
+            || [string match -nocase *nan* $value]} {
+        return -
+    }
+    set text [format %.4f $value]
+    set text [string trimright [string trimright $text 0] .]
+    if {$text eq "-0" || $text eq ""} {
+        set text 0
+    }
+    return $text
+}
+
+proc chinook::peak_mb {} {
+    set peak 0
+    catch {
+        set channel [open /proc/self/status]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^VmHWM:\s+(\d+)} $line -> kilobytes]} {
+                set peak [expr {$kilobytes / 1024}]
+            }
+        }
+        close $channel
+    }
+    return $peak
+}
+
+proc chinook::temporary {name} {
+    set folder [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    return [file join $folder chinook-[pid]-$name]
+}
+
+# options
+
+proc chinook::options {arguments allowed} {
+    set result [dict create]
+    while {[llength $arguments]} {
+        set arguments [lassign $arguments key]
+        if {[string index $key 0] ne "-" || [lsearch -exact $allowed $key] < 0} {
+            input_error command $key "unknown option (allowed: [join $allowed {, }])"
+        }
+        if {![llength $arguments]} {
+            input_error command $key "needs a value"
+        }
+        set arguments [lassign $arguments value]
+        dict set result [string range $key 1 end] [file normalize $value]
+    }
+    return $result
+}
+
+proc chinook::require_option {options name command} {
+    if {![dict exists $options $name]} {
+        input_error command $command "-$name is required"
+    }
+    return [dict get $options $name]
+}
+
+# commands
+
+proc chinook::option_value {options name {default ""}} {
+    if {[dict exists $options $name]} {
+        return [dict get $options $name]
+    }
+    return $default
+}
+
+proc chinook::check {setup_file} {
+    check_all [setup::read $setup_file]
+}
+
+proc chinook::run {setup_file args} {
+    set options [options $args {-out}]
+    run_setup [setup::read $setup_file] [require_option $options out run]
+}
+
+proc chinook::export {setup_file args} {
+    set options [options $args {-out -changes}]
+    export_setup [setup::read $setup_file] [require_option $options out export] \
+        [option_value $options changes]
+}
+
+proc chinook::replay {setup_file args} {
+    set options [options $args {-changes -out -compare}]
+    replay_setup [setup::read $setup_file] [require_option $options changes replay] \
+        [require_option $options out replay] [option_value $options compare]
+}
+
+proc chinook::null_eco {setup_file args} {
+    set options [options $args {-nets -out}]
+    null_eco_setup [setup::read $setup_file] [require_option $options nets null_eco] \
+        [require_option $options out null_eco]
+}
+
+# entry point
+
+proc chinook::main {args} {
+    set started [clock milliseconds]
+    set code [catch {
+        set args [lassign $args command setup_file]
+        if {$command ni {check run export replay null_eco}} {
+            input_error command $command "unknown command"
+        }
+        if {$setup_file eq ""} {
+            input_error command $command "no setup file given"
+        }
+        $command $setup_file {*}$args
+    } message options]
+    catch {session::stop_all}
+
+    if {$code == 0} {
+        say "$command done in [expr {([clock milliseconds] - $started) / 1000}] s"
+        return 0
+    }
+    switch -- [dict get $options -errorcode] {
+        {CHINOOK INPUT} {
+            puts stderr "chinook: error: $message"
+            return 2
+        }
+        {CHINOOK BAR} {
+            puts stderr "chinook: bar failed: $message"
+            return 1
+        }
+        {CHINOOK FAIL} {
+            puts stderr "chinook: failed: $message"
+            return 1
+        }
+        default {
+            puts stderr "chinook: internal error: $message"
+            puts stderr [dict get $options -errorinfo]
+            return 1
+        }
+    }
+}
+
+# OpenDB keeps escapes in some names, and the tables never do.
+proc chinook::plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc chinook::escaped_forms {name} {
+    return [list $name [regsub -all {([\[\]])} $name {\\\1}] [regsub -all {([\[\]/])} $name {\\\1}]]
+}
+
+proc chinook::find_inst {name} {
+    set block [ord::get_db_block]
+    foreach form [escaped_forms $name] {
+        set inst [$block findInst $form]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+proc chinook::find_net {name} {
+    set block [ord::get_db_block]
+    foreach form [escaped_forms $name] {
+        set net [$block findNet $form]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}

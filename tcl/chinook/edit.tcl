@@ -1,0 +1,345 @@
+# Edits, routing and extraction
+
+namespace eval chinook::edit {
+    variable columns {step edit instance old new x y orient nets}
+}
+
+proc chinook::edit::read_changes {path} {
+    variable columns
+    return [chinook::table::read $path changes list $columns]
+}
+
+proc chinook::edit::write_changes {path rows} {
+    variable columns
+    chinook::table::write $path changes list $columns $rows
+}
+
+# Extraction runs in a session of its own, so the router's patches are never lost from a database
+# that is written later.
+proc chinook::edit::extract_body {setup database spef} {
+    set body [list read_db $database]\n
+    if {[dict get $setup layer_rc] ne ""} {
+        # The layer file gives values in the Liberty units, which exist only once a library is read.
+        set typical [chinook::setup::typical $setup]
+        set library [lindex [dict get $setup liberty [lindex [dict get $setup flavors] 0],$typical] 0]
+        append body [list read_liberty $library]\n
+        append body [list source [dict get $setup layer_rc]]\n
+    }
+    append body "define_process_corner -ext_model_index 0 X\n"
+    append body [list extract_parasitics -ext_model_file [dict get $setup rules]]\n
+    append body [list write_spef $spef]\n
+    return $body
+}
+
+proc chinook::edit::extract {setup name database spef} {
+    chinook::say "extracting [file tail $database]"
+    return [chinook::session::once $name [dict get $setup root] [extract_body $setup $database $spef]]
+}
+
+# session side
+
+proc chinook::edit::dbu {value} {
+    return [expr {round($value * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+proc chinook::edit::find_inst {instance} {
+    set inst [chinook::find_inst $instance]
+    if {$inst eq "NULL"} {
+        precondition $instance "no such instance"
+    }
+    return $inst
+}
+
+proc chinook::edit::find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        precondition $name "no such master"
+    }
+    return $master
+}
+
+proc chinook::edit::signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [chinook::plain [$net getName]]
+        }
+    }
+    return $nets
+}
+
+proc chinook::edit::precondition {item reason} {
+    chinook::input_error "change list" $item $reason
+}
+
+# Check one edit's precondition and apply it, and return the nets whose wires must be redone.
+proc chinook::edit::apply_one {row} {
+    lassign $row step edit instance old new x y orient nets
+    set block [ord::get_db_block]
+    switch -- $edit {
+        swap {
+            set inst [find_inst $instance]
+            set master [$inst getMaster]
+            if {[$master getName] ne $old} {
+                precondition $instance "swap: master is [$master getName], not $old"
+            }
+            set target [find_master $new]
+            if {[chinook::design::footprint $master] ne [chinook::design::footprint $target]} {
+                precondition $instance "swap: $old and $new differ in footprint"
+            }
+            $inst swapMaster $target
+            return {}
+        }
+        resize {
+            set inst [find_inst $instance]
+            set master [$inst getMaster]
+            if {[$master getName] ne $old} {
+                precondition $instance "resize: master is [$master getName], not $old"
+            }
+            set target [find_master $new]
+            if {[$target getWidth] > [$master getWidth] || [$target getHeight] != [$master getHeight]} {
+                precondition $instance "resize: $new does not fit inside $old"
+            }
+            lassign [$inst getOrigin] old_x old_y
+            $inst swapMaster $target
+            if {$x ne "-" && $y ne "-"} {
+                $inst setOrigin [dbu $x] [dbu $y]
+            } else {
+                $inst setOrigin $old_x $old_y
+            }
+            if {$orient ne "-"} {
+                $inst setOrient $orient
+            }
+            return [signal_nets $inst]
+        }
+        remove {
+            set inst [find_inst $instance]
+            if {[[$inst getMaster] getName] ne $old} {
+                precondition $instance "remove: master is [[$inst getMaster] getName], not $old"
+            }
+            lassign [split $nets ,] input_name output_name kept_name
+            set input [chinook::find_net $input_name]
+            set output [chinook::find_net $output_name]
+            if {$input eq "NULL" || $output eq "NULL" || $kept_name ni [list $input_name $output_name]} {
+                precondition $instance "remove: nets $nets do not match"
+            }
+            set ins {}
+            set outs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    lappend outs [chinook::plain [$net getName]]
+                } else {
+                    lappend ins [chinook::plain [$net getName]]
+                }
+            }
+            if {$ins ne [list $input_name] || $outs ne [list $output_name]} {
+                precondition $instance "remove: not a buffer from $input_name to $output_name"
+            }
+            set kept [chinook::find_net $kept_name]
+            set dropped [expr {$kept_name eq $input_name ? $output : $input}]
+            if {[llength [$dropped getBTerms]]} {
+                precondition $instance "remove: net [$dropped getName] is a port net"
+            }
+            odb::dbInst_destroy $inst
+            foreach iterm [$dropped getITerms] {
+                $iterm disconnect
+                $iterm connect $kept
+            }
+            set wire [$dropped getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            odb::dbNet_destroy $dropped
+            return [list $kept_name]
+        }
+        reroute {
+            set names {}
+            foreach name [split $nets ,] {
+                if {[chinook::find_net $name] eq "NULL"} {
+                    precondition $name "reroute: no such net"
+                }
+                lappend names $name
+            }
+            return $names
+        }
+        route {
+            return {}
+        }
+        default {
+            precondition $edit "unknown edit"
+        }
+    }
+}
+
+proc chinook::edit::destroy_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [chinook::find_net $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc chinook::edit::filler_masters {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$inst getName]]} {
+            lappend names [$master getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc chinook::edit::physical_masters {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend names [$master getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Apply a change list in a fresh session: edit, legalize the edited cells alone, fill the gaps,
+# route the touched nets again and write database, DEF and netlist. Returns the extra reroute nets.
+proc chinook::edit::route_session {setup_file database rows out_prefix extra_file} {
+    set setup [chinook::setup::read $setup_file]
+    set_thread_count [dict get $setup threads]
+    read_db $database
+    set block [ord::get_db_block]
+    set fillers [filler_masters]
+
+    # apply edits
+    set touched {}
+    set edited {}
+    foreach row $rows {
+        lassign $row step edit instance
+        lappend touched {*}[apply_one $row]
+        if {$edit in {resize}} {
+            lappend edited $instance
+        }
+    }
+    set touched [lsort -unique $touched]
+    chinook::say "applied [llength $rows] edits, [llength $touched] nets to route again"
+
+    # Lock every other cell, so the legalizer can move only the resized ones.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [chinook::plain [$inst getName]] ni $edited} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $fillers]} {
+        filler_placement $fillers
+    }
+    check_placement
+
+    # route the touched nets
+    if {[dict get $setup routing_signal] ne ""} {
+        set_routing_layers -signal [dict get $setup routing_signal]
+    }
+    if {[dict get $setup routing_clock] ne ""} {
+        set_routing_layers -clock [dict get $setup routing_clock]
+    }
+    if {[dict get $setup routing_adjustment] ne "" && [dict get $setup routing_signal] ne ""} {
+        set_global_routing_layer_adjustment [dict get $setup routing_signal] \
+            [dict get $setup routing_adjustment]
+    }
+    set extra {}
+    global_route -start_incremental
+    destroy_wires $touched
+    global_route -end_incremental
+    set attempt 0
+    while 1 {
+        incr attempt
+        utl::teeStringBegin
+        set code [catch {detailed_route -verbose 0} message]
+        set log [utl::teeStringEnd]
+        if {!$code} {
+            break
+        }
+        set nets [blocked_nets "$log\n$message"]
+        if {![llength $nets] || $attempt > 3} {
+            chinook::fail "detailed route stopped: $message"
+        }
+        chinook::say "DRT-1231 on [llength $nets] nets, destroying their wires and routing again"
+        lappend extra {*}$nets
+        global_route -start_incremental
+        destroy_wires $nets
+        global_route -end_incremental
+    }
+    global_connect
+
+    # write
+    write_db $out_prefix.odb
+    write_def $out_prefix.def
+    write_verilog -remove_cells [physical_masters] $out_prefix.v
+    set channel [open $extra_file w]
+    puts $channel [join [lsort -unique $extra] \n]
+    close $channel
+}
+
+# Net names from the router's DRT-1231 messages.
+proc chinook::edit::blocked_nets {text} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {[^\s,;:'"]+} $line] {
+            set net [chinook::find_net $word]
+            if {$net eq "NULL"} {
+                set inst [chinook::find_inst [file dirname $word]]
+                if {$inst ne "NULL"} {
+                    set iterm [$inst findITerm [file tail $word]]
+                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [chinook::plain [$net getName]]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Swaps only, written from a session that never extracted.
+proc chinook::edit::write_session {database rows out_prefix} {
+    read_db $database
+    foreach row $rows {
+        lassign $row step edit
+        if {$edit ne "swap"} {
+            chinook::fail "write: only swaps may follow the route, not $edit"
+        }
+        apply_one $row
+    }
+    write_db $out_prefix.odb
+    write_def $out_prefix.def
+    write_verilog -remove_cells [physical_masters] $out_prefix.v
+}

@@ -1,0 +1,867 @@
+# Commands: check, export, run, replay and null ECO
+
+namespace eval chinook {
+    variable steps {}
+    variable step_started 0
+    variable scene_list {}
+}
+
+# step record
+
+proc chinook::step_begin {name} {
+    variable step_started
+    variable step_name
+    set step_name $name
+    set step_started [clock milliseconds]
+    say "step $name"
+}
+
+proc chinook::step_end {{extra_peaks {}}} {
+    variable steps
+    variable step_started
+    variable step_name
+    set seconds [expr {([clock milliseconds] - $step_started) / 1000.0}]
+    set peak [peak_mb]
+    foreach name [session::names] {
+        catch {
+            set worker_peak [session::call $name chinook::peak_mb]
+            if {$worker_peak > $peak} {
+                set peak $worker_peak
+            }
+        }
+    }
+    foreach value $extra_peaks {
+        if {$value > $peak} {
+            set peak $value
+        }
+    }
+    lappend steps [list $step_name $seconds $peak]
+    say "step $step_name took [number $seconds] s, peak [set peak] MB"
+}
+
+# engine
+
+proc chinook::engine_path {} {
+    if {[info exists ::env(CHINOOK_ENGINE)]} {
+        set candidates [list $::env(CHINOOK_ENGINE)]
+    } else {
+        set root [file dirname [file dirname $chinook::home]]
+        set candidates [list [file join $root build cmake engine chinook-engine] \
+            [file join $root build engine-dev engine chinook-engine]]
+    }
+    foreach path $candidates {
+        if {[file executable $path]} {
+            return $path
+        }
+    }
+    fail "no chinook-engine found (looked for [join $candidates {, }])"
+}
+
+# Run the engine, and return its exit code when it is 0 or 1.
+proc chinook::engine {log args} {
+    set engine [engine_path]
+    say "engine [lindex $args 0]"
+    set code [catch {exec $engine {*}$args >> $log 2>@1} message options]
+    if {!$code} {
+        return 0
+    }
+    set status 1
+    set errorcode [dict get $options -errorcode]
+    if {[lindex $errorcode 0] eq "CHILDSTATUS"} {
+        set status [lindex $errorcode 2]
+    } else {
+        fail "engine [lindex $args 0] did not run: $message"
+    }
+    if {$status == 1} {
+        return 1
+    }
+    set reason [session::tail $log]
+    if {$status == 2} {
+        return -code error -errorcode {CHINOOK INPUT} "engine [lindex $args 0]: $reason"
+    }
+    fail "engine [lindex $args 0] stopped with code $status: $reason"
+}
+
+# scene sessions
+
+proc chinook::open_scenes {setup database spef_of} {
+    variable scene_list
+    set scene_list [setup::scenes $setup]
+    set setup_file [dict get $setup file]
+    set names {}
+    foreach scene $scene_list {
+        lassign $scene name mode corner role
+        session::start $name [dict get $setup root]
+        set spef [expr {[dict exists $spef_of $corner] ? [dict get $spef_of $corner] : ""}]
+        session::send $name [list chinook::scene::load $setup_file $name $mode $corner $database $spef]
+        lappend names $name
+    }
+    session::wait $names
+    return $names
+}
+
+proc chinook::scene_names {} {
+    variable scene_list
+    set names {}
+    foreach scene $scene_list {
+        lappend names [lindex $scene 0]
+    }
+    return $names
+}
+
+# The first mode's typical scene also exports the design tables and measures leakage.
+proc chinook::design_scene {setup} {
+    variable scene_list
+    set typical [setup::typical $setup]
+    foreach scene $scene_list {
+        if {[lindex $scene 2] eq $typical} {
+            return [lindex $scene 0]
+        }
+    }
+}
+
+proc chinook::mode_scenes {setup} {
+    variable scene_list
+    set typical [setup::typical $setup]
+    set result {}
+    foreach scene $scene_list {
+        if {[lindex $scene 2] eq $typical} {
+            lappend result [lindex $scene 0] [lindex $scene 1]
+        }
+    }
+    return $result
+}
+
+# Run the input checks in open scene sessions loaded without parasitics.
+proc chinook::check_inputs {setup} {
+    set problems [check::files $setup]
+    check::raise $problems
+    set fingerprint [check::fingerprint [dict get $setup database]]
+
+    open_scenes $setup [dict get $setup database] {}
+    foreach {name result} [session::broadcast [scene_names] chinook::check::scene_problems] {
+        lappend problems {*}$result
+    }
+    set spef_files [lsort -unique [dict values [dict get $setup spef]]]
+    lappend problems {*}[session::call [design_scene $setup] \
+        [list chinook::check::design_problems [dict get $setup database] $spef_files]]
+
+    if {[check::fingerprint [dict get $setup database]] ne $fingerprint} {
+        fail "[dict get $setup database] changed while it was checked"
+    }
+    check::raise $problems
+    say "inputs passed every check in [llength [scene_names]] scenes"
+}
+
+proc chinook::check_all {setup} {
+    set work [file join /tmp chinook-check-[pid]]
+    session::set_folder $work
+    set code [catch {check_inputs $setup} message options]
+    session::stop_all
+    file delete -force $work
+    return -options $options $message
+}
+
+# export
+
+proc chinook::export_state {setup folder state} {
+    file mkdir $folder
+    set objects {}
+    set jobs {}
+    foreach {name mode} [mode_scenes $setup] {
+        set path [file join $session::folder objects_$mode.tsv]
+        lappend objects $path
+        lappend jobs $name [list chinook::scene::mode_objects $path]
+    }
+    foreach {name body} $jobs {
+        session::send $name $body
+    }
+    session::wait [dict keys $jobs]
+
+    variable current_spef
+    set design [design_scene $setup]
+    foreach name [scene_names] {
+        if {$name eq $design} {
+            session::send $name "[list chinook::scene::export $folder]\n[list chinook::design::export $setup $folder $current_spef $objects]"
+        } else {
+            session::send $name [list chinook::scene::export $folder]
+        }
+    }
+    session::wait [scene_names]
+
+    set tables {masters.tsv instances.tsv nets.tsv pins.tsv}
+    foreach name [scene_names] {
+        foreach kind {timing arcs endpoints derates limits} {
+            lappend tables ${kind}_$name.tsv
+        }
+    }
+    design::write_manifest $setup $folder $state $tables
+}
+
+proc chinook::start_scenes {setup database spef} {
+    variable current_spef
+    set current_spef $spef
+    set spef_of {}
+    dict for {corner role} [dict get $setup corners] {
+        dict set spef_of $corner $spef
+    }
+    open_scenes $setup $database $spef_of
+}
+
+proc chinook::start_parasitics {setup work} {
+    set spef [dict get $setup spef]
+    if {[dict size $spef]} {
+        return [lindex [dict values $spef] 0]
+    }
+    set path [file join $work start [dict get $setup design].spef]
+    file mkdir [file dirname $path]
+    edit::extract $setup extract_start [dict get $setup database] $path
+    return $path
+}
+
+proc chinook::export_setup {setup out changes} {
+    set work [file join $out work]
+    session::set_folder $work
+    check_inputs $setup
+    set spef [start_parasitics $setup $work]
+    variable current_spef $spef
+    set state start
+    if {$changes ne ""} {
+        set rows [edit::read_changes $changes]
+        set structural {}
+        set swaps {}
+        foreach row $rows {
+            if {[lindex $row 1] eq "swap"} {
+                lappend swaps $row
+            } else {
+                lappend structural $row
+            }
+        }
+        if {[llength $structural]} {
+            set prefix [file join $work structural [dict get $setup design]]
+            apply_route $setup [dict get $setup database] $structural $prefix
+            session::stop_all
+            start_scenes $setup $prefix.odb $prefix.spef
+        } else {
+            broadcast_read_spef $spef
+        }
+        apply_swaps $swaps
+        set state structural
+        foreach row $rows {
+            if {[regexp {^round\d+$} [lindex $row 0]]} {
+                set state [lindex $row 0]
+            }
+        }
+    } else {
+        broadcast_read_spef $spef
+    }
+    export_state $setup $out $state
+}
+
+proc chinook::broadcast_read_spef {spef} {
+    variable current_spef
+    set current_spef $spef
+    session::broadcast [scene_names] [list chinook::scene::read_parasitics $spef]
+}
+
+# edits
+
+proc chinook::apply_swaps {rows} {
+    set edits {}
+    foreach row $rows {
+        lassign $row step edit instance old new
+        if {$edit ne "swap"} {
+            fail "only swaps can be applied inside the scene sessions, not $edit"
+        }
+        lappend edits $instance $new
+    }
+    if {[llength $edits]} {
+        session::broadcast [scene_names] [list chinook::scene::swap $edits]
+    }
+    return [expr {[llength $edits] / 2}]
+}
+
+# Route edits in a fresh session, then extract in another. Returns extra nets that were rerouted.
+proc chinook::apply_route {setup database rows prefix} {
+    file mkdir [file dirname $prefix]
+    set extra_file $prefix.reroute
+    set body [list chinook::edit::route_session [dict get $setup file] $database $rows $prefix $extra_file]
+    set peak [session::once route_[file tail [file dirname $prefix]] [dict get $setup root] $body]
+    set channel [open $extra_file]
+    set extra [string trim [read $channel]]
+    close $channel
+    set extract_peak [edit::extract $setup extract_[file tail [file dirname $prefix]] $prefix.odb $prefix.spef]
+    return [list [split $extra \n] [expr {max($peak, $extract_peak)}]]
+}
+
+# figures and bars
+
+proc chinook::scene_figures {} {
+    return [session::broadcast [scene_names] chinook::scene::figures]
+}
+
+proc chinook::read_checks {path} {
+    set result [dict create]
+    set channel [open $path]
+    foreach line [split [string trimright [read $channel] \n] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] == 4} {
+            lassign $fields pin check clock slack
+            if {$check in {setup hold recovery removal}} {
+                dict set result $pin,$check $slack
+            } else {
+                dict set result $pin,$check [lindex $fields 3]
+            }
+        }
+    }
+    close $channel
+    return $result
+}
+
+proc chinook::read_noise {setup} {
+    set noise [dict create]
+    if {[dict get $setup noise] eq ""} {
+        return $noise
+    }
+    foreach row [table::read [dict get $setup noise] record run {item scene start result limit verdict}] {
+        lassign $row item scene start result
+        if {$item in {wns_noise tns_noise} && [string is double -strict $result]} {
+            dict set noise $item,$scene $result
+        }
+    }
+    return $noise
+}
+
+# Judge a state against the start in every scene and return the bars it fails.
+proc chinook::judge {setup start_figures result_figures start_checks result_checks noise} {
+    set failures {}
+    set rows {}
+    foreach name [dict keys $start_figures] {
+        set before [dict get $start_figures $name]
+        set after [dict get $result_figures $name]
+        set wns_noise [expr {[dict exists $noise wns_noise,$name] ? [dict get $noise wns_noise,$name] : 0}]
+        set tns_noise [expr {[dict exists $noise tns_noise,$name] ? [dict get $noise tns_noise,$name] : 0}]
+        foreach {item label limit_noise} [list wns "setup WNS" $wns_noise tns "setup TNS" $tns_noise] {
+            set start [dict get $before $item]
+            set result [dict get $after $item]
+            set limit [expr {min($start, 0.0) - $limit_noise}]
+            if {$start > 0} {
+                set limit [expr {-$limit_noise}]
+            }
+            set verdict [expr {$result >= $limit - 1e-6 ? "pass" : "fail"}]
+            if {$verdict eq "fail"} {
+                lappend failures "$label in $name: [number $result] ps against start [number $start] ps and noise [number $limit_noise] ps"
+            }
+            lappend rows [list $item $name $start $result [number $limit] $verdict]
+        }
+        foreach item {hold_wns hold_tns} {
+            lappend rows [list $item $name [dict get $before $item] [dict get $after $item] - -]
+        }
+
+        # Compare by pin, so a cured violation never hides a new one.
+        set added [dict create hold 0 slew 0 cap 0]
+        set first [dict create]
+        set start_pins [dict get $start_checks $name]
+        dict for {key slack} [dict get $result_checks $name] {
+            lassign [split $key ,] pin check
+            set kind [expr {$check eq "removal" ? "hold" : $check}]
+            if {$kind ni {hold slew cap} || $slack >= 0} {
+                continue
+            }
+            if {[dict exists $start_pins $key] && [dict get $start_pins $key] < 0} {
+                continue
+            }
+            dict incr added $kind
+            if {![dict exists $first $kind]} {
+                dict set first $kind $pin
+            }
+        }
+        foreach {kind item} {hold hold_violations slew slew_violations cap cap_violations} {
+            set count [dict get $added $kind]
+            set verdict [expr {$count ? "fail" : "pass"}]
+            if {$count} {
+                lappend failures "$kind in $name: $count violations added (first [dict get $first $kind])"
+            }
+            lappend rows [list $item $name [dict get $before $item] [dict get $after $item] 0 $verdict]
+        }
+    }
+    return [list $failures $rows]
+}
+
+proc chinook::write_record {path rows} {
+    table::write $path record run {item scene start result limit verdict} $rows
+}
+
+proc chinook::step_rows {} {
+    variable steps
+    set rows {}
+    foreach step $steps {
+        lassign $step name seconds peak
+        lappend rows [list step_seconds_$name - - [number $seconds] - -]
+        lappend rows [list step_peak_mb_$name - - $peak - -]
+    }
+    return $rows
+}
+
+proc chinook::leakage_rows {setup start result} {
+    set rows {}
+    foreach key [dict keys $start] {
+        set verdict -
+        set limit -
+        if {$key eq "leakage"} {
+            set limit [number [expr {0.8 * [dict get $start leakage]}]]
+            set verdict [expr {[dict get $result leakage] <= $limit ? "pass" : "fail"}]
+        } elseif {$key eq "cell_area"} {
+            set limit [dict get $start cell_area]
+            set verdict [expr {[dict get $result cell_area] <= $limit + 1e-3 ? "pass" : "fail"}]
+        }
+        lappend rows [list $key [setup::typical $setup] [dict get $start $key] [dict get $result $key] $limit $verdict]
+    }
+    return $rows
+}
+
+proc chinook::write_scene_checks {folder} {
+    file mkdir $folder
+    set result [dict create]
+    foreach name [scene_names] {
+        session::send $name [list chinook::scene::write_checks [file join $folder checks_$name.tsv]]
+    }
+    session::wait [scene_names]
+    foreach name [scene_names] {
+        dict set result $name [read_checks [file join $folder checks_$name.tsv]]
+    }
+    return $result
+}
+
+# the run
+
+proc chinook::run_setup {setup out} {
+    variable steps {}
+    file mkdir $out
+    set work [file join $out work]
+    file delete -force $work
+    session::set_folder $work
+    set log [file join $work engine.log]
+    set design [dict get $setup design]
+    set changes {}
+
+    step_begin inputs
+    check_inputs $setup
+    step_end
+
+    # start
+    step_begin start
+    set spef [start_parasitics $setup $work]
+    broadcast_read_spef $spef
+    set start_figures [scene_figures]
+    set start_checks [write_scene_checks [file join $work start]]
+    set start_leakage [session::call [design_scene $setup] chinook::scene::leakage]
+    set start_export [file join $work export start]
+    export_state $setup $start_export start
+    step_end
+    foreach {name figures} $start_figures {
+        say "start $name: [join $figures { }]"
+    }
+
+    # structural edits
+    set database [dict get $setup database]
+    set current_export $start_export
+    set allowed [dict get $setup edits]
+    if {"resize" in $allowed || "remove" in $allowed} {
+        step_begin plan
+        set plan [file join $work plan.tsv]
+        engine $log plan --export $start_export --out $plan --structural-only \
+            --threads [dict get $setup threads]
+        set structural {}
+        foreach row [edit::read_changes $plan] {
+            lassign $row step edit
+            if {($edit eq "resize" && "resize" in $allowed) || ($edit eq "remove" && "remove" in $allowed)} {
+                lappend structural $row
+            }
+        }
+        step_end
+
+        if {[llength $structural]} {
+            step_begin structural
+            set prefix [file join $work structural $design]
+            set route_row [list structural route - - - - - - -]
+            lassign [apply_route $setup $database [concat $structural [list $route_row]] $prefix] extra peak
+            set changes $structural
+            if {[llength $extra]} {
+                lappend changes [list structural reroute - - - - - - [join $extra ,]]
+            }
+            lappend changes $route_row
+            set database $prefix.odb
+            set spef $prefix.spef
+            session::stop_all
+            start_scenes $setup $database $spef
+            set current_export [file join $work export structural]
+            export_state $setup $current_export structural
+            step_end [list $peak]
+
+            step_begin mend
+            set mend [file join $work mend.tsv]
+            set noise_file [dict get $setup noise]
+            set arguments [list mend --start $start_export --after $current_export --out $mend]
+            if {$noise_file ne ""} {
+                lappend arguments --noise $noise_file
+            }
+            engine $log {*}$arguments
+            set mend_rows [edit::read_changes $mend]
+            apply_swaps $mend_rows
+            lappend changes {*}$mend_rows
+            if {[llength $mend_rows]} {
+                set current_export [file join $work export mend]
+                export_state $setup $current_export mend
+            }
+            step_end
+        }
+    }
+
+    # flavor recovery
+    set noise [read_noise $setup]
+    set passed [llength $changes]
+    set state_figures [scene_figures]
+    set state_checks [write_scene_checks [file join $work state]]
+    lassign [judge $setup $start_figures $state_figures $start_checks $state_checks $noise] failures
+    if {[llength $failures]} {
+        say "the state after the structural edits fails [llength $failures] bars"
+        foreach failure [lrange $failures 0 2] {
+            say "  $failure"
+        }
+        set passed -1
+    }
+    set excluded {}
+    set exclude_file [file join $work exclude.txt]
+    for {set round 1} {$round <= 5} {incr round} {
+        step_begin round$round
+        set batch [file join $work round$round.tsv]
+        set arguments [list recover --export $current_export --round $round --out $batch]
+        if {[llength $excluded]} {
+            set channel [open $exclude_file w]
+            puts $channel [join [lsort -unique $excluded] \n]
+            close $channel
+            lappend arguments --exclude $exclude_file
+        }
+        engine $log {*}$arguments
+        set rows [edit::read_changes $batch]
+        if {![llength $rows]} {
+            say "round $round has no swaps"
+            step_end
+            break
+        }
+        apply_swaps $rows
+        lappend changes {*}$rows
+        set after [file join $work export round$round]
+        export_state $setup $after round$round
+        set undo [file join $work undo$round.tsv]
+        engine $log review --start $start_export --before $current_export --after $after \
+            --changes $batch --out $undo
+        set undo_rows [edit::read_changes $undo]
+        apply_swaps $undo_rows
+        lappend changes {*}$undo_rows
+        foreach row $undo_rows {
+            lappend excluded [lindex $row 2]
+        }
+        if {[llength $undo_rows]} {
+            export_state $setup $after round$round
+        }
+        set current_export $after
+
+        set state_figures [scene_figures]
+        set state_checks [write_scene_checks [file join $work round$round]]
+        lassign [judge $setup $start_figures $state_figures $start_checks $state_checks $noise] failures
+        say "round $round: [llength $rows] swaps, [llength $undo_rows] undone, [llength $failures] bars failed"
+        foreach failure [lrange $failures 0 2] {
+            say "  $failure"
+        }
+        if {![llength $failures]} {
+            set passed [llength $changes]
+        }
+        step_end
+        if {[llength $undo_rows] >= [llength $rows]} {
+            say "round $round kept no swap"
+            break
+        }
+    }
+
+    # Go back to the last state that passed in every scene.
+    if {$passed < 0} {
+        edit::write_changes [file join $work attempted_changes.tsv] $changes
+        fail "no state passed every bar in all scenes: [lindex $failures 0]"
+    }
+    set final [lrange $changes 0 [expr {$passed - 1}]]
+    set swaps_after_route {}
+    foreach row $final {
+        if {[lindex $row 1] eq "swap"} {
+            lappend swaps_after_route $row
+        }
+    }
+
+    # outputs
+    step_begin outputs
+    edit::write_changes [file join $out changes.tsv] $final
+    set block [file join $out block]
+    file mkdir $block
+    set prefix [file join $block $design]
+    set body [list chinook::edit::write_session $database $swaps_after_route $prefix]
+    set peak [session::once write_block [dict get $setup root] $body]
+    dict for {corner role} [dict get $setup corners] {
+        file copy -force $spef [file join $block ${design}_$corner.spef]
+    }
+    if {[llength $final] != [llength $changes]} {
+        say "returning to the state after [llength $final] edits"
+        session::stop_all
+        start_scenes $setup $prefix.odb $spef
+        set current_export [file join $work export final]
+        export_state $setup $current_export final
+    }
+    engine $log pinning --export $current_export --out [file join $out pinning.tsv]
+    session::stop_all
+    step_end [list $peak]
+
+    # judgement
+    step_begin judgement
+    lassign [judge_files $setup $block $work] result_figures result_checks result_leakage peaks
+    lassign [judge $setup $start_figures $result_figures $start_checks $result_checks $noise] failures rows
+    step_end [dict values $peaks]
+
+    lappend rows {*}[leakage_rows $setup $start_leakage $result_leakage]
+    lappend rows {*}[step_rows]
+    write_record [file join $out record.tsv] $rows
+    say "leakage [dict get $start_leakage leakage] pW at start, [dict get $result_leakage leakage] pW now"
+    if {[llength $failures]} {
+        bar_failed [join $failures "\nchinook: bar failed: "]
+    }
+}
+
+# Time the written block in fresh sessions, from its files alone.
+proc chinook::judge_files {setup block work} {
+    set design [dict get $setup design]
+    set jobs {}
+    set folder [file join $work judgement]
+    file mkdir $folder
+    set typical [setup::typical $setup]
+    set leakage_scene ""
+    foreach scene [setup::scenes $setup] {
+        lassign $scene name mode corner role
+        set body [list chinook::scene::load [dict get $setup file] $name $mode $corner \
+            [file join $block $design.odb] [file join $block ${design}_$corner.spef]]
+        append body \n [list chinook::scene::write_checks [file join $folder checks_$name.tsv]]
+        append body \n "set channel \[open [list [file join $folder figures_$name.txt]] w\]"
+        append body \n {puts $channel [chinook::scene::figures]}
+        if {$corner eq $typical && $leakage_scene eq ""} {
+            set leakage_scene $name
+            append body \n {puts $channel [chinook::scene::leakage]}
+        }
+        append body \n {close $channel}
+        lappend jobs judge_$name [dict get $setup root] $body
+    }
+    set peaks [session::once_parallel $jobs]
+    set figures [dict create]
+    set checks [dict create]
+    set leakage {}
+    foreach scene [setup::scenes $setup] {
+        set name [lindex $scene 0]
+        set channel [open [file join $folder figures_$name.txt]]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        dict set figures $name [lindex $lines 0]
+        if {$name eq $leakage_scene} {
+            set leakage [lindex $lines 1]
+        }
+        dict set checks $name [read_checks [file join $folder checks_$name.tsv]]
+    }
+    return [list $figures $checks $leakage $peaks]
+}
+
+# replay
+
+proc chinook::replay_setup {setup changes out compare} {
+    set code [catch {replay_list $setup $changes $out $compare} message options]
+    if {$code && [dict get $options -errorcode] eq {CHINOOK INPUT}} {
+        regsub -all {change list: } $message "$changes: " message
+    }
+    return -options $options $message
+}
+
+proc chinook::replay_list {setup changes out compare} {
+    set work [file join $out work]
+    session::set_folder $work
+    set rows [edit::read_changes $changes]
+    set design [dict get $setup design]
+    set block [file join $out block]
+    file mkdir $block
+    set prefix [file join $block $design]
+
+    # Edits up to the last route line are applied with routing, the swaps after it without.
+    set route_index -1
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        if {[lindex $rows $index 1] eq "route"} {
+            set route_index $index
+        }
+    }
+    set database [dict get $setup database]
+    if {$route_index >= 0} {
+        set routed [lrange $rows 0 $route_index]
+        set reroute {}
+        foreach row $routed {
+            if {[lindex $row 1] eq "reroute"} {
+                lappend reroute $row
+            }
+        }
+        set structural_prefix [file join $work structural $design]
+        say "replaying [llength $routed] edits with routing"
+        apply_route $setup $database $routed $structural_prefix
+        set database $structural_prefix.odb
+        set spef $structural_prefix.spef
+    } else {
+        set spef [start_parasitics $setup $work]
+    }
+    set swaps [lrange $rows [expr {$route_index + 1}] end]
+    say "replaying [llength $swaps] swaps"
+    session::once write_block [dict get $setup root] [list chinook::edit::write_session $database $swaps $prefix]
+    dict for {corner role} [dict get $setup corners] {
+        file copy -force $spef [file join $block ${design}_$corner.spef]
+    }
+
+    if {$compare ne ""} {
+        set other [file join $compare block $design.odb]
+        if {![file exists $other]} {
+            set other [file join $compare $design.odb]
+        }
+        set mine [file join $work snapshot_replay.txt]
+        set theirs [file join $work snapshot_compare.txt]
+        session::once_parallel [list snapshot_replay [dict get $setup root] \
+            [list chinook::write_snapshot $prefix.odb $mine] \
+            snapshot_compare [dict get $setup root] [list chinook::write_snapshot $other $theirs]]
+        set differences [compare_snapshots $mine $theirs]
+        if {$differences ne ""} {
+            fail "replay differs from $other: [lindex [split $differences \n] 0] ([llength [split $differences \n]] differences)"
+        }
+        say "netlist and placement equal those of $other"
+    }
+}
+
+proc chinook::netlist_snapshot {} {
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend connections "[[$iterm getMTerm] getName]=[plain [$net getName]]"
+            }
+        }
+        dict set result [plain [$inst getName]] [list [[$inst getMaster] getName] [$inst getOrigin] \
+            [$inst getOrient] [lsort $connections]]
+    }
+    return $result
+}
+
+proc chinook::write_snapshot {database path} {
+    read_db $database
+    set channel [open $path w]
+    puts $channel [netlist_snapshot]
+    close $channel
+}
+
+# Compare netlist and placement of two snapshots.
+proc chinook::compare_snapshots {first second} {
+    foreach path [list $first $second] variable_name {one two} {
+        set channel [open $path]
+        set $variable_name [read $channel]
+        close $channel
+    }
+    set differences {}
+    dict for {name value} $one {
+        if {![dict exists $two $name]} {
+            lappend differences "$name only in the replay"
+        } elseif {[dict get $two $name] ne $value} {
+            lappend differences "$name differs: $value against [dict get $two $name]"
+        }
+    }
+    dict for {name value} $two {
+        if {![dict exists $one $name]} {
+            lappend differences "$name missing from the replay"
+        }
+    }
+    return [join $differences \n]
+}
+
+# null ECO
+
+proc chinook::null_eco_setup {setup nets_file out} {
+    variable steps {}
+    set work [file join $out work]
+    file mkdir $out
+    session::set_folder $work
+    set channel [open $nets_file]
+    set nets {}
+    foreach line [split [read $channel] \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match #* $name]} {
+            lappend nets $name
+        }
+    }
+    close $channel
+    if {![llength $nets]} {
+        input_error $nets_file nets "no net given"
+    }
+
+    step_begin inputs
+    check_inputs $setup
+    step_end
+
+    step_begin start
+    set spef [start_parasitics $setup $work]
+    broadcast_read_spef $spef
+    set start_figures [scene_figures]
+    set start_checks [write_scene_checks [file join $work start]]
+    session::stop_all
+    step_end
+
+    step_begin reroute
+    set prefix [file join $work reroute [dict get $setup design]]
+    set rows [list [list null reroute - - - - - - [join $nets ,]] [list null route - - - - - - -]]
+    lassign [apply_route $setup [dict get $setup database] $rows $prefix] extra peak
+    start_scenes $setup $prefix.odb $prefix.spef
+    set after_figures [scene_figures]
+    set after_checks [write_scene_checks [file join $work after]]
+    session::stop_all
+    step_end [list $peak]
+
+    set rows {}
+    foreach name [dict keys $start_figures] {
+        foreach item {wns tns} {
+            set before [dict get $start_figures $name $item]
+            set after [dict get $after_figures $name $item]
+            lappend rows [list $item $name $before $after - -]
+            lappend rows [list ${item}_noise $name - [number [expr {abs($after - $before)}]] - -]
+        }
+    }
+    set endpoint_rows {}
+    foreach name [dict keys $start_checks] {
+        set worst 0.0
+        dict for {key slack} [dict get $start_checks $name] {
+            lassign [split $key ,] pin check
+            if {$check ni {setup hold recovery removal} || ![dict exists $after_checks $name $key]} {
+                continue
+            }
+            set after [dict get $after_checks $name $key]
+            set change [expr {$after - $slack}]
+            if {abs($change) > $worst} {
+                set worst [expr {abs($change)}]
+            }
+            lappend endpoint_rows [list $name $pin $check $slack $after [number $change]]
+        }
+        lappend rows [list endpoint_noise $name - [number $worst] - -]
+    }
+    if {[llength $extra]} {
+        lappend rows [list reroute_extra_nets - - [llength $extra] - -]
+    }
+    lappend rows {*}[step_rows]
+    write_record [file join $out noise.tsv] $rows
+    table::write [file join $out noise_endpoints.tsv] record endpoints \
+        {scene pin check start result change} $endpoint_rows
+}
