@@ -12,10 +12,10 @@ engine:
 	cmake --build $(CMAKE_BUILD) -j $(CORES)
 
 test-unit: engine
-	ctest --test-dir $(CMAKE_BUILD) --output-on-failure -LE block
+	tests/run_tests.sh $(CMAKE_BUILD) -LE block
 
 test: engine stock-reduced
-	ctest --test-dir $(CMAKE_BUILD) --output-on-failure
+	tests/run_tests.sh $(CMAKE_BUILD)
 
 # stock results, kept by the content of their inputs
 stock-reduced:

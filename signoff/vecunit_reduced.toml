@@ -1,10 +1,15 @@
 include = "signoff/vecunit_reduced.limits.toml"
 design = "designs/vecunit_reduced.json"
 
-[files]
-synth = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/1_2_yosys.v"
+# The stock result by default; -D odb=... -D gds=... judges an edited block.
+[vars]
 odb = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb"
 gds = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.gds"
+
+[files]
+synth = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/1_2_yosys.v"
+odb = "$odb"
+gds = "$gds"
 
 [[mode]]
 name = "func"

@@ -22,6 +22,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+export PRE_FLOORPLAN_TCL = flow/common/pre_floorplan.tcl
 export CORE_UTILIZATION ?= 55
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
@@ -38,6 +39,9 @@ export PRE_CTS_TCL = flow/common/pre_cts.tcl
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export RECOVER_POWER = 100
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/common/pre_grt.tcl
 
 # The clock mux select is an input ahead of the tree, where report_checks -from never ends.
 export SKIP_REPORT_METRICS = 1

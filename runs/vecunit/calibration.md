@@ -1,0 +1,11 @@
+# Vector unit: clock calibration runs
+
+The clocks are set so that the stock routed result misses setup at SS by 5 to 10% of each period. Each run below is a stock run of `flow/stock.sh vecunit`, and the figures come from its logs.
+
+## Run 1: core_clk 700 ps, io_clk 300 ps (stopped after floorplan)
+
+The repair at floorplan ended far from the period:
+
+    final |  0 |  7211 | 0 | 0 | 1073 | +0.4% | -1347.578 | -658121.0 | -654702.2 | 1217 | g_lane\[1\].u_lane.executed\[31\]$_SDFFCE_PN0P_/D
+
+The worst endpoints are the lanes' execute registers, which take the 32 by 32 multiply in a single stage, so the core path was about 2 ns at SS. A block whose one path is three times longer than the rest gives neither the stock flow nor the tool a realistic timing profile, so the run was stopped and the multiply was given pipeline stages of its own. The synthesized count with the stock ORFS synthesis was 47,402 cells (with `SYNTH_ARGS = -noabc` and no adder map it had been 51,127, and that setting was dropped).
