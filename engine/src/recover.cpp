@@ -11,6 +11,9 @@ namespace chinook {
 
 namespace {
 
+// Scene totals add many small changes
+constexpr double sceneTolerance = 1e-3;
+
 struct Candidate {
   int instance = -1;
   int master = -1;
@@ -77,15 +80,39 @@ int runRecover(const Options& options) {
                                                       [](const Candidate& entry) { return entry.ok; }));
   std::printf("recover: %zu pass alone (%.1f s)\n", screened, secondsSince(clock));
 
+  // Hold each scene's predicted WNS and TNS to the state the round starts from. That state is the
+  // start, or one that the review has already held to the start.
+  std::vector<double> tns(design.scenes.size()), wns(design.scenes.size());
+  for (size_t scene = 0; scene < design.scenes.size(); ++scene) {
+    SceneFigures figures = figuresOf(*model.scenes[scene], referenceOf(design, design.scenes[scene].name));
+    tns[scene] = figures.tns;
+    wns[scene] = figures.wns;
+  }
+  std::vector<double> tnsLimit = tns, wnsLimit = wns;
+
   // accept greedily on the updated arrivals
   std::vector<Change> changes;
+  std::vector<TrialResult> perScene;
   double total = 0.0;
+  size_t heldBack = 0;
   for (const auto& candidate : candidates) {
     if (!candidate.ok)
       continue;
     std::vector<Edit> edits = {{candidate.instance, candidate.master}};
-    if (!model.evaluate(edits, guard).ok)
+    if (!model.evaluate(edits, guard, &perScene).ok)
       continue;
+    bool held = true;
+    for (size_t scene = 0; scene < perScene.size(); ++scene)
+      held = held && tns[scene] + perScene[scene].tnsChange >= tnsLimit[scene] - sceneTolerance &&
+             std::min(wns[scene], perScene[scene].worstSlack) >= wnsLimit[scene] - sceneTolerance;
+    if (!held) {
+      ++heldBack;
+      continue;
+    }
+    for (size_t scene = 0; scene < perScene.size(); ++scene) {
+      tns[scene] += perScene[scene].tnsChange;
+      wns[scene] = std::min(wns[scene], perScene[scene].worstSlack);
+    }
     int oldMaster = model.masters[static_cast<size_t>(candidate.instance)];
     model.commit(edits);
     total += candidate.saved;
@@ -95,6 +122,8 @@ int runRecover(const Options& options) {
                        design.masters[static_cast<size_t>(candidate.master)].name});
   }
   writeChanges(options.text("out"), changes);
+  if (heldBack)
+    std::printf("recover: %zu swaps held back by a scene's WNS or TNS\n", heldBack);
   std::printf("recover: round %ld accepted %zu swaps, %.1f pW saved at the typical corner (%.1f s)\n", round,
               changes.size(), total, secondsSince(clock));
   return ExitPass;

@@ -43,6 +43,8 @@ void TrialResult::merge(const TrialResult& other) {
   gain = std::max(gain, other.gain);
   holdGain = std::max(holdGain, other.holdGain);
   reached += other.reached;
+  tnsChange += other.tnsChange;
+  worstSlack = std::min(worstSlack, other.worstSlack);
   if (other.margin < margin) {
     margin = other.margin;
     kind = other.kind;
@@ -100,6 +102,8 @@ SceneTiming::SceneTiming(const Design& design, size_t scene, const Design* start
 
   arrival = baseArrival;
   slew = baseSlew;
+  propagatedArrival = baseArrival;
+  propagatedSlew = baseSlew;
   load = baseLoad;
   holdLoad = baseLoad;
   committedMaster.resize(design.instances.size());
@@ -357,6 +361,8 @@ void SceneTiming::buildGraph() {
     outIndex[static_cast<size_t>(outFill[static_cast<size_t>(arcs[index].from)]++)] = static_cast<int>(index);
   }
 
+  computeEffectiveDelays();
+
   // Anchor every recomputed arrival and slew to the exported value. Only the difference between
   // two table lookups is added, so the model's own error against the timer cancels.
   anchorArrival.assign(pinCount * 4, missing);
@@ -371,10 +377,10 @@ void SceneTiming::buildGraph() {
       const double* input = &baseArrival[static_cast<size_t>(arc.from) * 4];
       for (int view : {Late, Early})
         for (int transition : {Rise, Fall}) {
-          double value = inputArrival(input, view, transition, arc.sense, arc.edge);
+          double value = inputArrival(input, view, transition, arc.sense, arc.edge) +
+                         arc.effective[view * 2 + transition];
           if (!present(value))
             continue;
-          value += arc.delay[view * 2 + transition];
           double& slot = best[view * 2 + transition];
           slot = view == Late ? std::max(slot, value) : std::min(slot, value);
         }
@@ -388,6 +394,73 @@ void SceneTiming::buildGraph() {
     for (int transition : {Rise, Fall})
       if (std::isfinite(worstSlew[transition]))
         anchorSlew[pin * 2 + static_cast<size_t>(transition)] = worstSlew[transition];
+  }
+}
+
+double SceneTiming::baseSlack(size_t pin, size_t slot) const {
+  double required = data.required[slot][pin];
+  double arrivalValue = baseArrival[pin * 4 + slot];
+  if (!present(required) || !present(arrivalValue))
+    return missing;
+  return slot < 2 ? required - arrivalValue : arrivalValue - required;
+}
+
+// A pin's exported arrival is the latest over all its clocks and exceptions, while its slack is
+// the worst, and the two often come from different paths (a crossing under set_max_delay
+// -ignore_clock_latency beside a same-clock path, a false hold path, a CRPR credit). Picking the
+// input by arrival hides every change on the worst-slack path, so each arc is placed by the slack
+// of its input instead and lands below the exported arrival by its extra slack.
+void SceneTiming::computeEffectiveDelays() {
+  auto slackAtInput = [this](const Arc& arc, int view, int transition) {
+    size_t from = static_cast<size_t>(arc.from);
+    auto at = [&](int edge) { return baseSlack(from, static_cast<size_t>(view * 2 + edge)); };
+    if (arc.edge == 1)
+      return at(Rise);
+    if (arc.edge == 2)
+      return at(Fall);
+    if (arc.sense == Sense::Positive)
+      return at(transition);
+    if (arc.sense == Sense::Negative)
+      return at(1 - transition);
+    double rise = at(Rise);
+    double fall = at(Fall);
+    if (!present(rise))
+      return fall;
+    if (!present(fall))
+      return rise;
+    return std::min(rise, fall);
+  };
+
+  for (size_t pin = 0; pin < pinCount; ++pin) {
+    for (int view : {Late, Early})
+      for (int transition : {Rise, Fall}) {
+        size_t slot = static_cast<size_t>(view * 2 + transition);
+        double outputSlack = baseSlack(pin, slot);
+        double outputArrival = baseArrival[pin * 4 + slot];
+
+        // keep OpenSTA's delays where no input carries a constrained path
+        bool constrained = false;
+        for (int position = inStart[pin]; position < inStart[pin + 1] && present(outputSlack); ++position) {
+          const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+          double input = inputArrival(&baseArrival[static_cast<size_t>(arc.from) * 4], view, transition, arc.sense, arc.edge);
+          constrained = constrained || (present(input) && present(slackAtInput(arc, view, transition)));
+        }
+
+        for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
+          Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+          arc.effective[slot] = arc.delay[slot];
+          if (!constrained)
+            continue;
+          double input = inputArrival(&baseArrival[static_cast<size_t>(arc.from) * 4], view, transition, arc.sense, arc.edge);
+          double slack = slackAtInput(arc, view, transition);
+          if (!present(input) || !present(slack)) {
+            arc.effective[slot] = missing;
+            continue;
+          }
+          double extra = std::max(slack, outputSlack) - outputSlack;
+          arc.effective[slot] = view == Late ? outputArrival - input - extra : outputArrival - input + extra;
+        }
+      }
   }
 }
 
@@ -457,10 +530,16 @@ void SceneTiming::computeTargets(const Design* start) {
   }
 
   endpointViews.assign(pinCount, 0);
-  for (const auto& endpoint : data.endpoints)
-    endpointViews[static_cast<size_t>(endpoint.pin)] |= isLateCheck(endpoint.check) ? 1 : 2;
+  lateEndpointSlack.assign(pinCount, infinity);
+  for (const auto& endpoint : data.endpoints) {
+    size_t pin = static_cast<size_t>(endpoint.pin);
+    endpointViews[pin] |= isLateCheck(endpoint.check) ? 1 : 2;
+    if (isLateCheck(endpoint.check))
+      lateEndpointSlack[pin] = std::min(lateEndpointSlack[pin], endpoint.slack);
+  }
 
   std::vector<double> endpointRequired(pinCount * 4, missing);
+  std::vector<double> endpointRelax(pinCount * 4, missing);
   endpointTarget.assign(data.endpoints.size(), 0.0);
   for (size_t index = 0; index < data.endpoints.size(); ++index) {
     const auto& endpoint = data.endpoints[index];
@@ -470,6 +549,10 @@ void SceneTiming::computeTargets(const Design* start) {
     double startValue = found != startSlack[view].end() ? found->second : endpoint.slack;
     endpointTarget[index] = std::min(0.0, startValue);
     double relax = std::max(0.0, -startValue);
+    for (int transition : {Rise, Fall}) {
+      double& own = endpointRelax[pin * 4 + static_cast<size_t>(view * 2 + transition)];
+      own = present(own) ? std::min(own, relax) : relax;
+    }
     for (int transition : {Rise, Fall}) {
       size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
       double required = data.required[static_cast<size_t>(view * 2 + transition)][pin];
@@ -514,10 +597,9 @@ void SceneTiming::computeTargets(const Design* start) {
       const double* next = &target[static_cast<size_t>(arc.to) * 4];
       for (int view : {Late, Early})
         for (int output : {Rise, Fall}) {
-          double value = next[view * 2 + output];
+          double value = next[view * 2 + output] - arc.effective[view * 2 + output];
           if (!std::isfinite(value))
             continue;
-          value -= arc.delay[view * 2 + output];
           if (arc.edge == 1) {
             tighten(view * 2 + Rise, value);
           } else if (arc.edge == 2) {
@@ -544,6 +626,63 @@ void SceneTiming::computeTargets(const Design* start) {
       }
     }
   }
+
+  // Bound each budget by the pin's slack against the endpoint of its own worst path. Paths of two
+  // clocks that share pins can otherwise give a pin the relaxed target of another failing endpoint.
+  std::vector<double> worstRelax = endpointRelax;
+  std::vector<double> worstSlack(pinCount * 4, missing);
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    for (size_t slot = 0; slot < 4; ++slot)
+      if (present(endpointRelax[pin * 4 + slot]))
+        worstSlack[pin * 4 + slot] = baseSlack(pin, slot);
+  for (int pinValue : order) {
+    size_t pin = static_cast<size_t>(pinValue);
+    auto offer = [&](size_t slot, size_t next, size_t nextSlot) {
+      double slack = baseSlack(next, nextSlot);
+      double relax = worstRelax[next * 4 + nextSlot];
+      if (!present(slack) || !present(relax))
+        return;
+      double& best = worstSlack[pin * 4 + slot];
+      if (!present(best) || slack < best) {
+        best = slack;
+        worstRelax[pin * 4 + slot] = relax;
+      }
+    };
+    for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])];
+      size_t to = static_cast<size_t>(arc.to);
+      for (int view : {Late, Early})
+        for (int output : {Rise, Fall}) {
+          size_t nextSlot = static_cast<size_t>(view * 2 + output);
+          if (arc.edge == 1)
+            offer(static_cast<size_t>(view * 2 + Rise), to, nextSlot);
+          else if (arc.edge == 2)
+            offer(static_cast<size_t>(view * 2 + Fall), to, nextSlot);
+          else if (arc.sense == Sense::Positive)
+            offer(nextSlot, to, nextSlot);
+          else if (arc.sense == Sense::Negative)
+            offer(static_cast<size_t>(view * 2 + 1 - output), to, nextSlot);
+          else {
+            offer(static_cast<size_t>(view * 2 + Rise), to, nextSlot);
+            offer(static_cast<size_t>(view * 2 + Fall), to, nextSlot);
+          }
+        }
+    }
+    const Pin& info = design.pins[pin];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == pinValue)
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
+        for (size_t slot = 0; slot < 4; ++slot)
+          offer(slot, static_cast<size_t>(sink), slot);
+  }
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    for (size_t slot = 0; slot < 4; ++slot) {
+      double required = data.required[slot][pin];
+      double relax = worstRelax[pin * 4 + slot];
+      if (!present(required) || !present(relax))
+        continue;
+      double& value = target[pin * 4 + slot];
+      value = slot < 2 ? std::min(value, required + relax) : std::max(value, required - relax);
+    }
 
   // keep only requirements that the timer also sees
   for (size_t pin = 0; pin < pinCount; ++pin)
@@ -598,22 +737,20 @@ double SceneTiming::holdBudget(int pinValue) const {
   return budget;
 }
 
-double SceneTiming::endpointSlack(int index) const {
-  const auto& endpoint = data.endpoints[static_cast<size_t>(index)];
-  int view = isLateCheck(endpoint.check) ? Late : Early;
-  size_t pin = static_cast<size_t>(endpoint.pin);
+double SceneTiming::endpointMove(size_t pin, int view, const double* arrivalValues, const double* shiftValues) const {
   double now = infinity;
   double before = infinity;
   for (int transition : {Rise, Fall}) {
-    size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
-    double required = data.required[static_cast<size_t>(view * 2 + transition)][pin];
-    if (!present(required) || !present(arrival[slot]) || !present(baseArrival[slot]))
+    size_t index = static_cast<size_t>(view * 2 + transition);
+    size_t slot = pin * 4 + index;
+    double required = data.required[index][pin];
+    if (!present(required) || !present(arrivalValues[index]) || !present(baseArrival[slot]))
       continue;
     if (view == Late) {
-      now = std::min(now, required + shift[slot] - arrival[slot]);
+      now = std::min(now, required + shiftValues[index] - arrivalValues[index]);
       before = std::min(before, required - baseArrival[slot]);
     } else {
-      now = std::min(now, arrival[slot] - required - shift[slot]);
+      now = std::min(now, arrivalValues[index] - required - shiftValues[index]);
       before = std::min(before, baseArrival[slot] - required);
     }
   }
@@ -621,14 +758,22 @@ double SceneTiming::endpointSlack(int index) const {
     // move by the arrival change alone where no required time was exported
     double change = 0.0;
     for (int transition : {Rise, Fall}) {
-      size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
-      if (present(arrival[slot]) && present(baseArrival[slot]))
-        change = view == Late ? std::max(change, arrival[slot] - shift[slot] - baseArrival[slot])
-                              : std::min(change, arrival[slot] - shift[slot] - baseArrival[slot]);
+      size_t index = static_cast<size_t>(view * 2 + transition);
+      size_t slot = pin * 4 + index;
+      if (present(arrivalValues[index]) && present(baseArrival[slot]))
+        change = view == Late ? std::max(change, arrivalValues[index] - shiftValues[index] - baseArrival[slot])
+                              : std::min(change, arrivalValues[index] - shiftValues[index] - baseArrival[slot]);
     }
-    return view == Late ? endpoint.slack - change : endpoint.slack + change;
+    return view == Late ? -change : change;
   }
-  return endpoint.slack + (now - before);
+  return now - before;
+}
+
+double SceneTiming::endpointSlack(int index) const {
+  const auto& endpoint = data.endpoints[static_cast<size_t>(index)];
+  int view = isLateCheck(endpoint.check) ? Late : Early;
+  size_t pin = static_cast<size_t>(endpoint.pin);
+  return endpoint.slack + endpointMove(pin, view, &arrival[pin * 4], &shift[pin * 4]);
 }
 
 double SceneTiming::limitValue(int index) const {
@@ -674,6 +819,7 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
   }
   uint32_t epoch = scratch.epoch;
   scratch.touched.clear();
+  scratch.carried.clear();
   while (!scratch.queue.empty())
     scratch.queue.pop();
 
@@ -879,34 +1025,54 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
       for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
         const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
         size_t from = static_cast<size_t>(arc.from);
+        const double* inputSlew = slewAt(from);
         double values[6];
         bool found = false;
-        tables(cell, arc, slewAt(from), outputLoad, values, found);
+        tables(cell, arc, inputSlew, outputLoad, values, found);
         double lowLoad = scratch.holdLoad[pin];
-        if (found && present(lowLoad) && std::abs(lowLoad - outputLoad) > tiny) {
+        double earlyLoad = present(lowLoad) && std::abs(lowLoad - outputLoad) > tiny ? lowLoad : outputLoad;
+        if (found && earlyLoad != outputLoad) {
           double early[6];
           bool earlyFound = false;
-          tables(cell, arc, slewAt(from), lowLoad, early, earlyFound);
+          tables(cell, arc, inputSlew, earlyLoad, early, earlyFound);
           values[2] = early[2];
           values[3] = early[3];
         }
+
+        // The export has late slews only, and OpenSTA times hold on the early slews, which an
+        // upstream swap seldom moves. Count a slew change in the early view only where it speeds
+        // the arc, so that it never shows as a hold gain.
+        const double* exportedSlew = &baseSlew[from * 2];
+        bool slewMoved = false;
+        for (int transition : {Rise, Fall})
+          slewMoved = slewMoved || (present(inputSlew[transition]) && present(exportedSlew[transition]) &&
+                                    std::abs(inputSlew[transition] - exportedSlew[transition]) > tiny);
+        if (found && slewMoved) {
+          double fixed[6];
+          bool fixedFound = false;
+          tables(cell, arc, exportedSlew, earlyLoad, fixed, fixedFound);
+          values[2] = fixed[2] + std::min(0.0, values[2] - fixed[2]);
+          values[3] = fixed[3] + std::min(0.0, values[3] - fixed[3]);
+        }
+
         double delay[4];
         for (int view : {Late, Early})
           for (int transition : {Rise, Fall}) {
             int slot = view * 2 + transition;
-            delay[slot] = arc.delay[slot];
+            delay[slot] = arc.effective[slot];
             if (arc.matched && found)
               delay[slot] += derate[view] * (values[slot] - arc.table[slot]);
           }
+
         const double* input = arrivalAt(from);
         for (int view : {Late, Early})
           for (int transition : {Rise, Fall}) {
-            double value = inputArrival(input, view, transition, arc.sense, arc.edge);
+            size_t slot = static_cast<size_t>(view * 2 + transition);
+            double value = inputArrival(input, view, transition, arc.sense, arc.edge) + delay[slot];
             if (!present(value))
               continue;
-            value += delay[view * 2 + transition];
-            double& slot = best[view * 2 + transition];
-            slot = view == Late ? std::max(slot, value) : std::min(slot, value);
+            double& entry = best[slot];
+            entry = view == Late ? std::max(entry, value) : std::min(entry, value);
           }
         if (arc.matched && found)
           for (int transition : {Rise, Fall})
@@ -935,6 +1101,7 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         if (present(base) && present(baseSource) && present(sourceArrival[slot]))
           newArrival[slot] = base + sourceArrival[slot] - baseSource;
       }
+
       for (size_t transition : {0, 1}) {
         double base = baseSlew[pin * 2 + transition];
         double baseSource = baseSlew[source * 2 + transition];
@@ -951,14 +1118,16 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
                       clockPin, newSlew, slewAt(static_cast<size_t>(clockPin)), &scratch.shift[pin * 4]);
     }
 
-    // measure the change against the committed state
+    // Measure the change against what the fanout was last timed from, so that changes below the
+    // threshold add up across edits instead of being lost.
     double change = 0.0;
     for (size_t slot = 0; slot < 4; ++slot)
-      if (present(newArrival[slot]) && present(arrival[pin * 4 + slot]))
-        change = std::max(change, std::abs(newArrival[slot] - arrival[pin * 4 + slot]));
+      if (present(newArrival[slot]) && present(propagatedArrival[pin * 4 + slot]))
+        change = std::max(change, std::abs(newArrival[slot] - propagatedArrival[pin * 4 + slot]));
     for (size_t transition : {0, 1})
-      if (present(newSlew[transition]) && present(slew[pin * 2 + transition]))
-        change = std::max(change, std::abs(newSlew[transition] - slew[pin * 2 + transition]));
+      if (present(newSlew[transition]) && present(propagatedSlew[pin * 2 + transition]))
+        change = std::max(change, std::abs(newSlew[transition] - propagatedSlew[pin * 2 + transition]));
+    double carry = threshold;
 
     // Always carry a removed buffer's pins forward and never judge them, because their loads
     // now hang on the driver whatever the size of the change.
@@ -978,6 +1147,8 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
           double before = lateTarget + shift[pin * 4 + late] - arrival[pin * 4 + late];
           double after = lateTarget + newShift[late] - newArrival[late];
           double loss = before - after;
+          if (after < guard.setup + threshold)
+            carry = tiny;
           if (loss > tiny) {
             result.use = std::max(result.use, loss);
             if (guard.enabled && judgeSetup && after < guard.setup)
@@ -991,6 +1162,8 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
           double before = arrival[pin * 4 + early] - earlyTarget - shift[pin * 4 + early];
           double after = newArrival[early] - earlyTarget - newShift[early];
           double loss = before - after;
+          if (after < guard.hold + threshold)
+            carry = tiny;
           if (loss > tiny) {
             result.use = std::max(result.use, loss);
             if (guard.enabled && judgeHold && after < guard.hold)
@@ -1008,13 +1181,25 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
       if (guard.enabled && present(capacity) && present(scratch.load[pin]) &&
           scratch.load[pin] > load[pin] + tiny && scratch.load[pin] > capacity * capFactor)
         block(BlockKind::Cap, pinValue, capacity * capFactor - scratch.load[pin]);
+
+      // follow the scene's setup TNS and WNS
+      if (endpointViews[pin] & 1) {
+        double base = lateEndpointSlack[pin];
+        double before = base + endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
+        double after = base + endpointMove(pin, Late, newArrival, newShift);
+        result.tnsChange += std::min(0.0, after) - std::min(0.0, before);
+        if (after < before - tiny)
+          result.worstSlack = std::min(result.worstSlack, after);
+      }
       if (!result.ok && guard.stopAtFailure)
         return result;
     }
 
-    // carry the change forward
-    if (change < threshold)
+    // Carry every change on from a pin near or below the guard, because a threshold there would let
+    // many small losses reach a failing endpoint unseen.
+    if (change < carry)
       continue;
+    scratch.carried.push_back(pinValue);
     const Pin& info = design.pins[pin];
     if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == pinValue)
       for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
@@ -1040,6 +1225,13 @@ void SceneTiming::commit(const Scratch& scratch) {
     slew[pin * 2 + 1] = scratch.slew[pin * 2 + 1];
     load[pin] = scratch.load[pin];
     holdLoad[pin] = scratch.holdLoad[pin];
+  }
+  for (int pinValue : scratch.carried) {
+    size_t pin = static_cast<size_t>(pinValue);
+    for (size_t index = 0; index < 4; ++index)
+      propagatedArrival[pin * 4 + index] = scratch.arrival[pin * 4 + index];
+    propagatedSlew[pin * 2] = scratch.slew[pin * 2];
+    propagatedSlew[pin * 2 + 1] = scratch.slew[pin * 2 + 1];
   }
   for (const auto& edit : scratch.edits)
     committedMaster[static_cast<size_t>(edit.instance)] = edit.master;

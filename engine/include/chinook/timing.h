@@ -35,6 +35,8 @@ struct TrialResult {
   double use = 0.0;             // largest budget loss over the reached pins
   double gain = 0.0;            // largest setup budget gained
   double holdGain = 0.0;        // largest hold budget gained
+  double tnsChange = 0.0;        // change of the scene's setup TNS (negative when worse)
+  double worstSlack = infinity; // worst setup slack among the reached endpoints
   BlockKind kind = BlockKind::None;
   int pin = -1;                 // worst blocking pin
   double margin = infinity;     // its budget less the guard (negative when blocked)
@@ -61,6 +63,7 @@ private:
   std::vector<double> holdLoad; // lower bound of the load, for early delays
   std::vector<double> shift;   // 4 per pin, required time shift from constraint changes
   std::vector<int> touched;
+  std::vector<int> carried; // pins whose change went on to their fanout
   std::vector<Edit> edits;
   std::priority_queue<std::pair<int, int>, std::vector<std::pair<int, int>>, std::greater<>> queue;
 };
@@ -100,6 +103,9 @@ public:
     Sense sense = Sense::NonUnate;
     int edge = 0; // 1 rising, 2 falling clock edge
     double delay[4] = {0, 0, 0, 0};
+    // Delay that leads to the worst-slack arrival at the output, missing where the arc carries
+    // no constrained path in that view
+    double effective[4] = {0, 0, 0, 0};
     double table[6] = {0, 0, 0, 0, 0, 0};
     bool matched = false;
   };
@@ -116,6 +122,8 @@ private:
   double derate[2];
   std::vector<double> baseArrival, baseSlew, baseLoad;
   std::vector<double> arrival, slew, load, holdLoad, shift;
+  // values that each pin's fanout was last timed from; smaller changes build up here
+  std::vector<double> propagatedArrival, propagatedSlew;
   std::vector<double> target;        // 4 per pin
   std::vector<double> slewLimit, capLimit;
   std::vector<double> anchorArrival; // 4 per cell output pin
@@ -125,6 +133,7 @@ private:
   std::vector<int> driver;
   std::vector<int> constraintClock; // clock pin of a constrained data pin, else -1
   std::vector<char> endpointViews;  // bit 0 setup, bit 1 hold
+  std::vector<double> lateEndpointSlack; // worst exported setup or recovery slack per pin
   double resistancePerUm = 0.0;
   double capacitancePerUm = 0.0;
 
@@ -138,7 +147,10 @@ private:
   std::vector<Arc> arcs;
   std::vector<int> inStart, inIndex, outStart, outIndex;
 
+  double baseSlack(size_t pin, size_t slot) const;
+  double endpointMove(size_t pin, int view, const double* arrivalValues, const double* shiftValues) const;
   void buildGraph();
+  void computeEffectiveDelays();
   void computeLevels();
   void computeTargets(const Design* start);
 
