@@ -4,23 +4,23 @@ kit = "asap7"
 cells = 41000
 
 [timing]
-max_delay_ns = 0.5
+max_delay_ns = 0.41
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.5
+period_ns = 1.3
 
 [[timing.clock]]
 name = "io_clk"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.4
+period_ns = 0.41
 
 [[timing.clock]]
 name = "core_div2"
 modes = ["half"]
 uncertainty_ns = [0.005, 0.020]
-period_ns = 1.0
+period_ns = 2.6
 
 [[timing.port]]
 name = "*"

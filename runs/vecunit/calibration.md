@@ -9,3 +9,11 @@ The repair at floorplan ended far from the period:
     final |  0 |  7211 | 0 | 0 | 1073 | +0.4% | -1347.578 | -658121.0 | -654702.2 | 1217 | g_lane\[1\].u_lane.executed\[31\]$_SDFFCE_PN0P_/D
 
 The worst endpoints are the lanes' execute registers, which take the 32 by 32 multiply in a single stage, so the core path was about 2 ns at SS. A block whose one path is three times longer than the rest gives neither the stock flow nor the tool a realistic timing profile, so the run was stopped and the multiply was given pipeline stages of its own. The synthesized count with the stock ORFS synthesis was 47,402 cells (with `SYNTH_ARGS = -noabc` and no adder map it had been 51,127, and that setting was dropped).
+
+## Run 2: core_clk 900 ps, io_clk 300 ps (stopped after floorplan)
+
+With the multiply pipelined, the floorplan repair ended at
+
+    final |  0 |  8619 | 0 | 0 | 1152 | +0.4% | -562.614 | -288917.8 | -370789.4 | 1334 | g_lane\[7\].u_lane.alu_out\[6\]$_SDFFCE_PN0P_/D
+
+so the longest core path was about 1,460 ps with ideal clocks, now through the ALU into alu_out (its leading-zero count and population count are long chains). On the reduced block the same path was 795 ps at floorplan and about 760 ps after the global-route repair, 4.4% shorter, which puts the full block's routed path near 1,400 ps. A period of 1,300 ps then misses by about 7.5%. The reduced block's io_clk paths (the command FIFO's write enable into its 256 entry flops) were about 440 ps after the global-route repair, so io_clk is set to 410 ps. The run was stopped to start run 3 at these periods.
