@@ -307,14 +307,30 @@ The same timing and power checks run on the stock result. signoff gives WNS in e
 
 The third bar is judged by endpoint and by pin, never by a count or by hold WNS. A block can keep its hold WNS and its violation count while one endpoint is cleared and another broken. The signoff checks of placement, routing, DRC, LVS, equivalence and the frozen comparison (ports, logic and clock tree unchanged, placement unchanged except the cells the change list names) must pass as well.
 
+Timing model
+------------
+
+The engine never times the block from scratch. It starts from OpenSTA's arrivals, slacks, slews and arc delays in each scene and adds only the change that an edit makes. A swapped cell gets, on each arc, the difference between the new and old masters' Liberty tables at the exported input slew and load. A change of input capacitance reaches the driver upstream in the same way. Changes travel forward through the fanout, scene by scene, until they fall below 0.1 ps, and the scene's derates scale every difference.
+
+Each arc into a gate is placed by the slack of its input pin rather than by its arrival, because a pin's latest arrival and its worst slack often come from different paths (a crossing under ``set_max_delay -ignore_clock_latency`` beside a same-clock path). A side input then lands below the gate's arrival by the extra slack it has, and a slowdown on it reaches the output only once that slack is used up.
+
+A pin's budget is its slack against the targets of the endpoints in its fanout. Because the export gives one slack per pin, the engine cannot tell which endpoint a side path feeds. Two paths of one clock from different launch registers can differ by 9 ps of CRPR credit at the same endpoint. The budget is therefore the pin's worst slack plus the smallest relaxation of any endpoint in its fanout, where the relaxation of an endpoint that fails at the start is its start slack taken as positive, and that of a passing endpoint is 0. This is a lower bound for every endpoint downstream. A pin whose fanout holds a passing endpoint keeps its plain slack as its budget.
+
+Slew is handled with two exceptions that you would not expect from the tables alone:
+
+* OpenSTA reports the slew of the driver waveform, which on weak outputs such as the SN pin of HAxp5 is up to half again the table value and grows faster than it. A slew increase is scaled by the square of the ratio of the exported slew to the table slew (between 1 and 4).
+* The slew and capacitance limits of a swapped pin are the new master's. Where a Liberty pin has no limit of its own, the library default applies, as in OpenSTA. On ASAP7 the ``default_max_transition`` is 4,000 ps in the SL and L libraries and 320 ps in R, so a swap of HAxp5 to R tightens the SN limit.
+
+These figures only choose and review edits. OpenSTA decides whether an edit stands.
+
 Guards, margins and budgets
 ---------------------------
 
 The engine predicts an edit's effect from OpenSTA's figures and its own table lookups, and the router changes wires it never edited. Two guards and two margins cover these errors when edits are chosen. They are never applied when a result is judged.
 
-**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest difference between the engine's predicted slack and OpenSTA's slack over all endpoints and scenes, rounded up to a whole ps. To measure it, run ``chinook-engine predict`` with a round's swaps on the state before the round, export the state after the round with ``bin/chinook export SETUP -changes FILE``, and compare the slacks in ``endpoints_S.tsv``.
+**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest optimistic difference (the engine's predicted slack above OpenSTA's) over all setup and hold endpoints in all scenes, rounded up to a whole ps. Pessimistic differences do not count, because they only cost recovery. To measure it, run ``chinook-engine predict --export BEFORE --changes work/roundN.tsv`` for each round of a run, where BEFORE is the export the round started from (``start``, or the previous ``roundN_undone`` or ``roundN``), and compare the predicted slacks with ``endpoints_S.tsv`` in ``work/export/roundN``. On the reduced vector unit (mode func, swaps only) the largest optimistic difference was 3.12 ps at TT, so its setup uses a guard of 4 ps.
 
-**Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent.
+**Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 
 **Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. No figure has been measured on the vector unit yet.
 

@@ -65,7 +65,7 @@ A scene is a mode at a corner and is named ``MODE_CORNER`` (``func_SS``).
 Export
 ------
 
-The Tcl layer exports one folder per state of the block. The engine reads it with the Liberty files that the manifest names.
+The Tcl layer exports one folder per state of the block. The engine reads it with the Liberty files that the manifest names. A run keeps each recovery round in ``work/export/roundN`` as OpenSTA timed it before the review, and where the review undid swaps, the state after the undo in ``work/export/roundN_undone`` beside it. The next round starts from the latter.
 
 ``manifest.tsv`` has the columns ``key`` and ``value`` and one record per item:
 
@@ -77,7 +77,7 @@ The Tcl layer exports one folder per state of the block. The engine reads it wit
    * - ``design``
      - top module
    * - ``state``
-     - ``start``, ``structural`` or ``round<N>``
+     - ``start``, ``structural``, ``mend``, ``round<N>``, ``round<N>_undone`` or ``final``
    * - ``flavors``
      - comma-separated, most leaky first
    * - ``scene``
@@ -103,7 +103,7 @@ A file path in the manifest is absolute, relative to the export folder, or begin
 
 ``pins.tsv``: ``pin``, ``net``, ``direction`` (``in``, ``out``), ``x``, ``y`` (um), ``cap`` (fF, pin capacitance at the typical corner).
 
-For each scene ``S``, ``timing_S.tsv`` has one record per pin: ``pin``, ``arr_rise_late``, ``arr_fall_late``, ``arr_rise_early``, ``arr_fall_early``, ``req_rise_late``, ``req_fall_late``, ``req_rise_early``, ``req_fall_early``, ``slew_rise``, ``slew_fall``, ``load`` (fF, total load on an output pin, else ``-``), ``max_slew``, ``max_cap`` (the tighter of Liberty and SDC, ``-`` where there is none), ``constant`` (``0``, ``1`` or ``-`` from case analysis). Late times are the setup view and early times the hold view, both with the scene's derates applied. A required time of ``-`` means that the pin reaches no endpoint in that view. The required time is the arrival plus the pin's worst slack for that transition (less the slack in the hold view), so the difference of the two is the pin's slack. Top-level ports are listed by their bare names.
+For each scene ``S``, ``timing_S.tsv`` has one record per pin: ``pin``, ``arr_rise_late``, ``arr_fall_late``, ``arr_rise_early``, ``arr_fall_early``, ``req_rise_late``, ``req_fall_late``, ``req_rise_early``, ``req_fall_early``, ``slew_rise``, ``slew_fall``, ``load`` (fF, total load on an output pin, else ``-``), ``max_slew``, ``max_cap`` (the tighter of Liberty and SDC, ``-`` where there is none), ``constant`` (``0``, ``1`` or ``-`` from case analysis). Late times are the setup view and early times the hold view, both with the scene's derates applied. A required time of ``-`` means that the pin reaches no endpoint in that view. The required time is the arrival plus the pin's worst slack for that transition (less the slack in the hold view), so the difference of the two is the pin's slack. Top-level ports are listed by their bare names. A pin has one arrival and one slack in each view, so where paths of two clocks, or two launch registers with different CRPR credit, pass one pin, the arrival and the slack can belong to different paths. The engine allows for this when it sets budgets (user guide, "Timing model").
 
 ``arcs_S.tsv``: ``instance``, ``from``, ``to``, ``delay_rise_late``, ``delay_fall_late``, ``delay_rise_early``, ``delay_fall_early``, ``sense``, where rise and fall name the output transition and the sense is ``positive_unate``, ``negative_unate`` or ``non_unate``. Every combinational and clock-to-output arc of every instance is exported, so the engine can build the whole timing graph from the arcs and the nets. A net's wire delay to each sink is the sink's arrival less the driver's. There is one record per input and output pin pair. Where OpenSTA has several arcs for a pair (a non-unate cell or conditional arcs), the late columns take the largest delay, the early columns the smallest, and the sense is ``non_unate`` unless every arc has the same sense. Asynchronous set and clear arcs are left out. Delays are OpenSTA's delay calculation multiplied by the scene's cell derates (the ``cell`` record of ``derates_S.tsv``), so they add up along a path as the arrival times do.
 

@@ -540,6 +540,15 @@ std::unique_ptr<LibertyLibrary> readLiberty(const std::string& path) {
     }
   }
 
+  // Take the library default where a pin gives no limit of its own. OpenSTA does the same, and
+  // on ASAP7 the default differs between flavors (4,000 ps in SL and L, 320 ps in R).
+  double defaultMaxTransition = -1.0;
+  double defaultMaxCapacitance = -1.0;
+  if (auto value = library.attribute("default_max_transition"); value && parseDouble(*value, defaultMaxTransition))
+    defaultMaxTransition *= units.time;
+  if (auto value = library.attribute("default_max_capacitance"); value && parseDouble(*value, defaultMaxCapacitance))
+    defaultMaxCapacitance *= units.cap;
+
   auto result = std::make_unique<LibertyLibrary>();
   result->path = path;
   result->name = library.args.empty() ? "" : library.args.front();
@@ -649,6 +658,10 @@ std::unique_ptr<LibertyLibrary> readLiberty(const std::string& path) {
         pin.maxCapacitance = value * units.cap;
       if (auto text = group->attribute("max_transition"); text && parseDouble(*text, value))
         pin.maxTransition = value * units.time;
+      if (pin.maxTransition < 0.0 && defaultMaxTransition > 0.0)
+        pin.maxTransition = defaultMaxTransition;
+      if (pin.maxCapacitance < 0.0 && pin.output && defaultMaxCapacitance > 0.0)
+        pin.maxCapacitance = defaultMaxCapacitance;
       if (auto text = group->attribute("function"))
         pin.function = normalizeFunction(*text);
       if (auto text = group->attribute("three_state"))

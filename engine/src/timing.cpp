@@ -214,6 +214,8 @@ void SceneTiming::tables(const LibertyCell* cell, const Arc& arc, const double* 
 
     // Match the exported arc's sense where the library splits one pin pair by sense (XOR). The
     // unconditional non-unate groups count too, because some flavors have them and others not.
+    // An arc exported as non-unate takes every group, because the R flavor of HAxp5 adds
+    // non-unate groups that the L and SL flavors lack, and those alone understate the slew.
     auto timingArc = [&](const LibertyArc& libraryArc) {
       return libraryArc.from == from && libraryArc.to == to &&
              (libraryArc.kind == ArcKind::Combinational || libraryArc.kind == ArcKind::RisingEdge ||
@@ -221,7 +223,7 @@ void SceneTiming::tables(const LibertyCell* cell, const Arc& arc, const double* 
     };
     bool senseSplit = false;
     for (const auto& libraryArc : cell->arcs)
-      senseSplit = senseSplit || (timingArc(libraryArc) && libraryArc.sense == arc.sense);
+      senseSplit = senseSplit || (arc.sense != Sense::NonUnate && timingArc(libraryArc) && libraryArc.sense == arc.sense);
     for (const auto& libraryArc : cell->arcs) {
       if (!timingArc(libraryArc) ||
           (senseSplit && libraryArc.sense != arc.sense && libraryArc.sense != Sense::NonUnate))
@@ -627,26 +629,19 @@ void SceneTiming::computeTargets(const Design* start) {
     }
   }
 
-  // Bound each budget by the pin's slack against the endpoint of its own worst path. Paths of two
-  // clocks that share pins can otherwise give a pin the relaxed target of another failing endpoint.
-  std::vector<double> worstRelax = endpointRelax;
-  std::vector<double> worstSlack(pinCount * 4, missing);
-  for (size_t pin = 0; pin < pinCount; ++pin)
-    for (size_t slot = 0; slot < 4; ++slot)
-      if (present(endpointRelax[pin * 4 + slot]))
-        worstSlack[pin * 4 + slot] = baseSlack(pin, slot);
+  // Bound each budget by the pin's worst slack plus the smallest relaxation of any endpoint in its
+  // fanout. The export gives one slack per pin, and paths to two failing endpoints can differ in
+  // CRPR credit or clock, so the relaxation of the pin's own worst endpoint can overstate what a
+  // side path into another failing endpoint may lose. The smallest one is a safe lower bound.
+  std::vector<double> leastRelax = endpointRelax;
   for (int pinValue : order) {
     size_t pin = static_cast<size_t>(pinValue);
     auto offer = [&](size_t slot, size_t next, size_t nextSlot) {
-      double slack = baseSlack(next, nextSlot);
-      double relax = worstRelax[next * 4 + nextSlot];
-      if (!present(slack) || !present(relax))
+      double relax = leastRelax[next * 4 + nextSlot];
+      if (!present(relax))
         return;
-      double& best = worstSlack[pin * 4 + slot];
-      if (!present(best) || slack < best) {
-        best = slack;
-        worstRelax[pin * 4 + slot] = relax;
-      }
+      double& own = leastRelax[pin * 4 + slot];
+      own = present(own) ? std::min(own, relax) : relax;
     };
     for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
       const Arc& arc = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])];
@@ -677,7 +672,7 @@ void SceneTiming::computeTargets(const Design* start) {
   for (size_t pin = 0; pin < pinCount; ++pin)
     for (size_t slot = 0; slot < 4; ++slot) {
       double required = data.required[slot][pin];
-      double relax = worstRelax[pin * 4 + slot];
+      double relax = leastRelax[pin * 4 + slot];
       if (!present(required) || !present(relax))
         continue;
       double& value = target[pin * 4 + slot];
@@ -1084,11 +1079,18 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         if (present(base) && present(anchor) && std::isfinite(best[slot]))
           newArrival[slot] = base + best[slot] - anchor;
       }
+      // Scale a slew increase by the square of the timer's slew over the table's. OpenSTA reports
+      // the slew of the driver waveform, which on weak drivers (HAxp5 SN) is up to half again the
+      // table value and grows faster than it, so the plain ratio still fell short.
       for (size_t transition : {0, 1}) {
         double base = baseSlew[pin * 2 + transition];
         double anchor = anchorSlew[pin * 2 + transition];
-        if (present(base) && present(anchor) && std::isfinite(worstSlew[transition]))
-          newSlew[transition] = base + worstSlew[transition] - anchor;
+        if (!present(base) || !present(anchor) || !std::isfinite(worstSlew[transition]))
+          continue;
+        double change = worstSlew[transition] - anchor;
+        if (change > 0.0 && anchor > tiny)
+          change *= std::clamp(base / anchor * base / anchor, 1.0, 4.0);
+        newSlew[transition] = base + change;
       }
     } else if (driver[pin] >= 0) {
       // follow the driver on a net sink, wire kept as extracted

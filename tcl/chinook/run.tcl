@@ -563,8 +563,11 @@ proc chinook::run_setup {setup out} {
         foreach row $undo_rows {
             lappend excluded [lindex $row 2]
         }
+
+        # Keep the round's own export for error measurement and export the state after the undo beside it.
         if {[llength $undo_rows]} {
-            export_state $setup $after round$round
+            set after [file join $work export round${round}_undone]
+            export_state $setup $after round${round}_undone
         }
         set current_export $after
 
