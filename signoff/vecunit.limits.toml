@@ -1,7 +1,7 @@
 # Vector unit: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 41000
+cells = 48000
 
 [timing]
 max_delay_ns = 0.41

@@ -1,26 +1,26 @@
 # Reduced vector unit: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 4300
+cells = 5000
 
 [timing]
-max_delay_ns = 0.5
+max_delay_ns = 0.41
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.45
+period_ns = 0.71
 
 [[timing.clock]]
 name = "io_clk"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.4
+period_ns = 0.41
 
 [[timing.clock]]
 name = "core_div2"
 modes = ["half"]
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.9
+period_ns = 1.42
 
 [[timing.port]]
 name = "*"
