@@ -2,7 +2,7 @@ CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
 .PHONY: all engine test test-unit stock-reduced stock-full start-full signoff-start-full \
-	signoff-start-reduced bench full clean-cmake
+	signoff-start-reduced recover-full bench full clean-cmake
 
 all: engine
 
@@ -37,8 +37,12 @@ signoff-start-reduced: stock-reduced
 bench:
 	signoff run signoff/vecunit.toml --only design,bench --out build/signoff-bench
 
+# flavor recovery on the full block, judged in fresh sessions
+recover-full: engine stock-full
+	bin/chinook run tests/cases/vecunit/setup.tcl -out build/recover-vecunit
+
 # every full-size result from committed files
-full: engine start-full signoff-start-full
+full: engine start-full recover-full
 
 clean-cmake:
 	rm -rf $(CMAKE_BUILD)

@@ -49,6 +49,8 @@ The setup is a Tcl file that the Tcl layer reads in a safe interpreter, with one
      - Liberty files of macros at one corner
    * - ``dont_touch -nets PATTERN... | -instances PATTERN...``
      - objects that no edit may change, besides those the tool finds itself
+   * - ``dont_use PATTERN...``
+     - masters (glob patterns) that no edit may introduce, normally the flow's own dont-use list; a master an instance already uses stays available to it
    * - ``guard swap|reroute PS``
      - the guards, in ps (default 2 and 10)
    * - ``margin slew|cap PERCENT``

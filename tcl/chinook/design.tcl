@@ -311,6 +311,15 @@ proc chinook::design::pin_cap {master_name port_name} {
     return $pin_caps($key)
 }
 
+proc chinook::design::dont_use {setup master_name} {
+    foreach pattern [dict get $setup dont_use] {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Write manifest, masters, instances, nets and pins from the typical-corner session.
 proc chinook::design::export {setup folder spef object_files} {
     variable dbu
@@ -319,10 +328,17 @@ proc chinook::design::export {setup folder spef object_files} {
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     lassign [classes $setup $object_files] classes net_flags footprints
 
-    # masters
+    # masters, leaving out the flow's dont-use masters that no instance uses, so no edit picks one
+    set used {}
+    foreach inst [$block getInsts] {
+        dict set used [[$inst getMaster] getName] 1
+    }
     set rows {}
     dict for {footprint names} $footprints {
         foreach master_name $names {
+            if {![dict exists $used $master_name] && [dont_use $setup $master_name]} {
+                continue
+            }
             set master [[ord::get_db] findMaster $master_name]
             lappend rows [list $master_name [microns [$master getWidth]] [microns [$master getHeight]] \
                 $footprint [$master getType]]

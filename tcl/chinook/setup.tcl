@@ -2,7 +2,7 @@
 
 namespace eval chinook::setup {
     variable commands {design database spef extraction mode corner flavors liberty macro_liberty
-        dont_touch guard margin noise edits threads root routing}
+        dont_touch dont_use guard margin noise edits threads root routing}
 }
 
 proc chinook::setup::read {file} {
@@ -20,7 +20,7 @@ proc chinook::setup::read {file} {
 
     set current [dict create file $file folder [file dirname $file] root "" design "" database "" \
         spef {} rules "" layer_rc "" modes {} corners {} flavors {} liberty {} macro_liberty {} \
-        dont_touch_nets {} dont_touch_instances {} guard_swap 2 guard_reroute 10 margin_slew 2 \
+        dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 margin_slew 2 \
         margin_cap 2 noise "" edits {swap resize remove} threads 6 routing_signal "" \
         routing_clock "" routing_adjustment ""]
 
@@ -311,6 +311,12 @@ proc chinook::setup::command_dont_touch {args} {
         -instances {dict lappend current dont_touch_instances {*}[lrange $args 1 end]}
         default {error "dont_touch needs -nets or -instances"}
     }
+}
+
+proc chinook::setup::command_dont_use {args} {
+    variable current
+    arguments dont_use 1 "PATTERN..." $args
+    dict lappend current dont_use {*}$args
 }
 
 proc chinook::setup::command_guard {args} {

@@ -67,6 +67,9 @@ extraction -rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules \
     -layer_rc $FLOW_HOME/platforms/asap7/setRC.tcl
 routing -signal M2-M7 -clock M4-M7 -adjustment 0.25
 
+# The stock flow's dont-use cells (the platform's list), which no edit may introduce.
+dont_use *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
 # The swap guard covers the largest optimistic engine error measured on this block (3.12 ps at TT).
 guard swap 4
 guard reroute 10
