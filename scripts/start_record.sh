@@ -17,7 +17,7 @@ mkdir -p "$out"
 
 # signoff's timing, placement and power checks extract the block and time every scene
 echo "start_record: signoff timing and placement on $odb"
-signoff run "signoff/$design.toml" --only timing,placement -D "odb=$odb" --out "$out/signoff" \
+signoff run "signoff/$design.toml" --only timing,placement -j "${SIGNOFF_CORES:-6}" -D "odb=$odb" --out "$out/signoff" \
     > "$out/signoff.log" 2>&1 || true
 tail -n 3 "$out/signoff.log"
 [ -f "$out/signoff/report.json" ] || { echo "start_record: signoff wrote no report.json" >&2; exit 1; }
