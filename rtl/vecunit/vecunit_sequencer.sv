@@ -148,6 +148,8 @@ module vecunit_sequencer
           if (read_issue) begin
             rf_pointer <= rf_pointer + 8'd1;
             remaining  <= remaining - 8'd1;
+            if (remaining == 8'd0)
+              state <= IDLE;
           end
         end
         VECTOR: begin
