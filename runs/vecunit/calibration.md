@@ -17,3 +17,15 @@ With the multiply pipelined, the floorplan repair ended at
     final |  0 |  8619 | 0 | 0 | 1152 | +0.4% | -562.614 | -288917.8 | -370789.4 | 1334 | g_lane\[7\].u_lane.alu_out\[6\]$_SDFFCE_PN0P_/D
 
 so the longest core path was about 1,460 ps with ideal clocks, now through the ALU into alu_out (its leading-zero count and population count are long chains). On the reduced block the same path was 795 ps at floorplan and about 760 ps after the global-route repair, 4.4% shorter, which puts the full block's routed path near 1,400 ps. A period of 1,300 ps then misses by about 7.5%. The reduced block's io_clk paths (the command FIFO's write enable into its 256 entry flops) were about 440 ps after the global-route repair, so io_clk is set to 410 ps. The run was stopped to start run 3 at these periods.
+
+## Run 3: core_clk 1300 ps, io_clk 410 ps (stopped during global route)
+
+| stage | WNS at SS (ps) | share of core_clk | worst endpoint |
+|---|---|---|---|
+| floorplan repair | -157.0 | 12.1% | g_lane[2].u_lane.cross_high_low[15] |
+| after the tree, repair done | -65.0 | 5.0% | g_lane[2].u_lane.product_low[31] |
+| global route, repair and power recovery done | -118.2 | 9.1% | g_lane[2].u_lane.product_low[31] |
+
+The tree's repair ran on placement parasitics, which read short here, and the global-route repair on the routes' own. The worst path is now the multiply's half-width product stage. Routed setup has come out 20 to 45 ps better than at global route on this kit, so the routed miss should land between 6 and 8% of the period. Hold repair after the tree inserted 646 buffers, with the SRAM clock pins hung on the register tree. The repairs after the tree and at global route took 35 and 40 minutes, most of the run.
+
+The run was stopped during global route, because the bench then found a fault in the sequencer (a read with no command behind it never returned to idle), and the frozen start must come from the fixed RTL. Run 4 starts from the same settings and periods.
