@@ -248,7 +248,7 @@ A run then goes through six steps.
 
 **3. Joint plan and structural edits.** The engine plans removals, downsizes and swaps together, so that a downsize never takes slack that a swap would use better. Only the removals and downsizes of that plan are committed in this step, in one batch, with both guards on every target. The Tcl layer edits the netlist, legalizes with every other cell locked, fills the gaps, and routes incrementally with the wires of each touched net destroyed. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
-**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. Where flavors cannot mend an added hold, slew or capacitance violation, the structural edits in the item's fanin cone or on a net that loads it are dropped and step 3 is repeated from the start database without them, once. An item that still fails after the repeat, or whose cone contains no structural edit, stops the run with exit 1 and is named in the message.
+**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. Where the mended state still breaks any bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. The reroute moves nets that no edit touched, so a bar it breaks often cannot be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps. Dropping only the edits in a failing item's cone and routing again is not built.
 
 **5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout. A round is then reviewed against the state just before it. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. Each scene's WNS and TNS are also held to the start, both when swaps are chosen and after each round. A scene that is worse after a round has the round's least valuable swaps (least leakage saved per ps of setup slack lost) undone until both figures hold. Where the reroute already left a scene worse than the start within the rerun noise, recovery may not make it any worse than it was after the mend. Swaps undone in one round are excluded from the next. Recovery stops after five rounds, or earlier when a round adds nothing, and the block returns to the last state that passed in all six scenes.
 

@@ -452,6 +452,7 @@ proc chinook::run_setup {setup out} {
     # start
     step_begin start
     set spef [start_parasitics $setup $work]
+    set start_spef $spef
     broadcast_read_spef $spef
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
@@ -524,8 +525,30 @@ proc chinook::run_setup {setup out} {
     set state_figures [scene_figures]
     set state_checks [write_scene_checks [file join $work state]]
     lassign [judge $setup $start_figures $state_figures $start_checks $state_checks $noise] failures
-    if {[llength $failures]} {
+    if {[llength $failures] && [llength $changes]} {
         say "the state after the structural edits fails [llength $failures] bars"
+        foreach failure [lrange $failures 0 2] {
+            say "  $failure"
+        }
+
+        # Drop the whole structural batch and recover flavors on the start layout. A bar that the
+        # reroute breaks on nets outside the batch cannot be traced to one edit, and the start
+        # layout passes every bar by definition.
+        say "dropping the [llength $changes] structural edits; recovery starts from the start layout"
+        edit::write_changes [file join $work dropped_structural.tsv] $changes
+        set changes {}
+        set database [dict get $setup database]
+        set spef $start_spef
+        session::stop_all
+        start_scenes $setup $database $spef
+        set current_export $start_export
+        set state_figures [scene_figures]
+        set state_checks [write_scene_checks [file join $work state]]
+        lassign [judge $setup $start_figures $state_figures $start_checks $state_checks $noise] failures
+        set passed 0
+    }
+    if {[llength $failures]} {
+        say "the start state fails [llength $failures] bars against itself"
         foreach failure [lrange $failures 0 2] {
             say "  $failure"
         }
@@ -818,6 +841,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
 
     step_begin start
     set spef [start_parasitics $setup $work]
+    set start_spef $spef
     broadcast_read_spef $spef
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]

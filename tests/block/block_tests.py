@@ -323,21 +323,22 @@ def tcl_divider_gate_untouchable(options):
 
 # end to end
 
-def record_noise(block):
+def record_noise(commands, base):
     """Per-scene setup allowance from the setup's null-ECO record; none without one."""
     noise = {}
-    for words in block.commands:
+    for words in commands:
         if words[0] == "noise":
-            path = absolute(words[1], block.base)
+            path = absolute(words[1], base)
             for row in read_table(path):
                 if row["item"] in ("wns", "tns") and row["start"] != "-" and row["result"] != "-":
                     noise[(row["scene"], row["item"])] = abs(float(row["result"]) - float(row["start"]))
     return noise
 
 
-def signoff(block, config, out):
-    code, lines = run(["signoff", "run", config, "--only", "timing,power,placement,routing", "--out", out],
-                      os.path.join(block.work, os.path.basename(out) + ".log"), 7200, block.root)
+def signoff(block, config, out, defines=()):
+    options = [word for define in defines for word in ("-D", define)]
+    code, lines = run(["signoff", "run", config, *options, "-j", "4", "--only", "timing,power,placement,routing",
+                       "--out", out], os.path.join(block.work, os.path.basename(out) + ".log"), 7200, block.root)
     report = os.path.join(out, "report.json")
     if not os.path.isfile(report):
         raise Failure(f"signoff wrote no {report}")
@@ -404,6 +405,7 @@ def sta_scene(block, signoff_out, mode, corner, log_name):
         sorted(glob.glob(os.path.join(signoff_out, "**", "*.spef"), recursive=True))
     netlists = sorted(glob.glob(os.path.join(signoff_out, "**", f"{DESIGN}*.v"), recursive=True)) or \
         sorted(glob.glob(os.path.join(signoff_out, "**", "*.v"), recursive=True))
+    netlists = [path for path in netlists if not path.endswith(".pg.v")]
     if not spefs or not netlists:
         raise Failure(f"no SPEF or netlist from signoff under {signoff_out}")
     liberty = []
@@ -434,8 +436,9 @@ def sta_scene(block, signoff_out, mode, corner, log_name):
     section = None
     for line in lines:
         fields = line.split()
-        if len(fields) == 2 and fields[0] in ("tns", "wns"):
-            totals[fields[0]] = float(fields[1])
+        # OpenSTA prints "tns max -12.3400" where older builds left out the path type.
+        if len(fields) in (2, 3) and fields[0] in ("tns", "wns") and fields[1:-1] in ([], ["max"]):
+            totals[fields[0]] = float(fields[-1])
         elif line.startswith("min_delay/hold"):
             section = "hold"
         elif line.startswith("max slew"):
@@ -449,34 +452,92 @@ def sta_scene(block, signoff_out, mode, corner, log_name):
     return totals, violators
 
 
+def engine_binary(root):
+    """The engine as the launcher finds it: CHINOOK_ENGINE first, then the usual build folders."""
+    if os.environ.get("CHINOOK_ENGINE"):
+        candidates = [os.path.abspath(os.environ["CHINOOK_ENGINE"])]
+    else:
+        candidates = [os.path.join(root, "build", "cmake", "engine", "chinook-engine"),
+                      os.path.join(root, "build", "engine-dev", "engine", "chinook-engine")]
+    for path in candidates:
+        if os.access(path, os.X_OK):
+            return path
+    raise Failure("no chinook-engine found (looked for " + ", ".join(candidates) + ")")
+
+
+def measure_noise(block):
+    """Null ECO on the nets of the structural plan; returns a setup variant that names its record."""
+    engine = engine_binary(block.root)
+
+    # export the start
+    export = os.path.join(block.work, "export_start")
+    code, _ = block.chinook("export", block.setup, "-out", export, log="export.log")
+    check(code == 0, "export of the start exits 0")
+
+    # plan the structural edits
+    threads = next((words[1] for words in block.commands if words[0] == "threads"), "6")
+    plan = os.path.join(block.work, "plan.tsv")
+    code, _ = run([engine, "plan", "--export", export, "--out", plan, "--structural-only", "--threads", threads],
+                  os.path.join(block.work, "plan.log"), 1800, block.root)
+    check(code == 0, "structural plan exits 0")
+
+    # Keep only the edit kinds the setup allows, as the run does.
+    allowed = next((words[1:] for words in block.commands if words[0] == "edits"), ["swap", "resize", "remove"])
+    touched = {row["instance"] for row in read_table(plan)
+               if row["edit"] in ("remove", "resize") and row["edit"] in allowed}
+    say(f"structural plan: {len(touched)} instances removed or resized")
+
+    # list the nets on their pins
+    nets = set()
+    for row in read_table(os.path.join(export, "pins.tsv")):
+        instance, slash, _ = row["pin"].rpartition("/")
+        if slash and instance in touched and row["net"] != "-":
+            nets.add(row["net"])
+    check(nets, f"{len(nets)} nets on the pins of the planned edits")
+    nets_file = os.path.join(block.work, "null_eco_nets.txt")
+    with open(nets_file, "w") as stream:
+        stream.write("".join(name + "\n" for name in sorted(nets)))
+
+    # reroute them with no cell changed
+    null_eco = os.path.join(block.work, "null_eco")
+    code, _ = block.chinook("null_eco", block.setup, "-nets", nets_file, "-out", null_eco, timeout=5400,
+                            log="null_eco.log")
+    check(code == 0, "null ECO exits 0")
+    record = os.path.join(null_eco, "noise.tsv")
+    for row in read_table(record):
+        if row["item"] in ("wns_noise", "tns_noise", "endpoint_noise", "reroute_extra_nets"):
+            say(f"  null ECO {row['item']} {row['scene']}: {row['result']}")
+
+    # The noise is a property of this stock block, so it goes into a scratch setup and never the committed one.
+    commands = [words for words in block.commands if words[0] != "noise"] + [["noise", record]]
+    return block.variant("setup_noise.tcl", commands)
+
+
 def e2e_reduced(options):
     block = Block(options, "e2e_reduced")
     block.fresh()
+    setup = measure_noise(block)
     out = block.fresh("e2e_output")
-    code, _ = block.chinook("run", block.setup, "-out", out, timeout=10800, log="run.log")
+    code, _ = block.chinook("run", setup, "-out", out, timeout=10800, log="run.log")
     check(code == 0, "chinook run exits 0")
     for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
                  f"block/{DESIGN}.v"):
         check(os.path.isfile(os.path.join(out, name)), f"{name} written")
     block.database_unchanged()
 
-    # Judge start and result alike, the result through a copy of the configuration.
+    # Judge start and result alike, the result by setting the configuration's odb variable.
     config = os.path.join(block.root, "signoff", f"{DESIGN}.toml")
     if not os.path.isfile(config):
         raise Failure(f"{config} is missing")
     with open(config) as stream:
         text = stream.read()
+    if len(re.findall(r'(?m)^odb\s*=\s*"\$odb"$', text)) != 1:
+        raise Failure(f"{config} has no single [files] odb entry taken from the odb variable")
     result_odb = os.path.join(out, "block", f"{DESIGN}.odb")
-    derived, count = re.subn(r'(?m)^odb\s*=\s*".*"$', f'odb = "{result_odb}"', text)
-    if count != 1:
-        raise Failure(f"{config} has no single [files] odb entry to point at the result")
-    result_config = os.path.join(block.work, f"{DESIGN}_result.toml")
-    with open(result_config, "w") as stream:
-        stream.write(derived)
     start_out = os.path.join(block.work, "signoff_start")
     result_out = os.path.join(block.work, "signoff_result")
     _, start_report = signoff(block, config, start_out)
-    _, result_report = signoff(block, result_config, result_out)
+    _, result_report = signoff(block, config, result_out, [f"odb={result_odb}"])
     for group in ("placement", "routing"):
         verdict = check_verdict(result_report, group)
         check(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
@@ -485,7 +546,7 @@ def e2e_reduced(options):
     say(f"leakage: start {before:.6f} mW, result {after:.6f} mW ({100 * (1 - after / before):.1f}% lower)")
     check(after <= 0.8 * before, "leakage at least 20% below the start")
 
-    noise = record_noise(block)
+    noise = record_noise(read_setup(setup), block.base)
     modes = [words[1] for words in block.commands if words[0] == "mode"]
     corners = [words[1] for words in block.commands if words[0] == "corner"]
     for mode in modes:
