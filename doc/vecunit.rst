@@ -1,0 +1,129 @@
+Vector unit
+===========
+
+The vector unit is the test block of chinook. It holds ``LANES`` lanes (eight by default) of ``ELEM_W``-bit elements (32 by default). Each lane has a register file of 256 elements in a ``fakeram7_256x32`` SRAM and shares a 128-word ``fakeram7_128x64`` operand buffer with its neighbor, so eight lanes use twelve SRAMs. Commands arrive and responses leave on ``io_clk`` through two Gray-coded asynchronous FIFOs. The lanes, the sequencer and the SRAMs run on the core clock, which is ``core_clk`` in mode func and ``core_clk`` divided by two in mode half.
+
+The reduced configuration, ``vecunit_reduced``, is the same RTL with one lane of 16-bit elements and two SRAMs. It has the same ports. The upper bits of each SRAM word that a narrow element does not use are written with zeros and never read.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock input
+   * - ``io_clk``
+     - in
+     - 1
+     - Interface clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``io_rst_n``
+     - in
+     - 1
+     - Interface reset, active low, asserted asynchronously
+   * - ``half_mode``
+     - in
+     - 1
+     - Clock mode: 0 runs the core on ``core_clk``, 1 on ``core_clk`` divided by two. It must only change while both resets are asserted.
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - in, out, in
+     - 1, 1, 64
+     - Command stream on ``io_clk``. A command is accepted on a rising edge of ``io_clk`` where both ``cmd_valid`` and ``cmd_ready`` are high.
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 1, 1, 32
+     - Response stream on ``io_clk``. A word is taken on a rising edge where both ``rsp_valid`` and ``rsp_ready`` are high. ``rsp_data`` holds while ``rsp_valid`` is high and ``rsp_ready`` low.
+
+Commands
+--------
+
+A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at a time in the order they are accepted. A command with an opcode not listed is accepted and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Opcode
+     - Name
+     - Fields and effect
+   * - 1
+     - write_rf
+     - Writes ``data`` (bits 31:0, the low ``ELEM_W`` bits) to element ``address`` (bits 55:48) of the register file of lane ``lane`` (bits 59:56). Lane 15 writes every lane.
+   * - 2
+     - write_ob
+     - Writes ``data`` to the element of lane ``lane`` in word ``address`` (bits 54:48) of its operand buffer. The other lane's half of the word is kept. Lane 15 writes every lane.
+   * - 3
+     - read
+     - Returns ``count`` + 1 elements (``count`` in bits 31:24) of lane ``lane``'s register file from ``address`` on, one response word each, zero-extended. Addresses wrap at 256.
+   * - 4
+     - vector
+     - For element j from 0 to ``count``, in every lane: ``vd`` + j gets ``funct`` (bits 20:16) of ``vs1`` + j (bits 47:40) and either the operand buffer's element ``base`` + j (bits 39:33) or, with ``use_scalar`` (bit 32), the scalar register. Bit 8 clears the accumulator before the first element of a multiply-accumulate. Addresses wrap at 256 and 128.
+   * - 5
+     - scalar
+     - Loads the scalar register with the low ``ELEM_W`` bits of ``data``.
+   * - 6
+     - sync
+     - Returns ``data`` as one response word once every earlier command has finished.
+
+The vector functions are ``funct`` 0 add, 1 subtract, 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate, 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
+
+A vector command issues one element every second core cycle. Each element passes five pipeline stages (operand read, execute, product, alignment, writeback), so its result is written five cycles after it is issued. An element therefore reads its source after the writes of the elements up to three before it in the same command have landed. Where ``vd`` lies one or two elements above ``vs1``, the later elements read the old values.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Register
+     - Reset value
+     - Function
+   * - register file, each lane
+     - not reset
+     - 256 elements, in the lane's SRAM
+   * - operand buffer, each pair of lanes
+     - not reset
+     - 128 words of two elements, in the pair's SRAM
+   * - scalar
+     - 0
+     - Second operand of a vector command with ``use_scalar``
+   * - accumulator, each lane
+     - 0
+     - Running sum of multiply-accumulate
+   * - command FIFO
+     - empty
+     - Four commands between ``io_clk`` and the core clock
+   * - response FIFO
+     - empty
+     - Four response words between the core clock and ``io_clk``
+
+Clocks and modes
+----------------
+
+The core clock is made by a divide-by-two flop (``u_clkdiv``) on ``core_clk``, a buffer after it (``u_clkdiv_buf``), which carries the divided clock, and a clock mux built from an AO22 cell (``u_clkmux``) whose select comes straight from ``half_mode``. The constraints of mode half place the generated clock on the buffer's output, and both modes set ``half_mode`` by case analysis. Every core register and both SRAM ports run on the mux output.
+
+The two FIFOs cross between the core clock and ``io_clk``. Each keeps its words in flops written in the source domain, and passes its read and write pointers in Gray code through two-flop synchronizers. A word is read only under the synchronized write pointer, so it has been stable for at least two destination cycles.
+
+Resets
+------
+
+Either reset input asserts the reset of both domains at once. Each domain releases its reset through its own two-flop synchronizer, on its own clock, two edges after both inputs are high. A reset of one domain alone therefore clears both FIFOs, the sequencer and the accumulators, and drops every command in flight and every response not yet taken. The SRAM contents are kept.
+
+No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` and ``rsp_valid`` are low while the interface domain is in reset and while the core domain is in reset, whose state the interface domain sees through a two-flop synchronizer. After both resets are released, ``cmd_ready`` rises in the ``io_clk`` cycle in which the core's release has passed the interface domain's synchronizer, and a command offered in that first cycle is accepted and executed like any other. A reset asserted in the middle of traffic stops both streams at once: a command being offered is not accepted, and no response word is offered until both domains are out of reset again.
+
+Verification
+------------
+
+The testbench ``tb/vecunit_tb.sv`` drives the ports and checks every response word, in order, against the reference model ``tb/vecunit_model.sv``, and checks the ready and valid rules while either domain is in reset. Its runs (``designs/vecunit.json``) cover both modes, random gaps on ``cmd_valid`` and backpressure on ``rsp_ready``, each reset alone, resets in mid-traffic, an access in the first cycle after each reset ends, drifting clock ratios, and a workload run for power that prints ``FIGURE cycles``.
