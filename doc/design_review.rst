@@ -3,7 +3,7 @@ Design review
 
 Before any design work, the plan of chinook was read against the requirements by reviewers who had no part in writing it. They worked concrete cases through it step by step, recomputed its budgets, and reported only the faults they could show with a failing case. Rows R1 to R12 come from that review. Rows N1 to N4 come from a second review of the fixed plan, and their fixes are now part of the specification in the chinook user guide. Any later change to the architecture gets the same review, and its rows are added here.
 
-Each row names the test or run that covers it, by its name under ``tests/`` where it is a test. The last column gives its state at the time of writing.
+Each row names the test or run that covers it, by its name under ``tests/`` where it is a test. The last column gives its state at the commit named there.
 
 .. list-table::
    :header-rows: 1
@@ -20,94 +20,94 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - high
      - Hold takes a lower bound of the merged wire (direct from driver to loads), and setup, slew and capacitance take the upper bound. The structural edits carry the swap guard as well as the reroute guard. Hold is mended with a slower flavor on the short path.
      - ``engine_removal_hold_lower_bound``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - R2
      - An endpoint at +1.2 ps with a 2 ps guard counts as missing its target before any edit. It is mended at a cost in leakage and blocks its cone in every round.
      - high
      - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget.
      - ``engine_guard_not_target``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - R3
      - An endpoint at -48 ps on an all-SLVT path is moved to -48.6 ps by the reroute. Every round blames it on its own swaps and undoes all of them in the cone, and after five rounds no passing state is left.
      - high
      - Each round is compared with the state just before it, and only items that got worse in that round cause an undo. The block returns to the last state that passed in all six scenes.
      - ``engine_round_blames_only_new``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - R4
      - The mend step spends leakage on reroute noise that the bars allow. At about 4.6 nW a mend, a few hundred endpoints moved 3 to 7 ps by the router would use up the whole 2.3 uW of the bar.
      - high
      - Only what breaks a bar is mended. For setup, an endpoint with no edit in its cone that moved within the null ECO's change is left alone (narrowed by N2).
      - Mend list in the full-size run record
-     - not yet run
+     - not run: no full-size run yet
    * - R5
      - Extraction drops the router's patches. Outputs written from the session that extracted lose them, and signoff's routing check finds new markers.
      - high
      - The database and DEF are written directly after routing. Extraction runs in a session of its own, and no output is written from a session that extracted.
      - ``e2e_reduced`` (signoff routing on the result)
-     - not yet run
+     - not passed: see the README known issues
    * - R6
      - The incremental route stops with DRT-1231 on a net that was not touched, as seen on ASAP7, and the run writes nothing.
      - medium
      - The wires of those nets are destroyed too and the route runs again. The nets go into the change list as a ``reroute`` edit, so replay does the same.
      - ``replay_reduced``, and the run record of any retry
-     - not yet run
+     - not passed: see the README known issues
    * - R7
      - The tool's time does not close. Every round and extraction of the plan adds up to 41 to 49 minutes before outputs, and extracting each corner triples the work on a kit with one rule set.
      - high
      - The six scene sessions stay open and take swaps in place. One extraction serves SS, TT and FF, and the null ECO runs once a block outside the run. The budget comes to 31 minutes.
      - Step times in the full-size run record
-     - not yet run
+     - not run: no full-size run yet
    * - R8
      - An LVT INVx2 driving 44 fF is predicted at 318 ps against a 320 ps slew limit and reads 322 ps in OpenSTA. No endpoint breaks, so the swap stays.
      - medium
      - The engine keeps a margin below each slew and capacitance limit (2% until measured). A limit break counts as a broken item in a round and its swaps are undone.
      - ``engine_slew_margin``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - R9
      - The gate after the clock divider carries the generated clock only in mode half. It looks idle in the func session and is removed first. The half SDC's generated clock then matches nothing, OpenSTA only warns, and the half scenes time nothing.
      - high
      - Untouchable is the union of every mode's clock network with the generated clocks' source paths, plus every object any SDC names. An SDC warning, an unmatched SDC object or an unclocked register in any scene is an error, at input and at judgement.
      - ``tcl_divider_gate_untouchable``, ``bad_input_sdc_object_removed``
-     - not yet run
+     - both pass on the reduced block (commit 9ee5fec)
    * - R10
      - Structural edits chosen before swaps take shared slack. Downsizing an SLVT BUFx12f to BUFx6f (6.4 nW/ps) blocks its swap to LVT (15 nW/ps) and saves 41 nW instead of 74 nW.
      - medium
      - Removals, downsizes and swaps are planned together, and the structural step commits only the structural edits of that joint plan.
      - ``engine_joint_plan_prefers_swap``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - R11
      - CI takes 30 to 60 minutes with a stock flow of a reduced block that misses timing, the tool with its reroute, two signoff runs and the planted faults.
      - medium
      - The reduced block has about 5,000 cells and two SRAMs. Its stock result can be cached outside the checkout, keyed by the content of its inputs, and CI must pass within its limit with the cache empty.
      - CI times for a cache hit and a miss, recorded in the README
-     - not yet run
+     - not yet recorded
    * - R12
      - Each SRAM input needs about 50 ps of hold, so 12 SRAMs take thousands of hold buffers. With 14 SRAMs (a ninth lane) hold repair has been seen to stop with thousands of violations left.
      - medium
      - The stock flow hangs the SRAM clock pins on the register tree after CTS and estimates clock wires on M5. The cell counts include repair and hold buffers.
      - Start record of hold buffers and clock skew, and the ninth-lane run
-     - not yet run
+     - 646 hold buffers after the tree in calibration run 3; start record and ninth lane not run
    * - N1
      - The reroute makes 200 endpoints 5 ps worse and 200 others 5 ps better. Recovery spends 3 ps of each gain, so every target is met and the scene's TNS ends 600 ps worse than the start.
      - high
      - Recovery holds each scene's WNS and TNS to the start, both when it chooses swaps and after each round. The least valuable swaps of the round are undone until both hold.
      - ``engine_tns_limit_per_scene``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - N2
      - An endpoint at +0.5 ps of hold at FF, with no edit in its cone, goes to -0.5 ps after the reroute. That is within the null ECO's 3 ps, so it is left alone, although the bar allows no added hold violation.
      - high
      - The noise exemption of the mend step applies to setup only. Every added hold, slew or capacitance violation is mended, and where flavors cannot mend it the structural edits that caused it are dropped.
      - ``engine_hold_mended_without_noise_exemption``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - N3
      - One endpoint fails hold by 5 ps at the start and still does. A second goes from +2 ps to -3 ps. Hold WNS is -5 ps in both states, so a comparison of WNS sees nothing.
      - high
      - The start and the result keep hold slack by endpoint and slew and capacitance slack by pin in every scene. The run's final comparison and the release judgement fail on any added violation.
      - ``engine_new_violation_by_endpoint``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)
    * - N4
      - Driver D feeds X and Y, and Y leads to endpoint E. X is swapped from SLVT to RVT, its input capacitance change slows D, and E breaks. X is not in E's fanin cone, so the undo misses it.
      - medium
      - The undo covers the round's swaps in the failing item's fanin cone, among all loads of every net in that cone (a limit pin's own net included), and at the capturing register.
      - ``engine_undo_includes_sibling_loads``
-     - not yet run
+     - passes (engine test, commit bc1ab3c)

@@ -59,6 +59,6 @@ block_test(tcl_divider_gate_untouchable 1800)
 block_test(e2e_reduced 10800)
 block_test(replay_reduced 5400)
 
-# Replay takes the change list of the end-to-end run.
-set_tests_properties(e2e_reduced PROPERTIES FIXTURES_SETUP reduced_run)
-set_tests_properties(replay_reduced PROPERTIES FIXTURES_REQUIRED reduced_run)
+# Replay takes the change list of the end-to-end run, and runs after it even when a bar of the
+# end-to-end test fails; it fails by itself when the run wrote no change list.
+set_tests_properties(replay_reduced PROPERTIES DEPENDS e2e_reduced)

@@ -391,12 +391,30 @@ def check_verdict(report, name):
     return "pass" if all(verdict in ("pass", "passed", "ok") for verdict in found) else ",".join(found)
 
 
-def leakage(report):
-    numbers = figures(report)
-    keys = [key for key in numbers if key.endswith("leakage_power_mw")]
-    if not keys:
-        raise Failure("signoff report has no leakage_power_mw figure: " + ", ".join(sorted(numbers)[:40]))
-    return numbers[sorted(keys, key=len)[0]]
+def macro_cells(config):
+    """The cells that the signoff configuration names as macros."""
+    with open(config) as stream:
+        names = re.findall(r'(?ms)^\[\[macro\]\]\s*\nname\s*=\s*"([^"]+)"', stream.read())
+    if not names:
+        raise Failure(f"{config} names no [[macro]]")
+    return set(names)
+
+
+def leakage(signoff_out, macros):
+    """Standard-cell leakage in mW from signoff's power instance table, the SRAMs left out."""
+    path = os.path.join(signoff_out, "power", "instances.tsv")
+    rows = read_table(path)
+    if not rows or "leakage_w" not in rows[0] or "cell" not in rows[0]:
+        raise Failure(f"{path} has no cell and leakage_w columns")
+    total = 0.0
+    for row in rows:
+        if row["cell"] in macros:
+            continue
+        try:
+            total += float(row["leakage_w"])
+        except ValueError:
+            raise Failure(f"{path}: leakage of {row.get('instance')} is not a number: {row['leakage_w']}")
+    return total * 1e3
 
 
 def sta_scene(block, signoff_out, mode, corner, log_name):
@@ -542,7 +560,8 @@ def e2e_reduced(options):
         verdict = check_verdict(result_report, group)
         check(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
 
-    before, after = leakage(start_report), leakage(result_report)
+    macros = macro_cells(config)
+    before, after = leakage(start_out, macros), leakage(result_out, macros)
     say(f"leakage: start {before:.6f} mW, result {after:.6f} mW ({100 * (1 - after / before):.1f}% lower)")
     check(after <= 0.8 * before, "leakage at least 20% below the start")
 
