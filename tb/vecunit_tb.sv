@@ -256,6 +256,7 @@ module vecunit_tb;
     #(io_period * ($urandom_range(80, 10) / 100.0));
     if (core) core_rst_n = 1'b0;
     if (io) io_rst_n = 1'b0;
+    if (verbose) $display("bench: %0t reset asserted (core %0d io %0d) for %0d cycles", $realtime, core, io, hold_cycles);
     model.reset(quiescent);
     queue.delete();
     queue.push_back(first);
@@ -268,6 +269,7 @@ module vecunit_tb;
     ready_bound    = $rtoi(2.0 * core_effective / io_period) + 6;
     core_rst_n = 1'b1;
     io_rst_n   = 1'b1;
+    if (verbose) $display("bench: %0t reset released", $realtime);
   endtask
 
   // Directed cases
@@ -347,14 +349,16 @@ module vecunit_tb;
 
   // Reset in the middle of traffic
   task automatic traffic_reset(int unsigned rounds);
+    bit reset_core, reset_io;
+    int unsigned choice;
     for (int round = 0; round < rounds; round++) begin
-      bit core, io;
       random_traffic(80);
       idle_cycles($urandom_range(400, 20));
-      core = $urandom_range(2) != 1;
-      io   = $urandom_range(2) != 0;
-      $display("bench: reset in traffic with %s", core && io ? "both" : core ? "core_rst_n" : "io_rst_n");
-      apply_reset(core, io, $urandom_range(20, 1), 1'b0, sync(32'hf1f1_0000 | round));
+      choice     = $urandom_range(2);
+      reset_core = choice != 1;
+      reset_io   = choice != 0;
+      $display("bench: reset in traffic with %s", reset_core && reset_io ? "both" : reset_core ? "core_rst_n" : "io_rst_n");
+      apply_reset(reset_core, reset_io, $urandom_range(20, 1), 1'b0, sync(32'hf1f1_0000 | round));
       quiesce();
       initialize_region();
       random_traffic(20);
