@@ -44,13 +44,13 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - high
      - The database and DEF are written directly after routing. Extraction runs in a session of its own, and no output is written from a session that extracted.
      - ``e2e_reduced`` (signoff routing on the result)
-     - not passed: see the README known issues
+     - the run passes its own judgement and signoff's placement and routing checks; the test fails on the leakage bar (commit 653aede)
    * - R6
      - The incremental route stops with DRT-1231 on a net that was not touched, as seen on ASAP7, and the run writes nothing.
      - medium
      - The wires of those nets are destroyed too and the route runs again. The nets go into the change list as a ``reroute`` edit, so replay does the same.
      - ``replay_reduced``, and the run record of any retry
-     - not passed: see the README known issues
+     - passes: identical netlist and placement (commit 653aede); no DRT-1231 retry was needed
    * - R7
      - The tool's time does not close. Every round and extraction of the plan adds up to 41 to 49 minutes before outputs, and extracting each corner triples the work on a kit with one rule set.
      - high
@@ -80,7 +80,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - The reduced block has about 5,000 cells and two SRAMs. Its stock result can be cached outside the checkout, keyed by the content of its inputs, and CI must pass within its limit with the cache empty.
      - CI times for a cache hit and a miss, recorded in the README
-     - not yet recorded
+     - not measured in CI; locally 37 minutes of block tests on a cache hit and 44 more for the stock run on a miss (commit 653aede)
    * - R12
      - Each SRAM input needs about 50 ps of hold, so 12 SRAMs take thousands of hold buffers. With 14 SRAMs (a ninth lane) hold repair has been seen to stop with thousands of violations left.
      - medium
