@@ -48,7 +48,7 @@ Ports
 Commands
 --------
 
-A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at a time in the order they are accepted. A command with an opcode not listed is accepted and ignored.
+A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at a time in the order they are accepted, and their response words leave in the same order. A command with an opcode not listed is accepted and ignored, and so are the bits of a command that the table below does not name.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,8 @@ A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at
    * - 6
      - sync
      - Returns ``data`` as one response word once every earlier command has finished.
+
+A lane number from ``LANES`` to 14 names no lane, so a write to it changes nothing and a read of it returns zeros. Lane 15 writes every lane, but a read of lane 15 also returns zeros.
 
 The vector functions are ``funct`` 0 add, 1 subtract, 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate, 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
 
@@ -119,9 +121,51 @@ The two FIFOs cross between the core clock and ``io_clk``. Each keeps its words 
 Resets
 ------
 
-Either reset input asserts the reset of both domains at once. Each domain releases its reset through its own two-flop synchronizer, on its own clock, two edges after both inputs are high. A reset of one domain alone therefore clears both FIFOs, the sequencer and the accumulators, and drops every command in flight and every response not yet taken. The SRAM contents are kept.
+Either reset input asserts the reset of both domains at once. Each domain releases its reset through its own two-flop synchronizer, on its own clock, two edges after both inputs are high. A reset of one domain alone therefore clears both FIFOs, the sequencer, the scalar register and the accumulators, and drops every command in flight and every response not yet taken. The SRAM contents are kept. A vector command cut short by a reset leaves the elements it has already written, so after a reset in mid-traffic you must write again every element that the interrupted commands could have written before you read it. The divide-by-two flop has no reset, so the phase of the divided clock is arbitrary.
 
-No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` and ``rsp_valid`` are low while the interface domain is in reset and while the core domain is in reset, whose state the interface domain sees through a two-flop synchronizer. After both resets are released, ``cmd_ready`` rises in the ``io_clk`` cycle in which the core's release has passed the interface domain's synchronizer, and a command offered in that first cycle is accepted and executed like any other. A reset asserted in the middle of traffic stops both streams at once: a command being offered is not accepted, and no response word is offered until both domains are out of reset again.
+No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` and ``rsp_valid`` are low while the interface domain is in reset and while the core domain is in reset, whose state the interface domain sees through a two-flop synchronizer. After both reset inputs are high, ``cmd_ready`` stays low on the first four rising edges of ``io_clk``, because the interface domain's own release takes two edges and the core's release then passes a two-flop synchronizer. It is high no later than edge 6 + floor(2 T\ :sub:`core` / T\ :sub:`io`), where T\ :sub:`core` is the period of the core clock after the mux (twice the ``core_clk`` period in mode half). A command offered from the first cycle after the reset ends is accepted on the first edge with ``cmd_ready`` high and executed like any other, and a response can be taken on the first edge on which ``rsp_valid`` is high. A reset asserted in the middle of traffic stops both streams at once: a command being offered is not accepted, and no response word is offered until both domains are out of reset again.
+
+FIFOs
+-----
+
+Both FIFOs hold four entries. ``cmd_ready`` is low while the command FIFO is full, so a stream of commands that each take one core cycle (``write_rf``, ``scalar`` and ignored opcodes) is limited by the round trip of the pointers through the synchronizers rather than by the core. A ``write_ob`` takes two core cycles, because it reads the pair's word and writes it back with the lane's half replaced. A read issues one register-file access per core cycle while the response FIFO has room for it and for the word still on its way, so ``rsp_ready`` held low stops the read without losing a word. ``rsp_data`` is undefined while ``rsp_valid`` is low.
+
+Size
+----
+
+The counts below come from ``scripts/count_cells.sh``, which maps the RTL with Yosys to the RVT cells of the SS Liberty with the SRAMs as black boxes. The modules are counted with the hierarchy kept, which comes to 47,326 cells for the full block because nothing is optimized across module boundaries. The stock flow adds its repair and hold buffers on top of these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Cells
+     - Count
+   * - lane (operand, execute, product, alignment and writeback stages)
+     - 5,466
+     - 8
+   * - sequencer
+     - 856
+     - 1
+   * - command FIFO (4 by 64 bits)
+     - 1,039
+     - 1
+   * - response FIFO (4 by 32 bits)
+     - 557
+     - 1
+   * - reset and pointer synchronizers
+     - 60
+     - 1
+   * - top level (register-file write and read muxes, operand-buffer merge, clock cells)
+     - 1,086
+     - 1
+   * - ``vecunit``, flat
+     - 46,340
+     -
+   * - ``vecunit_reduced``, flat
+     - 4,405
+     -
 
 Verification
 ------------

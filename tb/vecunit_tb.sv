@@ -60,6 +60,7 @@ module vecunit_tb;
   longint unsigned core_cycles  = 0;
   bit          started          = 1'b0;
   bit          verbose          = 1'b0;
+  int unsigned io_edges         = 0;
 
   task automatic fail(string message);
     $display("BENCH FAIL %s: %s at %0t ps (accepted %0d, received %0d)", test, message, $time, accepted, received);
@@ -158,9 +159,11 @@ module vecunit_tb;
   always @(posedge io_clk) begin
     bit [31:0] wanted;
 
+    // Judge the reset rules from the second edge on, once the asynchronous reset has acted
+    if (io_edges < 2) io_edges++;
     if (!core_rst_n || !io_rst_n) begin
-      if (cmd_ready) fail("cmd_ready high during reset");
-      if (rsp_valid) fail("rsp_valid high during reset");
+      if (cmd_ready && io_edges > 1) fail("cmd_ready high during reset");
+      if (rsp_valid && io_edges > 1) fail("rsp_valid high during reset");
       released_edges = 0;
       ready_since    = 1'b0;
     end else begin
@@ -174,11 +177,11 @@ module vecunit_tb;
       if (!rsp_valid) fail("rsp_valid dropped before its transfer");
       if (rsp_data !== held_data) fail("rsp_data changed before its transfer");
     end
-    held_valid = rsp_valid && !rsp_ready;
+    held_valid = rsp_valid && !rsp_ready && core_rst_n && io_rst_n;
     held_data  = rsp_data;
     reset_seen = 1'b0;
 
-    if (rsp_valid && model.expected.size() == 0) fail($sformatf("response %h with none expected", rsp_data));
+    if (rsp_valid && io_edges > 1 && model.expected.size() == 0) fail($sformatf("response %h with none expected", rsp_data));
     if (rsp_valid && rsp_ready) begin
       wanted = model.expected.pop_front();
       if (verbose) $display("bench: %0t response %h, expected %h", $realtime, rsp_data, wanted);
