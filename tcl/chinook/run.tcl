@@ -841,7 +841,6 @@ proc chinook::null_eco_setup {setup nets_file out} {
 
     step_begin start
     set spef [start_parasitics $setup $work]
-    set start_spef $spef
     broadcast_read_spef $spef
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
