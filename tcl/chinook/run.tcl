@@ -243,7 +243,7 @@ proc chinook::export_setup {setup out changes} {
             session::stop_all
             start_scenes $setup $prefix.odb $prefix.spef
         } else {
-            broadcast_read_spef $spef
+            reload_with_parasitics $setup [dict get $setup database] $spef
         }
         apply_swaps $swaps
         set state structural
@@ -253,15 +253,16 @@ proc chinook::export_setup {setup out changes} {
             }
         }
     } else {
-        broadcast_read_spef $spef
+        reload_with_parasitics $setup [dict get $setup database] $spef
     }
     export_state $setup $out $state
 }
 
-proc chinook::broadcast_read_spef {spef} {
-    variable current_spef
-    set current_spef $spef
-    session::broadcast [scene_names] [list chinook::scene::read_parasitics $spef]
+# The sessions that checked the inputs read no parasitics. An SDC read before the SPEF would keep
+# reference pins chosen without wires, and OpenSTA cannot clear an SDC, so the sessions are loaded again.
+proc chinook::reload_with_parasitics {setup database spef} {
+    session::stop_all
+    start_scenes $setup $database $spef
 }
 
 # edits
@@ -453,7 +454,7 @@ proc chinook::run_setup {setup out} {
     step_begin start
     set spef [start_parasitics $setup $work]
     set start_spef $spef
-    broadcast_read_spef $spef
+    reload_with_parasitics $setup [dict get $setup database] $spef
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
     set start_leakage [session::call [design_scene $setup] chinook::scene::leakage]
@@ -850,7 +851,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
 
     step_begin start
     set spef [start_parasitics $setup $work]
-    broadcast_read_spef $spef
+    reload_with_parasitics $setup [dict get $setup database] $spef
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
     session::stop_all

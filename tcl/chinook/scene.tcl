@@ -40,10 +40,13 @@ proc chinook::scene::load {setup_file scene_name scene_mode scene_corner databas
         }
     }
     read_db $database
-    read_sdc_checked
+
+    # Parasitics before constraints, as signoff reads them: an SDC that picks its port budgets'
+    # reference pins by the tree's clock arrival must see the extracted wires.
     if {$spef ne ""} {
         read_spef $spef
     }
+    read_sdc_checked
     propagate_clocks
     update
     read_derates
@@ -548,13 +551,6 @@ proc chinook::scene::mode_objects {path} {
         }
     }
     close $channel
-}
-
-proc chinook::scene::read_parasitics {spef} {
-    read_spef $spef
-    propagate_clocks
-    update
-    return [chinook::peak_mb]
 }
 
 # Flavor of every master, known by the Liberty file its cell comes from.

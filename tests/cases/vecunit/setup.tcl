@@ -70,10 +70,12 @@ routing -signal M2-M7 -clock M4-M7 -adjustment 0.25
 # The stock flow's dont-use cells (the platform's list), which no edit may introduce.
 dont_use *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
-# The swap guard starts from the reduced block's measured worst optimistic error (3.12 ps at TT)
-# until the error is measured on this block.
-guard swap 4
+# The swap guard is the largest optimistic error measured on this block, rounded up to a whole ps:
+# 10.93 ps of setup at func_SS over round 1 of the first full-size run (Vector unit: flavor recovery
+# at full size, section "Engine error").
+guard swap 11
 guard reroute 10
 margin slew 2
 margin cap 2
-threads 6
+# The ECO's detailed route covers the whole block, so this block takes more threads.
+threads 12
