@@ -60,7 +60,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
      - Added to what the tool finds itself.
    * - Guards and margins
      - ``guard``, ``margin``, ``noise``
-     - See "Guards, margins and budgets". The noise file is required by ``run``.
+     - See "Guards, margins and budgets". ``run`` requires the noise file when the edits include ``resize`` or ``remove``. A run of swaps alone reroutes nothing and needs none.
    * - Edit kinds
      - ``edits``
      - Any of ``swap``, ``resize`` and ``remove``. All three by default.
@@ -155,7 +155,7 @@ The setup below is for the vector unit, with the file placed at the root of the 
     guard swap 2
     margin slew 2
     margin cap 2
-    noise build/null_eco-vecunit/record.tsv
+    noise build/null_eco-vecunit/noise.tsv
 
     edits swap resize remove
     threads 6
@@ -300,7 +300,7 @@ The same timing and power checks run on the stock result. signoff gives WNS in e
      - Standard-cell leakage at TT. SRAMs are left out because their models carry no real power data.
      - The result is at least 20% below the stock routed result.
    * - Setup
-     - WNS and TNS in each of the six scenes.
+     - WNS and TNS in each of the six scenes. WNS is the worst negative slack, zero where every setup endpoint of the scene passes, as OpenSTA's ``report_wns`` gives it, and TNS the sum of the negative slacks.
      - Neither is worse than the start by more than that scene's rerun noise.
    * - Hold, slew and capacitance
      - Slack of each hold and removal endpoint and of each slew and capacitance limit pin, in each scene.
@@ -413,7 +413,7 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
      - both Liberty files, the master
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
-   * - A given reroute guard is below the noise file's largest endpoint change, or ``run`` has no noise file.
+   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, or the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows.
      - setup file, ``guard`` or ``noise``
    * - A cell is not placed.
      - database, the instance
@@ -432,7 +432,7 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A change list edit fails its precondition on replay.
      - change list, the line and instance
    * - The structural batch rips up more nets than the null ECO of the noise file did (checked in step 3, before routing).
-     - noise file, ``nets_rerouted``
+     - noise file, ``rerouted_nets``
 
 The SDC checks and the clock check are run again at the judgement, because a removed cell can leave an SDC object matching nothing.
 

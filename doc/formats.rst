@@ -197,7 +197,7 @@ The engine's ``predict`` writes its predicted slacks in a pin list of its own, w
 Null-ECO record
 ---------------
 
-The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``reroute_extra_nets`` counts the nets that had to be rerouted after DRT-1231. The setup's ``noise`` command reads ``wns_noise`` and ``tns_noise`` from this file.
+The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts every net whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` those among them that had to be rerouted after DRT-1231. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, takes the reroute guard from the largest ``endpoint_noise`` when the setup gives none, and refuses a structural batch that rips up more nets than ``rerouted_nets``.
 
 ``noise_endpoints.tsv`` lists every endpoint's change::
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# Flavor recovery on the full vector unit, judged as the reduced block's end-to-end test
+# The tool on the full vector unit, judged by the reduced block's end-to-end judgement
 #
 # usage: scripts/recover_full.py [--work DIR] [--edits swap|all]
 # With --edits swap (the default) the run makes flavor swaps only, so it needs no reroute and no
-# null ECO. Every bar is judged from signoff's runs on the start and on the result, as e2e_reduced does.
+# null ECO; with --edits all it measures the null ECO first (or takes it from its cache). Every bar is judged
+# by block_tests.judge_result, the judgement of e2e_reduced.
 
 import argparse
 import os
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "recover-vecunit"))
     parser.add_argument("--edits", choices=("swap", "all"), default="swap")
     parser.add_argument("--setup", default=os.path.join(ROOT, "tests", "cases", DESIGN, "setup.tcl"))
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the output that an earlier run left in WORK, without running the tool")
     parser.add_argument("--database", default=os.path.join(ROOT, "build", f"stock-{DESIGN}", "results", "asap7",
                                                            DESIGN, "base", "6_final.odb"))
     arguments = parser.parse_args()
@@ -31,60 +34,32 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     clock = time.time()
     try:
-        block = tests.Block(options, "recover")
+        block = tests.Block(options, "judge" if arguments.judge_only else "recover")
         block.fresh()
 
-        # swaps only need no reroute, so the setup names no noise file
-        if arguments.edits == "swap":
-            commands = [words for words in block.commands if words[0] not in ("edits", "noise")] + [["edits", "swap"]]
-            setup = block.variant("setup_swaps.tcl", commands)
+        out = os.path.join(options.work, "output")
+        if arguments.judge_only:
+            setup = os.path.join(options.work, "recover", "setup_swaps.tcl" if arguments.edits == "swap"
+                                 else "setup_noise.tcl")
+            tests.check(os.path.isfile(setup) and os.path.isdir(out), f"an earlier run left {setup} and {out}")
         else:
-            setup = tests.measure_noise(block)
-        out = block.fresh("output")
-        code, _ = block.chinook("run", setup, "-out", out, timeout=4 * 3600, log="run.log")
-        tests.check(code == 0, "chinook run exits 0")
-        for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
-                     f"block/{DESIGN}.v"):
-            tests.check(os.path.isfile(os.path.join(out, name)), f"{name} written")
-        block.database_unchanged()
+            # swaps only need no reroute, so the setup names no noise file
+            if arguments.edits == "swap":
+                commands = [words for words in block.commands if words[0] not in ("edits", "noise")]
+                commands.append(["edits", "swap"])
+                setup = block.variant("setup_swaps.tcl", commands)
+            else:
+                setup = tests.measure_noise(block)
+            out = block.fresh("output")
+            code, _ = block.chinook("run", setup, "-out", out, timeout=4 * 3600, log="run.log")
+            tests.check(code == 0, "chinook run exits 0")
+            for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
+                         f"block/{DESIGN}.v"):
+                tests.check(os.path.isfile(os.path.join(out, name)), f"{name} written")
+            block.database_unchanged()
 
-        # judge start and result with signoff and a fresh OpenSTA on its parasitics
-        config = os.path.join(ROOT, "signoff", f"{DESIGN}.toml")
-        start_out = os.path.join(block.work, "signoff_start")
-        result_out = os.path.join(block.work, "signoff_result")
-        _, start_report = tests.signoff(block, config, start_out)
-        _, result_report = tests.signoff(block, config, result_out, [f"odb={os.path.join(out, 'block', DESIGN + '.odb')}"])
-        for group in ("placement", "routing"):
-            verdict = tests.check_verdict(result_report, group)
-            tests.check(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
-        macros = tests.macro_cells(config)
-        before, after = tests.leakage(start_out, macros), tests.leakage(result_out, macros)
-        tests.say(f"leakage: start {before:.6f} mW, result {after:.6f} mW ({100 * (1 - after / before):.1f}% lower)")
-        failed = []
-        if after > 0.8 * before:
-            failed.append("leakage at least 20% below the start")
-        noise = tests.record_noise(tests.read_setup(setup), block.base)
-        modes = [words[1] for words in block.commands if words[0] == "mode"]
-        corners = [words[1] for words in block.commands if words[0] == "corner"]
-        for mode in modes:
-            for corner in corners:
-                scene = f"{mode}_{corner}"
-                start_totals, start_bad = tests.sta_scene(block, start_out, mode, corner, f"sta_start_{scene}")
-                result_totals, result_bad = tests.sta_scene(block, result_out, mode, corner, f"sta_result_{scene}")
-                for item in ("wns", "tns"):
-                    allowance = noise.get((scene, item), 0.0)
-                    text = (f"{scene}: {item.upper()} {result_totals[item]:.2f} ps against start"
-                            f" {start_totals[item]:.2f} ps, noise {allowance:.2f} ps")
-                    if result_totals[item] >= start_totals[item] - allowance - 1e-3:
-                        tests.say(f"  ok: {text}")
-                    else:
-                        failed.append(text)
-                added = sorted(result_bad - start_bad)
-                text = f"{scene}: no added hold, slew or capacitance violation ({' '.join(added[:5])})"
-                if added:
-                    failed.append(text)
-                else:
-                    tests.say(f"  ok: {text}")
+        # judge start and result with signoff and a fresh OpenSTA on its parasitics, as e2e_reduced does
+        failed = tests.judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"))
         if failed:
             raise tests.Failure("; ".join(failed))
     except tests.Failure as error:

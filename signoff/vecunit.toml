@@ -5,11 +5,19 @@ design = "designs/vecunit.json"
 [vars]
 odb = "build/stock-vecunit/results/asap7/vecunit/base/6_final.odb"
 gds = "build/stock-vecunit/results/asap7/vecunit/base/6_final.gds"
+# The stock result is the frozen start of an edited block (-D start=... judges another start).
+start = "build/stock-vecunit/results/asap7/vecunit/base/6_final.odb"
 
 [files]
 synth = "build/stock-vecunit/results/asap7/vecunit/base/1_2_yosys.v"
 odb = "$odb"
 gds = "$gds"
+
+# The tool edits only sizes, flavors and buffers: its result keeps the start's logic, tree, ports,
+# pin shapes and outline.
+[frozen]
+start = "$start"
+keep = ["logic", "clock_tree", "ports", "pins", "outline"]
 
 [[mode]]
 name = "func"

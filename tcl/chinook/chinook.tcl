@@ -104,7 +104,11 @@ proc chinook::option_value {options name {default ""}} {
 }
 
 proc chinook::check {setup_file} {
-    check_all [setup::read $setup_file]
+    set setup [setup::read $setup_file]
+    if {[dict get $setup noise] ne ""} {
+        set setup [noise_rules $setup]
+    }
+    check_all $setup
 }
 
 proc chinook::run {setup_file args} {

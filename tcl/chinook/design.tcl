@@ -42,12 +42,41 @@ proc chinook::design::signal_terms {master direction} {
     return $names
 }
 
-# Sum the wire capacitance and resistance of every net in a SPEF file.
-proc chinook::design::read_spef_totals {path} {
-    set totals [dict create]
-    if {$path eq ""} {
-        return $totals
+# Number of signal nets on the pins of the given instances.
+proc chinook::design::instance_nets {instances} {
+    set nets [dict create]
+    foreach name $instances {
+        set inst [chinook::find_inst $name]
+        if {$inst eq "NULL"} {
+            chinook::fail "instance_nets: no instance $name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
     }
+    return [dict size $nets]
+}
+
+# Sum the wire capacitance and resistance of every net in a SPEF file. Every export of a layout
+# reads its one SPEF, so the sums are kept for the file as it was read.
+proc chinook::design::read_spef_totals {path} {
+    variable spef_totals
+    if {$path eq ""} {
+        return [dict create]
+    }
+    file stat $path status
+    set key [list [file normalize $path] $status(size) $status(mtime)]
+    if {![info exists spef_totals] || [lindex $spef_totals 0] ne $key} {
+        set spef_totals [list $key [sum_spef $path]]
+    }
+    return [lindex $spef_totals 1]
+}
+
+proc chinook::design::sum_spef {path} {
+    set totals [dict create]
     set channel [open $path]
     set cap_scale 1.0
     set res_scale 1.0

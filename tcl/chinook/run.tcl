@@ -319,6 +319,62 @@ proc chinook::read_checks {path} {
     return $result
 }
 
+# The noise file's rules for a run: a run that may remove or resize needs one, and the reroute
+# guard is the null ECO's largest endpoint change rounded up, or a given figure no lower than it.
+proc chinook::noise_rules {setup} {
+    set file [dict get $setup file]
+    set noise_file [dict get $setup noise]
+    set structural [expr {"resize" in [dict get $setup edits] || "remove" in [dict get $setup edits]}]
+    if {$noise_file eq ""} {
+        if {$structural} {
+            input_error $file noise "run needs the null ECO's record when the edits include resize or remove"
+        }
+        return $setup
+    }
+    lassign [noise_figures $noise_file] endpoint nets
+    set needed [expr {int(ceil($endpoint - 1e-9))}]
+    if {[dict get $setup guard_reroute_given]} {
+        if {[dict get $setup guard_reroute] < $endpoint} {
+            input_error $file guard "reroute guard [dict get $setup guard_reroute] ps is below the largest\
+                endpoint change of the null ECO in $noise_file, [number $endpoint] ps"
+        }
+    } else {
+        dict set setup guard_reroute $needed
+        say "reroute guard $needed ps from the null ECO's largest endpoint change, [number $endpoint] ps"
+    }
+    dict set setup noise_nets $nets
+    return $setup
+}
+
+# Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted.
+proc chinook::noise_figures {noise_file} {
+    set endpoint ""
+    set nets ""
+    foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
+        lassign $row item scene start result
+        if {$item eq "endpoint_noise"} {
+            if {![string is double -strict $result]} {
+                input_error $noise_file endpoint_noise "$scene has no number: $result"
+            }
+            if {$endpoint eq "" || $result > $endpoint} {
+                set endpoint $result
+            }
+        } elseif {$item eq "rerouted_nets"} {
+            if {![string is integer -strict $result]} {
+                input_error $noise_file rerouted_nets "no count: $result"
+            }
+            set nets $result
+        }
+    }
+    if {$endpoint eq ""} {
+        input_error $noise_file endpoint_noise "no row: the file is not a null ECO's record"
+    }
+    if {$nets eq ""} {
+        input_error $noise_file rerouted_nets "no row: measure the null ECO again with this version"
+    }
+    return [list $endpoint $nets]
+}
+
 proc chinook::read_noise {setup} {
     set noise [dict create]
     if {[dict get $setup noise] eq ""} {
@@ -438,6 +494,7 @@ proc chinook::write_scene_checks {folder} {
 
 proc chinook::run_setup {setup out} {
     variable steps {}
+    set setup [noise_rules $setup]
     file mkdir $out
     set work [file join $out work]
     file delete -force $work
@@ -484,6 +541,18 @@ proc chinook::run_setup {setup out} {
         step_end
 
         if {[llength $structural]} {
+            # The rerun noise holds for a batch no larger than the null ECO's.
+            set instances {}
+            foreach row $structural {
+                lappend instances [lindex $row 2]
+            }
+            set batch_nets [session::call [design_scene $setup] [list chinook::design::instance_nets $instances]]
+            if {$batch_nets > [dict get $setup noise_nets]} {
+                input_error [dict get $setup noise] rerouted_nets "the structural batch rips up $batch_nets nets,\
+                    more than the [dict get $setup noise_nets] of this null ECO: measure it again on this batch"
+            }
+            say "the structural batch rips up $batch_nets nets, the null ECO [dict get $setup noise_nets]"
+
             step_begin structural
             set prefix [file join $work structural $design]
             set route_row [list structural route - - - - - - -]
@@ -893,6 +962,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
         }
         lappend rows [list endpoint_noise $name - [number $worst] - -]
     }
+    lappend rows [list rerouted_nets - - [expr {[llength $nets] + [llength $extra]}] - -]
     if {[llength $extra]} {
         lappend rows [list reroute_extra_nets - - [llength $extra] - -]
     }

@@ -451,8 +451,24 @@ proc chinook::scene::db_instance {pin} {
 }
 
 # Write the instances that carry this mode's clocks, its generated clocks' source paths and the
-# objects that its SDC names.
+# objects that its SDC names. A swap changes none of them and a structural edit loads the sessions
+# again, so a session finds them once and writes the same rows at every later export.
 proc chinook::scene::mode_objects {path} {
+    variable objects_rows
+    if {![info exists objects_rows]} {
+        set temporary [chinook::temporary mode_objects.tsv]
+        find_mode_objects $temporary
+        set channel [open $temporary]
+        set objects_rows [read $channel]
+        close $channel
+        file delete $temporary
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $objects_rows
+    close $channel
+}
+
+proc chinook::scene::find_mode_objects {path} {
     set channel [open $path w]
 
     # clock network

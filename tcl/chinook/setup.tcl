@@ -20,7 +20,8 @@ proc chinook::setup::read {file} {
 
     set current [dict create file $file folder [file dirname $file] root "" design "" database "" \
         spef {} rules "" layer_rc "" modes {} corners {} flavors {} liberty {} macro_liberty {} \
-        dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 margin_slew 2 \
+        dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 guard_reroute_given 0 \
+        margin_slew 2 \
         margin_cap 2 noise "" edits {swap resize remove} threads 6 routing_signal "" \
         routing_clock "" routing_adjustment ""]
 
@@ -326,6 +327,9 @@ proc chinook::setup::command_guard {args} {
         error "guard needs swap|reroute PS"
     }
     dict set current guard_[lindex $args 0] [lindex $args 1]
+    if {[lindex $args 0] eq "reroute"} {
+        dict set current guard_reroute_given 1
+    }
 }
 
 proc chinook::setup::command_margin {args} {

@@ -335,9 +335,9 @@ def record_noise(commands, base):
     return noise
 
 
-def signoff(block, config, out, defines=()):
+def signoff(block, config, out, defines=(), groups=("timing", "power", "placement", "routing")):
     options = [word for define in defines for word in ("-D", define)]
-    code, lines = run(["signoff", "run", config, *options, "-j", "4", "--only", "timing,power,placement,routing",
+    code, lines = run(["signoff", "run", config, *options, "-j", "4", "--only", ",".join(groups),
                        "--out", out], os.path.join(block.work, os.path.basename(out) + ".log"), 7200, block.root)
     report = os.path.join(out, "report.json")
     if not os.path.isfile(report):
@@ -718,8 +718,19 @@ def e2e_reduced(options):
     for path in [setup] + [os.path.join(out, name) for name in RUN_OUTPUTS]:
         if not os.path.isfile(path):
             raise Failure(f"{path} is missing: e2e_reduced_run must run first")
+    failures = judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"))
+    if failures:
+        raise Failure("; ".join(failures))
 
-    # Judge start and result alike, the result by setting the configuration's odb variable.
+
+SIGNOFF_RESULT_GROUPS = ("placement", "routing", "frozen")
+
+
+def judge_result(block, setup, result_odb):
+    """Every bar of a written block against its start, judged by signoff and by OpenSTA on signoff's SPEF.
+
+    Start and result are judged alike, the result by setting the configuration's odb variable. Every bar is
+    judged even after one fails, so a leakage miss never hides a timing fault; the failed bars are returned."""
     config = os.path.join(block.root, "signoff", f"{DESIGN}.toml")
     if not os.path.isfile(config):
         raise Failure(f"{config} is missing")
@@ -727,25 +738,36 @@ def e2e_reduced(options):
         text = stream.read()
     if len(re.findall(r'(?m)^odb\s*=\s*"\$odb"$', text)) != 1:
         raise Failure(f"{config} has no single [files] odb entry taken from the odb variable")
-    result_odb = os.path.join(out, "block", f"{DESIGN}.odb")
+    if not re.search(r'(?m)^start\s*=\s*"\$start"$', text):
+        raise Failure(f"{config} has no [frozen] start taken from the start variable")
     start_out = os.path.join(block.work, "signoff_start")
     result_out = os.path.join(block.work, "signoff_result")
     _, start_report = signoff(block, config, start_out)
-    _, result_report = signoff(block, config, result_out, [f"odb={result_odb}"])
-    for group in ("placement", "routing"):
+    # frozen compares the result with the stock start, so only the result's run has it
+    _, result_report = signoff(block, config, result_out, [f"odb={result_odb}"],
+                               ("timing", "power") + SIGNOFF_RESULT_GROUPS)
+    failures = []
+
+    def bar(met, text):
+        say(f"  {'ok' if met else 'FAIL'}: {text}")
+        if not met:
+            failures.append(text)
+
+    for group in SIGNOFF_RESULT_GROUPS:
         verdict = check_verdict(result_report, group)
-        check(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
+        bar(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
 
     macros = macro_cells(config)
     before, after = leakage(start_out, macros), leakage(result_out, macros)
-    say(f"leakage: start {before:.6f} mW, result {after:.6f} mW ({100 * (1 - after / before):.1f}% lower)")
-
-    # Judge the timing bars even when leakage misses, so a known leakage miss never hides a timing fault.
-    leakage_met = after <= 0.8 * before
-    if leakage_met:
-        say("  ok: leakage at least 20% below the start")
-    else:
-        say("  miss: leakage at least 20% below the start; the timing bars are judged before the test fails")
+    bar(after <= 0.8 * before, f"standard-cell leakage at TT {before:.6f} mW at the start, {after:.6f} mW in the"
+        f" result ({100 * (1 - after / before):.1f}% lower, at least 20% needed)")
+    start_figures, result_figures = start_report.get("figures", {}), result_report.get("figures", {})
+    for figures_of in (start_figures, result_figures):
+        if not isinstance(figures_of.get("cell_area_um2"), (int, float)):
+            raise Failure("a signoff report gives no cell_area_um2")
+    bar(result_figures["cell_area_um2"] <= start_figures["cell_area_um2"] + 1e-6,
+        f"cell area {start_figures['cell_area_um2']:.2f} um2 at the start, {result_figures['cell_area_um2']:.2f} um2"
+        f" in the result")
 
     noise = record_noise(read_setup(setup), block.base)
     modes = [words[1] for words in block.commands if words[0] == "mode"]
@@ -753,17 +775,25 @@ def e2e_reduced(options):
     for mode in modes:
         for corner in corners:
             scene = f"{mode}_{corner}"
+            key = f"setup_slack_{scene}_ns"
+            if key not in start_figures or key not in result_figures:
+                raise Failure(f"a signoff report gives no {key}")
+            # WNS is the worst negative slack, zero where every endpoint passes, as OpenSTA's report_wns gives it
+            allowance = noise.get((scene, "wns"), 0.0)
+            start_wns, result_wns = (min(0.0, 1e3 * figures_of[key]) for figures_of in (start_figures, result_figures))
+            bar(result_wns >= start_wns - allowance - 1e-3,
+                f"{scene}: signoff setup WNS {result_wns:.2f} ps against start {start_wns:.2f} ps,"
+                f" noise {allowance:.2f} ps")
             start_totals, start_bad = sta_scene(block, start_out, mode, corner, f"sta_start_{scene}")
             result_totals, result_bad = sta_scene(block, result_out, mode, corner, f"sta_result_{scene}")
             for item in ("wns", "tns"):
                 allowance = noise.get((scene, item), 0.0)
-                check(result_totals[item] >= start_totals[item] - allowance - 1e-3,
-                      f"{scene}: {item.upper()} {result_totals[item]:.2f} ps against start"
-                      f" {start_totals[item]:.2f} ps, noise {allowance:.2f} ps")
+                bar(result_totals[item] >= start_totals[item] - allowance - 1e-3,
+                    f"{scene}: OpenSTA {item.upper()} {result_totals[item]:.2f} ps against start"
+                    f" {start_totals[item]:.2f} ps, noise {allowance:.2f} ps")
             added = sorted(result_bad - start_bad)
-            check(not added, f"{scene}: no added hold, slew or capacitance violation ({' '.join(added[:5])})")
-    if not leakage_met:
-        raise Failure("leakage at least 20% below the start")
+            bar(not added, f"{scene}: no added hold, slew or capacitance violation ({' '.join(added[:5])})")
+    return failures
 
 
 def replay_reduced(options):
