@@ -39,3 +39,18 @@ model = ["tb/models/fakeram7_128x64.v"]
 scheme = "reset"
 from = ["core_rst_n", "io_rst_n"]
 reason = "each domain's reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_gray", "u_cmd_fifo.write_gray", "u_rsp_fifo.read_gray", "u_rsp_fifo.write_gray"]
+reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset_out_n"]
+reason = "the interface domain sees the core domain's reset through the two-flop u_core_alive_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.entries", "u_rsp_fifo.entries"]
+reason = "FIFO words are read only under the synchronized write pointer"
