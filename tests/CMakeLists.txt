@@ -52,9 +52,15 @@ set(BLOCK_WORK ${CMAKE_CURRENT_BINARY_DIR}/block)
 
 # PROCESSORS is what a test keeps busy at its peak: six scene sessions, six router threads or
 # signoff's four jobs. ctest -j packs tests to that count.
+# An optional fourth argument names the test script under block/ (block_tests.py by default).
 function(block_test name timeout processors)
+  if(ARGC GREATER 3)
+    set(script ${ARGV3})
+  else()
+    set(script block_tests.py)
+  endif()
   add_test(NAME ${name}
-    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/block_tests.py ${name}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/${script} ${name}
       --root ${CHINOOK_ROOT}
       --setup ${BLOCK_SETUP}
       --database ${BLOCK_DATABASE}
@@ -69,6 +75,16 @@ block_test(bad_input_unplaced_cell 1800 6)
 block_test(bad_input_sdc_no_clock 1800 6)
 block_test(bad_input_sdc_object_removed 1800 6)
 block_test(tcl_divider_gate_untouchable 1800 6)
+
+# noise-file rules of check and run
+block_test(bad_input_run_without_noise 1800 6 noise_rule_tests.py)
+block_test(bad_input_reroute_guard_below_noise 3600 6 noise_rule_tests.py)
+block_test(bad_input_noise_without_endpoint_rows 1800 6 noise_rule_tests.py)
+block_test(bad_input_noise_without_rerouted_nets 1800 6 noise_rule_tests.py)
+block_test(bad_input_structural_batch_exceeds_noise 5400 6 noise_rule_tests.py)
+block_test(noise_check_passes 1800 6 noise_rule_tests.py)
+block_test(noise_reroute_guard_from_record 7200 6 noise_rule_tests.py)
+
 block_test(e2e_reduced_run 10800 6)
 block_test(e2e_reduced 7200 4)
 block_test(replay_reduced 5400 6)

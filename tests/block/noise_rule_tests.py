@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# Noise-file rules of run and check
+
+import argparse
+import glob
+import math
+import os
+import re
+import signal
+import subprocess
+import sys
+import threading
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from block_tests import Block, Failure, check, read_table, say  # noqa: E402
+
+RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", "block", "rejected")
+
+
+def noise_case(options, name):
+    path = os.path.join(options.root, "tests", "cases", "bad_input", name)
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    return path
+
+
+def largest_endpoint_noise(path):
+    values = [float(row["result"]) for row in read_table(path) if row["item"] == "endpoint_noise"]
+    if not values:
+        raise Failure(f"{path} has no endpoint_noise rows")
+    return max(values)
+
+
+def reroute_guard(commands, value):
+    """Setup with its reroute guard set to value, or left out where value is None."""
+    kept = [words for words in commands if words[:2] != ["guard", "reroute"]]
+    return kept if value is None else kept + [["guard", "reroute", str(value)]]
+
+
+def noise_line(commands, path):
+    """Setup that names path as its noise file, or names none where path is None."""
+    kept = [words for words in commands if words[0] != "noise"]
+    return kept if path is None else kept + [["noise", path]]
+
+
+def launch(block, arguments, log, timeout, stop=()):
+    """Run the launcher and stop it early where it runs too long or writes a file matching stop.
+
+    The launcher runs in a session of its own, so its scene sessions end with it."""
+    command = [block.launcher] + [str(word) for word in arguments]
+    say("run: " + " ".join(command))
+    lines = []
+    with open(os.path.join(block.work, log), "w") as stream:
+        process = subprocess.Popen(command, cwd=block.root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True, start_new_session=True)
+
+        def echo():
+            for line in process.stdout:
+                stream.write(line)
+                lines.append(line.rstrip("\n"))
+                say(f"  | {line.rstrip()}")
+
+        reader = threading.Thread(target=echo, daemon=True)
+        reader.start()
+        began = time.monotonic()
+        reason = None
+        while process.poll() is None and reason is None:
+            found = [path for pattern in stop for path in glob.glob(pattern, recursive=True)]
+            if found:
+                reason = f"wrote {found[0]} while it should already have stopped"
+            elif time.monotonic() - began > timeout:
+                reason = f"ran past {timeout} s"
+            else:
+                time.sleep(5)
+        if reason:
+            say(f"  stopping {arguments[0]}: {reason}")
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            reader.join(timeout=30)
+            raise Failure(f"chinook {arguments[0]} {reason}")
+        reader.join()
+    say(f"  exit {process.returncode} after {time.monotonic() - began:.0f} s")
+    return process.returncode, lines
+
+
+def expect_named_error(lines, code, named_file, item, paths):
+    """Exit 2 and a 'chinook: error: FILE: ITEM: reason' line whose FILE is named_file and whose text names item.
+
+    Every path in paths is taken out of the text first, so a folder or file name never supplies the item."""
+    check(code == 2, "exits 2")
+    prefix = "chinook: error: "
+    errors = [line for line in lines if line.startswith(prefix)]
+    check(errors, "an error line 'chinook: error: ...' is printed")
+    name = os.path.basename(named_file)
+    word = re.compile(rf"(?<![\w.]){re.escape(item)}(?![\w.])")
+    for message in errors:
+        parts = message[len(prefix):].split(": ", 2)
+        if len(parts) < 3 or name not in parts[0]:
+            continue
+        rest = ": ".join(parts[1:])
+        for path in sorted(set(paths) | {os.path.realpath(path) for path in paths}, key=len, reverse=True):
+            rest = rest.replace(path, "<path>")
+        if word.search(rest):
+            say(f"  ok: error names {name} and {item} ({message})")
+            return
+    raise Failure(f"no error line names {name} as its file and {item} after it")
+
+
+def nothing_written(out):
+    written = [os.path.join(folder, name) for folder, _, names in os.walk(out) for name in names]
+    check(not written, f"nothing written under {out} ({' '.join(written[:3])})")
+
+
+def no_run_outputs(out):
+    found = [name for name in RUN_OUTPUTS if os.path.exists(os.path.join(out, name))]
+    check(not found, f"no run output under {out} ({' '.join(found)})")
+    databases = glob.glob(os.path.join(out, "block", "*.odb")) + glob.glob(os.path.join(out, "rejected", "*.odb"))
+    check(not databases, f"no routed block database under {out} ({' '.join(databases)})")
+    routes = glob.glob(os.path.join(out, "**", "route_*.log"), recursive=True)
+    check(not routes, f"no router log under {out}, so routing never started ({' '.join(routes[:3])})")
+
+
+def route_started(out):
+    return (os.path.join(out, "**", "route_*.log"), os.path.join(out, "block", "*.odb"))
+
+
+# input checks
+
+def bad_input_run_without_noise(options):
+    block = Block(options, "bad_input_run_without_noise")
+    block.fresh()
+
+    # default edits, which include resize and remove
+    commands = [words for words in noise_line(block.commands, None) if words[0] != "edits"]
+    setup = block.variant("setup_default_edits.tcl", commands)
+    say("setup: edits left at their default (swap resize remove), no noise file")
+
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
+    expect_named_error(lines, code, setup, "noise", [block.root, setup])
+    nothing_written(out)
+    block.database_unchanged()
+
+
+def bad_input_reroute_guard_below_noise(options):
+    block = Block(options, "bad_input_reroute_guard_below_noise")
+    block.fresh()
+    noise = noise_case(options, "null_eco.tsv")
+    largest = largest_endpoint_noise(noise)
+    guard = 4
+    check(guard < largest, f"reroute guard {guard} ps is below the largest endpoint_noise {largest} ps")
+    setup = block.variant("setup_low_reroute.tcl", reroute_guard(noise_line(block.commands, noise), guard))
+    paths = [block.root, setup, noise]
+
+    # check
+    code, lines = launch(block, ["check", setup], "check.log", 1500)
+    expect_named_error(lines, code, setup, "guard", paths)
+    block.database_unchanged()
+
+    # run
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
+    expect_named_error(lines, code, setup, "guard", paths)
+    nothing_written(out)
+    block.database_unchanged()
+
+
+def missing_rows(options, name, record, item):
+    block = Block(options, name)
+    block.fresh()
+    noise = noise_case(options, record)
+    rows = read_table(noise)
+    check(rows and not any(row["item"] == item for row in rows), f"{record} has {len(rows)} rows and no {item}")
+    setup = block.variant("setup_short_record.tcl", noise_line(block.commands, noise))
+    code, lines = launch(block, ["check", setup], "check.log", 1500)
+    expect_named_error(lines, code, setup, "noise", [block.root, setup, noise])
+    block.database_unchanged()
+
+
+def bad_input_noise_without_endpoint_rows(options):
+    missing_rows(options, "bad_input_noise_without_endpoint_rows", "null_eco_no_endpoint_rows.tsv", "endpoint_noise")
+
+
+def bad_input_noise_without_rerouted_nets(options):
+    missing_rows(options, "bad_input_noise_without_rerouted_nets", "null_eco_no_net_count.tsv", "rerouted_nets")
+
+
+# step 3
+
+def bad_input_structural_batch_exceeds_noise(options):
+    block = Block(options, "bad_input_structural_batch_exceeds_noise")
+    block.fresh()
+    noise = noise_case(options, "null_eco_one_net.tsv")
+    counts = [row["result"] for row in read_table(noise) if row["item"] == "rerouted_nets"]
+    check(counts == ["1"], f"{os.path.basename(noise)} gives rerouted_nets 1")
+    given = [float(words[2]) for words in block.commands if words[:2] == ["guard", "reroute"]]
+    largest = largest_endpoint_noise(noise)
+    check(all(value >= math.ceil(largest) for value in given),
+          f"reroute guard {' '.join(map(str, given)) or 'taken from the record'} against endpoint_noise {largest} ps")
+    setup = block.variant("setup_one_net.tcl", noise_line(block.commands, noise))
+
+    # Input checks, start, export and plan run first, so this takes several minutes.
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 4800, route_started(out))
+    expect_named_error(lines, code, noise, "rerouted_nets", [block.root, setup, noise])
+    no_run_outputs(out)
+    block.database_unchanged()
+
+
+# well-formed records
+
+def noise_check_passes(options):
+    block = Block(options, "noise_check_passes")
+    block.fresh()
+    noise = noise_case(options, "null_eco.tsv")
+    guard = math.ceil(largest_endpoint_noise(noise))
+    setup = block.variant("setup_record.tcl", reroute_guard(noise_line(block.commands, noise), guard))
+    say(f"setup: reroute guard {guard} ps against the largest endpoint_noise {largest_endpoint_noise(noise)} ps")
+    code, lines = launch(block, ["check", setup], "check.log", 1500)
+    check(code == 0, "check exits 0")
+    errors = [line for line in lines if line.startswith("chinook: error: ")]
+    check(not errors, f"no error line ({' '.join(errors[:1])})")
+    block.database_unchanged()
+
+
+def manifest_guard(folder):
+    values = [row["value"] for row in read_table(os.path.join(folder, "manifest.tsv")) if row["key"] == "guard_reroute"]
+    check(len(values) == 1, f"{folder}/manifest.tsv has one guard_reroute ({' '.join(values)})")
+    return float(values[0])
+
+
+def noise_reroute_guard_from_record(options):
+    block = Block(options, "noise_reroute_guard_from_record")
+    block.fresh()
+    noise = noise_case(options, "null_eco.tsv")
+    largest = largest_endpoint_noise(noise)
+    expected = math.ceil(largest)
+    commands = reroute_guard(noise_line(block.commands, noise), None)
+    check(not any(words[:2] == ["guard", "reroute"] for words in commands), "setup gives no reroute guard")
+    setup = block.variant("setup_record_guard.tcl", commands)
+    say(f"expected reroute guard: the largest endpoint_noise {largest} ps rounded up to {expected} ps")
+    misses = []
+
+    def guard_of(where, value):
+        met = value == expected
+        say(f"  {'ok' if met else 'FAIL'}: {where} carries a reroute guard of {value:g} ps ({expected} expected)")
+        if not met:
+            misses.append(f"{where} has guard_reroute {value:g}, not {expected}")
+
+    # check
+    code, _ = launch(block, ["check", setup], "check.log", 1500)
+    check(code == 0, "check exits 0")
+
+    # The one-net record stops the run before it routes, once its start export and plan are written.
+    one_net = noise_case(options, "null_eco_one_net.tsv")
+    run_setup = block.variant("setup_record_guard_run.tcl", noise_line(commands, one_net))
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", run_setup, "-out", out], "run.log", 4800, route_started(out))
+    expect_named_error(lines, code, one_net, "rerouted_nets", [block.root, run_setup, one_net])
+    guard_of("the run's start export", manifest_guard(os.path.join(out, "work", "export", "start")))
+
+    # export
+    export = os.path.join(block.work, "export")
+    code, _ = launch(block, ["export", setup, "-out", export], "export.log", 2400)
+    check(code == 0, "export exits 0")
+    guard_of("the export of the start", manifest_guard(export))
+
+    block.database_unchanged()
+    if misses:
+        raise Failure("; ".join(misses))
+
+
+TESTS = {
+    "bad_input_run_without_noise": bad_input_run_without_noise,
+    "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
+    "bad_input_noise_without_endpoint_rows": bad_input_noise_without_endpoint_rows,
+    "bad_input_noise_without_rerouted_nets": bad_input_noise_without_rerouted_nets,
+    "bad_input_structural_batch_exceeds_noise": bad_input_structural_batch_exceeds_noise,
+    "noise_check_passes": noise_check_passes,
+    "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("test", choices=sorted(TESTS))
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--work", required=True)
+    options = parser.parse_args()
+    for name in ("root", "setup", "database", "work"):
+        setattr(options, name, os.path.abspath(getattr(options, name)))
+    os.makedirs(options.work, exist_ok=True)
+    say(f"{options.test}: setup {options.setup}")
+    try:
+        TESTS[options.test](options)
+    except Failure as failure:
+        say(f"FAIL {options.test}: {failure}")
+        return 1
+    say(f"PASS {options.test}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
