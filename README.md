@@ -64,7 +64,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: on the reduced block the start reads 32.48 uW to the tool and 29.34 uW to signoff, and trade run 4 saved 26.6% by the tool's figure and 25.0% by signoff's. |
 | start record definitions | The tool's start TNS on the full block reads -32,794.7 ps at func_SS and the start record -31,417.0 ps, and SS hold WNS 40.33 against 33.94 ps, because the tool sums the worst slack of every endpoint and check while the record takes `report_tns` and `report_wns`. WNS agrees. Not looked into further. |
 | rerun noise | One null ECO understates the WNS noise: on the reduced block it moved half_SS WNS by 0.0033 ps while a structural reroute moved it by 0.018 ps through a tree net outside the batch. The run drops the whole structural batch when the mended state breaks a bar; dropping only the edits in a failing item's cone is not built. |
-| noise file rules | `run` neither refuses a setup without a noise file nor checks the structural batch against the null ECO's nets or the reroute guard against its endpoint noise, as the user guide says it does. The null ECO writes `noise.tsv` where the guide names `record.tsv`. |
+| noise file rules | `run` refuses a setup without a noise file, a reroute guard below the record's endpoint noise and a structural batch over the record's rerouted nets, as the noise-file tests show. A record without its `endpoint_noise` or `rerouted_nets` rows is refused with an error that names the record and the row, where the errors table gives the setup file and `noise` (`bad_input_noise_without_endpoint_rows`, `bad_input_noise_without_rerouted_nets`). With no reroute guard in the setup, `check` and `run` take 5 ps from a record whose largest endpoint change is 4.15 ps, but `export` writes the default 10 ps into its manifest (`noise_reroute_guard_from_record`). The null ECO writes `noise.tsv` where the guide names `record.tsv`. |
 | routing time of edits | The ECO's detailed route runs over the whole block: about 8 minutes with four threads on the reduced block, of which pin access over every instance takes 1.7 minutes, whatever the number of touched nets. `-no_pin_access` would save that step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and never triggered. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the 4 ps swap guard keep plain swaps safe. |
 | registers untouchable | Every register is classed untouchable (clock-pin capacitance differs between ASAP7 flavors, as the class rule reads), so flops keep their flavor: 709 cells on the reduced block. |
