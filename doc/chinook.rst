@@ -68,7 +68,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
      - ``threads``
      - Worker processes and engine threads.
 
-The reroute guard can be left out of the setup. It is then taken from the noise file as the largest endpoint change of the null ECO, rounded up to a whole picosecond. A reroute guard that you give must not be below that figure.
+The reroute guard can be left out of the setup. It is then taken from the noise file as the largest endpoint change of the null ECO, rounded up to a whole picosecond. A reroute guard that you give must not be below that largest change. ``check`` judges the noise file only where the setup names one.
 
 The setup below is for the vector unit, with the file placed at the root of the repository. The kit ships two ``SIMPLE_RVT_FF`` files (``211120`` and ``250407``). You must name only one of them, because both define the same cells.
 
@@ -190,7 +190,7 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/`` and ``DIR/record.tsv``.
    * - ``null_eco``
      - ``-nets FILE -out DIR``
-     - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/record.tsv`` and the change of each endpoint as ``DIR/endpoints.tsv``.
+     - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/noise.tsv`` and the change of each endpoint as ``DIR/noise_endpoints.tsv``.
 
 The engine can also be run by hand on an export folder, which is how you inspect a plan or measure the engine's error. Its binary is ``build/cmake/engine/chinook-engine``.
 
@@ -238,7 +238,7 @@ Both programs use the same exit codes.
 The run
 -------
 
-Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so.
+Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. A setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. ``export`` and ``check`` take the guard from the record as ``run`` does.
 
 A run then goes through six steps.
 

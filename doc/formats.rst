@@ -173,7 +173,7 @@ Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``s
 
 The verdicts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` are ``fail`` whenever ``violations.tsv`` has an added record for that scene and check (``removal`` counts with ``hold``), whatever the counts.
 
-The null ECO writes a ``record.tsv`` of the same format. ``start`` and ``result`` are the figures before and after the reroute. Its items are ``wns`` and ``tns`` of each scene, whose change is that scene's rerun noise, ``endpoint_change`` of each scene (in ``result``, the largest change in ps of any endpoint's setup or hold slack), and ``nets_rerouted`` (scene ``-``).
+The null ECO writes its record in the same format as ``noise.tsv`` (see "Null-ECO record").
 
 Pin lists
 ---------
@@ -186,8 +186,6 @@ A pin list gives start and result slacks by endpoint or limit pin::
 ``check`` is ``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``. For a limit, the slack is the limit less the value (ps for slew, fF for capacitance).
 
 ``violations.tsv`` in a run's output has one record for every endpoint or pin that misses a ``hold``, ``removal``, ``slew`` or ``cap`` check in the start or the result, in each scene. ``verdict`` is ``fail`` for an added violation (met at the start, missed in the result) and ``-`` otherwise.
-
-``endpoints.tsv`` of a null ECO has one record for every endpoint and check in each scene, with the verdict ``-``.
 
 The engine's ``predict`` writes its predicted slacks in a pin list of its own, with the slack of every endpoint and limit pin after the changes (the worst one where a pin has several records of one check)::
 

@@ -220,6 +220,9 @@ proc chinook::start_parasitics {setup work} {
 }
 
 proc chinook::export_setup {setup out changes} {
+    if {[dict get $setup noise] ne ""} {
+        set setup [noise_rules $setup]
+    }
     set work [file join $out work]
     session::set_folder $work
     check_inputs $setup
@@ -331,7 +334,7 @@ proc chinook::noise_rules {setup} {
         }
         return $setup
     }
-    lassign [noise_figures $noise_file] endpoint nets
+    lassign [noise_figures $file $noise_file] endpoint nets
     set needed [expr {int(ceil($endpoint - 1e-9))}]
     if {[dict get $setup guard_reroute_given]} {
         if {[dict get $setup guard_reroute] < $endpoint} {
@@ -347,30 +350,30 @@ proc chinook::noise_rules {setup} {
 }
 
 # Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted.
-proc chinook::noise_figures {noise_file} {
+proc chinook::noise_figures {setup_file noise_file} {
     set endpoint ""
     set nets ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
         lassign $row item scene start result
         if {$item eq "endpoint_noise"} {
             if {![string is double -strict $result]} {
-                input_error $noise_file endpoint_noise "$scene has no number: $result"
+                input_error $setup_file noise "$noise_file: endpoint_noise of $scene is no number: $result"
             }
             if {$endpoint eq "" || $result > $endpoint} {
                 set endpoint $result
             }
         } elseif {$item eq "rerouted_nets"} {
             if {![string is integer -strict $result]} {
-                input_error $noise_file rerouted_nets "no count: $result"
+                input_error $setup_file noise "$noise_file: rerouted_nets is no count: $result"
             }
             set nets $result
         }
     }
     if {$endpoint eq ""} {
-        input_error $noise_file endpoint_noise "no row: the file is not a null ECO's record"
+        input_error $setup_file noise "$noise_file has no endpoint_noise row, so it is no null ECO's record"
     }
     if {$nets eq ""} {
-        input_error $noise_file rerouted_nets "no row: measure the null ECO again with this version"
+        input_error $setup_file noise "$noise_file has no rerouted_nets row: measure the null ECO again"
     }
     return [list $endpoint $nets]
 }
