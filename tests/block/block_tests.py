@@ -9,8 +9,10 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 
 DESIGN = "vecunit_reduced"
 FILE_ARGUMENTS = {"database": 1, "root": 1, "spef": 2, "extraction": 1, "mode": 2, "liberty": 3, "macro_liberty": 2,
@@ -46,17 +48,27 @@ def run(command, log, timeout, cwd):
     with open(log, "w") as stream:
         try:
             process = subprocess.Popen([str(item) for item in command], cwd=cwd, stdout=subprocess.PIPE,
-                                       stderr=subprocess.STDOUT, text=True)
+                                       stderr=subprocess.STDOUT, text=True, start_new_session=True)
         except FileNotFoundError as error:
             raise Failure(f"cannot start {command[0]}: {error}")
+        # Kill on a timer, because a hung command prints nothing and the read below would never end.
+        expired = threading.Event()
+
+        def expire():
+            expired.set()
+            os.killpg(process.pid, signal.SIGKILL)
+
+        timer = threading.Timer(timeout, expire)
+        timer.start()
         try:
             for line in process.stdout:
                 stream.write(line)
                 lines.append(line.rstrip("\n"))
                 say(f"  | {line.rstrip()}")
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
+            process.wait()
+        finally:
+            timer.cancel()
+        if expired.is_set():
             raise Failure(f"{command[0]} ran past {timeout} s")
     say(f"  exit {process.returncode}")
     return process.returncode, lines
