@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "recover-vecunit"))
     parser.add_argument("--edits", choices=("swap", "all"), default="swap")
     parser.add_argument("--setup", default=os.path.join(ROOT, "tests", "cases", DESIGN, "setup.tcl"))
+    parser.add_argument("--noise", help="take this null-ECO record instead of measuring one (with --edits all)")
     parser.add_argument("--judge-only", action="store_true",
                         help="judge the output that an earlier run left in WORK, without running the tool")
     parser.add_argument("--database", default=os.path.join(ROOT, "build", f"stock-{DESIGN}", "results", "asap7",
@@ -48,6 +49,11 @@ def main():
                 commands = [words for words in block.commands if words[0] not in ("edits", "noise")]
                 commands.append(["edits", "swap"])
                 setup = block.variant("setup_swaps.tcl", commands)
+            elif arguments.noise:
+                record = os.path.abspath(arguments.noise)
+                tests.check(os.path.isfile(record), f"null-ECO record {record} exists")
+                commands = [words for words in block.commands if words[0] != "noise"] + [["noise", record]]
+                setup = block.variant("setup_noise.tcl", commands)
             else:
                 setup = tests.measure_noise(block)
             out = block.fresh("output")

@@ -99,6 +99,7 @@ int runPlan(const Options& options) {
 
   // accept greedily, one edit per instance
   std::set<int> edited;
+  std::set<int> removedNets;
   std::vector<Change> changes;
   double savedSwaps = 0.0;
   double savedResizes = 0.0;
@@ -109,6 +110,16 @@ int runPlan(const Options& options) {
   for (const auto& candidate : candidates) {
     if (!candidate.ok || edited.count(candidate.instance))
       continue;
+
+    // Remove no buffer next to a removed one: the first removal merges the net between them, so the
+    // second buffer's nets in the change list would no longer exist.
+    int input = -1;
+    int output = -1;
+    if (candidate.master == removedMaster) {
+      removableNets(design, design.instances[static_cast<size_t>(candidate.instance)], input, output);
+      if (removedNets.count(input) || removedNets.count(output))
+        continue;
+    }
     std::vector<Edit> edits = {{candidate.instance, candidate.master}};
     if (!model.evaluate(edits, guard).ok)
       continue;
@@ -121,8 +132,8 @@ int runPlan(const Options& options) {
                   candidate.master >= 0 ? design.masters[static_cast<size_t>(candidate.master)].name : "-"};
     bool structural = true;
     if (candidate.master == removedMaster) {
-      int input, output;
-      removableNets(design, instance, input, output);
+      removedNets.insert(input);
+      removedNets.insert(output);
       const Net& outputNet = design.nets[static_cast<size_t>(output)];
       bool portLoad = std::any_of(outputNet.sinks.begin(), outputNet.sinks.end(),
                                   [&design](int sink) { return design.pins[static_cast<size_t>(sink)].instance < 0; });

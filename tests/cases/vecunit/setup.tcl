@@ -74,7 +74,9 @@ dont_use *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 # 10.93 ps of setup at func_SS over round 1 of the first full-size run (Vector unit: flavor recovery
 # at full size, section "Engine error").
 guard swap 11
-guard reroute 10
+# The reroute guard must cover the full block's null ECO, whose largest endpoint change was 11.52 ps
+# at FF (Vector unit: flavor recovery at full size, section "Null ECO").
+guard reroute 12
 margin slew 2
 margin cap 2
 # The ECO's detailed route covers the whole block, so this block takes more threads.
