@@ -403,6 +403,57 @@ def removal_hold_lower_bound(library):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+CHAIN = ["u_c1", "u_c2", "u_c3"]
+
+
+def without_buffers(circuit, names, direct):
+    """The circuit with these buffers gone, each merged net with the summed wire or a bare direct one."""
+    trial = circuit.copy()
+    for name in names:
+        net_in = [key for key, net in trial.nets.items() if f"{name}/A" in net["sinks"]][0]
+        net_out = [key for key, net in trial.nets.items() if net["driver"] == f"{name}/Y"][0]
+        merged, gone = trial.nets[net_in], trial.nets.pop(net_out)
+        merged["sinks"] = [pin for pin in merged["sinks"] if pin != f"{name}/A"] + gone["sinks"]
+        if direct:
+            merged.update(cap=0.0, res=0.0)
+        else:
+            merged.update(cap=merged["cap"] + gone["cap"], res=merged["res"] + gone["res"])
+        del trial.instances[name]
+    trial.clock_net()
+    return trial
+
+
+def plan_chained_buffers(library):
+    folder = fresh("plan_chained_buffers")
+    circuit = Circuit("chained", 600.0)
+    register_pair(circuit, "u_launch", "u_capture", 0.0, 1.35)
+    chain(circuit, "u_launch", "u_capture", [(name, "HB1xp67", "RVT") for name in CHAIN], 0.0, 1.35)
+    untouchable_registers(circuit)
+
+    # Clock the capture 20 ps early to leave hold at FF ample room once all three buffers are gone.
+    circuit.latency["u_capture"] = 0.0
+
+    # Time the block without the chain under either wire bound
+    guard = GUARD_SWAP + GUARD_REROUTE
+    rows = []
+    for direct in (False, True):
+        bound = "direct" if direct else "summed"
+        timings = time_all(without_buffers(circuit, CHAIN, direct), library)
+        for scene, timing in timings.items():
+            for item in timing.endpoints:
+                print(f"  {scene} {item['pin']} {item['check']} without the chain, {bound} wire: {item['slack']:.3f}")
+                rows.append((f"slack_without_chain_{bound}", scene, item["pin"], item["check"], item["slack"]))
+                if item["slack"] < guard + 10:
+                    raise SystemExit("make_cases: plan_chained_buffers has too little room to remove the chain")
+
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    rows += [("buffer", "-", name, "remove", circuit.instances[name]["master"]) for name in CHAIN]
+    for scene, timing in timings.items():
+        for item in timing.endpoints:
+            rows.append(("slack", scene, item["pin"], item["check"], item["slack"]))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 def joint_plan_prefers_swap(library):
     folder = fresh("joint_plan_prefers_swap")
     circuit = Circuit("joint", 300.0)
@@ -1105,6 +1156,7 @@ def main():
     round_blames_only_new(library)
     slew_margin(library)
     removal_hold_lower_bound(library)
+    plan_chained_buffers(library)
     joint_plan_prefers_swap(library)
     tns_limit_per_scene(library)
     hold_mended_without_noise_exemption(library)
