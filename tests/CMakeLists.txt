@@ -18,6 +18,7 @@ set(ENGINE_TESTS
   engine_round_blames_only_new
   engine_slew_margin
   engine_removal_hold_lower_bound
+  engine_plan_chained_buffers
   engine_joint_plan_prefers_swap
   engine_tns_limit_per_scene
   engine_hold_mended_without_noise_exemption

@@ -2,6 +2,7 @@
 # Engine command-line tests
 
 import argparse
+import itertools
 import os
 import re
 import shutil
@@ -235,6 +236,47 @@ def removal_hold_lower_bound(runner):
     check(not [row for row in edits if row["edit"] == "swap"], "no swap in the structural plan")
     check(not edits_of(edits, "u_hold", ("remove",)), "hold buffer u_hold is kept")
     check(edits_of(edits, "u_spare", ("remove",)), "buffer u_spare with room is removed")
+
+
+def plan_chained_buffers(runner):
+    case = runner.case("plan_chained_buffers")
+    export = f"{case}/export"
+    chain = [row["pin"] for row in read_expect(case) if row["item"] == "buffer"]
+    nets = {row["name"] for row in read_table(f"{export}/nets.tsv")}
+    ends = {}
+    for row in read_table(f"{export}/pins.tsv"):
+        if "/" in row["pin"]:
+            ends.setdefault(row["pin"].split("/")[0], {})[row["direction"]] = row["net"]
+    say(f"buffers in series: {' -> '.join(chain)}, each with room to be removed alone")
+
+    out = runner.out("structural.tsv")
+    result = runner.run("plan", "--export", export, "--out", out, "--structural-only")
+    check(result.returncode == 0, "plan --structural-only exits 0")
+    removals = [row for row in runner.edits(out) if row["edit"] == "remove"]
+    removed = [row["instance"] for row in removals]
+    say(f"  removed: {' '.join(removed) or 'none'}")
+    check(set(removed) & set(chain), "at least one buffer of the chain is removed")
+
+    # Check pairs of removed buffers by their nets in the export
+    for first, second in itertools.combinations(removed, 2):
+        shared = set(ends.get(first, {}).values()) & set(ends.get(second, {}).values())
+        check(not shared, f"{first} and {second} share no net"
+              + (f" (both on {','.join(sorted(shared))})" if shared else ""))
+
+    # Check each row's nets against the export
+    claimed = {}
+    for row in removals:
+        name = row["instance"]
+        fields = row["nets"].split(",")
+        check(len(fields) == 3, f"remove of {name} names three nets ({row['nets']})")
+        check(all(net in nets for net in fields), f"remove of {name} names only nets of the export")
+        for net in set(fields):
+            check(net not in claimed, f"{net} is named by the remove of {name} alone"
+                  + (f", not also by {claimed[net]}" if net in claimed else ""))
+            claimed[net] = name
+        wanted = (ends.get(name, {}).get("in"), ends.get(name, {}).get("out"))
+        check(tuple(fields[:2]) == wanted and fields[2] in wanted,
+              f"remove of {name} names its input and output nets {','.join(map(str, wanted))} and keeps one of them")
 
 
 def joint_plan_prefers_swap(runner):
@@ -703,6 +745,7 @@ TESTS = {
     "engine_round_blames_only_new": round_blames_only_new,
     "engine_slew_margin": slew_margin,
     "engine_removal_hold_lower_bound": removal_hold_lower_bound,
+    "engine_plan_chained_buffers": plan_chained_buffers,
     "engine_joint_plan_prefers_swap": joint_plan_prefers_swap,
     "engine_tns_limit_per_scene": tns_limit_per_scene,
     "engine_hold_mended_without_noise_exemption": hold_mended_without_noise_exemption,
