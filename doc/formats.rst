@@ -147,6 +147,8 @@ The change list is the ordered record of every edit, with its precondition. Repl
      - every field ``-``
      - marks where the legalize, route and extract steps run
 
+A removal connects the buffer's loads to the net that drives it, so ``KEPT_NET`` is ``INPUT_NET``. Where a port is among the loads, the driver's pins move to the output net instead, so that the port keeps its net name, and ``KEPT_NET`` is ``OUTPUT_NET``. Two buffers that share a net, in series or on one input net, are never removed in one change list.
+
 ``step`` names the step of the run that made the edit (``structural``, ``mend``, ``round1`` to ``round5``, ``round1.trade`` to ``round5.trade`` for the trades of a round, ``undo``). An undone swap is written as a second swap back to the old master, so the list stays a plain sequence.
 
 Pinning report
