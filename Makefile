@@ -2,7 +2,7 @@ CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
 .PHONY: all engine test test-unit faults faults-draw stock-reduced stock-full start-full signoff-start-full \
-	signoff-start-reduced recover-full bench full clean-cmake
+	signoff-start-reduced recover-full recover-full-all bench full clean-cmake
 
 all: engine
 
@@ -48,12 +48,16 @@ signoff-start-reduced: stock-reduced
 bench:
 	signoff run signoff/vecunit.toml --only design,bench --out build/signoff-bench
 
-# flavor recovery on the full block, judged by signoff and OpenSTA as e2e_reduced is
+# the tool on the full block, judged by signoff and OpenSTA as e2e_reduced is: swaps only, and
+# every edit after the null ECO (measured, or taken from its cache by content)
 recover-full: engine stock-full
 	scripts/recover_full.py --work build/recover-vecunit
 
+recover-full-all: engine stock-full
+	scripts/recover_full.py --work build/recover-vecunit-all --edits all
+
 # every full-size result from committed files
-full: engine start-full recover-full
+full: engine start-full recover-full recover-full-all
 
 clean-cmake:
 	rm -rf $(CMAKE_BUILD)

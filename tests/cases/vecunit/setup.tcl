@@ -71,11 +71,11 @@ routing -signal M2-M7 -clock M4-M7 -adjustment 0.25
 dont_use *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 # The swap guard is the largest optimistic error measured on this block, rounded up to a whole ps:
-# 10.93 ps of setup at func_SS over round 1 of the first full-size run (Vector unit: flavor recovery
-# at full size, section "Engine error").
+# 10.93 ps of setup at func_SS over round 1 of the first full-size run (Vector unit: recovery
+# at full size, section "Run 1: the SDC was read before the parasitics").
 guard swap 11
 # The reroute guard must cover the full block's null ECO, whose largest endpoint change was 11.52 ps
-# at FF (Vector unit: flavor recovery at full size, section "Null ECO").
+# at FF (Vector unit: recovery at full size, section "Null ECO (run 3)").
 guard reroute 12
 margin slew 2
 margin cap 2

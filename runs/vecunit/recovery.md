@@ -1,102 +1,141 @@
-# Vector unit: flavor recovery at full size
+# Vector unit: recovery at full size
 
-`make recover-full` (`scripts/recover_full.py`) ran the tool on the frozen start (stock run 490c10e8) with the setup of `tests/cases/vecunit/setup.tcl`, flavor swaps only (`edits swap`), and then judged the result with signoff and a fresh OpenSTA session per scene, as `e2e_reduced` does. The engine was that of 18b3d0f. No structural edit was made, so the run needed no reroute and no null ECO, and the bars allow no rerun noise.
+The tool runs on the frozen start (stock run 490c10e8) with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
 
-## The tool's own record
+| run | commit | edits | swap guard | outcome |
+|---|---|---|---|---|
+| 1 | 18b3d0f | swaps | 4 ps | 39.2% by signoff, but half_SS WNS 1.96 ps worse by signoff |
+| 2 | ecdbf74 | swaps | 11 ps | every bar met by signoff and OpenSTA, 30.8% by signoff |
+| 3 | ecdbf74 | all | 11 ps | null ECO measured; the structural step stopped on a removal whose net an earlier removal had merged |
+| 4 | db74233 | all | 11 ps | see section "Run 4" |
 
-The run's judgement reads the written block in six fresh sessions.
+## Run 1: the SDC was read before the parasitics
 
-| scene | WNS start (ps) | WNS result (ps) | TNS start (ps) | TNS result (ps) | hold, slew, cap violations added |
+Run 1 cut leakage from 99.92 to 60.71 uW by signoff's instance table (39.2%), but signoff read half_SS WNS -50.76 ps on the result against -48.80 ps at the start, at the output port `rsp_data[3]`. The tool had seen that port 7.5 ps better than signoff at both ends. `chinook::scene::load` read the SDC before the SPEF, and the SDC's `at_mean_arrival` picks the reference pin of each port budget by the tree's clock arrival when it is read, so the tool's budgets were set from clock arrivals without wires. signoff reads the parasitics first.
+
+The fix (ecdbf74) reads the SPEF before the SDC, and loads the sessions that checked the inputs again with the parasitics, since OpenSTA cannot clear an SDC. With it the tool's start figures equal signoff's in every scene, and the TNS and hold WNS of the start record agree as well:
+
+| scene | start WNS, tool before the fix (ps) | start WNS, tool after (ps) | signoff (ps) | start TNS, tool after (ps) | start record TNS (ps) |
 |---|---|---|---|---|---|
-| func_SS | -119.83 | -108.75 | -32794.66 | -32789.17 | 0, 0, 0 |
-| func_TT | 30.37 | 27.72 | 0 | 0 | 0, 0, 0 |
-| func_FF | 65.74 | 70.69 | 0 | 0 | 0, 0, 0 |
-| half_SS | -48.81 | -44.28 | -7084.33 | -6859.94 | 0, 0, 0 |
-| half_TT | 30.37 | 27.72 | 0 | 0 | 0, 0, 0 |
-| half_FF | 65.74 | 70.69 | 0 | 0 | 0, 0, 0 |
+| func_SS | -119.83 | -119.83 | -119.83 | -31417.03 | -31417.0 |
+| func_TT | 30.37 | 30.61 | 30.61 | 0 | 0 |
+| func_FF | 65.74 | 69.90 | 69.91 | 0 | 0 |
+| half_SS | -48.81 | -48.81 | -48.80 | -5706.69 | |
 
-The stock slew violations stayed (1,446 pins at SS, 37 at FF) or fell (317 to 310 at TT).
+Before the fix the tool's start TNS at func_SS read -32,794.7 ps and SS hold WNS 40.33 ps against 33.94 ps.
 
-| flavor | cells start | cells result | leakage at TT start (uW) | result (uW) |
+Run 1's largest optimistic engine error over its round 1 (7,051 swaps) was 10.93 ps of setup at func_SS, so the full block's swap guard became 11 ps by the user guide's rule.
+
+## Run 2: swaps only, guard 11 ps
+
+### Judgement
+
+signoff (`--only timing,power,placement,routing`) on the start and on the written block:
+
+    leakage: start 0.099924 mW, result 0.069196 mW (30.8% lower)
+    ok: signoff placement passes on the result (pass)
+    ok: signoff routing passes on the result (pass)
+
+| scene | setup WNS start (ps) | result (ps) | OpenSTA TNS start (ps) | result (ps) | hold WNS start (ps) | result (ps) | added hold, slew, cap |
+|---|---|---|---|---|---|---|---|
+| func_SS | -119.83 | -110.63 | -31417.03 | -31416.86 | 33.94 | 42.32 | none |
+| func_TT | 30.61 | 30.63 | 0 | 0 | 21.88 | 24.83 | none |
+| func_FF | 69.91 | 69.92 | 0 | 0 | 4.30 | 4.30 | none |
+| half_SS | -48.81 | -42.43 | -5706.69 | -5691.74 | 33.94 | 42.32 | none |
+| half_TT | 30.61 | 30.63 | 0 | 0 | 21.88 | 24.83 | none |
+| half_FF | 69.91 | 69.92 | 0 | 0 | 4.30 | 4.30 | none |
+
+WNS is signoff's worst setup slack, TNS from OpenSTA on signoff's SPEF, and the tool's own judgement in fresh sessions gave the same figures. Cell area stayed at 6,201.18 um2 and the placed cell count at 56,177. signoff's frozen comparison with the stock start (`--only frozen`, run after the script on the written block) passed 5 of 5 items, with 6,602 cells resized and none added, removed or moved. The stock slew violations stayed (1,446 pins at SS, 37 at FF) or fell (317 to 310 at TT).
+
+| flavor | cells start | cells result | tool's leakage at TT start (uW) | result (uW) |
 |---|---|---|---|---|
-| SLVT | 9,037 | 4,643 | 133.46 | 81.07 |
-| LVT | 3,946 | 3,598 | 6.46 | 5.12 |
-| RVT | 43,194 | 47,936 | 6.11 | 6.77 |
-| total | | | 146.03 | 92.96 (-36.3%) |
+| SLVT | 9,037 | 5,466 | 133.46 | 92.67 |
+| LVT | 3,946 | 2,828 | 6.46 | 4.26 |
+| RVT | 43,194 | 47,883 | 6.11 | 6.74 |
+| total | | | 146.03 | 103.66 (-29.0%) |
 
-Cell area stayed at 6,201.18 um2, since a flavor swap keeps the cell.
+The tool sums Liberty leakage without the workload's switching state and signoff's instance table uses it, which is why the two reductions differ.
 
-| round | swaps | of them traded | undone by the review | tool's leakage saved (uW) |
-|---|---|---|---|---|
-| 1 | 7,051 | 843 | 11 | 44.47 |
-| 2 | 2,457 | 779 | 102 | 5.43 |
-| 3 | 307 | 237 | 0 | 1.78 |
-| 4 | 63 | 55 | 11 | 0.31 |
-| 5 | 70 | 69 | 0 | 0.05 |
+| round | swaps | of them traded | undone by the review | tool's leakage saved (uW) | time (s) |
+|---|---|---|---|---|---|
+| 1 | 6,313 | 497 | 2 | 38.07 | 665 |
+| 2 | 1,799 | 155 | 0 | 2.37 | 379 |
+| 3 | 144 | 72 | 0 | 0.52 | 426 |
+| 4 | 89 | 77 | 44 | 0.38 | 649 |
+| 5 | 11 | 9 | 0 | 0.03 | 327 |
 
-## signoff's judgement
+### Engine error
 
-`signoff run signoff/vecunit.toml --only timing,power,placement,routing` ran on the start and on the written block (`-D odb=`). Placement and routing pass on the result. Standard-cell leakage at TT from signoff's instance table, SRAMs left out:
-
-    leakage: start 0.099924 mW, result 0.060706 mW (39.2% lower)
-
-| scene | setup slack start (ps) | result (ps) | hold slack start (ps) | result (ps) |
-|---|---|---|---|---|
-| func_SS | -119.83 | -108.75 | 33.94 | 44.68 |
-| func_TT | 30.61 | 27.47 | 21.88 | 24.83 |
-| func_FF | 69.91 | 67.48 | 4.30 | 4.30 |
-| half_SS | -48.80 | -50.76 | 33.94 | 44.68 |
-| half_TT | 30.61 | 27.47 | 21.88 | 24.83 |
-| half_FF | 69.91 | 67.48 | 4.30 | 4.30 |
-
-The setup bar fails in half_SS: signoff's WNS there is 1.96 ps worse than the start, with no rerun noise to allow it. The worst path is the output port `rsp_data[3]`:
-
-    Startpoint: u_rsp_fifo.read_binary[0]$_DFFE_PN0P_ (rising edge-triggered flip-flop clocked by io_clk)
-    Endpoint: rsp_data[3] (output port clocked by io_clk)
-                             -0.1640    0.4428   output external delay
-                                       -0.4935   data arrival time
-                                       -0.0508   slack (VIOLATED)
-
-The tool had this endpoint at -34.97 ps at the start and -44.28 ps after round 5, so it let trades slow it by 9.3 ps while it stayed the swap guard above the scene's WNS limit of -48.81 ps. signoff had it 7.5 ps lower at both ends. The cause is the order in which a scene session reads its inputs: `chinook::scene::load` reads the SDC before the SPEF, so the port budgets that the SDC sets from the tree's mean clock arrival are taken from clock arrivals without the extracted wires, while signoff reads the parasitics first. Reloading the result with the SPEF read before the SDC gives -50.16 ps at `rsp_data[3]` in half_SS, close to signoff's -50.8 ps. The fix (read the parasitics first) is one line and was not made in this run, because it changes every scene figure of the tool and its tests were not rerun. The same order explains why the tool read the reduced start at -57.88 ps where signoff reads -56.38 ps.
-
-The script's own OpenSTA sessions on signoff's SPEF were those of the test code before 5a5b2be, which read the SDC without `::clock_tree_built`, so their WNS and TNS checks are not a judgement of this run and are not quoted.
-
-## Time and memory
-
-| step | budget (min) | measured (s) | peak MB |
-|---|---|---|---|
-| input checks | 6 with the next row | 57 | 930 |
-| one extraction, six sessions loaded, start exported | | 274 | 1,925 |
-| flavor recovery, five rounds | 5 | 1,455 | 2,058 |
-| outputs written | 6 with the next row | 68 | 1,524 |
-| judgement in fresh sessions | | 148 | 1,524 |
-| total | 31 (40 aimed) | 2,002 (33.4 min) | |
-
-The joint plan, the structural edits, their extraction and the mend were not run (swaps only), so their 14 minutes of budget are unused here. The rounds took 3.5 to 6 minutes each against the one minute planned. The engine's recover took 17 to 37 s a round, trades included (2.5 to 17.8 s of it), and the review of round 1 took about 23 s, so most of a round is applying the swaps in the six sessions and exporting their state, once after the swaps and again after any undo. The peak column is that of the largest single process. The machine ran a full signoff run and the reduced block's tests at the same time.
-
-## Engine error
-
-The engine's prediction of round 1 (all 7,051 swaps from the start export) against OpenSTA's export after the round, by `scripts/engine_error.py`. An error is the predicted slack less OpenSTA's, so a positive error is optimistic.
+The engine's prediction of round 1 (6,313 swaps from the start export) against OpenSTA's export after the round, by `scripts/engine_error.py`. A positive error is optimistic.
 
 | scene | check | endpoints | max (ps) | p99 (ps) | optimistic (ps) | pessimistic (ps) |
 |---|---|---|---|---|---|---|
-| func_SS | setup | 3,826 | 44.85 | 20.47 | 10.93 | 44.85 |
-| func_SS | hold | 3,809 | 7.46 | 2.58 | 7.46 | 4.34 |
-| func_TT | setup | 3,826 | 24.89 | 11.22 | 3.87 | 24.89 |
-| func_TT | hold | 3,809 | 5.79 | 1.32 | 5.79 | 3.33 |
-| func_FF | setup | 3,826 | 14.52 | 7.30 | 3.91 | 14.52 |
+| func_SS | setup | 3,826 | 37.69 | 17.08 | 8.56 | 37.69 |
+| func_SS | hold | 3,809 | 7.46 | 2.49 | 7.46 | 3.53 |
+| func_TT | setup | 3,826 | 24.89 | 10.25 | 3.86 | 24.89 |
+| func_TT | hold | 3,809 | 5.79 | 1.31 | 5.79 | 3.07 |
+| func_FF | setup | 3,826 | 14.53 | 5.97 | 3.93 | 14.53 |
 | func_FF | hold | 3,809 | 3.61 | 0.80 | 3.61 | 2.62 |
-| half_SS | setup | 3,826 | 43.22 | 21.17 | 9.31 | 43.22 |
-| half_SS | hold | 3,809 | 7.46 | 2.58 | 7.46 | 4.34 |
+| half_SS | setup | 3,826 | 36.01 | 17.09 | 8.56 | 36.01 |
+| half_SS | hold | 3,809 | 7.46 | 2.49 | 7.46 | 3.53 |
 
-The half_TT and half_FF rows equal func_TT and func_FF. On the full block the largest optimistic error, 10.93 ps of setup at func_SS, is well above the 4 ps swap guard that the setup carries over from the reduced block. By the rule of the user guide the full block's guard would be 11 ps. The run was not repeated with that guard. The errors of a whole round are larger than those of single swaps, because 7,051 swaps act together on shared drivers and paths, and the pessimistic side (up to 44.85 ps) is larger still. The review and the in-session judgement caught what mattered: the state after each round passed every bar in OpenSTA, and the reviews undid 124 swaps in all.
+half_TT and half_FF equal func_TT and func_FF. The largest optimistic error, 8.56 ps, is within the 11 ps guard.
 
-## What pins the rest
+### What pins the rest
 
-Of the 4,643 SLVT cells left, the pinning report gives 2,433 to the rule `output_arc_master`: FAx1 and HAxp5 cells, mostly the lanes' multipliers, which the tool does not swap because OpenSTA's `replace_cell` keeps the old master's arcs between two outputs (run record of the reduced block's trades). 1,810 sit on the worst paths of failing func_SS endpoints, 236 are registers held by the clock-pin capacitance rule and the rest are clock, macro-boundary and port cells.
+Of the 5,466 SLVT cells left, the pinning report gives 2,636 to failing setup paths, 2,433 to the rule `output_arc_master` (FAx1 and HAxp5, mostly the lanes' multipliers, never swapped because OpenSTA's `replace_cell` keeps the old master's arcs between two outputs), 236 to `clock_pin_cap` (registers), 47 to the clock network, 37 to the SRAM boundary, 35 to port buffers, 22 to masters without a swap target and 20 to hold.
+
+### Time and memory
+
+| step | budget (min) | measured (s) | peak MB |
+|---|---|---|---|
+| input checks | 6 with the next row | 61 | 930 |
+| one extraction, sessions loaded again with the parasitics, start exported | | 391 | 1,845 |
+| flavor recovery, five rounds | 5 | 2,446 | 2,036 |
+| outputs written | 6 with the next row | 79 | 1,523 |
+| judgement in fresh sessions | | 228 | 1,523 |
+| total | 31 (40 aimed) | 3,247 (54.1 min) | |
+
+The machine's load average was about 25 on 15 cores through this run. Most of a round is the two exports of the six sessions' state (after the swaps and again after the undo), at about 1.5 to 2 minutes each on this load. The design export summed the 87 MB start SPEF in Tcl at every export, 39 s each time; from b619161 a session sums it once. Rounds 3 to 5 saved 0.9 uW of the 42.4 uW in 23.4 minutes.
+
+## Null ECO (run 3)
+
+Run 3 (`scripts/recover_full.py --edits all` at ecdbf74) planned the structural batch on the start export (170 removals and 235 downsizes with 21 ps of guard, the swap guard and the 10 ps reroute guard of the setup then) and rerouted the 785 nets on the pins of those 405 instances with no cell changed. The reroute took 53.5 minutes with 12 threads (peak 18.6 GB). No DRT-1231 retry was needed. Table by `scripts/noise_spread.py`:
+
+| scene | WNS start (ps) | WNS after (ps) | TNS start (ps) | TNS after (ps) |
+|---|---|---|---|---|
+| func_SS | -119.83 | -120.60 | -31417.03 | -31529.81 |
+| func_TT | 30.61 | 30.61 | 0.00 | 0.00 |
+| func_FF | 69.90 | 69.90 | 0.00 | 0.00 |
+| half_SS | -48.81 | -48.95 | -5706.69 | -5705.52 |
+| half_TT | 30.61 | 30.61 | 0.00 | 0.00 |
+| half_FF | 69.90 | 69.90 | 0.00 | 0.00 |
+
+| scene | check | endpoints | moved | p50 abs (ps) | p99 abs (ps) | max abs (ps) | worst loss (ps) |
+|---|---|---|---|---|---|---|---|
+| func_SS | setup | 3,354 | 3,336 | 0.39 | 4.73 | 8.65 | -6.03 |
+| func_SS | hold | 3,341 | 2,971 | 0.01 | 1.33 | 4.75 | -4.75 |
+| func_TT | setup | 3,354 | 3,311 | 0.43 | 7.28 | 8.87 | -7.13 |
+| func_TT | hold | 3,341 | 2,750 | 0.01 | 1.16 | 3.95 | -3.60 |
+| func_FF | setup | 3,354 | 3,301 | 0.46 | 7.43 | 11.52 | -7.50 |
+| func_FF | hold | 3,341 | 2,688 | 0.01 | 1.03 | 4.24 | -2.53 |
+| half_SS | setup | 3,354 | 3,338 | 0.37 | 4.73 | 8.65 | -6.03 |
+
+The rerun noise is therefore 0.77 ps of WNS and 112.8 ps of TNS at func_SS and 0.15 ps and 1.17 ps at half_SS, and nothing at TT and FF beyond 0.0003 ps. The largest endpoint change, 11.52 ps at FF, is above the 10 ps reroute guard that the setup gave, so the setup now gives 12 ps (db74233), and the tool refuses a given guard below the record's largest change (b619161). Almost every endpoint of the block moves (3,336 of 3,354 setup endpoints at SS), because the detailed route of an ECO changes wires well beyond the ripped-up nets.
+
+The run then stopped in its structural step with exit 2:
+
+    chinook: error: change list: place6987: remove: nets net11248,net6986,net11248 do not match
+
+The plan had removed `rebuffer11248` and `place6987`, which share `net11248`. The first removal merged that net into its driver's net, so the second row named a net that was gone. 44 nets were shared between removals of that plan. From db74233 the plan removes no two buffers that share a net (engine case `plan_chained_buffers`).
+
+The record was written before the null ECO recorded `rerouted_nets`, which the tool now needs. Run 4 takes it with one row added, `rerouted_nets 785`, from the 785 nets of its `nets.txt` and no DRT-1231 extras. It is kept outside the repository, beside the null-ECO cache.
+
+## Run 4
+
+Pending at the time of writing.
 
 ## Not run or not checked
 
-- Structural edits (removals and downsizes), their reroute, the mend step and the null ECO of the full block.
-- A repeat with the 11 ps swap guard that this run measured.
-- signoff's DRC, LVS and equivalence on the result, and the frozen comparison with the start.
+- DRC, LVS, equivalence and gate simulation on a result of the tool. signoff judged timing, power, placement, routing and the frozen comparison only.
+- A run on an idle machine, so the times above are upper figures.
