@@ -34,18 +34,22 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 
 | what | figure | commit and run |
 |---|---|---|
-| engine tests (24, written from the specification and not from the code: review cases R1 to R3, R8, R10, N1 to N4, nine trade cases and two mend cases) | all pass | 1784d5c, `make test-unit` |
-| end-to-end run on the reduced block of CI, both modes, judged by signoff and OpenSTA | standard-cell leakage at TT 29.34 to 22.01 uW (25.0%, signoff's instance table), WNS and TNS held in all six scenes (func_SS WNS -57.88 to -57.53 ps, TNS -7588.83 to -7588.20 ps), no hold, slew or capacitance violation added, cell area 802.56 to 801.14 um2, signoff placement and routing pass | 18b3d0f, `make test` (ctest `e2e_reduced_run` and `e2e_reduced`) on stock run 09178b6a; the trade runs that led there are in `runs/vecunit_reduced/trades.md` |
-| replay of that run's change list (25 structural edits with their route line and 1,180 swaps) in a fresh session on the start database | identical netlist and placement | 18b3d0f, ctest `replay_reduced` |
-| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell, SDC without a clock, SDC object removed) and the divider's clock gate classed untouchable (R9) | all pass, input database unchanged | 18b3d0f, `make test` |
-| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | 18b3d0f, `make test` |
+| full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; `runs/vecunit/recovery.md`, run 2 |
+| the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
+| full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
+| full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
+| engine tests (25, written from the specification and not from the code: review cases R1 to R3, R8, R10, N1 to N4, nine trade cases, two mend cases and chained buffer removals) | all pass | fda40fc, `ctest -L engine` (24 of them also in `make test` on db74233) |
+| replay of the reduced end-to-end run's change list (1,085 swaps) in a fresh session on the start database | identical netlist and placement | db74233, ctest `replay_reduced` |
+| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell, SDC without a clock, SDC object removed), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | db74233, `make test` |
+| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | db74233, `make test` |
 | full-size start | routed and extracted, setup miss at SS 119.8 ps (9.2% of 1300 ps), 146.0 uW at TT (91% in SLVT cells), 985 hold buffers, placement picture | stock run 490c10e8 from the frozen sources and settings of b07fe2c, `runs/vecunit/start.md` |
 | vector unit clock calibration | core_clk 1300 ps and io_clk 410 ps give the routed start a 9.2% miss at SS | b07fe2c, calibration run 4, `runs/vecunit/calibration.md` |
 | reduced start | 5,978 cells, 2 SRAMs, setup miss at SS 56.4 ps (7.9% of 710 ps), 32.48 uW at TT by OpenSTA | stock run 09178b6a, `runs/vecunit_reduced/start.md` |
 | bench, coverage and mutants (12 runs: both modes, stalls, each reset alone, resets in traffic, drifting clocks, workload) | full block: 12 of 12 runs, 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught; reduced block: 12 of 12, 100%, 28 of 30 and 20 of 20 (the two survivors change no output of a one-lane block) | 68d8cb9, `signoff run signoff/NAME.toml --only design,bench,coverage,mutants` |
+| signoff's crossings check on both starts (Gray pointers, the core reset's crossing into the interface domain, FIFO words) | 8 of 8 items on each | 83f94ea, `signoff run signoff/NAME.toml --only crossings` |
 | signoff's sdc, constrained, exceptions, corners, parasitics and placement checks on the full start | pass | stock run 490c10e8, `scripts/start_record.sh vecunit` |
 
-The block's sources and settings are frozen at b07fe2c: no file of `rtl/vecunit/`, `flow/`, `designs/` or the signoff configurations has changed since, and the stock run's key (a hash of the flow's inputs) is the same. The bench (`tb/`) was made stricter afterwards (68d8cb9, b3f3c01), which changes no input of the flow. The tool was first run on the full block after that commit.
+The block's sources and settings are frozen at b07fe2c: no file of `rtl/vecunit/`, `flow/` or `designs/` has changed since, and the stock run's key (a hash of the flow's inputs) is the same. The signoff configurations gained their `[frozen]` start and `[[crossing]]` entries afterwards (b619161, 83f94ea), which are no input of the flow. The bench (`tb/`) was made stricter after the freeze as well (68d8cb9, b3f3c01). The tool was first run on the full block after those commits.
 
 ### Known issues
 
@@ -53,24 +57,22 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| full-size run, setup bar in half_SS | `make recover-full` (flavor swaps only, engine of 18b3d0f) cut standard-cell leakage at TT from 99.92 to 60.71 uW by signoff's instance table (39.2%; 146.03 to 92.96 uW, 36.3%, by the tool's own figure), kept cell area, added no hold, slew or capacitance violation in the tool's judgement, and passed signoff's placement and routing. It misses the setup bar in half_SS by signoff: WNS -50.76 ps against -48.80 ps at the start, at the output port `rsp_data[3]`. The tool's scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lack the wires, and the tool saw that port 7.5 ps better than signoff did; with the SPEF read first a session reads -50.16 ps there. The one-line fix was not made this session because the tests could not be rerun on it (`runs/vecunit/recovery.md`). |
-| full-size swap guard and time | The engine's largest optimistic error over round 1 of the full block (7,051 swaps at once) was 10.93 ps of setup at func_SS, against the 4 ps guard the setup carries over from the reduced block; the run was not repeated with the 11 ps that the user guide's rule gives. The tool took 33.4 minutes without structural steps (aim 40): flavor recovery 24.3 minutes against 5 budgeted, most of it applying each round's swaps to the six sessions and exporting them. |
-| full-size judgement script | `scripts/recover_full.py` judges WNS and TNS with the test code's OpenSTA sessions; the run recorded here used the code before 5a5b2be, whose sessions read the SDC without `::clock_tree_built`, so only signoff's figures judge it. |
-| full-size structural edits and null ECO | Not run on the full block. The full-size run makes flavor swaps only (`edits swap`), so it needs no reroute, and the rerun noise and reroute guard of the full block are unmeasured. Removals and downsizes were run and judged on the reduced block only. |
+| reduced end-to-end leakage (`e2e_reduced`, a listed miss) | On db74233 the end-to-end run on the reduced block cut standard-cell leakage from 29.34 to 23.57 uW by signoff's instance table (19.7%; 22.0% by the tool's figure), short of 20%. Every other bar passes there (func_SS WNS -56.38 to -55.66 ps, TNS -7050.12 to -7049.88 ps, half_SS TNS -6034.53 to -6034.30 ps, no hold, slew or capacitance violation added, area unchanged, signoff placement, routing and frozen comparison pass). The run dropped its structural batch (27 edits): after the reroute and the mend func_SS WNS read -56.48 ps against -56.38 ps at the start, 0.09 ps worse against a null-ECO noise of 0.019 ps, and the mend found no faster flavor for that path. Swaps alone reach 19.7%. On 18b3d0f the batch was kept and the run reached 25.0%, but that run read the SDC before the parasitics (next row), so its budgets and its judgement of the structural state were not those of signoff. Dropping only the edits in a failing item's cone is not built. |
+| full-size run with every edit (run 4) | Running at the time of writing on db74233, with run 3's null ECO. Run 3 on ecdbf74 stopped in its structural step, because the plan removed two buffers that shared a net (fixed in db74233). So no full-size result with removals and downsizes is judged yet, and the mend has not run on the full block. |
+| full-size time | Run 2 took 54.1 minutes of tool time without structural steps (aim 40), on a machine whose load average was about 25 on 15 cores: flavor recovery 40.8 minutes against 5 budgeted. Most of a round is the two exports of the six sessions' state; each export summed the 87 MB SPEF in Tcl (39 s), which a session does once from b619161, a change not yet timed at full size. Rounds 3 to 5 saved 0.9 of 42.4 uW in 23.4 minutes, and no rule stops recovery when a round saves little. |
+| SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
 | trades, open review rows | The review of trades (design review table, rows T1 to T10) left T2 (the scene hold's undo can take plain swaps on other paths first), the shortfall ranking of T6, T9 (a round without trades holds failing endpoints to their start slack again) and T10 (the pinning report has no kind for a trade) open. |
-| FAx1 and HAxp5 keep their flavor | OpenSTA's `replace_cell` keeps the old master's arcs between two outputs, so a scene session times such a swap wrongly (15.16 ps for a CON to SN delay that a fresh session reads as 21.33 ps). Masters with such arcs are never swapped, which holds 165 cells on the reduced block (pinning rule `output_arc_master`). Reloading the sessions after each round would lift this and is not built. |
-| e2e judgement before 5a5b2be | The OpenSTA sessions of `e2e_reduced` read the SDC without `::clock_tree_built`, so their port budgets came from ideal clocks (reduced start func_SS WNS -189.51 ps where signoff reads -56.38 ps). Start and result were judged alike, and the run's own judgement and signoff's WNS agreed, but the TNS bar of runs before 5a5b2be was not judged on the block's real constraints. |
-| leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: on the reduced block the start reads 32.48 uW to the tool and 29.34 uW to signoff, and trade run 4 saved 26.6% by the tool's figure and 25.0% by signoff's. |
-| start record definitions | The tool's start TNS on the full block reads -32,794.7 ps at func_SS and the start record -31,417.0 ps, and SS hold WNS 40.33 against 33.94 ps, because the tool sums the worst slack of every endpoint and check while the record takes `report_tns` and `report_wns`. WNS agrees. Not looked into further. |
-| rerun noise | One null ECO understates the WNS noise: on the reduced block it moved half_SS WNS by 0.0033 ps while a structural reroute moved it by 0.018 ps through a tree net outside the batch. The run drops the whole structural batch when the mended state breaks a bar; dropping only the edits in a failing item's cone is not built. |
-| noise file rules | `run` refuses a setup without a noise file, a reroute guard below the record's endpoint noise and a structural batch over the record's rerouted nets, as the noise-file tests show. A record without its `endpoint_noise` or `rerouted_nets` rows is refused with an error that names the record and the row, where the errors table gives the setup file and `noise` (`bad_input_noise_without_endpoint_rows`, `bad_input_noise_without_rerouted_nets`). With no reroute guard in the setup, `check` and `run` take 5 ps from a record whose largest endpoint change is 4.15 ps, but `export` writes the default 10 ps into its manifest (`noise_reroute_guard_from_record`). The null ECO writes `noise.tsv` where the guide names `record.tsv`. |
-| routing time of edits | The ECO's detailed route runs over the whole block: about 8 minutes with four threads on the reduced block, of which pin access over every instance takes 1.7 minutes, whatever the number of touched nets. `-no_pin_access` would save that step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and never triggered. |
-| engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the 4 ps swap guard keep plain swaps safe. |
-| registers untouchable | Every register is classed untouchable (clock-pin capacitance differs between ASAP7 flavors, as the class rule reads), so flops keep their flavor: 709 cells on the reduced block. |
-| signoff on the full start | The whole `signoff run signoff/vecunit.toml` on the start (stock run 490c10e8) passed 20 checks, DRC, LVS, equivalence, gate simulation, power and routing among them, and failed seven, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew), grid and ir (the stock flow leaves `u_clkdiv_buf`'s supply pins on no net in the database; a `global_connect` at the flow's end would mend it, which needs the 3.5-hour start rebuilt), crossings (`signoff/vecunit.toml` lists no `[[crossing]]` yet for the Gray pointers, reset synchronisers and FIFO entries) and record (`runs/signoff.csv` is not written). The reduced block's whole run was not repeated this session. |
-| stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. |
-| bench and judgement coverage | Gate simulation, equivalence, DRC and LVS passed on the full start in the whole signoff run; they were not run on the reduced start this session, nor on any result of the tool, which signoff judges for timing, power, placement and routing only. The frozen comparison of a result with its start is not configured. |
-| CI time | CI took 1,924 s on the landing of 5103050 (a stock cache hit). Since then the null ECO's record is cached by content, independent tests run side by side, and the planted faults were added. `make test` took 1,222 s on this machine with both caches hit (before the fault tests, which add 4 to 6 minutes), and 2,795 s on 18b3d0f with the null ECO measured again, while the full-size run and a full signoff run shared the machine. A cache hit is about at the 20-minute aim and a miss is over it. |
+| FAx1 and HAxp5 keep their flavor | OpenSTA's `replace_cell` keeps the old master's arcs between two outputs, so a scene session times such a swap wrongly (15.16 ps for a CON to SN delay that a fresh session reads as 21.33 ps). Masters with such arcs are never swapped, which holds 2,433 SLVT cells on the full block in run 2 (pinning rule `output_arc_master`). Reloading the sessions after each round would lift this and is not built. |
+| leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
+| rerun noise | One null ECO understates the noise of a real structural reroute: on the reduced block the null ECO of the same 49 nets moved func_SS WNS by 0.019 ps while the structural reroute and mend left it 0.09 ps worse. The run drops the whole structural batch when the mended state breaks a bar. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
+| chained buffers | The plan removes no two buffers that share a net, in series or on one input net. Two buffers on one input net could both go, since a removal keeps the input net, so the rule gives up some removals; on the full block it refused 26 of 170. The pinning report gives no reason of its own for a buffer kept by this rule. |
+| routing time of edits | The ECO's detailed route runs over the whole block: about 8 minutes with four threads on the reduced block and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
+| engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. |
+| registers untouchable | Every register is classed untouchable (clock-pin capacitance differs between ASAP7 flavors, as the class rule reads), so flops keep their flavor: 709 cells on the reduced block, 236 SLVT registers on the full block. |
+| signoff on the full start | The whole `signoff run signoff/vecunit.toml` on the start (stock run 490c10e8) passed 20 checks, DRC, LVS, equivalence, gate simulation, power and routing among them, and failed seven, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew), grid and ir, crossings and record. Crossings now pass (83f94ea). Grid and ir fail because the stock flow leaves `u_clkdiv_buf`'s supply pins on no net: the buffer is marked dont_touch, and OpenROAD skips it in `global_connect` (ODB-0383, seen in the full block's ECO route), so the flow must clear the mark around its supply connection, which needs the 3.5-hour start rebuilt. A whole run with `--record` for `runs/signoff.csv` was started on this commit and is recorded if it ends before the landing. `frozen` cannot judge the stock result itself (its start is itself), which signoff/pending states. |
+| stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
+| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run; they were not run on the reduced start this session, nor on any result of the tool, which is judged for timing, power, placement, routing and the frozen comparison. |
+| CI time | `make test` took 2,754 s on db74233 on this machine with the reduced null ECO measured again, beside two full-size runs. The null ECO's record is cached by content, so a landing whose tool code, setup and test script are unchanged measures it once; a cache hit saves about 10 minutes, which still leaves CI above the 20-minute aim. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
