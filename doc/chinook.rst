@@ -246,7 +246,7 @@ A run then goes through six steps.
 
 **2. Start.** The start layout is extracted once, because ASAP7 has one rule set for SS, TT and FF. The six scene sessions are opened and the start is recorded. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix and the leakage that the block would have with every free cell at RVT, which is the ceiling of what recovery can reach.
 
-**3. Joint plan and structural edits.** The engine plans removals, downsizes and swaps together, so that a downsize never takes slack that a swap would use better. Only the removals and downsizes of that plan are committed in this step, in one batch, with both guards on every target. No two buffers that share a net are removed in one batch, because the first removal merges that net into its neighbor and the second edit would name a net that is gone. The Tcl layer edits the netlist, legalizes with every other cell locked, fills the gaps, and routes incrementally with the wires of each touched net destroyed. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+**3. Joint plan and structural edits.** The engine plans removals, downsizes and swaps together, so that a downsize never takes slack that a swap would use better. Only the removals and downsizes of that plan are committed in this step, in one batch, with both guards on every target. No two buffers that share a net are removed in one batch, because the first removal merges that net into its neighbor and the second edit would name a net that is gone. In a scene that fails at the start, no removal or downsize is made in the fanin cone of a setup endpoint whose slack lies within the reroute guard of the scene's WNS, nor on any load of a net in that cone. The setup bar allows such a scene only its rerun noise, a few hundredths of a ps on the reduced vector unit, which is far below the engine's error on a structural edit and its reroute. The Tcl layer edits the netlist, legalizes with every other cell locked, fills the gaps, and routes incrementally with the wires of each touched net destroyed. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
 The detailed route of step 3 covers the whole block, however small the batch. The router first finds the pin access of every unique instance and then sweeps every routing tile of the block in its first two passes, so its time hardly depends on the number of touched nets. On the reduced vector unit a batch of 40 touched nets took 8 minutes with four threads: 1.7 minutes of pin access, 3.1 and 3.0 minutes for the first two passes and 1.9 minutes for the two passes that cleared the last violations. The same batch routed with four and with six threads gave identical wires, so you can shorten the route with the setup's ``threads`` without changing its result. The option ``-no_pin_access`` is not used. It would save the pin access, but a resized cell keeps the access points that the stock route found for its old master. The router's passes are shown in ``work/route_*.log``.
 

@@ -57,6 +57,31 @@ int runPlan(const Options& options) {
   std::printf("plan: %zu instances, %zu scenes, guard %s ps\n", design.instances.size(), design.scenes.size(),
               formatNumber(guard.setup).c_str());
 
+  // Keep removals and downsizes off the cones of each failing scene's endpoints within the reroute
+  // guard of its WNS. The setup bar allows such a scene only the rerun noise, a small fraction of a ps,
+  // while the engine's error on a structural edit and its reroute is larger.
+  std::vector<char> nearWorst(design.instances.size(), 0);
+  size_t heldEndpoints = 0;
+  for (const auto& scene : model.scenes) {
+    const SceneTiming& timing = *scene;
+    double wns = 0.0;
+    for (size_t index = 0; index < timing.data.endpoints.size(); ++index)
+      if (isLateCheck(timing.data.endpoints[index].check))
+        wns = std::min(wns, timing.endpointSlack(static_cast<int>(index)));
+    if (wns >= 0.0)
+      continue;
+    std::vector<int> pins;
+    for (size_t index = 0; index < timing.data.endpoints.size(); ++index)
+      if (isLateCheck(timing.data.endpoints[index].check) &&
+          timing.endpointSlack(static_cast<int>(index)) < wns + design.guardReroute)
+        pins.push_back(timing.data.endpoints[index].pin);
+    heldEndpoints += pins.size();
+    for (int instance : coneInstances(design, timing, pins))
+      nearWorst[static_cast<size_t>(instance)] = 1;
+  }
+  std::printf("plan: %zu endpoints within the reroute guard of their scene's WNS hold %ld instances from structural edits\n",
+              heldEndpoints, static_cast<long>(std::count(nearWorst.begin(), nearWorst.end(), 1)));
+
   // gather swaps, downsizes and removals
   std::vector<Candidate> candidates;
   for (size_t index = 0; index < design.instances.size(); ++index) {
@@ -73,7 +98,7 @@ int runPlan(const Options& options) {
       if (saved > 0.0)
         candidates.push_back({static_cast<int>(index), swapTarget, false, saved});
     }
-    if (instance.status == "LOCKED")
+    if (instance.status == "LOCKED" || nearWorst[index])
       continue;
     int input, output;
     if (instance.kind == InstanceClass::Buffer && removableNets(design, instance, input, output))
