@@ -1148,6 +1148,190 @@ def mend_setup_case(library, name, private):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+# structural plan beside the worst endpoints
+
+SPARES_WNS = -12.0
+SPARES_EDGE = 0.25
+SPARES_ROOM = 5.0
+SPARES_ABOVE_WNS = {"worst": 0.0, "inside": GUARD_REROUTE - SPARES_EDGE, "outside": GUARD_REROUTE + SPARES_EDGE,
+                    "clear": 8.0, "passing": 50.0}
+
+
+def spares_path(circuit, tag, y, inverter=True, side=False, failing=True):
+    """launch/QN -> u_TAG_head -> u_TAG_inv -> u_TAG_buf -> capture/D, or launch/QN -> u_TAG_buf -> capture/D.
+
+    On a failing path the capture register's QN closes the loop to the launch register's D, so that the
+    launch register's output net feeds no passing endpoint but a side load. The untouchable head keeps the
+    inverter's input capacitance off that net.
+    """
+    launch, capture = f"u_launch_{tag}", f"u_capture_{tag}"
+    circuit.add(launch, "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add(capture, "DFFHQNx1", "RVT", 10.0, y, latency=30.0)
+    path = {"end": f"{capture}/D", "capture": capture, "cone": [], "side": None, "side_end": None}
+    first = f"u_{tag}_buf/A"
+    if inverter:
+        circuit.add(f"u_{tag}_head", "INVx1", "RVT", 1.5, y)
+        circuit.classes[f"u_{tag}_head"] = "untouchable"
+        circuit.reasons[f"u_{tag}_head"] = "dont_touch"
+        circuit.add(f"u_{tag}_inv", "INVx13", "RVT", 3.0, y)
+        circuit.net(f"n_{tag}_head", f"u_{tag}_head/Y", [f"u_{tag}_inv/A"])
+        circuit.net(f"n_{tag}_inv", f"u_{tag}_inv/Y", [f"u_{tag}_buf/A"])
+        path["cone"].append(f"u_{tag}_inv")
+        first = f"u_{tag}_head/A"
+    circuit.add(f"u_{tag}_buf", "BUFx12f", "RVT", 5.0, y)
+    circuit.net(f"n_{tag}_buf", f"u_{tag}_buf/Y", [f"{capture}/D"])
+    path["cone"].append(f"u_{tag}_buf")
+    sinks = [first] if failing else [first, f"{launch}/D"]
+    if side:
+        path["side"], path["side_end"] = f"u_{tag}_side", f"u_capture_{tag}_side/D"
+        circuit.add(path["side"], "BUFx4", "RVT", 1.5, y + 1.35)
+        circuit.add(f"u_capture_{tag}_side", "DFFHQNx1", "RVT", 10.0, y + 1.35)
+        circuit.net(f"n_{tag}_side", f"{path['side']}/Y", [path["side_end"]])
+        sinks.append(f"{path['side']}/A")
+    circuit.net(f"n_{tag}_q", f"{launch}/QN", sinks)
+    if failing:
+        circuit.net(f"n_{tag}_loop", f"{capture}/QN", [f"{launch}/D"])
+    return path
+
+
+def smaller_masters(library, master):
+    """Masters of the same function and flavor with less area, as a downsize may pick them."""
+    cell = library.master("TT", master)
+    _, flavor = asap7.split_master(master)
+    pins = {name: (pin["direction"], pin["function"]) for name, pin in cell.pins.items()}
+    found = []
+    for name, other in sorted(library.cells["TT"].items()):
+        if not name.endswith("_" + asap7.SUFFIX[flavor]) or other.area >= cell.area:
+            continue
+        if {key: (pin["direction"], pin["function"]) for key, pin in other.pins.items()} == pins:
+            found.append(name)
+    return found
+
+
+def room_left(start, trial):
+    """Least room over its guarded target of any endpoint the trial moves, and the least limit margin.
+
+    An endpoint counts as moved from 0.1 ps either way, where the engine stops carrying a change. A gain
+    counts too, because a pin's budget can be read as what the pin keeps after the edit.
+    """
+    guard = GUARD_SWAP + GUARD_REROUTE
+    room = None
+    margin = None
+    for scene, timing in trial.items():
+        for item in timing.endpoints:
+            before = start[scene].slack(item["pin"], item["check"])
+            if abs(item["slack"] - before) < 0.1:
+                continue
+            target = (min(before, 0.0) if item["check"] == "setup" else 0.0) + guard
+            room = item["slack"] - target if room is None else min(room, item["slack"] - target)
+        for pin, kind, value, limit in timing.limits():
+            left = 100 * (1 - value / limit) - (MARGIN_SLEW if kind == "slew" else MARGIN_CAP)
+            margin = left if margin is None else min(margin, left)
+    return room, margin
+
+
+def spares_trial(circuit, removed, resized, direct):
+    trial = without_buffers(circuit, removed, direct)
+    for name, master in resized.items():
+        trial.instances[name]["master"] = master
+    trial.clock_net()
+    return trial
+
+
+def spares_afford(circuit, library, start, label, removed, resized):
+    """Time these edits under both bounds of the merged wire; True when every moved endpoint keeps its room."""
+    worst_room, worst_margin = None, None
+    for direct in (False, True):
+        room, margin = room_left(start, time_all(spares_trial(circuit, removed, resized, direct), library))
+        if room is not None:
+            worst_room = room if worst_room is None else min(worst_room, room)
+        worst_margin = margin if worst_margin is None else min(worst_margin, margin)
+    fits = (worst_room is None or worst_room >= SPARES_ROOM) and worst_margin >= 0
+    room_text = "no endpoint moved" if worst_room is None else f"room {worst_room:.2f} ps"
+    print(f"  {label}: {room_text}, limit margin {worst_margin:.1f}%{'' if fits else ', does not fit'}")
+    return fits
+
+
+def plan_spares_worst_cones(library):
+    folder = fresh("plan_spares_worst_cones")
+    circuit = Circuit("spares", 300.0)
+    paths = {"worst": spares_path(circuit, "worst", 1.35, side=True),
+             "inside": spares_path(circuit, "inside", 4.05),
+             "outside": spares_path(circuit, "outside", 5.4),
+             "clear": spares_path(circuit, "clear", 6.75, side=True),
+             "passing": spares_path(circuit, "passing", 9.45, inverter=False, failing=False)}
+    untouchable_registers(circuit)
+
+    # Set slacks by period and capture latency
+    circuit.period = period_for(circuit, library, paths["worst"]["end"], "SS", SPARES_WNS)
+    for role, offset in SPARES_ABOVE_WNS.items():
+        capture = paths[role]["capture"]
+        circuit.clock_net()
+        now = asap7.Timing(circuit, library, "SS").slack(paths[role]["end"], "setup")
+        circuit.latency[capture] += SPARES_WNS + offset - now
+    circuit.clock_net()
+    start = time_all(circuit, library)
+
+    # Check that only func_SS fails
+    guard = GUARD_SWAP + GUARD_REROUTE
+    failing = {paths[role]["end"] for role in SPARES_ABOVE_WNS if role != "passing"}
+    for scene, timing in start.items():
+        for item in timing.endpoints:
+            pin, check, slack = item["pin"], item["check"], item["slack"]
+            print(f"  {scene} {pin} {check}: {slack:.3f}")
+            if scene == "func_SS" and check == "setup" and pin in failing:
+                continue
+            if slack < guard + 2 * SPARES_ROOM:
+                raise SystemExit(f"make_cases: plan_spares_worst_cones has {pin} {check} at {slack:.2f} in {scene}")
+    if abs(start["func_SS"].wns() - SPARES_WNS) > 1e-6:
+        raise SystemExit("make_cases: plan_spares_worst_cones does not hold its WNS at the worst endpoint")
+    if room_left(start, start)[1] < 2:
+        raise SystemExit("make_cases: plan_spares_worst_cones starts near a slew or capacitance limit")
+
+    # Try each edit alone
+    # A cone buffer is tried only for removal and a side load only for a downsize. A smaller cone buffer
+    # gains less than the guards, and removing a side load moves its sinks onto the cone.
+    targets = {}
+    for role, path in paths.items():
+        buffer = path["cone"][-1]
+        if not spares_afford(circuit, library, start, f"{buffer} removed", [buffer], {}):
+            raise SystemExit(f"make_cases: plan_spares_worst_cones cannot afford the removal of {buffer}")
+        for name in path["cone"][:-1] + ([path["side"]] if path["side"] else []):
+            master = circuit.instances[name]["master"]
+            targets[name] = [target for target in smaller_masters(library, master)
+                             if spares_afford(circuit, library, start, f"{name} -> {target}", [], {name: target})]
+            if not targets[name]:
+                raise SystemExit(f"make_cases: plan_spares_worst_cones cannot afford any downsize of {name}")
+
+    # Try each path's edits together
+    for role in ("outside", "clear", "passing"):
+        path = paths[role]
+        buffer = path["cone"][-1]
+        others = path["cone"][:-1] + ([path["side"]] if path["side"] else [])
+        if not others:
+            continue
+        for choice in itertools.product(*[targets[name] for name in others]):
+            resized = dict(zip(others, choice))
+            label = f"{buffer} removed, " + ", ".join(f"{name} -> {master}" for name, master in resized.items())
+            if not spares_afford(circuit, library, start, label, [buffer], resized):
+                raise SystemExit(f"make_cases: plan_spares_worst_cones cannot afford {label}")
+
+    # List the side load outside the guard for the log alone. Its gain lands on the launch register's
+    # output, which feeds a passing endpoint, and that pin's budget may count the gain against it.
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    rows = []
+    for role, path in paths.items():
+        kind = "held" if role in ("worst", "inside") else "edited"
+        for name in path["cone"]:
+            rows.append((kind, "func_SS", name, "cone", path["end"]))
+        if path["side"]:
+            rows.append((kind if kind == "held" else "shown", "func_SS", path["side"], "side", path["end"]))
+    for scene, timing in timings.items():
+        for item in timing.endpoints:
+            rows.append(("slack", scene, item["pin"], item["check"], item["slack"]))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 def main():
     library = asap7.Library()
     liberty_reader(library)
@@ -1173,6 +1357,7 @@ def main():
     review_trade_tns_case(library, "review_trade_tns_spares_buyer")
     mend_setup_case(library, "mend_hold_spares_setup_path", private=True)
     mend_setup_case(library, "mend_hold_refused_by_setup", private=False)
+    plan_spares_worst_cones(library)
     print("make_cases: done")
 
 
