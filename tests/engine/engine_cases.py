@@ -736,6 +736,65 @@ def mend_hold_refused_by_setup(runner):
     check_not_broken(mended, reference["after"], "after the reroute", ("hold",))
 
 
+def plan_spares_worst_cones(runner):
+    case = runner.case("plan_spares_worst_cones")
+    export = f"{case}/export"
+    expect = read_expect(case)
+    manifest = {}
+    for row in read_table(f"{export}/manifest.tsv"):
+        manifest.setdefault(row["key"], row["value"])
+    guard = float(manifest["guard_reroute"])
+
+    # Read setup slacks from the export
+    setup = {}
+    for scene in ("func_SS", "func_TT", "func_FF"):
+        setup[scene] = {row["pin"]: float(row["slack"]) for row in read_table(f"{export}/endpoints_{scene}.tsv")
+                        if row["check"] == "setup"}
+    check(min(setup["func_TT"].values()) >= 0 and min(setup["func_FF"].values()) >= 0,
+          "func_TT and func_FF pass setup at the start")
+    slacks = setup["func_SS"]
+    wns = min(slacks.values())
+    edge = wns + guard
+    check(wns < 0, f"func_SS fails at the start, WNS {wns:.2f} ps")
+    say(f"reroute guard {guard:g} ps: cones of endpoints at or below {edge:.2f} ps are held")
+
+    # Check each role against the rule, so the case cannot drift from it
+    roles = [(row["item"], row["pin"], row["check"], row["value"]) for row in expect
+             if row["item"] in ("held", "edited", "shown")]
+    ends = sorted({end for _, _, _, end in roles})
+    for end in ends:
+        held = [kind for kind, _, _, pin in roles if pin == end and kind == "held"]
+        say(f"  {end}: {slacks[end]:.2f} ps, {slacks[end] - wns:.2f} ps above the WNS")
+        if held:
+            check(slacks[end] <= edge, f"{end} lies within the guard of the WNS")
+        else:
+            check(slacks[end] > edge, f"{end} lies beyond the guard of the WNS")
+    near = [slacks[end] - edge for end in ends if abs(slacks[end] - edge) <= 0.5]
+    check(any(-0.5 <= offset < 0 for offset in near) and any(0 < offset <= 0.5 for offset in near),
+          "one failing endpoint lies just inside the guard and one just outside")
+
+    out = runner.out("structural.tsv")
+    result = runner.run("plan", "--export", export, "--out", out, "--structural-only")
+    check(result.returncode == 0, "plan --structural-only exits 0")
+    edits = runner.edits(out)
+    check(not [row for row in edits if row["edit"] == "swap"], "no swap in the structural plan")
+    for row in edits:
+        say(f"  {row['edit']} {row['instance']} {row['old']} -> {row['new']}")
+
+    # Check the held cones and side loads, then the edits outside the guard
+    structural = ("remove", "resize")
+    for kind, name, place, end in roles:
+        what = f"{name} ({'side load on the cone' if place == 'side' else 'cone'} of {end},"
+        what += f" {slacks[end] - wns:.2f} ps above the WNS)"
+        made = edits_of(edits, name, structural)
+        if kind == "held":
+            check(not made, f"{what} is neither removed nor downsized")
+        elif kind == "edited":
+            check(made, f"{what} is removed or downsized")
+        else:
+            say(f"  {what}: {made[0]['edit'] + ' to ' + made[0]['new'] if made else 'left alone'}")
+
+
 TESTS = {
     "engine_liberty_reader": liberty_reader,
     "engine_export_rejects_bad_version": lambda runner: bad_export(runner, "export_rejects_bad_version"),
@@ -762,6 +821,7 @@ TESTS = {
     "engine_review_trade_tns_spares_buyer": review_trade_tns_spares_buyer,
     "engine_mend_hold_spares_setup_path": mend_hold_spares_setup_path,
     "engine_mend_hold_refused_by_setup": mend_hold_refused_by_setup,
+    "engine_plan_spares_worst_cones": plan_spares_worst_cones,
 }
 
 
