@@ -363,30 +363,30 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
      - Measured
    * - Input checks, one extraction, six sessions loaded and exported
      - 6
-     - 5.5 (57 s and 274 s)
+     - 7.5 (61 s and 391 s)
    * - Joint plan in the engine
      - 3
-     - not run (swaps only)
+     - 0.7 (40 s)
    * - Edits, legalization, fill, supply connection, database written
      - 3
-     - not run (swaps only)
+     - 48.2 with the route and the extraction (2,889 s)
    * - Extraction of the new layout, sessions reloaded
      - 6
-     - not run (swaps only)
+     - in the row above
    * - Mend
      - 2
-     - not run (swaps only)
+     - 13.2 (793 s)
    * - Flavor recovery, five rounds of about one minute in open sessions
      - 5
-     - 24.3 (3.5 to 5.9 a round)
+     - 40.8 (5.5 to 11.1 a round)
    * - Outputs written, judgement in fresh sessions
      - 6
-     - 3.6 (68 s and 148 s)
+     - 5.1 (79 s and 228 s)
    * - Total
      - 31
-     - 33.4 without the structural steps
+     - 54.1 without the structural steps
 
-Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The measured column is the full-size run of swaps only (run record "Vector unit: flavor recovery at full size"), on a machine shared with a signoff run. Flavor recovery runs five times over its budget there, mostly in applying each round's swaps to the six sessions and exporting their state, and is not yet redesigned. Six sessions at about 3 GB each fit in 48 GB beside a route.
+Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The measured column comes from the full-size runs 2 (swaps only) and 4 (every edit) of the run record "Vector unit: recovery at full size", on a machine whose load average was about 25 on 15 cores. Flavor recovery runs eight times over its budget there, mostly in exporting the six sessions' state twice a round, and the mend over six times, and neither is redesigned yet. Six sessions at about 3 GB each fit in 48 GB beside a route.
 
 **Why mends must be few.** At TT an ASAP7 INVx1 leaks 49 pW in RVT, 486 pW in LVT and 5,064 pW in SLVT. A block of 48,000 cells with 3% in SLVT and 10% in LVT leaks about 11.7 uW, three fifths of it in the SLVT cells. The 20% bar is then 2.3 uW, which is about 500 swaps from SLVT to LVT. A mend from LVT to SLVT costs about 4.6 nW, so some 500 mends would cancel the whole bar. This is why step 4 mends only what breaks a bar and leaves reroute noise alone for setup.
 

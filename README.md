@@ -14,7 +14,7 @@ It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced ve
 
 OpenROAD, OpenSTA, Yosys, Verilator, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
-Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), and `make full` rebuilds every full-size result from committed files.
+Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged as `e2e_reduced` is), and `make full` rebuilds every full-size result from committed files.
 
 ## Documents
 
@@ -34,18 +34,20 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 
 | what | figure | commit and run |
 |---|---|---|
+| end-to-end run on the reduced block of CI, both modes, every edit, judged by signoff and OpenSTA | standard-cell leakage at TT 29.34 to 22.48 uW (23.4%, signoff's instance table; 25.4% by the tool's figure), setup WNS and TNS no worse in any of the six scenes (func_SS WNS -56.38 to -55.76 ps, TNS -7050.12 to -7049.89 ps; half_SS -55.37 to -55.21 ps, TNS -6034.53 to -6033.47 ps), no hold, slew or capacitance violation added, cell area 802.56 to 801.86 um2 (5 buffers removed, 7 cells downsized, 1,146 swaps), signoff placement, routing and frozen comparison pass | ef129ea, `make test` (ctest `e2e_reduced_run` and `e2e_reduced`) on stock run 09178b6a |
 | full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; `runs/vecunit/recovery.md`, run 2 |
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
-| engine tests (25, written from the specification and not from the code: review cases R1 to R3, R8, R10, N1 to N4, nine trade cases, two mend cases and chained buffer removals) | all pass | fda40fc, `ctest -L engine` (24 of them also in `make test` on db74233) |
-| replay of the reduced end-to-end run's change list (1,085 swaps) in a fresh session on the start database | identical netlist and placement | db74233, ctest `replay_reduced` |
-| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell, SDC without a clock, SDC object removed), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | db74233, `make test` |
-| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | db74233, `make test` |
+| engine tests (26, written from the specification and not from the code: review cases R1 to R3, R8, R10, N1 to N4, nine trade cases, two mend cases, chained buffer removals and the cones of a failing scene's worst endpoints) | all pass | ba962b7, `ctest -L engine` (25 of them also in `make test` on ef129ea) |
+| replay of the reduced end-to-end run's change list (12 structural edits with their route line, 1,146 swaps) in a fresh session on the start database | identical netlist and placement | ef129ea, ctest `replay_reduced` |
+| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell, SDC without a clock, SDC object removed), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | ef129ea, `make test` |
+| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | ef129ea, `make test` |
 | full-size start | routed and extracted, setup miss at SS 119.8 ps (9.2% of 1300 ps), 146.0 uW at TT (91% in SLVT cells), 985 hold buffers, placement picture | stock run 490c10e8 from the frozen sources and settings of b07fe2c, `runs/vecunit/start.md` |
 | vector unit clock calibration | core_clk 1300 ps and io_clk 410 ps give the routed start a 9.2% miss at SS | b07fe2c, calibration run 4, `runs/vecunit/calibration.md` |
 | reduced start | 5,978 cells, 2 SRAMs, setup miss at SS 56.4 ps (7.9% of 710 ps), 32.48 uW at TT by OpenSTA | stock run 09178b6a, `runs/vecunit_reduced/start.md` |
 | bench, coverage and mutants (12 runs: both modes, stalls, each reset alone, resets in traffic, drifting clocks, workload) | full block: 12 of 12 runs, 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught; reduced block: 12 of 12, 100%, 28 of 30 and 20 of 20 (the two survivors change no output of a one-lane block) | 68d8cb9, `signoff run signoff/NAME.toml --only design,bench,coverage,mutants` |
+| whole signoff run on the full start, with `--record` | 21 checks pass, DRC, LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, crossings, power and routing among them; open, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew), grid and ir (next section) and frozen (the start is its own start); `runs/signoff.csv` written by signoff | `signoff run signoff/vecunit.toml --record` on stock run 490c10e8 with the configuration of 2e15cfd |
 | signoff's crossings check on both starts (Gray pointers, the core reset's crossing into the interface domain, FIFO words) | 8 of 8 items on each | 83f94ea, `signoff run signoff/NAME.toml --only crossings` |
 | signoff's sdc, constrained, exceptions, corners, parasitics and placement checks on the full start | pass | stock run 490c10e8, `scripts/start_record.sh vecunit` |
 
@@ -57,22 +59,21 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| reduced end-to-end leakage (`e2e_reduced`, a listed miss) | On db74233 the end-to-end run on the reduced block cut standard-cell leakage from 29.34 to 23.57 uW by signoff's instance table (19.7%; 22.0% by the tool's figure), short of 20%. Every other bar passes there (func_SS WNS -56.38 to -55.66 ps, TNS -7050.12 to -7049.88 ps, half_SS TNS -6034.53 to -6034.30 ps, no hold, slew or capacitance violation added, area unchanged, signoff placement, routing and frozen comparison pass). The run dropped its structural batch (27 edits): after the reroute and the mend func_SS WNS read -56.48 ps against -56.38 ps at the start, 0.09 ps worse against a null-ECO noise of 0.019 ps, and the mend found no faster flavor for that path. Swaps alone reach 19.7%. On 18b3d0f the batch was kept and the run reached 25.0%, but that run read the SDC before the parasitics (next row), so its budgets and its judgement of the structural state were not those of signoff. Dropping only the edits in a failing item's cone is not built. |
-| full-size run with every edit (run 4) | Running at the time of writing on db74233, with run 3's null ECO. Run 3 on ecdbf74 stopped in its structural step, because the plan removed two buffers that shared a net (fixed in db74233). So no full-size result with removals and downsizes is judged yet, and the mend has not run on the full block. |
+| full-size run with every edit (run 4) | Run 4 (db74233) planned 132 removals and 223 downsizes, routed them in 48 minutes, and dropped the batch after the mend, because the structural state added 14 slew violations at SS and made half_SS WNS 1.04 ps worse (rerun noise 0.15 ps). The slew violations come from the engine's slew model of a merged or resized net: it keeps each sink's extracted wire and scales only the driver's table slew, and underestimated slews of the structural state by up to 22% of the 320 ps limit (`runs/vecunit/recovery.md`, run 4). The WNS loss came from edits in the cone of the half_SS worst endpoint, which the plan leaves alone from ef129ea; that rule was not run at full size. So no full-size result with removals and downsizes is judged, and the full block's mend has not mended anything. Run 3 (ecdbf74) had stopped earlier on two removals that shared a net (fixed in db74233). |
 | full-size time | Run 2 took 54.1 minutes of tool time without structural steps (aim 40), on a machine whose load average was about 25 on 15 cores: flavor recovery 40.8 minutes against 5 budgeted. Most of a round is the two exports of the six sessions' state; each export summed the 87 MB SPEF in Tcl (39 s), which a session does once from b619161, a change not yet timed at full size. Rounds 3 to 5 saved 0.9 of 42.4 uW in 23.4 minutes, and no rule stops recovery when a round saves little. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
 | trades, open review rows | The review of trades (design review table, rows T1 to T10) left T2 (the scene hold's undo can take plain swaps on other paths first), the shortfall ranking of T6, T9 (a round without trades holds failing endpoints to their start slack again) and T10 (the pinning report has no kind for a trade) open. |
 | FAx1 and HAxp5 keep their flavor | OpenSTA's `replace_cell` keeps the old master's arcs between two outputs, so a scene session times such a swap wrongly (15.16 ps for a CON to SN delay that a fresh session reads as 21.33 ps). Masters with such arcs are never swapped, which holds 2,433 SLVT cells on the full block in run 2 (pinning rule `output_arc_master`). Reloading the sessions after each round would lift this and is not built. |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
-| rerun noise | One null ECO understates the noise of a real structural reroute: on the reduced block the null ECO of the same 49 nets moved func_SS WNS by 0.019 ps while the structural reroute and mend left it 0.09 ps worse. The run drops the whole structural batch when the mended state breaks a bar. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
+| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints: on the reduced block (db74233) the null ECO of the batch's 49 nets moved func_SS WNS by 0.019 ps, while the batch with its edits left it 0.09 ps worse, and the whole batch was dropped. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and the reduced block keeps its batch. The run still drops the whole batch when the mended state breaks a bar; dropping only the edits in a failing item's cone is not built. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
 | chained buffers | The plan removes no two buffers that share a net, in series or on one input net. Two buffers on one input net could both go, since a removal keeps the input net, so the rule gives up some removals; on the full block it refused 26 of 170. The pinning report gives no reason of its own for a buffer kept by this rule. |
 | routing time of edits | The ECO's detailed route runs over the whole block: about 8 minutes with four threads on the reduced block and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. |
 | registers untouchable | Every register is classed untouchable (clock-pin capacitance differs between ASAP7 flavors, as the class rule reads), so flops keep their flavor: 709 cells on the reduced block, 236 SLVT registers on the full block. |
-| signoff on the full start | The whole `signoff run signoff/vecunit.toml` on the start (stock run 490c10e8) passed 20 checks, DRC, LVS, equivalence, gate simulation, power and routing among them, and failed seven, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew), grid and ir, crossings and record. Crossings now pass (83f94ea). Grid and ir fail because the stock flow leaves `u_clkdiv_buf`'s supply pins on no net: the buffer is marked dont_touch, and OpenROAD skips it in `global_connect` (ODB-0383, seen in the full block's ECO route), so the flow must clear the mark around its supply connection, which needs the 3.5-hour start rebuilt. A whole run with `--record` for `runs/signoff.csv` was started on this commit and is recorded if it ends before the landing. `frozen` cannot judge the stock result itself (its start is itself), which signoff/pending states. |
+| signoff grid and ir on the full start | The stock flow leaves `u_clkdiv_buf`'s supply pins on no net in the database, so grid and ir fail (LVS passes from the GDS). The buffer is marked dont_touch and OpenROAD skips it in `global_connect` (ODB-0383, seen in the full block's ECO route), so the flow must clear the mark around its supply connection, which needs the 3.5-hour start rebuilt. `frozen` cannot judge the stock result itself, whose start is itself, which signoff/pending states. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
-| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run; they were not run on the reduced start this session, nor on any result of the tool, which is judged for timing, power, placement, routing and the frozen comparison. |
-| CI time | `make test` took 2,754 s on db74233 on this machine with the reduced null ECO measured again, beside two full-size runs. The null ECO's record is cached by content, so a landing whose tool code, setup and test script are unchanged measures it once; a cache hit saves about 10 minutes, which still leaves CI above the 20-minute aim. |
+| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run; they were not run on the reduced start, nor on any result of the tool, which is judged for timing, power, placement, routing and the frozen comparison only. |
+| CI time | `make test` took 2,410 s on ef129ea on this machine with the reduced null ECO measured again, beside a full-size run and a whole signoff run. The null ECO's record is cached by content, so a landing whose tool code, setup and test script are unchanged measures it once; a cache hit saves about 10 minutes, which still leaves CI above the 20-minute aim. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |

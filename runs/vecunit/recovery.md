@@ -7,7 +7,7 @@ The tool runs on the frozen start (stock run 490c10e8) with the setup of `tests/
 | 1 | 18b3d0f | swaps | 4 ps | 39.2% by signoff, but half_SS WNS 1.96 ps worse by signoff |
 | 2 | ecdbf74 | swaps | 11 ps | every bar met by signoff and OpenSTA, 30.8% by signoff |
 | 3 | ecdbf74 | all | 11 ps | null ECO measured; the structural step stopped on a removal whose net an earlier removal had merged |
-| 4 | db74233 | all | 11 ps | see section "Run 4" |
+| 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout |
 
 ## Run 1: the SDC was read before the parasitics
 
@@ -131,9 +131,21 @@ The plan had removed `rebuffer11248` and `place6987`, which share `net11248`. Th
 
 The record was written before the null ECO recorded `rerouted_nets`, which the tool now needs. Run 4 takes it with one row added, `rerouted_nets 785`, from the 785 nets of its `nets.txt` and no DRT-1231 extras. It is kept outside the repository, beside the null-ECO cache.
 
-## Run 4
+## Run 4: every edit, batch dropped
 
-Pending at the time of writing.
+Run 4 (db74233) took run 3's null ECO, planned 132 removals and 223 downsizes with 23 ps of guard (swap guard 11 ps and reroute guard 12 ps), 720 nets against the null ECO's 785, and applied them with the incremental route. The step took 2,889 s (48 minutes, peak 24.0 GB), most of it the detailed route over the whole block. The mend then ran for 793 s and found three swaps, but predicted that they would not mend the state, and the state failed three bars:
+
+    chinook: the state after the structural edits fails 3 bars
+    chinook:   slew in func_SS: 14 violations added (first _091118_/A)
+    chinook:   setup WNS in half_SS: -49.8497 ps against start -48.8053 ps and noise 0.1467 ps
+    chinook:   slew in half_SS: 14 violations added (first _091118_/A)
+    chinook: dropping the 359 structural edits; recovery starts from the start layout
+
+The slew violations sit on `_000135_`, the net of `u_sequencer.read_lane[3]`'s QN. The plan removed `place9927`, which that register drove, so the register now drives 13 loads over 12.6 fF of wire and 2.26 kOhm. The engine predicted 286.6 ps at the QN pin at SS and OpenSTA read 320.6 ps, 12% more. Over every slew pin of the structural state the engine's underestimate reached 22% of the 320 ps limit (`_096482_/Y`, predicted 153.7 ps, read 224.8 ps), against the 2% margin measured on swaps. The engine carries a sink's extracted wire over unchanged and scales only the driver's table slew, which holds for a swap but not for a merged net that the router lays anew or a driver of a different size. A margin set by the user guide's rule from these errors would be about 20%. It was not set, because the slew model of removals and downsizes needs the rerouted wire instead.
+
+The half_SS WNS endpoint is `u_core_alive_sync.data_sync1/D`, fed from the core reset's synchronizer. The batch downsized and removed buffers in the reset distribution that drives it, and its slack fell from -48.81 to -49.85 ps against a rerun noise of 0.15 ps. From ef129ea the plan leaves the cones of endpoints within the reroute guard of a failing scene's WNS alone (engine case `plan_spares_worst_cones`). On run 4's start export that rule holds 5,040 instances, this cone among them, and leaves 128 removals and 196 downsizes. The slew errors above remain.
+
+The flavor recovery of run 4 then started again from the start layout.
 
 ## Not run or not checked
 
