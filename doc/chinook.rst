@@ -363,30 +363,30 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
      - Measured
    * - Input checks, one extraction, six sessions loaded and exported
      - 6
-     - 7.5 (61 s and 391 s)
+     - 8.9 (71 s and 460 s)
    * - Joint plan in the engine
      - 3
      - 0.7 (40 s)
    * - Edits, legalization, fill, supply connection, database written
      - 3
-     - 48.2 with the route and the extraction (2,889 s)
+     - about 3 besides the 45-minute route
    * - Extraction of the new layout, sessions reloaded
      - 6
-     - in the row above
+     - in the row above (extraction 30 s)
    * - Mend
      - 2
      - 13.2 (793 s)
    * - Flavor recovery, five rounds of about one minute in open sessions
      - 5
-     - 40.8 (5.5 to 11.1 a round)
+     - 15.0 (2.3 to 4.3 a round)
    * - Outputs written, judgement in fresh sessions
      - 6
-     - 5.1 (79 s and 228 s)
+     - 2.3 (43 s and 97 s)
    * - Total
      - 31
-     - 54.1 without the structural steps
+     - 90.4, of which about 45 without the route
 
-Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The measured column comes from the full-size runs 2 (swaps only) and 4 (every edit) of the run record "Vector unit: recovery at full size", on a machine whose load average was about 25 on 15 cores. Flavor recovery runs eight times over its budget there, mostly in exporting the six sessions' state twice a round, and the mend over six times, and neither is redesigned yet. Six sessions at about 3 GB each fit in 48 GB beside a route.
+Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The measured column is run 4 of the run record "Vector unit: recovery at full size" (every edit, db74233), on a machine shared with the reduced block's tests and a signoff run. Its structural batch was dropped after the mend, so its recovery ran on the start layout. Run 2 (swaps only, ecdbf74) took 40.8 minutes for the same five rounds, before a session summed the SPEF once and found its mode objects once. Flavor recovery still runs three times over its budget, mostly in exporting the six sessions' state twice a round, and the mend six times over, and neither is redesigned yet. Six sessions at about 3 GB each fit in 48 GB beside a route.
 
 **Why mends must be few.** At TT an ASAP7 INVx1 leaks 49 pW in RVT, 486 pW in LVT and 5,064 pW in SLVT. A block of 48,000 cells with 3% in SLVT and 10% in LVT leaks about 11.7 uW, three fifths of it in the SLVT cells. The 20% bar is then 2.3 uW, which is about 500 swaps from SLVT to LVT. A mend from LVT to SLVT costs about 4.6 nW, so some 500 mends would cancel the whole bar. This is why step 4 mends only what breaks a bar and leaves reroute noise alone for setup.
 

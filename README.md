@@ -60,7 +60,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | full-size run with every edit (run 4) | Run 4 (db74233) planned 132 removals and 223 downsizes, routed them in 48 minutes, and dropped the batch after the mend, because the structural state added 14 slew violations at SS and made half_SS WNS 1.04 ps worse (rerun noise 0.15 ps). The slew violations come from the engine's slew model of a merged or resized net: it keeps each sink's extracted wire and scales only the driver's table slew, and underestimated slews of the structural state by up to 22% of the 320 ps limit (`runs/vecunit/recovery.md`, run 4). The WNS loss came from edits in the cone of the half_SS worst endpoint, which the plan leaves alone from ef129ea; that rule was not run at full size. So no full-size result with removals and downsizes is judged, and the full block's mend has not mended anything. Run 3 (ecdbf74) had stopped earlier on two removals that shared a net (fixed in db74233). |
-| full-size time | Run 2 took 54.1 minutes of tool time without structural steps (aim 40), on a machine whose load average was about 25 on 15 cores: flavor recovery 40.8 minutes against 5 budgeted. Most of a round is the two exports of the six sessions' state; each export summed the 87 MB SPEF in Tcl (39 s), which a session does once from b619161, a change not yet timed at full size. Rounds 3 to 5 saved 0.9 of 42.4 uW in 23.4 minutes, and no rule stops recovery when a round saves little. |
+| full-size time | Run 4 (db74233, every edit) took 90.4 minutes of tool time, about 45 of them without the route, against the 40 aimed: the mend took 13.2 minutes (budget 2) and flavor recovery 15.0 (budget 5), most of each round in exporting the six sessions' state twice. The start step took 7.7 minutes, since the sessions that checked the inputs are loaded again with the parasitics. Run 2 (swaps only, ecdbf74) took 54.1 minutes before a session summed the SPEF once. Both ran beside other runs on this machine. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
 | trades, open review rows | The review of trades (design review table, rows T1 to T10) left T2 (the scene hold's undo can take plain swaps on other paths first), the shortfall ranking of T6, T9 (a round without trades holds failing endpoints to their start slack again) and T10 (the pinning report has no kind for a trade) open. |

@@ -145,7 +145,19 @@ The slew violations sit on `_000135_`, the net of `u_sequencer.read_lane[3]`'s Q
 
 The half_SS WNS endpoint is `u_core_alive_sync.data_sync1/D`, fed from the core reset's synchronizer. The batch downsized and removed buffers in the reset distribution that drives it, and its slack fell from -48.81 to -49.85 ps against a rerun noise of 0.15 ps. From ef129ea the plan leaves the cones of endpoints within the reroute guard of a failing scene's WNS alone (engine case `plan_spares_worst_cones`). On run 4's start export that rule holds 5,040 instances, this cone among them, and leaves 128 removals and 196 downsizes. The slew errors above remain.
 
-The flavor recovery of run 4 then started again from the start layout.
+The flavor recovery of run 4 then started again from the start layout. It made the same 8,404 lines of swaps and undos as run 2 and reached the same figures in every scene (146.03 to 103.66 uW by the tool's measure), so the two runs agree to the last swap. Its five rounds took 898 s against 2,446 s in run 2, since a session now sums the SPEF and finds its mode objects once, and the machine was less loaded.
+
+| step | budget (min) | measured (s) | peak MB |
+|---|---|---|---|
+| input checks | 6 with the next row | 71 | 930 |
+| one extraction, sessions loaded again with the parasitics, start exported | | 460 | 1,845 |
+| joint plan | 3 | 40 | 1,845 |
+| edits, route, extraction, sessions reloaded and exported | 9 besides the route | 2,889, of which the route about 2,700 | 23,994 |
+| mend | 2 | 793 | 1,959 |
+| flavor recovery, five rounds (255, 158, 139, 204 and 141 s) | 5 | 898 | |
+| outputs written | 6 with the next row | 43 | 1,523 |
+| judgement in fresh sessions | | 97 | 1,523 |
+| total | 31 (40 aimed) | 5,426 (90.4 min), about 45 min without the route | |
 
 ## Not run or not checked
 
