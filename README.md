@@ -35,7 +35,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | what | figure | commit and run |
 |---|---|---|
 | end-to-end run on the reduced block of CI, both modes, every edit, judged by signoff and OpenSTA | standard-cell leakage at TT 29.34 to 22.48 uW (23.4%, signoff's instance table; 25.4% by the tool's figure), setup WNS and TNS no worse in any of the six scenes (func_SS WNS -56.38 to -55.76 ps, TNS -7050.12 to -7049.89 ps; half_SS -55.37 to -55.21 ps, TNS -6034.53 to -6033.47 ps), no hold, slew or capacitance violation added, cell area 802.56 to 801.86 um2 (5 buffers removed, 7 cells downsized, 1,146 swaps), signoff placement, routing and frozen comparison pass | ef129ea, `make test` (ctest `e2e_reduced_run` and `e2e_reduced`) on stock run 09178b6a |
-| full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; `runs/vecunit/recovery.md`, run 2 |
+| full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; the same swaps and figures from run 4 (db74233, every edit, structural batch dropped), judged there with the area bar too; `runs/vecunit/recovery.md`, runs 2 and 4 |
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
@@ -74,6 +74,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | signoff grid and ir on the full start | The stock flow leaves `u_clkdiv_buf`'s supply pins on no net in the database, so grid and ir fail (LVS passes from the GDS). The buffer is marked dont_touch and OpenROAD skips it in `global_connect` (ODB-0383, seen in the full block's ECO route), so the flow must clear the mark around its supply connection, which needs the 3.5-hour start rebuilt. `frozen` cannot judge the stock result itself, whose start is itself, which signoff/pending states. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run; they were not run on the reduced start, nor on any result of the tool, which is judged for timing, power, placement, routing and the frozen comparison only. |
-| CI time | `make test` took 2,410 s on ef129ea on this machine with the reduced null ECO measured again, beside a full-size run and a whole signoff run. The null ECO's record is cached by content, so a landing whose tool code, setup and test script are unchanged measures it once; a cache hit saves about 10 minutes, which still leaves CI above the 20-minute aim. |
+| CI time | `make test` took 2,015 s (51 tests) on 606c88d on this machine with both caches hit, beside a full-size judgement, and 2,410 s on ef129ea with the reduced null ECO measured again. That is above the 20-minute aim: the end-to-end run with its reroute, its signoff judgement and the planted faults take most of it. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |

@@ -7,7 +7,7 @@ The tool runs on the frozen start (stock run 490c10e8) with the setup of `tests/
 | 1 | 18b3d0f | swaps | 4 ps | 39.2% by signoff, but half_SS WNS 1.96 ps worse by signoff |
 | 2 | ecdbf74 | swaps | 11 ps | every bar met by signoff and OpenSTA, 30.8% by signoff |
 | 3 | ecdbf74 | all | 11 ps | null ECO measured; the structural step stopped on a removal whose net an earlier removal had merged |
-| 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout |
+| 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout gave run 2's result, every bar met |
 
 ## Run 1: the SDC was read before the parasitics
 
@@ -145,7 +145,14 @@ The slew violations sit on `_000135_`, the net of `u_sequencer.read_lane[3]`'s Q
 
 The half_SS WNS endpoint is `u_core_alive_sync.data_sync1/D`, fed from the core reset's synchronizer. The batch downsized and removed buffers in the reset distribution that drives it, and its slack fell from -48.81 to -49.85 ps against a rerun noise of 0.15 ps. From ef129ea the plan leaves the cones of endpoints within the reroute guard of a failing scene's WNS alone (engine case `plan_spares_worst_cones`). On run 4's start export that rule holds 5,040 instances, this cone among them, and leaves 128 removals and 196 downsizes. The slew errors above remain.
 
-The flavor recovery of run 4 then started again from the start layout. It made the same 8,404 lines of swaps and undos as run 2 and reached the same figures in every scene (146.03 to 103.66 uW by the tool's measure), so the two runs agree to the last swap. Its five rounds took 898 s against 2,446 s in run 2, since a session now sums the SPEF and finds its mode objects once, and the machine was less loaded.
+The flavor recovery of run 4 then started again from the start layout. It made the same 8,404 lines of swaps and undos as run 2 and reached the same figures in every scene (146.03 to 103.66 uW by the tool's measure), so the two runs agree to the last swap. The script's judgement (`block_tests.judge_result`, with signoff's frozen comparison and the area bar, which run 2's script lacked) passed every bar on run 4's result:
+
+    ok: signoff frozen passes on the result (pass)
+    ok: standard-cell leakage at TT 0.099924 mW at the start, 0.069196 mW in the result (30.8% lower, at least 20% needed)
+    ok: cell area 6201.18 um2 at the start, 6201.18 um2 in the result
+    ok: half_SS: OpenSTA TNS -5691.74 ps against start -5706.69 ps, noise 1.17 ps
+    PASS recover_full (8266 s)
+ Its five rounds took 898 s against 2,446 s in run 2, since a session now sums the SPEF and finds its mode objects once, and the machine was less loaded.
 
 | step | budget (min) | measured (s) | peak MB |
 |---|---|---|---|
