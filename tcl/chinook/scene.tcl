@@ -455,16 +455,15 @@ proc chinook::scene::db_instance {pin} {
 # again, so a session finds them once and writes the same rows at every later export.
 proc chinook::scene::mode_objects {path} {
     variable objects_rows
-    if {![info exists objects_rows]} {
-        set temporary [chinook::temporary mode_objects.tsv]
-        find_mode_objects $temporary
-        set channel [open $temporary]
-        set objects_rows [read $channel]
+    if {[info exists objects_rows]} {
+        set channel [open $path w]
+        puts -nonewline $channel $objects_rows
         close $channel
-        file delete $temporary
+        return
     }
-    set channel [open $path w]
-    puts -nonewline $channel $objects_rows
+    find_mode_objects $path
+    set channel [open $path]
+    set objects_rows [read $channel]
     close $channel
 }
 

@@ -852,9 +852,10 @@ TESTS = {
 }
 
 
-def main():
+def main(tests=None):
+    tests = tests or TESTS
     parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=sorted(TESTS))
+    parser.add_argument("test", choices=sorted(tests))
     parser.add_argument("--root", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--database", required=True)
@@ -865,7 +866,7 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     say(f"{options.test}: setup {options.setup}")
     try:
-        TESTS[options.test](options)
+        tests[options.test](options)
     except Failure as failure:
         say(f"FAIL {options.test}: {failure}")
         return 1

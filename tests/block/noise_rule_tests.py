@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 # Noise-file rules of run and check
 
-import argparse
 import glob
 import math
 import os
@@ -14,6 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import block_tests  # noqa: E402
 from block_tests import Block, Failure, check, read_table, say  # noqa: E402
 
 RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", "block", "rejected")
@@ -130,6 +130,15 @@ def route_started(out):
     return (os.path.join(out, "**", "route_*.log"), os.path.join(out, "block", "*.odb"))
 
 
+def run_refused(block, setup, item, paths):
+    """run stops on its input checks with an error that names the setup and item, and writes nothing."""
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
+    expect_named_error(lines, code, setup, item, paths)
+    nothing_written(out)
+    block.database_unchanged()
+
+
 # input checks
 
 def bad_input_run_without_noise(options):
@@ -141,11 +150,7 @@ def bad_input_run_without_noise(options):
     setup = block.variant("setup_default_edits.tcl", commands)
     say("setup: edits left at their default (swap resize remove), no noise file")
 
-    out = os.path.join(block.work, "out")
-    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
-    expect_named_error(lines, code, setup, "noise", [block.root, setup])
-    nothing_written(out)
-    block.database_unchanged()
+    run_refused(block, setup, "noise", [block.root, setup])
 
 
 def bad_input_reroute_guard_below_noise(options):
@@ -164,11 +169,7 @@ def bad_input_reroute_guard_below_noise(options):
     block.database_unchanged()
 
     # run
-    out = os.path.join(block.work, "out")
-    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
-    expect_named_error(lines, code, setup, "guard", paths)
-    nothing_written(out)
-    block.database_unchanged()
+    run_refused(block, setup, "guard", paths)
 
 
 def missing_rows(options, name, record, item):
@@ -287,26 +288,5 @@ TESTS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=sorted(TESTS))
-    parser.add_argument("--root", required=True)
-    parser.add_argument("--setup", required=True)
-    parser.add_argument("--database", required=True)
-    parser.add_argument("--work", required=True)
-    options = parser.parse_args()
-    for name in ("root", "setup", "database", "work"):
-        setattr(options, name, os.path.abspath(getattr(options, name)))
-    os.makedirs(options.work, exist_ok=True)
-    say(f"{options.test}: setup {options.setup}")
-    try:
-        TESTS[options.test](options)
-    except Failure as failure:
-        say(f"FAIL {options.test}: {failure}")
-        return 1
-    say(f"PASS {options.test}")
-    return 0
-
-
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(block_tests.main(TESTS))
