@@ -367,11 +367,38 @@ Structural edits
 A removal or a downsize changes a net's wire as well as its driver, so the engine times it on bounds taken from the extracted RC of every net involved. The export gives each net's total wire capacitance and resistance (``wire_cap``, ``wire_res``). Below, buffer B is removed, its input net *a* is driven by D and its output net *b* drives B's loads. ``load`` is the exported total load of an output pin, and kOhm times fF gives ps.
 
 * The load of D for setup, slew and capacitance is load(D) less B's input pin plus load(B.Y), with the pin capacitances of the scene's corner.
-* An edited driver (D after a merge, or a downsized cell) is timed in the setup view on the new master's own tables at its full new load. Its late arc delay is the larger of the exported delay moved by the table difference and the table value at the full load, both with the scene's cell derate. Its slew is the table slew at the full load times the ratio of the exported slew to the old master's table slew at the exported load, where that ratio is above 1. For D after a merge the ratio is the largest of its own and that of each removed buffer's output, because D now drives the buffer's wire, and on a long resistive wire OpenSTA's slew stands further above the table slew than at D's short input net. The exported figures come from OpenSTA's effective capacitance, which a weaker driver sees closer to the full load, so a difference of two table values taken at the full load understates the change.
-* Merging adds the capacitance of *b* at the point where B's input was. Every sink of *a* gets a wire delay of at most its exported wire delay plus wire_res(a) times load(B.Y), with the scene's late net derate. A sink of *b* gets the exported wire delay of *a* to B's input, plus wire_res(a) times load(B.Y), plus its exported wire delay of *b* from B's output. The total resistance of *a* bounds the resistance of any path through it, so these are upper bounds where the router's new net is no longer than the two old ones joined at B.
-* The slew at such a sink is the new slew of D, plus the exported slew degradation along the old path (the sink's slew less its driver's, on *a*, and on *b* as well for a sink of *b*, each taken as 0 where negative), plus ln 9 times the added wire delay above.
-* Hold takes the lower bound, as before: D sees the pins of the merged net and no wire, since the new route may take any layer and the export gives no capacitance per um that bounds it from below. Each sink's own wire delay in the early view is taken as zero, because the router may lay the new net on any layer and no resistance per um bounds its delay from below. The early view of an edited driver keeps the exported figures moved by the table difference.
+* An edited driver (D after a merge, or a downsized cell) is timed in the setup view on the new master's own tables at its full new load. Its late arc delay is the larger of the exported delay moved by the table difference and the table value at the full load, both with the scene's cell derate. The exported figures come from OpenSTA's effective capacitance, which a weaker driver sees closer to the full load, so a difference of two table values taken at the full load understates the change. Its late slew is the larger of the ratio rule and the swap rule below.
+* Merging adds the capacitance of *b* at the point where B's input was. Every sink of *a* gets a late wire delay of at most its exported wire delay plus wire_res(a) times load(B.Y), the added wire delay, which takes the scene's late net derate. A sink of *b* gets the exported wire delay of *a* to B's input, plus the added wire delay, plus its exported wire delay of *b* from B's output. The total resistance of *a* bounds the resistance of any path through it, so these are upper bounds where the router's new net is no longer than the two old ones joined at B.
+* Where the late slew of the edited driver rises above its exported slew, the exported wire delays in the late arrival of its sinks are divided by ln 2 (see "Wire delay behind a slower driver" below).
+* The slew at a sink of a merged net is the new slew of D, plus the exported slew degradation along the old path (the sink's slew less its driver's, on *a*, and on *b* as well for a sink of *b*, each taken as 0 where negative), plus ln 9 times the added wire delay.
+* Hold takes the lower bound: D sees the pins of the merged net and no wire, since the new route may take any layer and the export gives no capacitance per um that bounds it from below. Every sink of the merged net, the sinks of *a* as well as those of *b*, takes no wire delay in the early view, because no resistance per um bounds the new route's delay from below. Its early arrival is therefore D's early arrival of the same transition. The early view of an edited driver keeps the exported figures moved by the table difference, at the pins of the merged net for D. The sinks of a downsized cell keep their exported early wire delays, because its net is not routed again.
 * Two buffers on one input net can both be removed, each adding its output load at its own input pin and wire_res(a) times the sum of both output loads on every sink. Two buffers in series are never removed in one batch. A removal whose output net feeds a port keeps the output net's name and moves D's pins onto it, so no second buffer on the same input net is removed with it.
+
+**Slew of an edited driver.** The late slew is taken for rise and fall separately, each output transition from its own figures, at the scene's corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Figure
+     - Meaning
+   * - *S*
+     - The exported slew of the driver's output pin.
+   * - *T*\ :sub:`old`
+     - The old master's table slew at the exported input slews and the exported load of the pin. For D after a merge the old master is D's own master.
+   * - *T*\ :sub:`new`
+     - The new master's table slew at the input slews of the edited state and the full new load (for D, the load of the first rule above). The input slews of the edited state are the exported ones moved by any change upstream, such as the one that the smaller input pin of a downsized cell gives its own driver.
+   * - *r*
+     - *S* / *T*\ :sub:`old`.
+
+A table slew is the largest value of the output transition tables over the cell's timing arcs into the pin, each arc looked up at the slew of the input transition that launches that output transition (the same one for a positive unate arc, the other for a negative unate arc, the larger of the two for a non-unate arc, and the slew of the clock edge for a register's clock-to-output arc).
+
+* The ratio rule gives *T*\ :sub:`new` times the larger of 1 and *r*. For D after a merge, *r* in this rule is the largest of D's own *r* and the *r* of each removed buffer's output pin (its exported slew over B's table slew at its exported input slews and load(B.Y)), because D now drives the buffer's wire, and on a long resistive wire OpenSTA's slew stands further above the table slew than at D's short input net.
+* The swap rule is the rule of a flavor swap given above: *S* plus (*T*\ :sub:`new` - *T*\ :sub:`old`) times *k*. Where *T*\ :sub:`new` is above *T*\ :sub:`old`, *k* is *r* squared, clamped between 1 and 4, and otherwise *k* is 1. It always takes the driver's own *r*.
+
+For example, a driver with *S* = 60 ps and *T*\ :sub:`old` = 50 ps (*r* = 1.2) whose table slew rises to *T*\ :sub:`new` = 150 ps gets 180 ps by the ratio rule and 60 + 100 x 1.44 = 204 ps by the swap rule, so its late slew is 204 ps.
+
+**Wire delay behind a slower driver.** An exported wire delay is the sink's exported late arrival less the exported late arrival of the net's driver, for one transition, and it already carries the scene's late net derate. OpenSTA gives it as the delay between the 50% points of a wave with the old slew, which lies below the Elmore delay of the wire once the driver's ramp is slower. Where the new late slew of an edited driver is above *S* for a transition, every exported wire delay that enters the late arrival of a sink of its net for that transition is taken as that delay divided by ln 2 (1.4427 times). For a sink of *a* that is its own wire delay on *a*, and for a sink of *b* both the wire delay of *a* to B's input and its own wire delay on *b*, each divided on its own. The sinks of a downsized cell's net take the same rule on their exported wire delays. A wire delay of zero or less is kept as exported. The added wire delay is an Elmore figure already and is not divided, and the slew at a sink does not change with this rule. Where the new slew is not above *S*, the exported wire delays are kept. The early view never takes this rule.
 
 The pinning report names, for every buffer kept, the path and scene that pinned it, or the rule that kept it (``shared_net`` for a buffer in series with one removed or on the input net of a removal that feeds a port, ``worst_cone`` for a cell in the cone of an endpoint near its scene's WNS, ``locked`` for a locked cell). A buffer at the least leaky flavor is given ``locked`` or ``worst_cone`` first, because the plan never tries it. Otherwise its removal is tried in the final state with the structural guard, and the path or limit pin that blocks it is named. A buffer that nothing blocks gets ``shared_net`` where that rule applies, and the path with the least budget through it where not. A buffer below the least leaky flavor is reported for its flavor, like any other cell. A buffer whose removal the check before the route dropped, or a mend attempt dropped, is reported with the scene and item that dropped it (rules ``prechecked`` and ``reverted``), and where the whole batch was dropped, with the first failing item of the bar that dropped it (rule ``batch_dropped``).
 
@@ -400,7 +427,7 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 
-**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup and hold target it reaches, and with the structural margins on slew and capacitance. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
+**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup and hold target it reaches, and with the structural margins on slew and capacitance. A removal or downsize may not reach a setup or hold endpoint whose slack in the export that the engine reads (the start, for the plan) lies below its target plus the structural and reroute guards, even where the engine predicts a gain there. The target is the endpoint's start slack where it fails at the start and 0 where it passes, so no structural edit reaches an endpoint that fails at the start. An endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss on an endpoint that had no room to lose. A pin reached by a swap keeps the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals both apply the structural rule. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
 
 On the full vector unit these figures were set on the batch of run 4 (132 removals and 223 downsizes), which is therefore their calibration data. A later full-size run is their independent check. The engine of bf98fb2 predicted the batch from run 4's start export, and the prediction was compared with OpenSTA's export of the routed and extracted batch::
 

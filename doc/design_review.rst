@@ -24,9 +24,9 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - R2
      - An endpoint at +1.2 ps with a 2 ps guard counts as missing its target before any edit. It is mended at a cost in leakage and blocks its cone in every round.
      - high
-     - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget.
+     - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget. A removal or downsize reaches no endpoint that starts below its target plus the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets").
      - ``engine_guard_not_target``
-     - passes (engine test, commit bc1ab3c)
+     - swaps pass from bc1ab3c; from 6840558 the plan removes a buffer on the +1.2 ps path and the test is a listed miss; the rule for structural edits is fixed in text, not yet in the engine
    * - R3
      - An endpoint at -48 ps on an all-SLVT path is moved to -48.6 ps by the reroute. Every round blames it on its own swaps and undoes all of them in the cone, and after five rounds no passing state is left.
      - high
@@ -228,15 +228,15 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - S10
      - Summing the direct wire of every sink overstates the hold-view load of a merged net by up to 8.5 times, which hides hold loss.
      - medium
-     - The hold view carries the merged net's pins and no wire, and no wire delay on a merged sink, since no capacitance or resistance per um bounds the new route from below.
-     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``
-     - fixed: the hold view carries the merged pins with no wire and takes no wire delay on a merged sink, and the register's hold check is looked up at the driver's early slew (7fe26d1 and later); ``engine_removal_setup_and_hold`` passes
+     - The hold view carries the merged net's pins and no wire, and every sink of the merged net, the sinks of the kept input net included, takes no wire delay, since no capacitance or resistance per um bounds the new route from below.
+     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``; none yet for the sinks of the kept input net
+     - text fixed; the engine of 6840558 carries the merged pins with no wire and no wire delay on a sink of the removed buffer's output net, but keeps the exported early wire delay on the sinks of the kept input net
    * - S11
      - The edited driver's slew is scaled by the ratio and not its square as for a swap, and the exported wire delay understates the Elmore delay when the driver's slew grows.
      - medium
-     - The slew takes the larger of the two rules. Where the driver's slew grows, an old wire delay is taken as the exported one divided by ln 2.
+     - The late slew of an edited driver is the larger of the ratio rule and the swap rule. Where it rises above the exported slew, each exported wire delay in a sink's late arrival is divided by ln 2. Hold keeps the lower bound.
      - None yet
-     - open: the engine of 09eaa8e scales the slew by the ratio alone and keeps the exported wire delay
+     - text fixed; the engine of 09eaa8e and later scales the slew by the ratio alone and keeps the exported wire delay
    * - S12
      - A buffer kept because the check, a mend attempt or a whole-batch drop took its removal out has no path or rule in the pinning report.
      - low
