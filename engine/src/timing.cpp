@@ -1049,6 +1049,15 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
     return complete;
   };
 
+  // OpenSTA's wire delay is the 50% point delay of a ramp at the old slew, which falls short of
+  // the Elmore delay once the driver is slower, so divide it by ln 2 where the driver's slew rose.
+  auto slowerWire = [&](double wire, size_t source, const double* sourceSlew, size_t slot) {
+    double before = baseSlew[source * 2 + slot];
+    if (wire > 0.0 && present(before) && present(sourceSlew[slot]) && sourceSlew[slot] > before + tiny)
+      return wire / std::log(2.0);
+    return wire;
+  };
+
   // a master change that is no flavor swap
   auto resized = [&](int instance) {
     int now = masterOf(instance);
@@ -1251,17 +1260,19 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         const double* inputArrival = arrivalAt(static_cast<size_t>(input));
         const double* inputSlew = slewAt(static_cast<size_t>(input));
         const double* mergedArrival = merged >= 0 ? arrivalAt(static_cast<size_t>(merged)) : nullptr;
+        const double* mergedSlew = merged >= 0 ? slewAt(static_cast<size_t>(merged)) : nullptr;
         // No resistance per um bounds the new route's wire from below, so hold takes none.
-        double direct = 0.0;
         for (size_t slot = 0; slot < 4; ++slot) {
           double base = baseArrival[pin * 4 + slot];
           double baseSource = baseArrival[source * 4 + slot];
           if (!present(base) || !present(baseSource) || !present(inputArrival[slot]))
             continue;
-          double summed = inputArrival[slot] + base - baseSource;
-          newArrival[slot] = summed;
+          double wire = base - baseSource;
+          if (slot < 2 && mergedSlew)
+            wire = slowerWire(wire, static_cast<size_t>(merged), mergedSlew, slot);
+          newArrival[slot] = inputArrival[slot] + wire;
           if (slot >= 2 && mergedArrival && present(mergedArrival[slot]))
-            newArrival[slot] = std::min(summed, mergedArrival[slot] + direct);
+            newArrival[slot] = std::min(newArrival[slot], mergedArrival[slot]);
         }
         for (size_t transition : {0, 1}) {
           double base = baseSlew[pin * 2 + transition];
@@ -1355,11 +1366,15 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         double anchor = anchorSlew[pin * 2 + transition];
         if (!present(base) || !present(anchor) || !std::isfinite(worstSlew[transition]))
           continue;
+        double change = worstSlew[transition] - anchor;
+        if (change > 0.0 && anchor > tiny)
+          change *= std::clamp(base / anchor * base / anchor, 1.0, 4.0);
+        double swapped = base + change;
         if (edited) {
           // Take an edited driver's slew from its table at the full load, scaled by the timer's slew
-          // over the table's. A merged driver takes the larger ratio of its own pin and of each
-          // removed buffer's output, because it now drives that buffer's wire, whose resistance
-          // raised the timer's slew there.
+          // over the table's, and never below the swap rule. A merged driver takes the larger ratio
+          // of its own pin and of each removed buffer's output, because it now drives that buffer's
+          // wire, whose resistance raised the timer's slew there.
           double ratio = anchor > tiny ? std::max(1.0, base / anchor) : 1.0;
           if (info.net >= 0 && mergedLoadOf(info.net) > 0.0)
             for (int sink : design.nets[static_cast<size_t>(info.net)].sinks) {
@@ -1373,13 +1388,10 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
                   ratio = std::max(ratio, baseSlew[slot] / anchorSlew[slot]);
               }
             }
-          newSlew[transition] = worstSlew[transition] * ratio;
+          newSlew[transition] = std::max(worstSlew[transition] * ratio, swapped);
           continue;
         }
-        double change = worstSlew[transition] - anchor;
-        if (change > 0.0 && anchor > tiny)
-          change *= std::clamp(base / anchor * base / anchor, 1.0, 4.0);
-        newSlew[transition] = base + change;
+        newSlew[transition] = swapped;
       }
     } else if (driver[pin] >= 0) {
       // follow the driver on a net sink, wire kept as extracted
@@ -1388,11 +1400,18 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
       const double* sourceSlew = slewAt(source);
       double added = design.pins[pin].net >= 0 ? addedWireDelay(design.pins[pin].net) : 0.0;
       bool merged = design.pins[pin].net >= 0 && mergedLoadOf(design.pins[pin].net) > 0.0;
+      int sourceOwner = design.pins[source].instance;
+      bool editedSource = merged || (sourceOwner >= 0 && resized(sourceOwner));
+
       for (size_t slot = 0; slot < 4; ++slot) {
         double base = baseArrival[pin * 4 + slot];
         double baseSource = baseArrival[source * 4 + slot];
-        if (present(base) && present(baseSource) && present(sourceArrival[slot]))
-          newArrival[slot] = base + sourceArrival[slot] - baseSource + (slot < 2 ? added : 0.0);
+        if (!present(base) || !present(baseSource) || !present(sourceArrival[slot]))
+          continue;
+        double wire = base - baseSource;
+        if (slot < 2 && editedSource)
+          wire = slowerWire(wire, source, sourceSlew, slot);
+        newArrival[slot] = sourceArrival[slot] + wire + (slot < 2 ? added : 0.0);
       }
 
       // On a merged net the ramp degrades by ln 9 times the added RC delay, the 10 to 90% time
