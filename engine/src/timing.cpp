@@ -1272,7 +1272,7 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
             wire = slowerWire(wire, static_cast<size_t>(merged), mergedSlew, slot);
           newArrival[slot] = inputArrival[slot] + wire;
           if (slot >= 2 && mergedArrival && present(mergedArrival[slot]))
-            newArrival[slot] = std::min(newArrival[slot], mergedArrival[slot]);
+            newArrival[slot] = mergedArrival[slot];
         }
         for (size_t transition : {0, 1}) {
           double base = baseSlew[pin * 2 + transition];
@@ -1403,6 +1403,7 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
       int sourceOwner = design.pins[source].instance;
       bool editedSource = merged || (sourceOwner >= 0 && resized(sourceOwner));
 
+      // The merged net may be routed on any layer, so hold takes no wire to any of its sinks.
       for (size_t slot = 0; slot < 4; ++slot) {
         double base = baseArrival[pin * 4 + slot];
         double baseSource = baseArrival[source * 4 + slot];
@@ -1411,6 +1412,8 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         double wire = base - baseSource;
         if (slot < 2 && editedSource)
           wire = slowerWire(wire, source, sourceSlew, slot);
+        if (slot >= 2 && merged)
+          wire = 0.0;
         newArrival[slot] = sourceArrival[slot] + wire + (slot < 2 ? added : 0.0);
       }
 
