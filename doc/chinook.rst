@@ -427,7 +427,9 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 
-**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup and hold target it reaches, and with the structural margins on slew and capacitance. A removal or downsize may not reach a setup or hold endpoint whose slack in the export that the engine reads (the start, for the plan) lies below its target plus the structural and reroute guards, even where the engine predicts a gain there. The target is the endpoint's start slack where it fails at the start and 0 where it passes, so no structural edit reaches an endpoint that fails at the start. An endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss on an endpoint that had no room to lose. A pin reached by a swap keeps the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals both apply the structural rule. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
+**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup and hold target it reaches, and with the structural margins on slew and capacitance. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
+
+A removal or downsize may not reach a setup or hold endpoint that passes at the start with less slack than the structural and reroute guards together, even where the engine predicts a gain there. The slack is the one in the export that the engine reads (the start, for the plan), and an endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss that makes the endpoint fail. An endpoint that fails at the start may still be reached. It loses nothing, and a predicted gain there must leave it at least both guards above its start slack, because the setup bar holds a failing endpoint through its scene's WNS and TNS, and the endpoints near the WNS are kept out of reach by step 3 of "The run". Swaps keep the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals apply the same structural rules.
 
 On the full vector unit these figures were set on the batch of run 4 (132 removals and 223 downsizes), which is therefore their calibration data. A later full-size run is their independent check. The engine of bf98fb2 predicted the batch from run 4's start export, and the prediction was compared with OpenSTA's export of the routed and extracted batch::
 

@@ -24,7 +24,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - R2
      - An endpoint at +1.2 ps with a 2 ps guard counts as missing its target before any edit. It is mended at a cost in leakage and blocks its cone in every round.
      - high
-     - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget. A removal or downsize reaches no endpoint that starts below its target plus the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets").
+     - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget. A removal or downsize reaches no endpoint that passes at the start by less than the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets").
      - ``engine_guard_not_target``
      - swaps pass from bc1ab3c; from 6840558 the plan removes a buffer on the +1.2 ps path and the test is a listed miss; the rule for structural edits is fixed in text, not yet in the engine
    * - R3

@@ -1548,6 +1548,31 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
             block(BlockKind::Slew, pinValue, limit * factor - newSlew[transition]);
         }
       }
+      // Keep a structural edit off a passing endpoint that starts within the guards, even for a
+      // predicted gain, because a removal's predicted gain lies within the engine's structural error.
+      if (guard.enabled && guard.structural && endpointViews[pin]) {
+        for (int view : {Late, Early}) {
+          char bit = view == Late ? 1 : 2;
+          bool inView = view == Late ? judgeSetup : judgeHold;
+          if (!inView || !(endpointViews[pin] & bit) || (failingCheck[pin] & bit))
+            continue;
+          double start = infinity, before = infinity, after = infinity;
+          for (size_t transition : {0, 1}) {
+            size_t slot = static_cast<size_t>(view * 2) + transition;
+            double goal = target[pin * 4 + slot];
+            if (!present(goal) || !present(newArrival[slot]) || !present(baseArrival[pin * 4 + slot]))
+              continue;
+            double sign = view == Late ? 1.0 : -1.0;
+            start = std::min(start, sign * (goal - baseArrival[pin * 4 + slot]));
+            before = std::min(before, sign * (goal + shift[pin * 4 + slot] - arrival[pin * 4 + slot]));
+            after = std::min(after, sign * (goal + newShift[slot] - newArrival[slot]));
+          }
+          double limit = view == Late ? guard.setup : guard.hold;
+          if (std::isfinite(start) && start < limit && std::abs(after - before) > tiny)
+            block(view == Late ? BlockKind::Setup : BlockKind::Hold, pinValue, start - limit);
+        }
+      }
+
       double capacity = limitFor(pinValue, owner >= 0 ? masterOf(owner) : -1, true);
       if (guard.enabled && present(capacity) && present(scratch.load[pin]) &&
           scratch.load[pin] > load[pin] + tiny && scratch.load[pin] > capacity * strictCapFactor) {
