@@ -1,8 +1,11 @@
 # Structural edit bounds
 
+import math
+
 from asap7 import DERATE_EARLY, DERATE_LATE, LN9, UNCERTAINTY_HOLD, UNCERTAINTY_SETUP
 
 EDGES = ("rise", "fall")
+LN2 = math.log(2.0)
 
 
 def other(edge):
@@ -42,6 +45,11 @@ class Nets:
         driver = self.circuit.nets[net]["driver"]
         slew = self.timing.slew
         return {edge: max(0.0, slew[sink][edge] - slew[driver][edge]) for edge in EDGES}
+
+
+def slower_wire(wire, edited):
+    """Exported wire delays of one sink, divided by ln 2 for each transition whose driver slew rose."""
+    return {edge: wire[edge] / LN2 if edited[edge]["slower"] and wire[edge] > 0 else wire[edge] for edge in EDGES}
 
 
 def driver_arcs(timing, pin):
@@ -90,11 +98,16 @@ def edited_driver(timing, pin, master, load, shifts=None, follow_slew=False, rat
             table_old.append(arc["tables"][out + "_transition"](slew_in, exported_load))
             table_new.append(new_arc["tables"][out + "_transition"](new_slew_in, load))
         exported_slew = timing.slew[pin][out]
-        ratio = max([exported_slew / max(table_old)] + (ratios or {}).get(out, []))
-        slew = max(table_new) * max(1.0, ratio)
+        own = exported_slew / max(table_old)
+        ratio = max([own] + (ratios or {}).get(out, []))
+        ratio_slew = max(table_new) * max(1.0, ratio)
+        increase = max(table_new) - max(table_old)
+        swap_slew = exported_slew + increase * (min(4.0, max(1.0, own * own)) if increase > 0 else 1.0)
+        slew = max(ratio_slew, swap_slew)
         worst = max(delays, key=lambda item: item["arrival_in"] + item["delay"])
         result[out] = {"delay": worst["delay"], "moved": worst["moved"], "table": worst["table"],
-                       "old_table_slew": max(table_old),
+                       "old_table_slew": max(table_old), "ratio_slew": ratio_slew, "swap_slew": swap_slew,
+                       "exported_slew": exported_slew, "slower": slew > exported_slew,
                        "exported": worst["exported"], "slew": slew, "ratio": ratio,
                        "table_slew": max(table_new), "arrival": worst["arrival_in"] + worst["delay"],
                        "old_arrival": timing.arrival[pin][out + "_late"]}
@@ -166,15 +179,15 @@ def removal(timing, buffers, derate_added=True, typical=None):
     for sink in circuit.nets[net_a]["sinks"]:
         if sink.split("/")[0] in buffers:
             continue
-        wire = nets.wire(net_a, sink)
+        wire = slower_wire(nets.wire(net_a, sink), edited)
         sinks[sink] = {"side": "a", "wire": {edge: wire[edge] + late_added for edge in EDGES},
                        "degradation": nets.degradation(net_a, sink)}
     for buffer in buffers:
-        to_buffer = nets.wire(net_a, f"{buffer}/A")
+        to_buffer = slower_wire(nets.wire(net_a, f"{buffer}/A"), edited)
         through = nets.degradation(net_a, f"{buffer}/A")
         net_b = nets.driven(f"{buffer}/Y")
         for sink in circuit.nets[net_b]["sinks"]:
-            wire = nets.wire(net_b, sink)
+            wire = slower_wire(nets.wire(net_b, sink), edited)
             degradation = nets.degradation(net_b, sink)
             sinks[sink] = {"side": "b", "buffer": buffer,
                            "wire": {edge: to_buffer[edge] + late_added + wire[edge] for edge in EDGES},
@@ -240,7 +253,7 @@ def downsize(timing, instance, master_name, library_cells, follow_slew=False):
     sinks = {}
     for sink in timing.circuit.nets[net]["sinks"]:
         degradation = nets.degradation(net, sink)
-        wire = nets.wire(net, sink)
+        wire = slower_wire(nets.wire(net, sink), edited)
         sinks[sink] = {"slew": {edge: edited[edge]["slew"] + degradation[edge] for edge in EDGES},
                        "arrival": {edge: edited[edge]["arrival"] + wire[edge] for edge in EDGES},
                        "old_arrival": {edge: timing.arrival[sink][edge + "_late"] for edge in EDGES},
