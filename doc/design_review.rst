@@ -26,7 +26,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - high
      - Targets are judged without guards. A passing endpoint must still pass and a failing one must keep its start slack. The guard only applies when edits are chosen, and a pin already below it loses no budget. A removal or downsize reaches no endpoint that passes at the start by less than the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets").
      - ``engine_guard_not_target``
-     - swaps pass from bc1ab3c; from 6840558 the plan removes a buffer on the +1.2 ps path and the test is a listed miss; the rule for structural edits is fixed in text, not yet in the engine
+     - passes (engine test, commit 0a44dbd); from 6840558 to 0a44dbd the plan removed a buffer on the +1.2 ps path and the test was a listed miss
    * - R3
      - An endpoint at -48 ps on an all-SLVT path is moved to -48.6 ps by the reroute. Every round blames it on its own swaps and undoes all of them in the cone, and after five rounds no passing state is left.
      - high
@@ -229,14 +229,14 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Summing the direct wire of every sink overstates the hold-view load of a merged net by up to 8.5 times, which hides hold loss.
      - medium
      - The hold view carries the merged net's pins and no wire, and every sink of the merged net, the sinks of the kept input net included, takes no wire delay, since no capacitance or resistance per um bounds the new route from below.
-     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``; none yet for the sinks of the kept input net
-     - text fixed; the engine of 6840558 carries the merged pins with no wire and no wire delay on a sink of the removed buffer's output net, but keeps the exported early wire delay on the sinks of the kept input net
+     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``; no test yet for the sinks of the kept input net
+     - fixed in ad8bc93, where the sinks of the kept input net lose their exported early wire delay (12.6 ps of hold at func_SS on ``u_side/D`` of the case ``merged_slew_bound``); both tests pass
    * - S11
      - The edited driver's slew is scaled by the ratio and not its square as for a swap, and the exported wire delay understates the Elmore delay when the driver's slew grows.
      - medium
      - The late slew of an edited driver is the larger of the ratio rule and the swap rule. Where it rises above the exported slew, each exported wire delay in a sink's late arrival is divided by ln 2. Hold keeps the lower bound.
-     - None yet
-     - text fixed; the engine of 09eaa8e and later scales the slew by the ratio alone and keeps the exported wire delay
+     - ``engine_downsize_full_load`` (the ln 2 rule, which the engine of 2f6a50f fails); no case yet where the swap rule gives more than the ratio rule
+     - built in fa530be; not run on a block
    * - S12
      - A buffer kept because the check, a mend attempt or a whole-batch drop took its removal out has no path or rule in the pinning report.
      - low

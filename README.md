@@ -86,6 +86,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | CI time | `make test` took 3,509 s (79 tests) on f6f8554 with the reduced stock run cached and both null ECOs measured (the end-to-end run's and the check test's, about 700 s each), beside a full-size stock flow and other block runs on this machine. The longest chains are the end-to-end run with its reroute (about 850 s without the null ECO) and its signoff judgement (400 s), and the check test's run (about 790 s). With the null ECOs cached, as CI finds them for this commit's code, the chains come to about 21 minutes; the landing's CI records its own time. The signoff drc, lvs and equiv of the reduced result run in `make decks-reduced`, outside `make test`. `make test TEST_JOBS=6 CORES=6` took 2,377 s on c14c83c with both caches hit and 3,213 s with the null-ECO cache empty, on this machine at a load average of about 17 beside full-size flow runs; 65410ad had taken 6,014 s with the null-ECO cache empty at a load of about 35. That is above the 20-minute aim. With six cores every block test that starts scene sessions runs alone, so the time is the sum of the tests. In the run with both caches hit the end-to-end run took 895 s (656 s of it in the structural step and its detailed route), the replay 526 s (nearly all its own detailed route), the judgement 326 s, and the other 48 tests about 600 s. The run and the replay make the longest chain, 1,421 s in that run, which no test change can shorten (known issue "routing time of edits"). From c14c83c the run starts first, the judgement's OpenSTA sessions run four at a time (54 s for the twelve), one run to step 3 serves two noise-file tests, the tests that stop in the setup reader take one core, and a change to the judgement no longer invalidates the null-ECO cache. CI itself (`.ci/run`, every core of the machine) was not timed. |
 | engine tests of structural edits | Nine engine tests (`engine_merged_slew_bound` to `engine_pinning_kept_buffers`, chinook tests, section "Engine cases") hold the engine to the bounds of merged and downsized nets, the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules. They were written from the user guide alone. The engine of 65410ad fails all nine, and the engine of this commit passes all nine: a merged sink's hold check is looked up at the driver's early slew (7fe26d1), the hold view carries the merged pins with no wire, and a driver that takes over a removed buffer's loads is judged at its sinks. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. Judging at the sinks had made the plan of `engine_guard_not_target` remove a buffer on its +1.2 ps path, predicted to raise that endpoint to 16.5 ps. The plan now keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets"), and the test passes. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). The rule changes the specification of step 5 and has had no design review; it gave up 0.12 uW on each block. |
-| structural bounds, review row S11 | The edited driver's slew takes the ratio rule alone, not the larger of it and the swap's squared ratio, and a merged sink keeps its exported wire delay where the driver's slew grows, instead of that delay divided by ln 2. Not built; `engine_run4_ao21` shows the bound still 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets. `CORES=6 TEST_JOBS=6 .ci/run` passed from a fresh clone of 976d7c2 with an empty HOME in 2,482 s with both caches hit. |
+| structural bounds, review row S11 | Built in fa530be: the edited driver's slew is the larger of the ratio rule and the swap rule, and where it rises, each exported wire delay behind it is divided by ln 2 in the late view. The engine cases pass with it, but no block run has used it, so its effect on the structural batch and on the engine's error is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. `CORES=6 TEST_JOBS=6 .ci/run` passed from a fresh clone of 976d7c2 with an empty HOME in 2,482 s with both caches hit. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
