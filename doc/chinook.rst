@@ -271,9 +271,11 @@ The detailed route of step 3 covers the whole block, however small the batch. Th
 
 Where an item is left that the mend cannot clear, the structural edits in its region (as in the check before the route) are dropped, and step 3 runs again from the start database with the rest of the batch and without the first mend's swaps. The block is thus routed once from the start, so the null ECO's figures still hold for it. The items are taken from the mended state as the sessions time it. A hold, slew or capacitance bar gives every pin that it adds. A setup WNS bar gives every endpoint below the scene's WNS limit, and a setup TNS bar gives the endpoints with the largest losses against their targets, as many as account for the scene's TNS beyond its limit. Where no structural edit lies in the regions of the items, a second attempt would route the same batch again, so the whole batch is dropped at once. The run record counts the attempts, and ``work/reverted.tsv`` lists each dropped edit with the item behind it. Step 3 runs twice at most. Where the state after the second attempt still breaks a bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. Every dropped edit, whichever rule dropped it, is also written to ``work/dropped.tsv``, from which the pinning report names the rule behind each buffer kept. The reroute moves nets that no edit touched, so a bar it breaks cannot always be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps.
 
-**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block"). A round is then reviewed against the state just before it. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. Each scene's WNS and TNS are also held to the start, both when swaps are chosen and after each round. A scene that is worse after a round has the round's least valuable swaps (least leakage saved per ps of setup slack lost) undone until both figures hold. Where the reroute already left a scene worse than the start within the rerun noise, recovery may not make it any worse than it was after the mend. In a round with trades, a setup endpoint that failed at the start is held by its scene's WNS and TNS only (see "Trades"). Swaps undone in one round are excluded from the next. Recovery stops after five rounds, after a round that keeps no swap or breaks a bar, or after a round whose kept swaps saved less than 2% of the leakage that all rounds so far have saved (that round included). The saving of a round is the leakage of its swapped cells at the typical corner before the round less their leakage after the undo, as OpenSTA gives it. The block then returns to the last state that passed in all six scenes.
+**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block"). A round is then reviewed against the state just before it. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. Each scene's WNS and TNS are also held to the start, both when swaps are chosen and after each round. A scene that is worse after a round has the round's swaps undone, those that took the most slack from its losing endpoints first, until both figures hold (the scene-level undo below). Where the reroute already left a scene worse than the start within the rerun noise, recovery may not make it any worse than it was after the mend. From the first round that keeps a traded swap, a setup endpoint that failed at the start is held by its scene's WNS and TNS only, in that round and in every later one, whether the later round trades or not (see "Trades"). Swaps undone in one round are excluded from the next. Recovery stops after five rounds, after a round that keeps no swap or breaks a bar, or after a round whose kept swaps saved less than 2% of the leakage that all rounds so far have saved (that round included). The saving of a round is the leakage of its swapped cells at the typical corner before the round less their leakage after the undo, as OpenSTA gives it. The block then returns to the last state that passed in all six scenes.
 
 The 2% rule is there because a round after the first small one saves little more and takes as long as any other round. On the full vector unit (run record "Vector unit: recovery at full size", runs 5 and 6) round 3 saved 1.2% of what rounds 1 to 3 saved, and rounds 4 and 5 then took 9 minutes to save 0.12 uW of the 42.4 uW. The rule compares leakage only and never the time a round took, so a run stops after the same round however loaded the machine is.
+
+The scene-level undo runs after the undos around broken items, on the state that they leave. It takes only the round's swaps in the region of the scene's failing setup endpoints, and never a buyer (a swap of the round to a more leaky flavor). A losing endpoint is a setup endpoint of the scene whose predicted slack is below 0 and more than 0.0001 ps below its slack before the round, and its loss is the difference. For each swap, the engine predicts the state with that swap alone undone and sums, over the losing endpoints, the slack that the undo gives back to each, counting only a gain and at most that endpoint's loss. This sum in ps is the swap's ranking figure, the slack it took from the endpoints that lost it. Swaps are undone in order of figure, largest first, and swaps whose figures differ by no more than 0.0001 ps go by leakage saved, smallest first. Swaps whose figure is at most 0.0001 ps come after them, in order of leakage saved per ps of TNS won back, smallest first. Before each undo the swap is predicted again in the state at that point, and it is skipped where it wins no TNS back or would take a setup endpoint more than 0.01 ps below the scene's WNS limit (the lower of its WNS at the start and before the round). The undo stops as soon as neither the scene's WNS nor its TNS lies more than 0.01 ps below its limit. Where the WNS still misses after every swap has been tried, the same is done again with the region and the losing endpoints taken below the WNS limit instead of below 0. A register swap's figure includes the clock-side charge that its undo gives back, since that is part of the slack the undo returns.
 
 Each round ends with trades, described under "Trades" below. A trade moves up a cell that a failing endpoint pins and pays the setup TNS it costs with a faster flavor elsewhere on failing paths.
 
@@ -383,11 +385,17 @@ Trades
 A cell on the worst path into an endpoint that fails at the start has no budget, so plain recovery leaves it at its flavor. On the reduced vector unit this pinned most of the leakage. After five rounds of plain recovery 1,084 of the 1,361 SLVT cells left sat on such paths, and the run reached 15.2% by its own measure (e2e_reduced of the landing before trades, README known issues). The setup bar, however, is a scene's WNS and TNS and not each failing endpoint's own slack. A trade uses that freedom in two steps:
 
 1. A pinned cell moves up a flavor (the seller). It may slow failing endpoints. Its predicted TNS cost, taken 1.25 times to cover the engine's error, must fit in each scene's TNS above its limit, which is the lower of the scene's TNS at the start of the run and when the round began, as in the review. Every endpoint that the trade slows must stay at least the swap guard above the scene's WNS limit, taken the same way, whether the scene fails or not.
-2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Buyers are tried in order of leakage cost per ps of TNS gained, four at most for one seller, and only while a buyer's cost per ps, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Costs and gains per ps are summed over the scenes for ranking, and each scene must fit on its own.
+2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it alone when the round's trades begin. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
+
+Each scene must fit on its own, so buyers are ranked by the shortfall that each scene has left. After the seller and after each buyer, the trade so far is predicted in every scene. A scene is short by TNS where its TNS with the trade (the seller's cost taken 1.25 times, the buyers' gain 1/1.25 times) lies more than 0.001 ps below its TNS limit, and its shortfall is that difference. A scene is short by WNS where an endpoint that the trade slows lies below the WNS limit plus the swap guard. A buyer's useful gain is the sum, over the short scenes, of its gain there divided by 1.25, taken at most the shortfall in a scene that is short by TNS alone and in full in a scene short by WNS. The next buyer is the one with the least leakage cost per ps of useful gain. Ties go by cost per ps of gain summed over the scenes, then by the order of the cells in the export. A buyer with no useful gain is never taken, so a buyer that gains only in scenes that already fit is passed over while another scene is short, however cheap its gain. A buyer whose trial breaks a guard is passed over for that seller. Buying stops when every scene fits, when four buyers are taken, or when no buyer that can serve the seller has useful gain left.
 
 A trade is judged and committed as one edit, the buyers with their seller. A seller that does not fit after its fourth buyer is refused, and none of its buyers is kept. A buyer serves one trade only. Sellers go in order of leakage saved per ps of TNS cost. After the last seller, buyers whose TNS went unspent are moved back, latest first, where the move back passes the same checks. Trades always run to the last seller, so the result does not depend on the machine's load. A round whose trades run past ``--trade-seconds`` (600 s by default) fails instead. Every other rule of a swap still holds in a trade. A pin whose fanout holds an endpoint that passes at the start keeps the swap guard against that endpoint, and hold, slew and capacitance keep their guard and margins in every scene. Only failing endpoints lose their own target. Trades are cheap where a small RVT or LVT cell on a shared path buys the TNS for several large SLVT cells on its branches, as in the example of "Multiple threshold voltage assignment", section "Examples", where gates on both paths cost slack on both.
 
-Traded swaps carry the step ``roundN.trade`` in the change list. In the review of a round with trades, a setup endpoint that failed at the start and got worse undoes nothing by itself, whichever swap of the round slowed it. The round is then held by the scene's WNS and TNS, whose undo takes back the least valuable swaps first and never a buyer, because undoing a faster flavor gives back no slack. After the undos around broken items, every scene's WNS and TNS are held again, whatever caused the undo, so a buyer undone for hold, slew, capacitance or a passing endpoint takes sellers back with it. A round whose state breaks a bar ends recovery, and the block returns to the last state that passed, because the next round's limits would be taken from a failing state. Hold, slew, capacitance and passing setup endpoints are reviewed as before, and around them every swap of the round is undone, buyers included.
+Traded swaps carry the step ``roundN.trade`` in the change list. In the review of a round with trades, and of every round after one that kept a traded swap, a setup endpoint that failed at the start and got worse undoes nothing by itself, whichever swap of the round slowed it. The round is then held by the scene's WNS and TNS through the scene-level undo of step 5. That undo takes back first the swaps that took the most slack from the endpoints that lost it, so a seller whose slowdown cost the TNS goes back before plain swaps on other paths. It never takes a buyer, because undoing a faster flavor gives back no slack. After the undos around broken items, every scene's WNS and TNS are held again, whatever caused the undo, so a buyer undone for hold, slew, capacitance or a passing endpoint takes sellers back with it. A round whose state breaks a bar ends recovery, and the block returns to the last state that passed, because the next round's limits would be taken from a failing state. Hold, slew, capacitance and passing setup endpoints are reviewed as before, and around them every swap of the round is undone, buyers included.
+
+A round has kept a traded swap when at least one of its ``roundN.trade`` swaps is still in place after its review. From then on the exemption holds in every later round, whether or not that round trades, and the run gives ``chinook-engine review`` the flag ``--traded`` for those rounds. The other choice, to hold failing endpoints to their start slack again in a round without trades, can undo a round that is good for every scene. An endpoint that an earlier trade left below its start slack (at -25 ps with a start slack of -20 ps) already misses that target in the state before the round. A loss of a hundredth of a ps there, from the side load of a plain swap or the engine's rounding, would then undo every swap of the round in its region, although the scene's WNS and TNS hold. The endpoint cannot regain its start slack without undoing the trade, so the same would threaten every later round. With the exemption, whatever a later round costs such an endpoint is still taken back by the scene-level undo wherever it costs the scene's WNS or TNS.
+
+The pinning report has three kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the lower of the state's figures and, with ``--start``, the start's. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS more than 0.001 ps below its limit, the kind is ``trade_tns``. A seller that would fit in every scene keeps its setup row. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
 
 This departs from the architecture, which keeps each failing endpoint at its start slack. The bars are met either way, and without trades the leakage bar was out of reach on a block whose stock repair left most of its SLVT cells on failing paths.
 

@@ -120,9 +120,9 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - T2
      - Trades. The scene-level undo of a review takes back the least valuable swaps first, which can be plain swaps on other paths (400 LVT to RVT swaps of 437 pW each) before the trade that cost the TNS.
      - medium
-     - Partly answered: the undo only takes swaps in the fanin cones of the scene's failing endpoints. Ranking by the slack each swap took from the endpoints that lost it is not built.
+     - The scene-level undo ranks the round's swaps by the slack each took from the losing endpoints (failing and worse than before the round), each endpoint counted at most to its loss, largest first. Swaps that took nothing follow in the old order (chinook user guide, "The run", step 5).
      - None yet
-     - open
+     - specified, not built
    * - T3
      - Trades. The buyer rule bounded the price per ps, not the amount, so a BUFx12f bought for 74 nW could pay for an INVx1 seller that saves 4.6 nW.
      - medium
@@ -144,9 +144,9 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - T6
      - Trades. A cost "per ps of TNS" over six scenes was not defined. A buyer that gains in func_SS only can be taken while half_SS stays short, and the seller is then refused.
      - medium
-     - Costs and gains are summed over the scenes for ranking, and each scene must fit on its own. Ranking by each scene's remaining shortfall is not built.
+     - Buyers are chosen one at a time by leakage cost per ps of useful gain, their gain in the scenes still short, capped at each scene's shortfall. A buyer with no useful gain is never taken (chinook user guide, section "Trades").
      - Trade unit tests (one scene only)
-     - wording fixed; shortfall ranking open
+     - specified, not built
    * - T7
      - Trades. A buyer undone for hold at FF leaves its seller's TNS unpaid in func_SS, and a buyer undone for slew, capacitance or a passing endpoint was not covered by the text.
      - medium
@@ -162,15 +162,15 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
    * - T9
      - Trades. A round without trades after rounds with them holds failing endpoints to their start slack again, so an endpoint left at -25 ps with a target of -20 ps undoes that round's swaps around it.
      - medium
-     - Every round runs the trade step, so a round without trades has no seller that fit. The exemption is not extended to such rounds.
+     - From the first round that keeps a traded swap, the exemption holds in every later round, with or without trades. Holding the endpoint to its start slack again would undo a good round for any loss at an endpoint that the earlier trade already left below that slack (chinook user guide, section "Trades").
      - None yet
-     - open
+     - specified, not built
    * - T10
      - Trades. The pinning report gives a seller refused for TNS the target of its endpoint, and has no kind for a buyer.
      - medium
-     - Not fixed. The report still names the path and target that the per-endpoint rule would set.
+     - Kinds trade_wns and trade_tns for a cell refused as a seller, judged alone in the reported state, and trade_buyer for a cell a trade moved faster, with the columns each fills (chinook user guide, section "Trades"; "Data formats", section "Pinning report").
      - None yet
-     - open
+     - specified, not built
    * - S1
      - A downsize reverted after the route needs an upsize at its origin, which the change list forbids, and the freed sites are held by fill.
      - high

@@ -178,7 +178,22 @@ Pinning report
     #chinook pinning 1 report time=ps cap=fF length=um power=pW res=ohm
     instance	master	flavor	kind	scene	startpoint	endpoint	slack	target	rule
 
-``kind`` is ``setup``, ``hold``, ``slew``, ``cap`` (a path or limit pinned it), or ``rule`` (a class or a rule of the structural plan excluded it, named in ``rule``). The rules of the structural plan are ``shared_net``, ``worst_cone`` and ``locked`` (user guide, "Structural edits"). For a path, ``slack`` is the endpoint's slack in that scene and ``target`` the slack it had to keep; for a limit, ``endpoint`` is the limit pin and ``slack`` its margin. A buffer whose removal was dropped has the kind ``rule``, the rule of its dropped edit, and the scene, item pin, slack and target of that edit in ``scene``, ``endpoint``, ``slack`` and ``target``.
+``kind`` is ``setup``, ``hold``, ``slew``, ``cap`` (a path or limit pinned it), ``trade_wns``, ``trade_tns``, ``trade_buyer`` (a trade kept it, user guide, "Trades"), or ``rule`` (a class or a rule of the structural plan excluded it, named in ``rule``). The rules of the structural plan are ``shared_net``, ``worst_cone`` and ``locked`` (user guide, "Structural edits"). For a path, ``slack`` is the endpoint's slack in that scene and ``target`` the slack it had to keep; for a limit, ``endpoint`` is the limit pin and ``slack`` its margin. A buffer whose removal was dropped has the kind ``rule``, the rule of its dropped edit, and the scene, item pin, slack and target of that edit in ``scene``, ``endpoint``, ``slack`` and ``target``.
+
+The trade kinds fill the columns as below. A column not named is ``-``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Kind
+     - Columns
+   * - ``trade_wns``
+     - A cell refused as a seller for WNS. ``scene`` is the scene in which the endpoint that it slows lies furthest below the WNS limit plus the swap guard (the first in the export's order of scenes on a tie), ``endpoint`` that endpoint and ``startpoint`` the start of the path through the cell's output to it. ``slack`` is the endpoint's predicted slack with the swap, and ``target`` the scene's WNS limit plus the swap guard.
+   * - ``trade_tns``
+     - A cell refused as a seller for TNS. ``scene`` is the scene whose TNS falls furthest below its limit, ``slack`` that scene's predicted TNS with the seller's cost taken 1.25 times, and ``target`` the scene's TNS limit.
+   * - ``trade_buyer``
+     - A cell moved to a faster flavor by a trade. ``rule`` is the step of its traded swap (``round2.trade``). ``scene``, ``startpoint``, ``endpoint``, ``slack`` and ``target`` name the setup path with the least budget through the cell's outputs in any scene, as for a ``setup`` row.
 
 Run record
 ----------
