@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <map>
 #include <set>
+#include <unordered_map>
 
 namespace chinook {
 
@@ -153,60 +154,108 @@ int runReview(const Options& options) {
                      beforeReference[sceneIndex], Noise{}))
       continue;
 
-    // Rank the remaining swaps by leakage given up per ps of the scene's TNS won back. An undo is
-    // taken only while it still wins TNS back and takes no endpoint below the WNS limit, because a
-    // faster cell loads its driver more and can slow a side path.
+    // Rank the swaps by the slack each took from the endpoints that lost it in the round, so the
+    // swap that cost the TNS goes back before plain swaps on other paths. An undo is taken only
+    // while it still wins TNS back and takes no endpoint below the WNS limit, because a faster
+    // cell loads its driver more and can slow a side path.
     const SceneReference& startFigures = startReference[sceneIndex];
     const SceneReference& beforeFigures = beforeReference[sceneIndex];
     double wnsLimit = std::min(startFigures.wns, beforeFigures.wns);
     Guard none;
     none.enabled = false;
     none.stopAtFailure = false;
-    auto undoOrder = [&](const std::vector<int>& endpoints, bool byTns) {
+    auto slackByPin = [&]() {
+      std::unordered_map<int, double> late;
+      for (size_t index = 0; index < timing.data.endpoints.size(); ++index) {
+        const auto& endpoint = timing.data.endpoints[index];
+        if (!isLateCheck(endpoint.check))
+          continue;
+        double slack = timing.endpointSlack(static_cast<int>(index));
+        auto [entry, inserted] = late.emplace(endpoint.pin, slack);
+        if (!inserted)
+          entry->second = std::min(entry->second, slack);
+      }
+      return late;
+    };
+    auto undoOrder = [&](double below) {
+      std::vector<int> failing;
+      std::unordered_map<int, double> loss;
+      for (const auto& [pin, slack] : slackByPin()) {
+        if (slack >= below)
+          continue;
+        failing.push_back(pin);
+        auto previous = beforeFigures.late.find(after.pins[static_cast<size_t>(pin)].name);
+        if (previous != beforeFigures.late.end() && slack < previous->second - tolerance)
+          loss[pin] = previous->second - slack;
+      }
+      std::sort(failing.begin(), failing.end());
+
+      // buyers give back no slack when undone
       std::vector<size_t> candidates;
-      for (int instance : regionInstances(after, timing, endpoints)) {
+      for (int instance : regionInstances(after, timing, failing)) {
         auto found = swapOf.find(instance);
-        if (found != swapOf.end() && !swaps[found->second].undone)
+        if (found == swapOf.end())
+          continue;
+        const RoundSwap& swap = swaps[found->second];
+        if (!swap.undone && model.leakageOf(swap.newMaster) <= model.leakageOf(swap.oldMaster))
           candidates.push_back(found->second);
       }
-      std::vector<double> ratio(candidates.size(), 0.0);
-      std::vector<char> gives(candidates.size(), 0);
+      std::sort(candidates.begin(), candidates.end());
+
+      std::vector<double> taken(candidates.size(), 0.0), won(candidates.size(), 0.0);
       parallelFor(candidates.size(), threads, [&](size_t position, int worker) {
         const RoundSwap& swap = swaps[candidates[position]];
-        TrialResult result = timing.evaluate({{swap.instance, swap.oldMaster}}, model.masters,
-                                             model.workerScratch(worker), none, 0.1);
-        double won = byTns ? result.tnsChange : result.gain;
-        if (won > tolerance) {
-          gives[position] = 1;
-          ratio[position] = (model.leakageOf(swap.oldMaster) - model.leakageOf(swap.newMaster)) / won;
+        Scratch& scratch = model.workerScratch(worker);
+        TrialResult result = timing.evaluate({{swap.instance, swap.oldMaster}}, model.masters, scratch, none, 0.1);
+        won[position] = result.tnsChange;
+        for (const auto& [pin, change] : timing.setupChanges(scratch)) {
+          auto lost = loss.find(pin);
+          if (lost != loss.end() && change > 0.0)
+            taken[position] += std::min(change, lost->second);
         }
       });
-      std::vector<std::pair<double, size_t>> ranked;
-      for (size_t position = 0; position < candidates.size(); ++position)
-        if (gives[position])
-          ranked.push_back({ratio[position], candidates[position]});
-      std::sort(ranked.begin(), ranked.end());
-      return ranked;
+
+      // largest figure first, figures within 0.0001 ps by leakage saved
+      auto saved = [&](size_t index) {
+        return model.leakageOf(swaps[index].oldMaster) - model.leakageOf(swaps[index].newMaster);
+      };
+      std::vector<std::pair<double, size_t>> figured, rest;
+      for (size_t position = 0; position < candidates.size(); ++position) {
+        if (taken[position] > tolerance)
+          figured.push_back({taken[position], candidates[position]});
+        else if (won[position] > tolerance)
+          rest.push_back({saved(candidates[position]) / won[position], candidates[position]});
+      }
+      std::stable_sort(figured.begin(), figured.end(),
+                       [](const auto& left, const auto& right) { return left.first > right.first; });
+      for (size_t first = 0; first < figured.size();) {
+        size_t last = first + 1;
+        while (last < figured.size() && figured[first].first - figured[last].first <= tolerance)
+          ++last;
+        std::stable_sort(figured.begin() + static_cast<long>(first), figured.begin() + static_cast<long>(last),
+                         [&](const auto& left, const auto& right) { return saved(left.second) < saved(right.second); });
+        first = last;
+      }
+      std::stable_sort(rest.begin(), rest.end(),
+                       [](const auto& left, const auto& right) { return left.first < right.first; });
+      std::vector<size_t> order;
+      for (const auto& entry : figured)
+        order.push_back(entry.second);
+      for (const auto& entry : rest)
+        order.push_back(entry.second);
+      return order;
     };
-    auto failingBelow = [&](double limit) {
-      std::vector<int> endpoints;
-      for (size_t index = 0; index < timing.data.endpoints.size(); ++index)
-        if (isLateCheck(timing.data.endpoints[index].check) && timing.endpointSlack(static_cast<int>(index)) < limit)
-          endpoints.push_back(timing.data.endpoints[index].pin);
-      return endpoints;
-    };
+    auto wnsMisses = [&]() { return setupFiguresOf(timing).wns < wnsLimit - totalTolerance; };
     size_t count = 0;
     for (bool byTns : {true, false}) {
-      if (!beyondLimit(setupFiguresOf(timing), startFigures, beforeFigures, Noise{}))
+      // TNS first below 0, then WNS below its limit
+      if (!beyondLimit(setupFiguresOf(timing), startFigures, beforeFigures, Noise{}) || (!byTns && !wnsMisses()))
         break;
-      // TNS first over every failing endpoint, then WNS over the endpoints below its limit
-      std::vector<int> endpoints = failingBelow(byTns ? 0.0 : wnsLimit);
-      for (const auto& [ratio, index] : undoOrder(endpoints, byTns)) {
+      for (size_t index : undoOrder(byTns ? 0.0 : wnsLimit)) {
         RoundSwap& swap = swaps[index];
         TrialResult result = timing.evaluate({{swap.instance, swap.oldMaster}}, model.masters, model.workerScratch(0),
                                              none, 0.1);
-        if ((byTns ? result.tnsChange : result.gain) <= tolerance ||
-            result.worstSlack < wnsLimit - totalTolerance)
+        if (result.tnsChange <= tolerance || result.worstSlack < wnsLimit - totalTolerance)
           continue;
         swap.undone = true;
         model.apply({{swap.instance, swap.oldMaster}});

@@ -897,6 +897,20 @@ double SceneTiming::endpointSlack(int index) const {
   return endpoint.slack + endpointMove(pin, view, &arrival[pin * 4], &shift[pin * 4]);
 }
 
+std::vector<std::pair<int, double>> SceneTiming::setupChanges(const Scratch& scratch) const {
+  std::vector<std::pair<int, double>> changes;
+  for (int pinValue : scratch.touched) {
+    size_t pin = static_cast<size_t>(pinValue);
+    if (!(endpointViews[pin] & 1))
+      continue;
+    double before = endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
+    double after = endpointMove(pin, Late, &scratch.arrival[pin * 4], &scratch.shift[pin * 4]);
+    if (after != before)
+      changes.push_back({pinValue, after - before});
+  }
+  return changes;
+}
+
 double SceneTiming::limitValue(int index) const {
   const auto& limit = data.limits[static_cast<size_t>(index)];
   size_t pin = static_cast<size_t>(limit.pin);

@@ -6,6 +6,7 @@
 
 #include <cstdint>
 #include <queue>
+#include <utility>
 #include <vector>
 
 namespace chinook {
@@ -107,6 +108,8 @@ public:
 
   // predicted figures in the current state
   double endpointSlack(int endpoint) const;
+  // Setup slack change of each endpoint pin that the last trial on this scratch reached
+  std::vector<std::pair<int, double>> setupChanges(const Scratch& scratch) const;
   double limitValue(int limit) const;
   double limitSlack(int limit) const;
   double arrivalOf(int pin, int index) const { return arrival[static_cast<size_t>(pin) * 4 + static_cast<size_t>(index)]; }
