@@ -68,7 +68,10 @@ int runReview(const Options& options) {
     swaps.push_back(swap);
   }
 
-  bool roundTrades = std::any_of(swaps.begin(), swaps.end(), [](const RoundSwap& swap) { return swap.traded; });
+  // Once a round has kept a trade, an endpoint it left below its start slack misses that target
+  // in every later state, so failing endpoints answer to the scene figures from then on.
+  bool roundTrades = options.has("traded") ||
+                     std::any_of(swaps.begin(), swaps.end(), [](const RoundSwap& swap) { return swap.traded; });
 
   Model model(after, &start, threads);
 

@@ -745,6 +745,7 @@ proc chinook::run_setup {setup out} {
     set exclude_file [file join $work exclude.txt]
     set design_session [design_scene $setup]
     set recovered 0.0
+    set traded 0
     for {set round 1} {$round <= 5} {incr round} {
         step_begin round$round
         set batch [file join $work round$round.tsv]
@@ -776,14 +777,27 @@ proc chinook::run_setup {setup out} {
         set after [file join $work export round$round]
         set checks_folder [file join $work round$round]
         lassign [export_state $setup $after round$round $checks_folder] state_figures state_checks
+        # An endpoint that an earlier round's trade left below its start slack answers to its scene's
+        # WNS and TNS in every later round as well.
         set undo [file join $work undo$round.tsv]
-        engine $log review --start $start_export --before $current_export --after $after \
-            --changes $batch --out $undo --threads [dict get $setup threads]
+        set review [list review --start $start_export --before $current_export --after $after \
+            --changes $batch --out $undo --threads [dict get $setup threads]]
+        if {$traded} {
+            lappend review --traded
+        }
+        engine $log {*}$review
         set undo_rows [edit::read_changes $undo]
         apply_swaps $undo_rows
         lappend changes {*}$undo_rows
+        set undone {}
         foreach row $undo_rows {
             lappend excluded [lindex $row 2]
+            lappend undone [lindex $row 2]
+        }
+        foreach row $rows {
+            if {[lindex $row 0] eq "round$round.trade" && [lindex $row 2] ni $undone} {
+                set traded 1
+            }
         }
 
         # Keep the round's own export for error measurement and export the state after the undo beside it.
