@@ -63,10 +63,16 @@ void Model::commit(const std::vector<Edit>& edits) {
     masters[static_cast<size_t>(edit.instance)] = edit.master;
 }
 
-TrialResult Model::screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch) const {
+TrialResult Model::screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch,
+                          std::vector<TrialResult>* perScene) const {
   TrialResult combined;
-  for (const auto& scene : scenes) {
-    combined.merge(scene->evaluate(edits, masters, scratch, guard, 0.1));
+  if (perScene)
+    perScene->assign(scenes.size(), TrialResult());
+  for (size_t index = 0; index < scenes.size(); ++index) {
+    TrialResult result = scenes[index]->evaluate(edits, masters, scratch, guard, 0.1);
+    if (perScene)
+      (*perScene)[index] = result;
+    combined.merge(result);
     if (!combined.ok && guard.stopAtFailure)
       break;
   }

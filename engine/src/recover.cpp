@@ -21,6 +21,7 @@ struct Candidate {
   double score = 0.0;
   bool ok = false;
   BlockKind kind = BlockKind::None;
+  std::vector<double> gains; // setup TNS gained in each scene, for buyers
 };
 
 // A traded swap pays this much more setup TNS than predicted, to cover the engine's error
@@ -68,7 +69,7 @@ int runRecover(const Options& options) {
     double saved = info.leakage - design.masters[static_cast<size_t>(target)].leakage;
     if (saved <= 0.0)
       continue;
-    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false});
+    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false, BlockKind::None, {}});
   }
   std::printf("recover: %zu candidates\n", candidates.size());
 
@@ -173,7 +174,7 @@ int runRecover(const Options& options) {
         for (const auto& scene : model.scenes)
           failing = failing || scene->setupBudget(pin) < guard.setup;
     if (cost > 0.0 && failing)
-      buyers.push_back({static_cast<int>(index), faster, cost, 0.0, false});
+      buyers.push_back({static_cast<int>(index), faster, cost, 0.0, false, BlockKind::None, {}});
   }
   parallelFor(sellers.size(), threads, [&](size_t index, int worker) {
     Candidate& seller = sellers[index];
@@ -183,9 +184,12 @@ int runRecover(const Options& options) {
   });
   parallelFor(buyers.size(), threads, [&](size_t index, int worker) {
     Candidate& buyer = buyers[index];
-    TrialResult result = model.screen({{buyer.instance, buyer.master}}, tradeGuard, model.workerScratch(worker));
+    std::vector<TrialResult> perScene;
+    TrialResult result = model.screen({{buyer.instance, buyer.master}}, tradeGuard, model.workerScratch(worker), &perScene);
     buyer.ok = result.ok && result.tnsChange > 0.0;
     buyer.score = buyer.ok ? buyer.saved / result.tnsChange : infinity;
+    for (const auto& scene : perScene)
+      buyer.gains.push_back(std::max(0.0, scene.tnsChange));
   });
   sellers.erase(std::remove_if(sellers.begin(), sellers.end(), [](const Candidate& entry) { return !entry.ok; }), sellers.end());
   buyers.erase(std::remove_if(buyers.begin(), buyers.end(), [](const Candidate& entry) { return !entry.ok; }), buyers.end());
@@ -220,35 +224,66 @@ int runRecover(const Options& options) {
 
     // Count the seller's TNS cost 1.25 times and the buyers' gain 1/1.25 times, and keep every
     // endpoint that the trade slows the swap guard above the scene's WNS limit.
+    auto shortfall = [&](const std::vector<TrialResult>& results, size_t scene) {
+      double cost = std::min(0.0, alone[scene].tnsChange);
+      double gain = results[scene].tnsChange - alone[scene].tnsChange;
+      double change = tradeSafety * cost + (gain > 0.0 ? gain / tradeSafety : gain);
+      return tnsLimit[scene] - (tns[scene] + change);
+    };
+    auto belowWns = [&](const std::vector<TrialResult>& results, size_t scene) {
+      return results[scene].worstSlack < wnsLimit[scene] + guard.setup;
+    };
     auto fits = [&](const std::vector<TrialResult>& results) {
-      for (size_t scene = 0; scene < results.size(); ++scene) {
-        double cost = std::min(0.0, alone[scene].tnsChange);
-        double gain = results[scene].tnsChange - alone[scene].tnsChange;
-        double change = tradeSafety * cost + (gain > 0.0 ? gain / tradeSafety : gain);
-        if (tns[scene] + change < tnsLimit[scene] - sceneTolerance ||
-            results[scene].worstSlack < wnsLimit[scene] + guard.setup)
+      for (size_t scene = 0; scene < results.size(); ++scene)
+        if (shortfall(results, scene) > sceneTolerance || belowWns(results, scene))
           return false;
-      }
       return true;
     };
 
-    // buy the cheapest setup TNS that is still worth the seller's leakage
-    std::vector<size_t> group;
+    // Buy for the scenes still short, each buyer's gain counted up to a scene's shortfall, so a
+    // buyer that gains only where the trade already fits is never taken.
+    size_t eligible = 0;
+    while (eligible < buyers.size() && buyers[eligible].score * tradeSafety < price)
+      ++eligible;
+    std::vector<size_t> group, tried;
     std::vector<Edit> edits = {sellerEdit};
+    std::vector<TrialResult> current = alone;
     bool fit = fits(alone);
-    for (size_t index = 0; !fit && index < buyers.size() && group.size() < static_cast<size_t>(tradePurchases); ++index) {
-      const Candidate& buyer = buyers[index];
-      if (buyer.score * tradeSafety >= price)
+    while (!fit && group.size() < static_cast<size_t>(tradePurchases)) {
+      std::vector<double> room(current.size(), 0.0);
+      for (size_t scene = 0; scene < current.size(); ++scene) {
+        double missing = shortfall(current, scene);
+        if (belowWns(current, scene))
+          room[scene] = infinity;
+        else if (missing > sceneTolerance)
+          room[scene] = missing;
+      }
+      size_t best = buyers.size();
+      double bestPrice = infinity;
+      for (size_t index = 0; index < eligible; ++index) {
+        const Candidate& buyer = buyers[index];
+        if (usedBuyer[index] || !unchanged(buyer.instance) || buyer.instance == seller.instance ||
+            std::find(tried.begin(), tried.end(), index) != tried.end())
+          continue;
+        double useful = 0.0;
+        for (size_t scene = 0; scene < room.size() && scene < buyer.gains.size(); ++scene)
+          useful += std::min(buyer.gains[scene] / tradeSafety, room[scene]);
+        if (useful > 0.0 && buyer.saved / useful < bestPrice) {
+          bestPrice = buyer.saved / useful;
+          best = index;
+        }
+      }
+      if (best == buyers.size())
         break;
-      if (usedBuyer[index] || !unchanged(buyer.instance) || buyer.instance == seller.instance)
-        continue;
+      tried.push_back(best);
       std::vector<Edit> trial = edits;
-      trial.insert(trial.end() - 1, {buyer.instance, buyer.master});
+      trial.insert(trial.end() - 1, {buyers[best].instance, buyers[best].master});
       std::vector<TrialResult> results;
       if (!model.evaluate(trial, tradeGuard, &results).ok)
         continue;
-      group.push_back(index);
+      group.push_back(best);
       edits = trial;
+      current = results;
       fit = fits(results);
     }
     double cost = 0.0;

@@ -44,7 +44,8 @@ public:
                        std::vector<TrialResult>* perScene = nullptr, double threshold = 0.1);
   void commit(const std::vector<Edit>& edits);
   // One scene after another on the caller's own overlay, for parallel screening
-  TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch) const;
+  TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch,
+                     std::vector<TrialResult>* perScene = nullptr) const;
   // Apply edits without any guard
   void apply(const std::vector<Edit>& edits, double threshold = 0.02);
   // Charge register swaps that the export already holds on their leaves, so an undo gives the charge back
