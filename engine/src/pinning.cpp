@@ -133,8 +133,8 @@ Row describeLimit(const Model& model, size_t sceneIndex, int pin, BlockKind kind
   return row;
 }
 
-// The scene and output pin with the least budget on an instance
-Row tightestPath(const Model& model, int instance) {
+// The scene and output pin with the least budget on an instance, in the setup view alone where asked
+Row tightestPath(const Model& model, int instance, bool setupOnly = false) {
   const Design& design = model.design;
   double best = infinity;
   size_t bestScene = 0;
@@ -145,6 +145,8 @@ Row tightestPath(const Model& model, int instance) {
       if (!design.pins[static_cast<size_t>(pin)].output)
         continue;
       for (int view : {Late, Early}) {
+        if (setupOnly && view != Late)
+          continue;
         double budget = budgetOf(*model.scenes[sceneIndex], pin, view);
         if (budget < best) {
           best = budget;
@@ -191,15 +193,98 @@ Row blockOf(Model& model, int instance, int master, const Guard& guard, int work
   return Row();
 }
 
+// Scene limits that a seller of the reported state is judged against
+struct SellerLimits {
+  std::vector<double> tns, tnsLimit, wnsLimit;
+};
+
+constexpr double tradeSafety = 1.25;
+constexpr double sceneTolerance = 1e-3;
+
+// A cell whose swap up is blocked only by failing endpoints, tried as a seller alone: a row of kind
+// trade_wns or trade_tns, the block under the trade rules, or a row of kind rule where it would fit
+Row sellerOf(Model& model, int instance, int master, const Guard& guard, const SellerLimits& limits, int worker) {
+  const Design& design = model.design;
+  Row blocked = blockOf(model, instance, master, guard, worker);
+  if (blocked.kind != "rule")
+    return blocked;
+
+  std::vector<TrialResult> results(model.scenes.size());
+  for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex)
+    results[sceneIndex] = model.scenes[sceneIndex]->evaluate({{instance, master}}, model.masters,
+                                                             model.workerScratch(worker), guard, 0.1);
+  int output = -1;
+  for (int pin : design.instances[static_cast<size_t>(instance)].pins)
+    if (design.pins[static_cast<size_t>(pin)].output && output < 0)
+      output = pin;
+
+  // an endpoint slowed below the WNS limit plus the guard comes first
+  size_t worstScene = results.size();
+  double worstMargin = 0.0;
+  for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
+    const TrialResult& result = results[sceneIndex];
+    double margin = result.worstSlack - (limits.wnsLimit[sceneIndex] + guard.setup);
+    if (result.worstPin >= 0 && margin < worstMargin) {
+      worstMargin = margin;
+      worstScene = sceneIndex;
+    }
+  }
+  if (worstScene < results.size()) {
+    const TrialResult& result = results[worstScene];
+    Row row = describePath(model, worstScene, result.worstPin, Late, output);
+    row.kind = "trade_wns";
+    row.endpoint = design.pins[static_cast<size_t>(result.worstPin)].name;
+    row.slack = formatNumber(result.worstSlack);
+    row.target = formatNumber(limits.wnsLimit[worstScene] + guard.setup);
+    return row;
+  }
+
+  // then the scene whose TNS falls furthest below its limit
+  worstScene = results.size();
+  double worstShortfall = sceneTolerance;
+  for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
+    double after = limits.tns[sceneIndex] + tradeSafety * std::min(0.0, results[sceneIndex].tnsChange);
+    double shortfall = limits.tnsLimit[sceneIndex] - after;
+    if (shortfall > worstShortfall) {
+      worstShortfall = shortfall;
+      worstScene = sceneIndex;
+    }
+  }
+  Row row;
+  if (worstScene < results.size()) {
+    row.kind = "trade_tns";
+    row.scene = design.scenes[worstScene].name;
+    row.slack = formatNumber(limits.tns[worstScene] + tradeSafety * std::min(0.0, results[worstScene].tnsChange));
+    row.target = formatNumber(limits.tnsLimit[worstScene]);
+  }
+  return row;
+}
+
 } // namespace
 
-void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules) {
+void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules,
+                  const PinningTrades& trades) {
   const Design& design = model.design;
   int threads = model.threads;
   Guard guard = model.swapGuard();
   guard.stopAtFailure = false;
   Guard structuralGuard = model.structuralGuard();
   structuralGuard.stopAtFailure = false;
+  Guard tradeGuard = guard;
+  tradeGuard.trade = true;
+
+  // limits of a seller: the lower of the state's figures and the start's
+  SellerLimits limits;
+  for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex) {
+    SceneFigures figures = setupFiguresOf(*model.scenes[sceneIndex]);
+    limits.tns.push_back(figures.tns);
+    limits.tnsLimit.push_back(figures.tns);
+    limits.wnsLimit.push_back(figures.wns);
+    if (sceneIndex < trades.start.size()) {
+      limits.tnsLimit.back() = std::min(figures.tns, trades.start[sceneIndex].tns);
+      limits.wnsLimit.back() = std::min(figures.wns, trades.start[sceneIndex].wns);
+    }
+  }
 
   // pick the instances to report
   std::vector<int> listed;
@@ -250,12 +335,25 @@ void writePinning(Model& model, const std::string& path, const std::vector<std::
       return;
     }
 
+    // a buyer is named by its trade, whatever its swap up would meet
+    if (static_cast<size_t>(instance) < trades.buyerStep.size() && !trades.buyerStep[static_cast<size_t>(instance)].empty()) {
+      row = tightestPath(model, instance, true);
+      row.kind = "trade_buyer";
+      row.rule = trades.buyerStep[static_cast<size_t>(instance)];
+      return;
+    }
+
     int target = design.flavorNeighbor(master, +1);
     if (target < 0) {
       row.rule = "no_swap_master";
       return;
     }
     row = blockOf(model, instance, target, guard, worker);
+    if (row.kind == "setup") {
+      Row seller = sellerOf(model, instance, target, tradeGuard, limits, worker);
+      if (seller.kind != "rule")
+        row = seller;
+    }
     if (row.kind == "rule")
       row = tightestPath(model, instance);
   });
@@ -318,10 +416,28 @@ int runPinning(const Options& options) {
     if (instance >= 0)
       rules[static_cast<size_t>(instance)] = referenceRules[index];
   }
+  // buyers from the change list, and the start's figures for the sellers' limits
+  PinningTrades trades;
+  trades.buyerStep.assign(design.instances.size(), "");
+  for (const auto& change : changes) {
+    int instance = design.findInstance(change.instance);
+    if (instance < 0)
+      continue;
+    const std::string suffix = ".trade";
+    bool traded = change.edit == "swap" && change.step.size() > suffix.size() &&
+                  change.step.compare(change.step.size() - suffix.size(), suffix.size(), suffix) == 0;
+    int oldMaster = design.findMaster(change.oldMaster);
+    int newMaster = design.findMaster(change.newMaster);
+    bool faster = traded && oldMaster >= 0 && newMaster >= 0 && model.leakageOf(newMaster) > model.leakageOf(oldMaster);
+    trades.buyerStep[static_cast<size_t>(instance)] = faster ? change.step : "";
+  }
+  if (start)
+    for (const auto& scene : design.scenes)
+      trades.start.push_back(referenceOf(*start, scene.name));
   startModel.reset();
   start.reset();
 
-  writePinning(model, options.text("out"), rules);
+  writePinning(model, options.text("out"), rules, trades);
   return ExitPass;
 }
 

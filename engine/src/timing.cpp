@@ -45,7 +45,10 @@ void TrialResult::merge(const TrialResult& other) {
   holdGain = std::max(holdGain, other.holdGain);
   reached += other.reached;
   tnsChange += other.tnsChange;
-  worstSlack = std::min(worstSlack, other.worstSlack);
+  if (other.worstSlack < worstSlack) {
+    worstSlack = other.worstSlack;
+    worstPin = other.worstPin;
+  }
   if (other.margin < margin) {
     margin = other.margin;
     kind = other.kind;
@@ -1554,8 +1557,10 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         double before = base + endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
         double after = base + endpointMove(pin, Late, newArrival, newShift);
         result.tnsChange += std::min(0.0, after) - std::min(0.0, before);
-        if (after < before - tiny)
-          result.worstSlack = std::min(result.worstSlack, after);
+        if (after < before - tiny && after < result.worstSlack) {
+          result.worstSlack = after;
+          result.worstPin = pinValue;
+        }
       }
       if (!result.ok && guard.stopAtFailure)
         return result;

@@ -129,7 +129,15 @@ struct Noise {
 };
 std::unordered_map<std::string, Noise> readNoise(const std::string& path);
 
+// Trades behind the reported state: the step of each buyer's traded swap by instance (empty where
+// the cell is no buyer), and the start's figures that the sellers' limits also take
+struct PinningTrades {
+  std::vector<std::string> buyerStep;
+  std::vector<SceneReference> start;
+};
+
 // Pinning report of the model's state, with the rules that kept buffers where known
-void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules = {});
+void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules = {},
+                  const PinningTrades& trades = {});
 
 } // namespace chinook

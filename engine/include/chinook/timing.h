@@ -46,6 +46,7 @@ struct TrialResult {
   double holdGain = 0.0;        // largest hold budget gained
   double tnsChange = 0.0;        // change of the scene's setup TNS (negative when worse)
   double worstSlack = infinity; // worst setup slack among the reached endpoints
+  int worstPin = -1;            // the endpoint pin with that slack
   BlockKind kind = BlockKind::None;
   int pin = -1;                 // worst blocking pin
   double margin = infinity;     // its budget less the guard (negative when blocked)
