@@ -122,7 +122,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - The scene-level undo ranks the round's swaps by the slack each took from the losing endpoints (failing and worse than before the round), each endpoint counted at most to its loss, largest first. Swaps that took nothing follow in the old order (chinook user guide, "The run", step 5).
      - None yet
-     - specified, not built
+     - built in 8b55885; no test yet, and the engine_review_* tests of 6fe9705 still pass
    * - T3
      - Trades. The buyer rule bounded the price per ps, not the amount, so a BUFx12f bought for 74 nW could pay for an INVx1 seller that saves 4.6 nW.
      - medium
@@ -146,7 +146,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - Buyers are chosen one at a time by leakage cost per ps of useful gain, their gain in the scenes still short, capped at each scene's shortfall. A buyer with no useful gain is never taken (chinook user guide, section "Trades").
      - Trade unit tests (one scene only)
-     - specified, not built
+     - built in 2595dc9; no multi-scene test yet, and the engine_trade_* tests of 6fe9705 still pass
    * - T7
      - Trades. A buyer undone for hold at FF leaves its seller's TNS unpaid in func_SS, and a buyer undone for slew, capacitance or a passing endpoint was not covered by the text.
      - medium
@@ -164,13 +164,13 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - From the first round that keeps a traded swap, the exemption holds in every later round, with or without trades. Holding the endpoint to its start slack again would undo a good round for any loss at an endpoint that the earlier trade already left below that slack (chinook user guide, section "Trades").
      - None yet
-     - specified, not built
+     - built in dc978cb (engine flag and the run loop); no test yet, and no block run has used it
    * - T10
      - Trades. The pinning report gives a seller refused for TNS the target of its endpoint, and has no kind for a buyer.
      - medium
      - Kinds trade_wns and trade_tns for a cell refused as a seller, judged alone in the reported state, and trade_buyer for a cell a trade moved faster, with the columns each fills (chinook user guide, section "Trades"; "Data formats", section "Pinning report").
      - None yet
-     - specified, not built
+     - built in 6fe9705; no test yet
    * - S1
      - A downsize reverted after the route needs an upsize at its origin, which the change list forbids, and the freed sites are held by fill.
      - high

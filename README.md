@@ -69,7 +69,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
-| trades, open review rows | The review of trades (design review table, rows T1 to T10) left T2 (the scene hold's undo can take plain swaps on other paths first), the shortfall ranking of T6, T9 (a round without trades holds failing endpoints to their start slack again) and T10 (the pinning report has no kind for a trade) open. |
+| trades, review rows T2, T6, T9 and T10 | The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5), and the engine builds them: the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). No test covers them yet. On 6fe9705 `ctest -LE block` passed 51 of 52, with only the listed miss `engine_guard_not_target` failing, and every `engine_trade_*` and `engine_review_*` test passed. No block test or reduced run has used these rules, so the run loop's `--traded` is unexercised. |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
 | reduced end-to-end leakage (`e2e_reduced`, a listed miss) | On f6f8554 (`make test`, ctest `e2e_reduced_run` and `e2e_reduced`) the end-to-end run on the reduced block cut standard-cell leakage from 29.34 to 23.88 uW by signoff's instance table (18.6%; 32.48 to 25.20 uW, 22.4%, by the tool's figure), short of 20%. Every other bar passes in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.90 ps, TNS -7050.12 to -7048.07 ps; half_SS -55.37 to -55.31 ps, TNS -6034.53 to -6033.82 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), and signoff's placement, routing and frozen checks pass. Two causes take it below the bar. The reduced setup's swap guard is 8 ps from f40c248, set by the rule from a largest optimistic engine error of 7.16 ps (known issue "reduced swap guard"), against 4 ps before. And the structural batch (6 edits, none missed by the check before the route) was dropped, because after its reroute func_SS WNS read -56.433 ps against -56.3848 ps at the start and a null-ECO noise of 0.0481 ps, through an endpoint whose region holds no edit (known issue "rerun noise"). On ef129ea the same test passed at 23.4% with the 4 ps guard and 12 structural edits kept. |
