@@ -45,7 +45,10 @@ void TrialResult::merge(const TrialResult& other) {
   holdGain = std::max(holdGain, other.holdGain);
   reached += other.reached;
   tnsChange += other.tnsChange;
-  worstSlack = std::min(worstSlack, other.worstSlack);
+  if (other.worstSlack < worstSlack) {
+    worstSlack = other.worstSlack;
+    worstPin = other.worstPin;
+  }
   if (other.margin < margin) {
     margin = other.margin;
     kind = other.kind;
@@ -897,6 +900,20 @@ double SceneTiming::endpointSlack(int index) const {
   return endpoint.slack + endpointMove(pin, view, &arrival[pin * 4], &shift[pin * 4]);
 }
 
+std::vector<std::pair<int, double>> SceneTiming::setupChanges(const Scratch& scratch) const {
+  std::vector<std::pair<int, double>> changes;
+  for (int pinValue : scratch.touched) {
+    size_t pin = static_cast<size_t>(pinValue);
+    if (!(endpointViews[pin] & 1))
+      continue;
+    double before = endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
+    double after = endpointMove(pin, Late, &scratch.arrival[pin * 4], &scratch.shift[pin * 4]);
+    if (after != before)
+      changes.push_back({pinValue, after - before});
+  }
+  return changes;
+}
+
 double SceneTiming::limitValue(int index) const {
   const auto& limit = data.limits[static_cast<size_t>(index)];
   size_t pin = static_cast<size_t>(limit.pin);
@@ -1587,8 +1604,10 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
         double before = base + endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
         double after = base + endpointMove(pin, Late, newArrival, newShift);
         result.tnsChange += std::min(0.0, after) - std::min(0.0, before);
-        if (after < before - tiny)
-          result.worstSlack = std::min(result.worstSlack, after);
+        if (after < before - tiny && after < result.worstSlack) {
+          result.worstSlack = after;
+          result.worstPin = pinValue;
+        }
       }
       if (!result.ok && guard.stopAtFailure)
         return result;

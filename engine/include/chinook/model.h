@@ -44,7 +44,8 @@ public:
                        std::vector<TrialResult>* perScene = nullptr, double threshold = 0.1);
   void commit(const std::vector<Edit>& edits);
   // One scene after another on the caller's own overlay, for parallel screening
-  TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch) const;
+  TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch,
+                     std::vector<TrialResult>* perScene = nullptr) const;
   // Apply edits without any guard
   void apply(const std::vector<Edit>& edits, double threshold = 0.02);
   // Charge register swaps that the export already holds on their leaves, so an undo gives the charge back
@@ -128,7 +129,15 @@ struct Noise {
 };
 std::unordered_map<std::string, Noise> readNoise(const std::string& path);
 
+// Trades behind the reported state: the step of each buyer's traded swap by instance (empty where
+// the cell is no buyer), and the start's figures that the sellers' limits also take
+struct PinningTrades {
+  std::vector<std::string> buyerStep;
+  std::vector<SceneReference> start;
+};
+
 // Pinning report of the model's state, with the rules that kept buffers where known
-void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules = {});
+void writePinning(Model& model, const std::string& path, const std::vector<std::string>& rules = {},
+                  const PinningTrades& trades = {});
 
 } // namespace chinook

@@ -6,6 +6,7 @@
 
 #include <cstdint>
 #include <queue>
+#include <utility>
 #include <vector>
 
 namespace chinook {
@@ -45,6 +46,7 @@ struct TrialResult {
   double holdGain = 0.0;        // largest hold budget gained
   double tnsChange = 0.0;        // change of the scene's setup TNS (negative when worse)
   double worstSlack = infinity; // worst setup slack among the reached endpoints
+  int worstPin = -1;            // the endpoint pin with that slack
   BlockKind kind = BlockKind::None;
   int pin = -1;                 // worst blocking pin
   double margin = infinity;     // its budget less the guard (negative when blocked)
@@ -107,6 +109,8 @@ public:
 
   // predicted figures in the current state
   double endpointSlack(int endpoint) const;
+  // Setup slack change of each endpoint pin that the last trial on this scratch reached
+  std::vector<std::pair<int, double>> setupChanges(const Scratch& scratch) const;
   double limitValue(int limit) const;
   double limitSlack(int limit) const;
   double arrivalOf(int pin, int index) const { return arrival[static_cast<size_t>(pin) * 4 + static_cast<size_t>(index)]; }
