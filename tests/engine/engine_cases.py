@@ -1405,6 +1405,146 @@ def pinning_kept_buffers(runner):
     check_pinning(report, buffers, kept, wanted, "pinning --changes")
 
 
+# edited drivers: swap rule, wires behind a slower driver, merged hold
+
+def edited_slew_swap_rule(runner):
+    case = runner.case("edited_slew_swap_rule")
+    rows = read_expect(case)
+    bars = {row["pin"]: float(row["value"]) for row in rows if row["item"] == "bar"}
+    ratio, swap = figures_of(rows, "ratio_rule"), figures_of(rows, "swap_rule")
+    refused = [row["value"] for row in rows if row["item"] == "refused"]
+    target = [row["value"] for row in rows if row["item"] == "predicted"]
+    if not refused or len(target) != 1 or set(bars) != {"u_drv_down", "u_drv_merge"}:
+        raise Failure("expect.tsv names no refused downsize, not one predicted downsize or not both bars")
+    for (scene, pin) in sorted(ratio):
+        say(f"  {pin} at SS after its edit: ratio rule {ratio[(scene, pin)]:.1f} ps, swap rule {swap[(scene, pin)]:.1f} ps,"
+            f" bar {bars[pin.split('/')[0]]:.1f} ps")
+
+    edits = structural_plan(runner, f"{case}/export")
+    masters = [row["new"] for row in edits_of(edits, "u_drv_down", ("resize",))]
+    say(f"  u_drv_down: {', '.join(masters) if masters else 'not downsized'}")
+    expect(not set(masters) & set(refused),
+           f"u_drv_down takes no downsize whose sinks break the bar under the swap rule ({', '.join(refused)})")
+    expect(not removed(edits, "u_buf_merge"), "u_buf_merge is kept, its sinks break twice the margin under the swap rule")
+
+    slews, _ = predicted_values(runner, f"{case}/export", f"{case}/changes.tsv")
+    check_slews(slews, bound_windows(rows), f"with u_drv_down at {target[0]} and u_buf_merge removed")
+
+
+def edited_wire_behind_slower_driver(runner):
+    case = runner.case("edited_wire_behind_slower_driver")
+    rows = read_expect(case)
+    target = one_figure(rows, "target")
+    windows = setup_windows(rows)
+    exported = figures_of(rows, "exported_wire")
+    predicted = [row["value"] for row in rows if row["item"] == "predicted"]
+    if len(predicted) != 1:
+        raise Failure("expect.tsv names not one predicted downsize")
+    for key, (spec, low, high) in sorted(windows.items()):
+        say(f"  {key[1]} at SS: setup {low:.2f} to {high:.2f} ps with the wires divided by ln 2,"
+            f" {exported[key]:.2f} ps with the exported wires; target {target:g} ps")
+
+    edits = structural_plan(runner, f"{case}/export")
+    expect(not removed(edits, "u_buf_wire"), "u_buf_wire is kept, u_setup_wire/D misses its target with the wires divided")
+    masters = [row["new"] for row in edits_of(edits, "u_drv_dn", ("resize",))]
+    expect(not masters, f"u_drv_dn is not downsized, u_setup_dn/D misses its target with its wire divided"
+           f" ({', '.join(masters) or 'none'})")
+
+    _, slacks = predicted_values(runner, f"{case}/export", f"{case}/changes.tsv")
+    check_setup(slacks, windows, f"with u_buf_wire removed and u_drv_dn at {predicted[0]}")
+
+
+def merged_hold_input_sinks(runner):
+    case = runner.case("merged_hold_input_sinks")
+    rows = read_expect(case)
+    target = one_figure(rows, "target")
+    windows = hold_windows(rows)
+    wired = figures_of(rows, "exported_wire")
+    for key, (spec, low, high) in sorted(windows.items()):
+        say(f"  {key[1]} at FF without u_buf: hold {low:.2f} to {high:.2f} ps with no wire delay,"
+            f" {wired[key]:.2f} ps with its exported early wire; target {target:g} ps")
+
+    edits = structural_plan(runner, f"{case}/export")
+    expect(not removed(edits, "u_buf"), "u_buf is kept, u_side/D on the kept input net misses its hold target")
+
+    _, slacks = predicted_values(runner, f"{case}/export", f"{case}/changes.tsv")
+    check_hold(slacks, windows, "with u_buf removed")
+
+
+def guard_structural_passing(runner):
+    case = runner.case("guard_structural_passing")
+    export = f"{case}/export"
+    rows = read_expect(case)
+    guards = one_figure(rows, "guards")
+    slacks = {(row["scene"], row["pin"], row["check"]): float(row["value"]) for row in rows if row["item"] == "slack"}
+    roles = [(row["item"], row["scene"], row["pin"], row["check"], row["value"]) for row in rows
+             if row["item"] in ("held", "edited")]
+    if not roles:
+        raise Failure("expect.tsv names no cell to hold or edit")
+
+    # Check each role against the rule, so the case cannot drift from it
+    for kind, scene, name, check, end in roles:
+        slack = slacks[(scene, end, check)]
+        say(f"  {name}: {end} passes {check} in {scene} by {slack:.2f} ps, guards {guards:g} ps")
+        fits = 0 <= slack < guards if kind == "held" else slack >= guards
+        if not fits:
+            raise Failure(f"{end} at {slack:.2f} ps does not fit the role {kind}")
+
+    edits = structural_plan(runner, export)
+    for kind, scene, name, check, end in roles:
+        made = edits_of(edits, name, ("remove", "resize"))
+        what = f"{name}, whose edit gains {check} at {end}"
+        if kind == "held":
+            expect(not made, f"{what} inside the guards, is neither removed nor downsized")
+        else:
+            expect(made, f"{what} beyond the guards, is removed or downsized")
+
+
+# Each charge is a table lookup and a product, so the prediction should match it to the export's rounding.
+CHARGE_TOLERANCE = 0.05
+
+
+def register_charge_once(runner):
+    case = runner.case("register_charge_once")
+    rows = read_expect(case)
+    charges = {row["scene"]: float(row["value"]) for row in rows if row["item"] == "charge"}
+    roles = {row["pin"]: row["value"] for row in rows if row["item"] == "role"}
+    wanted = {(row["scene"], row["pin"], row["check"]): float(row["value"]) for row in rows if row["item"] == "charged"}
+    slacks = {(row["scene"], row["pin"], row["check"]): float(row["value"]) for row in rows if row["item"] == "slack"}
+    if not charges or not wanted:
+        raise Failure("expect.tsv gives no charge")
+    for scene, value in sorted(charges.items()):
+        say(f"  {scene}: u_reg_w_1 and u_reg_w_2 to RVT on n_clk_w charge {value:.4f} ps once")
+
+    _, predicted = predicted_values(runner, f"{case}/export", f"{case}/changes.tsv")
+    for key, value in sorted(wanted.items()):
+        scene, pin, kind = key
+        if key not in predicted:
+            expect(False, f"predict gives a {kind} slack for {pin} in {scene}")
+            continue
+        taken = slacks[key] - predicted[key]
+        expect(abs(predicted[key] - value) <= CHARGE_TOLERANCE,
+               f"{scene} {pin} {kind} ({roles[pin]}): predicted {predicted[key]:.4f} ps, export {slacks[key]:.4f}"
+               f" less one charge {value:.4f} ps; charged {taken:.4f} ps, {taken / charges[scene]:.2f} times the bound")
+
+    # Both swaps fit when the leaf is charged once
+    export = f"{case}/export"
+    decisive = [row for row in rows if row["item"] == "decisive"][0]
+    scene, guard = decisive["scene"], float(manifest_settings(export)["guard_swap"])
+    say(f"  {decisive['pin']} {decisive['check']} at {scene}: {float(decisive['value']):.4f} ps, the {guard:g} ps guard"
+        f" plus {(float(decisive['value']) - guard) / charges[scene]:.2f} times the charge of both swaps")
+    out = runner.out("recover.tsv")
+    result = runner.run("recover", "--export", export, "--round", 1, "--out", out)
+    check(result.returncode == 0, "recover exits 0")
+    edits = runner.edits(out)
+    masters = register_masters(export)
+    for row in rows:
+        if row["item"] != "made":
+            continue
+        master = final_master(edits, row["pin"], masters[row["pin"]])
+        expect(master == row["value"], f"{row['pin']} moves from {masters[row['pin']]} to {row['value']} (ends as {master})")
+
+
 TESTS = {
     "engine_liberty_reader": liberty_reader,
     "engine_export_rejects_bad_version": lambda runner: bad_export(runner, "export_rejects_bad_version"),
@@ -1448,6 +1588,11 @@ TESTS = {
     "engine_removal_setup_and_hold": removal_setup_and_hold,
     "engine_two_buffers_one_input": two_buffers_one_input,
     "engine_pinning_kept_buffers": pinning_kept_buffers,
+    "engine_edited_slew_swap_rule": edited_slew_swap_rule,
+    "engine_edited_wire_behind_slower_driver": edited_wire_behind_slower_driver,
+    "engine_merged_hold_input_sinks": merged_hold_input_sinks,
+    "engine_guard_structural_passing": guard_structural_passing,
+    "engine_register_charge_once": register_charge_once,
     "engine_output_arc_swap": output_arc_swap,
 }
 

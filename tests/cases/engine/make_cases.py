@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asap7  # noqa: E402
 import bounds  # noqa: E402
+import edited_bounds  # noqa: E402
 from asap7 import CORNERS, FLAVORS, UNITS, Circuit, scene_name, time_all  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -2482,6 +2483,556 @@ def pinning_kept_buffers(library):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+# edited drivers under the swap rule, and the wires and hold behind them
+
+EDITED_ROOM = 8.0
+EDITED_WAVEFORM = 1.3
+
+
+def window_rows(figures, pins, item, check, scene):
+    rows = []
+    for pin in pins:
+        entry = figures[pin]
+        rows += [(item, scene, pin, check, entry["spec"]), (f"{item}_low", scene, pin, check, entry["low"]),
+                 (f"{item}_high", scene, pin, check, entry["high"])]
+    return rows
+
+
+def slack_rows(timings):
+    return [("slack", scene, item["pin"], item["check"], item["slack"])
+            for scene, timing in timings.items() for item in timing.endpoints]
+
+
+def swap_rule_downsize_path(circuit, cap):
+    """launch/QN -> u_drv_down (free RVT BUFx6f) -> a trunk net whose driver slew stands 1.3 times above its table."""
+    circuit.add("u_launch_down", "DFFHQNx1", "RVT", 0.0, 1.35)
+    circuit.add("u_drv_down", "BUFx6f", "RVT", 2.0, 1.35)
+    circuit.net("n_q_down", "u_launch_down/QN", ["u_drv_down/A", "u_launch_down/D"])
+    sinks = []
+    for index in range(3):
+        circuit.add(f"u_capture_down_{index}", "DFFHQNx1", "RVT", 40.0, 1.35 * (index + 1))
+        sinks.append(f"u_capture_down_{index}/D")
+    circuit.net("n_out_down", "u_drv_down/Y", sinks, cap=cap, res=300.0, trunk=True, waveform=EDITED_WAVEFORM)
+    return sinks
+
+
+def swap_rule_merge_path(circuit, cap):
+    """launch/QN -> u_drv_merge (untouchable RVT BUFx2) -> a short net whose driver slew stands 1.3 times above
+    its table -> u_buf_merge (RVT BUFx4) -> a trunk net to three captures."""
+    y = 8.1
+    circuit.add("u_launch_merge", "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add("u_drv_merge", "BUFx2", "RVT", 2.0, y)
+    dont_touch(circuit, "u_drv_merge")
+    circuit.add("u_buf_merge", "BUFx4", "RVT", 4.0, y)
+    circuit.net("n_q_merge", "u_launch_merge/QN", ["u_drv_merge/A", "u_launch_merge/D"])
+    circuit.net("n_a_merge", "u_drv_merge/Y", ["u_buf_merge/A"], cap=1.0, res=50.0, waveform=EDITED_WAVEFORM)
+    sinks = []
+    for index in range(3):
+        circuit.add(f"u_capture_merge_{index}", "DFFHQNx1", "RVT", 40.0, y + 1.35 * index)
+        sinks.append(f"u_capture_merge_{index}/D")
+    circuit.net("n_b_merge", "u_buf_merge/Y", sinks, cap=cap, res=300.0, trunk=True)
+    return sinks
+
+
+def rule_split(edited):
+    """Worst transition of each rule at an edited driver."""
+    return (max(item["ratio_rule"] for item in edited.values()), max(item["swap_rule"] for item in edited.values()))
+
+
+def edited_slew_swap_rule(library):
+    folder = fresh("edited_slew_swap_rule")
+    single, double = slew_bar(), slew_bar(2 * STRUCTURAL_MARGIN)
+
+    # Find the wires: the swap rule breaks the bar where the ratio rule alone keeps it
+    def build(cap_down, cap_merge):
+        circuit = Circuit("swap_rule", 1500.0)
+        circuit.degrade = True
+        down = swap_rule_downsize_path(circuit, cap_down)
+        merge = swap_rule_merge_path(circuit, cap_merge)
+        untouchable_registers(circuit)
+        return circuit, down, merge
+
+    chosen_down = chosen_merge = None
+    for tenth in range(100, 400):
+        circuit, down, merge = build(tenth / 10, tenth / 10)
+        slow = scenes_of(circuit, library)["SS"]
+        if chosen_down is None:
+            target = asap7.master_name("BUFx2", "RVT")
+            bound = edited_bounds.late_downsize(slow, "u_drv_down", target, library.cells["SS"])
+            ratio, swap = rule_split(bound["edited"])
+            lift = max(max(bound["sinks"][pin]["slew"].values()) for pin in down) - max(
+                item["slew"] for item in bound["edited"].values())
+            if swap + lift >= single + 3 * EDITED_ROOM and ratio + lift <= single - EDITED_ROOM:
+                chosen_down = tenth / 10
+        if chosen_merge is None:
+            bound = edited_bounds.late_removal(slow, ["u_buf_merge"])
+            ratio, swap = rule_split(bound["edited"])
+            lift = max(max(bound["sinks"][pin]["slew"].values()) for pin in merge) - max(
+                item["slew"] for item in bound["edited"].values())
+            if swap + lift >= double + 3 * EDITED_ROOM and ratio + lift <= double - EDITED_ROOM:
+                chosen_merge = tenth / 10
+    if chosen_down is None or chosen_merge is None:
+        raise SystemExit("make_cases: edited_slew_swap_rule has no wire that separates the two rules")
+    circuit, down, merge = build(chosen_down, chosen_merge)
+    timing = scenes_of(circuit, library)
+    slow = timing["SS"]
+    rows = [("bar", "func_SS", "u_drv_down", "slew", single), ("bar", "func_SS", "u_drv_merge", "slew", double)]
+
+    # Sort the downsizes by both rules
+    refused = []
+    for target in smaller_masters(library, circuit.instances["u_drv_down"]["master"]):
+        slews, _ = edited_bounds.downsize_figures(slow, "u_drv_down", target, library.cells["SS"])
+        bound = edited_bounds.late_downsize(slow, "u_drv_down", target, library.cells["SS"])
+        ratio, swap = rule_split(bound["edited"])
+        worst = min(slews[pin]["low"] for pin in down)
+        highest = max(slews[pin]["high"] for pin in down)
+        verdict = "refused" if worst > single + EDITED_ROOM / 2 else "allowed" if highest < single - 5 else "near"
+        print(f"  u_drv_down -> {target}: ratio rule {ratio:.1f}, swap rule {swap:.1f} ps at the driver,"
+              f" sinks {worst:.1f} to {highest:.1f} ps, {verdict}")
+        if verdict == "near":
+            raise SystemExit(f"make_cases: edited_slew_swap_rule leaves {target} near the bar")
+        rows.append((verdict, "func_SS", "u_drv_down", "resize", target))
+        if verdict == "refused":
+            refused.append(target)
+    target = asap7.master_name("BUFx2", "RVT")
+    if target not in refused:
+        raise SystemExit("make_cases: edited_slew_swap_rule does not refuse BUFx2")
+
+    # Record both rules and the bound of the chosen edits
+    slews, _ = edited_bounds.downsize_figures(slow, "u_drv_down", target, library.cells["SS"])
+    bound = edited_bounds.late_downsize(slow, "u_drv_down", target, library.cells["SS"])
+    ratio, swap = rule_split(bound["edited"])
+    rows += [("ratio_rule", "func_SS", "u_drv_down/Y", "slew", ratio), ("swap_rule", "func_SS", "u_drv_down/Y", "slew", swap),
+             ("predicted", "func_SS", "u_drv_down", "resize", target)]
+    rows += slew_rows(slews, down + ["u_drv_down/Y"])
+    merged_slews, _ = edited_bounds.removal_figures(slow, ["u_buf_merge"], timing["TT"])
+    bound = edited_bounds.late_removal(slow, ["u_buf_merge"])
+    ratio, swap = rule_split(bound["edited"])
+    rows += [("ratio_rule", "func_SS", "u_drv_merge/Y", "slew", ratio), ("swap_rule", "func_SS", "u_drv_merge/Y", "slew", swap),
+             ("kept", "-", "u_buf_merge", "remove", "sinks break twice the margin under the swap rule")]
+    rows += slew_rows(merged_slews, merge + ["u_drv_merge/Y"])
+    for out, item in bound["edited"].items():
+        print(f"  u_drv_merge/Y {out} without u_buf_merge: S {item['exported']:.1f}, table {item['table_old']:.1f} ->"
+              f" {item['table_new']:.1f}, r {item['ratio']:.3f}; ratio rule {item['ratio_rule']:.1f},"
+              f" swap rule {item['swap_rule']:.1f} ps")
+    print(f"  n_out_down {chosen_down} fF, n_b_merge {chosen_merge} fF; sinks of the merge"
+          f" {min(merged_slews[pin]['low'] for pin in merge):.1f} ps at least, bar {double:.1f} ps")
+
+    # Keep setup and hold clear of both edits
+    guard = STRUCTURAL_GUARD + GUARD_REROUTE
+    hold = bounds.removal_hold(timing["FF"], ["u_buf_merge"], 0.0)
+    if min(entry["low"] for entry in hold.values()) < guard + 20:
+        raise SystemExit("make_cases: edited_slew_swap_rule removal comes near its hold target")
+    for corner, scene_timing in timing.items():
+        for item in scene_timing.endpoints:
+            if item["slack"] < guard + 10:
+                raise SystemExit(f"make_cases: edited_slew_swap_rule has {item['pin']} {item['check']} at {item['slack']:.2f}")
+
+    write_changes(f"{folder}/changes.tsv", [resize_edit(circuit, "u_drv_down", target), removal_edit(circuit, "u_buf_merge")])
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
+def wire_removal_path(circuit, y):
+    """launch/QN -> u_drv_wire (untouchable BUFx4) -> u_side_wire/D and u_buf_wire (BUFx2) -> u_setup_wire/D,
+    each sink on a detour of its own."""
+    circuit.add("u_launch_wire", "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add("u_drv_wire", "BUFx4", "RVT", 2.0, y)
+    dont_touch(circuit, "u_drv_wire")
+    circuit.add("u_buf_wire", "BUFx2", "RVT", 4.0, y)
+    circuit.add("u_side_wire", "DFFHQNx1", "RVT", 6.0, y + 1.35)
+    circuit.add("u_setup_wire", "DFFHQNx1", "RVT", 6.0, y)
+    circuit.net("n_q_wire", "u_launch_wire/QN", ["u_drv_wire/A", "u_launch_wire/D"])
+    circuit.net("n_a_wire", "u_drv_wire/Y", ["u_buf_wire/A", "u_side_wire/D"], cap=2.0, res=200.0)
+    circuit.net("n_b_wire", "u_buf_wire/Y", ["u_setup_wire/D"], cap=6.0, res=200.0)
+    circuit.nets["n_a_wire"]["sink_adjust"] = {"u_buf_wire/A": 20.0, "u_side_wire/D": 30.0}
+    circuit.nets["n_b_wire"]["sink_adjust"] = {"u_setup_wire/D": 25.0}
+
+
+def wire_downsize_path(circuit, y):
+    """launch/QN -> u_head_dn (untouchable BUFx2) -> u_drv_dn (free RVT BUFx4) -> u_setup_dn/D on a detour."""
+    circuit.add("u_launch_dn", "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add("u_head_dn", "BUFx2", "RVT", 1.5, y)
+    dont_touch(circuit, "u_head_dn")
+    circuit.add("u_drv_dn", "BUFx4", "RVT", 3.0, y)
+    circuit.add("u_setup_dn", "DFFHQNx1", "RVT", 6.0, y)
+    circuit.net("n_q_dn", "u_launch_dn/QN", ["u_head_dn/A", "u_launch_dn/D"])
+    circuit.net("n_head_dn", "u_head_dn/Y", ["u_drv_dn/A"])
+    circuit.net("n_out_dn", "u_drv_dn/Y", ["u_setup_dn/D"], cap=4.0, res=200.0)
+    circuit.nets["n_out_dn"]["sink_adjust"] = {"u_setup_dn/D": 40.0}
+
+
+def edited_wire_behind_slower_driver(library):
+    folder = fresh("edited_wire_behind_slower_driver")
+    circuit = Circuit("slower_driver", 1500.0)
+    circuit.degrade = True
+    wire_removal_path(circuit, 1.35)
+    wire_downsize_path(circuit, 5.4)
+    untouchable_registers(circuit)
+    target = STRUCTURAL_GUARD + GUARD_REROUTE
+    candidates = smaller_masters(library, circuit.instances["u_drv_dn"]["master"])
+
+    # Place the setup of each decided endpoint between its bound with the exported wires and with them divided
+    def figures():
+        timing = scenes_of(circuit, library)
+        slow = timing["SS"]
+        _, removal = edited_bounds.removal_figures(slow, ["u_buf_wire"], timing["TT"])
+        plain = edited_bounds.late_removal(slow, ["u_buf_wire"], divide=False)
+        kept = {pin: bounds.setup_slack(slow, pin, data["arrival"]) for pin, data in plain["sinks"].items()}
+        downsizes = {}
+        for name in candidates:
+            _, slacks = edited_bounds.downsize_figures(slow, "u_drv_dn", name, library.cells["SS"])
+            bound = edited_bounds.late_downsize(slow, "u_drv_dn", name, library.cells["SS"], divide=False)
+            downsizes[name] = (slacks["u_setup_dn/D"], bounds.setup_slack(slow, "u_setup_dn/D",
+                                                                          bound["sinks"]["u_setup_dn/D"]["arrival"]))
+        return timing, removal, kept, downsizes
+
+    for _ in range(4):
+        timing, removal, kept, downsizes = figures()
+        middle = (removal["u_setup_wire/D"]["high"] + kept["u_setup_wire/D"]) / 2
+        circuit.latency["u_launch_wire"] += middle - target - EDITED_ROOM / 2
+        best = max(downsizes, key=lambda name: downsizes[name][1])
+        middle = (downsizes[best][0]["high"] + downsizes[best][1]) / 2
+        circuit.latency["u_launch_dn"] += middle - target - EDITED_ROOM / 2
+    timing, removal, kept, downsizes = figures()
+
+    rows = [("target", "-", "-", "setup", target)]
+    side, setup = removal["u_side_wire/D"], removal["u_setup_wire/D"]
+    print(f"  u_buf_wire removed: u_setup_wire/D {setup['low']:.2f} to {setup['high']:.2f} ps at SS with the wires"
+          f" divided by ln 2, {kept['u_setup_wire/D']:.2f} ps with the exported wires; u_side_wire/D {side['low']:.2f}"
+          f" to {side['high']:.2f} ps ({kept['u_side_wire/D']:.2f}); target {target:g} ps")
+    if setup["high"] > target - 2 or kept["u_setup_wire/D"] < target + EDITED_ROOM:
+        raise SystemExit("make_cases: edited_wire_behind_slower_driver removal does not straddle the target")
+    if side["low"] < target + EDITED_ROOM:
+        raise SystemExit("make_cases: edited_wire_behind_slower_driver holds the removal at the side sink")
+    allowed = []
+    for name, (divided, plain) in sorted(downsizes.items()):
+        print(f"  u_drv_dn -> {name}: u_setup_dn/D {divided['low']:.2f} to {divided['high']:.2f} ps divided,"
+              f" {plain:.2f} ps exported")
+        if divided["high"] > target - 2:
+            raise SystemExit(f"make_cases: edited_wire_behind_slower_driver keeps the target with {name}")
+        if plain >= target + EDITED_ROOM / 2:
+            allowed.append(name)
+    if not allowed:
+        raise SystemExit("make_cases: edited_wire_behind_slower_driver refuses every downsize with the exported wires")
+    predicted = max(allowed, key=lambda name: library.sizes[name][0])
+
+    # Keep hold and slews clear
+    guard = STRUCTURAL_GUARD + GUARD_REROUTE
+    hold = bounds.removal_hold(timing["FF"], ["u_buf_wire"], 0.0)
+    if min(entry["low"] for entry in hold.values()) < guard + 10:
+        raise SystemExit("make_cases: edited_wire_behind_slower_driver removal comes near its hold target")
+    slews, _ = edited_bounds.removal_figures(timing["SS"], ["u_buf_wire"], timing["TT"])
+    if max(entry["high"] for entry in slews.values()) > slew_bar(2 * STRUCTURAL_MARGIN) - 20:
+        raise SystemExit("make_cases: edited_wire_behind_slower_driver removal comes near the slew bar")
+    for corner, scene_timing in timing.items():
+        for item in scene_timing.endpoints:
+            decided = corner == "SS" and item["check"] == "setup" and item["pin"] in ("u_setup_wire/D", "u_setup_dn/D")
+            if not decided and item["slack"] < guard + 10:
+                raise SystemExit(f"make_cases: edited_wire_behind_slower_driver has {item['pin']} {item['check']}"
+                                 f" at {item['slack']:.2f} in {corner}")
+
+    _, slacks = edited_bounds.downsize_figures(timing["SS"], "u_drv_dn", predicted, library.cells["SS"])
+    rows += window_rows(removal, ["u_side_wire/D", "u_setup_wire/D"], "setup", "setup", "func_SS")
+    rows += window_rows(slacks, ["u_setup_dn/D"], "setup", "setup", "func_SS")
+    rows += [("exported_wire", "func_SS", pin, "setup", value) for pin, value in kept.items()]
+    rows += [("exported_wire", "func_SS", "u_setup_dn/D", "setup", downsizes[predicted][1]),
+             ("kept", "-", "u_buf_wire", "remove", "u_setup_wire/D misses its target with the wires divided by ln 2"),
+             ("held", "-", "u_drv_dn", "resize", "u_setup_dn/D misses its target with its wire divided by ln 2"),
+             ("predicted", "func_SS", "u_drv_dn", "resize", predicted)]
+    write_changes(f"{folder}/changes.tsv", [removal_edit(circuit, "u_buf_wire"), resize_edit(circuit, "u_drv_dn", predicted)])
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
+def merged_hold_input_sinks(library):
+    folder = fresh("merged_hold_input_sinks")
+    circuit = Circuit("merged_hold", 1500.0)
+    circuit.add("u_launch", "DFFHQNx1", "RVT", 0.0, 1.35)
+    circuit.add("u_drv", "BUFx4", "RVT", 2.0, 1.35)
+    dont_touch(circuit, "u_drv")
+    circuit.add("u_buf", "HB1xp67", "RVT", 4.0, 1.35)
+    circuit.add("u_side", "DFFHQNx1", "RVT", 3.0, 2.7)
+    circuit.add("u_capture", "DFFHQNx1", "RVT", 5.0, 2.7)
+    circuit.net("n_q", "u_launch/QN", ["u_drv/A", "u_launch/D"])
+    circuit.net("n_a", "u_drv/Y", ["u_buf/A", "u_side/D"], cap=2.0, res=200.0)
+    circuit.net("n_b", "u_buf/Y", ["u_capture/D"], cap=1.0, res=100.0)
+    circuit.nets["n_a"]["sink_adjust"] = {"u_side/D": 25.0}
+    untouchable_registers(circuit)
+    target = STRUCTURAL_GUARD + GUARD_REROUTE
+
+    # Place u_side/D's hold at FF between the bound without its wire and with its exported early wire
+    for _ in range(4):
+        fast = scenes_of(circuit, library)["FF"]
+        hold = bounds.removal_hold(fast, ["u_buf"], 0.0)
+        wired = bounds.removal_hold(fast, ["u_buf"], 0.0, summed=True)
+        middle = (hold["u_side/D"]["high"] + wired["u_side/D"]["low"]) / 2
+        circuit.latency["u_side"] += middle - target - EDITED_ROOM / 2
+        circuit.latency["u_capture"] += hold["u_capture/D"]["low"] - target - 3 * EDITED_ROOM
+    timing = scenes_of(circuit, library)
+    fast = timing["FF"]
+    hold = bounds.removal_hold(fast, ["u_buf"], 0.0)
+    wired = bounds.removal_hold(fast, ["u_buf"], 0.0, summed=True)
+    start = fast.slack("u_side/D", "hold")
+    side = hold["u_side/D"]
+    print(f"  u_side/D hold at FF: start {start:.2f}, without u_buf {side['low']:.2f} to {side['high']:.2f} ps with no"
+          f" wire, {wired['u_side/D']['low']:.2f} to {wired['u_side/D']['high']:.2f} ps with its exported early wire;"
+          f" target {target:g} ps")
+    if side["high"] > target - 2 or wired["u_side/D"]["low"] < target + 2:
+        raise SystemExit("make_cases: merged_hold_input_sinks does not straddle the target at u_side/D")
+    if hold["u_capture/D"]["low"] < target + 2 * EDITED_ROOM:
+        raise SystemExit("make_cases: merged_hold_input_sinks holds the removal at u_capture/D")
+
+    # Keep setup and slews clear
+    slews, setups = edited_bounds.removal_figures(timing["SS"], ["u_buf"], timing["TT"])
+    if max(entry["high"] for entry in slews.values()) > slew_bar(2 * STRUCTURAL_MARGIN) - 20:
+        raise SystemExit("make_cases: merged_hold_input_sinks removal comes near the slew bar")
+    if min(entry["low"] for entry in setups.values()) < target + 20:
+        raise SystemExit("make_cases: merged_hold_input_sinks removal comes near a setup target")
+    for corner, scene_timing in timing.items():
+        for item in scene_timing.endpoints:
+            if not (corner == "FF" and item["pin"] == "u_side/D" and item["check"] == "hold") and item["slack"] < target + 10:
+                raise SystemExit(f"make_cases: merged_hold_input_sinks has {item['pin']} {item['check']} at {item['slack']:.2f}")
+
+    rows = [("target", "-", "-", "hold", target)]
+    rows += window_rows(hold, ["u_side/D", "u_capture/D"], "hold", "hold", "func_FF")
+    rows += [("exported_wire", "func_FF", pin, "hold", entry["spec"]) for pin, entry in wired.items()]
+    rows += [("kept", "-", "u_buf", "remove", "u_side/D misses its hold target with no wire delay")]
+    write_changes(f"{folder}/changes.tsv", [removal_edit(circuit, "u_buf")])
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
+# structural edits beside passing endpoints within the guards
+
+GUARD_INSIDE = 3.5
+GUARD_OUTSIDE = 9.0
+
+
+def guarded_path(circuit, tag, y, base, cap):
+    """launch/QN -> u_head_TAG (untouchable BUFx2) -> u_TAG (free RVT) -> capture/D.
+
+    The head keeps the launch register's own D, which closes on its QN, away from the edit."""
+    launch, capture = f"u_launch_{tag}", f"u_capture_{tag}"
+    circuit.add(launch, "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add(f"u_head_{tag}", "BUFx2", "RVT", 1.5, y)
+    dont_touch(circuit, f"u_head_{tag}")
+    circuit.add(f"u_{tag}", base, "RVT", 3.0, y)
+    circuit.add(capture, "DFFHQNx1", "RVT", 5.0, y)
+    circuit.net(f"n_q_{tag}", f"{launch}/QN", [f"u_head_{tag}/A", f"{launch}/D"])
+    circuit.net(f"n_head_{tag}", f"u_head_{tag}/Y", [f"u_{tag}/A"])
+    circuit.net(f"n_out_{tag}", f"u_{tag}/Y", [f"{capture}/D"], cap=cap)
+    return f"{capture}/D"
+
+
+def reached(start, trial):
+    """Endpoints whose slack the trial changes, with the change, by scene."""
+    moved = {}
+    for scene, timing in trial.items():
+        for item in timing.endpoints:
+            change = item["slack"] - start[scene].slack(item["pin"], item["check"])
+            if abs(change) >= 0.001:
+                moved[(scene, item["pin"], item["check"])] = change
+    return moved
+
+
+def guard_structural_passing(library):
+    folder = fresh("guard_structural_passing")
+    circuit = Circuit("guard_structural", 1500.0)
+    roles = {"setup_in": ("BUFx2", "setup", GUARD_INSIDE, 1.35), "setup_out": ("BUFx2", "setup", GUARD_OUTSIDE, 2.7),
+             "hold_in": ("INVx4", "hold", GUARD_INSIDE, 4.05), "hold_out": ("INVx4", "hold", GUARD_OUTSIDE, 5.4)}
+
+    # A BUFx4 on a light net is slower than a BUFx2, so the hold paths take an INVx4 on 20 fF, where every smaller
+    # inverter is slower
+    ends = {tag: guarded_path(circuit, tag, y, base, 0.5 if check == "setup" else 20.0)
+            for tag, (base, check, _, y) in roles.items()}
+    untouchable_registers(circuit)
+    guard = STRUCTURAL_GUARD + GUARD_REROUTE
+
+    # Set setup at SS by the launch clock and hold at FF by the capture clock; keep the other check far off
+    for tag, (_, check, slack, _) in roles.items():
+        circuit.clock_net()
+        if check == "setup":
+            circuit.latency[f"u_launch_{tag}"] = 0.0
+            circuit.latency[f"u_capture_{tag}"] = 0.0
+            now = asap7.Timing(circuit, library, "SS").slack(ends[tag], "setup")
+            circuit.latency[f"u_launch_{tag}"] += now - slack
+        else:
+            now = asap7.Timing(circuit, library, "FF").slack(ends[tag], "hold")
+            circuit.latency[f"u_capture_{tag}"] += now - slack
+    positive_clocks(circuit)
+    circuit.clock_net()
+    start = time_all(circuit, library)
+
+    # Time each path's edit: the removal of the BUFx2 gains setup, every downsize of the BUFx4 gains hold
+    rows = [("guards", "-", "-", "-", guard)]
+    edits = {"setup_in": [("remove", None)], "setup_out": [("remove", None)]}
+    for tag in ("hold_in", "hold_out"):
+        edits[tag] = [("resize", name) for name in smaller_masters(library, circuit.instances[f"u_{tag}"]["master"])]
+    for tag, (_, check, slack, _) in roles.items():
+        scene = "func_SS" if check == "setup" else "func_FF"
+        print(f"  {ends[tag]} {check} at {scene}: {start[scene].slack(ends[tag], check):.3f} ps, guards {guard:g} ps")
+        for kind, master in edits[tag]:
+            if kind == "remove":
+                trials = [time_all(without_buffers(circuit, [f"u_{tag}"], direct), library) for direct in (False, True)]
+            else:
+                trials = [time_all(spares_trial(circuit, [], {f"u_{tag}": master}, False), library)]
+            for trial in trials:
+                moved = reached(start, trial)
+                gain = moved.get((scene, ends[tag], check), 0.0)
+                label = f"u_{tag} {'removed' if kind == 'remove' else '-> ' + master}"
+                print(f"    {label}: {check} at {ends[tag]} moves by {gain:+.2f} ps")
+                if gain < 1.0:
+                    raise SystemExit(f"make_cases: guard_structural_passing {label} gains no {check}")
+                for (other_scene, pin, other_check), change in moved.items():
+                    if (other_scene, pin, other_check) == (scene, ends[tag], check):
+                        continue
+                    left = start[other_scene].slack(pin, other_check) + min(change, 0.0)
+                    if min(left, start[other_scene].slack(pin, other_check)) < guard + EDITED_ROOM:
+                        raise SystemExit(f"make_cases: guard_structural_passing {label} takes {pin} {other_check}"
+                                         f" in {other_scene} to {left:.2f} ps")
+        rows.append(("held" if slack < guard else "edited", scene, f"u_{tag}", check, ends[tag]))
+
+    # Check the slews of the removals under the bound
+    for tag in ("setup_in", "setup_out"):
+        slews, _ = edited_bounds.removal_figures(scenes_of(circuit, library)["SS"], [f"u_{tag}"],
+                                                 scenes_of(circuit, library)["TT"])
+        if max(entry["high"] for entry in slews.values()) > slew_bar(2 * STRUCTURAL_MARGIN) - 20:
+            raise SystemExit("make_cases: guard_structural_passing removal comes near the slew bar")
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
+# two register swaps on one leaf
+
+CHARGE_LEAF_RES = 12000.0
+
+
+def leaf_charge(circuit, library, registers, flavor, corner):
+    """The user guide's bound for a batch that moves these registers of one leaf to flavor: the driver's table
+    difference at the new load plus wire_res times the summed clock-pin change, taken 1.05 times."""
+    net = circuit.nets[circuit.leaf_of[registers[0]]]
+    circuit.clock_net()
+    timing = asap7.Timing(circuit, library, corner)
+    change = 0.0
+    for register in registers:
+        base, old = asap7.split_master(circuit.instances[register]["master"])
+        change += (library.master(corner, asap7.master_name(base, flavor)).pins["CLK"]["cap"]
+                   - library.master(corner, asap7.master_name(base, old)).pins["CLK"]["cap"])
+    buffer, output = net["driver"].split("/")
+    load = timing.load[net["driver"]]
+    shift = 0.0
+    for arc in timing.master(buffer).arcs:
+        if arc["to"] != output:
+            continue
+        for edge in ("rise", "fall"):
+            table = arc["tables"]["cell_" + edge]
+            slew = timing.slew[f"{buffer}/{arc['from']}"][edge]
+            shift = max(shift, abs(table(slew, load + change) - table(slew, load)))
+    return (shift + net["res"] / 1000 * abs(change)) * asap7.DERATE_LATE
+
+
+def register_charge_once(library):
+    """Two LVT registers and three RVT siblings on one leaf, so that each register has one move, to RVT.
+
+    u_sib_w_1 launches into u_sib_w_2 on the same leaf, and also into a root register, and a root register
+    launches into u_sib_w_3."""
+    folder = fresh("register_charge_once")
+    circuit = Circuit("charge_once", 400.0)
+    y = 1.35
+    circuit.clock_buffer("u_clkbuf_w", "BUFx2", 1.0, y)
+    registers = ["u_reg_w_1", "u_reg_w_2"]
+    siblings = ["u_sib_w_1", "u_sib_w_2", "u_sib_w_3"]
+    for index, name in enumerate(registers):
+        circuit.add(name, REGISTER, "LVT", 6.0, y + 1.35 * index)
+    for index, name in enumerate(siblings):
+        circuit.add(name, REGISTER, "RVT", 6.0, y + 1.35 * (index + 2))
+    circuit.leaf("n_clk_w", "u_clkbuf_w", registers + siblings, cap=2.0 + 0.5 * 4, res=CHARGE_LEAF_RES)
+
+    # data of the two swapped registers, from and to the root
+    for index, name in enumerate(registers):
+        source, sink = f"u_src_w_{index + 1}", f"u_dst_w_{index + 1}"
+        circuit.add(source, REGISTER, "RVT", 0.0, y + 1.35 * index)
+        circuit.add(sink, REGISTER, "RVT", 12.0, y + 1.35 * index)
+        circuit.net(f"n_src_w_{index + 1}", f"{source}/QN", [f"{name}/D", f"{source}/D"])
+        circuit.net(f"n_reg_w_{index + 1}", f"{name}/QN", [f"{sink}/D"])
+        center(circuit, library, source, f"{name}/D")
+        center(circuit, library, sink, f"{sink}/D", lean=60.0)
+
+    # paths of the siblings: one launched and captured on the leaf, one launched there, one captured there
+    circuit.add("u_far_w", REGISTER, "RVT", 12.0, y + 2.7)
+    dont_touch(circuit, "u_far_w")
+    circuit.net("n_sib_w_1", "u_sib_w_1/QN", ["u_sib_w_1_buf/A", "u_far_w/D"])
+    circuit.add("u_sib_w_1_buf", "BUFx2", "RVT", 7.5, y + 2.7)
+    dont_touch(circuit, "u_sib_w_1_buf")
+    circuit.net("n_sib_w_1_buf", "u_sib_w_1_buf/Y", ["u_sib_w_2/D"])
+    root_path(circuit, "u_root_w", "u_sib_w_3/D", 0.0, y + 5.4, buffers=1)
+    center(circuit, library, "u_far_w", "u_far_w/D")
+    center(circuit, library, "u_root_w", "u_sib_w_3/D")
+    for name in siblings:
+        dont_touch(circuit, name)
+
+    # Put the hold of u_sib_w_2/D at FF half a charge above the guard plus one charge, by a detour to its clock pin.
+    # A batch with both swaps then fits when the leaf is charged once and not when it is charged twice.
+    decisive = ("func_FF", "u_sib_w_2/D", "hold")
+    once = {corner: leaf_charge(circuit, library, registers, "RVT", corner) for corner, _ in CORNERS}
+    wanted = GUARD_SWAP + 1.5 * once["FF"]
+    circuit.clock_net()
+    now = asap7.Timing(circuit, library, "FF").slack("u_sib_w_2/D", "hold")
+    circuit.nets["n_clk_w"]["sink_adjust"] = {"u_sib_w_2/CLK": (now - wanted) / asap7.DERATE_LATE}
+
+    # The timer gives no CRPR credit between u_sib_w_1 and u_sib_w_2. The expected slacks are the exported
+    # ones less the charge, so the export needs none.
+    checks = [("u_sib_w_2/D", "launched and captured on n_clk_w"), ("u_far_w/D", "launched on n_clk_w"),
+              ("u_sib_w_3/D", "captured on n_clk_w")]
+    rows = []
+    start = time_all(swapped(circuit, {}), library)
+    for corner, _ in CORNERS:
+        scene = scene_name(corner)
+        alone = leaf_charge(circuit, library, registers[:1], "RVT", corner)
+        print(f"  {scene}: both swaps to RVT charge {once[corner]:.4f} ps once, {alone:.4f} ps for one alone")
+        rows.append(("charge", scene, "n_clk_w", "RVT", once[corner]))
+        for pin, role in checks:
+            for check in ("setup", "hold"):
+                rows.append(("charged", scene, pin, check, start[scene].slack(pin, check) - once[corner]))
+
+        # Keep every other check clear of twice the charge
+        reach = set()
+        for name in registers:
+            reach |= register_reach(circuit, start[scene], name)
+        for pin, check in sorted(reach):
+            slack = start[scene].slack(pin, check)
+            if (scene, pin, check) == decisive:
+                print(f"  {pin} {check} at {scene}: {slack:.4f} ps, {slack - GUARD_SWAP:.4f} ps over the guard")
+            elif slack < GUARD_SWAP + 2 * once[corner] + 10 * REGISTER_ROOM:
+                raise SystemExit(f"make_cases: register_charge_once has {pin} {check} at {slack:.2f} in {scene}")
+    after = time_all(swapped(circuit, {name: "RVT" for name in registers}), library)
+    for scene, timing in after.items():
+        for name in registers:
+            for item in timing.endpoints:
+                if item["pin"].startswith(name + "/") and item["slack"] < GUARD_SWAP + 10 * REGISTER_ROOM:
+                    raise SystemExit(f"make_cases: register_charge_once leaves {item['pin']} at {item['slack']:.2f}")
+    for pin, role in checks:
+        rows.append(("role", "-", pin, "-", role))
+    rows += [("made", "func_FF", name, "swap", asap7.master_name(REGISTER, "RVT")) for name in registers]
+    rows.append(("decisive", decisive[0], decisive[1], decisive[2], start[decisive[0]].slack(decisive[1], decisive[2])))
+
+    positive_clocks(circuit)
+    edits = []
+    for name in registers:
+        old, new = circuit.swap(name, "RVT")
+        edits.append(("round1", "swap", name, old, new))
+        circuit.swap(name, "LVT")
+    write_changes(f"{folder}/changes.tsv", edits)
+    timings = write_export(f"{folder}/export", circuit, library, "round1")
+    for scene, timing in timings.items():
+        for pin, _ in checks:
+            for check in ("setup", "hold"):
+                if abs(timing.slack(pin, check) - start[scene].slack(pin, check)) > 1e-6:
+                    raise SystemExit("make_cases: register_charge_once moved a slack with the common clock delay")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
 def timing_by_scene(timing):
     return {scene_name(corner): item for corner, item in timing.items()}
 
@@ -2653,6 +3204,11 @@ def main():
     removal_setup_and_hold(library)
     two_buffers_one_input(library)
     pinning_kept_buffers(library)
+    edited_slew_swap_rule(library)
+    edited_wire_behind_slower_driver(library)
+    merged_hold_input_sinks(library)
+    guard_structural_passing(library)
+    register_charge_once(library)
     run4 = asap7.Library(RUN4_CELLS)
     run4_read_lane(run4)
     run4_ao21(run4)
