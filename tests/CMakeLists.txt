@@ -52,6 +52,11 @@ set(ENGINE_TESTS
   engine_removal_setup_and_hold
   engine_two_buffers_one_input
   engine_pinning_kept_buffers
+  engine_edited_slew_swap_rule
+  engine_edited_wire_behind_slower_driver
+  engine_merged_hold_input_sinks
+  engine_guard_structural_passing
+  engine_register_charge_once
   engine_output_arc_swap)
 
 foreach(name ${ENGINE_TESTS})
