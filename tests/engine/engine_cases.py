@@ -1500,6 +1500,40 @@ def guard_structural_passing(runner):
             expect(made, f"{what} beyond the guards, is removed or downsized")
 
 
+
+def guard_structural_failing_gain(runner):
+    case = runner.case("guard_structural_failing")
+    export = f"{case}/export"
+    rows = read_expect(case)
+    guards = one_figure(rows, "guards")
+    reroute = float(manifest_settings(export)["guard_reroute"])
+    setup = {row["pin"]: float(row["slack"]) for row in read_table(f"{export}/endpoints_func_SS.tsv")
+             if row["check"] == "setup"}
+    wns = min(setup.values())
+    low, high = figures_of(rows, "gain_low"), figures_of(rows, "gain_high")
+    roles = [(row["item"], row["pin"], row["value"]) for row in rows if row["item"] in ("held", "edited")]
+    if not roles:
+        raise Failure("expect.tsv names no cell to hold or edit")
+
+    # Check each role against the rule, so the case cannot drift from it
+    for kind, name, end in roles:
+        gain = (low[("func_SS", end)], high[("func_SS", end)])
+        say(f"  {name}: {end} fails setup in func_SS by {-setup[end]:.2f} ps, {setup[end] - wns:.2f} ps above the WNS;"
+            f" its removal gains {gain[0]:.2f} to {gain[1]:.2f} ps, guards {guards:g} ps")
+        fits = setup[end] < 0 and setup[end] - wns > reroute
+        fits = fits and (gain[1] < guards if kind == "held" else gain[0] >= guards)
+        if not fits:
+            raise Failure(f"{end} does not fit the role {kind}")
+
+    edits = structural_plan(runner, export)
+    for kind, name, end in roles:
+        made = edits_of(edits, name, ("remove", "resize"))
+        if kind == "held":
+            expect(not made, f"{name}, whose removal gains less than the guards at the failing {end}, is neither removed"
+                   f" nor downsized")
+        else:
+            expect(made, f"{name}, whose removal gains more than the guards at the failing {end}, is removed or downsized")
+
 # Each charge is a table lookup and a product, so the prediction should match it to the export's rounding.
 CHARGE_TOLERANCE = 0.05
 
@@ -1592,6 +1626,7 @@ TESTS = {
     "engine_edited_wire_behind_slower_driver": edited_wire_behind_slower_driver,
     "engine_merged_hold_input_sinks": merged_hold_input_sinks,
     "engine_guard_structural_passing": guard_structural_passing,
+    "engine_guard_structural_failing_gain": guard_structural_failing_gain,
     "engine_register_charge_once": register_charge_once,
     "engine_output_arc_swap": output_arc_swap,
 }

@@ -2518,12 +2518,13 @@ def swap_rule_downsize_path(circuit, cap):
 
 def swap_rule_merge_path(circuit, cap):
     """launch/QN -> u_drv_merge (untouchable RVT BUFx2) -> a short net whose driver slew stands 1.3 times above
-    its table -> u_buf_merge (RVT BUFx4) -> a trunk net to three captures."""
+    its table -> u_buf_merge (RVT BUFx2) -> a trunk net to three captures. HB1xp67, the only smaller buffer,
+    breaks its slew limit there, so removal is the only structural edit of u_buf_merge."""
     y = 8.1
     circuit.add("u_launch_merge", "DFFHQNx1", "RVT", 0.0, y)
     circuit.add("u_drv_merge", "BUFx2", "RVT", 2.0, y)
     dont_touch(circuit, "u_drv_merge")
-    circuit.add("u_buf_merge", "BUFx4", "RVT", 4.0, y)
+    circuit.add("u_buf_merge", "BUFx2", "RVT", 4.0, y)
     circuit.net("n_q_merge", "u_launch_merge/QN", ["u_drv_merge/A", "u_launch_merge/D"])
     circuit.net("n_a_merge", "u_drv_merge/Y", ["u_buf_merge/A"], cap=1.0, res=50.0, waveform=EDITED_WAVEFORM)
     sinks = []
@@ -2617,6 +2618,12 @@ def edited_slew_swap_rule(library):
               f" swap rule {item['swap_rule']:.1f} ps")
     print(f"  n_out_down {chosen_down} fF, n_b_merge {chosen_merge} fF; sinks of the merge"
           f" {min(merged_slews[pin]['low'] for pin in merge):.1f} ps at least, bar {double:.1f} ps")
+
+    # Rule out the downsize of u_buf_merge
+    for name in smaller_masters(library, circuit.instances["u_buf_merge"]["master"]):
+        slews, _ = edited_bounds.downsize_figures(slow, "u_buf_merge", name, library.cells["SS"])
+        if min(slews[pin]["low"] for pin in merge) <= asap7.SLEW_LIMIT_DEFAULT:
+            raise SystemExit(f"make_cases: edited_slew_swap_rule could downsize u_buf_merge to {name}")
 
     # Keep setup and hold clear of both edits
     guard = STRUCTURAL_GUARD + GUARD_REROUTE
@@ -2899,6 +2906,114 @@ def guard_structural_passing(library):
                                                  scenes_of(circuit, library)["TT"])
         if max(entry["high"] for entry in slews.values()) > slew_bar(2 * STRUCTURAL_MARGIN) - 20:
             raise SystemExit("make_cases: guard_structural_passing removal comes near the slew bar")
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
+
+
+GUARD_FAILING = -20.0
+GUARD_WORST = -40.0
+GUARD_SMALL_GAIN = 2.5
+
+
+def port_slack(timing, port, arrival):
+    data = timing.circuit.outputs[port]
+    return min(timing.circuit.period - data["max"] - arrival[edge] for edge in bounds.EDGES)
+
+
+def failing_port_path(circuit, tag, y, cap):
+    """launch/QN -> u_head_TAG (untouchable BUFx2) -> u_TAG (free RVT BUFx12f) -> port out_TAG over cap fF.
+
+    Ports have no setup constraint table, so the removal's gain has no reading of the constraint's slew."""
+    launch = f"u_launch_{tag}"
+    circuit.add(launch, "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add(f"u_head_{tag}", "BUFx2", "RVT", 1.5, y)
+    dont_touch(circuit, f"u_head_{tag}")
+    circuit.add(f"u_{tag}", "BUFx12f", "RVT", 3.0, y)
+    circuit.output(f"out_{tag}", 5.0, y, load=2.0)
+    circuit.net(f"n_q_{tag}", f"{launch}/QN", [f"u_head_{tag}/A", f"{launch}/D"])
+    circuit.net(f"n_head_{tag}", f"u_head_{tag}/Y", [f"u_{tag}/A"])
+    circuit.net(f"n_out_{tag}", f"u_{tag}/Y", [f"out_{tag}"], cap=cap)
+
+
+def port_gains(timing, tag, library):
+    """Setup gain at out_TAG of the removal of u_TAG and of each downsize, over the readings of the bound."""
+    port = f"out_{tag}"
+    slow = timing["SS"]
+    start = slow.slack(port, "setup")
+    removal = []
+    for derate_added in (True, False):
+        for pins in (None, timing["TT"]):
+            bound = edited_bounds.late_removal(slow, [f"u_{tag}"], derate_added, pins)
+            removal.append(port_slack(slow, port, bound["sinks"][port]["arrival"]) - start)
+    downsizes = {}
+    for name in smaller_masters(library, slow.circuit.instances[f"u_{tag}"]["master"]):
+        values = []
+        for follow_slew in (True, False):
+            bound = edited_bounds.late_downsize(slow, f"u_{tag}", name, library.cells["SS"], follow_slew)
+            values.append(port_slack(slow, port, bound["sinks"][port]["arrival"]) - start)
+        downsizes[name] = edited_bounds.window(values)
+    return edited_bounds.window(removal), downsizes
+
+
+def guard_structural_failing(library):
+    folder = fresh("guard_structural_failing")
+    guard = STRUCTURAL_GUARD + GUARD_REROUTE
+
+    # Find the load on which the removal of the BUFx12f gains about 2.5 ps of setup
+    def build(cap):
+        circuit = Circuit("guard_failing", 1500.0)
+        circuit.degrade = True
+        failing_port_path(circuit, "small", 1.35, cap)
+        failing_port_path(circuit, "large", 2.7, 2.0)
+        untouchable_registers(circuit)
+        return circuit
+
+    chosen = None
+    for tenth in range(20, 300):
+        circuit = build(tenth / 10)
+        removal, _ = port_gains(scenes_of(circuit, library), "small", library)
+        if (removal["low"] + removal["high"]) / 2 <= GUARD_SMALL_GAIN:
+            chosen = tenth / 10
+            break
+    if chosen is None:
+        raise SystemExit("make_cases: guard_structural_failing has no load for a small gain")
+    circuit = build(chosen)
+
+    # Fail both ports at SS by 20 ps, and set the scene's WNS at 40 ps on an untouchable path
+    for tag in ("small", "large"):
+        circuit.clock_net()
+        now = asap7.Timing(circuit, library, "SS").slack(f"out_{tag}", "setup")
+        circuit.outputs[f"out_{tag}"]["max"] += now - GUARD_FAILING
+    tns_room_path(circuit, library, 5.4, GUARD_WORST)
+    positive_clocks(circuit)
+    timing = scenes_of(circuit, library)
+    start = time_all(circuit, library)
+
+    rows = [("guards", "-", "-", "-", guard), ("wns", "func_SS", "u_z_dst/D", "setup", GUARD_WORST)]
+    for tag, kind in (("small", "held"), ("large", "edited")):
+        port = f"out_{tag}"
+        removal, downsizes = port_gains(timing, tag, library)
+        print(f"  {port}: setup {start['func_SS'].slack(port, 'setup'):.2f} ps at SS; u_{tag} removed gains"
+              f" {removal['low']:.2f} to {removal['high']:.2f} ps")
+        for name, entry in sorted(downsizes.items()):
+            print(f"    u_{tag} -> {name}: {entry['low']:+.2f} to {entry['high']:+.2f} ps")
+        if kind == "held":
+            if not (1.0 <= removal["low"] and removal["high"] <= guard - 1.0):
+                raise SystemExit("make_cases: guard_structural_failing small gain leaves its window")
+            if any(entry["high"] > guard - 1.0 for entry in downsizes.values()):
+                raise SystemExit("make_cases: guard_structural_failing has a downsize of u_small with room")
+        elif removal["low"] < guard + EDITED_ROOM:
+            raise SystemExit("make_cases: guard_structural_failing large gain is too small")
+        rows += [(kind, "func_SS", f"u_{tag}", "setup", port), ("gain_low", "func_SS", port, "setup", removal["low"]),
+                 ("gain_high", "func_SS", port, "setup", removal["high"])]
+
+    # Keep the rest clear
+    failing = {("func_SS", "out_small", "setup"), ("func_SS", "out_large", "setup"), ("func_SS", "u_z_dst/D", "setup")}
+    for scene, scene_timing in start.items():
+        for item in scene_timing.endpoints:
+            if (scene, item["pin"], item["check"]) not in failing and item["slack"] < guard + EDITED_ROOM:
+                raise SystemExit(f"make_cases: guard_structural_failing has {item['pin']} {item['check']} at"
+                                 f" {item['slack']:.2f} in {scene}")
     timings = write_export(f"{folder}/export", circuit, library, "start")
     write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
 
@@ -3208,6 +3323,7 @@ def main():
     edited_wire_behind_slower_driver(library)
     merged_hold_input_sinks(library)
     guard_structural_passing(library)
+    guard_structural_failing(library)
     register_charge_once(library)
     run4 = asap7.Library(RUN4_CELLS)
     run4_read_lane(run4)
