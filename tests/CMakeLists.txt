@@ -56,6 +56,7 @@ set(ENGINE_TESTS
   engine_edited_wire_behind_slower_driver
   engine_merged_hold_input_sinks
   engine_guard_structural_passing
+  engine_guard_structural_failing_gain
   engine_register_charge_once
   engine_output_arc_swap)
 
