@@ -48,7 +48,7 @@ def late_driver(timing, pin, master, load, shifts=None, ratios=None):
             table_old.append(arc["tables"][out + "_transition"](exported_in, exported_load))
             table_new.append(new_arc["tables"][out + "_transition"](edited_in, load))
 
-            # delay: larger of the moved exported delay and the table at the full load
+            # delay, the larger of the moved exported delay and the table at the full load
             source = f"{instance}/{arc['from']}"
             edge_in = record[f"input_{out}"]
             shift_arrival = (shifts or {}).get(source, {}).get(edge_in, (0.0, 0.0))[0]

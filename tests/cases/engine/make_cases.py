@@ -2544,7 +2544,7 @@ def edited_slew_swap_rule(library):
     folder = fresh("edited_slew_swap_rule")
     single, double = slew_bar(), slew_bar(2 * STRUCTURAL_MARGIN)
 
-    # Find the wires: the swap rule breaks the bar where the ratio rule alone keeps it
+    # Find the wires on which the swap rule breaks the bar and the ratio rule alone keeps it
     def build(cap_down, cap_merge):
         circuit = Circuit("swap_rule", 1500.0)
         circuit.degrade = True
@@ -2856,7 +2856,7 @@ def guard_structural_passing(library):
     untouchable_registers(circuit)
     guard = STRUCTURAL_GUARD + GUARD_REROUTE
 
-    # Set setup at SS by the launch clock and hold at FF by the capture clock; keep the other check far off
+    # Set setup at SS by the launch clock and hold at FF by the capture clock
     for tag, (_, check, slack, _) in roles.items():
         circuit.clock_net()
         if check == "setup":
@@ -2871,7 +2871,7 @@ def guard_structural_passing(library):
     circuit.clock_net()
     start = time_all(circuit, library)
 
-    # Time each path's edit: the removal of the BUFx2 gains setup, every downsize of the BUFx4 gains hold
+    # Time each path's edits, which must gain at the endpoint and keep every other one clear
     rows = [("guards", "-", "-", "-", guard)]
     edits = {"setup_in": [("remove", None)], "setup_out": [("remove", None)]}
     for tag in ("hold_in", "hold_out"):
@@ -3064,7 +3064,7 @@ def register_charge_once(library):
         circuit.add(name, REGISTER, "RVT", 6.0, y + 1.35 * (index + 2))
     circuit.leaf("n_clk_w", "u_clkbuf_w", registers + siblings, cap=2.0 + 0.5 * 4, res=CHARGE_LEAF_RES)
 
-    # data of the two swapped registers, from and to the root
+    # data of the two swapped registers from and to the root
     for index, name in enumerate(registers):
         source, sink = f"u_src_w_{index + 1}", f"u_dst_w_{index + 1}"
         circuit.add(source, REGISTER, "RVT", 0.0, y + 1.35 * index)
@@ -3074,7 +3074,7 @@ def register_charge_once(library):
         center(circuit, library, source, f"{name}/D")
         center(circuit, library, sink, f"{sink}/D", lean=60.0)
 
-    # paths of the siblings: one launched and captured on the leaf, one launched there, one captured there
+    # sibling paths launched and captured on the leaf, launched there, and captured there
     circuit.add("u_far_w", REGISTER, "RVT", 12.0, y + 2.7)
     dont_touch(circuit, "u_far_w")
     circuit.net("n_sib_w_1", "u_sib_w_1/QN", ["u_sib_w_1_buf/A", "u_far_w/D"])
