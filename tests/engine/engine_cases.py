@@ -699,6 +699,195 @@ def review_trade_tns_spares_buyer(runner):
     check_review_undo(runner, "review_trade_tns_spares_buyer")
 
 
+# trades: buyers by shortfall, the scene-level undo, later rounds and the pinning kinds
+
+def trade_buyer_for_short_scene(runner):
+    case = runner.case("trade_buyer_for_short_scene")
+    expect_rows = read_expect(case)
+    (seller, seller_from, seller_to), buyers = trade_roles(expect_rows)
+    passed = [(row["pin"], row["value"]) for row in expect_rows if row["item"] == "passed"]
+    figures = {(row["item"], row["scene"], row["pin"]): float(row["value"]) for row in expect_rows
+               if row["item"] in ("seller_cost", "gain", "spent")}
+    for scene in ("func_SS", "func_TT"):
+        cost = figures[("seller_cost", scene, seller)]
+        say(f"  {scene}: {seller} costs {cost:.2f} ps of TNS, short by {1.25 * cost:.2f} ps after the seller")
+    for name in [buyer for buyer, _, _ in buyers] + [name for name, _ in passed]:
+        gains = {scene: figures[("gain", scene, name)] for scene in ("func_SS", "func_TT", "func_FF")}
+        price = figures[("spent", "func_TT", name)]
+        say(f"  {name}: {price / 1000:.2f} nW for " + ", ".join(f"{gain:.2f}" for gain in gains.values())
+            + f" ps at SS, TT, FF ({price / sum(gains.values()):.0f} pW/ps summed)")
+
+    out, edits, trades = recover_round(runner, case)
+    sold = edits_of(trades, seller, ("swap",))
+    expect(sold and sold[0]["old"] == seller_from and sold[0]["new"] == seller_to,
+           f"{seller} swaps {seller_from} -> {seller_to} in step round1.trade")
+    expect(final_master(edits, seller, seller_from) == seller_to, f"{seller} ends one flavor up")
+    for buyer, buyer_from, buyer_to in buyers:
+        bought = edits_of(trades, buyer, ("swap",))
+        expect(bought and bought[0]["old"] == buyer_from and bought[0]["new"] == buyer_to,
+               f"{buyer}, the only buyer with gain at TT, swaps {buyer_from} -> {buyer_to} in step round1.trade")
+        expect(final_master(edits, buyer, buyer_from) == buyer_to, f"{buyer} ends one flavor faster")
+    for name, master in passed:
+        expect(final_master(edits, name, master) == master,
+               f"{name} ends at {master}, it gains at SS only and SS fits once the TT buyer is taken")
+    start, predicted, guard = check_scene_figures(runner, f"{case}/export", out)
+    check_hold_guard(start, predicted, guard)
+
+
+def review_undo_ranks_by_loss(runner):
+    case = runner.case("review_undo_ranks_by_loss")
+    for row in read_expect(case):
+        if row["item"] == "taken":
+            say(f"  {row['pin']} takes {float(row['value']):.2f} ps from its failing endpoint at SS")
+        if row["item"] == "value":
+            say(f"  {row['pin']} saves {float(row['value']) / 1000:.2f} nW per ps lost at SS")
+    say("  the round lost TNS at SS: the seller took the most slack from the endpoints that lost it, so it goes back"
+        " first and alone, ahead of the plain swap that saves less per ps")
+    check_review_undo(runner, "review_undo_ranks_by_loss")
+
+
+def review_traded_plain_round(runner):
+    case = runner.case("review_traded_plain_round")
+    rows = read_expect(case)
+    slacks = {row["item"]: float(row["value"]) for row in rows if row["item"] in ("start", "before", "after")}
+    figures = {(row["item"], row["scene"]): float(row["value"]) for row in rows if row["item"][:4] in ("tns_", "wns_")}
+    undo = [row for row in rows if row["item"] == "undo"]
+    if len(undo) != 1 or len(slacks) != 3:
+        raise Failure("expect.tsv does not give one undo and the endpoint's three slacks")
+    relay, back = undo[0]["pin"], undo[0]["value"]
+    say(f"  u_capture_sell/D at SS: start {slacks['start']:.2f}, after the trade of round 1 {slacks['before']:.2f},"
+        f" after {relay} in round 2 {slacks['after']:.2f} ps")
+    for scene in sorted({scene for _, scene in figures}):
+        say(f"  {scene}: TNS start {figures[('tns_start', scene)]:.2f}, before {figures[('tns_before', scene)]:.2f},"
+            f" after {figures[('tns_after', scene)]:.2f}; WNS {figures[('wns_before', scene)]:.2f}"
+            f" -> {figures[('wns_after', scene)]:.2f}")
+
+    def review(name, *flags):
+        out = runner.out(name)
+        result = runner.run("review", "--start", f"{case}/start", "--before", f"{case}/before", "--after",
+                            f"{case}/after", "--changes", f"{case}/changes.tsv", "--out", out, *flags)
+        edits = runner.edits(out) if result.returncode != 2 else []
+        return result, edits
+
+    say("review as a round before any kept trade: the endpoint is held to its start slack")
+    result, edits = review("undo_plain.tsv")
+    back_swaps = edits_of(edits, relay, ("swap",))
+    expect(back_swaps and back_swaps[-1]["new"] == back and back_swaps[-1]["step"] == "undo",
+           f"without --traded, {relay} is swapped back to {back} in step undo")
+    expect(result.returncode == 0, f"without --traded, review exits 0 (exit {result.returncode})")
+
+    say("review with --traded: the endpoint is held by its scene's WNS and TNS only")
+    result, edits = review("undo_traded.tsv", "--traded")
+    expect(result.returncode != 2, "review accepts --traded")
+    expect(result.returncode != 2 and not edits, "with --traded, review undoes nothing"
+           + (f" (undoes {', '.join(row['instance'] for row in edits)})" if edits else ""))
+    expect(result.returncode == 0, f"with --traded, review exits 0 (exit {result.returncode})")
+
+
+def pinning_rows(runner, name, export, *options):
+    out = runner.out(name)
+    result = runner.run("pinning", "--export", export, *options, "--out", out)
+    check(result.returncode == 0, "pinning exits 0")
+    rows = {}
+    for row in read_table(out):
+        rows.setdefault(row["instance"], []).append(row)
+    return rows
+
+
+def one_row(rows, name, source):
+    found = rows.get(name, [])
+    if len(found) != 1:
+        expect(False, f"{source}: {name} has one record ({len(found)} found)")
+        return None
+    row = found[0]
+    say(f"  {source}: {name} {row['kind']} {row['scene']} {row['startpoint']} {row['endpoint']}"
+        f" slack {row['slack']} target {row['target']} rule {row['rule']}")
+    return row
+
+
+def near(text, value, tolerance):
+    try:
+        return abs(float(text) - value) <= tolerance
+    except ValueError:
+        return False
+
+
+def pinning_trade_kinds(runner):
+    case = runner.case("pinning_trade_kinds")
+    final = f"{case}/final"
+    changes = f"{case}/changes.tsv"
+    wanted = {}
+    for row in read_expect(case):
+        wanted.setdefault((row["item"], row["pin"]), {}).setdefault(row["check"], []).append((row["scene"], row["value"]))
+
+    def figure(kind, name, field):
+        return wanted[(kind, name)][field][0]
+
+    # trade_tns: the traded seller again, judged alone against the final state's TNS
+    tns_scene, tns_slack = figure("trade_tns", "u_sell_a", "slack")
+    tns_target = float(figure("trade_tns", "u_sell_a", "target")[1])
+    say(f"  u_sell_a (LVT) to RVT costs {float(figure('trade_tns', 'u_sell_a', 'cost')[1]):.2f} ps of TNS at SS:"
+        f" TNS {tns_target:.2f} -> {float(tns_slack):.2f} ps with the 1.25 factor")
+    wns_scene, wns_slack = figure("trade_wns", "u_sell_b", "slack")
+    wns_target = float(figure("trade_wns", "u_sell_b", "target")[1])
+    wns_end = figure("trade_wns", "u_sell_b", "endpoint")[1]
+    wns_start = figure("trade_wns", "u_sell_b", "startpoint")[1]
+    say(f"  u_sell_b (SLVT) to LVT takes {wns_end} to {float(wns_slack):.2f} ps at SS, WNS limit plus guard"
+        f" {wns_target:.2f} ps")
+
+    say("pinning of the final state with the change list")
+    rows = pinning_rows(runner, "pinning.tsv", final, "--changes", changes)
+    source = "--changes"
+    row = one_row(rows, "u_sell_a", source)
+    if row:
+        expect(row["kind"] == "trade_tns" and row["scene"] == tns_scene,
+               f"{source}: u_sell_a is trade_tns at {tns_scene} ({row['kind']} at {row['scene']})")
+        expect(near(row["slack"], float(tns_slack), 0.5) and near(row["target"], tns_target, ROUNDING * 20),
+               f"{source}: u_sell_a slack {row['slack']} within 0.5 ps of {float(tns_slack):.2f},"
+               f" target {row['target']} equal to the TNS {tns_target:.3f}")
+        expect(row["endpoint"] == "-" and row["startpoint"] == "-" and row["rule"] == "-",
+               f"{source}: u_sell_a leaves startpoint, endpoint and rule as -")
+    row = one_row(rows, "u_sell_b", source)
+    if row:
+        expect(row["kind"] == "trade_wns" and row["scene"] == wns_scene and row["endpoint"] == wns_end
+               and row["startpoint"] == wns_start,
+               f"{source}: u_sell_b is trade_wns at {wns_scene} from {wns_start} to {wns_end}"
+               f" ({row['kind']} at {row['scene']}, {row['startpoint']} to {row['endpoint']})")
+        expect(near(row["slack"], float(wns_slack), 0.5) and near(row["target"], wns_target, ROUNDING),
+               f"{source}: u_sell_b slack {row['slack']} within 0.5 ps of {float(wns_slack):.2f},"
+               f" target {row['target']} equal to {wns_target:.2f}")
+    row = one_row(rows, "u_buy_a", source)
+    if row:
+        ends = [value for _, value in wanted[("trade_buyer", "u_buy_a")]["endpoint"]]
+        scene, slack = figure("trade_buyer", "u_buy_a", "slack")
+        expect(row["kind"] == "trade_buyer" and row["rule"] == "round1.trade",
+               f"{source}: u_buy_a is trade_buyer with rule round1.trade ({row['kind']}, {row['rule']})")
+        expect(row["scene"] == scene and row["endpoint"] in ends and near(row["slack"], float(slack), 0.5),
+               f"{source}: u_buy_a names its own path at {scene} into one of {', '.join(ends)} at about"
+               f" {float(slack):.2f} ps")
+    row = one_row(rows, "u_sell_c", source)
+    if row:
+        expect(row["kind"] == "setup" and row["scene"] == "func_SS",
+               f"{source}: u_sell_c, blocked by a passing endpoint, keeps its setup row at func_SS"
+               f" ({row['kind']} at {row['scene']}, endpoint {row['endpoint']})")
+
+    say("pinning with the start, whose TNS leaves the traded seller room")
+    rows = pinning_rows(runner, "pinning_start.tsv", final, "--changes", changes, "--start", f"{case}/start")
+    source = "--start"
+    row = one_row(rows, "u_sell_a", source)
+    if row:
+        expect(row["kind"] == "setup", f"{source}: u_sell_a fits as a seller and keeps its setup row ({row['kind']})")
+    row = one_row(rows, "u_sell_b", source)
+    if row:
+        expect(row["kind"] == "trade_wns", f"{source}: u_sell_b is still trade_wns ({row['kind']})")
+
+    say("pinning without the change list knows no buyer")
+    rows = pinning_rows(runner, "pinning_plain.tsv", final)
+    row = one_row(rows, "u_buy_a", "no --changes")
+    if row:
+        expect(row["kind"] != "trade_buyer", f"no --changes: u_buy_a is not trade_buyer ({row['kind']})")
+
+
 # mends beside a setup path
 
 FLAVOR_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
@@ -1429,6 +1618,10 @@ TESTS = {
     "engine_review_trade_keeps_failing_endpoint": review_trade_keeps_failing_endpoint,
     "engine_review_trade_undoes_hold": review_trade_undoes_hold,
     "engine_review_trade_tns_spares_buyer": review_trade_tns_spares_buyer,
+    "engine_trade_buyer_for_short_scene": trade_buyer_for_short_scene,
+    "engine_review_undo_ranks_by_loss": review_undo_ranks_by_loss,
+    "engine_review_traded_plain_round": review_traded_plain_round,
+    "engine_pinning_trade_kinds": pinning_trade_kinds,
     "engine_mend_hold_spares_setup_path": mend_hold_spares_setup_path,
     "engine_mend_hold_refused_by_setup": mend_hold_refused_by_setup,
     "engine_plan_spares_worst_cones": plan_spares_worst_cones,

@@ -1097,6 +1097,364 @@ def review_trade_tns_case(library, name):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+# trades: buyers by shortfall, the scene-level undo, later rounds and the pinning kinds
+
+SHORT_WORST = -80.0
+SHORT_SELLER = -60.0
+SHORT_BOTH = -70.0
+SHORT_SS_ONLY = -30.0
+SS_BUYERS = 4
+UNDO_MARGIN = 0.5
+UNDO_SELLER_LOAD = 60.0
+
+
+def leakage(library, master):
+    return library.master("TT", master).leakage
+
+
+def move_saving(library, circuit, instance, flavor):
+    """Leakage at TT that a move of the instance to this flavor saves (negative where it costs)."""
+    old = circuit.instances[instance]["master"]
+    base, _ = asap7.split_master(old)
+    return leakage(library, old) - leakage(library, asap7.master_name(base, flavor))
+
+
+def buyer_path(circuit, tag, ends, y):
+    """An RVT BUFx2 from a launch register of its own into this many endpoints."""
+    buyer = {"buyer": f"u_buy_{tag}", "net": f"n_buy_{tag}",
+             "ends": [f"u_capture_{tag}_{index}/D" for index in range(1, ends + 1)]}
+    circuit.add(f"u_launch_{tag}", "DFFHQNx1", "RVT", 0.0, y)
+    circuit.add(buyer["buyer"], BUYER, "RVT", 2.0, y)
+    for index, pin in enumerate(buyer["ends"]):
+        circuit.add(pin.split("/")[0], "DFFHQNx1", "RVT", 10.0, y + 1.35 * index)
+    circuit.net(f"n_q_{tag}", f"u_launch_{tag}/QN", [f"{buyer['buyer']}/A", f"u_launch_{tag}/D"])
+    circuit.net(buyer["net"], f"{buyer['buyer']}/Y", buyer["ends"], cap=2.0, res=60.0)
+    return buyer
+
+
+def tns_change(circuit, library, moves):
+    """Each scene's TNS change when these moves are made alone on the circuit."""
+    base = timed(circuit, library)
+    moved = timed(circuit, library, moves)
+    return {scene: moved[scene].tns() - base[scene].tns() for scene in base}
+
+
+def choose_buyers(cost, gains, prices, order):
+    """The buyers that the user guide's shortfall rule takes for one seller.
+
+    cost and gains are TNS per scene (the seller's loss, each buyer's gain alone), prices the
+    leakage of each buyer's move. Every scene's limit is its TNS before the trade.
+    """
+    taken = []
+    while len(taken) < 4:
+        short = {}
+        for scene in cost:
+            with_trade = -TRADE_FACTOR * cost[scene] + sum(gains[name][scene] for name in taken) / TRADE_FACTOR
+            if with_trade < -0.001:
+                short[scene] = -with_trade
+        if not short:
+            return taken, {}
+        useful = {}
+        for name in order:
+            if name in taken:
+                continue
+            value = sum(min(gains[name][scene] / TRADE_FACTOR, shortfall) for scene, shortfall in short.items())
+            if value > 0:
+                useful[name] = value
+        if not useful:
+            return taken, short
+        summed = {name: sum(gains[name].values()) for name in useful}
+        taken.append(min(useful, key=lambda name: (prices[name] / useful[name], prices[name] / summed[name],
+                                                   order.index(name))))
+    return taken, {}
+
+
+def trade_buyer_for_short_scene(library):
+    """A seller that costs TNS at SS and TT. Four cheap buyers gain at SS only, one dearer buyer at both."""
+    folder = fresh("trade_buyer_for_short_scene")
+    circuit = Circuit("short_scene", 300.0)
+    group = trade_paths(circuit, "", 1.35, buyers=())
+    y = 4.05
+    group["buyers"].append(buyer_path(circuit, "both", 2, y))
+    y += 4.05
+    for index in range(1, SS_BUYERS + 1):
+        group["buyers"].append(buyer_path(circuit, f"ss_{index}", 5, y))
+        y += 8.1
+    worst_path(circuit, y)
+    tune_trade(circuit, library, [group])
+
+    # Fail the seller and the first buyer at TT as well, under a worst wire that holds every WNS. The
+    # other buyers' endpoints fail deep enough at SS that each gains its whole speedup there.
+    set_sink_slack(circuit, library, group["seller_net"], group["seller_end"], "SS", SHORT_SELLER)
+    for buyer in group["buyers"]:
+        for pin in buyer["ends"]:
+            slack = SHORT_BOTH if buyer is group["buyers"][0] else SHORT_SS_ONLY
+            set_sink_slack(circuit, library, buyer["net"], pin, "SS", slack)
+    set_sink_slack(circuit, library, "n_worst", "u_capture_worst/D", "SS", SHORT_WORST)
+    circuit.clock_net()
+
+    seller = group["seller"]
+    names = [buyer["buyer"] for buyer in group["buyers"]]
+    cost = {scene: -value for scene, value in tns_change(circuit, library, {seller: "LVT"}).items()}
+    gains = {name: tns_change(circuit, library, {name: "LVT"}) for name in names}
+    prices = {name: -move_saving(library, circuit, name, "LVT") for name in names}
+    saved = move_saving(library, circuit, seller, "LVT")
+    rows = [("saved", "func_TT", seller, "leakage", saved)]
+    for scene in cost:
+        print(f"  {scene}: {seller} costs {cost[scene]:.3f} ps of TNS, shortfall {TRADE_FACTOR * cost[scene]:.3f} ps")
+        rows.append(("seller_cost", scene, seller, "setup", cost[scene]))
+    for name in names:
+        summed = sum(gains[name].values())
+        print(f"  {name}: {prices[name] / 1000:.2f} nW, gains " + ", ".join(
+            f"{scene} {gain:.3f}" for scene, gain in gains[name].items()) + f" ps ({prices[name] / summed:.0f} pW/ps summed)")
+        rows.append(("spent", "func_TT", name, "leakage", prices[name]))
+        rows += [("gain", scene, name, "setup", gain) for scene, gain in gains[name].items()]
+
+    # Make sure that the old ranking by summed gain picks the four SS-only buyers first.
+    order = sorted(names)
+    both, only_ss = names[0], names[1:]
+    summed_price = {name: prices[name] / sum(gains[name].values()) for name in names}
+    if not (cost["func_SS"] > 1 and cost["func_TT"] > 1 and cost["func_FF"] == 0):
+        raise SystemExit("make_cases: the seller must cost TNS at SS and TT only")
+    if any(gains[name]["func_TT"] != 0 or gains[name]["func_FF"] != 0 for name in only_ss):
+        raise SystemExit("make_cases: an SS-only buyer gains outside SS")
+    if not max(summed_price[name] for name in only_ss) < 0.8 * summed_price[both]:
+        raise SystemExit("make_cases: the SS-only buyers are not clearly cheaper per ps of summed gain")
+    if sum(gains[name]["func_TT"] for name in only_ss) > 0:
+        raise SystemExit("make_cases: four SS-only buyers would pay for TT")
+    taken, short = choose_buyers(cost, gains, prices, order)
+    print(f"  shortfall rule takes {', '.join(taken) or 'nothing'}")
+    if taken != [both] or short:
+        raise SystemExit("make_cases: the shortfall rule must take the buyer that gains at both scenes alone")
+    for scene in cost:
+        margin = gains[both][scene] / TRADE_FACTOR - TRADE_FACTOR * cost[scene]
+        if cost[scene] > 0 and margin < 1.0:
+            raise SystemExit(f"make_cases: {both} covers {scene} by only {margin:.3f} ps")
+    if TRADE_FACTOR * prices[both] / sum(gains[both].values()) >= saved / sum(cost.values()):
+        raise SystemExit(f"make_cases: {both} costs more per ps than {seller} saves")
+
+    # Keep the slowed endpoints clear of each WNS and every hold endpoint clear of the guard.
+    base = timed(circuit, library)
+    traded = timed(circuit, library, {seller: "LVT", **{name: "LVT" for name in names}})
+    for scene, timing in traded.items():
+        slack = timing.slack(group["seller_end"], "setup")
+        if slack < base[scene].wns() + GUARD_SWAP + 5 or 0 <= slack < GUARD_SWAP + 5:
+            raise SystemExit(f"make_cases: {group['seller_end']} ends near a limit in {scene}")
+        for pin, value in hold_endpoints(timing).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {pin} hold {value:.2f} in {scene} is near the guard")
+
+    rows += [("seller", "-", seller, "swap", circuit.instances[seller]["master"]),
+             ("seller_to", "-", seller, "swap", asap7.master_name(SELLER, "LVT")),
+             ("buyer", "-", both, "swap", circuit.instances[both]["master"]),
+             ("buyer_to", "-", both, "swap", asap7.master_name(BUYER, "LVT"))]
+    rows += [("passed", "-", name, "swap", circuit.instances[name]["master"]) for name in only_ss]
+    start = write_export(f"{folder}/export", circuit, library, "start")
+    for scene, timing in start.items():
+        print(f"  {scene}: TNS {timing.tns():.2f}, WNS {timing.wns():.2f}")
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def review_undo_ranks_by_loss(library):
+    """A round with one trade and one plain swap on another failing path, which together lose TNS at SS."""
+    folder = fresh("review_undo_ranks_by_loss")
+    circuit = Circuit("review_loss", 300.0)
+    group = trade_paths(circuit, "", 1.35, buyers=(2,))
+    circuit.add("u_launch_plain", "DFFHQNx1", "RVT", 0.0, 8.1)
+    circuit.add("u_plain", "BUFx2", "SLVT", 2.0, 8.1)
+    circuit.add("u_capture_plain", "DFFHQNx1", "RVT", 12.0, 8.1)
+    circuit.net("n_q_plain", "u_launch_plain/QN", ["u_plain/A", "u_launch_plain/D"])
+    circuit.net("n_plain", "u_plain/Y", ["u_capture_plain/D"], cap=2.0, res=60.0)
+    worst_path(circuit, 10.8)
+
+    # Load the seller so that its move takes more slack than the plain swap's. Its path is then the
+    # slowest, so the period is set on it and every other endpoint gets a detour.
+    circuit.nets[group["seller_net"]]["cap"] = UNDO_SELLER_LOAD
+    untouchable_registers(circuit)
+    circuit.period = period_for(circuit, library, group["seller_end"], "SS", PASSING_SLACK)
+    set_sink_slack(circuit, library, group["seller_net"], group["seller_end"], "SS", FAILING_SLACK)
+    set_sink_slack(circuit, library, "n_plain", "u_capture_plain/D", "SS", FAILING_SLACK)
+    set_buyer_slack(circuit, library, group, FAILING_SLACK)
+    set_sink_slack(circuit, library, "n_worst", "u_capture_worst/D", "SS", WORST_SLACK)
+    circuit.clock_net()
+
+    seller, buyer = group["seller"], group["buyers"][0]["buyer"]
+    base = timed(circuit, library)["func_SS"]
+    taken = {}
+    for name, pin, flavor in ((seller, group["seller_end"], "LVT"), ("u_plain", "u_capture_plain/D", "LVT")):
+        taken[name] = base.slack(pin, "setup") - timed(circuit, library, {name: flavor})["func_SS"].slack(pin, "setup")
+
+    # Let the buyer win back all but half of what the plain swap takes.
+    shortfall = taken["u_plain"] / 2
+    ends = len(group["buyers"][0]["ends"])
+    set_buyer_slack(circuit, library, group, -(taken[seller] + taken["u_plain"] - shortfall) / ends)
+    values = {seller: move_saving(library, circuit, seller, "LVT") / taken[seller],
+              "u_plain": move_saving(library, circuit, "u_plain", "LVT") / taken["u_plain"]}
+    rows = []
+    for name in (seller, "u_plain"):
+        print(f"  {name} takes {taken[name]:.3f} ps at SS and saves {values[name] / 1000:.3f} nW/ps")
+        rows += [("taken", "func_SS", name, "setup", taken[name]), ("value", "func_SS", name, "setup", values[name])]
+    if not (taken[seller] > taken["u_plain"] + 2 and values["u_plain"] < values[seller] / 2):
+        raise SystemExit("make_cases: the seller must take more slack and save more per ps than the plain swap")
+    before = write_export(f"{folder}/before", circuit, library, "start")
+
+    edits = []
+    for name, step, flavor in (("u_plain", "round1", "LVT"), (buyer, "round1.trade", "LVT"),
+                               (seller, "round1.trade", "LVT")):
+        old, new = circuit.swap(name, flavor)
+        edits.append((step, "swap", name, old, new))
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round1")
+    for scene in after:
+        print(f"  {scene}: TNS {before[scene].tns():.3f} -> {after[scene].tns():.3f},"
+              f" WNS {before[scene].wns():.3f} -> {after[scene].wns():.3f}")
+    lost = before["func_SS"].tns() - after["func_SS"].tns()
+    if abs(lost - shortfall) > 0.05:
+        raise SystemExit(f"make_cases: the round loses {lost:.3f} ps at SS, not {shortfall:.3f}")
+
+    # Either undo alone wins the TNS back, so the first one taken is the only one.
+    for name, flavor in ((seller, "SLVT"), ("u_plain", "SLVT")):
+        tns = timed(circuit, library, {name: flavor})["func_SS"].tns()
+        if tns < before["func_SS"].tns() + UNDO_MARGIN:
+            raise SystemExit(f"make_cases: undoing {name} alone does not hold the TNS at SS")
+    for scene in after:
+        for pin, value in hold_endpoints(after[scene]).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {pin} hold {value:.2f} in {scene} is near the guard")
+
+    undo_figures(circuit, library, edits, before, rows)
+    rows.append(("undo", "-", seller, "swap", asap7.master_name(SELLER, "SLVT")))
+    rows += [("keep", "-", name, "swap", "-") for name in ("u_plain", buyer)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def review_traded_plain_round(library):
+    """Round 2 swaps a relay buffer ahead of a seller that round 1 traded, and its endpoint loses a little."""
+    folder = fresh("review_traded_plain_round")
+    circuit = Circuit("traded_plain", 300.0)
+    group = trade_paths(circuit, "", 1.35, buyers=(3,))
+    circuit.add("u_relay", "BUFx2", "SLVT", 1.0, 1.35)
+    circuit.nets[group["seller_in"]]["sinks"] = ["u_relay/A", "u_launch_sell/D"]
+    circuit.net("n_relay", "u_relay/Y", [f"{group['seller']}/A"])
+    group["seller_in"] = "n_relay"
+    worst_path(circuit, max(place["y"] for place in circuit.instances.values()) + 2.7)
+    tune_trade(circuit, library, [group])
+
+    # Keep the buyer's endpoints failing after the trade, so that none passes near the guard.
+    set_buyer_slack(circuit, library, group, 1.5 * FAILING_SLACK)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+
+    for name in (group["buyers"][0]["buyer"], group["seller"]):
+        circuit.swap(name, "LVT")
+    before = write_export(f"{folder}/before", circuit, library, "round1")
+    old, new = circuit.swap("u_relay", "LVT")
+    write_changes(f"{folder}/changes.tsv", [("round2", "swap", "u_relay", old, new)])
+    after = write_export(f"{folder}/after", circuit, library, "round2")
+
+    pin = group["seller_end"]
+    slacks = [timing["func_SS"].slack(pin, "setup") for timing in (start, before, after)]
+    print(f"  func_SS {pin} setup: " + " -> ".join(f"{value:.3f}" for value in slacks))
+    if not (slacks[1] < slacks[0] < 0 and slacks[2] < slacks[1] - 0.5):
+        raise SystemExit("make_cases: the relay swap must cost the traded endpoint slack below its start")
+    rows = []
+    for label, timing in (("start", start), ("before", before), ("after", after)):
+        for scene in timing:
+            rows += [(f"tns_{label}", scene, "-", "setup", timing[scene].tns()),
+                     (f"wns_{label}", scene, "-", "setup", timing[scene].wns())]
+    for scene in after:
+        limit = min(start[scene].tns(), before[scene].tns())
+        print(f"  {scene}: TNS start {start[scene].tns():.3f}, before {before[scene].tns():.3f},"
+              f" after {after[scene].tns():.3f}; WNS {before[scene].wns():.3f} -> {after[scene].wns():.3f}")
+        room = 5.0 if scene == "func_SS" else 0.0
+        if after[scene].tns() < limit + room or after[scene].wns() < min(start[scene].wns(), before[scene].wns()):
+            raise SystemExit(f"make_cases: the relay swap must hold the WNS and TNS of {scene}")
+        for hold_pin, value in hold_endpoints(after[scene]).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {hold_pin} hold {value:.2f} in {scene} is near the guard")
+        for other, value in setup_endpoints(after[scene]).items():
+            if 0 <= value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {other} passes near the guard in {scene}")
+    rows += [("start", "func_SS", pin, "setup", slacks[0]), ("before", "func_SS", pin, "setup", slacks[1]),
+             ("after", "func_SS", pin, "setup", slacks[2]), ("undo", "-", "u_relay", "swap", old)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+PINNING_WNS_SLACK = -35.0
+
+
+def pinning_trade_kinds(library):
+    """A traded seller and its buyer, a seller refused for WNS and one blocked by a passing endpoint."""
+    folder = fresh("pinning_trade_kinds")
+    circuit = Circuit("pinning_trades", 300.0)
+    groups = [trade_paths(circuit, "_a", 1.35), trade_paths(circuit, "_b", 9.45, buyers=()),
+              trade_paths(circuit, "_c", 12.15, buyers=(), passing=True)]
+    worst_path(circuit, 16.2)
+    tune_trade(circuit, library, groups)
+    set_sink_slack(circuit, library, groups[1]["seller_net"], groups[1]["seller_end"], "SS", PINNING_WNS_SLACK)
+    circuit.clock_net()
+    start = write_export(f"{folder}/start", circuit, library, "start")
+
+    edits = []
+    for name in (groups[0]["buyers"][0]["buyer"], groups[0]["seller"]):
+        old, new = circuit.swap(name, "LVT")
+        edits.append(("round1.trade", "swap", name, old, new))
+    write_changes(f"{folder}/changes.tsv", edits)
+    final = write_export(f"{folder}/final", circuit, library, "final")
+    rows = []
+
+    # seller a at LVT, refused for TNS in the final state and fitting against the start's TNS
+    seller = groups[0]["seller"]
+    up = timed(circuit, library, {seller: "RVT"})
+    for scene in final:
+        cost = final[scene].tns() - up[scene].tns()
+        slowed = up[scene].slack(groups[0]["seller_end"], "setup")
+        print(f"  {scene}: {seller} to RVT costs {cost:.3f} ps of TNS, {groups[0]['seller_end']} at {slowed:.3f},"
+              f" TNS final {final[scene].tns():.3f}, start {start[scene].tns():.3f}")
+        if slowed < final[scene].wns() + GUARD_SWAP + 5:
+            raise SystemExit(f"make_cases: {seller} comes near the WNS of {scene}")
+        if scene != "func_SS" and cost != 0:
+            raise SystemExit(f"make_cases: {seller} costs TNS in {scene}")
+        if scene == "func_SS":
+            if not (cost > 1 and final[scene].tns() - TRADE_FACTOR * cost > start[scene].tns() + 5):
+                raise SystemExit("make_cases: the start's TNS must leave room for the seller")
+            rows += [("trade_tns", scene, seller, "slack", final[scene].tns() - TRADE_FACTOR * cost),
+                     ("trade_tns", scene, seller, "target", final[scene].tns()),
+                     ("trade_tns", scene, seller, "cost", cost)]
+
+    # seller b at SLVT, whose endpoint would fall below the WNS limit plus the guard
+    seller, end = groups[1]["seller"], groups[1]["seller_end"]
+    up = timed(circuit, library, {seller: "LVT"})
+    for scene in final:
+        slowed = up[scene].slack(end, "setup")
+        print(f"  {scene}: {seller} to LVT takes {end} from {final[scene].slack(end, 'setup'):.3f} to {slowed:.3f},"
+              f" WNS {final[scene].wns():.3f}")
+        below = slowed < final[scene].wns() + GUARD_SWAP
+        if below != (scene == "func_SS") or (not below and slowed < final[scene].wns() + GUARD_SWAP + 5):
+            raise SystemExit(f"make_cases: {seller} must break the WNS guard at SS alone")
+        if scene == "func_SS":
+            rows += [("trade_wns", scene, seller, "slack", slowed),
+                     ("trade_wns", scene, seller, "target", final[scene].wns() + GUARD_SWAP),
+                     ("trade_wns", scene, seller, "endpoint", end),
+                     ("trade_wns", scene, seller, "startpoint", "u_launch_sell_b/CLK")]
+
+    # buyer a, and seller c behind its passing endpoint
+    buyer = groups[0]["buyers"][0]
+    slack = min(final["func_SS"].slack(pin, "setup") for pin in buyer["ends"])
+    rows += [("trade_buyer", "-", buyer["buyer"], "rule", "round1.trade"),
+             ("trade_buyer", "func_SS", buyer["buyer"], "slack", slack)]
+    rows += [("trade_buyer", "func_SS", buyer["buyer"], "endpoint", pin) for pin in buyer["ends"]]
+    passing = final["func_SS"].slack(groups[2]["passing_end"], "setup")
+    if not 0 <= passing < GUARD_SWAP:
+        raise SystemExit("make_cases: the passing endpoint of seller c is not inside the guard")
+    rows += [("setup", "func_SS", groups[2]["seller"], "endpoint", groups[2]["passing_end"]),
+             ("setup", "func_SS", groups[2]["seller"], "slack", passing)]
+    for scene in final:
+        for pin, value in hold_endpoints(final[scene]).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {pin} hold {value:.2f} in {scene} is near the guard")
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 # mends beside a setup path
 
 MEND_NOISE = 1.0
@@ -2636,6 +2994,10 @@ def main():
     review_trade_case(library, "review_trade_keeps_failing_endpoint", hold=False)
     review_trade_case(library, "review_trade_undoes_hold", hold=True)
     review_trade_tns_case(library, "review_trade_tns_spares_buyer")
+    trade_buyer_for_short_scene(library)
+    review_undo_ranks_by_loss(library)
+    review_traded_plain_round(library)
+    pinning_trade_kinds(library)
     mend_setup_case(library, "mend_hold_spares_setup_path", private=True)
     mend_setup_case(library, "mend_hold_refused_by_setup", private=False)
     plan_spares_worst_cones(library)
