@@ -33,6 +33,10 @@ set(ENGINE_TESTS
   engine_review_trade_keeps_failing_endpoint
   engine_review_trade_undoes_hold
   engine_review_trade_tns_spares_buyer
+  engine_trade_buyer_for_short_scene
+  engine_review_undo_ranks_by_loss
+  engine_review_traded_plain_round
+  engine_pinning_trade_kinds
   engine_mend_hold_spares_setup_path
   engine_mend_hold_refused_by_setup
   engine_plan_spares_worst_cones
