@@ -746,6 +746,17 @@ def review_undo_ranks_by_loss(runner):
     check_review_undo(runner, "review_undo_ranks_by_loss")
 
 
+def review_undo_untaken_last(runner):
+    case = runner.case("review_undo_untaken_last")
+    for row in read_expect(case):
+        if row["item"] == "figure":
+            say(f"  {row['pin']} took {float(row['value']):.2f} ps from the endpoints that lost slack at SS")
+        if row["item"] == "value":
+            say(f"  {row['pin']} saves {float(row['value']) / 1000:.2f} nW per ps of TNS that its undo wins back")
+    say("  u_plain_behind sits behind the buyer, whose endpoints gained in the round, so it took nothing and goes"
+        " back only after the swaps that did, however little it saves")
+    check_review_undo(runner, "review_undo_untaken_last")
+
 def review_traded_plain_round(runner):
     case = runner.case("review_traded_plain_round")
     rows = read_expect(case)
@@ -1620,6 +1631,7 @@ TESTS = {
     "engine_review_trade_tns_spares_buyer": review_trade_tns_spares_buyer,
     "engine_trade_buyer_for_short_scene": trade_buyer_for_short_scene,
     "engine_review_undo_ranks_by_loss": review_undo_ranks_by_loss,
+    "engine_review_undo_untaken_last": review_undo_untaken_last,
     "engine_review_traded_plain_round": review_traded_plain_round,
     "engine_pinning_trade_kinds": pinning_trade_kinds,
     "engine_mend_hold_spares_setup_path": mend_hold_spares_setup_path,

@@ -1106,6 +1106,7 @@ SHORT_SS_ONLY = -30.0
 SS_BUYERS = 4
 UNDO_MARGIN = 0.5
 UNDO_SELLER_LOAD = 60.0
+UNTAKEN_LOSS_LOAD = 30.0
 
 
 def leakage(library, master):
@@ -1325,6 +1326,83 @@ def review_undo_ranks_by_loss(library):
     undo_figures(circuit, library, edits, before, rows)
     rows.append(("undo", "-", seller, "swap", asap7.master_name(SELLER, "SLVT")))
     rows += [("keep", "-", name, "swap", "-") for name in ("u_plain", buyer)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def review_undo_untaken_last(library):
+    """A plain swap behind a buyer took nothing from a losing endpoint, so it goes back after those that did."""
+    folder = fresh("review_undo_untaken_last")
+    circuit = Circuit("review_untaken", 300.0)
+    group = trade_paths(circuit, "", 1.35, buyers=())
+    circuit.add("u_launch_loss", "DFFHQNx1", "RVT", 0.0, 4.05)
+    circuit.add("u_plain_loss", SELLER, "SLVT", 2.0, 4.05)
+    circuit.add("u_capture_loss", "DFFHQNx1", "RVT", 12.0, 4.05)
+    circuit.net("n_q_loss", "u_launch_loss/QN", ["u_plain_loss/A", "u_launch_loss/D"])
+    circuit.net("n_loss", "u_plain_loss/Y", ["u_capture_loss/D"], cap=UNTAKEN_LOSS_LOAD, res=100.0)
+    circuit.add("u_launch_behind", "DFFHQNx1", "RVT", 0.0, 6.75)
+    circuit.add("u_buy", BUYER, "RVT", 2.0, 6.75)
+    circuit.add("u_plain_behind", "BUFx2", "SLVT", 3.5, 6.75)
+    ends = [f"u_capture_behind_{index}/D" for index in (1, 2, 3)]
+    for index, pin in enumerate(ends):
+        circuit.add(pin.split("/")[0], "DFFHQNx1", "RVT", 12.0, 6.75 + 1.35 * index)
+    circuit.net("n_q_behind", "u_launch_behind/QN", ["u_buy/A", "u_launch_behind/D"])
+    circuit.net("n_buy", "u_buy/Y", ["u_plain_behind/A"])
+    circuit.net("n_behind", "u_plain_behind/Y", ends, cap=2.0, res=60.0)
+    worst_path(circuit, 12.15)
+
+    # Set the period on the slowest path and give every other endpoint a detour.
+    untouchable_registers(circuit)
+    failing = [(group["seller_net"], group["seller_end"], FAILING_SLACK), ("n_loss", "u_capture_loss/D", FAILING_SLACK)]
+    failing += [("n_behind", pin, 2 * FAILING_SLACK) for pin in ends] + [("n_worst", "u_capture_worst/D", WORST_SLACK)]
+    circuit.period = max(period_for(circuit, library, pin, "SS", PASSING_SLACK) for _, pin, _ in failing)
+    for net, pin, slack in failing:
+        set_sink_slack(circuit, library, net, pin, "SS", slack)
+    circuit.clock_net()
+    before = write_export(f"{folder}/before", circuit, library, "start")
+
+    edits = []
+    for name, step, flavor in (("u_plain_loss", "round1", "LVT"), ("u_plain_behind", "round1", "LVT"),
+                               ("u_buy", "round1.trade", "LVT"), (group["seller"], "round1.trade", "LVT")):
+        old, new = circuit.swap(name, flavor)
+        edits.append((step, "swap", name, old, new))
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round1")
+
+    # Figures of the user guide: slack each undo gives back to the endpoints that lost it, and TNS won back
+    start_flavor = {name: asap7.split_master(old)[1] for _, _, name, old, _ in edits}
+    old_ss, new_ss = setup_endpoints(before["func_SS"]), setup_endpoints(after["func_SS"])
+    losing = {pin: old_ss[pin] - new_ss[pin] for pin in new_ss if new_ss[pin] < 0 and new_ss[pin] < old_ss[pin] - 0.0001}
+    print(f"  losing endpoints at SS: " + ", ".join(f"{pin} {loss:.3f}" for pin, loss in sorted(losing.items())))
+    rows = []
+    figures, won, values = {}, {}, {}
+    for name in ("u_plain_loss", "u_plain_behind", group["seller"]):
+        undone = timed(circuit, library, {name: start_flavor[name]})["func_SS"]
+        slacks = setup_endpoints(undone)
+        figures[name] = sum(min(max(0.0, slacks[pin] - new_ss[pin]), loss) for pin, loss in losing.items())
+        won[name] = undone.tns() - after["func_SS"].tns()
+        saved = leakage(library, asap7.master_name(asap7.split_master(circuit.instances[name]["master"])[0],
+                                                     start_flavor[name])) - leakage(library, circuit.instances[name]["master"])
+        values[name] = saved / won[name]
+        print(f"  {name}: figure {figures[name]:.3f} ps, wins {won[name]:.3f} ps of TNS back,"
+              f" saves {values[name] / 1000:.3f} nW/ps")
+        rows += [("figure", "func_SS", name, "setup", figures[name]), ("won", "func_SS", name, "setup", won[name]),
+                 ("value", "func_SS", name, "setup", values[name])]
+    lost = before["func_SS"].tns() - after["func_SS"].tns()
+    print(f"  func_SS: TNS {before['func_SS'].tns():.3f} -> {after['func_SS'].tns():.3f}")
+    if not (figures["u_plain_loss"] > figures[group["seller"]] + 1 and figures["u_plain_behind"] == 0):
+        raise SystemExit("make_cases: the plain swap behind the buyer must take nothing and u_plain_loss the most")
+    if not (values["u_plain_behind"] < min(values["u_plain_loss"], values[group["seller"]]) / 2):
+        raise SystemExit("make_cases: the swap that took nothing must save the least per ps")
+    if not (lost > 1 and min(won.values()) > lost + UNDO_MARGIN):
+        raise SystemExit("make_cases: the round must lose TNS that any one undo wins back")
+    for scene in after:
+        for pin, value in hold_endpoints(after[scene]).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {pin} hold {value:.2f} in {scene} is near the guard")
+
+    undo_figures(circuit, library, edits, before, rows)
+    rows.append(("undo", "-", "u_plain_loss", "swap", asap7.master_name(SELLER, "SLVT")))
+    rows += [("keep", "-", name, "swap", "-") for name in ("u_plain_behind", "u_buy", group["seller"])]
     write_expect(f"{folder}/expect.tsv", rows)
 
 
@@ -2996,6 +3074,7 @@ def main():
     review_trade_tns_case(library, "review_trade_tns_spares_buyer")
     trade_buyer_for_short_scene(library)
     review_undo_ranks_by_loss(library)
+    review_undo_untaken_last(library)
     review_traded_plain_round(library)
     pinning_trade_kinds(library)
     mend_setup_case(library, "mend_hold_spares_setup_path", private=True)
