@@ -35,6 +35,7 @@ set(ENGINE_TESTS
   engine_review_trade_tns_spares_buyer
   engine_trade_buyer_for_short_scene
   engine_review_undo_ranks_by_loss
+  engine_review_undo_untaken_last
   engine_review_traded_plain_round
   engine_pinning_trade_kinds
   engine_mend_hold_spares_setup_path
