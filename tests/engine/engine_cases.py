@@ -734,6 +734,30 @@ def trade_buyer_for_short_scene(runner):
     check_hold_guard(start, predicted, guard)
 
 
+def trade_buyer_lifts_wns(runner):
+    case = runner.case("trade_buyer_lifts_wns")
+    expect_rows = read_expect(case)
+    (seller, seller_from, seller_to), buyers = trade_roles(expect_rows)
+    slacks = {row["item"]: float(row["value"]) for row in expect_rows
+              if row["scene"] == "func_SS" and row["item"] in ("start", "sold", "bought", "traded")}
+    end = [row["pin"] for row in expect_rows if row["item"] == "start"][0]
+    say(f"  {end} holds the WNS at SS at {slacks['start']:.2f} ps: {seller} alone takes it to {slacks['sold']:.2f} ps,"
+        f" below the WNS limit plus the guard, and with {buyers[0][0]} it ends at {slacks['traded']:.2f} ps")
+
+    out, edits, trades = recover_round(runner, case)
+    sold = edits_of(trades, seller, ("swap",))
+    expect(sold and sold[0]["old"] == seller_from and sold[0]["new"] == seller_to,
+           f"{seller} swaps {seller_from} -> {seller_to} in step round1.trade")
+    expect(final_master(edits, seller, seller_from) == seller_to, f"{seller} ends one flavor up")
+    for buyer, buyer_from, buyer_to in buyers:
+        bought = edits_of(trades, buyer, ("swap",))
+        expect(bought and bought[0]["old"] == buyer_from and bought[0]["new"] == buyer_to,
+               f"{buyer} swaps {buyer_from} -> {buyer_to} in step round1.trade, its gain counts in full while SS is"
+               f" short by WNS")
+        expect(final_master(edits, buyer, buyer_from) == buyer_to, f"{buyer} ends one flavor faster")
+    start, predicted, guard = check_scene_figures(runner, f"{case}/export", out)
+    check_hold_guard(start, predicted, guard)
+
 def review_undo_ranks_by_loss(runner):
     case = runner.case("review_undo_ranks_by_loss")
     for row in read_expect(case):
@@ -1630,6 +1654,7 @@ TESTS = {
     "engine_review_trade_undoes_hold": review_trade_undoes_hold,
     "engine_review_trade_tns_spares_buyer": review_trade_tns_spares_buyer,
     "engine_trade_buyer_for_short_scene": trade_buyer_for_short_scene,
+    "engine_trade_buyer_lifts_wns": trade_buyer_lifts_wns,
     "engine_review_undo_ranks_by_loss": review_undo_ranks_by_loss,
     "engine_review_undo_untaken_last": review_undo_untaken_last,
     "engine_review_traded_plain_round": review_traded_plain_round,

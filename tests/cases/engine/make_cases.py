@@ -1256,6 +1256,66 @@ def trade_buyer_for_short_scene(library):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+def trade_buyer_lifts_wns(library):
+    """A seller whose endpoint holds the WNS, fed by an RVT buffer whose move pays back its slowdown."""
+    folder = fresh("trade_buyer_lifts_wns")
+    circuit = Circuit("lifts_wns", 300.0)
+    group = trade_paths(circuit, "", 1.35, buyers=())
+    circuit.add("u_feed", BUYER, "RVT", 1.0, 1.35)
+    circuit.nets[group["seller_in"]]["sinks"] = ["u_feed/A", "u_launch_sell/D"]
+    circuit.net("n_feed", "u_feed/Y", [f"{group['seller']}/A"])
+    worst_path(circuit, 2.7)
+    untouchable_registers(circuit)
+    circuit.period = period_for(circuit, library, group["seller_end"], "SS", FAILING_SLACK)
+
+    # The register wire fails by less than the seller's endpoint at SS, and passes below it at TT and FF,
+    # so the seller's endpoint holds no WNS but that of SS, whether a passing scene's WNS is 0 or its least slack.
+    set_sink_slack(circuit, library, "n_worst", "u_capture_worst/D", "SS", FAILING_SLACK / 2)
+    circuit.clock_net()
+
+    seller, end = group["seller"], group["seller_end"]
+    base = timed(circuit, library)
+    sold = timed(circuit, library, {seller: "LVT"})
+    bought = timed(circuit, library, {"u_feed": "LVT"})
+    traded = timed(circuit, library, {seller: "LVT", "u_feed": "LVT"})
+    rows = []
+    for scene in base:
+        slacks = [timing[scene].slack(end, "setup") for timing in (base, sold, bought, traded)]
+        print(f"  {scene} {end}: {slacks[0]:.3f}, seller {slacks[1]:.3f}, u_feed {slacks[2]:.3f},"
+              f" both {slacks[3]:.3f}; WNS {base[scene].wns():.3f}")
+        rows += [(label, scene, end, "setup", value) for label, value in zip(("start", "sold", "bought", "traded"), slacks)]
+    wns = base["func_SS"].wns()
+    slowdown = base["func_SS"].slack(end, "setup") - sold["func_SS"].slack(end, "setup")
+    speedup = bought["func_SS"].slack(end, "setup") - base["func_SS"].slack(end, "setup")
+    if not sold["func_SS"].slack(end, "setup") < wns + GUARD_SWAP - 2:
+        raise SystemExit("make_cases: the seller alone must take its endpoint below the WNS limit plus the guard")
+
+    # Hold the margin under either reading, the predicted trade or the seller's loss and the buyer's gain
+    # taken with the factor.
+    floor = min(traded["func_SS"].slack(end, "setup"),
+                base["func_SS"].slack(end, "setup") - TRADE_FACTOR * slowdown + speedup / TRADE_FACTOR)
+    if floor < wns + GUARD_SWAP + 1:
+        raise SystemExit(f"make_cases: the trade leaves {end} at {floor:.3f} ps, near the WNS limit plus the guard")
+    cost = base["func_SS"].tns() - sold["func_SS"].tns()
+    gain = bought["func_SS"].tns() - base["func_SS"].tns()
+    if gain / TRADE_FACTOR < TRADE_FACTOR * cost + 1:
+        raise SystemExit("make_cases: u_feed does not clearly pay the seller's TNS")
+    for scene, timing in traded.items():
+        lowest = min(timing.slack(end, "setup"), sold[scene].slack(end, "setup"))
+        if scene != "func_SS" and lowest < max(0.0, base[scene].wns()) + GUARD_SWAP + 5:
+            raise SystemExit(f"make_cases: {end} passes near the guard or the least slack in {scene}")
+        for pin, value in hold_endpoints(timing).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {pin} hold {value:.2f} in {scene} is near the guard")
+    rows += [("seller_cost", "func_SS", seller, "setup", cost), ("buyer_gain", "func_SS", "u_feed", "setup", gain),
+             ("seller", "-", seller, "swap", circuit.instances[seller]["master"]),
+             ("seller_to", "-", seller, "swap", asap7.master_name(SELLER, "LVT")),
+             ("buyer", "-", "u_feed", "swap", circuit.instances["u_feed"]["master"]),
+             ("buyer_to", "-", "u_feed", "swap", asap7.master_name(BUYER, "LVT"))]
+    write_export(f"{folder}/export", circuit, library, "start")
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 def review_undo_ranks_by_loss(library):
     """A round with one trade and one plain swap on another failing path, which together lose TNS at SS."""
     folder = fresh("review_undo_ranks_by_loss")
@@ -3073,6 +3133,7 @@ def main():
     review_trade_case(library, "review_trade_undoes_hold", hold=True)
     review_trade_tns_case(library, "review_trade_tns_spares_buyer")
     trade_buyer_for_short_scene(library)
+    trade_buyer_lifts_wns(library)
     review_undo_ranks_by_loss(library)
     review_undo_untaken_last(library)
     review_traded_plain_round(library)
