@@ -34,6 +34,7 @@ set(ENGINE_TESTS
   engine_review_trade_undoes_hold
   engine_review_trade_tns_spares_buyer
   engine_trade_buyer_for_short_scene
+  engine_trade_buyer_lifts_wns
   engine_review_undo_ranks_by_loss
   engine_review_undo_untaken_last
   engine_review_traded_plain_round
