@@ -39,6 +39,7 @@ set(ENGINE_TESTS
   engine_review_undo_untaken_last
   engine_review_traded_plain_round
   engine_pinning_trade_kinds
+  engine_pinning_trade_passing_block
   engine_mend_hold_spares_setup_path
   engine_mend_hold_refused_by_setup
   engine_plan_spares_worst_cones

@@ -923,6 +923,24 @@ def pinning_trade_kinds(runner):
         expect(row["kind"] != "trade_buyer", f"no --changes: u_buy_a is not trade_buyer ({row['kind']})")
 
 
+
+def pinning_trade_passing_block(runner):
+    case = runner.case("pinning_trade_kinds")
+    wanted = {row["check"]: row["value"] for row in read_expect(case) if row["item"] == "setup" and row["pin"] == "u_sell_c"}
+    if set(wanted) != {"endpoint", "slack"}:
+        raise Failure("expect.tsv gives no endpoint and slack for u_sell_c")
+    passing, slack = wanted["endpoint"], float(wanted["slack"])
+    say(f"  u_sell_c fails at its own endpoint, which a trade may slow, and also drives {passing} at {slack:.2f} ps,"
+        f" inside the 2 ps swap guard, which blocks it as a seller")
+    rows = pinning_rows(runner, "pinning.tsv", f"{case}/final", "--changes", f"{case}/changes.tsv")
+    row = one_row(rows, "u_sell_c", "--changes")
+    if row is None:
+        raise Failure("no single record for u_sell_c")
+    check(row["kind"] == "setup" and row["scene"] == "func_SS", f"u_sell_c has a setup row at func_SS ({row['kind']} at {row['scene']})")
+    check(row["endpoint"] == passing and near(row["slack"], slack, 0.1),
+          f"the row names the passing endpoint that blocks the trade, {passing} at {slack:.2f} ps"
+          f" ({row['endpoint']} at {row['slack']})")
+
 # mends beside a setup path
 
 FLAVOR_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
@@ -1659,6 +1677,7 @@ TESTS = {
     "engine_review_undo_untaken_last": review_undo_untaken_last,
     "engine_review_traded_plain_round": review_traded_plain_round,
     "engine_pinning_trade_kinds": pinning_trade_kinds,
+    "engine_pinning_trade_passing_block": pinning_trade_passing_block,
     "engine_mend_hold_spares_setup_path": mend_hold_spares_setup_path,
     "engine_mend_hold_refused_by_setup": mend_hold_refused_by_setup,
     "engine_plan_spares_worst_cones": plan_spares_worst_cones,
