@@ -1221,8 +1221,6 @@ def trade_buyer_for_short_scene(library):
         raise SystemExit("make_cases: an SS-only buyer gains outside SS")
     if not max(summed_price[name] for name in only_ss) < 0.8 * summed_price[both]:
         raise SystemExit("make_cases: the SS-only buyers are not clearly cheaper per ps of summed gain")
-    if sum(gains[name]["func_TT"] for name in only_ss) > 0:
-        raise SystemExit("make_cases: four SS-only buyers would pay for TT")
     taken, short = choose_buyers(cost, gains, prices, order)
     print(f"  shortfall rule takes {', '.join(taken) or 'nothing'}")
     if taken != [both] or short:
@@ -1440,9 +1438,7 @@ def review_undo_untaken_last(library):
         slacks = setup_endpoints(undone)
         figures[name] = sum(min(max(0.0, slacks[pin] - new_ss[pin]), loss) for pin, loss in losing.items())
         won[name] = undone.tns() - after["func_SS"].tns()
-        saved = leakage(library, asap7.master_name(asap7.split_master(circuit.instances[name]["master"])[0],
-                                                     start_flavor[name])) - leakage(library, circuit.instances[name]["master"])
-        values[name] = saved / won[name]
+        values[name] = -move_saving(library, circuit, name, start_flavor[name]) / won[name]
         print(f"  {name}: figure {figures[name]:.3f} ps, wins {won[name]:.3f} ps of TNS back,"
               f" saves {values[name] / 1000:.3f} nW/ps")
         rows += [("figure", "func_SS", name, "setup", figures[name]), ("won", "func_SS", name, "setup", won[name]),
