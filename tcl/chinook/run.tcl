@@ -502,6 +502,44 @@ proc chinook::judge {setup start_figures result_figures start_checks result_chec
     return [list $failures $rows]
 }
 
+# Rows of the violations table: every hold, removal, slew and capacitance check that misses in the
+# start or the result, and the setup WNS and TNS of every scene that fails at either, each marked fail
+# where the judgement fails it. Setup rows take their verdicts from the record rows of judge.
+proc chinook::violation_rows {start_checks result_checks record_rows} {
+    set rows {}
+    foreach row $record_rows {
+        lassign $row item name start result limit verdict
+        if {$item in {wns tns} && ($start < 0 || $result < 0)} {
+            lappend rows [list $name - $item $start $result [expr {$verdict eq "fail" ? "fail" : "-"}]]
+        }
+    }
+    foreach name [dict keys $start_checks] {
+        set start_pins [dict get $start_checks $name]
+        set result_pins [dict get $result_checks $name]
+        set keys [lsort -unique [concat [dict keys $start_pins] [dict keys $result_pins]]]
+        foreach key $keys {
+            lassign [split $key ,] pin check
+            if {$check ni {hold removal slew cap}} {
+                continue
+            }
+            set start [expr {[dict exists $start_pins $key] ? [dict get $start_pins $key] : "-"}]
+            set result [expr {[dict exists $result_pins $key] ? [dict get $result_pins $key] : "-"}]
+            set missed_start [expr {$start ne "-" && $start < 0}]
+            set missed_result [expr {$result ne "-" && $result < 0}]
+            if {!$missed_start && !$missed_result} {
+                continue
+            }
+            set verdict [expr {$missed_result && !$missed_start ? "fail" : "-"}]
+            lappend rows [list $name $pin $check $start $result $verdict]
+        }
+    }
+    return $rows
+}
+
+proc chinook::write_violations {path rows} {
+    table::write $path record pins {scene pin check start result verdict} $rows
+}
+
 proc chinook::write_record {path rows} {
     table::write $path record run {item scene start result limit verdict} $rows
 }
@@ -883,6 +921,7 @@ proc chinook::run_setup {setup out} {
     }
     lappend rows {*}[step_rows]
     write_record [file join $out record.tsv] $rows
+    write_violations [file join $out violations.tsv] [violation_rows $start_checks $result_checks $rows]
     say "leakage [dict get $start_leakage leakage] pW at start, [dict get $result_leakage leakage] pW now"
     if {[llength $failures]} {
         bar_failed [join $failures "\nchinook: bar failed: "]

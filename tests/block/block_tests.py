@@ -432,8 +432,67 @@ def sta_scene(block, signoff_out, mode, corner, log_name, quiet=False):
     return totals, violators
 
 
-RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
-               f"block/{DESIGN}.v")
+RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", f"block/{DESIGN}.odb",
+               f"block/{DESIGN}.def", f"block/{DESIGN}.v")
+
+VIOLATIONS_FORMAT = "#chinook record 1 pins time=ps cap=fF length=um power=pW res=ohm"
+VIOLATION_KINDS = {"hold": ("hold", "removal"), "slew": ("slew",), "cap": ("cap",)}
+
+
+def slack(text, path):
+    if text == "-":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise Failure(f"{path}: {text} is no slack")
+
+
+def violations_agree(out):
+    """violations.tsv lists what the record counts: each scene's misses at the start and in the result for
+    every hold, slew and capacitance check, the added ones marked fail exactly where the record fails the bar,
+    and a WNS and TNS row for every scene that fails setup at the start or in the result."""
+    path = os.path.join(out, "violations.tsv")
+    with open(path) as stream:
+        check(stream.readline().rstrip("\n") == VIOLATIONS_FORMAT, "violations.tsv has the pin-list format line")
+    rows = read_table(path)
+    check(not rows or list(rows[0]) == ["scene", "pin", "check", "start", "result", "verdict"],
+          "violations.tsv has the pin-list columns")
+    record = {(row["item"], row["scene"]): row for row in read_table(os.path.join(out, "record.tsv"))}
+    scenes = sorted({scene for item, scene in record if item == "wns"})
+    check(scenes, f"record.tsv gives the scenes ({', '.join(scenes)})")
+    for row in rows:
+        if row["scene"] not in scenes:
+            raise Failure(f"{path}: scene {row['scene']} is not in the record")
+        start, result = slack(row["start"], path), slack(row["result"], path)
+        missed_start = start is not None and start < 0
+        missed_result = result is not None and result < 0
+        if row["check"] not in ("wns", "tns", "hold", "removal", "slew", "cap"):
+            raise Failure(f"{path}: unknown check {row['check']}")
+        if not (missed_start or missed_result):
+            raise Failure(f"{path}: {row['scene']} {row['pin']} {row['check']} misses at neither end")
+        if row["check"] not in ("wns", "tns") and row["verdict"] != ("fail" if missed_result and not missed_start
+                                                                     else "-"):
+            raise Failure(f"{path}: {row['scene']} {row['pin']} {row['check']} has verdict {row['verdict']}")
+    for scene in scenes:
+        for kind, checks in VIOLATION_KINDS.items():
+            mine = [row for row in rows if row["scene"] == scene and row["check"] in checks]
+            counted = record[(f"{kind}_violations", scene)]
+            at_start = sum(1 for row in mine if row["start"] != "-" and float(row["start"]) < 0)
+            at_result = sum(1 for row in mine if row["result"] != "-" and float(row["result"]) < 0)
+            added = any(row["verdict"] == "fail" for row in mine)
+            check(at_start == int(counted["start"]) and at_result == int(counted["result"])
+                  and added == (counted["verdict"] == "fail"),
+                  f"{scene} {kind}: {at_start} and {at_result} misses as the record counts, "
+                  f"verdict {counted['verdict']}")
+        for item in ("wns", "tns"):
+            counted = record[(item, scene)]
+            mine = [row for row in rows if row["scene"] == scene and row["check"] == item]
+            expected = float(counted["start"]) < 0 or float(counted["result"]) < 0
+            check(len(mine) == (1 if expected else 0) and all(
+                (row["start"], row["result"], row["verdict"] == "fail") ==
+                (counted["start"], counted["result"], counted["verdict"] == "fail") for row in mine),
+                f"{scene} {item}: {'one row' if expected else 'no row'} as the record has it")
 
 
 # share of the rounds' saving below which a round ends recovery (chinook user guide, "The run", step 5)
@@ -471,6 +530,7 @@ def e2e_reduced_run(options):
     check(code == 0, "chinook run exits 0")
     for name in RUN_OUTPUTS:
         check(os.path.isfile(os.path.join(out, name)), f"{name} written")
+    violations_agree(out)
     rounds_follow_stop_rule(lines)
     block.database_unchanged()
 
