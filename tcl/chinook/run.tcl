@@ -881,6 +881,7 @@ proc chinook::run_setup {setup out} {
     step_begin outputs
     edit::write_changes [file join $out changes.tsv] $final
     set block [file join $out block]
+    file delete -force $block [file join $out rejected] [file join $out violations.tsv]
     file mkdir $block
     set prefix [file join $block $design]
     set body [list chinook::edit::write_session $database $swaps_after_route $prefix]
@@ -924,6 +925,8 @@ proc chinook::run_setup {setup out} {
     write_violations [file join $out violations.tsv] [violation_rows $start_checks $result_checks $rows]
     say "leakage [dict get $start_leakage leakage] pW at start, [dict get $result_leakage leakage] pW now"
     if {[llength $failures]} {
+        file rename $block [file join $out rejected]
+        say "the block fails [llength $failures] bars and is written to [file join $out rejected]"
         bar_failed [join $failures "\nchinook: bar failed: "]
     }
 }
