@@ -134,19 +134,28 @@ proc chinook::null_eco {setup_file args} {
         [require_option $options out null_eco]
 }
 
+proc chinook::judge_command {setup_file args} {
+    set options [options $args {-block -out}]
+    judge_setup [setup::read $setup_file] [require_option $options block judge] \
+        [require_option $options out judge]
+}
+
 # entry point
 
 proc chinook::main {args} {
     set started [clock milliseconds]
     set code [catch {
         set args [lassign $args command setup_file]
-        if {$command ni {check run export replay null_eco}} {
+        if {$command ni {check run judge export replay null_eco}} {
             input_error command $command "unknown command"
         }
         if {$setup_file eq ""} {
             input_error command $command "no setup file given"
         }
-        $command $setup_file {*}$args
+
+        # chinook::judge compares figures, so the command has a name of its own.
+        set procedure [expr {$command eq "judge" ? "judge_command" : $command}]
+        $procedure $setup_file {*}$args
     } message options]
     catch {session::stop_all}
 

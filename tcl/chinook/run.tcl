@@ -934,15 +934,23 @@ proc chinook::run_setup {setup out} {
 # Time the written block in fresh sessions, from its files alone.
 proc chinook::judge_files {setup block work} {
     set design [dict get $setup design]
+    set spef_of {}
+    dict for {corner role} [dict get $setup corners] {
+        dict set spef_of $corner [file join $block ${design}_$corner.spef]
+    }
+    return [time_files $setup [file join $block $design.odb] $spef_of [file join $work judgement] judge]
+}
+
+# Figures, checks and leakage of a database and its SPEF of each corner, each scene in a fresh session.
+proc chinook::time_files {setup database spef_of folder prefix} {
     set jobs {}
-    set folder [file join $work judgement]
     file mkdir $folder
     set typical [setup::typical $setup]
     set leakage_scene ""
     foreach scene [setup::scenes $setup] {
         lassign $scene name mode corner role
         set body [list chinook::scene::load [dict get $setup file] $name $mode $corner \
-            [file join $block $design.odb] [file join $block ${design}_$corner.spef]]
+            $database [dict get $spef_of $corner]]
         append body \n "set figures \[[list chinook::scene::checks [file join $folder checks_$name.tsv]]\]"
         append body \n "set channel \[open [list [file join $folder figures_$name.txt]] w\]"
         append body \n {puts $channel $figures}
@@ -951,7 +959,7 @@ proc chinook::judge_files {setup block work} {
             append body \n {puts $channel [chinook::scene::leakage]}
         }
         append body \n {close $channel}
-        lappend jobs judge_$name [dict get $setup root] $body
+        lappend jobs ${prefix}_$name [dict get $setup root] $body
     }
     set peaks [session::once_parallel $jobs]
     set figures [dict create]
@@ -969,6 +977,68 @@ proc chinook::judge_files {setup block work} {
         dict set checks $name [read_checks [file join $folder checks_$name.tsv]]
     }
     return [list $figures $checks $leakage $peaks]
+}
+
+# judge again
+
+# Judge a written block against the start from files alone, as the run's last step does.
+proc chinook::judge_setup {setup block out} {
+    variable steps {}
+    set design [dict get $setup design]
+    set spef_of {}
+    dict for {corner role} [dict get $setup corners] {
+        dict set spef_of $corner [file join $block ${design}_$corner.spef]
+    }
+    set problems [check::files $setup]
+    foreach path [concat [list [file join $block $design.odb]] [dict values $spef_of]] {
+        if {![file readable $path]} {
+            lappend problems "$path: block: cannot be read"
+        }
+    }
+    check::raise $problems
+    set noise [read_noise $setup]
+    if {[dict get $setup noise] eq ""} {
+        say "the setup names no noise file, so the setup bar allows no rerun noise"
+    }
+
+    file mkdir $out
+    set work [file join $out work]
+    file delete -force $work
+    session::set_folder $work
+
+    step_begin start
+    set start_of {}
+    if {[dict size [dict get $setup spef]]} {
+        set start_of [dict get $setup spef]
+    } else {
+        set start_spef [start_parasitics $setup $work 1]
+        dict for {corner role} [dict get $setup corners] {
+            dict set start_of $corner $start_spef
+        }
+    }
+    lassign [time_files $setup [dict get $setup database] $start_of [file join $work start] start] \
+        start_figures start_checks start_leakage peaks
+    step_end [dict values $peaks]
+
+    step_begin judgement
+    lassign [time_files $setup [file join $block $design.odb] $spef_of [file join $work judgement] judge] \
+        result_figures result_checks result_leakage peaks
+    lassign [judge $setup $start_figures $result_figures $start_checks $result_checks $noise] failures rows
+    step_end [dict values $peaks]
+
+    lappend rows {*}[leakage_rows $setup $start_leakage $result_leakage]
+    lappend rows {*}[step_rows]
+    write_record [file join $out record.tsv] $rows
+    write_violations [file join $out violations.tsv] [violation_rows $start_checks $result_checks $rows]
+    foreach row $rows {
+        lassign $row item name start result limit verdict
+        if {$verdict ne "-"} {
+            say "$item $name: start $start, result $result, limit $limit, $verdict"
+        }
+    }
+    if {[llength $failures]} {
+        bar_failed [join $failures "\nchinook: bar failed: "]
+    }
 }
 
 # replay
