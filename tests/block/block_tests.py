@@ -483,8 +483,8 @@ def violations_agree(out):
             added = any(row["verdict"] == "fail" for row in mine)
             check(at_start == int(counted["start"]) and at_result == int(counted["result"])
                   and added == (counted["verdict"] == "fail"),
-                  f"{scene} {kind}: {at_start} and {at_result} misses as the record counts, "
-                  f"verdict {counted['verdict']}")
+                  f"{scene} {kind}: {at_start} misses at the start and {at_result} in the result, against "
+                  f"{counted['start']} and {counted['result']} in the record, verdict {counted['verdict']}")
         for item in ("wns", "tns"):
             counted = record[(item, scene)]
             mine = [row for row in rows if row["scene"] == scene and row["check"] == item]
