@@ -5,7 +5,186 @@ chinook lowers the standard-cell leakage of a block that the stock flow has alre
 
 The tool has two parts. The Tcl package ``chinook`` runs inside ``openroad``. It loads the routed database with the Liberty of each flavor at each corner, the SDC of each mode and the parasitics, exports what the engine needs as text, and applies the edits that come back. The C++ engine ``chinook-engine`` reads the export and the Liberty files, chooses the edits and writes them as an ordered change list. You normally drive both through the launcher ``bin/chinook``.
 
-The file formats named in this guide (setup, export, change list, pinning report, run record) are given in the chapter "Data formats".
+The file formats named in this guide (setup, export, change list, pinning report, run record, violations table) are given in the chapter "Data formats". If you have not run the tool before, start with "A first run", which takes the reduced vector unit from the stock flow to a judged result.
+
+A first run
+-----------
+
+This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 0be2105, run by hand with ``threads 4`` beside other jobs on a 15-core machine, unless another commit is named.
+
+You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff. Run every command below from the root of your checkout.
+
+Build and route
+~~~~~~~~~~~~~~~
+
+Build the engine first::
+
+    make engine CORES=4
+
+``make engine`` without ``CORES`` builds with every core of the machine. The launcher looks for the engine at ``build/cmake/engine/chinook-engine``, and the environment variable ``CHINOOK_ENGINE`` can name another binary.
+
+The tool starts from a block that the stock flow has routed. For the reduced vector unit the project's own flow makes it::
+
+    make stock-reduced CORES=4
+
+This runs ``flow/stock.sh vecunit_reduced`` and leaves the routed database at ``build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb``. The run is kept in a folder named by a hash of its inputs, under ``build/stock/`` or ``$STOCK_CACHE``, and is not redone while no input changes. The eight stages of stock run c1fa1a97 took 740 s by their stamps, 464 s of it in the route. This database is the start of every run below. The tool reads it and never writes it.
+
+Write a setup
+~~~~~~~~~~~~~
+
+The setup of the reduced block is committed as ``tests/cases/vecunit_reduced/setup.tcl``, and it includes the corners, Liberty, extraction and routing of the kit from ``tests/cases/asap7.tcl``. Copy it to the root of your checkout, so that the root is the setup's own folder::
+
+    sed -e '/^root /d' -e 's|^include \.\./asap7\.tcl|include tests/cases/asap7.tcl|' \
+        -e 's/^threads 6/threads 4/' tests/cases/vecunit_reduced/setup.tcl > reduced.tcl
+
+The committed file names its root as ``../../..``, and an included file may not set a root, so you cannot include it from a setup of your own. ``threads`` sets the router's threads and the engine's. The six scene sessions run side by side whatever it is. "Setup" describes every command.
+
+Check the inputs before anything else::
+
+    bin/chinook check reduced.tcl
+
+It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and exits 0, in 7 s on the reduced block. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
+
+Run flavor swaps
+~~~~~~~~~~~~~~~~
+
+A run whose edits are flavor swaps alone routes nothing, so it needs no measure of the rerun noise. Make it your first run::
+
+    (cat reduced.tcl; echo "edits swap") > reduced_swap.tcl
+    bin/chinook run reduced_swap.tcl -out build/first/swap
+
+The run prints each step as it starts and ends, with its time and peak memory, and each recovery round with its swaps, its undone swaps and the leakage it saved::
+
+    chinook: step inputs
+    chinook: extracting 6_final.odb
+    chinook: inputs passed every check in 6 scenes
+    chinook: start func_SS: wns -56.3848 tns -7050.1217 hold_wns 14.7626 hold_tns 0 hold_violations 0 slew_violations 47 cap_violations 0
+    ...
+    chinook: round 1: 757 swaps, 0 undone, 6014472.3363 pW saved (6014472.3363 pW in all rounds), 0 bars failed
+    chinook: round 2: 196 swaps, 1 undone, 629206.8452 pW saved (6643679.1815 pW in all rounds), 0 bars failed
+    ...
+    chinook: round 5 saved less than 2% of the leakage that recovery has saved, so recovery stops
+    chinook: step judgement took 14.284 s, peak 482 MB
+    chinook: leakage 32481709.3751 pW at start, 25203941.1512 pW now
+    chinook: run done in 95 s
+
+It exited 0 after 95 s, five rounds and a judgement of the written block in fresh sessions. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Start
+     - Result
+     - Verdict
+   * - func_SS setup WNS (ps)
+     - -56.38
+     - -55.90
+     - pass
+   * - func_SS setup TNS (ps)
+     - -7,050.12
+     - -7,048.07
+     - pass
+   * - half_SS setup WNS (ps)
+     - -55.37
+     - -55.31
+     - pass
+   * - half_SS setup TNS (ps)
+     - -6,034.53
+     - -6,033.82
+     - pass
+   * - slew violations at func_SS and half_SS
+     - 47 each
+     - 0
+     - pass
+   * - hold and capacitance violations, every scene
+     - 0
+     - 0
+     - pass
+   * - leakage at TT (uW)
+     - 32.48
+     - 25.20 (22.4% less)
+     - pass
+   * - cells in SLVT, LVT, RVT
+     - 1,737, 431, 3,810
+     - 1,255, 474, 4,249
+     - -
+   * - cell area (um2)
+     - 802.56
+     - 802.56
+     - pass
+
+The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,047 swaps: 690 in the five rounds, 356 in their trades (step ``roundN.trade``) and one swap back in step ``undo``. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a smaller saving on the same block (known issue "leakage measure" in the README). This result was not judged by signoff.
+
+``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. Any record with that verdict is a violation that the run added, and the run then exits 1.
+
+Judge the result again
+~~~~~~~~~~~~~~~~~~~~~~
+
+``judge`` times the start and a written block in fresh sessions from their files alone and compares them by the bars, as the last step of a run does::
+
+    bin/chinook judge reduced_swap.tcl -block build/first/swap/block -out build/first/swap_judged
+
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (none here), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 28 s, and its record and violations table equal the run's in every figure. On a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS) moved from SL to R, it exited 1 with::
+
+    chinook: bar failed: setup WNS in func_SS: -85.4469 ps against start -56.3848 ps and noise 0 ps
+    chinook: bar failed: setup TNS in func_SS: -7077.6134 ps against start -7050.1217 ps and noise 0 ps
+
+and the two records of func_SS in its violations table have the verdict ``fail``. You can judge a block in ``rejected/`` in the same way.
+
+Run every edit
+~~~~~~~~~~~~~~
+
+Removals and downsizes are rerouted, and the router moves wires that no edit touched, so a run with them needs the rerun noise of the block (see "The run" and "Guards, margins and budgets", "Reroute guard and rerun noise"). You measure it once a block with a null ECO on the nets that the structural plan would rip up. Export the start, plan the structural edits, list the nets on every pin of each planned removal and downsize, and reroute those nets with no cell changed::
+
+    bin/chinook export reduced.tcl -out build/first/start
+    build/cmake/engine/chinook-engine plan --export build/first/start --out build/first/plan.tsv \
+        --structural-only --threads 4
+    awk -F'\t' 'FNR == NR { if ($2 == "remove" || $2 == "resize") edited[$3] = 1; next }
+        FNR > 2 && $2 != "-" { instance = $1; sub(/\/[^\/]*$/, "", instance); if (instance in edited) print $2 }' \
+        build/first/plan.tsv build/first/start/pins.tsv | sort -u > build/first/nets.txt
+    bin/chinook null_eco reduced.tcl -nets build/first/nets.txt -out build/first/null_eco
+
+The export took 30 s and the plan 3 s. The plan held 3 removals and 3 downsizes on 12 nets. Then name the record in the setup and run::
+
+    (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
+    bin/chinook run reduced_all.tcl -out build/first/all
+
+The null ECO rerouted the 12 nets in 237 s, nearly all of it in the detailed route, which covers the whole block. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7807 ps at most, below the setup's reroute guard of 10 ps. The run took 355 s and exited 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What happened
+   * - inputs, start, plan
+     - 23 s. The plan held the same 6 edits on 12 nets.
+   * - check before the route
+     - 12.6 s. No edit was dropped.
+   * - structural
+     - 220 s: edits, legalization, the detailed route of the whole block, extraction and the six sessions loaded again.
+   * - mend
+     - 1.6 s. The state failed one bar: func_SS WNS read -56.433 ps against a limit of -56.4329 ps (start -56.3848 ps less the noise 0.0481 ps), at ``alu_out[3]``, whose region holds none of the 6 edits.
+   * - recovery
+     - The whole batch was dropped and written to ``work/dropped_structural.tsv``, and recovery started from the start layout. Its five rounds made the same 1,047 swaps as the swap-only run, and the result equals that run's in every figure of the table above.
+
+The record counts the drop (``structural_attempts`` 1, ``structural_batch_dropped`` 6), and the pinning report names the three buffers whose removal was dropped with the rule ``batch_dropped``, the scene func_SS and the endpoint ``alu_out[3]``. The null ECO alone had left func_SS at -56.4329 ps, so the batch missed its limit by 0.0001 ps, the last decimal of the record. This is the known issue "rerun noise" of the README. ctest ``e2e_reduced_run`` on 2ad9632 ran the same commands with the committed setup (``threads 6``) and wrote the same change list and the same figures.
+
+Judge a release
+~~~~~~~~~~~~~~~
+
+The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well::
+
+    signoff run signoff/vecunit_reduced.toml --only timing,power,placement,routing --out build/first/signoff_start
+    signoff run signoff/vecunit_reduced.toml -D odb=build/first/all/block/vecunit_reduced.odb \
+        --only timing,power,placement,routing,frozen --out build/first/signoff_result
+
+The block test ``e2e_reduced`` makes these two runs on the output of ``e2e_reduced_run``, times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "End to end"). The walk-through above was not judged by signoff.
+
+Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 8 ps was set in that way.
+
 
 How the tool sees a block
 -------------------------
@@ -29,140 +208,73 @@ A swap is applied inside the open scene sessions with OpenSTA's ``replace_cell``
 Setup
 -----
 
-You describe the block in a setup file. It is a Tcl file with one command a line, and the commands are listed in the chapter "Data formats", section "Setup file".
+You describe the block in a setup file. It is a Tcl file with one command a line, read in a safe interpreter, and a line may continue on the next after a backslash. Paths count from the root, which is the setup file's own folder unless ``root`` names another, and every OpenROAD session of the run works in that folder, so SDC files that source other files by relative path read what the flow read. ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded. The exact syntax of each command is given in the chapter "Data formats", section "Setup file".
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 22 78
 
-   * - Input
-     - Setup command
-     - Notes
-   * - Routed database
-     - ``database``
-     - The netlist is taken from it. It is read and never written.
-   * - Constraints
-     - ``mode``
-     - One line for each mode, with its SDC files in reading order.
-   * - Corners
-     - ``corner``
-     - Exactly one typical corner and at least one slow and one fast corner.
-   * - Flavors
-     - ``flavors``
-     - Most leaky first.
-   * - Cell Liberty
-     - ``liberty``
-     - Every flavor at every corner. Gzipped files are read directly.
-   * - Macro Liberty
-     - ``macro_liberty``
-     - For each corner. A macro with one view is named at every corner.
-   * - Parasitics
-     - ``spef``, ``extraction``
-     - SPEF of the start is optional. The extraction rules are always needed, because the edited layout is extracted again.
-   * - Dont-touch lists
-     - ``dont_touch``
-     - Added to what the tool finds itself.
-   * - Guards and margins
-     - ``guard``, ``margin``, ``noise``
-     - See "Guards, margins and budgets". ``run`` requires the noise file when the edits include ``resize`` or ``remove``. A run of swaps alone reroutes nothing and needs none.
-   * - Edit kinds
-     - ``edits``
-     - Any of ``swap``, ``resize`` and ``remove``. All three by default.
-   * - Threads
-     - ``threads``
-     - Worker processes and engine threads.
+   * - Command
+     - What you give
+   * - ``design``
+     - The top module. Required.
+   * - ``database``
+     - The routed and extracted start (``6_final.odb`` of the stock flow). The netlist is taken from it, and it is read and never written. Required.
+   * - ``mode``
+     - One line for each mode, with its SDC files in reading order. At least one is required. Give every mode that signoff judges, because a cell is untouchable when it carries a clock in any of them.
+   * - ``corner``
+     - One line for each corner with its role: exactly one ``typical`` corner, at least one ``slow`` and at least one ``fast``. Leakage is measured at the typical corner.
+   * - ``flavors``
+     - The threshold flavors from the most to the least leaky (``SLVT LVT RVT`` on ASAP7). Required.
+   * - ``liberty``
+     - The cell Liberty of one flavor at one corner. Every flavor needs it at every corner, and no master may be defined in two files of one flavor and corner. Gzipped files are read directly.
+   * - ``macro_liberty``
+     - The macro Liberty at one corner. A macro with one view, such as the kit's fakeram SRAMs, is named at every corner.
+   * - ``extraction``
+     - The OpenRCX rules (``-rules``) and, with ``-layer_rc``, a Tcl file of ``set_layer_rc`` commands sourced before extraction, as the flow sources its own. Required, because the edited layout is always extracted again.
+   * - ``spef``
+     - The start's SPEF of one corner, for every corner or for none. Without it the tool extracts the start once with the rules above, as the walk-through of "A first run" does.
+   * - ``routing``
+     - The signal and clock routing layers and the global-route capacity adjustment that the router uses for edits. Give the flow's own settings (``-signal M2-M7 -clock M4-M7 -adjustment 0.25`` for the vector unit), so that rerouted nets use the layers the stock route used.
+   * - ``dont_touch``
+     - Nets or instances (glob patterns) that no edit may change, besides those that the tool finds itself ("How the tool sees a block").
+   * - ``dont_use``
+     - Masters (glob patterns) that no edit may introduce. Give the flow's dont-use list. A master that an instance already uses stays available to that instance.
+   * - ``guard``
+     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. ``run`` takes the reroute guard from the noise file when you give none, as its largest endpoint change rounded up to a whole ps, and a reroute guard that you give must not be below that change. "Guards, margins and budgets" derives each from measured errors.
+   * - ``margin``
+     - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins.
+   * - ``noise``
+     - The null ECO's ``noise.tsv``. ``run`` requires it when the edits include ``resize`` or ``remove``. Its changes of WNS and TNS are the setup bar's allowance, and ``check`` judges it where the setup names it.
+   * - ``edits``
+     - Any of ``swap``, ``resize`` and ``remove``. All three by default. A run of swaps alone reroutes nothing and needs no noise file.
+   * - ``threads``
+     - Router threads and engine threads (6 by default). The six scene sessions run side by side whatever the figure.
+   * - ``root``
+     - The folder that paths count from, relative to the setup file's folder. Only the top file may set it.
+   * - ``include``
+     - Another setup file, read in place and named relative to the file that includes it. Its paths count from the same root. A file that sets ``root`` cannot be included, and a file may not include itself.
 
-The reroute guard can be left out of the setup. It is then taken from the noise file as the largest endpoint change of the null ECO, rounded up to a whole picosecond. A reroute guard that you give must not be below that largest change. ``check`` judges the noise file only where the setup names one.
+The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduced block and ``tests/cases/vecunit/setup.tcl`` for the full one. Both include ``tests/cases/asap7.tcl``, which holds the corners, flavors, Liberty, extraction, routing and dont-use list of the kit as the vector unit's flow uses them. The reduced block's setup reads::
 
-The setup below is for the vector unit, with the file placed at the root of the repository. The kit ships two ``SIMPLE_RVT_FF`` files (``211120`` and ``250407``). You must name only one of them, because both define the same cells.
+    # Reduced vector unit, as the stock flow leaves it
 
-::
+    root ../../..
+    design vecunit_reduced
+    database build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb
 
-    design vecunit
-    database build/stock-vecunit/results/asap7/vecunit/base/6_final.odb
-    extraction -rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules
+    mode func flow/vecunit_reduced/func.sdc
+    mode half flow/vecunit_reduced/half.sdc
 
-    mode func flow/vecunit/func.sdc
-    mode half flow/vecunit/half.sdc
+    include ../asap7.tcl
 
-    corner SS -role slow
-    corner TT -role typical
-    corner FF -role fast
-
-    flavors SLVT LVT RVT
-
-    liberty SLVT SS \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
-    liberty SLVT TT \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz
-    liberty SLVT FF \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz
-    liberty LVT SS \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
-    liberty LVT TT \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz
-    liberty LVT FF \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz
-    liberty RVT SS \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
-    liberty RVT TT \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
-    liberty RVT FF \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
-
-    macro_liberty SS \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-    macro_liberty TT \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-    macro_liberty FF \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
-        $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-
-    guard swap 2
+    guard swap 8
+    guard reroute 10
     margin slew 2
     margin cap 2
-    noise build/null_eco-vecunit/noise.tsv
-
-    edits swap resize remove
     threads 6
+
+For a block of your own, copy ``tests/cases/asap7.tcl`` beside your setup and change its Liberty lines to the files that your flow reads. The kit ships two ``SIMPLE_RVT_FF`` files (``211120`` and ``250407``). You must name only one of them, because both define the same cells, and the tool stops on a master that two files of one flavor and corner define.
 
 Commands
 --------
@@ -185,13 +297,16 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - Runs every input check and writes nothing.
    * - ``run``
      - ``-out DIR``
-     - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``.
+     - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``, or ``rejected/`` instead of ``block/`` where a bar fails.
+   * - ``judge``
+     - ``-block DIR -out DIR``
+     - Times the start and the block in ``-block`` (a run's ``block/`` or ``rejected/``) in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where a bar fails.
    * - ``export``
      - ``-out DIR`` [``-changes FILE``]
      - Exports the start, or the start with the change list applied, as an export folder for the engine.
    * - ``replay``
-     - ``-changes FILE -out DIR``
-     - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/`` and ``DIR/record.tsv``.
+     - ``-changes FILE -out DIR`` [``-compare DIR``]
+     - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/``. With ``-compare`` it compares the netlist and placement with those of a run's output folder and exits 1 where they differ. Judge the replayed block with ``judge``.
    * - ``null_eco``
      - ``-nets FILE -out DIR``
      - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/noise.tsv`` and the change of each endpoint as ``DIR/noise_endpoints.tsv``.
@@ -245,7 +360,7 @@ Both programs use the same exit codes.
 The run
 -------
 
-Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. A setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. ``export`` and ``check`` take the guard from the record as ``run`` does.
+Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. "A first run", section "Run every edit", gives the commands. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. A setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. ``export`` and ``check`` take the guard from the record as ``run`` does.
 
 A run then goes through six steps.
 
@@ -284,6 +399,8 @@ Swaps come last because they keep the footprint. They need no routing and are ch
 Outputs
 -------
 
+A run writes these under ``-out``:
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -293,13 +410,48 @@ Outputs
    * - ``changes.tsv``
      - The change list. Every edit in order of application with its precondition. ``replay`` applies it to the start database in a fresh session and must give an identical netlist and placement, and figures equal to the run's within the rerun noise.
    * - ``block/``
-     - The routed block as ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v`` and one ``DESIGN_CORNER.spef`` for each corner.
+     - The routed block as ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v`` and one ``DESIGN_CORNER.spef`` for each corner. Where the judgement fails a bar, the same files are in ``rejected/`` instead, and ``block/`` is not written.
    * - ``pinning.tsv``
      - For every cell left below the least leaky flavor and every buffer or hold cell kept, the scene and path (or limit pin) that pinned it, or the rule that excluded it.
    * - ``record.tsv``
      - Start and result figures of each scene with their verdicts, leakage by flavor, cell area, and the time and peak memory of each step.
    * - ``violations.tsv``
-     - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks.
+     - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks, and the setup WNS and TNS of each scene that fails setup at either end. A record with the verdict ``fail`` is a violation that the run added or a setup figure that broke its bar.
+   * - ``work/``
+     - The run's working files: the engine's log ``engine.log``, the export of every state under ``export/``, each round's batch and undo, the dropped-edit files of "The run", the router's logs ``route_*.log`` and each session's log. You need none of them to use the result, and a new run into the same folder deletes them.
+
+Reading the record
+~~~~~~~~~~~~~~~~~~
+
+Each scene has the items ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations`` and ``cap_violations``. The verdict is ``pass`` or ``fail`` for a bar and ``-`` for a figure that is only recorded. For ``wns`` and ``tns`` the ``limit`` column is the start figure, or 0 where the start passes, less the scene's rerun noise, and the result may not fall below it. The counts of violations are shown for orientation only, because the bar is judged by pin. A result with fewer violations than the start can still fail, where one pin is cleared and another broken, and ``violations.tsv`` then names the broken pin with the verdict ``fail``. The leakage limit is 80% of the start, and the area limit is the start's area. The step times are the tool's own time. The route's time is part of the structural step, so take it from ``work/route_*.log`` when you compare a run with the time budget ("Guards, margins and budgets", "Time budget").
+
+Reading the pinning report
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pinning report explains what the run left. Every record names an instance with its master and flavor and says why it is not in the least leaky flavor, or why a buffer was not removed. ``kind`` says which:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Kind
+     - Meaning and what to look at
+   * - ``setup``
+     - A setup path pinned the cell in ``scene``, from ``startpoint`` to ``endpoint``. ``slack`` is the endpoint's slack in the result and ``target`` the slack it had to keep. Where the two are equal, the endpoint failed at the start and the cell sits on its worst path, so it has no budget left. Where the slack is above the target, the cell's next flavor would have taken the endpoint below the target plus the swap guard.
+   * - ``hold``
+     - As for setup, for a hold or removal check. For a buffer the figures are those of the endpoint that its removal would break, and its slack can be large, because a removal takes the whole buffer delay and adds the structural and reroute guards.
+   * - ``slew``, ``cap``
+     - A limit pinned the cell. ``endpoint`` is the limit pin, ``slack`` its distance below the limit (ps or fF) and ``target`` the margin that had to be kept.
+   * - ``rule``
+     - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``batch_dropped``) with the scene and item that dropped it.
+
+On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run" the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
+
+    awk -F'\t' 'NR > 2 && $4 == "setup" { print $5, $7 }' build/first/swap/pinning.tsv | sort | uniq -c | sort -rn | head
+
+Here ``product_low[13]`` of the lane pins 140 cells at func_SS and ``alu_out[5]`` 69. A run with swaps alone still reports the buffers that it kept by the rules of the structural plan (197 ``worst_cone`` records here), because each buffer's removal is tried in the final state whatever edits the setup allows.
+
+What a record asks of you depends on its kind. A cell pinned by a failing setup endpoint is released only by more setup slack at that endpoint, which the stock flow must give. A cell pinned by a passing endpoint, a hold check or a limit within a few ps of its target points at the guard or margin, which "Guards, margins and budgets" sets from measured error and never by hand. A rule names a class that you set yourself (``dont_touch``, the SDC's objects) or a limit of the tool that the README lists among its known issues.
 
 Bars
 ----
@@ -458,48 +610,88 @@ A run whose mend sends step 3 round again exceeds the 40-minute aim by its budge
 Errors
 ------
 
-Bad or unsupported input stops the tool with exit 2 and one message that names the file and the item. No output is written, and the input database is never changed. ``check`` runs the same checks as ``run``.
+Bad or unsupported input stops the tool with exit 2 and one message that names the file and the item. No output is written, and the input database is never changed. ``check`` runs the same checks as ``run``, so run it after every change of the setup or the block. The message reads ``chinook: error: FILE: ITEM: reason``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 36 22 42
 
    * - Check
      - Named in the message
+     - What to do
    * - The setup has an unknown command, a wrong argument count or a number that does not parse.
      - setup file, line
+     - Correct the line against "Data formats", section "Setup file". An included file is named itself, with its own line.
    * - A file named in the setup is missing or unreadable.
      - setup file, the path
+     - Paths count from the root, not from your shell's folder. Check ``root``, ``FLOW_HOME``, and that the stock run has finished (``build/stock-DESIGN`` points at it).
    * - The corners are not exactly one typical with at least one slow and one fast.
      - setup file, ``corner``
+     - Give each corner its ``-role``.
    * - A flavor has no Liberty at some corner, or a Liberty line names an unknown flavor or corner.
      - setup file, flavor and corner
+     - Add the missing ``liberty`` line, or declare the flavor in ``flavors`` and the corner with ``corner`` first.
    * - A master is defined in two Liberty files of one flavor and corner.
      - both Liberty files, the master
+     - Name one of the two files (on ASAP7, one of the two ``SIMPLE_RVT_FF`` files).
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
+     - Add the Liberty file that defines the master at that flavor and corner. A macro needs ``macro_liberty`` at every corner.
    * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, or the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows.
      - setup file, ``guard`` or ``noise``
+     - Measure the null ECO as "A first run" shows, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
    * - A cell is not placed.
      - database, the instance
+     - The database is not a finished route. Give the stock flow's ``6_final.odb``.
    * - A signal net is not routed.
      - database, the net
+     - As above.
    * - A SPEF does not name the layout's nets.
      - SPEF file, the first missing net
+     - The SPEF belongs to another layout. Extract the database again, or leave out ``spef`` and let the tool extract.
    * - An SDC creates no clock.
      - SDC file, the mode
+     - Name the SDC files of the mode in the order the flow reads them, the one with ``create_clock`` included.
    * - An SDC object matches nothing, or reading an SDC gives any warning.
      - SDC file, the object or warning
+     - Correct the SDC so that it reads cleanly on the routed netlist. The tool accepts no warning, because a constraint that matches nothing would leave paths untimed.
    * - A register is unclocked in some scene.
      - the scene, the instance
+     - Constrain its clock in that mode, or find why the clock does not reach it (a case value, a missing generated clock).
    * - An export or change list has an unknown format, version or unit, or a record with the wrong field count.
      - the file, the line
+     - The file was edited by hand or written by another version of the tool. Write it again with this version.
    * - A change list edit fails its precondition on replay.
      - change list, the line and instance
+     - Replay a change list only on the start database of the run that wrote it, with the same setup.
    * - The structural batch rips up more nets than the null ECO of the noise file did (checked in step 3, before routing).
      - noise file, ``rerouted_nets``
+     - Measure the null ECO again on the nets of this batch (see "The run") and name the new record.
 
 The SDC checks and the clock check are run again at the judgement, because a removed cell can leave an SDC object matching nothing.
+
+A check that fails after the inputs passed exits 1. No input is changed in this case either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Message
+     - Meaning and what to do
+   * - ``chinook: bar failed: ...``
+     - The judgement failed a bar, named with its scene, figure and limit. The block is in ``rejected/``, the record has the ``fail`` verdict and ``violations.tsv`` the failing pins. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
+   * - ``chinook: failed: no state passed every bar in all scenes``
+     - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
+   * - ``chinook: failed: replay differs from ...``
+     - ``replay -compare`` found a netlist or placement different from the run's. The first difference and their number are given.
+   * - ``chinook: failed: no chinook-engine found``
+     - Build the engine (``make engine``), or set ``CHINOOK_ENGINE``.
+   * - ``chinook: failed: engine ... stopped with code N``
+     - The engine crashed. Its log is ``work/engine.log``.
+   * - ``chinook: internal error: ...``
+     - An error in the tool, printed with the Tcl stack. The session logs are under ``work/``.
+
+The launcher itself exits 2 with ``chinook: error: openroad is not on PATH`` when it cannot start OpenROAD.
 
 Background
 ----------

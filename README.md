@@ -16,14 +16,16 @@ It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced ve
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
+To use the tool on a block, start with the user guide's chapter "A first run", which builds the engine, routes the reduced block and takes it through `bin/chinook check`, `run` and `judge` to a judged result.
+
 Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged as `e2e_reduced` and `e2e_reduced_decks` are), and `make full` rebuilds every full-size result from committed files.
 
 ## Documents
 
 | document | content |
 |---|---|
-| doc/chinook.rst | user guide and specification of the tool |
-| doc/formats.rst | setup, export, change list, pinning report and run record formats |
+| doc/chinook.rst | user guide and specification of the tool: a first run on the reduced block, setup, commands, the run, outputs and the pinning report, bars, timing model, trades, guards and margins, errors |
+| doc/formats.rst | setup, export, change list, pinning report, run record and violations table formats |
 | doc/design_review.rst | the design review table and the test or run that covers each row |
 | doc/vecunit.rst | the vector unit's block specification |
 | runs/ | run records: clock calibration, start records, recovery runs |
