@@ -115,7 +115,7 @@ It exited 0 after 95 s, five rounds and a judgement of the written block in fres
      - 802.56
      - pass
 
-The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,047 swaps: 690 in the five rounds, 356 in their trades (step ``roundN.trade``) and one swap back in step ``undo``. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a smaller saving on the same block (known issue "leakage measure" in the README). This result was not judged by signoff.
+The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,047 swaps: 690 in the five rounds, 356 in their trades (step ``roundN.trade``) and one swap back in step ``undo``. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a smaller saving on the same block (known issue "leakage measure" in the README). By signoff this result misses the 20% bar of a release, as "Judge a release" below shows.
 
 ``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. Any record with that verdict is a violation that the run added, and the run then exits 1.
 
@@ -181,7 +181,7 @@ The run's own judgement and ``judge`` use the tool's sessions. A release is judg
     signoff run signoff/vecunit_reduced.toml -D odb=build/first/all/block/vecunit_reduced.odb \
         --only timing,power,placement,routing,frozen --out build/first/signoff_result
 
-The block test ``e2e_reduced`` makes these two runs on the output of ``e2e_reduced_run``, times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "End to end"). The walk-through above was not judged by signoff.
+The block test ``e2e_reduced`` makes these two runs on the output of ``e2e_reduced_run``, times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "End to end"). The result of the walk-through was not given to signoff itself. ctest ``e2e_reduced`` on 2ad9632 judged the output of ``e2e_reduced_run``, whose change list is the same, in 182 s with four signoff jobs. Standard-cell leakage at TT fell from 29.34 to 23.88 uW by signoff's power table, 18.6% and short of the 20% bar, while the tool's own figure was 22.4%. Every other bar passed in all six scenes, and so did signoff's placement, routing and frozen checks. The test is listed in ``tests/known_misses.tsv`` for that reason (known issue "reduced end-to-end leakage" in the README). So the reduced block shows you how the tool works, but the result of this walk-through is not a release.
 
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 8 ps was set in that way.
 
