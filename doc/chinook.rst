@@ -392,7 +392,7 @@ The 2% rule is there because a round after the first small one saves little more
 
 Each round ends with trades, described under "Trades" below. A trade moves up a cell that a failing endpoint pins and pays the setup TNS it costs with a faster flavor elsewhere on failing paths.
 
-**6. Judgement.** The written block is timed in fresh OpenSTA processes from the files alone and compared with the start by the rules of "Bars". If a bar fails, the run exits with 1 and names the bar, the block is written to ``DIR/rejected/`` rather than ``DIR/block/``, and the record shows the failing verdict.
+**6. Judgement.** The written block is timed in fresh OpenSTA processes from the files alone and compared with the start by the rules of "Bars". If a setup, hold, slew or capacitance bar fails in any scene, the run exits with 1 and names the bar, the block is written to ``DIR/rejected/`` rather than ``DIR/block/``, and the record shows the failing verdict.
 
 Swaps come last because they keep the footprint. They need no routing and are checked on the final wires, so the one reroute of step 3 serves the whole run and anything that reroute costs is paid back with flavors. Where the mend sends step 3 round again, the second attempt replaces the first, so the block is still routed once from the start.
 
@@ -423,7 +423,7 @@ A run writes these under ``-out``:
 Reading the record
 ~~~~~~~~~~~~~~~~~~
 
-Each scene has the items ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations`` and ``cap_violations``. The verdict is ``pass`` or ``fail`` for a bar and ``-`` for a figure that is only recorded. For ``wns`` and ``tns`` the ``limit`` column is the start figure, or 0 where the start passes, less the scene's rerun noise, and the result may not fall below it. The counts of violations are shown for orientation only, because the bar is judged by pin. A result with fewer violations than the start can still fail, where one pin is cleared and another broken, and ``violations.tsv`` then names the broken pin with the verdict ``fail``. The leakage limit is 80% of the start, and the area limit is the start's area. The step times are the tool's own time. The route's time is part of the structural step, so take it from ``work/route_*.log`` when you compare a run with the time budget ("Guards, margins and budgets", "Time budget").
+Each scene has the items ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations`` and ``cap_violations``. The verdict is ``pass`` or ``fail`` for a bar and ``-`` for a figure that is only recorded. For ``wns`` and ``tns`` the ``limit`` column is the start figure, or 0 where the start passes, less the scene's rerun noise, and the result may not fall below it. The counts of violations are shown for orientation only, because the bar is judged by pin. A result with fewer violations than the start can still fail, where one pin is cleared and another broken, and ``violations.tsv`` then names the broken pin with the verdict ``fail``. The leakage limit is 80% of the start, and the area limit is the start's area. These two verdicts are recorded but do not fail the run, because a result that saves less than the bar is still a correct block. A run exits 1 and writes ``rejected/`` only for a setup, hold, slew or capacitance bar. The step times are the tool's own time. The route's time is part of the structural step, so take it from ``work/route_*.log`` when you compare a run with the time budget ("Guards, margins and budgets", "Time budget").
 
 Reading the pinning report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
