@@ -416,7 +416,7 @@ A run writes these under ``-out``:
    * - ``record.tsv``
      - Start and result figures of each scene with their verdicts, leakage by flavor, cell area, and the time and peak memory of each step.
    * - ``violations.tsv``
-     - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks, and the setup WNS and TNS of each scene that fails setup at either end. A record with the verdict ``fail`` is a violation that the run added or a setup figure that broke its bar.
+     - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks, and the setup WNS and TNS of each scene that fails setup at either end or fails its setup bar. A record with the verdict ``fail`` is a violation that the run added or a setup figure that broke its bar.
    * - ``work/``
      - The run's working files: the engine's log ``engine.log``, the export of every state under ``export/``, each round's batch and undo, the dropped-edit files of "The run", the router's logs ``route_*.log`` and each session's log. You need none of them to use the result, and a new run into the same folder deletes them.
 

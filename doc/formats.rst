@@ -206,7 +206,7 @@ A pin list gives start and result slacks by endpoint or limit pin::
 
 ``check`` is ``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``. For a limit, the slack is the limit less the value (ps for slew, fF for capacitance).
 
-``violations.tsv``, which ``run`` and ``judge`` write beside the record, is a pin list of everything that misses a check in the start or the result. It has one record for every endpoint or pin that misses a ``hold``, ``removal``, ``slew`` or ``cap`` check in either, in each scene, with ``-`` for a slack that one side does not have (a pin of a removed buffer, say). ``verdict`` is ``fail`` for an added violation (met at the start, missed in the result) and ``-`` otherwise. A scene whose setup WNS is below 0 in the start or the result also has two records with the pin ``-`` and the check ``wns`` and ``tns``, whose ``start`` and ``result`` are the scene's figures and whose ``verdict`` is ``fail`` where the setup bar fails them. The records of each scene's hold, slew and capacitance misses add up to the counts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` in the record.
+``violations.tsv``, which ``run`` and ``judge`` write beside the record, is a pin list of everything that misses a check in the start or the result. It has one record for every endpoint or pin that misses a ``hold``, ``removal``, ``slew`` or ``cap`` check in either, in each scene, with ``-`` for a slack that one side does not have (a pin of a removed buffer, say). ``verdict`` is ``fail`` for an added violation (met at the start, missed in the result) and ``-`` otherwise. A scene whose setup WNS is below 0 in the start or the result, or whose setup bar fails, also has two records with the pin ``-`` and the check ``wns`` and ``tns``, whose ``start`` and ``result`` are the scene's figures and whose ``verdict`` is ``fail`` where the setup bar fails them. The records of each scene's hold, slew and capacitance misses add up to the counts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` in the record.
 
 The engine's ``predict`` writes its predicted slacks in a pin list of its own, with the slack of every endpoint and limit pin after the changes (the worst one where a pin has several records of one check)::
 

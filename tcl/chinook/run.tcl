@@ -503,13 +503,13 @@ proc chinook::judge {setup start_figures result_figures start_checks result_chec
 }
 
 # Rows of the violations table: every hold, removal, slew and capacitance check that misses in the
-# start or the result, and the setup WNS and TNS of every scene that fails at either, each marked fail
-# where the judgement fails it. Setup rows take their verdicts from the record rows of judge.
+# start or the result, and the setup WNS and TNS of every scene that fails at either end or fails its
+# bar, each marked fail where the judgement fails it. Setup rows take their verdicts from the record rows of judge.
 proc chinook::violation_rows {start_checks result_checks record_rows} {
     set rows {}
     foreach row $record_rows {
         lassign $row item name start result limit verdict
-        if {$item in {wns tns} && ($start < 0 || $result < 0)} {
+        if {$item in {wns tns} && ($start < 0 || $result < 0 || $verdict eq "fail")} {
             lappend rows [list $name - $item $start $result [expr {$verdict eq "fail" ? "fail" : "-"}]]
         }
     }

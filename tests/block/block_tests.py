@@ -451,7 +451,7 @@ def slack(text, path):
 def violations_agree(out):
     """violations.tsv lists what the record counts: each scene's misses at the start and in the result for
     every hold, slew and capacitance check, the added ones marked fail exactly where the record fails the bar,
-    and a WNS and TNS row for every scene that fails setup at the start or in the result."""
+    and a WNS and TNS row for every scene that fails setup at the start or in the result or fails its bar."""
     path = os.path.join(out, "violations.tsv")
     with open(path) as stream:
         check(stream.readline().rstrip("\n") == VIOLATIONS_FORMAT, "violations.tsv has the pin-list format line")
@@ -469,7 +469,7 @@ def violations_agree(out):
         missed_result = result is not None and result < 0
         if row["check"] not in ("wns", "tns", "hold", "removal", "slew", "cap"):
             raise Failure(f"{path}: unknown check {row['check']}")
-        if not (missed_start or missed_result):
+        if row["check"] not in ("wns", "tns") and not (missed_start or missed_result):
             raise Failure(f"{path}: {row['scene']} {row['pin']} {row['check']} misses at neither end")
         if row["check"] not in ("wns", "tns") and row["verdict"] != ("fail" if missed_result and not missed_start
                                                                      else "-"):
@@ -488,7 +488,7 @@ def violations_agree(out):
         for item in ("wns", "tns"):
             counted = record[(item, scene)]
             mine = [row for row in rows if row["scene"] == scene and row["check"] == item]
-            expected = float(counted["start"]) < 0 or float(counted["result"]) < 0
+            expected = float(counted["start"]) < 0 or float(counted["result"]) < 0 or counted["verdict"] == "fail"
             check(len(mine) == (1 if expected else 0) and all(
                 (row["start"], row["result"], row["verdict"] == "fail") ==
                 (counted["start"], counted["result"], counted["verdict"] == "fail") for row in mine),
