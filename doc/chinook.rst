@@ -117,7 +117,7 @@ It exited 0 after 95 s, five rounds and a judgement of the written block in fres
 
 The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,047 swaps: 690 in the five rounds, 356 in their trades (step ``roundN.trade``) and one swap back in step ``undo``. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a smaller saving on the same block (known issue "leakage measure" in the README). By signoff this result misses the 20% bar of a release, as "Judge a release" below shows.
 
-``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. Any record with that verdict is a violation that the run added, and the run then exits 1.
+``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. A record with that verdict is a violation that the run added, or a setup figure of a scene beyond its limit, and the run then exits 1.
 
 Judge the result again
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``include``
      - Another setup file, read in place and named relative to the file that includes it. Its paths count from the same root. A file that sets ``root`` cannot be included, and a file may not include itself.
 
-The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduced block and ``tests/cases/vecunit/setup.tcl`` for the full one. Both include ``tests/cases/asap7.tcl``, which holds the corners, flavors, Liberty, extraction, routing and dont-use list of the kit as the vector unit's flow uses them. The reduced block's setup reads::
+The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduced block and ``tests/cases/vecunit/setup.tcl`` for the full one. Both include ``tests/cases/asap7.tcl``, which holds the corners, flavors, Liberty, extraction, routing and dont-use list of the kit as the vector unit's flow uses them. The reduced block's setup reads, without the comment on its swap guard::
 
     # Reduced vector unit, as the stock flow leaves it
 
