@@ -297,10 +297,10 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - Runs every input check and writes nothing.
    * - ``run``
      - ``-out DIR``
-     - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``, or ``rejected/`` instead of ``block/`` where a bar fails.
+     - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``, or ``rejected/`` instead of ``block/`` where a setup, hold, slew or capacitance bar fails.
    * - ``judge``
      - ``-block DIR -out DIR``
-     - Times the start and the block in ``-block`` (a run's ``block/`` or ``rejected/``) in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where a bar fails.
+     - Times the start and the block in ``-block`` (a run's ``block/`` or ``rejected/``) in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where the run would have, and records the leakage and area verdicts without failing on them.
    * - ``export``
      - ``-out DIR`` [``-changes FILE``]
      - Exports the start, or the start with the change list applied, as an export folder for the engine.
