@@ -69,4 +69,20 @@ Run 6 keeps CORE_UTILIZATION 62 and halves the halos on the full block to 2 um (
 
     5_1_grt:  final | 44 | 1753 | 211 | 13 | 1005 | +0.2% | -66.114 | -3749.8 | -7294.6 | 437 | g_lane\[7\].u_lane.product_low\[30\]$_DFFE_
 
-Global route started from a far smaller miss than in run 5, as the halos were meant to give. Run 4 lost another 32 ps between global route and the routed, extracted block, which would put run 6 near 7.4% of core_clk. The detailed route had started when this record was written, and the routed figures of both clocks, the utilization by signoff's figure and the start record are still to come. The run stage resumes at route from its cache (`make stock-full`).
+Global route started from a far smaller miss than in run 5, as the halos were meant to give. The run was stopped twice by the end of a session and rebuilt from scratch, and each rebuild gave the same tree and global-route figures to the last digit, so the flow is deterministic at these settings.
+
+The routed and extracted block (stock key 5b91b7e9, `scripts/start_record.sh vecunit` on it) reads:
+
+| figure | run 6 | aimed |
+|---|---|---|
+| utilization by signoff | 64.8% (6,187.6 um2 of cells and 4,253.6 um2 of SRAM in a 16,206.5 um2 core) | about 65% |
+| core_clk miss at SS (func_SS) | -57.96 ps, 4.4% of 1330 ps | 5 to 10% |
+| io_clk miss at SS (func_SS and half_SS, output ports included) | -34.56 ps, 7.9% of 435 ps | 5 to 10% |
+| standard cells, hold buffers | 56,034, 1,143 | |
+| leakage at TT by OpenSTA | 133.52 uW (121.08 uW in 8,180 SLVT cells) | |
+
+Setup came out 8 ps better after detailed routing than at global route here, where run 4 had lost 32 ps, so core_clk misses by less than the range. The stage times were far shorter than in the earlier runs (route 1,723 s, global route 1,089 s), with eleven cores and a load average of about 20 during the route. The utilization, the io_clk miss and the supply connection are as aimed, so run 7 keeps every setting of run 6 and only shortens core_clk.
+
+## Run 7: core_clk 1300 and 1280 ps, io_clk 435 ps
+
+The multiply path that sets the routed miss was about 1,388 ps at SS in run 6. If repair does no better at a shorter period, 1300 ps gives a miss of about 6.8% and 1280 ps about 8.4%. Both candidates run side by side with five cores each, with every other setting of run 6.
