@@ -341,6 +341,14 @@ Each arc into a gate is placed by the slack of its input pin rather than by its 
 
 A pin's budget is its slack against the targets of the endpoints in its fanout. Because the export gives one slack per pin, the engine cannot tell which endpoint a side path feeds. Two paths of one clock from different launch registers can differ by 9 ps of CRPR credit at the same endpoint. The budget is therefore the pin's worst slack plus the smallest relaxation of any endpoint in its fanout, where the relaxation of an endpoint that fails at the start is its start slack taken as positive, and that of a passing endpoint is 0. This is a lower bound for every endpoint downstream. A pin whose fanout holds a passing endpoint keeps its plain slack as its budget.
 
+**CRPR credit.** OpenSTA gives a pin's slack a CRPR credit that can belong to another path than the pin's own. Where two paths of one clock from different launch registers meet, OpenSTA keeps the latest arrival and times the required time behind it with that path's credit, so a side input can read the larger credit of the path it joins. On the reduced vector unit ``_8264_/B`` read 315.04 ps of setup slack at func_SS, with the 36.92 ps credit of the path from ``operand_a[1]``, while its own path from ``u_sequencer.execute`` gets 29.76 ps and had about 7 ps less. When round 1 slowed that path, ``cross_low_high[2]/D`` fell 6.55 ps below the prediction. The export therefore also gives each pin's slack in each view and transition with CRPR switched off (``crpr_S.tsv``, chapter "Data formats"). That slack is exact for every path, and adding any path's own credit can only raise it.
+
+The smallest credit of a scene, *m*, is found on the clock network of the export. The engine traces the clock pin of every register back to its clock source, through net drivers and cell arcs. At a cell output with several inputs it follows the input whose late arrival plus the late arc delay is largest. At every pin where the traced paths of two registers part, the credit is the late arrival less the early arrival there, the smaller of rise and fall, and *m* is the smallest such credit in the scene. A scene in which no two registers share a clock pin has an *m* of 0. Two registers that share a clock pin share at least the pin where their paths part, so every path between two registers of one clock network gets at least *m*.
+
+The engine takes the slack of a pin in each view and transition as the lower of the exported slack and the slack without CRPR plus *m*, wherever it uses a pin's slack: to place an arc by the slack of its input, for budgets and targets, and in the required times from which ``predict`` and ``review`` move an endpoint. An endpoint's own slack is still taken from ``endpoints_S.tsv`` and moved by the predicted change. On the reduced vector unit at func_SS, *m* is the credit at ``clkbuf_0_u_vecunit.core_clock/Y`` (29.76 ps), where the core clock tree first branches. An export without ``crpr_S.tsv`` is read as one whose slacks carry no credit, which holds for the hand-written exports of the engine tests.
+
+**Early delay of a swapped cell.** The exported delay of an arc comes from OpenSTA's effective capacitance, which on a long wire lies well below the exported total load. The table difference at the total load then overstates the early delay that a move to a slower flavor adds, and with it the hold and removal slack after the swap. In round 3 of the same run the SS early delay of ``_8529_`` (INVx6, L to R, 65.0 fF) rose by 11.6 ps, and the difference at the total load gave 17.2 ps. The engine therefore finds, for each arc and output transition, the load at which the old master's early table at the exported input slew gives the exported early delay (divided by the cell derate), between 0 and the total load. In the early view an arc moves by the lower of the table differences at that load and at the total load. The late view keeps the difference at the total load, which a slower master only makes more pessimistic.
+
 Slew is handled with two exceptions that you would not expect from the tables alone:
 
 * OpenSTA reports the slew of the driver waveform, which on weak outputs such as the SN pin of HAxp5 is up to half again the table value and grows faster than it. A slew increase is scaled by the square of the ratio of the exported slew to the table slew (between 1 and 4).
