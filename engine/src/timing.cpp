@@ -129,6 +129,7 @@ SceneTiming::SceneTiming(const Design& design, size_t scene, const Design* start
   }
 
   buildGraph();
+  computeLevels();
   computeTargets(start);
   buildLeaves();
 }
@@ -330,8 +331,6 @@ void SceneTiming::buildGraph() {
     outIndex[static_cast<size_t>(outFill[static_cast<size_t>(arcs[index].from)]++)] = static_cast<int>(index);
   }
 
-  computeLevels();
-  boundRequired();
   computeEffectiveDelays();
 
   // Anchor every recomputed arrival and slew to the exported value. Only the difference between
@@ -388,7 +387,7 @@ void SceneTiming::findEffectiveLoads(Arc& arc, const LibertyCell* cell) const {
     };
     double high = delayAt(total);
     double low = delayAt(0.0);
-    if (!std::isfinite(high) || !std::isfinite(low) || !present(high) || !present(low))
+    if (!present(high) || !present(low) || !std::isfinite(high) || !std::isfinite(low))
       continue;
     double lowLoad = 0.0, highLoad = total;
     if (goal >= high) {
@@ -407,167 +406,8 @@ void SceneTiming::findEffectiveLoads(Arc& arc, const LibertyCell* cell) const {
   }
 }
 
-// OpenSTA can time a side input's required time with the CRPR credit of the path it joins, which
-// may exceed its own. Bound every pin's slack by its slack without credit plus the smallest credit
-// that any of its paths can get: the credit at the common clock pin of all the registers that
-// launch into it and capture from it.
-void SceneTiming::boundRequired() {
-  for (size_t slot = 0; slot < 4; ++slot)
-    requiredTime[slot] = data.required[slot];
-
-  // trace register clock pins back to their clock source
-  std::vector<int> parent(pinCount, -2);
-  auto upstream = [&](int pin) {
-    size_t index = static_cast<size_t>(pin);
-    if (driver[index] >= 0)
-      return driver[index];
-    int best = -1;
-    double latest = -infinity;
-    for (int position = inStart[index]; position < inStart[index + 1]; ++position) {
-      const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
-      for (int input : {Rise, Fall})
-        for (int output : {Rise, Fall}) {
-          double value = baseArrival[static_cast<size_t>(arc.from) * 4 + static_cast<size_t>(Late * 2 + input)] +
-                         arc.delay[Late * 2 + output];
-          if (present(value) && std::isfinite(value) && value > latest) {
-            latest = value;
-            best = arc.from;
-          }
-        }
-    }
-    return best;
-  };
-  auto trace = [&](int clockPin) {
-    int current = clockPin;
-    while (current >= 0 && parent[static_cast<size_t>(current)] == -2) {
-      int next = upstream(current);
-      parent[static_cast<size_t>(current)] = next;
-      current = next;
-    }
-  };
-  for (size_t pin = 0; pin < pinCount; ++pin)
-    trace(constraintClock[pin]);
-  for (const auto& arc : arcs)
-    if (arc.edge != 0)
-      trace(arc.from);
-  std::vector<int> depth(pinCount, -1);
-  auto depthOf = [&](int node) {
-    std::vector<int> chain;
-    int current = node;
-    while (current >= 0 && depth[static_cast<size_t>(current)] < 0) {
-      chain.push_back(current);
-      current = parent[static_cast<size_t>(current)];
-    }
-    int base = current >= 0 ? depth[static_cast<size_t>(current)] : -1;
-    for (auto step = chain.rbegin(); step != chain.rend(); ++step)
-      depth[static_cast<size_t>(*step)] = ++base;
-    return depth[static_cast<size_t>(node)];
-  };
-
-  // Merge register sets as their common clock pin: none (-1), a port or another clock source, for
-  // which no credit is given (-3), or the pin.
-  const int none = -1, noCredit = -3;
-  auto merge = [&](int left, int right) {
-    if (left == none || left == right)
-      return right;
-    if (right == none)
-      return left;
-    if (left == noCredit || right == noCredit)
-      return noCredit;
-    int leftDepth = depthOf(left), rightDepth = depthOf(right);
-    while (leftDepth > rightDepth) {
-      left = parent[static_cast<size_t>(left)];
-      --leftDepth;
-    }
-    while (rightDepth > leftDepth) {
-      right = parent[static_cast<size_t>(right)];
-      --rightDepth;
-    }
-    while (left >= 0 && right >= 0 && left != right) {
-      left = parent[static_cast<size_t>(left)];
-      right = parent[static_cast<size_t>(right)];
-    }
-    return left >= 0 && left == right ? left : noCredit;
-  };
-
-  // collect launching registers forward and capturing registers backward
-  std::vector<int> order(pinCount);
-  for (size_t pin = 0; pin < pinCount; ++pin)
-    order[pin] = static_cast<int>(pin);
-  std::sort(order.begin(), order.end(), [this](int left, int right) {
-    return level[static_cast<size_t>(left)] < level[static_cast<size_t>(right)];
-  });
-  auto clockNet = [&](size_t pin) {
-    int net = design.pins[pin].net;
-    return net >= 0 && design.nets[static_cast<size_t>(net)].clock;
-  };
-  std::vector<int> launch(pinCount, none);
-  for (int pinValue : order) {
-    size_t pin = static_cast<size_t>(pinValue);
-    if (clockNet(pin))
-      continue;
-    int& own = launch[pin];
-    if (driver[pin] >= 0)
-      own = merge(own, launch[static_cast<size_t>(driver[pin])]);
-    else if (design.pins[pin].instance < 0)
-      own = noCredit;
-    for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
-      const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
-      own = merge(own, arc.edge != 0 ? arc.from : launch[static_cast<size_t>(arc.from)]);
-    }
-  }
-  std::vector<int> capture(pinCount, none);
-  for (const auto& endpoint : data.endpoints) {
-    size_t pin = static_cast<size_t>(endpoint.pin);
-    capture[pin] = merge(capture[pin], constraintClock[pin] >= 0 ? constraintClock[pin] : noCredit);
-  }
-  for (auto step = order.rbegin(); step != order.rend(); ++step) {
-    size_t pin = static_cast<size_t>(*step);
-    if (clockNet(pin))
-      continue;
-    int& own = capture[pin];
-    for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
-      const Arc& arc = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])];
-      if (arc.edge == 0)
-        own = merge(own, capture[static_cast<size_t>(arc.to)]);
-    }
-    const Pin& info = design.pins[pin];
-    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == *step)
-      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
-        own = merge(own, capture[static_cast<size_t>(sink)]);
-  }
-
-  // credit at the common pin, the smaller of rise and fall
-  auto creditAt = [&](int node) {
-    double value = infinity;
-    if (node < 0)
-      return 0.0;
-    for (int transition : {Rise, Fall}) {
-      double late = baseArrival[static_cast<size_t>(node) * 4 + static_cast<size_t>(Late * 2 + transition)];
-      double early = baseArrival[static_cast<size_t>(node) * 4 + static_cast<size_t>(Early * 2 + transition)];
-      if (present(late) && present(early))
-        value = std::min(value, std::max(0.0, late - early));
-    }
-    return std::isfinite(value) ? value : 0.0;
-  };
-
-  pinCredit.assign(pinCount, 0.0);
-  for (size_t pin = 0; pin < pinCount; ++pin) {
-    pinCredit[pin] = creditAt(merge(launch[pin], capture[pin]));
-    for (size_t slot = 0; slot < 4; ++slot) {
-      double uncredited = data.uncredited[slot][pin];
-      double arrivalValue = baseArrival[pin * 4 + slot];
-      double& value = requiredTime[slot][pin];
-      if (!present(uncredited) || !present(value) || !present(arrivalValue))
-        continue;
-      value = slot < 2 ? std::min(value, arrivalValue + uncredited + pinCredit[pin])
-                       : std::max(value, arrivalValue - uncredited - pinCredit[pin]);
-    }
-  }
-}
-
 double SceneTiming::baseSlack(size_t pin, size_t slot) const {
-  double required = requiredTime[slot][pin];
+  double required = data.required[slot][pin];
   double arrivalValue = baseArrival[pin * 4 + slot];
   if (!present(required) || !present(arrivalValue))
     return missing;
@@ -725,7 +565,7 @@ void SceneTiming::computeTargets(const Design* start) {
     if (view == Late && startValue >= 0.0)
       for (int transition : {Rise, Fall}) {
         size_t slot = pin * 4 + static_cast<size_t>(Late * 2 + transition);
-        double required = requiredTime[static_cast<size_t>(Late * 2 + transition)][pin];
+        double required = data.required[static_cast<size_t>(Late * 2 + transition)][pin];
         if (!present(required) && present(baseArrival[slot]))
           required = baseArrival[slot] + endpoint.slack;
         if (present(required))
@@ -737,7 +577,7 @@ void SceneTiming::computeTargets(const Design* start) {
     }
     for (int transition : {Rise, Fall}) {
       size_t slot = pin * 4 + static_cast<size_t>(view * 2 + transition);
-      double required = requiredTime[static_cast<size_t>(view * 2 + transition)][pin];
+      double required = data.required[static_cast<size_t>(view * 2 + transition)][pin];
       if (!present(required)) {
         double arrivalValue = baseArrival[slot];
         if (!present(arrivalValue))
@@ -858,7 +698,7 @@ void SceneTiming::computeTargets(const Design* start) {
   }
   for (size_t pin = 0; pin < pinCount; ++pin)
     for (size_t slot = 0; slot < 4; ++slot) {
-      double required = requiredTime[slot][pin];
+      double required = data.required[slot][pin];
       double relax = leastRelax[pin * 4 + slot];
       if (!present(required) || !present(relax))
         continue;
@@ -869,7 +709,7 @@ void SceneTiming::computeTargets(const Design* start) {
   // keep only requirements that the timer also sees
   for (size_t pin = 0; pin < pinCount; ++pin)
     for (size_t slot = 0; slot < 4; ++slot) {
-      double required = requiredTime[slot][pin];
+      double required = data.required[slot][pin];
       double& value = target[pin * 4 + slot];
       if (!present(required))
         value = missing;
@@ -1058,27 +898,22 @@ double SceneTiming::holdBudget(int pinValue) const {
   return budget;
 }
 
-// A transition's slack before the change is at least its bounded slack and at least the endpoint's
-// exported slack, which comes from whole paths, and at most OpenSTA's own pin slack. Starting from
-// the bounded slack alone would read a transition that carries the larger credit as the worst.
-double SceneTiming::endpointMove(size_t pin, int view, double exact, const double* arrivalValues,
-                                 const double* shiftValues) const {
+double SceneTiming::endpointMove(size_t pin, int view, const double* arrivalValues, const double* shiftValues) const {
   double now = infinity;
   double before = infinity;
   for (int transition : {Rise, Fall}) {
     size_t index = static_cast<size_t>(view * 2 + transition);
     size_t slot = pin * 4 + index;
-    double required = requiredTime[index][pin];
-    double exported = data.required[index][pin];
-    if (!present(required) || !present(exported) || !present(arrivalValues[index]) || !present(baseArrival[slot]))
+    double required = data.required[index][pin];
+    if (!present(required) || !present(arrivalValues[index]) || !present(baseArrival[slot]))
       continue;
-    double bounded = view == Late ? required - baseArrival[slot] : baseArrival[slot] - required;
-    double own = view == Late ? exported - baseArrival[slot] : baseArrival[slot] - exported;
-    double start = std::isfinite(exact) ? std::min(own, std::max(bounded, exact)) : bounded;
-    double move = view == Late ? baseArrival[slot] - arrivalValues[index] + shiftValues[index]
-                               : arrivalValues[index] - baseArrival[slot] - shiftValues[index];
-    now = std::min(now, start + move);
-    before = std::min(before, start);
+    if (view == Late) {
+      now = std::min(now, required + shiftValues[index] - arrivalValues[index]);
+      before = std::min(before, required - baseArrival[slot]);
+    } else {
+      now = std::min(now, arrivalValues[index] - required - shiftValues[index]);
+      before = std::min(before, baseArrival[slot] - required);
+    }
   }
   if (!std::isfinite(now) || !std::isfinite(before)) {
     // move by the arrival change alone where no required time was exported
@@ -1099,7 +934,7 @@ double SceneTiming::endpointSlack(int index) const {
   const auto& endpoint = data.endpoints[static_cast<size_t>(index)];
   int view = isLateCheck(endpoint.check) ? Late : Early;
   size_t pin = static_cast<size_t>(endpoint.pin);
-  return endpoint.slack + endpointMove(pin, view, endpoint.slack, &arrival[pin * 4], &shift[pin * 4]);
+  return endpoint.slack + endpointMove(pin, view, &arrival[pin * 4], &shift[pin * 4]);
 }
 
 double SceneTiming::limitValue(int index) const {
@@ -1763,8 +1598,8 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
       // follow the scene's setup TNS and WNS
       if (endpointViews[pin] & 1) {
         double base = lateEndpointSlack[pin];
-        double before = base + endpointMove(pin, Late, base, &arrival[pin * 4], &shift[pin * 4]);
-        double after = base + endpointMove(pin, Late, base, newArrival, newShift);
+        double before = base + endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
+        double after = base + endpointMove(pin, Late, newArrival, newShift);
         result.tnsChange += std::min(0.0, after) - std::min(0.0, before);
         if (after < before - tiny)
           result.worstSlack = std::min(result.worstSlack, after);

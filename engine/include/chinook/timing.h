@@ -4,7 +4,6 @@
 #include "chinook/design.h"
 #include "chinook/text.h"
 
-#include <array>
 #include <cstdint>
 #include <queue>
 #include <vector>
@@ -151,17 +150,10 @@ public:
   double leafCharge(int index, double change, double* slewShift = nullptr) const;
   double clockChargeOf(int pin) const { return charge[static_cast<size_t>(pin)]; }
 
-  // smallest CRPR credit of any path through the pin (ps)
-  double creditOf(int pin) const { return pinCredit[static_cast<size_t>(pin)]; }
-
 private:
   size_t pinCount;
   double derate[2];
   std::vector<double> baseArrival, baseSlew, baseLoad;
-  // exported required times with each pin's slack bounded by its slack without CRPR plus the credit
-  std::array<std::vector<double>, 4> requiredTime;
-  std::vector<double> pinCredit;
-  void boundRequired();
   void findEffectiveLoads(Arc& arc, const LibertyCell* cell) const;
   std::vector<double> arrival, slew, load, holdLoad, shift;
   // values that each pin's fanout was last timed from; smaller changes build up here
@@ -197,7 +189,7 @@ private:
   std::vector<int> inStart, inIndex, outStart, outIndex;
 
   double baseSlack(size_t pin, size_t slot) const;
-  double endpointMove(size_t pin, int view, double exact, const double* arrivalValues, const double* shiftValues) const;
+  double endpointMove(size_t pin, int view, const double* arrivalValues, const double* shiftValues) const;
   void buildGraph();
   void computeEffectiveDelays();
   void computeLevels();
