@@ -341,13 +341,11 @@ Each arc into a gate is placed by the slack of its input pin rather than by its 
 
 A pin's budget is its slack against the targets of the endpoints in its fanout. Because the export gives one slack per pin, the engine cannot tell which endpoint a side path feeds. Two paths of one clock from different launch registers can differ by 9 ps of CRPR credit at the same endpoint. The budget is therefore the pin's worst slack plus the smallest relaxation of any endpoint in its fanout, where the relaxation of an endpoint that fails at the start is its start slack taken as positive, and that of a passing endpoint is 0. This is a lower bound for every endpoint downstream. A pin whose fanout holds a passing endpoint keeps its plain slack as its budget.
 
-**CRPR credit.** OpenSTA gives a pin's slack a CRPR credit that can belong to another path than the pin's own. Where two paths of one clock from different launch registers meet, OpenSTA keeps the latest arrival and times the required time behind it with that path's credit, so a side input can read the larger credit of the path it joins. On the reduced vector unit ``_8264_/B`` read 315.04 ps of setup slack at func_SS, with the 36.92 ps credit of the path from ``operand_a[1]``, while its own path from ``u_sequencer.execute`` gets 29.76 ps and had about 7 ps less. When round 1 slowed that path, ``cross_low_high[2]/D`` fell 6.55 ps below the prediction. The export therefore also gives each pin's slack in each view and transition with CRPR switched off (``crpr_S.tsv``, chapter "Data formats"). That slack is exact for every path, and adding any path's own credit can only raise it.
+**CRPR credit.** OpenSTA can give a pin's slack the CRPR credit of another path than the pin's own. Where two paths of one clock from different launch registers meet, the required time at a side input can carry the larger credit of the path it joins. On the reduced vector unit at func_SS, ``_8264_/B`` read 315.04 ps of setup slack with the 36.92 ps credit of the path from ``operand_a[1]`` into ``cross_low_high[2]/D``, while its own path from ``u_sequencer.execute`` gets 29.76 ps (the credit at ``clkbuf_0_u_vecunit.core_clock/Y``, where the core clock tree first branches) and had about 7 ps less. When a round slows such a side path, the engine places it by a slack that its path does not have, and the endpoint falls below the prediction by up to the difference of the two credits. The engine does not correct this. The swap guard covers it, and it sets the reduced block's guard (run record "Reduced vector unit: CRPR credit and the swap guard").
 
-The smallest credit that a path through a pin can get, *m*, is found on the clock network of the export. The engine traces the clock pin of every register and macro back to its clock source, through net drivers and cell arcs. At a cell output with several inputs it follows the input whose late arrival plus the late arc delay is largest. The launching registers of a pin are those whose outputs reach it through data arcs and nets, and its capturing registers are those of the checks in its fanout. Their common clock pin is the pin where all their traced clock paths meet, and *m* is the late arrival less the early arrival there, the smaller of rise and fall. Every pair of a launching and a capturing register parts at or below that pin, and a credit only grows along a clock path, so no path through the pin gets less. *m* is 0 where the pin is reached from an input port, where a check in its fanout has no clock pin (an output port), or where the traced paths do not meet (two clock sources).
+A bound on every pin's slack (the slack with CRPR switched off plus the credit at the common clock pin of the registers that launch into the pin and capture from it) is not used. It is a lower bound of every path's slack only while every prediction is made from the bounded slacks alone, and an endpoint's exported slack, which comes from whole paths, lies above them. Moving the exported slack by a change taken on bounded slacks reads a path that carries the larger credit as the worst and misses a loss on the other path, so on the same swaps such an engine read 9.40 ps of setup and 10.59 ps of hold above OpenSTA.
 
-The engine takes the slack of a pin in each view and transition as the lower of the exported slack and the slack without CRPR plus *m*, wherever it uses a pin's slack: to place an arc by the slack of its input, and for budgets and targets. The move of an endpoint, in ``predict`` and in the review, starts each transition from the larger of its bounded slack and the endpoint's exported slack (which comes from whole paths), but from no more than OpenSTA's slack of that transition, and the endpoint's predicted slack is its exported slack moved by the change of the lowest transition. On the reduced vector unit at func_SS, *m* of ``_8264_/B`` is the credit at ``clkbuf_0_u_vecunit.core_clock/Y`` (29.76 ps), where the core clock tree first branches. An export without ``crpr_S.tsv`` is read as one whose slacks carry no credit, which holds for the hand-written exports of the engine tests.
-
-**Early delay of a swapped cell.** The exported delay of an arc comes from OpenSTA's effective capacitance, which on a long wire lies well below the exported total load. The table difference at the total load then overstates the early delay that a move to a slower flavor adds, and with it the hold and removal slack after the swap. In round 3 of the same run the SS early delay of ``_8529_`` (INVx6, L to R, 65.0 fF) rose by 11.6 ps, and the difference at the total load gave 17.2 ps. The engine therefore finds, for each arc and output transition, the load at which the old master's early table at the exported input slew gives the exported early delay (divided by the cell derate), between 0 and the total load. In the early view an arc moves by the lower of the table differences at that load and at the total load. The late view keeps the difference at the total load, which a slower master only makes more pessimistic.
+**Early delay of a swapped cell.** The exported delay of an arc comes from OpenSTA's effective capacitance, which on a long wire lies well below the exported total load. The table difference at the total load then overstates the early delay that a move to a slower flavor adds, and with it the hold and removal slack after the swap. In round 3 of the reduced block's swap-only run the SS early delay of ``_8529_`` (INVx6, L to R, 65.0 fF) rose by 11.6 ps, and the difference at the total load gave 17.2 ps. The engine therefore finds, for each arc and output transition, the load at which the old master's early table at the exported input slew gives the exported early delay (divided by the cell derate), between 0 and the total load. In the early view an arc moves by the lower of the table differences at that load and at the total load. The late view keeps the difference at the total load, which a slower master only makes more pessimistic.
 
 Slew is handled with two exceptions that you would not expect from the tables alone:
 
