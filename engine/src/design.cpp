@@ -26,6 +26,8 @@ const std::vector<std::string> arcColumns = {
     "instance", "from", "to", "delay_rise_late", "delay_fall_late", "delay_rise_early",
     "delay_fall_early", "sense"};
 const std::vector<std::string> endpointColumns = {"pin", "check", "clock", "slack"};
+const std::vector<std::string> crprColumns = {"pin", "slack_rise_late", "slack_fall_late",
+                                             "slack_rise_early", "slack_fall_early"};
 const std::vector<std::string> derateColumns = {"kind", "early", "late"};
 const std::vector<std::string> limitColumns = {"pin", "kind", "value", "limit", "slack"};
 
@@ -375,6 +377,8 @@ void readScene(const Design& design, size_t sceneIndex, SceneData& data) {
     values.assign(pinCount, missing);
   for (auto& values : data.required)
     values.assign(pinCount, missing);
+  for (auto& values : data.uncredited)
+    values.assign(pinCount, missing);
   for (auto& values : data.slew)
     values.assign(pinCount, missing);
   data.load.assign(pinCount, missing);
@@ -415,6 +419,18 @@ void readScene(const Design& design, size_t sceneIndex, SceneData& data) {
       record.fail(14, "expected 0, 1 or -");
     data.constant[pin] = constant[0];
   });
+
+  std::string crprTable = "crpr_" + scene.name + ".tsv";
+  if (design.tables.count(crprTable)) {
+    path = joinPath(design.folder, crprTable);
+    readTable(path, "export", {"crpr", "crpr_" + scene.name}, crprColumns, [&](const Record& record) {
+      int found = pinOf(record, 0, true);
+      if (found < 0)
+        return;
+      for (size_t index = 0; index < 4; ++index)
+        data.uncredited[index][static_cast<size_t>(found)] = record.numberOrMissing(1 + index);
+    });
+  }
 
   path = joinPath(design.folder, "arcs_" + scene.name + ".tsv");
   readTable(path, "export", {"arcs", "arcs_" + scene.name}, arcColumns, [&](const Record& record) {
@@ -615,6 +631,7 @@ Design readExport(const std::string& folder, int threads, bool loadLiberty) {
   design.folder = folder;
   std::set<std::string> tables;
   readManifest(design, tables);
+  design.tables = tables;
 
   // check that every table is listed
   std::vector<std::string> required = {"masters.tsv", "instances.tsv", "nets.tsv", "pins.tsv"};

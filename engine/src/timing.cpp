@@ -129,7 +129,6 @@ SceneTiming::SceneTiming(const Design& design, size_t scene, const Design* start
   }
 
   buildGraph();
-  computeLevels();
   computeTargets(start);
   buildLeaves();
 }
@@ -331,6 +330,8 @@ void SceneTiming::buildGraph() {
     outIndex[static_cast<size_t>(outFill[static_cast<size_t>(arcs[index].from)]++)] = static_cast<int>(index);
   }
 
+  computeLevels();
+  findCredits();
   computeEffectiveDelays();
 
   // Anchor every recomputed arrival and slew to the exported value. Only the difference between
@@ -406,6 +407,150 @@ void SceneTiming::findEffectiveLoads(Arc& arc, const LibertyCell* cell) const {
   }
 }
 
+// The smallest CRPR credit that a path through each pin can get: the credit at the common clock pin
+// of every register that launches into the pin or captures from it.
+void SceneTiming::findCredits() {
+  // trace register clock pins back to their clock source
+  std::vector<int> parent(pinCount, -2);
+  auto upstream = [&](int pin) {
+    size_t index = static_cast<size_t>(pin);
+    if (driver[index] >= 0)
+      return driver[index];
+    int best = -1;
+    double latest = -infinity;
+    for (int position = inStart[index]; position < inStart[index + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+      for (int input : {Rise, Fall})
+        for (int output : {Rise, Fall}) {
+          double value = baseArrival[static_cast<size_t>(arc.from) * 4 + static_cast<size_t>(Late * 2 + input)] +
+                         arc.delay[Late * 2 + output];
+          if (present(value) && std::isfinite(value) && value > latest) {
+            latest = value;
+            best = arc.from;
+          }
+        }
+    }
+    return best;
+  };
+  auto trace = [&](int clockPin) {
+    int current = clockPin;
+    while (current >= 0 && parent[static_cast<size_t>(current)] == -2) {
+      int next = upstream(current);
+      parent[static_cast<size_t>(current)] = next;
+      current = next;
+    }
+  };
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    trace(constraintClock[pin]);
+  for (const auto& arc : arcs)
+    if (arc.edge != 0)
+      trace(arc.from);
+  std::vector<int> depth(pinCount, -1);
+  auto depthOf = [&](int node) {
+    std::vector<int> chain;
+    int current = node;
+    while (current >= 0 && depth[static_cast<size_t>(current)] < 0) {
+      chain.push_back(current);
+      current = parent[static_cast<size_t>(current)];
+    }
+    int base = current >= 0 ? depth[static_cast<size_t>(current)] : -1;
+    for (auto step = chain.rbegin(); step != chain.rend(); ++step)
+      depth[static_cast<size_t>(*step)] = ++base;
+    return depth[static_cast<size_t>(node)];
+  };
+
+  // Merge register sets as their common clock pin: none (-1), a port or another clock source, for
+  // which no credit is given (-3), or the pin.
+  const int none = -1, noCredit = -3;
+  auto merge = [&](int left, int right) {
+    if (left == none || left == right)
+      return right;
+    if (right == none)
+      return left;
+    if (left == noCredit || right == noCredit)
+      return noCredit;
+    int leftDepth = depthOf(left), rightDepth = depthOf(right);
+    while (leftDepth > rightDepth) {
+      left = parent[static_cast<size_t>(left)];
+      --leftDepth;
+    }
+    while (rightDepth > leftDepth) {
+      right = parent[static_cast<size_t>(right)];
+      --rightDepth;
+    }
+    while (left >= 0 && right >= 0 && left != right) {
+      left = parent[static_cast<size_t>(left)];
+      right = parent[static_cast<size_t>(right)];
+    }
+    return left >= 0 && left == right ? left : noCredit;
+  };
+
+  // collect launching registers forward and capturing registers backward
+  std::vector<int> order(pinCount);
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    order[pin] = static_cast<int>(pin);
+  std::sort(order.begin(), order.end(), [this](int left, int right) {
+    return level[static_cast<size_t>(left)] < level[static_cast<size_t>(right)];
+  });
+  auto clockNet = [&](size_t pin) {
+    int net = design.pins[pin].net;
+    return net >= 0 && design.nets[static_cast<size_t>(net)].clock;
+  };
+  std::vector<int> launch(pinCount, none);
+  for (int pinValue : order) {
+    size_t pin = static_cast<size_t>(pinValue);
+    if (clockNet(pin))
+      continue;
+    int& own = launch[pin];
+    if (driver[pin] >= 0)
+      own = merge(own, launch[static_cast<size_t>(driver[pin])]);
+    else if (design.pins[pin].instance < 0)
+      own = noCredit;
+    for (int position = inStart[pin]; position < inStart[pin + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(inIndex[static_cast<size_t>(position)])];
+      own = merge(own, arc.edge != 0 ? arc.from : launch[static_cast<size_t>(arc.from)]);
+    }
+  }
+  std::vector<int> capture(pinCount, none);
+  for (const auto& endpoint : data.endpoints) {
+    size_t pin = static_cast<size_t>(endpoint.pin);
+    capture[pin] = merge(capture[pin], constraintClock[pin] >= 0 ? constraintClock[pin] : noCredit);
+  }
+  for (auto step = order.rbegin(); step != order.rend(); ++step) {
+    size_t pin = static_cast<size_t>(*step);
+    if (clockNet(pin))
+      continue;
+    int& own = capture[pin];
+    for (int position = outStart[pin]; position < outStart[pin + 1]; ++position) {
+      const Arc& arc = arcs[static_cast<size_t>(outIndex[static_cast<size_t>(position)])];
+      if (arc.edge == 0)
+        own = merge(own, capture[static_cast<size_t>(arc.to)]);
+    }
+    const Pin& info = design.pins[pin];
+    if (info.net >= 0 && design.nets[static_cast<size_t>(info.net)].driver == *step)
+      for (int sink : design.nets[static_cast<size_t>(info.net)].sinks)
+        own = merge(own, capture[static_cast<size_t>(sink)]);
+  }
+
+  // credit at the common pin, the smaller of rise and fall
+  auto creditAt = [&](int node) {
+    double value = infinity;
+    if (node < 0)
+      return 0.0;
+    for (int transition : {Rise, Fall}) {
+      double late = baseArrival[static_cast<size_t>(node) * 4 + static_cast<size_t>(Late * 2 + transition)];
+      double early = baseArrival[static_cast<size_t>(node) * 4 + static_cast<size_t>(Early * 2 + transition)];
+      if (present(late) && present(early))
+        value = std::min(value, std::max(0.0, late - early));
+    }
+    return std::isfinite(value) ? value : 0.0;
+  };
+
+  pinCredit.assign(pinCount, 0.0);
+  for (size_t pin = 0; pin < pinCount; ++pin)
+    pinCredit[pin] = creditAt(merge(launch[pin], capture[pin]));
+}
+
 double SceneTiming::baseSlack(size_t pin, size_t slot) const {
   double required = data.required[slot][pin];
   double arrivalValue = baseArrival[pin * 4 + slot];
@@ -418,11 +563,18 @@ double SceneTiming::baseSlack(size_t pin, size_t slot) const {
 // the worst, and the two often come from different paths (a crossing under set_max_delay
 // -ignore_clock_latency beside a same-clock path, a false hold path, a CRPR credit). Picking the
 // input by arrival hides every change on the worst-slack path, so each arc is placed by the slack
-// of its input instead and lands below the exported arrival by its extra slack.
+// of its input instead and lands below the exported arrival by its extra slack. OpenSTA can give a
+// side input the CRPR credit of the path it joins, so an input's slack is taken no higher than its
+// slack without credit plus the smallest credit of its own paths.
 void SceneTiming::computeEffectiveDelays() {
   auto slackAtInput = [this](const Arc& arc, int view, int transition) {
     size_t from = static_cast<size_t>(arc.from);
-    auto at = [&](int edge) { return baseSlack(from, static_cast<size_t>(view * 2 + edge)); };
+    auto at = [&](int edge) {
+      size_t slot = static_cast<size_t>(view * 2 + edge);
+      double slack = baseSlack(from, slot);
+      double uncredited = data.uncredited[slot][from];
+      return present(slack) && present(uncredited) ? std::min(slack, uncredited + pinCredit[from]) : slack;
+    };
     if (arc.edge == 1)
       return at(Rise);
     if (arc.edge == 2)

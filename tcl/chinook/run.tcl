@@ -227,7 +227,7 @@ proc chinook::export_state {setup folder state {checks ""}} {
 
     set tables {masters.tsv instances.tsv nets.tsv pins.tsv}
     foreach name [scene_names] {
-        foreach kind {timing arcs endpoints derates limits} {
+        foreach kind {timing arcs endpoints derates limits crpr} {
             lappend tables ${kind}_$name.tsv
         }
     }

@@ -623,9 +623,36 @@ proc chinook::scene::export {folder {checks ""}} {
         }
     }
     close $table
+
+    # slacks without CRPR credit
+    set crpr_started [clock milliseconds]
+    sta::set_crpr_enabled 0
+    set table [chinook::table::create [file join $folder crpr_$name.tsv] export crpr \
+        {pin slack_rise_late slack_fall_late slack_rise_early slack_fall_early}]
+    foreach pin $pins {
+        if {[$pin is_pwr_gnd]} {
+            continue
+        }
+        set slacks {}
+        set found 0
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [value $pin $property]
+            if {$slack ne "-"} {
+                set found 1
+            }
+            lappend slacks [decimal $slack]
+        }
+        if {$found} {
+            puts $table [join [list [sta::get_full_name $pin] {*}$slacks] \t]
+        }
+    }
+    close $table
+    sta::set_crpr_enabled 1
+    update
     set now [clock milliseconds]
     chinook::say "export of $name: checks [expr {($timing_started - $started) / 1000.0}] s,\
-        pin timing [expr {($arcs_started - $timing_started) / 1000.0}] s, arcs [expr {($now - $arcs_started) / 1000.0}] s"
+        pin timing [expr {($arcs_started - $timing_started) / 1000.0}] s, arcs [expr {($crpr_started - $arcs_started) / 1000.0}] s,\
+        slacks without CRPR [expr {($now - $crpr_started) / 1000.0}] s"
     if {$checks ne ""} {
         return [figures_of $endpoint_rows $limit_rows]
     }

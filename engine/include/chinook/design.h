@@ -6,6 +6,7 @@
 
 #include <array>
 #include <memory>
+#include <set>
 #include <string>
 #include <unordered_map>
 #include <vector>
@@ -113,6 +114,8 @@ struct SceneData {
   std::vector<ArcRecord> arcs;
   std::vector<EndpointRecord> endpoints;
   std::vector<LimitRecord> limits;
+  // worst slack without CRPR credit, per view and transition; all missing without crpr_S.tsv
+  std::array<std::vector<double>, 4> uncredited;
   double cellDerate[2] = {1.0, 1.0}; // late, early
   double netDerate[2] = {1.0, 1.0};
 };
@@ -133,6 +136,7 @@ public:
   std::vector<std::string> corners;
   int typicalCorner = -1;
   std::vector<LibertyRecord> libertyFiles;
+  std::set<std::string> tables; // listed in the manifest
   double guardSwap = 2.0;
   double guardReroute = 0.0;
   double marginSlew = 0.0;

@@ -155,6 +155,9 @@ private:
   double derate[2];
   std::vector<double> baseArrival, baseSlew, baseLoad;
   void findEffectiveLoads(Arc& arc, const LibertyCell* cell) const;
+  // smallest CRPR credit of any path through each pin (ps)
+  std::vector<double> pinCredit;
+  void findCredits();
   std::vector<double> arrival, slew, load, holdLoad, shift;
   // values that each pin's fanout was last timed from; smaller changes build up here
   std::vector<double> propagatedArrival, propagatedSlew;
