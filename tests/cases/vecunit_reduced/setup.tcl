@@ -10,8 +10,9 @@ mode half flow/vecunit_reduced/half.sdc
 include ../asap7.tcl
 
 # Set the swap guard from the largest optimistic engine error of the swap-only run with free registers
-# (06e4c9a, run record "Reduced vector unit: register swaps"): 7.16 ps of setup at func_SS in round 1.
-guard swap 8
+# (c6299e5, run record "Reduced vector unit: CRPR credit and the swap guard"): 3.61 ps of setup at
+# half_SS in round 1.
+guard swap 4
 guard reroute 10
 margin slew 2
 margin cap 2
