@@ -341,9 +341,11 @@ Each arc into a gate is placed by the slack of its input pin rather than by its 
 
 A pin's budget is its slack against the targets of the endpoints in its fanout. Because the export gives one slack per pin, the engine cannot tell which endpoint a side path feeds. Two paths of one clock from different launch registers can differ by 9 ps of CRPR credit at the same endpoint. The budget is therefore the pin's worst slack plus the smallest relaxation of any endpoint in its fanout, where the relaxation of an endpoint that fails at the start is its start slack taken as positive, and that of a passing endpoint is 0. This is a lower bound for every endpoint downstream. A pin whose fanout holds a passing endpoint keeps its plain slack as its budget.
 
-**CRPR credit.** OpenSTA can give a pin's slack the CRPR credit of another path than the pin's own. Where two paths of one clock from different launch registers meet, the required time at a side input can carry the larger credit of the path it joins. On the reduced vector unit at func_SS, ``_8264_/B`` read 315.04 ps of setup slack with the 36.92 ps credit of the path from ``operand_a[1]`` into ``cross_low_high[2]/D``, while its own path from ``u_sequencer.execute`` gets 29.76 ps (the credit at ``clkbuf_0_u_vecunit.core_clock/Y``, where the core clock tree first branches) and had about 7 ps less. When a round slows such a side path, the engine places it by a slack that its path does not have, and the endpoint falls below the prediction by up to the difference of the two credits. The engine does not correct this. The swap guard covers it, and it sets the reduced block's guard (run record "Reduced vector unit: CRPR credit and the swap guard").
+**CRPR credit.** OpenSTA can give a pin's slack the CRPR credit of another path than the pin's own. Where two paths of one clock from different launch registers meet, the required time at a side input can carry the larger credit of the path it joins. On the reduced vector unit at func_SS, ``_8264_/B`` read 315.04 ps of setup slack with the 36.92 ps credit of the path from ``operand_a[1]`` into ``cross_low_high[2]/D``, while its own path from ``u_sequencer.execute`` gets 29.76 ps and had about 7 ps less. When a round slowed that path, the endpoint fell 6.55 ps below the engine's prediction. The export therefore also gives each pin's slack in each view and transition with CRPR switched off (``crpr_S.tsv``, chapter "Data formats"). That slack is exact, and every path's own credit can only raise it.
 
-A bound on every pin's slack (the slack with CRPR switched off plus the credit at the common clock pin of the registers that launch into the pin and capture from it) is not used. It is a lower bound of every path's slack only while every prediction is made from the bounded slacks alone, and an endpoint's exported slack, which comes from whole paths, lies above them. Moving the exported slack by a change taken on bounded slacks reads a path that carries the larger credit as the worst and misses a loss on the other path, so on the same swaps such an engine read 9.40 ps of setup and 10.59 ps of hold above OpenSTA.
+The smallest credit that a path through a pin can get, *m*, is found on the clock network of the export. The engine traces the clock pin of every register and macro back to its clock source, through net drivers and cell arcs. At a cell output with several inputs it follows the input whose late arrival plus the late arc delay is largest. The launching registers of a pin are those whose clock-to-output arcs reach it through data arcs and nets, and its capturing registers are those of the checks in its fanout. Their common clock pin is the pin where all their traced clock paths meet, and *m* is the late arrival less the early arrival there, the smaller of rise and fall. Every pair of a launching and a capturing register parts at or below that pin, and a credit only grows along a clock path, so no path through the pin gets less. *m* is 0 where the pin is reached from an input port, where a check in its fanout has no clock pin (an output port), or where the traced paths do not meet (two clock sources). On the reduced vector unit at func_SS, *m* of ``_8264_/B`` is the credit at ``clkbuf_0_u_vecunit.core_clock/Y`` (29.76 ps), where the core clock tree first branches.
+
+Where an arc is placed by the slack of its input, the engine takes that slack, in each view and transition, as the lower of the exported slack and the slack without CRPR plus *m*. The output's own slack, the budgets and the required times from which ``predict`` and the review move an endpoint keep the exported slacks. A side input thus lands no further below the output than its own paths allow, so a slowdown on it reaches the output no later than in OpenSTA, and a gain on the worst input is cut off by the other inputs no later either. Applying the bound to every pin was tried and is wrong: an endpoint's exported slack, which comes from whole paths, was then moved by a change taken on bounded slacks, which reads the path with the larger credit as the worst and misses a loss on the other, and on the same swaps such an engine read 9.40 ps of setup and 10.59 ps of hold above OpenSTA. An export without ``crpr_S.tsv`` leaves every slack as exported, which holds for the hand-written exports of the engine tests, whose timer gives no credit.
 
 **Early delay of a swapped cell.** The exported delay of an arc comes from OpenSTA's effective capacitance, which on a long wire lies well below the exported total load. The table difference at the total load then overstates the early delay that a move to a slower flavor adds, and with it the hold and removal slack after the swap. In round 3 of the reduced block's swap-only run the SS early delay of ``_8529_`` (INVx6, L to R, 65.0 fF) rose by 11.6 ps, and the difference at the total load gave 17.2 ps. The engine therefore finds, for each arc and output transition, the load at which the old master's early table at the exported input slew gives the exported early delay (divided by the cell derate), between 0 and the total load. In the early view an arc moves by the lower of the table differences at that load and at the total load. The late view keeps the difference at the total load, which a slower master only makes more pessimistic.
 
@@ -402,7 +404,7 @@ Guards, margins and budgets
 
 The engine predicts an edit's effect from OpenSTA's figures and its own table lookups, and the router changes wires it never edited. Two guards and two margins cover these errors when edits are chosen. They are never applied when a result is judged.
 
-**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest optimistic difference (the engine's predicted slack above OpenSTA's) over all setup and hold endpoints in all scenes, rounded up to a whole ps. Pessimistic differences do not count, because they only cost recovery. To measure it, run ``chinook-engine predict --export BEFORE --changes work/roundN.tsv`` for each round of a run, where BEFORE is the export the round started from (``start``, or the previous ``roundN_undone`` or ``roundN``), and compare the predicted slacks with ``endpoints_S.tsv`` in ``work/export/roundN``. On the reduced vector unit (both modes, swaps only, registers free) the largest optimistic difference over five rounds was 7.16 ps of setup at func_SS, so its setup uses a guard of 8 ps (run record "Reduced vector unit: register swaps"). An earlier run in mode func alone, with every register untouchable, had given 3.12 ps at TT and a guard of 4 ps.
+**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest optimistic difference (the engine's predicted slack above OpenSTA's) over all setup and hold endpoints in all scenes, rounded up to a whole ps. Pessimistic differences do not count, because they only cost recovery. To measure it, run ``chinook-engine predict --export BEFORE --changes work/roundN.tsv`` for each round of a run, where BEFORE is the export the round started from (``start``, or the previous ``roundN_undone`` or ``roundN``), and compare the predicted slacks with ``endpoints_S.tsv`` in ``work/export/roundN``. On the reduced vector unit (both modes, swaps only, registers free, c6299e5) the largest optimistic difference over four rounds was 3.61 ps of setup at half_SS, so its setup uses a guard of 4 ps (run record "Reduced vector unit: CRPR credit and the swap guard"). Before the engine bounded a side input's CRPR credit, such a run had given 7.16 ps of setup at func_SS (06e4c9a, run record "Reduced vector unit: register swaps") and a guard of 8 ps.
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 

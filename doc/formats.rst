@@ -109,6 +109,8 @@ A file path in the manifest is absolute, relative to the export folder, or begin
 
 For each scene ``S``, ``timing_S.tsv`` has one record per pin: ``pin``, ``arr_rise_late``, ``arr_fall_late``, ``arr_rise_early``, ``arr_fall_early``, ``req_rise_late``, ``req_fall_late``, ``req_rise_early``, ``req_fall_early``, ``slew_rise``, ``slew_fall``, ``load`` (fF, total load on an output pin, else ``-``), ``max_slew``, ``max_cap`` (the tighter of Liberty and SDC, ``-`` where there is none), ``constant`` (``0``, ``1`` or ``-`` from case analysis). Late times are the setup view and early times the hold view, both with the scene's derates applied. A required time of ``-`` means that the pin reaches no endpoint in that view. The required time is the arrival plus the pin's worst slack for that transition (less the slack in the hold view), so the difference of the two is the pin's slack. Top-level ports are listed by their bare names. A pin has one arrival and one slack in each view, so where paths of two clocks, or two launch registers with different CRPR credit, pass one pin, the arrival and the slack can belong to different paths. The engine allows for this when it sets budgets (user guide, "Timing model").
 
+``crpr_S.tsv``: ``pin``, ``slack_rise_late``, ``slack_fall_late``, ``slack_rise_early``, ``slack_fall_early``, the pin's worst slack in each view and transition with CRPR switched off in the scene session (``sta::set_crpr_enabled 0``), so without any CRPR credit, and ``-`` where the pin has no slack in that view. Only pins with at least one slack are listed. The session writes this table after every other table of the scene and then switches CRPR on again, so the other tables and every later timing keep their credit. The table is new in this version of the export and starts at version 1. The other tables keep version 1, because their columns are unchanged. The manifest lists the table where it is present, and an engine reading an export without it takes every pin's slack as it is (user guide, "Timing model").
+
 ``arcs_S.tsv``: ``instance``, ``from``, ``to``, ``delay_rise_late``, ``delay_fall_late``, ``delay_rise_early``, ``delay_fall_early``, ``sense``, where rise and fall name the output transition and the sense is ``positive_unate``, ``negative_unate`` or ``non_unate``. Every combinational and clock-to-output arc of every instance is exported, so the engine can build the whole timing graph from the arcs and the nets. A net's wire delay to each sink is the sink's arrival less the driver's. There is one record per input and output pin pair. Where OpenSTA has several arcs for a pair (a non-unate cell or conditional arcs), the late columns take the largest delay, the early columns the smallest, and the sense is ``non_unate`` unless every arc has the same sense. Asynchronous set and clear arcs are left out. Delays are OpenSTA's delay calculation multiplied by the scene's cell derates (the ``cell`` record of ``derates_S.tsv``), so they add up along a path as the arrival times do.
 
 ``endpoints_S.tsv``: ``pin``, ``check`` (``setup``, ``hold``, ``recovery``, ``removal``), ``clock``, ``slack``.
