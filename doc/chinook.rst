@@ -345,7 +345,7 @@ A pin's budget is its slack against the targets of the endpoints in its fanout. 
 
 The smallest credit that a path through a pin can get, *m*, is found on the clock network of the export. The engine traces the clock pin of every register and macro back to its clock source, through net drivers and cell arcs. At a cell output with several inputs it follows the input whose late arrival plus the late arc delay is largest. The launching registers of a pin are those whose clock-to-output arcs reach it through data arcs and nets, and its capturing registers are those of the checks in its fanout. Their common clock pin is the pin where all their traced clock paths meet, and *m* is the late arrival less the early arrival there, the smaller of rise and fall. Every pair of a launching and a capturing register parts at or below that pin, and a credit only grows along a clock path, so no path through the pin gets less. *m* is 0 where the pin is reached from an input port, where a check in its fanout has no clock pin (an output port), or where the traced paths do not meet (two clock sources). On the reduced vector unit at func_SS, *m* of ``_8264_/B`` is the credit at ``clkbuf_0_u_vecunit.core_clock/Y`` (29.76 ps), where the core clock tree first branches.
 
-Where an arc is placed by the slack of its input, the engine takes that slack, in each view and transition, as the lower of the exported slack and the slack without CRPR plus *m*. The output's own slack, the budgets and the required times from which ``predict`` and the review move an endpoint keep the exported slacks. A side input thus lands no further below the output than its own paths allow, so a slowdown on it reaches the output no later than in OpenSTA, and a gain on the worst input is cut off by the other inputs no later either. Applying the bound to every pin was tried and is wrong: an endpoint's exported slack, which comes from whole paths, was then moved by a change taken on bounded slacks, which reads the path with the larger credit as the worst and misses a loss on the other, and on the same swaps such an engine read 9.40 ps of setup and 10.59 ps of hold above OpenSTA. An export without ``crpr_S.tsv`` leaves every slack as exported, which holds for the hand-written exports of the engine tests, whose timer gives no credit.
+Where an arc is placed by the slack of its input, the engine takes that slack, in each view and transition, as the lower of the exported slack and the slack without CRPR plus *m*. Every other use of a slack keeps the exported one: the output's own slack, the bound that the worst slack puts on a budget, and the required times from which ``predict`` and the review move an endpoint. Budgets and targets still pass through the placed arcs. A side input thus lands no further below the output than its own paths allow, so a slowdown on it reaches the output no later than in OpenSTA, and a gain on the worst input is cut off by the other inputs no later either. Applying the bound to every pin was tried and is wrong: an endpoint's exported slack, which comes from whole paths, was then moved by a change taken on bounded slacks, which reads the path with the larger credit as the worst and misses a loss on the other, and on the same swaps such an engine read 9.40 ps of setup and 10.59 ps of hold above OpenSTA. An export without ``crpr_S.tsv`` leaves every slack as exported, which holds for the hand-written exports of the engine tests, whose timer gives no credit.
 
 **Early delay of a swapped cell.** The exported delay of an arc comes from OpenSTA's effective capacitance, which on a long wire lies well below the exported total load. The table difference at the total load then overstates the early delay that a move to a slower flavor adds, and with it the hold and removal slack after the swap. In round 3 of the reduced block's swap-only run the SS early delay of ``_8529_`` (INVx6, L to R, 65.0 fF) rose by 11.6 ps, and the difference at the total load gave 17.2 ps. The engine therefore finds, for each arc and output transition, the load at which the old master's early table at the exported input slew gives the exported early delay (divided by the cell derate), between 0 and the total load. In the early view an arc moves by the lower of the table differences at that load and at the total load. The late view keeps the difference at the total load, which a slower master only makes more pessimistic.
 

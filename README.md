@@ -41,6 +41,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
 | engine tests (43, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, pinning rules) and the four setup-include tests that stop in the setup reader | 42 of 43 engine tests and all four setup tests pass; `engine_guard_not_target` is a listed miss (known issue "engine tests of structural edits") | f6f8554, `make test` |
+| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | standard-cell leakage at TT 29.34 to 22.57 uW by signoff's instance table (23.1%; 32.48 to 23.89 uW, 26.5%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, half_SS -55.37 to -55.12 ps, no hold, slew or capacitance violation added, cell area 802.56 to 802.10 um2), signoff's placement, routing and frozen checks pass, structural batch of 7 edits kept | f510173, `tests/run_tests.sh build/cmake -R 'e2e_reduced_run\|e2e_reduced$'` with the setup's threads at 4, `runs/vecunit_reduced/crpr_error.md` |
 | replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps) | f6f8554 and ef129ea, ctest `replay_reduced` |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |
@@ -72,14 +73,14 @@ Every missed target, failing test and part not yet built, with its reason.
 | trades, open review rows | The review of trades (design review table, rows T1 to T10) left T2 (the scene hold's undo can take plain swaps on other paths first), the shortfall ranking of T6, T9 (a round without trades holds failing endpoints to their start slack again) and T10 (the pinning report has no kind for a trade) open. |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
-| reduced end-to-end leakage (`e2e_reduced`, a listed miss) | On f6f8554 (`make test`, ctest `e2e_reduced_run` and `e2e_reduced`) the end-to-end run on the reduced block cut standard-cell leakage from 29.34 to 23.88 uW by signoff's instance table (18.6%; 32.48 to 25.20 uW, 22.4%, by the tool's figure), short of 20%. Every other bar passes in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.90 ps, TNS -7050.12 to -7048.07 ps; half_SS -55.37 to -55.31 ps, TNS -6034.53 to -6033.82 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), and signoff's placement, routing and frozen checks pass. Two causes take it below the bar. The reduced setup's swap guard is 8 ps from f40c248, set by the rule from a largest optimistic engine error of 7.16 ps (known issue "reduced swap guard"), against 4 ps before. And the structural batch (6 edits, none missed by the check before the route) was dropped, because after its reroute func_SS WNS read -56.433 ps against -56.3848 ps at the start and a null-ECO noise of 0.0481 ps, through an endpoint whose region holds no edit (known issue "rerun noise"). On ef129ea the same test passed at 23.4% with the 4 ps guard and 12 structural edits kept. |
+| reduced end-to-end leakage | Met again from f510173 (table above). On f6f8554 the end-to-end run had cut standard-cell leakage by 18.6% by signoff, because the reduced swap guard was 8 ps (known issue "reduced swap guard") and the structural batch was dropped for a func_SS WNS 0.048 ps below the start against a null-ECO noise of 0.0481 ps (known issue "rerun noise"). On f510173 the batch was kept, but a rerun can still drop it that way, and the 20% bar then rests on recovery alone (24.7% by the tool's figure in the swap-only run of c6299e5). |
 | rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints: on the reduced block (db74233) the null ECO of the batch's 49 nets moved func_SS WNS by 0.019 ps, while the batch with its edits left it 0.09 ps worse, and the whole batch was dropped. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and the reduced block keeps its batch. The run still drops the whole batch when the mended state breaks a bar; dropping only the edits in a failing item's cone is not built. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
 | routing time of edits | The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. `replay_reduced` routes the same batch again, so CI runs two such routes one after the other, three when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
-| engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. |
+| engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. OpenSTA can also give a side input the CRPR credit of the path it joins (7.16 ps too much at `_8264_/B` on the reduced block). From c6299e5 the export gives each pin's slack without credit (`crpr_S.tsv`), and the engine places an arc by an input slack no higher than that plus the credit at the common clock pin of the input's own launching and capturing registers, which takes the reduced block's largest optimistic setup error on the same swaps from 6.55 to 3.61 ps (`runs/vecunit_reduced/crpr_error.md`). The full block has not been run with it. |
 | check before the detailed route | Built (75f2ceb, 306ea6f, 600bfaa) and run only on the reduced block. In `make test` on f6f8554 the test run with structural guard and margins at 0 (ctest `precheck_reduced_run`) kept all 19 planned edits through the check and its one reroute, every bar of its own judgement passed, and the tool's leakage figure fell 29.6%; signoff did not judge it. Its test `precheck_reduced_dropped` is a listed miss, because that setting made the check drop nothing. On an earlier run the check dropped 2 of 12 planned edits whose merged nets cost failing func_SS endpoints 0.19 and 0.79 ps in the checked state; those two were never routed, so whether the losses were real is not measured (`runs/vecunit_reduced/structural_check.md`). No run has yet kept a batch after a second attempt, and none has run the check at full size. The choices the text left open (merged nets alone estimated, 0.001 ps tolerance, the whole batch dropped where no edit lies in any item's region) are in the user guide. |
 | register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error, and the full block has not been run with register swaps (`runs/vecunit_reduced/registers.md`). |
-| reduced swap guard | The swap-only run of 06e4c9a on the reduced block had a largest optimistic engine error of 7.16 ps of setup at func_SS (`alu_out[0]`, likely a change of CRPR credit), above the 4 ps guard, and the run before register swaps had the same error. The removal error reached 4.91 ps. The reduced setup's guard is therefore 8 ps from f40c248, and with it the swap-only run saves 19.4% of leakage at TT and misses the 20% bar. `e2e_reduced` fails on f40c248 for the same reason (16.9% by signoff, every other bar met), because its structural batch was also dropped, for a func_SS WNS 0.048 ps below the start against a noise of 0.048 ps, and it is listed in `tests/known_misses.tsv` (`runs/vecunit_reduced/registers.md`). |
+| reduced swap guard | The swap-only run of 06e4c9a had a largest optimistic engine error of 7.16 ps of setup at func_SS (`alu_out[0]`), which set the reduced guard to 8 ps from f40c248. On stock run c1fa1a97 the code of 2f6a50f gave 6.55 ps of setup (`cross_low_high[2]/D`, a side input credited with another path's CRPR) and 4.91 ps of removal (`remaining[0]/RESETN`, a swapped inverter's early delay taken at its total load instead of its effective load). Both are fixed (80e0fe4, c6299e5), the largest optimistic error on the same swaps is 3.61 ps, and the reduced guard is 4 ps again (`runs/vecunit_reduced/crpr_error.md`). The 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`) was not traced. |
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it, and no full-size start of that flow is finished. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because `make test` already runs past its aim without them. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
