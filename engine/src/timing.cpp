@@ -432,10 +432,18 @@ void SceneTiming::findCredits() {
     }
     return best;
   };
+  std::vector<int> tracing(pinCount, -1);
+  int traceIndex = 0;
   auto trace = [&](int clockPin) {
+    ++traceIndex;
     int current = clockPin;
     while (current >= 0 && parent[static_cast<size_t>(current)] == -2) {
+      tracing[static_cast<size_t>(current)] = traceIndex;
       int next = upstream(current);
+
+      // End the trace at a loop in the clock network, so that its pin counts as a source.
+      if (next >= 0 && tracing[static_cast<size_t>(next)] == traceIndex)
+        next = -1;
       parent[static_cast<size_t>(current)] = next;
       current = next;
     }
