@@ -103,12 +103,14 @@ An earlier run of the two tests on 80e0fe4 (8 ps guard, no CRPR bound) dropped i
 | c6299e5 | `crpr_S.tsv` again, the bound on a side input's slack where arcs are placed |
 | f510173 | the reduced setup's swap guard back to 4 ps |
 | 8d7cfb3 | specification follows c6299e5 and f510173 |
+| 0bebb5c | the clock trace ends at a loop in the clock network |
 
 
 ## Not run or not checked
 
 - The 2.91 ps hold error on `entries[0][24]/D`, a swapped register's own check, was not traced.
 - The bound assumes that OpenSTA gives no credit to a path launched from an input port or captured at an output port, and that a credit grows along a clock path. Both hold on this block's trees, which have derates at every stage, and neither was checked elsewhere.
+- 0bebb5c gives the errors of c6299e5 in the table on run 1's swaps. Neither the swap-only run nor the end-to-end tests were run on it.
 - The engine tests were not extended, and none of them has a credit, since their timer gives none.
 - The full vector unit was not run, so its 11 ps swap guard was not measured again.
 - signoff's drc, lvs and equiv (`make decks-reduced`) and the replay test were not run on this code.
