@@ -41,7 +41,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
 | engine tests (43, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, pinning rules) and the four setup-include tests that stop in the setup reader | 42 of 43 engine tests and all four setup tests pass; `engine_guard_not_target` is a listed miss (known issue "engine tests of structural edits") | f6f8554, `make test` |
-| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | standard-cell leakage at TT 29.34 to 22.57 uW by signoff's instance table (23.1%; 32.48 to 23.89 uW, 26.5%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, half_SS -55.37 to -55.12 ps, no hold, slew or capacitance violation added, cell area 802.56 to 802.10 um2), signoff's placement, routing and frozen checks pass, structural batch of 7 edits kept | f510173, `tests/run_tests.sh build/cmake -R 'e2e_reduced_run\|e2e_reduced$'` with the setup's threads at 4, `runs/vecunit_reduced/crpr_error.md` |
+| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | standard-cell leakage at TT 29.34 to 22.57 uW by signoff's instance table (23.1%; 32.48 to 23.89 uW, 26.5%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, half_SS -55.37 to -55.12 ps, no hold, slew or capacitance violation added, cell area 802.56 to 802.10 um2), signoff's placement, routing and frozen checks pass, structural batch of 7 edits kept | f510173 and 0bebb5c, `tests/run_tests.sh build/cmake -R 'e2e_reduced_run\|e2e_reduced$'` with the setup's threads at 4, `runs/vecunit_reduced/crpr_error.md` |
 | replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps) | f6f8554 and ef129ea, ctest `replay_reduced` |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |

@@ -89,6 +89,8 @@ On run 8's own rounds, with c6299e5's own exports, the largest optimistic errors
 
 Every scene passed every bar, with no hold, slew or capacitance violation added (24 verdicts in the six scenes, all `ok`). The tool's own figure is 32.48 to 23.89 uW (26.5%). `e2e_reduced` leaves `tests/known_misses.tsv`.
 
+The two tests were run again on 0bebb5c (the loop guard of the clock trace) in the same way and passed with the same swaps, structural batch and figures (678 s and 166 s). 0bebb5c also gives the errors of c6299e5 in the table on run 1's swaps, and its swap-only run (run 9) equals run 8.
+
 An earlier run of the two tests on 80e0fe4 (8 ps guard, no CRPR bound) dropped its structural batch again and saved 22.4% by the tool's figure, and its judgement was stopped when the bound was taken up, so it has no signoff figure.
 
 ## Commits
@@ -110,7 +112,6 @@ An earlier run of the two tests on 80e0fe4 (8 ps guard, no CRPR bound) dropped i
 
 - The 2.91 ps hold error on `entries[0][24]/D`, a swapped register's own check, was not traced.
 - The bound assumes that OpenSTA gives no credit to a path launched from an input port or captured at an output port, and that a credit grows along a clock path. Both hold on this block's trees, which have derates at every stage, and neither was checked elsewhere.
-- 0bebb5c gives the errors of c6299e5 in the table on run 1's swaps. Neither the swap-only run nor the end-to-end tests were run on it.
 - The engine tests were not extended, and none of them has a credit, since their timer gives none.
 - The full vector unit was not run, so its 11 ps swap guard was not measured again.
 - signoff's drc, lvs and equiv (`make decks-reduced`) and the replay test were not run on this code.
