@@ -14,7 +14,7 @@ Each run uses `tests/cases/vecunit_reduced_swap/setup.tcl`, a copy of the reduce
 | run 5 | 80e0fe4 | the swaps of run 1 | 32.48 to 24.63 (24.2%) | 32 of 32 |
 | run 8 | c6299e5 | 827, 238, 41, 30 (none undone) | 32.48 to 24.45 (24.7%) | 32 of 32 |
 
-Each run took 70 to 100 s on a lightly loaded machine. Run 5 chose exactly the swaps of run 1, because its change reaches only the early view, which a move to a slower flavor improves.
+Each run took 70 to 110 s on a lightly loaded machine. Run 5 chose exactly the swaps of run 1, because its change reaches only the early view, which a move to a slower flavor improves.
 
 Each state of run 1 (start, `round1`, `round1_undone`, `round2` to `round4`) was exported again with the Tcl layer of c6299e5 (`bin/chinook export SETUP -out DIR -changes FILE`, with the change list up to that state), and each engine predicted each round's own swaps (`work/roundN.tsv`) from the export the round started from:
 
@@ -111,7 +111,7 @@ An earlier run of the two tests on 80e0fe4 (8 ps guard, no CRPR bound) dropped i
 ## Not run or not checked
 
 - The 2.91 ps hold error on `entries[0][24]/D`, a swapped register's own check, was not traced.
-- The bound assumes that OpenSTA gives no credit to a path launched from an input port or captured at an output port, and that a credit grows along a clock path. Both hold on this block's trees, which have derates at every stage, and neither was checked elsewhere.
+- The bound assumes that OpenSTA gives no credit to a path launched from an input port or captured at an output port, and that a credit only grows along a clock path (true with this block's derates at every stage). Neither was checked against OpenSTA beyond the paths traced here.
 - The engine tests were not extended, and none of them has a credit, since their timer gives none.
 - The full vector unit was not run, so its 11 ps swap guard was not measured again.
 - signoff's drc, lvs and equiv (`make decks-reduced`) and the replay test were not run on this code.
