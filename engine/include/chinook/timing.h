@@ -130,6 +130,9 @@ public:
     double effective[4] = {0, 0, 0, 0};
     double table[6] = {0, 0, 0, 0, 0, 0};
     bool matched = false;
+    // Load at which the old master's early table gives the exported early delay, and that value
+    double effectiveLoad[2] = {missing, missing};
+    double effectiveTable[2] = {0, 0};
   };
   const std::vector<Arc>& arcList() const { return arcs; }
   std::vector<int> inArcs(int pin) const;
@@ -155,6 +158,10 @@ private:
   size_t pinCount;
   double derate[2];
   std::vector<double> baseArrival, baseSlew, baseLoad;
+  void findEffectiveLoads(Arc& arc, const LibertyCell* cell) const;
+  // smallest CRPR credit of any path through each pin (ps)
+  std::vector<double> pinCredit;
+  void findCredits();
   std::vector<double> arrival, slew, load, holdLoad, shift;
   // values that each pin's fanout was last timed from; smaller changes build up here
   std::vector<double> propagatedArrival, propagatedSlew;
