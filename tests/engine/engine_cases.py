@@ -1405,6 +1405,52 @@ def pinning_kept_buffers(runner):
     check_pinning(report, buffers, kept, wanted, "pinning --changes")
 
 
+# CRPR credit and the early delay of a swapped cell
+
+def crpr_side_path(runner):
+    case = runner.case("crpr_side_path")
+    rows = read_expect(case)
+    figures = {(row["item"], row["pin"], row["check"]): float(row["value"]) for row in rows
+               if row["item"] not in ("refused", "made")}
+    smallest = [row for row in rows if row["item"] == "smallest_credit"][0]
+    say(f"func_SS: smallest credit {float(smallest['value']):.3f} ps at {smallest['pin']}")
+    for name in ("u_x", "u_z"):
+        pin = f"{name}/Y"
+        say(f"  {pin}: exported {figures[('exported', pin, 'setup')]:.3f}, without CRPR"
+            f" {figures[('without_crpr', pin, 'setup')]:.3f}, bounded {figures[('bounded', pin, 'setup')]:.3f} ps;"
+            f" LVT costs {figures[('cost', name, 'LVT')]:.3f} ps, the guard is 2 ps")
+
+    out = runner.out("recover.tsv")
+    result = runner.run("recover", "--export", f"{case}/export", "--round", 1, "--out", out)
+    check(result.returncode == 0, "recover exits 0")
+    edits = runner.edits(out)
+    check(not edits_of(edits, "u_x"), "u_x is not swapped: its own path gets the root's credit, not leaf a's")
+    moved = edits_of(edits, "u_z", ("swap",))
+    check(moved and flavor(final_master(edits, "u_z", "BUFx2_ASAP7_75t_SL")) != "SL",
+          f"u_z leaves SLVT with the smallest credit ({' '.join(row['new'] for row in moved) or 'no swap'})")
+
+
+def swap_early_effective_load(runner):
+    case = runner.case("swap_early_effective_load")
+    rows = read_expect(case)
+    for row in rows:
+        if row["item"] == "effective_load":
+            say(f"  {row['scene']} u_drv/Y {row['check']}: effective load {float(row['value']):.2f} fF")
+    predicted = predicted_slacks(runner, f"{case}/export", f"{case}/changes.tsv")
+    total = {(row["scene"], row["pin"]): float(row["value"]) for row in rows if row["item"] == "hold_total_load"}
+    for row in rows:
+        if row["item"] != "slack":
+            continue
+        key = (row["scene"], row["pin"], row["check"])
+        if key not in predicted:
+            raise Failure(f"predict gives no slack for {' '.join(key)}")
+        wanted = float(row["value"])
+        text = f"{' '.join(key)}: predicted {predicted[key]:.4f}, the tables give {wanted:.4f}"
+        if row["check"] == "hold":
+            text += f" ({total[key[:2]]:.4f} at the total load)"
+        expect(abs(predicted[key] - wanted) <= 0.1, text)
+
+
 TESTS = {
     "engine_liberty_reader": liberty_reader,
     "engine_export_rejects_bad_version": lambda runner: bad_export(runner, "export_rejects_bad_version"),
@@ -1449,6 +1495,9 @@ TESTS = {
     "engine_two_buffers_one_input": two_buffers_one_input,
     "engine_pinning_kept_buffers": pinning_kept_buffers,
     "engine_output_arc_swap": output_arc_swap,
+    "engine_crpr_side_path": crpr_side_path,
+    "engine_swap_early_effective_load": swap_early_effective_load,
+    "engine_export_rejects_bad_crpr_version": lambda runner: bad_export(runner, "export_rejects_bad_crpr_version"),
 }
 
 

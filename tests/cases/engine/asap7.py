@@ -284,6 +284,7 @@ class Circuit:
         self.status = {}
         self.clock_slew = {corner: CLOCK_SLEW for corner, _ in CORNERS}
         self.degrade = False
+        self.crpr = False
 
     def add(self, name, base, flavor, x, y, latency=20.0):
         self.instances[name] = {"master": master_name(base, flavor), "x": x, "y": y}
@@ -303,6 +304,17 @@ class Circuit:
             self.leaf_of[register] = name
         self.nets[name] = {"driver": f"{buffer}/Y", "sinks": [f"{register}/CLK" for register in registers],
                            "cap": cap, "res": res, "adjust": 0.0, "clock": True, "leaf": True}
+
+    def clock_cell(self, name, base, x, y):
+        """An untouchable RVT clock cell inside the tree, below the root buffers."""
+        self.instances[name] = {"master": master_name(base, "RVT"), "x": x, "y": y}
+        self.classes[name] = "untouchable"
+        self.reasons[name] = "clock"
+
+    def clock_wire(self, name, driver, sinks, cap=2.0, res=100.0):
+        """A clock net between cells of the tree, timed as a wire like a leaf."""
+        self.nets[name] = {"driver": driver, "sinks": list(sinks), "cap": cap, "res": res, "adjust": 0.0,
+                           "clock": True, "leaf": True}
 
     def net(self, name, driver, sinks, cap=0.5, res=20.0, adjust=0.0, trunk=False, shielded=False, waveform=1.0):
         """adjust is extra wire delay in ps before derating, as a reroute leaves it.
@@ -499,6 +511,8 @@ class Timing:
             self.slew[pin] = slew
         self.endpoints = self.checks()
         self.required(order)
+        if circuit.crpr:
+            self.apply_crpr(order)
 
     def order(self):
         """Pins in forward order: driver before net sinks, cell inputs before outputs."""
@@ -628,6 +642,126 @@ class Timing:
                         for edge in inputs:
                             self.merge(required[source], f"{edge}_{view}", value)
         self.required_times = required
+
+    # CRPR
+
+    def clock_path(self, register):
+        """Pins from the clock port to the register's clock pin, through nets and single-input clock cells."""
+        pin = f"{register}/CLK"
+        path = [pin]
+        while pin != self.circuit.clock_port:
+            if pin in self.sink_net:
+                pin = self.circuit.nets[self.sink_net[pin]]["driver"]
+            else:
+                instance = pin.split("/")[0]
+                inputs = [name for name, data in self.master(instance).pins.items() if data["direction"] == "in"]
+                if len(inputs) != 1:
+                    raise ValueError(f"timer: clock cell {instance} has {len(inputs)} inputs")
+                pin = f"{instance}/{inputs[0]}"
+            path.append(pin)
+        return path[::-1]
+
+    def parting_pin(self, first, second):
+        """The last pin that the clock paths of two registers share (the clock pin itself for one register)."""
+        common = None
+        for one, other in zip(self.clock_path(first), self.clock_path(second)):
+            if one != other:
+                break
+            common = one
+        return common
+
+    def credit(self, launch, capture, edge="rise"):
+        pin = self.parting_pin(launch, capture)
+        return self.arrival[pin][f"{edge}_late"] - self.arrival[pin][f"{edge}_early"]
+
+    def tag_arrivals(self, launch, order):
+        """Arrivals of the paths from one launch register alone, with the delays of the merged graph."""
+        circuit = self.circuit
+        start = f"{launch}/QN"
+        tagged = {start: dict(self.arrival[start])}
+        arcs_into = {}
+        for record in self.arcs:
+            arcs_into.setdefault(f"{record['instance']}/{record['to']}", []).append(record)
+        for pin in order[order.index(start) + 1:]:
+            if pin in self.sink_net:
+                net = self.sink_net[pin]
+                driver = circuit.nets[net]["driver"]
+                if driver not in tagged or circuit.nets[net].get("clock"):
+                    continue
+                delay = self.wire_delay(net, pin)
+                tagged[pin] = {key: value + delay * (DERATE_LATE if key.endswith("late") else DERATE_EARLY)
+                               for key, value in tagged[driver].items()}
+                continue
+            arrival = {}
+            for record in arcs_into.get(pin, []):
+                source = f"{record['instance']}/{record['from']}"
+                if source not in tagged or source.endswith("/CLK"):
+                    continue
+                for out in ("rise", "fall"):
+                    if f"delay_{out}_late" not in record:
+                        continue
+                    if record["sense"] == "positive_unate":
+                        inputs = [out]
+                    elif record["sense"] == "negative_unate":
+                        inputs = ["fall" if out == "rise" else "rise"]
+                    else:
+                        inputs = ["rise", "fall"]
+                    late = max(tagged[source][edge + "_late"] for edge in inputs) + record[f"delay_{out}_late"]
+                    early = min(tagged[source][edge + "_early"] for edge in inputs) + record[f"delay_{out}_early"]
+                    arrival[out + "_late"] = max(arrival.get(out + "_late", late), late)
+                    arrival[out + "_early"] = min(arrival.get(out + "_early", early), early)
+            if arrival:
+                tagged[pin] = arrival
+        return tagged
+
+    def apply_crpr(self, order):
+        """Give every check the CRPR credit of the path with the latest (setup) or earliest (hold) arrival, and
+        time the required times of its whole fanin cone behind that credit, as OpenSTA does where two launch
+        registers meet. The plain figures are kept as the slacks without CRPR."""
+        circuit = self.circuit
+        self.plain_required = {pin: dict(values) for pin, values in self.required_times.items()}
+        launches = sorted(name for name in circuit.instances
+                          if name in circuit.latency and f"{name}/QN" in self.arrival)
+        tags = {name: self.tag_arrivals(name, order) for name in launches}
+        self.path_slacks = {}
+        credited = {}
+        for (pin, key), value in sorted(self.required_at.items()):
+            if "/" not in pin:
+                continue
+            capture = pin.split("/")[0]
+            edge, view = key.split("_")
+            reaching = {name: tagged[pin][key] for name, tagged in tags.items() if key in tagged.get(pin, {})}
+            if not reaching:
+                continue
+            pick = max if view == "late" else min
+            dominant = pick(reaching, key=reaching.get)
+            for name, arrival in reaching.items():
+                credit = self.credit(name, capture)
+                slack = value + credit - arrival if view == "late" else arrival - value + credit
+                self.path_slacks[(pin, key, name)] = slack
+            credit = self.credit(dominant, capture)
+            credited[(pin, key)] = value + credit if view == "late" else value - credit
+        self.required_at.update(credited)
+        self.required(order)
+        for endpoint in self.endpoints:
+            pin, setup = endpoint["pin"], endpoint["check"] in LATE_CHECKS
+            view = "late" if setup else "early"
+            slacks = [self.required_at[(pin, f"{edge}_{view}")] - self.arrival[pin][f"{edge}_{view}"]
+                      for edge in ("rise", "fall") if (pin, f"{edge}_{view}") in self.required_at]
+            endpoint["slack"] = min(slacks) if setup else min(-value for value in slacks)
+            worst = min((slack for (name, key, _), slack in self.path_slacks.items()
+                         if name == pin and key.endswith(view)), default=endpoint["slack"])
+            if worst < endpoint["slack"] - 1e-9:
+                raise ValueError(f"timer: a path into {pin} is {endpoint['slack'] - worst:.3f} ps worse than the"
+                                 f" one whose credit the {endpoint['check']} check takes")
+
+    def plain_slack(self, pin, key):
+        """A pin's slack without CRPR credit, or None where it reaches no endpoint in that view."""
+        required = self.plain_required.get(pin, {}).get(key)
+        if required is None:
+            return None
+        arrival = self.arrival[pin][key]
+        return required - arrival if key.endswith("late") else arrival - required
 
     @staticmethod
     def merge(table, key, value):

@@ -39,6 +39,8 @@ def write_export(folder, circuit, library, state):
     tables = ["masters.tsv", "instances.tsv", "nets.tsv", "pins.tsv"]
     for scene in timings:
         tables += [f"{kind}_{scene}.tsv" for kind in ("timing", "arcs", "endpoints", "derates", "limits")]
+        if circuit.crpr:
+            tables.append(f"crpr_{scene}.tsv")
 
     # manifest
     rows = [("design", circuit.design), ("state", state), ("flavors", ",".join(FLAVORS))]
@@ -142,6 +144,20 @@ def write_scene(folder, scene, circuit, timing):
     rows = [(pin, kind, value, limit, limit - value) for pin, kind, value, limit in limits]
     write_table(f"{folder}/limits_{scene}.tsv", "export", f"limits_{scene}",
                 ["pin", "kind", "value", "limit", "slack"], rows)
+    if circuit.crpr:
+        write_crpr(folder, scene, timing)
+
+
+def write_crpr(folder, scene, timing):
+    """Each pin's slack with CRPR switched off, for the pins with at least one slack."""
+    keys = ("rise_late", "fall_late", "rise_early", "fall_early")
+    rows = []
+    for pin in sorted(timing.arrival):
+        slacks = [timing.plain_slack(pin, key) for key in keys]
+        if any(slack is not None for slack in slacks):
+            rows.append([pin] + ["-" if slack is None else slack for slack in slacks])
+    write_table(f"{folder}/crpr_{scene}.tsv", "export", f"crpr_{scene}",
+                ["pin", "slack_rise_late", "slack_fall_late", "slack_rise_early", "slack_fall_early"], rows)
 
 
 def write_changes(path, edits):
@@ -295,10 +311,12 @@ def bad_exports():
         "export_rejects_bad_version": ("instances.tsv", 1, lambda line: line.replace("export 1 ", "export 7 ")),
         "export_rejects_bad_unit": ("nets.tsv", 1, lambda line: line.replace("cap=fF", "cap=pF")),
         "export_rejects_bad_field_count": ("pins.tsv", 5, lambda line: line.rstrip("\n") + "\t0.25\n"),
+        "export_rejects_bad_crpr_version": ("crpr_func_SS.tsv", 1, lambda line: line.replace("export 1 ", "export 2 ")),
     }
     for name, (table, line_number, edit) in edits.items():
         folder = fresh(name)
-        shutil.copytree(source, f"{folder}/export")
+        origin = os.path.join(HERE, "crpr_side_path", "export") if table.startswith("crpr_") else source
+        shutil.copytree(origin, f"{folder}/export")
         path = f"{folder}/export/{table}"
         with open(path) as stream:
             lines = stream.readlines()
@@ -2613,9 +2631,300 @@ def run4_ao21(library):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+# CRPR credit
+
+CRPR_CELLS = {"SIMPLE": ["AND2x2"]}
+CRPR_ROOM = 1.0
+
+
+def crpr_tree(circuit, leaves, trunk_res, trunk_cap):
+    """core_clk -> u_ckroot -> n_ck_trunk -> u_ckbuf_TAG -> n_ck_TAG -> the leaf's registers."""
+    circuit.clock_buffer("u_ckroot", "BUFx2", 1.0, 6.0)
+    for index, tag in enumerate(leaves):
+        circuit.clock_cell(f"u_ckbuf_{tag}", "BUFx2", 3.0, 1.35 + 5.4 * index)
+    circuit.clock_wire("n_ck_trunk", "u_ckroot/Y", [f"u_ckbuf_{tag}/A" for tag in leaves], cap=trunk_cap, res=trunk_res)
+    for tag, registers in leaves.items():
+        circuit.leaf(f"n_ck_{tag}", f"u_ckbuf_{tag}", registers, cap=4.0 - 0.5 * len(registers), res=200.0)
+
+
+def traced_credits(timing, registers):
+    """Credit at every pin where the traced clock paths of two registers part, the smaller of rise and fall."""
+    credits = {}
+    for first, second in itertools.combinations(sorted(registers), 2):
+        pin = timing.parting_pin(first, second)
+        arrival = timing.arrival[pin]
+        credits[pin] = min(arrival["rise_late"] - arrival["rise_early"], arrival["fall_late"] - arrival["fall_early"])
+    return credits
+
+
+def path_slack(timing, pin, launch, view="late"):
+    return min(slack for (name, key, source), slack in timing.path_slacks.items()
+               if name == pin and source == launch and key.endswith(view))
+
+
+def swap_cost(timing, library, instance, flavor):
+    """Table difference of every arc of the instance at its exported input slew and load, derated late."""
+    base, _ = asap7.split_master(timing.circuit.instances[instance]["master"])
+    new = library.master(timing.corner, asap7.master_name(base, flavor))
+    cost = 0.0
+    for arc in timing.master(instance).arcs:
+        pin = f"{instance}/{arc['to']}"
+        twin = [item for item in new.arcs if item["from"] == arc["from"] and item["to"] == arc["to"]][0]
+        for out in ("rise", "fall"):
+            slew = timing.slew[f"{instance}/{arc['from']}"][out]
+            load = timing.load[pin]
+            change = twin["tables"]["cell_" + out](slew, load) - arc["tables"]["cell_" + out](slew, load)
+            cost = max(cost, change * asap7.DERATE_LATE)
+    return cost
+
+
+def crpr_side_path(library):
+    folder = fresh("crpr_side_path")
+    circuit = Circuit("crpr", 300.0)
+    circuit.crpr = True
+    for name, x, y in (("u_l1", 6.0, 1.35), ("u_cap", 20.0, 1.35), ("u_cap2", 20.0, 6.75),
+                       ("u_l2", 6.0, 4.05), ("u_l4", 6.0, 9.45)):
+        circuit.add(name, "DFFHQNx1", "RVT", x, y)
+    crpr_tree(circuit, {"a": ["u_l1", "u_cap", "u_cap2"], "b": ["u_l2", "u_l4"]}, trunk_res=4000.0, trunk_cap=20.0)
+
+    # The launch on leaf a reaches u_g late through an untouchable buffer, the one on leaf b through u_x
+    circuit.add("u_c1", "BUFx2", "SLVT", 8.0, 1.35)
+    dont_touch(circuit, "u_c1")
+    circuit.add("u_x", "BUFx2", "SLVT", 8.0, 4.05)
+    circuit.add("u_g", "AND2x2", "RVT", 12.0, 2.7)
+    circuit.net("n_l1", "u_l1/QN", ["u_c1/A"])
+    circuit.net("n_c1", "u_c1/Y", ["u_g/A"])
+    circuit.net("n_l2", "u_l2/QN", ["u_x/A"])
+    circuit.net("n_x", "u_x/Y", ["u_g/B"])
+    circuit.net("n_g", "u_g/Y", ["u_cap/D"])
+
+    # A plain path between the two leaves through u_z
+    circuit.add("u_z", "BUFx2", "SLVT", 8.0, 9.45)
+    circuit.net("n_l4", "u_l4/QN", ["u_z/A"])
+    circuit.net("n_z", "u_z/Y", ["u_cap2/D"])
+    untouchable_registers(circuit)
+
+    # Set the path slacks at SS by detours. The path from u_l2 keeps 2 ps more than the one from u_l1, so the
+    # check at u_cap/D takes the credit of the latest arrival and still gives its worst path in every scene.
+    # u_z is set 1.5 ps over its room under the bound, which takes the fall credit at the root where it is
+    # the smaller.
+    circuit.clock_net()
+    slow = asap7.Timing(circuit, library, "SS")
+    cost_x = {flavor: swap_cost(slow, library, "u_x", flavor) for flavor in LESS_LEAKY}
+    cost_z = {flavor: swap_cost(slow, library, "u_z", flavor) for flavor in LESS_LEAKY}
+    root = slow.arrival["u_ckroot/Y"]
+    gap = (root["rise_late"] - root["rise_early"]) - min(root["rise_late"] - root["rise_early"],
+                                                         root["fall_late"] - root["fall_early"])
+    targets = [("n_x", "u_cap/D", "u_l2", cost_x["LVT"] + GUARD_SWAP - CRPR_ROOM),
+               ("n_c1", "u_cap/D", "u_l1", cost_x["LVT"] + GUARD_SWAP - CRPR_ROOM - 2.0),
+               ("n_z", "u_cap2/D", "u_l4", cost_z["LVT"] + GUARD_SWAP + 1.5 * CRPR_ROOM + gap)]
+    for _ in range(4):
+        for net, pin, launch, slack in targets:
+            now = path_slack(asap7.Timing(circuit, library, "SS"), pin, launch)
+            circuit.nets[net]["adjust"] += (now - slack) / asap7.DERATE_LATE
+    timings = write_export(f"{folder}/export", circuit, library, "start")
+    slow = timings["func_SS"]
+
+    # Figures of the user guide from the export at SS
+    registers = [name for name in circuit.instances if name in circuit.latency]
+    credits = traced_credits(slow, registers)
+    smallest = min(credits.values())
+    rows = [("credit", "func_SS", pin, "setup", value) for pin, value in sorted(credits.items())]
+    rows.append(("smallest_credit", "func_SS", min(credits, key=credits.get), "setup", smallest))
+    for name, pin, cost in (("u_x", "u_x/Y", cost_x), ("u_z", "u_z/Y", cost_z)):
+        exported = min(slow.required_times[pin][key] - slow.arrival[pin][key] for key in ("rise_late", "fall_late"))
+        plain = min(slow.plain_slack(pin, key) for key in ("rise_late", "fall_late"))
+        bounded = min(exported, plain + smallest)
+        rows += [("exported", "func_SS", pin, "setup", exported), ("without_crpr", "func_SS", pin, "setup", plain),
+                 ("bounded", "func_SS", pin, "setup", bounded)]
+        rows += [("cost", "func_SS", name, flavor, value) for flavor, value in cost.items()]
+        print(f"  {pin} at SS: exported {exported:.3f}, without CRPR {plain:.3f}, bounded {bounded:.3f} ps;"
+              f" swap costs {cost['LVT']:.3f} (LVT), {cost['RVT']:.3f} (RVT) ps")
+    for pin, launch in (("u_cap/D", "u_l1"), ("u_cap/D", "u_l2"), ("u_cap2/D", "u_l4")):
+        value = path_slack(slow, pin, launch)
+        rows.append(("path", "func_SS", pin, launch, value))
+        print(f"  {launch} -> {pin}: {value:.3f} ps at SS with its own credit")
+    for pin, value in sorted(credits.items()):
+        print(f"  credit at {pin}: {value:.3f} ps")
+
+    # Check that the export decides the case
+    x_exported = [row[4] for row in rows if row[0] == "exported" and row[2] == "u_x/Y"][0]
+    x_bounded = [row[4] for row in rows if row[0] == "bounded" and row[2] == "u_x/Y"][0]
+    z_plain = [row[4] for row in rows if row[0] == "without_crpr" and row[2] == "u_z/Y"][0]
+    z_bounded = [row[4] for row in rows if row[0] == "bounded" and row[2] == "u_z/Y"][0]
+    if not x_exported - cost_x["LVT"] >= GUARD_SWAP + CRPR_ROOM:
+        raise SystemExit("make_cases: crpr_side_path gives u_x no room in its exported slack")
+    if not x_bounded - cost_x["LVT"] <= GUARD_SWAP - CRPR_ROOM + 0.01:
+        raise SystemExit("make_cases: crpr_side_path leaves u_x room under the bound")
+    if not (z_bounded - cost_z["LVT"] >= GUARD_SWAP + CRPR_ROOM and z_plain - cost_z["LVT"] <= GUARD_SWAP - CRPR_ROOM):
+        raise SystemExit("make_cases: crpr_side_path does not decide u_z by the smallest credit")
+    for scene, timing in timings.items():
+        for item in timing.endpoints:
+            if item["slack"] < 0:
+                raise SystemExit(f"make_cases: crpr_side_path fails {item['pin']} {item['check']} in {scene}")
+            rows.append(("slack", scene, item["pin"], item["check"], item["slack"]))
+    rows += [("refused", "func_SS", "u_x", "swap", "u_cap/D"), ("made", "func_SS", "u_z", "swap", "u_cap2/D")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+# early delay of a swapped cell
+
+def load_for_delay(table, slew, delay, total):
+    """The load between 0 and the total at which the table gives this delay, by bisection."""
+    low, high = 0.0, total
+    if table(slew, high) <= delay:
+        return high
+    if table(slew, low) >= delay:
+        return low
+    for _ in range(60):
+        middle = (low + high) / 2
+        if table(slew, middle) < delay:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
+def early_move(timing, library, instance, flavor, arcs):
+    """The user guide's move of each output transition of a swapped cell: the early view by the lower of the
+    table differences at the effective load and at the total load, the late view at the total load.
+
+    arcs are the exported arc records, read back as the engine reads them."""
+    base, _ = asap7.split_master(timing.circuit.instances[instance]["master"])
+    old = timing.master(instance)
+    new = library.master(timing.corner, asap7.master_name(base, flavor))
+    moves = {}
+    for arc in old.arcs:
+        twin = [item for item in new.arcs if item["from"] == arc["from"] and item["to"] == arc["to"]][0]
+        output = f"{instance}/{arc['to']}"
+        total = timing.load[output]
+        exported = arcs[(instance, arc["from"], arc["to"])]
+        for out in ("rise", "fall"):
+            edge = {"positive_unate": out, "negative_unate": "fall" if out == "rise" else "rise"}[arc["sense"]]
+            slew = round(timing.slew[f"{instance}/{arc['from']}"][edge], 4)
+            before, after = arc["tables"]["cell_" + out], twin["tables"]["cell_" + out]
+            effective = load_for_delay(before, slew, exported[f"delay_{out}_early"] / asap7.DERATE_EARLY, total)
+            at_effective = after(slew, effective) - before(slew, effective)
+            at_total = after(slew, total) - before(slew, total)
+            moves[out] = {"effective": effective, "total": total, "at_effective": at_effective,
+                          "at_total": at_total, "early": asap7.DERATE_EARLY * min(at_effective, at_total),
+                          "late": asap7.DERATE_LATE * at_total}
+    return moves
+
+
+def upstream_move(timing, library, instance, flavor):
+    """The change of the driver's clock-to-output delay when the swapped cell's input pin changes, by output
+    transition and view, at the exported slew and load."""
+    base, _ = asap7.split_master(timing.circuit.instances[instance]["master"])
+    new = library.master(timing.corner, asap7.master_name(base, flavor))
+    net = timing.sink_net[f"{instance}/A"]
+    driver = timing.circuit.nets[net]["driver"]
+    owner, pin = driver.split("/")
+    change = new.pins["A"]["cap"] - timing.master(instance).pins["A"]["cap"]
+    load = timing.load[driver]
+    moves = {}
+    for arc in timing.master(owner).arcs:
+        if arc["to"] != pin:
+            continue
+        for out in ("rise", "fall"):
+            slew = timing.slew[f"{owner}/{arc['from']}"][out]
+            table = arc["tables"]["cell_" + out]
+            difference = table(slew, load + change) - table(slew, load)
+            transition = arc["tables"][out + "_transition"]
+            moves[out] = {"early": asap7.DERATE_EARLY * difference, "late": asap7.DERATE_LATE * difference,
+                          "slew": transition(slew, load + change) - transition(slew, load)}
+    return moves, change
+
+
+def swap_early_effective_load(library):
+    folder = fresh("swap_early_effective_load")
+    circuit = Circuit("early_load", 400.0)
+    circuit.add("u_launch", "DFFHQNx1", "RVT", 0.0, 1.35)
+    circuit.add("u_pre", "BUFx24", "RVT", 1.0, 1.35)
+    dont_touch(circuit, "u_pre")
+    circuit.add("u_drv", "INVx6", "LVT", 2.0, 1.35)
+    circuit.output("dout", 150.0, 1.35, delay_max=10.0, delay_min=0.0, load=4.0)
+
+    # A strong untouchable buffer drives u_drv, so that the smaller RVT input pin moves the arrival and slew at
+    # u_drv/A by a few hundredths of a ps
+    circuit.net("n_q", "u_launch/QN", ["u_pre/A", "u_launch/D"])
+    circuit.net("n_pre", "u_pre/Y", ["u_drv/A"])
+    circuit.net("n_long", "u_drv/Y", ["dout"], cap=80.0, res=3000.0, trunk=True, shielded=True)
+    untouchable_registers(circuit)
+    before = write_export(f"{folder}/export", circuit, library, "start")
+    old, new = circuit.swap("u_drv", "RVT")
+    write_changes(f"{folder}/changes.tsv", [("round1", "swap", "u_drv", old, new)])
+    circuit.clock_net()
+    after = time_all(circuit, library)
+
+    # Move the port's exported arrivals by the swapped arc and the upstream driver
+    rows = []
+    circuit.swap("u_drv", "LVT")
+    for scene, timing in before.items():
+        arcs = {(row["instance"], row["from"], row["to"]): row
+                for row in read_export(f"{folder}/export/arcs_{scene}.tsv")}
+        port = [row for row in read_export(f"{folder}/export/timing_{scene}.tsv") if row["pin"] == "dout"][0]
+        moves = early_move(timing, library, "u_drv", "RVT", arcs)
+        upstream, change = upstream_move(timing, library, "u_drv", "RVT")
+        arrival = {key: port[f"arr_{key}"] for key in ("rise_late", "fall_late", "rise_early", "fall_early")}
+        required = {key: port[f"req_{key}"] for key in ("rise_late", "fall_late", "rise_early", "fall_early")}
+        hold, setup, hold_total = [], [], []
+        for out in ("rise", "fall"):
+            # The inverter turns the upstream buffer's other transition into this one
+            other = "fall" if out == "rise" else "rise"
+            early = moves[out]["early"] + upstream[other]["early"]
+            hold.append(arrival[f"{out}_early"] + early - required[f"{out}_early"])
+            hold_total.append(arrival[f"{out}_early"] + asap7.DERATE_EARLY * moves[out]["at_total"]
+                              + upstream[other]["early"] - required[f"{out}_early"])
+            setup.append(required[f"{out}_late"] - arrival[f"{out}_late"] - moves[out]["late"] - upstream[other]["late"])
+            print(f"  {scene} {out}: load {moves[out]['effective']:.2f} fF effective of {moves[out]['total']:.2f} fF,"
+                  f" difference {moves[out]['at_effective']:.3f} against {moves[out]['at_total']:.3f} ps")
+            rows += [("effective_load", scene, "u_drv/Y", out, moves[out]["effective"]),
+                     ("difference_effective", scene, "u_drv/Y", out, moves[out]["at_effective"]),
+                     ("difference_total", scene, "u_drv/Y", out, moves[out]["at_total"])]
+        # Bound what the slew change at u_drv/A does to the swapped arc, which the expected figures leave out
+        arc = [item for item in library.master(timing.corner, new).arcs if item["to"] == "Y"][0]
+        for out in ("rise", "fall"):
+            other = "fall" if out == "rise" else "rise"
+            slew = timing.slew["u_drv/A"][other]
+            shift = abs(arc["tables"]["cell_" + out](slew + upstream[other]["slew"], timing.load["u_drv/Y"])
+                        - arc["tables"]["cell_" + out](slew, timing.load["u_drv/Y"]))
+            if shift > 0.05:
+                raise SystemExit(f"make_cases: the slew at u_drv/A moves u_drv by {shift:.3f} ps in {scene}")
+        retimed_hold = after[scene].slack("dout", "hold")
+        print(f"  {scene} dout: hold {timing.slack('dout', 'hold'):.3f} -> {min(hold):.3f} ps by the guide,"
+              f" {min(hold_total):.3f} ps at the total load, {retimed_hold:.3f} ps retimed;"
+              f" setup {timing.slack('dout', 'setup'):.3f} -> {min(setup):.3f} ps; input pin {change:+.4f} fF")
+        rows += [("slack", scene, "dout", "hold", min(hold)), ("slack", scene, "dout", "setup", min(setup)),
+                 ("hold_total_load", scene, "dout", "hold", min(hold_total)),
+                 ("retimed", scene, "dout", "hold", retimed_hold)]
+    guide = {row[1]: row[4] for row in rows if row[:1] == ("slack",) and row[3] == "hold"}
+    if min(row[4] - guide[row[1]] for row in rows if row[0] == "hold_total_load") < 1.0:
+        raise SystemExit("make_cases: swap_early_effective_load does not tell the two loads apart")
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def read_export(path):
+    """Records of an exported table by column, with numbers read back at their four decimals."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()[1:]
+    header = lines[0].split("\t")
+    rows = []
+    for line in lines[1:]:
+        row = {}
+        for column, field in zip(header, line.split("\t")):
+            try:
+                row[column] = float(field)
+            except ValueError:
+                row[column] = field
+        rows.append(row)
+    return rows
+
+
 def main():
     library = asap7.Library()
     liberty_reader(library)
+    crpr_side_path(asap7.Library(CRPR_CELLS))
     bad_exports()
     guard_not_target(library)
     round_blames_only_new(library)
@@ -2657,6 +2966,7 @@ def main():
     run4_read_lane(run4)
     run4_ao21(run4)
     output_arc_swap(asap7.Library({"SIMPLE": ["FAx1"]}))
+    swap_early_effective_load(library)
     print("make_cases: done")
 
 
