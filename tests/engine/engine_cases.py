@@ -1424,10 +1424,22 @@ def crpr_side_path(runner):
     result = runner.run("recover", "--export", f"{case}/export", "--round", 1, "--out", out)
     check(result.returncode == 0, "recover exits 0")
     edits = runner.edits(out)
-    check(not edits_of(edits, "u_x"), "u_x is not swapped: its own path gets the root's credit, not leaf a's")
+    taken = edits_of(edits, "u_x")
+    expect(not taken, "u_x is not swapped, its own path gets the root's credit and not leaf a's"
+           + (f" (swapped to {taken[-1]['new']})" if taken else ""))
     moved = edits_of(edits, "u_z", ("swap",))
-    check(moved and flavor(final_master(edits, "u_z", "BUFx2_ASAP7_75t_SL")) != "SL",
-          f"u_z leaves SLVT with the smallest credit ({' '.join(row['new'] for row in moved) or 'no swap'})")
+    expect(moved and flavor(final_master(edits, "u_z", "BUFx2_ASAP7_75t_SL")) != "SL",
+           f"u_z leaves SLVT with the smallest credit ({' '.join(row['new'] for row in moved) or 'no swap'})")
+
+    say("predict the swap of u_x to LVT")
+    predicted = predicted_slacks(runner, f"{case}/export", f"{case}/changes.tsv")
+    key = ("func_SS", "u_cap/D", "setup")
+    if key not in predicted:
+        raise Failure("predict gives no setup slack for u_cap/D in func_SS")
+    wanted = figures[("after_swap", "u_cap/D", "setup")]
+    expect(predicted[key] <= wanted + 0.1,
+           f"u_cap/D at func_SS: predicted {predicted[key]:.4f} ps, no more than 0.1 ps above {wanted:.4f} ps,"
+           f" the path from u_l2 with its own credit of {figures[('own_credit', 'u_cap/D', 'u_l2')]:.3f} ps")
 
 
 def swap_early_effective_load(runner):

@@ -717,13 +717,15 @@ class Timing:
     def apply_crpr(self, order):
         """Give every check the CRPR credit of the path with the latest (setup) or earliest (hold) arrival, and
         time the required times of its whole fanin cone behind that credit, as OpenSTA does where two launch
-        registers meet. The plain figures are kept as the slacks without CRPR."""
+        registers meet. The plain figures are kept as the slacks without CRPR, and a check whose worst path is
+        not the one it takes the credit of is listed in hidden."""
         circuit = self.circuit
         self.plain_required = {pin: dict(values) for pin, values in self.required_times.items()}
         launches = sorted(name for name in circuit.instances
                           if name in circuit.latency and f"{name}/QN" in self.arrival)
         tags = {name: self.tag_arrivals(name, order) for name in launches}
         self.path_slacks = {}
+        self.hidden = []
         credited = {}
         for (pin, key), value in sorted(self.required_at.items()):
             if "/" not in pin:
@@ -752,8 +754,7 @@ class Timing:
             worst = min((slack for (name, key, _), slack in self.path_slacks.items()
                          if name == pin and key.endswith(view)), default=endpoint["slack"])
             if worst < endpoint["slack"] - 1e-9:
-                raise ValueError(f"timer: a path into {pin} is {endpoint['slack'] - worst:.3f} ps worse than the"
-                                 f" one whose credit the {endpoint['check']} check takes")
+                self.hidden.append((pin, endpoint["check"], endpoint["slack"] - worst))
 
     def plain_slack(self, pin, key):
         """A pin's slack without CRPR credit, or None where it reaches no endpoint in that view."""

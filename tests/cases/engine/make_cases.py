@@ -91,6 +91,8 @@ def write_export(folder, circuit, library, state):
 
     # scene tables
     for scene, timing in timings.items():
+        for pin, check, amount in getattr(timing, "hidden", []):
+            raise SystemExit(f"make_cases: {scene} hides a path into {pin} {amount:.3f} ps below its {check} slack")
         write_scene(folder, scene, circuit, timing)
     return timings
 
@@ -2662,11 +2664,11 @@ def path_slack(timing, pin, launch, view="late"):
                if name == pin and source == launch and key.endswith(view))
 
 
-def swap_cost(timing, library, instance, flavor):
-    """Table difference of every arc of the instance at its exported input slew and load, derated late."""
+def swap_costs(timing, library, instance, flavor):
+    """Table difference of a buffer's arc by output transition at its exported input slew and load, derated late."""
     base, _ = asap7.split_master(timing.circuit.instances[instance]["master"])
     new = library.master(timing.corner, asap7.master_name(base, flavor))
-    cost = 0.0
+    costs = {}
     for arc in timing.master(instance).arcs:
         pin = f"{instance}/{arc['to']}"
         twin = [item for item in new.arcs if item["from"] == arc["from"] and item["to"] == arc["to"]][0]
@@ -2674,8 +2676,12 @@ def swap_cost(timing, library, instance, flavor):
             slew = timing.slew[f"{instance}/{arc['from']}"][out]
             load = timing.load[pin]
             change = twin["tables"]["cell_" + out](slew, load) - arc["tables"]["cell_" + out](slew, load)
-            cost = max(cost, change * asap7.DERATE_LATE)
-    return cost
+            costs[out] = change * asap7.DERATE_LATE
+    return costs
+
+
+def swap_cost(timing, library, instance, flavor):
+    return max(swap_costs(timing, library, instance, flavor).values())
 
 
 def crpr_side_path(library):
@@ -2740,6 +2746,20 @@ def crpr_side_path(library):
         rows += [("cost", "func_SS", name, flavor, value) for flavor, value in cost.items()]
         print(f"  {pin} at SS: exported {exported:.3f}, without CRPR {plain:.3f}, bounded {bounded:.3f} ps;"
               f" swap costs {cost['LVT']:.3f} (LVT), {cost['RVT']:.3f} (RVT) ps")
+    # The path from u_l2 after the swap of u_x to LVT, with the credit of its own parting pin
+    own = slow.credit("u_l2", "u_cap")
+    costs = swap_costs(slow, library, "u_x", "LVT")
+    after = min(slow.plain_slack("u_x/Y", f"{out}_late") + own - costs[out] for out in ("rise", "fall"))
+    old, new = circuit.swap("u_x", "LVT")
+    write_changes(f"{folder}/changes.tsv", [("round1", "swap", "u_x", old, new)])
+    circuit.clock_net()
+    retimed = path_slack(asap7.Timing(circuit, library, "SS"), "u_cap/D", "u_l2")
+    circuit.swap("u_x", "SLVT")
+    circuit.clock_net()
+    print(f"  u_cap/D after u_x to LVT: {after:.3f} ps by the path from u_l2 and its credit {own:.3f} ps,"
+          f" {retimed:.3f} ps retimed")
+    rows += [("own_credit", "func_SS", "u_cap/D", "u_l2", own), ("after_swap", "func_SS", "u_cap/D", "setup", after),
+             ("retimed", "func_SS", "u_cap/D", "setup", retimed)]
     for pin, launch in (("u_cap/D", "u_l1"), ("u_cap/D", "u_l2"), ("u_cap2/D", "u_l4")):
         value = path_slack(slow, pin, launch)
         rows.append(("path", "func_SS", pin, launch, value))
