@@ -52,7 +52,10 @@ set(ENGINE_TESTS
   engine_removal_setup_and_hold
   engine_two_buffers_one_input
   engine_pinning_kept_buffers
-  engine_output_arc_swap)
+  engine_output_arc_swap
+  engine_crpr_side_path
+  engine_swap_early_effective_load
+  engine_export_rejects_bad_crpr_version)
 
 foreach(name ${ENGINE_TESTS})
   add_test(NAME ${name}
