@@ -1442,6 +1442,37 @@ def crpr_side_path(runner):
            f" the path from u_l2 with its own credit of {figures[('own_credit', 'u_cap/D', 'u_l2')]:.3f} ps")
 
 
+def crpr_mend_hold_side_path(runner):
+    case = runner.case("crpr_mend_hold_side_path")
+    rows = read_expect(case)
+    free, states, reference = mend_figures(rows)
+    figures = {(row["item"], row["pin"], row["check"]): float(row["value"]) for row in rows
+               if not row["item"].startswith("state:") and row["item"] not in ("start", "after", "free")}
+    say("  u_set/D loses 3 ps of setup at func_SS in the reroute. u_y in SLVT mends it at the lowest cost, and"
+        f" drops the path from u_l2 into u_cap/D by {figures[('drop', 'u_cap/D', 'hold')]:.3f} ps of hold at FF")
+    say(f"  u_y/Y at func_FF: hold {figures[('exported', 'u_y/Y', 'hold')]:.3f} ps exported with the credit of leaf a,"
+        f" {figures[('bounded', 'u_y/Y', 'hold')]:.3f} ps under the bound")
+    result, edits = run_mend(runner, case)
+    taken = edits_of(edits, "u_y")
+    expect(not taken, "u_y is not swapped, its faster flavor breaks the hold of its own path into u_cap/D"
+           + (f" (swapped to {taken[-1]['new']})" if taken else ""))
+    mended = mended_state(edits, free, states)
+    broken = [key for key, slack in sorted(reference["start"].items())
+              if key[2] == "hold" and slack >= 0 and mended[key] < 0]
+    for scene, pin, kind in broken:
+        say(f"  {scene} {pin} {kind}: {reference['start'][(scene, pin, kind)]:.3f} at the start,"
+            f" {mended[(scene, pin, kind)]:.3f} mended")
+    expect(not broken, "no hold endpoint that passes at the start fails on any path in the mended state")
+    noise = [abs(float(row["result"]) - float(row["start"])) for row in read_table(f"{case}/noise.tsv")
+             if row["item"] == "wns" and row["scene"] == "func_SS"]
+    if len(noise) != 1:
+        raise Failure(f"{case}/noise.tsv has no single wns row for func_SS")
+    key = ("func_SS", "u_set/D", "setup")
+    expect(mended[key] >= -noise[0], f"u_set/D at func_SS: {mended[key]:.3f} ps mended, within the {noise[0]:g} ps"
+           f" noise of the start's WNS of 0")
+    expect(result.returncode == 0, "mend exits 0")
+
+
 def swap_early_effective_load(runner):
     case = runner.case("swap_early_effective_load")
     rows = read_expect(case)
@@ -1508,6 +1539,7 @@ TESTS = {
     "engine_pinning_kept_buffers": pinning_kept_buffers,
     "engine_output_arc_swap": output_arc_swap,
     "engine_crpr_side_path": crpr_side_path,
+    "engine_crpr_mend_hold_side_path": crpr_mend_hold_side_path,
     "engine_swap_early_effective_load": swap_early_effective_load,
     "engine_export_rejects_bad_crpr_version": lambda runner: bad_export(runner, "export_rejects_bad_crpr_version"),
 }

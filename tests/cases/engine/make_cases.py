@@ -2637,6 +2637,8 @@ def run4_ao21(library):
 
 CRPR_CELLS = {"SIMPLE": ["AND2x2"]}
 CRPR_ROOM = 1.0
+CRPR_HOLD_GAP = 0.3
+CRPR_REROUTE_LOSS = 3.0
 
 
 def crpr_tree(circuit, leaves, trunk_res, trunk_cap):
@@ -2784,6 +2786,112 @@ def crpr_side_path(library):
                 raise SystemExit(f"make_cases: crpr_side_path fails {item['pin']} {item['check']} in {scene}")
             rows.append(("slack", scene, item["pin"], item["check"], item["slack"]))
     rows += [("refused", "func_SS", "u_x", "swap", "u_cap/D"), ("made", "func_SS", "u_z", "swap", "u_cap2/D")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def worst_paths(timing):
+    """Each endpoint's slack over all of its paths, each with the credit of its own parting pin."""
+    slacks = {}
+    for item in timing.endpoints:
+        view = "late" if item["check"] in asap7.LATE_CHECKS else "early"
+        paths = [slack for (pin, key, _), slack in timing.path_slacks.items() if pin == item["pin"] and key.endswith(view)]
+        slacks[(item["pin"], item["check"])] = min([item["slack"]] + paths)
+    return slacks
+
+
+def crpr_mend_hold_side_path(library):
+    folder = fresh("crpr_mend_hold_side_path")
+    circuit = Circuit("crpr_mend", 300.0)
+    circuit.crpr = True
+    for name, x, y in (("u_l1", 6.0, 1.35), ("u_cap", 20.0, 1.35), ("u_set", 20.0, 6.75), ("u_l2", 6.0, 4.05)):
+        circuit.add(name, "DFFHQNx1", "RVT", x, y)
+    crpr_tree(circuit, {"a": ["u_l1", "u_cap", "u_set"], "b": ["u_l2"]}, trunk_res=4000.0, trunk_cap=20.0)
+
+    # u_l1 reaches u_cap/D first, u_l2 through u_y, which also drives the setup path through u_w to u_set/D
+    circuit.add("u_y", "BUFx2", "LVT", 8.0, 4.05)
+    circuit.add("u_w", "BUFx6f", "LVT", 12.0, 6.75)
+    circuit.add("u_g", "AND2x2", "RVT", 12.0, 2.7)
+    circuit.net("n_l1", "u_l1/QN", ["u_g/A"])
+    circuit.net("n_l2", "u_l2/QN", ["u_y/A"])
+    circuit.net("n_y", "u_y/Y", ["u_g/B", "u_w/A"])
+    circuit.net("n_g", "u_g/Y", ["u_cap/D"])
+    circuit.net("n_w", "u_w/Y", ["u_set/D"])
+    untouchable_registers(circuit)
+    cells = ["u_w", "u_y"]
+
+    # Set the hold of both paths into u_cap/D at FF by a detour on its clock pin and one on n_l1, and the
+    # setup of u_set/D at SS by one on n_w
+    base = timed(circuit, library)
+    fast = timed(circuit, library, {"u_y": "SLVT"})
+    drop = path_slack(base["func_FF"], "u_cap/D", "u_l2", "early") - path_slack(fast["func_FF"], "u_cap/D", "u_l2", "early")
+    leaf = circuit.nets["n_ck_a"].setdefault("sink_adjust", {})
+    leaf["u_cap/CLK"] = 0.0
+    targets = [(leaf, "u_cap/CLK", "u_l2", 0.5 * drop), (circuit.nets["n_l1"].setdefault("sink_adjust", {}),
+                                                         "u_g/A", "u_l1", 0.5 * drop - CRPR_HOLD_GAP)]
+    for _ in range(4):
+        for detours, sink, launch, slack in targets:
+            now = path_slack(timed(circuit, library)["func_FF"], "u_cap/D", launch, "early")
+            sign = 1 if sink.endswith("/CLK") else -1
+            detours[sink] = detours.get(sink, 0.0) + sign * (now - slack) / asap7.DERATE_LATE
+    set_sink_slack(circuit, library, "n_w", "u_set/D", "SS", MEND_SETUP_SLACK)
+    write_noise(f"{folder}/noise.tsv", MEND_NOISE, MEND_NOISE, MEND_NOISE)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    if not passes_all(start):
+        raise SystemExit("make_cases: crpr_mend_hold_side_path fails an endpoint at the start")
+
+    # Let the reroute lengthen n_w, so that func_SS loses more than the noise
+    circuit.nets["n_w"]["sink_adjust"]["u_set/D"] += CRPR_REROUTE_LOSS / asap7.DERATE_LATE
+    after = write_export(f"{folder}/after", circuit, library, "structural")
+    rows = []
+    for scene in after:
+        for item in after[scene].endpoints:
+            pin, check = item["pin"], item["check"]
+            print(f"  {scene} {pin} {check}: {start[scene].slack(pin, check):.3f} -> {item['slack']:.3f}")
+            rows.append(("start", scene, pin, check, start[scene].slack(pin, check)))
+            rows.append(("after", scene, pin, check, item["slack"]))
+
+    # Tabulate every mix by the worst path of each endpoint
+    states = {}
+    for mix in itertools.product(FLAVORS, repeat=len(cells)):
+        label = ",".join(f"{name}={flavor}" for name, flavor in zip(cells, mix))
+        states[label] = {scene: worst_paths(timing) for scene, timing in timed(circuit, library, dict(zip(cells, mix))).items()}
+        for scene, slacks in states[label].items():
+            rows += [(f"state:{label}", scene, pin, check, slack) for (pin, check), slack in sorted(slacks.items())]
+
+    # Check that either cell mends func_SS alone, that u_y is the cheaper mend, and that it breaks hold
+    slow, fastest = start["func_FF"], states["u_w=LVT,u_y=SLVT"]["func_FF"][("u_cap/D", "hold")]
+    figures = {}
+    for cell in cells:
+        mix = ",".join(f"{name}={'SLVT' if name == cell else 'LVT'}" for name in cells)
+        setup = states[mix]["func_SS"][("u_set/D", "setup")]
+        master = circuit.instances[cell]["master"]
+        cost = library.master("TT", master.replace("_L", "_SL")).leakage - library.master("TT", master).leakage
+        gain = setup - after["func_SS"].slack("u_set/D", "setup")
+        figures[cell] = (setup, cost, gain)
+        print(f"  {cell} to SLVT: u_set/D {setup:.3f} ps at SS, {cost / 1000:.2f} nW at TT, {cost / gain / 1000:.2f} nW/ps;"
+              f" u_cap/D hold at FF {states[mix]['func_FF'][('u_cap/D', 'hold')]:.3f} ps")
+        rows.append(("mend_cost", "func_TT", cell, "SLVT", cost))
+        if setup < MEND_NOISE:
+            raise SystemExit(f"make_cases: crpr_mend_hold_side_path: {cell} alone does not mend func_SS")
+    if not figures["u_y"][1] / figures["u_y"][2] < figures["u_w"][1] / figures["u_w"][2] or fastest >= 0:
+        raise SystemExit("make_cases: crpr_mend_hold_side_path gives u_y no reason to be the first choice")
+
+    # Figures of the user guide at FF
+    registers = [name for name in circuit.instances if name in circuit.latency]
+    credits = traced_credits(slow, registers)
+    smallest = min(credits.values())
+    exported = min(slow.arrival["u_y/Y"][key] - slow.required_times["u_y/Y"][key] for key in ("rise_early", "fall_early"))
+    plain = min(slow.plain_slack("u_y/Y", key) for key in ("rise_early", "fall_early"))
+    print(f"  u_y/Y hold at FF: exported {exported:.3f}, without CRPR {plain:.3f}, bounded {min(exported, plain + smallest):.3f} ps;"
+          f" smallest credit {smallest:.3f} ps; the path from u_l2 drops {drop:.3f} ps with u_y in SLVT")
+    for launch in ("u_l1", "u_l2"):
+        rows.append(("path", "func_FF", "u_cap/D", launch, path_slack(slow, "u_cap/D", launch, "early")))
+    rows += [("smallest_credit", "func_FF", min(credits, key=credits.get), "hold", smallest),
+             ("exported", "func_FF", "u_y/Y", "hold", exported), ("without_crpr", "func_FF", "u_y/Y", "hold", plain),
+             ("bounded", "func_FF", "u_y/Y", "hold", min(exported, plain + smallest)),
+             ("drop", "func_FF", "u_cap/D", "hold", drop)]
+    for cell in cells:
+        rows.append(("free", "-", cell, "swap", circuit.instances[cell]["master"]))
     write_expect(f"{folder}/expect.tsv", rows)
 
 
@@ -2987,6 +3095,7 @@ def main():
     run4_ao21(run4)
     output_arc_swap(asap7.Library({"SIMPLE": ["FAx1"]}))
     swap_early_effective_load(library)
+    crpr_mend_hold_side_path(asap7.Library(CRPR_CELLS))
     print("make_cases: done")
 
 
