@@ -54,6 +54,7 @@ set(ENGINE_TESTS
   engine_pinning_kept_buffers
   engine_output_arc_swap
   engine_crpr_side_path
+  engine_crpr_mend_hold_side_path
   engine_swap_early_effective_load
   engine_export_rejects_bad_crpr_version)
 
