@@ -1413,12 +1413,13 @@ def crpr_side_path(runner):
     figures = {(row["item"], row["pin"], row["check"]): float(row["value"]) for row in rows
                if row["item"] not in ("refused", "made")}
     smallest = [row for row in rows if row["item"] == "smallest_credit"][0]
+    _, guard = manifest_scenes(f"{case}/export")
     say(f"func_SS: smallest credit {float(smallest['value']):.3f} ps at {smallest['pin']}")
     for name in ("u_x", "u_z"):
         pin = f"{name}/Y"
         say(f"  {pin}: exported {figures[('exported', pin, 'setup')]:.3f}, without CRPR"
             f" {figures[('without_crpr', pin, 'setup')]:.3f}, bounded {figures[('bounded', pin, 'setup')]:.3f} ps;"
-            f" LVT costs {figures[('cost', name, 'LVT')]:.3f} ps, the guard is 2 ps")
+            f" LVT costs {figures[('cost', name, 'LVT')]:.3f} ps, the guard is {guard:g} ps")
 
     out = runner.out("recover.tsv")
     result = runner.run("recover", "--export", f"{case}/export", "--round", 1, "--out", out)
