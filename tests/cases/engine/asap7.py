@@ -731,7 +731,7 @@ class Timing:
             if "/" not in pin:
                 continue
             capture = pin.split("/")[0]
-            edge, view = key.split("_")
+            view = key.split("_")[1]
             reaching = {name: tagged[pin][key] for name, tagged in tags.items() if key in tagged.get(pin, {})}
             if not reaching:
                 continue
