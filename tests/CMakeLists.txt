@@ -65,7 +65,11 @@ set(ENGINE_TESTS
   engine_guard_structural_passing
   engine_guard_structural_failing_gain
   engine_register_charge_once
-  engine_output_arc_swap)
+  engine_output_arc_swap
+  engine_crpr_side_path
+  engine_crpr_mend_hold_side_path
+  engine_swap_early_effective_load
+  engine_export_rejects_bad_crpr_version)
 
 foreach(name ${ENGINE_TESTS})
   add_test(NAME ${name}

@@ -1820,6 +1820,95 @@ def register_charge_once(runner):
         master = final_master(edits, row["pin"], masters[row["pin"]])
         expect(master == row["value"], f"{row['pin']} moves from {masters[row['pin']]} to {row['value']} (ends as {master})")
 
+# CRPR credit and the early delay of a swapped cell
+
+def crpr_side_path(runner):
+    case = runner.case("crpr_side_path")
+    rows = read_expect(case)
+    figures = {(row["item"], row["pin"], row["check"]): float(row["value"]) for row in rows
+               if row["item"] not in ("refused", "made")}
+    smallest = [row for row in rows if row["item"] == "smallest_credit"][0]
+    _, guard = manifest_scenes(f"{case}/export")
+    say(f"func_SS: smallest credit {float(smallest['value']):.3f} ps at {smallest['pin']}")
+    for name in ("u_x", "u_z"):
+        pin = f"{name}/Y"
+        say(f"  {pin}: exported {figures[('exported', pin, 'setup')]:.3f}, without CRPR"
+            f" {figures[('without_crpr', pin, 'setup')]:.3f}, bounded {figures[('bounded', pin, 'setup')]:.3f} ps;"
+            f" LVT costs {figures[('cost', name, 'LVT')]:.3f} ps, the guard is {guard:g} ps")
+
+    out = runner.out("recover.tsv")
+    result = runner.run("recover", "--export", f"{case}/export", "--round", 1, "--out", out)
+    check(result.returncode == 0, "recover exits 0")
+    edits = runner.edits(out)
+    taken = edits_of(edits, "u_x")
+    expect(not taken, "u_x is not swapped, its own path gets the root's credit and not leaf a's"
+           + (f" (swapped to {taken[-1]['new']})" if taken else ""))
+    moved = edits_of(edits, "u_z", ("swap",))
+    expect(moved and flavor(final_master(edits, "u_z", "BUFx2_ASAP7_75t_SL")) != "SL",
+           f"u_z leaves SLVT with the smallest credit ({' '.join(row['new'] for row in moved) or 'no swap'})")
+
+    say("predict the swap of u_x to LVT")
+    predicted = predicted_slacks(runner, f"{case}/export", f"{case}/changes.tsv")
+    key = ("func_SS", "u_cap/D", "setup")
+    if key not in predicted:
+        raise Failure("predict gives no setup slack for u_cap/D in func_SS")
+    wanted = figures[("after_swap", "u_cap/D", "setup")]
+    expect(predicted[key] <= wanted + 0.1,
+           f"u_cap/D at func_SS: predicted {predicted[key]:.4f} ps, no more than 0.1 ps above {wanted:.4f} ps,"
+           f" the path from u_l2 with its own credit of {figures[('own_credit', 'u_cap/D', 'u_l2')]:.3f} ps")
+
+
+def crpr_mend_hold_side_path(runner):
+    case = runner.case("crpr_mend_hold_side_path")
+    rows = read_expect(case)
+    free, states, reference = mend_figures(rows)
+    figures = {(row["item"], row["pin"], row["check"]): float(row["value"]) for row in rows
+               if not row["item"].startswith("state:") and row["item"] not in ("start", "after", "free")}
+    say("  u_set/D loses 3 ps of setup at func_SS in the reroute. u_y in SLVT mends it at the lowest cost, and"
+        f" drops the path from u_l2 into u_cap/D by {figures[('drop', 'u_cap/D', 'hold')]:.3f} ps of hold at FF")
+    say(f"  u_y/Y at func_FF: hold {figures[('exported', 'u_y/Y', 'hold')]:.3f} ps exported with the credit of leaf a,"
+        f" {figures[('bounded', 'u_y/Y', 'hold')]:.3f} ps under the bound")
+    result, edits = run_mend(runner, case)
+    taken = edits_of(edits, "u_y")
+    expect(not taken, "u_y is not swapped, its faster flavor breaks the hold of its own path into u_cap/D"
+           + (f" (swapped to {taken[-1]['new']})" if taken else ""))
+    mended = mended_state(edits, free, states)
+    broken = [key for key, slack in sorted(reference["start"].items())
+              if key[2] == "hold" and slack >= 0 and mended[key] < 0]
+    for scene, pin, kind in broken:
+        say(f"  {scene} {pin} {kind}: {reference['start'][(scene, pin, kind)]:.3f} at the start,"
+            f" {mended[(scene, pin, kind)]:.3f} mended")
+    expect(not broken, "no hold endpoint that passes at the start fails on any path in the mended state")
+    noise = [abs(float(row["result"]) - float(row["start"])) for row in read_table(f"{case}/noise.tsv")
+             if row["item"] == "wns" and row["scene"] == "func_SS"]
+    if len(noise) != 1:
+        raise Failure(f"{case}/noise.tsv has no single wns row for func_SS")
+    key = ("func_SS", "u_set/D", "setup")
+    expect(mended[key] >= -noise[0], f"u_set/D at func_SS: {mended[key]:.3f} ps mended, within the {noise[0]:g} ps"
+           f" noise of the start's WNS of 0")
+    expect(result.returncode == 0, "mend exits 0")
+
+
+def swap_early_effective_load(runner):
+    case = runner.case("swap_early_effective_load")
+    rows = read_expect(case)
+    for row in rows:
+        if row["item"] == "effective_load":
+            say(f"  {row['scene']} u_drv/Y {row['check']}: effective load {float(row['value']):.2f} fF")
+    predicted = predicted_slacks(runner, f"{case}/export", f"{case}/changes.tsv")
+    total = {(row["scene"], row["pin"]): float(row["value"]) for row in rows if row["item"] == "hold_total_load"}
+    for row in rows:
+        if row["item"] != "slack":
+            continue
+        key = (row["scene"], row["pin"], row["check"])
+        if key not in predicted:
+            raise Failure(f"predict gives no slack for {' '.join(key)}")
+        wanted = float(row["value"])
+        text = f"{' '.join(key)}: predicted {predicted[key]:.4f}, the tables give {wanted:.4f}"
+        if row["check"] == "hold":
+            text += f" ({total[key[:2]]:.4f} at the total load)"
+        expect(abs(predicted[key] - wanted) <= 0.1, text)
+
 
 TESTS = {
     "engine_liberty_reader": liberty_reader,
@@ -1878,6 +1967,10 @@ TESTS = {
     "engine_guard_structural_failing_gain": guard_structural_failing_gain,
     "engine_register_charge_once": register_charge_once,
     "engine_output_arc_swap": output_arc_swap,
+    "engine_crpr_side_path": crpr_side_path,
+    "engine_crpr_mend_hold_side_path": crpr_mend_hold_side_path,
+    "engine_swap_early_effective_load": swap_early_effective_load,
+    "engine_export_rejects_bad_crpr_version": lambda runner: bad_export(runner, "export_rejects_bad_crpr_version"),
 }
 
 
