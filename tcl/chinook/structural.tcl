@@ -348,11 +348,27 @@ proc chinook::structural::drivers {pins} {
     return $result
 }
 
-# nets on the pins of each instance
-proc chinook::structural::instance_net_lists {instances} {
+
+# Signal nets on the pins of the given instances, from the start export. A design session's
+# reply was found malformed on the full block's second attempt, so the count no longer rests on it.
+proc chinook::structural::export_instance_nets {start_export instances} {
     set result [dict create]
     foreach name $instances {
-        dict set result $name [chinook::edit::signal_nets [chinook::edit::find_inst $name]]
+        dict set result $name {}
+    }
+    foreach row [chinook::table::read [file join $start_export pins.tsv] export pins] {
+        set pin [lindex $row 0]
+        set net [lindex $row 1]
+        set slash [string last / $pin]
+        set instance [string range $pin 0 [expr {$slash - 1}]]
+        if {$slash > 0 && $net ne "-" && [dict exists $result $instance]} {
+            dict lappend result $instance $net
+        }
+    }
+    dict for {name nets} $result {
+        if {![llength $nets]} {
+            chinook::fail "$start_export: no pin of edited instance $name in pins.tsv"
+        }
     }
     return $result
 }
@@ -494,8 +510,7 @@ proc chinook::structural::precheck {setup rows work start_export start_spef atte
     foreach row $rows {
         lappend instances [lindex $row 2]
     }
-    set instance_nets [chinook::session::call $design_scene \
-        [list chinook::structural::instance_net_lists $instances]]
+    set instance_nets [export_instance_nets $start_export $instances]
 
     # The reference estimate of the unedited start is the same for every check and attempt.
     set reference_full [file join $folder reference_full.spef]
