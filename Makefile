@@ -1,7 +1,7 @@
 CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
-.PHONY: all engine test test-unit decks-reduced faults faults-draw stock-reduced stock-full start-full \
+.PHONY: all engine test test-unit decks-reduced replay-reduced faults faults-draw stock-reduced stock-full start-full \
 	signoff-start-full signoff-start-reduced recover-full recover-full-all bench full clean-cmake
 
 all: engine
@@ -18,11 +18,15 @@ test-unit: engine
 TEST_JOBS ?= $(CORES)
 
 test: engine stock-reduced
-	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE decks
+	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed)$$'
 
 # signoff's drc, lvs and equiv on the reduced result that make test left
 decks-reduced: engine stock-reduced
 	tests/run_tests.sh $(CMAKE_BUILD) -L decks -FS e2e_run
+
+# the change list of the run that make test left, replayed with its detailed route
+replay-reduced: engine stock-reduced
+	tests/run_tests.sh $(CMAKE_BUILD) -L routed -FS e2e_run
 
 # planted faults: run the table, or append COUNT rows of KIND (engine, tcl, constraints)
 COUNT ?= 1

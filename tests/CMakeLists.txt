@@ -124,17 +124,25 @@ set_tests_properties(noise_reroute_guard_from_record PROPERTIES FIXTURES_REQUIRE
 
 # end to end
 block_test(e2e_reduced_run 10800 6)
+block_test(e2e_reduced_start 3600 4)
 block_test(e2e_reduced 7200 4)
-block_test(replay_reduced 5400 6)
+block_test(replay_reduced 1800 2)
+block_test(replay_reduced_routed 5400 6)
 block_test(e2e_reduced_decks 7200 4)
 
-# The judgement and the replay both read the run's outputs, and run side by side once it has
-# finished. Replay runs even when a bar of the judgement fails, and neither runs when the run fails.
-# COST starts the run ahead of every other test, since it and the replay make the longest chain.
+# The judgement and the replays read the run's outputs, and run side by side once it has finished.
+# Replay runs even when a bar of the judgement fails, and neither runs when the run fails. The
+# start's half of the judgement needs no run, so it starts beside it.
+# COST starts the run ahead of every other test, since it and the judgement make the longest chain.
 set_tests_properties(e2e_reduced_run PROPERTIES FIXTURES_SETUP e2e_run COST 100000)
-set_tests_properties(e2e_reduced replay_reduced e2e_reduced_decks PROPERTIES FIXTURES_REQUIRED e2e_run)
-set_tests_properties(replay_reduced PROPERTIES COST 50000)
-set_tests_properties(e2e_reduced PROPERTIES COST 40000)
+set_tests_properties(e2e_reduced_start PROPERTIES FIXTURES_SETUP e2e_start COST 90000)
+set_tests_properties(replay_reduced replay_reduced_routed e2e_reduced_decks PROPERTIES FIXTURES_REQUIRED e2e_run)
+set_tests_properties(e2e_reduced PROPERTIES FIXTURES_REQUIRED "e2e_run;e2e_start" COST 50000)
+set_tests_properties(replay_reduced PROPERTIES COST 40000)
+
+# The routed replay repeats the run's detailed route of the whole block, so it runs under
+# make replay-reduced and not make test.
+set_tests_properties(replay_reduced_routed PROPERTIES LABELS "block;routed")
 
 # signoff's drc, lvs and equiv on the run's result add about 450 s to a suite that already runs past
 # its 20-minute aim, so they run under make decks-reduced rather than make test.

@@ -10,12 +10,20 @@ shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 misses=$root/tests/known_misses.tsv
 
+# Clear the last run's list, so a list left behind is never read as this run's.
+failed_log=$build/Testing/Temporary/LastTestsFailed.log
+rm -f "$failed_log"
 ctest --test-dir "$build" --output-on-failure "$@"
 status=$?
 
-failed_log=$build/Testing/Temporary/LastTestsFailed.log
+# A failed ctest always lists its failed tests. Without the list no failure can be held to the
+# known misses, so the run fails.
 failed=()
-if [ -f "$failed_log" ] && [ $status -ne 0 ]; then
+if [ $status -ne 0 ]; then
+    if [ ! -s "$failed_log" ]; then
+        echo "tests: ctest exited $status and left no list of failed tests ($failed_log)"
+        exit 1
+    fi
     while IFS=: read -r _ name; do failed+=("$name"); done < "$failed_log"
 fi
 ran=$(ctest --test-dir "$build" -N "$@" | sed -n 's/^ *Test *#[0-9]*: //p')

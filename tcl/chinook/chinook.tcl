@@ -71,7 +71,8 @@ proc chinook::temporary {name} {
 
 # options
 
-proc chinook::options {arguments allowed} {
+# Values are file names unless their option is in WORDS.
+proc chinook::options {arguments allowed {words {}}} {
     set result [dict create]
     while {[llength $arguments]} {
         set arguments [lassign $arguments key]
@@ -82,7 +83,11 @@ proc chinook::options {arguments allowed} {
             input_error command $key "needs a value"
         }
         set arguments [lassign $arguments value]
-        dict set result [string range $key 1 end] [file normalize $value]
+        if {$key in $words} {
+            dict set result [string range $key 1 end] $value
+        } else {
+            dict set result [string range $key 1 end] [file normalize $value]
+        }
     }
     return $result
 }
@@ -123,9 +128,9 @@ proc chinook::export {setup_file args} {
 }
 
 proc chinook::replay {setup_file args} {
-    set options [options $args {-changes -out -compare}]
+    set options [options $args {-changes -out -compare -stop} {-stop}]
     replay_setup [setup::read $setup_file] [require_option $options changes replay] \
-        [require_option $options out replay] [option_value $options compare]
+        [require_option $options out replay] [option_value $options compare] [option_value $options stop]
 }
 
 proc chinook::null_eco {setup_file args} {

@@ -221,10 +221,31 @@ proc chinook::edit::physical_masters {} {
 
 # Apply a change list in a fresh session: edit, legalize the edited cells alone, fill the gaps,
 # route the touched nets again and write database, DEF and netlist. Returns the extra reroute nets.
-proc chinook::edit::route_session {setup_file database rows out_prefix extra_file} {
+# The placed state before the detailed route is kept, so that a replay can be compared with it
+# without routing the batch again.
+proc chinook::edit::route_session {setup_file database rows out_prefix extra_file {placed_prefix ""}} {
     route_load $setup_file $database
-    route_edit $rows
+    lassign [route_edit $rows] touched
+    if {$placed_prefix ne ""} {
+        write_placed $placed_prefix $touched
+    }
     route_finish $out_prefix $extra_file
+}
+
+# Edits up to the detailed route, for a replay that stops there.
+proc chinook::edit::place_session {setup_file database rows placed_prefix} {
+    route_load $setup_file $database
+    lassign [route_edit $rows] touched
+    write_placed $placed_prefix $touched
+    return [chinook::peak_mb]
+}
+
+# Write the placed database and the nets left for the detailed route.
+proc chinook::edit::write_placed {prefix nets} {
+    write_db $prefix.odb
+    set channel [open $prefix.nets w]
+    puts $channel [join [lsort -unique $nets] \n]
+    close $channel
 }
 
 # Read the start for routing edits, with the stock guides in the global router. To estimate

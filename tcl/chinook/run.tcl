@@ -340,10 +340,12 @@ proc chinook::apply_swaps {rows} {
 }
 
 # Route edits in a fresh session, then extract in another. Returns extra nets that were rerouted.
+# The placed state before the detailed route is left beside the result (PREFIX.placed.odb).
 proc chinook::apply_route {setup database rows prefix} {
     file mkdir [file dirname $prefix]
     set extra_file $prefix.reroute
-    set body [list chinook::edit::route_session [dict get $setup file] $database $rows $prefix $extra_file]
+    set body [list chinook::edit::route_session [dict get $setup file] $database $rows $prefix $extra_file \
+        $prefix.placed]
     set peak [session::once route_[file tail [file dirname $prefix]] [dict get $setup root] $body]
     set channel [open $extra_file]
     set extra [string trim [read $channel]]
@@ -931,15 +933,18 @@ proc chinook::judge_files {setup block work} {
 
 # replay
 
-proc chinook::replay_setup {setup changes out compare} {
-    set code [catch {replay_list $setup $changes $out $compare} message options]
+proc chinook::replay_setup {setup changes out compare stop} {
+    if {$stop ni {"" route}} {
+        input_error command -stop "unknown stop $stop (allowed: route)"
+    }
+    set code [catch {replay_list $setup $changes $out $compare $stop} message options]
     if {$code && [dict get $options -errorcode] eq {CHINOOK INPUT}} {
         regsub -all {change list: } $message "$changes: " message
     }
     return -options $options $message
 }
 
-proc chinook::replay_list {setup changes out compare} {
+proc chinook::replay_list {setup changes out compare stop} {
     set work [file join $out work]
     session::set_folder $work
     set rows [edit::read_changes $changes]
@@ -964,30 +969,53 @@ proc chinook::replay_list {setup changes out compare} {
                 lappend reroute $row
             }
         }
-        set structural_prefix [file join $work structural $design]
-        say "replaying [llength $routed] edits with routing"
-        apply_route $setup $database $routed $structural_prefix
-        set database $structural_prefix.odb
-        set spef $structural_prefix.spef
-    } else {
+        if {$stop eq "route"} {
+            set placed [file join $out placed]
+            file mkdir $placed
+            set placed_prefix [file join $placed $design]
+            say "replaying [llength $routed] edits up to the detailed route"
+            session::once place [dict get $setup root] [list chinook::edit::place_session \
+                [dict get $setup file] $database $routed $placed_prefix]
+            set database $placed_prefix.odb
+        } else {
+            set structural_prefix [file join $work structural $design]
+            say "replaying [llength $routed] edits with routing"
+            apply_route $setup $database $routed $structural_prefix
+            set database $structural_prefix.odb
+            set spef $structural_prefix.spef
+        }
+    } elseif {$stop eq ""} {
         set spef [start_parasitics $setup $work]
     }
     set swaps [lrange $rows [expr {$route_index + 1}] end]
     say "replaying [llength $swaps] swaps"
     session::once write_block [dict get $setup root] [list chinook::edit::write_session $database $swaps $prefix]
-    dict for {corner role} [dict get $setup corners] {
-        file copy -force $spef [file join $block ${design}_$corner.spef]
+
+    # A replay stopped at the route leaves an unrouted block, so no parasitics go with it.
+    if {$stop eq ""} {
+        dict for {corner role} [dict get $setup corners] {
+            file copy -force $spef [file join $block ${design}_$corner.spef]
+        }
     }
 
+    # A replay that stopped at a route line is compared in its placed state.
     if {$compare ne ""} {
-        set other [file join $compare block $design.odb]
-        if {![file exists $other]} {
-            set other [file join $compare $design.odb]
+        set compared $prefix.odb
+        if {$stop eq "route" && $route_index >= 0} {
+            set compared $placed_prefix.odb
+        }
+        if {[file isfile $compare]} {
+            set other $compare
+        } else {
+            set other [file join $compare block $design.odb]
+            if {![file exists $other]} {
+                set other [file join $compare $design.odb]
+            }
         }
         set mine [file join $work snapshot_replay.txt]
         set theirs [file join $work snapshot_compare.txt]
         session::once_parallel [list snapshot_replay [dict get $setup root] \
-            [list chinook::write_snapshot $prefix.odb $mine] \
+            [list chinook::write_snapshot $compared $mine] \
             snapshot_compare [dict get $setup root] [list chinook::write_snapshot $other $theirs]]
         set differences [compare_snapshots $mine $theirs]
         if {$differences ne ""} {

@@ -475,6 +475,12 @@ def e2e_reduced_run(options):
     block.database_unchanged()
 
 
+def e2e_reduced_start(options):
+    block = Block(options, "e2e_reduced_start")
+    block.fresh()
+    judge_start(block)
+
+
 def e2e_reduced(options):
     block = Block(options, "e2e_reduced")
     block.fresh()
@@ -483,7 +489,8 @@ def e2e_reduced(options):
     for path in [setup] + [os.path.join(out, name) for name in RUN_OUTPUTS]:
         if not os.path.isfile(path):
             raise Failure(f"{path} is missing: e2e_reduced_run must run first")
-    failures = judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"), decks=False)
+    start = os.path.join(options.work, "e2e_reduced_start")
+    failures = judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"), decks=False, start=start)
     if failures:
         raise Failure("; ".join(failures))
 
@@ -569,16 +576,70 @@ def judge_decks(block, result_odb):
     return failures
 
 
-def judge_result(block, setup, result_odb, decks=True):
+def time_scenes(block, sides):
+    """OpenSTA's totals and violators of every scene for each side (a name and its signoff folder), four
+    sessions at a time."""
+    modes = [words[1] for words in block.commands if words[0] == "mode"]
+    corners = [words[1] for words in block.commands if words[0] == "corner"]
+    sessions = {(side, mode, corner): (out, mode, corner, f"sta_{side}_{mode}_{corner}")
+                for side, out in sides.items() for mode in modes for corner in corners}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=SIGNOFF_JOBS) as pool:
+        futures = {key: pool.submit(sta_scene, block, *arguments, quiet=True) for key, arguments in sessions.items()}
+        return {key: future.result() for key, future in futures.items()}
+
+
+START_TIMING = "start_timing.json"
+
+
+def judge_start(block):
+    """signoff's timing and power of the stock start and OpenSTA's figures of its scenes, kept in the block's
+    folder for judge_result. The start depends on no run, so it can be judged beside one."""
+    config = signoff_config(block)
+    start_out = os.path.join(block.work, "signoff_start")
+    _, report = signoff(block, config, start_out, jobs=SIGNOFF_JOBS)
+    timed = time_scenes(block, {"start": start_out})
+    rows = [{"mode": mode, "corner": corner, "totals": totals, "violators": sorted(violators)}
+            for (_, mode, corner), (totals, violators) in sorted(timed.items())]
+    with open(os.path.join(block.work, START_TIMING), "w") as stream:
+        json.dump(rows, stream, indent=1)
+    for row in rows:
+        say(f"  start {row['mode']}_{row['corner']}: OpenSTA WNS {row['totals']['wns']:.2f} ps,"
+            f" TNS {row['totals']['tns']:.2f} ps, {len(row['violators'])} hold, slew or capacitance violators")
+    return start_out, report, timed
+
+
+def read_start(folder):
+    """The start's signoff folder, report and OpenSTA figures that judge_start left in folder."""
+    start_out = os.path.join(folder, "signoff_start")
+    timing = os.path.join(folder, START_TIMING)
+    report_path = os.path.join(start_out, "report.json")
+    for path in (report_path, timing):
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing: e2e_reduced_start must run first")
+    with open(report_path) as stream:
+        report = json.load(stream)
+    with open(timing) as stream:
+        rows = json.load(stream)
+    timed = {("start", row["mode"], row["corner"]): (row["totals"], set(row["violators"])) for row in rows}
+    return start_out, report, timed
+
+
+def judge_result(block, setup, result_odb, decks=True, start=None):
     """Every bar of a written block against its start, judged by signoff and by OpenSTA on signoff's SPEF.
 
     Start and result are judged alike, the result by setting the configuration's odb variable. Every bar is
     judged even after one fails, so a leakage miss never hides a timing fault; the failed bars are returned.
-    decks=False leaves out drc, lvs and equiv, which judge_decks then judges on its own."""
+    decks=False leaves out drc, lvs and equiv, which judge_decks then judges on its own. start names the
+    folder of a judge_start made beforehand; without it the start is judged here."""
     config = signoff_config(block)
-    start_out = os.path.join(block.work, "signoff_start")
     result_out = os.path.join(block.work, "signoff_result")
-    _, start_report = signoff(block, config, start_out, jobs=SIGNOFF_JOBS)
+    if start:
+        start_out, start_report, start_timed = read_start(start)
+        say(f"  start judged in {start}")
+    else:
+        start_out = os.path.join(block.work, "signoff_start")
+        _, start_report = signoff(block, config, start_out, jobs=SIGNOFF_JOBS)
+        start_timed = None
 
     # frozen compares the result with the stock start, so only the result's run has it
     _, result_report = signoff(block, config, result_out, [f"odb={result_odb}"],
@@ -610,12 +671,16 @@ def judge_result(block, setup, result_odb, decks=True):
     modes = [words[1] for words in block.commands if words[0] == "mode"]
     corners = [words[1] for words in block.commands if words[0] == "corner"]
 
-    # time start and result in every scene, four OpenSTA sessions at a time
-    sessions = {(side, mode, corner): (out, mode, corner, f"sta_{side}_{mode}_{corner}")
-                for side, out in (("start", start_out), ("result", result_out)) for mode in modes for corner in corners}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=SIGNOFF_JOBS) as pool:
-        futures = {key: pool.submit(sta_scene, block, *arguments, quiet=True) for key, arguments in sessions.items()}
-        timed = {key: future.result() for key, future in futures.items()}
+    # time start and result in every scene
+    if start_timed is None:
+        timed = time_scenes(block, {"start": start_out, "result": result_out})
+    else:
+        timed = dict(start_timed)
+        timed.update(time_scenes(block, {"result": result_out}))
+    for mode in modes:
+        for corner in corners:
+            if ("start", mode, corner) not in timed:
+                raise Failure(f"the start has no OpenSTA figures for {mode} {corner}")
 
     for mode in modes:
         for corner in corners:
@@ -643,8 +708,69 @@ def judge_result(block, setup, result_odb, decks=True):
     return failures
 
 
+def section(path, start, end):
+    with open(path) as stream:
+        text = stream.read()
+    begin = text.find(start)
+    if begin < 0:
+        raise Failure(f"{path} has no {start}")
+    return text[begin:text.index(end, begin)]
+
+
+def netlist(path):
+    with open(path) as stream:
+        return [line for line in stream if line.strip() and not line.lstrip().startswith("//")]
+
+
+def same_block(run_block, replay_block):
+    check(netlist(f"{run_block}/{DESIGN}.v") == netlist(f"{replay_block}/{DESIGN}.v"), "netlists identical")
+    check(section(f"{run_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS") ==
+          section(f"{replay_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS"), "placement identical")
+
+
+def names(path):
+    with open(path) as stream:
+        return {line.strip() for line in stream if line.strip()}
+
+
 def replay_reduced(options):
+    """The change list replayed up to its route line in a fresh session, against the run's own placed state
+    before its detailed route, and the later swaps on top of it against the run's block."""
     block = Block(options, "replay_reduced")
+    block.fresh()
+    run_out = os.path.join(options.work, "e2e_output")
+    changes = os.path.join(run_out, "changes.tsv")
+    if not os.path.isfile(changes):
+        raise Failure(f"{changes} is missing: e2e_reduced_run must run first")
+    routed = any(row["edit"] == "route" for row in read_table(changes))
+    out = os.path.join(block.work, "replay")
+    arguments = ["replay", block.setup, "-changes", changes, "-out", out, "-stop", "route"]
+
+    # The second attempt, where there was one, made the batch that the list keeps.
+    placed = None
+    if routed:
+        attempts = sorted(glob.glob(os.path.join(run_out, "work", "structural*", f"{DESIGN}.placed.odb")))
+        check(attempts, f"the run kept its placed state ({' '.join(attempts)})")
+        placed = attempts[-1]
+        arguments += ["-compare", placed]
+    say(f"change list {'with' if routed else 'without'} a route line")
+    code, lines = block.chinook(*arguments, timeout=1800, log="replay.log")
+    check(code == 0, "replay -stop route exits 0")
+
+    if routed:
+        check(any(line.startswith("chinook: netlist and placement equal") for line in lines),
+              f"placed netlist and placement equal those of {placed}")
+        prefix = placed[:-len(".odb")]
+        run_nets = names(f"{prefix}.nets") | names(prefix[:-len(".placed")] + ".reroute")
+        replay_nets = names(os.path.join(out, "placed", f"{DESIGN}.nets"))
+        check(run_nets == replay_nets, f"the replay leaves the same {len(replay_nets)} nets to the detailed route"
+              f" ({len(run_nets ^ replay_nets)} differ)")
+    same_block(os.path.join(run_out, "block"), os.path.join(out, "block"))
+    block.database_unchanged()
+
+
+def replay_reduced_routed(options):
+    block = Block(options, "replay_reduced_routed")
     block.fresh()
     run_out = os.path.join(options.work, "e2e_output")
     changes = os.path.join(run_out, "changes.tsv")
@@ -653,24 +779,7 @@ def replay_reduced(options):
     out = os.path.join(block.work, "replay")
     code, _ = block.chinook("replay", block.setup, "-changes", changes, "-out", out, timeout=5400, log="replay.log")
     check(code == 0, "replay exits 0")
-
-    def section(path, start, end):
-        with open(path) as stream:
-            text = stream.read()
-        begin = text.find(start)
-        if begin < 0:
-            raise Failure(f"{path} has no {start}")
-        return text[begin:text.index(end, begin)]
-
-    def netlist(path):
-        with open(path) as stream:
-            return [line for line in stream if line.strip() and not line.lstrip().startswith("//")]
-
-    run_block = os.path.join(run_out, "block")
-    replay_block = os.path.join(out, "block")
-    check(netlist(f"{run_block}/{DESIGN}.v") == netlist(f"{replay_block}/{DESIGN}.v"), "netlists identical")
-    check(section(f"{run_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS") ==
-          section(f"{replay_block}/{DESIGN}.def", "COMPONENTS", "END COMPONENTS"), "placement identical")
+    same_block(os.path.join(run_out, "block"), os.path.join(out, "block"))
     block.database_unchanged()
 
 
@@ -684,9 +793,11 @@ TESTS = {
     "tcl_divider_gate_untouchable": tcl_divider_gate_untouchable,
     "tcl_swap_output_arcs": tcl_swap_output_arcs,
     "e2e_reduced_run": e2e_reduced_run,
+    "e2e_reduced_start": e2e_reduced_start,
     "e2e_reduced": e2e_reduced,
     "e2e_reduced_decks": e2e_reduced_decks,
     "replay_reduced": replay_reduced,
+    "replay_reduced_routed": replay_reduced_routed,
 }
 
 
