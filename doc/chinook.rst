@@ -190,8 +190,8 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - ``-out DIR`` [``-changes FILE``]
      - Exports the start, or the start with the change list applied, as an export folder for the engine.
    * - ``replay``
-     - ``-changes FILE -out DIR``
-     - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/`` and ``DIR/record.tsv``.
+     - ``-changes FILE -out DIR`` [``-stop route``] [``-compare DIR|FILE``]
+     - Applies a change list to the start database in a fresh session, with the same legalize, route and extract steps, and writes ``DIR/block/`` and ``DIR/record.tsv``. With ``-stop route`` it stops before the detailed route (section "Replay").
    * - ``null_eco``
      - ``-nets FILE -out DIR``
      - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/noise.tsv`` and the change of each endpoint as ``DIR/noise_endpoints.tsv``.
@@ -265,7 +265,7 @@ The checked state is held to the engine's own rules by endpoint and by pin. A se
 
 The batch that passes is routed in detail in a fresh route session, with the same order of guides and edits. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
-The detailed route of step 3 covers the whole block, however small the batch. The router first finds the pin access of every unique instance and then sweeps every routing tile of the block in its first two passes, so its time hardly depends on the number of touched nets. On the reduced vector unit a batch of 40 touched nets took 8 minutes with four threads: 1.7 minutes of pin access, 3.1 and 3.0 minutes for the first two passes and 1.9 minutes for the two passes that cleared the last violations. The same batch routed with four and with six threads gave identical wires, so you can shorten the route with the setup's ``threads`` without changing its result. The option ``-no_pin_access`` is not used. It would save the pin access, but a resized cell keeps the access points that the stock route found for its old master. The router's passes are shown in ``work/route_*.log``.
+The detailed route of step 3 covers the whole block, however small the batch. The router first finds the pin access of every unique instance and then sweeps every routing tile of the block in its first two passes, so its time hardly depends on the number of touched nets. On the reduced vector unit a batch of 40 touched nets took 8 minutes with four threads: 1.7 minutes of pin access, 3.1 and 3.0 minutes for the first two passes and 1.9 minutes for the two passes that cleared the last violations. The same batch routed with four and with six threads gave identical wires, so you can shorten the route with the setup's ``threads`` without changing its result. The option ``-no_pin_access`` is not used. It would save the pin access, but a resized cell keeps the access points that the stock route found for its old master. The router's passes are shown in ``work/route_*.log``. Before the detailed route, the route session writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second) and the nets that it leaves to the router as ``DESIGN.placed.nets``. The nets that had to be routed again after DRT-1231 are in ``DESIGN.reroute``.
 
 **4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
 
@@ -300,6 +300,13 @@ Outputs
      - Start and result figures of each scene with their verdicts, leakage by flavor, cell area, and the time and peak memory of each step.
    * - ``violations.tsv``
      - Every endpoint or pin that misses a hold, removal, slew or capacitance check in the start or the result, by scene, with both slacks.
+
+Replay
+~~~~~~
+
+``replay`` applies the edits up to the change list's last ``route`` line in a route session as the run did, routes and extracts, and then applies the swaps after that line. A list without a ``route`` line is made of swaps only, which are applied to the start database. With ``-compare`` the replay reads the netlist and placement of its block and of the block under the named folder, or of the named database, and fails on any difference.
+
+The detailed route of the whole block takes most of a replay's time and repeats the run's own route. ``-stop route`` therefore stops the replay before it: the edits up to the ``route`` line are legalized and routed globally as in the run, the placed database is written as ``DIR/placed/DESIGN.odb`` with the nets left to the detailed route in ``DIR/placed/DESIGN.nets``, and the later swaps are applied to that database and written to ``DIR/block/`` without parasitics. That block is not routed, and you must not judge it. With ``-compare`` a replay that stopped is compared in its placed state, normally against the run's ``work/structuralS/DESIGN.placed.odb``. A list without a ``route`` line replays as without the option, but no parasitics are extracted.
 
 Bars
 ----

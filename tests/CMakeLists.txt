@@ -149,14 +149,15 @@ set_tests_properties(replay_reduced_routed PROPERTIES LABELS "block;routed")
 set_tests_properties(e2e_reduced_decks PROPERTIES LABELS "block;decks")
 
 # Check before the detailed route: one run on a setup with no structural guard or margins, judged by
-# three tests. The run measures a null ECO of its own plan, or takes it from the cache.
+# four tests. The run measures a null ECO of its own plan, or takes it from the cache.
 block_test(precheck_reduced_run 10800 6 precheck_tests.py)
 block_test(precheck_reduced_dropped 1800 1 precheck_tests.py)
 block_test(precheck_reduced_attempts 600 1 precheck_tests.py)
 block_test(precheck_reduced_route_line 600 1 precheck_tests.py)
+block_test(precheck_reduced_replay 1800 2 precheck_tests.py)
 set_tests_properties(precheck_reduced_run PROPERTIES FIXTURES_SETUP precheck_run)
 set_tests_properties(precheck_reduced_dropped precheck_reduced_attempts precheck_reduced_route_line
-  PROPERTIES FIXTURES_REQUIRED precheck_run)
+  precheck_reduced_replay PROPERTIES FIXTURES_REQUIRED precheck_run)
 
 # planted faults
 add_subdirectory(faults)

@@ -733,15 +733,14 @@ def names(path):
         return {line.strip() for line in stream if line.strip()}
 
 
-def replay_reduced(options):
-    """The change list replayed up to its route line in a fresh session, against the run's own placed state
-    before its detailed route, and the later swaps on top of it against the run's block."""
-    block = Block(options, "replay_reduced")
-    block.fresh()
-    run_out = os.path.join(options.work, "e2e_output")
+def replay_to_route(block, run_out, run_test):
+    """A run's change list replayed up to its route line in a fresh session, against the run's own placed
+    state before its detailed route, and the later swaps on top of it against the run's written block."""
     changes = os.path.join(run_out, "changes.tsv")
     if not os.path.isfile(changes):
-        raise Failure(f"{changes} is missing: e2e_reduced_run must run first")
+        raise Failure(f"{changes} is missing: {run_test} must run first")
+    written = [folder for folder in ("block", "rejected") if os.path.isfile(os.path.join(run_out, folder, f"{DESIGN}.v"))]
+    check(len(written) == 1, f"the run wrote one block ({' '.join(written) or 'none'})")
     routed = any(row["edit"] == "route" for row in read_table(changes))
     out = os.path.join(block.work, "replay")
     arguments = ["replay", block.setup, "-changes", changes, "-out", out, "-stop", "route"]
@@ -765,8 +764,14 @@ def replay_reduced(options):
         replay_nets = names(os.path.join(out, "placed", f"{DESIGN}.nets"))
         check(run_nets == replay_nets, f"the replay leaves the same {len(replay_nets)} nets to the detailed route"
               f" ({len(run_nets ^ replay_nets)} differ)")
-    same_block(os.path.join(run_out, "block"), os.path.join(out, "block"))
+    same_block(os.path.join(run_out, written[0]), os.path.join(out, "block"))
     block.database_unchanged()
+
+
+def replay_reduced(options):
+    block = Block(options, "replay_reduced")
+    block.fresh()
+    replay_to_route(block, os.path.join(options.work, "e2e_output"), "e2e_reduced_run")
 
 
 def replay_reduced_routed(options):

@@ -189,11 +189,19 @@ def precheck_reduced_route_line(options):
     check(not again, f"no edit that the mend reverted is in the change list ({' '.join(again)})")
 
 
+def precheck_reduced_replay(options):
+    """The run's batch is kept, so its change list replays a route line, which the end-to-end list may lack."""
+    block = Block(options, "precheck_reduced_replay")
+    block.fresh()
+    block_tests.replay_to_route(block, os.path.join(options.work, OUTPUT), "precheck_reduced_run")
+
+
 TESTS = {
     "precheck_reduced_run": precheck_reduced_run,
     "precheck_reduced_dropped": precheck_reduced_dropped,
     "precheck_reduced_attempts": precheck_reduced_attempts,
     "precheck_reduced_route_line": precheck_reduced_route_line,
+    "precheck_reduced_replay": precheck_reduced_replay,
 }
 
 
