@@ -10,9 +10,19 @@ The test command is:
 
     make test
 
-It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run under `/var/cache/chinook-eco/stock` and its null ECO under `/var/cache/chinook-eco/null_eco`, and calls `make test`.
+It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. If ctest fails and leaves no list of failed tests, `tests/run_tests.sh` fails too, because no failure can then be held to the list. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run under `/var/cache/chinook-eco/stock` and its null ECO under `/var/cache/chinook-eco/null_eco`, and calls `make test`. It prints the machine's core count and load average when it starts and ends, because the suite's time depends on what else runs on the machine.
 
-`make test` leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI further past its 20-minute aim (known issues, "CI time"). `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
+`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim (known issues, "CI time"). `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
+
+The suite's time was measured on this machine (15 cores, shared with a full-size stock flow and other block runs) with six cores, the reduced stock run taken from its cache:
+
+| commit | command | null-ECO cache | load average (1 min) | time |
+|---|---|---|---|---|
+| a414e09 | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured | 7 to 22 | 1,278 s |
+| e932275 | `make test CORES=6 TEST_JOBS=6` | hit | 10 to 26 | 1,086 s |
+| CICOMMIT | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | hit | CILOAD | CITIME |
+
+CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
@@ -41,7 +51,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
 | engine tests (43, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, pinning rules) and the four setup-include tests that stop in the setup reader | 42 of 43 engine tests and all four setup tests pass; `engine_guard_not_target` is a listed miss (known issue "engine tests of structural edits") | f6f8554, `make test` |
-| replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps) | f6f8554 and ef129ea, ctest `replay_reduced` |
+| replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped, and again on e932275; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps); on e932275 the check test's list (20 edits to its route line, 1,139 swaps) replayed to the route gave the run's placed netlist, placement and 26 nets, and the routed replay of that list gave the run's block (166 s) | f6f8554, ef129ea and e932275, ctest `replay_reduced` and `precheck_reduced_replay`, and `bin/chinook replay` by hand |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |
 | engine test of a swapped FAx1 whose SN arrival comes through CON | setup slacks within 0.01 ps of the retimed circuit at every corner, and `recover` moves the FAx1 out of SLVT; the engine of d5f64a5 fails it | 045c69e and 55516d1, ctest `engine_output_arc_swap` |
@@ -75,15 +85,15 @@ Every missed target, failing test and part not yet built, with its reason.
 | reduced end-to-end leakage (`e2e_reduced`, a listed miss) | On f6f8554 (`make test`, ctest `e2e_reduced_run` and `e2e_reduced`) the end-to-end run on the reduced block cut standard-cell leakage from 29.34 to 23.88 uW by signoff's instance table (18.6%; 32.48 to 25.20 uW, 22.4%, by the tool's figure), short of 20%. Every other bar passes in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.90 ps, TNS -7050.12 to -7048.07 ps; half_SS -55.37 to -55.31 ps, TNS -6034.53 to -6033.82 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), and signoff's placement, routing and frozen checks pass. Two causes take it below the bar. The reduced setup's swap guard is 8 ps from f40c248, set by the rule from a largest optimistic engine error of 7.16 ps (known issue "reduced swap guard"), against 4 ps before. And the structural batch (6 edits, none missed by the check before the route) was dropped, because after its reroute func_SS WNS read -56.433 ps against -56.3848 ps at the start and a null-ECO noise of 0.0481 ps, through an endpoint whose region holds no edit (known issue "rerun noise"). On ef129ea the same test passed at 23.4% with the 4 ps guard and 12 structural edits kept. |
 | rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints: on the reduced block (db74233) the null ECO of the batch's 49 nets moved func_SS WNS by 0.019 ps, while the batch with its edits left it 0.09 ps worse, and the whole batch was dropped. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and the reduced block keeps its batch. The run still drops the whole batch when the mended state breaks a bar; dropping only the edits in a failing item's cone is not built. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
-| routing time of edits | The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. `replay_reduced` routes the same batch again, so CI runs two such routes one after the other, three when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
+| routing time of edits | The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. |
 | check before the detailed route | Built (75f2ceb, 306ea6f, 600bfaa) and run only on the reduced block. In `make test` on f6f8554 the test run with structural guard and margins at 0 (ctest `precheck_reduced_run`) kept all 19 planned edits through the check and its one reroute, every bar of its own judgement passed, and the tool's leakage figure fell 29.6%; signoff did not judge it. Its test `precheck_reduced_dropped` is a listed miss, because that setting made the check drop nothing. On an earlier run the check dropped 2 of 12 planned edits whose merged nets cost failing func_SS endpoints 0.19 and 0.79 ps in the checked state; those two were never routed, so whether the losses were real is not measured (`runs/vecunit_reduced/structural_check.md`). No run has yet kept a batch after a second attempt, and none has run the check at full size. The choices the text left open (merged nets alone estimated, 0.001 ps tolerance, the whole batch dropped where no edit lies in any item's region) are in the user guide. |
 | register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error, and the full block has not been run with register swaps (`runs/vecunit_reduced/registers.md`). |
 | reduced swap guard | The swap-only run of 06e4c9a on the reduced block had a largest optimistic engine error of 7.16 ps of setup at func_SS (`alu_out[0]`, likely a change of CRPR credit), above the 4 ps guard, and the run before register swaps had the same error. The removal error reached 4.91 ps. The reduced setup's guard is therefore 8 ps from f40c248, and with it the swap-only run saves 19.4% of leakage at TT and misses the 20% bar. `e2e_reduced` fails on f40c248 for the same reason (16.9% by signoff, every other bar met), because its structural batch was also dropped, for a func_SS WNS 0.048 ps below the start against a noise of 0.048 ps, and it is listed in `tests/known_misses.tsv` (`runs/vecunit_reduced/registers.md`). |
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it, and no full-size start of that flow is finished. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
-| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because `make test` already runs past its aim without them. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
-| CI time | `make test` took 3,509 s (79 tests) on f6f8554 with the reduced stock run cached and both null ECOs measured (the end-to-end run's and the check test's, about 700 s each), beside a full-size stock flow and other block runs on this machine. The longest chains are the end-to-end run with its reroute (about 850 s without the null ECO) and its signoff judgement (400 s), and the check test's run (about 790 s). With the null ECOs cached, as CI finds them for this commit's code, the chains come to about 21 minutes; the landing's CI records its own time. The signoff drc, lvs and equiv of the reduced result run in `make decks-reduced`, outside `make test`. `make test TEST_JOBS=6 CORES=6` took 2,377 s on c14c83c with both caches hit and 3,213 s with the null-ECO cache empty, on this machine at a load average of about 17 beside full-size flow runs; 65410ad had taken 6,014 s with the null-ECO cache empty at a load of about 35. That is above the 20-minute aim. With six cores every block test that starts scene sessions runs alone, so the time is the sum of the tests. In the run with both caches hit the end-to-end run took 895 s (656 s of it in the structural step and its detailed route), the replay 526 s (nearly all its own detailed route), the judgement 326 s, and the other 48 tests about 600 s. The run and the replay make the longest chain, 1,421 s in that run, which no test change can shorten (known issue "routing time of edits"). From c14c83c the run starts first, the judgement's OpenSTA sessions run four at a time (54 s for the twelve), one run to step 3 serves two noise-file tests, the tests that stop in the setup reader take one core, and a change to the judgement no longer invalidates the null-ECO cache. CI itself (`.ci/run`, every core of the machine) was not timed. |
+| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
+| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. That is under the 20-minute aim, but only by 114 s at that load, and CI itself (`.ci/run`, every core) was not timed with all cores. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. |
 | engine tests of structural edits | Nine engine tests (`engine_merged_slew_bound` to `engine_pinning_kept_buffers`, chinook tests, section "Engine cases") hold the engine to the bounds of merged and downsized nets, the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules. They were written from the user guide alone. The engine of 65410ad fails all nine, and the engine of this commit passes all nine: a merged sink's hold check is looked up at the driver's early slew (7fe26d1), the hold view carries the merged pins with no wire, and a driver that takes over a removed buffer's loads is judged at its sinks. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. Judging at the sinks makes `engine_guard_not_target` fail: the plan removes a buffer on its +1.2 ps path, predicted to raise that endpoint to 16.5 ps, where the test expects the path left alone; it stays a listed miss until the user guide settles whether a structural edit may take such a gain. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). The rule changes the specification of step 5 and has had no design review; it gave up 0.12 uW on each block. |
 | structural bounds, review row S11 | The edited driver's slew takes the ratio rule alone, not the larger of it and the swap's squared ratio, and a merged sink keeps its exported wire delay where the driver's slew grows, instead of that delay divided by ln 2. Not built; `engine_run4_ao21` shows the bound still 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets. `CORES=6 TEST_JOBS=6 .ci/run` passed from a fresh clone of 976d7c2 with an empty HOME in 2,482 s with both caches hit. |
