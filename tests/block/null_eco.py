@@ -66,6 +66,15 @@ def tool_lines():
     return lines
 
 
+def setup_digest(path, root):
+    """sha256 of a setup file with the checkout's root written as ROOT, because a setup variant that a
+    test writes names every file by its absolute path."""
+    with open(path, "rb") as stream:
+        text = stream.read()
+    text = re.sub(re.escape(root.encode()) + rb"(?=/|\s|$)", b"ROOT", text, flags=re.MULTILINE)
+    return hashlib.sha256(text).hexdigest()
+
+
 def noise_key(block):
     """Key of the null ECO from the content of everything it reads, and the manifest behind it."""
     digests = {}
@@ -80,7 +89,8 @@ def noise_key(block):
         name = os.path.abspath(path)
         if name.startswith(block.root + os.sep):
             name = os.path.relpath(name, block.root)
-        digests[real] = f"{label} {'-' if label == 'database' else name} {sha256(path)}"
+        digest = setup_digest(path, block.root) if label in ("setup", "setup include") else sha256(path)
+        digests[real] = f"{label} {'-' if label == 'database' else name} {digest}"
 
     # stock block, setup and every file the setup names
     add("database", block.database)
