@@ -86,3 +86,8 @@ Setup came out 8 ps better after detailed routing than at global route here, whe
 ## Run 7: core_clk 1300 and 1280 ps, io_clk 435 ps
 
 The multiply path that sets the routed miss was about 1,388 ps at SS in run 6. If repair does no better at a shorter period, 1300 ps gives a miss of about 6.8% and 1280 ps about 8.4%. Both candidates run side by side with five cores each, with every other setting of run 6.
+
+Neither candidate finished. The 1300 ps candidate (stock key c9443ce5) stopped in detailed placement after the placement repair, with nine of the repair's buffers (`place7716` to `place7829`) left without a legal site (DPL-0036). The 1280 ps candidate (stock key 1a90f326) reached -99.06 ps after the global-route repair (7.7% of its period, g_lane[6].u_lane.alu_out[10]), and then OpenROAD stopped in that stage's hold repair when it tried to buffer the SN pin of `_106139_`, an adder with two outputs (ODB-1200, "Load pin '_106139_/SN' is not connected to net"). Both are faults of the tools on one netlist rather than of the settings, so three more periods (1305, 1295 and 1285 ps) were started side by side with four cores each, since any of them would be expected to land in the range by the estimate above.
+
+    1280 candidate, 5_1_grt:  final | 19 | 1620 | 186 | 12 | 617 | +0.2% | -99.058 | -11158.9 | -20739.7 | 665 | g_lane\[6\].u_lane.alu_out\[10\]$_SDFFCE_PN0P_/D
+    [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin '_106139_/SN' is not connected to net '_055470_'.

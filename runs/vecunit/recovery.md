@@ -252,6 +252,33 @@ The reduced block (stock run c1fa1a97, the same variant of its setup) ran back t
 
 The stopping rule gave up 0.12 uW on each block, 0.1% of the full block's start leakage and 0.4% of the reduced block's. The six sessions' load with the 87 MB SPEF took most of run 6's inputs step, and its start export 241 s, so the first budget row is still over its 6 minutes on this load.
 
+## Run 7: every edit on the run 6 candidate start (stopped in the second attempt)
+
+Run 7 ran `make recover-full-all` on the routed result of calibration run 6 (stock key 5b91b7e9, core_clk 1330 ps), whose core_clk miss of 4.4% is below the range, so it serves as a trial of the structural steps at full size and not as a release figure. The code was that of 56f3159 (the structural bounds of review rows S10 and S11 and the trade rows T2, T6, T9 and T10, without the CRPR bound), with the full setup's guards (swap 11 ps, reroute 12 ps, structural 21 ps, margins 18% and 9%). Nothing else ran at full size on the machine, but three stock flows of the full block and the reduced block's tests did, at a load average of 17 to 24 on 15 cores.
+
+The null ECO ripped up the 273 nets of the structural plan (60 removals and 77 downsizes) and took 793 s. It moved func_SS WNS by 0.73 ps and TNS by 60.5 ps, half_SS WNS by 0.045 ps and TNS by 4.82 ps, and no endpoint by more than 3.13 ps, within the 12 ps reroute guard.
+
+| step | measured (s) |
+|---|---|
+| input checks, extraction, sessions loaded | 62 |
+| start recorded and exported | 61 |
+| joint plan | 13 |
+| check before the route, two checks | 216 |
+| edits, route, extraction, sessions reloaded and exported | 958 |
+| mend | 33 |
+
+The check before the route missed six items on its first check, all slew pins (`_079890_/A1` at func_SS, already 189 ps over its limit at the start, and two pins at func_TT within twice the structural margin), and dropped the two downsizes behind them (`place9869`, `place9873`). The second check passed all 135 edits. After the route and the mend the state failed four bars:
+
+    chinook: the state after structural attempt 1 fails 4 bars
+    chinook:   slew in func_TT: 1 violations added (first _091724_/A2)
+    chinook:   setup WNS in half_SS: -34.6182 ps against start -34.558 ps and noise 0.0449 ps
+    chinook:   setup TNS in half_SS: -1545.6676 ps against start -1539.9083 ps and noise 4.8197 ps
+    chinook: dropping 1 structural edits behind 18 items; step 3 runs again with 134 edits
+
+The slew violation came from the downsize of `_075300_` (AO21x2 to AO21x1), which the mend could not make faster in time, and its region held that one edit. The half_SS WNS endpoint is the io_clk path to the output ports, in a cone that the plan leaves alone, and the null ECO had already moved it by 0.045 ps in the same direction. The batch's reroute moved it by 0.060 ps, 0.015 ps beyond the noise, so the WNS and TNS failures are rerun noise larger than the one null ECO measured (known issue "rerun noise"), not an effect of an edit.
+
+The second attempt then stopped in its check before the route, when the count of the batch's nets read a design session's reply as a malformed dict ("unmatched open brace in dict"). The same call on the start database outside the run returned a well-formed list for every instance of the batch, and the cause inside the run was not found. From 94a5ad3 the check counts the nets from the start export's pin table, which gives the same 270 nets for the 135 edits of the first attempt. No result of run 7 was judged.
+
 ## Not run or not checked
 
 - DRC, LVS, equivalence and gate simulation on a result of the tool. signoff judged timing, power, placement, routing and the frozen comparison only.
