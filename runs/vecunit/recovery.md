@@ -275,7 +275,7 @@ The check before the route missed six items on its first check, all slew pins (`
     chinook:   setup TNS in half_SS: -1545.6676 ps against start -1539.9083 ps and noise 4.8197 ps
     chinook: dropping 1 structural edits behind 18 items; step 3 runs again with 134 edits
 
-The slew violation came from the downsize of `_075300_` (AO21x2 to AO21x1), which the mend could not make faster in time, and its region held that one edit. The half_SS WNS endpoint is the io_clk path to the output ports, in a cone that the plan leaves alone, and the null ECO had already moved it by 0.045 ps in the same direction. The batch's reroute moved it by 0.060 ps, 0.015 ps beyond the noise, so the WNS and TNS failures are rerun noise larger than the one null ECO measured (known issue "rerun noise"), not an effect of an edit.
+The mend left the slew violation, and its region held one edit, the downsize of `_075300_` (AO21x2 to AO21x1), which was dropped. The half_SS WNS endpoint is the io_clk path to the output ports, in a cone that the plan leaves alone, and the null ECO had already moved it by 0.045 ps in the same direction. The batch's reroute moved it by 0.060 ps, 0.015 ps beyond the noise, so the WNS and TNS failures are rerun noise larger than the one null ECO measured (known issue "rerun noise"), not an effect of an edit.
 
 The second attempt then stopped in its check before the route, when the count of the batch's nets read a design session's reply as a malformed dict ("unmatched open brace in dict"). The same call on the start database outside the run returned a well-formed list for every instance of the batch, and the cause inside the run was not found. From 94a5ad3 the check counts the nets from the start export's pin table, which gives the same 270 nets for the 135 edits of the first attempt. No result of run 7 was judged.
 
