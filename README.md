@@ -22,6 +22,7 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | e932275 | `make test CORES=6 TEST_JOBS=6` | hit | 10 to 26 | 1,086 s |
 | e099b61 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | the check test's null ECO measured, because its key held the checkout's path | 6 to 23 | 1,277 s |
 | 5e1d1d7 | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured | 7 to 29 | 1,658 s |
+| 5e1d1d7 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | hit | 4 to 10 | 1,073 s |
 
 CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
 
@@ -94,7 +95,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it, and no full-size start of that flow is finished. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
-| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and a fresh clone at another path computes the same null-ECO keys and finds both in the cache, so `.ci/run` from a fresh clone hits both; its time with both caches hit was not recorded on that commit. The 1,086 s leave only 114 s of the aim at a load of about 20, so the aim is met at that load and can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. |
+| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. |
 | engine tests of structural edits | Nine engine tests (`engine_merged_slew_bound` to `engine_pinning_kept_buffers`, chinook tests, section "Engine cases") hold the engine to the bounds of merged and downsized nets, the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules. They were written from the user guide alone. The engine of 65410ad fails all nine, and the engine of this commit passes all nine: a merged sink's hold check is looked up at the driver's early slew (7fe26d1), the hold view carries the merged pins with no wire, and a driver that takes over a removed buffer's loads is judged at its sinks. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. Judging at the sinks makes `engine_guard_not_target` fail: the plan removes a buffer on its +1.2 ps path, predicted to raise that endpoint to 16.5 ps, where the test expects the path left alone; it stays a listed miss until the user guide settles whether a structural edit may take such a gain. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). The rule changes the specification of step 5 and has had no design review; it gave up 0.12 uW on each block. |
 | structural bounds, review row S11 | The edited driver's slew takes the ratio rule alone, not the larger of it and the swap's squared ratio, and a merged sink keeps its exported wire delay where the driver's slew grows, instead of that delay divided by ln 2. Not built; `engine_run4_ao21` shows the bound still 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets. `CORES=6 TEST_JOBS=6 .ci/run` passed from a fresh clone of 976d7c2 with an empty HOME in 2,482 s with both caches hit. |
