@@ -121,8 +121,8 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Trades. The scene-level undo of a review takes back the least valuable swaps first, which can be plain swaps on other paths (400 LVT to RVT swaps of 437 pW each) before the trade that cost the TNS.
      - medium
      - The scene-level undo ranks the round's swaps by the slack each took from the losing endpoints (failing and worse than before the round), each endpoint counted at most to its loss, largest first. Swaps that took nothing follow in the old order (chinook user guide, "The run", step 5).
-     - None yet
-     - built in 8b55885; no test yet, and the engine_review_* tests of 6fe9705 still pass
+     - ``engine_review_undo_ranks_by_loss``, ``engine_review_undo_untaken_last``
+     - built in 8b55885; both tests pass from 8b55885 and fail on 2f6a50f; the clock-side share of the ranking figure and the second pass have no test
    * - T3
      - Trades. The buyer rule bounded the price per ps, not the amount, so a BUFx12f bought for 74 nW could pay for an INVx1 seller that saves 4.6 nW.
      - medium
@@ -145,8 +145,8 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Trades. A cost "per ps of TNS" over six scenes was not defined. A buyer that gains in func_SS only can be taken while half_SS stays short, and the seller is then refused.
      - medium
      - Buyers are chosen one at a time by leakage cost per ps of useful gain, their gain in the scenes still short, capped at each scene's shortfall. A buyer with no useful gain is never taken (chinook user guide, section "Trades").
-     - Trade unit tests (one scene only)
-     - built in 2595dc9; no multi-scene test yet, and the engine_trade_* tests of 6fe9705 still pass
+     - ``engine_trade_buyer_for_short_scene``, ``engine_trade_buyer_lifts_wns``
+     - built in 2595dc9; both tests pass, and the first fails on 2f6a50f; the second passes there too, so it does not show the rule
    * - T7
      - Trades. A buyer undone for hold at FF leaves its seller's TNS unpaid in func_SS, and a buyer undone for slew, capacitance or a passing endpoint was not covered by the text.
      - medium
@@ -163,14 +163,14 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Trades. A round without trades after rounds with them holds failing endpoints to their start slack again, so an endpoint left at -25 ps with a target of -20 ps undoes that round's swaps around it.
      - medium
      - From the first round that keeps a traded swap, the exemption holds in every later round, with or without trades. Holding the endpoint to its start slack again would undo a good round for any loss at an endpoint that the earlier trade already left below that slack (chinook user guide, section "Trades").
-     - None yet
-     - built in dc978cb (engine flag and the run loop); no test yet, and no block run has used it
+     - ``engine_review_traded_plain_round``
+     - built in dc978cb; the test passes and fails on 2f6a50f; the run loop's ``--traded`` has run in no block test that kept a trade
    * - T10
      - Trades. The pinning report gives a seller refused for TNS the target of its endpoint, and has no kind for a buyer.
      - medium
      - Kinds trade_wns and trade_tns for a cell refused as a seller, judged alone in the reported state, and trade_buyer for a cell a trade moved faster, with the columns each fills (chinook user guide, section "Trades"; "Data formats", section "Pinning report").
-     - None yet
-     - built in 6fe9705; no test yet
+     - ``engine_pinning_trade_kinds``, ``engine_pinning_trade_passing_block``
+     - built in 6fe9705; the first passes and fails on 2f6a50f; the second fails and is a listed miss, because a seller still blocked by a passing endpoint is reported with its own failing endpoint, where the text says the row names the block
    * - S1
      - A downsize reverted after the route needs an upsize at its origin, which the change list forbids, and the freed sites are held by fill.
      - high
@@ -229,14 +229,14 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Summing the direct wire of every sink overstates the hold-view load of a merged net by up to 8.5 times, which hides hold loss.
      - medium
      - The hold view carries the merged net's pins and no wire, and every sink of the merged net, the sinks of the kept input net included, takes no wire delay, since no capacitance or resistance per um bounds the new route from below.
-     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``; no test yet for the sinks of the kept input net
-     - fixed in ad8bc93, where the sinks of the kept input net lose their exported early wire delay (12.6 ps of hold at func_SS on ``u_side/D`` of the case ``merged_slew_bound``); both tests pass
+     - ``engine_removal_hold_lower_bound``, ``engine_removal_setup_and_hold``, ``engine_merged_hold_input_sinks``
+     - fixed in ad8bc93; all three pass, and ``engine_merged_hold_input_sinks`` (a sink of the kept input net) fails on 2f6a50f
    * - S11
      - The edited driver's slew is scaled by the ratio and not its square as for a swap, and the exported wire delay understates the Elmore delay when the driver's slew grows.
      - medium
      - The late slew of an edited driver is the larger of the ratio rule and the swap rule. Where it rises above the exported slew, each exported wire delay in a sink's late arrival is divided by ln 2. Hold keeps the lower bound.
-     - ``engine_downsize_full_load`` (the ln 2 rule, which the engine of 2f6a50f fails); no case yet where the swap rule gives more than the ratio rule
-     - built in fa530be; not run on a block
+     - ``engine_edited_slew_swap_rule``, ``engine_edited_wire_behind_slower_driver``, ``engine_downsize_full_load``
+     - built in fa530be; all three pass, and each fails on 2f6a50f; run 7 at full size used it but was not judged
    * - S12
      - A buffer kept because the check, a mend attempt or a whole-batch drop took its removal out has no path or rule in the pinning report.
      - low

@@ -79,12 +79,12 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| corrected full-size start | Not frozen. The first start reads 58.0% utilization by signoff against the 65% the block is specified at, and its io_clk misses by 10.4% (`rsp_data[1]`, -42.5 ps of 410 ps). Calibration run 5 (58c763a, CORE_UTILIZATION 62, four clock pairs from 1300/425 to 1360/440 ps side by side) reached 64% at the floorplan, but its SRAM halos left the standard cells 88% of the free area, and every candidate missed by 12 to 14% at global route (one failed macro placement); `runs/vecunit/calibration.md`, run 5. Run 6 (2 um halos, core_clk 1330 ps, io_clk 435 ps, the settings of c0b114b, stock key 5b91b7e9) reached -66.6 ps (5.0% of core_clk) after global-route repair and was in detailed route when this commit landed; `make stock-full` resumes it at its route stage. The start record, a whole signoff run with `--record`, the null ECO on the new start and every full-size figure on it are still to come. The tool was developed and every full-size figure above measured on the first start, built from the same RTL with the settings of b07fe2c. |
-| full-size run with every edit (run 4) | Run 4 (db74233) planned 132 removals and 223 downsizes, routed them in 48 minutes, and dropped the batch after the mend, because the structural state added 14 slew violations at SS and made half_SS WNS 1.04 ps worse (rerun noise 0.15 ps). The slew violations came from the engine's slew model of a merged or resized net, which kept each sink's extracted wire and scaled only the driver's table slew, and underestimated slews of the structural state by up to 22% of the 320 ps limit (`runs/vecunit/recovery.md`, run 4). From bf98fb2 the engine times structural edits on bounds from the extracted RC. On the same batch its largest optimistic errors are 20.96 ps of setup and 17.2% of the slew limit (24.80 ps and 22.2% before), and the worst cases are nets that the router laid longer than the two old nets joined. They set the full block's structural guard to 21 ps and its structural margins to 18% and 9%, on this batch as calibration data, and no full-size run has used them yet (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). The WNS loss came from edits in the cone of the half_SS worst endpoint, which the plan leaves alone from ef129ea; that rule was not run at full size. So no full-size result with removals and downsizes is judged, and the full block's mend has not mended anything. Run 3 (ecdbf74) had stopped earlier on two removals that shared a net (fixed in db74233). |
+| corrected full-size start | Not frozen. The first start reads 58.0% utilization by signoff against the 65% the block is specified at, and its io_clk misses by 10.4% (`rsp_data[1]`, -42.5 ps of 410 ps). Calibration run 6 (2 um halos, CORE_UTILIZATION 62, core_clk 1330 ps, io_clk 435 ps, stock key 5b91b7e9, rebuilt from scratch with identical tree and global-route figures) is routed: 64.8% utilization by signoff, io_clk misses by 7.9% (-34.56 ps), and u_clkdiv_buf's supplies are connected, but core_clk misses by only 4.4% (-57.96 ps at func_SS), because setup came out 8 ps better after detailed routing than at global route. Run 7 shortens core_clk alone. Its candidates at 1300 and 1280 ps stopped on tool faults (DPL-0036 in detailed placement, and ODB-1200 in the global-route hold repair at -99.06 ps, 7.7%), and candidates at 1305, 1295 and 1285 ps were started (`runs/vecunit/calibration.md`, runs 6 and 7). The start record, the whole signoff run with `--record` and the null ECO on the frozen start are still to come. The tool was developed and every full-size figure above measured on the first start, built from the same RTL with the settings of b07fe2c. |
+| full-size run with every edit (run 4) | Run 4 (db74233) planned 132 removals and 223 downsizes, routed them in 48 minutes, and dropped the batch after the mend, because the structural state added 14 slew violations at SS and made half_SS WNS 1.04 ps worse (rerun noise 0.15 ps). The engine's slew model then underestimated slews of merged and resized nets by up to 22% of the 320 ps limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, and on run 4's batch its largest optimistic errors are 20.96 ps of setup and 17.2% of the slew limit, which set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Run 7 (56f3159, on the run 6 candidate start, which is not the frozen one) took 135 edits (60 removals and 77 downsizes planned, two dropped by the check before the route) through one route and a mend in 22 minutes of tool time besides the 13-minute null ECO. The mended state added one slew violation at func_TT, behind one downsize, and broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise, at the io_clk ports where the plan makes no edit, so the null ECO understated the rerun noise there (known issue "rerun noise"). The second attempt then stopped in its check on a malformed session reply, fixed in 94a5ad3 (`runs/vecunit/recovery.md`, run 7). So no full-size result with removals and downsizes is judged yet. |
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
-| trades, review rows T2, T6, T9 and T10 | The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5), and the engine builds them: the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). No test covers them yet. On 6fe9705 `ctest -LE block` passed 51 of 52, with only the listed miss `engine_guard_not_target` failing, and every `engine_trade_*` and `engine_review_*` test passed. No block test or reduced run has used these rules, so the run loop's `--traded` is unexercised. |
+| trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f and pass on the engine that builds the rows. `engine_pinning_trade_passing_block` fails and is listed: where a seller is still blocked by a passing endpoint inside the swap guard, the report names the seller's own failing endpoint, and the user guide says it names the block. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
 | reduced end-to-end leakage | Met again from f510173 (table above). On f6f8554 the end-to-end run had cut standard-cell leakage by 18.6% by signoff, because the reduced swap guard was 8 ps (known issue "reduced swap guard") and the structural batch was dropped for a func_SS WNS 0.048 ps below the start against a null-ECO noise of 0.0481 ps (known issue "rerun noise"). On f510173 the batch was kept, but a rerun can still drop it that way, and the 20% bar then rests on recovery alone (24.7% by the tool's figure in the swap-only run of c6299e5). |
@@ -99,8 +99,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
 | CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. |
-| engine tests of structural edits | Nine engine tests (`engine_merged_slew_bound` to `engine_pinning_kept_buffers`, chinook tests, section "Engine cases") hold the engine to the bounds of merged and downsized nets, the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules. They were written from the user guide alone. The engine of 65410ad fails all nine, and the engine of this commit passes all nine: a merged sink's hold check is looked up at the driver's early slew (7fe26d1), the hold view carries the merged pins with no wire, and a driver that takes over a removed buffer's loads is judged at its sinks. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. Judging at the sinks had made the plan of `engine_guard_not_target` remove a buffer on its +1.2 ps path, predicted to raise that endpoint to 16.5 ps. The plan now keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain (user guide, "Guards, margins and budgets"), and the test passes. |
+| engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). The rule changes the specification of step 5 and has had no design review; it gave up 0.12 uW on each block. |
-| structural bounds, review row S11 | Built in fa530be: the edited driver's slew is the larger of the ratio rule and the swap rule, and where it rises, each exported wire delay behind it is divided by ln 2 in the late view. The engine cases pass with it, but no block run has used it, so its effect on the structural batch and on the engine's error is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. `CORES=6 TEST_JOBS=6 .ci/run` passed from a fresh clone of 976d7c2 with an empty HOME in 2,482 s with both caches hit. |
+| structural bounds, review row S11 | Built in fa530be, with engine tests `engine_edited_slew_swap_rule` and `engine_edited_wire_behind_slower_driver`. Run 7 used it at full size, but its result was not judged, so its effect on the engine's error at full size is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
