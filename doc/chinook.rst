@@ -10,7 +10,7 @@ The file formats named in this guide (setup, export, change list, pinning report
 A first run
 -----------
 
-This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 0be2105, run by hand with ``threads 4`` beside other jobs on a 15-core machine, unless another commit is named.
+This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 0abb462, run by hand with ``threads 4`` beside other jobs on a 15-core machine (load average 18 to 24), unless another commit is named.
 
 You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff. Run every command below from the root of your checkout.
 
@@ -27,7 +27,7 @@ The tool starts from a block that the stock flow has routed. For the reduced vec
 
     make stock-reduced CORES=4
 
-This runs ``flow/stock.sh vecunit_reduced`` and leaves the routed database at ``build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb``. The run is kept in a folder named by a hash of its inputs, under ``build/stock/`` or ``$STOCK_CACHE``, and is not redone while no input changes. The eight stages of stock run c1fa1a97 took 740 s by their stamps, 464 s of it in the route. This database is the start of every run below. The tool reads it and never writes it.
+This runs ``flow/stock.sh vecunit_reduced`` and leaves the routed database at ``build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb``. The run is kept in a folder named by a hash of its inputs, under ``build/stock/`` or ``$STOCK_CACHE``, and is not redone while no input changes. Set ``STOCK_CACHE`` to a shared folder if other checkouts on the machine have already routed the block. Here stock run c1fa1a97 was found in that cache, and ``make stock-reduced`` printed ``stock: synth already done`` and the same for the other seven stages, and returned in under a second. The stages had taken 740 s by their stamps, 464 s of it in the route. This database is the start of every run below. The tool reads it and never writes it.
 
 Write a setup
 ~~~~~~~~~~~~~
@@ -37,13 +37,13 @@ The setup of the reduced block is committed as ``tests/cases/vecunit_reduced/set
     sed -e '/^root /d' -e 's|^include \.\./asap7\.tcl|include tests/cases/asap7.tcl|' \
         -e 's/^threads 6/threads 4/' tests/cases/vecunit_reduced/setup.tcl > reduced.tcl
 
-The committed file names its root as ``../../..``, and an included file may not set a root, so you cannot include it from a setup of your own. ``threads`` sets the router's threads and the engine's. The six scene sessions run side by side whatever it is. "Setup" describes every command.
+The committed file names its root as ``../../..``, and an included file may not set a root, so you cannot include it from a setup of your own. ``threads`` sets the router's threads and the engine's. The six scene sessions run side by side whatever it is. The copy keeps the committed swap guard of 4 ps and reroute guard of 10 ps. "Setup" describes every command. The setups that this chapter writes at the root are not ignored by git, so delete them when you are done.
 
 Check the inputs before anything else::
 
     bin/chinook check reduced.tcl
 
-It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and exits 0, in 7 s on the reduced block. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
+It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and exits 0, in 13 s on the reduced block. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
 
 Run flavor swaps
 ~~~~~~~~~~~~~~~~
@@ -58,17 +58,23 @@ The run prints each step as it starts and ends, with its time and peak memory, a
     chinook: step inputs
     chinook: extracting 6_final.odb
     chinook: inputs passed every check in 6 scenes
+    chinook: step inputs took 21.094 s, peak 465 MB
+    ...
     chinook: start func_SS: wns -56.3848 tns -7050.1217 hold_wns 14.7626 hold_tns 0 hold_violations 0 slew_violations 47 cap_violations 0
     ...
-    chinook: round 1: 757 swaps, 0 undone, 6014472.3363 pW saved (6014472.3363 pW in all rounds), 0 bars failed
-    chinook: round 2: 196 swaps, 1 undone, 629206.8452 pW saved (6643679.1815 pW in all rounds), 0 bars failed
+    chinook: round 1: 827 swaps, 0 undone, 6909717.4146 pW saved (6909717.4146 pW in all rounds), 0 bars failed
     ...
-    chinook: round 5 saved less than 2% of the leakage that recovery has saved, so recovery stops
-    chinook: step judgement took 14.284 s, peak 482 MB
-    chinook: leakage 32481709.3751 pW at start, 25203941.1512 pW now
-    chinook: run done in 95 s
+    chinook: round 2: 238 swaps, 0 undone, 818037.2834 pW saved (7727754.698 pW in all rounds), 0 bars failed
+    ...
+    chinook: round 4: 15 swaps, 0 undone, 83604.5411 pW saved (8138869.5572 pW in all rounds), 0 bars failed
+    chinook: step round4 took 19.805 s, peak 590 MB
+    chinook: round 4 saved less than 2% of the leakage that recovery has saved, so recovery stops
+    ...
+    chinook: step judgement took 14.07 s, peak 483 MB
+    chinook: leakage 32481709.3751 pW at start, 24342839.8179 pW now
+    chinook: run done in 123 s
 
-It exited 0 after 95 s, five rounds and a judgement of the written block in fresh sessions. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
+It exited 0 after 123 s, four rounds and a judgement of the written block in fresh sessions. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +86,11 @@ It exited 0 after 95 s, five rounds and a judgement of the written block in fres
      - Verdict
    * - func_SS setup WNS (ps)
      - -56.38
-     - -55.90
+     - -55.41
      - pass
    * - func_SS setup TNS (ps)
      - -7,050.12
-     - -7,048.07
+     - -7,043.25
      - pass
    * - half_SS setup WNS (ps)
      - -55.37
@@ -92,7 +98,7 @@ It exited 0 after 95 s, five rounds and a judgement of the written block in fres
      - pass
    * - half_SS setup TNS (ps)
      - -6,034.53
-     - -6,033.82
+     - -6,034.17
      - pass
    * - slew violations at func_SS and half_SS
      - 47 each
@@ -104,18 +110,18 @@ It exited 0 after 95 s, five rounds and a judgement of the written block in fres
      - pass
    * - leakage at TT (uW)
      - 32.48
-     - 25.20 (22.4% less)
+     - 24.34 (25.1% less)
      - pass
    * - cells in SLVT, LVT, RVT
      - 1,737, 431, 3,810
-     - 1,255, 474, 4,249
+     - 1,197, 506, 4,275
      - -
    * - cell area (um2)
      - 802.56
      - 802.56
      - pass
 
-The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,047 swaps: 690 in the five rounds, 356 in their trades (step ``roundN.trade``) and one swap back in step ``undo``. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a smaller saving on the same block (known issue "leakage measure" in the README). By signoff this result misses the 20% bar of a release, as "Judge a release" below shows.
+The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,125 swaps: 730 in the four rounds and 395 in their trades (step ``roundN.trade``). The round lines of the log count both. No swap was undone. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a different saving on the same block (known issue "leakage measure" in the README). "Judge a release" below gives signoff's figure for this change list.
 
 ``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. A record with that verdict is a violation that the run added, or a setup figure of a scene beyond its limit, and the run then exits 1.
 
@@ -126,10 +132,22 @@ Judge the result again
 
     bin/chinook judge reduced_swap.tcl -block build/first/swap/block -out build/first/swap_judged
 
-It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (none here), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 28 s, and its record and violations table equal the run's in every figure. On a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS) moved from SL to R, it exited 1 with::
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (none here), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 31 s, and its record and violations table equal the run's in every figure. Only the step times of the record differ. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
 
-    chinook: bar failed: setup WNS in func_SS: -85.4469 ps against start -56.3848 ps and noise 0 ps
-    chinook: bar failed: setup TNS in func_SS: -7077.6134 ps against start -7050.1217 ps and noise 0 ps
+    mkdir build/first/swap_r8097
+    cp build/first/swap/block/*.spef build/first/swap_r8097/
+    cat > build/first/r8097.tcl <<'END'
+    read_db build/first/swap/block/vecunit_reduced.odb
+    [[ord::get_db_block] findInst _8097_] swapMaster [[ord::get_db] findMaster OR5x1_ASAP7_75t_R]
+    write_db build/first/swap_r8097/vecunit_reduced.odb
+    END
+    openroad -no_init -exit build/first/r8097.tcl
+    bin/chinook judge reduced_swap.tcl -block build/first/swap_r8097 -out build/first/swap_r8097_judged
+
+It exited 1 with::
+
+    chinook: bar failed: setup WNS in func_SS: -83.7868 ps against start -56.3848 ps and noise 0 ps
+    chinook: bar failed: setup TNS in func_SS: -7071.6229 ps against start -7050.1217 ps and noise 0 ps
 
 and the two records of func_SS in its violations table have the verdict ``fail``. You can judge a block in ``rejected/`` in the same way.
 
@@ -146,12 +164,16 @@ Removals and downsizes are rerouted, and the router moves wires that no edit tou
         build/first/plan.tsv build/first/start/pins.tsv | sort -u > build/first/nets.txt
     bin/chinook null_eco reduced.tcl -nets build/first/nets.txt -out build/first/null_eco
 
-The export took 30 s and the plan 3 s. The plan held 3 removals and 3 downsizes on 12 nets. Then name the record in the setup and run::
+The export took 22 s and the plan 3 s. The plan held 4 removals and one downsize on 10 nets::
+
+    plan: 4 removals (1750.9 pW), 1 downsizes (670.8 pW) and 405 swaps (2815482.1 pW) in the joint plan, 5 lines written
+
+The block tests keep this record under ``$NOISE_CACHE`` and take it from there while nothing that the null ECO reads changes (chinook tests, section "Block tests"). ``null_eco`` itself keeps no cache and measures every time it is called. Then name the record in the setup and run::
 
     (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
     bin/chinook run reduced_all.tcl -out build/first/all
 
-The null ECO rerouted the 12 nets in 237 s, nearly all of it in the detailed route, which covers the whole block. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7807 ps at most, below the setup's reroute guard of 10 ps. The run took 355 s and exited 0:
+The null ECO rerouted the 10 nets in 315 s, 297 s of it in the reroute step, whose detailed route covers the whole block and took 219 s. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7805 ps at most, below the setup's reroute guard of 10 ps. The run took 488 s and exited 0:
 
 .. list-table::
    :header-rows: 1
@@ -160,30 +182,86 @@ The null ECO rerouted the 12 nets in 237 s, nearly all of it in the detailed rou
    * - Step
      - What happened
    * - inputs, start, plan
-     - 23 s. The plan held the same 6 edits on 12 nets.
+     - 29 s. The plan held the same 5 edits on 10 nets, as many as the null ECO rerouted.
    * - check before the route
-     - 12.6 s. No edit was dropped.
+     - 16 s. No edit was dropped.
    * - structural
-     - 220 s: edits, legalization, the detailed route of the whole block, extraction and the six sessions loaded again.
+     - 331 s: edits, legalization, the detailed route of the whole block (242 s), extraction and the six sessions loaded again.
    * - mend
-     - 1.6 s. The state failed one bar: func_SS WNS read -56.433 ps against a limit of -56.4329 ps (start -56.3848 ps less the noise 0.0481 ps), at ``alu_out[3]``, whose region holds none of the 6 edits.
+     - 2.6 s. The state failed one bar: func_SS WNS read -56.4331 ps against a limit of -56.4329 ps (start -56.3848 ps less the noise 0.0481 ps), at ``alu_out[3]``, whose region holds none of the 5 edits.
    * - recovery
-     - The whole batch was dropped and written to ``work/dropped_structural.tsv``, and recovery started from the start layout. Its five rounds made the same 1,047 swaps as the swap-only run, and the result equals that run's in every figure of the table above.
+     - The whole batch was dropped and written to ``work/dropped_structural.tsv``, and recovery started from the start layout. Its four rounds made the same 1,125 swaps as the swap-only run, and the result equals that run's in every figure of the table above. Its change list, netlist and DEF are identical to the swap-only run's.
 
-The record counts the drop (``structural_attempts`` 1, ``structural_batch_dropped`` 6), and the pinning report names the three buffers whose removal was dropped with the rule ``batch_dropped``, the scene func_SS and the endpoint ``alu_out[3]``. The null ECO alone had left func_SS at -56.4329 ps, so the batch missed its limit by 0.0001 ps, the last decimal of the record. This is the known issue "rerun noise" of the README. ctest ``e2e_reduced_run`` on 2ad9632 ran the same commands with the committed setup (``threads 6``) and wrote the same change list and the same figures.
+The record counts the drop (``structural_attempts`` 1, ``structural_batch_dropped`` 5), and the pinning report names the four buffers whose removal was dropped with the rule ``batch_dropped``, the scene func_SS and the endpoint ``alu_out[3]``. The null ECO alone had left func_SS at -56.4329 ps, so the batch missed its limit by 0.0002 ps. This is the known issue "rerun noise" of the README. The setup WNS and TNS limits of the record include the noise, so they are lower than those of the swap-only run. The block test ``e2e_reduced_run`` runs the same commands with the committed setup (``threads 6``). It was not run on 0abb462 for this chapter.
+
+Because the batch was dropped, the change list has no ``route`` line, and a replay (section "Replay") applies its swaps to the start database and routes nothing::
+
+    bin/chinook replay reduced_all.tcl -changes build/first/all/changes.tsv -out build/first/replay -compare build/first/all
+
+It replayed the 1,125 swaps in 3 s, printed ``netlist and placement equal those of`` the run's database and exited 0. A list with a ``route`` line routes the batch again in the replay, and ``-stop route`` stops it before the detailed route.
 
 Judge a release
 ~~~~~~~~~~~~~~~
 
-The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well::
+The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well. ``-j 4`` keeps each run to four cores::
 
-    signoff run signoff/vecunit_reduced.toml --only timing,power,placement,routing --out build/first/signoff_start
-    signoff run signoff/vecunit_reduced.toml -D odb=build/first/all/block/vecunit_reduced.odb \
+    signoff run signoff/vecunit_reduced.toml -j 4 --only timing,power,placement,routing --out build/first/signoff_start
+    signoff run signoff/vecunit_reduced.toml -j 4 -D odb=build/first/all/block/vecunit_reduced.odb \
         --only timing,power,placement,routing,frozen --out build/first/signoff_result
 
-The block test ``e2e_reduced`` makes these two runs on the output of ``e2e_reduced_run``, times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "End to end"). The result of the walk-through was not given to signoff itself. ctest ``e2e_reduced`` on 2ad9632 judged the output of ``e2e_reduced_run``, whose change list is the same, in 182 s with four signoff jobs. Standard-cell leakage at TT fell from 29.34 to 23.88 uW by signoff's power table, 18.6% and short of the 20% bar, while the tool's own figure was 22.4%. Every other bar passed in all six scenes, and so did signoff's placement, routing and frozen checks. The test is listed in ``tests/known_misses.tsv`` for that reason (known issue "reduced end-to-end leakage" in the README). So the reduced block shows you how the tool works, but the result of this walk-through is not a release.
+The two runs took 91 s and 79 s. Signoff sums standard-cell leakage from the instance table ``power/instances.tsv`` of each run, without the two SRAMs, and gives each scene's setup slack and the cell area as figures of ``report.json``. The block test ``e2e_reduced`` makes the same two runs on the output of ``e2e_reduced_run``, then times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). For this chapter the two runs above were made by hand, and the OpenSTA timing of the twelve scene sessions was made with the test's own ``time_scenes`` (in ``tests/block/block_tests.py``) on their folders, in 26 s. Every bar of a release was met:
 
-Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 8 ps was set in that way.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bar
+     - Start
+     - Result
+     - Verdict
+   * - standard-cell leakage at TT by signoff (uW)
+     - 29.34
+     - 23.09 (21.3% less)
+     - pass
+   * - func_SS setup WNS by signoff (ps)
+     - -56.385
+     - -55.409
+     - pass
+   * - half_SS setup WNS by signoff (ps)
+     - -55.374
+     - -55.313
+     - pass
+   * - func_SS setup TNS by OpenSTA (ps)
+     - -7,050.12
+     - -7,043.25
+     - pass
+   * - half_SS setup TNS by OpenSTA (ps)
+     - -6,034.53
+     - -6,034.17
+     - pass
+   * - hold, slew and capacitance pins added by OpenSTA, every scene
+     - -
+     - none (the 47 slew pins of each SS scene cleared)
+     - pass
+   * - cell area by signoff (um2)
+     - 802.56
+     - 802.56
+     - pass
+   * - signoff placement, routing and frozen
+     - -
+     - pass
+     - pass
+
+The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 25.1% (known issue "leakage measure"), but it meets the 20% bar with 1.3 points to spare. The batch was dropped, so this saving comes from flavor swaps alone.
+
+Signoff's summary line of the result still reads ``SIGNOFF FAIL``, with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
+
+    fail pending/slew/*/SS: nothing fails under the pending row vecunit_reduced:electrical:slew/*/SS: remove the row
+    fail pending/recovery/func/SS: nothing fails under the pending row vecunit_reduced:slack:recovery/func/SS: remove the row
+
+The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on 0abb462.
+
+Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
 
 How the tool sees a block
@@ -447,7 +525,7 @@ The pinning report explains what the run left. Every record names an instance wi
    * - ``rule``
      - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``batch_dropped``) with the scene and item that dropped it.
 
-On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run" the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
+On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run", as made on 0be2105, the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
 
     awk -F'\t' 'NR > 2 && $4 == "setup" { print $5, $7 }' build/first/swap/pinning.tsv | sort | uniq -c | sort -rn | head
 
