@@ -168,7 +168,7 @@ The export took 22 s and the plan 3 s. The plan held 4 removals and one downsize
 
     plan: 4 removals (1750.9 pW), 1 downsizes (670.8 pW) and 405 swaps (2815482.1 pW) in the joint plan, 5 lines written
 
-The block tests keep this record under ``$NOISE_CACHE`` and take it from there while nothing that the null ECO reads changes (chinook tests, section "Block tests"). ``null_eco`` itself keeps no cache and measures every time it is called. Then name the record in the setup and run::
+The block tests keep the null ECO's record under ``$NOISE_CACHE`` and take it from there while nothing that the null ECO reads changes (chinook tests, section "Block tests"). ``null_eco`` itself keeps no cache and measures every time it is called. Then name the record in the setup and run::
 
     (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
     bin/chinook run reduced_all.tcl -out build/first/all
