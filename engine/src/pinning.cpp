@@ -10,12 +10,15 @@ namespace chinook {
 
 namespace {
 
-double budgetOf(const SceneTiming& timing, int pin, int view) {
-  return view == Late ? timing.setupBudget(pin) : timing.holdBudget(pin);
+// A passing walk counts only the setup paths into endpoints that pass at the start
+double budgetOf(const SceneTiming& timing, int pin, int view, bool passing = false) {
+  if (view == Late)
+    return passing ? timing.passingSetupBudget(pin) : timing.setupBudget(pin);
+  return timing.holdBudget(pin);
 }
 
 // Follow the tightest successor to an endpoint
-int walkForward(const Design& design, const SceneTiming& timing, int pin, int view) {
+int walkForward(const Design& design, const SceneTiming& timing, int pin, int view, bool passing) {
   int current = pin;
   for (size_t step = 0; step < design.pins.size(); ++step) {
     int best = -1;
@@ -23,7 +26,7 @@ int walkForward(const Design& design, const SceneTiming& timing, int pin, int vi
     auto consider = [&](int next) {
       if (timing.levelOf(next) <= timing.levelOf(current))
         return;
-      double budget = budgetOf(timing, next, view);
+      double budget = budgetOf(timing, next, view, passing);
       if (budget < bestBudget) {
         bestBudget = budget;
         best = next;
@@ -43,7 +46,7 @@ int walkForward(const Design& design, const SceneTiming& timing, int pin, int vi
 }
 
 // Follow the tightest predecessor to a startpoint
-int walkBackward(const Design& design, const SceneTiming& timing, int pin, int view) {
+int walkBackward(const Design& design, const SceneTiming& timing, int pin, int view, bool passing) {
   int current = pin;
   for (size_t step = 0; step < design.pins.size(); ++step) {
     int source = timing.driverOf(current);
@@ -57,7 +60,7 @@ int walkBackward(const Design& design, const SceneTiming& timing, int pin, int v
       const auto& entry = timing.arcList()[static_cast<size_t>(arc)];
       if (entry.edge != 0)
         return entry.from;
-      double budget = budgetOf(timing, entry.from, view);
+      double budget = budgetOf(timing, entry.from, view, passing);
       if (best < 0 || budget < bestBudget) {
         bestBudget = budget;
         best = entry.from;
@@ -80,15 +83,17 @@ struct Row {
   std::string rule = "-";
 };
 
-// Path from a startpoint through one pin (through) to an endpoint past another (pin)
-Row describePath(const Model& model, size_t sceneIndex, int pin, int view, int through) {
+// Path from a startpoint through one pin (through) to an endpoint past another (pin), on passing
+// endpoints alone where asked and the pin reaches one
+Row describePath(const Model& model, size_t sceneIndex, int pin, int view, int through, bool passing = false) {
   const Design& design = model.design;
   const SceneTiming& timing = *model.scenes[sceneIndex];
   Row row;
   row.kind = view == Late ? "setup" : "hold";
   row.scene = design.scenes[sceneIndex].name;
-  int endpoint = walkForward(design, timing, pin, view);
-  int startpoint = walkBackward(design, timing, through >= 0 ? through : pin, view);
+  passing = passing && view == Late && std::isfinite(timing.passingSetupBudget(pin));
+  int endpoint = walkForward(design, timing, pin, view, passing);
+  int startpoint = walkBackward(design, timing, through >= 0 ? through : pin, view, passing);
   row.endpoint = design.pins[static_cast<size_t>(endpoint)].name;
   row.startpoint = design.pins[static_cast<size_t>(startpoint)].name;
   double slack = infinity;
@@ -185,8 +190,11 @@ Row blockOf(Model& model, int instance, int master, const Guard& guard, int work
   if (worst.pin >= 0 && design.pins[static_cast<size_t>(worst.pin)].instance == instance &&
       !design.pins[static_cast<size_t>(worst.pin)].output)
     output = worst.pin;
+  // Follow a setup block under the trade rules to the passing endpoint behind it, because the
+  // failing endpoints on the same pin are exempt and the tightest path would name one of them.
   if (worst.kind == BlockKind::Setup || worst.kind == BlockKind::Hold)
-    return describePath(model, worstScene, worst.pin, worst.kind == BlockKind::Setup ? Late : Early, output);
+    return describePath(model, worstScene, worst.pin, worst.kind == BlockKind::Setup ? Late : Early, output,
+                        guard.trade);
   if (worst.kind == BlockKind::Slew || worst.kind == BlockKind::Cap)
     return describeLimit(model, worstScene, worst.pin, worst.kind,
                          worst.kind == BlockKind::Slew ? guard.slewMargin : guard.capMargin);

@@ -1050,6 +1050,17 @@ double SceneTiming::setupBudget(int pinValue) const {
   return budget;
 }
 
+double SceneTiming::passingSetupBudget(int pinValue) const {
+  size_t pin = static_cast<size_t>(pinValue);
+  double budget = infinity;
+  for (size_t transition : {0, 1}) {
+    size_t slot = pin * 4 + Late * 2 + transition;
+    if (present(passingTarget[slot]) && std::isfinite(passingTarget[slot]) && present(arrival[slot]))
+      budget = std::min(budget, passingTarget[slot] + shift[slot] - arrival[slot]);
+  }
+  return budget;
+}
+
 double SceneTiming::holdBudget(int pinValue) const {
   size_t pin = static_cast<size_t>(pinValue);
   double budget = infinity;

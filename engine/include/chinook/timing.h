@@ -105,6 +105,8 @@ public:
   // budgets against the targets (infinity where there is no requirement)
   double setupBudget(int pin) const;
   double holdBudget(int pin) const;
+  // setup budget against the endpoints that pass at the start alone
+  double passingSetupBudget(int pin) const;
   double targetSlack(int endpoint) const { return endpointTarget[static_cast<size_t>(endpoint)]; }
 
   // predicted figures in the current state
