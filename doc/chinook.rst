@@ -667,7 +667,7 @@ Traded swaps carry the step ``roundN.trade`` in the change list. In the review o
 
 A round has kept a traded swap when at least one of its ``roundN.trade`` swaps is still in place after its review. From then on the exemption holds in every later round, whether or not that round trades, and the run gives ``chinook-engine review`` the flag ``--traded`` for those rounds. The other choice, to hold failing endpoints to their start slack again in a round without trades, can undo a round that is good for every scene. An endpoint that an earlier trade left below its start slack (at -25 ps with a start slack of -20 ps) already misses that target in the state before the round. A loss of a hundredth of a ps there, from the side load of a plain swap or the engine's rounding, would then undo every swap of the round in its region, although the scene's WNS and TNS hold. The endpoint cannot regain its start slack without undoing the trade, so the same would threaten every later round. With the exemption, whatever a later round costs such an endpoint is still taken back by the scene-level undo wherever it costs the scene's WNS or TNS.
 
-The pinning report has three kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the lower of the state's figures and, with ``--start``, the start's. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS more than 0.001 ps below its limit, the kind is ``trade_tns``. A seller that would fit in every scene keeps its setup row. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
+The pinning report has three kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the lower of the state's figures and, with ``--start``, the start's. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. A setup block is then named by the tightest path from the blocking pin into an endpoint that passes at the start, because the failing endpoints on the same pin are exempt under these rules. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS more than 0.001 ps below its limit, the kind is ``trade_tns``. A seller that would fit in every scene keeps its setup row. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
 
 This departs from the architecture, which keeps each failing endpoint at its start slack. The bars are met either way, and without trades the leakage bar was out of reach on a block whose stock repair left most of its SLVT cells on failing paths.
 

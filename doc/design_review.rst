@@ -170,7 +170,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - Kinds trade_wns and trade_tns for a cell refused as a seller, judged alone in the reported state, and trade_buyer for a cell a trade moved faster, with the columns each fills (chinook user guide, section "Trades"; "Data formats", section "Pinning report").
      - ``engine_pinning_trade_kinds``, ``engine_pinning_trade_passing_block``
-     - built in 6fe9705; the first passes and fails on 2f6a50f; the second fails and is a listed miss, because a seller still blocked by a passing endpoint is reported with its own failing endpoint, where the text says the row names the block
+     - built in 6fe9705, and the seller's block fixed in 64d6f8a; the first passes and fails on 2f6a50f; the second passes from 64d6f8a, where a seller still blocked by a passing endpoint names that endpoint (``u_capture_pass_c/D`` at 1 ps), and fails on 888ec17, which named the seller's own failing endpoint
    * - S1
      - A downsize reverted after the route needs an upsize at its origin, which the change list forbids, and the freed sites are held by fill.
      - high

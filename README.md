@@ -85,7 +85,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
-| trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f and pass on the engine that builds the rows. `engine_pinning_trade_passing_block` fails and is listed: where a seller is still blocked by a passing endpoint inside the swap guard, the report names the seller's own failing endpoint, and the user guide says it names the block. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. |
+| trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f, and all seven pass from 64d6f8a. `engine_pinning_trade_passing_block` failed on 888ec17, where a seller still blocked by a passing endpoint inside the swap guard was reported with its own failing endpoint. From 64d6f8a the row names the passing endpoint that blocks it, as the user guide says. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
 | reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the batch dropped, the bar rests on recovery alone (21.3% by signoff on 0abb462), 1.3 points above it. |
