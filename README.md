@@ -55,7 +55,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
-| engine tests (60, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades with rows T2, T6, T9 and T10, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with rows S10 and S11 and run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, the CRPR bound and the early delay at the effective load, pinning rules) and the four setup-include tests that stop in the setup reader | 59 of 60 engine tests and all four setup tests pass; `engine_pinning_trade_passing_block` is a listed miss (known issue "trades, review rows T2, T6, T9 and T10") | 26f81fb, `make test` |
+| engine tests (60, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades with rows T2, T6, T9 and T10, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with rows S10 and S11 and run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, the CRPR bound and the early delay at the effective load, pinning rules) and the four setup-include tests that stop in the setup reader | all 60 engine tests and all four setup tests pass on f03d1b2, with planted faults F1 and F2 caught in the same run; on 26f81fb `engine_pinning_trade_passing_block` was the one miss (known issue "trades, review rows T2, T6, T9 and T10") | f03d1b2, `ctest -LE block`; 26f81fb, `make test` |
 | reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.09 uW by signoff's instance table (21.3%; 32.48 to 24.34 uW, 25.1%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,043.25 ps; half_SS -55.37 to -55.31 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), signoff's placement, routing and frozen checks pass. The structural batch (5 edits) was dropped, so the saving is recovery's alone (known issue "rerun noise"). On f510173 the same test kept a batch of 7 edits and saved 23.1% | 26f81fb, `make test`; the figures from the same code on 0abb462, the user guide's chapter "A first run"; `runs/vecunit_reduced/crpr_error.md` |
 | replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped, and again on e932275; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps); on e932275 the check test's list (20 edits to its route line, 1,139 swaps) replayed to the route gave the run's placed netlist, placement and 26 nets, and the routed replay of that list gave the run's block (166 s) | f6f8554, ef129ea and e932275, ctest `replay_reduced` and `precheck_reduced_replay`, and `bin/chinook replay` by hand |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
