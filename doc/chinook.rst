@@ -704,10 +704,10 @@ The largest optimistic error over setup and hold endpoints was 20.96 ps of setup
      - Measured (min)
    * - Input checks, one extraction, six sessions loaded and exported
      - 6
-     - 10.0 (318 s and 280 s, run 6)
+     - 2.1 (62 s and 61 s, run 7); 10.0 (318 s and 280 s, run 6)
    * - Joint plan in the engine
      - 3
-     - 0.7 (40 s, run 4)
+     - 0.2 (13 s, run 7); 0.7 (40 s, run 4)
    * - Edits, legalization, fill, supply connection, database written
      - 3
      - about 3 besides the 45-minute route (run 4)
@@ -716,10 +716,10 @@ The largest optimistic error over setup and hold endpoints was 20.96 ps of setup
      - in the row above (extraction 30 s, run 4)
    * - Check before the detailed route, three at most (reference and edited timing in the six sessions)
      - 5
-     - not measured at full size; reduced block 1.6 (two checks, 48.6 s and 33.8 s)
+     - 3.6 (216 s, two checks of 101 s and 79 s, run 7); reduced block 1.6 (two checks, 48.6 s and 33.8 s)
    * - Mend
      - 2
-     - 13.2 (793 s, run 4), of which the engine's 12 minutes take 28 s from 053a3b6
+     - 0.6 (33 s, run 7, one engine call and its export); 13.2 in run 4 (793 s), of which the engine's 12 minutes take 28 s from 053a3b6
    * - Flavor recovery, rounds in open sessions
      - 5
      - 25.0 (626, 470 and 404 s for three rounds, run 6)
@@ -733,7 +733,7 @@ The largest optimistic error over setup and hold endpoints was 20.96 ps of setup
      - 36 (47 with a second attempt)
      - 41.7 for run 6 (swaps only)
 
-A run whose mend sends step 3 round again exceeds the 40-minute aim by its budget, so the structural margins are set to make that rare. Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The runs named in the table are those of the run record "Vector unit: recovery at full size": run 6 (swaps only, 6c57736) for every step that it has, and run 4 (every edit, db74233) for the structural steps. The mend's engine was timed again on run 4's exports. Run 6 ran at a load average of 29 to 43 on 15 cores, beside three stock flows of the full block and the reduced block's tests. The same work in a session took it 2.0 to 2.5 times as long as in run 5 (swaps only, 65410ad, the commit before these changes), which ran an hour earlier at a load average of 16 to 31 and took 39.9 minutes with five rounds. On the reduced block, run back to back at one load, 65410ad took 532 s and 6c57736 took 303 s (1,016 and 590 s of processor time). No run has been made on an idle machine, so no total above shows whether the 40 minutes are met. Six sessions at about 3 GB each fit in 48 GB beside a route. The check's row gives the reduced block's run on 600bfaa (ctest ``e2e_reduced_run``), since run 4 had no check before the route. An estimate session took 19.3 s of its first check and 11.2 s of its second, and most of the rest was timing the two states in the six sessions, judging them in the run's own process and undoing the edits.
+A run whose mend sends step 3 round again exceeds the 40-minute aim by its budget, so the structural margins are set to make that rare. Each figure must be measured on the full vector unit in its first end-to-end run. A step that runs over is redesigned rather than its budget moved. The runs named in the table are those of the run record "Vector unit: recovery at full size": run 6 (swaps only, 6c57736) for every step that it has, run 4 (every edit, db74233) for the structural steps, and run 7 (every edit, 56f3159, on the candidate start of calibration run 6 at a load average of 17 to 24, stopped in its second attempt) where it reached a step. The mend's engine was timed again on run 4's exports. Run 6 ran at a load average of 29 to 43 on 15 cores, beside three stock flows of the full block and the reduced block's tests. The same work in a session took it 2.0 to 2.5 times as long as in run 5 (swaps only, 65410ad, the commit before these changes), which ran an hour earlier at a load average of 16 to 31 and took 39.9 minutes with five rounds. On the reduced block, run back to back at one load, 65410ad took 532 s and 6c57736 took 303 s (1,016 and 590 s of processor time). No run has been made on an idle machine, so no total above shows whether the 40 minutes are met. Six sessions at about 3 GB each fit in 48 GB beside a route. The check's row gives the reduced block's run on 600bfaa (ctest ``e2e_reduced_run``), since run 4 had no check before the route. An estimate session took 19.3 s of its first check and 11.2 s of its second, and most of the rest was timing the two states in the six sessions, judging them in the run's own process and undoing the edits.
 
 **Why mends must be few.** At TT an ASAP7 INVx1 leaks 49 pW in RVT, 486 pW in LVT and 5,064 pW in SLVT. A block of 48,000 cells with 3% in SLVT and 10% in LVT leaks about 11.7 uW, three fifths of it in the SLVT cells. The 20% bar is then 2.3 uW, which is about 500 swaps from SLVT to LVT. A mend from LVT to SLVT costs about 4.6 nW, so some 500 mends would cancel the whole bar. This is why step 4 mends only what breaks a bar and leaves reroute noise alone for setup.
 
