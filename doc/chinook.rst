@@ -346,7 +346,7 @@ The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduc
 
     include ../asap7.tcl
 
-    guard swap 8
+    guard swap 4
     guard reroute 10
     margin slew 2
     margin cap 2
@@ -405,8 +405,8 @@ The engine can also be run by hand on an export folder, which is how you inspect
      - ``--export DIR --round N --out CHANGES`` [``--start DIR``] [``--exclude FILE``] [``--trade-seconds S``]
      - One batch of flavor swaps on the current state, with the swap guard, as step ``roundN``, then the round's trades as step ``roundN.trade``, failing when they run past S seconds (default 600). With ``--start`` each scene's WNS and TNS are held to the lower of the start and the current state, as the review holds them, and without it to the current state. Instances listed in the exclude file (one a line) are not swapped in this round.
    * - ``review``
-     - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO``
-     - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
+     - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO`` [``--traded``]
+     - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. ``--traded`` holds failing endpoints by their scene's WNS and TNS only, as in every round after one that kept a traded swap (section "Trades"). Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
    * - ``mend``
      - ``--start DIR --after DIR --noise FILE --out CHANGES``
      - After the structural reroute, writes the flavor edits that mend only what breaks a bar.
