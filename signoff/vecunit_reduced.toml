@@ -1,8 +1,12 @@
 include = "signoff/vecunit_reduced.limits.toml"
 design = "designs/vecunit_reduced.json"
+# The stock start is judged as variant start, and a result of the tool as variant result (-D role=result),
+# so a pending row that holds only for the start can name it.
+name = "vecunit_reduced-$role"
 
 # The stock result by default; -D odb=... -D gds=... judges an edited block.
 [vars]
+role = "start"
 odb = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb"
 gds = "build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.gds"
 # The stock result is the frozen start of an edited block (-D start=... judges another start).

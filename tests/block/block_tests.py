@@ -625,7 +625,7 @@ def judge_decks(block, result_odb):
     """signoff's drc, lvs and equiv on a written block and a GDS streamed from it; the failed checks are returned."""
     config = signoff_config(block)
     gds = stream_gds(block, result_odb, os.path.join(block.work, "gds"))
-    _, report = signoff(block, config, os.path.join(block.work, "signoff_decks"), [f"odb={result_odb}", f"gds={gds}"],
+    _, report = signoff(block, config, os.path.join(block.work, "signoff_decks"), [f"odb={result_odb}", f"gds={gds}", "role=result"],
                         SIGNOFF_DECKS, SIGNOFF_JOBS)
     failures = []
     for group in SIGNOFF_DECKS:
@@ -702,7 +702,7 @@ def judge_result(block, setup, result_odb, decks=True, start=None):
         start_timed = None
 
     # frozen compares the result with the stock start, so only the result's run has it
-    _, result_report = signoff(block, config, result_out, [f"odb={result_odb}"],
+    _, result_report = signoff(block, config, result_out, [f"odb={result_odb}", "role=result"],
                                ("timing", "power") + SIGNOFF_RESULT_GROUPS, SIGNOFF_JOBS)
     failures = []
 
