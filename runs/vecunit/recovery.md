@@ -279,6 +279,48 @@ The mend left the slew violation, and its region held one edit, the downsize of 
 
 The second attempt then stopped in its check before the route, when the count of the batch's nets read a design session's reply as a malformed dict ("unmatched open brace in dict"). The same call on the start database outside the run returned a well-formed list for every instance of the batch, and the cause inside the run was not found. From 94a5ad3 the check counts the nets from the start export's pin table, which gives the same 270 nets for the 135 edits of the first attempt. No result of run 7 was judged.
 
+## Run 8: every edit on the same candidate, second attempt, batch dropped
+
+Run 8 repeated run 7 on the same candidate start with the code of e160955 (run 7's code with the CRPR bound, the early delay at the effective load, the fixed count of the batch's nets, and the CI and guide changes), at `nice 10` beside three stock flows at a load average of 15 to 25. Its own null ECO ripped up the 216 nets of the new plan (49 removals and 59 downsizes) and moved func_SS WNS by 1.02 ps and TNS by 100.3 ps, half_SS by 0.045 ps and 4.88 ps, and no endpoint by more than 3.13 ps.
+
+The check before the route again dropped the two downsizes behind `_079890_/A1` and its neighbors, and 106 edits were routed. Both attempts then failed on the same kind of items:
+
+    chinook: the state after structural attempt 1 fails 4 bars
+    chinook:   slew in func_TT: 1 violations added (first _091724_/A2)
+    chinook:   setup WNS in half_SS: -34.6074 ps against start -34.558 ps and noise 0.0449 ps
+    chinook:   setup TNS in half_SS: -1545.0419 ps against start -1539.9083 ps and noise 4.8827 ps
+    chinook: dropping 1 structural edits behind 7 items; step 3 runs again with 105 edits
+    chinook: the state after structural attempt 2 fails 3 bars
+    chinook:   slew in func_TT: 1 violations added (first _091724_/A2)
+    chinook:   setup TNS in half_SS: -1546.9886 ps against start -1539.9083 ps and noise 4.8827 ps
+    chinook:   slew in half_TT: 1 violations added (first _091724_/A2)
+    chinook: dropping the 105 structural edits; recovery starts from the start layout
+
+The second attempt is the first on either block, and it ran as specified: routed again from the start database with one edit fewer, checked and mended. The slew violation at `_091724_/A2` stayed after the downsize in its region was dropped, so it comes from the reroute and not from that edit, and the half_SS TNS loss at the io_clk ports, where the plan makes no edit, grew from 5.1 to 7.1 ps against a noise of 4.9 ps. Flavor recovery then ran three rounds on the start layout (6,303, 1,647 and 179 swaps, with 377 traded swaps among them and 2 undone) and stopped by the 2% rule. It moved 1,312 FAx1 and HAxp5 cells and 4 registers.
+
+| step | measured (s) |
+|---|---|
+| input checks, extraction, sessions loaded | 67 |
+| start recorded and exported | 71 |
+| joint plan | 13 |
+| check before the route, two checks | 202 |
+| edits, route, extraction, sessions reloaded and exported | 1,025 |
+| mend | 52 |
+| second attempt: check, route and mend | 86, 810 and 50 |
+| flavor recovery, three rounds | 198, 108 and 103 |
+| outputs and judgement | 27 and 66 |
+
+The steps add up to 2,878 s. The two detailed routes took 729 and 549 s by the router's log, so the tool's own time was about 27 minutes at that load, including the second attempt's check, edits, extraction and mend.
+
+| flavor | cells at the start | leakage at the start (uW) | cells in the result | leakage in the result (uW) |
+|---|---|---|---|---|
+| SLVT | 8,180 | 121.08 | 4,413 | 70.69 |
+| LVT | 3,827 | 6.22 | 3,254 | 5.07 |
+| RVT | 44,027 | 6.22 | 48,367 | 6.85 |
+| total | 56,034 | 133.52 | 56,034 | 82.61 |
+
+`scripts/recover_full.py` judged the result with signoff and OpenSTA. Standard-cell leakage at TT fell from 89.02 to 56.81 uW by signoff's instance table (36.2%), cell area stayed 6,187.59 um2, setup WNS improved in both SS scenes (func_SS -57.96 to -57.35 ps, half_SS -34.56 to -34.53 ps) and TNS too (func_SS -4,844.63 to -4,833.84 ps, half_SS -1,539.91 to -1,535.13 ps), no hold, slew or capacitance violation was added in any scene, and signoff's placement, routing, drc (377 s), lvs (86 s) and equiv (44 s) passed on the result. This is the first result of the tool with DRC, LVS and equivalence judged at full size. Its frozen check failed only on the pending row `vecunit:frozen:run`, which holds for the stock start judged against itself and has nothing under it on a result. From c25bed3 the configurations name the layout as variant `start` or `result`, and the row names the start alone.
+
 ## Not run or not checked
 
 - DRC, LVS, equivalence and gate simulation on a result of the tool. signoff judged timing, power, placement, routing and the frozen comparison only.
