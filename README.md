@@ -64,7 +64,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell for check and for run, SDC without a clock, SDC object removed, setup includes that repeat a file, set the root or carry a bad line), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | f6f8554, `make test` |
 | signoff's DRC, LVS and equivalence check on the reduced result (`e2e_reduced_decks`) | all pass; drc 440 s, lvs 56 s and equiv 36 s side by side, 457 s in all with four jobs; each was seen to fail once on a bad copy of a result (a cell of another function, a destroyed wire, a strip shorting a pin to VSS, a stub below M2's width), chinook tests, section "End to end" | c14c83c, `make decks-reduced` on stock run c1fa1a97 |
 | planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | f6f8554, `make test` |
-| full-size start | routed and extracted, setup miss at SS 119.8 ps (9.2% of 1300 ps), 146.0 uW at TT (91% in SLVT cells), 985 hold buffers, placement picture | stock run 490c10e8 from the frozen sources and settings of b07fe2c, `runs/vecunit/start.md` |
+| full-size start | routed and extracted, setup miss at SS 119.8 ps (9.2% of 1300 ps), 146.0 uW at TT (91% in SLVT cells), 985 hold buffers, placement picture | stock run 490c10e8 from the frozen sources and settings of b07fe2c, `runs/vecunit/first_start.md` |
 | vector unit clock calibration | core_clk 1300 ps and io_clk 410 ps give the routed start a 9.2% miss at SS | b07fe2c, calibration run 4, `runs/vecunit/calibration.md` |
 | reduced start | 5,978 cells, 2 SRAMs, setup miss at SS 56.4 ps (7.9% of 710 ps), 32.48 uW at TT by OpenSTA, the same on the flow with the supply connection | stock runs 09178b6a and c1fa1a97, `runs/vecunit_reduced/start.md` |
 | bench, coverage and mutants (12 runs: both modes, stalls, each reset alone, resets in traffic, drifting clocks, workload) | full block: 12 of 12 runs, 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught; reduced block: 12 of 12, 100%, 28 of 30 and 20 of 20 (the two survivors change no output of a one-lane block) | 68d8cb9, `signoff run signoff/NAME.toml --only design,bench,coverage,mutants` |
@@ -81,7 +81,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | corrected full-size start | Not frozen. The first start reads 58.0% utilization by signoff against the 65% the block is specified at, and its io_clk misses by 10.4% (`rsp_data[1]`, -42.5 ps of 410 ps). Calibration run 6 (2 um halos, CORE_UTILIZATION 62, core_clk 1330 ps, io_clk 435 ps, stock key 5b91b7e9, rebuilt from scratch with identical tree and global-route figures) is routed: 64.8% utilization by signoff, io_clk misses by 7.9% (-34.56 ps), and u_clkdiv_buf's supplies are connected, but core_clk misses by only 4.4% (-57.96 ps at func_SS), because setup came out 8 ps better after detailed routing than at global route. Run 7 shortens core_clk alone. Its candidates at 1300 and 1280 ps stopped on tool faults (DPL-0036 in detailed placement, and ODB-1200 in the global-route hold repair at -99.06 ps, 7.7%), and candidates at 1305, 1295 and 1285 ps were started (`runs/vecunit/calibration.md`, runs 6 and 7). The start record, the whole signoff run with `--record` and the null ECO on the frozen start are still to come. The tool was developed and every full-size figure above measured on the first start, built from the same RTL with the settings of b07fe2c. |
-| full-size run with every edit (run 4) | Run 4 (db74233) planned 132 removals and 223 downsizes, routed them in 48 minutes, and dropped the batch after the mend, because the structural state added 14 slew violations at SS and made half_SS WNS 1.04 ps worse (rerun noise 0.15 ps). The engine's slew model then underestimated slews of merged and resized nets by up to 22% of the 320 ps limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, and on run 4's batch its largest optimistic errors are 20.96 ps of setup and 17.2% of the slew limit, which set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Run 7 (56f3159, on the run 6 candidate start, which is not the frozen one) took 135 edits (60 removals and 77 downsizes planned, two dropped by the check before the route) through one route and a mend in 22 minutes of tool time besides the 13-minute null ECO. The mended state added one slew violation at func_TT, behind one downsize, and broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise, at the io_clk ports where the plan makes no edit, so the null ECO understated the rerun noise there (known issue "rerun noise"). The second attempt then stopped in its check on a malformed session reply, fixed in 94a5ad3 (`runs/vecunit/recovery.md`, run 7). So no full-size result with removals and downsizes is judged yet. |
+| full-size run with every edit | No full-size result with removals and downsizes kept. Run 4 (db74233) dropped its batch for 14 slew violations at SS, which came from a slew model of merged and resized nets that underestimated by up to 22% of the limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, whose errors on run 4's batch (20.96 ps of setup, 17.2% of the slew limit) set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Runs 7 and 8 ran every edit on the candidate start of calibration run 6, which is not the frozen start. Run 8 (e160955, 106 edits after the check before the route) made the first second attempt on either block: both attempts added one slew violation at func_TT (`_091724_/A2`, which stayed after the downsize in its region was dropped, so the reroute made it) and lost half_SS TNS beyond the null ECO's noise at the io_clk ports, where the plan makes no edit (5.1 and 7.1 ps against 4.9 ps), so the whole batch was dropped (known issue "rerun noise"). Its swaps-only result cut standard-cell leakage by 36.2% by signoff with every timing, area, placement, routing, drc, lvs and equiv bar met; its frozen check failed only on a pending row meant for the start, fixed in c25bed3 and not judged again at full size (`runs/vecunit/recovery.md`, runs 7 and 8). No run has measured the structural engine error at full size since run 4. |
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
