@@ -91,3 +91,11 @@ Neither candidate finished. The 1300 ps candidate (stock key c9443ce5) stopped i
 
     1280 candidate, 5_1_grt:  final | 19 | 1620 | 186 | 12 | 617 | +0.2% | -99.058 | -11158.9 | -20739.7 | 665 | g_lane\[6\].u_lane.alu_out\[10\]$_SDFFCE_PN0P_/D
     [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin '_106139_/SN' is not connected to net '_055470_'.
+
+| candidate | stock key | after global-route repair (WNS at SS) | outcome |
+|---|---|---|---|
+| 1305 ps | 96194104 | -97.66 ps (7.5%), g_lane[2].u_lane.product_low[30] | detailed route killed by the kernel for lack of memory (15.2 GB), with two other detailed routes and a full-size run of the tool on the machine |
+| 1295 ps | 9ab863f3 | -126.36 ps (9.8%) | routed on |
+| 1285 ps | 1bff26ac | -115.00 ps (8.9%), g_lane[2].u_lane.product_low[30] | routed on |
+
+A detailed route of the full block takes about 15 GB, so no more than two can share the machine's 48 GB with a run of the tool.
