@@ -52,6 +52,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | what | figure | commit and run |
 |---|---|---|
 | full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; the same swaps and figures from run 4 (db74233, every edit, structural batch dropped), judged there with the area bar too; `runs/vecunit/recovery.md`, runs 2 and 4 |
+| full-size result judged with every bar and signoff's drc, lvs and equiv (run 8, on the candidate start of calibration run 6, structural batch dropped) | standard-cell leakage at TT 89.02 to 56.81 uW by signoff's instance table (36.2%; 133.52 to 82.61 uW, 38.1%, by the tool's figure), setup WNS and TNS better in both SS scenes by signoff and OpenSTA (func_SS WNS -57.96 to -57.35 ps, half_SS -34.56 to -34.53 ps) and unchanged elsewhere, no hold, slew or capacitance violation added in any scene, cell area unchanged at 6,187.59 um2, signoff placement, routing, drc, lvs and equiv pass; frozen failed only on a pending row meant for the start (fixed in c25bed3, not judged again) | e160955, `make recover-full-all` on stock run 5b91b7e9, `runs/vecunit/recovery.md`, run 8 |
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
@@ -63,7 +64,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | engine test of a swapped FAx1 whose SN arrival comes through CON | setup slacks within 0.01 ps of the retimed circuit at every corner, and `recover` moves the FAx1 out of SLVT; the engine of d5f64a5 fails it | 045c69e and 55516d1, ctest `engine_output_arc_swap` |
 | bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell for check and for run, SDC without a clock, SDC object removed, setup includes that repeat a file, set the root or carry a bad line), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | f6f8554, `make test` |
 | signoff's DRC, LVS and equivalence check on the reduced result (`e2e_reduced_decks`) | all pass; drc 440 s, lvs 56 s and equiv 36 s side by side, 457 s in all with four jobs; each was seen to fail once on a bad copy of a result (a cell of another function, a destroyed wire, a strip shorting a pin to VSS, a stub below M2's width), chinook tests, section "End to end" | c14c83c, `make decks-reduced` on stock run c1fa1a97 |
-| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | f6f8554, `make test` |
+| planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | 3102a39, `make faults` |
 | full-size start | routed and extracted, setup miss at SS 119.8 ps (9.2% of 1300 ps), 146.0 uW at TT (91% in SLVT cells), 985 hold buffers, placement picture | stock run 490c10e8 from the frozen sources and settings of b07fe2c, `runs/vecunit/first_start.md` |
 | vector unit clock calibration | core_clk 1300 ps and io_clk 410 ps give the routed start a 9.2% miss at SS | b07fe2c, calibration run 4, `runs/vecunit/calibration.md` |
 | reduced start | 5,978 cells, 2 SRAMs, setup miss at SS 56.4 ps (7.9% of 710 ps), 32.48 uW at TT by OpenSTA, the same on the flow with the supply connection | stock runs 09178b6a and c1fa1a97, `runs/vecunit_reduced/start.md` |
@@ -72,7 +73,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | signoff's crossings check on both starts (Gray pointers, the core reset's crossing into the interface domain, FIFO words) | 8 of 8 items on each | 83f94ea, `signoff run signoff/NAME.toml --only crossings` |
 | signoff's sdc, constrained, exceptions, corners, parasitics and placement checks on the full start | pass | stock run 490c10e8, `scripts/start_record.sh vecunit` |
 
-Every full-size figure above comes from the first start (stock run 490c10e8), built from the block's sources and settings as frozen at b07fe2c. From 58c763a the flow connects the divided-clock buffer's supplies, and the full block's core, halos and clocks follow the calibration of a corrected start (known issue "corrected full-size start"), so `make stock-full` on this commit builds that candidate and no longer the first start. The reduced block's flow changed only by the supply connection, and its stock run c1fa1a97 gives the figures of 09178b6a. The signoff configurations gained their `[frozen]` start and `[[crossing]]` entries after b07fe2c (b619161, 83f94ea), and the bench (`tb/`) was made stricter as well (68d8cb9, b3f3c01).
+Every full-size figure above but run 8's comes from the first start (stock run 490c10e8), built from the block's sources and settings as frozen at b07fe2c. From 58c763a the flow connects the divided-clock buffer's supplies, and the full block's core, halos and clocks follow the calibration of a corrected start (known issue "corrected full-size start"), so `make stock-full` on this commit builds that candidate and no longer the first start. The reduced block's flow changed only by the supply connection, and its stock run c1fa1a97 gives the figures of 09178b6a. The signoff configurations gained their `[frozen]` start and `[[crossing]]` entries after b07fe2c (b619161, 83f94ea), and the bench (`tb/`) was made stricter as well (68d8cb9, b3f3c01).
 
 ### Known issues
 
