@@ -92,10 +92,12 @@ Neither candidate finished. The 1300 ps candidate (stock key c9443ce5) stopped i
     1280 candidate, 5_1_grt:  final | 19 | 1620 | 186 | 12 | 617 | +0.2% | -99.058 | -11158.9 | -20739.7 | 665 | g_lane\[6\].u_lane.alu_out\[10\]$_SDFFCE_PN0P_/D
     [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin '_106139_/SN' is not connected to net '_055470_'.
 
-| candidate | stock key | after global-route repair (WNS at SS) | outcome |
-|---|---|---|---|
-| 1305 ps | 96194104 | -97.66 ps (7.5%), g_lane[2].u_lane.product_low[30] | detailed route killed by the kernel for lack of memory (15.2 GB), with two other detailed routes and a full-size run of the tool on the machine |
-| 1295 ps | 9ab863f3 | -126.36 ps (9.8%) | routed on |
-| 1285 ps | 1bff26ac | -115.00 ps (8.9%), g_lane[2].u_lane.product_low[30] | routed on |
+| candidate | stock key | after global-route repair (WNS at SS) | routed and extracted: core_clk, io_clk (start record) | outcome |
+|---|---|---|---|---|
+| 1305 ps | 96194104 | -97.66 ps (7.5%), g_lane[2].u_lane.product_low[30] | none | detailed route killed by the kernel for lack of memory (15.2 GB), with two other detailed routes and a full-size run of the tool on the machine |
+| 1295 ps | 9ab863f3 | -126.36 ps (9.8%) | -137.55 ps (10.6%), -22.66 ps (5.2%) | core_clk above the range; 65.3% utilization by signoff |
+| 1285 ps | 1bff26ac | -115.00 ps (8.9%), g_lane[2].u_lane.product_low[30] | -59.51 ps (4.6%), -31.36 ps (7.2%) | core_clk below the range |
+
+The routed core_clk miss does not follow the period. At 1330 and 1285 ps it is 58 and 60 ps, 8 and 55 ps better than after the global-route repair, while at 1295 ps it is 138 ps, 11 ps worse. The detailed route, not the period, decides the last 50 ps here, so the periods of the range cannot be found by interpolation from global-route figures. The 1285 ps candidate has 65.1% utilization by signoff (6,255.5 um2 of cells, 56,725 placed cells), 831 hold buffers and 157.30 uW at TT, 91% of it in 9,564 SLVT cells, and io_clk sits inside the range in all three routed runs (7.9%, 5.2% and 7.2%). No candidate is frozen. The next candidates should be routed two at a time, so that each keeps its 15 GB, and their routed figures read before more are started.
 
 A detailed route of the full block takes about 15 GB, so no more than two can share the machine's 48 GB with a run of the tool.

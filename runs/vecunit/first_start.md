@@ -1,6 +1,6 @@
 # Vector unit: start record of the first start
 
-This is the record of the first start (stock run 490c10e8), on which the tool was developed and every full-size figure of runs 1 to 6 of the recovery record was measured. It was replaced by the corrected start of the same RTL (start record), whose utilization and clocks follow the calibration record's runs 6 and 7.
+This is the record of the first start (stock run 490c10e8), on which the tool was developed and every full-size figure of runs 1 to 6 of the recovery record was measured. A corrected start of the same RTL, with the utilization and clocks of the block's specification, is being calibrated (clock calibration record, runs 6 and 7) and is not frozen yet.
 
 The vector unit at core_clk 1300 ps and io_clk 410 ps, routed by the stock flow from the block's frozen sources and settings (commit b07fe2c, stock run key 490c10e8f5489ccc, calibration run 4 in the clock calibration record), and recorded by `scripts/start_record.sh vecunit`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The setup miss at SS is 119.8 ps, 9.2% of the core period.
 
