@@ -24,6 +24,7 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | 5e1d1d7 | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured | 7 to 29 | 1,658 s |
 | 5e1d1d7 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | hit | 4 to 10 | 1,073 s |
 | 26f81fb | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured (the engine and the Tcl layer changed), beside three full-size stock flows and a full-size run | 17 to 26 | 1,887 s |
+| 1dc8819 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | stock hit, both null ECOs measured (the engine changed) | 8 to 20, beside two full-size stock flows | 1,628 s |
 
 CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
 
@@ -81,7 +82,7 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| corrected full-size start | Not frozen. The first start reads 58.0% utilization by signoff against the 65% the block is specified at, and its io_clk misses by 10.4% (`rsp_data[1]`, -42.5 ps of 410 ps). Calibration run 6 (2 um halos, CORE_UTILIZATION 62, core_clk 1330 ps, io_clk 435 ps, stock key 5b91b7e9, rebuilt from scratch with identical tree and global-route figures) is routed: 64.8% utilization by signoff, io_clk misses by 7.9% (-34.56 ps), and u_clkdiv_buf's supplies are connected, but core_clk misses by only 4.4% (-57.96 ps at func_SS), because setup came out 8 ps better after detailed routing than at global route. Run 7 shortens core_clk alone. Its candidates at 1300 and 1280 ps stopped on tool faults (DPL-0036 in detailed placement, and ODB-1200 in the global-route hold repair at -99.06 ps, 7.7%), and candidates at 1305, 1295 and 1285 ps were started (`runs/vecunit/calibration.md`, runs 6 and 7). The start record, the whole signoff run with `--record` and the null ECO on the frozen start are still to come. The tool was developed and every full-size figure above measured on the first start, built from the same RTL with the settings of b07fe2c. |
+| corrected full-size start | Not frozen. The first start reads 58.0% utilization by signoff against the 65% the block is specified at, and its io_clk misses by 10.4% (`rsp_data[1]`, -42.5 ps of 410 ps). From calibration run 6 (2 um SRAM halos, CORE_UTILIZATION 62, settings of c0b114b) the flow gives 64.8 to 65.3% by signoff, io_clk at 435 ps misses by 5.2 to 7.9%, and u_clkdiv_buf's supplies are connected. core_clk is not yet inside its range: routed and extracted it misses by 4.4% at 1330 ps (stock key 5b91b7e9), 4.6% at 1285 ps (1bff26ac) and 10.6% at 1295 ps (9ab863f3), because the detailed route moves the worst path by up to 55 ps against the global-route figure in either direction. Three more candidates stopped on tool faults or the memory limit (DPL-0036 at 1300 ps, ODB-1200 at 1280 ps, the 1305 ps route killed for lack of memory with two others beside it). `make stock-full` on this commit builds the 1330 ps candidate (`runs/vecunit/calibration.md`, runs 6 and 7). The start record, the whole signoff run with `--record` and the null ECO on a frozen start are still to come. The tool was developed and every full-size figure but runs 7 and 8 measured on the first start, built from the same RTL with the settings of b07fe2c. |
 | full-size run with every edit | No full-size result with removals and downsizes kept. Run 4 (db74233) dropped its batch for 14 slew violations at SS, which came from a slew model of merged and resized nets that underestimated by up to 22% of the limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, whose errors on run 4's batch (20.96 ps of setup, 17.2% of the slew limit) set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Runs 7 and 8 ran every edit on the candidate start of calibration run 6, which is not the frozen start. Run 8 (e160955, 106 edits after the check before the route) made the first second attempt on either block: both attempts added one slew violation at func_TT (`_091724_/A2`, which stayed after the downsize in its region was dropped, so the reroute made it) and lost half_SS TNS beyond the null ECO's noise at the io_clk ports, where the plan makes no edit (5.1 and 7.1 ps against 4.9 ps), so the whole batch was dropped (known issue "rerun noise"). Its swaps-only result cut standard-cell leakage by 36.2% by signoff with every timing, area, placement, routing, drc, lvs and equiv bar met; its frozen check failed only on a pending row meant for the start, fixed in c25bed3 and not judged again at full size (`runs/vecunit/recovery.md`, runs 7 and 8). No run has measured the structural engine error at full size since run 4. |
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
