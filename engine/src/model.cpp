@@ -379,7 +379,7 @@ SceneReference referenceOf(const Design& design, const std::string& scene) {
   return reference;
 }
 
-SceneFigures setupFiguresOf(const SceneTiming& timing) {
+std::unordered_map<int, double> lateSlackByPin(const SceneTiming& timing) {
   const SceneData& data = timing.data;
   std::unordered_map<int, double> late;
   for (size_t index = 0; index < data.endpoints.size(); ++index) {
@@ -391,8 +391,12 @@ SceneFigures setupFiguresOf(const SceneTiming& timing) {
     if (!inserted)
       entry->second = std::min(entry->second, slack);
   }
+  return late;
+}
+
+SceneFigures setupFiguresOf(const SceneTiming& timing) {
   SceneFigures figures;
-  for (const auto& [pin, slack] : late) {
+  for (const auto& [pin, slack] : lateSlackByPin(timing)) {
     figures.wns = std::min(figures.wns, slack);
     figures.tns += std::min(0.0, slack);
   }

@@ -206,9 +206,6 @@ struct SellerLimits {
   std::vector<double> tns, tnsLimit, wnsLimit;
 };
 
-constexpr double tradeSafety = 1.25;
-constexpr double sceneTolerance = 1e-3;
-
 // A cell whose swap up is blocked only by failing endpoints, tried as a seller alone: a row of kind
 // trade_wns or trade_tns, the block under the trade rules, or a row of kind rule where it would fit
 Row sellerOf(Model& model, int instance, int master, const Guard& guard, const SellerLimits& limits, int worker) {
@@ -250,19 +247,21 @@ Row sellerOf(Model& model, int instance, int master, const Guard& guard, const S
   // then the scene whose TNS falls furthest below its limit
   worstScene = results.size();
   double worstShortfall = sceneTolerance;
+  double worstAfter = 0.0;
   for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
     double after = limits.tns[sceneIndex] + tradeSafety * std::min(0.0, results[sceneIndex].tnsChange);
     double shortfall = limits.tnsLimit[sceneIndex] - after;
     if (shortfall > worstShortfall) {
       worstShortfall = shortfall;
       worstScene = sceneIndex;
+      worstAfter = after;
     }
   }
   Row row;
   if (worstScene < results.size()) {
     row.kind = "trade_tns";
     row.scene = design.scenes[worstScene].name;
-    row.slack = formatNumber(limits.tns[worstScene] + tradeSafety * std::min(0.0, results[worstScene].tnsChange));
+    row.slack = formatNumber(worstAfter);
     row.target = formatNumber(limits.tnsLimit[worstScene]);
   }
   return row;

@@ -11,9 +11,6 @@ namespace chinook {
 
 namespace {
 
-// Scene totals add many small changes
-constexpr double sceneTolerance = 1e-3;
-
 struct Candidate {
   int instance = -1;
   int master = -1;
@@ -24,8 +21,6 @@ struct Candidate {
   std::vector<double> gains; // setup TNS gained in each scene, for buyers
 };
 
-// A traded swap pays this much more setup TNS than predicted, to cover the engine's error
-constexpr double tradeSafety = 1.25;
 // faster cells bought for one pinned cell at most
 constexpr int tradePurchases = 4;
 

@@ -167,23 +167,10 @@ int runReview(const Options& options) {
     Guard none;
     none.enabled = false;
     none.stopAtFailure = false;
-    auto slackByPin = [&]() {
-      std::unordered_map<int, double> late;
-      for (size_t index = 0; index < timing.data.endpoints.size(); ++index) {
-        const auto& endpoint = timing.data.endpoints[index];
-        if (!isLateCheck(endpoint.check))
-          continue;
-        double slack = timing.endpointSlack(static_cast<int>(index));
-        auto [entry, inserted] = late.emplace(endpoint.pin, slack);
-        if (!inserted)
-          entry->second = std::min(entry->second, slack);
-      }
-      return late;
-    };
     auto undoOrder = [&](double below) {
       std::vector<int> failing;
       std::unordered_map<int, double> loss;
-      for (const auto& [pin, slack] : slackByPin()) {
+      for (const auto& [pin, slack] : lateSlackByPin(timing)) {
         if (slack >= below)
           continue;
         failing.push_back(pin);

@@ -118,6 +118,8 @@ struct SceneFigures {
 };
 // Predicted figures of a scene in the model's state, against the start
 SceneFigures figuresOf(const SceneTiming& timing, const SceneReference& start);
+// Worst late slack of every setup or recovery endpoint pin in the model's state
+std::unordered_map<int, double> lateSlackByPin(const SceneTiming& timing);
 // Setup WNS and TNS alone, which is much cheaper on a large block
 SceneFigures setupFiguresOf(const SceneTiming& timing);
 
@@ -128,6 +130,11 @@ struct Noise {
   double endpoint = -1.0; // largest endpoint change, -1 when the record has none
 };
 std::unordered_map<std::string, Noise> readNoise(const std::string& path);
+
+// A traded swap pays this much more setup TNS than predicted, to cover the engine's error
+constexpr double tradeSafety = 1.25;
+// Scene totals add many small changes
+constexpr double sceneTolerance = 1e-3;
 
 // Trades behind the reported state: the step of each buyer's traded swap by instance (empty where
 // the cell is no buyer), and the start's figures that the sellers' limits also take
