@@ -348,7 +348,6 @@ proc chinook::structural::drivers {pins} {
     return $result
 }
 
-
 # Signal nets on the pins of the given instances, from the start export. A design session's
 # reply was found malformed on the full block's second attempt, so the count no longer rests on it.
 proc chinook::structural::export_instance_nets {start_export instances} {
