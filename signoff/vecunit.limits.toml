@@ -9,7 +9,7 @@ max_delay_ns = 0.435
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 1.33
+period_ns = 1.305
 
 [[timing.clock]]
 name = "io_clk"
@@ -20,7 +20,7 @@ period_ns = 0.435
 name = "core_div2"
 modes = ["half"]
 uncertainty_ns = [0.005, 0.020]
-period_ns = 2.66
+period_ns = 2.61
 
 [[timing.port]]
 name = "*"
