@@ -101,3 +101,14 @@ Neither candidate finished. The 1300 ps candidate (stock key c9443ce5) stopped i
 The routed core_clk miss does not follow the period. At 1330 and 1285 ps it is 58 and 60 ps, 8 and 55 ps better than after the global-route repair, while at 1295 ps it is 138 ps, 11 ps worse. The detailed route, not the period, decides the last 50 ps here, so the periods of the range cannot be found by interpolation from global-route figures. The 1285 ps candidate has 65.1% utilization by signoff (6,255.5 um2 of cells, 56,725 placed cells), 831 hold buffers and 157.30 uW at TT, 91% of it in 9,564 SLVT cells, and io_clk sits inside the range in all three routed runs (7.9%, 5.2% and 7.2%). No candidate is frozen. The next candidates should be routed two at a time, so that each keeps its 15 GB, and their routed figures read before more are started.
 
 A detailed route of the full block takes about 15 GB, so no more than two can share the machine's 48 GB with a run of the tool.
+
+## Run 8: the 1305 ps candidate routed again (the start)
+
+The 1305 ps candidate of run 7 had finished its global route before the kernel stopped its detailed route, and its stock run keeps every stage's database. Its detailed route was run again from the kept `5_1_grt.odb` with nine threads, followed by the flow's finish and GDS stages, with one other stock flow (a 1310 ps candidate, stopped once this one was read) on the machine. The detailed route took 1,481 s and 19.0 GB at its peak.
+
+| candidate | stock key | after global-route repair (WNS at SS) | routed and extracted: core_clk, io_clk (start record) | utilization by signoff | outcome |
+|---|---|---|---|---|---|
+| 1305 ps | 96194104 | -97.66 ps (7.5%) | -99.65 ps (7.6%), -32.12 ps (7.4%) | 64.9% | both clocks in the range: frozen as the start |
+| 1310 ps | ed19f7b7 | not reached | none | none | stopped in its route stage once the 1305 ps candidate was read |
+
+The detailed route moved the worst core_clk path by only 2 ps here. The start is frozen at core_clk 1305 ps and io_clk 435 ps in 7b06447, and its record is the start record of the vector unit.
