@@ -321,7 +321,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``guard``
      - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. ``run`` takes the reroute guard from the noise file when you give none, as its largest endpoint change rounded up to a whole ps, and a reroute guard that you give must not be below that change. "Guards, margins and budgets" derives each from measured errors.
    * - ``margin``
-     - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins.
+     - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins. ``leakage`` and a number of percentage points of the start's leakage sets the leakage margin (4 by default).
    * - ``noise``
      - The null ECO's ``noise.tsv``. ``run`` requires it when the edits include ``resize`` or ``remove``. Its changes of WNS and TNS are the setup bar's allowance, and ``check`` judges it where the setup names it.
    * - ``edits``
@@ -414,8 +414,8 @@ The engine can also be run by hand on an export folder, which is how you inspect
      - ``--export DIR --changes CHANGES --out PREDICTED``
      - Writes the predicted slack (columns ``scene``, ``pin``, ``check``, ``slack``) of every endpoint and limit pin in every scene after the changes.
    * - ``pinning``
-     - ``--export DIR`` [``--changes CHANGES``] [``--start DIR``] [``--dropped DROPPED``] ``--out PINNING``
-     - Writes the pinning report for the state. The rules that kept buffers from removal are taken from the start export where ``--start`` is given, with the removals of the change list, and from the export itself otherwise. A removal that names a buffer missing from that export is an input error. Each buffer whose removal is listed in the dropped-edits file gets the rule, scene and item of that row.
+     - ``--export DIR`` [``--changes CHANGES``] [``--start DIR``] [``--mended DIR``] [``--stopped RULE``] [``--dropped DROPPED``] ``--out PINNING``
+     - Writes the pinning report for the state. The rules that kept buffers from removal are taken from the start export where ``--start`` is given, with the removals of the change list, and from the export itself otherwise. A removal that names a buffer missing from that export is an input error. Each buffer whose removal is listed in the dropped-edits file gets the rule, scene and item of that row. ``--mended`` and ``--stopped`` set the limits and the rule of the trade kinds ("Trades").
    * - ``region``
      - ``--export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED``
      - Takes the region of each item on the export's netlist (its fanin cone, every load of every net in that cone and the capturing register), and writes each edit of the change list that lies in a region as a dropped edit with the rule given and the first item whose region holds it.
@@ -464,11 +464,28 @@ The detailed route of step 3 covers the whole block, however small the batch. Th
 
 Where an item is left that the mend cannot clear, the structural edits in its region (as in the check before the route) are dropped, and step 3 runs again from the start database with the rest of the batch and without the first mend's swaps. The block is thus routed once from the start, so the null ECO's figures still hold for it. The items are taken from the mended state as the sessions time it. A hold, slew or capacitance bar gives every pin that it adds. A setup WNS bar gives every endpoint below the scene's WNS limit, and a setup TNS bar gives the endpoints with the largest losses against their targets, as many as account for the scene's TNS beyond its limit. Where no structural edit lies in the regions of the items, a second attempt would route the same batch again, so the whole batch is dropped at once. The run record counts the attempts, and ``work/reverted.tsv`` lists each dropped edit with the item behind it. Step 3 runs twice at most. Where the state after the second attempt still breaks a bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. Every dropped edit, whichever rule dropped it, is also written to ``work/dropped.tsv``, from which the pinning report names the rule behind each buffer kept. The reroute moves nets that no edit touched, so a bar it breaks cannot always be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps.
 
-**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block"). A round is then reviewed against the state just before it. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. Each scene's WNS and TNS are also held to the start, both when swaps are chosen and after each round. A scene that is worse after a round has the round's swaps undone, those that took the most slack from its losing endpoints first, until both figures hold (the scene-level undo below). Where the reroute already left a scene worse than the start within the rerun noise, recovery may not make it any worse than it was after the mend. From the first round that keeps a traded swap, a setup endpoint that failed at the start is held by its scene's WNS and TNS only, in that round and in every later one, whether the later round trades or not (see "Trades"). Swaps undone in one round are excluded from the next. Recovery stops after five rounds, after a round that keeps no swap or breaks a bar, or after a round whose kept swaps saved less than 2% of the leakage that all rounds so far have saved (that round included). The saving of a round is the leakage of its swapped cells at the typical corner before the round less their leakage after the undo, as OpenSTA gives it. The block then returns to the last state that passed in all six scenes.
+**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
 
-The 2% rule is there because a round after the first small one saves little more and takes as long as any other round. On the full vector unit (run record "Vector unit: recovery at full size", runs 5 and 6) round 3 saved 1.2% of what rounds 1 to 3 saved, and rounds 4 and 5 then took 9 minutes to save 0.12 uW of the 42.4 uW. The rule compares leakage only and never the time a round took, so a run stops after the same round however loaded the machine is.
+Each scene has a setup WNS limit and a TNS limit that stay fixed for the whole of recovery. Each is the lower of the scene's figure at the start and its figure in the state after the mend, as the sessions time them. The mended state passed the setup bar, so these limits are never below it, and in a run of swaps alone they are the start's own figures. A swap is chosen, a trade fits and the scene-level undo stops only where the predicted WNS and TNS are at or above these limits, with no tolerance. Rounds never take their limits from the state before the round, because that would let each round sink a little further.
 
-The scene-level undo runs after the undos around broken items, on the state that they leave. It takes only the round's swaps in the region of the scene's failing setup endpoints, and never a buyer (a swap of the round to a more leaky flavor). A losing endpoint is a setup endpoint of the scene whose predicted slack is below 0 and more than 0.0001 ps below its slack before the round, and its loss is the difference. For each swap, the engine predicts the state with that swap alone undone and sums, over the losing endpoints, the slack that the undo gives back to each, counting only a gain and at most that endpoint's loss. This sum in ps is the swap's ranking figure, the slack it took from the endpoints that lost it. Swaps are undone in order of figure, largest first, and swaps whose figures differ by no more than 0.0001 ps go by leakage saved, smallest first. Swaps whose figure is at most 0.0001 ps come after them, in order of leakage saved per ps of TNS won back, smallest first. Before each undo the swap is predicted again in the state at that point, and it is skipped where it wins no TNS back or would take a setup endpoint more than 0.01 ps below the scene's WNS limit (the lower of its WNS at the start and before the round). The undo stops as soon as neither the scene's WNS nor its TNS lies more than 0.01 ps below its limit. Where the WNS still misses after every swap has been tried, the same is done again with the region and the losing endpoints taken below the WNS limit instead of below 0. A register swap's figure includes the clock-side charge that its undo gives back, since that is part of the slack the undo returns.
+A round is then reviewed against the state just before it. An endpoint's target is 0 where it passes at the start and its start slack where it fails. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. A setup endpoint is held by its scene's WNS and TNS only, and never undoes anything by itself, in two cases:
+
+* it is already below its target in the state before the round, whatever left it there (the reroute, the mend or an earlier round)
+* it failed at the start, and the round trades or comes after a round that kept a traded swap (see "Trades")
+
+A scene whose predicted WNS or TNS lies below its limit after the undos around broken items has more swaps undone by the scene-level undo below. The state after the review's undos is then exported and timed in the sessions. Where some scene's timed WNS or TNS still lies below its limit, the scene-level undo runs once more on that timed state, and the result is exported and timed again. A round whose timed state then has a scene below a limit, or fails a hold, slew or capacitance bar, breaks a bar. Swaps undone in one round are excluded from the next.
+
+Recovery stops after five rounds, after a round that keeps no swap or breaks a bar, or after a small round. A round is small where its kept swaps saved less than 2% of the leakage that all rounds so far have saved (that round included). The saving of a round is the leakage of its swapped cells at the typical corner before the round less their leakage after the undo, as OpenSTA gives it. The 2% rule applies only where the state after the round already has at least the leakage bar plus the leakage margin ("Guards, margins and budgets") of saving, as the sessions measure it at the typical corner against the start. Below that a small round does not stop recovery, and the log says so (``round N saved less than 2% ..., but the saving of P% is below the bar and margin, so recovery goes on``). The block then returns to the last state that passed, which is the last state at or above every scene's limits with no added hold, slew or capacitance violation.
+
+The 2% rule is there because a round after the first small one usually saves little more and takes as long as any other round. On the full vector unit (run record "Vector unit: recovery at full size", runs 5 and 6) round 3 saved 1.2% of what rounds 1 to 3 saved, and rounds 4 and 5 then took 9 minutes to save 0.12 uW of the 42.4 uW. The rule compares leakage only and never the time a round took, so a run stops after the same round however loaded the machine is. It is held back while the bar is not safely met, because the leakage is a bar and the time only an aim. In run 2 on the full vector unit (ecdbf74) round 3 saved 1.27% of the 40.96 uW of rounds 1 to 3, and round 4 still saved 0.38 uW, 73% as much. A run that goes on for this reason can pass the 40-minute aim, and the record's step times show by how much.
+
+The scene-level undo runs after the undos around broken items, on the state that they leave, and serves every short scene at once. A scene is short where its predicted WNS or TNS lies below its limit. Its WNS shortfall and TNS shortfall are each limit less the figure, or 0 where the figure is at or above the limit. The candidates are the round's swaps still in place that moved a cell to a less leaky flavor and lie in the region of a short scene's failing setup endpoints, taken below 0 in a scene short by TNS and below the WNS limit in a scene short by WNS. A buyer (a swap of the round to a more leaky flavor) is never a candidate, because undoing a faster flavor gives back no slack. For each candidate the engine predicts the state with that swap undone. Its useful give-back is the sum, over the short scenes, of the TNS that the undo wins back up to the scene's TNS shortfall and the WNS that it wins back up to the scene's WNS shortfall. A register swap's give-back includes the clock-side charge that its undo returns.
+
+The next undo is the candidate with the least leakage saved per ps of useful give-back. Equal ratios go by the larger useful give-back, and then by the order of the cells in the export. A candidate is skipped where its useful give-back is at most 0.0001 ps, or where its undo would lower some scene's predicted WNS or TNS by more than 0.0001 ps, because a faster cell loads its driver more and can slow a side path. After each undo every candidate is predicted again in the new state and ranked again, and the undo stops as soon as no scene is short.
+
+Where a scene is still short and every candidate is skipped, the undo tries candidates in groups. A losing endpoint is a failing setup endpoint of a short scene (below 0, or below the WNS limit in a scene short by WNS) whose predicted slack lies more than 0.0001 ps below its slack before the round, and its loss is the difference. The losing endpoints are taken in order of loss, largest first, then by the lower slack, then by the order of the pins in the export. For the first of them with candidates in its fanin cone, those candidates are predicted undone together. The group is undone as one undo where it passes the skip rules above, and the single ranking then resumes. Otherwise the next losing endpoint is tried, and where none gives a group that passes, the undo stops with the scene still short. Two sellers on reconvergent branches that tie at one endpoint each give nothing back alone, and they are undone together in this way.
+
+When the undo has stopped, the buyers of every seller that it took are moved back where they can be. A trade is the run of consecutive ``roundN.trade`` lines in the round's batch that ends with its seller, and its other lines are its buyers. The buyers are tried latest trade first and, within a trade, latest buyer first. Each moves back to its old master where the predicted state leaves no scene short and keeps the swap guard and margins for hold, slew, capacitance and passing setup endpoints, as in the move back of unspent buyers in the trade step. A buyer moved back is written to the undo list like any other undo.
 
 Each round ends with trades, described under "Trades" below. A trade moves up a cell that a failing endpoint pins and pays the setup TNS it costs with a faster flavor elsewhere on failing paths.
 
@@ -522,6 +539,8 @@ The pinning report explains what the run left. Every record names an instance wi
      - As for setup, for a hold or removal check. For a buffer the figures are those of the endpoint that its removal would break, and its slack can be large, because a removal takes the whole buffer delay and adds the structural and reroute guards.
    * - ``slew``, ``cap``
      - A limit pinned the cell. ``endpoint`` is the limit pin, ``slack`` its distance below the limit (ps or fF) and ``target`` the margin that had to be kept.
+   * - ``trade_wns``, ``trade_tns``, ``trade_buyer``, ``trade_open``
+     - A trade refused the cell as a seller, kept it as a buyer, or would still take it as a seller (``trade_open``), as "Trades" describes. A ``trade_open`` record shows recovery stopping with budget left, and its ``rule`` says why.
    * - ``rule``
      - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``batch_dropped``) with the scene and item that dropped it.
 
@@ -656,18 +675,44 @@ Trades
 
 A cell on the worst path into an endpoint that fails at the start has no budget, so plain recovery leaves it at its flavor. On the reduced vector unit this pinned most of the leakage. After five rounds of plain recovery 1,084 of the 1,361 SLVT cells left sat on such paths, and the run reached 15.2% by its own measure (e2e_reduced of the landing before trades, README known issues). The setup bar, however, is a scene's WNS and TNS and not each failing endpoint's own slack. A trade uses that freedom in two steps:
 
-1. A pinned cell moves up a flavor (the seller). It may slow failing endpoints. Its predicted TNS cost, taken 1.25 times to cover the engine's error, must fit in each scene's TNS above its limit, which is the lower of the scene's TNS at the start of the run and when the round began, as in the review. Every endpoint that the trade slows must stay at least the swap guard above the scene's WNS limit, taken the same way, whether the scene fails or not.
-2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it alone when the round's trades begin. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
+1. A pinned cell moves up a flavor (the seller). It may slow failing endpoints. Its predicted TNS cost, taken 1.25 times to cover the engine's error, must fit in each scene's TNS above its recovery limit ("The run", step 5). Every endpoint that the trade slows must stay at least the swap guard above the scene's WNS limit, whether the scene fails or not.
+2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it in the state of the trade so far, which holds the round's committed trades, the seller and the buyers already taken. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
 
-Each scene must fit on its own, so buyers are ranked by the shortfall that each scene has left. After the seller and after each buyer, the trade so far is predicted in every scene. A scene is short by TNS where its TNS with the trade (the seller's cost taken 1.25 times, the buyers' gain 1/1.25 times) lies more than 0.001 ps below its TNS limit, and its shortfall is that difference. A scene is short by WNS where an endpoint that the trade slows lies below the WNS limit plus the swap guard. A buyer's useful gain is the sum, over the short scenes, of its gain there divided by 1.25, taken at most the shortfall in a scene that is short by TNS alone and in full in a scene short by WNS. The next buyer is the one with the least leakage cost per ps of useful gain. Ties go by cost per ps of gain summed over the scenes, then by the order of the cells in the export. A buyer with no useful gain is never taken, so a buyer that gains only in scenes that already fit is passed over while another scene is short, however cheap its gain. A buyer whose trial breaks a guard is passed over for that seller. Buying stops when every scene fits, when four buyers are taken, or when no buyer that can serve the seller has useful gain left.
+Each scene must fit on its own, so buyers are ranked by the shortfall that each scene has left. After the seller and after each buyer, the trade so far is predicted in every scene, and every remaining buyer's gain is predicted again in that state, because the gains of two buyers on one path do not add (the TNS gain of an endpoint stops at 0). A scene is short by TNS where its TNS with the trade (the seller's cost taken 1.25 times, the buyers' gain 1/1.25 times) lies below its TNS limit, and its TNS shortfall is that difference. A scene is short by WNS where an endpoint that the trade slows lies below the WNS limit plus the swap guard, and each such endpoint's shortfall is the WNS limit plus the guard less its slack. A buyer's useful gain is the sum, over the short scenes, of two terms:
+
+* in a scene short by TNS, its TNS gain there divided by 1.25, taken at most the TNS shortfall
+* in a scene short by WNS, the least of its gains at the endpoints below the WNS limit plus the guard, divided by 1.25 and taken at most the largest of their shortfalls
+
+A buyer's gain at endpoints that are not below the WNS limit plus the guard therefore counts only where its scene is also short by TNS. The next buyer is the one with the least leakage cost per ps of useful gain. Ties go by cost per ps of gain summed over the scenes, then by the order of the cells in the export. A buyer with no useful gain is never taken, so a buyer that gains only in scenes that already fit, or only away from the endpoints that hold a scene short by WNS, is passed over however cheap its gain. Whether the trade fits is judged on the prediction of the whole trade, never on the sum of the buyers' own gains. A buyer whose trial breaks a guard is passed over for that seller. Buying stops when every scene fits, when four buyers are taken, or when no buyer that can serve the seller has useful gain left.
 
 A trade is judged and committed as one edit, the buyers with their seller. A seller that does not fit after its fourth buyer is refused, and none of its buyers is kept. A buyer serves one trade only. Sellers go in order of leakage saved per ps of TNS cost. After the last seller, buyers whose TNS went unspent are moved back, latest first, where the move back passes the same checks. Trades always run to the last seller, so the result does not depend on the machine's load. A round whose trades run past ``--trade-seconds`` (600 s by default) fails instead. Every other rule of a swap still holds in a trade. A pin whose fanout holds an endpoint that passes at the start keeps the swap guard against that endpoint, and hold, slew and capacitance keep their guard and margins in every scene. Only failing endpoints lose their own target. Trades are cheap where a small RVT or LVT cell on a shared path buys the TNS for several large SLVT cells on its branches, as in the example of "Multiple threshold voltage assignment", section "Examples", where gates on both paths cost slack on both.
 
-Traded swaps carry the step ``roundN.trade`` in the change list. In the review of a round with trades, and of every round after one that kept a traded swap, a setup endpoint that failed at the start and got worse undoes nothing by itself, whichever swap of the round slowed it. The round is then held by the scene's WNS and TNS through the scene-level undo of step 5. That undo takes back first the swaps that took the most slack from the endpoints that lost it, so a seller whose slowdown cost the TNS goes back before plain swaps on other paths. It never takes a buyer, because undoing a faster flavor gives back no slack. After the undos around broken items, every scene's WNS and TNS are held again, whatever caused the undo, so a buyer undone for hold, slew, capacitance or a passing endpoint takes sellers back with it. A round whose state breaks a bar ends recovery, and the block returns to the last state that passed, because the next round's limits would be taken from a failing state. Hold, slew, capacitance and passing setup endpoints are reviewed as before, and around them every swap of the round is undone, buyers included.
+Traded swaps carry the step ``roundN.trade`` in the change list. In the review of a round with trades, and of every round after one that kept a traded swap, a setup endpoint that failed at the start and got worse undoes nothing by itself, whichever swap of the round slowed it. The round is then held by the scene's WNS and TNS through the scene-level undo of step 5. That undo takes back first the swaps that save the least leakage per ps of slack they return to the short scenes, so a seller whose slowdown cost the TNS goes back where it is the cheapest way to close the shortfall, and a small one goes back before a large one that returns more than the scene lacks. It never takes a buyer as such, because undoing a faster flavor gives back no slack, but the buyers of every seller that it takes are moved back afterwards where the scenes and guards allow. After the undos around broken items, every scene's WNS and TNS are held again, whatever caused the undo, so a buyer undone for hold, slew, capacitance or a passing endpoint takes sellers back with it. A round whose state breaks a bar ends recovery, and the block returns to the last state that passed, because the next round's limits would be taken from a failing state. Hold, slew, capacitance and passing setup endpoints are reviewed as before, and around them every swap of the round is undone, buyers included.
 
-A round has kept a traded swap when at least one of its ``roundN.trade`` swaps is still in place after its review. From then on the exemption holds in every later round, whether or not that round trades, and the run gives ``chinook-engine review`` the flag ``--traded`` for those rounds. The other choice, to hold failing endpoints to their start slack again in a round without trades, can undo a round that is good for every scene. An endpoint that an earlier trade left below its start slack (at -25 ps with a start slack of -20 ps) already misses that target in the state before the round. A loss of a hundredth of a ps there, from the side load of a plain swap or the engine's rounding, would then undo every swap of the round in its region, although the scene's WNS and TNS hold. The endpoint cannot regain its start slack without undoing the trade, so the same would threaten every later round. With the exemption, whatever a later round costs such an endpoint is still taken back by the scene-level undo wherever it costs the scene's WNS or TNS.
+A round has kept a traded swap when at least one of its sellers is still in place after its review. A buyer left in place after its seller was undone does not count. From then on the exemption holds in every later round, whether or not that round trades, and the run gives ``chinook-engine review`` the flag ``--traded`` for those rounds. The other choice, to hold failing endpoints to their start slack again in a round without trades, can undo a round that is good for every scene. An endpoint that an earlier trade left below its start slack (at -25 ps with a start slack of -20 ps) already misses that target in the state before the round. A loss of a hundredth of a ps there, from the side load of a plain swap or the engine's rounding, would then undo every swap of the round in its region, although the scene's WNS and TNS hold. The endpoint cannot regain its start slack without undoing the trade, so the same would threaten every later round. With the exemption, whatever a later round costs such an endpoint is still taken back by the scene-level undo wherever it costs the scene's WNS or TNS.
 
-The pinning report has three kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the lower of the state's figures and, with ``--start``, the start's. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. A setup block is then named by the tightest path from the blocking pin into an endpoint that passes at the start, because the failing endpoints on the same pin are exempt under these rules. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS more than 0.001 ps below its limit, the kind is ``trade_tns``. A seller that would fit in every scene keeps its setup row. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
+The pinning report has four kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Its rule is the step of its swap. Where the seller of its trade (the last line of the same run of ``roundN.trade`` lines) has a later ``undo`` line, the trade is gone, and the rule is the step followed by ``.unsold``. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the recovery limits of step 5 of "The run", the lower of the start's figures and those of the state after the mend, which the run gives ``pinning`` as ``--start`` and ``--mended``. Without them each limit is the state's own figure. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. A setup block is then named by the tightest path from the blocking pin into an endpoint that passes at the start, because the failing endpoints on the same pin are exempt under these rules. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS below its limit, the kind is ``trade_tns``. For either kind the scene is the one furthest below, and scenes within 0.0001 ps of each other are a tie that goes to the first in the export's order of scenes. Without ``--start`` no failing scene has room, and func_SS and half_SS share the SS Liberty and parasitics, so such ties are common. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
+
+A seller that would fit in every scene is a cell that recovery left with budget, and it gets the kind ``trade_open``. Its ``rule`` says what left it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Meaning
+   * - ``undone``
+     - The cell's last line in the change list is an ``undo``, so an undo excluded it from every later round.
+   * - ``round_limit``
+     - Recovery ran its five rounds.
+   * - ``small_round``
+     - Recovery stopped after a small round by the 2% rule.
+   * - ``no_kept_swap``
+     - Recovery stopped after a round that kept no swap.
+   * - ``bar_broken``
+     - Recovery stopped after a round that broke a bar, and the block went back to an earlier state.
+
+The run gives ``pinning`` the reason that recovery stopped with ``--stopped RULE``, and without it a cell that is not ``undone`` gets the rule ``-``. ``undone`` is taken first. For the other rules ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times (ties as above), ``slack`` that scene's predicted TNS with the cost and ``target`` its TNS limit. Such a cell is not pinned by its failing endpoint, and a later round or a longer run could still have moved it.
 
 This departs from the architecture, which keeps each failing endpoint at its start slack. The bars are met either way, and without trades the leakage bar was out of reach on a block whose stock repair left most of its SLVT cells on failing paths.
 
@@ -692,6 +737,8 @@ On the full vector unit these figures were set on the batch of run 4 (132 remova
 The largest optimistic error over setup and hold endpoints was 20.96 ps of setup at func_SS and half_SS, so the structural guard is 21 ps. The largest slew underestimate was 54.95 ps at SS on ``_096482_/Y``, 17.2% of its 320 ps limit, so the structural slew margin is 18%. The largest capacitance underestimate was 3.86 fF on ``_075833_/Y``, 8.4% of its 46.08 fF limit, so the structural capacitance margin is 9%. Both pins drive a net merged by a removal that the router laid 37% and 26% longer than the two old nets joined, beyond what the bounds of "Structural edits" assume. The worst slew error on a net that no edit touched was 40.5 ps (12.7% of the limit), so much of these margins pays for the reroute rather than for the engine. The reroute is also covered by the reroute guard, which is added to the structural guard, so setup and hold targets carry it twice. The pre-route estimate was not measured at full size. The full block's setup gives ``guard structural 21``, ``margin structural_slew 18`` and ``margin structural_cap 9`` (run record "Vector unit: recovery at full size", section "Engine error on run 4's structural batch").
 
 **Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), so its setup gives a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
+
+**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.3% where the tool read 25.1% ("A first run"), a shortfall of 3.8 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so it is 4 points on the reduced block and by default. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 
 **Time budget.** The tool's own time must stay under 40 minutes a block. Routing, the null ECO and signoff's judgement of a release are not counted.
 

@@ -57,6 +57,8 @@ The setup is a Tcl file that the Tcl layer reads in a safe interpreter, with one
      - the guards, in ps (default 2 and 10, and the swap guard for structural)
    * - ``margin slew|cap|structural_slew|structural_cap PERCENT``
      - the margins kept below slew and capacitance limits by swaps (default 2 each) and by removals and downsizes (default twice the swap margins)
+   * - ``margin leakage POINTS``
+     - the leakage margin above the 20% bar, in percentage points of the start's leakage, below which the 2% rule does not stop recovery (default 4)
    * - ``noise FILE``
      - the null-ECO record whose per-scene WNS and TNS changes set the rerun noise
    * - ``edits swap resize remove``
@@ -180,7 +182,7 @@ Pinning report
     #chinook pinning 1 report time=ps cap=fF length=um power=pW res=ohm
     instance	master	flavor	kind	scene	startpoint	endpoint	slack	target	rule
 
-``kind`` is ``setup``, ``hold``, ``slew``, ``cap`` (a path or limit pinned it), ``trade_wns``, ``trade_tns``, ``trade_buyer`` (a trade kept it, user guide, "Trades"), or ``rule`` (a class or a rule of the structural plan excluded it, named in ``rule``). The rules of the structural plan are ``shared_net``, ``worst_cone`` and ``locked`` (user guide, "Structural edits"). For a path, ``slack`` is the endpoint's slack in that scene and ``target`` the slack it had to keep; for a limit, ``endpoint`` is the limit pin and ``slack`` its margin. A buffer whose removal was dropped has the kind ``rule``, the rule of its dropped edit, and the scene, item pin, slack and target of that edit in ``scene``, ``endpoint``, ``slack`` and ``target``.
+``kind`` is ``setup``, ``hold``, ``slew``, ``cap`` (a path or limit pinned it), ``trade_wns``, ``trade_tns``, ``trade_buyer``, ``trade_open`` (a trade refused or kept it, or would still take it, user guide, "Trades"), or ``rule`` (a class or a rule of the structural plan excluded it, named in ``rule``). The rules of the structural plan are ``shared_net``, ``worst_cone`` and ``locked`` (user guide, "Structural edits"). For a path, ``slack`` is the endpoint's slack in that scene and ``target`` the slack it had to keep; for a limit, ``endpoint`` is the limit pin and ``slack`` its margin. A buffer whose removal was dropped has the kind ``rule``, the rule of its dropped edit, and the scene, item pin, slack and target of that edit in ``scene``, ``endpoint``, ``slack`` and ``target``.
 
 The trade kinds fill the columns as below. A column not named is ``-``.
 
@@ -191,11 +193,13 @@ The trade kinds fill the columns as below. A column not named is ``-``.
    * - Kind
      - Columns
    * - ``trade_wns``
-     - A cell refused as a seller for WNS. ``scene`` is the scene in which the endpoint that it slows lies furthest below the WNS limit plus the swap guard (the first in the export's order of scenes on a tie), ``endpoint`` that endpoint and ``startpoint`` the start of the path through the cell's output to it. ``slack`` is the endpoint's predicted slack with the swap, and ``target`` the scene's WNS limit plus the swap guard.
+     - A cell refused as a seller for WNS. ``scene`` is the scene in which the endpoint that it slows lies furthest below the WNS limit plus the swap guard (scenes within 0.0001 ps are a tie, which goes to the first in the export's order of scenes), ``endpoint`` that endpoint and ``startpoint`` the start of the path through the cell's output to it. ``slack`` is the endpoint's predicted slack with the swap, and ``target`` the scene's WNS limit plus the swap guard.
    * - ``trade_tns``
-     - A cell refused as a seller for TNS. ``scene`` is the scene whose TNS falls furthest below its limit, ``slack`` that scene's predicted TNS with the seller's cost taken 1.25 times, and ``target`` the scene's TNS limit.
+     - A cell refused as a seller for TNS. ``scene`` is the scene whose TNS falls furthest below its limit, with ties as for ``trade_wns``, ``slack`` that scene's predicted TNS with the seller's cost taken 1.25 times, and ``target`` the scene's TNS limit.
    * - ``trade_buyer``
-     - A cell moved to a faster flavor by a trade. ``rule`` is the step of its traded swap (``round2.trade``). ``scene``, ``startpoint``, ``endpoint``, ``slack`` and ``target`` name the setup path with the least budget through the cell's outputs in any scene, as for a ``setup`` row.
+     - A cell moved to a faster flavor by a trade. ``rule`` is the step of its traded swap (``round2.trade``). ``scene``, ``startpoint``, ``endpoint``, ``slack`` and ``target`` name the setup path with the least budget through the cell's outputs in any scene, as for a ``setup`` row. A buyer left in place after its seller was undone has the step followed by ``.unsold`` (``round2.trade.unsold``).
+   * - ``trade_open``
+     - A cell that would fit as a seller, alone, in the reported state. ``rule`` is ``undone``, ``round_limit``, ``small_round``, ``no_kept_swap``, ``bar_broken`` or ``-`` (user guide, "Trades"). ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times, with ties as for ``trade_wns``, ``slack`` that scene's predicted TNS with the cost, and ``target`` its TNS limit.
 
 Run record
 ----------
