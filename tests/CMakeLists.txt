@@ -69,7 +69,25 @@ set(ENGINE_TESTS
   engine_crpr_side_path
   engine_crpr_mend_hold_side_path
   engine_swap_early_effective_load
-  engine_export_rejects_bad_crpr_version)
+  engine_export_rejects_bad_crpr_version
+  engine_review_undo_no_tolerance
+  engine_review_undo_wns_no_tolerance
+  engine_review_limit_from_start
+  engine_review_undo_cheapest_giveback
+  engine_review_undo_all_short_scenes
+  engine_review_undo_ranks_again
+  engine_review_undo_moves_buyers_back
+  engine_review_undo_keeps_needed_buyer
+  engine_pinning_buyer_unsold
+  engine_review_undo_group_tie
+  engine_trade_buyer_at_wns_endpoint
+  engine_trade_buyers_predicted_together
+  engine_trade_series_buyers_refused
+  engine_review_rerouted_passing_endpoint
+  engine_review_rerouted_failing_endpoint
+  engine_pinning_trade_open
+  engine_pinning_trade_open_mended
+  engine_pinning_scene_ties)
 
 foreach(name ${ENGINE_TESTS})
   add_test(NAME ${name}
@@ -121,10 +139,10 @@ block_test(bad_input_sdc_object_removed 1800 6)
 block_test(tcl_divider_gate_untouchable 1800 6)
 block_test(tcl_swap_output_arcs 1800 1)
 
-# Setup files with includes. All but the last stop on the setup before a block is loaded, so they
-# carry their own label and run with the unit tests.
+# Setup files with includes and settings. All but setup_include_passes_check stop on the setup
+# before a block is loaded, so they carry their own label and run with the unit tests.
 foreach(name setup_include_same_errors setup_include_error_names_file setup_include_repeat_refused
-    setup_include_sets_root)
+    setup_include_sets_root setup_margin_leakage)
   block_test(${name} 600 1 setup_include_tests.py)
   set_tests_properties(${name} PROPERTIES LABELS setup)
 endforeach()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Setup files that include others
+# Setup files: includes and settings
 
 import os
 import re
@@ -228,12 +228,36 @@ def setup_include_sets_root(options):
         raise Failure("; ".join(misses))
 
 
+# the leakage margin of the 2% rule
+
+def setup_margin_leakage(options):
+    setups = Setups(options, "setup_margin_leakage")
+    commands, fast = dropped_liberty(setups.commands)
+
+    say(f"margin leakage 4 with the LVT Liberty of {fast} dropped: check must stop on the Liberty alone")
+    accepted = full_setup(setups, "accepted", commands + [["margin", "leakage", "4"]])
+    code, lines = setups.check(accepted, "check_accepted.log")
+    messages = errors(lines)
+    for message in messages:
+        say(f"  {message}")
+    check(code == 2 and messages, f"check exits 2 with an error line (exit {code})")
+    check(not any(re.search(r"\bmargin\b", message) for message in messages), "no error names the margin line")
+    check(any("LVT" in message and fast in message for message in messages),
+          f"an error names the LVT Liberty of {fast}")
+
+    say("margin leakage with a word for its points")
+    refused = full_setup(setups, "refused", setups.commands + [["margin", "leakage", "four"]])
+    code, lines = setups.check(refused, "check_refused.log")
+    named_error(lines, code, refused, [r"\bmargin\b"])
+
+
 TESTS = {
     "setup_include_same_errors": setup_include_same_errors,
     "setup_include_passes_check": setup_include_passes_check,
     "setup_include_error_names_file": setup_include_error_names_file,
     "setup_include_repeat_refused": setup_include_repeat_refused,
     "setup_include_sets_root": setup_include_sets_root,
+    "setup_margin_leakage": setup_margin_leakage,
 }
 
 

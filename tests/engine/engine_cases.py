@@ -1910,6 +1910,377 @@ def swap_early_effective_load(runner):
         expect(abs(predicted[key] - wanted) <= 0.1, text)
 
 
+# recovery limits, the scene-level undo, trade buyers and the trade pinning kinds
+
+# A recovery limit holds exactly. The tables give every figure to four decimals, so only the binary
+# rounding of their sums is allowed.
+EXACT = 1e-6
+
+
+def undo_expectations(rows):
+    wanted = [(row["pin"], row["value"]) for row in rows if row["item"] == "undo"]
+    kept = [row["pin"] for row in rows if row["item"] == "keep"]
+    limits = {(row["scene"], row["item"][len("limit_"):]): float(row["value"]) for row in rows
+              if row["item"] in ("limit_wns", "limit_tns")}
+    table = {}
+    for row in rows:
+        if row["item"] in ("wns_undone", "tns_undone"):
+            table[(row["pin"], row["scene"], row["item"][:3])] = float(row["value"])
+    if not limits or not table:
+        raise Failure("expect.tsv gives no limits or no figures of the undone states")
+    return wanted, kept, limits, table
+
+
+def review_undo(runner, name, *flags):
+    """Run review on the case's start, before and after states and check its undo against expect.tsv.
+
+    Every undo line must swap a swap of the round back, the expected swaps must be undone and the kept ones
+    kept, and the state with exactly the undone swaps must hold every scene's recovery limits.
+    """
+    case = runner.case(name)
+    rows = read_expect(case)
+    wanted, kept, limits, table = undo_expectations(rows)
+    round_rows = {row["instance"]: row for row in read_table(f"{case}/changes.tsv")}
+    out = runner.out("undo.tsv")
+    result = runner.run("review", "--start", f"{case}/start", "--before", f"{case}/before", "--after", f"{case}/after",
+                        "--changes", f"{case}/changes.tsv", "--out", out, *flags)
+    if result.returncode == 2:
+        raise Failure("review refuses the case as bad input")
+    undo = runner.edits(out)
+    undone = []
+    for row in undo:
+        original = round_rows.get(row["instance"])
+        back = original["old"] if original else "a swap of this round"
+        expect(original is not None and row["edit"] == "swap" and row["new"] == back and row["step"] == "undo",
+               f"undo of {row['instance']} swaps it back to {back} in step undo")
+        undone.append(row["instance"])
+    say(f"  undone: {', '.join(undone) or 'nothing'}")
+    for instance, master in wanted:
+        expect(instance in undone, f"{instance} is swapped back to {master}")
+    for instance in kept:
+        expect(instance not in undone, f"{instance} is kept")
+
+    label = ",".join(sorted(set(undone))) or "-"
+    for scene in sorted({scene for scene, _ in limits}):
+        if (label, scene, "wns") not in table:
+            expect(False, f"{scene}: expect.tsv has no figures with {label} undone")
+            continue
+        wns, tns = table[(label, scene, "wns")], table[(label, scene, "tns")]
+        expect(wns >= limits[(scene, "wns")] - EXACT and tns >= limits[(scene, "tns")] - EXACT,
+               f"{scene} with {label} undone: WNS {wns:.4f} against {limits[(scene, 'wns')]:.4f},"
+               f" TNS {tns:.4f} against {limits[(scene, 'tns')]:.4f}")
+    expect(result.returncode == 0, f"review exits 0 (exit {result.returncode})")
+    return undo, rows
+
+
+def review_undo_no_tolerance(runner):
+    say("  round 2 trades and leaves func_SS TNS at -7050.1290 ps, 0.0073 ps below the start's -7050.1217 ps;"
+        " the undo must go on until the limit holds exactly")
+    review_undo(runner, "review_undo_no_tolerance")
+
+
+def review_undo_wns_no_tolerance(runner):
+    say("  the traded seller takes its endpoint to -40.0050 ps, 0.005 ps below the WNS limit of func_SS")
+    review_undo(runner, "review_undo_wns_no_tolerance")
+
+
+def review_limit_from_start(runner):
+    say("  round 2 gives func_SS back part of what the reroute gained, and stays above the start's TNS;"
+        " the limit is the start's and not the state before the round, so nothing goes back")
+    undo, _ = review_undo(runner, "review_limit_from_start")
+    expect(not undo, "review undoes nothing")
+
+def say_takes(rows):
+    saved = {row["pin"]: float(row["value"]) for row in rows if row["item"] == "saved"}
+    for row in rows:
+        if row["item"] == "take":
+            name = row["pin"]
+            extra = f", saves {saved[name] / 1000:.2f} nW at TT" if name in saved and row["scene"] == "func_SS" else ""
+            say(f"  {name} took {float(row['value']):.2f} ps at {row['scene']}{extra}")
+    for row in rows:
+        if row["item"] == "short":
+            say(f"  {row['scene']} ends {float(row['value']):.2f} ps short of its TNS limit")
+
+
+def review_undo_cheapest_giveback(runner):
+    rows = read_expect(runner.case("review_undo_cheapest_giveback"))
+    say_takes(rows)
+    say("  undoing u_inv gives back more than the scene lacks at 9.2 nW, u_sell at 73.6 nW: u_inv goes back alone")
+    review_undo(runner, "review_undo_cheapest_giveback")
+
+
+def review_undo_all_short_scenes(runner):
+    rows = read_expect(runner.case("review_undo_all_short_scenes"))
+    say_takes(rows)
+    say("  only u_inv took slack at func_TT, and undoing it holds both short scenes, so u_sell stays")
+    review_undo(runner, "review_undo_all_short_scenes")
+
+
+def review_undo_ranks_again(runner):
+    rows = read_expect(runner.case("review_undo_ranks_again"))
+    say_takes(rows)
+    say("  u_inv goes back first; with 0.4 ps left u_wide closes the scene at less leakage per ps than u_sell")
+    review_undo(runner, "review_undo_ranks_again")
+
+
+def review_undo_moves_buyers_back(runner):
+    say("  u_sell (BUFx12f, SL to L) was paid for by u_buy_1 and u_buy_2 (BUFx4, L to SL) and costs more than"
+        " predicted: the undo takes it back, and then its buyers, the later one first")
+    undo, rows = review_undo(runner, "review_undo_moves_buyers_back")
+    order = [row["instance"] for row in undo]
+    for row in rows:
+        if row["item"] == "first":
+            later, earlier = row["pin"], row["value"]
+            expect(later in order and earlier in order and order.index(later) < order.index(earlier),
+                   f"{later} goes back before {earlier} ({', '.join(order) or 'no undo'})")
+
+
+def review_undo_keeps_needed_buyer(runner):
+    rows = read_expect(runner.case("review_undo_keeps_needed_buyer"))
+    for row in rows:
+        if row["item"] == "short":
+            say(f"  func_SS ends {float(row['value']):.2f} ps short; u_sell goes back and leaves it 2.0 ps above its"
+                " limit, room for one buyer of 1.5 ps to go back and not two")
+    review_undo(runner, "review_undo_keeps_needed_buyer")
+
+
+def pinning_buyer_unsold(runner):
+    case = runner.case("review_undo_keeps_needed_buyer")
+    wanted = [row for row in read_expect(case) if row["item"] == "unsold"]
+    if len(wanted) != 1:
+        raise Failure("expect.tsv names no buyer left unsold")
+    buyer, rule = wanted[0]["pin"], wanted[0]["value"]
+    say(f"  the change list undoes u_sell and moves u_buy_2 back, and leaves {buyer} in SL without its seller")
+    rows = pinning_rows(runner, "pinning.tsv", f"{case}/final", "--changes", f"{case}/final_changes.tsv",
+                        "--start", f"{case}/start")
+    row = one_row(rows, buyer, "--changes")
+    if row:
+        expect(row["kind"] == "trade_buyer" and row["rule"] == rule,
+               f"{buyer} is trade_buyer with rule {rule} ({row['kind']}, {row['rule']})")
+    row = one_row(rows, "u_buy_2", "--changes")
+    if row:
+        expect(row["kind"] != "trade_buyer", f"u_buy_2, moved back by an undo, is no trade_buyer ({row['kind']})")
+
+
+def review_undo_group_tie(runner):
+    rows = read_expect(runner.case("review_undo_group_tie"))
+    slacks = {row["item"]: float(row["value"]) for row in rows if row["item"].startswith("slack_")}
+    say(f"  u_capture_e/D is reached through both inputs of u_join: {slacks['slack_before']:.4f} ->"
+        f" {slacks['slack_after']:.4f} ps with u_sell_a and u_sell_b moved to L, and the branches tie after the"
+        " round, so neither undo alone wins anything back")
+    say_takes(rows)
+    review_undo(runner, "review_undo_group_tie")
+
+def recover_trades(runner, case, *options):
+    out = runner.out("recover.tsv")
+    result = runner.run("recover", "--export", f"{case}/export", "--round", 1, "--out", out, "--trade-seconds", 60,
+                        *options)
+    check(result.returncode == 0, "recover exits 0")
+    edits = runner.edits(out)
+    trades = [row for row in edits if row["step"] == "round1.trade"]
+    say(f"  {len(edits)} edits, {len(trades)} of them in step round1.trade")
+    for row in trades:
+        expect(row["edit"] == "swap" and one_flavor_apart(row),
+               f"trade {row['instance']} {row['old']} -> {row['new']} is a swap of one flavor")
+    return out, edits, trades
+
+
+def expect_moved(edits, trades, name, start, wanted, why):
+    moved = edits_of(trades, name, ("swap",))
+    final = final_master(edits, name, start)
+    expect(moved and moved[0]["old"] == start and final == wanted,
+           f"{name} moves {start} -> {wanted} in step round1.trade, {why} (ends as {final})")
+
+
+def trade_buyer_at_wns_endpoint(runner):
+    case = runner.case("trade_buyer_at_wns_endpoint")
+    rows = read_expect(case)
+    slacks = {row["check"]: float(row["value"]) for row in rows if row["item"] == "slack"}
+    end = [row["pin"] for row in rows if row["item"] == "slack"][0]
+    floor = [float(row["value"]) for row in rows if row["item"] == "wns_floor"][0]
+    say(f"  func_SS WNS limit -56.3848 ps and swap guard 4 ps: {end} at {slacks['start']:.4f} falls to"
+        f" {slacks['sold']:.4f} with u_sell in L, below {floor:.4f}, and u_feed in SL lifts it to {slacks['bought']:.4f}")
+    say("  four NAND2xp33 buyers gain TNS at 352 pW per ps on other endpoints, which a scene short by WNS does not need")
+    (seller, seller_from, seller_to), buyers = trade_roles(rows)
+    passed = [(row["pin"], row["value"]) for row in rows if row["item"] == "passed"]
+
+    out, edits, trades = recover_trades(runner, case, "--start", f"{case}/start")
+    expect_moved(edits, trades, seller, seller_from, seller_to, "traded")
+    for buyer, buyer_from, buyer_to in buyers:
+        expect_moved(edits, trades, buyer, buyer_from, buyer_to, "bought for its gain at the endpoint short by WNS")
+    for name, master in passed:
+        expect(final_master(edits, name, master) == master, f"{name} ends at {master}")
+
+    predicted = predicted_slacks(runner, f"{case}/export", out)
+    start = export_slacks(f"{case}/start")
+    expect(predicted.get(("func_SS", end, "setup"), -1e9) >= floor,
+           f"{end} predicted at {predicted.get(('func_SS', end, 'setup'), float('nan')):.4f} ps, at or above {floor:.4f}")
+    limits = {(row["scene"], row["item"][len("limit_"):]): float(row["value"]) for row in rows
+              if row["item"].startswith("limit_")}
+    scenes, guard = manifest_scenes(f"{case}/export")
+    for scene in scenes:
+        pins = sorted(pin for name, pin, kind in start if name == scene and kind == "setup")
+        wns, tns = setup_figures(predicted, scene, pins)
+        expect(wns >= min(0.0, limits[(scene, "wns")]) - ROUNDING and tns >= limits[(scene, "tns")] - ROUNDING,
+               f"{scene}: predicted WNS {wns:.4f} and TNS {tns:.4f} at or above the start's"
+               f" {limits[(scene, 'wns')]:.4f} and {limits[(scene, 'tns')]:.4f}")
+    check_hold_guard(export_slacks(f"{case}/export"), predicted, guard)
+
+
+def series_rows(rows):
+    sellers = [(row["pin"], row["value"]) for row in rows if row["item"] == "seller"]
+    series = [(row["pin"], row["value"]) for row in rows if row["item"] == "series"]
+    others = [(row["pin"], row["value"]) for row in rows if row["item"] == "buyer"]
+    for row in rows:
+        if row["item"] == "cost":
+            say(f"  {row['pin']} costs {float(row['value']):.2f} ps of TNS at func_SS, which leaves it"
+                f" {1.25 * float(row['value']):.2f} ps short")
+    figures = {row["item"]: float(row["value"]) for row in rows if row["item"].startswith("gain_")}
+    say(f"  u_nand_1..3 lie in series: each alone gains {figures['gain_alone']:.2f} ps, all three"
+        f" {figures['gain_joint']:.2f} ps" + (f"; each BUFx4 buyer gains {figures['gain_other']:.2f} ps elsewhere"
+                                            if others else ""))
+    return sellers, series, others
+
+
+def series_outcome(runner, name, traded):
+    case = runner.case(name)
+    sellers, series, others = series_rows(read_expect(case))
+    out, edits, trades = recover_trades(runner, case)
+    for seller, master in sellers:
+        final = final_master(edits, seller, master)
+        if traded:
+            expect_moved(edits, trades, seller, master, master.replace("_SL", "_L"), "traded")
+        else:
+            expect(final == master, f"{seller} ends at {master}, refused ({final})")
+    bought = [cell for cell, master in series if final_master(edits, cell, master) != master]
+    if traded:
+        expect(len(bought) <= 1, f"at most one NAND2xp33 of the series ends in L ({', '.join(bought) or 'none'})")
+    else:
+        expect(not bought, f"no NAND2xp33 of the series ends in L ({', '.join(bought) or 'none'})")
+    for cell, master in others:
+        final = final_master(edits, cell, master)
+        expect(final != master, f"{cell} is bought ({final})")
+    start, predicted, guard = check_scene_figures(runner, f"{case}/export", out)
+    check_hold_guard(start, predicted, guard)
+
+
+def trade_buyers_predicted_together(runner):
+    say("  after the first NAND2 the others gain nothing more, so the BUFx4 buyers must pay for u_sell")
+    series_outcome(runner, "trade_buyers_predicted_together", True)
+
+
+def trade_series_buyers_refused(runner):
+    say("  the series gains 1.0 ps together, far short of the seller's cost, and no other buyer exists")
+    series_outcome(runner, "trade_series_buyers_refused", False)
+
+
+def say_rerouted(rows):
+    slacks = {row["item"]: float(row["value"]) for row in rows if row["item"] in ("start", "before", "after", "target")}
+    say(f"  u_capture_e/D at func_SS: start {slacks['start']:.2f}, after the reroute {slacks['before']:.2f},"
+        f" after the round {slacks['after']:.2f} ps; its target is {slacks['target']:.2f} ps")
+
+
+def review_rerouted_passing_endpoint(runner):
+    say_rerouted(read_expect(runner.case("review_rerouted_passing_endpoint")))
+    say("  the endpoint passed at the start and the reroute left it failing; with func_SS above its limits,"
+        " the round keeps u_x")
+    undo, _ = review_undo(runner, "review_rerouted_passing_endpoint", "--traded")
+    expect(not undo, "review undoes nothing")
+
+
+def review_rerouted_failing_endpoint(runner):
+    say_rerouted(read_expect(runner.case("review_rerouted_failing_endpoint")))
+    say("  the endpoint failed at the start and the reroute left it below that; in a round before any kept"
+        " trade it still answers to func_SS alone")
+    undo, _ = review_undo(runner, "review_rerouted_failing_endpoint")
+    expect(not undo, "review undoes nothing")
+
+
+def expect_trade_row(rows, name, source, kind, rule=None, scene=None, slack=None, target=None):
+    row = one_row(rows, name, source)
+    if not row:
+        return
+    text = f"{source}: {name} is {kind}"
+    good = row["kind"] == kind
+    if rule is not None:
+        text += f" with rule {rule}"
+        good = good and row["rule"] == rule
+    if scene is not None:
+        text += f" at {scene}"
+        good = good and row["scene"] == scene
+    expect(good, text + f" ({row['kind']}, rule {row['rule']}, {row['scene']})")
+    if slack is not None:
+        expect(near(row["slack"], slack, 0.2), f"{source}: {name} slack {row['slack']} within 0.2 ps of {slack:.4f}")
+    if target is not None:
+        expect(near(row["target"], target, ROUNDING), f"{source}: {name} target {row['target']} equal to {target:.4f}")
+
+
+def pinning_trade_open(runner):
+    case = runner.case("pinning_trade_open")
+    rows = read_expect(case)
+    limit = [float(row["value"]) for row in rows if row["item"] == "limit_tns" and row["scene"] == "func_SS"][0]
+    slack = {row["pin"]: float(row["value"]) for row in rows if row["item"] == "slack"}
+    for row in rows:
+        if row["item"] == "cost":
+            say(f"  {row['pin']} costs {float(row['value']):.2f} ps of TNS at func_SS ({1.25 * float(row['value']):.2f}"
+                f" with the factor) against 2.0 ps of room over the start's {limit:.4f} ps")
+    options = ["--changes", f"{case}/changes.tsv", "--start", f"{case}/start", "--mended", f"{case}/mended"]
+
+    say("pinning after recovery stopped by the 2% rule")
+    report = pinning_rows(runner, "pinning.tsv", f"{case}/final", *options, "--stopped", "small_round")
+    expect_trade_row(report, "u_open", "small_round", "trade_open", "small_round", "func_SS", slack["u_open"], limit)
+    expect_trade_row(report, "u_undone", "small_round", "trade_open", "undone", "func_SS")
+    expect_trade_row(report, "u_tight", "small_round", "trade_tns", None, "func_SS", slack["u_tight"], limit)
+
+    say("pinning without the reason recovery stopped")
+    report = pinning_rows(runner, "pinning_plain.tsv", f"{case}/final", *options)
+    expect_trade_row(report, "u_open", "no --stopped", "trade_open", "-", "func_SS")
+    expect_trade_row(report, "u_undone", "no --stopped", "trade_open", "undone", "func_SS")
+
+
+def pinning_trade_open_mended(runner):
+    case = runner.case("pinning_trade_open_mended")
+    rows = read_expect(case)
+    figures = {(row["item"], row["scene"]): float(row["value"]) for row in rows if row["item"].endswith("_tns")}
+    slack = [float(row["value"]) for row in rows if row["item"] == "slack"][0]
+    cost = [float(row["value"]) for row in rows if row["item"] == "cost"][0]
+    say(f"  func_SS TNS: start {figures[('start_tns', 'func_SS')]:.4f}, mended {figures[('mended_tns', 'func_SS')]:.4f},"
+        f" reported state {slack + 1.25 * cost:.4f} ps; u_mid costs {1.25 * cost:.4f} ps with the factor")
+
+    say("pinning with the mended state as --mended: the limit is the mended TNS")
+    report = pinning_rows(runner, "pinning.tsv", f"{case}/final", "--start", f"{case}/start", "--mended",
+                          f"{case}/mended", "--stopped", "round_limit")
+    expect_trade_row(report, "u_mid", "--mended", "trade_open", "round_limit", "func_SS", slack,
+                     figures[("mended_tns", "func_SS")])
+
+    say("pinning with the start as --mended: the limit is the start's TNS")
+    report = pinning_rows(runner, "pinning_start.tsv", f"{case}/final", "--start", f"{case}/start", "--mended",
+                          f"{case}/start", "--stopped", "round_limit")
+    expect_trade_row(report, "u_mid", "start as --mended", "trade_tns", None, "func_SS", slack,
+                     figures[("start_tns", "func_SS")])
+
+
+def pinning_scene_ties(runner):
+    case = runner.case("pinning_scene_ties")
+    kinds = {row["pin"]: row["check"] for row in read_expect(case) if row["item"] == "kind"}
+    say("  func and half share their tables, so each seller falls equally far in func_SS and half_SS; the row"
+        " goes to the first SS scene of the export")
+    orders = (("func_first", "func_SS"), ("half_first", "half_SS"))
+    for order, first in orders:
+        say(f"pinning of the export with {first.split('_')[0]} listed first, without --start")
+        report = pinning_rows(runner, f"pinning_{order}.tsv", f"{case}/final_{order}")
+        expect_trade_row(report, "u_tie_tns", order, "trade_tns", None, first)
+        expect_trade_row(report, "u_tie_wns", order, "trade_wns", None, first)
+        expect_trade_row(report, "u_tie_open", order, "trade_tns", None, first)
+    for order, first in orders:
+        say(f"pinning of the export with {first.split('_')[0]} listed first, with the start as --start and --mended")
+        start = f"{case}/start_{order}"
+        report = pinning_rows(runner, f"pinning_{order}_start.tsv", f"{case}/final_{order}", "--start", start,
+                              "--mended", start)
+        for name in ("u_tie_tns", "u_tie_wns", "u_tie_open"):
+            expect_trade_row(report, name, f"{order} --start", kinds[name], None, first)
+
+
 TESTS = {
     "engine_liberty_reader": liberty_reader,
     "engine_export_rejects_bad_version": lambda runner: bad_export(runner, "export_rejects_bad_version"),
@@ -1971,6 +2342,24 @@ TESTS = {
     "engine_crpr_mend_hold_side_path": crpr_mend_hold_side_path,
     "engine_swap_early_effective_load": swap_early_effective_load,
     "engine_export_rejects_bad_crpr_version": lambda runner: bad_export(runner, "export_rejects_bad_crpr_version"),
+    "engine_review_undo_no_tolerance": review_undo_no_tolerance,
+    "engine_review_undo_wns_no_tolerance": review_undo_wns_no_tolerance,
+    "engine_review_limit_from_start": review_limit_from_start,
+    "engine_review_undo_cheapest_giveback": review_undo_cheapest_giveback,
+    "engine_review_undo_all_short_scenes": review_undo_all_short_scenes,
+    "engine_review_undo_ranks_again": review_undo_ranks_again,
+    "engine_review_undo_moves_buyers_back": review_undo_moves_buyers_back,
+    "engine_review_undo_keeps_needed_buyer": review_undo_keeps_needed_buyer,
+    "engine_pinning_buyer_unsold": pinning_buyer_unsold,
+    "engine_review_undo_group_tie": review_undo_group_tie,
+    "engine_trade_buyer_at_wns_endpoint": trade_buyer_at_wns_endpoint,
+    "engine_trade_buyers_predicted_together": trade_buyers_predicted_together,
+    "engine_trade_series_buyers_refused": trade_series_buyers_refused,
+    "engine_review_rerouted_passing_endpoint": review_rerouted_passing_endpoint,
+    "engine_review_rerouted_failing_endpoint": review_rerouted_failing_endpoint,
+    "engine_pinning_trade_open": pinning_trade_open,
+    "engine_pinning_trade_open_mended": pinning_trade_open_mended,
+    "engine_pinning_scene_ties": pinning_scene_ties,
 }
 
 

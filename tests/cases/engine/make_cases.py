@@ -4207,6 +4207,1258 @@ def read_export(path):
     return rows
 
 
+# recovery limits, the scene-level undo, trade buyers and the trade pinning kinds
+
+ROW_CELLS = {"SIMPLE": ["NAND2xp33"]}
+ROW_WNS_GUARD = 4.0
+NO_TOLERANCE_TNS = -7050.1217
+NO_TOLERANCE_SHORT = 0.0073
+NO_TOLERANCE_WNS_SHORT = 0.005
+BULK_SLACK = -56.3848
+BULK_GROUPS = 5
+BULK_ENDS = 25
+FLOOR_SLACK = -25.0
+
+
+def exported(value):
+    """A figure as the export writes it, to four decimals."""
+    return float(number(value))
+
+
+def scene_figures(timing):
+    """WNS and TNS of a scene from its setup slacks as exported."""
+    slacks = [exported(item["slack"]) for item in timing.endpoints if item["check"] == "setup"]
+    return min(slacks), sum(min(0.0, slack) for slack in slacks)
+
+
+def row_path(circuit, tag, cells, y, ends=1, cap=2.0, res=60.0, delay=0):
+    """launch/QN -> delay untouchable RVT BUFx2 -> cells in series -> ends capture registers.
+
+    cells are (name, base, flavor). A NAND2 takes its B input from a side register of its own path.
+    """
+    launch = f"u_launch_{tag}"
+    circuit.add(launch, "DFFHQNx1", "RVT", 0.0, y)
+    chained = [(f"u_delay_{tag}_{index}", "BUFx2", "RVT") for index in range(1, delay + 1)]
+    previous = f"{launch}/QN"
+    nets = []
+    x = 1.0
+    for index, (name, base, flavor) in enumerate(chained + list(cells)):
+        circuit.add(name, base, flavor, x, y)
+        x += 1.0
+        net = f"n_{tag}_{index + 1}"
+        circuit.net(net, previous, [f"{name}/A"] + ([f"{launch}/D"] if index == 0 else []))
+        nets.append(net)
+        if base.startswith("NAND2"):
+            side = f"n_side_{tag}"
+            if side not in circuit.nets:
+                circuit.add(f"u_side_{tag}", "DFFHQNx1", "RVT", 0.0, y + 0.675)
+                circuit.net(side, f"u_side_{tag}/QN", [f"u_side_{tag}/D"])
+            circuit.nets[side]["sinks"].append(f"{name}/B")
+        previous = f"{name}/Y"
+    for name, _, _ in chained:
+        dont_touch(circuit, name)
+    captures = [f"u_capture_{tag}"] if ends == 1 else [f"u_capture_{tag}_{index}" for index in range(1, ends + 1)]
+    for index, name in enumerate(captures):
+        circuit.add(name, "DFFHQNx1", "RVT", x + 8.0, y + 1.35 * index)
+    sinks = [f"{name}/D" for name in captures]
+    circuit.net(f"n_{tag}", previous, sinks + ([f"{launch}/D"] if previous.endswith("/QN") else []), cap=cap, res=res)
+    nets.append(f"n_{tag}")
+    return {"nets": nets, "net": f"n_{tag}", "ends": sinks, "end": sinks[0],
+            "y": y + 1.35 * max(ends, 1) + 1.35}
+
+
+def bulk_group(circuit, tag, ends, y):
+    """One launch register whose wire fans out to many capture registers, each end failing on a detour."""
+    circuit.add(f"u_launch_{tag}", "DFFHQNx1", "RVT", 0.0, y)
+    sinks = []
+    for index in range(1, ends + 1):
+        circuit.add(f"u_capture_{tag}_{index}", "DFFHQNx1", "RVT", 12.0, y + 1.35 * (index - 1))
+        sinks.append(f"u_capture_{tag}_{index}/D")
+    circuit.net(f"n_{tag}", f"u_launch_{tag}/QN", sinks + [f"u_launch_{tag}/D"])
+    return {"net": f"n_{tag}", "ends": sinks, "y": y + 1.35 * (ends + 1)}
+
+
+def set_slacks(circuit, library, targets, corner="SS"):
+    """Give independent endpoints these setup slacks from one timing. targets maps (net, sink) to a slack."""
+    circuit.clock_net()
+    timing = asap7.Timing(circuit, library, corner)
+    for (net, sink), slack in targets.items():
+        detours = circuit.nets[net].setdefault("sink_adjust", {})
+        detours[sink] = detours.get(sink, 0.0) + (timing.slack(sink, "setup") - slack) / asap7.DERATE_LATE
+        if detours[sink] < 0:
+            raise SystemExit(f"make_cases: {sink} would need a negative wire delay")
+    circuit.clock_net()
+
+
+def open_period(circuit, library, slack=2.0):
+    """Set the period so that the tightest setup endpoint at SS has this slack before any detour."""
+    circuit.clock_net()
+    timing = asap7.Timing(circuit, library, "SS")
+    circuit.period += slack - min(item["slack"] for item in timing.endpoints if item["check"] == "setup")
+    circuit.clock_net()
+
+
+def slack_of(circuit, library, pin, moves=None, corner="SS"):
+    return asap7.Timing(swapped(circuit, moves or {}), library, corner).slack(pin, "setup")
+
+
+def change_at(circuit, library, pin, moves, corner="SS"):
+    """How much these moves take from the endpoint's exported setup slack (negative for a gain)."""
+    return exported(slack_of(circuit, library, pin, corner=corner)) - exported(
+        slack_of(circuit, library, pin, moves, corner))
+
+
+def tune_cap(circuit, net, measure, target, low=0.1, high=120.0):
+    """Set the wire capacitance of net so that measure(), which grows with it, reaches target."""
+    for _ in range(60):
+        middle = (low + high) / 2
+        circuit.nets[net]["cap"] = middle
+        if measure() < target:
+            low = middle
+        else:
+            high = middle
+    circuit.nets[net]["cap"] = round((low + high) / 2, 4)
+    value = measure()
+    if abs(value - target) > 0.002:
+        raise SystemExit(f"make_cases: {net} reaches {value:.4f} and not {target:.4f}")
+    return value
+
+
+def set_slack_to(circuit, library, path, slack, corner="SS", end=None):
+    set_sink_slack(circuit, library, path["net"], end or path["end"], corner, slack)
+    circuit.clock_net()
+
+
+def check_holds(timings, label):
+    for scene, timing in timings.items():
+        for pin, value in hold_endpoints(timing).items():
+            if value < GUARD_SWAP + 5:
+                raise SystemExit(f"make_cases: {label}: {pin} hold {value:.2f} in {scene} is near the guard")
+
+
+def check_passing(timings, label, start, guard=GUARD_SWAP, skip=()):
+    """Every setup endpoint that passes at the start keeps clear of the guard, so that none decides a case."""
+    for scene, timing in timings.items():
+        passing = {pin for pin, value in setup_endpoints(start[scene]).items() if value >= 0}
+        for pin, value in setup_endpoints(timing).items():
+            if pin in passing and pin not in skip and value < guard + 5:
+                raise SystemExit(f"make_cases: {label}: {pin} passes at {value:.3f} in {scene}, near the guard")
+
+
+def quiet_paths(circuit, y):
+    """Register paths that hold the WNS of func_SS (worst, behind untouchable buffers, so it passes at TT and
+    FF) and the least slack of TT and FF (floor, a bare wire), so that no swap moves either."""
+    worst = row_path(circuit, "worst", [], y, delay=3)
+    floor = row_path(circuit, "floor", [], worst["y"])
+    return worst, floor
+
+
+def set_quiet(circuit, library, worst, floor, slack=WORST_SLACK):
+    set_slack_to(circuit, library, worst, slack)
+    set_slack_to(circuit, library, floor, FLOOR_SLACK)
+
+
+def check_quiet(start, states, label):
+    for scene, timing in start.items():
+        wns = scene_figures(timing)[0]
+        if wns < 0:
+            continue
+        for state in states:
+            if scene_figures(state[scene])[0] != wns:
+                raise SystemExit(f"make_cases: {label}: a swap moves the least slack of {scene}")
+
+
+def limit_rows(start, before, rows):
+    """The recovery limits are the start's figures. The state before the round is kept at or above them, so
+    that the lower of the start and any later state gives the same limits."""
+    limits = {}
+    for scene in start:
+        wns, tns = scene_figures(start[scene])
+        later_wns, later_tns = scene_figures(before[scene])
+        if later_wns < wns - 1e-9 or later_tns < tns - 1e-9:
+            raise SystemExit(f"make_cases: the state before the round lies below the start in {scene}")
+        limits[scene] = (wns, tns)
+        rows += [("limit_wns", scene, "-", "setup", wns), ("limit_tns", scene, "-", "setup", tns)]
+    return limits
+
+
+def undo_table(circuit, library, edits, rows):
+    """Each scene's exported WNS and TNS for every set of the round's swaps taken back."""
+    old = {instance: asap7.split_master(before)[1] for _, _, instance, before, _ in edits}
+    names = sorted(old)
+    table = {}
+    for mask in range(1 << len(names)):
+        undone = [names[bit] for bit in range(len(names)) if mask >> bit & 1]
+        label = ",".join(undone) or "-"
+        for scene, timing in timed(circuit, library, {name: old[name] for name in undone}).items():
+            wns, tns = scene_figures(timing)
+            table[(label, scene)] = (wns, tns)
+            rows += [("wns_undone", scene, label, "setup", wns), ("tns_undone", scene, label, "setup", tns)]
+    return table
+
+
+def round_edits(circuit, moves):
+    """Apply (step, instance, flavor) moves to the circuit and return them as change list rows."""
+    edits = []
+    for step, instance, flavor in moves:
+        old, new = circuit.swap(instance, flavor)
+        edits.append((step, "swap", instance, old, new))
+    return edits
+
+
+def say_state(label, timings):
+    for scene, timing in timings.items():
+        wns, tns = scene_figures(timing)
+        print(f"  {label} {scene}: WNS {wns:.4f}, TNS {tns:.4f}")
+
+
+# review row U1: the scene-level undo holds the limits without tolerance
+
+def review_undo_no_tolerance(library):
+    """Round 2 trades and leaves func_SS TNS 0.0073 ps below the start's -7050.1217 ps."""
+    folder = fresh("review_undo_no_tolerance")
+    circuit = Circuit("no_tolerance", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, cap=8.0, res=100.0)
+    buy = row_path(circuit, "buy", [("u_buy", BUYER, "RVT")], sell["y"])
+    plain = row_path(circuit, "plain", [("u_plain", "BUFx2", "SLVT")], buy["y"])
+    floor = row_path(circuit, "floor", [], plain["y"])
+    y = floor["y"]
+    bulk = []
+    for index in range(1, BULK_GROUPS + 1):
+        bulk.append(bulk_group(circuit, f"bulk_{index}", BULK_ENDS, y))
+        y = bulk[-1]["y"]
+    untouchable_registers(circuit)
+    open_period(circuit, library, 30.0)
+
+    # The seller's endpoint fails, and the buyer gains exactly what the seller costs less the shortfall.
+    set_slack_to(circuit, library, sell, FAILING_SLACK)
+    cost = change_at(circuit, library, sell["end"], {"u_sell": "LVT"})
+    bought = exported(-(cost - NO_TOLERANCE_SHORT))
+    set_slack_to(circuit, library, buy, bought)
+    speedup = -change_at(circuit, library, buy["end"], {"u_buy": "LVT"})
+    if speedup < -bought + 0.5:
+        raise SystemExit(f"make_cases: u_buy gains only {speedup:.3f} ps")
+
+    # Fill func_SS with failing register wires up to the start TNS of the reduced block.
+    set_slack_to(circuit, library, floor, FLOOR_SLACK)
+    ends = [(group["net"], end) for group in bulk for end in group["ends"]]
+    rest = NO_TOLERANCE_TNS - (FAILING_SLACK + bought + FLOOR_SLACK + BULK_SLACK * (len(ends) - 1))
+    if not BULK_SLACK < rest < 0:
+        raise SystemExit(f"make_cases: the last register wire would need {rest:.4f} ps")
+    targets = {end: BULK_SLACK for end in ends[:-1]}
+    targets[ends[-1]] = exported(rest)
+    set_slacks(circuit, library, targets)
+    print(f"  u_sell costs {cost:.4f} ps at func_SS, u_buy gains {-bought:.4f} ps; {len(ends)} failing register wires")
+
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    round_edits(circuit, [("round1", "u_plain", "LVT")])
+    before = write_export(f"{folder}/before", circuit, library, "round1")
+    edits = round_edits(circuit, [("round2.trade", "u_buy", "LVT"), ("round2.trade", "u_sell", "LVT")])
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round2")
+    for label, timings in (("start", start), ("before", before), ("after", after)):
+        say_state(label, timings)
+        check_holds(timings, "review_undo_no_tolerance")
+        check_passing(timings, "review_undo_no_tolerance", start)
+
+    rows = []
+    limits = limit_rows(start, before, rows)
+    tns = scene_figures(after["func_SS"])[1]
+    if abs(limits["func_SS"][1] - NO_TOLERANCE_TNS) > 1e-6 or abs(tns - (NO_TOLERANCE_TNS - NO_TOLERANCE_SHORT)) > 1e-6:
+        raise SystemExit(f"make_cases: func_SS TNS {limits['func_SS'][1]:.4f} -> {tns:.4f}")
+    check_quiet(start, [before, after], "review_undo_no_tolerance")
+    undo_table(circuit, library, edits, rows)
+    rows += [("saved", "func_TT", "u_sell", "leakage", -move_saving(library, circuit, "u_sell", "SLVT")),
+             ("undo", "-", "u_sell", "swap", asap7.master_name(SELLER, "SLVT"))]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def review_undo_wns_no_tolerance(library):
+    """A traded seller takes its endpoint 0.005 ps below the WNS of func_SS, which the buyer's TNS cannot mend."""
+    folder = fresh("review_undo_wns_no_tolerance")
+    circuit = Circuit("wns_no_tolerance", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, cap=8.0, res=100.0, delay=3)
+    buy = row_path(circuit, "buy", [("u_buy", BUYER, "RVT")], sell["y"], ends=3)
+    worst, floor = quiet_paths(circuit, buy["y"])
+    untouchable_registers(circuit)
+    open_period(circuit, library, 30.0)
+
+    set_quiet(circuit, library, worst, floor)
+    cost = change_at(circuit, library, sell["end"], {"u_sell": "LVT"})
+    set_slack_to(circuit, library, sell, WORST_SLACK - NO_TOLERANCE_WNS_SHORT + cost)
+    for end in buy["ends"]:
+        set_slack_to(circuit, library, buy, FAILING_SLACK, end=end)
+    circuit.clock_net()
+    print(f"  u_sell costs {cost:.4f} ps at func_SS and takes its endpoint"
+          f" {NO_TOLERANCE_WNS_SHORT} ps below {WORST_SLACK} ps")
+
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    write_export(f"{folder}/before", circuit, library, "start")
+    edits = round_edits(circuit, [("round1.trade", "u_buy", "LVT"), ("round1.trade", "u_sell", "LVT")])
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round1")
+    for label, timings in (("start", start), ("after", after)):
+        say_state(label, timings)
+        check_holds(timings, "review_undo_wns_no_tolerance")
+        check_passing(timings, "review_undo_wns_no_tolerance", start)
+    check_quiet(start, [after], "review_undo_wns_no_tolerance")
+
+    rows = []
+    limits = limit_rows(start, start, rows)
+    wns, tns = scene_figures(after["func_SS"])
+    if abs(wns - (WORST_SLACK - NO_TOLERANCE_WNS_SHORT)) > 1e-6 or tns < limits["func_SS"][1] + 1:
+        raise SystemExit(f"make_cases: func_SS WNS {wns:.4f}, TNS {tns:.4f} after the round")
+    undo_table(circuit, library, edits, rows)
+    rows.append(("undo", "-", "u_sell", "swap", asap7.master_name(SELLER, "SLVT")))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def review_limit_from_start(library):
+    """Round 2 costs func_SS TNS that round 1's reroute gave back, and stays above the start's TNS."""
+    folder = fresh("review_limit_from_start")
+    circuit = Circuit("limit_from_start", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, cap=8.0, res=100.0)
+    room = row_path(circuit, "room", [], sell["y"])
+    worst, floor = quiet_paths(circuit, room["y"])
+    untouchable_registers(circuit)
+    open_period(circuit, library, 30.0)
+    set_quiet(circuit, library, worst, floor)
+    set_slack_to(circuit, library, sell, FAILING_SLACK)
+    cost = change_at(circuit, library, sell["end"], {"u_sell": "LVT"})
+
+    # The start's wire fails by twice the seller's cost, and the reroute clears it.
+    set_slack_to(circuit, library, room, exported(-2 * cost))
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    set_slack_to(circuit, library, room, 20.0)
+    before = write_export(f"{folder}/before", circuit, library, "round1")
+    edits = round_edits(circuit, [("round2.trade", "u_sell", "LVT")])
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round2")
+    for label, timings in (("start", start), ("before", before), ("after", after)):
+        say_state(label, timings)
+        check_holds(timings, "review_limit_from_start")
+        check_passing(timings, "review_limit_from_start", start)
+    check_quiet(start, [before, after], "review_limit_from_start")
+
+    rows = []
+    limits = limit_rows(start, before, rows)
+    tns_before, tns_after = scene_figures(before["func_SS"])[1], scene_figures(after["func_SS"])[1]
+    if not (tns_after < tns_before - 1 and tns_after > limits["func_SS"][1] + 1):
+        raise SystemExit("make_cases: the round must fall below the state before it and stay above the start")
+    undo_table(circuit, library, edits, rows)
+    rows.append(("keep", "-", "u_sell", "swap", "-"))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+def review_states(folder, circuit, library, rooms, moves, label):
+    """Write the start, the state before the round and the state after it.
+
+    rooms are (path, corner, start slack, later slack): register wires that fail at the start and that a
+    reroute cleared before the round, which sets each scene's room above its limit. moves are the swaps of
+    the round under review.
+    """
+    for path, corner, slack, _ in rooms:
+        set_slack_to(circuit, library, path, slack, corner)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    for path, corner, _, slack in rooms:
+        set_slack_to(circuit, library, path, slack, corner)
+    before = write_export(f"{folder}/before", circuit, library, "round1")
+    edits = round_edits(circuit, moves)
+    write_changes(f"{folder}/changes.tsv", edits)
+    after = write_export(f"{folder}/after", circuit, library, "round2")
+    for state, timings in (("start", start), ("before", before), ("after", after)):
+        say_state(state, timings)
+        check_holds(timings, label)
+        check_passing(timings, label, start)
+    check_quiet(start, [before, after], label)
+    return start, before, after, edits
+
+
+def short_by(limits, timings, scene):
+    wns, tns = scene_figures(timings[scene])
+    return limits[scene][0] - wns, limits[scene][1] - tns
+
+
+def take_of(circuit, library, path, cell, flavor, corner="SS"):
+    return change_at(circuit, library, path["end"], {cell: flavor}, corner)
+
+
+def tune_take(circuit, library, path, cell, flavor, target):
+    return tune_cap(circuit, path["net"], lambda: take_of(circuit, library, path, cell, flavor), target)
+
+
+def saving_rows(library, circuit, names, rows):
+    """Leakage at TT that each of the round's swaps saved, from the circuit after the round."""
+    for name, flavor in names:
+        rows.append(("saved", "func_TT", name, "leakage", -move_saving(library, circuit, name, flavor)))
+
+
+# review row U2: the scene-level undo takes the least leakage per ps of useful give-back
+
+# ASAP7's slow tables give a BUFx12f at least 4.7 ps and an INVx2 at least 1.5 ps for a move from SL to
+# L, so the takes of the review row (3.0 and 1.2 ps) are doubled here. The shortfall of 1.0 ps is kept.
+GIVEBACK_TAKES = {"u_sell": 6.0, "u_inv": 2.4}
+GIVEBACK_SHORT = 1.0
+
+
+def review_undo_cheapest_giveback(library):
+    """func_SS ends 1.0 ps short. S took 6.0 ps and P 2.4 ps, and undoing P alone holds the scene."""
+    label = "review_undo_cheapest_giveback"
+    folder = fresh(label)
+    circuit = Circuit("cheapest_giveback", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, res=100.0)
+    inv = row_path(circuit, "inv", [("u_inv", "INVx2", "SLVT")], sell["y"])
+    room = row_path(circuit, "room", [], inv["y"])
+    worst, floor = quiet_paths(circuit, room["y"])
+    untouchable_registers(circuit)
+    takes = {"u_sell": tune_take(circuit, library, sell, "u_sell", "LVT", GIVEBACK_TAKES["u_sell"]),
+             "u_inv": tune_take(circuit, library, inv, "u_inv", "LVT", GIVEBACK_TAKES["u_inv"])}
+    open_period(circuit, library, 30.0)
+    set_quiet(circuit, library, worst, floor)
+    set_slack_to(circuit, library, sell, FAILING_SLACK)
+    set_slack_to(circuit, library, inv, FAILING_SLACK)
+    takes = {"u_sell": take_of(circuit, library, sell, "u_sell", "LVT"),
+             "u_inv": take_of(circuit, library, inv, "u_inv", "LVT")}
+    print(f"  u_sell takes {takes['u_sell']:.4f} ps, u_inv {takes['u_inv']:.4f} ps at func_SS")
+
+    spare = exported(sum(takes.values()) - GIVEBACK_SHORT)
+    start, before, after, edits = review_states(
+        folder, circuit, library, [(room, "SS", -spare, 20.0)],
+        [("round2.trade", "u_sell", "LVT"), ("round2.trade", "u_inv", "LVT")], label)
+    rows = []
+    limits = limit_rows(start, before, rows)
+    wns_short, tns_short = short_by(limits, after, "func_SS")
+    print(f"  func_SS short by {tns_short:.4f} ps of TNS after the round")
+    if abs(tns_short - GIVEBACK_SHORT) > 1e-6 or wns_short > 0:
+        raise SystemExit(f"make_cases: {label}: func_SS is short by {tns_short:.4f} ps of TNS")
+    undo_table(circuit, library, edits, rows)
+    saving_rows(library, circuit, [("u_sell", "SLVT"), ("u_inv", "SLVT")], rows)
+    rows += [("take", "func_SS", name, "setup", value) for name, value in takes.items()]
+    rows += [("short", "func_SS", "-", "tns", tns_short),
+             ("undo", "-", "u_inv", "swap", asap7.master_name("INVx2", "SLVT")), ("keep", "-", "u_sell", "swap", "-")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+TT_FLOOR_SLACK = -8.0
+TT_ROOM = 0.2
+SCENES_WORST = -60.0
+
+
+def review_undo_all_short_scenes(library):
+    """func_SS and func_TT both end short. Only P took slack at TT, so undoing P alone holds both scenes."""
+    label = "review_undo_all_short_scenes"
+    folder = fresh(label)
+    circuit = Circuit("all_short_scenes", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, res=100.0)
+    inv = row_path(circuit, "inv", [("u_inv", "INVx2", "SLVT")], sell["y"])
+    room = row_path(circuit, "room", [], inv["y"])
+    room_tt = row_path(circuit, "room_tt", [], room["y"])
+    worst = row_path(circuit, "worst", [], room_tt["y"], delay=4)
+    floor_tt = row_path(circuit, "floor_tt", [], worst["y"])
+    untouchable_registers(circuit)
+    takes = {"u_sell": tune_take(circuit, library, sell, "u_sell", "LVT", GIVEBACK_TAKES["u_sell"]),
+             "u_inv": tune_take(circuit, library, inv, "u_inv", "LVT", GIVEBACK_TAKES["u_inv"])}
+    open_period(circuit, library, 30.0)
+    set_slack_to(circuit, library, worst, SCENES_WORST)
+    set_slack_to(circuit, library, floor_tt, TT_FLOOR_SLACK, "TT")
+    set_slack_to(circuit, library, sell, FAILING_SLACK)
+    set_slack_to(circuit, library, inv, -5.0, "TT")
+    takes = {"u_sell": take_of(circuit, library, sell, "u_sell", "LVT"),
+             "u_inv": take_of(circuit, library, inv, "u_inv", "LVT")}
+    take_tt = take_of(circuit, library, inv, "u_inv", "LVT", "TT")
+    print(f"  u_sell takes {takes['u_sell']:.4f} ps at func_SS, u_inv {takes['u_inv']:.4f} ps at func_SS"
+          f" and {take_tt:.4f} ps at func_TT")
+
+    # The TT wire gives func_TT its room and func_SS some too; the SS wire gives func_SS the rest.
+    set_slack_to(circuit, library, room_tt, -TT_ROOM, "TT")
+    low = exported(slack_of(circuit, library, room_tt["end"]))
+    set_slack_to(circuit, library, room_tt, TT_ROOM + 0.1, "TT")
+    high = exported(slack_of(circuit, library, room_tt["end"]))
+    spare = exported(sum(takes.values()) - GIVEBACK_SHORT - (high - low))
+    start, before, after, edits = review_states(
+        folder, circuit, library, [(room, "SS", -spare, 20.0), (room_tt, "TT", -TT_ROOM, TT_ROOM + 0.1)],
+        [("round2.trade", "u_sell", "LVT"), ("round2.trade", "u_inv", "LVT")], label)
+    rows = []
+    limits = limit_rows(start, before, rows)
+    for scene in ("func_SS", "func_TT"):
+        wns_short, tns_short = short_by(limits, after, scene)
+        print(f"  {scene} short by {tns_short:.4f} ps of TNS after the round")
+        if tns_short < 0.5 or wns_short > 0:
+            raise SystemExit(f"make_cases: {label}: {scene} must be short by TNS alone")
+        rows.append(("short", scene, "-", "tns", tns_short))
+    if abs(short_by(limits, after, "func_SS")[1] - GIVEBACK_SHORT) > 1e-6:
+        raise SystemExit(f"make_cases: {label}: func_SS is not short by {GIVEBACK_SHORT} ps")
+    undo_table(circuit, library, edits, rows)
+    saving_rows(library, circuit, [("u_sell", "SLVT"), ("u_inv", "SLVT")], rows)
+    rows += [("take", "func_SS", name, "setup", value) for name, value in takes.items()]
+    rows += [("take", "func_TT", "u_inv", "setup", take_tt), ("take", "func_TT", "u_sell", "setup", 0.0),
+             ("undo", "-", "u_inv", "swap", asap7.master_name("INVx2", "SLVT")), ("keep", "-", "u_sell", "swap", "-")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+# P is cheapest throughout. X saves half of S and takes less than half of the shortfall, so X ranks behind S
+# while the whole shortfall is open and ahead of it once P has closed most of it.
+RANKS_TAKES = {"u_sell": 6.0, "u_inv": 1.6, "u_wide": 0.7}
+RANKS_SHORT = 2.0
+
+
+def review_undo_ranks_again(library):
+    """Undoing P leaves 0.4 ps, which X closes at less leakage per ps than S."""
+    label = "review_undo_ranks_again"
+    folder = fresh(label)
+    circuit = Circuit("ranks_again", 300.0)
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, res=100.0)
+    inv = row_path(circuit, "inv", [("u_inv", "INVx2", "SLVT")], sell["y"])
+    wide = row_path(circuit, "wide", [("u_wide", "INVx8", "SLVT")], inv["y"])
+    room = row_path(circuit, "room", [], wide["y"])
+    worst, floor = quiet_paths(circuit, room["y"])
+    untouchable_registers(circuit)
+    paths = {"u_sell": sell, "u_inv": inv, "u_wide": wide}
+    takes = {name: tune_take(circuit, library, paths[name], name, "LVT", value) for name, value in RANKS_TAKES.items()}
+    open_period(circuit, library, 30.0)
+    set_quiet(circuit, library, worst, floor)
+    for path in paths.values():
+        set_slack_to(circuit, library, path, FAILING_SLACK)
+    takes = {name: take_of(circuit, library, paths[name], name, "LVT") for name in takes}
+    print("  takes at func_SS: " + ", ".join(f"{name} {value:.4f} ps" for name, value in takes.items()))
+
+    spare = exported(sum(takes.values()) - RANKS_SHORT)
+    start, before, after, edits = review_states(
+        folder, circuit, library, [(room, "SS", -spare, 20.0)],
+        [("round2.trade", name, "LVT") for name in ("u_sell", "u_wide", "u_inv")], label)
+    rows = []
+    limits = limit_rows(start, before, rows)
+    short = short_by(limits, after, "func_SS")[1]
+    if abs(short - RANKS_SHORT) > 1e-6:
+        raise SystemExit(f"make_cases: {label}: func_SS is short by {short:.4f} ps")
+
+    # Rank as the user guide does, with the takes as each undo's give-back.
+    saved = {name: -move_saving(library, circuit, name, "SLVT") for name in takes}
+    left, order = short, []
+    while left > 0:
+        ratio = {name: saved[name] / min(takes[name], left) for name in takes if name not in order}
+        order.append(min(ratio, key=ratio.get))
+        print(f"  {left:.4f} ps short: " + ", ".join(f"{name} {value / 1000:.2f} nW/ps" for name, value in ratio.items())
+              + f", so {order[-1]} goes back")
+        left -= takes[order[-1]]
+    if order != ["u_inv", "u_wide"] or left > -0.2:
+        raise SystemExit(f"make_cases: {label}: the ranking takes {order}")
+    undo_table(circuit, library, edits, rows)
+    saving_rows(library, circuit, [(name, "SLVT") for name in takes], rows)
+    rows += [("take", "func_SS", name, "setup", value) for name, value in takes.items()]
+    rows += [("short", "func_SS", "-", "tns", short), ("keep", "-", "u_sell", "swap", "-"),
+             ("undo", "-", "u_inv", "swap", asap7.master_name("INVx2", "SLVT")),
+             ("undo", "-", "u_wide", "swap", asap7.master_name("INVx8", "SLVT"))]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+# review row U3: the buyers of an undone seller go back
+
+# Every time figure of the review row is doubled, because the BUFx12f takes at least 4.7 ps here (see above).
+BUYERS_TAKE = 6.0
+BUYERS_GAIN = 1.5
+BUYERS_ROOM = 0.6
+TRADE_BUYER = "BUFx4"
+
+
+def buyers_case(circuit, library, second_seller=False):
+    """A BUFx12f seller paid by two BUFx4 buyers from L to SL, each gaining BUYERS_GAIN at one endpoint."""
+    sell = row_path(circuit, "sell", [("u_sell", SELLER, "SLVT")], 1.35, res=100.0)
+    buyers = []
+    y = sell["y"]
+    for index in (1, 2):
+        buyers.append(row_path(circuit, f"buy_{index}", [(f"u_buy_{index}", TRADE_BUYER, "LVT")], y))
+        y = buyers[-1]["y"]
+    other = None
+    if second_seller:
+        other = row_path(circuit, "other", [("u_other", "BUFx24", "SLVT")], y, res=100.0)
+        y = other["y"]
+    room = row_path(circuit, "room", [], y)
+    worst, floor = quiet_paths(circuit, room["y"])
+    untouchable_registers(circuit)
+    take = tune_take(circuit, library, sell, "u_sell", "LVT", BUYERS_TAKE)
+    take_other = take_of(circuit, library, other, "u_other", "LVT") if other else 0.0
+    open_period(circuit, library, 30.0)
+    set_quiet(circuit, library, worst, floor)
+    set_slack_to(circuit, library, sell, FAILING_SLACK)
+    if other:
+        set_slack_to(circuit, library, other, FAILING_SLACK)
+        take_other = take_of(circuit, library, other, "u_other", "LVT")
+    take = take_of(circuit, library, sell, "u_sell", "LVT")
+    for index, path in enumerate(buyers, start=1):
+        set_slack_to(circuit, library, path, -BUYERS_GAIN)
+        speedup = -take_of(circuit, library, path, f"u_buy_{index}", "SLVT")
+        if speedup < BUYERS_GAIN + 1:
+            raise SystemExit(f"make_cases: u_buy_{index} speeds its path up by only {speedup:.3f} ps")
+    print(f"  u_sell takes {take:.4f} ps at func_SS; u_buy_1 and u_buy_2 gain {BUYERS_GAIN} ps each"
+          + (f"; u_other takes {take_other:.4f} ps" if other else ""))
+    return room, take, take_other
+
+
+def review_undo_moves_buyers_back(library):
+    """The seller costs 6.0 ps, its two buyers gain 3.0 ps, and func_SS had 0.6 ps of room: the undo takes
+    the seller, and both buyers then go back, the later one first."""
+    label = "review_undo_moves_buyers_back"
+    folder = fresh(label)
+    circuit = Circuit("buyers_back", 300.0)
+    room, take, _ = buyers_case(circuit, library)
+    moves = [("round2.trade", "u_buy_1", "SLVT"), ("round2.trade", "u_buy_2", "SLVT"), ("round2.trade", "u_sell", "LVT")]
+    start, before, after, edits = review_states(folder, circuit, library, [(room, "SS", -BUYERS_ROOM, 20.0)], moves,
+                                                label)
+    rows = []
+    limits = limit_rows(start, before, rows)
+    short = short_by(limits, after, "func_SS")[1]
+    print(f"  func_SS short by {short:.4f} ps after the round")
+    if abs(short - (take - 2 * BUYERS_GAIN - BUYERS_ROOM)) > 1e-6:
+        raise SystemExit(f"make_cases: {label}: func_SS is short by {short:.4f} ps")
+    undo_table(circuit, library, edits, rows)
+    saving_rows(library, circuit, [("u_sell", "SLVT"), ("u_buy_1", "LVT"), ("u_buy_2", "LVT")], rows)
+    rows += [("short", "func_SS", "-", "tns", short), ("take", "func_SS", "u_sell", "setup", take),
+             ("undo", "-", "u_sell", "swap", asap7.master_name(SELLER, "SLVT"))]
+    rows += [("undo", "-", f"u_buy_{index}", "swap", asap7.master_name(TRADE_BUYER, "LVT")) for index in (1, 2)]
+    rows.append(("first", "-", "u_buy_2", "swap", "u_buy_1"))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+KEEPS_ABOVE = 2.0
+
+
+def review_undo_keeps_needed_buyer(library):
+    """A second seller that stays leaves room for one buyer of the undone seller to go back, not both.
+    The final state and its change list serve the pinning test of the buyer left unsold."""
+    label = "review_undo_keeps_needed_buyer"
+    folder = fresh(label)
+    circuit = Circuit("keeps_needed_buyer", 300.0)
+    room, take, take_other = buyers_case(circuit, library, second_seller=True)
+
+    # With the seller undone the scene stands KEEPS_ABOVE over its limit, which one buyer's move back fits.
+    spare = exported(take_other + KEEPS_ABOVE - 2 * BUYERS_GAIN)
+    moves = [("round2.trade", "u_buy_1", "SLVT"), ("round2.trade", "u_buy_2", "SLVT"), ("round2.trade", "u_sell", "LVT"),
+             ("round2.trade", "u_other", "LVT")]
+    start, before, after, edits = review_states(folder, circuit, library, [(room, "SS", -spare, 20.0)], moves, label)
+    rows = []
+    limits = limit_rows(start, before, rows)
+    short = short_by(limits, after, "func_SS")[1]
+    saved = {name: -move_saving(library, circuit, name, "SLVT") for name in ("u_sell", "u_other")}
+    ratios = {"u_sell": saved["u_sell"] / min(take, short), "u_other": saved["u_other"] / min(take_other, short)}
+    print(f"  func_SS short by {short:.4f} ps: u_sell {ratios['u_sell'] / 1000:.2f} nW/ps,"
+          f" u_other {ratios['u_other'] / 1000:.2f} nW/ps")
+    if not (ratios["u_other"] > 1.3 * ratios["u_sell"] and take > short + 1):
+        raise SystemExit(f"make_cases: {label}: u_sell must go back first and alone")
+    undo_table(circuit, library, edits, rows)
+    saving_rows(library, circuit, [("u_sell", "SLVT"), ("u_other", "SLVT"), ("u_buy_1", "LVT"), ("u_buy_2", "LVT")],
+                rows)
+    rows += [("short", "func_SS", "-", "tns", short),
+             ("undo", "-", "u_sell", "swap", asap7.master_name(SELLER, "SLVT")),
+             ("undo", "-", "u_buy_2", "swap", asap7.master_name(TRADE_BUYER, "LVT")),
+             ("keep", "-", "u_buy_1", "swap", "-"), ("keep", "-", "u_other", "swap", "-")]
+
+    # the state that the run goes on with, and its change list
+    final_edits = edits + round_edits(circuit, [("undo", "u_sell", "SLVT"), ("undo", "u_buy_2", "LVT")])
+    write_changes(f"{folder}/final_changes.tsv", final_edits)
+    final = write_export(f"{folder}/final", circuit, library, "final")
+    say_state("final", final)
+    wns, tns = scene_figures(final["func_SS"])
+    if abs(tns - (limits["func_SS"][1] + KEEPS_ABOVE - BUYERS_GAIN)) > 1e-6 or wns < limits["func_SS"][0]:
+        raise SystemExit(f"make_cases: {label}: the final state misses the limits")
+    rows.append(("unsold", "-", "u_buy_1", "rule", "round2.trade.unsold"))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+# review row U4: two sellers on reconvergent branches go back together
+
+# A NAND2xp33 input slows by at least 2.2 ps behind an INVx4 moved from SL to L, so the branches here slow
+# by 2.5 ps and not the row's 1.5 ps. The room is set to leave the row's shortfall of 0.8 ps.
+TIE_TAKE = 2.5
+TIE_SLACK = -20.0
+TIE_SHORT = 0.8
+
+
+def join_arrival(timing, branch, out):
+    """Late arrival at u_join/Y for the output transition out, through input branch A or B of the NAND2."""
+    into = "fall" if out == "rise" else "rise"
+    record = next(item for item in timing.arcs if item["instance"] == "u_join" and item["from"] == branch)
+    return timing.arrival[f"u_join/{branch}"][f"{into}_late"] + record[f"delay_{out}_late"]
+
+
+def review_undo_group_tie(library):
+    """Endpoint E is reached through both inputs of a NAND2, each branch with an INVx4 seller. After the round
+    both branches tie at E, so undoing either seller alone wins nothing back."""
+    label = "review_undo_group_tie"
+    folder = fresh(label)
+    circuit = Circuit("group_tie", 300.0)
+    for branch, y in (("a", 1.35), ("b", 2.7)):
+        circuit.add(f"u_launch_{branch}", "DFFHQNx1", "RVT", 0.0, y)
+        circuit.add(f"u_sell_{branch}", "INVx4", "SLVT", 2.0, y)
+        circuit.net(f"n_q_{branch}", f"u_launch_{branch}/QN", [f"u_sell_{branch}/A", f"u_launch_{branch}/D"])
+    circuit.add("u_join", "NAND2xp33", "RVT", 4.0, 2.0)
+    circuit.add("u_capture_e", "DFFHQNx1", "RVT", 12.0, 2.0)
+    circuit.net("n_a", "u_sell_a/Y", ["u_join/A"], cap=1.0, res=60.0)
+    circuit.net("n_b", "u_sell_b/Y", ["u_join/B"], cap=1.0, res=60.0)
+    circuit.net("n_e", "u_join/Y", ["u_capture_e/D"], cap=2.0, res=60.0)
+    room = row_path(circuit, "room", [], 5.4)
+    worst, floor = quiet_paths(circuit, room["y"])
+    untouchable_registers(circuit)
+    end = "u_capture_e/D"
+
+    # Give both branch nets the load at which a seller slows its own branch into u_join/Y by TIE_TAKE.
+    def branch_take():
+        circuit.clock_net()
+        base = asap7.Timing(circuit, library, "SS")
+        moved = asap7.Timing(swapped(circuit, {"u_sell_a": "LVT"}), library, "SS")
+        return max(join_arrival(moved, "A", out) - join_arrival(base, "A", out) for out in ("rise", "fall"))
+
+    take = tune_cap(circuit, "n_a", branch_take, TIE_TAKE)
+    circuit.nets["n_b"]["cap"] = circuit.nets["n_a"]["cap"]
+    open_period(circuit, library, 30.0)
+    set_quiet(circuit, library, worst, floor)
+
+    # Tie the branches at u_join/Y on the transition that holds E's slack in the state after the round.
+    moves = {"u_sell_a": "LVT", "u_sell_b": "LVT"}
+    timing = asap7.Timing(swapped(circuit, moves), library, "SS")
+    out = min(("rise", "fall"), key=lambda edge: timing.required_times["u_join/Y"][f"{edge}_late"]
+              - timing.arrival["u_join/Y"][f"{edge}_late"])
+    gap = join_arrival(timing, "A", out) - join_arrival(timing, "B", out)
+    early, pin = ("n_b", "u_join/B") if gap > 0 else ("n_a", "u_join/A")
+    circuit.nets[early]["sink_adjust"] = {pin: abs(gap) / asap7.DERATE_LATE}
+
+    # Put E's slack after the round on the export's grid. Every pin on the two tied branches then has
+    # an arrival and a required time of the same fraction, so their rounded slacks tie as well.
+    circuit.clock_net()
+    now = asap7.Timing(swapped(circuit, moves), library, "SS").slack(end, "setup")
+    circuit.nets["n_e"]["sink_adjust"] = {end: (now - (TIE_SLACK - TIE_TAKE)) / asap7.DERATE_LATE}
+    circuit.clock_net()
+    timing = asap7.Timing(swapped(circuit, moves), library, "SS")
+    gap = join_arrival(timing, "A", out) - join_arrival(timing, "B", out)
+    other = "fall" if out == "rise" else "rise"
+    margin = (timing.required_times["u_join/Y"][f"{other}_late"] - timing.arrival["u_join/Y"][f"{other}_late"]) - (
+        timing.required_times["u_join/Y"][f"{out}_late"] - timing.arrival["u_join/Y"][f"{out}_late"])
+    print(f"  each INVx4 slows its branch by {take:.4f} ps; branches tie at u_join/Y {out} to {abs(gap):.1e} ps,"
+          f" the other transition has {margin:.3f} ps more slack")
+    if abs(gap) > 1e-9 or margin < 0.05:
+        raise SystemExit(f"make_cases: {label}: the branches do not tie on one transition")
+
+    loss = change_at(circuit, library, end, moves)
+    start, before, after, edits = review_states(
+        folder, circuit, library, [(room, "SS", -exported(loss - TIE_SHORT), 20.0)],
+        [("round1.trade", "u_sell_a", "LVT"), ("round1.trade", "u_sell_b", "LVT")], label)
+
+    # Check the tie as the export gives it.
+    into = "fall" if out == "rise" else "rise"
+    exported_slacks = {}
+    for row in read_export(f"{folder}/after/timing_func_SS.tsv"):
+        if row["pin"] in ("u_join/A", "u_join/B", "u_join/Y", end):
+            key = into if row["pin"] in ("u_join/A", "u_join/B") else out
+            exported_slacks[row["pin"]] = round(row[f"req_{key}_late"] - row[f"arr_{key}_late"], 6)
+    print("  exported slacks after the round: " + ", ".join(f"{pin} {value:.4f}" for pin, value in
+                                                           sorted(exported_slacks.items())))
+    if len(set(exported_slacks.values())) != 1:
+        raise SystemExit(f"make_cases: {label}: the exported slacks of the tied pins differ")
+
+    rows = []
+    limits = limit_rows(start, before, rows)
+    short = short_by(limits, after, "func_SS")[1]
+    slacks = [timings["func_SS"].slack(end, "setup") for timings in (before, after)]
+    single = [change_at(circuit, library, end, {name: "SLVT"}) for name in ("u_sell_a", "u_sell_b")]
+    print(f"  {end}: {slacks[0]:.4f} -> {slacks[1]:.4f} ps; func_SS short by {short:.4f} ps;"
+          f" undoing u_sell_a alone moves E by {-single[0]:.4f} ps, u_sell_b alone by {-single[1]:.4f} ps")
+    # A single undo still sharpens the slew at u_join/Y by a trace, far below the engine's 0.1 ps cut-off.
+    if abs(short - TIE_SHORT) > 1e-6 or max(abs(value) for value in single) > 0.01:
+        raise SystemExit(f"make_cases: {label}: the round must leave func_SS short with no single undo to help")
+    undo_table(circuit, library, edits, rows)
+    rows += [("slack_before", "func_SS", end, "setup", slacks[0]), ("slack_after", "func_SS", end, "setup", slacks[1]),
+             ("short", "func_SS", "-", "tns", short)]
+    rows += [("undo", "-", name, "swap", asap7.master_name("INVx4", "SLVT")) for name in ("u_sell_a", "u_sell_b")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+# review row U5: in a scene short by WNS, a buyer's gain counts at the endpoints that hold it short
+
+WNS_ROW_LIMIT = -56.3848
+WNS_ROW_START = -49.0
+WNS_ROW_TAKE = 5.0
+WNS_ROW_ROOM = 7.0
+WNS_ROW_NANDS = 4
+WNS_ROW_NAND_GAIN = 0.9
+
+
+def tune_detour(circuit, library, net, sink, measure, target, high=40.0):
+    """Set the detour of one sink so that measure(), which grows with it, just reaches target."""
+    low = 0.0
+    detours = circuit.nets[net].setdefault("sink_adjust", {})
+    for _ in range(60):
+        detours[sink] = (low + high) / 2
+        if measure() < target:
+            low = detours[sink]
+        else:
+            high = detours[sink]
+    detours[sink] = high
+    circuit.clock_net()
+    return measure()
+
+
+def trade_buyer_at_wns_endpoint(library):
+    """Seller S takes endpoint E below func_SS's WNS limit plus the 4 ps guard while its TNS cost fits. Buyer A
+    on E's path lifts E back; four NAND2xp33 buyers gain TNS more cheaply, but on other endpoints."""
+    label = "trade_buyer_at_wns_endpoint"
+    folder = fresh(label)
+    circuit = Circuit("wns_endpoint", 300.0)
+    circuit.settings = {"guard_swap": ROW_WNS_GUARD}
+    sell = row_path(circuit, "sell", [("u_feed", "INVx2", "LVT"), ("u_sell", SELLER, "SLVT")], 1.35, res=100.0,
+                    delay=3)
+    y = sell["y"]
+    nands = []
+    for index in range(1, WNS_ROW_NANDS + 1):
+        nands.append(row_path(circuit, f"nand_{index}", [(f"u_nand_{index}", "NAND2xp33", "RVT")], y))
+        y = nands[-1]["y"]
+    room = row_path(circuit, "room", [], y)
+    worst = row_path(circuit, "worst", [], room["y"], delay=4)
+    floor = row_path(circuit, "floor", [], worst["y"])
+    untouchable_registers(circuit)
+    tune_take(circuit, library, sell, "u_sell", "LVT", WNS_ROW_TAKE)
+    open_period(circuit, library, 30.0)
+    set_slack_to(circuit, library, worst, WNS_ROW_LIMIT)
+    set_slack_to(circuit, library, floor, FLOOR_SLACK)
+    set_slack_to(circuit, library, sell, WNS_ROW_START)
+    for path in nands:
+        set_slack_to(circuit, library, path, -WNS_ROW_NAND_GAIN)
+    set_slack_to(circuit, library, room, -WNS_ROW_ROOM)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    set_slack_to(circuit, library, room, 20.0)
+    current = write_export(f"{folder}/export", circuit, library, "mend")
+    for state, timings in (("start", start), ("current", current)):
+        say_state(state, timings)
+        check_holds(timings, label)
+        check_passing(timings, label, start, guard=ROW_WNS_GUARD)
+    check_quiet(start, [current], label)
+
+    # Figures of the row at func_SS
+    end = sell["end"]
+    floor_wns = WNS_ROW_LIMIT + ROW_WNS_GUARD
+    slacks = {label_: exported(slack_of(circuit, library, end, moves)) for label_, moves in
+              (("start", {}), ("sold", {"u_sell": "LVT"}), ("bought", {"u_sell": "LVT", "u_feed": "SLVT"}))}
+    cost = change_at(circuit, library, end, {"u_sell": "LVT"})
+    lift = slacks["bought"] - slacks["sold"]
+    nand_gain = tns_change(circuit, library, {"u_nand_1": "LVT"})["func_SS"]
+    saved = move_saving(library, circuit, "u_sell", "LVT")
+    price = {"u_feed": -move_saving(library, circuit, "u_feed", "SLVT"),
+             "u_nand_1": -move_saving(library, circuit, "u_nand_1", "LVT")}
+    print(f"  {end} at func_SS: {slacks['start']:.4f}, with u_sell in L {slacks['sold']:.4f}, with u_feed in SL as well"
+          f" {slacks['bought']:.4f}; WNS limit plus guard {floor_wns:.4f}")
+    print(f"  u_sell saves {saved / 1000:.2f} nW and costs {cost:.4f} ps of TNS ({TRADE_FACTOR * cost:.4f} with the"
+          f" factor) against {WNS_ROW_ROOM} ps of room")
+    print(f"  per ps of TNS gain taken 1/1.25 times: u_nand_N {price['u_nand_1'] / (nand_gain / TRADE_FACTOR):.0f} pW,"
+          f" u_feed {price['u_feed'] / (lift / TRADE_FACTOR):.0f} pW")
+    if not (WNS_ROW_LIMIT + 0.3 < slacks["sold"] < floor_wns - 1 and slacks["bought"] > floor_wns + 1):
+        raise SystemExit(f"make_cases: {label}: u_sell must break the WNS guard and u_feed must mend it")
+    if TRADE_FACTOR * cost > WNS_ROW_ROOM - 0.5 or abs(nand_gain - WNS_ROW_NAND_GAIN) > 1e-6:
+        raise SystemExit(f"make_cases: {label}: the seller's TNS must fit and each NAND2 gain {WNS_ROW_NAND_GAIN} ps")
+    if not price["u_nand_1"] / nand_gain < price["u_feed"] / lift / 4:
+        raise SystemExit(f"make_cases: {label}: the NAND2 buyers must be the cheapest by TNS gain")
+    rows = [("slack", "func_SS", end, label_, value) for label_, value in slacks.items()]
+    rows += [("wns_floor", "func_SS", "-", "setup", floor_wns), ("room", "func_SS", "-", "tns", WNS_ROW_ROOM),
+             ("seller", "-", "u_sell", "swap", asap7.master_name(SELLER, "SLVT")),
+             ("seller_to", "-", "u_sell", "swap", asap7.master_name(SELLER, "LVT")),
+             ("buyer", "-", "u_feed", "swap", asap7.master_name("INVx2", "LVT")),
+             ("buyer_to", "-", "u_feed", "swap", asap7.master_name("INVx2", "SLVT"))]
+    rows += [("passed", "-", f"u_nand_{index}", "swap", asap7.master_name("NAND2xp33", "RVT"))
+             for index in range(1, WNS_ROW_NANDS + 1)]
+    for scene in start:
+        wns, tns = scene_figures(start[scene])
+        rows += [("limit_wns", scene, "-", "setup", wns), ("limit_tns", scene, "-", "setup", tns)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+# review row U6: buyers are ranked by their gain in the trade so far
+
+SERIES_TAKE = 6.0
+SERIES_SLACK = -1.0
+SERIES_OTHER_GAIN = 4.5
+
+
+def series_case(label, others):
+    """A BUFx4 seller, three NAND2xp33 in series into one endpoint at -1.0 ps, each of which alone lifts it
+    past 0, and BUFx4 buyers from R to L on endpoints of their own."""
+    def build(library):
+        folder = fresh(label)
+        circuit = Circuit(label, 300.0)
+        sell = row_path(circuit, "sell", [("u_sell", "BUFx4", "SLVT")], 1.35, res=100.0)
+        y = sell["y"]
+        series = row_path(circuit, "series", [(f"u_nand_{index}", "NAND2xp33", "RVT") for index in (1, 2, 3)], y)
+        y = series["y"]
+        buyers = []
+        for index in range(1, others + 1):
+            buyers.append(row_path(circuit, f"other_{index}", [(f"u_other_{index}", "BUFx4", "RVT")], y))
+            y = buyers[-1]["y"]
+        worst, floor = quiet_paths(circuit, y)
+        untouchable_registers(circuit)
+        tune_take(circuit, library, sell, "u_sell", "LVT", SERIES_TAKE)
+        open_period(circuit, library, 30.0)
+        set_quiet(circuit, library, worst, floor)
+        set_slack_to(circuit, library, sell, FAILING_SLACK)
+        set_slack_to(circuit, library, series, SERIES_SLACK)
+        for path in buyers:
+            set_slack_to(circuit, library, path, -SERIES_OTHER_GAIN)
+        timings = write_export(f"{folder}/export", circuit, library, "round1")
+        say_state("export", timings)
+        check_holds(timings, label)
+        check_passing(timings, label, timings)
+
+        cost = -tns_change(circuit, library, {"u_sell": "LVT"})["func_SS"]
+        saved = move_saving(library, circuit, "u_sell", "LVT")
+        print(f"  u_sell saves {saved / 1000:.2f} nW for {cost:.4f} ps of TNS, short by {TRADE_FACTOR * cost:.4f} ps")
+        rows = [("seller", "-", "u_sell", "swap", circuit.instances["u_sell"]["master"]),
+                ("cost", "func_SS", "u_sell", "setup", cost)]
+        nands = {f"u_nand_{index}": "LVT" for index in (1, 2, 3)}
+        alone = [tns_change(circuit, library, {name: "LVT"})["func_SS"] for name in nands]
+        joint = tns_change(circuit, library, nands)["func_SS"]
+        speedups = [-change_at(circuit, library, series["end"], {name: "LVT"}) for name in nands]
+        print(f"  u_nand_1..3 gain {', '.join(f'{value:.4f}' for value in alone)} ps of TNS alone (speedups"
+              f" {', '.join(f'{value:.2f}' for value in speedups)} ps), {joint:.4f} ps together")
+        if min(speedups) < -SERIES_SLACK + 0.5 or abs(joint + SERIES_SLACK) > 1e-6:
+            raise SystemExit(f"make_cases: {label}: each NAND2 alone must lift the endpoint past 0")
+        other_gain = tns_change(circuit, library, {"u_other_1": "LVT"})["func_SS"] if others else 0.0
+        prices = {"nand": -move_saving(library, circuit, "u_nand_1", "LVT"),
+                  "other": -move_saving(library, circuit, "u_other_1", "LVT") if others else 0.0}
+        if others:
+            print(f"  u_other_N gain {other_gain:.4f} ps each; per ps of gain taken 1/1.25 times:"
+                  f" NAND2 {prices['nand'] * TRADE_FACTOR / -SERIES_SLACK:.0f} pW,"
+                  f" BUFx4 {prices['other'] * TRADE_FACTOR / other_gain:.0f} pW")
+            if not prices["nand"] / -SERIES_SLACK < 0.7 * prices["other"] / other_gain:
+                raise SystemExit(f"make_cases: {label}: the NAND2 buyers must rank first by their gain alone")
+        rows += [("series", "-", name, "swap", circuit.instances[name]["master"]) for name in nands]
+        rows += [("buyer", "-", f"u_other_{index}", "swap", asap7.master_name("BUFx4", "RVT"))
+                 for index in range(1, others + 1)]
+        rows += [("gain_alone", "func_SS", "u_nand_1", "setup", -SERIES_SLACK),
+                 ("gain_joint", "func_SS", "-", "setup", joint),
+                 ("gain_other", "func_SS", "u_other_1", "setup", other_gain)]
+        write_expect(f"{folder}/expect.tsv", rows)
+    build.__name__ = label
+    return build
+
+
+trade_buyers_predicted_together = series_case("trade_buyers_predicted_together", 2)
+trade_series_buyers_refused = series_case("trade_series_buyers_refused", 0)
+
+
+# review row U7: an endpoint below its target before the round answers to its scene only
+
+REROUTE_LOSS = 0.03
+
+
+def rerouted_case(label, start_slack, before_slack):
+    """Endpoint E behind a NAND2 whose side input carries X, a plain swap of the round. The reroute left E below
+    its target, and X takes REROUTE_LOSS more from it once its branch overtakes the other."""
+    def build(library):
+        folder = fresh(label)
+        circuit = Circuit(label, 300.0)
+        circuit.add("u_launch_e", "DFFHQNx1", "RVT", 0.0, 1.35)
+        circuit.add("u_launch_x", "DFFHQNx1", "RVT", 0.0, 2.7)
+        circuit.add("u_x", "BUFx2", "SLVT", 2.0, 2.7)
+        circuit.add("u_join", "NAND2xp33", "RVT", 4.0, 2.0)
+        circuit.add("u_capture_e", "DFFHQNx1", "RVT", 12.0, 2.0)
+        circuit.net("n_q_e", "u_launch_e/QN", ["u_join/A", "u_launch_e/D"])
+        circuit.net("n_q_x", "u_launch_x/QN", ["u_x/A", "u_launch_x/D"])
+        circuit.net("n_x", "u_x/Y", ["u_join/B"])
+        circuit.net("n_e", "u_join/Y", ["u_capture_e/D"], cap=2.0, res=60.0)
+        room = row_path(circuit, "room", [], 5.4)
+        worst, floor = quiet_paths(circuit, room["y"])
+        untouchable_registers(circuit)
+        end = "u_capture_e/D"
+
+        # Delay E's own branch until X's branch, moved to L, overtakes it by exactly REROUTE_LOSS.
+        tune_detour(circuit, library, "n_q_e", "u_join/A", lambda: -change_at(circuit, library, end, {"u_x": "LVT"}),
+                    -REROUTE_LOSS)
+        open_period(circuit, library, 30.0)
+        set_quiet(circuit, library, worst, floor)
+        set_sink_slack(circuit, library, "n_e", end, "SS", start_slack)
+        circuit.clock_net()
+        set_slack_to(circuit, library, room, -1.0)
+        start = write_export(f"{folder}/start", circuit, library, "start")
+
+        # The reroute lengthens E's wire and clears the room wire.
+        set_sink_slack(circuit, library, "n_e", end, "SS", before_slack)
+        set_slack_to(circuit, library, room, 20.0)
+        before = write_export(f"{folder}/before", circuit, library, "round1")
+        edits = round_edits(circuit, [("round2", "u_x", "LVT")])
+        write_changes(f"{folder}/changes.tsv", edits)
+        after = write_export(f"{folder}/after", circuit, library, "round2")
+        for state, timings in (("start", start), ("before", before), ("after", after)):
+            say_state(state, timings)
+            check_holds(timings, label)
+            check_passing(timings, label, start, skip=(end,))
+        check_quiet(start, [before, after], label)
+
+        slacks = [timings["func_SS"].slack(end, "setup") for timings in (start, before, after)]
+        print(f"  {end} at func_SS: start {slacks[0]:.4f}, before the round {slacks[1]:.4f}, after {slacks[2]:.4f}")
+        if abs(exported(slacks[1]) - exported(slacks[2]) - REROUTE_LOSS) > 2e-4:
+            raise SystemExit(f"make_cases: {label}: u_x costs E {slacks[1] - slacks[2]:.4f} ps")
+        rows = []
+        limit_rows(start, before, rows)
+        undo_table(circuit, library, edits, rows)
+        rows += [(name, "func_SS", end, "setup", value) for name, value in zip(("start", "before", "after"), slacks)]
+        rows += [("target", "func_SS", end, "setup", min(0.0, exported(slacks[0]))), ("keep", "-", "u_x", "swap", "-")]
+        write_expect(f"{folder}/expect.tsv", rows)
+    build.__name__ = label
+    return build
+
+
+review_rerouted_passing_endpoint = rerouted_case("review_rerouted_passing_endpoint", 0.40, -0.35)
+review_rerouted_failing_endpoint = rerouted_case("review_rerouted_failing_endpoint", -5.0, -5.3)
+
+# review rows U8 and U9: cells that recovery left with budget, and ties between scenes
+
+OPEN_TAKES = {"u_open": 1.2, "u_undone": 0.9, "u_tight": 5.0}
+OPEN_CELLS = {"u_open": "INVx4", "u_undone": "INVx4", "u_tight": SELLER}
+OPEN_ROOM = 2.0
+OPEN_WORST = -80.0
+OPEN_WORST_DELAY = 6
+
+
+def room_everywhere(circuit, library, path, gain):
+    """Fail a register wire at every corner, by 1.0 ps more than gain at FF; return the later slack at FF,
+    which clears gain at every corner and leaves it failing."""
+    set_slack_to(circuit, library, path, -(gain + 1.0), "FF")
+    return -1.0
+
+
+def seller_paths(circuit, names, y):
+    paths = {}
+    for name in names:
+        paths[name] = row_path(circuit, name[2:], [(name, OPEN_CELLS[name], "SLVT")], y, res=100.0)
+        y = paths[name]["y"]
+    return paths, y
+
+
+def pinning_trade_open(library):
+    """The final state has 2.0 ps of TNS room at func_SS against the start. u_open (INVx4, 18.4 nW) costs 1.2 ps
+    and fits, u_undone fits but an undo took it back, u_tight does not fit."""
+    label = "pinning_trade_open"
+    folder = fresh(label)
+    circuit = Circuit("trade_open", 300.0)
+    paths, y = seller_paths(circuit, ["u_open", "u_undone", "u_tight"], 1.35)
+    room = row_path(circuit, "room", [], y)
+    worst = row_path(circuit, "worst", [], room["y"], delay=OPEN_WORST_DELAY)
+    untouchable_registers(circuit)
+    takes = {name: tune_take(circuit, library, paths[name], name, "LVT", value) for name, value in OPEN_TAKES.items()}
+    open_period(circuit, library, 30.0)
+    set_slack_to(circuit, library, worst, OPEN_WORST)
+    for path in paths.values():
+        set_slack_to(circuit, library, path, FAILING_SLACK)
+    takes = {name: take_of(circuit, library, paths[name], name, "LVT") for name in takes}
+    later = room_everywhere(circuit, library, room, OPEN_ROOM)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+
+    # The reroute clears OPEN_ROOM of the wire at every corner, and u_undone goes up and back in round 1.
+    set_slack_to(circuit, library, room, later, "FF")
+    mended = write_export(f"{folder}/mended", circuit, library, "mend")
+    edits = round_edits(circuit, [("round1.trade", "u_undone", "LVT"), ("undo", "u_undone", "SLVT")])
+    write_changes(f"{folder}/changes.tsv", edits)
+    final = write_export(f"{folder}/final", circuit, library, "final")
+    for state, timings in (("start", start), ("mended", mended), ("final", final)):
+        say_state(state, timings)
+        check_holds(timings, label)
+        check_passing(timings, label, start)
+
+    rows = []
+    for scene in start:
+        wns, tns = scene_figures(start[scene])
+        room_left = scene_figures(final[scene])[1] - tns
+        print(f"  {scene}: TNS limit {tns:.4f}, room {room_left:.4f} ps")
+        if abs(room_left - OPEN_ROOM) > 1e-6 or wns >= 0:
+            raise SystemExit(f"make_cases: {label}: {scene} must fail with {OPEN_ROOM} ps of room")
+        rows += [("limit_wns", scene, "-", "setup", wns), ("limit_tns", scene, "-", "setup", tns)]
+    limit = scene_figures(start["func_SS"])[1]
+    for name in takes:
+        cost = -tns_change(circuit, library, {name: "LVT"})["func_SS"]
+        saved = move_saving(library, circuit, name, "LVT")
+        others = [scene for scene, value in tns_change(circuit, library, {name: "LVT"}).items()
+                  if value and scene != "func_SS"]
+        fits = TRADE_FACTOR * cost <= OPEN_ROOM
+        print(f"  {name}: saves {saved / 1000:.2f} nW, costs {cost:.4f} ps at func_SS ({TRADE_FACTOR * cost:.4f} with the"
+              f" factor), {'fits' if fits else 'does not fit'}")
+        if others or abs(TRADE_FACTOR * cost - OPEN_ROOM) < 0.3 or fits != (name != "u_tight"):
+            raise SystemExit(f"make_cases: {label}: {name} must cost TNS at func_SS alone, clear of the room")
+        rows += [("cost", "func_SS", name, "setup", cost), ("saved", "func_TT", name, "leakage", saved),
+                 ("slack", "func_SS", name, "tns", limit + OPEN_ROOM - TRADE_FACTOR * cost)]
+    rows += [("kind", "-", "u_open", "trade_open", "small_round"), ("kind", "-", "u_undone", "trade_open", "undone"),
+             ("kind", "-", "u_tight", "trade_tns", "-")]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+MENDED_TAKE = 0.9
+MENDED_LOSS = 1.0
+MENDED_ABOVE_START = 0.5
+MENDED_OTHER_ROOM = 3.0
+
+
+def pinning_trade_open_mended(library):
+    """The reroute and mend left func_SS 1.0 ps below the start, and a later buyer gained 1.5 ps. u_mid costs
+    0.9 ps (1.125 ps with the factor): it fits against the mended state's TNS and not against the start's."""
+    label = "pinning_trade_open_mended"
+    folder = fresh(label)
+    circuit = Circuit("trade_open_mended", 300.0)
+    mid = row_path(circuit, "mid", [("u_mid", "INVx4", "SLVT")], 1.35, res=100.0)
+    buy = row_path(circuit, "buy", [("u_buy", BUYER, "RVT")], mid["y"])
+    lost = row_path(circuit, "lost", [], buy["y"])
+    room = row_path(circuit, "room", [], lost["y"])
+    worst = row_path(circuit, "worst", [], room["y"], delay=OPEN_WORST_DELAY)
+    untouchable_registers(circuit)
+    tune_take(circuit, library, mid, "u_mid", "LVT", MENDED_TAKE)
+    open_period(circuit, library, 30.0)
+    set_slack_to(circuit, library, worst, OPEN_WORST)
+    set_slack_to(circuit, library, mid, FAILING_SLACK)
+    set_slack_to(circuit, library, lost, FAILING_SLACK)
+    set_slack_to(circuit, library, buy, -(MENDED_LOSS + MENDED_ABOVE_START))
+    later = room_everywhere(circuit, library, room, MENDED_OTHER_ROOM)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+
+    # The reroute costs the lost wire MENDED_OTHER_ROOM plus MENDED_LOSS at func_SS, and gives the room wire
+    # MENDED_OTHER_ROOM back at every corner. A buyer then gains the rest.
+    set_slack_to(circuit, library, lost, FAILING_SLACK - MENDED_OTHER_ROOM - MENDED_LOSS)
+    set_slack_to(circuit, library, room, later, "FF")
+    mended = write_export(f"{folder}/mended", circuit, library, "mend")
+    round_edits(circuit, [("round1.trade", "u_buy", "LVT")])
+    final = write_export(f"{folder}/final", circuit, library, "final")
+    for state, timings in (("start", start), ("mended", mended), ("final", final)):
+        say_state(state, timings)
+        check_holds(timings, label)
+        check_passing(timings, label, start)
+
+    rows = []
+    figures = {state: {scene: scene_figures(timings[scene]) for scene in timings}
+               for state, timings in (("start", start), ("mended", mended), ("final", final))}
+    cost = -tns_change(circuit, library, {"u_mid": "LVT"})["func_SS"]
+    for scene in start:
+        room_start = figures["final"][scene][1] - figures["start"][scene][1]
+        room_mended = figures["final"][scene][1] - min(figures["start"][scene][1], figures["mended"][scene][1])
+        print(f"  {scene}: TNS start {figures['start'][scene][1]:.4f}, mended {figures['mended'][scene][1]:.4f},"
+              f" final {figures['final'][scene][1]:.4f}; room {room_start:.4f} against the start,"
+              f" {room_mended:.4f} against the lower of start and mended")
+        for state in ("start", "mended"):
+            rows += [(f"{state}_wns", scene, "-", "setup", figures[state][scene][0]),
+                     (f"{state}_tns", scene, "-", "setup", figures[state][scene][1])]
+        fits = (room_start < TRADE_FACTOR * cost - 0.3, room_mended > TRADE_FACTOR * cost + 0.3)
+        if scene == "func_SS" and not all(fits):
+            raise SystemExit(f"make_cases: {label}: u_mid must fit against the mended state alone")
+        if scene != "func_SS" and room_start < TRADE_FACTOR * cost + 1:
+            raise SystemExit(f"make_cases: {label}: {scene} must keep more room than func_SS")
+    print(f"  u_mid costs {cost:.4f} ps at func_SS, {TRADE_FACTOR * cost:.4f} ps with the factor")
+    rows += [("cost", "func_SS", "u_mid", "setup", cost),
+             ("slack", "func_SS", "u_mid", "tns", figures["final"]["func_SS"][1] - TRADE_FACTOR * cost)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
+def add_mode(folder, mode, first):
+    """Copy the func scenes of an export as a second mode with the same tables, listed first or last."""
+    with open(f"{folder}/manifest.tsv") as stream:
+        lines = stream.read().splitlines()
+    scenes = [line for line in lines if line.startswith("scene\t")]
+    copies = [line.replace("\tfunc_", f"\t{mode}_").replace(",func,", f",{mode},") for line in scenes]
+    tables = []
+    for line in lines:
+        if line.startswith("table\t") and "_func_" in line:
+            name = line.split("\t")[1]
+            copy = name.replace("_func_", f"_{mode}_")
+            with open(f"{folder}/{name}") as stream:
+                text = stream.read()
+            with open(f"{folder}/{copy}", "w") as stream:
+                stream.write(text.replace(name[:-len(".tsv")], copy[:-len(".tsv")], 1))
+            tables.append(f"table\t{copy}")
+    head = [line for line in lines if not line.startswith("scene\t")]
+    at = lines.index(scenes[0])
+    ordered = copies + scenes if first else scenes + copies
+    lines = head[:at] + ordered + head[at:] + tables
+    with open(f"{folder}/manifest.tsv", "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+TIE_WNS_MARGIN = 1.0
+
+# Loads shaved off in the first SS scene of each export, each small enough to move its seller's cost or
+# slowdown there by less than 0.0001 ps, so that the scenes still tie while an exact comparison would not.
+TIE_SHAVES = {"u_tie_tns/Y": 0.0002, "u_tie_wns/Y": 0.0001, "u_tie_open/Y": 0.0001}
+
+
+def shave_loads(folder, scene, shaves):
+    path = f"{folder}/timing_{scene}.tsv"
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    column = lines[1].split("\t").index("load")
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] in shaves:
+            fields[column] = number(float(fields[column]) - shaves[fields[0]])
+            lines[index] = "\t".join(fields)
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def pinning_scene_ties(library):
+    """Two modes with the same tables, as func and half share the SS Liberty and parasitics. A seller refused
+    for TNS, one refused for WNS and one that fits fall equally far in both SS scenes."""
+    label = "pinning_scene_ties"
+    folder = fresh(label)
+    circuit = Circuit("scene_ties", 300.0)
+    tns = row_path(circuit, "tns", [("u_tie_tns", SELLER, "SLVT")], 1.35, res=100.0)
+    wns = row_path(circuit, "wns", [("u_tie_wns", "INVx2", "SLVT")], tns["y"], delay=OPEN_WORST_DELAY)
+    fits = row_path(circuit, "open", [("u_tie_open", "INVx4", "SLVT")], wns["y"])
+    room = row_path(circuit, "room", [], fits["y"])
+    worst = row_path(circuit, "worst", [], room["y"], delay=OPEN_WORST_DELAY)
+    untouchable_registers(circuit)
+    tune_take(circuit, library, fits, "u_tie_open", "LVT", OPEN_TAKES["u_open"])
+    open_period(circuit, library, 30.0)
+    set_slack_to(circuit, library, worst, OPEN_WORST)
+    set_slack_to(circuit, library, tns, FAILING_SLACK)
+    set_slack_to(circuit, library, fits, FAILING_SLACK)
+    take = take_of(circuit, library, wns, "u_tie_wns", "LVT")
+    set_slack_to(circuit, library, wns, exported(OPEN_WORST + GUARD_SWAP + take - TIE_WNS_MARGIN))
+    later = room_everywhere(circuit, library, room, OPEN_ROOM)
+    states = {}
+    for order in ("func_first", "half_first"):
+        states[order] = write_export(f"{folder}/start_{order}", circuit, library, "start")
+    set_slack_to(circuit, library, room, later, "FF")
+    for order in ("func_first", "half_first"):
+        final = write_export(f"{folder}/final_{order}", circuit, library, "final")
+        for state in ("start", "final"):
+            add_mode(f"{folder}/{state}_{order}", "half", order == "half_first")
+            shave_loads(f"{folder}/{state}_{order}", "half_SS" if order == "half_first" else "func_SS", TIE_SHAVES)
+    start = states["func_first"]
+    for state, timings in (("start", start), ("final", final)):
+        say_state(state, timings)
+        check_holds(timings, label)
+        check_passing(timings, label, start)
+
+    rows = []
+    end = wns["end"]
+    slowed = exported(slack_of(circuit, library, end, {"u_tie_wns": "LVT"}))
+    final_wns = scene_figures(final["func_SS"])[0]
+    costs = {name: -tns_change(circuit, library, {name: "LVT"})["func_SS"] for name in ("u_tie_tns", "u_tie_open")}
+    print(f"  {end} with u_tie_wns in L: {slowed:.4f} ps against a WNS limit plus guard of {final_wns + GUARD_SWAP:.4f}")
+    print("  " + ", ".join(f"{name} costs {cost:.4f} ps" for name, cost in costs.items())
+          + f" of TNS at SS against {OPEN_ROOM} ps of room with the start")
+    if not (slowed < final_wns + GUARD_SWAP - 0.5 and TRADE_FACTOR * costs["u_tie_tns"] > OPEN_ROOM + 1
+            and TRADE_FACTOR * costs["u_tie_open"] < OPEN_ROOM - 0.3):
+        raise SystemExit(f"make_cases: {label}: the three sellers do not fall as the case needs")
+    for scene in ("func_TT", "func_FF"):
+        if any(tns_change(circuit, library, {name: "LVT"})[scene] for name in ("u_tie_tns", "u_tie_wns", "u_tie_open")):
+            raise SystemExit(f"make_cases: {label}: a seller costs TNS at {scene}")
+    paths = {"u_tie_tns": tns, "u_tie_wns": wns, "u_tie_open": fits}
+    for pin, shave in TIE_SHAVES.items():
+        name = pin.split("/")[0]
+        trimmed = circuit.copy()
+        trimmed.nets[paths[name]["net"]]["cap"] -= shave
+        trimmed.clock_net()
+        takes = [slack_of(variant, library, paths[name]["end"]) - slack_of(variant, library, paths[name]["end"],
+                                                                             {name: "LVT"})
+                 for variant in (circuit, trimmed)]
+        moved = abs(takes[0] - takes[1]) * (1.0 if name == "u_tie_wns" else TRADE_FACTOR)
+        print(f"  {pin} {shave} fF lighter in the first SS scene moves its figure by {moved:.6f} ps")
+        if not 1e-6 < moved < 0.8e-4:
+            raise SystemExit(f"make_cases: {label}: the shaved load of {pin} moves its figure by {moved:.6f} ps")
+    rows += [("kind", "-", "u_tie_tns", "trade_tns", "-"), ("kind", "-", "u_tie_wns", "trade_wns", "-"),
+             ("kind", "-", "u_tie_open", "trade_open", "-"), ("slowed", "SS", end, "setup", slowed)]
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 def main():
     library = asap7.Library()
     liberty_reader(library)
@@ -4266,6 +5518,24 @@ def main():
     output_arc_swap(asap7.Library({"SIMPLE": ["FAx1"]}))
     swap_early_effective_load(library)
     crpr_mend_hold_side_path(asap7.Library(CRPR_CELLS))
+    rows = asap7.Library(ROW_CELLS)
+    review_undo_no_tolerance(rows)
+    review_undo_wns_no_tolerance(rows)
+    review_limit_from_start(rows)
+    review_undo_cheapest_giveback(rows)
+    review_undo_all_short_scenes(rows)
+    review_undo_ranks_again(rows)
+    review_undo_moves_buyers_back(rows)
+    review_undo_keeps_needed_buyer(rows)
+    review_undo_group_tie(rows)
+    trade_buyer_at_wns_endpoint(rows)
+    trade_buyers_predicted_together(rows)
+    trade_series_buyers_refused(rows)
+    review_rerouted_passing_endpoint(rows)
+    review_rerouted_failing_endpoint(rows)
+    pinning_trade_open(rows)
+    pinning_trade_open_mended(rows)
+    pinning_scene_ties(rows)
     print("make_cases: done")
 
 
