@@ -104,7 +104,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). It gave up 0.12 uW on each block. The review of the trade fixes and this rule (design review rows U1 to U10) found that it ignores whether the leakage bar is met: in run 2 at full size round 3 saved 1.27% of the total and round 4 then saved 73% as much again, 0.41 uW that the rule would give up (row U10, open). The user guide now lets the rule stop recovery only above the bar plus a 4-point leakage margin, which is not built. |
-| review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule, made from the requirements and the user guide's text, found ten faults, each worked with a concrete case: among them the scene-level undo stopping within 0.01 ps of a limit that a swaps-only run allows no loss against (U1), the undo taking a seller back but leaving its buyers (U3), buyer gains counted where they fall in a scene short by WNS (U5) and added up past 0 slack (U6), and the T9 exemption missing endpoints that the reroute left failing (U7). The user guide now specifies the fix of each row ("The run", step 5, "Trades" and "Guards, margins and budgets"). None is built or tested yet. |
+| review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule, made from the requirements and the user guide's text, found ten faults, each worked with a concrete case: among them the scene-level undo stopping within 0.01 ps of a limit that a swaps-only run allows no loss against (U1), the undo taking a seller back but leaving its buyers (U3), buyer gains counted where they fall in a scene short by WNS (U5) and added up past 0 slack (U6), and the T9 exemption missing endpoints that the reroute left failing (U7). The user guide now specifies the fix of each row ("The run", step 5, "Trades" and "Guards, margins and budgets"). None is built. Eighteen engine tests and the setup test `setup_margin_leakage`, written from that text alone, cover the rows (`doc/design_review.rst` names them). On the engine of 9d7cbae sixteen of the engine tests and the setup test fail and are listed in `tests/known_misses.tsv`, and `engine_review_limit_from_start` and `engine_trade_series_buyers_refused` pass. The stopping rule of row U10 and the retry of the scene-level undo on the timed state (row U1) are steps of the run and have no test without a block. Three older tests hold rules that rows U2 and U8 replace: `engine_review_undo_ranks_by_loss` and `engine_review_undo_untaken_last` expect the undo of the swap that took the most slack, where the user guide now undoes the one with the least leakage per ps of useful give-back, and `engine_pinning_trade_kinds` expects a setup row for a seller that fits against `--start`, where it now asks for `trade_open`. They must change with those fixes. |
 | structural bounds, review row S11 | Built in fa530be, with engine tests `engine_edited_slew_swap_rule` and `engine_edited_wire_behind_slower_driver`. Run 7 used it at full size, but its result was not judged, so its effect on the engine's error at full size is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
