@@ -37,6 +37,36 @@ proc chinook::edit::extract {setup name database spef {checks ""}} {
     return [chinook::session::once $name [dict get $setup root] [extract_body $setup $database $spef $checks]]
 }
 
+# Held route of a placed database in fresh sessions. A held net that stops the router is released
+# and routed with the rest in the next attempt, three times at most, and the released nets are written
+# to EXTRA_FILE. Returns the peak memory of the sessions.
+proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} {
+    set released {}
+    set peak 0
+    set blocked_file $out_prefix.blocked
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $blocked_file
+        set session [expr {$attempt == 1 ? $name : "${name}_$attempt"}]
+        set body [list chinook::edit::held_session [dict get $setup file] $placed_prefix $out_prefix $released \
+            $blocked_file]
+        set peak [expr {max($peak, [chinook::session::once $session [dict get $setup root] $body])}]
+        if {![file exists $blocked_file]} {
+            break
+        }
+        set blocking [read_names $blocked_file]
+        if {![llength $blocking]} {
+            chinook::fail "held route: DRT-1231 with no held net near the pins ([file tail $blocked_file])"
+        }
+        if {$attempt > 3} {
+            chinook::fail "held route: still blocked by [llength $blocking] held nets after three releases"
+        }
+        chinook::say "held route: releasing [llength $blocking] held nets that block it ([join $blocking {, }])"
+        lappend released {*}$blocking
+    }
+    write_names $extra_file $released
+    return $peak
+}
+
 # session side
 
 proc chinook::edit::dbu {value} {
@@ -260,16 +290,7 @@ proc chinook::edit::route_load {setup_file database {estimate 0} {reference_spef
     if {$estimate && [dict get $setup layer_rc] ne ""} {
         source [dict get $setup layer_rc]
     }
-    if {[dict get $setup routing_signal] ne ""} {
-        set_routing_layers -signal [dict get $setup routing_signal]
-    }
-    if {[dict get $setup routing_clock] ne ""} {
-        set_routing_layers -clock [dict get $setup routing_clock]
-    }
-    if {[dict get $setup routing_adjustment] ne "" && [dict get $setup routing_signal] ne ""} {
-        set_global_routing_layer_adjustment [dict get $setup routing_signal] \
-            [dict get $setup routing_adjustment]
-    }
+    routing_layers $setup
 
     # Load the guides before any edit, so that the incremental global route sees the nets that the
     # edits reconnect. Edits made before it leave merged nets on stale guides.
@@ -280,6 +301,19 @@ proc chinook::edit::route_load {setup_file database {estimate 0} {reference_spef
         estimate $reference_spef *
     }
     return [chinook::peak_mb]
+}
+
+proc chinook::edit::routing_layers {setup} {
+    if {[dict get $setup routing_signal] ne ""} {
+        set_routing_layers -signal [dict get $setup routing_signal]
+    }
+    if {[dict get $setup routing_clock] ne ""} {
+        set_routing_layers -clock [dict get $setup routing_clock]
+    }
+    if {[dict get $setup routing_adjustment] ne "" && [dict get $setup routing_signal] ne ""} {
+        set_global_routing_layer_adjustment [dict get $setup routing_signal] \
+            [dict get $setup routing_adjustment]
+    }
 }
 
 # The estimate needs the cells for its drivers and loads, and set_layer_rc needs the Liberty units.
@@ -430,6 +464,257 @@ proc chinook::edit::blocked_nets {text} {
         }
     }
     return [lsort -unique $nets]
+}
+
+# held route
+
+# Route the nets that the edits left without wires, and the nets released so far, while every other
+# net keeps its wires exactly. The session starts from the placed database that place_session wrote.
+# Where held nets stop the router, they are written to BLOCKED_FILE and nothing else is written.
+proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file} {
+    set setup [chinook::setup::read $setup_file]
+    set_thread_count [dict get $setup threads]
+    read_db $placed_prefix.odb
+    routing_layers $setup
+    clear_access_points
+
+    # hold every other net
+    destroy_wires $released
+    set routed [dict create]
+    foreach name [concat [read_names $placed_prefix.nets] $released] {
+        dict set routed $name 1
+    }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![dict exists $routed [chinook::plain [$net getName]]]} {
+            lappend held [hold_net $net]
+        }
+    }
+    chinook::say "held route of [dict size $routed] nets, [llength $held] nets held"
+
+    # route
+    set report $out_prefix.drc
+    file delete $report
+    utl::teeStringBegin
+    set code [catch {detailed_route -verbose 1 -output_drc $report} message]
+    set log [utl::teeStringEnd]
+    if {$code} {
+        set pins [blocked_pins "$log\n$message"]
+        if {![llength $pins]} {
+            chinook::fail "detailed route stopped: $message"
+        }
+        set blocking [nets_near_pins $held $pins]
+        chinook::say "DRT-1231 on [llength $pins] pins, [llength $blocking] held nets near them"
+        write_names $blocked_file $blocking
+        return [chinook::peak_mb]
+    }
+    lassign [drc_report $report] violations names
+    if {$violations} {
+        set blocking {}
+        foreach item $held {
+            set name [chinook::plain [[lindex $item 0] getName]]
+            if {$name in $names} {
+                lappend blocking $name
+            }
+        }
+        if {![llength $blocking]} {
+            chinook::fail "detailed route left $violations violations between routed nets ([file tail $report])"
+        }
+        chinook::say "$violations violations left, [llength $blocking] held nets in them"
+        write_names $blocked_file $blocking
+        return [chinook::peak_mb]
+    }
+
+    # release and write
+    foreach item $held {
+        release_net $item
+    }
+    global_connect
+    write_db $out_prefix.odb
+    write_def $out_prefix.def
+    write_verilog -remove_cells [physical_masters] $out_prefix.v
+    return [chinook::peak_mb]
+}
+
+# Drop every access point, so that the router finds them afresh. With most nets special the router
+# sees other unique instances than the stock route did, and it crashes in dbITerm::setAccessPoint when
+# it writes their access points over the stored ones.
+proc chinook::edit::clear_access_points {} {
+    set block [ord::get_db_block]
+    set top 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        set top [expr {max($top, [$inst getPinAccessIdx])}]
+    }
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            for {set index 0} {$index <= $top} {incr index} {
+                $master clearPinAccess $index
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach point [$bpin getAccessPoints] {
+                odb::dbAccessPoint_destroy $point
+            }
+        }
+    }
+}
+
+# Give a net's shapes to the router as special wires, and put its wire and guides aside, because
+# the router rewrites every wire that is attached and refuses the guide of a net that it does not
+# route. A special wire of shape type NONE is read with the layer's end extension added, so the
+# copies are marked COREWIRE to keep them the size of the shapes.
+proc chinook::edit::hold_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set point [$path_shape cget -point]
+                    odb::dbSBox_create $special $via [$point getX] [$point getY] COREWIRE
+                } else {
+                    set box [$shape getBox]
+                    odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
+                        [$box yMax] COREWIRE
+                }
+            }
+        }
+        $wire detach
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $net setSpecial
+    return [list $net $wire $guides]
+}
+
+proc chinook::edit::release_net {item} {
+    lassign $item net wire guides
+    $net destroySWires
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+        $wire attach $net
+    }
+    foreach fields $guides {
+        lassign $fields layer via_layer box congested terminal jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $terminal
+        $guide setIsJumper $jumper
+    }
+}
+
+# Pins named in the router's DRT-1231 messages, as their instance or port boxes.
+proc chinook::edit::blocked_pins {text} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach line [split $text \n] {
+        if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $line -> name]} {
+            continue
+        }
+        if {[string match PIN/* $name]} {
+            set bterm [$block findBTerm [string range $name 4 end]]
+            if {$bterm ne "NULL"} {
+                lappend boxes [$bterm getBBox]
+            }
+            continue
+        }
+        set inst [chinook::find_inst [file dirname $name]]
+        if {$inst ne "NULL"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    return $boxes
+}
+
+# Held nets with a shape on the lowest three routing layers, or a via between them, inside any of
+# the boxes: the access to a cell pin is made there.
+proc chinook::edit::nets_near_pins {held boxes} {
+    set names {}
+    foreach item $held {
+        set net [lindex $item 0]
+        set near 0
+        foreach special [$net getSWires] {
+            foreach sbox [$special getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$sbox getTechLayer] getRoutingLevel]
+                }
+                if {$level < 1 || $level > 3} {
+                    continue
+                }
+                foreach box $boxes {
+                    if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin]
+                            && [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+        }
+        if {$near} {
+            lappend names [chinook::plain [$net getName]]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Number of violations in the router's DRC report and the nets named in them.
+proc chinook::edit::drc_report {path} {
+    if {![file exists $path]} {
+        chinook::fail "detailed route wrote no DRC report [file tail $path]"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend names [chinook::plain $name]
+    }
+    return [list $violations [lsort -unique $names]]
+}
+
+proc chinook::edit::read_names {path} {
+    set channel [open $path]
+    set names {}
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} {
+            lappend names [string trim $line]
+        }
+    }
+    close $channel
+    return $names
+}
+
+proc chinook::edit::write_names {path names} {
+    set channel [open $path w]
+    puts $channel [join [lsort -unique $names] \n]
+    close $channel
 }
 
 # Swaps only, written from a session that never extracted.

@@ -339,19 +339,28 @@ proc chinook::apply_swaps {rows} {
     return [expr {[llength $edits] / 2}]
 }
 
-# Route edits in a fresh session, then extract in another. Returns extra nets that were rerouted.
-# The placed state before the detailed route is left beside the result (PREFIX.placed.odb).
+# Route edits in fresh sessions, then extract in another. Returns the extra nets that were rerouted,
+# the peak memory and the seconds from the edits to the routed database. The placed state before the
+# detailed route is left beside the result (PREFIX.placed.odb).
 proc chinook::apply_route {setup database rows prefix} {
     file mkdir [file dirname $prefix]
+    set folder [file tail [file dirname $prefix]]
     set extra_file $prefix.reroute
-    set body [list chinook::edit::route_session [dict get $setup file] $database $rows $prefix $extra_file \
-        $prefix.placed]
-    set peak [session::once route_[file tail [file dirname $prefix]] [dict get $setup root] $body]
-    set channel [open $extra_file]
-    set extra [string trim [read $channel]]
-    close $channel
-    set extract_peak [edit::extract $setup extract_[file tail [file dirname $prefix]] $prefix.odb $prefix.spef]
-    return [list [split $extra \n] [expr {max($peak, $extract_peak)}]]
+    set start [clock milliseconds]
+    if {[dict get $setup route] eq "block"} {
+        set body [list chinook::edit::route_session [dict get $setup file] $database $rows $prefix $extra_file \
+            $prefix.placed]
+        set peak [session::once route_$folder [dict get $setup root] $body]
+    } else {
+        set body [list chinook::edit::place_session [dict get $setup file] $database $rows $prefix.placed]
+        set peak [session::once place_$folder [dict get $setup root] $body]
+        set route_peak [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder]
+        set peak [expr {max($peak, $route_peak)}]
+    }
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    set extra [edit::read_names $extra_file]
+    set extract_peak [edit::extract $setup extract_$folder $prefix.odb $prefix.spef]
+    return [list $extra [expr {max($peak, $extract_peak)}] $seconds]
 }
 
 # figures and bars
@@ -390,7 +399,7 @@ proc chinook::noise_rules {setup} {
         }
         return $setup
     }
-    lassign [noise_figures $file $noise_file] endpoint nets
+    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets
     set needed [expr {int(ceil($endpoint - 1e-9))}]
     if {[dict get $setup guard_reroute_given]} {
         if {[dict get $setup guard_reroute] < $endpoint} {
@@ -405,8 +414,9 @@ proc chinook::noise_rules {setup} {
     return $setup
 }
 
-# Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted.
-proc chinook::noise_figures {setup_file noise_file} {
+# Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted. A record
+# measured with the other route mode is refused, and one without a route row is taken as it is.
+proc chinook::noise_figures {setup_file noise_file route} {
     set endpoint ""
     set nets ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
@@ -423,6 +433,9 @@ proc chinook::noise_figures {setup_file noise_file} {
                 input_error $setup_file noise "$noise_file: rerouted_nets is no count: $result"
             }
             set nets $result
+        } elseif {$item eq "route" && $result ne $route} {
+            input_error $setup_file noise "$noise_file was measured with the $result route and the setup\
+                routes $route: measure the null ECO again"
         }
     }
     if {$endpoint eq ""} {
@@ -1230,7 +1243,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
     step_begin reroute
     set prefix [file join $work reroute [dict get $setup design]]
     set rows [list [list null reroute - - - - - - [join $nets ,]] [list null route - - - - - - -]]
-    lassign [apply_route $setup [dict get $setup database] $rows $prefix] extra peak
+    lassign [apply_route $setup [dict get $setup database] $rows $prefix] extra peak route_seconds
     start_scenes $setup $prefix.odb $prefix.spef
     set after_figures [scene_figures]
     set after_checks [write_scene_checks [file join $work after]]
@@ -1267,6 +1280,8 @@ proc chinook::null_eco_setup {setup nets_file out} {
     if {[llength $extra]} {
         lappend rows [list reroute_extra_nets - - [llength $extra] - -]
     }
+    lappend rows [list route - - [dict get $setup route] - -]
+    lappend rows [list route_seconds - - [number $route_seconds] - -]
     lappend rows {*}[step_rows]
     write_record [file join $out noise.tsv] $rows
     table::write [file join $out noise_endpoints.tsv] record endpoints \

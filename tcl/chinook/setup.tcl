@@ -2,7 +2,7 @@
 
 namespace eval chinook::setup {
     variable commands {design database spef extraction mode corner flavors liberty macro_liberty
-        dont_touch dont_use guard margin noise edits threads root routing include}
+        dont_touch dont_use guard margin noise edits threads root routing route include}
 }
 
 proc chinook::setup::read {file} {
@@ -23,7 +23,7 @@ proc chinook::setup::read {file} {
         dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 guard_reroute_given 0 \
         guard_structural "" margin_slew 2 margin_cap 2 margin_structural_slew "" margin_structural_cap "" \
         noise "" edits {swap resize remove} threads 6 routing_signal "" \
-        routing_clock "" routing_adjustment ""]
+        routing_clock "" routing_adjustment "" route held]
 
     # Evaluate one command at a time in a safe interpreter, so errors carry the line number.
     variable interp [interp create -safe]
@@ -306,6 +306,14 @@ proc chinook::setup::command_routing {args} {
             default {error "routing: unknown option $key"}
         }
     }
+}
+
+proc chinook::setup::command_route {args} {
+    variable current
+    if {[llength $args] != 1 || [lindex $args 0] ni {held block}} {
+        error "route needs held or block"
+    }
+    dict set current route [lindex $args 0]
 }
 
 proc chinook::setup::command_mode {args} {
