@@ -111,6 +111,7 @@ block_test(bad_input_run_without_noise 1800 1 noise_rule_tests.py)
 block_test(bad_input_reroute_guard_below_noise 3600 1 noise_rule_tests.py)
 block_test(bad_input_noise_without_endpoint_rows 1800 1 noise_rule_tests.py)
 block_test(bad_input_noise_without_rerouted_nets 1800 1 noise_rule_tests.py)
+block_test(bad_input_noise_other_route 1800 1 noise_rule_tests.py)
 
 # input checks and the start export
 block_test(bad_input_foreign_spef 1800 6)
@@ -138,6 +139,9 @@ block_test(bad_input_structural_batch_exceeds_noise 5400 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_from_record 7200 6 noise_rule_tests.py)
 set_tests_properties(bad_input_structural_batch_exceeds_noise PROPERTIES FIXTURES_SETUP one_net_run)
 set_tests_properties(noise_reroute_guard_from_record PROPERTIES FIXTURES_REQUIRED one_net_run)
+
+# Held route of a structural batch, judged by its DEF against the start and by signoff's routing check.
+block_test(held_route_reduced 3600 6 held_route_tests.py)
 
 # end to end
 block_test(e2e_reduced_run 10800 6)

@@ -17,6 +17,8 @@ import block_tests  # noqa: E402
 from block_tests import Block, Failure, check, read_setup, read_table, say  # noqa: E402
 
 RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", "block", "rejected")
+# The held route edits and legalizes in a place session before its route sessions start.
+ROUTE_LOGS = ("route_*.log", "place_*.log")
 
 
 def noise_case(options, name):
@@ -122,12 +124,12 @@ def no_run_outputs(out):
     check(not found, f"no run output under {out} ({' '.join(found)})")
     databases = glob.glob(os.path.join(out, "block", "*.odb")) + glob.glob(os.path.join(out, "rejected", "*.odb"))
     check(not databases, f"no routed block database under {out} ({' '.join(databases)})")
-    routes = glob.glob(os.path.join(out, "**", "route_*.log"), recursive=True)
+    routes = [path for pattern in ROUTE_LOGS for path in glob.glob(os.path.join(out, "**", pattern), recursive=True)]
     check(not routes, f"no router log under {out}, so routing never started ({' '.join(routes[:3])})")
 
 
 def route_started(out):
-    return (os.path.join(out, "**", "route_*.log"), os.path.join(out, "block", "*.odb"))
+    return tuple(os.path.join(out, "**", pattern) for pattern in ROUTE_LOGS) + (os.path.join(out, "block", "*.odb"),)
 
 
 def run_refused(block, setup, item, paths):
@@ -190,6 +192,20 @@ def bad_input_noise_without_endpoint_rows(options):
 
 def bad_input_noise_without_rerouted_nets(options):
     missing_rows(options, "bad_input_noise_without_rerouted_nets", "null_eco_no_net_count.tsv", "rerouted_nets")
+
+
+def bad_input_noise_other_route(options):
+    block = Block(options, "bad_input_noise_other_route")
+    block.fresh()
+    noise = noise_case(options, "null_eco_block_route.tsv")
+    routes = [row["result"] for row in read_table(noise) if row["item"] == "route"]
+    check(routes == ["block"], f"{os.path.basename(noise)} was measured with the block route")
+    commands = [words for words in noise_line(block.commands, noise) if words[0] != "route"] + [["route", "held"]]
+    setup = block.variant("setup_held_route.tcl", commands)
+    code, lines = launch(block, ["check", setup], "check.log", 1500)
+    expect_named_error(lines, code, setup, "noise", [block.root, setup, noise])
+    check(any("block route" in line for line in lines), "the error names the record's route")
+    block.database_unchanged()
 
 
 # step 3
@@ -287,6 +303,7 @@ TESTS = {
     "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
     "bad_input_noise_without_endpoint_rows": bad_input_noise_without_endpoint_rows,
     "bad_input_noise_without_rerouted_nets": bad_input_noise_without_rerouted_nets,
+    "bad_input_noise_other_route": bad_input_noise_other_route,
     "bad_input_structural_batch_exceeds_noise": bad_input_structural_batch_exceeds_noise,
     "noise_check_passes": noise_check_passes,
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,

@@ -123,7 +123,9 @@ def noise_key(block):
     for path in sorted(code):
         add("code", path)
 
-    lines = sorted(digests.values()) + tool_lines()
+    # The route mode decides how far the reroute reaches, so it is named even where the setup leaves it out.
+    route = next((words[1] for words in block.commands if words[0] == "route"), "held")
+    lines = sorted(digests.values()) + [f"route {route}"] + tool_lines()
     key = hashlib.sha256("\n".join(lines).encode()).hexdigest()[:16]
     return key, lines
 
