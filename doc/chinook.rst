@@ -173,7 +173,7 @@ The block tests keep the null ECO's record under ``$NOISE_CACHE`` and take it fr
     (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
     bin/chinook run reduced_all.tcl -out build/first/all
 
-The null ECO rerouted the 10 nets in 315 s, 297 s of it in the reroute step, whose detailed route covers the whole block and took 219 s. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7805 ps at most, below the setup's reroute guard of 10 ps. The run took 488 s and exited 0:
+The null ECO rerouted the 10 nets in 315 s, 297 s of it in the reroute step, whose detailed route covered the whole block and took 219 s, because the tool of 0abb462 had no held route. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7805 ps at most, below the setup's reroute guard of 10 ps. The run took 488 s and exited 0:
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +314,8 @@ You describe the block in a setup file. It is a Tcl file with one command a line
      - The start's SPEF of one corner, for every corner or for none. Without it the tool extracts the start once with the rules above, as the walk-through of "A first run" does.
    * - ``routing``
      - The signal and clock routing layers and the global-route capacity adjustment that the router uses for edits. Give the flow's own settings (``-signal M2-M7 -clock M4-M7 -adjustment 0.25`` for the vector unit), so that rerouted nets use the layers the stock route used.
+   * - ``route``
+     - ``held`` (the default) routes only the edited nets and holds every other net's wires exactly. ``block`` routes the whole block as the stock route did, which moves wires that no edit touched, and is kept for comparison ("The run", step 3). The null ECO must be measured with the same route.
    * - ``dont_touch``
      - Nets or instances (glob patterns) that no edit may change, besides those that the tool finds itself ("How the tool sees a block").
    * - ``dont_use``
@@ -456,9 +458,15 @@ The nets taken from the estimate are the input and output nets of every removed 
 
 The checked state is held to the engine's own rules by endpoint and by pin. A setup or hold endpoint that an edit reaches must keep its target (its start slack where it fails at the start, else 0) plus the structural and reroute guards, or lose nothing where it was already below that at the start. A loss below 0.001 ps counts as nothing, because the slacks are written with four decimals. A slew or capacitance limit pin whose value rises must stay the structural margin below its limit, or twice that where its driver cannot be made faster (a port, an untouchable cell or a cell already in the most leaky flavor). Its value is the start's extracted value plus the difference of the two estimates, and its limit is the one of the edited state, because a downsized driver has limits of its own. An item that misses drops every edit in its region, taken on the start netlist: its fanin cone, every load of every net in that cone (the limit pin's own net included) and the capturing register. A removal counts as in the region when its input or output net is. The sessions then undo the batch's netlist edits through OpenDB (a removed buffer is created again with its name and master and its pins and loads are connected back, and a downsized cell gets its old master), read the start's extraction of the touched nets again and time the scene once more. Every endpoint and limit pin must then read its start slack within 0.001 ps, and where one does not, the sessions are loaded again from the start. The estimate session starts again from the start database with the rest of the batch, and the check is repeated, three times at most. After the third check the edits behind the items that still miss are dropped and the rest goes on. An item that misses with no edit in its region is left to the mend. The dropped edits are listed in ``work/prechecked_out.tsv`` with the scene and item that dropped each, and the null-ECO rule on the number of ripped-up nets is applied to the batch that goes on.
 
-The batch that passes is routed in detail in a fresh route session, with the same order of guides and edits. If detailed routing stops on an inaccessible pin (DRT-1231) of a net that was not touched, that net's wires are destroyed as well, the route runs again, and the net goes into the change list as a ``reroute`` edit. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
-The detailed route of step 3 covers the whole block, however small the batch. The router first finds the pin access of every unique instance and then sweeps every routing tile of the block in its first two passes, so its time hardly depends on the number of touched nets. On the reduced vector unit a batch of 40 touched nets took 8 minutes with four threads: 1.7 minutes of pin access, 3.1 and 3.0 minutes for the first two passes and 1.9 minutes for the two passes that cleared the last violations. The same batch routed with four and with six threads gave identical wires, so you can shorten the route with the setup's ``threads`` without changing its result. The option ``-no_pin_access`` is not used. It would save the pin access, but a resized cell keeps the access points that the stock route found for its old master. The router's passes are shown in ``work/route_*.log``. Before the detailed route, the route session writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second) and the nets that it leaves to the router as ``DESIGN.placed.nets``. The nets that had to be routed again after DRT-1231 are in ``DESIGN.reroute``.
+A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net with a shape on the lowest three routing layers, or a via between them, inside the pin's cell is released. Or the router may end with violations that name held nets, and then those nets are released. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. A fourth stop, or a violation left between nets of the batch alone, stops the run. The nets released are in ``DESIGN.reroute``. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+
+On the reduced vector unit the null ECO of the structural plan's 10 nets took 41 s from the edits to the routed database with the held route (34 s of it in the router), against 256 s with the route of the whole block, and it left func_SS WNS 0.0012 ps and TNS 0.27 ps from the start where the whole-block route moved them by 0.0481 ps and 58.9 ps (run record "Reduced vector unit: held route"). The router's first passes still sweep every routing tile, so most of its time is the tile sweep and not the batch.
+
+The setup line ``route block`` keeps the older route of the whole block for comparison. One route session edits, legalizes, destroys the touched nets' wires and runs the detailed router over the whole block, which may move any wire. If it stops on DRT-1231 on a net that was not touched, that net's wires are destroyed as well, the route runs again in the same session, and the net goes into the change list as a ``reroute`` edit. This route takes about as long whatever the batch. The router first finds the pin access of every unique instance and then sweeps every routing tile of the block, ripping up and routing again wherever it finds a violation, in its first two passes. On the reduced vector unit a batch of 40 touched nets took 8 minutes with four threads: 1.7 minutes of pin access, 3.1 and 3.0 minutes for the first two passes and 1.9 minutes for the two passes that cleared the last violations. The same batch routed with four and with six threads gave identical wires, so you can shorten the route with the setup's ``threads`` without changing its result. The option ``-no_pin_access`` is not used. It would save the pin access, but a resized cell keeps the access points that the stock route found for its old master. The placed database is written by the route session before its detailed route, under the same names as above.
+
+The router's passes are shown in ``work/route_*.log``, and the edits of the held route in ``work/place_*.log``. The null ECO and its record depend on the route, so a record carries the route it was measured with (``route`` row) and ``run`` refuses a record of the other route.
 
 **4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
 
@@ -557,7 +565,7 @@ Replay
 
 ``replay`` applies the edits up to the change list's last ``route`` line in a route session as the run did, routes and extracts, and then applies the swaps after that line. A list without a ``route`` line is made of swaps only, which are applied to the start database. With ``-compare`` the replay reads the netlist and placement of its block and of the block under the named folder, or of the named database, and fails on any difference.
 
-The detailed route of the whole block takes most of a replay's time and repeats the run's own route. ``-stop route`` therefore stops the replay before it: the edits up to the ``route`` line are legalized and routed globally as in the run, the placed database is written as ``DIR/placed/DESIGN.odb`` with the nets left to the detailed route in ``DIR/placed/DESIGN.nets``, and the later swaps are applied to that database and written to ``DIR/block/`` without parasitics. That block is not routed, and you must not judge it. With ``-compare`` a replay that stopped is compared in its placed state, normally against the run's ``work/structuralS/DESIGN.placed.odb``. A list without a ``route`` line replays as without the option, but no parasitics are extracted.
+The detailed route takes most of a replay's time and repeats the run's own route. ``-stop route`` therefore stops the replay before it: the edits up to the ``route`` line are legalized and routed globally as in the run, the placed database is written as ``DIR/placed/DESIGN.odb`` with the nets left to the detailed route in ``DIR/placed/DESIGN.nets``, and the later swaps are applied to that database and written to ``DIR/block/`` without parasitics. That block is not routed, and you must not judge it. With ``-compare`` a replay that stopped is compared in its placed state, normally against the run's ``work/structuralS/DESIGN.placed.odb``. A list without a ``route`` line replays as without the option, but no parasitics are extracted.
 
 Bars
 ----
@@ -814,9 +822,9 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
      - Add the Liberty file that defines the master at that flavor and corner. A macro needs ``macro_liberty`` at every corner.
-   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, or the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows.
+   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or its ``route`` row names the other route than the setup.
      - setup file, ``guard`` or ``noise``
-     - Measure the null ECO as "A first run" shows, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
+     - Measure the null ECO as "A first run" shows, with the setup's own ``route``, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
    * - A cell is not placed.
      - database, the instance
      - The database is not a finished route. Give the stock flow's ``6_final.odb``.
@@ -859,6 +867,8 @@ A check that fails after the inputs passed exits 1. No input is changed in this 
      - The judgement failed a bar, named with its scene, figure and limit. The block is in ``rejected/``, the record has the ``fail`` verdict and ``violations.tsv`` the failing pins. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
    * - ``chinook: failed: no state passed every bar in all scenes``
      - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
+   * - ``chinook: failed: held route: ...`` or ``chinook: failed: session route_...: detailed route left N violations between routed nets``
+     - The held route did not finish. Either held nets still stopped the router after three releases, or the router left violations among the batch's own nets (its report is ``work/structuralS/DESIGN.drc``). The start is unchanged. Send the change list and the route logs to the tool's owners.
    * - ``chinook: failed: replay differs from ...``
      - ``replay -compare`` found a netlist or placement different from the run's. The first difference and their number are given.
    * - ``chinook: failed: no chinook-engine found``
