@@ -25,6 +25,7 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | 5e1d1d7 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | hit | 4 to 10 | 1,073 s |
 | 26f81fb | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured (the engine and the Tcl layer changed), beside three full-size stock flows and a full-size run | 17 to 26 | 1,887 s |
 | 1dc8819 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | stock hit, both null ECOs measured (the engine changed) | 8 to 20, beside two full-size stock flows | 1,628 s |
+| aecfa46 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the route joined their key) | 7 to 12 | 967 s |
 
 CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
 
@@ -58,7 +59,8 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
 | engine tests (60, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades with rows T2, T6, T9 and T10, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with rows S10 and S11 and run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, the CRPR bound and the early delay at the effective load, pinning rules) and the four setup-include tests that stop in the setup reader | all 60 engine tests and all four setup tests pass on f03d1b2, with planted faults F1 and F2 caught in the same run; on 26f81fb `engine_pinning_trade_passing_block` was the one miss (known issue "trades, review rows T2, T6, T9 and T10") | f03d1b2, `ctest -LE block`; 26f81fb, `make test` |
-| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.09 uW by signoff's instance table (21.3%; 32.48 to 24.34 uW, 25.1%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,043.25 ps; half_SS -55.37 to -55.31 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), signoff's placement, routing and frozen checks pass. The structural batch (5 edits) was dropped, so the saving is recovery's alone (known issue "rerun noise"). On f510173 the same test kept a batch of 7 edits and saved 23.1% | 26f81fb, `make test`; the figures from the same code on 0abb462, the user guide's chapter "A first run"; `runs/vecunit_reduced/crpr_error.md` |
+| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.05 uW by signoff's instance table (21.4%; 32.48 to 24.31 uW, 25.2%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,043.83 ps; half_SS -55.37 to -55.31 ps; no hold, slew or capacitance violation added; cell area 802.56 to 802.25 um2), signoff's placement, routing and frozen checks pass. The structural batch of 5 edits was kept with the held route, where the whole-block route of 26f81fb and 0abb462 dropped it on the rerun noise, and signoff's placement, routing, drc, lvs and equiv pass on this result | aecfa46, `make test`, and signoff by hand on a GDS streamed as `make decks-reduced` does; `runs/vecunit_reduced/held_route.md` |
+| held route of edits (reduced block) | null ECO of the structural plan's 10 nets: WNS noise 0.0012 ps and TNS noise 0.27 ps at func_SS and none in the other five scenes, against 0.0481 ps and 58.93 ps (and up to 0.2151 ps of WNS elsewhere) with the whole-block route; 41 s from the edits to the routed database against 256 s; every net outside the batch keeps its DEF entry, where the whole-block route moved 15, the clock roots among them | aecfa46, `bin/chinook null_eco` with `threads 4` and ctest `held_route_reduced`, `runs/vecunit_reduced/held_route.md` |
 | replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped, and again on e932275; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps); on e932275 the check test's list (20 edits to its route line, 1,139 swaps) replayed to the route gave the run's placed netlist, placement and 26 nets, and the routed replay of that list gave the run's block (166 s) | f6f8554, ef129ea and e932275, ctest `replay_reduced` and `precheck_reduced_replay`, and `bin/chinook replay` by hand |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |
@@ -90,10 +92,10 @@ Every missed target, failing test and part not yet built, with its reason.
 | trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f, and all seven pass from 64d6f8a. `engine_pinning_trade_passing_block` failed on 888ec17, where a seller still blocked by a passing endpoint inside the swap guard was reported with its own failing endpoint. From 64d6f8a the row names the passing endpoint that blocks it, as the user guide says. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
-| reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the batch dropped, the bar rests on recovery alone (21.3% by signoff on 0abb462), 1.3 points above it. |
-| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
+| reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the held route the structural batch is kept (aecfa46, 21.4% by signoff), but its 5 edits save little, so the bar still rests mostly on recovery, 1.4 points above it. |
+| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. From 9e93544 the route holds every net outside the batch (setup `route held`, the default). On the reduced block the same 10-net null ECO then moved func_SS WNS by 0.0012 ps and TNS by 0.27 ps and left the other scenes unchanged, and the end-to-end run kept its batch of 5 (aecfa46, `runs/vecunit_reduced/held_route.md`). The held route still changes the coupling of the batch's neighbours (109 nets' extracted capacitance on the reduced block), and it has not been run at full size, so the full block's rerun noise with it is unmeasured. |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
-| routing time of edits | The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
+| routing time of edits | With the held route (from 9e93544) the reduced block's 10-net null ECO took 41 s from the edits to the routed database, 34 s of it in the router, and the end-to-end run's structural step 43 s in all. The router still sweeps every tile in its first passes, so its time grows with the block, and the full block has not been routed this way. The whole-block route (`route block`) is as follows. The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered, and neither has the held route's release of a held net that blocks it. Routing is outside the tool's time aim. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. OpenSTA can also give a side input the CRPR credit of the path it joins (7.16 ps too much at `_8264_/B` on the reduced block). From c6299e5 the export gives each pin's slack without credit (`crpr_S.tsv`), and the engine places an arc by an input slack no higher than that plus the credit at the common clock pin of the input's own launching and capturing registers, which takes the reduced block's largest optimistic setup error on the same swaps from 6.55 to 3.61 ps (`runs/vecunit_reduced/crpr_error.md`). The full block has not been run with it. |
 | check before the detailed route | Built (75f2ceb, 306ea6f, 600bfaa) and run only on the reduced block. In `make test` on f6f8554 the test run with structural guard and margins at 0 (ctest `precheck_reduced_run`) kept all 19 planned edits through the check and its one reroute, every bar of its own judgement passed, and the tool's leakage figure fell 29.6%; signoff did not judge it. Its test `precheck_reduced_dropped` is a listed miss, because that setting made the check drop nothing. On an earlier run the check dropped 2 of 12 planned edits whose merged nets cost failing func_SS endpoints 0.19 and 0.79 ps in the checked state; those two were never routed, so whether the losses were real is not measured (`runs/vecunit_reduced/structural_check.md`). No run has yet kept a batch after a second attempt, and none has run the check at full size. The choices the text left open (merged nets alone estimated, 0.001 ps tolerance, the whole batch dropped where no edit lies in any item's region) are in the user guide. |
 | register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error, and the full block has not been run with register swaps (`runs/vecunit_reduced/registers.md`). |
@@ -101,7 +103,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it. The full-size candidates of that flow (calibration runs 6 and 7) are routed, but grid and ir were run on none of them. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
-| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. |
+| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). It gave up 0.12 uW on each block. The review of the trade fixes and this rule (design review rows U1 to U10) found that it ignores whether the leakage bar is met: in run 2 at full size round 3 saved 1.27% of the total and round 4 then saved 73% as much again, 0.41 uW that the rule would give up (row U10, open). The user guide now lets the rule stop recovery only above the bar plus a 4-point leakage margin, which is not built. |
 | review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule, made from the requirements and the user guide's text, found ten faults, each worked with a concrete case: among them the scene-level undo stopping within 0.01 ps of a limit that a swaps-only run allows no loss against (U1), the undo taking a seller back but leaving its buyers (U3), buyer gains counted where they fall in a scene short by WNS (U5) and added up past 0 slack (U6), and the T9 exemption missing endpoints that the reroute left failing (U7). The user guide now specifies the fix of each row ("The run", step 5, "Trades" and "Guards, margins and budgets"). None is built or tested yet. |
