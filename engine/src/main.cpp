@@ -20,7 +20,7 @@ struct CommandSpec {
 
 const std::vector<CommandSpec> commands = {
     {"plan", {"export", "out"}, {"pinning", "structural-only", "threads"}, runPlan},
-    {"recover", {"export", "round", "out"}, {"start", "exclude", "threads", "trade-seconds"}, runRecover},
+    {"recover", {"export", "round", "out"}, {"start", "mended", "exclude", "threads", "trade-seconds"}, runRecover},
     {"review", {"start", "before", "after", "changes", "out"}, {"noise", "threads", "traded"}, runReview},
     {"mend", {"start", "after", "out"}, {"noise", "threads"}, runMend},
     {"predict", {"export", "changes", "out"}, {"threads"}, runPredict},
@@ -33,7 +33,7 @@ const std::set<std::string> flags = {"structural-only", "traded"};
 void usage() {
   std::fprintf(stderr,
                "usage: chinook-engine plan --export DIR --out CHANGES [--pinning FILE] [--structural-only] [--threads N]\n"
-               "       chinook-engine recover --export DIR --round N --out CHANGES [--start DIR] [--exclude FILE] [--trade-seconds S]\n"
+               "       chinook-engine recover --export DIR --round N --out CHANGES [--start DIR] [--mended DIR] [--exclude FILE] [--trade-seconds S]\n"
                "       chinook-engine review --start DIR --before DIR --after DIR --changes CHANGES --out UNDO [--noise FILE] [--traded]\n"
                "       chinook-engine mend --start DIR --after DIR --out CHANGES [--noise FILE]\n"
                "       chinook-engine predict --export DIR --changes CHANGES --out PREDICTED\n"

@@ -56,11 +56,24 @@ TrialResult Model::evaluate(const std::vector<Edit>& edits, const Guard& guard,
   return combined;
 }
 
-void Model::commit(const std::vector<Edit>& edits) {
+void Model::commit(const std::vector<Edit>& edits, Checkpoint* checkpoint) {
+  if (checkpoint) {
+    checkpoint->scenes.assign(scenes.size(), CommitRecord());
+    checkpoint->masters.clear();
+    for (const auto& edit : edits)
+      checkpoint->masters.push_back({edit.instance, masters[static_cast<size_t>(edit.instance)]});
+  }
   for (size_t index = 0; index < scenes.size(); ++index)
-    scenes[index]->commit(*scratches[index]);
+    scenes[index]->commit(*scratches[index], checkpoint ? &checkpoint->scenes[index] : nullptr);
   for (const auto& edit : edits)
     masters[static_cast<size_t>(edit.instance)] = edit.master;
+}
+
+void Model::restore(const Checkpoint& checkpoint) {
+  for (size_t index = 0; index < scenes.size() && index < checkpoint.scenes.size(); ++index)
+    scenes[index]->restore(checkpoint.scenes[index]);
+  for (size_t index = checkpoint.masters.size(); index-- > 0;)
+    masters[static_cast<size_t>(checkpoint.masters[index].first)] = checkpoint.masters[index].second;
 }
 
 TrialResult Model::screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch,

@@ -246,7 +246,7 @@ Row sellerOf(Model& model, int instance, int master, const Guard& guard, const S
 
   // then the scene whose TNS falls furthest below its limit
   worstScene = results.size();
-  double worstShortfall = sceneTolerance;
+  double worstShortfall = sumRounding;
   double worstAfter = 0.0;
   for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
     double after = limits.tns[sceneIndex] + tradeSafety * std::min(0.0, results[sceneIndex].tnsChange);

@@ -5,7 +5,9 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <map>
 #include <set>
+#include <tuple>
 
 namespace chinook {
 
@@ -18,7 +20,25 @@ struct Candidate {
   double score = 0.0;
   bool ok = false;
   BlockKind kind = BlockKind::None;
-  std::vector<double> gains; // setup TNS gained in each scene, for buyers
+};
+
+// A faster flavor and its last trial: setup TNS change per scene and the setup endpoints it moved.
+// A trial stays valid while no committed edit moves those endpoints.
+struct Buyer {
+  int instance = -1;
+  int master = -1;
+  double cost = 0.0;
+  bool ok = false;
+  bool stale = false;
+  std::vector<double> gains;
+  std::vector<int> endpoints;
+};
+
+struct BuyerTrial {
+  bool ok = true;
+  std::vector<double> gains;
+  std::vector<std::map<int, double>> changes; // per scene, setup endpoint pin to slack change
+  std::vector<int> endpoints;
 };
 
 // faster cells bought for one pinned cell at most
@@ -26,6 +46,27 @@ constexpr int tradePurchases = 4;
 
 double secondsSince(std::chrono::steady_clock::time_point start) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+}
+
+BuyerTrial tryBuyer(const Model& model, const Edit& edit, const Guard& guard, Scratch& scratch) {
+  BuyerTrial trial;
+  trial.gains.assign(model.scenes.size(), 0.0);
+  trial.changes.resize(model.scenes.size());
+  std::set<int> endpoints;
+  for (size_t scene = 0; scene < model.scenes.size(); ++scene) {
+    TrialResult result = model.scenes[scene]->evaluate({edit}, model.masters, scratch, guard, 0.1);
+    if (!result.ok) {
+      trial.ok = false;
+      return trial;
+    }
+    trial.gains[scene] = result.tnsChange;
+    for (const auto& [pin, change] : model.scenes[scene]->setupChanges(scratch)) {
+      trial.changes[scene][pin] = change;
+      endpoints.insert(pin);
+    }
+  }
+  trial.endpoints.assign(endpoints.begin(), endpoints.end());
+  return trial;
 }
 
 } // namespace
@@ -47,6 +88,7 @@ int runRecover(const Options& options) {
 
   Model model(design, nullptr, threads);
   Guard guard = model.swapGuard();
+  size_t sceneCount = design.scenes.size();
 
   // gather swaps one flavor up
   std::vector<Candidate> candidates;
@@ -64,7 +106,7 @@ int runRecover(const Options& options) {
     double saved = info.leakage - design.masters[static_cast<size_t>(target)].leakage;
     if (saved <= 0.0)
       continue;
-    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false, BlockKind::None, {}});
+    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false, BlockKind::None});
   }
   std::printf("recover: %zu candidates\n", candidates.size());
 
@@ -83,30 +125,41 @@ int runRecover(const Options& options) {
                                                       [](const Candidate& entry) { return entry.ok; }));
   std::printf("recover: %zu pass alone (%.1f s)\n", screened, secondsSince(clock));
 
-  // Hold each scene's predicted WNS and TNS to the lower of the start and the state the round
-  // starts from, as the review does. That state is the start, or one that the review has already
-  // held to the start.
-  std::vector<double> tns(design.scenes.size()), wns(design.scenes.size());
-  for (size_t scene = 0; scene < design.scenes.size(); ++scene) {
-    SceneFigures figures = figuresOf(*model.scenes[scene], referenceOf(design, design.scenes[scene].name));
+  // Hold each scene's predicted WNS and TNS to its recovery limits, the lower of the start and the
+  // mended state. The state of this export stands in for either where it is not given.
+  std::vector<double> tns(sceneCount), wns(sceneCount);
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    SceneFigures figures = setupFiguresOf(*model.scenes[scene]);
     tns[scene] = figures.tns;
     wns[scene] = figures.wns;
   }
   std::vector<double> tnsLimit = tns, wnsLimit = wns;
-  if (options.has("start")) {
-    Design start = readExport(options.text("start"), threads, false);
-    for (size_t scene = 0; scene < design.scenes.size(); ++scene) {
-      SceneReference reference = referenceOf(start, design.scenes[scene].name);
-      tnsLimit[scene] = std::min(tnsLimit[scene], reference.tns);
-      wnsLimit[scene] = std::min(wnsLimit[scene], reference.wns);
+  std::vector<double> startTns = tns, startWns = wns, mendedTns = tns, mendedWns = wns;
+  for (const auto& [name, tnsFigure, wnsFigure] : {std::tuple{"start", &startTns, &startWns},
+                                                  std::tuple{"mended", &mendedTns, &mendedWns}}) {
+    if (!options.has(name))
+      continue;
+    Design other = readExport(options.text(name), threads, false);
+    for (size_t scene = 0; scene < sceneCount; ++scene) {
+      SceneReference reference = referenceOf(other, design.scenes[scene].name);
+      (*tnsFigure)[scene] = reference.tns;
+      (*wnsFigure)[scene] = reference.wns;
     }
   }
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    tnsLimit[scene] = std::min(startTns[scene], mendedTns[scene]);
+    wnsLimit[scene] = std::min(startWns[scene], mendedWns[scene]);
+  }
+  for (size_t scene = 0; scene < sceneCount; ++scene)
+    std::printf("recover: %s limits WNS %s TNS %s, now WNS %s TNS %s\n", design.scenes[scene].name.c_str(),
+                formatNumber(wnsLimit[scene]).c_str(), formatNumber(tnsLimit[scene]).c_str(),
+                formatNumber(wns[scene]).c_str(), formatNumber(tns[scene]).c_str());
 
   // a scene's figures after an edit, against its limits, and their bookkeeping once committed
   auto holds = [&](const std::vector<TrialResult>& results) {
     for (size_t scene = 0; scene < results.size(); ++scene)
-      if (tns[scene] + results[scene].tnsChange < tnsLimit[scene] - sceneTolerance ||
-          std::min(wns[scene], results[scene].worstSlack) < wnsLimit[scene] - sceneTolerance)
+      if (tns[scene] + results[scene].tnsChange < tnsLimit[scene] - sumRounding ||
+          std::min(wns[scene], results[scene].worstSlack) < wnsLimit[scene] - sumRounding)
         return false;
     return true;
   };
@@ -154,7 +207,7 @@ int runRecover(const Options& options) {
     if (candidate.kind == BlockKind::Setup &&
         model.masters[static_cast<size_t>(candidate.instance)] == design.instances[static_cast<size_t>(candidate.instance)].master)
       sellers.push_back(candidate);
-  std::vector<Candidate> buyers;
+  std::vector<Buyer> buyers;
   for (size_t index = 0; index < design.instances.size(); ++index) {
     const Instance& instance = design.instances[index];
     if (instance.kind == InstanceClass::Untouchable || excluded.count(instance.name) || model.masters[index] != instance.master)
@@ -168,8 +221,13 @@ int runRecover(const Options& options) {
       if (design.pins[static_cast<size_t>(pin)].output)
         for (const auto& scene : model.scenes)
           failing = failing || scene->setupBudget(pin) < guard.setup;
-    if (cost > 0.0 && failing)
-      buyers.push_back({static_cast<int>(index), faster, cost, 0.0, false, BlockKind::None, {}});
+    if (cost > 0.0 && failing) {
+      Buyer buyer;
+      buyer.instance = static_cast<int>(index);
+      buyer.master = faster;
+      buyer.cost = cost;
+      buyers.push_back(buyer);
+    }
   }
   parallelFor(sellers.size(), threads, [&](size_t index, int worker) {
     Candidate& seller = sellers[index];
@@ -177,20 +235,50 @@ int runRecover(const Options& options) {
     seller.ok = result.ok && result.tnsChange < 0.0;
     seller.score = seller.saved / std::max(0.01, -result.tnsChange);
   });
+  auto keepTrial = [](Buyer& buyer, BuyerTrial& trial) {
+    buyer.ok = trial.ok;
+    buyer.stale = false;
+    buyer.gains = trial.gains;
+    buyer.endpoints = std::move(trial.endpoints);
+  };
   parallelFor(buyers.size(), threads, [&](size_t index, int worker) {
-    Candidate& buyer = buyers[index];
-    std::vector<TrialResult> perScene;
-    TrialResult result = model.screen({{buyer.instance, buyer.master}}, tradeGuard, model.workerScratch(worker), &perScene);
-    buyer.ok = result.ok && result.tnsChange > 0.0;
-    buyer.score = buyer.ok ? buyer.saved / result.tnsChange : infinity;
-    for (const auto& scene : perScene)
-      buyer.gains.push_back(std::max(0.0, scene.tnsChange));
+    Buyer& buyer = buyers[index];
+    BuyerTrial trial = tryBuyer(model, {buyer.instance, buyer.master}, tradeGuard, model.workerScratch(worker));
+    keepTrial(buyer, trial);
   });
   sellers.erase(std::remove_if(sellers.begin(), sellers.end(), [](const Candidate& entry) { return !entry.ok; }), sellers.end());
-  buyers.erase(std::remove_if(buyers.begin(), buyers.end(), [](const Candidate& entry) { return !entry.ok; }), buyers.end());
   std::stable_sort(sellers.begin(), sellers.end(), [](const Candidate& left, const Candidate& right) { return left.score > right.score; });
-  std::stable_sort(buyers.begin(), buyers.end(), [](const Candidate& left, const Candidate& right) { return left.score < right.score; });
-  std::printf("recover: %zu pinned cells and %zu faster flavors to trade\n", sellers.size(), buyers.size());
+
+  // Buyers by the setup endpoints that their last trial moved, so a trade or a commit that moves
+  // one of those endpoints finds every buyer whose gain it can change
+  std::vector<std::vector<int>> buyersAt(design.pins.size());
+  auto index = [&](int buyer) {
+    for (int pin : buyers[static_cast<size_t>(buyer)].endpoints)
+      buyersAt[static_cast<size_t>(pin)].push_back(buyer);
+  };
+  size_t gaining = 0;
+  for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
+    index(static_cast<int>(buyer));
+    double sum = 0.0;
+    for (double gain : buyers[buyer].gains)
+      sum += gain;
+    if (buyers[buyer].ok && sum > 0.0)
+      ++gaining;
+  }
+  std::printf("recover: %zu pinned cells and %zu faster flavors to trade, %zu of them gaining TNS alone\n",
+              sellers.size(), buyers.size(), gaining);
+  auto markStale = [&](const std::vector<int>& endpoints) {
+    for (int pin : endpoints)
+      for (int buyer : buyersAt[static_cast<size_t>(pin)])
+        buyers[static_cast<size_t>(buyer)].stale = true;
+  };
+  auto movedEndpoints = [&]() {
+    std::set<int> pins;
+    for (size_t scene = 0; scene < sceneCount; ++scene)
+      for (const auto& entry : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene))))
+        pins.insert(entry.first);
+    return std::vector<int>(pins.begin(), pins.end());
+  };
 
   // A time limit would make the result depend on the machine's load, so running past it fails.
   double tradeSeconds = static_cast<double>(options.integer("trade-seconds", 600));
@@ -201,7 +289,7 @@ int runRecover(const Options& options) {
   };
   std::vector<char> usedBuyer(buyers.size(), 0);
   std::vector<size_t> purchases;
-  size_t sold = 0, bought = 0;
+  size_t sold = 0, bought = 0, retried = 0;
   double tradeSaved = 0.0, tradeSpent = 0.0;
   for (const auto& seller : sellers) {
     if (secondsSince(tradeClock) > tradeSeconds) {
@@ -219,87 +307,188 @@ int runRecover(const Options& options) {
 
     // Count the seller's TNS cost 1.25 times and the buyers' gain 1/1.25 times, and keep every
     // endpoint that the trade slows the swap guard above the scene's WNS limit.
-    auto shortfall = [&](const std::vector<TrialResult>& results, size_t scene) {
+    auto shortfall = [&](double tradeChange, size_t scene) {
       double cost = std::min(0.0, alone[scene].tnsChange);
-      double gain = results[scene].tnsChange - alone[scene].tnsChange;
+      double gain = tradeChange - alone[scene].tnsChange;
       double change = tradeSafety * cost + (gain > 0.0 ? gain / tradeSafety : gain);
       return tnsLimit[scene] - (tns[scene] + change);
     };
-    auto belowWns = [&](const std::vector<TrialResult>& results, size_t scene) {
-      return results[scene].worstSlack < wnsLimit[scene] + guard.setup;
-    };
     auto fits = [&](const std::vector<TrialResult>& results) {
       for (size_t scene = 0; scene < results.size(); ++scene)
-        if (shortfall(results, scene) > sceneTolerance || belowWns(results, scene))
+        if (shortfall(results[scene].tnsChange, scene) > sumRounding ||
+            results[scene].worstSlack < wnsLimit[scene] + guard.setup - sumRounding)
           return false;
       return true;
     };
-
-    // Buy for the scenes still short, each buyer's gain counted up to a scene's shortfall, so a
-    // buyer that gains only where the trade already fits is never taken.
-    size_t eligible = 0;
-    while (eligible < buyers.size() && buyers[eligible].score * tradeSafety < price)
-      ++eligible;
-    std::vector<size_t> group, tried;
     std::vector<Edit> edits = {sellerEdit};
-    std::vector<TrialResult> current = alone;
+    std::vector<size_t> group;
     bool fit = fits(alone);
-    while (!fit && group.size() < static_cast<size_t>(tradePurchases)) {
-      std::vector<double> room(current.size(), 0.0);
-      for (size_t scene = 0; scene < current.size(); ++scene) {
-        double missing = shortfall(current, scene);
-        if (belowWns(current, scene))
-          room[scene] = infinity;
-        else if (missing > sceneTolerance)
-          room[scene] = missing;
-      }
-      size_t best = buyers.size();
-      double bestPrice = infinity;
-      for (size_t index = 0; index < eligible; ++index) {
-        const Candidate& buyer = buyers[index];
-        if (usedBuyer[index] || !unchanged(buyer.instance) || buyer.instance == seller.instance ||
-            std::find(tried.begin(), tried.end(), index) != tried.end())
-          continue;
-        double useful = 0.0;
-        for (size_t scene = 0; scene < room.size() && scene < buyer.gains.size(); ++scene)
-          useful += std::min(buyer.gains[scene] / tradeSafety, room[scene]);
-        if (useful > 0.0 && buyer.saved / useful < bestPrice) {
-          bestPrice = buyer.saved / useful;
-          best = index;
+
+    // Buy in the state of the trade so far, which is committed tentatively, so every buyer's gain
+    // is predicted where the seller and the buyers already taken have moved the paths.
+    if (!fit) {
+      std::vector<Model::Checkpoint> steps(1);
+      std::vector<std::map<int, double>> slowed(sceneCount);
+      std::vector<double> tradeChange(sceneCount, 0.0);
+      std::set<int> moved;
+      auto record = [&](const std::vector<TrialResult>& results) {
+        for (size_t scene = 0; scene < sceneCount; ++scene) {
+          tradeChange[scene] += results[scene].tnsChange;
+          for (const auto& [pin, change] : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene)))) {
+            slowed[scene][pin] += change;
+            moved.insert(pin);
+          }
         }
+      };
+      record(alone);
+      model.commit({sellerEdit}, &steps.back());
+
+      // what each scene still lacks: TNS, and the endpoints slowed below the WNS limit plus the guard
+      std::vector<double> tnsShort(sceneCount), wnsShort(sceneCount);
+      std::vector<std::vector<int>> shortEnds(sceneCount);
+      auto stillShort = [&]() {
+        bool any = false;
+        for (size_t scene = 0; scene < sceneCount; ++scene) {
+          double missing = shortfall(tradeChange[scene], scene);
+          tnsShort[scene] = missing > sumRounding ? missing : 0.0;
+          wnsShort[scene] = 0.0;
+          shortEnds[scene].clear();
+          double floor = wnsLimit[scene] + guard.setup;
+          for (const auto& [pin, change] : slowed[scene]) {
+            double slack = model.scenes[scene]->setupSlackOfPin(pin);
+            if (change < -1e-6 && slack < floor - sumRounding) {
+              shortEnds[scene].push_back(pin);
+              wnsShort[scene] = std::max(wnsShort[scene], floor - slack);
+            }
+          }
+          any = any || tnsShort[scene] > 0.0 || !shortEnds[scene].empty();
+        }
+        return any;
+      };
+
+      std::vector<size_t> tried;
+      while (group.size() < static_cast<size_t>(tradePurchases) && stillShort()) {
+        // try again every buyer whose endpoints the trade moved, and every buyer left stale by a commit
+        std::set<int> again;
+        for (int pin : moved)
+          for (int buyer : buyersAt[static_cast<size_t>(pin)])
+            again.insert(buyer);
+        for (size_t buyer = 0; buyer < buyers.size(); ++buyer)
+          if (buyers[buyer].stale)
+            again.insert(static_cast<int>(buyer));
+        std::vector<int> list;
+        for (int buyer : again) {
+          const Buyer& entry = buyers[static_cast<size_t>(buyer)];
+          if (!usedBuyer[static_cast<size_t>(buyer)] && entry.instance != seller.instance && unchanged(entry.instance) &&
+              std::find(tried.begin(), tried.end(), static_cast<size_t>(buyer)) == tried.end())
+            list.push_back(buyer);
+        }
+        std::vector<BuyerTrial> trials(list.size());
+        parallelFor(list.size(), threads, [&](size_t position, int worker) {
+          const Buyer& entry = buyers[static_cast<size_t>(list[position])];
+          trials[position] = tryBuyer(model, {entry.instance, entry.master}, tradeGuard, model.workerScratch(worker));
+        });
+        retried += list.size();
+        std::map<int, size_t> fresh;
+        for (size_t position = 0; position < list.size(); ++position) {
+          fresh[list[position]] = position;
+          // a trial away from the trade also holds outside it
+          const BuyerTrial& trial = trials[position];
+          bool apart = std::none_of(trial.endpoints.begin(), trial.endpoints.end(),
+                                    [&](int pin) { return moved.count(pin) > 0; });
+          if (apart && trial.ok) {
+            Buyer& entry = buyers[static_cast<size_t>(list[position])];
+            BuyerTrial copy = trial;
+            keepTrial(entry, copy);
+            index(list[position]);
+          }
+        }
+
+        // Rank by leakage per ps of useful gain: TNS gain where a scene is short by TNS, and the
+        // least gain at the slowed endpoints where it is short by WNS, each capped at the shortfall.
+        size_t best = buyers.size();
+        std::tuple<double, double, int> bestKey{infinity, infinity, 0};
+        for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
+          const Buyer& entry = buyers[buyer];
+          if (usedBuyer[buyer] || entry.instance == seller.instance || !unchanged(entry.instance) ||
+              std::find(tried.begin(), tried.end(), buyer) != tried.end())
+            continue;
+          auto found = fresh.find(static_cast<int>(buyer));
+          const BuyerTrial* trial = found != fresh.end() ? &trials[found->second] : nullptr;
+          if (!trial && entry.stale)
+            continue;
+          bool ok = trial ? trial->ok : entry.ok;
+          const std::vector<double>& gains = trial ? trial->gains : entry.gains;
+          if (!ok)
+            continue;
+          double sum = 0.0;
+          for (double gain : gains)
+            sum += gain;
+          if (sum <= 0.0 || tradeSafety * entry.cost / sum >= price)
+            continue;
+          double useful = 0.0;
+          for (size_t scene = 0; scene < sceneCount; ++scene) {
+            if (tnsShort[scene] > 0.0)
+              useful += std::min(gains[scene] / tradeSafety, tnsShort[scene]);
+            if (shortEnds[scene].empty())
+              continue;
+            double least = infinity;
+            for (int pin : shortEnds[scene]) {
+              double gain = 0.0;
+              if (trial) {
+                auto change = trial->changes[scene].find(pin);
+                if (change != trial->changes[scene].end())
+                  gain = change->second;
+              }
+              least = std::min(least, gain);
+            }
+            useful += std::min(least / tradeSafety, wnsShort[scene]);
+          }
+          if (useful <= 1e-9)
+            continue;
+          std::tuple<double, double, int> key{entry.cost / useful, entry.cost / sum, entry.instance};
+          if (key < bestKey) {
+            bestKey = key;
+            best = buyer;
+          }
+        }
+        if (best == buyers.size())
+          break;
+        tried.push_back(best);
+        Edit buyerEdit = {buyers[best].instance, buyers[best].master};
+        std::vector<TrialResult> results;
+        if (!model.evaluate({buyerEdit}, tradeGuard, &results).ok)
+          continue;
+        record(results);
+        steps.emplace_back();
+        model.commit({buyerEdit}, &steps.back());
+        group.push_back(best);
+        edits.insert(edits.end() - 1, buyerEdit);
       }
-      if (best == buyers.size())
-        break;
-      tried.push_back(best);
-      std::vector<Edit> trial = edits;
-      trial.insert(trial.end() - 1, {buyers[best].instance, buyers[best].master});
-      std::vector<TrialResult> results;
-      if (!model.evaluate(trial, tradeGuard, &results).ok)
-        continue;
-      group.push_back(best);
-      edits = trial;
-      current = results;
-      fit = fits(results);
+      fit = !stillShort();
+      for (auto step = steps.rbegin(); step != steps.rend(); ++step)
+        model.restore(*step);
     }
     double cost = 0.0;
     for (size_t member : group)
-      cost += buyers[member].saved;
+      cost += buyers[member].cost;
     if (!fit || tradeSafety * cost >= seller.saved)
       continue;
 
-    // commit the buyers and the seller together
+    // Judge the whole trade on its joint prediction, and commit the buyers and the seller together
     if (!model.evaluate(edits, tradeGuard, &perScene).ok || !fits(perScene))
       continue;
     std::vector<int> oldMasters;
     for (const auto& edit : edits)
       oldMasters.push_back(model.masters[static_cast<size_t>(edit.instance)]);
+    markStale(movedEndpoints());
     model.commit(edits);
     account(perScene);
     for (size_t position = 0; position < edits.size(); ++position) {
       if (position < group.size()) {
         usedBuyer[group[position]] = 1;
         purchases.push_back(changes.size());
-        tradeSpent += buyers[group[position]].saved;
+        tradeSpent += buyers[group[position]].cost;
         ++bought;
       }
       changes.push_back({tradeStep, "swap", design.instances[static_cast<size_t>(edits[position].instance)].name,
@@ -309,6 +498,7 @@ int runRecover(const Options& options) {
     tradeSaved += seller.saved;
     ++sold;
   }
+  std::printf("recover: %zu buyer trials repeated in the state of a trade\n", retried);
 
   // give back faster cells whose TNS went unspent, latest first
   size_t returned = 0;

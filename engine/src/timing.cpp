@@ -1111,6 +1111,13 @@ double SceneTiming::endpointSlack(int index) const {
   return endpoint.slack + endpointMove(pin, view, &arrival[pin * 4], &shift[pin * 4]);
 }
 
+double SceneTiming::setupSlackOfPin(int pinValue) const {
+  size_t pin = static_cast<size_t>(pinValue);
+  if (!(endpointViews[pin] & 1))
+    return infinity;
+  return lateEndpointSlack[pin] + endpointMove(pin, Late, &arrival[pin * 4], &shift[pin * 4]);
+}
+
 std::vector<std::pair<int, double>> SceneTiming::setupChanges(const Scratch& scratch) const {
   std::vector<std::pair<int, double>> changes;
   for (int pinValue : scratch.touched) {
@@ -1864,7 +1871,33 @@ TrialResult SceneTiming::evaluate(const std::vector<Edit>& edits, const std::vec
   return result;
 }
 
-void SceneTiming::commit(const Scratch& scratch) {
+void SceneTiming::commit(const Scratch& scratch, CommitRecord* record) {
+  if (record) {
+    *record = CommitRecord();
+    for (int pinValue : scratch.touched) {
+      size_t pin = static_cast<size_t>(pinValue);
+      record->pins.push_back(pinValue);
+      record->values.insert(record->values.end(), arrival.begin() + static_cast<long>(pin * 4),
+                            arrival.begin() + static_cast<long>(pin * 4 + 4));
+      record->values.insert(record->values.end(), shift.begin() + static_cast<long>(pin * 4),
+                            shift.begin() + static_cast<long>(pin * 4 + 4));
+      record->values.insert(record->values.end(), {slew[pin * 2], slew[pin * 2 + 1], load[pin], holdLoad[pin], charge[pin]});
+    }
+    for (int leafIndex : scratch.leaves) {
+      record->leaves.push_back(leafIndex);
+      record->leafValues.insert(record->leafValues.end(),
+                                {leafChange[static_cast<size_t>(leafIndex)], leafBound[static_cast<size_t>(leafIndex)]});
+    }
+    for (int pinValue : scratch.carried) {
+      size_t pin = static_cast<size_t>(pinValue);
+      record->carried.push_back(pinValue);
+      record->propagated.insert(record->propagated.end(), propagatedArrival.begin() + static_cast<long>(pin * 4),
+                                propagatedArrival.begin() + static_cast<long>(pin * 4 + 4));
+      record->propagated.insert(record->propagated.end(), {propagatedSlew[pin * 2], propagatedSlew[pin * 2 + 1]});
+    }
+    for (const auto& edit : scratch.edits)
+      record->masters.push_back({edit.instance, committedMaster[static_cast<size_t>(edit.instance)]});
+  }
   for (int pinValue : scratch.touched) {
     size_t pin = static_cast<size_t>(pinValue);
     for (size_t index = 0; index < 4; ++index) {
@@ -1891,6 +1924,35 @@ void SceneTiming::commit(const Scratch& scratch) {
   }
   for (const auto& edit : scratch.edits)
     committedMaster[static_cast<size_t>(edit.instance)] = edit.master;
+}
+
+void SceneTiming::restore(const CommitRecord& record) {
+  // undo in reverse, so a pin or master written twice ends at its oldest value
+  for (size_t index = record.masters.size(); index-- > 0;)
+    committedMaster[static_cast<size_t>(record.masters[index].first)] = record.masters[index].second;
+  for (size_t index = record.carried.size(); index-- > 0;) {
+    size_t pin = static_cast<size_t>(record.carried[index]);
+    const double* value = &record.propagated[index * 6];
+    std::copy(value, value + 4, propagatedArrival.begin() + static_cast<long>(pin * 4));
+    propagatedSlew[pin * 2] = value[4];
+    propagatedSlew[pin * 2 + 1] = value[5];
+  }
+  for (size_t index = record.leaves.size(); index-- > 0;) {
+    size_t entry = static_cast<size_t>(record.leaves[index]);
+    leafChange[entry] = record.leafValues[index * 2];
+    leafBound[entry] = record.leafValues[index * 2 + 1];
+  }
+  for (size_t index = record.pins.size(); index-- > 0;) {
+    size_t pin = static_cast<size_t>(record.pins[index]);
+    const double* value = &record.values[index * 13];
+    std::copy(value, value + 4, arrival.begin() + static_cast<long>(pin * 4));
+    std::copy(value + 4, value + 8, shift.begin() + static_cast<long>(pin * 4));
+    slew[pin * 2] = value[8];
+    slew[pin * 2 + 1] = value[9];
+    load[pin] = value[10];
+    holdLoad[pin] = value[11];
+    charge[pin] = value[12];
+  }
 }
 
 } // namespace chinook

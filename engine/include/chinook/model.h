@@ -42,7 +42,13 @@ public:
   // Every scene side by side; keeps the overlays for commit()
   TrialResult evaluate(const std::vector<Edit>& edits, const Guard& guard,
                        std::vector<TrialResult>* perScene = nullptr, double threshold = 0.1);
-  void commit(const std::vector<Edit>& edits);
+  // What a commit overwrote in every scene, to take a tentative commit back
+  struct Checkpoint {
+    std::vector<CommitRecord> scenes;
+    std::vector<std::pair<int, int>> masters;
+  };
+  void commit(const std::vector<Edit>& edits, Checkpoint* checkpoint = nullptr);
+  void restore(const Checkpoint& checkpoint);
   // One scene after another on the caller's own overlay, for parallel screening
   TrialResult screen(const std::vector<Edit>& edits, const Guard& guard, Scratch& scratch,
                      std::vector<TrialResult>* perScene = nullptr) const;
@@ -133,8 +139,11 @@ std::unordered_map<std::string, Noise> readNoise(const std::string& path);
 
 // A traded swap pays this much more setup TNS than predicted, to cover the engine's error
 constexpr double tradeSafety = 1.25;
-// Scene totals add many small changes
-constexpr double sceneTolerance = 1e-3;
+// Scene totals are compared with their limits exactly, but sums of the same slacks taken in another
+// order differ in their last bits
+constexpr double sumRounding = 1e-6;
+// Scene figures closer than this are a tie in the pinning report and the scene-level undo
+constexpr double sceneTie = 1e-4;
 
 // Trades behind the reported state: the step of each buyer's traded swap by instance (empty where
 // the cell is no buyer), and the start's figures that the sellers' limits also take

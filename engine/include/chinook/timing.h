@@ -59,6 +59,8 @@ struct TrialResult {
 class Scratch {
 public:
   void prepare(size_t pins, size_t instances, size_t nets);
+  // pins that the last trial on this overlay computed
+  const std::vector<int>& touchedPins() const { return touched; }
 
 private:
   friend class SceneTiming;
@@ -84,6 +86,17 @@ private:
   std::priority_queue<std::pair<int, int>, std::vector<std::pair<int, int>>, std::greater<>> queue;
 };
 
+// Values that a commit overwrote, so that it can be taken back exactly
+struct CommitRecord {
+  std::vector<int> pins;
+  std::vector<double> values; // per pin: arrival, shift, slew, load, hold load, charge
+  std::vector<int> carried;
+  std::vector<double> propagated; // per carried pin: arrival and slew its fanout was timed from
+  std::vector<int> leaves;
+  std::vector<double> leafValues; // per leaf: change and bound
+  std::vector<std::pair<int, int>> masters;
+};
+
 class SceneTiming {
 public:
   // The start export sets the targets of failing endpoints (null for this export)
@@ -91,7 +104,8 @@ public:
 
   TrialResult evaluate(const std::vector<Edit>& edits, const std::vector<int>& masters,
                        Scratch& scratch, const Guard& guard, double threshold) const;
-  void commit(const Scratch& scratch);
+  void commit(const Scratch& scratch, CommitRecord* record = nullptr);
+  void restore(const CommitRecord& record);
 
   // Count register swaps that the export already holds (master changed from the given one) as
   // charged on their leaves, so an undo gives their charge back
@@ -111,6 +125,8 @@ public:
 
   // predicted figures in the current state
   double endpointSlack(int endpoint) const;
+  // worst setup or recovery slack of an endpoint pin, infinity for any other pin
+  double setupSlackOfPin(int pin) const;
   // Setup slack change of each endpoint pin that the last trial on this scratch reached
   std::vector<std::pair<int, double>> setupChanges(const Scratch& scratch) const;
   double limitValue(int limit) const;
