@@ -21,23 +21,25 @@ struct CommandSpec {
 const std::vector<CommandSpec> commands = {
     {"plan", {"export", "out"}, {"pinning", "structural-only", "threads"}, runPlan},
     {"recover", {"export", "round", "out"}, {"start", "mended", "exclude", "threads", "trade-seconds"}, runRecover},
-    {"review", {"start", "before", "after", "changes", "out"}, {"noise", "threads", "traded"}, runReview},
+    {"review", {"start", "before", "after", "changes", "out"}, {"mended", "threads", "traded", "scene-only"}, runReview},
     {"mend", {"start", "after", "out"}, {"noise", "threads"}, runMend},
     {"predict", {"export", "changes", "out"}, {"threads"}, runPredict},
-    {"pinning", {"export", "out"}, {"changes", "start", "dropped", "threads"}, runPinningReport},
+    {"pinning", {"export", "out"}, {"changes", "start", "mended", "stopped", "dropped", "threads"}, runPinningReport},
     {"region", {"export", "changes", "items", "rule", "out"}, {"threads"}, runRegion},
 };
 
-const std::set<std::string> flags = {"structural-only", "traded"};
+const std::set<std::string> flags = {"structural-only", "traded", "scene-only"};
 
 void usage() {
   std::fprintf(stderr,
                "usage: chinook-engine plan --export DIR --out CHANGES [--pinning FILE] [--structural-only] [--threads N]\n"
                "       chinook-engine recover --export DIR --round N --out CHANGES [--start DIR] [--mended DIR] [--exclude FILE] [--trade-seconds S]\n"
-               "       chinook-engine review --start DIR --before DIR --after DIR --changes CHANGES --out UNDO [--noise FILE] [--traded]\n"
+               "       chinook-engine review --start DIR --before DIR --after DIR --changes CHANGES --out UNDO [--mended DIR] [--traded]\n"
+               "                             [--scene-only]\n"
                "       chinook-engine mend --start DIR --after DIR --out CHANGES [--noise FILE]\n"
                "       chinook-engine predict --export DIR --changes CHANGES --out PREDICTED\n"
-               "       chinook-engine pinning --export DIR [--changes CHANGES] [--start DIR] [--dropped DROPPED] --out PINNING\n"
+               "       chinook-engine pinning --export DIR [--changes CHANGES] [--start DIR] [--mended DIR] [--stopped RULE]\n"
+               "                              [--dropped DROPPED] --out PINNING\n"
                "       chinook-engine region --export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED\n");
 }
 

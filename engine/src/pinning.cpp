@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <memory>
+#include <set>
 
 namespace chinook {
 
@@ -206,16 +207,29 @@ struct SellerLimits {
   std::vector<double> tns, tnsLimit, wnsLimit;
 };
 
+// The first scene, in the export's order, whose figure lies within the tie of the lowest one
+size_t lowestScene(const std::vector<double>& figures, const std::vector<char>& counted) {
+  double lowest = infinity;
+  for (size_t scene = 0; scene < figures.size(); ++scene)
+    if (counted[scene])
+      lowest = std::min(lowest, figures[scene]);
+  for (size_t scene = 0; scene < figures.size(); ++scene)
+    if (counted[scene] && figures[scene] <= lowest + sceneTie)
+      return scene;
+  return figures.size();
+}
+
 // A cell whose swap up is blocked only by failing endpoints, tried as a seller alone: a row of kind
-// trade_wns or trade_tns, the block under the trade rules, or a row of kind rule where it would fit
+// trade_wns or trade_tns, the block under the trade rules, or a row of kind trade_open where it would fit
 Row sellerOf(Model& model, int instance, int master, const Guard& guard, const SellerLimits& limits, int worker) {
   const Design& design = model.design;
   Row blocked = blockOf(model, instance, master, guard, worker);
   if (blocked.kind != "rule")
     return blocked;
 
-  std::vector<TrialResult> results(model.scenes.size());
-  for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex)
+  size_t sceneCount = model.scenes.size();
+  std::vector<TrialResult> results(sceneCount);
+  for (size_t sceneIndex = 0; sceneIndex < sceneCount; ++sceneIndex)
     results[sceneIndex] = model.scenes[sceneIndex]->evaluate({{instance, master}}, model.masters,
                                                              model.workerScratch(worker), guard, 0.1);
   int output = -1;
@@ -224,17 +238,15 @@ Row sellerOf(Model& model, int instance, int master, const Guard& guard, const S
       output = pin;
 
   // an endpoint slowed below the WNS limit plus the guard comes first
-  size_t worstScene = results.size();
-  double worstMargin = 0.0;
-  for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
+  std::vector<double> margins(sceneCount, infinity);
+  std::vector<char> below(sceneCount, 0);
+  for (size_t sceneIndex = 0; sceneIndex < sceneCount; ++sceneIndex) {
     const TrialResult& result = results[sceneIndex];
-    double margin = result.worstSlack - (limits.wnsLimit[sceneIndex] + guard.setup);
-    if (result.worstPin >= 0 && margin < worstMargin) {
-      worstMargin = margin;
-      worstScene = sceneIndex;
-    }
+    margins[sceneIndex] = result.worstSlack - (limits.wnsLimit[sceneIndex] + guard.setup);
+    below[sceneIndex] = result.worstPin >= 0 && margins[sceneIndex] < -sumRounding;
   }
-  if (worstScene < results.size()) {
+  size_t worstScene = lowestScene(margins, below);
+  if (worstScene < sceneCount) {
     const TrialResult& result = results[worstScene];
     Row row = describePath(model, worstScene, result.worstPin, Late, output);
     row.kind = "trade_wns";
@@ -244,26 +256,29 @@ Row sellerOf(Model& model, int instance, int master, const Guard& guard, const S
     return row;
   }
 
-  // then the scene whose TNS falls furthest below its limit
-  worstScene = results.size();
-  double worstShortfall = sumRounding;
-  double worstAfter = 0.0;
-  for (size_t sceneIndex = 0; sceneIndex < results.size(); ++sceneIndex) {
-    double after = limits.tns[sceneIndex] + tradeSafety * std::min(0.0, results[sceneIndex].tnsChange);
-    double shortfall = limits.tnsLimit[sceneIndex] - after;
-    if (shortfall > worstShortfall) {
-      worstShortfall = shortfall;
-      worstScene = sceneIndex;
-      worstAfter = after;
-    }
+  // then the scene whose TNS falls furthest below its limit, else the one with the least room left
+  std::vector<double> after(sceneCount), room(sceneCount);
+  std::vector<char> lacking(sceneCount, 0), costs(sceneCount, 0);
+  for (size_t sceneIndex = 0; sceneIndex < sceneCount; ++sceneIndex) {
+    double cost = std::min(0.0, results[sceneIndex].tnsChange);
+    after[sceneIndex] = limits.tns[sceneIndex] + tradeSafety * cost;
+    room[sceneIndex] = after[sceneIndex] - limits.tnsLimit[sceneIndex];
+    lacking[sceneIndex] = room[sceneIndex] < -sumRounding;
+    costs[sceneIndex] = cost < 0.0;
   }
   Row row;
-  if (worstScene < results.size()) {
+  worstScene = lowestScene(room, lacking);
+  if (worstScene < sceneCount) {
     row.kind = "trade_tns";
-    row.scene = design.scenes[worstScene].name;
-    row.slack = formatNumber(worstAfter);
-    row.target = formatNumber(limits.tnsLimit[worstScene]);
+  } else {
+    row.kind = "trade_open";
+    worstScene = lowestScene(room, costs);
+    if (worstScene == sceneCount)
+      worstScene = lowestScene(room, std::vector<char>(sceneCount, 1));
   }
+  row.scene = design.scenes[worstScene].name;
+  row.slack = formatNumber(after[worstScene]);
+  row.target = formatNumber(limits.tnsLimit[worstScene]);
   return row;
 }
 
@@ -280,17 +295,18 @@ void writePinning(Model& model, const std::string& path, const std::vector<std::
   Guard tradeGuard = guard;
   tradeGuard.trade = true;
 
-  // limits of a seller: the lower of the state's figures and the start's
+  // Limits of a seller: the recovery limits, the lower of the start and the mended state, for
+  // either of which the reported state stands in where it is not given
   SellerLimits limits;
   for (size_t sceneIndex = 0; sceneIndex < model.scenes.size(); ++sceneIndex) {
     SceneFigures figures = setupFiguresOf(*model.scenes[sceneIndex]);
+    double startTns = sceneIndex < trades.start.size() ? trades.start[sceneIndex].tns : figures.tns;
+    double startWns = sceneIndex < trades.start.size() ? trades.start[sceneIndex].wns : figures.wns;
+    double mendedTns = sceneIndex < trades.mended.size() ? trades.mended[sceneIndex].tns : figures.tns;
+    double mendedWns = sceneIndex < trades.mended.size() ? trades.mended[sceneIndex].wns : figures.wns;
     limits.tns.push_back(figures.tns);
-    limits.tnsLimit.push_back(figures.tns);
-    limits.wnsLimit.push_back(figures.wns);
-    if (sceneIndex < trades.start.size()) {
-      limits.tnsLimit.back() = std::min(figures.tns, trades.start[sceneIndex].tns);
-      limits.wnsLimit.back() = std::min(figures.wns, trades.start[sceneIndex].wns);
-    }
+    limits.tnsLimit.push_back(std::min(startTns, mendedTns));
+    limits.wnsLimit.push_back(std::min(startWns, mendedWns));
   }
 
   // pick the instances to report
@@ -358,6 +374,10 @@ void writePinning(Model& model, const std::string& path, const std::vector<std::
     row = blockOf(model, instance, target, guard, worker);
     if (row.kind == "setup") {
       Row seller = sellerOf(model, instance, target, tradeGuard, limits, worker);
+      if (seller.kind == "trade_open") {
+        bool undone = static_cast<size_t>(instance) < trades.undone.size() && trades.undone[static_cast<size_t>(instance)];
+        seller.rule = undone ? "undone" : trades.stopped.empty() ? "-" : trades.stopped;
+      }
       if (seller.kind != "rule")
         row = seller;
     }
@@ -382,6 +402,10 @@ void writePinning(Model& model, const std::string& path, const std::vector<std::
 
 int runPinning(const Options& options) {
   int threads = static_cast<int>(options.integer("threads", 1));
+  const std::set<std::string> stops = {"round_limit", "small_round", "no_kept_swap", "bar_broken"};
+  if (options.has("stopped") && !stops.count(options.text("stopped")))
+    throw InputError("command line", "--stopped", "unknown rule '" + options.text("stopped") +
+                     "' (round_limit, small_round, no_kept_swap or bar_broken)");
   Design design = readExport(options.text("export"), threads);
   Model model(design, nullptr, threads);
   std::vector<Change> changes;
@@ -423,24 +447,65 @@ int runPinning(const Options& options) {
     if (instance >= 0)
       rules[static_cast<size_t>(instance)] = referenceRules[index];
   }
-  // buyers from the change list, and the start's figures for the sellers' limits
+  // Buyers from the change list: a trade is its seller's line and the buyer lines right before it,
+  // and a buyer whose seller was undone later is unsold
   PinningTrades trades;
   trades.buyerStep.assign(design.instances.size(), "");
-  for (const auto& change : changes) {
+  trades.undone.assign(design.instances.size(), 0);
+  std::vector<int> sellerLine(changes.size(), -1);
+  std::vector<int> lastLine(design.instances.size(), -1);
+  std::vector<size_t> pending;
+  for (size_t position = 0; position < changes.size(); ++position) {
+    const Change& change = changes[position];
     int instance = design.findInstance(change.instance);
-    if (instance < 0)
-      continue;
+    if (instance >= 0 && change.edit == "swap")
+      lastLine[static_cast<size_t>(instance)] = static_cast<int>(position);
     const std::string suffix = ".trade";
     bool traded = change.edit == "swap" && change.step.size() > suffix.size() &&
                   change.step.compare(change.step.size() - suffix.size(), suffix.size(), suffix) == 0;
     int oldMaster = design.findMaster(change.oldMaster);
     int newMaster = design.findMaster(change.newMaster);
-    bool faster = traded && oldMaster >= 0 && newMaster >= 0 && model.leakageOf(newMaster) > model.leakageOf(oldMaster);
-    trades.buyerStep[static_cast<size_t>(instance)] = faster ? change.step : "";
+    if (!traded || oldMaster < 0 || newMaster < 0) {
+      pending.clear();
+      continue;
+    }
+    if (model.leakageOf(newMaster) > model.leakageOf(oldMaster)) {
+      pending.push_back(position);
+      continue;
+    }
+    for (size_t buyer : pending)
+      sellerLine[buyer] = static_cast<int>(position);
+    pending.clear();
+  }
+  for (size_t index = 0; index < design.instances.size(); ++index) {
+    int position = lastLine[index];
+    if (position < 0)
+      continue;
+    const Change& change = changes[static_cast<size_t>(position)];
+    trades.undone[index] = change.step == "undo";
+    int oldMaster = design.findMaster(change.oldMaster);
+    int newMaster = design.findMaster(change.newMaster);
+    bool traded = change.step.size() > 6 && change.step.compare(change.step.size() - 6, 6, ".trade") == 0;
+    if (!traded || oldMaster < 0 || newMaster < 0 || model.leakageOf(newMaster) <= model.leakageOf(oldMaster))
+      continue;
+    trades.buyerStep[index] = change.step;
+    int seller = sellerLine[static_cast<size_t>(position)];
+    if (seller < 0)
+      continue;
+    int sellerInstance = design.findInstance(changes[static_cast<size_t>(seller)].instance);
+    int sellerLast = sellerInstance >= 0 ? lastLine[static_cast<size_t>(sellerInstance)] : -1;
+    if (sellerLast > seller && changes[static_cast<size_t>(sellerLast)].step == "undo")
+      trades.buyerStep[index] += ".unsold";
   }
   if (start)
     for (const auto& scene : design.scenes)
       trades.start.push_back(referenceOf(*start, scene.name));
+  if (options.has("mended")) {
+    Design mended = readExport(options.text("mended"), threads, false);
+    for (const auto& scene : design.scenes)
+      trades.mended.push_back(referenceOf(mended, scene.name));
+  }
+  trades.stopped = options.text("stopped", "");
   startModel.reset();
   start.reset();
 

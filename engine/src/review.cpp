@@ -6,32 +6,77 @@
 #include <cstdio>
 #include <map>
 #include <set>
+#include <tuple>
 #include <unordered_map>
+#include <unordered_set>
 
 namespace chinook {
 
 namespace {
 
 constexpr double tolerance = 1e-4;
-// Scene totals add many slacks written with four decimals
-constexpr double totalTolerance = 0.01;
 
 struct RoundSwap {
   int instance = -1;
   int oldMaster = -1;
   int newMaster = -1;
   bool undone = false;
+  bool earlier = false; // undone by an undo line of the change list, before this review
   bool traded = false;
+  bool seller = false;  // a traded swap to a less leaky flavor, which ends its trade
+  int trade = -1;       // the seller of a buyer's trade
 };
 
-// Undo holds each scene to the lower of the start and the state before the round. The verdict
-// allows the rerun noise on the start.
-bool beyondLimit(const SceneFigures& figures, const SceneReference& start, const SceneReference& before,
-                 const Noise& noise) {
-  double wnsLimit = std::min(start.wns - noise.wns, before.wns);
-  double tnsLimit = std::min(start.tns - noise.tns, before.tns);
-  return figures.wns < wnsLimit - totalTolerance || figures.tns < tnsLimit - totalTolerance;
+// A scene's setup slacks by endpoint pin, lowest first, with its figures
+struct SceneSlacks {
+  std::unordered_map<int, double> slack;
+  std::vector<std::pair<double, int>> order;
+  double wns = 0.0;
+  double tns = 0.0;
+};
+
+SceneSlacks slacksOf(const SceneTiming& timing) {
+  SceneSlacks result;
+  result.slack = lateSlackByPin(timing);
+  for (const auto& [pin, slack] : result.slack) {
+    result.order.push_back({slack, pin});
+    result.wns = std::min(result.wns, slack);
+    result.tns += std::min(0.0, slack);
+  }
+  std::sort(result.order.begin(), result.order.end());
+  return result;
 }
+
+// A scene's WNS after the setup changes of a trial
+double wnsAfter(const SceneSlacks& slacks, const std::vector<std::pair<int, double>>& changes) {
+  double wns = 0.0;
+  std::unordered_set<int> moved;
+  for (const auto& [pin, change] : changes) {
+    auto found = slacks.slack.find(pin);
+    if (found == slacks.slack.end())
+      continue;
+    moved.insert(pin);
+    wns = std::min(wns, found->second + change);
+  }
+  for (const auto& [slack, pin] : slacks.order) {
+    if (slack >= wns)
+      break;
+    if (!moved.count(pin)) {
+      wns = slack;
+      break;
+    }
+  }
+  return wns;
+}
+
+// What an undo gives back in every scene, against the scenes' figures
+struct Undo {
+  std::vector<size_t> swaps;
+  std::vector<double> tns, wns; // change of each scene's TNS and WNS
+  double useful = 0.0;
+  double saved = 0.0;
+  bool skipped = true;
+};
 
 } // namespace
 
@@ -40,12 +85,14 @@ int runReview(const Options& options) {
   Design after = readExport(options.text("after"), threads);
   Design before = readExport(options.text("before"), threads, false);
   Design start = readExport(options.text("start"), threads, false);
-  std::unordered_map<std::string, Noise> noise;
-  if (options.has("noise"))
-    noise = readNoise(options.text("noise"));
+  std::unique_ptr<Design> mended;
+  if (options.has("mended"))
+    mended = std::make_unique<Design>(readExport(options.text("mended"), threads, false));
+  bool sceneOnly = options.has("scene-only");
   std::printf("review: exports read, %zu scenes\n", after.scenes.size());
 
-  // read the round's swaps and check the after-state has them
+  // Read the round's swaps and any undo lines that already took some of them back, and check that
+  // the after-state holds exactly that
   std::string changesPath = options.text("changes");
   std::vector<RoundSwap> swaps;
   std::map<int, size_t> swapOf;
@@ -54,18 +101,54 @@ int runReview(const Options& options) {
     ++line;
     if (change.edit != "swap")
       continue;
+    std::string item = "line " + std::to_string(line);
+    int instance = after.findInstance(change.instance);
+    if (instance < 0)
+      throw InputError(changesPath, item, "instance '" + change.instance + "' is not in the after export");
+    if (change.step == "undo") {
+      auto found = swapOf.find(instance);
+      if (found == swapOf.end() || swaps[found->second].undone ||
+          after.findMaster(change.newMaster) != swaps[found->second].oldMaster)
+        throw InputError(changesPath, item, "undo of '" + change.instance + "' takes back no swap of the round");
+      swaps[found->second].undone = true;
+      swaps[found->second].earlier = true;
+      continue;
+    }
     RoundSwap swap;
-    swap.instance = after.findInstance(change.instance);
+    swap.instance = instance;
     swap.oldMaster = after.findMaster(change.oldMaster);
     swap.newMaster = after.findMaster(change.newMaster);
-    if (swap.instance < 0 || swap.oldMaster < 0 || swap.newMaster < 0)
-      throw InputError(changesPath, "line " + std::to_string(line), "instance or master is not in the after export");
-    if (after.instances[static_cast<size_t>(swap.instance)].master != swap.newMaster)
-      throw InputError(changesPath, "line " + std::to_string(line),
-                       "instance '" + change.instance + "' does not have master '" + change.newMaster + "' after the round");
+    if (swap.oldMaster < 0 || swap.newMaster < 0)
+      throw InputError(changesPath, item, "master is not in the after export");
     swap.traded = change.step.size() > 6 && change.step.compare(change.step.size() - 6, 6, ".trade") == 0;
-    swapOf[swap.instance] = swaps.size();
+    swapOf[instance] = swaps.size();
     swaps.push_back(swap);
+  }
+  Model model(after, &start, threads);
+  auto saving = [&](const RoundSwap& swap) { return model.leakageOf(swap.oldMaster) - model.leakageOf(swap.newMaster); };
+  for (const auto& swap : swaps) {
+    int expected = swap.undone ? swap.oldMaster : swap.newMaster;
+    if (after.instances[static_cast<size_t>(swap.instance)].master != expected)
+      throw InputError(changesPath, after.instances[static_cast<size_t>(swap.instance)].name,
+                       "does not have master '" + after.masters[static_cast<size_t>(expected)].name + "' after the round");
+  }
+
+  // A trade is its seller's line and the buyer lines right before it.
+  std::vector<size_t> pending;
+  for (size_t index = 0; index < swaps.size(); ++index) {
+    RoundSwap& swap = swaps[index];
+    if (!swap.traded) {
+      pending.clear();
+      continue;
+    }
+    if (saving(swap) < 0.0) {
+      pending.push_back(index);
+      continue;
+    }
+    swap.seller = true;
+    for (size_t buyer : pending)
+      swaps[buyer].trade = static_cast<int>(index);
+    pending.clear();
   }
 
   // Once a round has kept a trade, an endpoint it left below its start slack misses that target
@@ -73,37 +156,39 @@ int runReview(const Options& options) {
   bool roundTrades = options.has("traded") ||
                      std::any_of(swaps.begin(), swaps.end(), [](const RoundSwap& swap) { return swap.traded; });
 
-  Model model(after, &start, threads);
-
   // The round's register swaps took a clock-side charge when chosen, which undoing them gives back
   std::vector<Edit> earlier;
   std::set<int> charged;
   for (const auto& swap : swaps)
-    if (charged.insert(swap.instance).second)
+    if (!swap.undone && charged.insert(swap.instance).second)
       earlier.push_back({swap.instance, swap.oldMaster});
   model.chargeEarlierSwaps(earlier);
-  std::vector<SceneReference> startReference, beforeReference;
-  for (const auto& scene : after.scenes) {
-    startReference.push_back(referenceOf(start, scene.name));
-    beforeReference.push_back(referenceOf(before, scene.name));
-  }
-  auto noiseOf = [&noise](const std::string& scene) {
-    auto found = noise.find(scene);
-    if (found == noise.end())
-      found = noise.find("-");
-    return found == noise.end() ? Noise{} : found->second;
-  };
 
-  // undo around items that got worse in the round and break their target
+  // Fixed limits of recovery: the lower of the start and the mended state, for which the state
+  // before the round stands in where no mended state is given
+  size_t sceneCount = after.scenes.size();
+  std::vector<SceneReference> startReference, beforeReference;
+  std::vector<double> wnsLimit(sceneCount), tnsLimit(sceneCount);
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    const std::string& name = after.scenes[scene].name;
+    startReference.push_back(referenceOf(start, name));
+    beforeReference.push_back(referenceOf(before, name));
+    SceneReference other = mended ? referenceOf(*mended, name) : beforeReference.back();
+    wnsLimit[scene] = std::min(startReference.back().wns, other.wns);
+    tnsLimit[scene] = std::min(startReference.back().tns, other.tns);
+  }
+
+  // Undo around items that got worse in the round and break their target. A setup endpoint that is
+  // already below its target before the round, or that failed at the start in a round that trades,
+  // answers to its scene's WNS and TNS alone, which the scene-level undo below holds.
   std::set<int> undo;
-  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
+  for (size_t sceneIndex = 0; sceneIndex < sceneCount && !sceneOnly; ++sceneIndex) {
     const SceneData& data = after.sceneData[sceneIndex];
     const SceneTiming& timing = *model.scenes[sceneIndex];
     const SceneReference& startSlacks = startReference[sceneIndex];
     const SceneReference& beforeSlacks = beforeReference[sceneIndex];
-    // In a round that trades, a setup endpoint that failed at the start answers to the scene's WNS
-    // and TNS alone, which the undo below holds.
     std::map<int, bool> broken;
+    size_t exempt = 0;
     auto judge = [&](int pin, double slack, const std::unordered_map<std::string, double>& beforeMap,
                      const std::unordered_map<std::string, double>& startMap, bool late) {
       const std::string& name = after.pins[static_cast<size_t>(pin)].name;
@@ -113,10 +198,10 @@ int runReview(const Options& options) {
       double startValue = initial != startMap.end() ? initial->second : 0.0;
       double target = std::min(0.0, startValue);
       if (slack < beforeValue - tolerance && slack < target - tolerance) {
-        bool traded = late && startValue < 0.0;
-        auto [entry, inserted] = broken.emplace(pin, traded);
+        bool held = late && (beforeValue < target - tolerance || (startValue < 0.0 && roundTrades));
+        auto [entry, inserted] = broken.emplace(pin, held);
         if (!inserted)
-          entry->second = entry->second && traded;
+          entry->second = entry->second && held;
       }
     };
     for (const auto& endpoint : data.endpoints) {
@@ -132,14 +217,19 @@ int runReview(const Options& options) {
     }
     // one walk over the union of the cones
     std::vector<int> pins;
-    for (const auto& [pin, traded] : broken)
-      if (!(traded && roundTrades))
+    for (const auto& [pin, held] : broken) {
+      if (held)
+        ++exempt;
+      else
         pins.push_back(pin);
-    for (int instance : regionInstances(after, timing, pins))
-      if (swapOf.count(instance))
+    }
+    for (int instance : regionInstances(after, timing, pins)) {
+      auto found = swapOf.find(instance);
+      if (found != swapOf.end() && !swaps[found->second].undone)
         undo.insert(instance);
-    std::printf("review: %s has %zu items that got worse and break their target\n",
-                after.scenes[sceneIndex].name.c_str(), broken.size());
+    }
+    std::printf("review: %s has %zu items that got worse and break their target, %zu of them held by the scene\n",
+                after.scenes[sceneIndex].name.c_str(), broken.size(), exempt);
   }
   std::vector<Edit> edits;
   for (int instance : undo) {
@@ -149,134 +239,214 @@ int runReview(const Options& options) {
   }
   model.apply(edits);
 
-  // hold each scene's WNS and TNS to the start or the state before the round
-  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
-    const std::string& name = after.scenes[sceneIndex].name;
-    SceneTiming& timing = *model.scenes[sceneIndex];
-    if (!beyondLimit(setupFiguresOf(timing), startReference[sceneIndex],
-                     beforeReference[sceneIndex], Noise{}))
-      continue;
-
-    // Rank the swaps by the slack each took from the endpoints that lost it in the round, so the
-    // swap that cost the TNS goes back before plain swaps on other paths. An undo is taken only
-    // while it still wins TNS back and takes no endpoint below the WNS limit, because a faster
-    // cell loads its driver more and can slow a side path.
-    const SceneReference& startFigures = startReference[sceneIndex];
-    const SceneReference& beforeFigures = beforeReference[sceneIndex];
-    double wnsLimit = std::min(startFigures.wns, beforeFigures.wns);
-    Guard none;
-    none.enabled = false;
-    none.stopAtFailure = false;
-    auto undoOrder = [&](double below) {
-      std::vector<int> failing;
-      std::unordered_map<int, double> loss;
-      for (const auto& [pin, slack] : lateSlackByPin(timing)) {
-        if (slack >= below)
-          continue;
-        failing.push_back(pin);
-        auto previous = beforeFigures.late.find(after.pins[static_cast<size_t>(pin)].name);
-        if (previous != beforeFigures.late.end() && slack < previous->second - tolerance)
-          loss[pin] = previous->second - slack;
-      }
-      std::sort(failing.begin(), failing.end());
-
-      // buyers give back no slack when undone
-      std::vector<size_t> candidates;
-      for (int instance : regionInstances(after, timing, failing)) {
-        auto found = swapOf.find(instance);
-        if (found == swapOf.end())
-          continue;
-        const RoundSwap& swap = swaps[found->second];
-        if (!swap.undone && model.leakageOf(swap.newMaster) <= model.leakageOf(swap.oldMaster))
-          candidates.push_back(found->second);
-      }
-      std::sort(candidates.begin(), candidates.end());
-
-      std::vector<double> taken(candidates.size(), 0.0), won(candidates.size(), 0.0);
-      parallelFor(candidates.size(), threads, [&](size_t position, int worker) {
-        const RoundSwap& swap = swaps[candidates[position]];
-        Scratch& scratch = model.workerScratch(worker);
-        TrialResult result = timing.evaluate({{swap.instance, swap.oldMaster}}, model.masters, scratch, none, 0.1);
-        won[position] = result.tnsChange;
-        for (const auto& [pin, change] : timing.setupChanges(scratch)) {
-          auto lost = loss.find(pin);
-          if (lost != loss.end() && change > 0.0)
-            taken[position] += std::min(change, lost->second);
-        }
-      });
-
-      // largest figure first, figures within 0.0001 ps by leakage saved
-      auto saved = [&](size_t index) {
-        return model.leakageOf(swaps[index].oldMaster) - model.leakageOf(swaps[index].newMaster);
-      };
-      std::vector<std::pair<double, size_t>> figured, rest;
-      for (size_t position = 0; position < candidates.size(); ++position) {
-        if (taken[position] > tolerance)
-          figured.push_back({taken[position], candidates[position]});
-        else if (won[position] > tolerance)
-          rest.push_back({saved(candidates[position]) / won[position], candidates[position]});
-      }
-      std::stable_sort(figured.begin(), figured.end(),
-                       [](const auto& left, const auto& right) { return left.first > right.first; });
-      for (size_t first = 0; first < figured.size();) {
-        size_t last = first + 1;
-        while (last < figured.size() && figured[first].first - figured[last].first <= tolerance)
-          ++last;
-        std::stable_sort(figured.begin() + static_cast<long>(first), figured.begin() + static_cast<long>(last),
-                         [&](const auto& left, const auto& right) { return saved(left.second) < saved(right.second); });
-        first = last;
-      }
-      std::stable_sort(rest.begin(), rest.end(),
-                       [](const auto& left, const auto& right) { return left.first < right.first; });
-      std::vector<size_t> order;
-      for (const auto& entry : figured)
-        order.push_back(entry.second);
-      for (const auto& entry : rest)
-        order.push_back(entry.second);
-      return order;
-    };
-    auto wnsMisses = [&]() { return setupFiguresOf(timing).wns < wnsLimit - totalTolerance; };
-    size_t count = 0;
-    for (bool byTns : {true, false}) {
-      // TNS first below 0, then WNS below its limit
-      if (!beyondLimit(setupFiguresOf(timing), startFigures, beforeFigures, Noise{}) || (!byTns && !wnsMisses()))
+  // Scene-level undo over every short scene at once: the round's swaps to a less leaky flavor in
+  // the region of a short scene's failing endpoints go back cheapest first, by leakage saved per ps
+  // of the slack that they give back to the short scenes, each scene's share capped at what it lacks.
+  Guard none;
+  none.enabled = false;
+  none.stopAtFailure = false;
+  std::vector<SceneSlacks> slacks(sceneCount);
+  std::vector<double> tnsShort(sceneCount), wnsShort(sceneCount);
+  auto measure = [&]() {
+    bool any = false;
+    for (size_t scene = 0; scene < sceneCount; ++scene) {
+      slacks[scene] = slacksOf(*model.scenes[scene]);
+      tnsShort[scene] = std::max(0.0, tnsLimit[scene] - slacks[scene].tns);
+      wnsShort[scene] = std::max(0.0, wnsLimit[scene] - slacks[scene].wns);
+      if (tnsShort[scene] <= sumRounding)
+        tnsShort[scene] = 0.0;
+      if (wnsShort[scene] <= sumRounding)
+        wnsShort[scene] = 0.0;
+      any = any || tnsShort[scene] > 0.0 || wnsShort[scene] > 0.0;
+    }
+    return any;
+  };
+  // failing setup endpoints of a short scene: below 0 where it lacks TNS, below the WNS limit where it lacks WNS
+  auto failingOf = [&](size_t scene) {
+    std::vector<int> pins;
+    double below = tnsShort[scene] > 0.0 ? 0.0 : wnsLimit[scene];
+    if (wnsShort[scene] > 0.0)
+      below = std::max(below, wnsLimit[scene]);
+    for (const auto& [slack, pin] : slacks[scene].order) {
+      if (slack >= below)
         break;
-      for (size_t index : undoOrder(byTns ? 0.0 : wnsLimit)) {
-        RoundSwap& swap = swaps[index];
-        TrialResult result = timing.evaluate({{swap.instance, swap.oldMaster}}, model.masters, model.workerScratch(0),
-                                             none, 0.1);
-        if (result.tnsChange <= tolerance || result.worstSlack < wnsLimit - totalTolerance)
-          continue;
-        swap.undone = true;
-        model.apply({{swap.instance, swap.oldMaster}});
-        ++count;
-        if (!beyondLimit(setupFiguresOf(timing), startFigures, beforeFigures, Noise{}))
-          break;
+      pins.push_back(pin);
+    }
+    std::sort(pins.begin(), pins.end());
+    return pins;
+  };
+  auto predict = [&](Undo& entry, Scratch& scratch) {
+    std::vector<Edit> trial;
+    entry.saved = 0.0;
+    for (size_t index : entry.swaps) {
+      trial.push_back({swaps[index].instance, swaps[index].oldMaster});
+      entry.saved += saving(swaps[index]);
+    }
+    entry.tns.assign(sceneCount, 0.0);
+    entry.wns.assign(sceneCount, 0.0);
+    entry.useful = 0.0;
+    entry.skipped = false;
+    for (size_t scene = 0; scene < sceneCount; ++scene) {
+      const SceneTiming& timing = *model.scenes[scene];
+      TrialResult result = timing.evaluate(trial, model.masters, scratch, none, 0.1);
+      entry.tns[scene] = result.tnsChange;
+      entry.wns[scene] = wnsAfter(slacks[scene], timing.setupChanges(scratch)) - slacks[scene].wns;
+      if (entry.tns[scene] < -tolerance || entry.wns[scene] < -tolerance)
+        entry.skipped = true;
+      entry.useful += std::min(std::max(0.0, entry.tns[scene]), tnsShort[scene]) +
+                      std::min(std::max(0.0, entry.wns[scene]), wnsShort[scene]);
+    }
+    entry.skipped = entry.skipped || entry.useful <= tolerance;
+  };
+  auto take = [&](const Undo& entry) {
+    std::vector<Edit> trial;
+    for (size_t index : entry.swaps) {
+      swaps[index].undone = true;
+      trial.push_back({swaps[index].instance, swaps[index].oldMaster});
+    }
+    model.apply(trial);
+  };
+
+  size_t single = 0, grouped = 0;
+  while (measure()) {
+    std::vector<std::vector<int>> failing(sceneCount);
+    std::set<size_t> found;
+    for (size_t scene = 0; scene < sceneCount; ++scene) {
+      if (tnsShort[scene] <= 0.0 && wnsShort[scene] <= 0.0)
+        continue;
+      failing[scene] = failingOf(scene);
+      for (int instance : regionInstances(after, *model.scenes[scene], failing[scene])) {
+        auto match = swapOf.find(instance);
+        if (match != swapOf.end() && !swaps[match->second].undone && saving(swaps[match->second]) > 0.0)
+          found.insert(match->second);
       }
     }
-    std::printf("review: %s needed %zu more undos for WNS and TNS\n", name.c_str(), count);
+    std::vector<size_t> candidates(found.begin(), found.end());
+    std::vector<Undo> undos(candidates.size());
+    parallelFor(candidates.size(), threads, [&](size_t position, int worker) {
+      undos[position].swaps.assign(1, candidates[position]);
+      predict(undos[position], model.workerScratch(worker));
+    });
+    const Undo* best = nullptr;
+    for (const auto& entry : undos) {
+      if (entry.skipped)
+        continue;
+      if (!best) {
+        best = &entry;
+        continue;
+      }
+      // compare saved / useful without dividing, then the larger give-back, then the export's order
+      double left = entry.saved * best->useful, right = best->saved * entry.useful;
+      bool equal = std::abs(left - right) <= 1e-12 * std::max(std::abs(left), std::abs(right));
+      if ((!equal && left < right) || (equal && (entry.useful > best->useful ||
+          (entry.useful == best->useful && swaps[entry.swaps[0]].instance < swaps[best->swaps[0]].instance))))
+        best = &entry;
+    }
+    if (best) {
+      take(*best);
+      ++single;
+      continue;
+    }
+
+    // Every single undo is skipped, as for two sellers on reconvergent branches that tie at one
+    // endpoint. Undo the candidates in the region of the endpoint that lost most in the round together.
+    std::vector<std::tuple<double, double, int, size_t>> losing;
+    for (size_t scene = 0; scene < sceneCount; ++scene)
+      for (int pin : failing[scene]) {
+        auto previous = beforeReference[scene].late.find(after.pins[static_cast<size_t>(pin)].name);
+        double slack = slacks[scene].slack[pin];
+        if (previous != beforeReference[scene].late.end() && slack < previous->second - tolerance)
+          losing.push_back({-(previous->second - slack), slack, pin, scene});
+      }
+    std::sort(losing.begin(), losing.end());
+    bool taken = false;
+    for (const auto& [loss, slack, pin, scene] : losing) {
+      Undo entry;
+      std::vector<int> region = regionInstances(after, *model.scenes[scene], {pin});
+      std::set<int> members(region.begin(), region.end());
+      for (size_t candidate : candidates)
+        if (members.count(swaps[candidate].instance))
+          entry.swaps.push_back(candidate);
+      if (entry.swaps.empty())
+        continue;
+      predict(entry, model.workerScratch(0));
+      if (entry.skipped)
+        continue;
+      take(entry);
+      ++grouped;
+      taken = true;
+      break;
+    }
+    if (!taken)
+      break;
   }
+  for (size_t scene = 0; scene < sceneCount; ++scene)
+    if (tnsShort[scene] > 0.0 || wnsShort[scene] > 0.0)
+      std::printf("review: %s stays short of its limits by %s ps of WNS and %s ps of TNS\n",
+                  after.scenes[scene].name.c_str(), formatNumber(wnsShort[scene]).c_str(),
+                  formatNumber(tnsShort[scene]).c_str());
+  std::printf("review: the scene-level undo took %zu swaps back alone and %zu groups\n", single, grouped);
+
+  // Move the buyers of every seller taken back to their old masters, latest trade and latest buyer
+  // first, where no scene goes short and the guards hold.
+  Guard tradeGuard = model.swapGuard();
+  tradeGuard.trade = true;
+  std::vector<double> tns(sceneCount), wns(sceneCount);
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    SceneFigures figures = setupFiguresOf(*model.scenes[scene]);
+    tns[scene] = figures.tns;
+    wns[scene] = figures.wns;
+  }
+  size_t unsold = 0, movedBack = 0;
+  std::vector<TrialResult> perScene;
+  for (size_t seller = swaps.size(); seller-- > 0;) {
+    if (!swaps[seller].seller || !swaps[seller].undone)
+      continue;
+    for (size_t buyer = seller; buyer-- > 0 && swaps[buyer].trade == static_cast<int>(seller);) {
+      RoundSwap& swap = swaps[buyer];
+      if (swap.undone)
+        continue;
+      ++unsold;
+      std::vector<Edit> back = {{swap.instance, swap.oldMaster}};
+      if (!model.evaluate(back, tradeGuard, &perScene).ok)
+        continue;
+      bool holds = true;
+      for (size_t scene = 0; scene < sceneCount; ++scene)
+        holds = holds && tns[scene] + perScene[scene].tnsChange >= tnsLimit[scene] - sumRounding &&
+                std::min(wns[scene], perScene[scene].worstSlack) >= wnsLimit[scene] - sumRounding;
+      if (!holds)
+        continue;
+      model.commit(back);
+      for (size_t scene = 0; scene < sceneCount; ++scene) {
+        tns[scene] += perScene[scene].tnsChange;
+        wns[scene] = std::min(wns[scene], perScene[scene].worstSlack);
+      }
+      swap.undone = true;
+      ++movedBack;
+    }
+  }
+  std::printf("review: %zu buyers of sellers taken back, %zu of them moved back\n", unsold, movedBack);
 
   // write the undo list and the predicted figures
   std::vector<Change> changes;
   for (const auto& swap : swaps)
-    if (swap.undone)
+    if (swap.undone && !swap.earlier)
       changes.push_back({"undo", "swap", after.instances[static_cast<size_t>(swap.instance)].name,
                          after.masters[static_cast<size_t>(swap.newMaster)].name,
                          after.masters[static_cast<size_t>(swap.oldMaster)].name});
   writeChanges(options.text("out"), changes);
   bool pass = true;
-  for (size_t sceneIndex = 0; sceneIndex < after.scenes.size(); ++sceneIndex) {
+  for (size_t sceneIndex = 0; sceneIndex < sceneCount; ++sceneIndex) {
     const std::string& name = after.scenes[sceneIndex].name;
     SceneFigures figures = figuresOf(*model.scenes[sceneIndex], startReference[sceneIndex]);
-    bool scenePass = !beyondLimit(figures, startReference[sceneIndex], beforeReference[sceneIndex], noiseOf(name)) &&
-                     figures.newHold == 0 &&
-                     figures.newSlew == 0 && figures.newCap == 0;
+    bool scenePass = figures.wns >= wnsLimit[sceneIndex] - sumRounding && figures.tns >= tnsLimit[sceneIndex] - sumRounding &&
+                     figures.newHold == 0 && figures.newSlew == 0 && figures.newCap == 0;
     pass = pass && scenePass;
     std::printf("%s\t%s\t%s\t%d\t%d\t%d\n", name.c_str(), formatNumber(figures.wns).c_str(),
                 formatNumber(figures.tns).c_str(), figures.newHold, figures.newSlew, figures.newCap);
   }
-  std::printf("review: %zu of %zu swaps undone, predicted %s\n", changes.size(), swaps.size(), pass ? "pass" : "fail");
+  size_t total = static_cast<size_t>(std::count_if(swaps.begin(), swaps.end(), [](const RoundSwap& swap) { return !swap.earlier; }));
+  std::printf("review: %zu of %zu swaps undone, predicted %s\n", changes.size(), total, pass ? "pass" : "fail");
   return pass ? ExitPass : ExitFail;
 }
 

@@ -146,10 +146,13 @@ constexpr double sumRounding = 1e-6;
 constexpr double sceneTie = 1e-4;
 
 // Trades behind the reported state: the step of each buyer's traded swap by instance (empty where
-// the cell is no buyer), and the start's figures that the sellers' limits also take
+// the cell is no buyer), the cells whose last change was an undo, the figures of the start and of
+// the mended state that the sellers' limits take, and why recovery stopped
 struct PinningTrades {
   std::vector<std::string> buyerStep;
-  std::vector<SceneReference> start;
+  std::vector<char> undone;
+  std::vector<SceneReference> start, mended;
+  std::string stopped;
 };
 
 // Pinning report of the model's state, with the rules that kept buffers where known
