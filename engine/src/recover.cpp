@@ -8,6 +8,7 @@
 #include <map>
 #include <set>
 #include <tuple>
+#include <unordered_map>
 
 namespace chinook {
 
@@ -22,23 +23,15 @@ struct Candidate {
   BlockKind kind = BlockKind::None;
 };
 
-// A faster flavor and its last trial: setup TNS change per scene and the setup endpoints it moved.
-// A trial stays valid while no committed edit moves those endpoints.
+// A faster flavor and its trial in the committed state: the setup TNS change of each scene and the
+// slack change of each setup endpoint that it moves, by pin
 struct Buyer {
   int instance = -1;
   int master = -1;
   double cost = 0.0;
   bool ok = false;
-  bool stale = false;
   std::vector<double> gains;
-  std::vector<int> endpoints;
-};
-
-struct BuyerTrial {
-  bool ok = true;
-  std::vector<double> gains;
-  std::vector<std::map<int, double>> changes; // per scene, setup endpoint pin to slack change
-  std::vector<int> endpoints;
+  std::vector<std::vector<std::pair<int, double>>> changes;
 };
 
 // faster cells bought for one pinned cell at most
@@ -48,26 +41,30 @@ double secondsSince(std::chrono::steady_clock::time_point start) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 }
 
-BuyerTrial tryBuyer(const Model& model, const Edit& edit, const Guard& guard, Scratch& scratch) {
-  BuyerTrial trial;
-  trial.gains.assign(model.scenes.size(), 0.0);
-  trial.changes.resize(model.scenes.size());
-  std::set<int> endpoints;
+void tryBuyer(const Model& model, Buyer& buyer, const Guard& guard, Scratch& scratch) {
+  buyer.ok = true;
+  buyer.gains.assign(model.scenes.size(), 0.0);
+  buyer.changes.assign(model.scenes.size(), {});
   for (size_t scene = 0; scene < model.scenes.size(); ++scene) {
-    TrialResult result = model.scenes[scene]->evaluate({edit}, model.masters, scratch, guard, 0.1);
+    TrialResult result = model.scenes[scene]->evaluate({{buyer.instance, buyer.master}}, model.masters, scratch, guard, 0.1);
     if (!result.ok) {
-      trial.ok = false;
-      return trial;
+      buyer.ok = false;
+      return;
     }
-    trial.gains[scene] = result.tnsChange;
-    for (const auto& [pin, change] : model.scenes[scene]->setupChanges(scratch)) {
-      trial.changes[scene][pin] = change;
-      endpoints.insert(pin);
-    }
+    buyer.gains[scene] = result.tnsChange;
+    buyer.changes[scene] = model.scenes[scene]->setupChanges(scratch);
+    std::sort(buyer.changes[scene].begin(), buyer.changes[scene].end());
   }
-  trial.endpoints.assign(endpoints.begin(), endpoints.end());
-  return trial;
 }
+
+double changeAt(const Buyer& buyer, size_t scene, int pin) {
+  const auto& changes = buyer.changes[scene];
+  auto found = std::lower_bound(changes.begin(), changes.end(), std::make_pair(pin, -infinity));
+  return found != changes.end() && found->first == pin ? found->second : 0.0;
+}
+
+// TNS that a slack change adds at an endpoint with the given slack
+double tnsTerm(double slack, double change) { return std::min(0.0, slack + change) - std::min(0.0, slack); }
 
 } // namespace
 
@@ -235,30 +232,30 @@ int runRecover(const Options& options) {
     seller.ok = result.ok && result.tnsChange < 0.0;
     seller.score = seller.saved / std::max(0.01, -result.tnsChange);
   });
-  auto keepTrial = [](Buyer& buyer, BuyerTrial& trial) {
-    buyer.ok = trial.ok;
-    buyer.stale = false;
-    buyer.gains = trial.gains;
-    buyer.endpoints = std::move(trial.endpoints);
-  };
   parallelFor(buyers.size(), threads, [&](size_t index, int worker) {
-    Buyer& buyer = buyers[index];
-    BuyerTrial trial = tryBuyer(model, {buyer.instance, buyer.master}, tradeGuard, model.workerScratch(worker));
-    keepTrial(buyer, trial);
+    tryBuyer(model, buyers[index], tradeGuard, model.workerScratch(worker));
   });
   sellers.erase(std::remove_if(sellers.begin(), sellers.end(), [](const Candidate& entry) { return !entry.ok; }), sellers.end());
   std::stable_sort(sellers.begin(), sellers.end(), [](const Candidate& left, const Candidate& right) { return left.score > right.score; });
 
-  // Buyers by the setup endpoints that their last trial moved, so a trade or a commit that moves
-  // one of those endpoints finds every buyer whose gain it can change
+  // Buyers by the setup endpoints that their trial moved. A trade or a commit that moves one of
+  // those endpoints changes what the buyer gains there.
   std::vector<std::vector<int>> buyersAt(design.pins.size());
-  auto index = [&](int buyer) {
-    for (int pin : buyers[static_cast<size_t>(buyer)].endpoints)
-      buyersAt[static_cast<size_t>(pin)].push_back(buyer);
+  auto index = [&](size_t buyer) {
+    std::set<int> pins;
+    for (const auto& changes : buyers[buyer].changes)
+      for (const auto& entry : changes)
+        pins.insert(entry.first);
+    for (int pin : pins) {
+      auto& list = buyersAt[static_cast<size_t>(pin)];
+      auto place = std::lower_bound(list.begin(), list.end(), static_cast<int>(buyer));
+      if (place == list.end() || *place != static_cast<int>(buyer))
+        list.insert(place, static_cast<int>(buyer));
+    }
   };
   size_t gaining = 0;
   for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
-    index(static_cast<int>(buyer));
+    index(buyer);
     double sum = 0.0;
     for (double gain : buyers[buyer].gains)
       sum += gain;
@@ -267,17 +264,12 @@ int runRecover(const Options& options) {
   }
   std::printf("recover: %zu pinned cells and %zu faster flavors to trade, %zu of them gaining TNS alone\n",
               sellers.size(), buyers.size(), gaining);
-  auto markStale = [&](const std::vector<int>& endpoints) {
-    for (int pin : endpoints)
-      for (int buyer : buyersAt[static_cast<size_t>(pin)])
-        buyers[static_cast<size_t>(buyer)].stale = true;
-  };
   auto movedEndpoints = [&]() {
     std::set<int> pins;
     for (size_t scene = 0; scene < sceneCount; ++scene)
       for (const auto& entry : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene))))
         pins.insert(entry.first);
-    return std::vector<int>(pins.begin(), pins.end());
+    return pins;
   };
 
   // A time limit would make the result depend on the machine's load, so running past it fails.
@@ -289,7 +281,7 @@ int runRecover(const Options& options) {
   };
   std::vector<char> usedBuyer(buyers.size(), 0);
   std::vector<size_t> purchases;
-  size_t sold = 0, bought = 0, retried = 0;
+  size_t sold = 0, bought = 0, refreshed = 0;
   double tradeSaved = 0.0, tradeSpent = 0.0;
   for (const auto& seller : sellers) {
     if (secondsSince(tradeClock) > tradeSeconds) {
@@ -324,20 +316,19 @@ int runRecover(const Options& options) {
     std::vector<size_t> group;
     bool fit = fits(alone);
 
-    // Buy in the state of the trade so far, which is committed tentatively, so every buyer's gain
-    // is predicted where the seller and the buyers already taken have moved the paths.
+    // Buy in the state of the trade so far, which is committed tentatively. Each buyer's gain there
+    // is its own slack change at each endpoint applied at the endpoint's slack in the trade so far,
+    // so the gains of two buyers on one path stop at 0 and a buyer's gain is counted where the seller
+    // slowed an endpoint. The buyer taken is then predicted in full.
     if (!fit) {
       std::vector<Model::Checkpoint> steps(1);
       std::vector<std::map<int, double>> slowed(sceneCount);
       std::vector<double> tradeChange(sceneCount, 0.0);
-      std::set<int> moved;
       auto record = [&](const std::vector<TrialResult>& results) {
         for (size_t scene = 0; scene < sceneCount; ++scene) {
           tradeChange[scene] += results[scene].tnsChange;
-          for (const auto& [pin, change] : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene)))) {
+          for (const auto& [pin, change] : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene))))
             slowed[scene][pin] += change;
-            moved.insert(pin);
-          }
         }
       };
       record(alone);
@@ -368,59 +359,38 @@ int runRecover(const Options& options) {
 
       std::vector<size_t> tried;
       while (group.size() < static_cast<size_t>(tradePurchases) && stillShort()) {
-        // try again every buyer whose endpoints the trade moved, and every buyer left stale by a commit
-        std::set<int> again;
-        for (int pin : moved)
-          for (int buyer : buyersAt[static_cast<size_t>(pin)])
-            again.insert(buyer);
-        for (size_t buyer = 0; buyer < buyers.size(); ++buyer)
-          if (buyers[buyer].stale)
-            again.insert(static_cast<int>(buyer));
-        std::vector<int> list;
-        for (int buyer : again) {
-          const Buyer& entry = buyers[static_cast<size_t>(buyer)];
-          if (!usedBuyer[static_cast<size_t>(buyer)] && entry.instance != seller.instance && unchanged(entry.instance) &&
-              std::find(tried.begin(), tried.end(), static_cast<size_t>(buyer)) == tried.end())
-            list.push_back(buyer);
-        }
-        std::vector<BuyerTrial> trials(list.size());
-        parallelFor(list.size(), threads, [&](size_t position, int worker) {
-          const Buyer& entry = buyers[static_cast<size_t>(list[position])];
-          trials[position] = tryBuyer(model, {entry.instance, entry.master}, tradeGuard, model.workerScratch(worker));
-        });
-        retried += list.size();
-        std::map<int, size_t> fresh;
-        for (size_t position = 0; position < list.size(); ++position) {
-          fresh[list[position]] = position;
-          // a trial away from the trade also holds outside it
-          const BuyerTrial& trial = trials[position];
-          bool apart = std::none_of(trial.endpoints.begin(), trial.endpoints.end(),
-                                    [&](int pin) { return moved.count(pin) > 0; });
-          if (apart && trial.ok) {
-            Buyer& entry = buyers[static_cast<size_t>(list[position])];
-            BuyerTrial copy = trial;
-            keepTrial(entry, copy);
-            index(list[position]);
+        // move each buyer's TNS gain at the endpoints that the trade moved to their slack now
+        std::unordered_map<int, std::vector<double>> moved;
+        for (size_t scene = 0; scene < sceneCount; ++scene)
+          for (const auto& [pin, change] : slowed[scene]) {
+            double now = model.scenes[scene]->setupSlackOfPin(pin);
+            double before = now - change;
+            for (int buyer : buyersAt[static_cast<size_t>(pin)]) {
+              double own = changeAt(buyers[static_cast<size_t>(buyer)], scene, pin);
+              if (own == 0.0)
+                continue;
+              auto& entry = moved[buyer];
+              if (entry.empty())
+                entry.assign(sceneCount, 0.0);
+              entry[scene] += tnsTerm(now, own) - tnsTerm(before, own);
+            }
           }
-        }
 
         // Rank by leakage per ps of useful gain: TNS gain where a scene is short by TNS, and the
         // least gain at the slowed endpoints where it is short by WNS, each capped at the shortfall.
         size_t best = buyers.size();
         std::tuple<double, double, int> bestKey{infinity, infinity, 0};
+        std::vector<double> gains(sceneCount);
         for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
           const Buyer& entry = buyers[buyer];
-          if (usedBuyer[buyer] || entry.instance == seller.instance || !unchanged(entry.instance) ||
+          if (!entry.ok || usedBuyer[buyer] || entry.instance == seller.instance || !unchanged(entry.instance) ||
               std::find(tried.begin(), tried.end(), buyer) != tried.end())
             continue;
-          auto found = fresh.find(static_cast<int>(buyer));
-          const BuyerTrial* trial = found != fresh.end() ? &trials[found->second] : nullptr;
-          if (!trial && entry.stale)
-            continue;
-          bool ok = trial ? trial->ok : entry.ok;
-          const std::vector<double>& gains = trial ? trial->gains : entry.gains;
-          if (!ok)
-            continue;
+          gains = entry.gains;
+          auto adjusted = moved.find(static_cast<int>(buyer));
+          if (adjusted != moved.end())
+            for (size_t scene = 0; scene < sceneCount; ++scene)
+              gains[scene] += adjusted->second[scene];
           double sum = 0.0;
           for (double gain : gains)
             sum += gain;
@@ -433,15 +403,8 @@ int runRecover(const Options& options) {
             if (shortEnds[scene].empty())
               continue;
             double least = infinity;
-            for (int pin : shortEnds[scene]) {
-              double gain = 0.0;
-              if (trial) {
-                auto change = trial->changes[scene].find(pin);
-                if (change != trial->changes[scene].end())
-                  gain = change->second;
-              }
-              least = std::min(least, gain);
-            }
+            for (int pin : shortEnds[scene])
+              least = std::min(least, changeAt(entry, scene, pin));
             useful += std::min(least / tradeSafety, wnsShort[scene]);
           }
           if (useful <= 1e-9)
@@ -481,7 +444,10 @@ int runRecover(const Options& options) {
     std::vector<int> oldMasters;
     for (const auto& edit : edits)
       oldMasters.push_back(model.masters[static_cast<size_t>(edit.instance)]);
-    markStale(movedEndpoints());
+    std::set<int> stale;
+    for (int pin : movedEndpoints())
+      for (int buyer : buyersAt[static_cast<size_t>(pin)])
+        stale.insert(buyer);
     model.commit(edits);
     account(perScene);
     for (size_t position = 0; position < edits.size(); ++position) {
@@ -497,8 +463,20 @@ int runRecover(const Options& options) {
     }
     tradeSaved += seller.saved;
     ++sold;
+
+    // try again the buyers whose endpoints the trade moved, in the new committed state
+    std::vector<size_t> again;
+    for (int buyer : stale)
+      if (!usedBuyer[static_cast<size_t>(buyer)])
+        again.push_back(static_cast<size_t>(buyer));
+    parallelFor(again.size(), threads, [&](size_t position, int worker) {
+      tryBuyer(model, buyers[again[position]], tradeGuard, model.workerScratch(worker));
+    });
+    for (size_t buyer : again)
+      index(buyer);
+    refreshed += again.size();
   }
-  std::printf("recover: %zu buyer trials repeated in the state of a trade\n", retried);
+  std::printf("recover: %zu buyer trials repeated after trades\n", refreshed);
 
   // give back faster cells whose TNS went unspent, latest first
   size_t returned = 0;
