@@ -5,6 +5,7 @@ namespace eval chinook {
     variable step_started 0
     variable scene_list {}
     variable round_share 0.02
+    variable leakage_bar 0.8
 }
 
 # step record
@@ -448,6 +449,34 @@ proc chinook::read_noise {setup} {
     return $noise
 }
 
+# Recovery limits of every scene, the lower of the start's setup WNS and TNS and those of the state
+# that recovery begins from, and the limits that a state misses
+proc chinook::recovery_limits {start_figures mended_figures} {
+    set limits [dict create]
+    foreach name [dict keys $start_figures] {
+        foreach item {wns tns} {
+            set start [expr {min(0.0, [dict get $start_figures $name $item])}]
+            set mended [expr {min(0.0, [dict get $mended_figures $name $item])}]
+            dict set limits $name $item [expr {min($start, $mended)}]
+        }
+    }
+    return $limits
+}
+
+proc chinook::limit_failures {limits figures} {
+    set failures {}
+    dict for {name limit} $limits {
+        foreach {item label} {wns "setup WNS" tns "setup TNS"} {
+            set value [dict get $figures $name $item]
+            if {min(0.0, $value) < [dict get $limit $item] - 1e-6} {
+                lappend failures "$label in $name: [number $value] ps below its recovery limit\
+                    [number [dict get $limit $item]] ps"
+            }
+        }
+    }
+    return $failures
+}
+
 # Judge a state against the start in every scene and return the bars it fails.
 proc chinook::judge {setup start_figures result_figures start_checks result_checks noise} {
     set failures {}
@@ -563,7 +592,7 @@ proc chinook::leakage_rows {setup start result} {
         set verdict -
         set limit -
         if {$key eq "leakage"} {
-            set limit [number [expr {0.8 * [dict get $start leakage]}]]
+            set limit [number [expr {$chinook::leakage_bar * [dict get $start leakage]}]]
             set verdict [expr {[dict get $result leakage] <= $limit ? "pass" : "fail"}]
         } elseif {$key eq "cell_area"} {
             set limit [dict get $start cell_area]
@@ -786,11 +815,18 @@ proc chinook::run_setup {setup out} {
     set design_session [design_scene $setup]
     set recovered 0.0
     set traded 0
+    set stopped ""
+
+    # Recovery holds every scene to fixed limits, the lower of the start and the state it begins from.
+    set mended_export $current_export
+    set limits [recovery_limits $start_figures $state_figures]
+    set flavor_of [session::call $design_session chinook::scene::flavor_map]
+    set flavors [dict get $setup flavors]
     for {set round 1} {$round <= 5} {incr round} {
         step_begin round$round
         set batch [file join $work round$round.tsv]
-        set arguments [list recover --export $current_export --start $start_export --round $round --out $batch \
-            --threads [dict get $setup threads]]
+        set arguments [list recover --export $current_export --start $start_export --mended $mended_export \
+            --round $round --out $batch --threads [dict get $setup threads]]
         if {[llength $excluded]} {
             set channel [open $exclude_file w]
             puts $channel [join [lsort -unique $excluded] \n]
@@ -801,6 +837,7 @@ proc chinook::run_setup {setup out} {
         set rows [edit::read_changes $batch]
         if {![llength $rows]} {
             say "round $round has no swaps"
+            set stopped no_kept_swap
             step_end
             break
         }
@@ -814,13 +851,14 @@ proc chinook::run_setup {setup out} {
         lappend changes {*}$rows
 
         # The round's export also gives the state's checks, which stand when the review undoes nothing.
+        set before $current_export
         set after [file join $work export round$round]
         set checks_folder [file join $work round$round]
         lassign [export_state $setup $after round$round $checks_folder] state_figures state_checks
         # An endpoint that an earlier round's trade left below its start slack answers to its scene's
         # WNS and TNS in every later round as well.
         set undo [file join $work undo$round.tsv]
-        set review [list review --start $start_export --before $current_export --after $after \
+        set review [list review --start $start_export --mended $mended_export --before $before --after $after \
             --changes $batch --out $undo --threads [dict get $setup threads]]
         if {$traded} {
             lappend review --traded
@@ -829,27 +867,55 @@ proc chinook::run_setup {setup out} {
         set undo_rows [edit::read_changes $undo]
         apply_swaps $undo_rows
         lappend changes {*}$undo_rows
-        set undone {}
-        foreach row $undo_rows {
-            lappend excluded [lindex $row 2]
-            lappend undone [lindex $row 2]
-        }
-        foreach row $rows {
-            if {[lindex $row 0] eq "round$round.trade" && [lindex $row 2] ni $undone} {
-                set traded 1
-            }
-        }
 
         # Keep the round's own export for error measurement and export the state after the undo beside it.
         if {[llength $undo_rows]} {
             set after [file join $work export round${round}_undone]
             lassign [export_state $setup $after round${round}_undone $checks_folder] state_figures state_checks
         }
+
+        # The prediction can miss what the sessions then time, so the scene-level undo runs once more
+        # on the timed state before the round counts as breaking a bar.
+        set short [limit_failures $limits $state_figures]
+        if {[llength $short]} {
+            say "round $round: the timed state is below [llength $short] limits after the review, so the\
+                scene-level undo runs again"
+            set reviewed [file join $work round${round}_reviewed.tsv]
+            edit::write_changes $reviewed [concat $rows $undo_rows]
+            set again [file join $work undo${round}_2.tsv]
+            engine $log review --start $start_export --mended $mended_export --before $before --after $after \
+                --changes $reviewed --out $again --scene-only --threads [dict get $setup threads]
+            set again_rows [edit::read_changes $again]
+            if {[llength $again_rows]} {
+                apply_swaps $again_rows
+                lappend changes {*}$again_rows
+                lappend undo_rows {*}$again_rows
+                set after [file join $work export round${round}_undone2]
+                lassign [export_state $setup $after round${round}_undone $checks_folder] state_figures state_checks
+            }
+        }
         set current_export $after
+
+        # A round keeps a trade only where one of its sellers, the traded swaps to a less leaky
+        # flavor, is still in place.
+        set undone {}
+        foreach row $undo_rows {
+            lappend excluded [lindex $row 2]
+            lappend undone [lindex $row 2]
+        }
+        foreach row $rows {
+            lassign $row step edit instance old new
+            if {$step eq "round$round.trade" && $instance ni $undone && [dict exists $flavor_of $old]
+                    && [dict exists $flavor_of $new] && [lsearch -exact $flavors [dict get $flavor_of $new]]
+                    > [lsearch -exact $flavors [dict get $flavor_of $old]]} {
+                set traded 1
+            }
+        }
 
         set saved [expr {$leakage_before - [session::call $design_session [list chinook::scene::leakage_of $swapped]]}]
         set recovered [expr {$recovered + $saved}]
         lassign [judge $setup $start_figures $state_figures $start_checks $state_checks $noise] failures
+        lappend failures {*}[limit_failures $limits $state_figures]
         say "round $round: [llength $rows] swaps, [llength $undo_rows] undone, [number $saved] pW saved\
             ([number $recovered] pW in all rounds), [llength $failures] bars failed"
         foreach failure [lrange $failures 0 2] {
@@ -864,22 +930,35 @@ proc chinook::run_setup {setup out} {
         # next round to that state.
         if {[llength $failures]} {
             say "round $round breaks a bar, so recovery stops"
+            set stopped bar_broken
             break
         }
         if {[llength $undo_rows] >= [llength $rows]} {
             say "round $round kept no swap"
+            set stopped no_kept_swap
             break
         }
 
-        # Stop after a small round. The rule compares leakage alone, so a run stops after the same
-        # round on a loaded machine.
+        # Stop after a small round, but only once the saving is safely above the leakage bar. The
+        # rule compares leakage alone, so a run stops after the same round on a loaded machine.
         if {$saved < $chinook::round_share * $recovered} {
-            say "round $round saved less than [number [expr {100 * $chinook::round_share}]]% of the\
-                leakage that recovery has saved, so recovery stops"
-            break
+            set share [number [expr {100 * $chinook::round_share}]]
+            set start_total [dict get $start_leakage leakage]
+            set now [dict get [session::call $design_session chinook::scene::leakage] leakage]
+            set saving [expr {100.0 * ($start_total - $now) / $start_total}]
+            set needed [expr {100.0 * (1.0 - $chinook::leakage_bar) + [dict get $setup margin_leakage]}]
+            if {$saving >= $needed} {
+                say "round $round saved less than $share% of the leakage that recovery has saved, so recovery stops"
+                set stopped small_round
+                break
+            }
+            say "round $round saved less than $share% of the leakage that recovery has saved, but the saving of\
+                [format %.2f $saving]% is below the bar and margin, so recovery goes on"
+        }
+        if {$round == 5} {
+            set stopped round_limit
         }
     }
-
     # Go back to the last state that passed in every scene.
     if {$passed < 0} {
         edit::write_changes [file join $work attempted_changes.tsv] $changes
@@ -914,8 +993,13 @@ proc chinook::run_setup {setup out} {
     }
     set dropped_file [file join $work dropped.tsv]
     structural::write_dropped $dropped_file $dropped
-    engine $log pinning --export $current_export --start $start_export --changes [file join $out changes.tsv] \
-        --dropped $dropped_file --out [file join $out pinning.tsv] --threads [dict get $setup threads]
+    set pinning [list pinning --export $current_export --start $start_export --mended $mended_export \
+        --changes [file join $out changes.tsv] --dropped $dropped_file --out [file join $out pinning.tsv] \
+        --threads [dict get $setup threads]]
+    if {$stopped ne ""} {
+        lappend pinning --stopped $stopped
+    }
+    engine $log {*}$pinning
     session::stop_all
     step_end [list $peak]
 

@@ -22,7 +22,7 @@ proc chinook::setup::read {file} {
         spef {} rules "" layer_rc "" modes {} corners {} flavors {} liberty {} macro_liberty {} \
         dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 guard_reroute_given 0 \
         guard_structural "" margin_slew 2 margin_cap 2 margin_structural_slew "" margin_structural_cap "" \
-        noise "" edits {swap resize remove} threads 6 routing_signal "" \
+        margin_leakage 4 noise "" edits {swap resize remove} threads 6 routing_signal "" \
         routing_clock "" routing_adjustment ""]
 
     # Evaluate one command at a time in a safe interpreter, so errors carry the line number.
@@ -391,9 +391,9 @@ proc chinook::setup::command_guard {args} {
 
 proc chinook::setup::command_margin {args} {
     variable current
-    if {[llength $args] != 2 || [lindex $args 0] ni {slew cap structural_slew structural_cap}
+    if {[llength $args] != 2 || [lindex $args 0] ni {slew cap structural_slew structural_cap leakage}
             || ![string is double -strict [lindex $args 1]] || [lindex $args 1] < 0} {
-        error "margin needs slew|cap|structural_slew|structural_cap PERCENT"
+        error "margin needs slew|cap|structural_slew|structural_cap PERCENT or leakage POINTS"
     }
     dict set current margin_[lindex $args 0] [lindex $args 1]
 }

@@ -497,13 +497,18 @@ def violations_agree(out):
 
 # share of the rounds' saving below which a round ends recovery (chinook user guide, "The run", step 5)
 ROUND_SHARE = 0.02
+# A small round stops recovery only where the tool's own saving has reached the 20% bar plus the
+# leakage margin, 4 points by default, which the block tests' setup keeps.
+LEAKAGE_NEEDED = 24.0
+HELD_LINE = re.compile(r"^chinook: round (\d+) saved less than 2% of the leakage that recovery has saved, but the saving"
+                       r" of (\S+)% is below the bar and margin, so recovery goes on$")
 ROUND_LINE = re.compile(r"^chinook: round (\d+): \d+ swaps, \d+ undone, (\S+) pW saved \((\S+) pW in all rounds\),"
                         r" (\d+) bars failed$")
 
 
 def rounds_follow_stop_rule(lines):
     """Recovery goes on after a round exactly when that round kept a swap, broke no bar and saved at
-    least ROUND_SHARE of all rounds' saving, up to five rounds."""
+    least ROUND_SHARE of all rounds' saving or left the saving below LEAKAGE_NEEDED, up to five rounds."""
     started = [int(match.group(1)) for match in (re.match(r"^chinook: step round(\d+)$", line) for line in lines)
                if match]
     check(started, "the run log shows at least one round")
@@ -512,11 +517,20 @@ def rounds_follow_stop_rule(lines):
         match = ROUND_LINE.match(line)
         if match:
             ended[int(match.group(1))] = (float(match.group(2)), float(match.group(3)), int(match.group(4)))
+    held = {}
+    for line in lines:
+        match = HELD_LINE.match(line)
+        if match:
+            held[int(match.group(1))] = float(match.group(2))
     for number in started[:-1]:
         check(number in ended, f"round {number} reports its saving")
+    for number, saving in sorted(held.items()):
+        check(saving < LEAKAGE_NEEDED, f"round {number} holds the 2% rule back at a saving of {saving:g}%,"
+              f" below {LEAKAGE_NEEDED:g}%")
     for number, (saved, recovered, failed) in sorted(ended.items()):
         kept = not any(line == f"chinook: round {number} kept no swap" for line in lines)
-        goes_on = number < 5 and failed == 0 and kept and saved >= ROUND_SHARE * recovered
+        small = saved < ROUND_SHARE * recovered
+        goes_on = number < 5 and failed == 0 and kept and (not small or number in held)
         check(goes_on == (number + 1 in started),
               f"round {number} saved {saved:g} of {recovered:g} pW, so recovery {'goes on' if goes_on else 'stops'}")
 
