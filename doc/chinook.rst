@@ -402,11 +402,11 @@ The engine can also be run by hand on an export folder, which is how you inspect
      - ``--export DIR --out CHANGES`` [``--pinning FILE``] [``--structural-only``] [``--threads N``]
      - Plans removals, downsizes and flavor swaps together, ordered by leakage saved per ps of budget used. Removals and downsizes carry the structural guard and the reroute guard and the structural margins, swaps the swap guard and margins. With ``--structural-only`` it writes only the removals and downsizes, and the swaps that it plans beside them carry the reroute guard as well.
    * - ``recover``
-     - ``--export DIR --round N --out CHANGES`` [``--start DIR``] [``--exclude FILE``] [``--trade-seconds S``]
-     - One batch of flavor swaps on the current state, with the swap guard, as step ``roundN``, then the round's trades as step ``roundN.trade``, failing when they run past S seconds (default 600). With ``--start`` each scene's WNS and TNS are held to the lower of the start and the current state, as the review holds them, and without it to the current state. Instances listed in the exclude file (one a line) are not swapped in this round.
+     - ``--export DIR --round N --out CHANGES`` [``--start DIR``] [``--mended DIR``] [``--exclude FILE``] [``--trade-seconds S``]
+     - One batch of flavor swaps on the current state, with the swap guard, as step ``roundN``, then the round's trades as step ``roundN.trade``, failing when they run past S seconds (default 600). Each scene's WNS and TNS are held to the recovery limits of step 5 of "The run", the lower of ``--start`` and ``--mended``, and the current state stands in for either of them that is not given. Instances listed in the exclude file (one a line) are not swapped in this round.
    * - ``review``
-     - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO`` [``--traded``]
-     - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. ``--traded`` holds failing endpoints by their scene's WNS and TNS only, as in every round after one that kept a traded swap (section "Trades"). Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
+     - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO`` [``--mended DIR``] [``--traded``] [``--scene-only``]
+     - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. The limits are those of ``recover``, with the state before the round standing in for ``--mended``. ``--traded`` holds failing endpoints by their scene's WNS and TNS only, as in every round after one that kept a traded swap (section "Trades"). ``--scene-only`` runs the scene-level undo and the move back of buyers alone, as the second pass on the timed state does, and the change list may then end with the first pass's ``undo`` lines, which the after-state must show. Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
    * - ``mend``
      - ``--start DIR --after DIR --noise FILE --out CHANGES``
      - After the structural reroute, writes the flavor edits that mend only what breaks a bar.
@@ -466,14 +466,14 @@ Where an item is left that the mend cannot clear, the structural edits in its re
 
 **5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
 
-Each scene has a setup WNS limit and a TNS limit that stay fixed for the whole of recovery. Each is the lower of the scene's figure at the start and its figure in the state after the mend, as the sessions time them. The mended state passed the setup bar, so these limits are never below it, and in a run of swaps alone they are the start's own figures. A swap is chosen, a trade fits and the scene-level undo stops only where the predicted WNS and TNS are at or above these limits, with no tolerance. Rounds never take their limits from the state before the round, because that would let each round sink a little further.
+Each scene has a setup WNS limit and a TNS limit that stay fixed for the whole of recovery. Each is the lower of the scene's figure at the start and its figure in the state after the mend, as the sessions time them. The mended state passed the setup bar, so these limits are never below it, and in a run of swaps alone they are the start's own figures. A swap is chosen, a trade fits and the scene-level undo stops only where the predicted WNS and TNS are at or above these limits, with no tolerance. The engine allows only 10\ :sup:`-6` ps, because sums of the same four-decimal slacks taken in another order differ in their last bits. Rounds never take their limits from the state before the round, because that would let each round sink a little further.
 
 A round is then reviewed against the state just before it. An endpoint's target is 0 where it passes at the start and its start slack where it fails. Where an endpoint or limit pin got worse in the round and broke its target, the round's swaps are undone in a region around it. The region is the item's fanin cone, all loads of every net in that cone (the limit pin's own net included), and the capturing register. A setup endpoint is held by its scene's WNS and TNS only, and never undoes anything by itself, in two cases:
 
 * it is already below its target in the state before the round, whatever left it there (the reroute, the mend or an earlier round)
 * it failed at the start, and the round trades or comes after a round that kept a traded swap (see "Trades")
 
-A scene whose predicted WNS or TNS lies below its limit after the undos around broken items has more swaps undone by the scene-level undo below. The state after the review's undos is then exported and timed in the sessions. Where some scene's timed WNS or TNS still lies below its limit, the scene-level undo runs once more on that timed state, and the result is exported and timed again. A round whose timed state then has a scene below a limit, or fails a hold, slew or capacitance bar, breaks a bar. Swaps undone in one round are excluded from the next.
+A scene whose predicted WNS or TNS lies below its limit after the undos around broken items has more swaps undone by the scene-level undo below. The state after the review's undos is then exported and timed in the sessions. Where some scene's timed WNS or TNS still lies below its limit, the scene-level undo runs once more on that timed state, and the result is exported and timed again. This second pass is ``review --scene-only`` on the timed export with the round's batch and the first pass's ``undo`` lines, and its state is kept in ``work/export/roundN_undone2``. A round whose timed state then has a scene below a limit, or fails a hold, slew or capacitance bar, breaks a bar. Swaps undone in one round are excluded from the next.
 
 Recovery stops after five rounds, after a round that keeps no swap or breaks a bar, or after a small round. A round is small where its kept swaps saved less than 2% of the leakage that all rounds so far have saved (that round included). The saving of a round is the leakage of its swapped cells at the typical corner before the round less their leakage after the undo, as OpenSTA gives it. The 2% rule applies only where the state after the round already has at least the leakage bar plus the leakage margin ("Guards, margins and budgets") of saving, as the sessions measure it at the typical corner against the start. Below that a small round does not stop recovery, and the log says so (``round N saved less than 2% ..., but the saving of P% is below the bar and margin, so recovery goes on``). The block then returns to the last state that passed, which is the last state at or above every scene's limits with no added hold, slew or capacitance violation.
 
@@ -483,9 +483,9 @@ The scene-level undo runs after the undos around broken items, on the state that
 
 The next undo is the candidate with the least leakage saved per ps of useful give-back. Equal ratios go by the larger useful give-back, and then by the order of the cells in the export. A candidate is skipped where its useful give-back is at most 0.0001 ps, or where its undo would lower some scene's predicted WNS or TNS by more than 0.0001 ps, because a faster cell loads its driver more and can slow a side path. After each undo every candidate is predicted again in the new state and ranked again, and the undo stops as soon as no scene is short.
 
-Where a scene is still short and every candidate is skipped, the undo tries candidates in groups. A losing endpoint is a failing setup endpoint of a short scene (below 0, or below the WNS limit in a scene short by WNS) whose predicted slack lies more than 0.0001 ps below its slack before the round, and its loss is the difference. The losing endpoints are taken in order of loss, largest first, then by the lower slack, then by the order of the pins in the export. For the first of them with candidates in its fanin cone, those candidates are predicted undone together. The group is undone as one undo where it passes the skip rules above, and the single ranking then resumes. Otherwise the next losing endpoint is tried, and where none gives a group that passes, the undo stops with the scene still short. Two sellers on reconvergent branches that tie at one endpoint each give nothing back alone, and they are undone together in this way.
+Where a scene is still short and every candidate is skipped, the undo tries candidates in groups. A losing endpoint is a failing setup endpoint of a short scene (below 0, or below the WNS limit in a scene short by WNS) whose predicted slack lies more than 0.0001 ps below its slack before the round, and its loss is the difference. The losing endpoints are taken in order of loss, largest first, then by the lower slack, then by the order of the pins in the export. For the first of them with candidates in its fanin cone, those candidates are predicted undone together. The cone is taken as the review's region of the endpoint (its fanin cone, every load of a net in it and the registers on the leaves of its registers), because a side load or a clock-side charge can cost the endpoint as well. The group is undone as one undo where it passes the skip rules above, and the single ranking then resumes. Otherwise the next losing endpoint is tried, and where none gives a group that passes, the undo stops with the scene still short. Two sellers on reconvergent branches that tie at one endpoint each give nothing back alone, and they are undone together in this way.
 
-When the undo has stopped, the buyers of every seller that it took are moved back where they can be. A trade is the run of consecutive ``roundN.trade`` lines in the round's batch that ends with its seller, and its other lines are its buyers. The buyers are tried latest trade first and, within a trade, latest buyer first. Each moves back to its old master where the predicted state leaves no scene short and keeps the swap guard and margins for hold, slew, capacitance and passing setup endpoints, as in the move back of unspent buyers in the trade step. A buyer moved back is written to the undo list like any other undo.
+When the undo has stopped, the buyers of every seller that it took are moved back where they can be, and so are the buyers of a seller undone around a broken item, since its trade is gone as well. A trade is the run of consecutive ``roundN.trade`` lines in the round's batch that ends with its seller, and its other lines are its buyers. The trades of a round follow each other without a break, so each trade is taken as its seller's line (a swap to a less leaky flavor) with the buyer lines right before it. The buyers are tried latest trade first and, within a trade, latest buyer first. Each moves back to its old master where the predicted state leaves no scene short and keeps the swap guard and margins for hold, slew, capacitance and passing setup endpoints, as in the move back of unspent buyers in the trade step. A buyer moved back is written to the undo list like any other undo.
 
 Each round ends with trades, described under "Trades" below. A trade moves up a cell that a failing endpoint pins and pays the setup TNS it costs with a faster flavor elsewhere on failing paths.
 
@@ -676,7 +676,7 @@ Trades
 A cell on the worst path into an endpoint that fails at the start has no budget, so plain recovery leaves it at its flavor. On the reduced vector unit this pinned most of the leakage. After five rounds of plain recovery 1,084 of the 1,361 SLVT cells left sat on such paths, and the run reached 15.2% by its own measure (e2e_reduced of the landing before trades, README known issues). The setup bar, however, is a scene's WNS and TNS and not each failing endpoint's own slack. A trade uses that freedom in two steps:
 
 1. A pinned cell moves up a flavor (the seller). It may slow failing endpoints. Its predicted TNS cost, taken 1.25 times to cover the engine's error, must fit in each scene's TNS above its recovery limit ("The run", step 5). Every endpoint that the trade slows must stay at least the swap guard above the scene's WNS limit, whether the scene fails or not.
-2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it in the state of the trade so far, which holds the round's committed trades, the seller and the buyers already taken. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
+2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it in the state of the trade so far, which holds the round's committed trades, the seller and the buyers already taken. The engine predicts it from the buyer's own slack change at each endpoint, found in the committed state and found again after each committed trade that moves one of those endpoints, applied at the endpoint's slack in the trade so far, and it predicts the buyer that it takes in full. Predicting every buyer in full for every seller took the engine 34 s of its 37 s in round 3 of the reduced block's swap-only run (870997a), where this takes 1.8 s. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
 
 Each scene must fit on its own, so buyers are ranked by the shortfall that each scene has left. After the seller and after each buyer, the trade so far is predicted in every scene, and every remaining buyer's gain is predicted again in that state, because the gains of two buyers on one path do not add (the TNS gain of an endpoint stops at 0). A scene is short by TNS where its TNS with the trade (the seller's cost taken 1.25 times, the buyers' gain 1/1.25 times) lies below its TNS limit, and its TNS shortfall is that difference. A scene is short by WNS where an endpoint that the trade slows lies below the WNS limit plus the swap guard, and each such endpoint's shortfall is the WNS limit plus the guard less its slack. A buyer's useful gain is the sum, over the short scenes, of two terms:
 
@@ -691,7 +691,7 @@ Traded swaps carry the step ``roundN.trade`` in the change list. In the review o
 
 A round has kept a traded swap when at least one of its sellers is still in place after its review. A buyer left in place after its seller was undone does not count. From then on the exemption holds in every later round, whether or not that round trades, and the run gives ``chinook-engine review`` the flag ``--traded`` for those rounds. The other choice, to hold failing endpoints to their start slack again in a round without trades, can undo a round that is good for every scene. An endpoint that an earlier trade left below its start slack (at -25 ps with a start slack of -20 ps) already misses that target in the state before the round. A loss of a hundredth of a ps there, from the side load of a plain swap or the engine's rounding, would then undo every swap of the round in its region, although the scene's WNS and TNS hold. The endpoint cannot regain its start slack without undoing the trade, so the same would threaten every later round. With the exemption, whatever a later round costs such an endpoint is still taken back by the scene-level undo wherever it costs the scene's WNS or TNS.
 
-The pinning report has four kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Its rule is the step of its swap. Where the seller of its trade (the last line of the same run of ``roundN.trade`` lines) has a later ``undo`` line, the trade is gone, and the rule is the step followed by ``.unsold``. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the recovery limits of step 5 of "The run", the lower of the start's figures and those of the state after the mend, which the run gives ``pinning`` as ``--start`` and ``--mended``. Without them each limit is the state's own figure. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. A setup block is then named by the tightest path from the blocking pin into an endpoint that passes at the start, because the failing endpoints on the same pin are exempt under these rules. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS below its limit, the kind is ``trade_tns``. For either kind the scene is the one furthest below, and scenes within 0.0001 ps of each other are a tie that goes to the first in the export's order of scenes. Without ``--start`` no failing scene has room, and func_SS and half_SS share the SS Liberty and parasitics, so such ties are common. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
+The pinning report has four kinds of row for trades, whose columns are given in the chapter "Data formats", section "Pinning report". A cell whose last line in the change list is a ``roundN.trade`` swap to a more leaky flavor is a buyer and gets the kind ``trade_buyer``, whatever its swap up would meet. Its rule is the step of its swap. Where the seller of its trade (the last line of the same run of ``roundN.trade`` lines) has a later ``undo`` line, the trade is gone, and the rule is the step followed by ``.unsold``. Buyers are known only from the change list, so the report names them only when ``pinning`` is given ``--changes``. Every other cell below the least leaky flavor whose swap up is blocked by a setup path is tried once more as a seller in the reported state, alone and without buyers, by the rules of step 1 above. Its TNS and WNS limits are the recovery limits of step 5 of "The run", the lower of the start's figures and those of the state after the mend, which the run gives ``pinning`` as ``--start`` and ``--mended``. Without them each limit is the state's own figure, and where only one of them is given, the state stands in for the other. Where that swap is still blocked (by a passing endpoint, hold, slew or capacitance), the row names that block as for any other cell. A setup block is then named by the tightest path from the blocking pin into an endpoint that passes at the start, because the failing endpoints on the same pin are exempt under these rules. Where an endpoint that it slows would lie below the WNS limit plus the swap guard in some scene, the kind is ``trade_wns``. Otherwise, where its TNS cost taken 1.25 times would leave some scene's TNS below its limit, the kind is ``trade_tns``. For either kind the scene is the one furthest below, and scenes within 0.0001 ps of each other are a tie that goes to the first in the export's order of scenes. Without ``--start`` no failing scene has room, and func_SS and half_SS share the SS Liberty and parasitics, so such ties are common. The report searches for no buyers, so a seller that buyers could still pay for is reported as ``trade_tns`` as well.
 
 A seller that would fit in every scene is a cell that recovery left with budget, and it gets the kind ``trade_open``. Its ``rule`` says what left it:
 
@@ -704,7 +704,7 @@ A seller that would fit in every scene is a cell that recovery left with budget,
    * - ``undone``
      - The cell's last line in the change list is an ``undo``, so an undo excluded it from every later round.
    * - ``round_limit``
-     - Recovery ran its five rounds.
+     - Recovery ran its five rounds, and the fifth met none of the rules below.
    * - ``small_round``
      - Recovery stopped after a small round by the 2% rule.
    * - ``no_kept_swap``
@@ -712,7 +712,7 @@ A seller that would fit in every scene is a cell that recovery left with budget,
    * - ``bar_broken``
      - Recovery stopped after a round that broke a bar, and the block went back to an earlier state.
 
-The run gives ``pinning`` the reason that recovery stopped with ``--stopped RULE``, and without it a cell that is not ``undone`` gets the rule ``-``. ``undone`` is taken first. For the other rules ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times (ties as above), ``slack`` that scene's predicted TNS with the cost and ``target`` its TNS limit. Such a cell is not pinned by its failing endpoint, and a later round or a longer run could still have moved it.
+The run gives ``pinning`` the reason that recovery stopped with ``--stopped RULE``, and without it a cell that is not ``undone`` gets the rule ``-``. ``undone`` is taken first. Whatever the rule, ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times (ties as above), ``slack`` that scene's predicted TNS with the cost and ``target`` its TNS limit. Only the scenes whose TNS the seller lowers are compared, because a scene that passes setup has no room at all and would name itself on every row. Such a cell is not pinned by its failing endpoint, and a later round or a longer run could still have moved it.
 
 This departs from the architecture, which keeps each failing endpoint at its start slack. The bars are met either way, and without trades the leakage bar was out of reach on a block whose stock repair left most of its SLVT cells on failing paths.
 
@@ -721,7 +721,7 @@ Guards, margins and budgets
 
 The engine predicts an edit's effect from OpenSTA's figures and its own table lookups, and the router changes wires it never edited. Two guards and two margins cover these errors when edits are chosen. They are never applied when a result is judged.
 
-**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest optimistic difference (the engine's predicted slack above OpenSTA's) over all setup and hold endpoints in all scenes, rounded up to a whole ps. Pessimistic differences do not count, because they only cost recovery. To measure it, run ``chinook-engine predict --export BEFORE --changes work/roundN.tsv`` for each round of a run, where BEFORE is the export the round started from (``start``, or the previous ``roundN_undone`` or ``roundN``), and compare the predicted slacks with ``endpoints_S.tsv`` in ``work/export/roundN``. On the reduced vector unit (both modes, swaps only, registers free, c6299e5) the largest optimistic difference over four rounds was 3.61 ps of setup at half_SS, so its setup uses a guard of 4 ps (run record "Reduced vector unit: CRPR credit and the swap guard"). Before the engine bounded a side input's CRPR credit, such a run had given 7.16 ps of setup at func_SS (06e4c9a, run record "Reduced vector unit: register swaps") and a guard of 8 ps.
+**Swap guard.** A swap is chosen only when every pin it reaches keeps at least the swap guard of budget in every scene. It starts at 2 ps. After a measured run it is set to the largest optimistic difference (the engine's predicted slack above OpenSTA's) over all setup and hold endpoints in all scenes, rounded up to a whole ps. Pessimistic differences do not count, because they only cost recovery. To measure it, run ``chinook-engine predict --export BEFORE --changes work/roundN.tsv`` for each round of a run, where BEFORE is the export the round started from (``start``, or the previous ``roundN_undone2``, ``roundN_undone`` or ``roundN``), and compare the predicted slacks with ``endpoints_S.tsv`` in ``work/export/roundN``. On the reduced vector unit (both modes, swaps only, registers free, c6299e5) the largest optimistic difference over four rounds was 3.61 ps of setup at half_SS, so its setup uses a guard of 4 ps (run record "Reduced vector unit: CRPR credit and the swap guard"). Before the engine bounded a side input's CRPR credit, such a run had given 7.16 ps of setup at func_SS (06e4c9a, run record "Reduced vector unit: register swaps") and a guard of 8 ps.
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 

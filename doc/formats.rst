@@ -71,7 +71,7 @@ A scene is a mode at a corner and is named ``MODE_CORNER`` (``func_SS``).
 Export
 ------
 
-The Tcl layer exports one folder per state of the block. The engine reads it with the Liberty files that the manifest names. A run keeps each recovery round in ``work/export/roundN`` as OpenSTA timed it before the review, and where the review undid swaps, the state after the undo in ``work/export/roundN_undone`` beside it. The next round starts from the latter.
+The Tcl layer exports one folder per state of the block. The engine reads it with the Liberty files that the manifest names. A run keeps each recovery round in ``work/export/roundN`` as OpenSTA timed it before the review, and where the review undid swaps, the state after the undo in ``work/export/roundN_undone`` beside it. Where the scene-level undo ran a second time on the timed state, the state after that is ``work/export/roundN_undone2``, whose manifest also names the state ``round<N>_undone``. The next round starts from the last of them.
 
 ``manifest.tsv`` has the columns ``key`` and ``value`` and one record per item:
 
@@ -199,7 +199,7 @@ The trade kinds fill the columns as below. A column not named is ``-``.
    * - ``trade_buyer``
      - A cell moved to a faster flavor by a trade. ``rule`` is the step of its traded swap (``round2.trade``). ``scene``, ``startpoint``, ``endpoint``, ``slack`` and ``target`` name the setup path with the least budget through the cell's outputs in any scene, as for a ``setup`` row. A buyer left in place after its seller was undone has the step followed by ``.unsold`` (``round2.trade.unsold``).
    * - ``trade_open``
-     - A cell that would fit as a seller, alone, in the reported state. ``rule`` is ``undone``, ``round_limit``, ``small_round``, ``no_kept_swap``, ``bar_broken`` or ``-`` (user guide, "Trades"). ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times, with ties as for ``trade_wns``, ``slack`` that scene's predicted TNS with the cost, and ``target`` its TNS limit.
+     - A cell that would fit as a seller, alone, in the reported state. ``rule`` is ``undone``, ``round_limit``, ``small_round``, ``no_kept_swap``, ``bar_broken`` or ``-`` (user guide, "Trades"). ``scene`` is the scene with the least TNS room after the seller's cost taken 1.25 times among the scenes whose TNS the seller lowers, with ties as for ``trade_wns``, ``slack`` that scene's predicted TNS with the cost, and ``target`` its TNS limit.
 
 Run record
 ----------
