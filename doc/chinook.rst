@@ -676,7 +676,7 @@ Trades
 A cell on the worst path into an endpoint that fails at the start has no budget, so plain recovery leaves it at its flavor. On the reduced vector unit this pinned most of the leakage. After five rounds of plain recovery 1,084 of the 1,361 SLVT cells left sat on such paths, and the run reached 15.2% by its own measure (e2e_reduced of the landing before trades, README known issues). The setup bar, however, is a scene's WNS and TNS and not each failing endpoint's own slack. A trade uses that freedom in two steps:
 
 1. A pinned cell moves up a flavor (the seller). It may slow failing endpoints. Its predicted TNS cost, taken 1.25 times to cover the engine's error, must fit in each scene's TNS above its recovery limit ("The run", step 5). Every endpoint that the trade slows must stay at least the swap guard above the scene's WNS limit, whether the scene fails or not.
-2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it in the state of the trade so far, which holds the round's committed trades, the seller and the buyers already taken. The engine predicts it from the buyer's own slack change at each endpoint, found in the committed state and found again after each committed trade that moves one of those endpoints, applied at the endpoint's slack in the trade so far, and it predicts the buyer that it takes in full. Predicting every buyer in full for every seller took the engine 34 s of its 37 s in round 3 of the reduced block's swap-only run (870997a), where this takes 1.8 s. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
+2. Where the TNS does not fit, faster flavors are bought. A buyer is a cell on a path that fails setup that moves one flavor faster (more leaky) and gains setup TNS. Its gain in each scene is the TNS gain predicted for it in the state of the trade so far, which holds the round's committed trades, the seller and the buyers already taken. The engine predicts it from the buyer's own slack change at each endpoint, found in the committed state and found again after each committed trade that moves one of those endpoints, applied at the endpoint's slack in the trade so far, and it predicts the buyer that it takes in full. Predicting every buyer in full for every seller took the engine 34 s of its 37 s in round 3 of the reduced block's swap-only run (7c7b3a8), where this takes 1.8 s. A buyer can serve a seller only where its leakage cost per ps of gain, taken 1.25 times, is below the seller's leakage saved per ps of TNS cost, with gain and cost each summed over the scenes. The buyers' gain counts 1/1.25 times in each scene, and the trade is kept only when 1.25 times the buyers' leakage is below the seller's saving. Buyers are chosen one at a time, four at most for one seller, for the scenes that are still short.
 
 Each scene must fit on its own, so buyers are ranked by the shortfall that each scene has left. After the seller and after each buyer, the trade so far is predicted in every scene, and every remaining buyer's gain is predicted again in that state, because the gains of two buyers on one path do not add (the TNS gain of an endpoint stops at 0). A scene is short by TNS where its TNS with the trade (the seller's cost taken 1.25 times, the buyers' gain 1/1.25 times) lies below its TNS limit, and its TNS shortfall is that difference. A scene is short by WNS where an endpoint that the trade slows lies below the WNS limit plus the swap guard, and each such endpoint's shortfall is the WNS limit plus the guard less its slack. A buyer's useful gain is the sum, over the short scenes, of two terms:
 

@@ -122,7 +122,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - The scene-level undo ranks the round's swaps by the slack each took from the losing endpoints (failing and worse than before the round), each endpoint counted at most to its loss, largest first. Swaps that took nothing follow in the old order (chinook user guide, "The run", step 5).
      - ``engine_review_undo_ranks_by_loss``, ``engine_review_undo_untaken_last``
-     - built in 8b55885; both tests pass from 8b55885 and fail on 2f6a50f; the clock-side share of the ranking figure and the second pass have no test
+     - built in 8b55885 and replaced by the ranking of row U2 in 7c7b3a8; both tests passed from 8b55885 to 0b523f7, assert the T2 order, and are listed misses from 7c7b3a8
    * - T3
      - Trades. The buyer rule bounded the price per ps, not the amount, so a BUFx12f bought for 74 nW could pay for an INVx1 seller that saves 4.6 nW.
      - medium
@@ -164,13 +164,13 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - From the first round that keeps a traded swap, the exemption holds in every later round, with or without trades. Holding the endpoint to its start slack again would undo a good round for any loss at an endpoint that the earlier trade already left below that slack (chinook user guide, section "Trades").
      - ``engine_review_traded_plain_round``
-     - built in dc978cb; the test passes and fails on 2f6a50f; the run loop's ``--traded`` has run in no block test that kept a trade
+     - built in dc978cb and widened by row U7 in 7c7b3a8; the test passed from dc978cb, and its first half, which wants an endpoint already below its start slack before the round to undo a swap, is a listed miss from 7c7b3a8; the run loop's ``--traded`` has run in no block test that kept a trade
    * - T10
      - Trades. The pinning report gives a seller refused for TNS the target of its endpoint, and has no kind for a buyer.
      - medium
      - Kinds trade_wns and trade_tns for a cell refused as a seller, judged alone in the reported state, and trade_buyer for a cell a trade moved faster, with the columns each fills (chinook user guide, section "Trades"; "Data formats", section "Pinning report").
      - ``engine_pinning_trade_kinds``, ``engine_pinning_trade_passing_block``
-     - built in 6fe9705, and the seller's block fixed in 64d6f8a; the first passes and fails on 2f6a50f; the second passes from 64d6f8a, where a seller still blocked by a passing endpoint names that endpoint (``u_capture_pass_c/D`` at 1 ps), and fails on 888ec17, which named the seller's own failing endpoint
+     - built in 6fe9705, and the seller's block fixed in 64d6f8a; the first passed until 0b523f7 and is a listed miss from 7c7b3a8, where a seller that fits with ``--start`` gets the kind trade_open of row U8; the second passes from 64d6f8a, where a seller still blocked by a passing endpoint names that endpoint (``u_capture_pass_c/D`` at 1 ps), and fails on 888ec17, which named the seller's own failing endpoint
    * - S1
      - A downsize reverted after the route needs an upsize at its origin, which the change list forbids, and the freed sites are held by fill.
      - high
@@ -272,7 +272,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - low
      - Registers on the leaf of an SDC reference pin or a generated clock's source register stay untouchable (clock_leaf), and the charge is taken as a bound that such paths only meet.
      - None yet
-     - built in 06e4c9a: registers on such leaves are classed clock_leaf; no test
+     - built in 06e4c9a: registers on such leaves are classed clock_leaf
    * - G6
      - The export format still listed clock_pin_cap as an untouchable reason after the user guide dropped it.
      - low
@@ -284,58 +284,58 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - high
      - Each scene's WNS and TNS limits are fixed for the whole of recovery at the lower of the start and the state after the mend, so they are never below the bar and never sink from round to round. A swap is chosen, a trade fits and the scene-level undo stops only at or above these limits, with no tolerance. Where the timed state after the review still misses a limit, the scene-level undo runs once more on that timed state, and only then does the round break a bar (chinook user guide, "The run", step 5).
      - None yet
-     - open
+     - built in 870997a (recover), 7c7b3a8 (review) and f4feeb5 (the second pass of the run)
    * - U2
      - Trades, scene-level undo (T2). Swaps are undone in order of the slack they took, whatever they saved and however little the scene lacks. func_SS is 1.0 ps short of its TNS limit after a round. Seller S (BUFx12f from SL to L, 73,642 pW at TT) took 3.0 ps from its endpoint and seller P (INVx2 from SL to L, 9,201 pW) took 1.2 ps from another. S is undone first and gives back 73.6 nW, where undoing P alone would hold the scene for 9.2 nW. The text also gives no order of the scenes. Where half_SS is 1.0 ps short as well and only P took slack there (1.1 ps), taking func_SS first undoes both swaps (82.8 nW), and taking half_SS first undoes P alone, which then holds func_SS too.
      - medium
      - The scene-level undo serves all short scenes together. Its candidates are ranked by leakage saved per ps of useful give-back, the TNS and WNS that the undo wins back in each short scene capped at that scene's TNS and WNS shortfalls, then by the larger give-back and the export's order, and all are predicted and ranked again after each undo. In the row's case P is undone alone ("The run", step 5).
      - None yet
-     - open
+     - built in 7c7b3a8; no test of its own, and ``engine_review_undo_ranks_by_loss`` and ``engine_review_undo_untaken_last`` now fail as they assert the T2 order
    * - U3
      - Trades, scene-level undo (T2, T7). The undo takes a seller back but never a buyer, and no rule moves that seller's buyers back. A BUFx12f from SL to L (73,642 pW) is paid for by two BUFx4 from L to SL (21,480 pW each, 1.25 times 42,960 pW being below the saving). The seller costs 3.0 ps where 1.2 ps were predicted, the buyers give the 1.5 ps predicted, and the scene, which had 0.3 ps of room, ends 1.2 ps short. The undo takes the seller, which leaves the scene 1.8 ps above its limit with both buyers still in SL, so the three cells leak 42,960 pW more than before the round. The round still counts as having kept a traded swap, the pinning report gives both buyers the kind trade_buyer for a trade that is gone, and the 2% rule counts the loss against the round.
      - medium
      - When the undo has stopped, the buyers of every seller that it took are moved back, latest trade and latest buyer first, where no scene is left short and the guards hold. A round has kept a traded swap only where one of its sellers stays, and a buyer left after its seller's undo is reported with the rule ``roundN.trade.unsold`` ("The run", step 5, and "Trades").
      - None yet
-     - open
+     - built in 7c7b3a8 (move back, ``roundN.trade.unsold``) and f4feeb5 (a kept trade needs a seller)
    * - U4
      - Trades, scene-level undo (T2). A swap's figure and its undo are predicted with that swap alone undone, so two sellers on reconvergent branches that tie at one endpoint cannot be undone. Endpoint E of func_SS, failing at the start, is reached through both inputs of a NAND2, each at -20.0000 ps. Seller S (INVx4 from SL to L) on one branch is predicted to cost 0.5 ps, and seller T on the other branch then costs nothing in the prediction, because E already waits for S's branch. OpenSTA slows each branch by 1.5 ps, E reads -21.5 ps, and the scene ends 0.8 ps short of its TNS limit after using 0.7 ps of room. Undoing either seller alone leaves E at -21.5 ps, so both figures are 0 and both are skipped as winning no TNS back. The state still misses, so recovery returns to the state before the round and ends.
      - medium
      - Where a scene is still short and every single undo is skipped, the candidates in the fanin cone of the losing endpoint with the largest loss (then lower slack, then the export's order) are predicted and undone together as one undo, trying the next losing endpoint where that group is skipped ("The run", step 5).
      - None yet
-     - open
+     - built in 7c7b3a8
    * - U5
      - Trades, buyers (T6). In a scene short by WNS a buyer's whole TNS gain counts as useful, wherever it falls. On the reduced block func_SS has a WNS limit of -56.3848 ps and a swap guard of 4 ps. Seller S (BUFx12f from SL to L, 73,642 pW) takes endpoint E from -51.0 to -53.0 ps, below -52.3848 ps, while its TNS cost fits. Buyer A (INVx2 from L to SL, 9,201 pW) on E's path would lift E to -52.0 ps. Four NAND2xp33 from R to L (254 pW each) that gain 0.9 ps of TNS each on other endpoints cost 352 pW per ps of useful gain against A's 11,501, so they are taken first. E stays at -53.0 ps, and S is refused with none of them kept, where S with A alone would have saved 64.4 nW.
      - medium
      - In a scene short by WNS a buyer's useful gain is its least gain over the endpoints below the WNS limit plus the swap guard, divided by 1.25 and capped at the largest of their shortfalls. Its TNS gain counts only where the scene is also short by TNS ("Trades").
      - None yet
-     - open
+     - built in 870997a and 0b523f7
    * - U6
      - Trades, buyers (T6). A buyer's gain is predicted alone when the round's trades begin and then added to other buyers' gains, although the TNS gain of one endpoint stops at 0 and the round's earlier trades change it. func_SS is at its TNS limit, and seller S (BUFx4 from SL to L, 21,480 pW) is predicted to cost 1.6 ps, so the scene is 2.0 ps short. Three NAND2xp33 from R to L (254 pW each) lie in series on the path into an endpoint at -1.0 ps, and each alone lifts it past 0 for a gain of 1.0 ps, 0.8 ps after the factor. The three are credited with the whole 2.0 ps and the trade is kept, but together they gain 1.0 ps, so the scene ends 0.6 ps short before any engine error. If instead the trade so far is predicted afresh, the next buyers still rank by their gain of 1.0 ps alone, four are bought for a joint 1.0 ps, and S is refused, although buyers on other endpoints could have paid for it.
      - medium
      - Every remaining buyer's gain is predicted again in the state of the trade so far (the round's committed trades, the seller and the buyers already taken), buyers are ranked by that gain, and the fit is judged on the prediction of the whole trade. The fit was already judged on the joint prediction, so the fault lay in the ranking ("Trades").
      - None yet
-     - open
+     - built in 870997a and 0b523f7, with the gain in the trade so far taken from each buyer's slack change per endpoint (user guide, "Trades")
    * - U7
      - Trades, exemption (T9). The exemption covers only endpoints that fail at the start, and only in rounds with trades or after a kept one, but the reroute also leaves endpoints below their targets. On the full vector unit an endpoint of func_SS at +0.40 ps at the start reads -0.35 ps after the structural route, with no edit in its cone. It moved less than the null ECO's 11.52 ps and func_SS TNS stays within its 112.8 ps of noise, so the mend leaves it. A side load below the engine's 0.1 ps cut-off can take 0.03 ps from it in any round, and every swap of that round in its region is then undone, buyers included, because it passed at the start. It cannot regain 0 without a mend, so this repeats in every round. An endpoint that fails at the start and that the reroute left below its start slack is caught in the same way in each round before the first kept trade.
      - medium
      - A setup endpoint that is below its target in the state before the round, whatever left it there, is held by its scene's WNS and TNS only, in every round. The exemption of T9 for endpoints that failed at the start stays as well ("The run", step 5).
      - None yet
-     - open
+     - built in 7c7b3a8; no test of its own, and the first half of ``engine_review_traded_plain_round`` now fails as it asserts the T9 rule alone
    * - U8
      - Pinning report (T10). A cell that would fit as a seller in the reported state keeps its setup row, which the user guide's "Reading the pinning report" explains as a cell without budget that only more slack from the stock flow can release. In the case of U2 the last round's undo gives back 3.0 ps where func_SS lacked 1.0 ps, and recovery then ends by the 2% rule. An INVx4 in SL (18.4 nW to save) whose move to L costs 1.2 ps at func_SS (1.5 ps with the factor), and keeps every endpoint above the WNS limit plus the guard, fits in the 2.0 ps left, yet is reported as pinned by its failing endpoint. Recovery only stopped.
      - low
      - Such a cell gets the kind ``trade_open`` with the rule ``undone``, ``round_limit``, ``small_round``, ``no_kept_swap`` or ``bar_broken``, which the run passes to ``pinning`` as ``--stopped``. Its limits are the recovery limits, given as ``--start`` and ``--mended`` ("Trades").
      - None yet
-     - open
+     - built in 7c7b3a8 (trade_open, ``--stopped``, ``--mended``) and f4feeb5 (the run passes both); ``engine_pinning_trade_kinds`` now fails as it wants the setup row
    * - U9
      - Pinning report (T10). The scene of a trade_tns row has no rule for a tie, while trade_wns takes the first scene in the export's order. Without ``--start`` each scene's TNS limit is its own TNS in the reported state, so no failing scene has room. A seller whose slowed endpoints fail in both func_SS and half_SS costs the same in both, because the two scenes share the SS Liberty and parasitics, so both fall equally far below and the row's scene is left to the engine's own order of work.
      - low
      - Scenes whose WNS margins or TNS shortfalls lie within 0.0001 ps of each other tie, and a tie goes to the first scene in the export's order, for ``trade_wns``, ``trade_tns`` and ``trade_open`` alike.
      - None yet
-     - open
+     - built in 7c7b3a8
    * - U10
      - Recovery, stopping rule. A round that saves less than 2% of all rounds' saving ends recovery whether or not the leakage bar is met, and the round after a small one does not always save less. In run 2 on the full vector unit (ecdbf74, run record "Vector unit: recovery at full size") round 3 saved 0.52 uW, 1.27% of the 40.96 uW of rounds 1 to 3, and round 4 saved 0.38 uW, 73% as much, with 77 of its 89 swaps traded. The rule would give up rounds 4 and 5 (0.41 uW, 0.28 points of the start's 146.03 uW). A block that stands at 19.8% by signoff after such a round then misses the 20% bar by less than those two rounds added.
      - medium
      - The 2% rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus a leakage margin (``margin leakage``, 4 points by default from the 3.8-point shortfall of signoff against the tool on the reduced block), and otherwise rounds go on to the fifth. A run that then passes the 40-minute aim shows it in its step times, because the time is an aim and the leakage a bar ("Guards, margins and budgets").
      - None yet
-     - open
+     - built in f4feeb5; the stop-rule check of ``e2e_reduced_run`` follows it
