@@ -25,6 +25,7 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | 5e1d1d7 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | hit | 4 to 10 | 1,073 s |
 | 26f81fb | `make test CORES=6 TEST_JOBS=6` | empty, both null ECOs measured (the engine and the Tcl layer changed), beside three full-size stock flows and a full-size run | 17 to 26 | 1,887 s |
 | 1dc8819 | `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone | stock hit, both null ECOs measured (the engine changed) | 8 to 20, beside two full-size stock flows | 1,628 s |
+| 02aaa65 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the engine and the Tcl layer changed) | 13 to 14 where sampled | 1,549 s |
 
 CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
 
@@ -58,7 +59,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
 | engine tests (60, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades with rows T2, T6, T9 and T10, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with rows S10 and S11 and run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, the CRPR bound and the early delay at the effective load, pinning rules) and the four setup-include tests that stop in the setup reader | all 60 engine tests and all four setup tests pass on f03d1b2, with planted faults F1 and F2 caught in the same run; on 26f81fb `engine_pinning_trade_passing_block` was the one miss (known issue "trades, review rows T2, T6, T9 and T10") | f03d1b2, `ctest -LE block`; 26f81fb, `make test` |
-| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.09 uW by signoff's instance table (21.3%; 32.48 to 24.34 uW, 25.1%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,043.25 ps; half_SS -55.37 to -55.31 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), signoff's placement, routing and frozen checks pass. The structural batch (5 edits) was dropped, so the saving is recovery's alone (known issue "rerun noise"). On f510173 the same test kept a batch of 7 edits and saved 23.1% | 26f81fb, `make test`; the figures from the same code on 0abb462, the user guide's chapter "A first run"; `runs/vecunit_reduced/crpr_error.md` |
+| reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.01 uW by signoff's instance table (21.6%; 32.48 to 24.21 uW, 25.5%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,047.49 ps; half_SS WNS -55.37 to -55.31 ps, TNS -6,034.53 to -6,034.28 ps; no hold, slew or capacitance violation added; cell area 802.56 um2 unchanged), signoff's placement, routing and frozen checks pass. The structural batch (5 edits) was dropped, so the saving is recovery's alone (known issue "rerun noise"). Recovery ran five rounds (821, 252, 36, 26 and 13 swaps, none undone) and stopped after the fifth by the 2% rule. On 26f81fb the same test saved 21.3% by signoff in four rounds, and on f510173 it kept a batch of 7 edits and saved 23.1% | 02aaa65, `make test CORES=4 TEST_JOBS=4`; the figures of 26f81fb are those of the user guide's chapter "A first run" (0abb462); `runs/vecunit_reduced/crpr_error.md` |
 | replay of the reduced end-to-end run's change list in a fresh session on the start database | identical netlist and placement for the 1,047 swaps of f6f8554, whose structural batch was dropped, and again on e932275; a list with structural edits and its route line last replayed identically on ef129ea (12 edits, 1,146 swaps); on e932275 the check test's list (20 edits to its route line, 1,139 swaps) replayed to the route gave the run's placed netlist, placement and 26 nets, and the routed replay of that list gave the run's block (166 s) | f6f8554, ef129ea and e932275, ctest `replay_reduced` and `precheck_reduced_replay`, and `bin/chinook replay` by hand |
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |
@@ -87,10 +88,10 @@ Every missed target, failing test and part not yet built, with its reason.
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
-| trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f, and all seven pass from 64d6f8a. `engine_pinning_trade_passing_block` failed on 888ec17, where a seller still blocked by a passing endpoint inside the swap guard was reported with its own failing endpoint. From 64d6f8a the row names the passing endpoint that blocks it, as the user guide says. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. |
+| trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f, and all seven pass from 64d6f8a. `engine_pinning_trade_passing_block` failed on 888ec17, where a seller still blocked by a passing endpoint inside the swap guard was reported with its own failing endpoint. From 64d6f8a the row names the passing endpoint that blocks it, as the user guide says. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. From 7c7b3a8 rows U2, U7 and U8 replace T2's ranking, widen T9's exemption and add `trade_open`, so `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` are listed misses (known issue "review rows U1 to U10"). |
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
-| reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the batch dropped, the bar rests on recovery alone (21.3% by signoff on 0abb462), 1.3 points above it. |
+| reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the batch dropped, the bar rests on recovery alone (21.6% by signoff on 02aaa65), 1.6 points above it. |
 | rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
 | routing time of edits | The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. Routing is outside the tool's time aim. |
@@ -103,8 +104,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
 | CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
-| stopping rule of recovery | Recovery stops after a round that saves less than 2% of what all rounds saved (from 6c57736). It gave up 0.12 uW on each block. The review of the trade fixes and this rule (design review rows U1 to U10) found that it ignores whether the leakage bar is met: in run 2 at full size round 3 saved 1.27% of the total and round 4 then saved 73% as much again, 0.41 uW that the rule would give up (row U10, open). The user guide now lets the rule stop recovery only above the bar plus a 4-point leakage margin, which is not built. |
-| review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule, made from the requirements and the user guide's text, found ten faults, each worked with a concrete case: among them the scene-level undo stopping within 0.01 ps of a limit that a swaps-only run allows no loss against (U1), the undo taking a seller back but leaving its buyers (U3), buyer gains counted where they fall in a scene short by WNS (U5) and added up past 0 slack (U6), and the T9 exemption missing endpoints that the reroute left failing (U7). The user guide now specifies the fix of each row ("The run", step 5, "Trades" and "Guards, margins and budgets"). None is built or tested yet. |
+| stopping rule of recovery | Recovery stopped after a round that saved less than 2% of what all rounds saved (from 6c57736), which gave up 0.12 uW on each block and ignored whether the leakage bar was met (design review row U10). From f4feeb5 the rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus the leakage margin (`margin leakage`, 4 points by default), and rounds otherwise go on to the fifth. On the reduced block (02aaa65) the fifth round was small at a saving of 25.5%, so the held-back branch did not run there, and no run has yet gone on for it. The full block has not been run with it, so the time that extra rounds cost against the 40-minute aim is not measured. |
+| review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule found ten faults, each with a concrete case, and the user guide specifies the fix of each ("The run", step 5, "Trades" and "Guards, margins and budgets"). All ten are built: fixed recovery limits (the lower of the start and the mended state, no tolerance) in `recover` and `review` with `--mended`, and a second scene-level undo on the timed state before a round breaks a bar (870997a, 7c7b3a8, f4feeb5; U1); a scene-level undo over all short scenes ranked by leakage per ps of useful give-back (U2), buyers of undone sellers moved back and reported `roundN.trade.unsold`, with a kept trade counted only where a seller stays (U3), a group undo for reconvergent sellers (U4), the exemption of endpoints already below target before the round (U7), `trade_open` with `--stopped` and the 0.0001 ps scene tie (U8, U9) in 7c7b3a8 and f4feeb5; buyer gains counted at the short endpoints (U5) and taken in the state of the trade so far (U6) in 870997a and 0b523f7; the held-back 2% rule (U10) in f4feeb5. The gain of U6 is taken from each buyer's own slack change per endpoint, applied at the endpoint's slack in the trade so far, because a full prediction of every buyer took the engine 34 of its 37 s in a round of the reduced block; the user guide says so. None of the ten rules has an engine test of its own yet. Four older engine tests assert the rules that rows U2, U7 and U8 replaced and are listed misses: `engine_review_undo_ranks_by_loss` and `engine_review_undo_untaken_last` (the T2 order), `engine_review_traded_plain_round` (the exemption only after a kept trade) and `engine_pinning_trade_kinds` (a seller that fits keeps its setup row). On the reduced block (02aaa65) no review undid a swap and no round needed the second pass, so the scene-level undo, the group undo and the move back of buyers ran only in a hand-made check: with recover and the first review given a copy of the start export whose SS failing slacks were 0.5 ps lower, the second pass undid 69 swaps and moved 12 of 28 unsold buyers back, predicted a pass, and the timed state still missed half_SS TNS by 0.41 ps, so the round broke a bar and the block went back to the start. The full block has not been run with any of it. |
 | structural bounds, review row S11 | Built in fa530be, with engine tests `engine_edited_slew_swap_rule` and `engine_edited_wire_behind_slower_driver`. Run 7 used it at full size, but its result was not judged, so its effect on the engine's error at full size is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
