@@ -5,7 +5,10 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <map>
 #include <set>
+#include <tuple>
+#include <unordered_map>
 
 namespace chinook {
 
@@ -18,7 +21,17 @@ struct Candidate {
   double score = 0.0;
   bool ok = false;
   BlockKind kind = BlockKind::None;
-  std::vector<double> gains; // setup TNS gained in each scene, for buyers
+};
+
+// A faster flavor and its trial in the committed state: the setup TNS change of each scene and the
+// slack change of each setup endpoint that it moves, by pin
+struct Buyer {
+  int instance = -1;
+  int master = -1;
+  double cost = 0.0;
+  bool ok = false;
+  std::vector<double> gains;
+  std::vector<std::vector<std::pair<int, double>>> changes;
 };
 
 // faster cells bought for one pinned cell at most
@@ -27,6 +40,31 @@ constexpr int tradePurchases = 4;
 double secondsSince(std::chrono::steady_clock::time_point start) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 }
+
+void tryBuyer(const Model& model, Buyer& buyer, const Guard& guard, Scratch& scratch) {
+  buyer.ok = true;
+  buyer.gains.assign(model.scenes.size(), 0.0);
+  buyer.changes.assign(model.scenes.size(), {});
+  for (size_t scene = 0; scene < model.scenes.size(); ++scene) {
+    TrialResult result = model.scenes[scene]->evaluate({{buyer.instance, buyer.master}}, model.masters, scratch, guard, 0.1);
+    if (!result.ok) {
+      buyer.ok = false;
+      return;
+    }
+    buyer.gains[scene] = result.tnsChange;
+    buyer.changes[scene] = model.scenes[scene]->setupChanges(scratch);
+    std::sort(buyer.changes[scene].begin(), buyer.changes[scene].end());
+  }
+}
+
+double changeAt(const Buyer& buyer, size_t scene, int pin) {
+  const auto& changes = buyer.changes[scene];
+  auto found = std::lower_bound(changes.begin(), changes.end(), std::make_pair(pin, -infinity));
+  return found != changes.end() && found->first == pin ? found->second : 0.0;
+}
+
+// TNS that a slack change adds at an endpoint with the given slack
+double tnsTerm(double slack, double change) { return std::min(0.0, slack + change) - std::min(0.0, slack); }
 
 } // namespace
 
@@ -47,6 +85,7 @@ int runRecover(const Options& options) {
 
   Model model(design, nullptr, threads);
   Guard guard = model.swapGuard();
+  size_t sceneCount = design.scenes.size();
 
   // gather swaps one flavor up
   std::vector<Candidate> candidates;
@@ -64,7 +103,7 @@ int runRecover(const Options& options) {
     double saved = info.leakage - design.masters[static_cast<size_t>(target)].leakage;
     if (saved <= 0.0)
       continue;
-    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false, BlockKind::None, {}});
+    candidates.push_back({static_cast<int>(index), target, saved, 0.0, false, BlockKind::None});
   }
   std::printf("recover: %zu candidates\n", candidates.size());
 
@@ -83,30 +122,41 @@ int runRecover(const Options& options) {
                                                       [](const Candidate& entry) { return entry.ok; }));
   std::printf("recover: %zu pass alone (%.1f s)\n", screened, secondsSince(clock));
 
-  // Hold each scene's predicted WNS and TNS to the lower of the start and the state the round
-  // starts from, as the review does. That state is the start, or one that the review has already
-  // held to the start.
-  std::vector<double> tns(design.scenes.size()), wns(design.scenes.size());
-  for (size_t scene = 0; scene < design.scenes.size(); ++scene) {
-    SceneFigures figures = figuresOf(*model.scenes[scene], referenceOf(design, design.scenes[scene].name));
+  // Hold each scene's predicted WNS and TNS to its recovery limits, the lower of the start and the
+  // mended state. The state of this export stands in for either where it is not given.
+  std::vector<double> tns(sceneCount), wns(sceneCount);
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    SceneFigures figures = setupFiguresOf(*model.scenes[scene]);
     tns[scene] = figures.tns;
     wns[scene] = figures.wns;
   }
   std::vector<double> tnsLimit = tns, wnsLimit = wns;
-  if (options.has("start")) {
-    Design start = readExport(options.text("start"), threads, false);
-    for (size_t scene = 0; scene < design.scenes.size(); ++scene) {
-      SceneReference reference = referenceOf(start, design.scenes[scene].name);
-      tnsLimit[scene] = std::min(tnsLimit[scene], reference.tns);
-      wnsLimit[scene] = std::min(wnsLimit[scene], reference.wns);
+  std::vector<double> startTns = tns, startWns = wns, mendedTns = tns, mendedWns = wns;
+  for (const auto& [name, tnsFigure, wnsFigure] : {std::tuple{"start", &startTns, &startWns},
+                                                  std::tuple{"mended", &mendedTns, &mendedWns}}) {
+    if (!options.has(name))
+      continue;
+    Design other = readExport(options.text(name), threads, false);
+    for (size_t scene = 0; scene < sceneCount; ++scene) {
+      SceneReference reference = referenceOf(other, design.scenes[scene].name);
+      (*tnsFigure)[scene] = reference.tns;
+      (*wnsFigure)[scene] = reference.wns;
     }
   }
+  for (size_t scene = 0; scene < sceneCount; ++scene) {
+    tnsLimit[scene] = std::min(startTns[scene], mendedTns[scene]);
+    wnsLimit[scene] = std::min(startWns[scene], mendedWns[scene]);
+  }
+  for (size_t scene = 0; scene < sceneCount; ++scene)
+    std::printf("recover: %s limits WNS %s TNS %s, now WNS %s TNS %s\n", design.scenes[scene].name.c_str(),
+                formatNumber(wnsLimit[scene]).c_str(), formatNumber(tnsLimit[scene]).c_str(),
+                formatNumber(wns[scene]).c_str(), formatNumber(tns[scene]).c_str());
 
   // a scene's figures after an edit, against its limits, and their bookkeeping once committed
   auto holds = [&](const std::vector<TrialResult>& results) {
     for (size_t scene = 0; scene < results.size(); ++scene)
-      if (tns[scene] + results[scene].tnsChange < tnsLimit[scene] - sceneTolerance ||
-          std::min(wns[scene], results[scene].worstSlack) < wnsLimit[scene] - sceneTolerance)
+      if (tns[scene] + results[scene].tnsChange < tnsLimit[scene] - sumRounding ||
+          std::min(wns[scene], results[scene].worstSlack) < wnsLimit[scene] - sumRounding)
         return false;
     return true;
   };
@@ -154,7 +204,7 @@ int runRecover(const Options& options) {
     if (candidate.kind == BlockKind::Setup &&
         model.masters[static_cast<size_t>(candidate.instance)] == design.instances[static_cast<size_t>(candidate.instance)].master)
       sellers.push_back(candidate);
-  std::vector<Candidate> buyers;
+  std::vector<Buyer> buyers;
   for (size_t index = 0; index < design.instances.size(); ++index) {
     const Instance& instance = design.instances[index];
     if (instance.kind == InstanceClass::Untouchable || excluded.count(instance.name) || model.masters[index] != instance.master)
@@ -168,8 +218,13 @@ int runRecover(const Options& options) {
       if (design.pins[static_cast<size_t>(pin)].output)
         for (const auto& scene : model.scenes)
           failing = failing || scene->setupBudget(pin) < guard.setup;
-    if (cost > 0.0 && failing)
-      buyers.push_back({static_cast<int>(index), faster, cost, 0.0, false, BlockKind::None, {}});
+    if (cost > 0.0 && failing) {
+      Buyer buyer;
+      buyer.instance = static_cast<int>(index);
+      buyer.master = faster;
+      buyer.cost = cost;
+      buyers.push_back(buyer);
+    }
   }
   parallelFor(sellers.size(), threads, [&](size_t index, int worker) {
     Candidate& seller = sellers[index];
@@ -178,19 +233,44 @@ int runRecover(const Options& options) {
     seller.score = seller.saved / std::max(0.01, -result.tnsChange);
   });
   parallelFor(buyers.size(), threads, [&](size_t index, int worker) {
-    Candidate& buyer = buyers[index];
-    std::vector<TrialResult> perScene;
-    TrialResult result = model.screen({{buyer.instance, buyer.master}}, tradeGuard, model.workerScratch(worker), &perScene);
-    buyer.ok = result.ok && result.tnsChange > 0.0;
-    buyer.score = buyer.ok ? buyer.saved / result.tnsChange : infinity;
-    for (const auto& scene : perScene)
-      buyer.gains.push_back(std::max(0.0, scene.tnsChange));
+    tryBuyer(model, buyers[index], tradeGuard, model.workerScratch(worker));
   });
   sellers.erase(std::remove_if(sellers.begin(), sellers.end(), [](const Candidate& entry) { return !entry.ok; }), sellers.end());
-  buyers.erase(std::remove_if(buyers.begin(), buyers.end(), [](const Candidate& entry) { return !entry.ok; }), buyers.end());
   std::stable_sort(sellers.begin(), sellers.end(), [](const Candidate& left, const Candidate& right) { return left.score > right.score; });
-  std::stable_sort(buyers.begin(), buyers.end(), [](const Candidate& left, const Candidate& right) { return left.score < right.score; });
-  std::printf("recover: %zu pinned cells and %zu faster flavors to trade\n", sellers.size(), buyers.size());
+
+  // Buyers by the setup endpoints that their trial moved. A trade or a commit that moves one of
+  // those endpoints changes what the buyer gains there.
+  std::vector<std::vector<int>> buyersAt(design.pins.size());
+  auto index = [&](size_t buyer) {
+    std::set<int> pins;
+    for (const auto& changes : buyers[buyer].changes)
+      for (const auto& entry : changes)
+        pins.insert(entry.first);
+    for (int pin : pins) {
+      auto& list = buyersAt[static_cast<size_t>(pin)];
+      auto place = std::lower_bound(list.begin(), list.end(), static_cast<int>(buyer));
+      if (place == list.end() || *place != static_cast<int>(buyer))
+        list.insert(place, static_cast<int>(buyer));
+    }
+  };
+  size_t gaining = 0;
+  for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
+    index(buyer);
+    double sum = 0.0;
+    for (double gain : buyers[buyer].gains)
+      sum += gain;
+    if (buyers[buyer].ok && sum > 0.0)
+      ++gaining;
+  }
+  std::printf("recover: %zu pinned cells and %zu faster flavors to trade, %zu of them gaining TNS alone\n",
+              sellers.size(), buyers.size(), gaining);
+  auto movedEndpoints = [&]() {
+    std::set<int> pins;
+    for (size_t scene = 0; scene < sceneCount; ++scene)
+      for (const auto& entry : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene))))
+        pins.insert(entry.first);
+    return pins;
+  };
 
   // A time limit would make the result depend on the machine's load, so running past it fails.
   double tradeSeconds = static_cast<double>(options.integer("trade-seconds", 600));
@@ -201,7 +281,7 @@ int runRecover(const Options& options) {
   };
   std::vector<char> usedBuyer(buyers.size(), 0);
   std::vector<size_t> purchases;
-  size_t sold = 0, bought = 0;
+  size_t sold = 0, bought = 0, refreshed = 0;
   double tradeSaved = 0.0, tradeSpent = 0.0;
   for (const auto& seller : sellers) {
     if (secondsSince(tradeClock) > tradeSeconds) {
@@ -219,87 +299,162 @@ int runRecover(const Options& options) {
 
     // Count the seller's TNS cost 1.25 times and the buyers' gain 1/1.25 times, and keep every
     // endpoint that the trade slows the swap guard above the scene's WNS limit.
-    auto shortfall = [&](const std::vector<TrialResult>& results, size_t scene) {
+    auto shortfall = [&](double tradeChange, size_t scene) {
       double cost = std::min(0.0, alone[scene].tnsChange);
-      double gain = results[scene].tnsChange - alone[scene].tnsChange;
+      double gain = tradeChange - alone[scene].tnsChange;
       double change = tradeSafety * cost + (gain > 0.0 ? gain / tradeSafety : gain);
       return tnsLimit[scene] - (tns[scene] + change);
     };
-    auto belowWns = [&](const std::vector<TrialResult>& results, size_t scene) {
-      return results[scene].worstSlack < wnsLimit[scene] + guard.setup;
-    };
     auto fits = [&](const std::vector<TrialResult>& results) {
       for (size_t scene = 0; scene < results.size(); ++scene)
-        if (shortfall(results, scene) > sceneTolerance || belowWns(results, scene))
+        if (shortfall(results[scene].tnsChange, scene) > sumRounding ||
+            results[scene].worstSlack < wnsLimit[scene] + guard.setup - sumRounding)
           return false;
       return true;
     };
-
-    // Buy for the scenes still short, each buyer's gain counted up to a scene's shortfall, so a
-    // buyer that gains only where the trade already fits is never taken.
-    size_t eligible = 0;
-    while (eligible < buyers.size() && buyers[eligible].score * tradeSafety < price)
-      ++eligible;
-    std::vector<size_t> group, tried;
     std::vector<Edit> edits = {sellerEdit};
-    std::vector<TrialResult> current = alone;
+    std::vector<size_t> group;
     bool fit = fits(alone);
-    while (!fit && group.size() < static_cast<size_t>(tradePurchases)) {
-      std::vector<double> room(current.size(), 0.0);
-      for (size_t scene = 0; scene < current.size(); ++scene) {
-        double missing = shortfall(current, scene);
-        if (belowWns(current, scene))
-          room[scene] = infinity;
-        else if (missing > sceneTolerance)
-          room[scene] = missing;
-      }
-      size_t best = buyers.size();
-      double bestPrice = infinity;
-      for (size_t index = 0; index < eligible; ++index) {
-        const Candidate& buyer = buyers[index];
-        if (usedBuyer[index] || !unchanged(buyer.instance) || buyer.instance == seller.instance ||
-            std::find(tried.begin(), tried.end(), index) != tried.end())
-          continue;
-        double useful = 0.0;
-        for (size_t scene = 0; scene < room.size() && scene < buyer.gains.size(); ++scene)
-          useful += std::min(buyer.gains[scene] / tradeSafety, room[scene]);
-        if (useful > 0.0 && buyer.saved / useful < bestPrice) {
-          bestPrice = buyer.saved / useful;
-          best = index;
+
+    // Buy in the state of the trade so far, which is committed tentatively. Each buyer's gain there
+    // is its own slack change at each endpoint applied at the endpoint's slack in the trade so far,
+    // so the gains of two buyers on one path stop at 0 and a buyer's gain is counted where the seller
+    // slowed an endpoint. The buyer taken is then predicted in full.
+    if (!fit) {
+      std::vector<Model::Checkpoint> steps(1);
+      std::vector<std::map<int, double>> slowed(sceneCount);
+      std::vector<double> tradeChange(sceneCount, 0.0);
+      auto record = [&](const std::vector<TrialResult>& results) {
+        for (size_t scene = 0; scene < sceneCount; ++scene) {
+          tradeChange[scene] += results[scene].tnsChange;
+          for (const auto& [pin, change] : model.scenes[scene]->setupChanges(model.workerScratch(static_cast<int>(scene))))
+            slowed[scene][pin] += change;
         }
+      };
+      record(alone);
+      model.commit({sellerEdit}, &steps.back());
+
+      // what each scene still lacks: TNS, and the endpoints slowed below the WNS limit plus the guard
+      std::vector<double> tnsShort(sceneCount), wnsShort(sceneCount);
+      std::vector<std::vector<int>> shortEnds(sceneCount);
+      auto stillShort = [&]() {
+        bool any = false;
+        for (size_t scene = 0; scene < sceneCount; ++scene) {
+          double missing = shortfall(tradeChange[scene], scene);
+          tnsShort[scene] = missing > sumRounding ? missing : 0.0;
+          wnsShort[scene] = 0.0;
+          shortEnds[scene].clear();
+          double floor = wnsLimit[scene] + guard.setup;
+          for (const auto& [pin, change] : slowed[scene]) {
+            double slack = model.scenes[scene]->setupSlackOfPin(pin);
+            if (change < -1e-6 && slack < floor - sumRounding) {
+              shortEnds[scene].push_back(pin);
+              wnsShort[scene] = std::max(wnsShort[scene], floor - slack);
+            }
+          }
+          any = any || tnsShort[scene] > 0.0 || !shortEnds[scene].empty();
+        }
+        return any;
+      };
+
+      std::vector<size_t> tried;
+      while (group.size() < static_cast<size_t>(tradePurchases) && stillShort()) {
+        // move each buyer's TNS gain at the endpoints that the trade moved to their slack now
+        std::unordered_map<int, std::vector<double>> moved;
+        for (size_t scene = 0; scene < sceneCount; ++scene)
+          for (const auto& [pin, change] : slowed[scene]) {
+            double now = model.scenes[scene]->setupSlackOfPin(pin);
+            double before = now - change;
+            for (int buyer : buyersAt[static_cast<size_t>(pin)]) {
+              double own = changeAt(buyers[static_cast<size_t>(buyer)], scene, pin);
+              if (own == 0.0)
+                continue;
+              auto& entry = moved[buyer];
+              if (entry.empty())
+                entry.assign(sceneCount, 0.0);
+              entry[scene] += tnsTerm(now, own) - tnsTerm(before, own);
+            }
+          }
+
+        // Rank by leakage per ps of useful gain: TNS gain where a scene is short by TNS, and the
+        // least gain at the slowed endpoints where it is short by WNS, each capped at the shortfall.
+        size_t best = buyers.size();
+        std::tuple<double, double, int> bestKey{infinity, infinity, 0};
+        std::vector<double> gains(sceneCount);
+        for (size_t buyer = 0; buyer < buyers.size(); ++buyer) {
+          const Buyer& entry = buyers[buyer];
+          if (!entry.ok || usedBuyer[buyer] || entry.instance == seller.instance || !unchanged(entry.instance) ||
+              std::find(tried.begin(), tried.end(), buyer) != tried.end())
+            continue;
+          gains = entry.gains;
+          auto adjusted = moved.find(static_cast<int>(buyer));
+          if (adjusted != moved.end())
+            for (size_t scene = 0; scene < sceneCount; ++scene)
+              gains[scene] += adjusted->second[scene];
+          double sum = 0.0;
+          for (double gain : gains)
+            sum += gain;
+          if (sum <= 0.0 || tradeSafety * entry.cost / sum >= price)
+            continue;
+          double useful = 0.0;
+          for (size_t scene = 0; scene < sceneCount; ++scene) {
+            if (tnsShort[scene] > 0.0)
+              useful += std::min(gains[scene] / tradeSafety, tnsShort[scene]);
+            if (shortEnds[scene].empty())
+              continue;
+            double least = infinity;
+            for (int pin : shortEnds[scene])
+              least = std::min(least, changeAt(entry, scene, pin));
+            useful += std::min(least / tradeSafety, wnsShort[scene]);
+          }
+          if (useful <= 1e-9)
+            continue;
+          std::tuple<double, double, int> key{entry.cost / useful, entry.cost / sum, entry.instance};
+          if (key < bestKey) {
+            bestKey = key;
+            best = buyer;
+          }
+        }
+        if (best == buyers.size())
+          break;
+        tried.push_back(best);
+        Edit buyerEdit = {buyers[best].instance, buyers[best].master};
+        std::vector<TrialResult> results;
+        if (!model.evaluate({buyerEdit}, tradeGuard, &results).ok)
+          continue;
+        record(results);
+        steps.emplace_back();
+        model.commit({buyerEdit}, &steps.back());
+        group.push_back(best);
+        edits.insert(edits.end() - 1, buyerEdit);
       }
-      if (best == buyers.size())
-        break;
-      tried.push_back(best);
-      std::vector<Edit> trial = edits;
-      trial.insert(trial.end() - 1, {buyers[best].instance, buyers[best].master});
-      std::vector<TrialResult> results;
-      if (!model.evaluate(trial, tradeGuard, &results).ok)
-        continue;
-      group.push_back(best);
-      edits = trial;
-      current = results;
-      fit = fits(results);
+      fit = !stillShort();
+      for (auto step = steps.rbegin(); step != steps.rend(); ++step)
+        model.restore(*step);
     }
     double cost = 0.0;
     for (size_t member : group)
-      cost += buyers[member].saved;
+      cost += buyers[member].cost;
     if (!fit || tradeSafety * cost >= seller.saved)
       continue;
 
-    // commit the buyers and the seller together
+    // Judge the whole trade on its joint prediction, and commit the buyers and the seller together
     if (!model.evaluate(edits, tradeGuard, &perScene).ok || !fits(perScene))
       continue;
     std::vector<int> oldMasters;
     for (const auto& edit : edits)
       oldMasters.push_back(model.masters[static_cast<size_t>(edit.instance)]);
+    std::set<int> stale;
+    for (int pin : movedEndpoints())
+      for (int buyer : buyersAt[static_cast<size_t>(pin)])
+        stale.insert(buyer);
     model.commit(edits);
     account(perScene);
     for (size_t position = 0; position < edits.size(); ++position) {
       if (position < group.size()) {
         usedBuyer[group[position]] = 1;
         purchases.push_back(changes.size());
-        tradeSpent += buyers[group[position]].saved;
+        tradeSpent += buyers[group[position]].cost;
         ++bought;
       }
       changes.push_back({tradeStep, "swap", design.instances[static_cast<size_t>(edits[position].instance)].name,
@@ -308,7 +463,20 @@ int runRecover(const Options& options) {
     }
     tradeSaved += seller.saved;
     ++sold;
+
+    // try again the buyers whose endpoints the trade moved, in the new committed state
+    std::vector<size_t> again;
+    for (int buyer : stale)
+      if (!usedBuyer[static_cast<size_t>(buyer)])
+        again.push_back(static_cast<size_t>(buyer));
+    parallelFor(again.size(), threads, [&](size_t position, int worker) {
+      tryBuyer(model, buyers[again[position]], tradeGuard, model.workerScratch(worker));
+    });
+    for (size_t buyer : again)
+      index(buyer);
+    refreshed += again.size();
   }
+  std::printf("recover: %zu buyer trials repeated after trades\n", refreshed);
 
   // give back faster cells whose TNS went unspent, latest first
   size_t returned = 0;
@@ -318,8 +486,14 @@ int runRecover(const Options& options) {
     int oldMaster = design.findMaster(purchase.oldMaster);
     if (model.masters[static_cast<size_t>(instance)] != design.findMaster(purchase.newMaster))
       continue;
+    // A move back slows its endpoints as a seller does, so it keeps them the swap guard above the WNS limit.
     std::vector<Edit> edits = {{instance, oldMaster}};
     if (!model.evaluate(edits, tradeGuard, &perScene).ok || !holds(perScene))
+      continue;
+    bool guarded = true;
+    for (size_t scene = 0; scene < perScene.size(); ++scene)
+      guarded = guarded && perScene[scene].worstSlack >= wnsLimit[scene] + guard.setup - sumRounding;
+    if (!guarded)
       continue;
     model.commit(edits);
     account(perScene);
