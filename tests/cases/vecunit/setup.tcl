@@ -13,9 +13,10 @@ include ../asap7.tcl
 # 10.93 ps of setup at func_SS over round 1 of the first full-size run (Vector unit: recovery
 # at full size, section "Run 1: the SDC was read before the parasitics").
 guard swap 11
-# The reroute guard must cover the full block's null ECO, whose largest endpoint change was 11.52 ps
-# at FF (Vector unit: recovery at full size, section "Null ECO (run 3)").
-guard reroute 12
+# The reroute guard must cover the full block's null ECO. With the held route on the frozen start the
+# largest endpoint change was 22.04 ps at half_SS, through one rerouted net into
+# g_lane[1].u_lane.cross_high_low[9] (Vector unit: recovery at full size, section "Run 9").
+guard reroute 23
 margin slew 2
 margin cap 2
 # The structural guard and margins cover the largest errors on run 4's structural batch, which is
