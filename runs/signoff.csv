@@ -13,3 +13,17 @@ vecunit,setup_slack_ns,-0.119833
 vecunit,synth_cells,53215
 vecunit,timed_endpoints,7652
 vecunit,wire_length_um,287258
+vecunit-start,bench_cycles,3425
+vecunit-start,cell_area_um2,6198.82
+vecunit-start,core_area_um2,16206.5
+vecunit-start,die_area_um2,17299.4
+vecunit-start,excepted_endpoints,672
+vecunit-start,exceptions,7
+vecunit-start,hold_slack_ns,0.003773
+vecunit-start,max_delays_ns,0.435
+vecunit-start,period_ns,1.305
+vecunit-start,power_mw,36.757
+vecunit-start,setup_slack_ns,-0.099646
+vecunit-start,synth_cells,53215
+vecunit-start,timed_endpoints,7652
+vecunit-start,wire_length_um,300617

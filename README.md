@@ -73,6 +73,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | vector unit clock calibration | core_clk 1305 ps and io_clk 435 ps give the routed start misses at SS of 7.6% and 7.4% of the periods, inside the 5 to 10% range for each clock | 7b06447, calibration run 8, `runs/vecunit/calibration.md` |
 | reduced start | 5,978 cells, 2 SRAMs, setup miss at SS 56.4 ps (7.9% of 710 ps), 32.48 uW at TT by OpenSTA, the same on the flow with the supply connection | stock runs 09178b6a and c1fa1a97, `runs/vecunit_reduced/start.md` |
 | bench, coverage and mutants (12 runs: both modes, stalls, each reset alone, resets in traffic, drifting clocks, workload) | full block: 12 of 12 runs, 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught; reduced block: 12 of 12, 100%, 28 of 30 and 20 of 20 (the two survivors change no output of a one-lane block) | 68d8cb9, `signoff run signoff/NAME.toml --only design,bench,coverage,mutants` |
+| whole signoff run on the frozen start, with `--record` | 23 checks pass, grid and ir (drop 0.80%) among them with DRC, LVS, equivalence, gate simulation, bench, coverage, mutants, crossings, power and routing; open, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew) and frozen (the start is its own start); `runs/signoff.csv` rows `vecunit-start` | `signoff run signoff/vecunit.toml --record` on stock run 96194104 at 5a451dc, `runs/vecunit/start.md` |
 | whole signoff run on the first start, with `--record` (history) | 21 checks pass, DRC, LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, crossings, power and routing among them; open, each in signoff/pending: slack (the designed miss), electrical and clocks (the stock flow's slew), grid and ir (next section) and frozen (the start is its own start); `runs/signoff.csv` written by signoff | `signoff run signoff/vecunit.toml --record` on stock run 490c10e8 with the configuration of 2e15cfd |
 | signoff's crossings check on both starts (Gray pointers, the core reset's crossing into the interface domain, FIFO words) | 8 of 8 items on each | 83f94ea, `signoff run signoff/NAME.toml --only crossings` |
 | signoff's sdc, constrained, exceptions, corners, parasitics and placement checks on the full start | pass | stock run 490c10e8, `scripts/start_record.sh vecunit` |
@@ -85,7 +86,7 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| corrected full-size start | Frozen in 7b06447 (core_clk 1305 ps, io_clk 435 ps, CORE_UTILIZATION 62 with 2 um SRAM halos, the divided-clock buffer's supplies connected), `runs/vecunit/start.md` and calibration run 8. The whole signoff run with `--record`, grid and ir, and the null ECO on it are still to be recorded. The tool was developed, and every full-size figure but runs 7 and 8 measured, on the first start (stock run 490c10e8, 58.0% utilization, core_clk 1300 ps and io_clk 410 ps, whose io_clk miss of 10.4% was outside the range), built from the same RTL with the settings of b07fe2c, whose records are kept in `runs/vecunit/first_start.md` and the calibration record. |
+| corrected full-size start | Frozen in 7b06447 (core_clk 1305 ps, io_clk 435 ps, CORE_UTILIZATION 62 with 2 um SRAM halos, the divided-clock buffer's supplies connected), `runs/vecunit/start.md` and calibration run 8. The whole signoff run with `--record` passes grid and ir on it (met table). The tool was developed, and every full-size figure but runs 7 and 8 measured, on the first start (stock run 490c10e8, 58.0% utilization, core_clk 1300 ps and io_clk 410 ps, whose io_clk miss of 10.4% was outside the range), built from the same RTL with the settings of b07fe2c, whose records are kept in `runs/vecunit/first_start.md` and the calibration record. |
 | full-size run with every edit | No full-size result with removals and downsizes kept. Run 4 (db74233) dropped its batch for 14 slew violations at SS, which came from a slew model of merged and resized nets that underestimated by up to 22% of the limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, whose errors on run 4's batch (20.96 ps of setup, 17.2% of the slew limit) set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Runs 7 and 8 ran every edit on the candidate start of calibration run 6, which is not the frozen start. Run 8 (e160955, 106 edits after the check before the route) made the first second attempt on either block: both attempts added one slew violation at func_TT (`_091724_/A2`, which stayed after the downsize in its region was dropped, so the reroute made it) and lost half_SS TNS beyond the null ECO's noise at the io_clk ports, where the plan makes no edit (5.1 and 7.1 ps against 4.9 ps), so the whole batch was dropped (known issue "rerun noise"). Its swaps-only result cut standard-cell leakage by 36.2% by signoff with every timing, area, placement, routing, drc, lvs and equiv bar met; its frozen check failed only on a pending row meant for the start, fixed in c25bed3 and not judged again at full size (`runs/vecunit/recovery.md`, runs 7 and 8). No run has measured the structural engine error at full size since run 4. |
 | full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |

@@ -66,3 +66,21 @@ From the stock run's logs. The route stage was run twice: its first detailed rou
 | 5_2_route | 1,481 | 18,984 |
 | 6_report | 107 | 2,132 |
 | all stages | 5,600 | |
+
+## Whole signoff run with `--record`
+
+`signoff run signoff/vecunit.toml --record -j 4` on the rebuilt stock run 96194104 (the same key and the same figures as the first build of this start) took 828 s. Twenty-three checks pass, grid and ir among them (drop 0.80%, 5.6 mV), with drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings, power and routing. Four are open, each on a row of `signoff/pending`: slack (the designed miss), electrical (the stock flow's 1,295, 276 and 13 slew pins), clocks (2 register clock pins at 63.7 ps against 60 ps at TT), and frozen (the start is its own start).
+
+    OPEN  frozen       0 of 1 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        44 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  clocks       14 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN vecunit-start (not signed off): 23 passed; open: frozen, slack, clocks, electrical
+
+The run's 14 figures are the `vecunit-start` rows of `runs/signoff.csv`. That file was reverted in the checkout by mistake after the run wrote it, and the rows were put back from the same run's `report.json`, with the rounding that signoff writes.
