@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 # Edit counts, leakage and step times of one run
 #
-# usage: scripts/run_summary.py OUT [--start-def DEF]
+# usage: scripts/run_summary.py OUT [--start-def DEF] [--setup SETUP]
 # OUT is the folder that `chinook run -out` wrote. With the start's DEF the buffers of the start are
-# counted too, so that removals can be read against them. Prints Markdown tables for a run record.
+# counted too, so that removals can be read against them, and with the setup the leakage that each
+# group of flavor moves saved is taken from its typical corner's Liberty as the engine reads it. The
+# run's own leakage figures come from OpenSTA, which weighs the states by activity, so the groups
+# need not add up to the run's saving.
+# Prints Markdown tables for a run record.
 
 import argparse
 import collections
+import gzip
 import os
 import re
 import sys
@@ -54,6 +59,69 @@ def kind(instance):
     return "other"
 
 
+def typical_liberty(setup):
+    """Liberty files of the typical corner named by a setup and the files it includes."""
+    text = []
+
+    def read(path):
+        with open(path) as handle:
+            for line in handle.read().replace("\\\n", " ").splitlines():
+                words = line.split()
+                if words and words[0] == "include":
+                    read(os.path.join(os.path.dirname(path), words[1]))
+                text.append(words)
+
+    read(setup)
+    typical = [words[1] for words in text if words[:1] == ["corner"] and "typical" in words]
+    if len(typical) != 1:
+        fail(f"{setup} names no single typical corner")
+    files = []
+    for words in text:
+        if words[:1] == ["liberty"] and len(words) > 3 and words[2] == typical[0]:
+            files += [os.path.expandvars(word) for word in words[3:]]
+    if not files:
+        fail(f"{setup} names no Liberty at {typical[0]}")
+    return files
+
+
+def leakage_by_master(files):
+    """Cell leakage in pW: cell_leakage_power, else the unconditional groups, else the mean of the states."""
+    leakage = {}
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?1(\w+)"?', text)
+        if not unit or unit.group(1) not in ("pW", "nW"):
+            fail(f"{path}: no leakage_power_unit in pW or nW")
+        scale = 1.0 if unit.group(1) == "pW" else 1000.0
+        cells = re.split(r"\n\s*cell\s*\(", text)[1:]
+        for body in cells:
+            name = body.split(")", 1)[0].strip().strip('"')
+            total = re.search(r"cell_leakage_power\s*:\s*([-\d.eE+]+)", body)
+            if total:
+                leakage[name] = float(total.group(1)) * scale
+                continue
+            plain = []
+            states = collections.defaultdict(float)
+            for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", body, flags=re.S):
+                value = re.search(r"value\s*:\s*\"?([-\d.eE+]+)", group.group(1))
+                if not value:
+                    fail(f"{path}: leakage_power of {name} without a value")
+                when = re.search(r'when\s*:\s*"([^"]*)"', group.group(1))
+                if when:
+                    states[when.group(1).replace(" ", "")] += float(value.group(1))
+                else:
+                    plain.append(float(value.group(1)))
+            if plain:
+                leakage[name] = sum(plain) * scale
+            elif states:
+                leakage[name] = sum(states.values()) / len(states) * scale
+    if not leakage:
+        fail("no cell leakage read")
+    return leakage
+
+
 def start_buffers(path):
     counts = collections.Counter()
     inside = False
@@ -76,6 +144,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--start-def")
+    parser.add_argument("--setup")
     arguments = parser.parse_args()
     changes = read_table(os.path.join(arguments.out, "changes.tsv"), "changes")
     record = read_table(os.path.join(arguments.out, "record.tsv"), "record")
@@ -94,31 +163,34 @@ def main():
             removed[kind(row["instance"])] += 1
         elif edit == "resize":
             resized += 1
+    leakage = leakage_by_master(typical_liberty(arguments.setup)) if arguments.setup else None
     moves = collections.Counter()
     groups = collections.Counter()
+    saved = collections.Counter()
     for instance, old in first.items():
         new = last[instance]
         if old == new:
             continue
         moves[(flavor(old), flavor(new))] += 1
-        if REGISTER.match(old):
-            groups["registers"] += 1
-        elif ADDER.match(old):
-            groups["FAx1 and HAxp5"] += 1
-        else:
-            groups["other cells"] += 1
+        group = "registers" if REGISTER.match(old) else "FAx1 and HAxp5" if ADDER.match(old) else "other cells"
+        groups[group] += 1
+        if leakage is not None:
+            if old not in leakage or new not in leakage:
+                fail(f"no typical leakage for {old} or {new}")
+            saved[group] += leakage[old] - leakage[new]
 
     # edits
     starts = start_buffers(arguments.start_def) if arguments.start_def else {}
-    print("| edit | count | buffers of that kind at the start |")
-    print("|---|---|---|")
-    print(f"| hold buffers removed | {removed['hold']} | {starts.get('hold', 'not counted')} |")
-    print(f"| other buffers removed | {removed['other']} | {starts.get('other', 'not counted')} |")
+    print("| edit | count | buffers of that kind at the start | leakage saved at the typical corner by the engine's Liberty reading (uW) |")
+    print("|---|---|---|---|")
+    print(f"| hold buffers removed | {removed['hold']} | {starts.get('hold', 'not counted')} | |")
+    print(f"| other buffers removed | {removed['other']} | {starts.get('other', 'not counted')} | |")
     if removed["clock"]:
         fail(f"{removed['clock']} clock-tree buffers removed")
-    print(f"| drivers downsized | {resized} | |")
+    print(f"| drivers downsized | {resized} | | |")
     for group in ("other cells", "registers", "FAx1 and HAxp5"):
-        print(f"| flavor moves, {group} | {groups[group]} | |")
+        figure = f"{saved[group] / 1e6:.2f}" if leakage is not None else "not computed"
+        print(f"| flavor moves, {group} | {groups[group]} | | {figure} |")
     print()
     print("| from | to | cells |")
     print("|---|---|---|")
