@@ -593,6 +593,9 @@ proc chinook::edit::hold_net {net} {
                 }
             }
         }
+        foreach patch [patches $wire] {
+            odb::dbSBox_create $special {*}$patch COREWIRE
+        }
         $wire detach
     }
     set guides {}
@@ -603,6 +606,53 @@ proc chinook::edit::hold_net {net} {
     $net clearGuides
     $net setSpecial
     return [list $net $wire $guides]
+}
+
+# Patches (DEF RECT) of a wire as layer and box. The path walk above leaves them out, so the router
+# would take their ends for free track. The decoder gives each patch's layer and anchor point, and its
+# offsets are read from the wire's own operands, because the decoder's getRect is not callable from Tcl.
+proc chinook::edit::patches {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set anchors {}
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend anchors [list [$decoder getLayer] {*}$point]
+        }
+    }
+    if {![llength $anchors]} {
+        return {}
+    }
+
+    # find the offsets of each patch, in the order the decoder met them
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            set values {}
+            foreach step {0 1 2 3} {
+                lappend values [$wire getData [expr {$index + $step}]]
+            }
+            lappend offsets $values
+        }
+    }
+    if {[llength $offsets] != [llength $anchors]} {
+        chinook::fail "held route: net [[$wire getNet] getName] has [llength $anchors] patches by the decoder\
+            and [llength $offsets] by its operands"
+    }
+    set boxes {}
+    foreach anchor $anchors offset $offsets {
+        lassign $anchor layer x y
+        lassign $offset x1 y1 x2 y2
+        lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    return $boxes
 }
 
 proc chinook::edit::release_net {item} {
