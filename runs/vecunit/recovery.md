@@ -1,6 +1,6 @@
 # Vector unit: recovery at full size
 
-The tool runs on the frozen start (stock run 490c10e8) with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
+Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candidate start of the calibration, and runs 9 and later on the frozen start (stock run 96194104, `runs/vecunit/start.md`), each with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
 
 | run | commit | edits | swap guard | outcome |
 |---|---|---|---|---|
@@ -8,6 +8,7 @@ The tool runs on the frozen start (stock run 490c10e8) with the setup of `tests/
 | 2 | ecdbf74 | swaps | 11 ps | every bar met by signoff and OpenSTA, 30.8% by signoff |
 | 3 | ecdbf74 | all | 11 ps | null ECO measured; the structural step stopped on a removal whose net an earlier removal had merged |
 | 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout gave run 2's result, every bar met |
+| 9 | f1d323b, d47afe9 | all | 11 ps | held route; null ECO of the 97-edit plan moved one endpoint by 22.04 ps, over the 12 ps reroute guard, so the run stopped (exit 2); with a 23 ps guard (d47afe9) 62 edits were kept after one reroute and every timing, area, drc, lvs and equiv bar passed, but signoff's routing check found 4 corner-spacing violations against held nets' patches |
 
 ## Run 1: the SDC was read before the parasitics
 
@@ -320,6 +321,23 @@ The steps add up to 2,878 s. The two detailed routes took 729 and 549 s by the r
 | total | 56,034 | 133.52 | 56,034 | 82.61 |
 
 `scripts/recover_full.py` judged the result with signoff and OpenSTA. Standard-cell leakage at TT fell from 89.02 to 56.81 uW by signoff's instance table (36.2%), cell area stayed 6,187.59 um2, setup WNS improved in both SS scenes (func_SS -57.96 to -57.35 ps, half_SS -34.56 to -34.53 ps) and TNS too (func_SS -4,844.63 to -4,833.84 ps, half_SS -1,539.91 to -1,535.13 ps), no hold, slew or capacitance violation was added in any scene, and signoff's placement, routing, drc (377 s), lvs (86 s) and equiv (44 s) passed on the result. This is the first result of the tool with DRC, LVS and equivalence judged at full size. Its frozen check failed only on the pending row `vecunit:frozen:run`, which holds for the stock start judged against itself and has nothing under it on a result. From c25bed3 the configurations name the layout as variant `start` or `result`, and the row names the start alone.
+
+## Run 9: the held route on the frozen start
+
+Run 9 was the first full-size run with the held route (setup `route held`, the default from 9e93544), on the frozen start. Its first attempt (f1d323b, before the fixes of review rows U1 to U10 were merged) measured the null ECO of the 97-edit structural plan (194 nets) with the held route: func_SS WNS moved by 0.0047 ps and TNS by 100.05 ps (better), half_SS by 0.0136 and 0.136 ps, TT and FF by at most 0.07 ps, and the route took 306 s. One endpoint moved by 22.04 ps, `g_lane[1].u_lane.cross_high_low[9]$_DFFE_PP_/D` at half_SS (1,424.5 to 1,402.5 ps), and the next by 7.18 ps; 424 endpoints moved by 1 to 5 ps. The rerouted nets grew by 14.6 um in all and no net by more than 2.2 um, but several doubled their vias (`net10125` 39 to 78), because the held wires leave them fewer tracks. The run refused its 12 ps reroute guard against that record and stopped:
+
+    chinook: error: .../setup_noise.tcl: guard: reroute guard 12 ps is below the largest endpoint change of the null ECO in .../noise.tsv, 22.0364 ps
+
+The full block's reroute guard became 23 ps (d47afe9, with the fixes of rows U1 to U10), which takes the structural plan from 97 to 62 edits, and the run was started again at `nice 5`, beside the reduced block's tests of two branches (load average 5 to 16). Its null ECO (124 nets) moved func_SS WNS by 0.0121 ps and TNS by 89.66 ps, half_SS by 0.0136 and 3.03 ps, one endpoint by 21.93 ps at most, in a route of 175 s. The check before the route missed no item, the 62 edits (19 buffer removals, one of them a hold buffer, and 43 downsizes) were routed once in the structural step (311 s, the detailed route 152 s with 12 threads), the mend made no swap, and the state passed every bar, so the batch was kept. Flavor recovery ran four rounds (6,592, 1,734, 375 and 162 swaps, 20 undone) and stopped by the 2% rule at a saving of 37.2% by the tool's figure.
+
+OpenSTA and signoff passed every timing bar in all six scenes (func_SS WNS -99.65 to -99.05 ps, TNS -18,978.05 to -18,914.52 ps; half_SS WNS -32.12 to -32.07 ps, TNS -4,028.22 to -4,029.10 ps against a noise of 3.03 ps), with no hold, slew or capacitance violation added, cell area 6,198.82 to 6,196.5 um2, and signoff's placement, frozen, drc, lvs and equiv passed. Signoff's routing check failed:
+
+    FAIL  routing      3 of 6 items passed
+            fail rules/Corner_Spacing/M2: 1 ...: _032693_ and g_lane[7].u_lane.operand_b[21] at 63.445 12.051 um
+            fail rules/Corner_Spacing/M4: 1 ...: net10125 and net10132 at 82.845 33.876 um
+            fail rules/Corner_Spacing/M5: 2 ...: net10125 and net11372 at 101.220 69.067 um, net10125 and net8094 at 101.364 70.219 um
+
+Each violation lies between a rerouted net and a held one, and the router had reported none. `net10132` has an M4 patch (`RECT ( 0 -12 55 12 )` at 82.773, 33.852 um) ending at 82.828 um, 17 nm from the violation. The held route built the held nets' special wires from the wire path walk, which leaves out patches (design review row H2), so the router took the patch ends for free track. From a26c6ec the patches are copied as well (8,418 on the reduced block's start, the count that the DEF gives).
 
 ## Not run or not checked
 
