@@ -9,6 +9,7 @@ Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candi
 | 3 | ecdbf74 | all | 11 ps | null ECO measured; the structural step stopped on a removal whose net an earlier removal had merged |
 | 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout gave run 2's result, every bar met |
 | 9 | f1d323b, d47afe9 | all | 11 ps | held route; null ECO of the 97-edit plan moved one endpoint by 22.04 ps, over the 12 ps reroute guard, so the run stopped (exit 2); with a 23 ps guard (d47afe9) 62 edits were kept after one reroute and every timing, area, drc, lvs and equiv bar passed, but signoff's routing check found 4 corner-spacing violations against held nets' patches |
+| 10 | a26c6ec | all | 11 ps | held route with patches; 62 structural edits kept after one reroute, every bar met by signoff and OpenSTA with drc, lvs, equiv, placement, routing and frozen passing; 35.2% by signoff |
 
 ## Run 1: the SDC was read before the parasitics
 
@@ -339,7 +340,66 @@ OpenSTA and signoff passed every timing bar in all six scenes (func_SS WNS -99.6
 
 Each violation lies between a rerouted net and a held one, and the router had reported none. `net10132` has an M4 patch (`RECT ( 0 -12 55 12 )` at 82.773, 33.852 um) ending at 82.828 um, 17 nm from the violation. The held route built the held nets' special wires from the wire path walk, which leaves out patches (design review row H2), so the router took the patch ends for free track. From a26c6ec the patches are copied as well (8,418 on the reduced block's start, the count that the DEF gives).
 
+## Run 10: every edit kept, every bar met
+
+Run 10 repeated run 9 with the held nets' patches copied (a26c6ec), through `make recover-full-all` at `nice 5`, beside the reduced block's tests of one branch (load average 5 to 16 on 15 cores). Its null ECO of the plan's 124 nets moved func_SS WNS by 0.0121 ps and TNS by 90.27 ps, half_SS by 0.0136 and 3.03 ps, TT and FF by at most 0.0023 ps, and one endpoint by 21.85 ps at most, within the 23 ps reroute guard. The check before the route missed no item, the batch of 62 edits was routed once with every other net held (detailed route 158 s with 12 threads, no violation in the router's report, no net released), the mend made no swap, and the state passed every bar, so the batch was kept. Four rounds of flavor recovery followed and stopped by the 2% rule.
+
+![placement by flavor after run 10: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](run10_placement.png)
+
+| edit | count | buffers of that kind at the start | leakage saved at TT by the engine's Liberty reading (uW) |
+|---|---|---|---|
+| hold buffers removed | 1 | 661 | |
+| other buffers removed | 18 | 5,177 | |
+| drivers downsized | 43 | | |
+| flavor moves, other cells | 6,385 | | 36.18 |
+| flavor moves, registers | 3 | | 0.13 |
+| flavor moves, FAx1 and HAxp5 | 934 | | 17.64 |
+
+The flavor moves are net of the 98 undone swaps: 2,735 cells went from SLVT to LVT, 1,407 from SLVT to RVT, 2,976 from LVT to RVT, and 204 from RVT to LVT as buyers of trades. The engine reads each master's leakage as the mean of its Liberty states, where OpenSTA weighs them by activity, so the groups add up to 54 uW against the run's 54.4 uW.
+
+| flavor | cells at the start | leakage at the start (uW) | cells in the result | leakage in the result (uW) |
+|---|---|---|---|---|
+| SLVT | 9,178 | 133.90 | 5,036 | 79.52 |
+| LVT | 4,191 | 6.83 | 4,139 | 6.21 |
+| RVT | 42,677 | 6.06 | 46,852 | 6.67 |
+| total | 56,046 | 146.79 | 56,027 | 92.40 |
+
+`scripts/recover_full.py` judged the result with signoff and a fresh OpenSTA session per scene:
+
+| bar | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 102.93 uW | 66.75 uW (35.2% lower) | pass |
+| func_SS WNS and TNS (OpenSTA; signoff's WNS equal) | -99.65 ps, -18,978.05 ps | -99.12 ps, -18,950.74 ps | pass |
+| half_SS WNS and TNS | -32.12 ps, -4,028.22 ps | -32.07 ps, -4,028.80 ps (noise 3.03 ps) | pass |
+| TT and FF scenes | no setup miss | no setup miss | pass |
+| hold, slew and capacitance violations added, by endpoint and pin, six scenes | | none | pass |
+| cell area | 6,198.82 um2 | 6,196.54 um2 | pass |
+| signoff placement, routing, frozen, drc, lvs, equiv | | all pass | pass |
+
+    PASS  routing      4 of 4 items passed, 343 s
+    PASS  frozen       5 of 5 items passed, 112 s
+    PASS  drc          3 of 3 items passed, 360 s
+    PASS  lvs          7 of 7 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 35 s
+    PASS recover_full (3099 s)
+
+| step | time (s) |
+|---|---|
+| input checks, extraction, sessions loaded | 62 |
+| start recorded and exported | 69 |
+| joint plan | 9 |
+| check before the route | 88 |
+| edits, held route, extraction, sessions reloaded and exported | 362 |
+| mend | 10 |
+| flavor recovery, four rounds | 135, 201, 162 and 98 |
+| outputs and judgement | 24 and 57 |
+
+The steps add up to 1,277 s (21.3 minutes), of which the held route's session took about 250 s, so the tool's own time was about 17 minutes against the aim of 40. The null ECO (305 s) and the judgement by signoff and OpenSTA (about 30 minutes) come on top and are not tool time. The machine was not idle: the reduced block's tests of one branch ran beside it.
+
+Only one of the 661 hold buffers was removed. In run 9's pinning report 227 hold buffers are pinned by their own hold check, which a removal must pass with the structural and reroute guards (21 and 23 ps) added to the buffer's delay, 105 by `worst_cone` (they lie in the cone of a failing endpoint within the reroute guard of its scene's WNS), 61 by `port_buffer` and 46 by `macro_boundary`. The 23 ps reroute guard comes from one setup endpoint of the null ECO, and it is applied to hold checks as well.
+
 ## Not run or not checked
 
-- DRC, LVS, equivalence and gate simulation on a result of the tool. signoff judged timing, power, placement, routing and the frozen comparison only.
+- Gate simulation, the bench and signoff's grid and ir on a result of the tool. Runs 8 to 10 were judged with drc, lvs and equiv as well as timing, power, placement, routing and the frozen comparison.
+- The engine's own error on run 10's structural batch and swaps (`scripts/engine_error.py`), so the 21 ps structural guard and the 18% and 9% margins still come from run 4 on the first start.
 - A run on an idle machine, so the times above are upper figures.
