@@ -54,6 +54,8 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 
 | what | figure | commit and run |
 |---|---|---|
+| full-size run with every edit on the frozen start (run 10) | 62 structural edits kept after one held reroute (1 of 661 hold buffers and 18 other buffers removed, 43 drivers downsized) and 7,322 flavor moves (934 FAx1 and HAxp5, 3 registers); standard-cell leakage at TT 102.93 to 66.75 uW by signoff's instance table (35.2%; 146.79 to 92.40 uW, 37.1%, by the tool's figure); setup WNS and TNS no worse beyond the null ECO's noise in any of the six scenes by signoff and OpenSTA (func_SS WNS -99.65 to -99.12 ps, TNS -18,978.05 to -18,950.74 ps; half_SS WNS -32.12 to -32.07 ps, TNS -4,028.22 to -4,028.80 ps against 3.03 ps of noise); no hold, slew or capacitance violation added by endpoint and pin; cell area 6,198.82 to 6,196.54 um2; signoff placement, routing, frozen, drc, lvs and equiv pass; 21.3 minutes of tool steps, about 17 without the held route, beside the reduced block's tests | a26c6ec, `make recover-full-all` on stock run 96194104, `runs/vecunit/recovery.md`, run 10 |
+| full-size null ECO with the held route (run 10, 124 nets of the structural plan) | WNS noise 0.0121 ps and TNS noise 90.27 ps at func_SS, 0.0136 ps and 3.03 ps at half_SS, at most 0.0023 ps at TT and FF; largest endpoint change 21.85 ps, within the full block's reroute guard of 23 ps; 305 s | a26c6ec, run 10, `runs/vecunit/recovery.md` |
 | full-size run, flavor swaps only (run 2) | standard-cell leakage at TT 99.92 to 69.20 uW by signoff's instance table (30.8%; 146.03 to 103.66 uW, 29.0%, by the tool's own figure), setup WNS and TNS no worse in any of the six scenes by signoff and OpenSTA (func_SS WNS -119.83 to -110.63 ps, half_SS -48.81 to -42.43 ps), no hold, slew or capacitance violation added, cell area unchanged at 6,201.18 um2, signoff placement, routing and frozen comparison pass | ecdbf74, `scripts/recover_full.py --edits swap` on stock run 490c10e8; the same swaps and figures from run 4 (db74233, every edit, structural batch dropped), judged there with the area bar too; `runs/vecunit/recovery.md`, runs 2 and 4 |
 | full-size result judged with every bar and signoff's drc, lvs and equiv (run 8, on the candidate start of calibration run 6, structural batch dropped) | standard-cell leakage at TT 89.02 to 56.81 uW by signoff's instance table (36.2%; 133.52 to 82.61 uW, 38.1%, by the tool's figure), setup WNS and TNS better in both SS scenes by signoff and OpenSTA (func_SS WNS -57.96 to -57.35 ps, half_SS -34.56 to -34.53 ps) and unchanged elsewhere, no hold, slew or capacitance violation added in any scene, cell area unchanged at 6,187.59 um2, signoff placement, routing, drc, lvs and equiv pass; frozen failed only on a pending row meant for the start (fixed in c25bed3, not judged again) | e160955, `make recover-full-all` on stock run 5b91b7e9, `runs/vecunit/recovery.md`, run 8 |
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
@@ -78,7 +80,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | signoff's crossings check on both starts (Gray pointers, the core reset's crossing into the interface domain, FIFO words) | 8 of 8 items on each | 83f94ea, `signoff run signoff/NAME.toml --only crossings` |
 | signoff's sdc, constrained, exceptions, corners, parasitics and placement checks on the full start | pass | stock run 490c10e8, `scripts/start_record.sh vecunit` |
 
-Every full-size figure above but run 8's and the frozen start's comes from the first start (stock run 490c10e8), built from the block's sources and settings as frozen at b07fe2c. From 58c763a the flow connects the divided-clock buffer's supplies, and the full block's core, halos and clocks follow the calibration of a corrected start (known issue "corrected full-size start"), so `make stock-full` builds the frozen start of 7b06447 (stock run 96194104) and no longer the first start. The reduced block's flow changed only by the supply connection, and its stock run c1fa1a97 gives the figures of 09178b6a. The signoff configurations gained their `[frozen]` start and `[[crossing]]` entries after b07fe2c (b619161, 83f94ea), and the bench (`tb/`) was made stricter as well (68d8cb9, b3f3c01).
+Every full-size figure above but those of runs 8 and 10, the null ECO of run 10 and the frozen start comes from the first start (stock run 490c10e8), built from the block's sources and settings as frozen at b07fe2c. From 58c763a the flow connects the divided-clock buffer's supplies, and the full block's core, halos and clocks follow the calibration of a corrected start (known issue "corrected full-size start"), so `make stock-full` builds the frozen start of 7b06447 (stock run 96194104) and no longer the first start. The reduced block's flow changed only by the supply connection, and its stock run c1fa1a97 gives the figures of 09178b6a. The signoff configurations gained their `[frozen]` start and `[[crossing]]` entries after b07fe2c (b619161, 83f94ea), and the bench (`tb/`) was made stricter as well (68d8cb9, b3f3c01).
 
 ### Known issues
 
@@ -87,24 +89,24 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | corrected full-size start | Frozen in 7b06447 (core_clk 1305 ps, io_clk 435 ps, CORE_UTILIZATION 62 with 2 um SRAM halos, the divided-clock buffer's supplies connected), `runs/vecunit/start.md` and calibration run 8. The whole signoff run with `--record` passes grid and ir on it (met table). The tool was developed, and every full-size figure but runs 7 and 8 measured, on the first start (stock run 490c10e8, 58.0% utilization, core_clk 1300 ps and io_clk 410 ps, whose io_clk miss of 10.4% was outside the range), built from the same RTL with the settings of b07fe2c, whose records are kept in `runs/vecunit/first_start.md` and the calibration record. |
-| full-size run with every edit | No full-size result with removals and downsizes kept. Run 4 (db74233) dropped its batch for 14 slew violations at SS, which came from a slew model of merged and resized nets that underestimated by up to 22% of the limit. From bf98fb2 the engine times structural edits on bounds from the extracted RC, whose errors on run 4's batch (20.96 ps of setup, 17.2% of the slew limit) set the full block's structural guard to 21 ps and its margins to 18% and 9% (`runs/vecunit/recovery.md`, section "Engine error on run 4's structural batch"). Runs 7 and 8 ran every edit on the candidate start of calibration run 6, which is not the frozen start. Run 8 (e160955, 106 edits after the check before the route) made the first second attempt on either block: both attempts added one slew violation at func_TT (`_091724_/A2`, which stayed after the downsize in its region was dropped, so the reroute made it) and lost half_SS TNS beyond the null ECO's noise at the io_clk ports, where the plan makes no edit (5.1 and 7.1 ps against 4.9 ps), so the whole batch was dropped (known issue "rerun noise"). Its swaps-only result cut standard-cell leakage by 36.2% by signoff with every timing, area, placement, routing, drc, lvs and equiv bar met; its frozen check failed only on a pending row meant for the start, fixed in c25bed3 and not judged again at full size (`runs/vecunit/recovery.md`, runs 7 and 8). No run has measured the structural engine error at full size since run 4. |
-| full-size time | Run 6 (6c57736, flavor swaps only) took 41.7 minutes of tool time against the 40 aimed, at a load average of 29 to 43 on 15 cores: 10.0 minutes for the input checks, the one load of the six sessions and the start export (budget 6), 25.0 for three rounds of flavor recovery (budget 5), and 6.6 for outputs and judgement. The same session work took 2.0 to 2.5 times as long as in run 5 (65410ad, the commit before, five rounds, 39.9 minutes at a load average of 16 to 31), and on the reduced block, run back to back at one load, the time fell from 532 to 303 s. So no run shows the aim met or missed on an idle machine. A round is still mostly its exports (181 to 269 s each on that load, the pin timing table the largest part). Run 4 (db74233, every edit) spent 12 of its 13.2 minutes of mend in an engine loop that takes 28 s from 053a3b6, and no structural run has been timed since. `runs/vecunit/recovery.md`, runs 5 and 6. |
+| full-size run with every edit | Met by run 10 (met table). Runs 4 and 8 dropped their batches on the whole-block route's noise, and run 9 (the held route before its fix) kept its batch and met every bar but signoff's routing check, which found four corner-spacing violations against held nets' patches that the router had not been shown (design review row H2, fixed in a26c6ec). The structural batch is small: one of 661 hold buffers was removed, because the 23 ps reroute guard, set by one setup endpoint of the null ECO, is added to every hold target as well, and 105 hold buffers lie in the cones that the reroute guard keeps free (`worst_cone`). A reroute guard for hold taken from the null ECO's hold changes alone is not built. The engine's error on run 10's structural batch was not measured, so the structural guard and margins still come from run 4 on the first start (`runs/vecunit/recovery.md`, runs 9 and 10). |
+| full-size time | Run 10 (a26c6ec, every edit) took 1,277 s of tool steps, 21.3 minutes, against the aim of 40, of which about 250 s were the held route's session, at a load average of 5 to 16 on 15 cores beside the reduced block's tests of one branch: 131 s for the input checks, the sessions and the start export, 97 s for the plan and the check before the route, 362 s for the structural step, 10 s for the mend, 596 s for four rounds of flavor recovery and 81 s for outputs and judgement. No run has been timed on an idle machine. Run 6 (6c57736, flavor swaps only) took 41.7 minutes at a load average of 29 to 43 (`runs/vecunit/recovery.md`, runs 5, 6 and 10). |
 | SDC read before the parasitics, before ecdbf74 | The scene sessions read the SDC before the SPEF, so the port budgets that the SDC takes from the tree's clock arrival lacked the wires. Run 1 on the full block (18b3d0f) cut leakage by 39.2% by signoff but made half_SS WNS 1.96 ps worse by signoff at `rsp_data[3]`, which the tool saw 7.5 ps better. Fixed in ecdbf74; every figure above comes from ecdbf74 or later. |
 | full-size cell count | 56,177 standard cells in the routed start (signoff's placement count), 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and 985 hold buffers added the rest. The logic was not cut to hit the figure. |
 | trades, review rows T2, T6, T9 and T10 | Built and tested. The user guide specifies them (ab910d6, sections "Trades" and "The run", step 5): the scene-level undo ranked by the slack each swap took from losing endpoints (8b55885), buyers chosen by each scene's shortfall (2595dc9), failing endpoints held by their scene's WNS and TNS in every round after one that kept a trade (dc978cb, `review --traded`), and the pinning kinds `trade_wns`, `trade_tns` and `trade_buyer` (6fe9705). Seven engine tests written from that text alone cover them; six fail on the engine of 2f6a50f, and all seven pass from 64d6f8a. `engine_pinning_trade_passing_block` failed on 888ec17, where a seller still blocked by a passing endpoint inside the swap guard was reported with its own failing endpoint. From 64d6f8a the row names the passing endpoint that blocks it, as the user guide says. `engine_trade_buyer_lifts_wns` passes on 2f6a50f too, so it does not show that its rule was built. The clock-side share of T2's ranking figure and T2's second pass have no test. From 7c7b3a8 rows U2, U7 and U8 replace T2's ranking, widen T9's exemption and add `trade_open`, so `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` are listed misses (known issue "review rows U1 to U10"). |
-| FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
+| FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above). On the full block run 10 moved 934 FAx1 and HAxp5 cells, which saved 17.64 uW by the engine's Liberty reading, 32% of the run's saving; the cost of the remake is inside the round times of run 10 and was not timed apart, and no full-size run without these swaps was made for comparison. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
 | reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the held route the structural batch is kept (aecfa46, 21.4% by signoff), but its 5 edits save little, so the bar still rests mostly on recovery, 1.4 points above it. |
-| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. From 9e93544 the route holds every net outside the batch (setup `route held`, the default). On the reduced block the same 10-net null ECO then moved func_SS WNS by 0.0012 ps and TNS by 0.27 ps and left the other scenes unchanged, and the end-to-end run kept its batch of 5 (aecfa46, `runs/vecunit_reduced/held_route.md`). The held route still changes the coupling of the batch's neighbours (109 nets' extracted capacitance on the reduced block), and it has not been run at full size, so the full block's rerun noise with it is unmeasured. |
+| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. From 9e93544 the route holds every net outside the batch (setup `route held`, the default). On the reduced block the same 10-net null ECO then moved func_SS WNS by 0.0012 ps and TNS by 0.27 ps and left the other scenes unchanged, and the end-to-end run kept its batch of 5 (aecfa46, `runs/vecunit_reduced/held_route.md`). The held route still changes the coupling of the batch's neighbours (109 nets' extracted capacitance on the reduced block), At full size (runs 9 and 10) the held route's null ECO moved func_SS WNS by 0.0121 ps and half_SS by 0.0136 ps, against 0.77 and 0.15 ps with the whole-block route, and the batch of 62 edits was kept, but one endpoint moved by 21.85 ps through a rerouted net that found fewer free tracks, so the reroute guard grew from 12 to 23 ps and the plan from 97 to 62 edits. Coupling between merged nets and held neighbours can still move an endpoint that no edit reaches (design review row H5, open). |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
-| routing time of edits | With the held route (from 9e93544) the reduced block's 10-net null ECO took 41 s from the edits to the routed database, 34 s of it in the router, and the end-to-end run's structural step 43 s in all. The router still sweeps every tile in its first passes, so its time grows with the block, and the full block has not been routed this way. The whole-block route (`route block`) is as follows. The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered, and neither has the held route's release of a held net that blocks it. Routing is outside the tool's time aim. |
+| routing time of edits | With the held route (from 9e93544) the reduced block's 10-net null ECO took 41 s from the edits to the routed database, 34 s of it in the router, and the end-to-end run's structural step 43 s in all. On the full block the held route of run 10's 62 edits took 158 s in the router with 12 threads and its null ECO of 124 nets 237 s, against 53.5 minutes for the whole-block route of run 3's null ECO. The whole-block route (`route block`) is as follows. The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered, and neither has the held route's release of a held net that blocks it. Routing is outside the tool's time aim. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. OpenSTA can also give a side input the CRPR credit of the path it joins (7.16 ps too much at `_8264_/B` on the reduced block). From c6299e5 the export gives each pin's slack without credit (`crpr_S.tsv`), and the engine places an arc by an input slack no higher than that plus the credit at the common clock pin of the input's own launching and capturing registers, which takes the reduced block's largest optimistic setup error on the same swaps from 6.55 to 3.61 ps (`runs/vecunit_reduced/crpr_error.md`). The full block has not been run with it. |
 | check before the detailed route | Built (75f2ceb, 306ea6f, 600bfaa) and run only on the reduced block. In `make test` on f6f8554 the test run with structural guard and margins at 0 (ctest `precheck_reduced_run`) kept all 19 planned edits through the check and its one reroute, every bar of its own judgement passed, and the tool's leakage figure fell 29.6%; signoff did not judge it. Its test `precheck_reduced_dropped` is a listed miss, because that setting made the check drop nothing. On an earlier run the check dropped 2 of 12 planned edits whose merged nets cost failing func_SS endpoints 0.19 and 0.79 ps in the checked state; those two were never routed, so whether the losses were real is not measured (`runs/vecunit_reduced/structural_check.md`). No run has yet kept a batch after a second attempt, and none has run the check at full size. The choices the text left open (merged nets alone estimated, 0.001 ps tolerance, the whole batch dropped where no edit lies in any item's region) are in the user guide. |
-| register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error, and the full block has not been run with register swaps (`runs/vecunit_reduced/registers.md`). |
+| register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error (`runs/vecunit_reduced/registers.md`). On the full block run 10 moved 3 registers (0.13 uW by the engine's Liberty reading), and run 9's pinning report classes 16 cells `clock_leaf`. No full-size run without register swaps was made for comparison. |
 | reduced swap guard | The swap-only run of 06e4c9a had a largest optimistic engine error of 7.16 ps of setup at func_SS (`alu_out[0]`), which set the reduced guard to 8 ps from f40c248. On stock run c1fa1a97 the code of 2f6a50f gave 6.55 ps of setup (`cross_low_high[2]/D`, a side input credited with another path's CRPR) and 4.91 ps of removal (`remaining[0]/RESETN`, a swapped inverter's early delay taken at its total load instead of its effective load). Both are fixed (80e0fe4, c6299e5), the largest optimistic error on the same swaps is 3.61 ps, and the reduced guard is 4 ps again (`runs/vecunit_reduced/crpr_error.md`). The 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`) was not traced. |
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it. The full-size candidates of that flow (calibration runs 6 and 7) are routed, but grid and ir were run on none of them. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
-| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and no full-size result has been judged with them yet. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
+| bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and they passed on the results of runs 8 and 10. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
 | CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stopped after a round that saved less than 2% of what all rounds saved (from 6c57736), which gave up 0.12 uW on each block and ignored whether the leakage bar was met (design review row U10). From f4feeb5 the rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus the leakage margin (`margin leakage`, 4 points by default), and rounds otherwise go on to the fifth. On the reduced block (02aaa65) the fifth round was small at a saving of 25.5%, so the held-back branch did not run there, and no run has yet gone on for it. The full block has not been run with it, so the time that extra rounds cost against the 40-minute aim is not measured. |
