@@ -822,7 +822,7 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
      - Add the Liberty file that defines the master at that flavor and corner. A macro needs ``macro_liberty`` at every corner.
-   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or its ``route`` row names the other route than the setup.
+   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or it was measured with the other route than the setup's (a record without a ``route`` row counts as ``block``).
      - setup file, ``guard`` or ``noise``
      - Measure the null ECO as "A first run" shows, with the setup's own ``route``, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
    * - A cell is not placed.

@@ -239,7 +239,7 @@ The engine's ``predict`` writes its predicted slacks in a pin list of its own, w
 Null-ECO record
 ---------------
 
-The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts every net whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` those among them that had to be rerouted after DRT-1231 (or, with the held route, released because they stopped the router). ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, takes the reroute guard from the largest ``endpoint_noise`` when the setup gives none, refuses a structural batch that rips up more nets than ``rerouted_nets``, and refuses a record whose ``route`` differs from the setup's. A record without a ``route`` row was written before the row existed and is taken as it is.
+The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts every net whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` those among them that had to be rerouted after DRT-1231 (or, with the held route, released because they stopped the router). ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, takes the reroute guard from the largest ``endpoint_noise`` when the setup gives none, refuses a structural batch that rips up more nets than ``rerouted_nets``, and refuses a record whose ``route`` differs from the setup's. The row came with the held route, so every record without it was measured on the whole block and is read as ``route block``. A setup with the held route therefore refuses it.
 
 ``noise_endpoints.tsv`` lists every endpoint's change::
 

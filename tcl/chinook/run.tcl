@@ -416,10 +416,12 @@ proc chinook::noise_rules {setup} {
 }
 
 # Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted. A record
-# measured with the other route mode is refused, and one without a route row is taken as it is.
+# measured with the other route mode is refused. The route row came with the held route, so a record
+# without one was measured on the whole block.
 proc chinook::noise_figures {setup_file noise_file route} {
     set endpoint ""
     set nets ""
+    set measured ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
         lassign $row item scene start result
         if {$item eq "endpoint_noise"} {
@@ -434,10 +436,17 @@ proc chinook::noise_figures {setup_file noise_file route} {
                 input_error $setup_file noise "$noise_file: rerouted_nets is no count: $result"
             }
             set nets $result
-        } elseif {$item eq "route" && $result ne $route} {
-            input_error $setup_file noise "$noise_file was measured with the $result route and the setup\
-                routes $route: measure the null ECO again"
+        } elseif {$item eq "route"} {
+            set measured $result
         }
+    }
+    if {$measured eq "" && $route ne "block"} {
+        input_error $setup_file noise "$noise_file has no route row, so it was measured with the block route,\
+            and the setup routes $route: measure the null ECO again"
+    }
+    if {$measured ne "" && $measured ne $route} {
+        input_error $setup_file noise "$noise_file was measured with the $measured route and the setup\
+            routes $route: measure the null ECO again"
     }
     if {$endpoint eq ""} {
         input_error $setup_file noise "$noise_file has no endpoint_noise row, so it is no null ECO's record"

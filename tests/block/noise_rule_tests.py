@@ -208,6 +208,30 @@ def bad_input_noise_other_route(options):
     block.database_unchanged()
 
 
+def bad_input_noise_without_route_row(options):
+    block = Block(options, "bad_input_noise_without_route_row")
+    block.fresh()
+    noise = noise_case(options, "null_eco_no_route_row.tsv")
+    rows = read_table(noise)
+    check(rows and not any(row["item"] == "route" for row in rows),
+          f"{os.path.basename(noise)} has {len(rows)} rows and no route row")
+    paths = [block.root, noise]
+
+    # A record without the row was measured before the held route existed, so a held setup refuses it.
+    held = [words for words in noise_line(block.commands, noise) if words[0] != "route"] + [["route", "held"]]
+    setup = block.variant("setup_held_route.tcl", held)
+    code, lines = launch(block, ["check", setup], "check_held.log", 1500)
+    expect_named_error(lines, code, setup, "noise", paths + [setup])
+    check(any("block route" in line for line in lines), "the error names the block route")
+
+    # The same record passes a setup that routes the whole block.
+    whole = [words for words in held if words[0] != "route"] + [["route", "block"]]
+    setup = block.variant("setup_block_route.tcl", whole)
+    code, lines = launch(block, ["check", setup], "check_block.log", 1500)
+    check(code == 0, "check with route block exits 0")
+    block.database_unchanged()
+
+
 # step 3
 
 def bad_input_structural_batch_exceeds_noise(options):
@@ -304,6 +328,7 @@ TESTS = {
     "bad_input_noise_without_endpoint_rows": bad_input_noise_without_endpoint_rows,
     "bad_input_noise_without_rerouted_nets": bad_input_noise_without_rerouted_nets,
     "bad_input_noise_other_route": bad_input_noise_other_route,
+    "bad_input_noise_without_route_row": bad_input_noise_without_route_row,
     "bad_input_structural_batch_exceeds_noise": bad_input_structural_batch_exceeds_noise,
     "noise_check_passes": noise_check_passes,
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
