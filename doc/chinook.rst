@@ -321,7 +321,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``dont_use``
      - Masters (glob patterns) that no edit may introduce. Give the flow's dont-use list. A master that an instance already uses stays available to that instance.
    * - ``guard``
-     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. ``run`` takes the reroute guard from the noise file when you give none, as its largest endpoint change rounded up to a whole ps, and a reroute guard that you give must not be below that change. "Guards, margins and budgets" derives each from measured errors.
+     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. A reroute guard that you give must not be below the noise file's largest endpoint change. Where you give none, ``route held`` keeps the default and ``route block`` takes the noise file's largest endpoint change rounded up to a whole ps. Either way the guard is never below that change ("Guards, margins and budgets"). "Guards, margins and budgets" derives each from measured errors.
    * - ``margin``
      - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins. ``leakage`` and a number of percentage points of the start's leakage sets the leakage margin (4 by default).
    * - ``noise``
@@ -440,7 +440,7 @@ Both programs use the same exit codes.
 The run
 -------
 
-Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. "A first run", section "Run every edit", gives the commands. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. A setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. ``export`` and ``check`` take the guard from the record as ``run`` does.
+Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. "A first run", section "Run every edit", gives the commands. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. With ``route block``, a setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. With ``route held`` the record never lowers the guard, so one null ECO does. ``export`` and ``check`` apply the guard's rules as ``run`` does.
 
 A run then goes through six steps.
 
@@ -744,7 +744,9 @@ On the full vector unit these figures were set on the batch of run 4 (132 remova
 
 The largest optimistic error over setup and hold endpoints was 20.96 ps of setup at func_SS and half_SS, so the structural guard is 21 ps. The largest slew underestimate was 54.95 ps at SS on ``_096482_/Y``, 17.2% of its 320 ps limit, so the structural slew margin is 18%. The largest capacitance underestimate was 3.86 fF on ``_075833_/Y``, 8.4% of its 46.08 fF limit, so the structural capacitance margin is 9%. Both pins drive a net merged by a removal that the router laid 37% and 26% longer than the two old nets joined, beyond what the bounds of "Structural edits" assume. The worst slew error on a net that no edit touched was 40.5 ps (12.7% of the limit), so much of these margins pays for the reroute rather than for the engine. The reroute is also covered by the reroute guard, which is added to the structural guard, so setup and hold targets carry it twice. The pre-route estimate was not measured at full size. The full block's setup gives ``guard structural 21``, ``margin structural_slew 18`` and ``margin structural_cap 9`` (run record "Vector unit: recovery at full size", section "Engine error on run 4's structural batch").
 
-**Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), so its setup gives a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
+**Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets with the whole-block route moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), which gave a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
+
+With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
 
 **Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.3% where the tool read 25.1% ("A first run"), a shortfall of 3.8 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so it is 4 points on the reduced block and by default. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 

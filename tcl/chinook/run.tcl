@@ -388,8 +388,10 @@ proc chinook::read_checks {path} {
     return $result
 }
 
-# The noise file's rules for a run: a run that may remove or resize needs one, and the reroute
-# guard is the null ECO's largest endpoint change rounded up, or a given figure no lower than it.
+# The noise file's rules for a run: a run that may remove or resize needs one, and the null ECO's
+# largest endpoint change rounded up is a floor of the reroute guard. With the held route the
+# setup's own guard stands above that floor, because the record samples only the routes of the old
+# nets and the merged nets move endpoints further.
 proc chinook::noise_rules {setup} {
     set file [dict get $setup file]
     set noise_file [dict get $setup noise]
@@ -407,6 +409,9 @@ proc chinook::noise_rules {setup} {
             input_error $file guard "reroute guard [dict get $setup guard_reroute] ps is below the largest\
                 endpoint change of the null ECO in $noise_file, [number $endpoint] ps"
         }
+    } elseif {[dict get $setup route] eq "held" && [dict get $setup guard_reroute] >= $needed} {
+        say "reroute guard [dict get $setup guard_reroute] ps by default, above the null ECO's largest\
+            endpoint change of [number $endpoint] ps"
     } else {
         dict set setup guard_reroute $needed
         say "reroute guard $needed ps from the null ECO's largest endpoint change, [number $endpoint] ps"

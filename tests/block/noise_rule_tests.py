@@ -322,6 +322,74 @@ def noise_reroute_guard_from_record(options):
         raise Failure("; ".join(misses))
 
 
+
+def printed_guard(lines):
+    """The reroute guard that the noise rules printed, or None."""
+    found = [re.search(r"reroute guard (\d+(?:\.\d+)?) ps", line) for line in lines]
+    found = [match for match in found if match]
+    return float(found[-1].group(1)) if found else None
+
+
+def record_copy(source, target, endpoint):
+    """A copy of a record with the func_SS endpoint_noise set to endpoint."""
+    with open(source) as stream:
+        lines = stream.read().splitlines()
+    written = []
+    for line in lines:
+        fields = line.split("\t")
+        if fields[:2] == ["endpoint_noise", "func_SS"]:
+            fields[3] = f"{endpoint}"
+        written.append("\t".join(fields))
+    with open(target, "w") as stream:
+        stream.write("\n".join(written) + "\n")
+    return target
+
+
+def noise_reroute_guard_held(options):
+    """Under the held route a record never takes the reroute guard below the setup's own."""
+    block = Block(options, "noise_reroute_guard_held")
+    block.fresh()
+    default = 10
+    noise = noise_case(options, "null_eco.tsv")
+    largest = largest_endpoint_noise(noise)
+    check(largest < default, f"the record's largest endpoint_noise {largest} ps is below the default guard {default} ps")
+    held = [words for words in reroute_guard(noise_line(block.commands, noise), None) if words[0] != "route"]
+    held.append(["route", "held"])
+    setup = block.variant("setup_held_guard.tcl", held)
+    misses = []
+
+    def guard_of(where, value, expected):
+        met = value == expected
+        say(f"  {'ok' if met else 'FAIL'}: {where} carries a reroute guard of {value} ps ({expected} expected)")
+        if not met:
+            misses.append(f"{where} has reroute guard {value}, not {expected}")
+
+    # The default guard stands where the record lies below it.
+    export = os.path.join(block.work, "export")
+    code, lines = launch(block, ["export", setup, "-out", export], "export.log", 2400)
+    check(code == 0, "export exits 0")
+    guard_of("the export with the held record", manifest_guard(export), default)
+
+    # A record above it raises the guard to its largest change rounded up.
+    large = record_copy(noise, os.path.join(block.work, "null_eco_large.tsv"), 12.3)
+    setup = block.variant("setup_held_large.tcl", noise_line(held, large))
+    code, lines = launch(block, ["check", setup], "check_large.log", 1500)
+    check(code == 0, "check with the larger record exits 0")
+    guard_of("check with a held record of 12.3 ps", printed_guard(lines), 13)
+
+    # The whole-block route still takes the guard from the record.
+    block_record = noise_case(options, "null_eco_block_route.tsv")
+    whole = [words for words in noise_line(held, block_record) if words[0] != "route"] + [["route", "block"]]
+    setup = block.variant("setup_block_guard.tcl", whole)
+    code, lines = launch(block, ["check", setup], "check_block.log", 1500)
+    check(code == 0, "check with route block exits 0")
+    guard_of("check with route block", printed_guard(lines), math.ceil(largest_endpoint_noise(block_record)))
+
+    block.database_unchanged()
+    if misses:
+        raise Failure("; ".join(misses))
+
+
 TESTS = {
     "bad_input_run_without_noise": bad_input_run_without_noise,
     "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
@@ -332,6 +400,7 @@ TESTS = {
     "bad_input_structural_batch_exceeds_noise": bad_input_structural_batch_exceeds_noise,
     "noise_check_passes": noise_check_passes,
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
+    "noise_reroute_guard_held": noise_reroute_guard_held,
 }
 
 
