@@ -1,8 +1,8 @@
 CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
-.PHONY: all engine test test-unit decks-reduced replay-reduced faults faults-draw stock-reduced stock-full start-full \
-	signoff-start-full signoff-start-reduced recover-full recover-full-all bench full clean-cmake
+.PHONY: all engine test test-unit decks-reduced replay-reduced held-failure-reduced faults faults-draw stock-reduced \
+	stock-full start-full signoff-start-full signoff-start-reduced recover-full recover-full-all bench full clean-cmake
 
 all: engine
 
@@ -18,7 +18,7 @@ test-unit: engine
 TEST_JOBS ?= $(CORES)
 
 test: engine stock-reduced
-	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed)$$'
+	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed|held_failure)$$'
 
 # signoff's drc, lvs and equiv on the reduced result that make test left
 decks-reduced: engine stock-reduced
@@ -27,6 +27,10 @@ decks-reduced: engine stock-reduced
 # the change list of the run that make test left, replayed with its detailed route
 replay-reduced: engine stock-reduced
 	tests/run_tests.sh $(CMAKE_BUILD) -L routed -FS e2e_run
+
+# runs whose held route meets a pin that held wires cover
+held-failure-reduced: engine stock-reduced
+	tests/run_tests.sh $(CMAKE_BUILD) -L held_failure
 
 # planted faults: run the table, or append COUNT rows of KIND (engine, tcl, constraints)
 COUNT ?= 1

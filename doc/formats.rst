@@ -167,7 +167,7 @@ A structural edit that the run takes out of its batch is written with the rule, 
     #chinook changes 1 dropped time=ps cap=fF length=um power=pW res=ohm
     step	edit	instance	old	new	x	y	orient	nets	rule	scene	pin	check	slack	target
 
-The first nine columns are those of the change list, and the edit is ``remove`` or ``resize``. ``rule`` is ``prechecked`` (the check before the detailed route), ``reverted`` (an item that the mend could not clear) or ``batch_dropped`` (the whole batch, after the second attempt or where no edit lay in a failing item's region). ``pin`` and ``check`` name the item (``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``), and ``slack`` and ``target`` are its slack in that check and the slack it had to keep. For a limit pin they are the limit less the value and the margin kept below the limit. A ``batch_dropped`` edit carries the first item of the first bar that failed.
+The first nine columns are those of the change list, and the edit is ``remove`` or ``resize``. ``rule`` is ``prechecked`` (the check before the detailed route), ``reverted`` (an item that the mend could not clear) or ``batch_dropped`` (the whole batch, after the second attempt or where no edit lay in a failing item's region). ``pin`` and ``check`` name the item (``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``), and ``slack`` and ``target`` are its slack in that check and the slack it had to keep. For a limit pin they are the limit less the value and the margin kept below the limit. A ``batch_dropped`` edit carries the first item of the first bar that failed. Where the route rerouted more nets than the null ECO, it carries the item ``-``, ``-``, ``nets``, the number of ripped-up and released nets and the number that the null ECO rerouted.
 
 A run writes ``work/prechecked_out.tsv`` after each check before the route, ``work/reverted.tsv`` and ``work/dropped_structural.tsv`` where their rules drop edits, and ``work/dropped.tsv`` with every dropped edit before it writes the pinning report, which reads that file.
 
@@ -239,7 +239,7 @@ The engine's ``predict`` writes its predicted slacks in a pin list of its own, w
 Null-ECO record
 ---------------
 
-The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts every net whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` those among them that had to be rerouted after DRT-1231 (or, with the held route, released because they stopped the router). ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, takes the reroute guard from the largest ``endpoint_noise`` when the setup gives none, refuses a structural batch that rips up more nets than ``rerouted_nets``, and refuses a record whose ``route`` differs from the setup's. The row came with the held route, so every record without it was measured on the whole block and is read as ``route block``. A setup with the held route therefore refuses it.
+The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts the listed nets, whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` the nets that it rerouted besides them, after DRT-1231 with the block route or released because they stopped the held route. Records written before the two counts were split gave the sum in ``rerouted_nets``, so measure such a record again where its ``reroute_extra_nets`` is above 0. ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, bounds the reroute guard from below with the largest ``endpoint_noise`` (user guide, "Guards, margins and budgets"), refuses a structural batch that rips up more nets than ``rerouted_nets``, drops a batch whose ripped-up and released nets together are more than ``rerouted_nets`` and ``reroute_extra_nets`` together, and refuses a record whose ``route`` differs from the setup's. The row came with the held route, so every record without it was measured on the whole block and is read as ``route block``. A setup with the held route therefore refuses it.
 
 ``noise_endpoints.tsv`` lists every endpoint's change::
 

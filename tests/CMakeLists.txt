@@ -152,6 +152,8 @@ block_test(setup_include_passes_check 1800 6 setup_include_tests.py)
 block_test(noise_check_passes 1800 6 noise_rule_tests.py)
 block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)
+block_test(noise_released_nets 600 1 noise_rule_tests.py)
+set_tests_properties(noise_released_nets PROPERTIES LABELS setup)
 
 # The one-net record stops a run in step 3. One such run serves both tests: the second reads the
 # start export that the first run left.
@@ -188,6 +190,12 @@ set_tests_properties(replay_reduced_routed PROPERTIES LABELS "block;routed")
 # signoff's drc, lvs and equiv on the run's result add about 450 s to a suite that already runs past
 # its 20-minute aim, so they run under make decks-reduced rather than make test.
 set_tests_properties(e2e_reduced_decks PROPERTIES LABELS "block;decks")
+
+# Runs on a copy of the start with M2 over one pin of the planned batch held by another net. Their
+# held routes cannot clear that pin before the router's last pass, which takes minutes, so they run
+# under make held-failure-reduced and not make test.
+block_test(held_route_released_run 10800 6 held_failure_tests.py)
+set_tests_properties(held_route_released_run PROPERTIES LABELS "block;held_failure")
 
 # Check before the detailed route: one run on a setup with no structural guard or margins, judged by
 # four tests. The run measures a null ECO of its own plan, or takes it from the cache.

@@ -402,7 +402,7 @@ proc chinook::noise_rules {setup} {
         }
         return $setup
     }
-    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets
+    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets extra
     set needed [expr {int(ceil($endpoint - 1e-9))}]
     if {[dict get $setup guard_reroute_given]} {
         if {[dict get $setup guard_reroute] < $endpoint} {
@@ -417,15 +417,17 @@ proc chinook::noise_rules {setup} {
         say "reroute guard $needed ps from the null ECO's largest endpoint change, [number $endpoint] ps"
     }
     dict set setup noise_nets $nets
+    dict set setup noise_extra_nets $extra
     return $setup
 }
 
-# Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted. A record
-# measured with the other route mode is refused. The route row came with the held route, so a record
-# without one was measured on the whole block.
+# Largest endpoint change over all scenes, and the numbers of listed and released nets that the null
+# ECO rerouted. A record measured with the other route mode is refused. The route row came with the
+# held route, so a record without one was measured on the whole block.
 proc chinook::noise_figures {setup_file noise_file route} {
     set endpoint ""
     set nets ""
+    set extra 0
     set measured ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
         lassign $row item scene start result
@@ -441,6 +443,11 @@ proc chinook::noise_figures {setup_file noise_file route} {
                 input_error $setup_file noise "$noise_file: rerouted_nets is no count: $result"
             }
             set nets $result
+        } elseif {$item eq "reroute_extra_nets"} {
+            if {![string is integer -strict $result]} {
+                input_error $setup_file noise "$noise_file: reroute_extra_nets is no count: $result"
+            }
+            set extra $result
         } elseif {$item eq "route"} {
             set measured $result
         }
@@ -459,7 +466,25 @@ proc chinook::noise_figures {setup_file noise_file route} {
     if {$nets eq ""} {
         input_error $setup_file noise "$noise_file has no rerouted_nets row: measure the null ECO again"
     }
-    return [list $endpoint $nets]
+    return [list $endpoint $nets $extra]
+}
+
+# The item behind a batch whose route released more nets than the null ECO measured: the planned
+# nets of the batch are held to the record's listed nets before the route, and with the released
+# nets to the listed and released nets after it. Empty where the batch fits.
+proc chinook::released_beyond_noise {setup planned released} {
+    set routed [expr {$planned + $released}]
+    set measured [expr {[dict get $setup noise_nets] + [dict get $setup noise_extra_nets]}]
+    if {$routed <= $measured} {
+        return {}
+    }
+    return [list - - nets $routed $measured]
+}
+
+# Record rows of the nets that a null ECO rerouted: the listed nets, and the held nets that the route
+# released besides them.
+proc chinook::null_eco_net_rows {listed released} {
+    return [list [list rerouted_nets - - $listed - -] [list reroute_extra_nets - - $released - -]]
 }
 
 proc chinook::read_noise {setup} {
@@ -680,6 +705,7 @@ proc chinook::run_setup {setup out} {
     set dropped {}
     set attempts 0
     set failures {}
+    set batch_item {}
     if {"resize" in $allowed || "remove" in $allowed} {
         step_begin plan
         set plan [file join $work plan.tsv]
@@ -738,6 +764,15 @@ proc chinook::run_setup {setup out} {
             set route_row [list structural route - - - - - - -]
             lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix] \
                 extra peak
+
+            # Nets released to the router were never part of the null ECO's noise.
+            set batch_item [released_beyond_noise $setup $batch_nets [llength $extra]]
+            if {[llength $batch_item]} {
+                say "the structural route rerouted [lindex $batch_item 3] nets with the [llength $extra] it released,\
+                    more than the [lindex $batch_item 4] that the null ECO rerouted"
+                step_end [list $peak]
+                break
+            }
             set changes $structural
             if {[llength $extra]} {
                 lappend changes [list structural reroute - - - - - - [join $extra ,]]
@@ -800,13 +835,17 @@ proc chinook::run_setup {setup out} {
     }
 
     # flavor recovery
-    if {[llength $failures] && [llength $changes]} {
+    if {[llength $batch_item] || ([llength $failures] && [llength $changes])} {
 
         # Drop the whole structural batch and recover flavors on the start layout. A bar that the
         # reroute breaks on nets outside the batch cannot be traced to one edit, and the start
         # layout passes every bar by definition.
         say "dropping the [llength $structural] structural edits; recovery starts from the start layout"
-        set first [lindex $items 0]
+        if {[llength $batch_item]} {
+            set first $batch_item
+        } else {
+            set first [lindex $items 0]
+        }
         if {![llength $first]} {
             set first [list - - - - -]
         }
@@ -1374,10 +1413,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
         }
         lappend rows [list endpoint_noise $name - [number $worst] - -]
     }
-    lappend rows [list rerouted_nets - - [expr {[llength $nets] + [llength $extra]}] - -]
-    if {[llength $extra]} {
-        lappend rows [list reroute_extra_nets - - [llength $extra] - -]
-    }
+    lappend rows {*}[null_eco_net_rows [llength $nets] [llength $extra]]
     lappend rows [list route - - [dict get $setup route] - -]
     lappend rows [list route_seconds - - [number $route_seconds] - -]
     lappend rows {*}[step_rows]

@@ -14,7 +14,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import block_tests  # noqa: E402
-from block_tests import Block, Failure, check, read_setup, read_table, say  # noqa: E402
+from block_tests import Block, Failure, check, openroad_script, read_setup, read_table, say  # noqa: E402
 
 RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", "block", "rejected")
 # The held route edits and legalizes in a place session before its route sessions start.
@@ -390,6 +390,52 @@ def noise_reroute_guard_held(options):
         raise Failure("; ".join(misses))
 
 
+
+def noise_released_nets(options):
+    """Released nets count apart from the listed ones, in the record and against a routed batch."""
+    block = Block(options, "noise_released_nets")
+    block.fresh()
+    record = os.path.join(block.work, "null_eco_released.tsv")
+    with open(noise_case(options, "null_eco.tsv")) as stream:
+        rows = [line for line in stream.read().splitlines()
+                if not line.startswith(("rerouted_nets\t", "reroute_extra_nets\t"))]
+    rows += ["rerouted_nets\t-\t-\t10\t-\t-", "reroute_extra_nets\t-\t-\t14\t-\t-"]
+    with open(record, "w") as stream:
+        stream.write("\n".join(rows) + "\n")
+    say("record: 10 listed nets and 14 released ones")
+
+    # Each case prints its name and what the Tcl layer returned.
+    lines = openroad_script(block, "released_nets", f"""
+lassign [chinook::noise_figures {{{block.setup}}} {{{record}}} held] endpoint listed released
+puts "figures $listed $released"
+set setup [dict create noise_nets $listed noise_extra_nets $released]
+foreach {{planned extra}} {{10 14 10 15 24 0 25 0}} {{
+    puts "batch $planned $extra [list [chinook::released_beyond_noise $setup $planned $extra]]"
+}}
+foreach row [chinook::null_eco_net_rows 10 0] {{
+    puts "row [lindex $row 0] [lindex $row 3]"
+}}
+""")
+    results = {}
+    for line in lines:
+        words = line.split(" ", 3)
+        if words[0] == "figures":
+            results["figures"] = words[1:3]
+        elif words[0] == "batch":
+            results[(words[1], words[2])] = words[3] if len(words) > 3 else ""
+        elif words[0] == "row":
+            results[words[1]] = words[2]
+    check(results.get("figures") == ["10", "14"], f"the record reads as 10 listed and 14 released nets"
+                                                  f" ({' '.join(results.get('figures', ['none']))})")
+    check(results.get(("10", "14")) == "{}", "10 planned nets and 14 released ones fit the record")
+    check(results.get(("10", "15")) == "{- - nets 25 24}",
+          f"a 15th released net drops the batch with the item '- - nets 25 24' ({results.get(('10', '15'))})")
+    check(results.get(("24", "0")) == "{}", "24 planned nets and none released fit after the route")
+    check(results.get(("25", "0")) == "{- - nets 25 24}", "25 planned nets drop the batch")
+    check(results.get("rerouted_nets") == "10" and results.get("reroute_extra_nets") == "0",
+          "a null ECO of 10 listed nets with none released records both counts")
+
+
 TESTS = {
     "bad_input_run_without_noise": bad_input_run_without_noise,
     "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
@@ -401,6 +447,7 @@ TESTS = {
     "noise_check_passes": noise_check_passes,
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
     "noise_reroute_guard_held": noise_reroute_guard_held,
+    "noise_released_nets": noise_released_nets,
 }
 
 
