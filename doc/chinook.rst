@@ -460,7 +460,9 @@ The checked state is held to the engine's own rules by endpoint and by pin. A se
 
 The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
-A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net with a shape on the lowest three routing layers, or a via between them, inside the pin's cell is released. Or the router may end with violations that name held nets, and then those nets are released. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. A fourth stop, or a violation left between nets of the batch alone, stops the run. The nets released are in ``DESIGN.reroute``. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net with a shape on the lowest three routing layers, or a via between them, inside the pin's cell is released. Or the router may end with violations that name held nets, and then those nets are released. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
+
+A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net to release, where a violation names no held net that can be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router tries every pass before it gives up on a violation, which took 10 minutes on the reduced block with four threads. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
 On the reduced vector unit the null ECO of the structural plan's 10 nets took 41 s from the edits to the routed database with the held route (34 s of it in the router), against 256 s with the route of the whole block, and it left func_SS WNS 0.0012 ps and TNS 0.27 ps from the start where the whole-block route moved them by 0.0481 ps and 58.9 ps (run record "Reduced vector unit: held route"). The router's first passes still sweep every routing tile, so most of its time is the tile sweep and not the batch.
 
@@ -550,7 +552,7 @@ The pinning report explains what the run left. Every record names an instance wi
    * - ``trade_wns``, ``trade_tns``, ``trade_buyer``, ``trade_open``
      - A trade refused the cell as a seller, kept it as a buyer, or would still take it as a seller (``trade_open``), as "Trades" describes. A ``trade_open`` record shows recovery stopping with budget left, and its ``rule`` says why.
    * - ``rule``
-     - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``batch_dropped``) with the scene and item that dropped it.
+     - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``route_blocked``, ``batch_dropped``) with the scene and item that dropped it.
 
 On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run", as made on 0be2105, the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
 
@@ -674,7 +676,7 @@ For example, a driver with *S* = 60 ps and *T*\ :sub:`old` = 50 ps (*r* = 1.2) w
 
 **Wire delay behind a slower driver.** An exported wire delay is the sink's exported late arrival less the exported late arrival of the net's driver, for one transition, and it already carries the scene's late net derate. OpenSTA gives it as the delay between the 50% points of a wave with the old slew, which lies below the Elmore delay of the wire once the driver's ramp is slower. Where the new late slew of an edited driver is above *S* for a transition, every exported wire delay that enters the late arrival of a sink of its net for that transition is taken as that delay divided by ln 2 (1.4427 times). For a sink of *a* that is its own wire delay on *a*, and for a sink of *b* both the wire delay of *a* to B's input and its own wire delay on *b*, each divided on its own. The sinks of a downsized cell's net take the same rule on their exported wire delays. A wire delay of zero or less is kept as exported. The added wire delay is an Elmore figure already and is not divided, and the slew at a sink does not change with this rule. Where the new slew is not above *S*, the exported wire delays are kept. The early view never takes this rule.
 
-The pinning report names, for every buffer kept, the path and scene that pinned it, or the rule that kept it (``shared_net`` for a buffer in series with one removed or on the input net of a removal that feeds a port, ``worst_cone`` for a cell in the cone of an endpoint near its scene's WNS, ``locked`` for a locked cell). A buffer at the least leaky flavor is given ``locked`` or ``worst_cone`` first, because the plan never tries it. Otherwise its removal is tried in the final state with the structural guard, and the path or limit pin that blocks it is named. A buffer that nothing blocks gets ``shared_net`` where that rule applies, and the path with the least budget through it where not. A buffer below the least leaky flavor is reported for its flavor, like any other cell. A buffer whose removal the check before the route dropped, or a mend attempt dropped, is reported with the scene and item that dropped it (rules ``prechecked`` and ``reverted``), and where the whole batch was dropped, with the first failing item of the bar that dropped it (rule ``batch_dropped``).
+The pinning report names, for every buffer kept, the path and scene that pinned it, or the rule that kept it (``shared_net`` for a buffer in series with one removed or on the input net of a removal that feeds a port, ``worst_cone`` for a cell in the cone of an endpoint near its scene's WNS, ``locked`` for a locked cell). A buffer at the least leaky flavor is given ``locked`` or ``worst_cone`` first, because the plan never tries it. Otherwise its removal is tried in the final state with the structural guard, and the path or limit pin that blocks it is named. A buffer that nothing blocks gets ``shared_net`` where that rule applies, and the path with the least budget through it where not. A buffer below the least leaky flavor is reported for its flavor, like any other cell. A buffer whose removal the check before the route dropped, or a mend attempt dropped, is reported with the scene and item that dropped it (rules ``prechecked`` and ``reverted``), one dropped by a failed held route with the pin or net that the failure named (rule ``route_blocked``), and where the whole batch was dropped, with the first failing item of the bar that dropped it (rule ``batch_dropped``).
 
 These figures only choose and review edits. OpenSTA decides whether an edit stands.
 
@@ -869,8 +871,8 @@ A check that fails after the inputs passed exits 1. No input is changed in this 
      - The judgement failed a bar, named with its scene, figure and limit. The block is in ``rejected/``, the record has the ``fail`` verdict and ``violations.tsv`` the failing pins. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
    * - ``chinook: failed: no state passed every bar in all scenes``
      - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
-   * - ``chinook: failed: held route: ...`` or ``chinook: failed: session route_...: detailed route left N violations between routed nets``
-     - The held route did not finish. Either held nets still stopped the router after three releases, or the router left violations among the batch's own nets (its report is ``work/structuralS/DESIGN.drc``). The start is unchanged. Send the change list and the route logs to the tool's owners.
+   * - ``chinook: failed: held route: ...``
+     - The held route of ``null_eco``, ``replay`` or ``export -changes`` did not finish, for one of the reasons of "The run", step 3 (the router's report is ``DESIGN.drc`` beside the routed database under ``work/``). ``run`` drops the edits behind such a failure and goes on. The start is unchanged. A replay routes the nets that the run released as ``reroute`` edits, so a replay that fails here does not reproduce the run. Send the change list and the route logs to the tool's owners.
    * - ``chinook: failed: replay differs from ...``
      - ``replay -compare`` found a netlist or placement different from the run's. The first difference and their number are given.
    * - ``chinook: failed: no chinook-engine found``

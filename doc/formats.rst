@@ -167,9 +167,9 @@ A structural edit that the run takes out of its batch is written with the rule, 
     #chinook changes 1 dropped time=ps cap=fF length=um power=pW res=ohm
     step	edit	instance	old	new	x	y	orient	nets	rule	scene	pin	check	slack	target
 
-The first nine columns are those of the change list, and the edit is ``remove`` or ``resize``. ``rule`` is ``prechecked`` (the check before the detailed route), ``reverted`` (an item that the mend could not clear) or ``batch_dropped`` (the whole batch, after the second attempt or where no edit lay in a failing item's region). ``pin`` and ``check`` name the item (``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``), and ``slack`` and ``target`` are its slack in that check and the slack it had to keep. For a limit pin they are the limit less the value and the margin kept below the limit. A ``batch_dropped`` edit carries the first item of the first bar that failed. Where the route rerouted more nets than the null ECO, it carries the item ``-``, ``-``, ``nets``, the number of ripped-up and released nets and the number that the null ECO rerouted.
+The first nine columns are those of the change list, and the edit is ``remove`` or ``resize``. ``rule`` is ``prechecked`` (the check before the detailed route), ``reverted`` (an item that the mend could not clear), ``route_blocked`` (a held route that failed on a pin or net that the edit owns) or ``batch_dropped`` (the whole batch, after the second attempt, where no edit lay in a failing item's region or owned what a failed route named, or where the route rerouted more nets than the null ECO). ``pin`` and ``check`` name the item (``setup``, ``hold``, ``recovery``, ``removal``, ``slew`` or ``cap``), and ``slack`` and ``target`` are its slack in that check and the slack it had to keep. For a limit pin they are the limit less the value and the margin kept below the limit. A ``route_blocked`` edit carries ``-`` as its scene, the pin or net that the failure named as its pin, the check ``route`` and ``-`` as slack and target. A ``batch_dropped`` edit carries the first item of the first bar that failed, or that of a failed route in the form of ``route_blocked``. Where the route rerouted more nets than the null ECO, it carries the item ``-``, ``-``, ``nets``, the number of ripped-up and released nets and the number that the null ECO rerouted.
 
-A run writes ``work/prechecked_out.tsv`` after each check before the route, ``work/reverted.tsv`` and ``work/dropped_structural.tsv`` where their rules drop edits, and ``work/dropped.tsv`` with every dropped edit before it writes the pinning report, which reads that file.
+A run writes ``work/prechecked_out.tsv`` after each check before the route, ``work/reverted.tsv``, ``work/route_blocked.tsv`` and ``work/dropped_structural.tsv`` where their rules drop edits, and ``work/dropped.tsv`` with every dropped edit before it writes the pinning report, which reads that file.
 
 The items whose regions ``chinook-engine region`` takes are a pin list of their own, with the same meaning of the last five columns::
 
@@ -213,7 +213,7 @@ Run record
 
 For ``wns`` and ``tns`` the limit is the start figure, or 0 where the start passes, less the rerun noise of that scene. The hold, slew and capacitance verdicts compare pin by pin, and fail where a pin violates that did not violate at the start.
 
-Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), ``structural_attempts`` (how many times step 3 ran), ``structural_prechecked``, ``structural_reverted`` and ``structural_batch_dropped`` (structural edits dropped by each rule), ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
+Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), ``structural_attempts`` (how many times step 3 ran), ``structural_prechecked``, ``structural_reverted``, ``structural_route_blocked`` and ``structural_batch_dropped`` (structural edits dropped by each rule), ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
 
 The verdicts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` are ``fail`` whenever ``violations.tsv`` has an added record for that scene and check (``removal`` counts with ``hold``), whatever the counts.
 

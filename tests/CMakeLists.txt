@@ -195,7 +195,8 @@ set_tests_properties(e2e_reduced_decks PROPERTIES LABELS "block;decks")
 # held routes cannot clear that pin before the router's last pass, which takes minutes, so they run
 # under make held-failure-reduced and not make test.
 block_test(held_route_released_run 10800 6 held_failure_tests.py)
-set_tests_properties(held_route_released_run PROPERTIES LABELS "block;held_failure")
+block_test(held_route_blocked_run 10800 6 held_failure_tests.py)
+set_tests_properties(held_route_released_run held_route_blocked_run PROPERTIES LABELS "block;held_failure")
 
 # Check before the detailed route: one run on a setup with no structural guard or margins, judged by
 # four tests. The run measures a null ECO of its own plan, or takes it from the cache.

@@ -15,7 +15,7 @@ namespace {
 const std::vector<std::string> itemColumns = {"scene", "pin", "check", "slack", "target"};
 const std::vector<std::string> droppedColumns = {"step", "edit", "instance", "old", "new", "x", "y", "orient", "nets",
                                                  "rule", "scene", "pin", "check", "slack", "target"};
-const std::set<std::string> droppedRules = {"prechecked", "reverted", "batch_dropped"};
+const std::set<std::string> droppedRules = {"prechecked", "reverted", "route_blocked", "batch_dropped"};
 const std::vector<std::string> pinningColumns = {"instance", "master", "flavor", "kind", "scene", "startpoint",
                                                  "endpoint", "slack", "target", "rule"};
 
@@ -92,7 +92,8 @@ int runRegion(const Options& options) {
   int threads = static_cast<int>(options.integer("threads", 1));
   std::string rule = options.text("rule");
   if (!droppedRules.count(rule))
-    throw InputError("command line", "--rule", "expected prechecked, reverted or batch_dropped, found '" + rule + "'");
+    throw InputError("command line", "--rule",
+                     "expected prechecked, reverted, route_blocked or batch_dropped, found '" + rule + "'");
   std::string changesPath = options.text("changes");
   std::vector<Change> changes = readChanges(changesPath);
   std::vector<Item> items = readItems(options.text("items"));

@@ -39,10 +39,13 @@ proc chinook::edit::extract {setup name database spef {checks ""}} {
 
 # Held route of a placed database in fresh sessions. A held net that stops the router is released
 # and routed with the rest in the next attempt, three times at most, and the released nets are written
-# to EXTRA_FILE. Returns the peak memory of the sessions.
+# to EXTRA_FILE. Returns the peak memory of the sessions and the failure, empty where the route
+# finished. A failure is its reason and the pins and nets of the batch that it names, each as a pin
+# (or -) and its net.
 proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} {
     set released {}
     set peak 0
+    set failure {}
     set blocked_file $out_prefix.blocked
     for {set attempt 1} {1} {incr attempt} {
         file delete $blocked_file
@@ -53,18 +56,61 @@ proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} 
         if {![file exists $blocked_file]} {
             break
         }
-        set blocking [read_names $blocked_file]
-        if {![llength $blocking]} {
-            chinook::fail "held route: DRT-1231 with no held net near the pins ([file tail $blocked_file])"
+        lassign [read_blockage $blocked_file] blocking names reason
+        if {$reason eq "" && $attempt > 3} {
+            set reason "still blocked by [llength $blocking] held nets after three releases"
         }
-        if {$attempt > 3} {
-            chinook::fail "held route: still blocked by [llength $blocking] held nets after three releases"
+        if {$reason ne ""} {
+            chinook::say "held route failed: $reason"
+            set failure [list $reason $names]
+            break
         }
         chinook::say "held route: releasing [llength $blocking] held nets that block it ([join $blocking {, }])"
         lappend released {*}$blocking
     }
     write_names $extra_file $released
-    return $peak
+    return [list $peak $failure]
+}
+
+# Held nets to release, the batch's pins and nets, and the reason of a failure from a blockage file.
+proc chinook::edit::read_blockage {path} {
+    set blocking {}
+    set names {}
+    set reason ""
+    foreach line [read_names $path] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            release {
+                lappend blocking [lindex $fields 1]
+            }
+            batch {
+                lappend names [lrange $fields 1 2]
+            }
+            fail {
+                set reason [lindex $fields 1]
+            }
+            default {
+                chinook::fail "$path: unknown line $line"
+            }
+        }
+    }
+    return [list $blocking $names $reason]
+}
+
+proc chinook::edit::write_blockage {path blocking names reason} {
+    set lines {}
+    foreach name $blocking {
+        lappend lines "release\t$name"
+    }
+    foreach pair [lsort -unique $names] {
+        lappend lines "batch\t[join $pair \t]"
+    }
+    if {$reason ne ""} {
+        lappend lines "fail\t$reason"
+    }
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
 }
 
 # session side
@@ -470,7 +516,8 @@ proc chinook::edit::blocked_nets {text} {
 
 # Route the nets that the edits left without wires, and the nets released so far, while every other
 # net keeps its wires exactly. The session starts from the placed database that place_session wrote.
-# Where held nets stop the router, they are written to BLOCKED_FILE and nothing else is written.
+# Where the router stops or leaves violations, the blockage goes to BLOCKED_FILE and nothing else is
+# written.
 proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file} {
     set setup [chinook::setup::read $setup_file]
     set_thread_count [dict get $setup threads]
@@ -499,29 +546,26 @@ proc chinook::edit::held_session {setup_file placed_prefix out_prefix released b
     set code [catch {detailed_route -verbose 1 -output_drc $report} message]
     set log [utl::teeStringEnd]
     if {$code} {
-        set pins [blocked_pins "$log\n$message"]
-        if {![llength $pins]} {
-            chinook::fail "detailed route stopped: $message"
+        lassign [release_for_pins $held "$log\n$message"] blocking names
+        if {![llength $names]} {
+            write_blockage $blocked_file {} {} "detailed route stopped: [string map {\n { }} $message]"
+        } elseif {![llength $blocking]} {
+            write_blockage $blocked_file {} $names "DRT-1231 on [llength $names] pins with no held net near them"
+        } else {
+            chinook::say "DRT-1231 on [llength $names] pins, [llength $blocking] held nets near them"
+            write_blockage $blocked_file $blocking $names ""
         }
-        set blocking [nets_near_pins $held $pins]
-        chinook::say "DRT-1231 on [llength $pins] pins, [llength $blocking] held nets near them"
-        write_names $blocked_file $blocking
         return [chinook::peak_mb]
     }
-    lassign [drc_report $report] violations names
+    lassign [release_for_violations $held $routed $report] violations blocking names
     if {$violations} {
-        set blocking {}
-        foreach item $held {
-            set name [chinook::plain [[lindex $item 0] getName]]
-            if {$name in $names} {
-                lappend blocking $name
-            }
-        }
         if {![llength $blocking]} {
-            chinook::fail "detailed route left $violations violations between routed nets ([file tail $report])"
+            write_blockage $blocked_file {} $names \
+                "detailed route left $violations violations between routed nets ([file tail $report])"
+        } else {
+            chinook::say "$violations violations left, [llength $blocking] held nets in them"
+            write_blockage $blocked_file $blocking $names ""
         }
-        chinook::say "$violations violations left, [llength $blocking] held nets in them"
-        write_names $blocked_file $blocking
         return [chinook::peak_mb]
     }
 
@@ -620,27 +664,85 @@ proc chinook::edit::release_net {item} {
     }
 }
 
-# Pins named in the router's DRT-1231 messages, as their instance or port boxes.
+# Held nets to release for the pins of the router's DRT-1231 messages, and each pin with its net.
+proc chinook::edit::release_for_pins {held text} {
+    set boxes {}
+    set names {}
+    foreach pin [blocked_pins $text] {
+        lassign $pin name net box
+        lappend names [list $name $net]
+        if {$box ne ""} {
+            lappend boxes $box
+        }
+    }
+    return [list [nets_near_pins $held $boxes] $names]
+}
+
+# Held nets to release for the violations that the router left, and the routed nets in violations
+# that name no held net.
+proc chinook::edit::release_for_violations {held routed report} {
+    set held_names [dict create]
+    foreach item $held {
+        dict set held_names [chinook::plain [[lindex $item 0] getName]] 1
+    }
+    set violations [drc_violations $report]
+    set blocking {}
+    set names {}
+    foreach nets $violations {
+        set found {}
+        foreach name $nets {
+            if {[dict exists $held_names $name]} {
+                lappend found $name
+            }
+        }
+        if {[llength $found]} {
+            lappend blocking {*}$found
+            continue
+        }
+        foreach name $nets {
+            if {[dict exists $routed $name]} {
+                lappend names [list - $name]
+            }
+        }
+    }
+    if {[llength $names]} {
+        set blocking {}
+    }
+    return [list [llength $violations] [lsort -unique $blocking] [lsort -unique $names]]
+}
+
+# Pins named in the router's DRT-1231 messages, each with its net and its instance or port box.
 proc chinook::edit::blocked_pins {text} {
     set block [ord::get_db_block]
-    set boxes {}
+    set pins {}
     foreach line [split $text \n] {
         if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $line -> name]} {
             continue
         }
+        set net -
+        set box ""
         if {[string match PIN/* $name]} {
             set bterm [$block findBTerm [string range $name 4 end]]
             if {$bterm ne "NULL"} {
-                lappend boxes [$bterm getBBox]
+                set box [$bterm getBBox]
+                if {[$bterm getNet] ne "NULL"} {
+                    set net [chinook::plain [[$bterm getNet] getName]]
+                }
             }
-            continue
+        } else {
+            set slash [string last / $name]
+            set inst [chinook::find_inst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst ne "NULL"} {
+                set box [$inst getBBox]
+                set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    set net [chinook::plain [[$iterm getNet] getName]]
+                }
+            }
         }
-        set inst [chinook::find_inst [file dirname $name]]
-        if {$inst ne "NULL"} {
-            lappend boxes [$inst getBBox]
-        }
+        lappend pins [list [chinook::plain $name] $net $box]
     }
-    return $boxes
+    return $pins
 }
 
 # Held nets with a shape on the lowest three routing layers, or a via between them, inside any of
@@ -683,20 +785,33 @@ proc chinook::edit::nets_near_pins {held boxes} {
     return [lsort -unique $names]
 }
 
-# Number of violations in the router's DRC report and the nets named in them.
-proc chinook::edit::drc_report {path} {
+# The nets named in each violation of the router's DRC report.
+proc chinook::edit::drc_violations {path} {
     if {![file exists $path]} {
         chinook::fail "detailed route wrote no DRC report [file tail $path]"
     }
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend names [chinook::plain $name]
+    set violations {}
+    set nets {}
+    set open 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*violation type:} $line]} {
+            if {$open} {
+                lappend violations [lsort -unique $nets]
+            }
+            set nets {}
+            set open 1
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend nets [chinook::plain $name]
+        }
     }
-    return [list $violations [lsort -unique $names]]
+    if {$open} {
+        lappend violations [lsort -unique $nets]
+    }
+    return $violations
 }
 
 proc chinook::edit::read_names {path} {

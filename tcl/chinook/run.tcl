@@ -341,9 +341,11 @@ proc chinook::apply_swaps {rows} {
 }
 
 # Route edits in fresh sessions, then extract in another. Returns the extra nets that were rerouted,
-# the peak memory and the seconds from the edits to the routed database. The placed state before the
-# detailed route is left beside the result (PREFIX.placed.odb).
-proc chinook::apply_route {setup database rows prefix} {
+# the peak memory, the seconds from the edits to the routed database and the held route's failure.
+# A held route that fails leaves no database and is not extracted, and it stops the command unless
+# the caller takes the failure. The placed state before the detailed route is left beside the result
+# (PREFIX.placed.odb).
+proc chinook::apply_route {setup database rows prefix {take_failure 0}} {
     file mkdir [file dirname $prefix]
     set folder [file tail [file dirname $prefix]]
     set extra_file $prefix.reroute
@@ -355,13 +357,19 @@ proc chinook::apply_route {setup database rows prefix} {
     } else {
         set body [list chinook::edit::place_session [dict get $setup file] $database $rows $prefix.placed]
         set peak [session::once place_$folder [dict get $setup root] $body]
-        set route_peak [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder]
+        lassign [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder] route_peak failure
         set peak [expr {max($peak, $route_peak)}]
     }
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     set extra [edit::read_names $extra_file]
+    if {[info exists failure] && [llength $failure]} {
+        if {!$take_failure} {
+            fail "held route: [lindex $failure 0]"
+        }
+        return [list $extra $peak $seconds $failure]
+    }
     set extract_peak [edit::extract $setup extract_$folder $prefix.odb $prefix.spef]
-    return [list $extra [expr {max($peak, $extract_peak)}] $seconds]
+    return [list $extra [expr {max($peak, $extract_peak)}] $seconds {}]
 }
 
 # figures and bars
@@ -724,7 +732,7 @@ proc chinook::run_setup {setup out} {
         while {[llength $structural] && $attempts < 2} {
             incr attempts
             set suffix [expr {$attempts == 1 ? "" : "_$attempts"}]
-            if {$attempts > 1} {
+            if {$attempts > 1 && $database ne [dict get $setup database]} {
                 set changes {}
                 set failures {}
                 set database [dict get $setup database]
@@ -762,8 +770,28 @@ proc chinook::run_setup {setup out} {
             step_begin structural$suffix
             set prefix [file join $work structural$suffix $design]
             set route_row [list structural route - - - - - - -]
-            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix] \
-                extra peak
+            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1] \
+                extra peak seconds route_failure
+
+            # A held route that fails drops the edits that own what it names and runs step 3 again, and a
+            # second failure, or one that names no edit, drops the whole batch.
+            if {[llength $route_failure]} {
+                step_end [list $peak]
+                lassign $route_failure reason names
+                set blocked [structural::route_blocked $structural $names $start_export]
+                if {$attempts == 2 || ![llength $blocked]} {
+                    lassign [expr {[llength $names] ? [lindex $names 0] : {- -}}] pin net
+                    set batch_item [list - [expr {$pin eq "-" ? $net : $pin}] route - -]
+                    say "the held route failed ($reason), and no second attempt is left for the batch"
+                    break
+                }
+                lappend dropped {*}$blocked
+                structural::write_dropped [file join $work route_blocked.tsv] $blocked
+                set structural [structural::without $structural $blocked]
+                say "the held route failed ($reason); dropping [llength $blocked] structural edits that own what it\
+                    names, and step 3 runs again with [llength $structural] edits"
+                continue
+            }
 
             # Nets released to the router were never part of the null ECO's noise.
             set batch_item [released_beyond_noise $setup $batch_nets [llength $extra]]
@@ -856,10 +884,12 @@ proc chinook::run_setup {setup out} {
         structural::write_dropped [file join $work dropped_structural.tsv] $batch_rows
         lappend dropped {*}$batch_rows
         set changes {}
-        set database [dict get $setup database]
-        set spef $start_spef
-        session::stop_all
-        start_scenes $setup $database $spef
+        if {$database ne [dict get $setup database]} {
+            set database [dict get $setup database]
+            set spef $start_spef
+            session::stop_all
+            start_scenes $setup $database $spef
+        }
         set current_export $start_export
     }
     # The start's own figures stand for a state with no structural edit, reloaded or not.
@@ -1077,7 +1107,7 @@ proc chinook::run_setup {setup out} {
 
     lappend rows {*}[leakage_rows $setup $start_leakage $result_leakage]
     lappend rows [list structural_attempts - - $attempts - -]
-    foreach rule {prechecked reverted batch_dropped} {
+    foreach rule {prechecked reverted route_blocked batch_dropped} {
         set count 0
         foreach row $dropped {
             if {[lindex $row 9] eq $rule} {

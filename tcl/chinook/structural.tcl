@@ -44,6 +44,30 @@ proc chinook::structural::without {rows dropped} {
     return $kept
 }
 
+# Edits that own the pins and nets that a failed held route names, as dropped rows: an edit owns a
+# pin of its own instance and every pin and net on a net of that instance in the start export, the
+# merged net of a removal included.
+proc chinook::structural::route_blocked {rows names start_export} {
+    set instances {}
+    foreach row $rows {
+        lappend instances [lindex $row 2]
+    }
+    set nets_of [export_instance_nets $start_export $instances]
+    set blocked {}
+    foreach row $rows {
+        set instance [lindex $row 2]
+        foreach name $names {
+            lassign $name pin net
+            set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            if {$owner eq $instance || $net in [dict get $nets_of $instance]} {
+                lappend blocked [concat $row route_blocked - [expr {$pin eq "-" ? $net : $pin}] route - -]
+                break
+            }
+        }
+    }
+    return $blocked
+}
+
 # edits in the regions of items, on the start netlist
 proc chinook::structural::region {setup log start_export rows items rule folder} {
     variable item_columns

@@ -173,8 +173,40 @@ def held_route_released_run(options):
     block.database_unchanged()
 
 
+def held_route_blocked_run(options):
+    """Row H7: a held route that no release can clear drops the edits that own the pin and routes again."""
+    block = Block(options, "held_route_blocked_run")
+    block.fresh()
+    _, rows, pins, planned = plan_batch(block)
+    removal, pin = merged_sink(rows, pins)
+
+    # A power wire is never held, so nothing can be released for it.
+    database = doctored_start(block, pin, "POWER")
+    record = noise_record(block, len(planned))
+    code, lines, out = run_doctored(block, database, record)
+    check(code == 0, f"the run exits 0 ({code})")
+    check(os.path.isfile(os.path.join(out, "block", f"{DESIGN}.odb")), "the run wrote its block")
+    same_plan(out, rows)
+    check(any("held route failed" in line for line in lines), "the first held route failed")
+
+    # The removal goes with the rule route_blocked, and step 3 routes the rest again.
+    dropped = read_table(os.path.join(out, "work", "dropped.tsv"))
+    blocked = [row for row in dropped if row["rule"] == "route_blocked"]
+    check(removal["instance"] in {row["instance"] for row in blocked},
+          f"{removal['instance']} is dropped with the rule route_blocked ({len(blocked)} such rows)")
+    check(all(row["check"] == "route" for row in blocked), "each route_blocked row has the check route")
+    items = record_items(out)
+    check(items.get("structural_attempts") == "2", f"step 3 ran twice ({items.get('structural_attempts')})")
+    check(items.get("structural_route_blocked") == str(len(blocked)),
+          f"the record counts {len(blocked)} route_blocked edits ({items.get('structural_route_blocked')})")
+    second = os.path.join(out, "work", "structural_2", f"{DESIGN}.odb")
+    check(os.path.isfile(second), "the second attempt routed its batch")
+    block.database_unchanged()
+
+
 TESTS = {
     "held_route_released_run": held_route_released_run,
+    "held_route_blocked_run": held_route_blocked_run,
 }
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ The test command is:
 
 It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. If ctest fails and leaves no list of failed tests, `tests/run_tests.sh` fails too, because no failure can then be held to the list. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run under `/var/cache/chinook-eco/stock` and its null ECO under `/var/cache/chinook-eco/null_eco`, and calls `make test`. It prints the machine's core count and load average when it starts and ends, because the suite's time depends on what else runs on the machine.
 
-`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim (known issues, "CI time"). `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
+`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim (known issues, "CI time"). `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
 
 The suite's time was measured on this machine (15 cores, shared with a full-size stock flow and other block runs) with six cores, the reduced stock run taken from its cache:
 
