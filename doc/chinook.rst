@@ -460,9 +460,9 @@ The checked state is held to the engine's own rules by endpoint and by pin. A se
 
 The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
-A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net with a shape on the lowest three routing layers, or a via between them, inside the pin's cell is released. Or the router may end with violations that name held nets, and then those nets are released. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
+A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
 
-A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net to release, where a violation names no held net that can be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router tries every pass before it gives up on a violation, which took 10 minutes on the reduced block with four threads. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net near it that may be released, where a violation names no held net that may be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router tries every pass before it gives up on a violation, which took 10 minutes on the reduced block with four threads. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
 On the reduced vector unit the null ECO of the structural plan's 10 nets took 41 s from the edits to the routed database with the held route (34 s of it in the router), against 256 s with the route of the whole block, and it left func_SS WNS 0.0012 ps and TNS 0.27 ps from the start where the whole-block route moved them by 0.0481 ps and 58.9 ps (run record "Reduced vector unit: held route"). The router's first passes still sweep every routing tile, so most of its time is the tile sweep and not the batch.
 

@@ -164,6 +164,7 @@ set_tests_properties(noise_reroute_guard_from_record PROPERTIES FIXTURES_REQUIRE
 
 # Held route of a structural batch, judged by its DEF against the start and by signoff's routing check.
 block_test(held_route_reduced 3600 6 held_route_tests.py)
+block_test(held_route_release_rule 1800 1 held_route_tests.py)
 
 # end to end
 block_test(e2e_reduced_run 10800 6)

@@ -2,6 +2,8 @@
 
 namespace eval chinook::edit {
     variable columns {step edit instance old new x y orient nets}
+    variable kept {}
+    variable release_none 0
 }
 
 proc chinook::edit::read_changes {path} {
@@ -42,7 +44,7 @@ proc chinook::edit::extract {setup name database spef {checks ""}} {
 # to EXTRA_FILE. Returns the peak memory of the sessions and the failure, empty where the route
 # finished. A failure is its reason and the pins and nets of the batch that it names, each as a pin
 # (or -) and its net.
-proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} {
+proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name keep_file} {
     set released {}
     set peak 0
     set failure {}
@@ -51,7 +53,7 @@ proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} 
         file delete $blocked_file
         set session [expr {$attempt == 1 ? $name : "${name}_$attempt"}]
         set body [list chinook::edit::held_session [dict get $setup file] $placed_prefix $out_prefix $released \
-            $blocked_file]
+            $blocked_file $keep_file]
         set peak [expr {max($peak, [chinook::session::once $session [dict get $setup root] $body])}]
         if {![file exists $blocked_file]} {
             break
@@ -517,13 +519,15 @@ proc chinook::edit::blocked_nets {text} {
 # Route the nets that the edits left without wires, and the nets released so far, while every other
 # net keeps its wires exactly. The session starts from the placed database that place_session wrote.
 # Where the router stops or leaves violations, the blockage goes to BLOCKED_FILE and nothing else is
-# written.
-proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file} {
+# written. KEEP_FILE names the nets of the clock network, which are never released, or is - where no
+# net may be released.
+proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file keep_file} {
     set setup [chinook::setup::read $setup_file]
     set_thread_count [dict get $setup threads]
     read_db $placed_prefix.odb
     routing_layers $setup
     clear_access_points
+    keep_nets $setup $keep_file
 
     # hold every other net
     destroy_wires $released
@@ -546,11 +550,12 @@ proc chinook::edit::held_session {setup_file placed_prefix out_prefix released b
     set code [catch {detailed_route -verbose 1 -output_drc $report} message]
     set log [utl::teeStringEnd]
     if {$code} {
-        lassign [release_for_pins $held "$log\n$message"] blocking names
+        lassign [release_for_pins $held "$log\n$message"] blocking names stuck
         if {![llength $names]} {
             write_blockage $blocked_file {} {} "detailed route stopped: [string map {\n { }} $message]"
-        } elseif {![llength $blocking]} {
-            write_blockage $blocked_file {} $names "DRT-1231 on [llength $names] pins with no held net near them"
+        } elseif {[llength $stuck]} {
+            write_blockage $blocked_file {} $stuck \
+                "DRT-1231 on [llength $stuck] pins with no held net near them that may be released"
         } else {
             chinook::say "DRT-1231 on [llength $names] pins, [llength $blocking] held nets near them"
             write_blockage $blocked_file $blocking $names ""
@@ -664,18 +669,65 @@ proc chinook::edit::release_net {item} {
     }
 }
 
-# Held nets to release for the pins of the router's DRT-1231 messages, and each pin with its net.
-proc chinook::edit::release_for_pins {held text} {
-    set boxes {}
-    set names {}
-    foreach pin [blocked_pins $text] {
-        lassign $pin name net box
-        lappend names [list $name $net]
-        if {$box ne ""} {
-            lappend boxes $box
+# Nets that a held route never releases besides those that the database marks: the clock network as
+# the timer traces it (KEEP_FILE) and the setup's dont_touch nets. With KEEP_FILE - nothing is released.
+proc chinook::edit::keep_nets {setup keep_file} {
+    variable kept [dict create]
+    variable release_none [expr {$keep_file eq "-"}]
+    if {$keep_file ni {- ""}} {
+        foreach name [read_names $keep_file] {
+            dict set kept [chinook::plain $name] 1
         }
     }
-    return [list [nets_near_pins $held $boxes] $names]
+    set patterns [dict get $setup dont_touch_nets]
+    if {[llength $patterns]} {
+        foreach net [[ord::get_db_block] getNets] {
+            set name [chinook::plain [$net getName]]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    dict set kept $name 1
+                }
+            }
+        }
+    }
+}
+
+# A held net may be released unless it carries a clock, a dont_touch mark or a rule of its own, or
+# reaches a macro pin, because the engine predicts the rerouting of none of them.
+proc chinook::edit::releasable {net} {
+    variable kept
+    variable release_none
+    if {$release_none || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]
+            || [dict exists $kept [chinook::plain [$net getName]]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Held nets to release for the pins of the router's DRT-1231 messages, each pin with its net, and the
+# pins that no release can clear.
+proc chinook::edit::release_for_pins {held text} {
+    set blocking {}
+    set names {}
+    set stuck {}
+    foreach pin [blocked_pins $text] {
+        lassign $pin name net box level
+        lappend names [list $name $net]
+        set found {}
+        if {$box ne ""} {
+            set found [nets_near_pin $held $box $level]
+        }
+        if {![llength $found]} {
+            lappend stuck [list $name $net]
+        }
+        lappend blocking {*}$found
+    }
+    return [list [lsort -unique $blocking] $names $stuck]
 }
 
 # Held nets to release for the violations that the router left, and the routed nets in violations
@@ -683,7 +735,10 @@ proc chinook::edit::release_for_pins {held text} {
 proc chinook::edit::release_for_violations {held routed report} {
     set held_names [dict create]
     foreach item $held {
-        dict set held_names [chinook::plain [[lindex $item 0] getName]] 1
+        set net [lindex $item 0]
+        if {[releasable $net]} {
+            dict set held_names [chinook::plain [$net getName]] 1
+        }
     }
     set violations [drc_violations $report]
     set blocking {}
@@ -711,7 +766,8 @@ proc chinook::edit::release_for_violations {held routed report} {
     return [list [llength $violations] [lsort -unique $blocking] [lsort -unique $names]]
 }
 
-# Pins named in the router's DRT-1231 messages, each with its net and its instance or port box.
+# Pins named in the router's DRT-1231 messages, each with its net, its box and the lowest routing
+# level of its shapes.
 proc chinook::edit::blocked_pins {text} {
     set block [ord::get_db_block]
     set pins {}
@@ -721,36 +777,60 @@ proc chinook::edit::blocked_pins {text} {
         }
         set net -
         set box ""
+        set layers {}
         if {[string match PIN/* $name]} {
             set bterm [$block findBTerm [string range $name 4 end]]
             if {$bterm ne "NULL"} {
                 set box [$bterm getBBox]
-                if {[$bterm getNet] ne "NULL"} {
-                    set net [chinook::plain [[$bterm getNet] getName]]
+                set net_object [$bterm getNet]
+                foreach bpin [$bterm getBPins] {
+                    foreach pin_box [$bpin getBoxes] {
+                        lappend layers [$pin_box getTechLayer]
+                    }
                 }
             }
         } else {
             set slash [string last / $name]
             set inst [chinook::find_inst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst ne "NULL"} {
-                set box [$inst getBBox]
-                set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                    set net [chinook::plain [[$iterm getNet] getName]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            if {$iterm ne "NULL"} {
+                set box [$iterm getBBox]
+                set net_object [$iterm getNet]
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        lappend layers [$shape getTechLayer]
+                    }
                 }
             }
         }
-        lappend pins [list [chinook::plain $name] $net $box]
+        if {$box ne "" && $net_object ne "NULL"} {
+            set net [chinook::plain [$net_object getName]]
+        }
+        set level 1
+        set levels {}
+        foreach layer $layers {
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+                lappend levels [$layer getRoutingLevel]
+            }
+        }
+        if {[llength $levels]} {
+            set level [tcl::mathfunc::min {*}$levels]
+        }
+        lappend pins [list [chinook::plain $name] $net $box $level]
     }
     return $pins
 }
 
-# Held nets with a shape on the lowest three routing layers, or a via between them, inside any of
-# the boxes: the access to a cell pin is made there.
-proc chinook::edit::nets_near_pins {held boxes} {
+# Held nets that may be released with a shape on the pin's lowest routing layer or the two above it,
+# or a via between them, that reaches into the pin's box grown by the spacing of the shape's layer.
+# The access to the pin is made there, and a shape further off leaves it free.
+proc chinook::edit::nets_near_pin {held box level} {
     set names {}
     foreach item $held {
         set net [lindex $item 0]
+        if {![releasable $net]} {
+            continue
+        }
         set near 0
         foreach special [$net getSWires] {
             foreach sbox [$special getWires] {
@@ -759,23 +839,26 @@ proc chinook::edit::nets_near_pins {held boxes} {
                     if {$via eq "NULL"} {
                         set via [$sbox getBlockVia]
                     }
-                    set level [[$via getBottomLayer] getRoutingLevel]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
                 } else {
-                    set level [[$sbox getTechLayer] getRoutingLevel]
+                    set layers [list [$sbox getTechLayer]]
                 }
-                if {$level < 1 || $level > 3} {
+                set shape_level [[lindex $layers 0] getRoutingLevel]
+                if {$shape_level < $level || $shape_level > $level + 2} {
                     continue
                 }
-                foreach box $boxes {
-                    if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin]
-                            && [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
-                        set near 1
-                        break
-                    }
+                set space 0
+                foreach layer $layers {
+                    set space [expr {max($space, [$layer getSpacing])}]
                 }
-                if {$near} {
+                if {[$sbox xMin] < [$box xMax] + $space && [$sbox xMax] > [$box xMin] - $space
+                        && [$sbox yMin] < [$box yMax] + $space && [$sbox yMax] > [$box yMin] - $space} {
+                    set near 1
                     break
                 }
+            }
+            if {$near} {
+                break
             }
         }
         if {$near} {

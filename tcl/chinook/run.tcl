@@ -343,9 +343,10 @@ proc chinook::apply_swaps {rows} {
 # Route edits in fresh sessions, then extract in another. Returns the extra nets that were rerouted,
 # the peak memory, the seconds from the edits to the routed database and the held route's failure.
 # A held route that fails leaves no database and is not extracted, and it stops the command unless
-# the caller takes the failure. The placed state before the detailed route is left beside the result
-# (PREFIX.placed.odb).
-proc chinook::apply_route {setup database rows prefix {take_failure 0}} {
+# the caller takes the failure. The held route releases no net of the clock network in KEEP_FILE,
+# and none at all with KEEP_FILE -. The placed state before the detailed route is left beside the
+# result (PREFIX.placed.odb).
+proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_file -}} {
     file mkdir [file dirname $prefix]
     set folder [file tail [file dirname $prefix]]
     set extra_file $prefix.reroute
@@ -357,7 +358,8 @@ proc chinook::apply_route {setup database rows prefix {take_failure 0}} {
     } else {
         set body [list chinook::edit::place_session [dict get $setup file] $database $rows $prefix.placed]
         set peak [session::once place_$folder [dict get $setup root] $body]
-        lassign [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder] route_peak failure
+        lassign [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder $keep_file] \
+            route_peak failure
         set peak [expr {max($peak, $route_peak)}]
     }
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
@@ -370,6 +372,29 @@ proc chinook::apply_route {setup database rows prefix {take_failure 0}} {
     }
     set extract_peak [edit::extract $setup extract_$folder $prefix.odb $prefix.spef]
     return [list $extra [expr {max($peak, $extract_peak)}] $seconds {}]
+}
+
+# Nets of the clock network in any mode, as the timer traces it in the open scene sessions.
+proc chinook::write_clock_nets {setup path} {
+    set names {}
+    foreach {name mode} [mode_scenes $setup] {
+        lappend names $name
+        session::send $name [list chinook::scene::mode_objects [file join $session::folder objects_$mode.tsv]]
+    }
+    session::wait $names
+    set nets {}
+    foreach {name mode} [mode_scenes $setup] {
+        set channel [open [file join $session::folder objects_$mode.tsv]]
+        foreach line [split [read $channel] \n] {
+            lassign [split $line \t] kind object reason
+            if {$kind eq "net" && $reason eq "clock"} {
+                lappend nets [plain $object]
+            }
+        }
+        close $channel
+    }
+    edit::write_names $path [lsort -unique $nets]
+    return [llength [lsort -unique $nets]]
 }
 
 # figures and bars
@@ -728,6 +753,10 @@ proc chinook::run_setup {setup out} {
         }
         step_end
 
+        # The held route releases no net of the clock network.
+        set clock_nets [file join $work clock_nets.txt]
+        write_clock_nets $setup $clock_nets
+
         # Step 3 runs twice at most, each time from the start database, so the block is routed once.
         while {[llength $structural] && $attempts < 2} {
             incr attempts
@@ -770,8 +799,8 @@ proc chinook::run_setup {setup out} {
             step_begin structural$suffix
             set prefix [file join $work structural$suffix $design]
             set route_row [list structural route - - - - - - -]
-            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1] \
-                extra peak seconds route_failure
+            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1 \
+                $clock_nets] extra peak seconds route_failure
 
             # A held route that fails drops the edits that own what it names and runs step 3 again, and a
             # second failure, or one that names no edit, drops the whole batch.
@@ -1404,13 +1433,15 @@ proc chinook::null_eco_setup {setup nets_file out} {
     step_begin start
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
+    set clock_nets [file join $work clock_nets.txt]
+    write_clock_nets $setup $clock_nets
     session::stop_all
     step_end
 
     step_begin reroute
     set prefix [file join $work reroute [dict get $setup design]]
     set rows [list [list null reroute - - - - - - [join $nets ,]] [list null route - - - - - - -]]
-    lassign [apply_route $setup [dict get $setup database] $rows $prefix] extra peak route_seconds
+    lassign [apply_route $setup [dict get $setup database] $rows $prefix 0 $clock_nets] extra peak route_seconds
     start_scenes $setup $prefix.odb $prefix.spef
     set after_figures [scene_figures]
     set after_checks [write_scene_checks [file join $work after]]

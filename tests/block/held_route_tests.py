@@ -162,8 +162,187 @@ def held_route_reduced(options):
     block.database_unchanged()
 
 
+RELEASE_SCRIPT = r"""
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m2 [$tech findLayer M2]
+
+# batch net: the first signal net by name with three cell pins, no port and no rule of its own
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] >= 3 && ![llength [$net getBTerms]]
+            && [$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL"} {
+        set batch $net
+        break
+    }
+}
+foreach iterm [$batch getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+        set pin $iterm
+        break
+    }
+}
+set pin_name [chinook::plain [[$pin getInst] getName]]/[[$pin getMTerm] getName]
+set box [$pin getBBox]
+puts "batch [chinook::plain [$batch getName]] $pin_name"
+
+# Cross the pin with M2 of a clock leaf, two signal nets and a net named dont_touch.
+set others {}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || $net eq $batch} {
+        continue
+    }
+    if {![info exists clock] && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+        set clock $net
+    } elseif {[$net getSigType] eq "SIGNAL" && [llength $others] < 3 && ![llength [$net getBTerms]]} {
+        lappend others $net
+    }
+}
+lassign $others signal kept dont_touch
+set y [expr {[$box yMin] + 9}]
+foreach net [list $clock $signal $kept $dont_touch] {
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $m2 ROUTED
+    $encoder addPoint [expr {[$box xMin] - 60}] $y
+    $encoder addPoint [expr {[$box xMax] + 60}] $y
+    $encoder end
+    puts "crossing [chinook::plain [$net getName]] [$net getSigType]"
+    incr y 36
+}
+puts "names clock [chinook::plain [$clock getName]] signal [chinook::plain [$signal getName]]\
+    kept [chinook::plain [$kept getName]] dont_touch [chinook::plain [$dont_touch getName]]"
+
+# hold every other net as the route session does
+odb::dbWire_destroy [$batch getWire]
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && $net ne $batch} {
+        lappend held [chinook::edit::hold_net $net]
+    }
+}
+
+# Held nets with a shape on M1 to M3 within a box grown by the shape's layer spacing
+proc near {held box grow} {
+    set names {}
+    foreach item $held {
+        set net [lindex $item 0]
+        foreach special [$net getSWires] {
+            foreach sbox [$special getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$sbox getTechLayer]]
+                }
+                set level [[lindex $layers 0] getRoutingLevel]
+                if {$level < 1 || $level > 3} {
+                    continue
+                }
+                set space 0
+                if {$grow} {
+                    foreach layer $layers {
+                        set space [expr {max($space, [$layer getSpacing])}]
+                    }
+                }
+                if {[$sbox xMin] < [$box xMax] + $space && [$sbox xMax] > [$box xMin] - $space
+                        && [$sbox yMin] < [$box yMax] + $space && [$sbox yMax] > [$box yMin] - $space} {
+                    lappend names [chinook::plain [$net getName]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+puts "near_pin [near $held $box 1]"
+puts "near_cell [near $held [[$pin getInst] getBBox] 0]"
+
+set text "\[ERROR DRT-1231\] Pin $pin_name does not have access point"
+set result [chinook::edit::release_for_pins $held $text]
+puts "pin_release [lindex $result 0]"
+puts "pin_names [lindex $result 1]"
+
+# violations of the batch net with a clock leaf, and with a signal net
+set routed [dict create [chinook::plain [$batch getName]] 1]
+foreach {case other} [list clock $clock signal $signal] {
+    set report [file join $work $case.drc]
+    set channel [open $report w]
+    puts $channel "violation type: Short\n\tsrcs: net:[$batch getName] net:[$other getName]"
+    puts $channel "\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2"
+    close $channel
+    set result [chinook::edit::release_for_violations $held $routed $report]
+    puts "violation_$case [lindex $result 1] | [lindex $result 2]"
+}
+
+# nets that the timer or the setup keeps
+set channel [open [file join $work clock_nets.txt] w]
+puts $channel [chinook::plain [$kept getName]]
+close $channel
+set setup [dict create dont_touch_nets [list [chinook::plain [$dont_touch getName]]]]
+chinook::edit::keep_nets $setup [file join $work clock_nets.txt]
+set result [chinook::edit::release_for_pins $held $text]
+puts "kept_release [lindex $result 0]"
+set channel [open [file join $work clock_nets.txt] w]
+puts $channel [join [near $held $box 1] \n]
+close $channel
+chinook::edit::keep_nets $setup [file join $work clock_nets.txt]
+set result [chinook::edit::release_for_pins $held $text]
+puts "all_kept_release [lindex $result 0] | [lindex $result 2]"
+"""
+
+
+def held_route_release_rule(options):
+    """Row H3: what the held route releases for a blocked pin and for a violation."""
+    block = Block(options, "held_route_release_rule")
+    block.fresh()
+    script = f"set database {{{block.database}}}\nset work {{{block.work}}}\n" + RELEASE_SCRIPT
+    found = {}
+    for line in openroad_script(block, "release", script):
+        word, _, rest = line.partition(" ")
+        found[word] = rest.strip()
+    for word in ("batch", "names", "near_pin", "near_cell", "pin_release", "pin_names", "violation_clock",
+                 "violation_signal", "kept_release", "all_kept_release"):
+        if word not in found:
+            raise Failure(f"the script printed no {word} line")
+    net, pin = found["batch"].split()
+    names = dict(zip(found["names"].split()[0::2], found["names"].split()[1::2]))
+    near_pin = set(found["near_pin"].split())
+    near_cell = set(found["near_cell"].split())
+    say(f"pin {pin} of {net}: {len(near_pin)} held nets near the pin, {len(near_cell)} in its cell")
+    check(names["clock"] in near_pin and names["signal"] in near_pin, "the crossing nets lie near the pin")
+    check(near_pin < near_cell, "the cell holds nets that the pin's grown box does not reach")
+
+    # DRT-1231: the held nets near the pin, the clock leaf never
+    released = set(found["pin_release"].split())
+    check(released == near_pin - {names["clock"]},
+          f"DRT-1231 releases the held nets near the pin but the clock leaf ({' '.join(sorted(released))})")
+    check(found["pin_names"] == f"{{{pin} {net}}}", f"the failure would name the pin and its net ({found['pin_names']})")
+
+    # violations
+    blocking, _, named = found["violation_clock"].partition("|")
+    check(not blocking.strip() and named.strip() == f"{{- {net}}}",
+          f"a violation with the clock leaf releases nothing and names {net} ({found['violation_clock']})")
+    blocking, _, named = found["violation_signal"].partition("|")
+    check(blocking.strip() == names["signal"] and not named.strip(),
+          f"a violation with a plain signal net releases it ({found['violation_signal']})")
+
+    # nets that the timer or the setup keeps
+    released = set(found["kept_release"].split())
+    check(not released & {names["kept"], names["dont_touch"], names["clock"]},
+          f"a net of the timer's clock network and a dont_touch net are not released ({' '.join(sorted(released))})")
+    check(names["signal"] in released, f"{names['signal']} still is")
+    blocking, _, stuck = found["all_kept_release"].partition("|")
+    check(not blocking.strip() and stuck.strip() == f"{{{pin} {net}}}",
+          f"with every near net kept the pin is left with nothing to release ({found['all_kept_release']})")
+    block.database_unchanged()
+
+
 TESTS = {
     "held_route_reduced": held_route_reduced,
+    "held_route_release_rule": held_route_release_rule,
 }
 
 if __name__ == "__main__":
