@@ -52,17 +52,20 @@ def merged_sink(rows, pins):
     raise Failure("the plan holds no removal whose output net has a cell load")
 
 
-def doctored_start(block, pin, blocker):
-    """A copy of the stock database with M2 over the pin held by the blocker.
+def free_signal_net(export, pins, planned):
+    """The first signal net by name that carries no flag in the export and is neither planned nor on a port."""
+    flags = {row["name"]: row["flags"] for row in read_table(os.path.join(export, "nets.tsv"))}
+    ported = {row["net"] for row in pins if "/" not in row["pin"]}
+    return next(name for name in sorted(flags) if flags[name] == "-" and name not in planned and name not in ported)
 
-    blocker is a signal net, whose wire gets M2 segments on every track over the area, or POWER, which
-    gets one M2 rectangle in the special wire of the first power net."""
+
+def doctored_start(block, pin, blocker):
+    """A copy of the stock database whose blocker net holds M2 segments on every track over the pin's box."""
     target = os.path.join(block.work, "doctored.odb")
     instance, _, terminal = pin.rpartition("/")
     openroad_script(block, "doctor", f"""
 set blocker {{{blocker}}}
 read_db {{{block.database}}}
-set block [ord::get_db_block]
 set layer [[[ord::get_db] getTech] findLayer M2]
 set iterm [[chinook::find_inst {{{instance}}}] findITerm {{{terminal}}}]
 set box [$iterm getBBox]
@@ -70,27 +73,17 @@ set x1 [expr {{[$box xMin] - {REACH}}}]
 set y1 [expr {{[$box yMin] - {REACH}}}]
 set x2 [expr {{[$box xMax] + {REACH}}}]
 set y2 [expr {{[$box yMax] + {REACH}}}]
-if {{$blocker eq "POWER"}} {{
-    foreach net [$block getNets] {{
-        if {{[$net getSigType] eq "POWER"}} {{
-            odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 STRIPE
-            puts "blocker [$net getName] $x1 $y1 $x2 $y2"
-            break
-        }}
-    }}
-}} else {{
-    set net [chinook::find_net $blocker]
-    set encoder [odb::dbWireEncoder]
-    $encoder append [$net getWire]
-    set half [expr {{[$layer getWidth] / 2}}]
-    for {{set y [expr {{$y1 + $half}}]}} {{$y <= $y2 - $half}} {{incr y [$layer getPitch]}} {{
-        $encoder newPath $layer ROUTED
-        $encoder addPoint $x1 $y
-        $encoder addPoint $x2 $y
-    }}
-    $encoder end
-    puts "blocker [$net getName] $x1 $y1 $x2 $y2"
+set net [chinook::find_net $blocker]
+set encoder [odb::dbWireEncoder]
+$encoder append [$net getWire]
+set half [expr {{[$layer getWidth] / 2}}]
+for {{set y [expr {{$y1 + $half}}]}} {{$y <= $y2 - $half}} {{incr y [$layer getPitch]}} {{
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x1 $y
+    $encoder addPoint $x2 $y
 }}
+$encoder end
+puts "blocker [$net getName] $x1 $y1 $x2 $y2"
 write_db {{{target}}}
 """)
     return target
@@ -115,10 +108,9 @@ def noise_record(block, listed):
     return target
 
 
-def run_doctored(block, database, record):
-    setup = block.variant("setup_doctored.tcl", [words for words in block.commands if words[0] not in
-                                                 ("database", "noise")] + [["database", database],
-                                                                           ["noise", record]])
+def run_doctored(block, database, record, extra=()):
+    commands = [words for words in block.commands if words[0] not in ("database", "noise")]
+    setup = block.variant("setup_doctored.tcl", commands + [["database", database], ["noise", record]] + list(extra))
     out = os.path.join(block.work, "out")
     code, lines = block.chinook("run", setup, "-out", out, timeout=10800, log="run.log")
     return code, lines, out
@@ -143,10 +135,7 @@ def held_route_released_run(options):
     _, pin = merged_sink(rows, pins)
 
     # Block the pin with a plain signal net, which the held route may release.
-    flags = {row["name"]: row["flags"] for row in read_table(os.path.join(export, "nets.tsv"))}
-    ported = {row["net"] for row in pins if "/" not in row["pin"]}
-    blocker = next(name for name in sorted(flags) if flags[name] == "-" and name not in planned
-                   and name not in ported and not name.startswith("clk"))
+    blocker = free_signal_net(export, pins, planned)
     database = doctored_start(block, pin, blocker)
     record = noise_record(block, len(planned))
     say(f"record: {len(planned)} listed nets, none released; blocker {blocker}")
@@ -177,13 +166,16 @@ def held_route_blocked_run(options):
     """Row H7: a held route that no release can clear drops the edits that own the pin and routes again."""
     block = Block(options, "held_route_blocked_run")
     block.fresh()
-    _, rows, pins, planned = plan_batch(block)
+    export, rows, pins, planned = plan_batch(block)
     removal, pin = merged_sink(rows, pins)
 
-    # A power wire is never held, so nothing can be released for it.
-    database = doctored_start(block, pin, "POWER")
+    # The setup marks the blocking net dont_touch, so the held route may not release it. A power
+    # rectangle would fail the legalizer's blocked-layer check (DPL-0010) before the route.
+    blocker = free_signal_net(export, pins, planned)
+    database = doctored_start(block, pin, blocker)
     record = noise_record(block, len(planned))
-    code, lines, out = run_doctored(block, database, record)
+    say(f"blocker {blocker}, dont_touch in the setup")
+    code, lines, out = run_doctored(block, database, record, [["dont_touch", "-nets", blocker]])
     check(code == 0, f"the run exits 0 ({code})")
     check(os.path.isfile(os.path.join(out, "block", f"{DESIGN}.odb")), "the run wrote its block")
     same_plan(out, rows)
