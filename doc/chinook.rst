@@ -458,7 +458,7 @@ The nets taken from the estimate are the input and output nets of every removed 
 
 The checked state is held to the engine's own rules by endpoint and by pin. A setup or hold endpoint that an edit reaches must keep its target (its start slack where it fails at the start, else 0) plus the structural and reroute guards, or lose nothing where it was already below that at the start. A loss below 0.001 ps counts as nothing, because the slacks are written with four decimals. A slew or capacitance limit pin whose value rises must stay the structural margin below its limit, or twice that where its driver cannot be made faster (a port, an untouchable cell or a cell already in the most leaky flavor). Its value is the start's extracted value plus the difference of the two estimates, and its limit is the one of the edited state, because a downsized driver has limits of its own. An item that misses drops every edit in its region, taken on the start netlist: its fanin cone, every load of every net in that cone (the limit pin's own net included) and the capturing register. A removal counts as in the region when its input or output net is. The sessions then undo the batch's netlist edits through OpenDB (a removed buffer is created again with its name and master and its pins and loads are connected back, and a downsized cell gets its old master), read the start's extraction of the touched nets again and time the scene once more. Every endpoint and limit pin must then read its start slack within 0.001 ps, and where one does not, the sessions are loaded again from the start. The estimate session starts again from the start database with the rest of the batch, and the check is repeated, three times at most. After the third check the edits behind the items that still miss are dropped and the rest goes on. An item that misses with no edit in its region is left to the mend. The dropped edits are listed in ``work/prechecked_out.tsv`` with the scene and item that dropped each, and the null-ECO rule on the number of ripped-up nets is applied to the batch that goes on.
 
-The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
+The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes: its segments and vias from the path walk, and its patches (DEF ``RECT``), which the path walk skips, from the wire's decoder. A patch missing from the copy would look like free track to the router, which could then lay another net across it and make a short that its own report does not show. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
 A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
 

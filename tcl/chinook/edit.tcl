@@ -642,6 +642,7 @@ proc chinook::edit::hold_net {net} {
                 }
             }
         }
+        hold_patches $wire $special
         $wire detach
     }
     set guides {}
@@ -652,6 +653,31 @@ proc chinook::edit::hold_net {net} {
     $net clearGuides
     $net setSpecial
     return [list $net $wire $guides]
+}
+
+# Copy the patches (DEF RECT) of a wire, which the path walk skips. A patch is stored as four offsets
+# from the last point of its path, in the opcode that the decoder reports and the three after it.
+proc chinook::edit::hold_patches {wire special} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set x 0
+    set y 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set index [$decoder getJunctionId]
+            set offsets {}
+            for {set next $index} {$next < $index + 4} {incr next} {
+                lappend offsets [$wire getData $next]
+            }
+            lassign $offsets x1 y1 x2 y2
+            odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+                [expr {$y + $y2}] COREWIRE
+        }
+    }
 }
 
 proc chinook::edit::release_net {item} {

@@ -71,6 +71,126 @@ def disturbed_copy(source, target, batch):
     raise Failure(f"{source} has no routed net outside the batch to disturb")
 
 
+SHAPES_SCRIPT = r"""
+read_db $placed
+write_def $def_file
+set routed [dict create]
+foreach name $batch {
+    dict set routed $name 1
+}
+set channel [open $shapes_file w]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [chinook::plain [$net getName]]]} {
+        continue
+    }
+    chinook::edit::hold_net $net
+    puts $channel "net [chinook::plain [$net getName]]"
+    foreach special [$net getSWires] {
+        foreach sbox [$special getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                puts $channel "via [$via getName] [$sbox getViaXY]"
+            } else {
+                puts $channel "box [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]"
+            }
+        }
+    }
+}
+close $channel
+"""
+
+
+def def_wiring(entry):
+    """Segments, vias and patches (RECT) of a DEF NETS entry, in absolute coordinates."""
+    tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
+    segments, vias, patches = [], [], []
+    layer, point, previous = None, None, None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            layer, point, previous = tokens[index + 1], None, None
+            index += 2
+            continue
+        if token == "RECT":
+            dx1, dy1, dx2, dy2 = (int(word) for word in tokens[index + 2:index + 6])
+            patches.append((layer, point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2))
+            index += 7
+            continue
+        if token == "(" and layer is not None:
+            close = tokens.index(")", index)
+            words = tokens[index + 1:close]
+            x = point[0] if words[0] == "*" else int(words[0])
+            y = point[1] if words[1] == "*" else int(words[1])
+            previous, point = point, (x, y)
+            if previous is not None:
+                segments.append((layer, previous, point))
+            index = close + 1
+            continue
+        if token == "MASK":
+            index += 2
+            continue
+        if layer is not None and point is not None and re.fullmatch(r"[A-Za-z_]\w*", token) and token != "VIRTUAL":
+            vias.append((token, point[0], point[1]))
+        index += 1
+    return segments, vias, patches
+
+
+def read_shapes(path):
+    """Special shapes per net from the dump of SHAPES_SCRIPT."""
+    shapes = {}
+    current = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[0] == "net":
+                current = shapes.setdefault(words[1], {"vias": [], "boxes": []})
+            elif words[0] == "via":
+                current["vias"].append((words[1], int(words[2]), int(words[3])))
+            else:
+                current["boxes"].append((words[1],) + tuple(int(word) for word in words[2:6]))
+    return shapes
+
+
+def shape_differences(nets, shapes):
+    """Held nets whose special shapes are not exactly the segments, vias and patches of their wire."""
+    differing = []
+    for name, entry in sorted(nets.items()):
+        if "+ ROUTED" not in entry:
+            continue
+        segments, vias, patches = def_wiring(entry)
+        held = shapes.get(name, {"vias": [], "boxes": []})
+        boxes = list(held["boxes"])
+        problems = []
+        if sorted(vias) != sorted(held["vias"]):
+            problems.append("vias")
+        for patch in patches:
+            if patch in boxes:
+                boxes.remove(patch)
+            else:
+                problems.append(f"patch {patch}")
+        # Longest segments first, each to the smallest box that holds it, so a short segment never
+        # takes the box of a long one that runs through the same point.
+        segments.sort(key=lambda segment: -abs(segment[1][0] - segment[2][0]) - abs(segment[1][1] - segment[2][1]))
+        for layer, start, end in segments:
+            holding = [box for box in boxes if box[0] == layer and box[1] <= min(start[0], end[0])
+                       and box[3] >= max(start[0], end[0]) and box[2] <= min(start[1], end[1])
+                       and box[4] >= max(start[1], end[1])]
+            found = min(holding, key=lambda box: (box[3] - box[1]) * (box[4] - box[2]), default=None)
+            if found is None:
+                problems.append(f"segment {layer} {start} {end}")
+            else:
+                boxes.remove(found)
+        if boxes:
+            problems.append(f"{len(boxes)} shapes more")
+        if problems:
+            differing.append(f"{name}: {problems[0]}")
+    return differing
+
+
 def held_route_reduced(options):
     block = Block(options, "held_route_reduced")
     block.fresh()
@@ -142,6 +262,35 @@ def held_route_reduced(options):
     moved = disturbed_copy(result, disturbed, batch)
     differing, _ = held_differences(start, disturbed, batch)
     check(differing == [moved], f"a copy with held net {moved} moved by one unit fails the comparison")
+
+    # Every held net must reach the router as exactly the shapes of its wire, patches included.
+    placed_def = os.path.join(block.work, "placed.def")
+    shapes_file = os.path.join(block.work, "held_shapes.txt")
+    batch_words = " ".join("{" + name + "}" for name in sorted(batch))
+    openroad_script(block, "held_shapes", f"set placed {{{prefix}.placed.odb}}\nset def_file {{{placed_def}}}\n"
+                    f"set shapes_file {{{shapes_file}}}\nset batch [list {batch_words}]\n" + SHAPES_SCRIPT)
+    placed_nets, _ = def_sections(placed_def)
+    held_nets = {name: entry for name, entry in placed_nets.items() if name not in batch}
+    shapes = read_shapes(shapes_file)
+    counts = [def_wiring(entry) for entry in held_nets.values() if "+ ROUTED" in entry]
+    patch_count = sum(len(patches) for _, _, patches in counts)
+    say(f"held nets: {len(counts)} routed, {sum(len(segments) for segments, _, _ in counts)} segments,"
+        f" {sum(len(vias) for _, vias, _ in counts)} vias, {patch_count} patches in the placed DEF")
+    differing = shape_differences(held_nets, shapes)
+    check(not differing, f"every held net's special shapes are the shapes of its wire ({' | '.join(differing[:3])})")
+    check(patch_count > 0, "the held nets carry patches")
+
+    # The comparison must see the patches missing.
+    without = {}
+    for name, entry in held_nets.items():
+        if "+ ROUTED" in entry and name in shapes:
+            patches = def_wiring(entry)[2]
+            without[name] = {"vias": shapes[name]["vias"],
+                             "boxes": [box for box in shapes[name]["boxes"] if box not in patches]}
+    differing = shape_differences(held_nets, without)
+    check(len(differing) == len({name for name, entry in held_nets.items()
+                                 if "+ ROUTED" in entry and def_wiring(entry)[2]}),
+          f"a copy of the shapes without patches fails on every net with a patch ({len(differing)} nets)")
 
     # router DRC
     report = f"{prefix}.drc"
