@@ -755,13 +755,13 @@ proc chinook::run_setup {setup out} {
 
         # The held route releases no net of the clock network.
         set clock_nets [file join $work clock_nets.txt]
-        write_clock_nets $setup $clock_nets
+        say "[write_clock_nets $setup $clock_nets] nets of the clock network stay held"
 
         # Step 3 runs twice at most, each time from the start database, so the block is routed once.
         while {[llength $structural] && $attempts < 2} {
             incr attempts
             set suffix [expr {$attempts == 1 ? "" : "_$attempts"}]
-            if {$attempts > 1 && $database ne [dict get $setup database]} {
+            if {$attempts > 1} {
                 set changes {}
                 set failures {}
                 set database [dict get $setup database]
@@ -811,7 +811,7 @@ proc chinook::run_setup {setup out} {
                 if {$attempts == 2 || ![llength $blocked]} {
                     lassign [expr {[llength $names] ? [lindex $names 0] : {- -}}] pin net
                     set batch_item [list - [expr {$pin eq "-" ? $net : $pin}] route - -]
-                    say "the held route failed ($reason), and no second attempt is left for the batch"
+                    say "the held route failed ($reason), so the whole structural batch is dropped"
                     break
                 }
                 lappend dropped {*}$blocked
@@ -913,12 +913,10 @@ proc chinook::run_setup {setup out} {
         structural::write_dropped [file join $work dropped_structural.tsv] $batch_rows
         lappend dropped {*}$batch_rows
         set changes {}
-        if {$database ne [dict get $setup database]} {
-            set database [dict get $setup database]
-            set spef $start_spef
-            session::stop_all
-            start_scenes $setup $database $spef
-        }
+        set database [dict get $setup database]
+        set spef $start_spef
+        session::stop_all
+        start_scenes $setup $database $spef
         set current_export $start_export
     }
     # The start's own figures stand for a state with no structural edit, reloaded or not.
