@@ -562,11 +562,11 @@ proc chinook::edit::held_session {setup_file placed_prefix out_prefix released b
         }
         return [chinook::peak_mb]
     }
-    lassign [release_for_violations $held $routed $report] violations blocking names
+    lassign [release_for_violations $held $routed $report] violations blocking names stuck
     if {$violations} {
-        if {![llength $blocking]} {
-            write_blockage $blocked_file {} $names \
-                "detailed route left $violations violations between routed nets ([file tail $report])"
+        if {[llength $stuck] || ![llength $blocking]} {
+            set reason "detailed route left $violations violations that no held net may be released for"
+            write_blockage $blocked_file {} $stuck "$reason ([file tail $report])"
         } else {
             chinook::say "$violations violations left, [llength $blocking] held nets in them"
             write_blockage $blocked_file $blocking $names ""
@@ -756,8 +756,8 @@ proc chinook::edit::release_for_pins {held text} {
     return [list [lsort -unique $blocking] $names $stuck]
 }
 
-# Held nets to release for the violations that the router left, and the routed nets in violations
-# that name no held net.
+# Held nets to release for the violations that the router left, the routed nets in them, and the
+# routed nets in violations that name no held net that may be released.
 proc chinook::edit::release_for_violations {held routed report} {
     set held_names [dict create]
     foreach item $held {
@@ -769,27 +769,25 @@ proc chinook::edit::release_for_violations {held routed report} {
     set violations [drc_violations $report]
     set blocking {}
     set names {}
+    set stuck {}
     foreach nets $violations {
         set found {}
+        set batch {}
         foreach name $nets {
             if {[dict exists $held_names $name]} {
                 lappend found $name
+            } elseif {[dict exists $routed $name]} {
+                lappend batch [list - $name]
             }
         }
+        lappend names {*}$batch
         if {[llength $found]} {
             lappend blocking {*}$found
-            continue
-        }
-        foreach name $nets {
-            if {[dict exists $routed $name]} {
-                lappend names [list - $name]
-            }
+        } else {
+            lappend stuck {*}$batch
         }
     }
-    if {[llength $names]} {
-        set blocking {}
-    }
-    return [list [llength $violations] [lsort -unique $blocking] [lsort -unique $names]]
+    return [list [llength $violations] [lsort -unique $blocking] [lsort -unique $names] [lsort -unique $stuck]]
 }
 
 # Pins named in the router's DRT-1231 messages, each with its net, its box and the lowest routing

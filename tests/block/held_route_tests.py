@@ -423,7 +423,7 @@ foreach {case other} [list clock $clock signal $signal] {
     puts $channel "\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2"
     close $channel
     set result [chinook::edit::release_for_violations $held $routed $report]
-    puts "violation_$case [lindex $result 1] | [lindex $result 2]"
+    puts "violation_$case [lindex $result 1] | [lindex $result 3]"
 }
 
 # nets that the timer or the setup keeps
@@ -468,7 +468,8 @@ def held_route_release_rule(options):
     released = set(found["pin_release"].split())
     check(released == near_pin - {names["clock"]},
           f"DRT-1231 releases the held nets near the pin but the clock leaf ({' '.join(sorted(released))})")
-    check(found["pin_names"] == f"{{{pin} {net}}}", f"the failure would name the pin and its net ({found['pin_names']})")
+    check(found["pin_names"] == f"{{{pin} {net}}}",
+          f"the failure would name the pin and its net ({found['pin_names']})")
 
     # violations
     blocking, _, named = found["violation_clock"].partition("|")

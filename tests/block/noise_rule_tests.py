@@ -352,7 +352,8 @@ def noise_reroute_guard_held(options):
     default = 10
     noise = noise_case(options, "null_eco.tsv")
     largest = largest_endpoint_noise(noise)
-    check(largest < default, f"the record's largest endpoint_noise {largest} ps is below the default guard {default} ps")
+    check(largest < default,
+          f"the record's largest endpoint_noise {largest} ps is below the default guard {default} ps")
     held = [words for words in reroute_guard(noise_line(block.commands, noise), None) if words[0] != "route"]
     held.append(["route", "held"])
     setup = block.variant("setup_held_guard.tcl", held)
