@@ -343,26 +343,26 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Held route, null-ECO record. A record without a ``route`` row is taken as it is, but the row came with the held route, so every such record was measured with the whole-block route. The reduced block's block-route record of the structural plan's 10 nets has no such row (func_SS WNS noise 0.0481 ps, TNS noise 58.93 ps, largest endpoint change 0.78 ps). With a setup that names it and routes held, ``bin/chinook check`` on f1d323b passes and takes a reroute guard of 1 ps from it. A run would then allow func_SS to lose 58.93 ps of TNS, where the held route's own record of the same nets allows 0.27 ps, and at full size the record of run 3 would allow 112.8 ps. The same record with a ``route block`` row is refused.
      - high
      - A record without a ``route`` row is read as measured with ``route block``, so a held setup refuses it and asks for the null ECO again. The user guide's row for the noise file in "Errors" and the null-ECO record in "Data formats" say so.
-     - None yet
-     - open
+     - ``bad_input_noise_without_route_row``
+     - built in 32fc81b; the four test records that lacked the row name ``route held``
    * - H2
      - Held route, the router's view of held nets. A held net's special copy is made from the paths and vias of its wire, which is then detached for the route, so the wire's patches (DEF ``RECT``) are not in the copy. The reduced block's start has 8,418 patches on 4,029 of its 6,413 nets, and the path walk of ``hold_net`` gives its 40,930 segments and 54,001 vias and no patch. Net ``_0000_`` has an M2 patch from x = 33.934 to 33.957 um at its via at (33.957, 25.695) um, which reaches 9 nm past the via's M2 enclosure. The router sees those 9 nm as free track, so it may end another wire 18 nm from the enclosure (the M2 spacing) and 9 nm from the patch, and a wire laid across them shorts to it once the held wire is attached again. The router's report names no such violation, so no net is released, and the run's own judgement has no DRC. Only signoff's routing check of a release would find it. The end-to-end batch of aecfa46 has no shape within minimum spacing of another net's shape, so it was not hit.
      - medium
      - Copy every shape of a held net's wire into its special wires, patches included (the wire decoder's ``RECT`` at its point). ``held_route_reduced`` then requires, for every held net, that the special shapes cover exactly the shapes of its wire, and it must fail on a copy without patches.
-     - None yet
-     - open
+     - ``held_route_reduced``
+     - built in fdb9995
    * - H3
      - Held route, release on DRT-1231. A DRT-1231 on a batch pin releases every held net with a shape on M1 to M3, or a via between them, inside the pin's cell, whatever the net carries. For the end-to-end batch of aecfa46 (5 edits, 33 pins on their nets), a DRT-1231 on ``_8713_/SN``, the FAx1 output that drives merged net ``_0518_``, would release 9 held nets, the clock leaf ``clknet_leaf_5_u_vecunit.core_clock`` among them. Over all 33 pins the rule reaches 134 nets, five clock leaves among them. A released leaf is routed again with the batch and moves the clock arrival of every register on it. The engine predicts none of that, the held null ECO allows func_SS 0.0012 ps of WNS, and the whole-block route's null ECO, which moved clock nets, moved func_SS TNS by 58.93 ps. The rule also ignores the setup's ``dont_touch`` nets, nets that reach a macro pin and the 14 clock nets with a non-default rule.
      - medium
      - Never release a net of the clock network, a dont_touch net, a net that reaches a macro pin or a net with a non-default rule, and release only held nets with a shape inside the blocked pin's box grown by the layer's spacing. Where no such net is left, the structural edit that owns the pin is dropped (rule ``route_blocked``, in the dropped edits and the pinning report), and step 3 runs again from the start database without it, as for a reverted edit.
-     - None yet
-     - open
+     - ``held_route_release_rule``
+     - built in be917d4; the DRT-1231 rule is tested on router messages written by the test, because no held route here has ended in DRT-1231
    * - H4
      - Held route, net count of the noise record. The run compares the batch's planned nets with the record's ``rerouted_nets`` before the route, and nothing counts the nets released after it. In the case of H3 a DRT-1231 on ``_7884_/A1``, a load of ``net1025``, releases 14 held nets, so the batch of 10 nets reroutes 24 under a record of 10 with no error. The other way round, a null ECO whose route released 14 nets records 24 and then admits a planned batch of 24 nets, although it rerouted only 10 listed nets.
      - low
      - ``rerouted_nets`` counts the listed nets only and ``reroute_extra_nets`` the released ones. The run compares its planned nets with the first before the route, and after the route its planned and released nets with the sum of both. A batch above that sum is dropped as a whole (rule ``batch_dropped``), because no null ECO measured its noise.
-     - None yet
-     - open
+     - ``noise_released_nets``, ``held_route_released_run`` (``make held-failure-reduced``)
+     - built in 4564950
    * - H5
      - Held route, coupling of held nets. A held net keeps its wire but not its coupling, and the region of a bar item (its fanin cone, the loads of the cone's nets and the capturing register) never holds the edit whose net runs beside it. In the end-to-end run of aecfa46 held net ``_2166_`` gained 0.37 fF of coupling to merged net ``_0518_`` (the removal of ``place944``), which raised its capacitance by 7.2%, and ``execute2/D`` and ``product_low[0]/D`` behind it lost 2.77 ps of setup at func_SS and half_SS. The engine predicted no change there, and ``chinook-engine region`` finds no edit in either endpoint's region. In the null ECO of the same plan's 10 nets ``_2166_`` did not change, because the buffer still split ``_0518_`` from ``net943`` and their wires ran elsewhere, and 66 of the 159 held nets whose capacitance the batch's route changed had not changed in the null ECO. Both endpoints pass by more than 300 ps. The same loss at failing endpoints would break the setup bar, whose allowance is 0.27 ps of TNS, and with no edit in any item's region the whole batch would be dropped, which is the case the held route was built to avoid.
      - medium
@@ -373,11 +373,11 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Held route, reroute guard from the record. With the held route the null ECO's largest endpoint change comes from the listed nets' new routes and their neighbours, and it grew from 0.78 ps with the whole-block route to 1.72 ps (``product_low[4]/D``), so a setup that leaves the guard to the record plans with 2 ps. The batch of the same plan in the end-to-end run moved endpoints that no edit reaches by up to 3.58 ps at func_SS (``product_low[4]/D``, through ``_0262_``, which lost 0.20 fF of coupling to ``net948``, the output net of the removed ``place949``) and 2.77 ps (H5). The record samples the routes of the old nets and not those of the merged nets, so it bounds neither. The committed reduced setup gives 10 ps and is covered, but "The run" describes leaving the guard to the record as the way to a larger batch.
      - medium
      - With ``route held`` the setup must give its reroute guard, and the record's largest change stays a floor that the given guard may not be under. The guard is set from the largest change that a structural run's route makes at endpoints that no edit reaches, 3.58 ps on the reduced block's end-to-end batch and so 4 ps. The advice to leave the guard to the record holds for ``route block`` only.
-     - None yet
-     - open
+     - ``noise_reroute_guard_held``
+     - built in 86643de as the smaller change of the two: under ``route held`` the setup's own guard, 10 ps by default, stands and the record's largest change rounded up is only its floor, so a setup without a guard keeps working; the rule and its derivation are in "Guards, margins and budgets". ``noise_reroute_guard_from_record`` asserts the replaced rule and is a listed miss
    * - H7
      - Held route, failure. A held route still stopped after three releases, a DRT-1231 with no held net inside the pin's cell, or a violation left between nets of the batch ends the run with exit 1 and no output. The start layout passes every bar and the swaps alone reach 24.0% by the tool's figure on the reduced block, yet the run gives neither, where every other batch that step 3 cannot keep is dropped and recovery goes on. With every other net held, the router can no longer move a neighbour to clear a violation between two batch nets, as the whole-block route could.
      - low
      - A held route that fails drops the structural edits whose pins or nets the failure names (rule ``route_blocked``) and runs step 3 again from the start database with the rest. A second failure drops the whole batch (rule ``batch_dropped``), and recovery starts from the start layout.
-     - None yet
-     - open
+     - ``held_route_blocked_run`` (``make held-failure-reduced``)
+     - built in 0068c32; the test's blocking net is named dont_touch (265a94c), so it also needs H3

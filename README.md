@@ -66,7 +66,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | reduced block, flavor swaps only, with FAx1 and HAxp5 swapped | the tool's leakage at TT 32.48 to 24.68 uW (24.0%, against 25.33 uW and 22.0% on d5f64a5), every verdict of the run record passes in all six scenes, FAx1 in SL 78 to 35; the open sessions' last round equals the run's fresh judgement at every endpoint and limit pin (largest difference 0.0000 ps), and the change list (1,276 swaps) replays to an identical netlist and placement; not judged by signoff | 1faf6b8, `bin/chinook run` on the reduced setup with `edits swap` and `threads 3`, `runs/vecunit_reduced/output_arcs.md` |
 | a swap of one SLVT FAx1 and one SLVT HAxp5 in an open scene session against a fresh session on the swapped database and the same SPEF | every arc of both cells and every endpoint slack equal within 0.01 ps (largest difference 0.0000 ps); the Tcl layer of d5f64a5 fails it (`_8640_` CON to SN 27.96 ps open, 33.71 ps fresh) | c3421f1 and 55516d1, ctest `tcl_swap_output_arcs` |
 | engine test of a swapped FAx1 whose SN arrival comes through CON | setup slacks within 0.01 ps of the retimed circuit at every corner, and `recover` moves the FAx1 out of SLVT; the engine of d5f64a5 fails it | 045c69e and 55516d1, ctest `engine_output_arc_swap` |
-| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell for check and for run, SDC without a clock, SDC object removed, setup includes that repeat a file, set the root or carry a bad line), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged | f6f8554, `make test` |
+| bad-input tests (missing Liberty corner, foreign SPEF, unplaced cell for check and for run, SDC without a clock, SDC object removed, setup includes that repeat a file, set the root or carry a bad line), the divider's clock gate classed untouchable (R9), and the noise-file rules (a structural run without a record, a reroute guard below the record's largest endpoint change, records short of rows, a batch over the record's nets, the guard taken from the record) | all pass, input database unchanged; from 86643de the guard is taken from the record only with `route block` (design review row H6), so `noise_reroute_guard_from_record` is a listed miss | f6f8554, `make test` |
 | signoff's DRC, LVS and equivalence check on the reduced result (`e2e_reduced_decks`) | all pass; drc 440 s, lvs 56 s and equiv 36 s side by side, 457 s in all with four jobs; each was seen to fail once on a bad copy of a result (a cell of another function, a destroyed wire, a strip shorting a pin to VSS, a stub below M2's width), chinook tests, section "End to end" | c14c83c, `make decks-reduced` on stock run c1fa1a97 |
 | planted faults F1 (mend's endpoint-only setup judgement), F2 (Liberty reader), F3 (Tcl input checks), F4 (reduced block's half.sdc) | each caught by its check | 3102a39, `make faults` |
 | full-size start (frozen) | routed and extracted; setup miss at SS 99.65 ps for core_clk (7.6% of 1305 ps) and 32.12 ps for io_clk (7.4% of 435 ps, ports included), 64.9% utilization by signoff, 56,046 placed cells, 146.79 uW at TT by the tool (91% in SLVT cells), 661 hold buffers, the divided-clock buffer's supplies connected; placement picture | stock run 96194104 from the sources and settings frozen in 7b06447, `runs/vecunit/start.md` |
@@ -95,9 +95,9 @@ Every missed target, failing test and part not yet built, with its reason.
 | FAx1 and HAxp5 at full size | From c3421f1 a scene session makes a swapped cell with an arc between two outputs again and reads its nets' parasitics back, because OpenSTA's `replace_cell` keeps the old master's CON to SN arc, and from 1faf6b8 the engine swaps FAx1 and HAxp5 like any other master. The reduced block gained 2 points of leakage with swaps only (table above), but the full block has not been run since, so the 2,433 SLVT cells that the old rule held in run 2 and the cost of the remake there (estimated at about a minute a run) are unmeasured. HAxp5 in SL still keeps its flavor (`no_swap_master`, 85 cells on the reduced block), because HAxp5 in L matches the flow's dont-use list and no start cell uses it, so SL has no LVT neighbor, and a swap over two flavors is not built. `runs/vecunit_reduced/output_arcs.md` |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, signoff's instance table uses it: the full start reads 146.03 uW to the tool and 99.92 uW to signoff, and run 2 saved 29.0% by the tool's figure and 30.8% by signoff's. |
 | reduced end-to-end leakage | Met (table above) from f510173, where the reduced swap guard came back to 4 ps. With the held route the structural batch is kept (aecfa46, 21.4% by signoff), but its 5 edits save little, so the bar still rests mostly on recovery, 1.4 points above it. |
-| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. From 9e93544 the route holds every net outside the batch (setup `route held`, the default). On the reduced block the same 10-net null ECO then moved func_SS WNS by 0.0012 ps and TNS by 0.27 ps and left the other scenes unchanged, and the end-to-end run kept its batch of 5 (aecfa46, `runs/vecunit_reduced/held_route.md`). The held route still changes the coupling of the batch's neighbours (109 nets' extracted capacitance on the reduced block), and it has not been run at full size, so the full block's rerun noise with it is unmeasured. |
+| rerun noise | One null ECO understates what a structural reroute moves near the worst endpoints. On the reduced block the null ECO of the batch's 10 nets leaves func_SS WNS 0.0481 ps worse at `alu_out[3]`, and the batch's own reroute left it 0.0483 ps worse, 0.0002 ps beyond the noise, through an endpoint whose region holds no edit, so the whole batch of 5 was dropped (26f81fb in `make test`, and 0abb462). On the full block run 7 broke half_SS WNS by 0.015 ps and TNS by 0.94 ps beyond the null ECO's noise at the io_clk ports, where the plan makes no edit. From ef129ea the plan keeps out of the cones of endpoints within the reroute guard of a failing scene's WNS, and from 306ea6f a failing item drops only the edits in its region, but an item with no edit in its region drops the whole batch, because routing the same batch again would not move it. The null ECO is one sample of the router's noise, and the batch's reroute is another. On the full block the null ECO moved 3,336 of 3,354 setup endpoints at SS, so the ECO's detailed route changes wires well beyond the ripped-up nets. From 9e93544 the route holds every net outside the batch (setup `route held`, the default). On the reduced block the same 10-net null ECO then moved func_SS WNS by 0.0012 ps and TNS by 0.27 ps and left the other scenes unchanged, and the end-to-end run kept its batch of 5 (aecfa46, `runs/vecunit_reduced/held_route.md`). The held route still changes the coupling of the batch's neighbours (109 nets' extracted capacitance on the reduced block), and it has not been run at full size, so the full block's rerun noise with it is unmeasured. Coupling to a merged net also reaches held nets that no item's region holds (design review row H5, open): in the end-to-end run of aecfa46 held net `_2166_` gained 0.37 fF of coupling to merged net `_0518_`, and two endpoints behind it lost 2.77 ps at func_SS and half_SS where the engine predicted no change, so the same loss at failing endpoints would drop the whole batch. |
 | chained buffers | The plan removes no two buffers in series and no second buffer on an input net whose removal keeps its output net for a port. Two buffers on one input net can now both go (the older rule refused 26 of 170 removals on the full block); this was not run at full size. The pinning report names such kept buffers with the rule `shared_net`. |
-| routing time of edits | With the held route (from 9e93544) the reduced block's 10-net null ECO took 41 s from the edits to the routed database, 34 s of it in the router, and the end-to-end run's structural step 43 s in all. The router still sweeps every tile in its first passes, so its time grows with the block, and the full block has not been routed this way. The whole-block route (`route block`) is as follows. The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered, and neither has the held route's release of a held net that blocks it. Routing is outside the tool's time aim. |
+| routing time of edits | With the held route (from 9e93544) the reduced block's 10-net null ECO took 41 s from the edits to the routed database, 34 s of it in the router, and the end-to-end run's structural step 43 s in all. The router still sweeps every tile in its first passes, so its time grows with the block, and the full block has not been routed this way. The whole-block route (`route block`) is as follows. The ECO's detailed route runs over the whole block: 8 to 11 minutes with six threads on the reduced block (its pin access alone about 3) and 53.5 minutes with 12 threads for the full block's null ECO, whatever the number of touched nets. On e932275 at a load average of about 20 the end-to-end run's route took 164 s with six threads (pin access 40 s, the first two passes 64 s and 61 s), so the minutes above came from a more loaded machine. From a414e09 `make test` replays to the route line only, so CI routes each of its two batches once, twice when the null ECO is measured. `-no_pin_access` would save the pin access step but leaves a resized cell with its old master's access points. The DRT-1231 retry is written and has never triggered. The held route's release of a held net has run only in `held_route_released_run`, on a copy of the start made to need it. Routing is outside the tool's time aim. |
 | engine: one slack per pin | The export gives each pin its worst slack; an endpoint that is not a pin's worst can be mispredicted by about 3 ps. The budget bound and the swap guard keep plain swaps safe. OpenSTA can also give a side input the CRPR credit of the path it joins (7.16 ps too much at `_8264_/B` on the reduced block). From c6299e5 the export gives each pin's slack without credit (`crpr_S.tsv`), and the engine places an arc by an input slack no higher than that plus the credit at the common clock pin of the input's own launching and capturing registers, which takes the reduced block's largest optimistic setup error on the same swaps from 6.55 to 3.61 ps (`runs/vecunit_reduced/crpr_error.md`). The full block has not been run with it. |
 | check before the detailed route | Built (75f2ceb, 306ea6f, 600bfaa) and run only on the reduced block. In `make test` on f6f8554 the test run with structural guard and margins at 0 (ctest `precheck_reduced_run`) kept all 19 planned edits through the check and its one reroute, every bar of its own judgement passed, and the tool's leakage figure fell 29.6%; signoff did not judge it. Its test `precheck_reduced_dropped` is a listed miss, because that setting made the check drop nothing. On an earlier run the check dropped 2 of 12 planned edits whose merged nets cost failing func_SS endpoints 0.19 and 0.79 ps in the checked state; those two were never routed, so whether the losses were real is not measured (`runs/vecunit_reduced/structural_check.md`). No run has yet kept a batch after a second attempt, and none has run the check at full size. The choices the text left open (merged nets alone estimated, 0.001 ps tolerance, the whole batch dropped where no edit lies in any item's region) are in the user guide. |
 | register swaps | Registers are free from 06e4c9a, and their swaps are charged on the clock side (bb90e6e). Only the 20 registers on the leaf of the port budgets' reference pin stay untouchable on the reduced block (`clock_leaf`). The reduced block's swap-only run moved 2 of its 57 SLVT registers, because one swap from SL to L charges about 0.03 ps to every check on its leaf and 14 of the 18 leaves with an SLVT register capture checks that fail at SS. Without the charge, round 1 would take 21 registers. No register with recovery or removal checks was swapped, so those own checks have no measured error, and the full block has not been run with register swaps (`runs/vecunit_reduced/registers.md`). |
@@ -110,5 +110,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | stopping rule of recovery | Recovery stopped after a round that saved less than 2% of what all rounds saved (from 6c57736), which gave up 0.12 uW on each block and ignored whether the leakage bar was met (design review row U10). From f4feeb5 the rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus the leakage margin (`margin leakage`, 4 points by default), and rounds otherwise go on to the fifth. On the reduced block (02aaa65) the fifth round was small at a saving of 25.5%, so the held-back branch did not run there, and no run has yet gone on for it. The full block has not been run with it, so the time that extra rounds cost against the 40-minute aim is not measured. |
 | review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule found ten faults, each with a concrete case, and the user guide specifies the fix of each ("The run", step 5, "Trades" and "Guards, margins and budgets"). All ten are built: fixed recovery limits (the lower of the start and the mended state, no tolerance) in `recover` and `review` with `--mended`, and a second scene-level undo on the timed state before a round breaks a bar (870997a, 7c7b3a8, f4feeb5; U1); a scene-level undo over all short scenes ranked by leakage per ps of useful give-back (U2), buyers of undone sellers moved back and reported `roundN.trade.unsold`, with a kept trade counted only where a seller stays (U3), a group undo for reconvergent sellers (U4), the exemption of endpoints already below target before the round (U7), `trade_open` with `--stopped` and the 0.0001 ps scene tie (U8, U9) in 7c7b3a8 and f4feeb5; buyer gains counted at the short endpoints (U5) and taken in the state of the trade so far (U6) in 870997a and 0b523f7; the held-back 2% rule (U10) in f4feeb5. The gain of U6 is taken from each buyer's own slack change per endpoint, applied at the endpoint's slack in the trade so far, because a full prediction of every buyer took the engine 34 of its 37 s in a round of the reduced block; the user guide says so. Eighteen engine tests and the setup test `setup_margin_leakage`, written from the user guide alone before the code, cover the rows (`doc/design_review.rst` names them); sixteen of them and the setup test failed on the engine of 9d7cbae, before the fixes. Four older engine tests assert the rules that rows U2, U7 and U8 replaced and are listed misses: `engine_review_undo_ranks_by_loss` and `engine_review_undo_untaken_last` (the T2 order), `engine_review_traded_plain_round` (the exemption only after a kept trade) and `engine_pinning_trade_kinds` (a seller that fits keeps its setup row). On the reduced block (02aaa65) no review undid a swap and no round needed the second pass, so the scene-level undo, the group undo and the move back of buyers ran only in a hand-made check: with recover and the first review given a copy of the start export whose SS failing slacks were 0.5 ps lower, the second pass undid 69 swaps and moved 12 of 28 unsold buyers back, predicted a pass, and the timed state still missed half_SS TNS by 0.41 ps, so the round broke a bar and the block went back to the start. The full block has not been run with any of it. |
 | structural bounds, review row S11 | Built in fa530be, with engine tests `engine_edited_slew_swap_rule` and `engine_edited_wire_behind_slower_driver`. Run 7 used it at full size, but its result was not judged, so its effect on the engine's error at full size is not measured. `engine_run4_ao21` still shows the slew bound 55 ps short of what OpenSTA read on a net the router laid longer than the two old nets, because the ln 2 rule moves arrivals and not slews, and on that net the removed buffer's ratio already gives more than the swap rule. |
+| held route, review rows H1 to H7 | Rows H1 to H4, H6 and H7 are built (32fc81b, 86643de, 4564950, 0068c32 with 3b29cef, be917d4, fdb9995) and covered by the tests that `doc/design_review.rst` names, and each test was seen to fail on the code before its fix. H5, the coupling of held nets to merged nets outside every item's region, is open (known issue "rerun noise"). Under `route held` the record no longer lowers the reroute guard (H6), so `noise_reroute_guard_from_record`, which asserts the old rule, is a listed miss. The run-level tests of H4 and H7 are left out of `make test` and run under `make held-failure-reduced`, because a held route that meets a pin it cannot clear runs every pass of the router before it gives up, about 10 minutes with four threads on the reduced block. Run alone by hand with `threads 4`, the run of `held_route_released_run` took 728 s (its structural step 579 s) and that of `held_route_blocked_run` 837 s (its failed first structural step 621 s, the second 70 s); the blocked run kept the other 4 edits and passed its own judgement. In three hand-made blockages of a batch pin by held wires the router never stopped with DRT-1231. It found an access point and left a short with the held net, so the DRT-1231 release rule of H3 is tested only on router messages that the test writes. Nothing of this was run at full size. |
 | load-store unit, ninth lane | Not started; they belong to later releases. |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103); `flow/common/pre_grt.tcl` names the first corner for it. |
