@@ -321,7 +321,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``dont_use``
      - Masters (glob patterns) that no edit may introduce. Give the flow's dont-use list. A master that an instance already uses stays available to that instance.
    * - ``guard``
-     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. ``run`` takes the reroute guard from the noise file when you give none, as its largest endpoint change rounded up to a whole ps, and a reroute guard that you give must not be below that change. "Guards, margins and budgets" derives each from measured errors.
+     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. A reroute guard that you give must not be below the noise file's largest endpoint change. Where you give none, ``route held`` keeps the default and ``route block`` takes the noise file's largest endpoint change rounded up to a whole ps. Either way the guard is never below that change ("Guards, margins and budgets"). "Guards, margins and budgets" derives each from measured errors.
    * - ``margin``
      - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins. ``leakage`` and a number of percentage points of the start's leakage sets the leakage margin (4 by default).
    * - ``noise``
@@ -440,7 +440,7 @@ Both programs use the same exit codes.
 The run
 -------
 
-Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. "A first run", section "Run every edit", gives the commands. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. A setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. ``export`` and ``check`` take the guard from the record as ``run`` does.
+Before the first run on a block you must measure the rerun noise. Export the start, plan the structural edits with ``chinook-engine plan --structural-only``, list the nets on every pin of each instance the plan removes or resizes, and give that list to ``null_eco``. The record it writes is the setup's noise file. "A first run", section "Run every edit", gives the commands. Measure again when a run's structural batch rips up more nets than the null ECO did. The run checks this before it routes and stops with exit 2 if so. With ``route block``, a setup that leaves the reroute guard to the record plans with the default 10 ps before the first measurement and with the record's figure after it, which is usually lower and gives a larger batch, so such a setup needs a second null ECO, measured with the first record in the setup. With ``route held`` the record never lowers the guard, so one null ECO does. ``export`` and ``check`` apply the guard's rules as ``run`` does.
 
 A run then goes through six steps.
 
@@ -458,9 +458,11 @@ The nets taken from the estimate are the input and output nets of every removed 
 
 The checked state is held to the engine's own rules by endpoint and by pin. A setup or hold endpoint that an edit reaches must keep its target (its start slack where it fails at the start, else 0) plus the structural and reroute guards, or lose nothing where it was already below that at the start. A loss below 0.001 ps counts as nothing, because the slacks are written with four decimals. A slew or capacitance limit pin whose value rises must stay the structural margin below its limit, or twice that where its driver cannot be made faster (a port, an untouchable cell or a cell already in the most leaky flavor). Its value is the start's extracted value plus the difference of the two estimates, and its limit is the one of the edited state, because a downsized driver has limits of its own. An item that misses drops every edit in its region, taken on the start netlist: its fanin cone, every load of every net in that cone (the limit pin's own net included) and the capturing register. A removal counts as in the region when its input or output net is. The sessions then undo the batch's netlist edits through OpenDB (a removed buffer is created again with its name and master and its pins and loads are connected back, and a downsized cell gets its old master), read the start's extraction of the touched nets again and time the scene once more. Every endpoint and limit pin must then read its start slack within 0.001 ps, and where one does not, the sessions are loaded again from the start. The estimate session starts again from the start database with the rest of the batch, and the check is repeated, three times at most. After the third check the edits behind the items that still miss are dropped and the rest goes on. An item that misses with no edit in its region is left to the mend. The dropped edits are listed in ``work/prechecked_out.tsv`` with the scene and item that dropped each, and the null-ECO rule on the number of ripped-up nets is applied to the batch that goes on.
 
-The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
+The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes: its segments and vias from the path walk, and its patches (DEF ``RECT``), which the path walk skips, from the wire's decoder. A patch missing from the copy would look like free track to the router, which could then lay another net across it and make a short that its own report does not show. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
-A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net with a shape on the lowest three routing layers, or a via between them, inside the pin's cell is released. Or the router may end with violations that name held nets, and then those nets are released. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. A fourth stop, or a violation left between nets of the batch alone, stops the run. The nets released are in ``DESIGN.reroute``. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
+
+A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net near it that may be released, where a violation names no held net that may be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router runs every pass before it gives up on a violation, and on the reduced block with four threads such a failed attempt of step 3 took 621 s where its second attempt took 70 s. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
 On the reduced vector unit the null ECO of the structural plan's 10 nets took 41 s from the edits to the routed database with the held route (34 s of it in the router), against 256 s with the route of the whole block, and it left func_SS WNS 0.0012 ps and TNS 0.27 ps from the start where the whole-block route moved them by 0.0481 ps and 58.9 ps (run record "Reduced vector unit: held route"). The router's first passes still sweep every routing tile, so most of its time is the tile sweep and not the batch.
 
@@ -550,7 +552,7 @@ The pinning report explains what the run left. Every record names an instance wi
    * - ``trade_wns``, ``trade_tns``, ``trade_buyer``, ``trade_open``
      - A trade refused the cell as a seller, kept it as a buyer, or would still take it as a seller (``trade_open``), as "Trades" describes. A ``trade_open`` record shows recovery stopping with budget left, and its ``rule`` says why.
    * - ``rule``
-     - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``batch_dropped``) with the scene and item that dropped it.
+     - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``route_blocked``, ``batch_dropped``) with the scene and item that dropped it.
 
 On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run", as made on 0be2105, the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
 
@@ -674,7 +676,7 @@ For example, a driver with *S* = 60 ps and *T*\ :sub:`old` = 50 ps (*r* = 1.2) w
 
 **Wire delay behind a slower driver.** An exported wire delay is the sink's exported late arrival less the exported late arrival of the net's driver, for one transition, and it already carries the scene's late net derate. OpenSTA gives it as the delay between the 50% points of a wave with the old slew, which lies below the Elmore delay of the wire once the driver's ramp is slower. Where the new late slew of an edited driver is above *S* for a transition, every exported wire delay that enters the late arrival of a sink of its net for that transition is taken as that delay divided by ln 2 (1.4427 times). For a sink of *a* that is its own wire delay on *a*, and for a sink of *b* both the wire delay of *a* to B's input and its own wire delay on *b*, each divided on its own. The sinks of a downsized cell's net take the same rule on their exported wire delays. A wire delay of zero or less is kept as exported. The added wire delay is an Elmore figure already and is not divided, and the slew at a sink does not change with this rule. Where the new slew is not above *S*, the exported wire delays are kept. The early view never takes this rule.
 
-The pinning report names, for every buffer kept, the path and scene that pinned it, or the rule that kept it (``shared_net`` for a buffer in series with one removed or on the input net of a removal that feeds a port, ``worst_cone`` for a cell in the cone of an endpoint near its scene's WNS, ``locked`` for a locked cell). A buffer at the least leaky flavor is given ``locked`` or ``worst_cone`` first, because the plan never tries it. Otherwise its removal is tried in the final state with the structural guard, and the path or limit pin that blocks it is named. A buffer that nothing blocks gets ``shared_net`` where that rule applies, and the path with the least budget through it where not. A buffer below the least leaky flavor is reported for its flavor, like any other cell. A buffer whose removal the check before the route dropped, or a mend attempt dropped, is reported with the scene and item that dropped it (rules ``prechecked`` and ``reverted``), and where the whole batch was dropped, with the first failing item of the bar that dropped it (rule ``batch_dropped``).
+The pinning report names, for every buffer kept, the path and scene that pinned it, or the rule that kept it (``shared_net`` for a buffer in series with one removed or on the input net of a removal that feeds a port, ``worst_cone`` for a cell in the cone of an endpoint near its scene's WNS, ``locked`` for a locked cell). A buffer at the least leaky flavor is given ``locked`` or ``worst_cone`` first, because the plan never tries it. Otherwise its removal is tried in the final state with the structural guard, and the path or limit pin that blocks it is named. A buffer that nothing blocks gets ``shared_net`` where that rule applies, and the path with the least budget through it where not. A buffer below the least leaky flavor is reported for its flavor, like any other cell. A buffer whose removal the check before the route dropped, or a mend attempt dropped, is reported with the scene and item that dropped it (rules ``prechecked`` and ``reverted``), one dropped by a failed held route with the pin or net that the failure named (rule ``route_blocked``), and where the whole batch was dropped, with the first failing item of the bar that dropped it (rule ``batch_dropped``).
 
 These figures only choose and review edits. OpenSTA decides whether an edit stands.
 
@@ -744,7 +746,9 @@ On the full vector unit these figures were set on the batch of run 4 (132 remova
 
 The largest optimistic error over setup and hold endpoints was 20.96 ps of setup at func_SS and half_SS, so the structural guard is 21 ps. The largest slew underestimate was 54.95 ps at SS on ``_096482_/Y``, 17.2% of its 320 ps limit, so the structural slew margin is 18%. The largest capacitance underestimate was 3.86 fF on ``_075833_/Y``, 8.4% of its 46.08 fF limit, so the structural capacitance margin is 9%. Both pins drive a net merged by a removal that the router laid 37% and 26% longer than the two old nets joined, beyond what the bounds of "Structural edits" assume. The worst slew error on a net that no edit touched was 40.5 ps (12.7% of the limit), so much of these margins pays for the reroute rather than for the engine. The reroute is also covered by the reroute guard, which is added to the structural guard, so setup and hold targets carry it twice. The pre-route estimate was not measured at full size. The full block's setup gives ``guard structural 21``, ``margin structural_slew 18`` and ``margin structural_cap 9`` (run record "Vector unit: recovery at full size", section "Engine error on run 4's structural batch").
 
-**Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), so its setup gives a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
+**Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets with the whole-block route moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), which gave a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
+
+With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
 
 **Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.3% where the tool read 25.1% ("A first run"), a shortfall of 3.8 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so it is 4 points on the reduced block and by default. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 
@@ -822,7 +826,7 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
      - Add the Liberty file that defines the master at that flavor and corner. A macro needs ``macro_liberty`` at every corner.
-   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or its ``route`` row names the other route than the setup.
+   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or it was measured with the other route than the setup's (a record without a ``route`` row counts as ``block``).
      - setup file, ``guard`` or ``noise``
      - Measure the null ECO as "A first run" shows, with the setup's own ``route``, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
    * - A cell is not placed.
@@ -867,8 +871,8 @@ A check that fails after the inputs passed exits 1. No input is changed in this 
      - The judgement failed a bar, named with its scene, figure and limit. The block is in ``rejected/``, the record has the ``fail`` verdict and ``violations.tsv`` the failing pins. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
    * - ``chinook: failed: no state passed every bar in all scenes``
      - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
-   * - ``chinook: failed: held route: ...`` or ``chinook: failed: session route_...: detailed route left N violations between routed nets``
-     - The held route did not finish. Either held nets still stopped the router after three releases, or the router left violations among the batch's own nets (its report is ``work/structuralS/DESIGN.drc``). The start is unchanged. Send the change list and the route logs to the tool's owners.
+   * - ``chinook: failed: held route: ...``
+     - The held route of ``null_eco``, ``replay`` or ``export -changes`` did not finish, for one of the reasons of "The run", step 3 (the router's report is ``DESIGN.drc`` beside the routed database under ``work/``). ``run`` drops the edits behind such a failure and goes on. The start is unchanged. A replay routes the nets that the run released as ``reroute`` edits, so a replay that fails here does not reproduce the run. Send the change list and the route logs to the tool's owners.
    * - ``chinook: failed: replay differs from ...``
      - ``replay -compare`` found a netlist or placement different from the run's. The first difference and their number are given.
    * - ``chinook: failed: no chinook-engine found``

@@ -2,6 +2,8 @@
 
 namespace eval chinook::edit {
     variable columns {step edit instance old new x y orient nets}
+    variable kept {}
+    variable release_none 0
 }
 
 proc chinook::edit::read_changes {path} {
@@ -39,32 +41,78 @@ proc chinook::edit::extract {setup name database spef {checks ""}} {
 
 # Held route of a placed database in fresh sessions. A held net that stops the router is released
 # and routed with the rest in the next attempt, three times at most, and the released nets are written
-# to EXTRA_FILE. Returns the peak memory of the sessions.
-proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name} {
+# to EXTRA_FILE. Returns the peak memory of the sessions and the failure, empty where the route
+# finished. A failure is its reason and the pins and nets of the batch that it names, each as a pin
+# (or -) and its net.
+proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name keep_file} {
     set released {}
     set peak 0
+    set failure {}
     set blocked_file $out_prefix.blocked
     for {set attempt 1} {1} {incr attempt} {
         file delete $blocked_file
         set session [expr {$attempt == 1 ? $name : "${name}_$attempt"}]
         set body [list chinook::edit::held_session [dict get $setup file] $placed_prefix $out_prefix $released \
-            $blocked_file]
+            $blocked_file $keep_file]
         set peak [expr {max($peak, [chinook::session::once $session [dict get $setup root] $body])}]
         if {![file exists $blocked_file]} {
             break
         }
-        set blocking [read_names $blocked_file]
-        if {![llength $blocking]} {
-            chinook::fail "held route: DRT-1231 with no held net near the pins ([file tail $blocked_file])"
+        lassign [read_blockage $blocked_file] blocking names reason
+        if {$reason eq "" && $attempt > 3} {
+            set reason "still blocked by [llength $blocking] held nets after three releases"
         }
-        if {$attempt > 3} {
-            chinook::fail "held route: still blocked by [llength $blocking] held nets after three releases"
+        if {$reason ne ""} {
+            chinook::say "held route failed: $reason"
+            set failure [list $reason $names]
+            break
         }
         chinook::say "held route: releasing [llength $blocking] held nets that block it ([join $blocking {, }])"
         lappend released {*}$blocking
     }
     write_names $extra_file $released
-    return $peak
+    return [list $peak $failure]
+}
+
+# Held nets to release, the batch's pins and nets, and the reason of a failure from a blockage file.
+proc chinook::edit::read_blockage {path} {
+    set blocking {}
+    set names {}
+    set reason ""
+    foreach line [read_names $path] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            release {
+                lappend blocking [lindex $fields 1]
+            }
+            batch {
+                lappend names [lrange $fields 1 2]
+            }
+            fail {
+                set reason [lindex $fields 1]
+            }
+            default {
+                chinook::fail "$path: unknown line $line"
+            }
+        }
+    }
+    return [list $blocking $names $reason]
+}
+
+proc chinook::edit::write_blockage {path blocking names reason} {
+    set lines {}
+    foreach name $blocking {
+        lappend lines "release\t$name"
+    }
+    foreach pair [lsort -unique $names] {
+        lappend lines "batch\t[join $pair \t]"
+    }
+    if {$reason ne ""} {
+        lappend lines "fail\t$reason"
+    }
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
 }
 
 # session side
@@ -470,13 +518,16 @@ proc chinook::edit::blocked_nets {text} {
 
 # Route the nets that the edits left without wires, and the nets released so far, while every other
 # net keeps its wires exactly. The session starts from the placed database that place_session wrote.
-# Where held nets stop the router, they are written to BLOCKED_FILE and nothing else is written.
-proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file} {
+# Where the router stops or leaves violations, the blockage goes to BLOCKED_FILE and nothing else is
+# written. KEEP_FILE names the nets of the clock network, which are never released, or is - where no
+# net may be released.
+proc chinook::edit::held_session {setup_file placed_prefix out_prefix released blocked_file keep_file} {
     set setup [chinook::setup::read $setup_file]
     set_thread_count [dict get $setup threads]
     read_db $placed_prefix.odb
     routing_layers $setup
     clear_access_points
+    keep_nets $setup $keep_file
 
     # hold every other net
     destroy_wires $released
@@ -499,29 +550,27 @@ proc chinook::edit::held_session {setup_file placed_prefix out_prefix released b
     set code [catch {detailed_route -verbose 1 -output_drc $report} message]
     set log [utl::teeStringEnd]
     if {$code} {
-        set pins [blocked_pins "$log\n$message"]
-        if {![llength $pins]} {
-            chinook::fail "detailed route stopped: $message"
+        lassign [release_for_pins $held "$log\n$message"] blocking names stuck
+        if {![llength $names]} {
+            write_blockage $blocked_file {} {} "detailed route stopped: [string map {\n { }} $message]"
+        } elseif {[llength $stuck]} {
+            write_blockage $blocked_file {} $stuck \
+                "DRT-1231 on [llength $stuck] pins with no held net near them that may be released"
+        } else {
+            chinook::say "DRT-1231 on [llength $names] pins, [llength $blocking] held nets near them"
+            write_blockage $blocked_file $blocking $names ""
         }
-        set blocking [nets_near_pins $held $pins]
-        chinook::say "DRT-1231 on [llength $pins] pins, [llength $blocking] held nets near them"
-        write_names $blocked_file $blocking
         return [chinook::peak_mb]
     }
-    lassign [drc_report $report] violations names
+    lassign [release_for_violations $held $routed $report] violations blocking names stuck
     if {$violations} {
-        set blocking {}
-        foreach item $held {
-            set name [chinook::plain [[lindex $item 0] getName]]
-            if {$name in $names} {
-                lappend blocking $name
-            }
+        if {[llength $stuck] || ![llength $blocking]} {
+            set reason "detailed route left $violations violations that no held net may be released for"
+            write_blockage $blocked_file {} $stuck "$reason ([file tail $report])"
+        } else {
+            chinook::say "$violations violations left, [llength $blocking] held nets in them"
+            write_blockage $blocked_file $blocking $names ""
         }
-        if {![llength $blocking]} {
-            chinook::fail "detailed route left $violations violations between routed nets ([file tail $report])"
-        }
-        chinook::say "$violations violations left, [llength $blocking] held nets in them"
-        write_names $blocked_file $blocking
         return [chinook::peak_mb]
     }
 
@@ -593,9 +642,7 @@ proc chinook::edit::hold_net {net} {
                 }
             }
         }
-        foreach patch [patches $wire] {
-            odb::dbSBox_create $special {*}$patch COREWIRE
-        }
+        hold_patches $wire $special
         $wire detach
     }
     set guides {}
@@ -608,51 +655,29 @@ proc chinook::edit::hold_net {net} {
     return [list $net $wire $guides]
 }
 
-# Patches (DEF RECT) of a wire as layer and box. The path walk above leaves them out, so the router
-# would take their ends for free track. The decoder gives each patch's layer and anchor point, and its
-# offsets are read from the wire's own operands, because the decoder's getRect is not callable from Tcl.
-proc chinook::edit::patches {wire} {
+# Copy the patches (DEF RECT) of a wire, which the path walk skips. A patch is stored as four offsets
+# from the last point of its path, in the opcode that the decoder reports and the three after it.
+proc chinook::edit::hold_patches {wire special} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set anchors {}
-    while 1 {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
+    set x 0
+    set y 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            lappend anchors [list [$decoder getLayer] {*}$point]
-        }
-    }
-    if {![llength $anchors]} {
-        return {}
-    }
-
-    # find the offsets of each patch, in the order the decoder met them
-    set offsets {}
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-        if {([$wire getOpcode $index] & 0x1f) == 14} {
-            set values {}
-            foreach step {0 1 2 3} {
-                lappend values [$wire getData [expr {$index + $step}]]
+            set index [$decoder getJunctionId]
+            set offsets {}
+            for {set next $index} {$next < $index + 4} {incr next} {
+                lappend offsets [$wire getData $next]
             }
-            lappend offsets $values
+            lassign $offsets x1 y1 x2 y2
+            odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+                [expr {$y + $y2}] COREWIRE
         }
     }
-    if {[llength $offsets] != [llength $anchors]} {
-        chinook::fail "held route: net [[$wire getNet] getName] has [llength $anchors] patches by the decoder\
-            and [llength $offsets] by its operands"
-    }
-    set boxes {}
-    foreach anchor $anchors offset $offsets {
-        lassign $anchor layer x y
-        lassign $offset x1 y1 x2 y2
-        lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
-    return $boxes
 }
 
 proc chinook::edit::release_net {item} {
@@ -670,35 +695,166 @@ proc chinook::edit::release_net {item} {
     }
 }
 
-# Pins named in the router's DRT-1231 messages, as their instance or port boxes.
+# Nets that a held route never releases besides those that the database marks: the clock network as
+# the timer traces it (KEEP_FILE) and the setup's dont_touch nets. With KEEP_FILE - nothing is released.
+proc chinook::edit::keep_nets {setup keep_file} {
+    variable kept [dict create]
+    variable release_none [expr {$keep_file eq "-"}]
+    if {$keep_file ni {- ""}} {
+        foreach name [read_names $keep_file] {
+            dict set kept [chinook::plain $name] 1
+        }
+    }
+    set patterns [dict get $setup dont_touch_nets]
+    if {[llength $patterns]} {
+        foreach net [[ord::get_db_block] getNets] {
+            set name [chinook::plain [$net getName]]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    dict set kept $name 1
+                }
+            }
+        }
+    }
+}
+
+# A held net may be released unless it carries a clock, a dont_touch mark or a rule of its own, or
+# reaches a macro pin, because the engine predicts the rerouting of none of them.
+proc chinook::edit::releasable {net} {
+    variable kept
+    variable release_none
+    if {$release_none || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]
+            || [dict exists $kept [chinook::plain [$net getName]]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Held nets to release for the pins of the router's DRT-1231 messages, each pin with its net, and the
+# pins that no release can clear.
+proc chinook::edit::release_for_pins {held text} {
+    set blocking {}
+    set names {}
+    set stuck {}
+    foreach pin [blocked_pins $text] {
+        lassign $pin name net box level
+        lappend names [list $name $net]
+        set found {}
+        if {$box ne ""} {
+            set found [nets_near_pin $held $box $level]
+        }
+        if {![llength $found]} {
+            lappend stuck [list $name $net]
+        }
+        lappend blocking {*}$found
+    }
+    return [list [lsort -unique $blocking] $names $stuck]
+}
+
+# Held nets to release for the violations that the router left, the routed nets in them, and the
+# routed nets in violations that name no held net that may be released.
+proc chinook::edit::release_for_violations {held routed report} {
+    set held_names [dict create]
+    foreach item $held {
+        set net [lindex $item 0]
+        if {[releasable $net]} {
+            dict set held_names [chinook::plain [$net getName]] 1
+        }
+    }
+    set violations [drc_violations $report]
+    set blocking {}
+    set names {}
+    set stuck {}
+    foreach nets $violations {
+        set found {}
+        set batch {}
+        foreach name $nets {
+            if {[dict exists $held_names $name]} {
+                lappend found $name
+            } elseif {[dict exists $routed $name]} {
+                lappend batch [list - $name]
+            }
+        }
+        lappend names {*}$batch
+        if {[llength $found]} {
+            lappend blocking {*}$found
+        } else {
+            lappend stuck {*}$batch
+        }
+    }
+    return [list [llength $violations] [lsort -unique $blocking] [lsort -unique $names] [lsort -unique $stuck]]
+}
+
+# Pins named in the router's DRT-1231 messages, each with its net, its box and the lowest routing
+# level of its shapes.
 proc chinook::edit::blocked_pins {text} {
     set block [ord::get_db_block]
-    set boxes {}
+    set pins {}
     foreach line [split $text \n] {
         if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $line -> name]} {
             continue
         }
+        set net -
+        set box ""
+        set layers {}
         if {[string match PIN/* $name]} {
             set bterm [$block findBTerm [string range $name 4 end]]
             if {$bterm ne "NULL"} {
-                lappend boxes [$bterm getBBox]
+                set box [$bterm getBBox]
+                set net_object [$bterm getNet]
+                foreach bpin [$bterm getBPins] {
+                    foreach pin_box [$bpin getBoxes] {
+                        lappend layers [$pin_box getTechLayer]
+                    }
+                }
             }
-            continue
+        } else {
+            set slash [string last / $name]
+            set inst [chinook::find_inst [string range $name 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            if {$iterm ne "NULL"} {
+                set box [$iterm getBBox]
+                set net_object [$iterm getNet]
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        lappend layers [$shape getTechLayer]
+                    }
+                }
+            }
         }
-        set inst [chinook::find_inst [file dirname $name]]
-        if {$inst ne "NULL"} {
-            lappend boxes [$inst getBBox]
+        if {$box ne "" && $net_object ne "NULL"} {
+            set net [chinook::plain [$net_object getName]]
         }
+        set level 1
+        set levels {}
+        foreach layer $layers {
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+                lappend levels [$layer getRoutingLevel]
+            }
+        }
+        if {[llength $levels]} {
+            set level [tcl::mathfunc::min {*}$levels]
+        }
+        lappend pins [list [chinook::plain $name] $net $box $level]
     }
-    return $boxes
+    return $pins
 }
 
-# Held nets with a shape on the lowest three routing layers, or a via between them, inside any of
-# the boxes: the access to a cell pin is made there.
-proc chinook::edit::nets_near_pins {held boxes} {
+# Held nets that may be released with a shape on the pin's lowest routing layer or the two above it,
+# or a via between them, that reaches into the pin's box grown by the spacing of the shape's layer.
+# The access to the pin is made there, and a shape further off leaves it free.
+proc chinook::edit::nets_near_pin {held box level} {
     set names {}
     foreach item $held {
         set net [lindex $item 0]
+        if {![releasable $net]} {
+            continue
+        }
         set near 0
         foreach special [$net getSWires] {
             foreach sbox [$special getWires] {
@@ -707,23 +863,26 @@ proc chinook::edit::nets_near_pins {held boxes} {
                     if {$via eq "NULL"} {
                         set via [$sbox getBlockVia]
                     }
-                    set level [[$via getBottomLayer] getRoutingLevel]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
                 } else {
-                    set level [[$sbox getTechLayer] getRoutingLevel]
+                    set layers [list [$sbox getTechLayer]]
                 }
-                if {$level < 1 || $level > 3} {
+                set shape_level [[lindex $layers 0] getRoutingLevel]
+                if {$shape_level < $level || $shape_level > $level + 2} {
                     continue
                 }
-                foreach box $boxes {
-                    if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin]
-                            && [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
-                        set near 1
-                        break
-                    }
+                set space 0
+                foreach layer $layers {
+                    set space [expr {max($space, [$layer getSpacing])}]
                 }
-                if {$near} {
+                if {[$sbox xMin] < [$box xMax] + $space && [$sbox xMax] > [$box xMin] - $space
+                        && [$sbox yMin] < [$box yMax] + $space && [$sbox yMax] > [$box yMin] - $space} {
+                    set near 1
                     break
                 }
+            }
+            if {$near} {
+                break
             }
         }
         if {$near} {
@@ -733,20 +892,33 @@ proc chinook::edit::nets_near_pins {held boxes} {
     return [lsort -unique $names]
 }
 
-# Number of violations in the router's DRC report and the nets named in them.
-proc chinook::edit::drc_report {path} {
+# The nets named in each violation of the router's DRC report.
+proc chinook::edit::drc_violations {path} {
     if {![file exists $path]} {
         chinook::fail "detailed route wrote no DRC report [file tail $path]"
     }
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend names [chinook::plain $name]
+    set violations {}
+    set nets {}
+    set open 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*violation type:} $line]} {
+            if {$open} {
+                lappend violations [lsort -unique $nets]
+            }
+            set nets {}
+            set open 1
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend nets [chinook::plain $name]
+        }
     }
-    return [list $violations [lsort -unique $names]]
+    if {$open} {
+        lappend violations [lsort -unique $nets]
+    }
+    return $violations
 }
 
 proc chinook::edit::read_names {path} {

@@ -341,9 +341,12 @@ proc chinook::apply_swaps {rows} {
 }
 
 # Route edits in fresh sessions, then extract in another. Returns the extra nets that were rerouted,
-# the peak memory and the seconds from the edits to the routed database. The placed state before the
-# detailed route is left beside the result (PREFIX.placed.odb).
-proc chinook::apply_route {setup database rows prefix} {
+# the peak memory, the seconds from the edits to the routed database and the held route's failure.
+# A held route that fails leaves no database and is not extracted, and it stops the command unless
+# the caller takes the failure. The held route releases no net of the clock network in KEEP_FILE,
+# and none at all with KEEP_FILE -. The placed state before the detailed route is left beside the
+# result (PREFIX.placed.odb).
+proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_file -}} {
     file mkdir [file dirname $prefix]
     set folder [file tail [file dirname $prefix]]
     set extra_file $prefix.reroute
@@ -355,13 +358,43 @@ proc chinook::apply_route {setup database rows prefix} {
     } else {
         set body [list chinook::edit::place_session [dict get $setup file] $database $rows $prefix.placed]
         set peak [session::once place_$folder [dict get $setup root] $body]
-        set route_peak [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder]
+        lassign [edit::route_held $setup $prefix.placed $prefix $extra_file route_$folder $keep_file] \
+            route_peak failure
         set peak [expr {max($peak, $route_peak)}]
     }
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     set extra [edit::read_names $extra_file]
+    if {[info exists failure] && [llength $failure]} {
+        if {!$take_failure} {
+            fail "held route: [lindex $failure 0]"
+        }
+        return [list $extra $peak $seconds $failure]
+    }
     set extract_peak [edit::extract $setup extract_$folder $prefix.odb $prefix.spef]
-    return [list $extra [expr {max($peak, $extract_peak)}] $seconds]
+    return [list $extra [expr {max($peak, $extract_peak)}] $seconds {}]
+}
+
+# Nets of the clock network in any mode, as the timer traces it in the open scene sessions.
+proc chinook::write_clock_nets {setup path} {
+    set names {}
+    foreach {name mode} [mode_scenes $setup] {
+        lappend names $name
+        session::send $name [list chinook::scene::mode_objects [file join $session::folder objects_$mode.tsv]]
+    }
+    session::wait $names
+    set nets {}
+    foreach {name mode} [mode_scenes $setup] {
+        set channel [open [file join $session::folder objects_$mode.tsv]]
+        foreach line [split [read $channel] \n] {
+            lassign [split $line \t] kind object reason
+            if {$kind eq "net" && $reason eq "clock"} {
+                lappend nets [plain $object]
+            }
+        }
+        close $channel
+    }
+    edit::write_names $path [lsort -unique $nets]
+    return [llength [lsort -unique $nets]]
 }
 
 # figures and bars
@@ -388,8 +421,10 @@ proc chinook::read_checks {path} {
     return $result
 }
 
-# The noise file's rules for a run: a run that may remove or resize needs one, and the reroute
-# guard is the null ECO's largest endpoint change rounded up, or a given figure no lower than it.
+# The noise file's rules for a run: a run that may remove or resize needs one, and the null ECO's
+# largest endpoint change rounded up is a floor of the reroute guard. With the held route the
+# setup's own guard stands above that floor, because the record samples only the routes of the old
+# nets and the merged nets move endpoints further.
 proc chinook::noise_rules {setup} {
     set file [dict get $setup file]
     set noise_file [dict get $setup noise]
@@ -400,26 +435,33 @@ proc chinook::noise_rules {setup} {
         }
         return $setup
     }
-    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets
+    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets extra
     set needed [expr {int(ceil($endpoint - 1e-9))}]
     if {[dict get $setup guard_reroute_given]} {
         if {[dict get $setup guard_reroute] < $endpoint} {
             input_error $file guard "reroute guard [dict get $setup guard_reroute] ps is below the largest\
                 endpoint change of the null ECO in $noise_file, [number $endpoint] ps"
         }
+    } elseif {[dict get $setup route] eq "held" && [dict get $setup guard_reroute] >= $needed} {
+        say "reroute guard [dict get $setup guard_reroute] ps by default, above the null ECO's largest\
+            endpoint change of [number $endpoint] ps"
     } else {
         dict set setup guard_reroute $needed
         say "reroute guard $needed ps from the null ECO's largest endpoint change, [number $endpoint] ps"
     }
     dict set setup noise_nets $nets
+    dict set setup noise_extra_nets $extra
     return $setup
 }
 
-# Largest endpoint change over all scenes, and the number of nets that the null ECO rerouted. A record
-# measured with the other route mode is refused, and one without a route row is taken as it is.
+# Largest endpoint change over all scenes, and the numbers of listed and released nets that the null
+# ECO rerouted. A record measured with the other route mode is refused. The route row came with the
+# held route, so a record without one was measured on the whole block.
 proc chinook::noise_figures {setup_file noise_file route} {
     set endpoint ""
     set nets ""
+    set extra 0
+    set measured ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
         lassign $row item scene start result
         if {$item eq "endpoint_noise"} {
@@ -434,10 +476,22 @@ proc chinook::noise_figures {setup_file noise_file route} {
                 input_error $setup_file noise "$noise_file: rerouted_nets is no count: $result"
             }
             set nets $result
-        } elseif {$item eq "route" && $result ne $route} {
-            input_error $setup_file noise "$noise_file was measured with the $result route and the setup\
-                routes $route: measure the null ECO again"
+        } elseif {$item eq "reroute_extra_nets"} {
+            if {![string is integer -strict $result]} {
+                input_error $setup_file noise "$noise_file: reroute_extra_nets is no count: $result"
+            }
+            set extra $result
+        } elseif {$item eq "route"} {
+            set measured $result
         }
+    }
+    if {$measured eq "" && $route ne "block"} {
+        input_error $setup_file noise "$noise_file has no route row, so it was measured with the block route,\
+            and the setup routes $route: measure the null ECO again"
+    }
+    if {$measured ne "" && $measured ne $route} {
+        input_error $setup_file noise "$noise_file was measured with the $measured route and the setup\
+            routes $route: measure the null ECO again"
     }
     if {$endpoint eq ""} {
         input_error $setup_file noise "$noise_file has no endpoint_noise row, so it is no null ECO's record"
@@ -445,7 +499,25 @@ proc chinook::noise_figures {setup_file noise_file route} {
     if {$nets eq ""} {
         input_error $setup_file noise "$noise_file has no rerouted_nets row: measure the null ECO again"
     }
-    return [list $endpoint $nets]
+    return [list $endpoint $nets $extra]
+}
+
+# The item behind a batch whose route released more nets than the null ECO measured: the planned
+# nets of the batch are held to the record's listed nets before the route, and with the released
+# nets to the listed and released nets after it. Empty where the batch fits.
+proc chinook::released_beyond_noise {setup planned released} {
+    set routed [expr {$planned + $released}]
+    set measured [expr {[dict get $setup noise_nets] + [dict get $setup noise_extra_nets]}]
+    if {$routed <= $measured} {
+        return {}
+    }
+    return [list - - nets $routed $measured]
+}
+
+# Record rows of the nets that a null ECO rerouted: the listed nets, and the held nets that the route
+# released besides them.
+proc chinook::null_eco_net_rows {listed released} {
+    return [list [list rerouted_nets - - $listed - -] [list reroute_extra_nets - - $released - -]]
 }
 
 proc chinook::read_noise {setup} {
@@ -666,6 +738,7 @@ proc chinook::run_setup {setup out} {
     set dropped {}
     set attempts 0
     set failures {}
+    set batch_item {}
     if {"resize" in $allowed || "remove" in $allowed} {
         step_begin plan
         set plan [file join $work plan.tsv]
@@ -679,6 +752,10 @@ proc chinook::run_setup {setup out} {
             }
         }
         step_end
+
+        # The held route releases no net of the clock network.
+        set clock_nets [file join $work clock_nets.txt]
+        say "[write_clock_nets $setup $clock_nets] nets of the clock network stay held"
 
         # Step 3 runs twice at most, each time from the start database, so the block is routed once.
         while {[llength $structural] && $attempts < 2} {
@@ -722,8 +799,37 @@ proc chinook::run_setup {setup out} {
             step_begin structural$suffix
             set prefix [file join $work structural$suffix $design]
             set route_row [list structural route - - - - - - -]
-            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix] \
-                extra peak
+            lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1 \
+                $clock_nets] extra peak seconds route_failure
+
+            # A held route that fails drops the edits that own what it names and runs step 3 again, and a
+            # second failure, or one that names no edit, drops the whole batch.
+            if {[llength $route_failure]} {
+                step_end [list $peak]
+                lassign $route_failure reason names
+                set blocked [structural::route_blocked $structural $names $start_export]
+                if {$attempts == 2 || ![llength $blocked]} {
+                    lassign [expr {[llength $names] ? [lindex $names 0] : {- -}}] pin net
+                    set batch_item [list - [expr {$pin eq "-" ? $net : $pin}] route - -]
+                    say "the held route failed ($reason), so the whole structural batch is dropped"
+                    break
+                }
+                lappend dropped {*}$blocked
+                structural::write_dropped [file join $work route_blocked.tsv] $blocked
+                set structural [structural::without $structural $blocked]
+                say "the held route failed ($reason); dropping [llength $blocked] structural edits that own what it\
+                    names, and step 3 runs again with [llength $structural] edits"
+                continue
+            }
+
+            # Nets released to the router were never part of the null ECO's noise.
+            set batch_item [released_beyond_noise $setup $batch_nets [llength $extra]]
+            if {[llength $batch_item]} {
+                say "the structural route rerouted [lindex $batch_item 3] nets with the [llength $extra] it released,\
+                    more than the [lindex $batch_item 4] that the null ECO rerouted"
+                step_end [list $peak]
+                break
+            }
             set changes $structural
             if {[llength $extra]} {
                 lappend changes [list structural reroute - - - - - - [join $extra ,]]
@@ -786,13 +892,17 @@ proc chinook::run_setup {setup out} {
     }
 
     # flavor recovery
-    if {[llength $failures] && [llength $changes]} {
+    if {[llength $batch_item] || ([llength $failures] && [llength $changes])} {
 
         # Drop the whole structural batch and recover flavors on the start layout. A bar that the
         # reroute breaks on nets outside the batch cannot be traced to one edit, and the start
         # layout passes every bar by definition.
         say "dropping the [llength $structural] structural edits; recovery starts from the start layout"
-        set first [lindex $items 0]
+        if {[llength $batch_item]} {
+            set first $batch_item
+        } else {
+            set first [lindex $items 0]
+        }
         if {![llength $first]} {
             set first [list - - - - -]
         }
@@ -1024,7 +1134,7 @@ proc chinook::run_setup {setup out} {
 
     lappend rows {*}[leakage_rows $setup $start_leakage $result_leakage]
     lappend rows [list structural_attempts - - $attempts - -]
-    foreach rule {prechecked reverted batch_dropped} {
+    foreach rule {prechecked reverted route_blocked batch_dropped} {
         set count 0
         foreach row $dropped {
             if {[lindex $row 9] eq $rule} {
@@ -1321,13 +1431,15 @@ proc chinook::null_eco_setup {setup nets_file out} {
     step_begin start
     set start_figures [scene_figures]
     set start_checks [write_scene_checks [file join $work start]]
+    set clock_nets [file join $work clock_nets.txt]
+    write_clock_nets $setup $clock_nets
     session::stop_all
     step_end
 
     step_begin reroute
     set prefix [file join $work reroute [dict get $setup design]]
     set rows [list [list null reroute - - - - - - [join $nets ,]] [list null route - - - - - - -]]
-    lassign [apply_route $setup [dict get $setup database] $rows $prefix] extra peak route_seconds
+    lassign [apply_route $setup [dict get $setup database] $rows $prefix 0 $clock_nets] extra peak route_seconds
     start_scenes $setup $prefix.odb $prefix.spef
     set after_figures [scene_figures]
     set after_checks [write_scene_checks [file join $work after]]
@@ -1360,10 +1472,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
         }
         lappend rows [list endpoint_noise $name - [number $worst] - -]
     }
-    lappend rows [list rerouted_nets - - [expr {[llength $nets] + [llength $extra]}] - -]
-    if {[llength $extra]} {
-        lappend rows [list reroute_extra_nets - - [llength $extra] - -]
-    }
+    lappend rows {*}[null_eco_net_rows [llength $nets] [llength $extra]]
     lappend rows [list route - - [dict get $setup route] - -]
     lappend rows [list route_seconds - - [number $route_seconds] - -]
     lappend rows {*}[step_rows]

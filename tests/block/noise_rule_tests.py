@@ -14,7 +14,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import block_tests  # noqa: E402
-from block_tests import Block, Failure, check, read_setup, read_table, say  # noqa: E402
+from block_tests import Block, Failure, check, openroad_script, read_setup, read_table, say  # noqa: E402
 
 RUN_OUTPUTS = ("changes.tsv", "pinning.tsv", "record.tsv", "violations.tsv", "block", "rejected")
 # The held route edits and legalizes in a place session before its route sessions start.
@@ -208,6 +208,30 @@ def bad_input_noise_other_route(options):
     block.database_unchanged()
 
 
+def bad_input_noise_without_route_row(options):
+    block = Block(options, "bad_input_noise_without_route_row")
+    block.fresh()
+    noise = noise_case(options, "null_eco_no_route_row.tsv")
+    rows = read_table(noise)
+    check(rows and not any(row["item"] == "route" for row in rows),
+          f"{os.path.basename(noise)} has {len(rows)} rows and no route row")
+    paths = [block.root, noise]
+
+    # A record without the row was measured before the held route existed, so a held setup refuses it.
+    held = [words for words in noise_line(block.commands, noise) if words[0] != "route"] + [["route", "held"]]
+    setup = block.variant("setup_held_route.tcl", held)
+    code, lines = launch(block, ["check", setup], "check_held.log", 1500)
+    expect_named_error(lines, code, setup, "noise", paths + [setup])
+    check(any("block route" in line for line in lines), "the error names the block route")
+
+    # The same record passes a setup that routes the whole block.
+    whole = [words for words in held if words[0] != "route"] + [["route", "block"]]
+    setup = block.variant("setup_block_route.tcl", whole)
+    code, lines = launch(block, ["check", setup], "check_block.log", 1500)
+    check(code == 0, "check with route block exits 0")
+    block.database_unchanged()
+
+
 # step 3
 
 def bad_input_structural_batch_exceeds_noise(options):
@@ -298,15 +322,133 @@ def noise_reroute_guard_from_record(options):
         raise Failure("; ".join(misses))
 
 
+
+def printed_guard(lines):
+    """The reroute guard that the noise rules printed, or None."""
+    found = [re.search(r"reroute guard (\d+(?:\.\d+)?) ps", line) for line in lines]
+    found = [match for match in found if match]
+    return float(found[-1].group(1)) if found else None
+
+
+def record_copy(source, target, endpoint):
+    """A copy of a record with the func_SS endpoint_noise set to endpoint."""
+    with open(source) as stream:
+        lines = stream.read().splitlines()
+    written = []
+    for line in lines:
+        fields = line.split("\t")
+        if fields[:2] == ["endpoint_noise", "func_SS"]:
+            fields[3] = f"{endpoint}"
+        written.append("\t".join(fields))
+    with open(target, "w") as stream:
+        stream.write("\n".join(written) + "\n")
+    return target
+
+
+def noise_reroute_guard_held(options):
+    """Under the held route a record never takes the reroute guard below the setup's own."""
+    block = Block(options, "noise_reroute_guard_held")
+    block.fresh()
+    default = 10
+    noise = noise_case(options, "null_eco.tsv")
+    largest = largest_endpoint_noise(noise)
+    check(largest < default,
+          f"the record's largest endpoint_noise {largest} ps is below the default guard {default} ps")
+    held = [words for words in reroute_guard(noise_line(block.commands, noise), None) if words[0] != "route"]
+    held.append(["route", "held"])
+    setup = block.variant("setup_held_guard.tcl", held)
+    misses = []
+
+    def guard_of(where, value, expected):
+        met = value == expected
+        say(f"  {'ok' if met else 'FAIL'}: {where} carries a reroute guard of {value} ps ({expected} expected)")
+        if not met:
+            misses.append(f"{where} has reroute guard {value}, not {expected}")
+
+    # The default guard stands where the record lies below it.
+    export = os.path.join(block.work, "export")
+    code, lines = launch(block, ["export", setup, "-out", export], "export.log", 2400)
+    check(code == 0, "export exits 0")
+    guard_of("the export with the held record", manifest_guard(export), default)
+
+    # A record above it raises the guard to its largest change rounded up.
+    large = record_copy(noise, os.path.join(block.work, "null_eco_large.tsv"), 12.3)
+    setup = block.variant("setup_held_large.tcl", noise_line(held, large))
+    code, lines = launch(block, ["check", setup], "check_large.log", 1500)
+    check(code == 0, "check with the larger record exits 0")
+    guard_of("check with a held record of 12.3 ps", printed_guard(lines), 13)
+
+    # The whole-block route still takes the guard from the record.
+    block_record = noise_case(options, "null_eco_block_route.tsv")
+    whole = [words for words in noise_line(held, block_record) if words[0] != "route"] + [["route", "block"]]
+    setup = block.variant("setup_block_guard.tcl", whole)
+    code, lines = launch(block, ["check", setup], "check_block.log", 1500)
+    check(code == 0, "check with route block exits 0")
+    guard_of("check with route block", printed_guard(lines), math.ceil(largest_endpoint_noise(block_record)))
+
+    block.database_unchanged()
+    if misses:
+        raise Failure("; ".join(misses))
+
+
+
+def noise_released_nets(options):
+    """Released nets count apart from the listed ones, in the record and against a routed batch."""
+    block = Block(options, "noise_released_nets")
+    block.fresh()
+    record = os.path.join(block.work, "null_eco_released.tsv")
+    with open(noise_case(options, "null_eco.tsv")) as stream:
+        rows = [line for line in stream.read().splitlines()
+                if not line.startswith(("rerouted_nets\t", "reroute_extra_nets\t"))]
+    rows += ["rerouted_nets\t-\t-\t10\t-\t-", "reroute_extra_nets\t-\t-\t14\t-\t-"]
+    with open(record, "w") as stream:
+        stream.write("\n".join(rows) + "\n")
+    say("record: 10 listed nets and 14 released ones")
+
+    # Each case prints its name and what the Tcl layer returned.
+    lines = openroad_script(block, "released_nets", f"""
+lassign [chinook::noise_figures {{{block.setup}}} {{{record}}} held] endpoint listed released
+puts "figures $listed $released"
+set setup [dict create noise_nets $listed noise_extra_nets $released]
+foreach {{planned extra}} {{10 14 10 15 24 0 25 0}} {{
+    puts "batch $planned $extra [list [chinook::released_beyond_noise $setup $planned $extra]]"
+}}
+foreach row [chinook::null_eco_net_rows 10 0] {{
+    puts "row [lindex $row 0] [lindex $row 3]"
+}}
+""")
+    results = {}
+    for line in lines:
+        words = line.split(" ", 3)
+        if words[0] == "figures":
+            results["figures"] = words[1:3]
+        elif words[0] == "batch":
+            results[(words[1], words[2])] = words[3] if len(words) > 3 else ""
+        elif words[0] == "row":
+            results[words[1]] = words[2]
+    check(results.get("figures") == ["10", "14"], f"the record reads as 10 listed and 14 released nets"
+                                                  f" ({' '.join(results.get('figures', ['none']))})")
+    check(results.get(("10", "14")) == "{}", "10 planned nets and 14 released ones fit the record")
+    check(results.get(("10", "15")) == "{- - nets 25 24}",
+          f"a 15th released net drops the batch with the item '- - nets 25 24' ({results.get(('10', '15'))})")
+    check(results.get(("24", "0")) == "{}", "24 planned nets and none released fit after the route")
+    check(results.get(("25", "0")) == "{- - nets 25 24}", "25 planned nets drop the batch")
+    check(results.get("rerouted_nets") == "10" and results.get("reroute_extra_nets") == "0",
+          "a null ECO of 10 listed nets with none released records both counts")
+
+
 TESTS = {
     "bad_input_run_without_noise": bad_input_run_without_noise,
     "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
     "bad_input_noise_without_endpoint_rows": bad_input_noise_without_endpoint_rows,
     "bad_input_noise_without_rerouted_nets": bad_input_noise_without_rerouted_nets,
     "bad_input_noise_other_route": bad_input_noise_other_route,
+    "bad_input_noise_without_route_row": bad_input_noise_without_route_row,
     "bad_input_structural_batch_exceeds_noise": bad_input_structural_batch_exceeds_noise,
     "noise_check_passes": noise_check_passes,
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
+    "noise_reroute_guard_held": noise_reroute_guard_held,
+    "noise_released_nets": noise_released_nets,
 }
 
 
