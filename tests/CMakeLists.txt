@@ -153,7 +153,6 @@ block_test(noise_check_passes 1800 6 noise_rule_tests.py)
 block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)
 block_test(noise_released_nets 600 1 noise_rule_tests.py)
-set_tests_properties(noise_released_nets PROPERTIES LABELS setup)
 
 # The one-net record stops a run in step 3. One such run serves both tests: the second reads the
 # start export that the first run left.
