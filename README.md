@@ -28,8 +28,9 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | aecfa46 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the route joined their key) | 7 to 12 | 967 s |
 | 02aaa65 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the engine and the Tcl layer changed) | 13 to 14 where sampled | 1,549 s |
 | 3490037 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the Tcl layer changed) | 3 to 8 | 1,070 s |
+| 2feaa55 | `.ci/run` from a fresh clone, every core (15, `CORES` and `TEST_JOBS` left to their defaults) | both hit | 0.1 to 5.5, nothing else at full size | 423 s |
 
-CI with every core of the machine was not timed. Where the time goes is in known issues, "CI time".
+With every core of the machine and both caches hit, CI took 423 s on 2feaa55. Where the time goes is in known issues, "CI time".
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
@@ -62,6 +63,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 | the tool's start figures against signoff's on the same layout | equal in every scene to 0.01 ps (func_SS WNS -119.83 ps, half_SS -48.81 ps, TT 30.61 ps, FF 69.90 ps); the tool's start TNS also equals the start record's `report_tns` | ecdbf74, run 2 |
 | full-size null ECO (785 nets of the structural plan rerouted, no cell changed) | WNS noise 0.77 ps and TNS noise 112.8 ps at func_SS, 0.15 ps and 1.17 ps at half_SS, at most 0.0003 ps at TT and FF; largest endpoint change 11.52 ps (func_FF), which sets the full block's reroute guard to 12 ps | ecdbf74, run 3, `runs/vecunit/recovery.md` section "Null ECO (run 3)" |
 | full-size engine error, round 1 of run 2 (6,313 swaps) | largest optimistic error 8.56 ps of setup at SS, within the 11 ps swap guard that run 1's 10.93 ps set | ecdbf74, `scripts/engine_error.py` on run 2 |
+| engine and setup tests on the code that lands, with the review rows U1 to U10 and H1 to H7 fixed | 74 of 78 engine tests pass (the four that fail assert the T2, T9 and T10 rules that rows U2, U7 and U8 replaced, and are listed misses), every setup test passes, and every block test passes but `noise_reroute_guard_from_record` (asserts the reroute guard rule that row H6 replaced) and `precheck_reduced_dropped`, both listed misses; the held-route failure tests `held_route_released_run` and `held_route_blocked_run` run outside CI under `make held-failure-reduced` (1,179 s on 2edb455) | 2feaa55, `.ci/run` from a fresh clone (423 s) |
 | engine tests (60, written from the user guide and not from the code: review cases R1 to R3, R8, R10, N1 to N4, trades with rows T2, T6, T9 and T10, mend, chained and sibling buffer removals, the bounds of merged and downsized nets with rows S10 and S11 and run 4's two typed-in nets, the structural guard and margins, register swaps on the clock side, FAx1 arcs, the CRPR bound and the early delay at the effective load, pinning rules) and the four setup-include tests that stop in the setup reader | all 60 engine tests and all four setup tests pass on f03d1b2, with planted faults F1 and F2 caught in the same run; on 26f81fb `engine_pinning_trade_passing_block` was the one miss (known issue "trades, review rows T2, T6, T9 and T10") | f03d1b2, `ctest -LE block`; 26f81fb, `make test` |
 | reduced end-to-end run (`e2e_reduced_run`, `e2e_reduced`) | `e2e_reduced` passes: standard-cell leakage at TT 29.34 to 23.05 uW by signoff's instance table (21.4%; 32.48 to 24.31 uW, 25.2%, by the tool's figure), every other bar met in all six scenes by signoff and OpenSTA (func_SS WNS -56.38 to -55.41 ps, TNS -7,050.12 to -7,043.83 ps; half_SS -55.37 to -55.31 ps; no hold, slew or capacitance violation added; cell area 802.56 to 802.25 um2), signoff's placement, routing and frozen checks pass. The structural batch of 5 edits was kept with the held route, where the whole-block route of 26f81fb and 0abb462 dropped it on the rerun noise, and signoff's placement, routing, drc, lvs and equiv pass on this result | aecfa46, `make test`, and signoff by hand on a GDS streamed as `make decks-reduced` does; `runs/vecunit_reduced/held_route.md` |
 | held route of edits (reduced block) | null ECO of the structural plan's 10 nets: WNS noise 0.0012 ps and TNS noise 0.27 ps at func_SS and none in the other five scenes, against 0.0481 ps and 58.93 ps (and up to 0.2151 ps of WNS elsewhere) with the whole-block route; 41 s from the edits to the routed database against 256 s; every net outside the batch keeps its DEF entry, where the whole-block route moved 15, the clock roots among them | aecfa46, `bin/chinook null_eco` with `threads 4` and ctest `held_route_reduced`, `runs/vecunit_reduced/held_route.md` |
@@ -108,7 +110,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it. The full-size candidates of that flow (calibration runs 6 and 7) are routed, but grid and ir were run on none of them. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and they passed on the results of runs 8 and 10. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
-| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. CI with every core of the machine was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. On 3490037 `make test CORES=4 TEST_JOBS=4` took 1,070 s with both null ECOs measured, at a load average of 3 to 8. 117 tests passed and the six listed misses failed. The end-to-end run took 219 s, the check test's run 239 s and `held_route_reduced` 85 s, and the tests added for review rows H1, H3, H4 and H6 took 64 s together. |
+| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. With every core (15) and both caches hit, `.ci/run` from a fresh clone of 2feaa55 took 423 s for `make test` (117 passed, the six listed misses failed) at a load average of 0.1 to 5.5; CI with every core and the null-ECO cache empty was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. On 3490037 `make test CORES=4 TEST_JOBS=4` took 1,070 s with both null ECOs measured, at a load average of 3 to 8. 117 tests passed and the six listed misses failed. The end-to-end run took 219 s, the check test's run 239 s and `held_route_reduced` 85 s, and the tests added for review rows H1, H3, H4 and H6 took 64 s together. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stopped after a round that saved less than 2% of what all rounds saved (from 6c57736), which gave up 0.12 uW on each block and ignored whether the leakage bar was met (design review row U10). From f4feeb5 the rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus the leakage margin (`margin leakage`, 4 points by default), and rounds otherwise go on to the fifth. On the reduced block (02aaa65) the fifth round was small at a saving of 25.5%, so the held-back branch did not run there, and no run has yet gone on for it. The full block has not been run with it, so the time that extra rounds cost against the 40-minute aim is not measured. |
 | review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule found ten faults, each with a concrete case, and the user guide specifies the fix of each ("The run", step 5, "Trades" and "Guards, margins and budgets"). All ten are built: fixed recovery limits (the lower of the start and the mended state, no tolerance) in `recover` and `review` with `--mended`, and a second scene-level undo on the timed state before a round breaks a bar (870997a, 7c7b3a8, f4feeb5; U1); a scene-level undo over all short scenes ranked by leakage per ps of useful give-back (U2), buyers of undone sellers moved back and reported `roundN.trade.unsold`, with a kept trade counted only where a seller stays (U3), a group undo for reconvergent sellers (U4), the exemption of endpoints already below target before the round (U7), `trade_open` with `--stopped` and the 0.0001 ps scene tie (U8, U9) in 7c7b3a8 and f4feeb5; buyer gains counted at the short endpoints (U5) and taken in the state of the trade so far (U6) in 870997a and 0b523f7; the held-back 2% rule (U10) in f4feeb5. The gain of U6 is taken from each buyer's own slack change per endpoint, applied at the endpoint's slack in the trade so far, because a full prediction of every buyer took the engine 34 of its 37 s in a round of the reduced block; the user guide says so. Eighteen engine tests and the setup test `setup_margin_leakage`, written from the user guide alone before the code, cover the rows (`doc/design_review.rst` names them); sixteen of them and the setup test failed on the engine of 9d7cbae, before the fixes. Four older engine tests assert the rules that rows U2, U7 and U8 replaced and are listed misses: `engine_review_undo_ranks_by_loss` and `engine_review_undo_untaken_last` (the T2 order), `engine_review_traded_plain_round` (the exemption only after a kept trade) and `engine_pinning_trade_kinds` (a seller that fits keeps its setup row). On the reduced block (02aaa65) no review undid a swap and no round needed the second pass, so the scene-level undo, the group undo and the move back of buyers ran only in a hand-made check: with recover and the first review given a copy of the start export whose SS failing slacks were 0.5 ps lower, the second pass undid 69 swaps and moved 12 of 28 unsold buyers back, predicted a pass, and the timed state still missed half_SS TNS by 0.41 ps, so the round broke a bar and the block went back to the start. The full block has not been run with any of it. |
