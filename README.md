@@ -29,8 +29,9 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | 02aaa65 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the engine and the Tcl layer changed) | 13 to 14 where sampled | 1,549 s |
 | 3490037 | `make test CORES=4 TEST_JOBS=4` | stock hit, both null ECOs measured (the Tcl layer changed) | 3 to 8 | 1,070 s |
 | 2feaa55 | `.ci/run` from a fresh clone, every core (15, `CORES` and `TEST_JOBS` left to their defaults) | both hit | 0.1 to 5.5, nothing else at full size | 423 s |
+| f6bf3f7 | `make test` in a fresh clone with an empty HOME, every core, `STOCK_CACHE` and `NOISE_CACHE` set to empty folders | both empty: the reduced stock run (about 9.5 minutes) and both null ECOs measured | 0 to 6.6 | 1,014 s |
 
-With every core of the machine and both caches hit, CI took 423 s on 2feaa55. Where the time goes is in known issues, "CI time".
+With every core of the machine, CI took 423 s on 2feaa55 with both caches hit and 1,014 s on f6bf3f7 with both empty. Where the time goes is in known issues, "CI time".
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
@@ -110,7 +111,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | signoff grid and ir on the full start | The first start (stock run 490c10e8) leaves `u_clkdiv_buf`'s supply pins on no net, because the buffer is dont-touch and `global_connect` skips it (ODB-0383), so signoff's grid and ir fail on it and on every result of the tool built from it (LVS passes from the GDS). From 58c763a the flow clears the mark around the grid step and checks the pins after it (`flow/common/pre_pdn.tcl`, `post_pdn.tcl`). The reduced block's stock run of that flow (c1fa1a97) gives the same timing and leakage figures as before; grid and ir have not been run on it. The full-size candidates of that flow (calibration runs 6 and 7) are routed, but grid and ir were run on none of them. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT on the full block. They stand in signoff/pending with the designed setup miss; the tool must add none. On the reduced block the result of db74233 has none left at SS, so signoff's pending row for them fails on that result as a row with nothing under it. |
 | bench and judgement coverage | DRC, LVS, equivalence and gate simulation passed on the full start in the whole signoff run. DRC, LVS and equivalence pass on the reduced result (met table), but outside CI, under `make decks-reduced`, because they would take `make test` past its aim. `scripts/recover_full.py` judges them in every full-size judgement from e273f1f, and they passed on the results of runs 8 and 10. Gate simulation was run on no result of the tool. signoff's DRC runs the deck on 36 of the reduced die's 49 windows, drawn with a bias towards dense wiring, so an edit in the other 13 is not checked by the deck; the routing check and LVS cover the whole die. They were not run on f6f8554. |
-| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. With every core (15) and both caches hit, `.ci/run` from a fresh clone of 2feaa55 took 423 s for `make test` (117 passed, the six listed misses failed) at a load average of 0.1 to 5.5; CI with every core and the null-ECO cache empty was not timed. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. On 3490037 `make test CORES=4 TEST_JOBS=4` took 1,070 s with both null ECOs measured, at a load average of 3 to 8. 117 tests passed and the six listed misses failed. The end-to-end run took 219 s, the check test's run 239 s and `held_route_reduced` 85 s, and the tests added for review rows H1, H3, H4 and H6 took 64 s together. |
+| CI time | `make test CORES=6 TEST_JOBS=6` took 1,086 s on e932275 with both caches hit, at a load average of 10 to 26 on 15 cores, and 1,278 s on a414e09 with the null-ECO cache empty. On 5e1d1d7 `make test` took 1,658 s with the null-ECO cache empty at a load average of 7 to 29, and then `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone at another path took 1,073 s for `make test` with both caches hit, at a load average of 4 to 10 (end-to-end run 317 s, check test's run 282 s). So the 20-minute aim is met with six cores, by 127 s at that load and by 114 s at a load of about 20 (e932275), and it can be missed on a busier machine. Before 5e1d1d7 the check test's null ECO was keyed on its setup variant with the checkout's path in it, so every fresh clone measured it again (1,277 s for a clone of e099b61), and the earlier figures from a fresh clone may have measured it too. With every core (15) and both caches hit, `.ci/run` from a fresh clone of 2feaa55 took 423 s for `make test` (117 passed, the six listed misses failed) at a load average of 0.1 to 5.5; With every core and both caches empty, `make test` in a fresh clone of f6bf3f7 took 1,014 s, the reduced block's stock run about 9.5 minutes of it, with the same 117 passes and six listed misses. With six cores every test that starts scene sessions runs alone, so the time is close to the sum of the tests (1,179 s). In the run with both caches hit the end-to-end run took 367 s (227 s of it in the structural step and its route), the check test's run 319 s, the judgement of the start 78 s and of the result 72 s, the nine fault tests 124 s, and the other 66 tests 215 s in all. The replay to the route line took 1.3 s and the check test's 3.7 s, where the routed replay of the check test's batch took 166 s by hand. The end-to-end batch was dropped on this stock run, so its list has no route line and the old routed replay would have been short as well. The same suite took 2,377 s on c14c83c at a load of about 17, with the end-to-end run at 895 s, and that run's code has not changed since, so most of the drop comes from a less loaded router and not from the changes of a414e09. The judgement of the start (`e2e_reduced_start`) reads nothing of the run and starts beside it where ten or more cores are free, which shortens the chain only when CI runs with more than six. The faults rebuild little: the engine baseline's whole build and tests took 17 s and each engine row 5 to 8 s, so nothing was changed there. signoff's DRC, LVS and equivalence check of the reduced result (457 s with four jobs on c14c83c) stay in `make decks-reduced`, because they would take the suite past 20 minutes. On 26f81fb `make test` took 1,887 s with both null ECOs measured, at a load average of 17 to 26 beside three full-size stock flows and a full-size run (the end-to-end run 675 s with its null ECO, the check test's run 802 s), and its four planted-fault tests failed because commits were made in the checkout during the run ("the checkout changed after the baseline"); `make faults` alone then passed on the unchanged checkout. On aecfa46, with the held route, `make test CORES=4 TEST_JOBS=4` took 967 s with both null ECOs measured at a load average of 7 to 12. The end-to-end run took 203 s with its null ECO, the check test's run 235 s, and the new test `held_route_reduced` 78 s. On 3490037 `make test CORES=4 TEST_JOBS=4` took 1,070 s with both null ECOs measured, at a load average of 3 to 8. 117 tests passed and the six listed misses failed. The end-to-end run took 219 s, the check test's run 239 s and `held_route_reduced` 85 s, and the tests added for review rows H1, H3, H4 and H6 took 64 s together. |
 | engine tests of structural edits | Fifteen engine tests hold the engine to the bounds of merged and downsized nets (review rows S10 and S11 among them), the structural guard and margins, the double margin behind a driver that the mend cannot make faster, two removals on one input net and the pinning rules, all written from the user guide alone. The six added for S10, S11 and the guard rule of a passing endpoint fail on the engine of 2f6a50f where they can (four of six), and all pass on the engine of 0a44dbd. `engine_register_charge_once` and `engine_guard_structural_failing_gain` pass on 2f6a50f as well, so they show no fault there. `engine_run4_ao21` passes only within the 18% structural margin that run 4's batch itself set. `engine_guard_not_target` passes from 0a44dbd, because the plan keeps removals and downsizes off a passing endpoint that starts within the structural and reroute guards, even for a predicted gain. |
 | stopping rule of recovery | Recovery stopped after a round that saved less than 2% of what all rounds saved (from 6c57736), which gave up 0.12 uW on each block and ignored whether the leakage bar was met (design review row U10). From f4feeb5 the rule stops recovery only where the tool's own saving after the round is at least the 20% bar plus the leakage margin (`margin leakage`, 4 points by default), and rounds otherwise go on to the fifth. On the reduced block (02aaa65) the fifth round was small at a saving of 25.5%, so the held-back branch did not run there, and no run has yet gone on for it. The full block has not been run with it, so the time that extra rounds cost against the 40-minute aim is not measured. |
 | review rows U1 to U10 | A design review of the trade fixes (T2, T6, T9, T10) and the stopping rule found ten faults, each with a concrete case, and the user guide specifies the fix of each ("The run", step 5, "Trades" and "Guards, margins and budgets"). All ten are built: fixed recovery limits (the lower of the start and the mended state, no tolerance) in `recover` and `review` with `--mended`, and a second scene-level undo on the timed state before a round breaks a bar (870997a, 7c7b3a8, f4feeb5; U1); a scene-level undo over all short scenes ranked by leakage per ps of useful give-back (U2), buyers of undone sellers moved back and reported `roundN.trade.unsold`, with a kept trade counted only where a seller stays (U3), a group undo for reconvergent sellers (U4), the exemption of endpoints already below target before the round (U7), `trade_open` with `--stopped` and the 0.0001 ps scene tie (U8, U9) in 7c7b3a8 and f4feeb5; buyer gains counted at the short endpoints (U5) and taken in the state of the trade so far (U6) in 870997a and 0b523f7; the held-back 2% rule (U10) in f4feeb5. The gain of U6 is taken from each buyer's own slack change per endpoint, applied at the endpoint's slack in the trade so far, because a full prediction of every buyer took the engine 34 of its 37 s in a round of the reduced block; the user guide says so. Eighteen engine tests and the setup test `setup_margin_leakage`, written from the user guide alone before the code, cover the rows (`doc/design_review.rst` names them); sixteen of them and the setup test failed on the engine of 9d7cbae, before the fixes. Four older engine tests assert the rules that rows U2, U7 and U8 replaced and are listed misses: `engine_review_undo_ranks_by_loss` and `engine_review_undo_untaken_last` (the T2 order), `engine_review_traded_plain_round` (the exemption only after a kept trade) and `engine_pinning_trade_kinds` (a seller that fits keeps its setup row). On the reduced block (02aaa65) no review undid a swap and no round needed the second pass, so the scene-level undo, the group undo and the move back of buyers ran only in a hand-made check: with recover and the first review given a copy of the start export whose SS failing slacks were 0.5 ps lower, the second pass undid 69 swaps and moved 12 of 28 unsold buyers back, predicted a pass, and the timed state still missed half_SS TNS by 0.41 ps, so the round broke a bar and the block went back to the start. The full block has not been run with any of it. |
