@@ -321,9 +321,7 @@ proc chinook::edit::place_session {setup_file database rows placed_prefix} {
 # Write the placed database and the nets left for the detailed route.
 proc chinook::edit::write_placed {prefix nets} {
     write_db $prefix.odb
-    set channel [open $prefix.nets w]
-    puts $channel [join [lsort -unique $nets] \n]
-    close $channel
+    write_names $prefix.nets $nets
 }
 
 # Read the start for routing edits, with the stock guides in the global router. To estimate
@@ -481,9 +479,7 @@ proc chinook::edit::route_finish {out_prefix extra_file} {
     write_db $out_prefix.odb
     write_def $out_prefix.def
     write_verilog -remove_cells [physical_masters] $out_prefix.v
-    set channel [open $extra_file w]
-    puts $channel [join [lsort -unique $extra] \n]
-    close $channel
+    write_names $extra_file $extra
     return [chinook::peak_mb]
 }
 

@@ -192,22 +192,26 @@ proc chinook::check_all {setup} {
 
 # export
 
+# Each mode's objects table, written by one of its scene sessions. Returns the tables in mode order.
+proc chinook::write_mode_objects {setup} {
+    set objects {}
+    set names {}
+    foreach {name mode} [mode_scenes $setup] {
+        set path [file join $session::folder objects_$mode.tsv]
+        lappend objects $path
+        lappend names $name
+        session::send $name [list chinook::scene::mode_objects $path]
+    }
+    session::wait $names
+    return $objects
+}
+
 # With a checks folder, each scene also writes its checks there, and the figures and checks of
 # every scene are returned as scene_state returns them.
 proc chinook::export_state {setup folder state {checks ""}} {
     file mkdir $folder
     set started [clock milliseconds]
-    set objects {}
-    set jobs {}
-    foreach {name mode} [mode_scenes $setup] {
-        set path [file join $session::folder objects_$mode.tsv]
-        lappend objects $path
-        lappend jobs $name [list chinook::scene::mode_objects $path]
-    }
-    foreach {name body} $jobs {
-        session::send $name $body
-    }
-    session::wait [dict keys $jobs]
+    set objects [write_mode_objects $setup]
 
     variable current_spef
     set design [design_scene $setup]
@@ -376,15 +380,9 @@ proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_fil
 
 # Nets of the clock network in any mode, as the timer traces it in the open scene sessions.
 proc chinook::write_clock_nets {setup path} {
-    set names {}
-    foreach {name mode} [mode_scenes $setup] {
-        lappend names $name
-        session::send $name [list chinook::scene::mode_objects [file join $session::folder objects_$mode.tsv]]
-    }
-    session::wait $names
     set nets {}
-    foreach {name mode} [mode_scenes $setup] {
-        set channel [open [file join $session::folder objects_$mode.tsv]]
+    foreach objects [write_mode_objects $setup] {
+        set channel [open $objects]
         foreach line [split [read $channel] \n] {
             lassign [split $line \t] kind object reason
             if {$kind eq "net" && $reason eq "clock"} {
@@ -393,8 +391,9 @@ proc chinook::write_clock_nets {setup path} {
         }
         close $channel
     }
-    edit::write_names $path [lsort -unique $nets]
-    return [llength [lsort -unique $nets]]
+    set nets [lsort -unique $nets]
+    edit::write_names $path $nets
+    return [llength $nets]
 }
 
 # figures and bars
@@ -951,9 +950,7 @@ proc chinook::run_setup {setup out} {
         set arguments [list recover --export $current_export --start $start_export --mended $mended_export \
             --round $round --out $batch --threads [dict get $setup threads]]
         if {[llength $excluded]} {
-            set channel [open $exclude_file w]
-            puts $channel [join [lsort -unique $excluded] \n]
-            close $channel
+            edit::write_names $exclude_file $excluded
             lappend arguments --exclude $exclude_file
         }
         engine $log {*}$arguments
