@@ -321,7 +321,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``dont_use``
      - Masters (glob patterns) that no edit may introduce. Give the flow's dont-use list. A master that an instance already uses stays available to that instance.
    * - ``guard``
-     - ``swap``, ``reroute`` or ``structural`` and a value in ps. They default to 2, 10 and the swap guard. A reroute guard that you give must not be below the noise file's largest endpoint change. Where you give none, ``route held`` keeps the default and ``route block`` takes the noise file's largest endpoint change rounded up to a whole ps. Either way the guard is never below that change ("Guards, margins and budgets"). "Guards, margins and budgets" derives each from measured errors.
+     - ``swap``, ``reroute``, ``structural``, ``structural_hold`` or ``reroute_hold`` and a value in ps. They default to 2, 10, the swap guard, the structural guard and the reroute guard. A reroute guard that you give must not be below the noise file's largest endpoint change, nor a reroute hold guard below its largest hold change. Where you give none, ``route held`` keeps the default and ``route block`` takes the noise file's largest endpoint change rounded up to a whole ps. Either way the guard is never below that change. "Guards, margins and budgets" derives each from measured errors.
    * - ``margin``
      - ``slew``, ``cap``, ``structural_slew`` or ``structural_cap`` and a percentage of the limit. They default to 2, 2 and twice the swap margins. ``leakage`` and a number of percentage points of the start's leakage sets the leakage margin (4 by default).
    * - ``noise``
@@ -735,9 +735,9 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 
-**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup and hold target it reaches, and with the structural margins on slew and capacitance. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
+**Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup target it reaches, with the structural hold guard plus the reroute hold guard on every hold target (below), and with the structural margins on slew and capacitance. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
 
-A removal or downsize may not reach a setup or hold endpoint that passes at the start with less slack than the structural and reroute guards together, even where the engine predicts a gain there. The slack is the one in the export that the engine reads (the start, for the plan), and an endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss that makes the endpoint fail. An endpoint that fails at the start may still be reached. It loses nothing, and a predicted gain there must leave it at least both guards above its start slack, because the setup bar holds a failing endpoint through its scene's WNS and TNS, and the endpoints near the WNS are kept out of reach by step 3 of "The run". Swaps keep the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals apply the same structural rules.
+A removal or downsize may not reach a setup or hold endpoint that passes at the start with less slack than the structural and reroute guards of its check together, even where the engine predicts a gain there. The slack is the one in the export that the engine reads (the start, for the plan), and an endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss that makes the endpoint fail. An endpoint that fails at the start may still be reached. It loses nothing, and a predicted gain there must leave it at least both guards above its start slack, because the setup bar holds a failing endpoint through its scene's WNS and TNS, and the endpoints near the WNS are kept out of reach by step 3 of "The run". Swaps keep the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals apply the same structural rules.
 
 On the full vector unit these figures were set on the batch of run 4 (132 removals and 223 downsizes), which is therefore their calibration data. A later full-size run is their independent check. The engine of bf98fb2 predicted the batch from run 4's start export, and the prediction was compared with OpenSTA's export of the routed and extracted batch::
 
@@ -745,6 +745,10 @@ On the full vector unit these figures were set on the batch of run 4 (132 remova
         work/export/structural OUT --edits remove,resize
 
 The largest optimistic error over setup and hold endpoints was 20.96 ps of setup at func_SS and half_SS, so the structural guard is 21 ps. The largest slew underestimate was 54.95 ps at SS on ``_096482_/Y``, 17.2% of its 320 ps limit, so the structural slew margin is 18%. The largest capacitance underestimate was 3.86 fF on ``_075833_/Y``, 8.4% of its 46.08 fF limit, so the structural capacitance margin is 9%. Both pins drive a net merged by a removal that the router laid 37% and 26% longer than the two old nets joined, beyond what the bounds of "Structural edits" assume. The worst slew error on a net that no edit touched was 40.5 ps (12.7% of the limit), so much of these margins pays for the reroute rather than for the engine. The reroute is also covered by the reroute guard, which is added to the structural guard, so setup and hold targets carry it twice. The pre-route estimate was not measured at full size. The full block's setup gives ``guard structural 21``, ``margin structural_slew 18`` and ``margin structural_cap 9`` (run record "Vector unit: recovery at full size", section "Engine error on run 4's structural batch").
+
+**Hold guards of structural edits.** Hold and removal checks carry guards of their own, because the errors that set the structural and reroute guards come from setup paths at SS, while a hold check sees the fast corner's short paths. The structural hold guard (``guard structural_hold``) is the largest optimistic hold or removal error of a measured structural batch, rounded up to a whole ps. The reroute hold guard (``guard reroute_hold``) is the null ECO's largest change of a hold or removal check, rounded up to a whole ps (the record's ``endpoint_noise_hold`` rows). It may not be given below that change, and a record written before those rows bounds it by its largest change of any check. Without either line both take the structural and reroute guards, which is the rule of earlier releases. Swaps in the structural batch carry the swap guard plus the reroute hold guard on hold targets, and the check before the detailed route applies the hold forms to hold and removal items.
+
+On the full vector unit run 4's batch had a largest optimistic hold error of 14.05 ps (func_SS, engine of bf98fb2, whole-block route) and run 10's batch one of 2.56 ps (func_FF, held route), so the structural hold guard is 15 ps. Run 10's held null ECO moved no hold check by more than 3.88 ps (``g_pair[0].u_ob/wd_in[6]`` at func_TT), so the reroute hold guard is 4 ps. A hold target of a removal then keeps 19 ps, where it kept 44 ps before. The setup guards stay, because the same null ECO moved one setup endpoint by 21.85 ps and run 10's batch had a largest optimistic setup error of 24.25 ps (both at ``g_lane[1].u_lane.cross_high_low``), which the 44 ps of setup guards cover. With 44 ps on hold targets run 10 removed 1 of the block's 661 hold buffers, and its pinning report holds 228 of them by a hold check, at a median slack of 22.1 ps in the result (run record "Vector unit: recovery at full size", run 10).
 
 **Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets with the whole-block route moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), which gave a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
 
@@ -826,7 +830,7 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A master of the database is in no family, or lacks a view at some flavor and corner.
      - database, the master
      - Add the Liberty file that defines the master at that flavor and corner. A macro needs ``macro_liberty`` at every corner.
-   * - A given reroute guard is below the noise file's largest endpoint change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or it was measured with the other route than the setup's (a record without a ``route`` row counts as ``block``).
+   * - A given reroute guard is below the noise file's largest endpoint change, a given reroute hold guard is below its largest hold change, ``run`` has no noise file while the edits include ``resize`` or ``remove``, the noise file lacks its ``endpoint_noise`` or ``rerouted_nets`` rows, or it was measured with the other route than the setup's (a record without a ``route`` row counts as ``block``).
      - setup file, ``guard`` or ``noise``
      - Measure the null ECO as "A first run" shows, with the setup's own ``route``, name its ``noise.tsv``, and raise the reroute guard to at least its largest endpoint change or leave the guard out. For a first look, a run with ``edits swap`` needs no noise file.
    * - A cell is not placed.

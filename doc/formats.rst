@@ -55,8 +55,8 @@ The setup is a Tcl file that the Tcl layer reads in a safe interpreter, with one
      - objects that no edit may change, besides those the tool finds itself
    * - ``dont_use PATTERN...``
      - masters (glob patterns) that no edit may introduce, normally the flow's own dont-use list; a master an instance already uses stays available to it
-   * - ``guard swap|reroute|structural PS``
-     - the guards, in ps (default 2 and 10, and the swap guard for structural)
+   * - ``guard swap|reroute|structural|structural_hold|reroute_hold PS``
+     - the guards, in ps (default 2 and 10, the swap guard for structural, and the structural and reroute guards for their hold forms)
    * - ``margin slew|cap|structural_slew|structural_cap PERCENT``
      - the margins kept below slew and capacitance limits by swaps (default 2 each) and by removals and downsizes (default twice the swap margins)
    * - ``margin leakage POINTS``
@@ -94,8 +94,8 @@ The Tcl layer exports one folder per state of the block. The engine reads it wit
      - ``FLAVOR,CORNER,FILE`` (one record per file)
    * - ``macro_liberty``
      - ``CORNER,FILE``
-   * - ``guard_swap``, ``guard_reroute``, ``guard_structural``
-     - ps
+   * - ``guard_swap``, ``guard_reroute``, ``guard_structural``, ``guard_structural_hold``, ``guard_reroute_hold``
+     - ps. An engine reading an export without the two hold keys takes the structural and reroute guards for them
    * - ``margin_slew``, ``margin_cap``, ``margin_structural_slew``, ``margin_structural_cap``
      - percent
    * - ``table``
@@ -239,7 +239,7 @@ The engine's ``predict`` writes its predicted slacks in a pin list of its own, w
 Null-ECO record
 ---------------
 
-The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, and ``endpoint_noise``, the largest change of any endpoint's slack. ``rerouted_nets`` counts the listed nets, whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` the nets that it rerouted besides them, after DRT-1231 with the block route or released because they stopped the held route. Records written before the two counts were split gave the sum in ``rerouted_nets``, so measure such a record again where its ``reroute_extra_nets`` is above 0. ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, bounds the reroute guard from below with the largest ``endpoint_noise`` (user guide, "Guards, margins and budgets"), refuses a structural batch that rips up more nets than ``rerouted_nets``, drops a batch whose ripped-up and released nets together are more than ``rerouted_nets`` and ``reroute_extra_nets`` together, and refuses a record whose ``route`` differs from the setup's. The row came with the held route, so every record without it was measured on the whole block and is read as ``route block``. A setup with the held route therefore refuses it.
+The null ECO writes ``noise.tsv`` in the run record format. For each scene it gives ``wns`` and ``tns`` before (``start``) and after (``result``) the reroute, ``wns_noise`` and ``tns_noise`` as the absolute change in ``result``, ``endpoint_noise``, the largest change of any endpoint's slack, and ``endpoint_noise_hold``, the largest change of a hold or removal check's slack. ``rerouted_nets`` counts the listed nets, whose wires the null ECO destroyed and routed again, and ``reroute_extra_nets`` the nets that it rerouted besides them, after DRT-1231 with the block route or released because they stopped the held route. Records written before the two counts were split gave the sum in ``rerouted_nets``, so measure such a record again where its ``reroute_extra_nets`` is above 0. ``route`` is ``held`` or ``block``, the route that the record was measured with, and ``route_seconds`` the time from the edits to the routed database, extraction left out. ``run`` reads ``wns_noise`` and ``tns_noise`` as the setup bar's allowance, bounds the reroute guard from below with the largest ``endpoint_noise`` and the reroute hold guard with the largest ``endpoint_noise_hold``, or with the largest ``endpoint_noise`` in a record written before that row (user guide, "Guards, margins and budgets"), refuses a structural batch that rips up more nets than ``rerouted_nets``, drops a batch whose ripped-up and released nets together are more than ``rerouted_nets`` and ``reroute_extra_nets`` together, and refuses a record whose ``route`` differs from the setup's. The row came with the held route, so every record without it was measured on the whole block and is read as ``route block``. A setup with the held route therefore refuses it.
 
 ``noise_endpoints.tsv`` lists every endpoint's change::
 
