@@ -204,6 +204,10 @@ void readManifest(Design& design, std::set<std::string>& tables) {
       design.marginCap = record.number(1);
     } else if (key == "guard_structural") {
       design.guardStructural = record.number(1);
+    } else if (key == "guard_structural_hold") {
+      design.guardStructuralHold = record.number(1);
+    } else if (key == "guard_reroute_hold") {
+      design.guardRerouteHold = record.number(1);
     } else if (key == "margin_structural_slew") {
       design.marginStructuralSlew = record.number(1);
     } else if (key == "margin_structural_cap") {
@@ -216,6 +220,10 @@ void readManifest(Design& design, std::set<std::string>& tables) {
     throw InputError(path, "design", "missing");
   if (!present(design.guardStructural))
     design.guardStructural = design.guardSwap;
+  if (!present(design.guardStructuralHold))
+    design.guardStructuralHold = design.guardStructural;
+  if (!present(design.guardRerouteHold))
+    design.guardRerouteHold = design.guardReroute;
   if (!present(design.marginStructuralSlew))
     design.marginStructuralSlew = 2.0 * design.marginSlew;
   if (!present(design.marginStructuralCap))

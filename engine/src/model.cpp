@@ -34,7 +34,7 @@ Guard Model::swapGuard() const {
 Guard Model::structuralGuard() const {
   Guard guard;
   guard.setup = design.guardStructural + design.guardReroute;
-  guard.hold = design.guardStructural + design.guardReroute;
+  guard.hold = design.guardStructuralHold + design.guardRerouteHold;
   guard.slewMargin = design.marginStructuralSlew;
   guard.capMargin = design.marginStructuralCap;
   guard.doubleMarginUnmendable = true;

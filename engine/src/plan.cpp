@@ -29,12 +29,12 @@ int runPlan(const Options& options) {
   Guard swapGuard = model.swapGuard();
   if (structuralOnly) {
     swapGuard.setup += design.guardReroute;
-    swapGuard.hold += design.guardReroute;
+    swapGuard.hold += design.guardRerouteHold;
   }
   Guard structuralGuard = model.structuralGuard();
-  std::printf("plan: %zu instances, %zu scenes, swap guard %s ps, structural guard %s ps, structural margins %s%% and %s%%\n",
+  std::printf("plan: %zu instances, %zu scenes, swap guard %s ps, structural guard %s ps (%s ps on hold), structural margins %s%% and %s%%\n",
               design.instances.size(), design.scenes.size(), formatNumber(swapGuard.setup).c_str(),
-              formatNumber(structuralGuard.setup).c_str(), formatNumber(structuralGuard.slewMargin).c_str(),
+              formatNumber(structuralGuard.setup).c_str(), formatNumber(structuralGuard.hold).c_str(), formatNumber(structuralGuard.slewMargin).c_str(),
               formatNumber(structuralGuard.capMargin).c_str());
 
   // Keep removals and downsizes off the cones of each failing scene's endpoints within the reroute

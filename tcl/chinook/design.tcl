@@ -538,7 +538,7 @@ proc chinook::design::write_manifest {setup folder state tables} {
             lappend rows [list macro_liberty $corner,$file]
         }
     }
-    foreach key {guard_swap guard_reroute guard_structural margin_slew margin_cap margin_structural_slew
+    foreach key {guard_swap guard_reroute guard_structural guard_structural_hold guard_reroute_hold margin_slew margin_cap margin_structural_slew
             margin_structural_cap} {
         lappend rows [list $key [dict get $setup $key]]
     }

@@ -421,9 +421,9 @@ proc chinook::read_checks {path} {
 }
 
 # The noise file's rules for a run: a run that may remove or resize needs one, and the null ECO's
-# largest endpoint change rounded up is a floor of the reroute guard. With the held route the
-# setup's own guard stands above that floor, because the record samples only the routes of the old
-# nets and the merged nets move endpoints further.
+# largest endpoint change rounded up is a floor of the reroute guard, its largest hold change one of
+# the reroute hold guard. With the held route the setup's own guard stands above that floor, because
+# the record samples only the routes of the old nets and the merged nets move endpoints further.
 proc chinook::noise_rules {setup} {
     set file [dict get $setup file]
     set noise_file [dict get $setup noise]
@@ -434,7 +434,7 @@ proc chinook::noise_rules {setup} {
         }
         return $setup
     }
-    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets extra
+    lassign [noise_figures $file $noise_file [dict get $setup route]] endpoint nets extra hold_endpoint
     set needed [expr {int(ceil($endpoint - 1e-9))}]
     if {[dict get $setup guard_reroute_given]} {
         if {[dict get $setup guard_reroute] < $endpoint} {
@@ -448,16 +448,28 @@ proc chinook::noise_rules {setup} {
         dict set setup guard_reroute $needed
         say "reroute guard $needed ps from the null ECO's largest endpoint change, [number $endpoint] ps"
     }
+    if {[dict get $setup guard_reroute_hold_given]} {
+        if {[dict get $setup guard_reroute_hold] < $hold_endpoint} {
+            input_error $file guard "reroute hold guard [dict get $setup guard_reroute_hold] ps is below the\
+                largest hold change of the null ECO in $noise_file, [number $hold_endpoint] ps"
+        }
+        say "reroute hold guard [dict get $setup guard_reroute_hold] ps, above the null ECO's largest hold\
+            change of [number $hold_endpoint] ps"
+    } else {
+        dict set setup guard_reroute_hold [dict get $setup guard_reroute]
+    }
     dict set setup noise_nets $nets
     dict set setup noise_extra_nets $extra
     return $setup
 }
 
-# Largest endpoint change over all scenes, and the numbers of listed and released nets that the null
-# ECO rerouted. A record measured with the other route mode is refused. The route row came with the
-# held route, so a record without one was measured on the whole block.
+# Largest endpoint change over all scenes, the numbers of listed and released nets that the null ECO
+# rerouted, and the largest change of a hold or removal check. A record measured with the other route
+# mode is refused. The route row came with the held route, so a record without one was measured on the
+# whole block. A record without hold rows bounds hold changes by its largest change of any check.
 proc chinook::noise_figures {setup_file noise_file route} {
     set endpoint ""
+    set hold_endpoint ""
     set nets ""
     set extra 0
     set measured ""
@@ -469,6 +481,13 @@ proc chinook::noise_figures {setup_file noise_file route} {
             }
             if {$endpoint eq "" || $result > $endpoint} {
                 set endpoint $result
+            }
+        } elseif {$item eq "endpoint_noise_hold"} {
+            if {![string is double -strict $result]} {
+                input_error $setup_file noise "$noise_file: endpoint_noise_hold of $scene is no number: $result"
+            }
+            if {$hold_endpoint eq "" || $result > $hold_endpoint} {
+                set hold_endpoint $result
             }
         } elseif {$item eq "rerouted_nets"} {
             if {![string is integer -strict $result]} {
@@ -498,7 +517,10 @@ proc chinook::noise_figures {setup_file noise_file route} {
     if {$nets eq ""} {
         input_error $setup_file noise "$noise_file has no rerouted_nets row: measure the null ECO again"
     }
-    return [list $endpoint $nets $extra]
+    if {$hold_endpoint eq ""} {
+        set hold_endpoint $endpoint
+    }
+    return [list $endpoint $nets $extra $hold_endpoint]
 }
 
 # The item behind a batch whose route released more nets than the null ECO measured: the planned
@@ -1455,6 +1477,7 @@ proc chinook::null_eco_setup {setup nets_file out} {
     set endpoint_rows {}
     foreach name [dict keys $start_checks] {
         set worst 0.0
+        set worst_hold 0.0
         dict for {key slack} [dict get $start_checks $name] {
             lassign [split $key ,] pin check
             if {$check ni {setup hold recovery removal} || ![dict exists $after_checks $name $key]} {
@@ -1462,12 +1485,14 @@ proc chinook::null_eco_setup {setup nets_file out} {
             }
             set after [dict get $after_checks $name $key]
             set change [expr {$after - $slack}]
-            if {abs($change) > $worst} {
-                set worst [expr {abs($change)}]
+            set worst [expr {max($worst, abs($change))}]
+            if {$check in {hold removal}} {
+                set worst_hold [expr {max($worst_hold, abs($change))}]
             }
             lappend endpoint_rows [list $name $pin $check $slack $after [number $change]]
         }
         lappend rows [list endpoint_noise $name - [number $worst] - -]
+        lappend rows [list endpoint_noise_hold $name - [number $worst_hold] - -]
     }
     lappend rows {*}[null_eco_net_rows [llength $nets] [llength $extra]]
     lappend rows [list route - - [dict get $setup route] - -]

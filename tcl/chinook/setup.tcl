@@ -21,7 +21,7 @@ proc chinook::setup::read {file} {
     set current [dict create file $file folder [file dirname $file] root "" design "" database "" \
         spef {} rules "" layer_rc "" modes {} corners {} flavors {} liberty {} macro_liberty {} \
         dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 guard_reroute_given 0 \
-        guard_structural "" margin_slew 2 margin_cap 2 margin_structural_slew "" margin_structural_cap "" \
+        guard_structural "" guard_structural_hold "" guard_reroute_hold "" guard_reroute_hold_given 0 margin_slew 2 margin_cap 2 margin_structural_slew "" margin_structural_cap "" \
         margin_leakage 4 noise "" edits {swap resize remove} threads 6 routing_signal "" \
         routing_clock "" routing_adjustment "" route held]
 
@@ -124,6 +124,12 @@ proc chinook::setup::resolve {} {
     # default the structural figures from the swap figures, whatever order the lines came in
     if {[dict get $current guard_structural] eq ""} {
         dict set current guard_structural [dict get $current guard_swap]
+    }
+    if {[dict get $current guard_structural_hold] eq ""} {
+        dict set current guard_structural_hold [dict get $current guard_structural]
+    }
+    if {[dict get $current guard_reroute_hold] eq ""} {
+        dict set current guard_reroute_hold [dict get $current guard_reroute]
     }
     foreach kind {slew cap} {
         if {[dict get $current margin_structural_$kind] eq ""} {
@@ -387,13 +393,13 @@ proc chinook::setup::command_dont_use {args} {
 
 proc chinook::setup::command_guard {args} {
     variable current
-    if {[llength $args] != 2 || [lindex $args 0] ni {swap reroute structural}
+    if {[llength $args] != 2 || [lindex $args 0] ni {swap reroute structural structural_hold reroute_hold}
             || ![string is double -strict [lindex $args 1]] || [lindex $args 1] < 0} {
-        error "guard needs swap|reroute|structural PS"
+        error "guard needs swap|reroute|structural|structural_hold|reroute_hold PS"
     }
     dict set current guard_[lindex $args 0] [lindex $args 1]
-    if {[lindex $args 0] eq "reroute"} {
-        dict set current guard_reroute_given 1
+    if {[lindex $args 0] in {reroute reroute_hold}} {
+        dict set current guard_[lindex $args 0]_given 1
     }
 }
 

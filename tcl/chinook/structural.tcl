@@ -8,7 +8,10 @@ namespace eval chinook::structural {
 
 # Guard and margins of removals and downsizes, defaulted where the setup reader gives none
 proc chinook::structural::settings {setup} {
-    set defaults [list guard_structural [dict get $setup guard_swap] \
+    set structural [expr {[dict exists $setup guard_structural] && [dict get $setup guard_structural] ne ""
+        ? [dict get $setup guard_structural] : [dict get $setup guard_swap]}]
+    set defaults [list guard_structural $structural guard_structural_hold $structural \
+        guard_reroute_hold [dict get $setup guard_reroute] \
         margin_structural_slew [expr {2 * [dict get $setup margin_slew]}] \
         margin_structural_cap [expr {2 * [dict get $setup margin_cap]}]]
     foreach {key value} $defaults {
@@ -430,7 +433,8 @@ proc chinook::structural::read_state {path} {
 # rules. Returns the items that miss and the limit pins that miss only twice the margin.
 proc chinook::structural::judge_scene {setup scene start reference edited removed} {
     variable tolerance
-    set guard [expr {[dict get $setup guard_structural] + [dict get $setup guard_reroute]}]
+    set setup_guard [expr {[dict get $setup guard_structural] + [dict get $setup guard_reroute]}]
+    set hold_guard [expr {[dict get $setup guard_structural_hold] + [dict get $setup guard_reroute_hold]}]
     set items {}
     set doubles {}
     dict for {key values} $start {
@@ -451,6 +455,7 @@ proc chinook::structural::judge_scene {setup scene start reference edited remove
         set reference_slack [lindex [dict get $reference $key] 0]
         lassign [dict get $edited $key] edited_slack limit
         if {$limit eq "-"} {
+            set guard [expr {$check in {hold removal} ? $hold_guard : $setup_guard}]
             set slack [expr {$start_slack + $edited_slack - $reference_slack}]
             set target [expr {$start_slack < 0 ? $start_slack : 0.0}]
             set needed [expr {min($start_slack, $target + $guard)}]

@@ -143,6 +143,8 @@ public:
   double marginCap = 0.0;
   // structural figures default to the swap guard and twice the swap margins
   double guardStructural = missing;
+  double guardStructuralHold = missing;
+  double guardRerouteHold = missing;
   double marginStructuralSlew = missing;
   double marginStructuralCap = missing;
 
