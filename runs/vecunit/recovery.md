@@ -398,6 +398,24 @@ The steps add up to 1,277 s (21.3 minutes), of which the held route's session to
 
 Only one of the 661 hold buffers was removed. In run 9's pinning report 227 hold buffers are pinned by their own hold check, which a removal must pass with the structural and reroute guards (21 and 23 ps) added to the buffer's delay, 105 by `worst_cone` (they lie in the cone of a failing endpoint within the reroute guard of its scene's WNS), 61 by `port_buffer` and 46 by `macro_boundary`. The 23 ps reroute guard comes from one setup endpoint of the null ECO, and it is applied to hold checks as well.
 
+## Engine error on run 10's structural batch
+
+Run 10 kept a batch of 62 edits (19 removals, 43 downsizes) after one held route. Its error was measured after the run, on the exports that the run left, with the engine of 2a53650, which plans and predicts as a26c6ec did:
+
+    scripts/engine_error.py build/cmake/engine/chinook-engine work/export/start STRUCTURAL work/export/structural OUT --edits remove,resize
+
+STRUCTURAL holds the `structural` rows of the run's change list. The error is the engine's slack above OpenSTA's after the held route and extraction, so it holds the route's own changes too.
+
+| scene | setup (ps) | hold (ps) | slew (ps) | slew (% of limit) | cap (% of limit) |
+|---|---|---|---|---|---|
+| func_SS, half_SS | 24.25 | 1.45 | 37.90 | 11.4 | 2.4 |
+| func_TT, half_TT | 7.94 | 1.33 | 22.54 | 6.5 | 2.4 |
+| func_FF, half_FF | 6.11 | 2.56 | 16.45 | 5.1 | 2.4 |
+
+The setup figure is `g_lane[1].u_lane.cross_high_low[8]$_DFFE_PP_/D`, beside the endpoint that run 10's null ECO moved by 21.85 ps (`cross_high_low[9]`), so most of it is the reroute of one net and not the engine. It lies within the 44 ps that setup targets carry (structural guard 21 ps, reroute guard 23 ps). The hold figure is `g_pair[0].u_ob/wd_in[6]`, which the null ECO moved by 3.88 ps at TT with no edit. The slew and capacitance errors lie within the structural margins of 18% and 9%.
+
+Hold and removal checks were held to the same 44 ps, although no measured hold error at full size came near it. Run 4's batch had 14.05 ps of optimistic hold error at worst (engine of bf98fb2, whole-block route), run 10's 2.56 ps, and run 10's held null ECO moved no hold or removal check by more than 3.88 ps (`g_pair[0].u_ob/wd_in[6]`, func_TT) against 21.85 ps for a setup endpoint. With 44 ps a removal of a hold buffer needs its whole delay plus 44 ps of hold slack at FF, so run 10 removed 1 of 661 hold buffers, and its pinning report holds 228 of them by a hold check at a median result slack of 22.1 ps (the 218 held by setup sit on failing func_SS paths, and 105 in the cones of the worst endpoints). From 6f76857 hold and removal checks carry their own guards (user guide, "Guards, margins and budgets"), and the full block's setup gives `guard structural_hold 15` (run 4's 14.05 ps rounded up) and `guard reroute_hold 4` (the null ECO's 3.88 ps rounded up), 19 ps in all.
+
 ## Not run or not checked
 
 - Gate simulation, the bench and signoff's grid and ir on a result of the tool. Runs 8 to 10 were judged with drc, lvs and equiv as well as timing, power, placement, routing and the frozen comparison.
