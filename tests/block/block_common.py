@@ -158,7 +158,8 @@ def write_setup(path, commands, setup_folder):
                 folder = setup_folder if words[0] == "root" else base
                 words = words[:first] + [word if word.startswith("-") else absolute(word, folder)
                                          for word in words[first:]]
-            stream.write(" ".join("{" + word + "}" if re.search(r"\s", word) or not word else word
+            # Brace a glob with a character class, which Tcl would otherwise run as a command.
+            stream.write(" ".join("{" + word + "}" if re.search(r"[\s\[\]]", word) or not word else word
                                   for word in words) + "\n")
 
 
