@@ -62,6 +62,7 @@ routing -signal M2-M7 -clock M4-M7 -adjustment 0.25
 
 # The stock flow's dont-use cells (the platform's list), which no edit may introduce, less HAxp5. The
 # flow's own repair moves HAxp5 cells to SLVT (913 on the vector unit), and only its other flavors
-# can move them back. HAxp5 has one size, so no downsize can pick it. The two patterns in place of
-# *xp*_ASAP7* match every other xp master, all of which begin with a letter other than H or with HB.
-dont_use *x1p*_ASAP7* HB*xp*_ASAP7* {[A-GI-Z]*xp*_ASAP7*} SDF* ICG*
+# can move them back. HAxp5 has one size, so no downsize can pick it. The patterns in place of
+# *xp*_ASAP7* name every other xp family of the platform by its first letters.
+dont_use *x1p*_ASAP7* A*xp*_ASAP7* HB*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+    O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
