@@ -64,6 +64,8 @@ set(ENGINE_TESTS
   engine_merged_hold_input_sinks
   engine_guard_structural_passing
   engine_guard_structural_failing_gain
+  engine_guard_structural_hold
+  engine_guard_structural_hold_setup
   engine_register_charge_once
   engine_output_arc_swap
   engine_crpr_side_path
@@ -154,6 +156,11 @@ block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)
 block_test(noise_released_nets 600 1 noise_rule_tests.py)
 
+# The reroute hold guard against the record: refused below its bound before any scene session, and a
+# check with the bound itself runs to the end.
+block_test(bad_input_reroute_hold_below_noise 1800 6 noise_rule_tests.py)
+block_test(bad_input_reroute_hold_without_hold_rows 1800 6 noise_rule_tests.py)
+
 # The one-net record stops a run in step 3. One such run serves both tests: the second reads the
 # start export that the first run left.
 block_test(bad_input_structural_batch_exceeds_noise 5400 6 noise_rule_tests.py)
@@ -182,6 +189,10 @@ set_tests_properties(e2e_reduced_start PROPERTIES FIXTURES_SETUP e2e_start COST 
 set_tests_properties(replay_reduced replay_reduced_routed e2e_reduced_decks PROPERTIES FIXTURES_REQUIRED e2e_run)
 set_tests_properties(e2e_reduced PROPERTIES FIXTURES_REQUIRED "e2e_run;e2e_start" COST 50000)
 set_tests_properties(replay_reduced PROPERTIES COST 40000)
+
+# The end-to-end run's null ECO, read once the run has finished.
+block_test(noise_record_hold_rows 600 1 noise_rule_tests.py)
+set_tests_properties(noise_record_hold_rows PROPERTIES FIXTURES_REQUIRED e2e_run)
 
 # The routed replay repeats the run's detailed route of the whole block, so it runs under
 # make replay-reduced and not make test.

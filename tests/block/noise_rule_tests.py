@@ -174,6 +174,77 @@ def bad_input_reroute_guard_below_noise(options):
     run_refused(block, setup, "guard", paths)
 
 
+def largest_hold_noise(path):
+    values = [float(row["result"]) for row in read_table(path) if row["item"] == "endpoint_noise_hold"]
+    return max(values) if values else None
+
+
+def reroute_hold_guard(commands, value):
+    kept = [words for words in commands if words[:2] != ["guard", "reroute_hold"]]
+    return kept + [["guard", "reroute_hold", f"{value:g}"]]
+
+
+def item_is(lines, named_file, item):
+    """An error line whose ITEM field is exactly item, which a line error of the setup reader ('line N') is not."""
+    prefix = "chinook: error: "
+    name = os.path.basename(named_file)
+    found = [line for line in lines if line.startswith(prefix)
+             and len(line[len(prefix):].split(": ", 2)) == 3
+             and name in line[len(prefix):].split(": ", 2)[0] and line[len(prefix):].split(": ", 2)[1] == item]
+    check(found, f"the error's item is {item}, not a line of {name} ({' '.join(found[:1])})")
+
+
+def reroute_hold_bound(options, name, record, bound_item, refused, accepted):
+    """A reroute hold guard below the record's bound is refused by check and run, and one at the bound is taken.
+
+    The guard that passes lies below the record's other figure where it has both, so only the bound decides."""
+    block = Block(options, name)
+    block.fresh()
+    noise = noise_case(options, record)
+    endpoint, hold = largest_endpoint_noise(noise), largest_hold_noise(noise)
+    bound = hold if bound_item == "endpoint_noise_hold" else endpoint
+    check(bound is not None, f"{record} has {bound_item} rows")
+    if bound_item == "endpoint_noise":
+        check(hold is None, f"{record} has no endpoint_noise_hold rows")
+    say(f"{record}: largest endpoint_noise {endpoint} ps, largest endpoint_noise_hold {hold} ps")
+    check(refused < bound <= accepted, f"reroute hold guard {refused:g} ps lies below the largest {bound_item}"
+                                       f" {bound} ps, and {accepted:g} ps does not")
+    if bound_item == "endpoint_noise_hold":
+        check(accepted < endpoint, f"reroute hold guard {accepted:g} ps lies below the largest endpoint_noise {endpoint} ps")
+    reroute = [float(words[2]) for words in block.commands if words[:2] == ["guard", "reroute"]]
+    check(reroute and reroute[-1] >= endpoint, f"the setup's reroute guard {reroute[-1] if reroute else None} ps"
+                                               f" is not below the largest endpoint_noise {endpoint} ps")
+
+    # below the bound
+    setup = block.variant("setup_low_reroute_hold.tcl", reroute_hold_guard(noise_line(block.commands, noise), refused))
+    paths = [block.root, setup, noise]
+    code, lines = launch(block, ["check", setup], "check_low.log", 1500)
+    expect_named_error(lines, code, setup, "guard", paths)
+    item_is(lines, setup, "guard")
+    out = os.path.join(block.work, "out")
+    code, lines = launch(block, ["run", setup, "-out", out], "run.log", 1500, route_started(out))
+    expect_named_error(lines, code, setup, "guard", paths)
+    item_is(lines, setup, "guard")
+    nothing_written(out)
+
+    # at the bound
+    setup = block.variant("setup_reroute_hold.tcl", reroute_hold_guard(noise_line(block.commands, noise), accepted))
+    code, lines = launch(block, ["check", setup], "check.log", 1500)
+    errors = [line for line in lines if line.startswith("chinook: error: ")]
+    check(code == 0 and not errors, f"check with reroute_hold {accepted:g} exits 0 with no error line"
+                                    f" (exit {code}, {' '.join(errors[:1]) or 'no error'})")
+    block.database_unchanged()
+
+
+def bad_input_reroute_hold_below_noise(options):
+    reroute_hold_bound(options, "bad_input_reroute_hold_below_noise", "null_eco_hold_rows.tsv", "endpoint_noise_hold",
+                       0.5, 1)
+
+
+def bad_input_reroute_hold_without_hold_rows(options):
+    reroute_hold_bound(options, "bad_input_reroute_hold_without_hold_rows", "null_eco.tsv", "endpoint_noise", 4, 5)
+
+
 def missing_rows(options, name, record, item):
     block = Block(options, name)
     block.fresh()
@@ -437,6 +508,48 @@ foreach row [chinook::null_eco_net_rows 10 0] {{
           "a null ECO of 10 listed nets with none released records both counts")
 
 
+def noise_record_hold_rows(options):
+    """The null ECO of the end-to-end run gives each scene the largest change of its hold and removal checks."""
+    block = Block(options, "noise_record_hold_rows")
+    block.fresh()
+    folder = os.path.join(options.work, "e2e_reduced_run", "null_eco")
+    record, endpoints = os.path.join(folder, "noise.tsv"), os.path.join(folder, "noise_endpoints.tsv")
+    for path in (record, endpoints):
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing: e2e_reduced_run must run first")
+    rows = read_table(record)
+    scenes = [f"{mode[1]}_{corner[1]}" for mode in block.commands if mode[0] == "mode"
+              for corner in block.commands if corner[0] == "corner"]
+    check(scenes, f"the setup gives {len(scenes)} scenes")
+
+    # Largest change of a hold or removal check in each scene, from the endpoint list
+    largest = {}
+    for row in read_table(endpoints):
+        if row["check"] in ("hold", "removal"):
+            largest[row["scene"]] = max(largest.get(row["scene"], 0.0), abs(float(row["change"])))
+
+    misses = []
+    for scene in scenes:
+        hold = [row["result"] for row in rows if row["item"] == "endpoint_noise_hold" and row["scene"] == scene]
+        total = [row["result"] for row in rows if row["item"] == "endpoint_noise" and row["scene"] == scene]
+        if len(hold) != 1 or len(total) != 1:
+            misses.append(f"{scene} has {len(hold)} endpoint_noise_hold and {len(total)} endpoint_noise rows")
+            say(f"  FAIL: {misses[-1]}")
+            continue
+        value, ceiling = float(hold[0]), float(total[0])
+        listed = largest.get(scene)
+        met = 0 <= value <= ceiling and listed is not None and abs(value - listed) <= 0.0001
+        say(f"  {'ok' if met else 'FAIL'}: {scene} endpoint_noise_hold {value:g} ps, endpoint_noise {ceiling:g} ps,"
+            f" largest hold or removal change in noise_endpoints.tsv {listed} ps")
+        if not met:
+            misses.append(f"{scene} endpoint_noise_hold {value:g} against endpoint_noise {ceiling:g} and {listed}")
+    extra = [row["scene"] for row in rows if row["item"] == "endpoint_noise_hold" and row["scene"] not in scenes]
+    if extra:
+        misses.append(f"endpoint_noise_hold rows for scenes the setup lacks: {' '.join(extra)}")
+    if misses:
+        raise Failure("; ".join(misses))
+
+
 TESTS = {
     "bad_input_run_without_noise": bad_input_run_without_noise,
     "bad_input_reroute_guard_below_noise": bad_input_reroute_guard_below_noise,
@@ -449,6 +562,9 @@ TESTS = {
     "noise_reroute_guard_from_record": noise_reroute_guard_from_record,
     "noise_reroute_guard_held": noise_reroute_guard_held,
     "noise_released_nets": noise_released_nets,
+    "bad_input_reroute_hold_below_noise": bad_input_reroute_hold_below_noise,
+    "bad_input_reroute_hold_without_hold_rows": bad_input_reroute_hold_without_hold_rows,
+    "noise_record_hold_rows": noise_record_hold_rows,
 }
 
 

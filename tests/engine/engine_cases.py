@@ -1463,7 +1463,8 @@ def double_structural_margin(runner):
 
 
 def manifest_settings(export):
-    keys = ("guard_swap", "guard_reroute", "guard_structural", "margin_slew", "margin_structural_slew")
+    keys = ("guard_swap", "guard_reroute", "guard_structural", "guard_structural_hold", "guard_reroute_hold",
+            "margin_slew", "margin_structural_slew")
     rows = read_table(os.path.join(export, "manifest.tsv"))
     return {row["key"]: row["value"] for row in rows if row["key"] in keys}
 
@@ -1775,6 +1776,107 @@ def guard_structural_failing_gain(runner):
                    f" nor downsized")
         else:
             expect(made, f"{name}, whose removal gains more than the guards at the failing {end}, is removed or downsized")
+
+def hold_guard_case(runner, checks):
+    """The case's guards by export, and each export's decision on the cells whose edits reach these checks."""
+    case = runner.case("guard_structural_hold")
+    rows = read_expect(case)
+    guards = {(row["scene"], row["check"]): float(row["value"]) for row in rows if row["item"] == "guards"}
+    decided = {}
+    for row in rows:
+        if row["item"] in ("held", "edited") and row["check"] in checks:
+            decided.setdefault(row["scene"], {})[row["pin"]] = row["item"]
+    if not decided:
+        raise Failure(f"expect.tsv names no cell on a {' or '.join(checks)} path")
+
+    # Hold the case to the rule: without the hold keys the hold guards are the structural and reroute guards
+    for export in sorted(decided):
+        settings = {key: float(value) for key, value in manifest_settings(f"{case}/{export}").items()}
+        setup = settings["guard_structural"] + settings["guard_reroute"]
+        hold = (settings.get("guard_structural_hold", settings["guard_structural"])
+                + settings.get("guard_reroute_hold", settings["guard_reroute"]))
+        say(f"{export}: " + ", ".join(f"{key} {value:g}" for key, value in sorted(settings.items()))
+            + f"; setup targets keep {setup:g} ps, hold targets {hold:g} ps")
+        if (setup, hold) != (guards.get((export, "setup")), guards.get((export, "hold"))):
+            raise Failure(f"{export}: the manifest gives guards of {setup:g} and {hold:g} ps, expect.tsv"
+                          f" {guards.get((export, 'setup'))} and {guards.get((export, 'hold'))}")
+    return case, rows, guards, decided
+
+
+def check_hold_guard_plan(runner, case, export, roles):
+    """Plan the structural edits of one export with its pinning report, and hold each cell to its role."""
+    out, report = runner.out(f"{export}.tsv"), runner.out(f"{export}_pinning.tsv")
+    result = runner.run("plan", "--export", f"{case}/{export}", "--out", out, "--structural-only", "--pinning", report)
+    check(result.returncode == 0, f"plan --structural-only --pinning on {export} exits 0")
+    edits = runner.edits(out)
+    for row in edits:
+        say(f"  {row['edit']} {row['instance']} {row['old']} -> {row['new']}")
+    for name, role in sorted(roles.items()):
+        made = edits_of(edits, name, ("remove", "resize"))
+        if role == "held":
+            expect(not made, f"{export}: {name} is neither removed nor downsized")
+        else:
+            expect(made, f"{export}: {name} is removed or downsized")
+    rows = {}
+    for row in read_table(report):
+        rows.setdefault(row["instance"], []).append(row)
+    return rows
+
+
+def guard_structural_hold(runner):
+    case, rows, guards, decided = hold_guard_case(runner, ("hold",))
+    windows = hold_windows(rows)
+
+    say("predict the removal of u_buf_hb")
+    _, slacks = predicted_values(runner, f"{case}/export", f"{case}/changes.tsv")
+    check_hold(slacks, windows, "without u_buf_hb")
+    for (scene, pin), _ in sorted(windows.items()):
+        value = slacks.get((scene, pin, "hold"))
+        expect(value is not None and guards[("export_hold", "hold")] <= value < guards[("export", "hold")],
+               f"{pin} keeps {value} ps of hold in {scene}, between the hold guards"
+               f" ({guards[('export_hold', 'hold')]:g} ps) and the setup guards ({guards[('export', 'hold')]:g} ps)")
+
+    for export, roles in sorted(decided.items()):
+        say(f"structural plan on {export}")
+        report = check_hold_guard_plan(runner, case, export, roles)
+
+        # A hold buffer kept by its hold target is reported with the check that pinned it
+        if roles.get("u_buf_hb") == "held":
+            row = one_row(report, "u_buf_hb", f"{export} pinning")
+            sinks = {pin for _, pin in windows}
+            expect(row is not None and row["kind"] == "hold" and row["scene"] == "func_FF"
+                   and row["endpoint"] in sinks,
+                   f"{export}: u_buf_hb is pinned by hold in func_FF at one of {', '.join(sorted(sinks))}")
+
+
+def guard_structural_hold_setup(runner):
+    case, rows, guards, decided = hold_guard_case(runner, ("setup",))
+    slacks = {(row["scene"], row["pin"], row["check"]): float(row["value"]) for row in rows if row["item"] == "slack"}
+
+    # The downsize of u_hold_mid shows that the export's hold keys are read at all, because without them the
+    # setup paths below would pass on any engine that ignores the keys
+    witness = {row["scene"]: row["item"] for row in rows if row["pin"] == "u_hold_mid" and row["item"] in ("held", "edited")}
+    if witness.get("export_hold") != "edited":
+        raise Failure("expect.tsv does not let u_hold_mid be downsized under the hold keys")
+    for export, roles in sorted(decided.items()):
+        for name, role in sorted(roles.items()):
+            end = f"u_capture_{name[2:]}/D"
+            say(f"  {export}: {name} on the path to {end}, setup {slacks[('func_SS', end, 'setup')]:.2f} ps at func_SS,"
+                f" setup guards {guards[(export, 'setup')]:g} ps, hold guards {guards[(export, 'hold')]:g} ps: {role}")
+    if len({tuple(sorted(roles.items())) for roles in decided.values()}) != 1:
+        raise Failure("expect.tsv gives the setup paths other roles in the two exports")
+
+    for export, roles in sorted(decided.items()):
+        say(f"structural plan on {export}")
+        report = check_hold_guard_plan(runner, case, export, {**roles, "u_hold_mid": witness[export]})
+
+        # A buffer kept by a setup target is reported with the check that pinned it
+        for name in sorted(name for name, role in roles.items() if role == "held" and name.startswith("u_setup")):
+            row = one_row(report, name, f"{export} pinning")
+            end = f"u_capture_{name[2:]}/D"
+            expect(row is not None and row["kind"] == "setup" and row["scene"] == "func_SS" and row["endpoint"] == end,
+                   f"{export}: {name} is pinned by setup in func_SS at {end}")
+
 
 # Each charge is a table lookup and a product, so the prediction should match it to the export's rounding.
 CHARGE_TOLERANCE = 0.05
@@ -2336,6 +2438,8 @@ TESTS = {
     "engine_merged_hold_input_sinks": merged_hold_input_sinks,
     "engine_guard_structural_passing": guard_structural_passing,
     "engine_guard_structural_failing_gain": guard_structural_failing_gain,
+    "engine_guard_structural_hold": guard_structural_hold,
+    "engine_guard_structural_hold_setup": guard_structural_hold_setup,
     "engine_register_charge_once": register_charge_once,
     "engine_output_arc_swap": output_arc_swap,
     "engine_crpr_side_path": crpr_side_path,

@@ -3530,6 +3530,129 @@ def guard_structural_failing(library):
     write_expect(f"{folder}/expect.tsv", rows + slack_rows(timings))
 
 
+# structural edits under the hold guards of the full block
+
+FULL_GUARDS = {"guard_structural": 21.0, "guard_reroute": 23.0}
+FULL_HOLD_GUARDS = {"guard_structural_hold": 15.0, "guard_reroute_hold": 4.0}
+HOLD_GUARD_ROOM = 3.0
+HOLD_GUARD_LEFT = 31.5
+HOLD_GUARD_ROLES = {"setup_in": ("BUFx2", 0.5, "setup", 30.0), "setup_out": ("BUFx2", 0.5, "setup", 60.0),
+                    "down_in": ("INVx4", 0.5, "setup", 30.0), "down_out": ("INVx4", 0.5, "setup", 60.0),
+                    "hold_low": ("INVx4", 20.0, "hold", 12.0), "hold_mid": ("INVx4", 20.0, "hold", 30.0)}
+
+
+def guard_margin(start, trial, setup_guard, hold_guard):
+    """Least room over its guard of any endpoint that the trial reaches, with the start slack counted too,
+    because a passing endpoint below the guards may not be reached even for a gain."""
+    worst = None
+    for scene, timing in trial.items():
+        for item in timing.endpoints:
+            before = start[scene].slack(item["pin"], item["check"])
+            if abs(item["slack"] - before) < 0.001:
+                continue
+            if before < 0:
+                raise SystemExit(f"make_cases: {item['pin']} fails {item['check']} in {scene} at the start")
+            guard = setup_guard if item["check"] in ("setup", "recovery") else hold_guard
+            room = min(before, item["slack"]) - guard
+            worst = room if worst is None else min(worst, room)
+    return worst
+
+
+def role_trials(circuit, library, tag):
+    """Timings of each edit the plan could make on u_TAG: its removal under both wires, or each downsize."""
+    name = f"u_{tag}"
+    master = circuit.instances[name]["master"]
+    trials = {f"-> {smaller}": [time_all(spares_trial(circuit, [], {name: smaller}, False), library)]
+              for smaller in smaller_masters(library, master)}
+    if library.master("TT", master).is_buffer():
+        trials["removed"] = [time_all(without_buffers(circuit, [name], direct), library) for direct in (False, True)]
+    return trials
+
+
+def guard_structural_hold(library):
+    folder = fresh("guard_structural_hold")
+    circuit = Circuit("guard_hold", 1500.0)
+    circuit.degrade = True
+    ends = {tag: guarded_path(circuit, tag, 1.35 * (index + 1), base, cap)
+            for index, (tag, (base, cap, _, _)) in enumerate(HOLD_GUARD_ROLES.items())}
+    sinks = hold_path(circuit, "hb", 1.35 * (len(HOLD_GUARD_ROLES) + 2))
+    untouchable_registers(circuit)
+
+    # Set setup at SS by the launch clock and hold at FF by the capture clock
+    for tag, (_, _, check, slack) in HOLD_GUARD_ROLES.items():
+        circuit.clock_net()
+        if check == "setup":
+            circuit.latency[f"u_launch_{tag}"] = 0.0
+            circuit.latency[f"u_capture_{tag}"] = 0.0
+            now = asap7.Timing(circuit, library, "SS").slack(ends[tag], "setup")
+            circuit.latency[f"u_launch_{tag}"] += now - slack
+        else:
+            now = asap7.Timing(circuit, library, "FF").slack(ends[tag], "hold")
+            circuit.latency[f"u_capture_{tag}"] += now - slack
+
+    # Set the hold that the removal of u_buf_hb leaves at FF
+    for pin in sinks:
+        register = pin.split("/")[0]
+        for _ in range(3):
+            figures = removal_hold_figures(scenes_of(circuit, library)["FF"], "u_buf_hb")
+            circuit.latency[register] -= HOLD_GUARD_LEFT - figures[pin]["spec"]
+    positive_clocks(circuit)
+    circuit.clock_net()
+    start = time_all(circuit, library)
+
+    exports = {"export": dict(FULL_GUARDS), "export_hold": {**FULL_GUARDS, **FULL_HOLD_GUARDS}}
+    setup_guard = FULL_GUARDS["guard_structural"] + FULL_GUARDS["guard_reroute"]
+    hold_guards = {"export": setup_guard, "export_hold": sum(FULL_HOLD_GUARDS.values())}
+    rows = [("guards", export, "-", "setup", setup_guard) for export in exports]
+    rows += [("guards", export, "-", "hold", hold_guards[export]) for export in exports]
+
+    # Hold left at each sink of u_buf_hb under the lower bound, in every scene
+    timing = scenes_of(circuit, library)
+    for corner, _ in CORNERS:
+        for pin, entry in sorted(removal_hold_figures(timing[corner], "u_buf_hb").items()):
+            print(f"  {pin} at {corner}: hold {timing[corner].slack(pin, 'hold'):.2f} ps, {entry['low']:.2f} to"
+                  f" {entry['high']:.2f} ps without u_buf_hb")
+            if entry["low"] < hold_guards["export_hold"] + HOLD_GUARD_ROOM:
+                raise SystemExit("make_cases: guard_structural_hold leaves u_buf_hb below the hold guards")
+            if corner == "FF":
+                if entry["high"] > setup_guard - HOLD_GUARD_ROOM:
+                    raise SystemExit("make_cases: guard_structural_hold leaves u_buf_hb above the setup guards")
+                rows += [("hold", "func_FF", pin, "hold", entry["spec"]), ("hold_low", "func_FF", pin, "hold", entry["low"]),
+                         ("hold_high", "func_FF", pin, "hold", entry["high"])]
+
+    # Decide each edit under each export's guards, and keep every decision clear of its guard
+    roles = dict(HOLD_GUARD_ROLES)
+    roles["buf_hb"] = ("HB1xp67", 5.0, "hold", None)
+    for tag, (_, _, check, slack) in roles.items():
+        trials = role_trials(circuit, library, tag)
+        if not trials:
+            raise SystemExit(f"make_cases: guard_structural_hold u_{tag} has no structural edit")
+        for export in exports:
+            rooms = {label: min(guard_margin(start, trial, setup_guard, hold_guards[export]) for trial in timings)
+                     for label, timings in trials.items()}
+            print(f"  u_{tag} ({check}, start {slack if slack is not None else '-'} ps) in {export}: "
+                  + ", ".join(f"{label} room {room:+.2f}" for label, room in sorted(rooms.items())))
+            if all(room <= -HOLD_GUARD_ROOM for room in rooms.values()):
+                fits = False
+            elif any(room >= HOLD_GUARD_ROOM for room in rooms.values()):
+                fits = True
+            else:
+                raise SystemExit(f"make_cases: guard_structural_hold u_{tag} lies within {HOLD_GUARD_ROOM} ps of"
+                                 f" its guard in {export}")
+            rows.append(("edited" if fits else "held", export, f"u_{tag}", check, "-"))
+
+    # Check the slews of the removals under the bound
+    for tag in ("setup_in", "setup_out", "buf_hb"):
+        slews, _ = edited_bounds.removal_figures(timing["SS"], [f"u_{tag}"], timing["TT"])
+        if max(entry["high"] for entry in slews.values()) > slew_bar(2 * STRUCTURAL_MARGIN) - 20:
+            raise SystemExit("make_cases: guard_structural_hold removal comes near the slew bar")
+
+    for export, settings in exports.items():
+        structural_settings(folder, circuit, library, settings, export)
+    write_changes(f"{folder}/changes.tsv", [removal_edit(circuit, "u_buf_hb")])
+    write_expect(f"{folder}/expect.tsv", rows + slack_rows(start))
+
+
 # two register swaps on one leaf
 
 CHARGE_LEAF_RES = 12000.0
@@ -5511,6 +5634,7 @@ def main():
     merged_hold_input_sinks(library)
     guard_structural_passing(library)
     guard_structural_failing(library)
+    guard_structural_hold(library)
     register_charge_once(library)
     run4 = asap7.Library(RUN4_CELLS)
     run4_read_lane(run4)
