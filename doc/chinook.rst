@@ -10,9 +10,9 @@ The file formats named in this guide (setup, export, change list, pinning report
 A first run
 -----------
 
-This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 0abb462, run by hand with ``threads 4`` beside other jobs on a 15-core machine (load average 18 to 24), unless another commit is named.
+This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 2a53650, run by hand from a fresh clone with an empty home folder and ``threads 4``, beside other jobs on a 15-core machine (load average 4 to 21), unless another commit is named.
 
-You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff. Run every command below from the root of your checkout.
+You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff and Python 3. Run every command below from the root of your checkout.
 
 Build and route
 ~~~~~~~~~~~~~~~
@@ -21,13 +21,13 @@ Build the engine first::
 
     make engine CORES=4
 
-``make engine`` without ``CORES`` builds with every core of the machine. The launcher looks for the engine at ``build/cmake/engine/chinook-engine``, and the environment variable ``CHINOOK_ENGINE`` can name another binary.
+It took 15 s in an empty build folder. ``make engine`` without ``CORES`` builds with every core of the machine. The launcher looks for the engine at ``build/cmake/engine/chinook-engine``, and the environment variable ``CHINOOK_ENGINE`` can name another binary.
 
 The tool starts from a block that the stock flow has routed. For the reduced vector unit the project's own flow makes it::
 
     make stock-reduced CORES=4
 
-This runs ``flow/stock.sh vecunit_reduced`` and leaves the routed database at ``build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb``. The run is kept in a folder named by a hash of its inputs, under ``build/stock/`` or ``$STOCK_CACHE``, and is not redone while no input changes. Set ``STOCK_CACHE`` to a shared folder if other checkouts on the machine have already routed the block. Here stock run c1fa1a97 was found in that cache, and ``make stock-reduced`` printed ``stock: synth already done`` and the same for the other seven stages, and returned in under a second. The stages had taken 740 s by their stamps, 464 s of it in the route. This database is the start of every run below. The tool reads it and never writes it.
+This runs ``flow/stock.sh vecunit_reduced`` and leaves the routed database at ``build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb``. The run is kept in a folder named by a hash of its inputs, under ``build/stock/`` or ``$STOCK_CACHE``, and is not redone while no input changes. Set ``STOCK_CACHE`` to a shared folder if other checkouts on the machine have already routed the block. Here stock run c1fa1a97 was found in that cache, and ``make stock-reduced`` printed ``stock: vecunit_reduced key c1fa1a977600b042 in build/stock-vecunit_reduced``, then ``stock: synth already done`` and the same for the other seven stages, and returned in under a second. The stages of that cached run had taken 839 s by their stamps, 529 s of it in the route. This database is the start of every run below. The tool reads it and never writes it.
 
 Write a setup
 ~~~~~~~~~~~~~
@@ -37,13 +37,13 @@ The setup of the reduced block is committed as ``tests/cases/vecunit_reduced/set
     sed -e '/^root /d' -e 's|^include \.\./asap7\.tcl|include tests/cases/asap7.tcl|' \
         -e 's/^threads 6/threads 4/' tests/cases/vecunit_reduced/setup.tcl > reduced.tcl
 
-The committed file names its root as ``../../..``, and an included file may not set a root, so you cannot include it from a setup of your own. ``threads`` sets the router's threads and the engine's. The six scene sessions run side by side whatever it is. The copy keeps the committed swap guard of 4 ps and reroute guard of 10 ps. "Setup" describes every command. The setups that this chapter writes at the root are not ignored by git, so delete them when you are done.
+The committed file names its root as ``../../..``, and an included file may not set a root, so you cannot include it from a setup of your own. Keep your copy at the root, or give it a ``root`` line, because its paths count from its own folder. ``threads`` sets the router's threads and the engine's. The six scene sessions run side by side whatever it is. The copy keeps the committed swap guard of 4 ps and reroute guard of 10 ps, and it names no ``route``, so edits take the held route. "Setup" describes every command. The setups that this chapter writes at the root are not ignored by git, so delete them when you are done.
 
 Check the inputs before anything else::
 
     bin/chinook check reduced.tcl
 
-It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and exits 0, in 13 s on the reduced block. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
+It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and ``chinook: check done in 9 s``, and exits 0. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
 
 Run flavor swaps
 ~~~~~~~~~~~~~~~~
@@ -58,23 +58,23 @@ The run prints each step as it starts and ends, with its time and peak memory, a
     chinook: step inputs
     chinook: extracting 6_final.odb
     chinook: inputs passed every check in 6 scenes
-    chinook: step inputs took 21.094 s, peak 465 MB
+    chinook: step inputs took 12.991 s, peak 465 MB
     ...
     chinook: start func_SS: wns -56.3848 tns -7050.1217 hold_wns 14.7626 hold_tns 0 hold_violations 0 slew_violations 47 cap_violations 0
     ...
-    chinook: round 1: 827 swaps, 0 undone, 6909717.4146 pW saved (6909717.4146 pW in all rounds), 0 bars failed
+    chinook: round 1: 821 swaps, 0 undone, 6887760.7345 pW saved (6887760.7345 pW in all rounds), 0 bars failed
     ...
-    chinook: round 2: 238 swaps, 0 undone, 818037.2834 pW saved (7727754.698 pW in all rounds), 0 bars failed
+    chinook: round 4: 27 swaps, 0 undone, 167070.3704 pW saved (8229113.545 pW in all rounds), 0 bars failed
     ...
-    chinook: round 4: 15 swaps, 0 undone, 83604.5411 pW saved (8138869.5572 pW in all rounds), 0 bars failed
-    chinook: step round4 took 19.805 s, peak 590 MB
-    chinook: round 4 saved less than 2% of the leakage that recovery has saved, so recovery stops
+    chinook: round 5: 16 swaps, 0 undone, 28295.9873 pW saved (8257409.5323 pW in all rounds), 0 bars failed
+    chinook: step round5 took 12.855 s, peak 591 MB
+    chinook: round 5 saved less than 2% of the leakage that recovery has saved, so recovery stops
     ...
-    chinook: step judgement took 14.07 s, peak 483 MB
-    chinook: leakage 32481709.3751 pW at start, 24342839.8179 pW now
-    chinook: run done in 123 s
+    chinook: step judgement took 12.858 s, peak 482 MB
+    chinook: leakage 32481709.3751 pW at start, 24224299.843 pW now
+    chinook: run done in 106 s
 
-It exited 0 after 123 s, four rounds and a judgement of the written block in fresh sessions. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
+It exited 0 after 106 s, five rounds and a judgement of the written block in fresh sessions. Round 4 saved 2.03% of what the rounds had saved, just above the 2% rule, so a fifth round was made. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ It exited 0 after 123 s, four rounds and a judgement of the written block in fre
      - Verdict
    * - func_SS setup WNS (ps)
      - -56.38
-     - -55.41
+     - -55.40
      - pass
    * - func_SS setup TNS (ps)
      - -7,050.12
-     - -7,043.25
+     - -7,047.17
      - pass
    * - half_SS setup WNS (ps)
      - -55.37
@@ -98,7 +98,7 @@ It exited 0 after 123 s, four rounds and a judgement of the written block in fre
      - pass
    * - half_SS setup TNS (ps)
      - -6,034.53
-     - -6,034.17
+     - -6,034.28
      - pass
    * - slew violations at func_SS and half_SS
      - 47 each
@@ -110,20 +110,20 @@ It exited 0 after 123 s, four rounds and a judgement of the written block in fre
      - pass
    * - leakage at TT (uW)
      - 32.48
-     - 24.34 (25.1% less)
+     - 24.22 (25.4% less)
      - pass
    * - cells in SLVT, LVT, RVT
      - 1,737, 431, 3,810
-     - 1,197, 506, 4,275
+     - 1,182, 513, 4,283
      - -
    * - cell area (um2)
      - 802.56
      - 802.56
      - pass
 
-The TT, FF and half-mode scenes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,125 swaps: 730 in the four rounds and 395 in their trades (step ``roundN.trade``). The round lines of the log count both. No swap was undone. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a different saving on the same block (known issue "leakage measure" in the README). "Judge a release" below gives signoff's figure for this change list.
+The TT and FF scenes of both modes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,152 swaps: 733 in the five rounds and 419 in their trades (step ``roundN.trade``). The round lines of the log count both. No swap was undone. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a different saving on the same block (known issue "leakage measure" in the README). "Judge a release" below gives signoff's figure for the run with every edit.
 
-``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. No record has the verdict ``fail``. A record with that verdict is a violation that the run added, or a setup figure of a scene beyond its limit, and the run then exits 1.
+``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. Each has the verdict ``-``. A record with the verdict ``fail`` is a violation that the run added, or a setup figure of a scene beyond its limit, and the run then exits 1.
 
 Judge the result again
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ Judge the result again
 
     bin/chinook judge reduced_swap.tcl -block build/first/swap/block -out build/first/swap_judged
 
-It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (none here), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 31 s, and its record and violations table equal the run's in every figure. Only the step times of the record differ. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 26 s and exited 0. Its violations table equals the run's, and so does every figure of its record. Only the rows of steps differ: the record of ``judge`` has the times of its own two steps (``start`` and ``judgement``) and none of the run's five ``structural_`` counts. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
 
     mkdir build/first/swap_r8097
     cp build/first/swap/block/*.spef build/first/swap_r8097/
@@ -146,15 +146,15 @@ It extracts the start again where the setup names no SPEF, takes the setup bar's
 
 It exited 1 with::
 
-    chinook: bar failed: setup WNS in func_SS: -83.7868 ps against start -56.3848 ps and noise 0 ps
-    chinook: bar failed: setup TNS in func_SS: -7071.6229 ps against start -7050.1217 ps and noise 0 ps
+    chinook: bar failed: setup WNS in func_SS: -85.1192 ps against start -56.3848 ps and noise 0 ps
+    chinook: bar failed: setup TNS in func_SS: -7076.8857 ps against start -7050.1217 ps and noise 0 ps
 
 and the two records of func_SS in its violations table have the verdict ``fail``. You can judge a block in ``rejected/`` in the same way.
 
 Run every edit
 ~~~~~~~~~~~~~~
 
-Removals and downsizes are rerouted, and the router moves wires that no edit touched, so a run with them needs the rerun noise of the block (see "The run" and "Guards, margins and budgets", "Reroute guard and rerun noise"). You measure it once a block with a null ECO on the nets that the structural plan would rip up. Export the start, plan the structural edits, list the nets on every pin of each planned removal and downsize, and reroute those nets with no cell changed::
+Removals and downsizes are rerouted, and the router can move wires that no edit touched, so a run with them needs the rerun noise of the block (see "The run" and "Guards, margins and budgets", "Reroute guard and rerun noise"). You measure it once a block with a null ECO on the nets that the structural plan would rip up. Export the start, plan the structural edits, list the nets on every pin of each planned removal and downsize, and reroute those nets with no cell changed::
 
     bin/chinook export reduced.tcl -out build/first/start
     build/cmake/engine/chinook-engine plan --export build/first/start --out build/first/plan.tsv \
@@ -164,7 +164,7 @@ Removals and downsizes are rerouted, and the router moves wires that no edit tou
         build/first/plan.tsv build/first/start/pins.tsv | sort -u > build/first/nets.txt
     bin/chinook null_eco reduced.tcl -nets build/first/nets.txt -out build/first/null_eco
 
-The export took 22 s and the plan 3 s. The plan held 4 removals and one downsize on 10 nets::
+The export took 17 s and the plan 2 s. The plan's first line gives a swap guard and a structural guard of 14 ps, because with ``--structural-only`` the setup's swap guard of 4 ps is raised by the reroute guard of 10 ps. The plan held 4 removals (one of them the hold buffer ``hold1735``) and one downsize on 10 nets::
 
     plan: 4 removals (1750.9 pW), 1 downsizes (670.8 pW) and 405 swaps (2815482.1 pW) in the joint plan, 5 lines written
 
@@ -173,7 +173,7 @@ The block tests keep the null ECO's record under ``$NOISE_CACHE`` and take it fr
     (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
     bin/chinook run reduced_all.tcl -out build/first/all
 
-The null ECO rerouted the 10 nets in 315 s, 297 s of it in the reroute step, whose detailed route covered the whole block and took 219 s, because the tool of 0abb462 had no held route. It moved the WNS of func_SS by 0.0481 ps and of half_SS by 0.2151 ps, and one endpoint by 0.7805 ps at most, below the setup's reroute guard of 10 ps. The run took 488 s and exited 0:
+The null ECO rerouted the 10 nets with the held route in 63 s, 50 s of it in the reroute step and 38 s of that in the router (``route_seconds`` in its record). It moved func_SS WNS by 0.0012 ps and TNS by 2.17 ps, both upward, and nothing in the other five scenes. Its largest endpoint change was 1.73 ps, at func_SS, below the setup's reroute guard of 10 ps. The run took 165 s and exited 0:
 
 .. list-table::
    :header-rows: 1
@@ -182,34 +182,62 @@ The null ECO rerouted the 10 nets in 315 s, 297 s of it in the reroute step, who
    * - Step
      - What happened
    * - inputs, start, plan
-     - 29 s. The plan held the same 5 edits on 10 nets, as many as the null ECO rerouted.
+     - 21 s. The plan held the same 5 edits on 10 nets, and the log says ``the structural batch of 5 edits rips up 10 nets, the null ECO 10``.
    * - check before the route
-     - 16 s. No edit was dropped.
+     - 13 s. No item missed and no edit was dropped.
    * - structural
-     - 331 s: edits, legalization, the detailed route of the whole block (242 s), extraction and the six sessions loaded again.
+     - 54 s: edits, legalization, the held route of the batch (30 s in the detailed router by its log ``work/route_structural.log``), extraction and the six sessions loaded again.
    * - mend
-     - 2.6 s. The state failed one bar: func_SS WNS read -56.4331 ps against a limit of -56.4329 ps (start -56.3848 ps less the noise 0.0481 ps), at ``alu_out[3]``, whose region holds none of the 5 edits.
+     - 2.1 s. The state passed every bar, and the mend made no swap.
    * - recovery
-     - The whole batch was dropped and written to ``work/dropped_structural.tsv``, and recovery started from the start layout. Its four rounds made the same 1,125 swaps as the swap-only run, and the result equals that run's in every figure of the table above. Its change list, netlist and DEF are identical to the swap-only run's.
+     - 59 s for four rounds, which made 1,121 swaps, 731 in the rounds and 390 in their trades. Round 4 saved 1.35% of what the rounds had saved, and the tool's saving of 25.0% was above the bar and the leakage margin, so recovery stopped.
+   * - outputs, judgement
+     - 4.2 s and 9.8 s. Every bar of the tool's own judgement passed.
 
-The record counts the drop (``structural_attempts`` 1, ``structural_batch_dropped`` 5), and the pinning report names the four buffers whose removal was dropped with the rule ``batch_dropped``, the scene func_SS and the endpoint ``alu_out[3]``. The null ECO alone had left func_SS at -56.4329 ps, so the batch missed its limit by 0.0002 ps. This is the known issue "rerun noise" of the README. The setup WNS and TNS limits of the record include the noise, so they are lower than those of the swap-only run. The block test ``e2e_reduced_run`` runs the same commands with the committed setup (``threads 6``). It was not run on 0abb462 for this chapter.
+The change list holds the 5 structural edits, one ``route`` line and the 1,121 swaps. The record counts one structural attempt and no dropped edit (``structural_attempts`` 1, ``structural_batch_dropped`` 0). Its setup limits of func_SS are the start less the noise (WNS -56.3860 ps, TNS -7,052.2961 ps), so they are lower than those of the swap-only run. The tool's leakage fell from 32.48 to 24.35 uW (25.0%), with 1,192, 517 and 4,265 cells in SLVT, LVT and RVT, and the cell area from 802.56 to 802.25 um2. The 5 structural edits save little (2.4 nW planned), so the saving comes almost entirely from the swaps. The block test ``e2e_reduced_run`` runs the same commands with the committed setup (``threads 6``). It was not run on 2a53650 for this chapter.
 
-Because the batch was dropped, the change list has no ``route`` line, and a replay (section "Replay") applies its swaps to the start database and routes nothing::
+Because the change list has a ``route`` line, a replay (section "Replay") applies the edits up to it to the start database, routes and extracts them as the run did, and then applies the swaps::
 
     bin/chinook replay reduced_all.tcl -changes build/first/all/changes.tsv -out build/first/replay -compare build/first/all
 
-It replayed the 1,125 swaps in 3 s, printed ``netlist and placement equal those of`` the run's database and exited 0. A list with a ``route`` line routes the batch again in the replay, and ``-stop route`` stops it before the detailed route.
+It replayed the 6 edits with routing and the 1,121 swaps in 38 s, printed ``netlist and placement equal those of`` the run's database and exited 0. With ``-stop route`` the replay stops before the detailed route, and ``-compare`` then names the run's placed database::
+
+    bin/chinook replay reduced_all.tcl -changes build/first/all/changes.tsv -out build/first/replay_stop -stop route \
+        -compare build/first/all/work/structural/vecunit_reduced.placed.odb
+
+This replay took 3 s and exited 0 with the same message.
 
 Judge a release
 ~~~~~~~~~~~~~~~
 
-The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well. ``-j 4`` keeps each run to four cores::
+The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well. ``-D role=result`` names the result's run ``vecunit_reduced-result``, so that a pending row can name the start alone, and ``-j 4`` keeps each run to four cores::
 
     signoff run signoff/vecunit_reduced.toml -j 4 --only timing,power,placement,routing --out build/first/signoff_start
-    signoff run signoff/vecunit_reduced.toml -j 4 -D odb=build/first/all/block/vecunit_reduced.odb \
+    signoff run signoff/vecunit_reduced.toml -j 4 -D odb=build/first/all/block/vecunit_reduced.odb -D role=result \
         --only timing,power,placement,routing,frozen --out build/first/signoff_result
 
-The two runs took 91 s and 79 s. Signoff sums standard-cell leakage from the instance table ``power/instances.tsv`` of each run, without the two SRAMs, and gives each scene's setup slack and the cell area as figures of ``report.json``. The block test ``e2e_reduced`` makes the same two runs on the output of ``e2e_reduced_run``, then times each scene in OpenSTA on signoff's SPEF for TNS and the hold, slew and capacitance pins, and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). For this chapter the two runs above were made by hand, and the OpenSTA timing of the twelve scene sessions was made with the test's own ``time_scenes`` (in ``tests/block/block_tests.py``) on their folders, in 26 s. Every bar of a release was met:
+The two runs took 53 s and 75 s. The first exited 0 and the second 1, for the reasons given below the table. signoff gives each scene's setup slack and the cell area as figures of ``report.json``. The standard-cell leakage is the sum of ``leakage_w`` over the instance table ``power/instances.tsv`` of each run, without the two SRAMs. TNS and the hold, slew and capacitance pins come from OpenSTA on signoff's SPEF, one session for each scene. The block test ``e2e_reduced`` makes the two signoff runs on the output of ``e2e_reduced_run`` and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). By hand, the test's own functions give the leakage and the OpenSTA figures. This took 23 s::
+
+    python3 - <<'END'
+    import os, sys, types
+    sys.path.insert(0, "tests/block")
+    import block_tests as tests
+    options = types.SimpleNamespace(root=os.getcwd(), setup=os.path.abspath("reduced_all.tcl"), work=os.path.abspath("build/first/sta"),
+        database=os.path.abspath("build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb"))
+    block = tests.Block(options, "scenes")
+    os.makedirs(block.work, exist_ok=True)
+    sides = {"start": "build/first/signoff_start", "result": "build/first/signoff_result"}
+    macros = tests.macro_cells(tests.signoff_config(block))
+    for side, folder in sides.items():
+        print(f"{side}: standard-cell leakage {1e3 * tests.leakage(folder, macros):.2f} uW")
+    timed = tests.time_scenes(block, sides)
+    for mode, corner in sorted({key[1:] for key in timed}):
+        (start, before), (result, after) = timed[("start", mode, corner)], timed[("result", mode, corner)]
+        print(f"{mode}_{corner}: TNS {start['tns']} ps to {result['tns']} ps, {len(before)} to {len(after)} pins,"
+              f" added {sorted(after - before)}")
+    END
+
+Every bar of a release was met:
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +253,7 @@ The two runs took 91 s and 79 s. Signoff sums standard-cell leakage from the ins
      - pass
    * - func_SS setup WNS by signoff (ps)
      - -56.385
-     - -55.409
+     - -55.407
      - pass
    * - half_SS setup WNS by signoff (ps)
      - -55.374
@@ -233,11 +261,11 @@ The two runs took 91 s and 79 s. Signoff sums standard-cell leakage from the ins
      - pass
    * - func_SS setup TNS by OpenSTA (ps)
      - -7,050.12
-     - -7,043.25
+     - -7,044.13
      - pass
    * - half_SS setup TNS by OpenSTA (ps)
      - -6,034.53
-     - -6,034.17
+     - -6,033.77
      - pass
    * - hold, slew and capacitance pins added by OpenSTA, every scene
      - -
@@ -245,21 +273,21 @@ The two runs took 91 s and 79 s. Signoff sums standard-cell leakage from the ins
      - pass
    * - cell area by signoff (um2)
      - 802.56
-     - 802.56
+     - 802.25
      - pass
    * - signoff placement, routing and frozen
      - -
      - pass
      - pass
 
-The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 25.1% (known issue "leakage measure"), but it meets the 20% bar with 1.3 points to spare. The batch was dropped, so this saving comes from flavor swaps alone.
+The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 25.0% (known issue "leakage measure"), but it meets the 20% bar with 1.3 points to spare.
 
-Signoff's summary line of the result still reads ``SIGNOFF FAIL``, with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
+Signoff's summary line of the result reads ``SIGNOFF FAIL vecunit_reduced-result``, with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL vecunit_reduced-start`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
 
     fail pending/slew/*/SS: nothing fails under the pending row vecunit_reduced:electrical:slew/*/SS: remove the row
     fail pending/recovery/func/SS: nothing fails under the pending row vecunit_reduced:slack:recovery/func/SS: remove the row
 
-The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on 0abb462.
+The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on 2a53650.
 
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
