@@ -748,7 +748,7 @@ The largest optimistic error over setup and hold endpoints was 20.96 ps of setup
 
 **Hold guards of structural edits.** Hold and removal checks carry guards of their own, because the errors that set the structural and reroute guards come from setup paths at SS, while a hold check sees the fast corner's short paths. The structural hold guard (``guard structural_hold``) is the largest optimistic hold or removal error of a measured structural batch, rounded up to a whole ps. The reroute hold guard (``guard reroute_hold``) is the null ECO's largest change of a hold or removal check, rounded up to a whole ps (the record's ``endpoint_noise_hold`` rows). It may not be given below that change, and a record written before those rows bounds it by its largest change of any check. Without either line both take the structural and reroute guards, which is the rule of earlier releases. Swaps in the structural batch carry the swap guard plus the reroute hold guard on hold targets, and the check before the detailed route applies the hold forms to hold and removal items.
 
-On the full vector unit run 4's batch had a largest optimistic hold error of 14.05 ps (func_SS, engine of bf98fb2, whole-block route) and run 10's batch one of 2.56 ps (func_FF, held route), so the structural hold guard is 15 ps. Run 10's held null ECO moved no hold check by more than 3.88 ps (``g_pair[0].u_ob/wd_in[6]`` at func_TT), so the reroute hold guard is 4 ps. A hold target of a removal then keeps 19 ps, where it kept 44 ps before. The setup guards stay, because the same null ECO moved one setup endpoint by 21.85 ps and run 10's batch had a largest optimistic setup error of 24.25 ps (both at ``g_lane[1].u_lane.cross_high_low``), which the 44 ps of setup guards cover. With 44 ps on hold targets run 10 removed 1 of the block's 661 hold buffers, and its pinning report holds 228 of them by a hold check, at a median slack of 22.1 ps in the result (run record "Vector unit: recovery at full size", section "Engine error on run 10's structural batch").
+On the full vector unit run 4's batch had a largest optimistic hold error of 14.05 ps (func_SS, engine of bf98fb2, whole-block route) and run 10's batch one of 2.56 ps (func_FF, held route), so the structural hold guard is 15 ps. Run 10's held null ECO moved no hold check by more than 3.88 ps (``g_pair[0].u_ob/wd_in[6]`` at func_TT), but the plan that the hold guards free reroutes more nets (194 against 124), and its own held null ECO moved a hold check by 6.40 ps at func_TT, which refused a reroute hold guard of 4 ps (run 11). The reroute hold guard is therefore 7 ps, and a hold target of a removal keeps 22 ps, where it kept 44 ps before. The setup guards stay, because the same null ECO moved one setup endpoint by 21.85 ps and run 10's batch had a largest optimistic setup error of 24.25 ps (both at ``g_lane[1].u_lane.cross_high_low``), which the 44 ps of setup guards cover. With 44 ps on hold targets run 10 removed 1 of the block's 661 hold buffers, and its pinning report holds 228 of them by a hold check, at a median slack of 22.1 ps in the result (run record "Vector unit: recovery at full size", section "Engine error on run 10's structural batch").
 
 **Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets with the whole-block route moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), which gave a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
 

@@ -26,9 +26,9 @@ guard structural 21
 margin structural_slew 18
 margin structural_cap 9
 # Hold and removal checks carry their own guards. Run 4's batch had a largest optimistic hold error of
-# 14.05 ps and run 10's 2.56 ps, and run 10's held null ECO moved no hold check by more than 3.88 ps
-# (Vector unit: recovery at full size, section "Engine error on run 10's structural batch").
+# 14.05 ps and run 10's 2.56 ps. The held null ECO of the plan that these guards give moved a hold
+# check by 6.40 ps (Vector unit: recovery at full size, section "Run 11").
 guard structural_hold 15
-guard reroute_hold 4
+guard reroute_hold 7
 # The ECO's detailed route covers the whole block, so this block takes more threads.
 threads 12

@@ -414,7 +414,7 @@ STRUCTURAL holds the `structural` rows of the run's change list. The error is th
 
 The setup figure is `g_lane[1].u_lane.cross_high_low[8]$_DFFE_PP_/D`, beside the endpoint that run 10's null ECO moved by 21.85 ps (`cross_high_low[9]`), so most of it is the reroute of one net and not the engine. It lies within the 44 ps that setup targets carry (structural guard 21 ps, reroute guard 23 ps). The hold figure is `g_pair[0].u_ob/wd_in[6]`, which the null ECO moved by 3.88 ps at TT with no edit. The slew and capacitance errors lie within the structural margins of 18% and 9%.
 
-Hold and removal checks were held to the same 44 ps, although no measured hold error at full size came near it. Run 4's batch had 14.05 ps of optimistic hold error at worst (engine of bf98fb2, whole-block route), run 10's 2.56 ps, and run 10's held null ECO moved no hold or removal check by more than 3.88 ps (`g_pair[0].u_ob/wd_in[6]`, func_TT) against 21.85 ps for a setup endpoint. With 44 ps a removal of a hold buffer needs its whole delay plus 44 ps of hold slack at FF, so run 10 removed 1 of 661 hold buffers, and its pinning report holds 228 of them by a hold check at a median result slack of 22.1 ps (the 218 held by setup sit on failing func_SS paths, and 105 in the cones of the worst endpoints). From 6f76857 hold and removal checks carry their own guards (user guide, "Guards, margins and budgets"), and the full block's setup gives `guard structural_hold 15` (run 4's 14.05 ps rounded up) and `guard reroute_hold 4` (the null ECO's 3.88 ps rounded up), 19 ps in all.
+Hold and removal checks were held to the same 44 ps, although no measured hold error at full size came near it. Run 4's batch had 14.05 ps of optimistic hold error at worst (engine of bf98fb2, whole-block route), run 10's 2.56 ps, and run 10's held null ECO moved no hold or removal check by more than 3.88 ps (`g_pair[0].u_ob/wd_in[6]`, func_TT) against 21.85 ps for a setup endpoint. With 44 ps a removal of a hold buffer needs its whole delay plus 44 ps of hold slack at FF, so run 10 removed 1 of 661 hold buffers, and its pinning report holds 228 of them by a hold check at a median result slack of 22.1 ps (the 218 held by setup sit on failing func_SS paths, and 105 in the cones of the worst endpoints). From 6f76857 hold and removal checks carry their own guards (user guide, "Guards, margins and budgets"), and the full block's setup gives `guard structural_hold 15` (run 4's 14.05 ps rounded up) and at first `guard reroute_hold 4` (the null ECO's 3.88 ps rounded up), 19 ps in all. Run 11 then measured the null ECO of the plan that these guards give, and its largest hold change of 6.40 ps refused the 4 ps guard, so the setup gives 7 ps (section "Run 11").
 
 ## Not run or not checked
 
