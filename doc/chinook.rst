@@ -844,8 +844,11 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
      - setup file, line
      - Correct the line against "Data formats", section "Setup file". An included file is named itself, with its own line.
    * - A file named in the setup is missing or unreadable.
-     - setup file, the path
+     - the path as the setup resolved it, and the setup item that names it (``database``, ``mode func``)
      - Paths count from the root, not from your shell's folder. Check ``root``, ``FLOW_HOME``, and that the stock run has finished (``build/stock-DESIGN`` points at it).
+   * - ``run`` finds no executable engine (``CHINOOK_ENGINE``, or ``build/cmake/engine/chinook-engine`` in the checkout).
+     - the first path looked for, ``engine``
+     - Build it with ``make engine``, or point ``CHINOOK_ENGINE`` at your build.
    * - The corners are not exactly one typical with at least one slow and one fast.
      - setup file, ``corner``
      - Give each corner its ``-role``.

@@ -127,6 +127,7 @@ endfunction()
 
 # These stop while reading the setup, before any scene session starts.
 block_test(bad_input_missing_liberty_corner 1800 1)
+block_test(bad_input_missing_engine 600 1)
 block_test(bad_input_run_without_noise 1800 1 noise_rule_tests.py)
 block_test(bad_input_reroute_guard_below_noise 3600 1 noise_rule_tests.py)
 block_test(bad_input_noise_without_endpoint_rows 1800 1 noise_rule_tests.py)

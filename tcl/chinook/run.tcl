@@ -56,7 +56,7 @@ proc chinook::engine_path {} {
             return $path
         }
     }
-    fail "no chinook-engine found (looked for [join $candidates {, }])"
+    input_error [lindex $candidates 0] engine "no executable chinook-engine (looked for [join $candidates {, }])"
 }
 
 # Run the engine, and return its exit code when it is 0 or 1.
@@ -727,6 +727,9 @@ proc chinook::write_scene_checks {folder} {
 proc chinook::run_setup {setup out} {
     variable steps {}
     set setup [noise_rules $setup]
+
+    # Find the engine before any session starts, so that a missing build stops the run as bad input.
+    engine_path
     file mkdir $out
     set work [file join $out work]
     file delete -force $work

@@ -10,6 +10,7 @@ import os
 import re
 import shutil
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -50,6 +51,26 @@ def bad_input_missing_liberty_corner(options):
     setup = block.variant("missing_liberty_corner.tcl", kept)
     code, lines = block.chinook("check", setup)
     expect_error(lines, code, "missing_liberty_corner.tcl", ["LVT", fast])
+    block.database_unchanged()
+
+
+def bad_input_missing_engine(options):
+    block = Block(options, "bad_input_missing_engine")
+    block.fresh()
+    commands = [words for words in block.commands if words[0] not in ("edits", "noise")] + [["edits", "swap"]]
+    setup = block.variant("swap.tcl", commands)
+    out = os.path.join(block.work, "out")
+    missing = os.path.join(block.work, "no-engine", "chinook-engine")
+    say(f"run with CHINOOK_ENGINE={missing}: it must stop before any session opens")
+    os.environ["CHINOOK_ENGINE"] = missing
+    began = time.monotonic()
+    try:
+        code, lines = block.chinook("run", setup, "-out", out, timeout=600)
+    finally:
+        del os.environ["CHINOOK_ENGINE"]
+    expect_error(lines, code, missing, ["engine"])
+    check(time.monotonic() - began < 60, "stops within 60 s, before the scene sessions")
+    check(not os.path.exists(out), f"nothing written at {out}")
     block.database_unchanged()
 
 
@@ -864,6 +885,7 @@ def replay_reduced_routed(options):
 
 TESTS = {
     "bad_input_missing_liberty_corner": bad_input_missing_liberty_corner,
+    "bad_input_missing_engine": bad_input_missing_engine,
     "bad_input_foreign_spef": bad_input_foreign_spef,
     "bad_input_unplaced_cell": bad_input_unplaced_cell,
     "bad_input_run_unplaced_cell": bad_input_run_unplaced_cell,
