@@ -474,7 +474,7 @@ A run then goes through six steps.
 
 **1. Inputs.** Every input check in "Errors" runs before any output is written. The first failure stops the run. When the setup names no SPEF, the start layout is extracted once in a session of its own, because ASAP7 has one rule set for SS, TT and FF, and that session checks placement and routing before it extracts. The six scene sessions are then opened with the parasitics and check the constraints and clocks. Each session reads the SPEF before the SDC, so the port budgets that the SDC takes from the tree's clock arrival see the extracted wires. The sessions stay open, so the start is recorded without loading them again. If a check in them fails, the extracted SPEF is deleted again. ``check`` opens the sessions without parasitics and extracts nothing.
 
-**2. Start.** The start is recorded in the open sessions. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix and the leakage that the block would have with every free cell at RVT, which is the ceiling of what recovery can reach.
+**2. Start.** The start is recorded in the open sessions. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix (``cells_FLAVOR``) and the leakage of each flavor (``leakage_FLAVOR``).
 
 **3. Joint plan and structural edits.** The engine plans removals, downsizes and swaps together, so that a downsize never takes slack that a swap would use better. Only the removals and downsizes of that plan are committed in this step, in one batch, with both guards on every target. No two buffers in series are removed in one batch, because the first removal merges the net between them into its neighbor and the second edit would name a net that is gone. Two buffers on one input net can both be removed, except where one of them feeds a port (see "Structural edits"). In a scene that fails at the start, no removal or downsize is made in the fanin cone of a setup endpoint whose slack lies within the reroute guard of the scene's WNS, nor on any load of a net in that cone. The setup bar allows such a scene only its rerun noise, a few hundredths of a ps on the reduced vector unit, which is far below the engine's error on a structural edit and its reroute. The structural targets carry the structural guard and the reroute guard on setup and hold, and the structural margins on slew and capacitance (see "Guards, margins and budgets"). A removal or downsize that raises the slew or load of a pin whose driver the mend could not make faster (a port, an untouchable driver, or a master with no faster flavor, such as one already in the most leaky flavor) must keep twice the structural margin there, because a violation on that pin could only be cleared by routing the block again without the edit.
 
