@@ -10,6 +10,7 @@ Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candi
 | 4 | db74233 | all | 11 ps | structural batch dropped after its route (slew added at SS, half_SS WNS 1.04 ps worse); flavor recovery from the start layout gave run 2's result, every bar met |
 | 9 | f1d323b, d47afe9 | all | 11 ps | held route; null ECO of the 97-edit plan moved one endpoint by 22.04 ps, over the 12 ps reroute guard, so the run stopped (exit 2); with a 23 ps guard (d47afe9) 62 edits were kept after one reroute and every timing, area, drc, lvs and equiv bar passed, but signoff's routing check found 4 corner-spacing violations against held nets' patches |
 | 10 | a26c6ec | all | 11 ps | held route with patches; 62 structural edits kept after one reroute, every bar met by signoff and OpenSTA with drc, lvs, equiv, placement, routing and frozen passing; 35.2% by signoff |
+| 11 | 4b733f5 | all | 11 ps | hold guards of their own (15 and 7 ps) and HAxp5 free; 99 structural edits kept after one reroute (31 hold buffers removed), every bar met by signoff and OpenSTA with drc, lvs, equiv, placement, routing and frozen passing; 37.2% by signoff |
 
 ## Run 1: the SDC was read before the parasitics
 
@@ -353,7 +354,7 @@ Run 10 repeated run 9 with the held nets' patches copied (a26c6ec), through `mak
 | drivers downsized | 43 | | |
 | flavor moves, other cells | 6,385 | | 36.18 |
 | flavor moves, registers | 3 | | 0.13 |
-| flavor moves, FAx1 and HAxp5 | 934 | | 17.64 |
+| flavor moves, FAx1 (HAxp5 held by the setup's dont-use list) | 934 | | 17.64 |
 
 The flavor moves are net of the 98 undone swaps: 2,735 cells went from SLVT to LVT, 1,407 from SLVT to RVT, 2,976 from LVT to RVT, and 204 from RVT to LVT as buyers of trades. The engine reads each master's leakage as the mean of its Liberty states, where OpenSTA weighs them by activity, so the groups add up to 54 uW against the run's 54.4 uW.
 
@@ -415,6 +416,46 @@ STRUCTURAL holds the `structural` rows of the run's change list. The error is th
 The setup figure is `g_lane[1].u_lane.cross_high_low[8]$_DFFE_PP_/D`, beside the endpoint that run 10's null ECO moved by 21.85 ps (`cross_high_low[9]`), so most of it is the reroute of one net and not the engine. It lies within the 44 ps that setup targets carry (structural guard 21 ps, reroute guard 23 ps). The hold figure is `g_pair[0].u_ob/wd_in[6]`, which the null ECO moved by 3.88 ps at TT with no edit. The slew and capacitance errors lie within the structural margins of 18% and 9%.
 
 Hold and removal checks were held to the same 44 ps, although no measured hold error at full size came near it. Run 4's batch had 14.05 ps of optimistic hold error at worst (engine of bf98fb2, whole-block route), run 10's 2.56 ps, and run 10's held null ECO moved no hold or removal check by more than 3.88 ps (`g_pair[0].u_ob/wd_in[6]`, func_TT) against 21.85 ps for a setup endpoint. With 44 ps a removal of a hold buffer needs its whole delay plus 44 ps of hold slack at FF, so run 10 removed 1 of 661 hold buffers, and its pinning report holds 228 of them by a hold check at a median result slack of 22.1 ps (the 218 held by setup sit on failing func_SS paths, and 105 in the cones of the worst endpoints). From 6f76857 hold and removal checks carry their own guards (user guide, "Guards, margins and budgets"), and the full block's setup gives `guard structural_hold 15` (run 4's 14.05 ps rounded up) and at first `guard reroute_hold 4` (the null ECO's 3.88 ps rounded up), 19 ps in all. Run 11 then measured the null ECO of the plan that these guards give, and its largest hold change of 6.40 ps refused the 4 ps guard, so the setup gives 7 ps (section "Run 11").
+
+## Run 11: hold guards of their own, HAxp5 free
+
+Run 11 (4b733f5, `scripts/recover_full.py --edits all`, the same steps as `make recover-full-all`) carried two changes against run 10. Hold and removal checks of structural edits had guards of their own, 15 ps structural and 7 ps reroute, where run 10 held them to the 21 and 23 ps of setup (section "Engine error on run 10's structural batch"). The kit setup no longer listed HAxp5 among the dont-use masters, because the flow's repair had moved 913 of them to SLVT and only their other flavors could move them back. It ran beside the release's stock flow and two swap-only runs, at a load average of 7 to 21 where sampled.
+
+A first attempt with a reroute hold guard of 4 ps stopped on its input checks, as the user guide's rule requires. The plan that the hold guards give rerouted 194 nets in its held null ECO, and one hold check (`g_pair[0].u_ob/wd_in[6]`, an SRAM data pin) moved by 6.40 ps at func_TT:
+
+    chinook: error: .../setup_noise.tcl: guard: reroute hold guard 4 ps is below the largest hold change of the null ECO in .../noise.tsv, 6.4029 ps
+
+The setup's reroute hold guard became 7 ps, and the second attempt's null ECO of 201 nets moved no hold check by more than 6.40 ps (func_SS WNS noise 0.0107 ps, TNS 102.35 ps; half_SS 0.0134 ps and 0.06 ps; 359 s in the router).
+
+| edit | run 10 | run 11 | leakage saved at TT by the engine's Liberty reading, run 11 (uW) |
+|---|---|---|---|
+| hold buffers removed (of 661) | 1 | 31 | |
+| other buffers removed | 18 | 18 | |
+| drivers downsized | 43 | 50 | |
+| flavor moves, other cells | 6,385 | 6,384 | 36.59 |
+| flavor moves, registers | 3 | 2 | 0.09 |
+| flavor moves, FAx1 and HAxp5 | 934 (FAx1 only) | 1,265 | 21.55 |
+
+The check before the route missed no item, and the batch of 99 edits was kept after one held route. The pinning report now holds 138 hold buffers by their own hold check (228 in run 10), 272 by setup on failing func_SS paths and 105 by `worst_cone`.
+
+| bar | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 102.93 uW | 64.59 uW (37.2% lower) | pass |
+| func_SS WNS and TNS (OpenSTA; signoff's WNS equal) | -99.65 ps, -18,978.05 ps | -99.12 ps, -18,944.84 ps | pass |
+| half_SS WNS and TNS | -32.12 ps, -4,028.22 ps | -32.01 ps, -4,026.56 ps | pass |
+| TT and FF scenes | no setup miss | no setup miss | pass |
+| hold, slew and capacitance violations added, by endpoint and pin, six scenes | | none | pass |
+| cell area | 6,198.82 um2 | 6,194.25 um2 | pass |
+| signoff placement, routing, frozen, drc, lvs, equiv | | all pass | pass |
+
+    PASS  drc          3 of 3 items passed, 443 s
+    PASS  lvs          7 of 7 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 50 s
+    PASS recover_full (4273 s)
+
+The tool's steps took 1,893 s (31.6 minutes): 73 s for the inputs, 79 s for the start, 12 s for the plan, 103 s for the check before the route, 538 s for the structural step with its held route and extraction, 12 s for the mend, 239, 226, 334 and 157 s for four rounds, and 48 and 74 s for outputs and judgement. The structural step took 176 s more than in run 10 for a batch of 201 nets instead of 124, and the rounds ran at a higher load. The tool's own figure of the saving was 39.7% (146.79 to 88.58 uW).
+
+Not run or not checked: the engine error of this batch was not measured, and no run with the hold guards has been made without the load of other runs.
 
 ## Not run or not checked
 
