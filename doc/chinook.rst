@@ -10,7 +10,7 @@ The file formats named in this guide (setup, export, change list, pinning report
 A first run
 -----------
 
-This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit 2a53650, run by hand from a fresh clone with an empty home folder and ``threads 4``, beside other jobs on a 15-core machine (load average 4 to 21), unless another commit is named.
+This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit cc17a47, run by hand from a fresh clone with an empty home folder and ``threads 4``, beside other jobs on a 15-core machine (load average 9 to 14), unless another commit is named.
 
 You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff and Python 3. Run every command below from the root of your checkout.
 
@@ -21,7 +21,7 @@ Build the engine first::
 
     make engine CORES=4
 
-It took 15 s in an empty build folder. ``make engine`` without ``CORES`` builds with every core of the machine. The launcher looks for the engine at ``build/cmake/engine/chinook-engine``, and the environment variable ``CHINOOK_ENGINE`` can name another binary.
+It took 19 s in an empty build folder. ``make engine`` without ``CORES`` builds with every core of the machine. The launcher looks for the engine at ``build/cmake/engine/chinook-engine``, and the environment variable ``CHINOOK_ENGINE`` can name another binary.
 
 The tool starts from a block that the stock flow has routed. For the reduced vector unit the project's own flow makes it::
 
@@ -43,7 +43,7 @@ Check the inputs before anything else::
 
     bin/chinook check reduced.tcl
 
-It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and ``chinook: check done in 9 s``, and exits 0. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
+It runs every input check of "Errors" in six scene sessions without parasitics, prints ``chinook: inputs passed every check in 6 scenes`` and ``chinook: check done in 13 s``, and exits 0. It writes nothing. A check that fails prints one line that names the file and the item and exits 2.
 
 Run flavor swaps
 ~~~~~~~~~~~~~~~~
@@ -58,23 +58,21 @@ The run prints each step as it starts and ends, with its time and peak memory, a
     chinook: step inputs
     chinook: extracting 6_final.odb
     chinook: inputs passed every check in 6 scenes
-    chinook: step inputs took 12.991 s, peak 465 MB
+    chinook: step inputs took 17.422 s, peak 466 MB
     ...
     chinook: start func_SS: wns -56.3848 tns -7050.1217 hold_wns 14.7626 hold_tns 0 hold_violations 0 slew_violations 47 cap_violations 0
     ...
-    chinook: round 1: 821 swaps, 0 undone, 6887760.7345 pW saved (6887760.7345 pW in all rounds), 0 bars failed
+    chinook: round 1: 846 swaps, 0 undone, 7119545.5097 pW saved (7119545.5097 pW in all rounds), 0 bars failed
     ...
-    chinook: round 4: 27 swaps, 0 undone, 167070.3704 pW saved (8229113.545 pW in all rounds), 0 bars failed
+    chinook: round 4: 17 swaps, 0 undone, 72215.9016 pW saved (8466972.4159 pW in all rounds), 0 bars failed
+    chinook: step round4 took 16.638 s, peak 591 MB
+    chinook: round 4 saved less than 2% of the leakage that recovery has saved, so recovery stops
     ...
-    chinook: round 5: 16 swaps, 0 undone, 28295.9873 pW saved (8257409.5323 pW in all rounds), 0 bars failed
-    chinook: step round5 took 12.855 s, peak 591 MB
-    chinook: round 5 saved less than 2% of the leakage that recovery has saved, so recovery stops
-    ...
-    chinook: step judgement took 12.858 s, peak 482 MB
-    chinook: leakage 32481709.3751 pW at start, 24224299.843 pW now
-    chinook: run done in 106 s
+    chinook: step judgement took 16.026 s, peak 483 MB
+    chinook: leakage 32481709.3751 pW at start, 24014736.9592 pW now
+    chinook: run done in 125 s
 
-It exited 0 after 106 s, five rounds and a judgement of the written block in fresh sessions. Round 4 saved 2.03% of what the rounds had saved, just above the 2% rule, so a fifth round was made. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
+It exited 0 after 125 s, four rounds and a judgement of the written block in fresh sessions. Round 4 saved 0.85% of what the rounds had saved, below the 2% rule, and the tool's saving of 26.1% was above the 20% bar plus the leakage margin of 4 points, so recovery stopped there. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +84,11 @@ It exited 0 after 106 s, five rounds and a judgement of the written block in fre
      - Verdict
    * - func_SS setup WNS (ps)
      - -56.38
-     - -55.40
+     - -55.74
      - pass
    * - func_SS setup TNS (ps)
      - -7,050.12
-     - -7,047.17
+     - -7,042.33
      - pass
    * - half_SS setup WNS (ps)
      - -55.37
@@ -98,7 +96,7 @@ It exited 0 after 106 s, five rounds and a judgement of the written block in fre
      - pass
    * - half_SS setup TNS (ps)
      - -6,034.53
-     - -6,034.28
+     - -6,033.98
      - pass
    * - slew violations at func_SS and half_SS
      - 47 each
@@ -110,18 +108,18 @@ It exited 0 after 106 s, five rounds and a judgement of the written block in fre
      - pass
    * - leakage at TT (uW)
      - 32.48
-     - 24.22 (25.4% less)
+     - 24.01 (26.1% less)
      - pass
    * - cells in SLVT, LVT, RVT
      - 1,737, 431, 3,810
-     - 1,182, 513, 4,283
+     - 1,159, 535, 4,284
      - -
    * - cell area (um2)
      - 802.56
      - 802.56
      - pass
 
-The TT and FF scenes of both modes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,152 swaps: 733 in the five rounds and 419 in their trades (step ``roundN.trade``). The round lines of the log count both. No swap was undone. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a different saving on the same block (known issue "leakage measure" in the README). "Judge a release" below gives signoff's figure for the run with every edit.
+The TT and FF scenes of both modes pass setup at the start and in the result. The change list ``changes.tsv`` holds 1,172 swaps: 745 in the four rounds and 427 in their trades (step ``roundN.trade``). The round lines of the log count both. No swap was undone. The leakage is the tool's own sum of Liberty leakage, which leaves out the switching state that signoff's power table uses, so signoff reads a different saving on the same block (known issue "leakage measure" in the README). "Judge a release" below gives signoff's figure for the run with every edit.
 
 ``violations.tsv`` lists every check that misses at either end. Here it holds 98 records: the 47 slew limit pins of each SS scene that miss at the start and pass in the result, and the setup WNS and TNS of func_SS and half_SS, which fail at both ends. Each has the verdict ``-``. A record with the verdict ``fail`` is a violation that the run added, or a setup figure of a scene beyond its limit, and the run then exits 1.
 
@@ -132,7 +130,7 @@ Judge the result again
 
     bin/chinook judge reduced_swap.tcl -block build/first/swap/block -out build/first/swap_judged
 
-It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 26 s and exited 0. Its violations table equals the run's, and so does every figure of its record. Only the rows of steps differ: the record of ``judge`` has the times of its own two steps (``start`` and ``judgement``) and none of the run's five ``structural_`` counts. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 34 s and exited 0. Its violations table equals the run's, and so does every figure of its record. Only the rows of steps differ: the record of ``judge`` has the times of its own two steps (``start`` and ``judgement``) and none of the run's five ``structural_`` counts. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
 
     mkdir build/first/swap_r8097
     cp build/first/swap/block/*.spef build/first/swap_r8097/
@@ -146,8 +144,8 @@ It extracts the start again where the setup names no SPEF, takes the setup bar's
 
 It exited 1 with::
 
-    chinook: bar failed: setup WNS in func_SS: -85.1192 ps against start -56.3848 ps and noise 0 ps
-    chinook: bar failed: setup TNS in func_SS: -7076.8857 ps against start -7050.1217 ps and noise 0 ps
+    chinook: bar failed: setup WNS in func_SS: -85.5049 ps against start -56.3848 ps and noise 0 ps
+    chinook: bar failed: setup TNS in func_SS: -7072.0919 ps against start -7050.1217 ps and noise 0 ps
 
 and the two records of func_SS in its violations table have the verdict ``fail``. You can judge a block in ``rejected/`` in the same way.
 
@@ -164,16 +162,16 @@ Removals and downsizes are rerouted, and the router can move wires that no edit 
         build/first/plan.tsv build/first/start/pins.tsv | sort -u > build/first/nets.txt
     bin/chinook null_eco reduced.tcl -nets build/first/nets.txt -out build/first/null_eco
 
-The export took 17 s and the plan 2 s. The plan's first line gives a swap guard and a structural guard of 14 ps, because with ``--structural-only`` the setup's swap guard of 4 ps is raised by the reroute guard of 10 ps. The plan held 4 removals (one of them the hold buffer ``hold1735``) and one downsize on 10 nets::
+The export took 21 s and the plan 2 s. The plan's first line gives a swap guard and a structural guard of 14 ps, because with ``--structural-only`` the setup's swap guard of 4 ps is raised by the reroute guard of 10 ps. It gives 14 ps on hold targets as well (``14 ps on hold``), because the setup has no ``structural_hold`` or ``reroute_hold`` guard, so they take the structural and reroute guards. The plan held 4 removals (one of them the hold buffer ``hold1735``) and one downsize on 10 nets::
 
-    plan: 4 removals (1750.9 pW), 1 downsizes (670.8 pW) and 405 swaps (2815482.1 pW) in the joint plan, 5 lines written
+    plan: 4 removals (1750.9 pW), 1 downsizes (670.8 pW) and 406 swaps (2863650.5 pW) in the joint plan, 5 lines written
 
 The block tests keep the null ECO's record under ``$NOISE_CACHE`` and take it from there while nothing that the null ECO reads changes (chinook tests, section "Block tests"). ``null_eco`` itself keeps no cache and measures every time it is called. Then name the record in the setup and run::
 
     (cat reduced.tcl; echo "noise build/first/null_eco/noise.tsv") > reduced_all.tcl
     bin/chinook run reduced_all.tcl -out build/first/all
 
-The null ECO rerouted the 10 nets with the held route in 63 s, 50 s of it in the reroute step and 38 s of that in the router (``route_seconds`` in its record). It moved func_SS WNS by 0.0012 ps and TNS by 2.17 ps, both upward, and nothing in the other five scenes. Its largest endpoint change was 1.73 ps, at func_SS, below the setup's reroute guard of 10 ps. The run took 165 s and exited 0:
+The null ECO rerouted the 10 nets with the held route in 80 s, 62 s of it in the reroute step and 44 s of that in the router (``route_seconds`` in its record). It moved func_SS WNS by 0.0012 ps and TNS by 2.17 ps, both upward, and nothing in the other five scenes. Its largest endpoint change was 1.73 ps, at func_SS, below the setup's reroute guard of 10 ps. Its largest change of a hold or removal check was 1.31 ps, also at func_SS (the record's ``endpoint_noise_hold`` rows), below the reroute hold guard, which is the same 10 ps here. The run took 218 s and exited 0:
 
 .. list-table::
    :header-rows: 1
@@ -182,25 +180,25 @@ The null ECO rerouted the 10 nets with the held route in 63 s, 50 s of it in the
    * - Step
      - What happened
    * - inputs, start, plan
-     - 21 s. The plan held the same 5 edits on 10 nets, and the log says ``the structural batch of 5 edits rips up 10 nets, the null ECO 10``.
+     - 26 s. The plan held the same 5 edits on 10 nets, and the log says ``the structural batch of 5 edits rips up 10 nets, the null ECO 10``.
    * - check before the route
-     - 13 s. No item missed and no edit was dropped.
+     - 19 s. No item missed and no edit was dropped.
    * - structural
-     - 54 s: edits, legalization, the held route of the batch (30 s in the detailed router by its log ``work/route_structural.log``), extraction and the six sessions loaded again.
+     - 70 s: edits, legalization, the held route of the batch (39 s in the detailed router by its log ``work/route_structural.log``), extraction and the six sessions loaded again.
    * - mend
-     - 2.1 s. The state passed every bar, and the mend made no swap.
+     - 2.3 s. The state passed every bar, and the mend made no swap.
    * - recovery
-     - 59 s for four rounds, which made 1,121 swaps, 731 in the rounds and 390 in their trades. Round 4 saved 1.35% of what the rounds had saved, and the tool's saving of 25.0% was above the bar and the leakage margin, so recovery stopped.
+     - 78 s for four rounds, which made 1,172 swaps, 744 in the rounds and 428 in their trades. Round 4 saved 0.80% of what the rounds had saved, and the tool's saving of 26.1% was above the bar and the leakage margin, so recovery stopped.
    * - outputs, judgement
-     - 4.2 s and 9.8 s. Every bar of the tool's own judgement passed.
+     - 5.8 s and 12.9 s. Every bar of the tool's own judgement passed.
 
-The change list holds the 5 structural edits, one ``route`` line and the 1,121 swaps. The record counts one structural attempt and no dropped edit (``structural_attempts`` 1, ``structural_batch_dropped`` 0). Its setup limits of func_SS are the start less the noise (WNS -56.3860 ps, TNS -7,052.2961 ps), so they are lower than those of the swap-only run. The tool's leakage fell from 32.48 to 24.35 uW (25.0%), with 1,192, 517 and 4,265 cells in SLVT, LVT and RVT, and the cell area from 802.56 to 802.25 um2. The 5 structural edits save little (2.4 nW planned), so the saving comes almost entirely from the swaps. The block test ``e2e_reduced_run`` runs the same commands with the committed setup (``threads 6``). It was not run on 2a53650 for this chapter.
+The change list holds the 5 structural edits, one ``route`` line and the 1,172 swaps. The record counts one structural attempt and no dropped edit (``structural_attempts`` 1, ``structural_batch_dropped`` 0). Its setup limits of func_SS are the start less the noise (WNS -56.3860 ps, TNS -7,052.2961 ps), so they are lower than those of the swap-only run. The tool's leakage fell from 32.48 to 24.00 uW (26.1%), with 1,156, 542 and 4,276 cells in SLVT, LVT and RVT, and the cell area from 802.56 to 802.25 um2. The 5 structural edits save little (2.4 nW planned), so the saving comes almost entirely from the swaps. The block test ``e2e_reduced_run`` runs the same commands with the committed setup (``threads 6``). It was not run on cc17a47 for this chapter.
 
 Because the change list has a ``route`` line, a replay (section "Replay") applies the edits up to it to the start database, routes and extracts them as the run did, and then applies the swaps::
 
     bin/chinook replay reduced_all.tcl -changes build/first/all/changes.tsv -out build/first/replay -compare build/first/all
 
-It replayed the 6 edits with routing and the 1,121 swaps in 38 s, printed ``netlist and placement equal those of`` the run's database and exited 0. With ``-stop route`` the replay stops before the detailed route, and ``-compare`` then names the run's placed database::
+It replayed the 6 edits with routing and the 1,172 swaps in 50 s, printed ``netlist and placement equal those of`` the run's database and exited 0. With ``-stop route`` the replay stops before the detailed route, and ``-compare`` then names the run's placed database::
 
     bin/chinook replay reduced_all.tcl -changes build/first/all/changes.tsv -out build/first/replay_stop -stop route \
         -compare build/first/all/work/structural/vecunit_reduced.placed.odb
@@ -216,7 +214,7 @@ The run's own judgement and ``judge`` use the tool's sessions. A release is judg
     signoff run signoff/vecunit_reduced.toml -j 4 -D odb=build/first/all/block/vecunit_reduced.odb -D role=result \
         --only timing,power,placement,routing,frozen --out build/first/signoff_result
 
-The two runs took 53 s and 75 s. The first exited 0 and the second 1, for the reasons given below the table. signoff gives each scene's setup slack and the cell area as figures of ``report.json``. The standard-cell leakage is the sum of ``leakage_w`` over the instance table ``power/instances.tsv`` of each run, without the two SRAMs. TNS and the hold, slew and capacitance pins come from OpenSTA on signoff's SPEF, one session for each scene. The block test ``e2e_reduced`` makes the two signoff runs on the output of ``e2e_reduced_run`` and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). By hand, the test's own functions give the leakage and the OpenSTA figures. This took 23 s::
+The two runs took 80 s and 78 s. The first exited 0 and the second 1, for the reasons given below the table. signoff gives each scene's setup slack and the cell area as figures of ``report.json``. The standard-cell leakage is the sum of ``leakage_w`` over the instance table ``power/instances.tsv`` of each run, without the two SRAMs. TNS and the hold, slew and capacitance pins come from OpenSTA on signoff's SPEF, one session for each scene. The block test ``e2e_reduced`` makes the two signoff runs on the output of ``e2e_reduced_run`` and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). By hand, the test's own functions give the leakage and the OpenSTA figures. This took 28 s::
 
     python3 - <<'END'
     import os, sys, types
@@ -249,11 +247,11 @@ Every bar of a release was met:
      - Verdict
    * - standard-cell leakage at TT by signoff (uW)
      - 29.34
-     - 23.09 (21.3% less)
+     - 22.92 (21.9% less)
      - pass
    * - func_SS setup WNS by signoff (ps)
      - -56.385
-     - -55.407
+     - -55.740
      - pass
    * - half_SS setup WNS by signoff (ps)
      - -55.374
@@ -261,11 +259,11 @@ Every bar of a release was met:
      - pass
    * - func_SS setup TNS by OpenSTA (ps)
      - -7,050.12
-     - -7,044.13
+     - -7,041.02
      - pass
    * - half_SS setup TNS by OpenSTA (ps)
      - -6,034.53
-     - -6,033.77
+     - -6,033.98
      - pass
    * - hold, slew and capacitance pins added by OpenSTA, every scene
      - -
@@ -280,14 +278,14 @@ Every bar of a release was met:
      - pass
      - pass
 
-The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 25.0% (known issue "leakage measure"), but it meets the 20% bar with 1.3 points to spare.
+The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 26.1% (known issue "leakage measure"), but it meets the 20% bar with 1.9 points to spare.
 
 Signoff's summary line of the result reads ``SIGNOFF FAIL vecunit_reduced-result``, with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL vecunit_reduced-start`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
 
     fail pending/slew/*/SS: nothing fails under the pending row vecunit_reduced:electrical:slew/*/SS: remove the row
     fail pending/recovery/func/SS: nothing fails under the pending row vecunit_reduced:slack:recovery/func/SS: remove the row
 
-The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on 2a53650.
+The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on cc17a47.
 
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
@@ -582,11 +580,42 @@ The pinning report explains what the run left. Every record names an instance wi
    * - ``rule``
      - A class or rule excluded the cell, named in ``rule``: an untouchable reason of "How the tool sees a block" (``clock``, ``clock_source``, ``clock_leaf``, ``sdc``, ``macro``, ``macro_boundary``, ``dont_touch``, ``port_buffer``, ``physical``), a rule of the structural plan (``shared_net``, ``worst_cone``, ``locked``), ``no_swap_master`` for a master without a neighbor flavor of its footprint, or the rule of a dropped structural edit (``prechecked``, ``reverted``, ``route_blocked``, ``batch_dropped``) with the scene and item that dropped it.
 
-On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run", as made on 0be2105, the report holds 14,039 records. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 88 are HAxp5 cells kept by ``no_swap_master``. Of the 1,810 records with a path or limit, 1,497 are SLVT and LVT cells pinned by setup at func_SS, 1,334 of them by endpoints that fail at the start, and 17 are RVT buffers whose removal a slew limit at func_SS refused. Count the records by scene and endpoint to see which endpoints pin the most cells::
+On the reduced block most records are of kind ``rule``. In the swap-only run of "A first run", as made on cc17a47, the report holds 14,013 records, and 12,156 of them are rules. 11,517 are ``physical`` (tap, fill and decap cells), 427 are other untouchable cells and 209 are buffers kept by ``worst_cone``. 3 are SLVT NAND2x1p5 and NOR2x1p5 cells kept by ``no_swap_master``, because their LVT masters match the dont-use pattern ``*x1p*_ASAP7*``. The other 1,857 records are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Kind
+     - Records
+     - Cells
+   * - ``trade_tns``
+     - 679
+     - SLVT and LVT sellers whose TNS cost would leave a scene below its limit, 648 of them at half_SS
+   * - ``setup``
+     - 669
+     - 508 SLVT and LVT cells pinned by endpoints that pass at the start (495 at func_SS), and 161 RVT buffers whose removal a setup path refused, 114 of them at endpoints that fail at the start
+   * - ``trade_wns``
+     - 252
+     - sellers that would slow an endpoint below the WNS limit plus the swap guard, 217 of them at func_SS
+   * - ``trade_open``
+     - 122
+     - sellers that would still fit, each with the rule ``small_round``
+   * - ``hold``
+     - 65
+     - RVT BUFx2 buffers whose removal a hold check refused, 64 of them at func_FF and half_FF
+   * - ``trade_buyer``
+     - 53
+     - buyers of kept trades
+   * - ``slew``
+     - 17
+     - RVT buffers whose removal a slew limit at func_SS refused
+
+A cell whose swap up is blocked only at endpoints that fail at the start is reported as a seller with a trade kind ("Trades"), so no SLVT or LVT cell has a setup record with a failing endpoint. Count the setup records by scene and endpoint to see which endpoints pin the most cells::
 
     awk -F'\t' 'NR > 2 && $4 == "setup" { print $5, $7 }' build/first/swap/pinning.tsv | sort | uniq -c | sort -rn | head
 
-Here ``product_low[13]`` of the lane pins 140 cells at func_SS and ``alu_out[5]`` 69. A run with swaps alone still reports the buffers that it kept by the rules of the structural plan (197 ``worst_cone`` records here), because each buffer's removal is tried in the final state whatever edits the setup allows.
+Here ``alu_out[12]`` of the lane pins 103 cells at func_SS and ``product_low[12]`` 86. A run with swaps alone still reports the buffers that it kept by the rules of the structural plan (209 ``worst_cone`` records here), because each buffer's removal is tried in the final state whatever edits the setup allows.
 
 What a record asks of you depends on its kind. A cell pinned by a failing setup endpoint is released only by more setup slack at that endpoint, which the stock flow must give. A cell pinned by a passing endpoint, a hold check or a limit within a few ps of its target points at the guard or margin, which "Guards, margins and budgets" sets from measured error and never by hand. A rule names a class that you set yourself (``dont_touch``, the SDC's objects) or a limit of the tool that the README lists among its known issues.
 
