@@ -35,7 +35,7 @@ With every core of the machine, CI took 423 s on 2feaa55 with both caches hit an
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
-To use the tool on a block, start with the user guide's chapter "A first run". It builds the engine, routes the reduced block, takes it through `bin/chinook check`, `run`, `judge`, `null_eco` and `replay`, and judges the result with signoff and OpenSTA as a release is judged (its figures come from 2a53650).
+To use the tool on a block, start with the user guide's chapter "A first run". It builds the engine, routes the reduced block, takes it through `bin/chinook check`, `run`, `judge`, `null_eco` and `replay`, and judges the result with signoff and OpenSTA as a release is judged (its figures come from cc17a47).
 
 Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged as `e2e_reduced` and `e2e_reduced_decks` are), and `make full` rebuilds every full-size result from committed files.
 
