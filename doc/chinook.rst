@@ -72,7 +72,7 @@ The run prints each step as it starts and ends, with its time and peak memory, a
     chinook: leakage 32481709.3751 pW at start, 24014736.9592 pW now
     chinook: run done in 125 s
 
-It exited 0 after 125 s, four rounds and a judgement of the written block in fresh sessions. Round 4 saved 0.85% of what the rounds had saved, below the 2% rule, and the tool's saving of 26.1% was above the 20% bar plus the leakage margin of 4 points, so recovery stopped there. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
+It exited 0 after 125 s, four rounds and a judgement of the written block in fresh sessions. Round 4 saved 0.85% of what the rounds had saved, below the 2% rule, and the tool's saving of 26.1% was above the 20% bar plus the leakage margin (4 points on cc17a47, 5 in the setup from the release, which stops it at the same round), so recovery stopped there. Exit 0 means that the tool's own judgement passed every bar in all six scenes. The record ``build/first/swap/record.tsv`` gives the start and the result:
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ A register is free like any other cell, although its clock pin's capacitance dif
 
 The engine groups masters into families of one function and pin set. A master's flavor is the flavor of the Liberty file it comes from, never a guess from its name, and its size is its area. A flavor swap is only made between masters with the same LEF footprint (size and pin shapes), so it needs no routing. On ASAP7 the L, R and SL cells of one function and size share their layout. Any other change of master is a resize, which only ever makes a cell smaller and keeps its origin, so the cell fits inside its old place.
 
-A swap is applied inside the open scene sessions with OpenSTA's ``replace_cell``, which keeps the timing graph and the parasitics. ``replace_cell`` gives the new master's arcs to every edge that starts at an input pin, but an edge between two outputs keeps the old master's arc. On ASAP7 FAx1 and HAxp5 have such an arc (CON to SN). In the block test ``tcl_swap_output_arcs`` on the reduced vector unit, the sessions of d5f64a5 read 27.96 ps of late rise delay on it for an FAx1 moved from SL to L, where a fresh session read 33.71 ps. The session therefore deletes each swapped cell with an arc that starts at an output, makes it again with the new master at the same origin and orientation and on the same nets, and reads the parasitics of those nets back from its SPEF, because OpenSTA drops the parasitics of a net whose pins change. The session then times these cells as a fresh session does, and the engine swaps them like any other master. A master without a neighbor flavor of its footprint among the export's masters is not swapped, and the pinning report gives it the rule ``no_swap_master``. HAxp5 in SL is such a master on the vector unit, because HAxp5 in L matches the flow's dont-use list and no cell of the start uses it.
+A swap is applied inside the open scene sessions with OpenSTA's ``replace_cell``, which keeps the timing graph and the parasitics. ``replace_cell`` gives the new master's arcs to every edge that starts at an input pin, but an edge between two outputs keeps the old master's arc. On ASAP7 FAx1 and HAxp5 have such an arc (CON to SN). In the block test ``tcl_swap_output_arcs`` on the reduced vector unit, the sessions of d5f64a5 read 27.96 ps of late rise delay on it for an FAx1 moved from SL to L, where a fresh session read 33.71 ps. The session therefore deletes each swapped cell with an arc that starts at an output, makes it again with the new master at the same origin and orientation and on the same nets, and reads the parasitics of those nets back from its SPEF, because OpenSTA drops the parasitics of a net whose pins change. The session then times these cells as a fresh session does, and the engine swaps them like any other master. A master without a neighbor flavor of its footprint among the export's masters is not swapped, and the pinning report gives it the rule ``no_swap_master``. A dont-use master that no cell of the start uses is left out of the export, so a flavor twin of a used master can be held this way. The platform's pattern ``*xp*`` matched HAxp5, whose cells the flow's repair moves to SLVT, so ``tests/cases/asap7.tcl`` names the other xp families instead and leaves HAxp5 free. NAND2x1p5 and NOR2x1p5 in SL are still held by ``*x1p*``.
 
 Setup
 -----
@@ -361,7 +361,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``include``
      - Another setup file, read in place and named relative to the file that includes it. Its paths count from the same root. A file that sets ``root`` cannot be included, and a file may not include itself.
 
-The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduced block and ``tests/cases/vecunit/setup.tcl`` for the full one. Both include ``tests/cases/asap7.tcl``, which holds the corners, flavors, Liberty, extraction, routing and dont-use list of the kit as the vector unit's flow uses them. The reduced block's setup reads, without the comment on its swap guard::
+The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduced block and ``tests/cases/vecunit/setup.tcl`` for the full one. Both include ``tests/cases/asap7.tcl``, which holds the corners, flavors, Liberty, extraction, routing and dont-use list of the kit as the vector unit's flow uses them. The reduced block's setup reads, without the comments on its swap guard and leakage margin::
 
     # Reduced vector unit, as the stock flow leaves it
 
@@ -378,6 +378,7 @@ The committed setups are ``tests/cases/vecunit_reduced/setup.tcl`` for the reduc
     guard reroute 10
     margin slew 2
     margin cap 2
+    margin leakage 5
     threads 6
 
 For a block of your own, copy ``tests/cases/asap7.tcl`` beside your setup and change its Liberty lines to the files that your flow reads. The kit ships two ``SIMPLE_RVT_FF`` files (``211120`` and ``250407``). You must name only one of them, because both define the same cells, and the tool stops on a master that two files of one flavor and corner define.
@@ -811,7 +812,7 @@ On the full vector unit run 4's batch had a largest optimistic hold error of 14.
 
 With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
 
-**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.3% where the tool read 25.1% ("A first run"), a shortfall of 3.8 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so it is 4 points on the reduced block and by default. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
+**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, and on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 
 **Time budget.** The tool's own time must stay under 40 minutes a block. Routing, the null ECO and signoff's judgement of a release are not counted.
 

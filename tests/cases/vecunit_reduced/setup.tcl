@@ -16,4 +16,6 @@ guard swap 4
 guard reroute 10
 margin slew 2
 margin cap 2
+# Signoff's leakage saving fell 4.21 points short of the tool's on cc17a47 (user guide, "A first run").
+margin leakage 5
 threads 6
