@@ -457,6 +457,22 @@ The tool's steps took 1,893 s (31.6 minutes): 73 s for the inputs, 79 s for the 
 
 Not run or not checked: the engine error of this batch was not measured, and no run with the hold guards has been made without the load of other runs.
 
+## What FAx1, HAxp5 and register swaps gain
+
+Two swap-only runs on the frozen start kept one group each in its flavor through the setup's dont-use list, and the release's own swap-only run (`make recover-full`) is the run with both groups free. All three ran `scripts/recover_full.py --edits swap` and were judged with every bar, signoff's drc, lvs and equiv among them. The two runs with a group held ran on 4b733f5, whose swap steps equal those of the release commit, beside other full-size runs.
+
+| run | setup | leakage at TT by signoff (uW) | saving | func_SS WNS, TNS (ps) | half_SS WNS, TNS (ps) | every bar |
+|---|---|---|---|---|---|---|
+| release swaps-only run (`make recover-full`, cc17a47) | both groups free | 64.98 | 36.9% | -98.73, -18,939.25 | -32.04, -4,025.88 | met |
+| fixed adders (4b733f5) | `tests/cases/vecunit/setup_fixed_adders.tcl`: FAx1 and HAxp5 held | 74.49 | 27.6% | -98.73, -18,939.92 | -32.06, -4,026.37 | met |
+| fixed registers (4b733f5) | `tests/cases/vecunit/setup_fixed_registers.tcl`: every DFF held | 64.97 | 36.9% | -98.81, -18,953.24 | -32.01, -4,027.07 | met |
+
+The start reads 102.93 uW by signoff, with func_SS at -99.65 and -18,978.05 ps and half_SS at -32.12 and -4,028.22 ps. Every run passed every bar, and no hold, slew or capacitance violation was added in any scene.
+
+FAx1 and HAxp5 swaps save 9.51 uW by signoff (74.49 against 64.98 uW), 9.2 points of the start's leakage. With both free the release run moved 1,271 of their rows in its change list, against none with both held, and the tool's own figure put 21.55 uW of run 11's saving on them. Register swaps save nothing measurable. With every register held the run ended 0.01 uW below the release run, because the recovery then chose other swaps on the same leaves, and the release run moved 2 registers (0.09 uW by the engine's Liberty reading). The clock-side charge of a swap falls on every check of its leaf clock net, so a register moves only where no check on its leaf needs the slack. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`). The full block's leaves were not counted.
+
+Not run: the comparison with every edit. It was made with swaps only, so the structural batch and its reroute cannot blur it.
+
 ## Not run or not checked
 
 - Gate simulation, the bench and signoff's grid and ir on a result of the tool. Runs 8 to 10 were judged with drc, lvs and equiv as well as timing, power, placement, routing and the frozen comparison.
