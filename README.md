@@ -38,7 +38,7 @@ Figures below name the commit and run they come from. Runs are recorded under `r
 
 ### Release 1.0
 
-Release 1.0 is the commit that first adds `runs/release_1.0.md`. Its code and settings are those of cc17a47, on which the release run was made, and the later commits add the run's record, documents and the reduced block's leakage margin of 5 points (a setup line that the full-size run does not read, `make test` passed with it on 73fd6e9). The release run (`runs/release_1.0.md`) rebuilt every full-size result with `make full` from a fresh clone and an empty build folder, and every figure equals the one recorded before it:
+Release 1.0 is commit ebcb971 (tag `v1.0`). Its code and settings are those of cc17a47, on which the release run was made, and the later commits add the run's record, documents and the reduced block's leakage margin of 5 points (a setup line that the full-size run does not read, `make test` passed with it on 73fd6e9). The release run (`runs/release_1.0.md`) rebuilt every full-size result with `make full` from a fresh clone and an empty build folder, and every figure equals the one recorded before it:
 
 | bar on the full vector unit, after extraction | stock routed start | release result, every edit | verdict |
 |---|---|---|---|
