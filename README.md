@@ -14,7 +14,7 @@ It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced ve
 
 `make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim. `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
 
-With every core of the machine (15), `.ci/run` from a fresh clone took 423 s for `make test` on 2feaa55 with both caches hit, and `make test` in a fresh clone took 1,014 s on f6bf3f7 with both caches empty, the reduced stock run about 9.5 minutes of it. `runs/ci.md` keeps every measurement and where the time goes.
+With every core of the machine (15) and an empty HOME, `.ci/run` from a fresh clone of a3b08df took 528 s with both caches hit (123 tests passed and the six listed misses failed, at a load average of 0.1 to 6.4). `make test` in a fresh clone took 1,014 s on f6bf3f7 with both caches empty, the reduced stock run about 9.5 minutes of it. `runs/ci.md` keeps every measurement and where the time goes.
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 

@@ -20,6 +20,7 @@ The suite's time was measured on this machine (15 cores, shared with a full-size
 | f6bf3f7 | `make test` in a fresh clone with an empty HOME, every core, `STOCK_CACHE` and `NOISE_CACHE` set to empty folders | both empty: the reduced stock run (about 9.5 minutes) and both null ECOs measured | 0 to 6.6 | 1,014 s |
 | cc17a47 | `make test CORES=6 TEST_JOBS=6` with an empty HOME | stock hit, both null ECOs measured (the Tcl layer changed) | 12 to 21, beside two full-size runs | 1,482 s |
 | 73fd6e9 | `make test CORES=6 TEST_JOBS=6` with an empty HOME | stock hit, both null ECOs measured (the reduced setup changed) | 4 to 10, beside the release's full-size run | 1,240 s |
+| a3b08df | `.ci/run` from a fresh clone with an empty HOME, every core | both hit | 0.1 to 6.4 | 528 s |
 
 With every core of the machine, CI took 423 s on 2feaa55 with both caches hit and 1,014 s on f6bf3f7 with both empty. Where the time goes is in known issues, "CI time".
 
