@@ -475,19 +475,13 @@ proc chinook::noise_figures {setup_file noise_file route} {
     set measured ""
     foreach row [table::read $noise_file record run {item scene start result limit verdict}] {
         lassign $row item scene start result
-        if {$item eq "endpoint_noise"} {
+        if {$item in {endpoint_noise endpoint_noise_hold}} {
             if {![string is double -strict $result]} {
-                input_error $setup_file noise "$noise_file: endpoint_noise of $scene is no number: $result"
+                input_error $setup_file noise "$noise_file: $item of $scene is no number: $result"
             }
-            if {$endpoint eq "" || $result > $endpoint} {
-                set endpoint $result
-            }
-        } elseif {$item eq "endpoint_noise_hold"} {
-            if {![string is double -strict $result]} {
-                input_error $setup_file noise "$noise_file: endpoint_noise_hold of $scene is no number: $result"
-            }
-            if {$hold_endpoint eq "" || $result > $hold_endpoint} {
-                set hold_endpoint $result
+            set largest [expr {$item eq "endpoint_noise" ? "endpoint" : "hold_endpoint"}]
+            if {[set $largest] eq "" || $result > [set $largest]} {
+                set $largest $result
             }
         } elseif {$item eq "rerouted_nets"} {
             if {![string is integer -strict $result]} {

@@ -8,15 +8,19 @@ namespace eval chinook::structural {
 
 # Guard and margins of removals and downsizes, defaulted where the setup reader gives none
 proc chinook::structural::settings {setup} {
-    set structural [expr {[dict exists $setup guard_structural] && [dict get $setup guard_structural] ne ""
-        ? [dict get $setup guard_structural] : [dict get $setup guard_swap]}]
-    set defaults [list guard_structural $structural guard_structural_hold $structural \
-        guard_reroute_hold [dict get $setup guard_reroute] \
+    set defaults [list guard_structural [dict get $setup guard_swap] \
         margin_structural_slew [expr {2 * [dict get $setup margin_slew]}] \
         margin_structural_cap [expr {2 * [dict get $setup margin_cap]}]]
     foreach {key value} $defaults {
         if {![dict exists $setup $key] || [dict get $setup $key] eq ""} {
             dict set setup $key $value
+        }
+    }
+
+    # hold forms follow the setup forms
+    foreach {key base} {guard_structural_hold guard_structural guard_reroute_hold guard_reroute} {
+        if {![dict exists $setup $key] || [dict get $setup $key] eq ""} {
+            dict set setup $key [dict get $setup $base]
         }
     }
     return $setup
