@@ -3344,6 +3344,20 @@ def guarded_path(circuit, tag, y, base, cap):
     return f"{capture}/D"
 
 
+def place_slacks(circuit, library, ends, targets):
+    """Set each guarded path's setup slack at SS by its launch clock and its hold slack at FF by its capture clock."""
+    for tag, check, slack in targets:
+        circuit.clock_net()
+        if check == "setup":
+            circuit.latency[f"u_launch_{tag}"] = 0.0
+            circuit.latency[f"u_capture_{tag}"] = 0.0
+            now = asap7.Timing(circuit, library, "SS").slack(ends[tag], "setup")
+            circuit.latency[f"u_launch_{tag}"] += now - slack
+        else:
+            now = asap7.Timing(circuit, library, "FF").slack(ends[tag], "hold")
+            circuit.latency[f"u_capture_{tag}"] += now - slack
+
+
 def reached(start, trial):
     """Endpoints whose slack the trial changes, with the change, by scene."""
     moved = {}
@@ -3368,17 +3382,7 @@ def guard_structural_passing(library):
     untouchable_registers(circuit)
     guard = STRUCTURAL_GUARD + GUARD_REROUTE
 
-    # Set setup at SS by the launch clock and hold at FF by the capture clock
-    for tag, (_, check, slack, _) in roles.items():
-        circuit.clock_net()
-        if check == "setup":
-            circuit.latency[f"u_launch_{tag}"] = 0.0
-            circuit.latency[f"u_capture_{tag}"] = 0.0
-            now = asap7.Timing(circuit, library, "SS").slack(ends[tag], "setup")
-            circuit.latency[f"u_launch_{tag}"] += now - slack
-        else:
-            now = asap7.Timing(circuit, library, "FF").slack(ends[tag], "hold")
-            circuit.latency[f"u_capture_{tag}"] += now - slack
+    place_slacks(circuit, library, ends, [(tag, check, slack) for tag, (_, check, slack, _) in roles.items()])
     positive_clocks(circuit)
     circuit.clock_net()
     start = time_all(circuit, library)
@@ -3578,17 +3582,7 @@ def guard_structural_hold(library):
     sinks = hold_path(circuit, "hb", 1.35 * (len(HOLD_GUARD_ROLES) + 2))
     untouchable_registers(circuit)
 
-    # Set setup at SS by the launch clock and hold at FF by the capture clock
-    for tag, (_, _, check, slack) in HOLD_GUARD_ROLES.items():
-        circuit.clock_net()
-        if check == "setup":
-            circuit.latency[f"u_launch_{tag}"] = 0.0
-            circuit.latency[f"u_capture_{tag}"] = 0.0
-            now = asap7.Timing(circuit, library, "SS").slack(ends[tag], "setup")
-            circuit.latency[f"u_launch_{tag}"] += now - slack
-        else:
-            now = asap7.Timing(circuit, library, "FF").slack(ends[tag], "hold")
-            circuit.latency[f"u_capture_{tag}"] += now - slack
+    place_slacks(circuit, library, ends, [(tag, check, slack) for tag, (_, _, check, slack) in HOLD_GUARD_ROLES.items()])
 
     # Set the hold that the removal of u_buf_hb leaves at FF
     for pin in sinks:
