@@ -1,0 +1,6 @@
+# vecunit9 constraints, mode func
+
+set mode func
+set core_period 1305
+set io_period 435
+source flow/vecunit/constraints.tcl
