@@ -2,7 +2,8 @@ CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
 .PHONY: all engine test test-unit decks-reduced replay-reduced held-failure-reduced faults faults-draw stock-reduced \
-	stock-full start-full signoff-start-full signoff-start-reduced recover-full recover-full-all bench full clean-cmake
+	stock-full start-full signoff-start-full signoff-start-reduced recover-full recover-full-all bench full \
+	full-vecunit full-vecunit9 full-lsu clean-cmake
 
 all: engine
 
@@ -47,10 +48,6 @@ stock-reduced:
 stock-full:
 	flow/stock.sh vecunit $(CORES)
 
-# start record of the full-size block
-start-full: stock-full
-	scripts/start_record.sh vecunit
-
 signoff-start-full: stock-full
 	signoff run signoff/vecunit.toml --out build/signoff-start-vecunit
 
@@ -60,16 +57,28 @@ signoff-start-reduced: stock-reduced
 bench:
 	signoff run signoff/vecunit.toml --only design,bench --out build/signoff-bench
 
-# the tool on the full block, judged by signoff and OpenSTA as e2e_reduced is: swaps only, and
-# every edit after the null ECO (measured, or taken from its cache by content)
-recover-full: engine stock-full
-	scripts/recover_full.py --work build/recover-vecunit
+# Full-size results of one block: stock flow, start record, the tool with swaps only and with every
+# edit after the null ECO, gate simulation of the result and its replay, each stage kept by the content
+# of its inputs under build/full/DESIGN (scripts/full_block.py).
+full-vecunit full-vecunit9 full-lsu: engine
+	scripts/full_block.py $(@:full-%=%) --cores $(CORES)
 
-recover-full-all: engine stock-full
-	scripts/recover_full.py --work build/recover-vecunit-all --edits all
+# The stages of the eight-lane vector unit alone
+start-full: engine
+	scripts/full_block.py vecunit --cores $(CORES) --only stock start
 
-# every full-size result from committed files
-full: engine start-full recover-full recover-full-all
+recover-full: engine
+	scripts/full_block.py vecunit --cores $(CORES) --only stock swap
+
+recover-full-all: engine
+	scripts/full_block.py vecunit --cores $(CORES) --only stock all
+
+# Every full-size result from committed files, one block after another, because two vector-unit
+# routes or six-session runs side by side would not fit in memory.
+full: engine
+	scripts/full_block.py vecunit --cores $(CORES)
+	scripts/full_block.py vecunit9 --cores $(CORES)
+	scripts/full_block.py lsu --cores $(CORES)
 
 clean-cmake:
 	rm -rf $(CMAKE_BUILD)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# The tool on the full vector unit, judged by the reduced block's end-to-end judgement
+# The tool on a full-size block, judged by the reduced block's end-to-end judgement
 #
-# usage: scripts/recover_full.py [--work DIR] [--edits swap|all]
+# usage: scripts/recover_full.py [--design NAME] [--work DIR] [--edits swap|all]
 # With --edits swap (the default) the run makes flavor swaps only, so it needs no reroute and no
 # null ECO; with --edits all it measures the null ECO first (or takes it from its cache). Every bar is judged
 # by block_tests.judge_result, the judgement of e2e_reduced, together with signoff's drc, lvs and equiv on a
@@ -16,21 +16,23 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests", "block"))
 import block_tests as tests  # noqa: E402
 
-DESIGN = "vecunit"
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "recover-vecunit"))
+    parser.add_argument("--design", default="vecunit")
+    parser.add_argument("--work", help="default build/recover-DESIGN")
     parser.add_argument("--edits", choices=("swap", "all"), default="swap")
-    parser.add_argument("--setup", default=os.path.join(ROOT, "tests", "cases", DESIGN, "setup.tcl"))
+    parser.add_argument("--setup", help="default tests/cases/DESIGN/setup.tcl")
     parser.add_argument("--noise", help="take this null-ECO record instead of measuring one (with --edits all)")
     parser.add_argument("--judge-only", action="store_true",
                         help="judge the output that an earlier run left in WORK, without running the tool")
-    parser.add_argument("--database", default=os.path.join(ROOT, "build", f"stock-{DESIGN}", "results", "asap7",
-                                                           DESIGN, "base", "6_final.odb"))
+    parser.add_argument("--database", help="default build/stock-DESIGN/results/asap7/DESIGN/base/6_final.odb")
     arguments = parser.parse_args()
-    tests.set_design(DESIGN)
+    design = arguments.design
+    arguments.work = arguments.work or os.path.join(ROOT, "build", f"recover-{design}")
+    arguments.setup = arguments.setup or os.path.join(ROOT, "tests", "cases", design, "setup.tcl")
+    arguments.database = arguments.database or os.path.join(ROOT, "build", f"stock-{design}", "results", "asap7",
+                                                            design, "base", "6_final.odb")
+    tests.set_design(design)
     options = argparse.Namespace(root=ROOT, setup=arguments.setup, database=arguments.database,
                                  work=os.path.abspath(arguments.work))
     os.makedirs(options.work, exist_ok=True)
@@ -60,14 +62,14 @@ def main():
             out = block.fresh("output")
             code, _ = block.chinook("run", setup, "-out", out, timeout=4 * 3600, log="run.log")
             tests.check(code == 0, "chinook run exits 0")
-            for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{DESIGN}.odb", f"block/{DESIGN}.def",
-                         f"block/{DESIGN}.v"):
+            for name in ("changes.tsv", "pinning.tsv", "record.tsv", f"block/{design}.odb", f"block/{design}.def",
+                         f"block/{design}.v"):
                 tests.check(os.path.isfile(os.path.join(out, name)), f"{name} written")
             block.database_unchanged()
 
         # judge start and result with signoff and a fresh OpenSTA on its parasitics, as e2e_reduced does, and
         # the result's GDS and netlist with signoff's decks and equivalence check
-        failed = tests.judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"))
+        failed = tests.judge_result(block, setup, os.path.join(out, "block", f"{design}.odb"))
         if failed:
             raise tests.Failure("; ".join(failed))
     except tests.Failure as error:

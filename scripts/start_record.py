@@ -7,7 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-MODES = ("func", "half")
 CORNERS = ("SS", "TT", "FF")
 SCENE_ITEMS = ("wns", "tns", "setup_violations", "hold_wns", "hold_tns", "hold_violations",
                "slew_violations", "cap_violations", "clock_skew")
@@ -48,7 +47,11 @@ def main():
     design, out, stock = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
     rows = []
     scenes = {}
-    for mode in MODES:
+    # the modes whose scenes the shell script timed
+    modes = sorted({path.name.split("_")[0] for path in out.glob("*_SS.tsv")})
+    if not modes:
+        raise SystemExit(f"start_record: {out} holds no scene record")
+    for mode in modes:
         for corner in CORNERS:
             scene = f"{mode}_{corner}"
             scenes[scene] = read_scene(out / f"{scene}.tsv")

@@ -31,11 +31,17 @@ libraries() {
             "$lib_dir"/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
             "$lib_dir"/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
     done
-    printf '%s %s' "$lib_dir/fakeram7_256x32.lib" "$lib_dir/fakeram7_128x64.lib"
+    for macro in $macros; do printf '%s ' "$lib_dir/$macro.lib"; done
 }
 
+# the block's modes and macros, as its signoff configuration names them
+modes=$(sed -nE 's/^sdc = \["flow\/[^/]+\/([a-z]+)\.sdc"\]/\1/p' "signoff/$design.toml")
+macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])).get('macros', [])))" \
+    "designs/$design.json")
+[ -n "$modes" ] || { echo "start_record: signoff/$design.toml names no mode" >&2; exit 2; }
+
 pids=()
-for mode in func half; do
+for mode in $modes; do
     for corner in SS TT FF; do
         spef=$(ls "$out"/signoff/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
         [ -n "$spef" ] || { echo "start_record: signoff left no SPEF for $corner" >&2; exit 1; }

@@ -8,6 +8,9 @@ module vecunit_tb;
 `ifdef VECUNIT_REDUCED
   localparam int LANES  = 1;
   localparam int ELEM_W = 16;
+`elsif VECUNIT_NINE
+  localparam int LANES  = 9;
+  localparam int ELEM_W = 32;
 `else
   localparam int LANES  = 8;
   localparam int ELEM_W = 32;
@@ -30,6 +33,8 @@ module vecunit_tb;
 
 `ifdef VECUNIT_REDUCED
   vecunit_reduced dut (.*);
+`elsif VECUNIT_NINE
+  vecunit9 dut (.*);
 `else
   vecunit dut (.*);
 `endif
