@@ -1,11 +1,11 @@
 #!/bin/bash
-# Vector unit cell count
+# Block cell count
 #
 # Usage: scripts/count_cells.sh [top ...]   (default: vecunit vecunit_reduced)
 #
-# Synthesizes each top to the RVT cells at SS with the SRAMs as black boxes and
-# prints its cell count, then the count of each module with the hierarchy kept.
-# Writes only under build/rtl/.
+# Synthesizes each top, from the sources and SRAMs that designs/TOP.json names, to the RVT
+# cells at SS with the SRAMs as black boxes and prints its cell count, then the count of each
+# module with the hierarchy kept. Writes only under build/rtl/.
 
 set -euo pipefail
 
@@ -31,18 +31,11 @@ for group in "${groups[@]}"; do
   esac
 done
 
-sources=(rtl/vecunit/vecunit_pkg.sv rtl/vecunit/vecunit_sync.sv rtl/vecunit/vecunit_reset_sync.sv
-         rtl/vecunit/vecunit_afifo.sv rtl/vecunit/vecunit_lane.sv rtl/vecunit/vecunit_sequencer.sv
-         rtl/vecunit/vecunit.sv rtl/vecunit/vecunit_reduced.sv)
-
 read_cells=""
 abc_liberty=""
 for group in "${groups[@]}"; do
   read_cells+="read_liberty -lib -overwrite $lib/${group}_RVT_SS.lib; "
   [ $group = SEQ ] || abc_liberty+=" -liberty $lib/${group}_RVT_SS.lib"
-done
-for sram in fakeram7_256x32 fakeram7_128x64; do
-  read_cells+="read_liberty -lib $nldm/$sram.lib; "
 done
 dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*"
 
@@ -53,9 +46,17 @@ synthesize() {
     slang_flags="--keep-hierarchy"
     synth_flags=""
   fi
+  local sources macros sram macro_cells=""
+  sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "designs/$top.json")
+  macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])).get('macros', [])))" \
+    "designs/$top.json")
+  for sram in $macros; do
+    macro_cells+="read_liberty -lib $nldm/$sram.lib; "
+  done
   yosys -q -l "$out/count_${top}_$kind.log" -p "
     $read_cells
-    read_slang ${sources[*]} --top $top $slang_flags
+    $macro_cells
+    read_slang $sources --top $top $slang_flags
     hierarchy -check -top $top
     synth -top $top $synth_flags
     dfflibmap -liberty $lib/SEQ_RVT_SS.lib $dont_use

@@ -53,6 +53,17 @@ def stock_key(design):
     return os.path.basename(os.readlink(link))
 
 
+def stock_peak(design):
+    """Largest peak memory in kB of the stock run's stages, as flow/stock.sh records them."""
+    link = os.path.join(ROOT, "build", f"stock-{design}")
+    peaks = [0]
+    for name in os.listdir(link) if os.path.isdir(link) else []:
+        if name.startswith("memory."):
+            words = open(os.path.join(link, name)).read().split()
+            peaks.append(int(words[-1]) if words and words[-1].isdigit() else 0)
+    return max(peaks)
+
+
 class Block:
     def __init__(self, design, cores):
         self.design = design
@@ -83,6 +94,7 @@ class Block:
             say(f"{self.design} {stage} already done (key {self.key(stage)})")
             return
         final, partial = self.path(stage), self.path(stage) + ".partial"
+        shutil.rmtree(final, ignore_errors=True)
         shutil.rmtree(partial, ignore_errors=True)
         os.makedirs(partial)
         say(f"{self.design} {stage} started {time.strftime('%H:%M:%S', time.gmtime())} (key {self.key(stage)})")
@@ -132,7 +144,7 @@ def main():
     # stock flow, kept by flow/stock.sh under its own key
     if "stock" in wanted:
         start, status = time.time(), subprocess.call(["flow/stock.sh", design, str(block.cores)], cwd=ROOT)
-        block.record("stock", "pass" if status == 0 else "fail", time.time() - start, 0)
+        block.record("stock", "pass" if status == 0 else "fail", time.time() - start, stock_peak(design))
         if status != 0:
             raise SystemExit(f"full_block: {design} stock flow failed")
     block.keys["stock"] = stock_key(design)

@@ -152,6 +152,19 @@ foreach(name setup_include_same_errors setup_include_error_names_file setup_incl
 endforeach()
 block_test(setup_include_passes_check 1800 6 setup_include_tests.py)
 
+# Stage bookkeeping of flow/stock.sh and scripts/full_block.py, run on a fake flow and fake stage
+# commands in a clone of the checkout. They need no block, so they carry their own label and run with
+# the unit tests.
+foreach(name stage_stock_key stage_stock_resume stage_stock_void stage_full_resume stage_full_key
+    stage_full_failure)
+  add_test(NAME ${name}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/stage_tests.py ${name}
+      --root ${CHINOOK_ROOT}
+      --work ${BLOCK_WORK}
+    WORKING_DIRECTORY ${CHINOOK_ROOT})
+  set_tests_properties(${name} PROPERTIES LABELS stages TIMEOUT 120 PROCESSORS 1)
+endforeach()
+
 block_test(noise_check_passes 1800 6 noise_rule_tests.py)
 block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)
