@@ -1,0 +1,22 @@
+# Vector unit with nine lanes: clock calibration
+
+The nine-lane block is the eight-lane RTL with `LANES` set to nine (`rtl/vecunit/vecunit9.sv`), taken through the same flow settings at the eight-lane periods (core_clk 1305 ps, io_clk 435 ps). A clock whose stock miss at SS falls outside 5 to 10% of its period is calibrated again alone.
+
+## Run 1: core_clk 1305 ps, io_clk 435 ps (stock run 30ce6f88, f14d8cf)
+
+`flow/stock.sh vecunit9 10` on f14d8cf, with the route resumed once after the script was interrupted between stages (the stamps kept synthesis to the tree). Start record by `scripts/full_block.py vecunit9 --only start` on 57611a8.
+
+| clock | worst setup slack at SS (ps) | share of period | worst endpoint |
+|---|---|---|---|
+| core_clk | -120.10 | 9.2% | `u_vecunit.g_lane[8].u_rf` from `u_sequencer.funct[3]` |
+| io_clk | -49.42 | 11.4% | `u_vecunit.u_cmd_fifo.entries[3][12]` from `u_cmd_fifo.write_gray[1]` |
+
+core_clk lies inside the aim. Its worst path now ends at the ninth lane's register file, which sits farthest from the sequencer. io_clk misses by 11.4%, against 7.4% on the eight-lane block (32.12 ps), because the command FIFO's write enable fans out to its 256 entry flops over a larger die. Utilization was 65.0% by signoff's figure, with 63,657 placed cells.
+
+The worst io_clk path runs from register to register inside the io_clk domain, so its required time moves with the period and the path itself does not: its arrival plus setup and uncertainty is 435 + 49.42 = 484.4 ps. A period P then misses by 484.4 - P, and a miss of 5 to 10% of P needs P between 484.4 / 1.10 = 440.4 ps and 484.4 / 1.05 = 461.3 ps. The middle of the aim, 7.5%, gives 484.4 / 1.075 = 450.6 ps, so io_clk goes to 450 ps (a predicted miss of 34.4 ps, 7.6%). core_clk keeps 1305 ps. The repair steps will work to the new period, so the routed figure can differ, and run 2 decides.
+
+R12 (design review, hold repair at the SRAM pins): hold repair after the tree inserted 1,277 buffers and ended with a hold WNS of +10.05 ps at the fast corner, and the global-route repair 106 more, so repair did not run out of buffers with 14 SRAMs. The start record counts 1,379 hold buffers (661 on the eight-lane block) and a clock skew at the flops of 149.9 ps at SS, 135.7 at TT and 127.9 at FF.
+
+## Run 2: core_clk 1305 ps, io_clk 450 ps
+
+Started at 11:45 on the same settings with `flow/vecunit9/func.sdc` and `half.sdc` at 450 ps.
