@@ -437,8 +437,8 @@ The engine can also be run by hand on an export folder, which is how you inspect
      - ``--start DIR --before DIR --after DIR --changes ROUND_CHANGES --out UNDO`` [``--mended DIR``] [``--traded``] [``--scene-only``]
      - Compares the state after a round with the state before it and with the start, and writes the swap-backs (step ``undo``) for the round's swaps that must be undone. The limits are those of ``recover``, with the state before the round standing in for ``--mended``. ``--traded`` holds failing endpoints by their scene's WNS and TNS only, as in every round after one that kept a traded swap (section "Trades"). ``--scene-only`` runs the scene-level undo and the move back of buyers alone, as the second pass on the timed state does, and the change list may then end with the first pass's ``undo`` lines, which the after-state must show. Prints one line for each scene with WNS, TNS and the new hold, slew and capacitance violations.
    * - ``mend``
-     - ``--start DIR --after DIR --noise FILE --out CHANGES``
-     - After the structural reroute, writes the flavor edits that mend only what breaks a bar.
+     - ``--start DIR --after DIR --noise FILE --out CHANGES`` [``--routed ROUTED --spef SPEF``]
+     - After the structural reroute, writes the flavor edits that mend only what breaks a bar. With the routed nets of a held route and the SPEF of its extraction, an endpoint whose cone or capturing register has a routed net or a net coupled to one gets no setup exemption ("The run", step 4).
    * - ``predict``
      - ``--export DIR --changes CHANGES --out PREDICTED``
      - Writes the predicted slack (columns ``scene``, ``pin``, ``check``, ``slack``) of every endpoint and limit pin in every scene after the changes.
@@ -446,8 +446,8 @@ The engine can also be run by hand on an export folder, which is how you inspect
      - ``--export DIR`` [``--changes CHANGES``] [``--start DIR``] [``--mended DIR``] [``--stopped RULE``] [``--dropped DROPPED``] ``--out PINNING``
      - Writes the pinning report for the state. The rules that kept buffers from removal are taken from the start export where ``--start`` is given, with the removals of the change list, and from the export itself otherwise. A removal that names a buffer missing from that export is an input error. Each buffer whose removal is listed in the dropped-edits file gets the rule, scene and item of that row. ``--mended`` and ``--stopped`` set the limits and the rule of the trade kinds ("Trades").
    * - ``region``
-     - ``--export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED``
-     - Takes the region of each item on the export's netlist (its fanin cone, every load of every net in that cone and the capturing register), and writes each edit of the change list that lies in a region as a dropped edit with the rule given and the first item whose region holds it.
+     - ``--export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED`` [``--routed ROUTED --spef SPEF``]
+     - Takes the region of each item on the export's netlist (its fanin cone, every load of every net in that cone and the capturing register), and writes each edit of the change list that lies in a region as a dropped edit with the rule given and the first item whose region holds it. With the routed nets of a held route and the SPEF of its extraction, a region also holds each edit whose routed net is a net of the cone or of the capturing register's pins or is coupled to one ("The run", step 4). A routed net missing from the SPEF, a coupling node on no net of the SPEF and a routed net whose instance is no edit of the change list are input errors.
 
 Both programs use the same exit codes.
 
@@ -487,7 +487,7 @@ The checked state is held to the engine's own rules by endpoint and by pin. A se
 
 The batch that passes is routed in detail with every other net held as it is. A place session applies the edits with the same order of guides and edits, legalizes, routes the touched nets globally and writes the placed database as ``work/structuralS/DESIGN.placed.odb`` (S is empty for the first attempt and ``_2`` for the second), with the nets that it leaves to the router in ``DESIGN.placed.nets``. A route session then reads that database and makes every other signal net a special net, whose wire becomes special wires of exactly the same shapes: its segments and vias from the path walk, and its patches (DEF ``RECT``), which the path walk skips, from the wire's decoder. A patch missing from the copy would look like free track to the router, which could then lay another net across it and make a short that its own report does not show. The detailed router routes only the nets of the batch and takes the special wires as fixed shapes. Afterwards each held net gets its own wire and guides back, so its wiring, patches and vias are those of the start, and the power grid and the clock nets with their non-default rules are not touched. The wire type FIXED and a dont_touch mark would not do this, because the router still moves such wires, and FIXED wires stall it. The route session clears the access points that the database stores and lets the router find them again, because with most nets special it sees other unique instances than the stock route did and crashes when it writes their access points over the stored ones (``dbITerm::setAccessPoint``). The router's own DRC report is ``DESIGN.drc``.
 
-A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``.
+A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``, and ``DESIGN.released`` gives each of them with the pins and nets of the batch that its release named.
 
 A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net near it that may be released, where a violation names no held net that may be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router runs every pass before it gives up on a violation, and on the reduced block with four threads such a failed attempt of step 3 took 621 s where its second attempt took 70 s. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
@@ -497,9 +497,11 @@ The setup line ``route block`` keeps the older route of the whole block for comp
 
 The router's passes are shown in ``work/route_*.log``, and the edits of the held route in ``work/place_*.log``. The null ECO and its record depend on the route, so a record carries the route it was measured with (``route`` row) and ``run`` refuses a record of the other route.
 
-**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup. Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
+**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup, unless the held route laid a net beside it (see below). Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
 
 Where an item is left that the mend cannot clear, the structural edits in its region (as in the check before the route) are dropped, and step 3 runs again from the start database with the rest of the batch and without the first mend's swaps. The block is thus routed once from the start, so the null ECO's figures still hold for it. The items are taken from the mended state as the sessions time it. A hold, slew or capacitance bar gives every pin that it adds. A setup WNS bar gives every endpoint below the scene's WNS limit, and a setup TNS bar gives the endpoints with the largest losses against their targets, as many as account for the scene's TNS beyond its limit. Where no structural edit lies in the regions of the items, a second attempt would route the same batch again, so the whole batch is dropped at once. The run record counts the attempts, and ``work/reverted.tsv`` lists each dropped edit with the item behind it. Step 3 runs twice at most. Where the state after the second attempt still breaks a bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. Every dropped edit, whichever rule dropped it, is also written to ``work/dropped.tsv``, from which the pinning report names the rule behind each buffer kept. The reroute moves nets that no edit touched, so a bar it breaks cannot always be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps.
+
+With the held route these regions also follow the new wires. A held net keeps its wire but not its coupling, and a routed net laid beside it changes its capacitance where the engine predicts no change. On the reduced vector unit the held net ``_2166_`` gained 0.37 fF of coupling to the merged net ``_0518_`` of the removed ``place944``, and two endpoints behind it lost 2.77 ps of setup with no edit in their cones (design review, row H5). Each net that the route laid belongs to the edit behind it: the merged net to its removal, every net of a downsized cell to its downsize, and a released net to the edits that own a pin or net that its release named, or to every edit of the batch where the release named none. An item's region then also holds every edit with a routed net that is a net of the item's fanin cone or of its capturing register's pins, or that has a coupling capacitor above 0 fF to such a net in the routed extraction (``DESIGN.spef``). The register's pins include its clock pin, so an edit whose net runs beside a clock leaf lies in the region of every register on that leaf. The same nets end the setup exemption of the mend: an endpoint whose cone or capturing register has a routed net, or a net coupled to one, is mended as if an edit lay in its cone. The routed nets and their edits are written to ``work/structuralS/routed.tsv``. The check before the route has no routed extraction, so its regions keep to the cone. With ``route block`` any net may move, and the regions and the exemption keep to the cone as well.
 
 **5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
 

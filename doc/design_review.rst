@@ -367,8 +367,8 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - Held route, coupling of held nets. A held net keeps its wire but not its coupling, and the region of a bar item (its fanin cone, the loads of the cone's nets and the capturing register) never holds the edit whose net runs beside it. In the end-to-end run of aecfa46 held net ``_2166_`` gained 0.37 fF of coupling to merged net ``_0518_`` (the removal of ``place944``), which raised its capacitance by 7.2%, and ``execute2/D`` and ``product_low[0]/D`` behind it lost 2.77 ps of setup at func_SS and half_SS. The engine predicted no change there, and ``chinook-engine region`` finds no edit in either endpoint's region. In the null ECO of the same plan's 10 nets ``_2166_`` did not change, because the buffer still split ``_0518_`` from ``net943`` and their wires ran elsewhere, and 66 of the 159 held nets whose capacitance the batch's route changed had not changed in the null ECO. Both endpoints pass by more than 300 ps. The same loss at failing endpoints would break the setup bar, whose allowance is 0.27 ps of TNS, and with no edit in any item's region the whole batch would be dropped, which is the case the held route was built to avoid.
      - medium
      - With the held route, an item's region also holds every structural edit whose routed net (a merged net, a net of a downsized cell or a released net) has a coupling capacitor in the routed extraction to a net of the item's fanin cone or of its capturing register's pins, so the second attempt drops the edit behind the coupling. The mend's setup exemption does not apply to an endpoint whose cone holds such a net.
-     - None yet
-     - open
+     - ``engine_region_coupled_removal``, ``engine_region_coupled_capture_clock``, ``engine_region_uncoupled_edits_kept``, ``engine_mend_coupled_endpoint``, ``engine_mend_held_coupling_exempt``
+     - built in this change; the routed nets and their edits are ``work/structuralS/routed.tsv``, and the exemption also ends for a coupled net on the capturing register's pins, as the region has it ("The run", step 4)
    * - H6
      - Held route, reroute guard from the record. With the held route the null ECO's largest endpoint change comes from the listed nets' new routes and their neighbours, and it grew from 0.78 ps with the whole-block route to 1.72 ps (``product_low[4]/D``), so a setup that leaves the guard to the record plans with 2 ps. The batch of the same plan in the end-to-end run moved endpoints that no edit reaches by up to 3.58 ps at func_SS (``product_low[4]/D``, through ``_0262_``, which lost 0.20 fF of coupling to ``net948``, the output net of the removed ``place949``) and 2.77 ps (H5). The record samples the routes of the old nets and not those of the merged nets, so it bounds neither. The committed reduced setup gives 10 ps and is covered, but "The run" describes leaving the guard to the record as the way to a larger batch.
      - medium

@@ -176,6 +176,13 @@ The items whose regions ``chinook-engine region`` takes are a pin list of their 
     #chinook record 1 items time=ps cap=fF length=um power=pW res=ohm
     scene	pin	check	slack	target
 
+The nets that a held route laid, which ``region`` and ``mend`` read with the SPEF of its extraction, are a table of their own::
+
+    #chinook record 1 routed time=ps cap=fF length=um power=pW res=ohm
+    net	instance
+
+Each record gives a net that the route laid and the instance of the structural edit behind it: the kept net of a removal, every net of a downsized cell, and a released net once for each edit that owns a pin or net that its release named, or once for every edit of the batch where the release named none. A run writes it as ``work/structuralS/routed.tsv`` (S as for the structural folder) where the setup routes ``held``.
+
 Pinning report
 --------------
 

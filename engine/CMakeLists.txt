@@ -14,6 +14,7 @@ add_library(chinook_core STATIC
   src/predict.cpp
   src/mend.cpp
   src/region.cpp
+  src/coupling.cpp
 )
 target_include_directories(chinook_core PUBLIC include)
 target_link_libraries(chinook_core PUBLIC ZLIB::ZLIB Threads::Threads)

@@ -89,7 +89,12 @@ set(ENGINE_TESTS
   engine_review_rerouted_failing_endpoint
   engine_pinning_trade_open
   engine_pinning_trade_open_mended
-  engine_pinning_scene_ties)
+  engine_pinning_scene_ties
+  engine_region_coupled_removal
+  engine_region_coupled_capture_clock
+  engine_region_uncoupled_edits_kept
+  engine_mend_coupled_endpoint
+  engine_mend_held_coupling_exempt)
 
 foreach(name ${ENGINE_TESTS})
   add_test(NAME ${name}

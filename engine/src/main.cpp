@@ -22,10 +22,10 @@ const std::vector<CommandSpec> commands = {
     {"plan", {"export", "out"}, {"pinning", "structural-only", "threads"}, runPlan},
     {"recover", {"export", "round", "out"}, {"start", "mended", "exclude", "threads", "trade-seconds"}, runRecover},
     {"review", {"start", "before", "after", "changes", "out"}, {"mended", "threads", "traded", "scene-only"}, runReview},
-    {"mend", {"start", "after", "out"}, {"noise", "threads"}, runMend},
+    {"mend", {"start", "after", "out"}, {"noise", "routed", "spef", "threads"}, runMend},
     {"predict", {"export", "changes", "out"}, {"threads"}, runPredict},
     {"pinning", {"export", "out"}, {"changes", "start", "mended", "stopped", "dropped", "threads"}, runPinningReport},
-    {"region", {"export", "changes", "items", "rule", "out"}, {"threads"}, runRegion},
+    {"region", {"export", "changes", "items", "rule", "out"}, {"routed", "spef", "threads"}, runRegion},
 };
 
 const std::set<std::string> flags = {"structural-only", "traded", "scene-only"};
@@ -36,11 +36,12 @@ void usage() {
                "       chinook-engine recover --export DIR --round N --out CHANGES [--start DIR] [--mended DIR] [--exclude FILE] [--trade-seconds S]\n"
                "       chinook-engine review --start DIR --before DIR --after DIR --changes CHANGES --out UNDO [--mended DIR] [--traded]\n"
                "                             [--scene-only]\n"
-               "       chinook-engine mend --start DIR --after DIR --out CHANGES [--noise FILE]\n"
+               "       chinook-engine mend --start DIR --after DIR --out CHANGES [--noise FILE] [--routed ROUTED --spef SPEF]\n"
                "       chinook-engine predict --export DIR --changes CHANGES --out PREDICTED\n"
                "       chinook-engine pinning --export DIR [--changes CHANGES] [--start DIR] [--mended DIR] [--stopped RULE]\n"
                "                              [--dropped DROPPED] --out PINNING\n"
-               "       chinook-engine region --export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED\n");
+               "       chinook-engine region --export DIR --changes CHANGES --items ITEMS --rule RULE --out DROPPED\n"
+               "                             [--routed ROUTED --spef SPEF]\n");
 }
 
 } // namespace

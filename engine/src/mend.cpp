@@ -94,6 +94,38 @@ int runMend(const Options& options) {
   std::set<int> edited = editedInstances(after, start);
   std::printf("mend: %zu instances edited since the start\n", edited.size());
 
+  // nets that the structural route laid, and every net coupled to them
+  if (options.has("routed") != options.has("spef"))
+    throw InputError("command line", options.has("routed") ? "--spef" : "--routed",
+                     "missing, because --routed and --spef are given together");
+  std::vector<char> nearRoute(after.nets.size(), 0);
+  if (options.has("routed")) {
+    std::set<std::string> names;
+    for (const auto& entry : readRoutedNets(options.text("routed")))
+      names.insert(entry.net);
+    size_t count = 0;
+    for (const auto& [net, coupled] : readCoupling(options.text("spef"), names)) {
+      std::vector<std::string> related(coupled.begin(), coupled.end());
+      related.push_back(net);
+      for (const auto& name : related) {
+        int found = after.findNet(name);
+        if (found >= 0 && !nearRoute[static_cast<size_t>(found)]) {
+          nearRoute[static_cast<size_t>(found)] = 1;
+          ++count;
+        }
+      }
+    }
+    std::printf("mend: %zu routed nets, %zu nets routed or coupled to them\n", names.size(), count);
+  }
+  auto besideRoute = [&](int endpoint, const std::vector<int>& nets) {
+    int capturing = after.pins[static_cast<size_t>(endpoint)].instance;
+    std::vector<int> all = nets;
+    if (capturing >= 0)
+      for (int pin : after.instances[static_cast<size_t>(capturing)].pins)
+        all.push_back(after.pins[static_cast<size_t>(pin)].net);
+    return std::any_of(all.begin(), all.end(), [&](int net) { return net >= 0 && nearRoute[static_cast<size_t>(net)]; });
+  };
+
   std::vector<Change> changes;
   auto swapOn = [&](const std::vector<int>& instances, int step, bool forHold, double& gained) {
     // pick the flavor swap with the most budget gained per pW spent
@@ -210,8 +242,10 @@ int runMend(const Options& options) {
       double now = timing.endpointSlack(static_cast<int>(index));
       if (now >= target - tolerance)
         continue;
-      std::vector<int> cone = coneInstances(after, timing, {endpoint.pin});
-      bool touched = std::any_of(cone.begin(), cone.end(), [&](int instance) { return edited.count(instance) > 0; });
+      std::vector<int> nets;
+      std::vector<int> cone = coneInstances(after, timing, {endpoint.pin}, nullptr, &nets);
+      bool touched = std::any_of(cone.begin(), cone.end(), [&](int instance) { return edited.count(instance) > 0; }) ||
+                     besideRoute(endpoint.pin, nets);
       double allowed = sceneNoise.endpoint >= 0.0 ? sceneNoise.endpoint : sceneNoise.wns;
       if (!touched && std::abs(now - startValue) <= allowed + tolerance)
         continue;

@@ -156,7 +156,7 @@ void Model::chargeEarlierSwaps(const std::vector<Edit>& earlier) {
 }
 
 std::vector<int> coneInstances(const Design& design, const SceneTiming& timing, const std::vector<int>& pins,
-                               std::vector<int>* launching) {
+                               std::vector<int>* launching, std::vector<int>* nets) {
   std::vector<char> seenPin(design.pins.size(), 0);
   std::vector<char> seenNet(design.nets.size(), 0);
   std::vector<char> seenInstance(design.instances.size(), 0);
@@ -172,6 +172,8 @@ std::vector<int> coneInstances(const Design& design, const SceneTiming& timing, 
     if (net < 0 || seenNet[static_cast<size_t>(net)])
       return;
     seenNet[static_cast<size_t>(net)] = 1;
+    if (nets)
+      nets->push_back(net);
     for (int sink : design.nets[static_cast<size_t>(net)].sinks)
       addInstance(design.pins[static_cast<size_t>(sink)].instance);
   };

@@ -94,6 +94,9 @@ int runRegion(const Options& options) {
   if (!droppedRules.count(rule))
     throw InputError("command line", "--rule",
                      "expected prechecked, reverted, route_blocked or batch_dropped, found '" + rule + "'");
+  if (options.has("routed") != options.has("spef"))
+    throw InputError("command line", options.has("routed") ? "--spef" : "--routed",
+                     "missing, because --routed and --spef are given together");
   std::string changesPath = options.text("changes");
   std::vector<Change> changes = readChanges(changesPath);
   std::vector<Item> items = readItems(options.text("items"));
@@ -109,6 +112,37 @@ int runRegion(const Options& options) {
     if (instances[index] < 0)
       throw InputError(changesPath, "line " + std::to_string(index + 3),
                        "instance '" + change.instance + "' is not in " + design.folder);
+  }
+
+  // With the routed extraction, each net of the start netlist is behind the edits whose routed
+  // nets it is or is coupled to.
+  std::vector<std::vector<size_t>> editsOfNet;
+  if (options.has("routed")) {
+    std::unordered_map<std::string, size_t> editOf;
+    for (size_t index = 0; index < changes.size(); ++index)
+      if (instances[index] >= 0)
+        editOf[changes[index].instance] = index;
+    std::string routedPath = options.text("routed");
+    std::vector<RoutedNet> routed = readRoutedNets(routedPath);
+    std::set<std::string> names;
+    for (const auto& entry : routed) {
+      if (!editOf.count(entry.instance))
+        throw InputError(routedPath, entry.net,
+                         "instance '" + entry.instance + "' is no structural edit of " + changesPath);
+      names.insert(entry.net);
+    }
+    auto coupled = readCoupling(options.text("spef"), names);
+    editsOfNet.resize(design.nets.size());
+    for (const auto& entry : routed) {
+      size_t edit = editOf.at(entry.instance);
+      std::vector<std::string> related(coupled.at(entry.net).begin(), coupled.at(entry.net).end());
+      related.push_back(entry.net);
+      for (const auto& name : related) {
+        int net = design.findNet(name);
+        if (net >= 0)
+          editsOfNet[static_cast<size_t>(net)].push_back(edit);
+      }
+    }
   }
 
   // A removal's input or output net lies in a region exactly when the buffer does, because the
@@ -131,20 +165,38 @@ int runRegion(const Options& options) {
     auto& graph = graphs[scene];
     if (!graph)
       graph = std::make_unique<SceneTiming>(design, scene, nullptr);
-    std::vector<int> cone = coneInstances(design, *graph, {pin});
+    std::vector<int> nets;
+    std::vector<int> cone = coneInstances(design, *graph, {pin}, nullptr, &nets);
     std::set<int> region(cone.begin(), cone.end());
+
+    // add the edits behind the nets of the cone and of the capturing register's pins
+    std::set<size_t> routedEdits;
+    if (!editsOfNet.empty()) {
+      int capturing = design.pins[static_cast<size_t>(pin)].instance;
+      if (capturing >= 0)
+        for (int other : design.instances[static_cast<size_t>(capturing)].pins)
+          if (design.pins[static_cast<size_t>(other)].net >= 0)
+            nets.push_back(design.pins[static_cast<size_t>(other)].net);
+      for (int net : nets)
+        routedEdits.insert(editsOfNet[static_cast<size_t>(net)].begin(), editsOfNet[static_cast<size_t>(net)].end());
+    }
+
     size_t count = 0;
+    size_t byRoute = 0;
     for (size_t index = 0; index < changes.size(); ++index) {
-      if (instances[index] < 0 || !region.count(instances[index]))
+      bool inCone = instances[index] >= 0 && region.count(instances[index]);
+      if (!inCone && !routedEdits.count(index))
         continue;
       ++count;
+      if (!inCone)
+        ++byRoute;
       if (owner[index] < 0)
         owner[index] = static_cast<int>(position);
     }
     if (!count)
       ++empty;
-    std::printf("region: %s %s %s: %zu instances, %zu edits\n", item.scene.c_str(), item.pin.c_str(),
-                item.check.c_str(), region.size(), count);
+    std::printf("region: %s %s %s: %zu instances, %zu edits, %zu of them by routed nets\n", item.scene.c_str(),
+                item.pin.c_str(), item.check.c_str(), region.size(), count, byRoute);
   }
 
   // write the edits in any region, each with the first item that holds it

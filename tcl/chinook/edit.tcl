@@ -41,11 +41,13 @@ proc chinook::edit::extract {setup name database spef {checks ""}} {
 
 # Held route of a placed database in fresh sessions. A held net that stops the router is released
 # and routed with the rest in the next attempt, three times at most, and the released nets are written
-# to EXTRA_FILE. Returns the peak memory of the sessions and the failure, empty where the route
+# to EXTRA_FILE. OUT_PREFIX.released gives each released net with the pins and nets of the batch that
+# its release named. Returns the peak memory of the sessions and the failure, empty where the route
 # finished. A failure is its reason and the pins and nets of the batch that it names, each as a pin
 # (or -) and its net.
 proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name keep_file} {
     set released {}
+    set causes {}
     set peak 0
     set failure {}
     set blocked_file $out_prefix.blocked
@@ -69,8 +71,17 @@ proc chinook::edit::route_held {setup placed_prefix out_prefix extra_file name k
         }
         chinook::say "held route: releasing [llength $blocking] held nets that block it ([join $blocking {, }])"
         lappend released {*}$blocking
+        foreach net $blocking {
+            if {![llength $names]} {
+                lappend causes "$net\t-\t-"
+            }
+            foreach pair $names {
+                lappend causes [join [concat [list $net] $pair] \t]
+            }
+        }
     }
     write_names $extra_file $released
+    write_names $out_prefix.released $causes
     return [list $peak $failure]
 }
 

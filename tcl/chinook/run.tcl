@@ -848,6 +848,13 @@ proc chinook::run_setup {setup out} {
                 step_end [list $peak]
                 break
             }
+
+            # With the held route the nets beside the new routes count as touched by their edits.
+            set routed {}
+            if {[dict get $setup route] eq "held"} {
+                set routed [list [structural::write_routed [file join $work structural$suffix routed.tsv] \
+                    $structural $prefix $start_export] $prefix.spef]
+            }
             set changes $structural
             if {[llength $extra]} {
                 lappend changes [list structural reroute - - - - - - [join $extra ,]]
@@ -868,6 +875,9 @@ proc chinook::run_setup {setup out} {
                 --threads [dict get $setup threads]]
             if {$noise_file ne ""} {
                 lappend arguments --noise $noise_file
+            }
+            if {[llength $routed]} {
+                lappend arguments --routed [lindex $routed 0] --spef [lindex $routed 1]
             }
             engine $log {*}$arguments
             set mend_rows [edit::read_changes $mend]
@@ -896,7 +906,7 @@ proc chinook::run_setup {setup out} {
 
             # Drop the edits in the regions of the items that the mend left, and run step 3 again.
             set reverted [structural::region $setup $log $start_export $structural $items reverted \
-                [file join $work revert]]
+                [file join $work revert] $routed]
             if {![llength $reverted]} {
                 say "no structural edit lies in the region of the [llength $items] items left"
                 break

@@ -75,8 +75,9 @@ proc chinook::structural::route_blocked {rows names start_export} {
     return $blocked
 }
 
-# edits in the regions of items, on the start netlist
-proc chinook::structural::region {setup log start_export rows items rule folder} {
+# Edits in the regions of items, on the start netlist. ROUTED names the routed-net table and the
+# SPEF of the held route's extraction, whose edits join the regions of the nets beside them.
+proc chinook::structural::region {setup log start_export rows items rule folder {routed {}}} {
     variable item_columns
     file mkdir $folder
     set batch [file join $folder batch.tsv]
@@ -84,9 +85,56 @@ proc chinook::structural::region {setup log start_export rows items rule folder}
     set out [file join $folder dropped.tsv]
     chinook::edit::write_changes $batch $rows
     chinook::table::write $items_file record items $item_columns $items
-    chinook::engine $log region --export $start_export --changes $batch --items $items_file --rule $rule \
-        --out $out --threads [dict get $setup threads]
+    set arguments [list region --export $start_export --changes $batch --items $items_file --rule $rule \
+        --out $out --threads [dict get $setup threads]]
+    if {[llength $routed]} {
+        lappend arguments --routed [lindex $routed 0] --spef [lindex $routed 1]
+    }
+    chinook::engine $log {*}$arguments
     return [read_dropped $out]
+}
+
+# Nets that the held route laid for a batch, each with the edit behind it, written to PATH: the
+# merged net of a removal, every net of a downsized cell, and each released net with the edits that
+# own a pin or net that its release named, or with every edit where it named none.
+proc chinook::structural::write_routed {path rows prefix start_export} {
+    set instances {}
+    foreach row $rows {
+        lappend instances [lindex $row 2]
+    }
+    set nets_of [export_instance_nets $start_export $instances]
+    set routed {}
+    foreach row $rows {
+        lassign $row step edit instance old new x y orient nets
+        if {$edit eq "remove"} {
+            lappend routed [list [lindex [split $nets ,] 2] $instance]
+        } else {
+            foreach net [lsort -unique [dict get $nets_of $instance]] {
+                lappend routed [list $net $instance]
+            }
+        }
+    }
+
+    # released nets
+    set causes [dict create]
+    foreach line [chinook::edit::read_names $prefix.released] {
+        lassign [split $line \t] net pin pin_net
+        dict lappend causes $net [list $pin $pin_net]
+    }
+    dict for {net names} $causes {
+        set owners {}
+        foreach dropped [route_blocked $rows [lsearch -all -inline -not -exact $names {- -}] $start_export] {
+            lappend owners [lindex $dropped 2]
+        }
+        if {![llength $owners]} {
+            set owners $instances
+        }
+        foreach instance $owners {
+            lappend routed [list $net $instance]
+        }
+    }
+    chinook::table::write $path record routed {net instance} [lsort -unique $routed]
+    return $path
 }
 
 # Items behind the bars that a state fails. A hold, slew or capacitance bar gives every pin it

@@ -2383,6 +2383,130 @@ def pinning_scene_ties(runner):
             expect_trade_row(report, name, f"{order} --start", kinds[name], None, first)
 
 
+# coupling of held nets after the held route (row H5)
+
+COUPLED_ITEMS = ["execute2/D", "product_low[0]/D"]
+LEAF_ITEM = "u_lc_dst/D"
+
+
+def item_list(runner, case, pins, name):
+    """The case's item list cut down to these pins, in this order."""
+    with open(f"{case}/items.tsv") as stream:
+        lines = stream.read().splitlines()
+    records = {line.split("\t")[1]: line for line in lines[2:]}
+    missing = [pin for pin in pins if pin not in records]
+    if missing:
+        raise Failure(f"{case}/items.tsv has no item {missing[0]}")
+    path = runner.out(name)
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines[:2] + [records[pin] for pin in pins]) + "\n")
+    return path
+
+
+def region_dropped(runner, case, pins, extraction, label):
+    """Run region on the start netlist, with the routed nets and this extraction of the route where one is named."""
+    items = item_list(runner, case, pins, f"items_{label}.tsv")
+    out = runner.out(f"dropped_{label}.tsv")
+    arguments = ["region", "--export", f"{case}/start", "--changes", f"{case}/batch.tsv", "--items", items,
+                 "--rule", "reverted", "--out", out]
+    if extraction:
+        arguments += ["--routed", f"{case}/routed.tsv", "--spef", f"{case}/{extraction}.spef"]
+    result = runner.run(*arguments)
+    check(result.returncode == 0, "region exits 0")
+    rows = read_table(out)
+    say(f"  dropped: {' '.join(row['instance'] + ' (' + row['pin'] + ')' for row in rows) or 'nothing'}")
+    return {row["instance"]: row for row in rows}
+
+
+def expect_dropped(dropped, instance, pin, edit):
+    row = dropped.get(instance)
+    expect(row is not None, f"the {edit} of {instance} lies in the region of {pin}")
+    if row is None:
+        return
+    expect(row["pin"] == pin and row["scene"] == "func_SS" and row["check"] == "setup",
+           f"its row names the item {pin} at func_SS ({row['pin']} {row['scene']} {row['check']})")
+    expect(row["rule"] == "reverted" and row["edit"] == edit, f"its row has the rule reverted and the edit {edit}"
+           f" ({row['rule']}, {row['edit']})")
+
+
+def region_coupled_removal(runner):
+    case = runner.case("held_coupling")
+    say("  held net _2166_ feeds product_low[0]/D and, through u_execute_buf, execute2/D. The route of the"
+        " merged net _0518_ (the removal of place944, which lies in neither cone) left it a coupling"
+        " capacitor to _2166_")
+
+    say("region of both endpoints with the routed extraction")
+    dropped = region_dropped(runner, case, COUPLED_ITEMS, "after", "both")
+    expect_dropped(dropped, "place944", "execute2/D", "remove")
+    if "place944" in dropped:
+        expect(dropped["place944"]["nets"] == "_0518_,net943,_0518_",
+               f"the row keeps the nets of the batch's line ({dropped['place944']['nets']})")
+
+    say("region of product_low[0]/D alone, whose own input net is _2166_")
+    dropped = region_dropped(runner, case, ["product_low[0]/D"], "after", "product")
+    expect_dropped(dropped, "place944", "product_low[0]/D", "remove")
+
+
+def region_coupled_capture_clock(runner):
+    case = runner.case("held_coupling")
+    say("  u_lc_dst is clocked by clknet_leaf_lc, and the route of n_dc_b, the output net of the downsized"
+        " u_down_clk, left it a coupling capacitor to that leaf. The data cone of u_lc_dst/D couples to nothing")
+    dropped = region_dropped(runner, case, [LEAF_ITEM], "after", "leaf")
+    expect_dropped(dropped, "u_down_clk", LEAF_ITEM, "resize")
+
+
+def region_uncoupled_edits_kept(runner):
+    case = runner.case("held_coupling")
+    say("  after the route the merged net n_far_a of u_far couples only to n_other, outside every item's"
+        " region. The nets of the downsized u_down couple to nothing")
+    dropped = region_dropped(runner, case, COUPLED_ITEMS + [LEAF_ITEM], "after", "all")
+    for instance in ("u_far", "u_down"):
+        expect(instance not in dropped, f"{instance} lies in no region")
+    expect(set(dropped) <= {"place944", "u_down_clk"},
+           f"no other edit lies in a region ({' '.join(sorted(dropped)) or 'none'})")
+    if "u_down_clk" in dropped:
+        expect(dropped["u_down_clk"]["pin"] == LEAF_ITEM,
+               f"u_down_clk is held by {LEAF_ITEM} alone ({dropped['u_down_clk']['pin']})")
+
+    say("an extraction in which _2166_ gained the same coupling to the held net n_lc instead of _0518_")
+    dropped = region_dropped(runner, case, COUPLED_ITEMS, "after_held", "held")
+    expect(not dropped, "no edit lies in the region of either endpoint")
+
+    say("the check before the route, which has no routed extraction")
+    dropped = region_dropped(runner, case, COUPLED_ITEMS + [LEAF_ITEM], None, "before_route")
+    expect(not dropped, "no edit lies in any region on the start netlist alone")
+
+
+def coupled_mend(runner, extraction):
+    case = runner.case("held_coupling")
+    out = runner.out("mend.tsv")
+    result = runner.run("mend", "--start", f"{case}/start", "--after", f"{case}/after", "--noise", f"{case}/noise.tsv",
+                        "--routed", f"{case}/routed.tsv", "--spef", f"{case}/{extraction}.spef", "--out", out)
+    check(result.returncode in (0, 1), "mend exits 0 or 1")
+    return case, result, runner.edits(out)
+
+
+def mend_coupled_endpoint(runner):
+    free, states, reference = mend_figures(read_expect(runner.case("held_coupling")))
+    key = ("func_SS", "execute2/D", "setup")
+    say(f"  execute2/D went from {reference['start'][key]:.2f} to {reference['after'][key]:.2f} ps at func_SS,"
+        " within the null ECO's 3 ps, and its cone holds _2166_, which couples to the merged net _0518_")
+    _, result, edits = coupled_mend(runner, "after")
+    check(edits, "mend swaps a cell on the path of execute2/D")
+    mended = mended_state(edits, free, states)
+    check(mended[key] >= reference["start"][key] - 0.1,
+          f"execute2/D keeps its start slack at func_SS ({mended[key]:.3f} against {reference['start'][key]:.3f})")
+    check_not_broken(mended, reference["start"], "at the start", ("setup", "hold"))
+    check(result.returncode == 0, "mend exits 0")
+
+
+def mend_held_coupling_exempt(runner):
+    say("  the same loss at execute2/D, with _2166_ coupled to the held net n_lc and to no net of the batch")
+    _, _, edits = coupled_mend(runner, "after_held")
+    swaps = " ".join(row["instance"] for row in edits) or "no swap"
+    expect(not edits, f"mend leaves execute2/D to the noise ({swaps})")
+
+
 TESTS = {
     "engine_liberty_reader": liberty_reader,
     "engine_export_rejects_bad_version": lambda runner: bad_export(runner, "export_rejects_bad_version"),
@@ -2464,6 +2588,11 @@ TESTS = {
     "engine_pinning_trade_open": pinning_trade_open,
     "engine_pinning_trade_open_mended": pinning_trade_open_mended,
     "engine_pinning_scene_ties": pinning_scene_ties,
+    "engine_region_coupled_removal": region_coupled_removal,
+    "engine_region_coupled_capture_clock": region_coupled_capture_clock,
+    "engine_region_uncoupled_edits_kept": region_uncoupled_edits_kept,
+    "engine_mend_coupled_endpoint": mend_coupled_endpoint,
+    "engine_mend_held_coupling_exempt": mend_held_coupling_exempt,
 }
 
 

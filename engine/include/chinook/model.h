@@ -74,7 +74,7 @@ private:
 // Instances whose swaps can move a pin: its fanin cone and every load of each net in it. The
 // registers that launch into the cone are added to launching where given.
 std::vector<int> coneInstances(const Design& design, const SceneTiming& timing, const std::vector<int>& pins,
-                               std::vector<int>* launching = nullptr);
+                               std::vector<int>* launching = nullptr, std::vector<int>* nets = nullptr);
 
 // Undo region of reviewed items: their cones, and every register on the leaf clock net of a
 // capturing register or of a register that launches into a cone
@@ -106,6 +106,17 @@ private:
 std::vector<std::string> keptRules(const Design& design, const std::vector<char>& worstCone, const RemovalSet& removed);
 
 std::vector<std::string> readNameList(const std::string& path);
+
+// A net that the structural route laid, with the instance of the edit behind it
+struct RoutedNet {
+  std::string net;
+  std::string instance;
+};
+std::vector<RoutedNet> readRoutedNets(const std::string& path);
+
+// Nets with a coupling capacitor above zero to each routed net in a SPEF file, by name
+std::unordered_map<std::string, std::set<std::string>> readCoupling(const std::string& path,
+                                                                    const std::set<std::string>& routed);
 
 // Slacks of one scene of an export, by pin name, with its WNS and TNS
 struct SceneReference {

@@ -5576,6 +5576,203 @@ def pinning_scene_ties(library):
     write_expect(f"{folder}/expect.tsv", rows)
 
 
+# coupling of held nets after the held route (row H5)
+
+COUPLING_START = -5.0
+COUPLING_LOSS = 2.77
+COUPLING_CAP = 0.37
+# wire of _2166_ that the row's 0.37 fF raises by 7.2%
+COUPLING_WIRE = COUPLING_CAP / 0.072
+COUPLING_NOISE = (0.0012, 0.27, 3.0)
+COUPLING_ROOM = 60.0
+COUPLING_HOLD = 10.0
+
+
+def named_chain(circuit, launch, capture, cells, nets, y):
+    """launch/QN -> cells -> capture/D over the named nets; launch/D closes on its own QN."""
+    circuit.add(launch, REGISTER, "RVT", 0.0, y)
+    circuit.add(capture, REGISTER, "RVT", 12.0, y)
+    source = f"{launch}/QN"
+    for index, (name, base, flavor) in enumerate(cells):
+        circuit.add(name, base, flavor, 2.0 + 3.0 * index, y)
+        sinks = [f"{name}/A"] + ([f"{launch}/D"] if index == 0 else [])
+        circuit.net(nets[index], source, sinks)
+        source = f"{name}/Y"
+    circuit.net(nets[len(cells)], source, [f"{capture}/D"])
+
+
+def coupling_circuit():
+    """The held path of row H5 beside the batch's removals and downsizes.
+
+    u_operand_buf drives the held net _2166_ to product_low[0]/D and, through u_execute_buf, to
+    execute2/D. place944 splits _0518_ from net943 on a path of its own. u_far's merged net runs beside
+    n_other after the route, and u_down's nets couple to nothing. u_down_clk's output net runs beside
+    the leaf clock net of u_lc_dst after the route."""
+    circuit = Circuit("held_coupling", 400.0)
+    named_chain(circuit, "u_operand", "execute2",
+                [("u_operand_buf", "BUFx2", "RVT"), ("u_execute_buf", "BUFx2", "RVT")],
+                ["n_operand", "_2166_", "n_execute"], 1.35)
+    circuit.add("product_low[0]", REGISTER, "RVT", 8.0, 2.7)
+    circuit.nets["_2166_"].update(sinks=["u_execute_buf/A", "product_low[0]/D"], cap=COUPLING_WIRE, res=150.0)
+    named_chain(circuit, "u_sum_src", "u_acc", [("u_sum", "BUFx2", "RVT"), ("place944", "BUFx2", "RVT")],
+                ["n_sum", "_0518_", "net943"], 5.4)
+    named_chain(circuit, "u_far_src", "u_far_dst", [("u_far", "BUFx2", "RVT")], ["n_far_a", "n_far_b"], 8.1)
+    named_chain(circuit, "u_other_src", "u_other_dst", [("u_other_buf", "BUFx2", "RVT")],
+                ["n_other_a", "n_other"], 10.8)
+    named_chain(circuit, "u_down_src", "u_down_dst", [("u_down", "BUFx4", "RVT")], ["n_down_a", "n_down_b"], 13.5)
+    named_chain(circuit, "u_dc_src", "u_dc_dst", [("u_down_clk", "BUFx4", "RVT")], ["n_dc_a", "n_dc_b"], 16.2)
+    named_chain(circuit, "u_lc_src", "u_lc_dst", [("u_lc_buf", "BUFx2", "RVT")], ["n_lc_a", "n_lc"], 18.9)
+    circuit.clock_buffer("u_clkbuf_lc", "BUFx4", 10.0, 18.9)
+    circuit.leaf("clknet_leaf_lc", "u_clkbuf_lc", ["u_lc_dst"])
+    untouchable_registers(circuit)
+    return circuit
+
+
+def coupling_batch(circuit):
+    return [removal_edit(circuit, "place944"), removal_edit(circuit, "u_far"),
+            resize_edit(circuit, "u_down", asap7.master_name("BUFx2", "RVT")),
+            resize_edit(circuit, "u_down_clk", asap7.master_name("BUFx2", "RVT"))]
+
+
+def routed_nets(circuit, batch):
+    """Rows of the routed-nets table: the kept net of each removal and every net of each downsized cell."""
+    rows = set()
+    for edit in batch:
+        kind, instance, nets = edit[1], edit[2], edit[8]
+        if kind == "remove":
+            rows.add((nets.split(",")[2], instance))
+            continue
+        for name, net in circuit.nets.items():
+            if any(pin.rpartition("/")[0] == instance for pin in [net["driver"]] + net["sinks"]):
+                rows.add((name, instance))
+    return sorted(rows)
+
+
+def spef_name(name):
+    return "".join("\\" + char if char in "[]." else char for char in name)
+
+
+def write_spef(path, circuit, coupling):
+    """Routed extraction in OpenRCX's layout, in pF.
+
+    Each net has its export wire capacitance to ground at one inner node and its coupling
+    capacitors to other nets' inner nodes, listed under both nets."""
+    nets = sorted(circuit.nets)
+    instances = sorted(circuit.instances)
+    token = {("net", name): f"*{index + 1}" for index, name in enumerate(nets)}
+    token.update({("instance", name): f"*{len(nets) + index + 1}" for index, name in enumerate(instances)})
+    beside = {name: [] for name in nets}
+    for (first, second), cap in sorted(coupling.items()):
+        beside[first].append((second, cap))
+        beside[second].append((first, cap))
+
+    # header, name map and ports
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{circuit.design}"', '*DATE ""', '*VENDOR ""',
+             '*PROGRAM "make_cases.py"', '*VERSION ""', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
+             "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM",
+             "*L_UNIT 1 HENRY", "", "*NAME_MAP"]
+    lines += [f"{token[key]} {spef_name(key[1])}" for key in token]
+    ports = {}
+    for net in circuit.nets.values():
+        ports.update({pin: "O" for pin in net["sinks"] if "/" not in pin})
+        if "/" not in net["driver"]:
+            ports[net["driver"]] = "I"
+    lines += ["", "*PORTS"] + [f"{spef_name(port)} {ports[port]}" for port in sorted(ports)]
+
+    def node(pin):
+        if "/" not in pin:
+            return spef_name(pin)
+        instance, name = pin.rsplit("/", 1)
+        return f"{token[('instance', instance)]}:{name}"
+
+    # nets
+    for name in nets:
+        net = circuit.nets[name]
+        inner = f"{token[('net', name)]}:1"
+        total = net["cap"] + sum(cap for _, cap in beside[name])
+        lines += ["", f"*D_NET {token[('net', name)]} {total / 1000:.6g}", "*CONN"]
+        for pin in [net["driver"]] + net["sinks"]:
+            direction = "O" if pin == net["driver"] else "I"
+            if "/" not in pin:
+                lines.append(f"*P {node(pin)} {ports[pin]}")
+            else:
+                master = circuit.instances[pin.rsplit("/", 1)[0]]["master"]
+                lines.append(f"*I {node(pin)} {direction} *D {master}")
+        lines += ["*CAP", f"1 {inner} {net['cap'] / 1000:.6g}"]
+        for index, (other, cap) in enumerate(beside[name]):
+            lines.append(f"{index + 2} {inner} {token[('net', other)]}:1 {cap / 1000:.6g}")
+        lines += ["*RES", f"1 {node(net['driver'])} {inner} {net['res'] / 2:.6g}"]
+        for index, sink in enumerate(net["sinks"]):
+            lines.append(f"{index + 2} {inner} {node(sink)} {net['res'] / 2:.6g}")
+        lines.append("*END")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def held_coupling(library):
+    folder = fresh("held_coupling")
+    circuit = coupling_circuit()
+
+    # Give every path room at SS and leave execute2/D failing there.
+    circuit.period = period_for(circuit, library, "u_acc/D", "SS", COUPLING_ROOM)
+    set_slack(circuit, library, "n_operand", "execute2/D", "SS", COUPLING_START)
+    write_noise(f"{folder}/noise.tsv", *COUPLING_NOISE)
+    start = write_export(f"{folder}/start", circuit, library, "start")
+    batch = coupling_batch(circuit)
+    write_changes(f"{folder}/batch.tsv", batch)
+
+    # Apply the batch, and let the coupling to _0518_ cost the endpoints behind _2166_.
+    after = without_buffers(circuit, ["place944", "u_far"], direct=False)
+    after.period = circuit.period
+    for row in batch:
+        if row[1] == "resize":
+            after.instances[row[2]]["master"] = row[4]
+    after.nets["_2166_"]["cap"] += COUPLING_CAP
+    set_slack(after, library, "_2166_", "execute2/D", "SS", COUPLING_START - COUPLING_LOSS)
+    routed = write_export(f"{folder}/after", after, library, "structural")
+
+    # Write the routed nets and the route's extraction, and a second extraction in which _2166_
+    # takes the same 0.37 fF from the held net n_lc instead of _0518_.
+    write_table(f"{folder}/routed.tsv", "record", "routed", ["net", "instance"], routed_nets(circuit, batch))
+    beside = {("n_far_a", "n_other"): 0.2, ("clknet_leaf_lc", "n_dc_b"): 0.12}
+    write_spef(f"{folder}/after.spef", after, {**beside, ("_0518_", "_2166_"): COUPLING_CAP, ("_2166_", "n_lc"): 0.2})
+    write_spef(f"{folder}/after_held.spef", after, {**beside, ("_2166_", "n_lc"): 0.2 + COUPLING_CAP})
+
+    # Check the case: only execute2/D fails, and only at SS, and every hold keeps its room.
+    rows = []
+    items = []
+    for scene in routed:
+        for item in routed[scene].endpoints:
+            pin, check = item["pin"], item["check"]
+            before = start[scene].slack(pin, check)
+            rows.append(("start", scene, pin, check, before))
+            rows.append(("after", scene, pin, check, item["slack"]))
+            failing = pin == "execute2/D" and check == "setup" and scene == "func_SS"
+            if failing != (before < 0) or failing != (item["slack"] < 0):
+                raise SystemExit(f"make_cases: held_coupling {scene} {pin} {check} {before:.3f} -> {item['slack']:.3f}")
+            if check == "hold" and min(before, item["slack"]) < COUPLING_HOLD:
+                raise SystemExit(f"make_cases: held_coupling {scene} {pin} hold within {COUPLING_HOLD} ps")
+            if scene == "func_SS" and check == "setup" and pin in ("execute2/D", "product_low[0]/D", "u_lc_dst/D"):
+                items.append((scene, pin, check, item["slack"], min(0.0, before)))
+                print(f"  {scene} {pin}: {before:.3f} -> {item['slack']:.3f}")
+    write_table(f"{folder}/items.tsv", "record", "items", ["scene", "pin", "check", "slack", "target"], items)
+
+    # Make sure that one step of either buffer on the path mends execute2/D within the noise figures.
+    cells = ["u_execute_buf", "u_operand_buf"]
+    states = mend_states(after, library, cells, rows)
+    for cell in cells:
+        label = ",".join(f"{name}={'LVT' if name == cell else 'RVT'}" for name in cells)
+        slack = states[label]["func_SS"].slack("execute2/D", "setup")
+        hold = min(item["slack"] for timing in states[label].values() for item in timing.endpoints
+                   if item["check"] == "hold")
+        print(f"  {cell} LVT: execute2/D {slack:.3f} at SS, least hold {hold:.3f}")
+        if slack < COUPLING_START + 1.0 or hold < COUPLING_HOLD:
+            raise SystemExit(f"make_cases: held_coupling {cell} in LVT does not mend execute2/D")
+    for cell in cells:
+        rows.append(("free", "-", cell, "swap", after.instances[cell]["master"]))
+    write_expect(f"{folder}/expect.tsv", rows)
+
+
 def main():
     library = asap7.Library()
     liberty_reader(library)
@@ -5654,6 +5851,7 @@ def main():
     pinning_trade_open(rows)
     pinning_trade_open_mended(rows)
     pinning_scene_ties(rows)
+    held_coupling(library)
     print("make_cases: done")
 
 
