@@ -368,7 +368,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - medium
      - With the held route, an item's region also holds every structural edit whose routed net (a merged net, a net of a downsized cell or a released net) has a coupling capacitor in the routed extraction to a net of the item's fanin cone or of its capturing register's pins, so the second attempt drops the edit behind the coupling. The mend's setup exemption does not apply to an endpoint whose cone holds such a net.
      - ``engine_region_coupled_removal``, ``engine_region_coupled_capture_clock``, ``engine_region_uncoupled_edits_kept``, ``engine_mend_coupled_endpoint``, ``engine_mend_held_coupling_exempt``
-     - built in this change; the routed nets and their edits are ``work/structuralS/routed.tsv``, and the exemption also ends for a coupled net on the capturing register's pins, as the region has it ("The run", step 4)
+     - built in c740f7a; the routed nets and their edits are ``work/structuralS/routed.tsv``, and the exemption also ends for a coupled net on the capturing register's pins, as the region has it ("The run", step 4)
    * - H6
      - Held route, reroute guard from the record. With the held route the null ECO's largest endpoint change comes from the listed nets' new routes and their neighbours, and it grew from 0.78 ps with the whole-block route to 1.72 ps (``product_low[4]/D``), so a setup that leaves the guard to the record plans with 2 ps. The batch of the same plan in the end-to-end run moved endpoints that no edit reaches by up to 3.58 ps at func_SS (``product_low[4]/D``, through ``_0262_``, which lost 0.20 fF of coupling to ``net948``, the output net of the removed ``place949``) and 2.77 ps (H5). The record samples the routes of the old nets and not those of the merged nets, so it bounds neither. The committed reduced setup gives 10 ps and is covered, but "The run" describes leaving the guard to the record as the way to a larger batch.
      - medium
