@@ -12,7 +12,7 @@ A first run
 
 This chapter takes the reduced vector unit from the stock flow's routed result to a judged result. The reduced block has one lane of the vector unit, 5,978 cells and two SRAMs, so a run with flavor swaps alone takes about two minutes. Every figure below comes from stock run c1fa1a97 and the tool of commit cc17a47, run by hand from a fresh clone with an empty home folder and ``threads 4``, beside other jobs on a 15-core machine (load average 9 to 14), unless another commit is named.
 
-You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff and Python 3. Run every command below from the root of your checkout.
+You need OpenROAD, OpenSTA, Yosys, KLayout and OpenROAD-flow-scripts with its asap7 platform, with ``FLOW_HOME`` set to the flow folder. The judgement of a release also needs signoff. Run every command below from the root of your checkout.
 
 Build and route
 ~~~~~~~~~~~~~~~
@@ -126,11 +126,13 @@ The TT and FF scenes of both modes pass setup at the start and in the result. Th
 Judge the result again
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``judge`` times the start and a written block in fresh sessions from their files alone and compares them by the bars, as the last step of a run does::
+``judge`` times the start and a written block in fresh sessions from their files alone and compares them by the bars, as the last step of a run does. Name the run's output folder, and it judges the block in ``block/`` (or in ``rejected/``, where the run failed a bar)::
 
-    bin/chinook judge reduced_swap.tcl -block build/first/swap/block -out build/first/swap_judged
+    bin/chinook judge reduced_swap.tcl -block build/first/swap -out build/first/swap_judged
 
-It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. On the result above it took 34 s and exited 0. Its violations table equals the run's, and so does every figure of its record. Only the rows of steps differ: the record of ``judge`` has the times of its own two steps (``start`` and ``judgement``) and none of the run's five ``structural_`` counts. To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict (``chinook: wns func_SS: start -56.3848, result -55.7403, limit -56.3848, pass`` and a line for each other bar), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. The figures of this section come from f14d8cf with the judge change and stock run e3eacd9b, whose ``6_final.odb`` is byte for byte that of c1fa1a97. On that commit the swap-only run above gave the same figures as on cc17a47 and took 91 s. ``judge`` took 20 s on its result and exited 0. Its violations table equals the run's, and so does every row of its record but the steps. The record of ``judge`` has the times of its own two steps (``start`` and ``judgement``), and it carries the run's eight ``structural_`` rows, which are all 0 in a run of swaps alone. Where ``-block`` names the block folder itself (``build/first/swap/block``), the record has no structural rows.
+
+To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
 
     mkdir build/first/swap_r8097
     cp build/first/swap/block/*.spef build/first/swap_r8097/
@@ -142,7 +144,7 @@ It extracts the start again where the setup names no SPEF, takes the setup bar's
     openroad -no_init -exit build/first/r8097.tcl
     bin/chinook judge reduced_swap.tcl -block build/first/swap_r8097 -out build/first/swap_r8097_judged
 
-It exited 1 with::
+It took 21 s and exited 1 with::
 
     chinook: bar failed: setup WNS in func_SS: -85.5049 ps against start -56.3848 ps and noise 0 ps
     chinook: bar failed: setup TNS in func_SS: -7072.0919 ps against start -7050.1217 ps and noise 0 ps
@@ -208,34 +210,28 @@ This replay took 3 s and exited 0 with the same message.
 Judge a release
 ~~~~~~~~~~~~~~~
 
-The run's own judgement and ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars". signoff times and measures the start and your result with the block's own configuration, the result with its ``frozen`` comparison as well. ``-D role=result`` names the result's run ``vecunit_reduced-result``, so that a pending row can name the start alone, and ``-j 4`` keeps each run to four cores::
+The run's own judgement and plain ``judge`` use the tool's sessions. A release is judged by signoff and OpenSTA in fresh processes, by the rules of "Bars", and ``judge -signoff`` makes that judgement. Give it the block's signoff configuration and, for signoff's DRC, LVS and equivalence check, the stock flow's configuration, with which it streams the GDS::
 
-    signoff run signoff/vecunit_reduced.toml -j 4 --only timing,power,placement,routing --out build/first/signoff_start
-    signoff run signoff/vecunit_reduced.toml -j 4 -D odb=build/first/all/block/vecunit_reduced.odb -D role=result \
-        --only timing,power,placement,routing,frozen --out build/first/signoff_result
+    bin/chinook judge reduced_all.tcl -block build/first/all -out build/first/release \
+        -signoff signoff/vecunit_reduced.toml -decks flow/vecunit_reduced/config.mk
 
-The two runs took 80 s and 78 s. The first exited 0 and the second 1, for the reasons given below the table. signoff gives each scene's setup slack and the cell area as figures of ``report.json``. The standard-cell leakage is the sum of ``leakage_w`` over the instance table ``power/instances.tsv`` of each run, without the two SRAMs. TNS and the hold, slew and capacitance pins come from OpenSTA on signoff's SPEF, one session for each scene. The block test ``e2e_reduced`` makes the two signoff runs on the output of ``e2e_reduced_run`` and judges every bar. ``make decks-reduced`` adds signoff's DRC, LVS and equivalence check (chinook tests, section "Block tests"). By hand, the test's own functions give the leakage and the OpenSTA figures. This took 28 s::
+signoff runs on the start and then on the result, the result with its frozen comparison against the start and with ``-D role=result``, which names its run ``vecunit_reduced-result`` so that a pending row can name the start alone. OpenSTA then times each side in every scene on signoff's SPEF, and the last step streams the GDS and runs signoff's ``drc``, ``lvs`` and ``equiv`` on it. The figures of this section come from f14d8cf with the judge change and stock run e3eacd9b. On that commit the null ECO and the run with every edit of "Run every edit" took 57 s and 146 s and gave the same 5 structural edits and the same leakage by the tool's figure (24.00 uW) as on cc17a47. The judgement took 447 s and exited 0. Its four steps took 73 s, 90 s, 36 s and 247 s, 240 s of the last in signoff's DRC, at a load average of 11 to 30 beside other jobs on the 15-core machine. Each step is printed as a run prints it, and then one line for each row of the record::
 
-    python3 - <<'END'
-    import os, sys, types
-    sys.path.insert(0, "tests/block")
-    import block_tests as tests
-    options = types.SimpleNamespace(root=os.getcwd(), setup=os.path.abspath("reduced_all.tcl"), work=os.path.abspath("build/first/sta"),
-        database=os.path.abspath("build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb"))
-    block = tests.Block(options, "scenes")
-    os.makedirs(block.work, exist_ok=True)
-    sides = {"start": "build/first/signoff_start", "result": "build/first/signoff_result"}
-    macros = tests.macro_cells(tests.signoff_config(block))
-    for side, folder in sides.items():
-        print(f"{side}: standard-cell leakage {1e3 * tests.leakage(folder, macros):.2f} uW")
-    timed = tests.time_scenes(block, sides)
-    for mode, corner in sorted({key[1:] for key in timed}):
-        (start, before), (result, after) = timed[("start", mode, corner)], timed[("result", mode, corner)]
-        print(f"{mode}_{corner}: TNS {start['tns']} ps to {result['tns']} ps, {len(before)} to {len(after)} pins,"
-              f" added {sorted(after - before)}")
-    END
+    chinook: wns func_SS: start -56.3848, result -55.7396, limit -56.386, pass
+    chinook: tns func_SS: start -7050.1226, result -7041.0229, limit -7052.297, pass
+    chinook: signoff_wns func_SS: start -56.385, result -55.74, limit -56.3862, pass
+    chinook: setup_slack func_SS: start -56.3848, result -55.7396
+    chinook: hold_slack func_SS: start 14.7626, result 17.2912
+    chinook: hold_violations func_SS: start 0, result 0, limit 0, pass
+    ...
+    chinook: leakage TT: start 29339334.4347, result 22915538.0537, limit 23471467.5477, pass
+    ...
+    chinook: signoff_equiv -: start -, result pass, limit pass, pass
+    chinook: structural_attempts -: start -, result 1
+    ...
+    chinook: judge done in 447 s
 
-Every bar of a release was met:
+Every bar of a release was met. The record ``build/first/release/record.tsv`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +245,10 @@ Every bar of a release was met:
      - 29.34
      - 22.92 (21.9% less)
      - pass
+   * - of it in SLVT, LVT and RVT cells (uW)
+     - 28.33, 0.43, 0.58
+     - 21.63, 0.66, 0.63
+     - -
    * - func_SS setup WNS by signoff (ps)
      - -56.385
      - -55.740
@@ -257,13 +257,13 @@ Every bar of a release was met:
      - -55.374
      - -55.313
      - pass
-   * - func_SS setup TNS by OpenSTA (ps)
-     - -7,050.12
-     - -7,041.02
+   * - func_SS setup WNS and TNS by OpenSTA (ps)
+     - -56.38, -7,050.12
+     - -55.74, -7,041.02
      - pass
-   * - half_SS setup TNS by OpenSTA (ps)
-     - -6,034.53
-     - -6,033.98
+   * - half_SS setup WNS and TNS by OpenSTA (ps)
+     - -55.37, -6,034.53
+     - -55.31, -6,033.98
      - pass
    * - hold, slew and capacitance pins added by OpenSTA, every scene
      - -
@@ -273,19 +273,32 @@ Every bar of a release was met:
      - 802.56
      - 802.25
      - pass
-   * - signoff placement, routing and frozen
+   * - signoff placement, routing, frozen, drc, lvs and equiv
      - -
      - pass
      - pass
 
-The TT and FF scenes pass setup at both ends by signoff and OpenSTA. Signoff's setup WNS equals the tool's own to 0.001 ps in every scene, and OpenSTA's TNS equals it to 0.002 ps. Signoff's leakage saving is smaller than the tool's 26.1% (known issue "leakage measure"), but it meets the 20% bar with 1.9 points to spare.
+The limits of func_SS are the start less the noise file's ``wns_noise`` and ``tns_noise`` (0.0012 ps and 2.17 ps). The TT and FF scenes pass setup at both ends, so their WNS and TNS read 0 at both ends. Their worst slacks show what the run took: setup slack went from 25.76 to 25.82 ps at TT and from 65.16 to 65.20 ps at FF, and hold slack from 11.98 to 13.77 ps at TT and from 4.88 to 4.97 ps at FF, alike in both modes. signoff's setup WNS equals the tool's own to 0.0004 ps in every scene, and OpenSTA's WNS and TNS equal it to 0.002 ps. signoff's leakage saving is smaller than the tool's 26.1% (known issue "leakage measure"), but it meets the 20% bar with 1.9 points to spare. Because ``-block`` names the run's output folder, the record ends with the run's structural rows: one attempt, no dropped edit, one hold buffer (``hold1735``) and three other buffers removed and one driver downsized. ``violations.tsv`` holds the same 98 records by scene, pin and check as the run's own, each with the verdict ``-``, with the slacks that OpenSTA gives on signoff's SPEF.
 
-Signoff's summary line of the result reads ``SIGNOFF FAIL vecunit_reduced-result``, with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL vecunit_reduced-start`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
+signoff's own summary line of the result, in ``build/first/release/signoff_result.log``, reads ``SIGNOFF FAIL vecunit_reduced-result`` with ``slack`` and ``electrical`` failed, where the start reads ``SIGNOFF PARTIAL vecunit_reduced-start`` with both open. The result cleared two misses of the stock start that stand as pending rows in the configuration, the 47 slew pins of each SS scene and the reset recovery path into the sequencer at func_SS (5.8 ps at the start), and signoff fails a pending row with nothing under it::
 
     fail pending/slew/*/SS: nothing fails under the pending row vecunit_reduced:electrical:slew/*/SS: remove the row
     fail pending/recovery/func/SS: nothing fails under the pending row vecunit_reduced:slack:recovery/func/SS: remove the row
 
-The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README). DRC, LVS and the equivalence check were not run on this result, and ctest ``e2e_reduced`` was not run on cc17a47.
+The designed setup miss at SS stays open in both runs. None of this is a bar of a release (known issue "stock start faults" in the README), and the judgement reads only the checks that "Bars" names.
+
+The start depends on no result, so a judgement of another result can take it from this one with ``-start`` and leaves out the start's signoff run. ``start.tsv`` in ``build/first/release`` records the start's database content and the configuration, and both must match::
+
+    bin/chinook judge reduced_swap.tcl -block build/first/swap -out build/first/swap_release \
+        -signoff signoff/vecunit_reduced.toml -start build/first/release
+
+This judged the swap-only result in 127 s and exited 0, with 22.94 uW of leakage by signoff (21.8% less) and the cell area unchanged. The same command on ``build/first/swap_r8097`` took 91 s and exited 1 with::
+
+    chinook: bar failed: setup WNS by OpenSTA in func_SS: -85.5049 ps against start -56.3848 ps and noise 0 ps
+    chinook: bar failed: setup TNS by OpenSTA in func_SS: -7072.0923 ps against start -7050.1226 ps and noise 0 ps
+    chinook: bar failed: setup WNS by signoff in func_SS: -85.505 ps against start -56.385 ps and noise 0 ps
+
+The block tests keep an independent judgement of their own in Python (``e2e_reduced``, chinook tests, section "Block tests"), which judges the end-to-end run's result by the same rules with signoff and OpenSTA.
 
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
@@ -406,8 +419,8 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - ``-out DIR``
      - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``, or ``rejected/`` instead of ``block/`` where a setup, hold, slew or capacitance bar fails.
    * - ``judge``
-     - ``-block DIR -out DIR``
-     - Times the start and the block in ``-block`` (a run's ``block/`` or ``rejected/``) in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where the run would have, and records the leakage and area verdicts without failing on them.
+     - ``-block DIR -out DIR`` [``-signoff CONFIG`` [``-start DIR``] [``-decks FLOW_CONFIG``]]
+     - Times the start and the block in ``-block`` in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where the run would have, and records the leakage and area verdicts without failing on them. ``-block`` names a folder with ``DESIGN.odb`` and its SPEF files (a run's ``block/`` or ``rejected/``) or a run's output folder, whose block is taken from ``block/`` or ``rejected/`` and whose ``structural_`` rows the record then carries. With ``-signoff`` it makes the judgement of a release instead, by signoff and OpenSTA with the configuration CONFIG, and exits 1 where any bar fails, leakage and area included ("Bars", section "Release judgement"). ``-start`` takes the start from an earlier release judgement, and ``-decks`` adds signoff's DRC, LVS and equivalence check on a GDS streamed with the stock flow's configuration FLOW_CONFIG.
    * - ``export``
      - ``-out DIR`` [``-changes FILE``]
      - Exports the start, or the start with the change list applied, as an export folder for the engine.
@@ -418,7 +431,7 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - ``-nets FILE -out DIR``
      - Rips up and reroutes the listed nets (one a line) with no cell changed, extracts, and writes the rerun noise as ``DIR/noise.tsv`` and the change of each endpoint as ``DIR/noise_endpoints.tsv``.
 
-The engine can also be run by hand on an export folder, which is how you inspect a plan or measure the engine's error. Its binary is ``build/cmake/engine/chinook-engine``.
+The engine can also be run by hand on an export folder, which is how you inspect a plan or measure the engine's error. Its binary is ``build/cmake/engine/chinook-engine``. ``chinook-engine SUBCOMMAND --help`` prints the usage of a subcommand on stdout and exits 0, and ``chinook-engine --help`` prints that of every subcommand. A command line that the engine cannot read (an unknown subcommand or option, a missing or repeated option, an option without its value) prints the error and the usage on stderr and exits 2.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +473,7 @@ Both programs use the same exit codes.
    * - 0
      - Success. For ``review``, the state after the round with the undo applied is predicted to pass.
    * - 1
-     - A check failed: a bar in the judgement of ``run``, a replay that differs from the run, or a ``review`` whose state still fails with the undo applied.
+     - A check failed: a bar in the judgement of ``run`` or ``judge``, a replay that differs from the run, or a ``review`` whose state still fails with the undo applied.
    * - 2
      - Bad or unsupported input. One line ``chinook: error: FILE: ITEM: reason`` (``chinook-engine: error: ...`` from the engine) is printed on stderr, and no output is written.
 
@@ -632,11 +645,7 @@ The detailed route takes most of a replay's time and repeats the run's own route
 Bars
 ----
 
-A release is judged in fresh processes by signoff and OpenSTA, never by the run itself. signoff runs on the result with its own ``--out``, from a configuration whose frozen start is the stock database::
-
-    signoff run signoff/NAME.toml --only timing,power,placement,routing,drc,lvs,equiv,frozen --out DIR
-
-The ``drc`` and ``lvs`` checks read a GDS of the result, which the judgement streams from a DEF of the written database with the stock flow's own ``do-gds`` target, as the stock run streams its ``6_final.gds``. ``equiv`` compares the result's netlist with the stock run's synthesized netlist. The same timing and power checks run on the stock result. signoff gives WNS in each scene and leakage from its power instance table. TNS, the hold slack of each endpoint and the slack of each slew and capacitance limit pin come from a fresh OpenSTA session on the SPEF that signoff extracted, one scene at a time.
+A release is judged in fresh processes by signoff and OpenSTA, never by the run itself. ``judge -signoff`` makes that judgement, as "Release judgement" below describes. signoff runs on the start and on the result with the block's own configuration, the result with its frozen comparison against the start. signoff gives the setup slack of each scene, the cell area and leakage from its power instance table. TNS, the hold slack of each endpoint and the slack of each slew and capacitance limit pin come from a fresh OpenSTA session on the SPEF that signoff extracted, one for each scene. With ``-decks`` signoff's ``drc`` and ``lvs`` read a GDS of the result, which the judgement streams from a DEF of the written database with the stock flow's own ``do-gds`` target, as the stock run streams its ``6_final.gds``, and ``equiv`` compares the result's netlist with the stock run's synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +668,53 @@ The ``drc`` and ``lvs`` checks read a GDS of the result, which the judgement str
      - The result is not larger than the start.
 
 The third bar is judged by endpoint and by pin, never by a count or by hold WNS. A block can keep its hold WNS and its violation count while one endpoint is cleared and another broken. The signoff checks of placement, routing, DRC, LVS, equivalence and the frozen comparison (ports, logic and clock tree unchanged, placement unchanged except the cells the change list names) must pass as well.
+
+Release judgement
+~~~~~~~~~~~~~~~~~
+
+``judge`` with ``-signoff`` judges the block in ``-block`` against the setup's start by every bar above::
+
+    bin/chinook judge SETUP -block DIR -out DIR -signoff CONFIG [-start DIR] [-decks FLOW_CONFIG]
+
+``CONFIG`` is the block's signoff configuration. It must take the judged layout from the variable ``odb`` and the frozen start from the variable ``start``, each by exactly one line ``odb = "$odb"`` and ``start = "$start"``, and with ``-decks`` the GDS from ``gds`` by a line ``gds = "$gds"``, because a configuration that ignored a ``-D`` would judge another layout. ``FLOW_CONFIG`` is the stock flow's ``config.mk`` of the block, which streams the GDS. signoff, OpenSTA and the stream run in the setup's root, so the root must be the folder that the configuration counts its paths from (the root of your checkout for the committed setups). Every signoff run takes ``-j N``, where N is the lower of the setup's ``threads`` and the number of scenes, and at most N OpenSTA sessions run at once. A process that runs for more than two hours is stopped and counts as one that cannot run.
+
+The judgement runs these steps in order, each named in the record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - What runs
+   * - ``signoff_start``
+     - ``signoff run CONFIG -D odb=DATABASE -j N --only timing,power,placement,routing --out OUT/signoff_start``, where DATABASE is the setup's ``database``. It writes ``OUT/start.tsv`` (chapter "Data formats", section "Start record"). With ``-start DIR`` nothing runs, and the start of the earlier judgement in DIR is read instead: its ``start.tsv``, which must name a database of the same content and the same configuration, ``signoff_start/`` and the OpenSTA reports ``sta/start_SCENE/``. DIR must not be the ``-out`` folder.
+   * - ``signoff_result``
+     - ``signoff run CONFIG -D odb=BLOCK -D start=DATABASE -D role=result -j N --only timing,power,placement,routing,frozen --out OUT/signoff_result``, where BLOCK is ``DESIGN.odb`` of the block.
+   * - ``sta``
+     - One ``sta`` process for each scene of each side that signoff ran. It reads the corner's Liberty of every flavor and the macro Liberty as the setup names them, ``layout/final.v`` and ``parasitics/CORNER.spef`` from the side's signoff folder, and the mode's SDC files with ``clock_tree_built`` set, propagates every clock and writes ``totals.rpt`` (``report_tns``, ``report_wns``, ``report_worst_slack -max`` and ``-min``), ``hold.rpt`` (``report_checks -path_delay min -format end`` over every endpoint) and ``limits.rpt`` (``report_check_types -max_slew -max_capacitance`` over every pin) into ``OUT/sta/SIDE_SCENE/``, in ps and fF. The typical scenes also write ``cells.tsv``, the flavor of every cell that the typical Liberty defines.
+   * - ``decks``
+     - With ``-decks`` only. The block's database is written as DEF in a fresh ``openroad`` session, ``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=FLOW_CONFIG WORK_HOME=OUT/work/gds FLOW_VARIANT=result do-gds`` streams it, and ``signoff run CONFIG -D odb=BLOCK -D gds=GDS -D start=DATABASE -D role=result -j N --only drc,lvs,equiv --out OUT/signoff_decks`` checks it.
+
+Every bar is then judged, and a bar that fails never keeps the others from being judged:
+
+* the setup WNS of each scene by OpenSTA and by signoff (its ``setup_slack_SCENE_ns``, taken as 0 where it is positive), and the TNS of each scene by OpenSTA, none of them more than the scene's rerun noise below the start's figure. The noise is the setup's noise file's ``wns_noise`` and ``tns_noise``, or 0 without a noise file. A result within 0.001 ps of its limit passes, because signoff gives slacks in ns with six decimals.
+* every hold and removal endpoint of ``hold.rpt`` and every slew and capacitance pin of ``limits.rpt`` in each scene. An endpoint or pin fails where its slack is negative in the result and it was not negative at the start or had no slack there. An endpoint of the group ``asynchronous`` is a removal check, and any other a hold check.
+* the standard-cell leakage, the sum of ``leakage_w`` over signoff's ``power/instances.tsv`` of each run without the cells that the setup's ``macro_liberty`` defines, at most 80% of the start's. A cell's flavor is that of the typical Liberty which defines it, as the OpenSTA session read it, and a cell that no Liberty of the setup defines (tap, fill and decap cells) must leak nothing.
+* the cell area, signoff's ``cell_area_um2``, not above the start's.
+* signoff's ``placement``, ``routing`` and ``frozen`` checks on the result, and with ``-decks`` its ``drc``, ``lvs`` and ``equiv``, each with the status ``pass``.
+
+The worst setup and hold slack of each scene at both ends are recorded as well (``setup_slack`` and ``hold_slack``). Where a scene passes setup its WNS is 0 at both ends, so the worst slack shows the margin that the run took.
+
+The command writes ``record.tsv`` and ``violations.tsv`` under ``-out`` ("Data formats", sections "Release record" and "Pin lists") and keeps the signoff folders and OpenSTA reports beside them. It prints each step, then one line for each record row other than a step, ``chinook: ITEM SCENE: start S, result R`` followed by ``, limit L, VERDICT`` for a bar. It exits 0 where every bar passes. Where a bar fails it prints ``chinook: bar failed: ...`` on stderr for each one, with the figure, the start and the noise, and exits 1. Bad input exits 2 with one line ``chinook: error: FILE: ITEM: reason``, and the record and violations table are not written. A check that cannot run is bad input in this sense and never passes:
+
+* a setup file, the block's database, the configuration or the flow configuration is missing, or ``signoff``, ``sta``, ``timeout`` or (with ``-decks``) ``klayout`` is not on ``PATH``
+* the configuration lacks one of its variable lines, or signoff exits with 2 (a configuration it cannot read) or with any code but 0 and 1
+* a signoff run leaves no ``report.json``, or the report is no JSON or lacks its ``figures`` or ``checks`` section, a figure that the judgement reads or the status of a check that it ran, or such a figure is no number
+* signoff wrote no ``layout/final.v``, no SPEF for a corner or no ``power/instances.tsv``, or a row of that table has a leakage that is no number or the wrong field count
+* an OpenSTA session stops or ends before its reports, a report is missing, or a line of a report cannot be read
+* a cell with leakage is defined by no Liberty of the setup, or a cell is defined by the typical Liberty of two flavors
+* the flow gives no result folder, or the GDS is not streamed
+* ``-start`` or ``-decks`` without ``-signoff``, or a ``-start`` folder that lacks a file named above or whose ``start.tsv`` names another database content or configuration
 
 Timing model
 ------------
@@ -920,6 +976,9 @@ Bad or unsupported input stops the tool with exit 2 and one message that names t
    * - A change list edit fails its precondition on replay.
      - change list, the line and instance
      - Replay a change list only on the start database of the run that wrote it, with the same setup.
+   * - ``judge -signoff`` cannot make a check of the release judgement: a tool is missing, signoff or OpenSTA stops or leaves a report without a section, figure or status that the judgement reads, a report line cannot be read, or ``-start`` names a start of another database or configuration.
+     - the report, log or configuration and the item (``figures setup_slack_func_SS_ns``, ``line 12``)
+     - "Bars", section "Release judgement", lists every case. Read the named log under ``-out`` (signoff's ``signoff_*.log``, OpenSTA's ``work/sta_SIDE_SCENE.log``). A report that OpenSTA or signoff words differently from the forms that the judgement reads stops it on purpose, so that no pin is lost.
    * - The structural batch rips up more nets than the null ECO of the noise file did (checked in step 3, before routing).
      - noise file, ``rerouted_nets``
      - Measure the null ECO again on the nets of this batch (see "The run") and name the new record.
@@ -935,7 +994,7 @@ A check that fails after the inputs passed exits 1. No input is changed in this 
    * - Message
      - Meaning and what to do
    * - ``chinook: bar failed: ...``
-     - The judgement failed a bar, named with its scene, figure and limit. The block is in ``rejected/``, the record has the ``fail`` verdict and ``violations.tsv`` the failing pins. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
+     - The judgement failed a bar, named with its scene, figure and limit. After ``run`` the block is in ``rejected/``. After ``run`` and ``judge`` alike the record has the ``fail`` verdict and ``violations.tsv`` the failing pins, and ``judge -signoff`` names every bar that failed, leakage and area included. Send the record, the violations table and the change list to the tool's owners, because every edit was chosen to pass. Do not use the block.
    * - ``chinook: failed: no state passed every bar in all scenes``
      - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
    * - ``chinook: failed: held route: ...``

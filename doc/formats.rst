@@ -213,18 +213,109 @@ The trade kinds fill the columns as below. A column not named is ``-``.
 Run record
 ----------
 
-``record.tsv`` holds the figures of the start and the result in each scene and the time and peak memory of each step. ``judge`` writes one in the same format, with the steps ``start`` and ``judgement`` and no structural items::
+``record.tsv`` holds the figures of the start and the result in each scene and the time and peak memory of each step. ``judge`` writes one in the same format, with the steps ``start`` and ``judgement``::
 
     #chinook record 1 run time=ps cap=fF length=um power=pW res=ohm
     item	scene	start	result	limit	verdict
 
 For ``wns`` and ``tns`` the limit is the start figure, or 0 where the start passes, less the rerun noise of that scene. The hold, slew and capacitance verdicts compare pin by pin, and fail where a pin violates that did not violate at the start.
 
-Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), ``structural_attempts`` (how many times step 3 ran), ``structural_prechecked``, ``structural_reverted``, ``structural_route_blocked`` and ``structural_batch_dropped`` (structural edits dropped by each rule), ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
+Items are ``wns``, ``tns``, ``hold_wns``, ``hold_tns``, ``hold_violations``, ``slew_violations``, ``cap_violations``, ``leakage`` (pW, per flavor as ``leakage_SLVT`` and in total, typical corner), ``cells_FLAVOR``, ``cell_area`` (um2), the structural items below, ``step_seconds_NAME`` and ``step_peak_mb_NAME``. ``verdict`` is ``pass``, ``fail`` or ``-`` for a figure that is only recorded.
+
+The structural items have ``-`` in every column but ``result``, which holds a count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Count
+   * - ``structural_attempts``
+     - times step 3 ran
+   * - ``structural_prechecked``, ``structural_reverted``, ``structural_route_blocked``, ``structural_batch_dropped``
+     - structural edits dropped by each rule
+   * - ``structural_removed_hold``
+     - ``remove`` edits of the change list whose instance name begins with ``hold``, the name that the stock flow's hold repair gives the buffers it inserts
+   * - ``structural_removed_other``
+     - every other ``remove`` edit of the change list
+   * - ``structural_downsized``
+     - ``resize`` edits of the change list
+
+Where ``-block`` names a run's output folder, the record of ``judge`` carries every ``structural_`` row of the run's ``record.tsv`` after its own rows. A run record without ``structural_downsized`` was written before the last three items, and they are then counted from the run's ``changes.tsv``.
 
 The verdicts of ``hold_violations``, ``slew_violations`` and ``cap_violations`` are ``fail`` whenever ``violations.tsv`` has an added record for that scene and check (``removal`` counts with ``hold``), whatever the counts.
 
 The null ECO writes its record in the same format as ``noise.tsv`` (see "Null-ECO record").
+
+Release record
+~~~~~~~~~~~~~~
+
+``judge -signoff`` writes its ``record.tsv`` in the run record format with the items below (user guide, "Bars", section "Release judgement"). Times are in ps, leakage in pW and area in um2. Numbers have at most four decimals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Item
+     - Scene
+     - Start and result
+     - Limit and verdict
+   * - ``wns``
+     - each scene
+     - OpenSTA's ``report_wns``, 0 where every setup endpoint passes
+     - the start less the scene's ``wns_noise``, pass where the result is at most 0.001 ps below it
+   * - ``tns``
+     - each scene
+     - OpenSTA's ``report_tns``
+     - the start less the scene's ``tns_noise``, judged as ``wns``
+   * - ``signoff_wns``
+     - each scene
+     - signoff's ``setup_slack_SCENE_ns`` in ps, or 0 where it is positive
+     - the start less the scene's ``wns_noise``, judged as ``wns``
+   * - ``setup_slack``, ``hold_slack``
+     - each scene
+     - OpenSTA's worst setup slack (``report_worst_slack -max``) and worst hold slack (``-min``), positive where the scene passes
+     - ``-``, ``-``
+   * - ``hold_violations``, ``slew_violations``, ``cap_violations``
+     - each scene
+     - endpoints (hold and removal) and limit pins with a negative slack
+     - 0, fail where ``violations.tsv`` has an added record of that scene and check
+   * - ``leakage``
+     - typical corner
+     - standard-cell leakage from signoff's ``power/instances.tsv``, macros left out
+     - 80% of the start, pass where the result is not above it
+   * - ``leakage_FLAVOR``
+     - typical corner
+     - the part of ``leakage`` in cells of that flavor
+     - ``-``, ``-``
+   * - ``cell_area``
+     - ``-``
+     - signoff's ``cell_area_um2``
+     - the start, pass where the result is not above it
+   * - ``signoff_placement``, ``signoff_routing``
+     - ``-``
+     - signoff's status of the check in each run (``pass``, ``fail``)
+     - ``pass``, pass where the result's status is ``pass``
+   * - ``signoff_frozen``
+     - ``-``
+     - ``-`` and the result's status
+     - as above
+   * - ``signoff_drc``, ``signoff_lvs``, ``signoff_equiv``
+     - ``-``
+     - ``-`` and the status in the decks run, present with ``-decks`` only
+     - as above
+
+The scene rows come first, eight for each scene in the setup's order of modes and corners, then the leakage, area and signoff rows, then the structural rows where ``-block`` names a run's output folder, then the steps. The steps are ``signoff_start`` (left out with ``-start``), ``signoff_result``, ``sta`` and, with ``-decks``, ``decks``. A step's peak memory is the largest resident size of any process that it ran, as ``/usr/bin/time`` gives it, or of the tool itself. ``violations.tsv`` is the pin list below, taken from the OpenSTA reports, with pins named as OpenSTA prints them from signoff's netlist.
+
+Start record
+~~~~~~~~~~~~
+
+``judge -signoff`` writes ``start.tsv`` beside the record when it judged the start itself. A later judgement takes that start with ``-start`` only where both values below match its own::
+
+    #chinook record 1 start time=ps cap=fF length=um power=pW res=ohm
+    item	value
+
+The items are ``database`` (the start database as the setup resolved it), ``database_sha256`` (the SHA-256 of its content) and ``signoff`` (the configuration, as an absolute path). ``-start`` compares the content and the configuration's path, so a database reached by another path still matches.
 
 Pin lists
 ---------

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-# The tool on a full-size block, judged by the reduced block's end-to-end judgement
+# The tool on a full-size block, judged as a release is judged
 #
 # usage: scripts/recover_full.py [--design NAME] [--work DIR] [--edits swap|all]
 # With --edits swap (the default) the run makes flavor swaps only, so it needs no reroute and no
 # null ECO; with --edits all it measures the null ECO first (or takes it from its cache). Every bar is judged
-# by block_tests.judge_result, the judgement of e2e_reduced, together with signoff's drc, lvs and equiv on a
-# GDS streamed from the result.
+# by `chinook judge -signoff`, together with signoff's drc, lvs and equiv on a GDS streamed from the result.
 
 import argparse
 import os
@@ -67,11 +66,14 @@ def main():
                 tests.check(os.path.isfile(os.path.join(out, name)), f"{name} written")
             block.database_unchanged()
 
-        # judge start and result with signoff and a fresh OpenSTA on its parasitics, as e2e_reduced does, and
-        # the result's GDS and netlist with signoff's decks and equivalence check
-        failed = tests.judge_result(block, setup, os.path.join(out, "block", f"{design}.odb"))
-        if failed:
-            raise tests.Failure("; ".join(failed))
+        # judge start and result with signoff and a fresh OpenSTA on its parasitics, and the result's GDS
+        # and netlist with signoff's decks and equivalence check
+        judgement = os.path.join(options.work, "judgement")
+        code, _ = block.chinook("judge", setup, "-block", out, "-out", judgement,
+                                "-signoff", os.path.join(ROOT, "signoff", f"{design}.toml"),
+                                "-decks", os.path.join(ROOT, "flow", design, "config.mk"),
+                                timeout=6 * 3600, log="judge.log")
+        tests.check(code == 0, f"chinook judge -signoff passes every bar (record {judgement}/record.tsv)")
     except tests.Failure as error:
         tests.say(f"FAIL recover_full: {error} ({time.time() - clock:.0f} s)")
         return 1

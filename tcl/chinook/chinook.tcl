@@ -8,7 +8,7 @@ namespace eval chinook {
     variable version 1
 }
 
-foreach part {setup table session scene design edit check structural run} {
+foreach part {setup table session scene design edit check structural run release} {
     source [file join $chinook::home $part.tcl]
 }
 
@@ -140,9 +140,21 @@ proc chinook::null_eco {setup_file args} {
 }
 
 proc chinook::judge_command {setup_file args} {
-    set options [options $args {-block -out}]
-    judge_setup [setup::read $setup_file] [require_option $options block judge] \
-        [require_option $options out judge]
+    set options [options $args {-block -out -signoff -start -decks}]
+    set setup [setup::read $setup_file]
+    lassign [judged_block $setup [require_option $options block judge]] block run
+    set out [require_option $options out judge]
+    if {![dict exists $options signoff]} {
+        foreach name {start decks} {
+            if {[dict exists $options $name]} {
+                input_error command -$name "needs -signoff"
+            }
+        }
+        judge_setup $setup $block $out $run
+        return
+    }
+    release::judge $setup $block $run $out [dict get $options signoff] [option_value $options start] \
+        [option_value $options decks]
 }
 
 # entry point

@@ -1169,6 +1169,7 @@ proc chinook::run_setup {setup out} {
         }
         lappend rows [list structural_$rule - - $count - -]
     }
+    lappend rows {*}[structural_edit_rows $final]
     lappend rows {*}[step_rows]
     write_record [file join $out record.tsv] $rows
     write_violations [file join $out violations.tsv] [violation_rows $start_checks $result_checks $rows]
@@ -1178,6 +1179,25 @@ proc chinook::run_setup {setup out} {
         say "the block fails [llength $failures] bars and is written to [file join $out rejected]"
         bar_failed [join $failures "\nchinook: bar failed: "]
     }
+}
+
+# Record rows of the removals and downsizes in a change list. The stock flow's hold repair names
+# the buffers it inserts holdN, so those are counted apart.
+proc chinook::structural_edit_rows {changes} {
+    set counts [dict create removed_hold 0 removed_other 0 downsized 0]
+    foreach row $changes {
+        lassign $row step edit instance
+        if {$edit eq "remove"} {
+            dict incr counts [expr {[string match hold* $instance] ? "removed_hold" : "removed_other"}]
+        } elseif {$edit eq "resize"} {
+            dict incr counts downsized
+        }
+    }
+    set rows {}
+    dict for {name count} $counts {
+        lappend rows [list structural_$name - - $count - -]
+    }
+    return $rows
 }
 
 # Time the written block in fresh sessions, from its files alone.
@@ -1230,8 +1250,46 @@ proc chinook::time_files {setup database spef_of folder prefix} {
 
 # judge again
 
+# The block of a judgement is a folder with the written block, or a run's output folder, whose
+# block is in block/ or, where the run failed a bar, in rejected/. The block folder and the run
+# folder (empty for a block folder) are returned.
+proc chinook::judged_block {setup folder} {
+    if {![file exists [file join $folder record.tsv]]} {
+        return [list $folder ""]
+    }
+    set design [dict get $setup design]
+    set found {}
+    foreach name {block rejected} {
+        if {[file exists [file join $folder $name $design.odb]]} {
+            lappend found [file join $folder $name]
+        }
+    }
+    if {[llength $found] != 1} {
+        input_error $folder block "a run's output folder must hold $design.odb in exactly one of block/ and\
+            rejected/"
+    }
+    return [list [lindex $found 0] $folder]
+}
+
+# The structural rows of a run's record. A record written before the counts of removals and
+# downsizes has them counted from the run's change list.
+proc chinook::run_structural_rows {run} {
+    set rows {}
+    set items {}
+    foreach row [table::read [file join $run record.tsv] record run {item scene start result limit verdict}] {
+        if {[string match structural_* [lindex $row 0]]} {
+            lappend rows $row
+            lappend items [lindex $row 0]
+        }
+    }
+    if {"structural_downsized" ni $items} {
+        lappend rows {*}[structural_edit_rows [edit::read_changes [file join $run changes.tsv]]]
+    }
+    return $rows
+}
+
 # Judge a written block against the start from files alone, as the run's last step does.
-proc chinook::judge_setup {setup block out} {
+proc chinook::judge_setup {setup block out {run ""}} {
     variable steps {}
     set design [dict get $setup design]
     set spef_of {}
@@ -1276,6 +1334,9 @@ proc chinook::judge_setup {setup block out} {
     step_end [dict values $peaks]
 
     lappend rows {*}[leakage_rows $setup $start_leakage $result_leakage]
+    if {$run ne ""} {
+        lappend rows {*}[run_structural_rows $run]
+    }
     lappend rows {*}[step_rows]
     write_record [file join $out record.tsv] $rows
     write_violations [file join $out violations.tsv] [violation_rows $start_checks $result_checks $rows]
