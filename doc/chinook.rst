@@ -130,7 +130,7 @@ Judge the result again
 
     bin/chinook judge reduced_swap.tcl -block build/first/swap -out build/first/swap_judged
 
-It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict (``chinook: wns func_SS: start -56.3848, result -55.7403, limit -56.3848, pass`` and a line for each other bar), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. The figures of this section come from f14d8cf with the judge change and stock run e3eacd9b, whose ``6_final.odb`` is byte for byte that of c1fa1a97. On that commit the swap-only run above gave the same figures as on cc17a47 and took 91 s. ``judge`` took 20 s on its result and exited 0. Its violations table equals the run's, and so does every row of its record but the steps. The record of ``judge`` has the times of its own two steps (``start`` and ``judgement``), and it carries the run's eight ``structural_`` rows, which are all 0 in a run of swaps alone. Where ``-block`` names the block folder itself (``build/first/swap/block``), the record has no structural rows.
+It extracts the start again where the setup names no SPEF, takes the setup bar's allowance from the setup's noise file (it prints ``chinook: the setup names no noise file, so the setup bar allows no rerun noise`` here), prints each verdict (``chinook: wns func_SS: start -56.3848, result -55.7403, limit -56.3848, pass`` and a line for each other bar), and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. The figures of this section come from 740b076 and stock run e3eacd9b, whose ``6_final.odb`` is byte for byte that of c1fa1a97. On that commit the swap-only run above gave the same figures as on cc17a47 and took 91 s. ``judge`` took 20 s on its result and exited 0. Its violations table equals the run's, and so does every row of its record but the steps. The record of ``judge`` has the times of its own two steps (``start`` and ``judgement``), and it carries the run's eight ``structural_`` rows, which are all 0 in a run of swaps alone. Where ``-block`` names the block folder itself (``build/first/swap/block``), the record has no structural rows.
 
 To see a bar fail, judge a copy of the result with ``_8097_`` (an OR5x1 on the worst path of func_SS, left in SLVT by the run) moved to RVT. A swap keeps every net, so the copy can keep the result's SPEF files::
 
@@ -215,7 +215,7 @@ The run's own judgement and plain ``judge`` use the tool's sessions. A release i
     bin/chinook judge reduced_all.tcl -block build/first/all -out build/first/release \
         -signoff signoff/vecunit_reduced.toml -decks flow/vecunit_reduced/config.mk
 
-signoff runs on the start and then on the result, the result with its frozen comparison against the start and with ``-D role=result``, which names its run ``vecunit_reduced-result`` so that a pending row can name the start alone. OpenSTA then times each side in every scene on signoff's SPEF, and the last step streams the GDS and runs signoff's ``drc``, ``lvs`` and ``equiv`` on it. The figures of this section come from f14d8cf with the judge change and stock run e3eacd9b. On that commit the null ECO and the run with every edit of "Run every edit" took 57 s and 146 s and gave the same 5 structural edits and the same leakage by the tool's figure (24.00 uW) as on cc17a47. The judgement took 447 s and exited 0. Its four steps took 73 s, 90 s, 36 s and 247 s, 240 s of the last in signoff's DRC, at a load average of 11 to 30 beside other jobs on the 15-core machine. Each step is printed as a run prints it, and then one line for each row of the record::
+signoff runs on the start and then on the result, the result with its frozen comparison against the start and with ``-D role=result``, which names its run ``vecunit_reduced-result`` so that a pending row can name the start alone. OpenSTA then times each side in every scene on signoff's SPEF, and the last step streams the GDS and runs signoff's ``drc``, ``lvs`` and ``equiv`` on it. The figures of this section come from 740b076 and stock run e3eacd9b. On that commit the null ECO and the run with every edit of "Run every edit" took 57 s and 146 s and gave the same 5 structural edits and the same leakage by the tool's figure (24.00 uW) as on cc17a47. The judgement took 447 s and exited 0. Its four steps took 73 s, 90 s, 36 s and 247 s, 240 s of the last in signoff's DRC, at a load average of 11 to 30 beside other jobs on the 15-core machine. Each step is printed as a run prints it, and then one line for each row of the record::
 
     chinook: wns func_SS: start -56.3848, result -55.7396, limit -56.386, pass
     chinook: tns func_SS: start -7050.1226, result -7041.0229, limit -7052.297, pass

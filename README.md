@@ -18,7 +18,7 @@ With every core of the machine (15) and an empty HOME, `.ci/run` from a fresh cl
 
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) and signoff must be on the machine.
 
-To use the tool on a block, start with the user guide's chapter "A first run". It builds the engine, routes the reduced block, takes it through `bin/chinook check`, `run`, `judge`, `null_eco` and `replay`, and judges the result with signoff and OpenSTA as a release is judged, with `bin/chinook judge -signoff` (its figures come from cc17a47, and those of its two judgement sections from f14d8cf with the judge change).
+To use the tool on a block, start with the user guide's chapter "A first run". It builds the engine, routes the reduced block, takes it through `bin/chinook check`, `run`, `judge`, `null_eco` and `replay`, and judges the result with signoff and OpenSTA as a release is judged, with `bin/chinook judge -signoff` (its figures come from cc17a47, and those of its two judgement sections from 740b076).
 
 Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged by `bin/chinook judge` with signoff, OpenSTA and signoff's drc, lvs and equiv), and `make full` rebuilds every full-size result from committed files.
 
