@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan of chinook was read against the requirements by reviewers who had no part in writing it. They worked concrete cases through it step by step, recomputed its budgets, and reported only the faults they could show with a failing case. Rows R1 to R12 come from that review. Rows N1 to N4 come from a second review of the fixed plan, and their fixes are now part of the specification in the chinook user guide. Any later change to the architecture gets the same review, and its rows are added here. Rows T1 to T10 come from the review of trades (chinook user guide, section "Trades"), which let failing endpoints answer to their scene's WNS and TNS. That review read the requirements, the architecture and the user guide, not the code. Rows S1 to S12 come from the review of the changed structural step (chinook user guide, "The run", steps 3 and 4, and "Timing model", subsection "Structural edits"), which read the requirements and those sections before the code was written. Rows G1 to G6 come from the review of register swaps (chinook user guide, "Timing model", subsection "Registers"), likewise before the code. Rows U1 to U10 come from a review of the fixes of rows T2, T6, T9 and T10 and of the stopping rule of recovery, which read the requirements and the user guide's sections "The run" (step 5), "Trades" and "Guards, margins and budgets" and its description of the pinning report, not the code. Rows H1 to H7 come from the review of the held route of step 3 (chinook user guide, "The run", steps 3 and 4, "Setup", "Guards, margins and budgets", "Replay" and "Errors"), which was made after the code and read it as well. Its cases were worked on the reduced block's stock run c1fa1a97 and on the end-to-end run and null ECO of aecfa46.
+Before any design work, the plan of chinook was read against the requirements by reviewers who had no part in writing it. They worked concrete cases through it step by step, recomputed its budgets, and reported only the faults they could show with a failing case. Rows R1 to R12 come from that review. Rows N1 to N4 come from a second review of the fixed plan, and their fixes are now part of the specification in the chinook user guide. Any later change to the architecture gets the same review, and its rows are added here. Rows T1 to T10 come from the review of trades (chinook user guide, section "Trades"), which let failing endpoints answer to their scene's WNS and TNS. That review read the requirements, the architecture and the user guide, not the code. Rows S1 to S12 come from the review of the changed structural step (chinook user guide, "The run", steps 3 and 4, and "Timing model", subsection "Structural edits"), which read the requirements and those sections before the code was written. Rows G1 to G6 come from the review of register swaps (chinook user guide, "Timing model", subsection "Registers"), likewise before the code. Rows U1 to U10 come from a review of the fixes of rows T2, T6, T9 and T10 and of the stopping rule of recovery, which read the requirements and the user guide's sections "The run" (step 5), "Trades" and "Guards, margins and budgets" and its description of the pinning report, not the code. Rows H1 to H7 come from the review of the held route of step 3 (chinook user guide, "The run", steps 3 and 4, "Setup", "Guards, margins and budgets", "Replay" and "Errors"), which was made after the code and read it as well. Its cases were worked on the reduced block's stock run c1fa1a97 and on the end-to-end run and null ECO of aecfa46. Rows L1 to L5 and LS1 to LS11, in the sections at the end, come from the reviews of the load-store unit's plan and of its specification.
 
 Each row names the test or run that covers it, by its name under ``tests/`` where it is a test. The last column gives its state at the commit named there.
 
@@ -381,3 +381,131 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - A held route that fails drops the structural edits whose pins or nets the failure names (rule ``route_blocked``) and runs step 3 again from the start database with the rest. A second failure drops the whole batch (rule ``batch_dropped``), and recovery starts from the start layout.
      - ``held_route_blocked_run`` (``make held-failure-reduced``)
      - built in 0068c32; the test's blocking net is named dont_touch (265a94c), so it also needs H3
+
+Load-store unit plan
+--------------------
+
+The second release's additions to the plan (the load-store unit, the vector unit with a ninth lane and the full-size target for the three blocks) were read against the requirements and the whole plan by one reviewer who had no part in them, before any of them was designed. Rows L1 to L4 are now rules of the load-store unit's specification (document "Load-store unit"), and the directed sequences named here are those of its section "Verification". None of the load-store unit's RTL, models or bench has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - L1
+     - Forwarding from the youngest older store that covers a load returns stale bytes. S0 writes bytes 0 to 3 of word A with a, the younger S1 writes bytes 0 and 1 with b, and a load of bytes 0 to 3 forwards from S0 and returns a,a,a,a instead of b,b,a,a. An S1 whose address is not known yet gives the same result. A model whose addresses hold one unit each cannot show it.
+     - high
+     - The deciding store is the youngest older store that overlaps the load or has no address. The load forwards only if that store covers it, and otherwise waits. The models give each address two bytes and accesses of two sizes.
+     - ``model/lsu_messages.m`` and ``model/lsu_pipeline.m`` (the data each load returns), directed sequence L1
+     - fixed in the specification
+   * - L2
+     - A waiting load reads a stale line. L0 misses on line A, the line returns and is held for L0, S0 writes part of A, L1 overlaps S0 in part and waits, S0 drains, and L1 then reads the held line from before S0. If L1 goes to memory instead, nothing keeps its read behind S0's write.
+     - high
+     - A held line serves the loads that fetched or joined it, and a drained store merges into every held line that it overlaps. Reads and writes reach memory through one ordered request FIFO. The models check that each line read holds every write accepted before it.
+     - Both models, directed sequence L2
+     - fixed in the specification
+   * - L3
+     - The single-port SRAMs with their one-cycle read had no schedule. S1 is written as it issues while S0 drains and a load forwards from S1, three accesses in one cycle. A fill and a load read meet in the same way at the data buffer, and the priority decides whether a stream of forwarding loads can hold back the drain.
+     - high
+     - The store-data SRAM serves the drain, then forwarding reads, then the issue write, which waits in the issue register. The data buffer takes fills before load reads. The pipeline model holds this schedule and the one-cycle read.
+     - ``model/lsu_pipeline.m`` (deadlock with every queue full), the three directed sequences L3
+     - fixed in the specification
+   * - L4
+     - A reset of one domain alone corrupts the Gray FIFOs. With both pointers of a two-entry response FIFO at 2, a reset of the memory side sets the write pointer to 0, and the core side reads two old lines as new. A reset of the core side lets a new store overwrite entry 0 of the request FIFO while memory still takes the old entry 1 after it, so the last write to an address is the older one.
+     - high
+     - A reset of either input reaches the other domain through its reset synchronizer and resets both ends of every crossing FIFO at once. Each port stays not ready until both domains are out of reset, and requests in flight are dropped as the specification states. The messages model fires a reset of each input in any state. Row LS1 refines how such a reset reaches the ports.
+     - ``model/lsu_messages.m`` with resets, the three directed sequences L4, random runs with each reset alone in mid-traffic
+     - fixed in the specification
+   * - L5
+     - ``make full`` for three blocks does not fit one session, and its only rule on overlap lets memory run out. One block after another the stages take about seven hours against six. A vector unit's six sessions with its route of edits (about 20 GB) beside the other vector unit's detailed route (about 19 GB) and the load-store unit's stages leave no room in 48 GB, and a stop can leave a half-written result that the next run takes as done.
+     - high
+     - Each block has a full-size target of its own that finishes within one session, and ``make full`` runs the three. No two vector-unit routes or six-session runs overlap. Every stage writes under a temporary name and renames its results when it ends.
+     - The release run's record of stage times and peak memory
+     - fixed in the plan; the targets for the load-store unit and the ninth lane are not built, and no release run has been made
+
+Load-store unit specification
+-----------------------------
+
+The load-store unit's specification (document "Load-store unit") was reviewed before any of its RTL, models or bench was written, by one reviewer who had no part in it and was given only the requirements, the architecture and the specification. The reviewer worked concrete cases through its rules and recomputed its rates and bounds. Nothing was run. Rows LS1 to LS11 give the faults found and the fixes now in the specification. The directed sequences that they name are those of the specification's section "Verification", and no RTL exists yet to run them. T\ :sub:`core` and T\ :sub:`mem` are the two clock periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - LS1
+     - A reset from one input reached the other domain's port pins asynchronously. The memory owes the reads of 0x8000 and 0x8020 and offers the first line with ``mrsp_ready`` high, and ``core_rst_n`` falls 20 ps before a ``mem_clk`` edge. ``mrsp_ready`` falls at that edge, so the memory and the owed count can see the handshake differently. If only the memory sees it, the drop count is one too high, the second line is dropped, the drop count stays at 1 and the next read is never sent. If only the owed count sees it, the second line fills the new load's slot and a load of 0x8040 returns 0xA7A6A5A4A3A2A1A0 instead of 0xC7C6C5C4C3C2C1C0. In the same way a request FIFO read pointer cleared just before an edge offers entry 0 again (a write of 1 to 0x7000 after the write of 2), and an answer-queue pointer cleared by ``mem_rst_n`` offers an answer already taken (tag 7).
+     - high
+     - Every output pin leaves a register of its port's clock. The valid and ready bits are cleared asynchronously only by the port's own input, and for the other input at the edges of the reset, so a transfer can still complete at edge 1 (edge 1 or 2 in silicon) and counts as one from before the reset. ``mreq_valid`` and ``ld_valid`` may fall without a handshake. The owed count counts the port registers' handshakes, and the drop count is loaded at every edge of a reset. A port register loads only unreset data chosen by flops that a reset clears at edges, so it takes a whole entry at edge 1, while the Gray pointers are still reset at both ends at once (row L4). ``iss_ready`` is a register, with a skid register in front of the issue register so that a request is still accepted every cycle. The reviewer proposed clearing the port registers through a two-flop synchronizer. They are cleared at the edges of the domain's own reset instead, because a register that loads at the instant of the reset samples a changing input in any case, and a later clear would let a short reset release the domain while a read from before it is still offered and the drop count is already fixed.
+     - The three directed sequences LS1, ``model/lsu_messages.m`` with the reset window, and the reset-domain check on the synthesized netlist, which must be a script of its own because signoff's crossings check does not judge reset domains
+     - fixed in the specification; the reset-domain check is open (not written)
+   * - LS2
+     - ``mrsp_ready`` had no rule outside a reset, and the statement that the memory is never held was false. At T\ :sub:`mem` = T\ :sub:`core`/4, with eight reads owed and their lines returned back to back, the four response entries are written within about one core cycle, the core fills entry 0 about three core cycles later, and the freed entry reaches the memory side three ``mem_clk`` edges after that. With ``mrsp_ready`` high throughout, the fifth line overwrites entry 0 before it is filled and the write pointer runs five ahead. Equal periods fail the same way.
+     - high
+     - ``mrsp_ready`` is a register, set when both domains are out of reset and either the drop count is non-zero or the response FIFO has a free entry by its synchronized read pointer. Outside a reset it is low only while the FIFO is full, for at most 4 T\ :sub:`core` + 3 T\ :sub:`mem` at a time (5 T\ :sub:`core` + 4 T\ :sub:`mem` in silicon).
+     - Directed sequence LS2, and the bench's check of the bound in every run
+     - fixed in the specification
+   * - LS3
+     - Powering up with ``core_rst_n`` alone leaves the owed count unknown, because only ``mem_rst_n`` clears it. The drop count is loaded from it, and ``mreq_valid`` is unknown after the reset, which the bench's check of unknown outputs would find.
+     - medium
+     - ``mem_rst_n`` must be asserted at power-up, as the port table and the section on resets say. The bench's first reset asserts both inputs.
+     - Directed sequence LS3 (power-up with ``mem_rst_n`` alone)
+     - fixed in the specification
+   * - LS4
+     - The request fields were selected by the memory side's read pointer from entry flops written on ``core_clk``, so paths from ``core_clk`` reached the memory port's output pins, and the list of crossings did not name them. Declared asynchronous they go untimed, and otherwise they are timed at an arbitrary phase.
+     - medium
+     - The head request register holds the offered request in ``mem_clk`` flops, so the memory port's outputs leave ``mem_clk`` flops only. The section on clocks lists every crossing.
+     - Signoff's crossings check on the stock result, which needs the crossings listed in the block's signoff configuration
+     - fixed in the specification
+   * - LS5
+     - The rate claims held only for T\ :sub:`core`/3 < T\ :sub:`mem` < 5 T\ :sub:`core`/3. The crossing passes 4 entries per 3 T\ :sub:`core` + 3 T\ :sub:`mem`. At T\ :sub:`mem` = 2 T\ :sub:`core` that is 4 per 9 core cycles, below the drain's one store every two core cycles, and at T\ :sub:`mem` = T\ :sub:`core`/4 it is about 1.07 per core cycle, above one lookup a cycle. In silicon one edge more per synchronizer gives 4 T\ :sub:`core` + 4 T\ :sub:`mem`, exactly the drain's rate at equal periods.
+     - medium
+     - The rates are given as formulas of both periods, in RTL and in silicon, with the limit that binds in each range. The calibration record states which limit binds at the chosen periods.
+     - The load-store unit's calibration record
+     - fixed in the specification
+   * - LS6
+     - Neither the bench nor the models ever filled the data buffer, the fill-order queue or the response FIFO. With two lines and two slots, a load whose line has no slot always finds a free one. The random runs used two lines, so at most two of eight slots were in use and two reads owed, and the directed sequences had at most four lines live. The statement that the bench covers a load waiting for a slot was false.
+     - medium
+     - The random runs use LB_DEPTH + 2 lines and clock ratios down to T\ :sub:`mem` = T\ :sub:`core`/4. A directed sequence keeps every slot in use with ``ld_ready`` low. The messages model is also run with a single slot.
+     - Directed sequence LS6, the random runs, ``model/lsu_messages.m`` with one slot
+     - fixed in the specification
+   * - LS7
+     - Where the merge unit keeps the store's bytes was not stated. S0 commits in cycle c with a slot of its line in use, the drain reads S1 in the same cycle and holds it by the end of c + 1, and S0's merge writes at c + 2 or later. An RTL that takes the bytes from the drain register writes S1's bytes under S0's mask.
+     - low
+     - The merge unit takes the store's word, mask, slot and word index into registers of its own at the commit edge.
+     - Directed sequence LS7, ``model/lsu_pipeline.m``
+     - fixed in the specification
+   * - LS8
+     - The bound that ``iss_ready`` is low on the first four edges after a reset held only if the core side's synchronizer of the memory domain's reset state is held cleared by the core domain's own reset. Cleared by the raw input, a fast ``mem_clk`` releases it on edges 1 and 2, and a request is accepted at edge 3. The memory side is the same.
+     - low
+     - Each domain's synchronizer of the other's reset state is held cleared by its own domain's reset. The bounds are restated for the registered ``iss_ready`` (low on the first five edges, and a request accepted by edge max(6, 5 + floor(2 T\ :sub:`mem` / T\ :sub:`core`)) in RTL).
+     - Directed sequence LS8, and the bench's check of the bounds after every reset
+     - fixed in the specification
+   * - LS9
+     - The count of data-buffer SRAMs was argued as forced by the one-cycle fill, but the platform's ``fakeram7_64x256`` also writes a whole line in one cycle, which gives two SRAMs in the block.
+     - low
+     - Four ``fakeram7_128x64`` are a choice, made for their smaller area (1,444.6 um\ :sup:`2` against 1,556.1 um\ :sup:`2`), one macro type and room for deeper buffers, and five macros lie within the architecture's four to six.
+     - Text
+     - fixed in the specification
+   * - LS10
+     - The deadlock argument said that the merge unit is free within two data-buffer cycles, but a merge read ranks below fills and can wait behind several of them.
+     - low
+     - The bound is LB_DEPTH + 1 data-buffer cycles, because no load read of the data buffer starts while the merge read waits, so each other slot fills at most once before it.
+     - ``model/lsu_pipeline.m`` (deadlock with every queue full)
+     - fixed in the specification
+   * - LS11
+     - The stall of the issue write behind drain and forwarding reads had no numeric bound.
+     - low
+     - Each queued load makes one forwarding read at most and each queued store one drain read, so once the store queue has a free entry at most LQ_DEPTH + SQ_DEPTH - 1 cycles (31 with the defaults) pass before the write.
+     - Directed sequence LS11
+     - fixed in the specification

@@ -1,0 +1,42 @@
+// Two-flop synchronizer
+
+module lsu_sync #(
+  parameter int WIDTH      = 1,
+  parameter bit EDGE_CLEAR = 1'b0
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] data_sync1;
+  logic [WIDTH-1:0] data_sync2;
+
+  // Clear at clock edges where a port register loads from what this synchronizer qualifies,
+  // so that nothing it drives changes between edges at a reset
+  if (EDGE_CLEAR) begin : g_edge_clear
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        data_sync1 <= '0;
+        data_sync2 <= '0;
+      end else begin
+        data_sync1 <= data_in;
+        data_sync2 <= data_sync1;
+      end
+    end
+  end else begin : g_async_clear
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        data_sync1 <= '0;
+        data_sync2 <= '0;
+      end else begin
+        data_sync1 <= data_in;
+        data_sync2 <= data_sync1;
+      end
+    end
+  end
+
+  assign data_out = data_sync2;
+
+endmodule
