@@ -30,3 +30,23 @@ sdc = ["flow/lsu/func.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n"]
+reason = "either input asserts both domains' resets asynchronously, and each domain releases its own through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset_sync2", "u_mem_reset_sync.reset_sync2"]
+reason = "each domain's reset state reaches the other through a two-flop synchronizer (u_core_alive_sync, u_mem_alive_sync), and is read there at edges to clear the port registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.entries", "u_response_fifo.entries"]
+reason = "FIFO words are read only under the synchronized write pointer"

@@ -209,6 +209,23 @@ set_tests_properties(replay_reduced replay_reduced_routed e2e_reduced_decks PROP
 set_tests_properties(e2e_reduced PROPERTIES FIXTURES_REQUIRED "e2e_run;e2e_start" COST 50000)
 set_tests_properties(replay_reduced PROPERTIES COST 40000)
 
+# The tool's own release judgement (judge -signoff). The copy of the start with a slower gate needs no
+# run, so it starts beside it, and the start that it judges serves the others through -start. It runs
+# on two processors, which leaves room for precheck_reduced_run beside the end-to-end run. The
+# result's judgement is then held to the tests' own judgement of the same result (e2e_reduced).
+block_test(judge_signoff_bar_failed 1800 2 judge_tests.py)
+block_test(judge_signoff_reduced 1800 4 judge_tests.py)
+block_test(judge_signoff_agrees 600 1 judge_tests.py)
+block_test(bad_input_judge_config_odb 600 1 judge_tests.py)
+block_test(bad_input_judge_config_missing 600 1 judge_tests.py)
+block_test(bad_input_judge_start_other 600 1 judge_tests.py)
+set_tests_properties(judge_signoff_bar_failed PROPERTIES FIXTURES_SETUP release_start COST 95000)
+set_tests_properties(judge_signoff_reduced PROPERTIES FIXTURES_REQUIRED "e2e_run;release_start"
+  FIXTURES_SETUP release_result COST 45000)
+set_tests_properties(e2e_reduced PROPERTIES FIXTURES_SETUP e2e_judged)
+set_tests_properties(judge_signoff_agrees PROPERTIES FIXTURES_REQUIRED "release_result;e2e_judged")
+set_tests_properties(bad_input_judge_start_other PROPERTIES FIXTURES_REQUIRED release_start)
+
 # The end-to-end run's null ECO, read once the run has finished.
 block_test(noise_record_hold_rows 600 1 noise_rule_tests.py)
 set_tests_properties(noise_record_hold_rows PROPERTIES FIXTURES_REQUIRED e2e_run)

@@ -585,7 +585,14 @@ def e2e_reduced(options):
         if not os.path.isfile(path):
             raise Failure(f"{path} is missing: e2e_reduced_run must run first")
     start = os.path.join(options.work, "e2e_reduced_start")
-    failures = judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"), decks=False, start=start)
+    figures = {}
+    failures = judge_result(block, setup, os.path.join(out, "block", f"{DESIGN}.odb"), decks=False, start=start,
+                            figures=figures)
+
+    # keep the figures for the comparison with the tool's own release judgement
+    with open(os.path.join(block.work, JUDGEMENT_FIGURES), "w") as stream:
+        json.dump(figures, stream, indent=1)
+    say(f"  figures kept in {os.path.join(block.work, JUDGEMENT_FIGURES)}")
     if failures:
         raise Failure("; ".join(failures))
 
@@ -684,6 +691,10 @@ def time_scenes(block, sides):
 
 
 START_TIMING = "start_timing.json"
+# Figures of judge_result, by item: the signoff folders of both sides, signoff's verdicts on the result,
+# leakage (mW) and cell area (um2) at both ends, and for each scene signoff's WNS, OpenSTA's WNS and TNS
+# (ps), the rerun noise and the hold, slew and capacitance violators at both ends.
+JUDGEMENT_FIGURES = "judgement.json"
 
 
 def judge_start(block):
@@ -719,13 +730,16 @@ def read_start(folder):
     return start_out, report, timed
 
 
-def judge_result(block, setup, result_odb, decks=True, start=None):
+def judge_result(block, setup, result_odb, decks=True, start=None, figures=None):
     """Every bar of a written block against its start, judged by signoff and by OpenSTA on signoff's SPEF.
 
     Start and result are judged alike, the result by setting the configuration's odb variable. Every bar is
     judged even after one fails, so a leakage miss never hides a timing fault; the failed bars are returned.
     decks=False leaves out drc, lvs and equiv, which judge_decks then judges on its own. start names the
-    folder of a judge_start made beforehand; without it the start is judged here."""
+    folder of a judge_start made beforehand; without it the start is judged here. A dict given as figures
+    is filled with every figure that the bars were judged on (see JUDGEMENT_FIGURES)."""
+    if figures is None:
+        figures = {}
     config = signoff_config(block)
     result_out = os.path.join(block.work, "signoff_result")
     if start:
@@ -746,18 +760,22 @@ def judge_result(block, setup, result_odb, decks=True, start=None):
         if not met:
             failures.append(text)
 
+    figures.update(start_out=start_out, result_out=result_out, signoff={}, scenes={})
     for group in SIGNOFF_RESULT_GROUPS:
         verdict = check_verdict(result_report, group)
+        figures["signoff"][group] = verdict
         bar(verdict == "pass", f"signoff {group} passes on the result ({verdict})")
 
     macros = macro_cells(config)
     before, after = leakage(start_out, macros), leakage(result_out, macros)
+    figures["leakage_mw"] = {"start": before, "result": after}
     bar(after <= 0.8 * before, f"standard-cell leakage at TT {before:.6f} mW at the start, {after:.6f} mW in the"
         f" result ({100 * (1 - after / before):.1f}% lower, at least 20% needed)")
     start_figures, result_figures = start_report.get("figures", {}), result_report.get("figures", {})
     for figures_of in (start_figures, result_figures):
         if not isinstance(figures_of.get("cell_area_um2"), (int, float)):
             raise Failure("a signoff report gives no cell_area_um2")
+    figures["cell_area_um2"] = {"start": start_figures["cell_area_um2"], "result": result_figures["cell_area_um2"]}
     bar(result_figures["cell_area_um2"] <= start_figures["cell_area_um2"] + 1e-6,
         f"cell area {start_figures['cell_area_um2']:.2f} um2 at the start, {result_figures['cell_area_um2']:.2f} um2"
         f" in the result")
@@ -791,6 +809,12 @@ def judge_result(block, setup, result_odb, decks=True, start=None):
                 f" noise {allowance:.2f} ps")
             start_totals, start_bad = timed[("start", mode, corner)]
             result_totals, result_bad = timed[("result", mode, corner)]
+            figures["scenes"][scene] = {
+                "signoff_wns": {"start": start_wns, "result": result_wns},
+                "wns": {"start": start_totals["wns"], "result": result_totals["wns"]},
+                "tns": {"start": start_totals["tns"], "result": result_totals["tns"]},
+                "noise": {item: noise.get((scene, item), 0.0) for item in ("wns", "tns")},
+                "violators": {"start": sorted(start_bad), "result": sorted(result_bad)}}
             for item in ("wns", "tns"):
                 allowance = noise.get((scene, item), 0.0)
                 bar(result_totals[item] >= start_totals[item] - allowance - 1e-3,
