@@ -51,7 +51,20 @@ Release 1.0 is commit ebcb971 (tag `v1.0`). Its code and settings are those of c
 | signoff placement, routing, frozen, drc, lvs, equiv and gate simulation | | pass | met |
 | tool time, reroutes excluded (aim 40 minutes) | | 24.2 minutes of tool steps with the held route counted in, at a load average of 4 to 10 | met |
 
-The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 drivers after one held reroute, and made 7,651 flavor moves (1,265 of them FAx1 and HAxp5). The swaps-only run of the same release reached 36.9% (64.98 uW) with every bar met. The load-store unit and the vector unit with a ninth lane belong to later releases and are not built.
+The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 drivers after one held reroute, and made 7,651 flavor moves (1,265 of them FAx1 and HAxp5). The swaps-only run of the same release reached 36.9% (64.98 uW) with every bar met. The load-store unit and the vector unit with a ninth lane belong to release 2.0 and are in progress (below).
+
+### Toward release 2.0
+
+Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. Neither start is frozen yet (known issues). What has landed since release 1.0:
+
+| what | commit |
+|---|---|
+| full-size target for each block (`make full-vecunit`, `full-vecunit9`, `full-lsu`; `make full` runs the three in turn): `scripts/full_block.py` runs stock flow, start record, swaps only, every edit, gate simulation and a routed replay, each stage in a partial folder renamed at its end and kept by the content of its inputs, with stage times and peak memory; six stage tests show that a stage stopped by SIGKILL is redone | 3e310b3, 57611a8 |
+| release judgement as the tool's own command, `bin/chinook judge -signoff` (every scene by signoff and OpenSTA, violations added by pin, leakage by signoff's instance table and by flavor, area, structural rows, worst setup and hold slack at both ends), `chinook-engine SUBCOMMAND --help` | 740b076, tests 70a59f5 |
+| review row H5 fixed (coupling of routed nets to an item's cone), with five engine tests written before the fix | c740f7a |
+| cause of the null ECO's 21.85 ps endpoint and the decision to keep the reroute guard rule | a7f7cbf, `runs/vecunit/noise_endpoint.md` |
+| nine-lane configuration (`vecunit9`, 51,578 cells flat, 14 SRAMs) and its calibration run 1 | f14d8cf, 5e21da5 |
+| load-store unit: specification, its design review, RTL, bench, flow and signoff configuration | 2d1b512 |
 
 ### Met
 
@@ -85,21 +98,24 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| load-store unit, ninth lane | Not started. They belong to later releases. |
+| load-store unit | Not frozen, and the tool has not run on it. The specification (`doc/lsu.rst`), its design review (rows LS1 to LS11 and the plan review's L1 to L5 in `doc/design_review.rst`), the RTL (21,207 cells flat by `scripts/count_cells.sh lsu`, five SRAMs) and the bench (12 runs pass in Verilator) landed in 2d1b512. signoff's bench and coverage pass on it (100% is not yet read off; run of 2d1b512), but its mutants check fails before any mutant: with no mutant on, the directed run's row L1 returns `aaaaaaaa` where `aaaabbbb` is due on the RTL as Yosys reads it, so the synthesized logic may not keep row L1 and the stock runs of this RTL cannot be the start. The cause is not traced. The Murphi models (`make model`) are not landed, and the ordering RTL was written while they were still being written, against the rule that they come first. Three calibration runs (`runs/lsu/calibration.md`) were started on 2d1b512 and had not finished. |
+| vector unit with a ninth lane | Not frozen, and the tool has not run on it. Calibration run 1 at the eight-lane periods missed setup at SS by 9.2% of core_clk and 11.4% of io_clk (`runs/vecunit9/calibration.md`), so io_clk alone went to 450 ps; run 2's stock flow finished and its start record was running at this commit. The bench, coverage and mutants pass on the nine-lane RTL (12 of 12 runs, 100% of lines and branches, 29 of 30 and 20 of 20 mutants, signoff on 5e21da5). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
-| hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The setup guards are set by one endpoint that a rerouted net moves by 21.85 ps, so most of that margin pays for one net. |
+| hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
 | FAx1 and HAxp5 | Both are swapped from c3421f1 and 1faf6b8. HAxp5 matched the platform's dont-use pattern `*xp*`, so no run before run 11 moved one; the kit setup now names the other xp families instead. The tool has no rule of its own for a dont-use master whose flavor twin the start uses, so 13 NAND2x1p5 and 8 NOR2x1p5 cells in SLVT (`*x1p*`) stay there with the rule `no_swap_master`. |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, and signoff's instance table uses it: the full start reads 146.79 uW to the tool and 102.93 uW to signoff, and run 11 saved 39.7% by the tool's figure and 37.2% by signoff's. |
-| rerun noise, review row H5 | The held route changes the coupling of the batch's neighbours. On the reduced block held net `_2166_` gained 0.37 fF of coupling to merged net `_0518_` (aecfa46) and two endpoints behind it lost 2.77 ps that the engine did not predict. The same loss at failing endpoints would drop the whole batch. Row H5 is open. |
+| rerun noise, review row H5 | Fixed in c740f7a: with the held route a bar item's region also holds every structural edit whose routed net is in or coupled to the item's cone, and the mend does not exempt such an endpoint (five engine tests written before the fix). It has not been run at full size, so the eight-lane results of release 1.0 are not yet shown on the code that carries it. Any coupling above zero counts, so a clock leaf can bring an edit into the region of every register on it. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
-| gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/recover_full.py` does not run it, so no other result of the tool has been simulated. |
-| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows, chosen towards dense wiring, so an edit in the other 13 is not checked by the deck. The routing check and LVS cover the whole die. |
+| gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
+| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen. A comparison of the flow's KLayout deck over the whole die, start against result, is being written and has not landed. The routing check and LVS cover the whole die. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. |
+| full-size targets | `scripts/full_block.py` has run only its stock and start stages (nine-lane block). The swaps, every-edit, gate simulation and replay stages, and `make full` over three blocks, have not run, so no stage time or peak memory of review row L5 is recorded beyond the stock flows (nine-lane route 3,487 s and 18.6 GB). |
+| CI time | `make test` now holds 150 tests. It passed twice with the judgement tests in a worktree (626 and 661 s at loads of 16 to 47); CI on main with them has not been timed. |
 | check before the route | Run at full size in runs 10 and 11, where it missed no item. No run has yet dropped an edit in it and kept the rest after a second attempt, and its test with zero guards drops nothing (`precheck_reduced_dropped`). |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
-| test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The user guide's release judgement by hand calls a function of `tests/block/block_tests.py` from inline Python, because there is no command for it. `chinook-engine plan --help` prints no usage, and `judge` writes a record without the run's `structural_` rows. |
+| test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). An earlier `record.tsv` in `-out` survives some bad-input errors (a bad configuration, a missing `-decks` file). |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103). `flow/common/pre_grt.tcl` names the first corner for it. |
 | full-size cell count | 56,046 placed cells in the frozen start, 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and hold buffers added the rest. The logic was not cut to hit the figure. |
