@@ -98,8 +98,8 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| load-store unit | Not frozen, and the tool has not run on it. The specification (`doc/lsu.rst`), its design review (rows LS1 to LS11 and the plan review's L1 to L5 in `doc/design_review.rst`), the RTL (21,207 cells flat by `scripts/count_cells.sh lsu`, five SRAMs) and the bench (12 runs pass in Verilator) landed in 2d1b512. signoff's bench and coverage pass on it (100% is not yet read off; run of 2d1b512), but its mutants check fails before any mutant: with no mutant on, the directed run's row L1 returns `aaaaaaaa` where `aaaabbbb` is due on the RTL as Yosys reads it, so the synthesized logic may not keep row L1 and the stock runs of this RTL cannot be the start. The cause is not traced. The Murphi models (`make model`) are not landed, and the ordering RTL was written while they were still being written, against the rule that they come first. Three calibration runs (`runs/lsu/calibration.md`) were started on 2d1b512 and had not finished. |
-| vector unit with a ninth lane | Not frozen, and the tool has not run on it. Calibration run 1 at the eight-lane periods missed setup at SS by 9.2% of core_clk and 11.4% of io_clk (`runs/vecunit9/calibration.md`), so io_clk alone went to 450 ps; run 2's stock flow finished and its start record was running at this commit. The bench, coverage and mutants pass on the nine-lane RTL (12 of 12 runs, 100% of lines and branches, 29 of 30 and 20 of 20 mutants, signoff on 5e21da5). |
+| load-store unit | Not frozen, and the tool has not run on it. The specification (`doc/lsu.rst`), its design review (rows LS1 to LS11 and the plan review's L1 to L5 in `doc/design_review.rst`), the RTL (21,207 cells flat by `scripts/count_cells.sh lsu`, five SRAMs) and the bench (12 runs pass in Verilator) landed in 2d1b512. signoff's bench and coverage pass on it (12 of 12 runs, 100% of lines and branches, on 2d1b512), but its mutants check fails before any mutant: with no mutant on, the directed run's row L1 returns `aaaaaaaa` where `aaaabbbb` is due on the RTL as Yosys reads it, so the synthesized logic may not keep row L1 and the stock runs of this RTL cannot be the start. The cause is not traced. The Murphi models (`make model`) are not landed, and the ordering RTL was written while they were still being written, against the rule that they come first. Three calibration runs (`runs/lsu/calibration.md`) were started on 2d1b512 and had not finished. |
+| vector unit with a ninth lane | Not frozen, and the tool has not run on it. Calibration run 1 at the eight-lane periods missed setup at SS by 9.2% of core_clk and 11.4% of io_clk (`runs/vecunit9/calibration.md`), so io_clk alone went to 450 ps; run 2 at 450 ps missed by 6.8% and 7.7%, inside the aim; its whole signoff run with `--record` has not been made, so the start is not frozen. The bench, coverage and mutants pass on the nine-lane RTL (12 of 12 runs, 100% of lines and branches, 29 of 30 and 20 of 20 mutants, signoff on 5e21da5). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |

@@ -17,6 +17,15 @@ The worst io_clk path runs from register to register inside the io_clk domain, s
 
 R12 (design review, hold repair at the SRAM pins): hold repair after the tree inserted 1,277 buffers and ended with a hold WNS of +10.05 ps at the fast corner, and the global-route repair 106 more, so repair did not run out of buffers with 14 SRAMs. The start record counts 1,379 hold buffers (661 on the eight-lane block) and a clock skew at the flops of 149.9 ps at SS, 135.7 at TT and 127.9 at FF.
 
-## Run 2: core_clk 1305 ps, io_clk 450 ps
+## Run 2: core_clk 1305 ps, io_clk 450 ps (stock run b1417392, 5e21da5)
 
-Started at 11:45 on the same settings with `flow/vecunit9/func.sdc` and `half.sdc` at 450 ps.
+The same settings with `flow/vecunit9/func.sdc` and `half.sdc` at 450 ps, beside three stock runs of the load-store unit. Start record by `scripts/full_block.py vecunit9 --only start` on f5a0141.
+
+| clock | worst setup slack at SS (ps) | share of period |
+|---|---|---|
+| core_clk | -89.13 | 6.8% |
+| io_clk | -34.86 | 7.7% |
+
+Both clocks lie inside the aim, io_clk within 0.1 point of the predicted 7.6%, so run 2 gives the periods of the nine-lane start. core_clk moved from 9.2% to 6.8% although its period did not change, because the repair steps of one run do not give the same result as another's on a changed SDC. Utilization is 65.1% by signoff's figure with 63,934 placed cells, and the start reads 148.27 uW at TT by the tool's sum, 89.6% of it in SLVT cells, against 10.53 uW with every free cell at RVT. Hold repair placed 1,284 buffers after the tree and 289 at global route (1571 hold buffers in the start record), and the clock skew at the flops is 134.6 ps at SS, 122.7 at TT and 116.7 at FF (review row R12). The stock flow leaves 2,156 slew violations at SS, 134 at TT and 2 at FF.
+
+The start is not yet frozen: its whole signoff run with `--record` and its pending rows have not been made.
