@@ -67,10 +67,16 @@ module lsu_store_queue #(
     end
   end
 
+  // Write the tail entry
+  // Decode the tail to constant part-selects rather than index by it. Yosys turns an indexed
+  // part-select write into a shift whose netlist form is a part-select with a negative base,
+  // and Verilator reads such a select wrongly when it simulates that netlist.
   always_ff @(posedge clk) begin
-    if (store_enter) begin
-      entry_word[WORD_W * store_tail[SQ_W-1:0] +: WORD_W] <= issue_word;
-      entry_mask[BYTES * store_tail[SQ_W-1:0] +: BYTES]   <= issue_mask;
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      if (store_enter && store_tail[SQ_W-1:0] == SQ_W'(i)) begin
+        entry_word[WORD_W * i +: WORD_W] <= issue_word;
+        entry_mask[BYTES * i +: BYTES]   <= issue_mask;
+      end
     end
   end
 
