@@ -241,8 +241,8 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
      - A buffer kept because the check, a mend attempt or a whole-batch drop took its removal out has no path or rule in the pinning report.
      - low
      - Rules prechecked, reverted and batch_dropped with the scene and item behind each.
-     - ``precheck_reduced_dropped`` (rule prechecked)
-     - built in 75f2ceb and 306ea6f; ``precheck_reduced_dropped`` is written to show it
+     - ``precheck_reduced_drop_one`` (rule prechecked, on a case built for it), and ``precheck_reduced_dropped``, which stays a listed miss
+     - built in 75f2ceb and 306ea6f; shown by ``precheck_reduced_drop_one``
    * - G1
      - A register swap changes the register's own setup, recovery and removal checks by the constraint tables (10.65 ps of setup at func_SS on accumulator[0], 7.1 ps of removal at FF on write_binary[1]/RESETN), which the text did not time and which exceed the 4 ps swap guard.
      - high
@@ -385,7 +385,7 @@ Each row names the test or run that covers it, by its name under ``tests/`` wher
 Load-store unit plan
 --------------------
 
-The second release's additions to the plan (the load-store unit, the vector unit with a ninth lane and the full-size target for the three blocks) were read against the requirements and the whole plan by one reviewer who had no part in them, before any of them was designed. Rows L1 to L4 are now rules of the load-store unit's specification (document "Load-store unit"), and the directed sequences named here are those of its section "Verification". None of the load-store unit's RTL, models or bench has been run yet.
+The second release's additions to the plan (the load-store unit, the vector unit with a ninth lane and the full-size target for the three blocks) were read against the requirements and the whole plan by one reviewer who had no part in them, before any of them was designed. Rows L1 to L4 are now rules of the load-store unit's specification (document "Load-store unit"), and the directed sequences and model runs named here are those of its section "Verification", where their results are given.
 
 .. list-table::
    :header-rows: 1
@@ -401,25 +401,25 @@ The second release's additions to the plan (the load-store unit, the vector unit
      - Forwarding from the youngest older store that covers a load returns stale bytes. S0 writes bytes 0 to 3 of word A with a, the younger S1 writes bytes 0 and 1 with b, and a load of bytes 0 to 3 forwards from S0 and returns a,a,a,a instead of b,b,a,a. An S1 whose address is not known yet gives the same result. A model whose addresses hold one unit each cannot show it.
      - high
      - The deciding store is the youngest older store that overlaps the load or has no address. The load forwards only if that store covers it, and otherwise waits. The models give each address two bytes and accesses of two sizes.
-     - ``model/lsu_messages.m`` and ``model/lsu_pipeline.m`` (the data each load returns), directed sequence L1
+     - Model runs ``lsu_messages_data`` and ``lsu_pipeline_data`` (the data each load returns), directed sequences L1 and M1 (a load entering at its store's commit, found by the pipeline model)
      - fixed in the specification
    * - L2
      - A waiting load reads a stale line. L0 misses on line A, the line returns and is held for L0, S0 writes part of A, L1 overlaps S0 in part and waits, S0 drains, and L1 then reads the held line from before S0. If L1 goes to memory instead, nothing keeps its read behind S0's write.
      - high
      - A held line serves the loads that fetched or joined it, and a drained store merges into every held line that it overlaps. Reads and writes reach memory through one ordered request FIFO. The models check that each line read holds every write accepted before it.
-     - Both models, directed sequence L2
+     - Model runs ``lsu_messages_data`` and ``lsu_pipeline_data`` (reads after writes at memory), directed sequences L2 and M2 (more loads than the load queue holds, each covered in part by one store, found by the models)
      - fixed in the specification
    * - L3
      - The single-port SRAMs with their one-cycle read had no schedule. S1 is written as it issues while S0 drains and a load forwards from S1, three accesses in one cycle. A fill and a load read meet in the same way at the data buffer, and the priority decides whether a stream of forwarding loads can hold back the drain.
      - high
      - The store-data SRAM serves the drain, then forwarding reads, then the issue write, which waits in the issue register. The data buffer takes fills before load reads. The pipeline model holds this schedule and the one-cycle read.
-     - ``model/lsu_pipeline.m`` (deadlock with every queue full), the three directed sequences L3
+     - Model runs ``lsu_pipeline_data`` and ``lsu_pipeline_control`` (deadlock with every queue and FIFO full, and the covers of the port schedule), the three directed sequences L3
      - fixed in the specification
    * - L4
      - A reset of one domain alone corrupts the Gray FIFOs. With both pointers of a two-entry response FIFO at 2, a reset of the memory side sets the write pointer to 0, and the core side reads two old lines as new. A reset of the core side lets a new store overwrite entry 0 of the request FIFO while memory still takes the old entry 1 after it, so the last write to an address is the older one.
      - high
      - A reset of either input reaches the other domain through its reset synchronizer and resets both ends of every crossing FIFO at once. Each port stays not ready until both domains are out of reset, and requests in flight are dropped as the specification states. The messages model fires a reset of each input in any state. Row LS1 refines how such a reset reaches the ports.
-     - ``model/lsu_messages.m`` with resets, the three directed sequences L4, random runs with each reset alone in mid-traffic
+     - Model runs ``lsu_messages_data`` and ``lsu_messages_control`` (a reset of either input in any state, which fail when a reset clears one end of the FIFOs only), the three directed sequences L4, random runs with each reset alone in mid-traffic
      - fixed in the specification
    * - L5
      - ``make full`` for three blocks does not fit one session, and its only rule on overlap lets memory run out. One block after another the stages take about seven hours against six. A vector unit's six sessions with its route of edits (about 20 GB) beside the other vector unit's detailed route (about 19 GB) and the load-store unit's stages leave no room in 48 GB, and a stop can leave a half-written result that the next run takes as done.
@@ -431,7 +431,7 @@ The second release's additions to the plan (the load-store unit, the vector unit
 Load-store unit specification
 -----------------------------
 
-The load-store unit's specification (document "Load-store unit") was reviewed before any of its RTL, models or bench was written, by one reviewer who had no part in it and was given only the requirements, the architecture and the specification. The reviewer worked concrete cases through its rules and recomputed its rates and bounds. Nothing was run. Rows LS1 to LS11 give the faults found and the fixes now in the specification. The directed sequences that they name are those of the specification's section "Verification", and no RTL exists yet to run them. T\ :sub:`core` and T\ :sub:`mem` are the two clock periods.
+The load-store unit's specification (document "Load-store unit") was reviewed before any of its RTL, models or bench was written, by one reviewer who had no part in it and was given only the requirements, the architecture and the specification. The reviewer worked concrete cases through its rules and recomputed its rates and bounds. Nothing was run. Rows LS1 to LS11 give the faults found and the fixes now in the specification. The directed sequences that they name are those of the specification's section "Verification", where their results are given. T\ :sub:`core` and T\ :sub:`mem` are the two clock periods.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ The load-store unit's specification (document "Load-store unit") was reviewed be
      - A reset from one input reached the other domain's port pins asynchronously. The memory owes the reads of 0x8000 and 0x8020 and offers the first line with ``mrsp_ready`` high, and ``core_rst_n`` falls 20 ps before a ``mem_clk`` edge. ``mrsp_ready`` falls at that edge, so the memory and the owed count can see the handshake differently. If only the memory sees it, the drop count is one too high, the second line is dropped, the drop count stays at 1 and the next read is never sent. If only the owed count sees it, the second line fills the new load's slot and a load of 0x8040 returns 0xA7A6A5A4A3A2A1A0 instead of 0xC7C6C5C4C3C2C1C0. In the same way a request FIFO read pointer cleared just before an edge offers entry 0 again (a write of 1 to 0x7000 after the write of 2), and an answer-queue pointer cleared by ``mem_rst_n`` offers an answer already taken (tag 7).
      - high
      - Every output pin leaves a register of its port's clock. The valid and ready bits are cleared asynchronously only by the port's own input, and for the other input at the edges of the reset, so a transfer can still complete at edge 1 (edge 1 or 2 in silicon) and counts as one from before the reset. ``mreq_valid`` and ``ld_valid`` may fall without a handshake. The owed count counts the port registers' handshakes, and the drop count is loaded at every edge of a reset. A port register loads only unreset data chosen by flops that a reset clears at edges, so it takes a whole entry at edge 1, while the Gray pointers are still reset at both ends at once (row L4). ``iss_ready`` is a register, with a skid register in front of the issue register so that a request is still accepted every cycle. The reviewer proposed clearing the port registers through a two-flop synchronizer. They are cleared at the edges of the domain's own reset instead, because a register that loads at the instant of the reset samples a changing input in any case, and a later clear would let a short reset release the domain while a read from before it is still offered and the drop count is already fixed.
-     - The three directed sequences LS1, ``model/lsu_messages.m`` with the reset window, and the reset-domain check on the synthesized netlist, which must be a script of its own because signoff's crossings check does not judge reset domains
+     - The three directed sequences LS1, and the reset-domain check on the synthesized netlist, which must be a script of its own because signoff's crossings check does not judge reset domains. The messages model resets both domains in one step, so it does not hold the window of a reset.
      - fixed in the specification; the reset-domain check is open (not written)
    * - LS2
      - ``mrsp_ready`` had no rule outside a reset, and the statement that the memory is never held was false. At T\ :sub:`mem` = T\ :sub:`core`/4, with eight reads owed and their lines returned back to back, the four response entries are written within about one core cycle, the core fills entry 0 about three core cycles later, and the freed entry reaches the memory side three ``mem_clk`` edges after that. With ``mrsp_ready`` high throughout, the fifth line overwrites entry 0 before it is filled and the write pointer runs five ahead. Equal periods fail the same way.

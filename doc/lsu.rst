@@ -114,6 +114,8 @@ Two accesses overlap when their word addresses are equal and their masks share a
 
 The request leaves the issue register for its queue at the end of a cycle in which that queue has a free entry and, for a store, the store-data SRAM takes the store's write (see SRAMs and port schedule). All of the entry's fields are written at that edge.
 
+Address generation takes no cycle of its own. The sum, the alignment, the mask and the shifted data are formed from the port's fields as a request is accepted, and the issue and skid registers hold the results. A request in the issue register therefore has its word address and mask from the start of every cycle it spends there, and it can be compared with the store queue and enter its queue in the first of those cycles.
+
 Load queue
 ~~~~~~~~~~
 
@@ -152,12 +154,14 @@ Store queue and drain
 
 The store queue holds ``SQ_DEPTH`` stores in program order in a circular buffer. Each entry holds the word address and the mask in registers, and the shifted data is in the store-data SRAM at the word with the entry's index. The address, mask and data of a store are written at one edge.
 
-The drain reads the word of the oldest store into the drain register. The read takes one cycle and the register is loaded at the end of the next. The drain then commits that store in the first cycle in which all of these hold:
+The drain reads the word of the oldest store into the drain register. The read takes one cycle and the register is loaded at the end of the next. A drain read starts only while the drain register is empty and no drain read is in flight, or in the cycle of a commit, whose edge empties the register. A second drain read is therefore never in flight, and the drain register holds the word of the store at the head or nothing. The drain then commits that store in the first cycle in which all of these hold:
 
 1. No load that is not complete has a store mark equal to the store queue's head, so every older load is complete.
 2. No slot of the store's line is fetching.
 3. The request FIFO has room.
 4. The merge unit is free, if a slot of the store's line is in use.
+
+The conditions are judged on the registers as they stand at the start of the cycle, and whatever changes at the edge that ends it counts from the next cycle. A load whose read data arrives in a cycle is complete only at that cycle's edge, so a younger store that waits for it can commit in the following cycle at the earliest. The same holds for a fill of the store's line and for the merge write that frees the merge unit.
 
 At the commit edge the write is pushed into the request FIFO and the store's entry is freed. Each load that names the store, and whose forwarding read has not started by that cycle, goes to lookup. If a slot of the line is in use, its merging bit is set and the merge of the store's bytes into it starts. A store takes part in the forwarding comparison until it commits, also while its word waits in the drain register. The read of the next store may start in the cycle of a commit, so the drain commits at most one store every second core cycle.
 
@@ -177,7 +181,7 @@ Data buffer
 
 The data buffer has ``LB_DEPTH`` slots. Each holds a line address, a fetching bit and a merging bit, and its four words sit in the four data-buffer SRAMs, word w in SRAM w at the slot's index. A slot is in use while it is fetching, while a merge into it is pending, or while a joined or reading load names it. Otherwise it is free. At most one slot in use holds a given line. A free slot keeps its words, but no load reads them again.
 
-Each cycle the oldest load in lookup is looked up. If a slot in use holds its line, the load joins it. Otherwise it takes the free slot with the lowest index, sets its fetching bit and pushes a read of the line into the request FIFO, provided that a slot is free, the request FIFO has room and no store commits in that cycle. If not, it stays in lookup and tries again. Looking up one load a cycle keeps two loads from taking two slots for one line.
+Each cycle the oldest load in lookup is looked up. If a slot in use holds its line, the load joins it. Otherwise it takes the free slot with the lowest index, sets its fetching bit and pushes a read of the line into the request FIFO, provided that a slot is free, the request FIFO has room and no store commits in that cycle. If not, it stays in lookup and tries again. Looking up one load a cycle keeps two loads from taking two slots for one line. The lookup reads the slots as they stand at the start of the cycle, so a slot whose last load completes at an edge can be taken from the next cycle on.
 
 A fill-order queue of ``LB_DEPTH`` slot indices records the order of the reads. A fill writes the line at the head of the response FIFO into the slot at the head of the fill-order queue, all four words in one cycle, and clears the slot's fetching bit. A joined load reads its word once its slot is neither fetching nor merging.
 
@@ -251,7 +255,7 @@ Each SRAM group does one access a cycle, given by the first line of its list tha
 
 Store-data SRAM:
 
-1. Drain read of the oldest store not yet read, when the drain register is empty or a commit empties it that cycle
+1. Drain read of the oldest store not yet read, when the drain register is empty and no drain read is in flight, or when a commit empties the register that cycle
 2. Forwarding read of the deciding store of the load chosen to read that cycle
 3. Issue write of the store in the issue register, at its new entry's index
 
@@ -265,6 +269,8 @@ Data-buffer SRAMs, taken as one port:
 A merge write goes ahead of a fill, which refines the order fills, merges, loads. The merged word is formed from ``rd_out`` in the cycle after the read, so no register holds the old word, and a fill waits at most one cycle. A merge therefore takes two data-buffer cycles and may wait behind fills before its read. The loads of its slot wait for it, and so does the next drain that needs a merge.
 
 Drain reads come first, so a stream of forwarding loads never holds back the drain. The issue write comes last, and a store waits for it in the issue register. The wait ends because no request behind the store enters a queue while it lasts, each load already queued makes one forwarding read at most, and the drain reads each store once. Once the store queue has a free entry, at most LQ_DEPTH + SQ_DEPTH - 1 cycles (31 with the defaults) have a drain or forwarding read before the write, so the store leaves the issue register within LQ_DEPTH + SQ_DEPTH cycles. Row L3 of the design review gives three accesses in one cycle. A load does not forward from a store in the cycle that store is written, so here the three are the drain's read of S0, a load's forwarding read of S1 and the write of S2 from the issue register. The drain read takes the cycle, the forwarding read follows in the next, and S2 is written in the first cycle with neither a drain read nor a forwarding read. It waits in the issue register until then.
+
+Note that the drain read of the next store also comes first in a commit cycle. A load that forwards from the committing store therefore starts its read in that cycle only if no younger store is queued. Otherwise it goes to lookup at the commit edge and reads the line behind the store's write. The pipeline model holds this schedule, and its runs reach an issue write waiting for the store-data SRAM, a drain read holding back a forwarding read, and a forwarding read in its store's commit cycle.
 
 Clocks
 ------
@@ -430,35 +436,63 @@ With every queue and FIFO full at once the block does not deadlock, provided tha
 Size
 ----
 
-The counts will come from ``scripts/count_cells.sh``, run on the load-store unit's sources as for the vector unit. It maps the RTL with Yosys to the RVT cells of the SS Liberty with the SRAMs as black boxes, and counts the modules with the hierarchy kept and the whole block flat. The stock flow adds its repair and hold buffers on top. The defaults aim at about 25,000 routed cells. If the count says otherwise, ``LQ_DEPTH``, ``SQ_DEPTH`` and ``LB_DEPTH`` are changed, no logic is added or cut to reach a size, and this table and the defaults are updated from the count.
+The counts come from ``scripts/count_cells.sh lsu``, run on the load-store unit's sources as for the vector unit. It maps the RTL with Yosys to the RVT cells of the SS Liberty with the SRAMs as black boxes, and counts the modules with the hierarchy kept and the whole block flat. The stock flow adds its repair and hold buffers on top, and the defaults aim at about 25,000 routed cells. Had the count said otherwise, ``LQ_DEPTH``, ``SQ_DEPTH`` and ``LB_DEPTH`` would have been changed, with no logic added or cut to reach a size. The figures below are from the RTL of 14090b1 with the default parameters.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 48 32 20
 
    * - Part
+     - Instances
      - Cells
    * - issue and skid registers, and address generation
-     - to be counted
-   * - load queue, with lookup and read choice and the answer queue
-     - to be counted
-   * - store queue, with the forwarding comparison and the drain
-     - to be counted
+     - ``u_issue``
+     - 1,003
+   * - load queue, with lookup and read choice
+     - ``u_load_queue`` and its two ``lsu_pick``
+     - 5,075
+   * - answer queue
+     - ``u_answer_queue``
+     - 1,502
+   * - store queue and drain
+     - ``u_store_queue``
+     - 2,614
+   * - forwarding comparison
+     - ``u_forward`` and ``u_youngest``
+     - 1,367
    * - data-buffer control (slots, fill-order queue, merge unit)
-     - to be counted
-   * - request FIFO (4 by 102 bits), head request register (102 bits) and response FIFO (4 by 256 bits)
-     - to be counted
-   * - memory-side counts, reset and pointer synchronizers
-     - to be counted
+     - ``u_buffer_control``
+     - 2,305
+   * - request FIFO (4 by 102 bits) with its pointer synchronizers
+     - ``u_request_fifo``
+     - 1,630
+   * - response FIFO (4 by 256 bits) with its pointer synchronizers
+     - ``u_response_fifo``
+     - 3,939
+   * - memory port, with the head request register and the counts
+     - ``u_memory_side``
+     - 382
+   * - reset and alive synchronizers
+     - six instances
+     - 24
+   * - top level
+     - ``lsu``
+     - 441
+   * - sum with the hierarchy kept
+     -
+     - 20,282
    * - ``lsu``, flat
-     - to be counted
+     -
+     - 21,123
+
+The five SRAMs are ``u_store_data`` and ``u_data_buffer[0]`` to ``u_data_buffer[3]``, each a ``fakeram7_128x64``.
 
 Verification
 ------------
 
 The testbench ``tb/lsu_tb.sv`` drives the ports and checks each answer, by tag, against the reference model ``tb/lsu_model.sv``. The model applies the accepted requests in program order to a byte image of memory, so each load must return the bytes the image holds after every older store. The bench's memory applies requests in the order it accepts them and checks that writes arrive in program order and only for stores accepted since the last reset, apart from a write taken in the window of a reset. After a reset the model takes the bench memory's contents as its image, and a transfer in the window counts as one from before the reset. The bench's first reset asserts both inputs. It changes a reset input only away from clock edges, so that in RTL the window is edge 1. The bench checks the ready and valid rules while either domain is in reset and outside the window, the edge bounds of Resets, the bound on ``mrsp_ready`` under Memory port, that no load accepted before a reset is answered after its window, and that no control output is unknown after reset. Its random runs mix loads and stores of all sizes over a few words in each of LB_DEPTH + 2 lines (10 with the defaults), so that requests meet often and the data buffer, the fill-order queue and the response FIFO can fill. They add random gaps on ``iss_valid``, backpressure on ``ld_ready`` and ``mreq_ready``, random response delays, clock ratios that drift between T\ :sub:`mem` = T\ :sub:`core`/4 and 2 T\ :sub:`core`, and each reset alone in mid-traffic.
 
-The directed sequences below cover rows L1 to L4 of the plan's design review and the rows of this specification's review that need one (design review, section "Load-store unit specification"). The bench memory starts with byte a holding a[7:0] xor a[15:8]. Sizes are in bytes, store data is right-aligned, and offsets are 0 unless given.
+The directed sequences below cover rows L1 to L4 of the plan's design review, the rows of this specification's review that need one (design review, section "Load-store unit specification") and the two counterexamples that the models found while they were written (M1 and M2). The bench memory starts with byte a holding a[7:0] xor a[15:8]. Sizes are in bytes, store data is right-aligned, and offsets are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +525,12 @@ The directed sequences below cover rows L1 to L4 of the plan's design review and
    * - L4
      - The bench memory accepts loads of 0x8000 and 0x8020 and holds their lines. Then ``core_rst_n`` low for 3 core cycles, the two old lines offered from the first ``mem_clk`` cycle after it, and a load of 0x8040 offered from the first core cycle. Repeat with ``mem_rst_n``, after which the bench memory drops the two reads.
      - After ``core_rst_n`` the old lines are taken and give no answer, and ``mreq_valid`` stays low until both are taken. In both runs the new load returns 0xC7C6C5C4C3C2C1C0.
+   * - M1
+     - Model counterexample. S0 0x2000 (2) 0x5555, then a load of 0x2000 (1) tag 6 offered 0 to 8 idle cycles after S0, one gap at a time, with word 0x2000 restored after each. The gaps carry the load's entry across S0's commit edge.
+     - Tag 6 returns 0x55 at every gap.
+   * - M2
+     - Model counterexample. S0 0x9001 (1) 0x77, then LQ_DEPTH + 2 loads of 0x9000 (2) back to back, each covered in part by S0 and more than the load queue holds.
+     - Every one of the LQ_DEPTH + 2 loads is answered with 0x7790.
    * - LS1
      - The bench memory accepts loads of 0x8000 and 0x8020 and holds their lines. It offers 0x8000's line, and ``core_rst_n`` falls a quarter ``mem_clk`` period before the next ``mem_clk`` edge, with ``mrsp_ready`` high, for 3 core cycles. A load of 0x8040 is offered from the first core cycle after it. Repeat with 0x8000's line taken one edge before the fall and 0x8020's line offered at edge 1.
      - The line offered at edge 1 is taken there and gives no answer. The memory side then takes and drops the line still owed, if any, and ``mreq_valid`` stays low until it has. In both runs the new load returns 0xC7C6C5C4C3C2C1C0.
@@ -519,10 +559,67 @@ The directed sequences below cover rows L1 to L4 of the plan's design review and
      - With ``ld_ready`` low and ``mreq_ready`` high, loads of 0x3000 (8) tags 12 to 14 fill the answer queue, and a load of 0x3020 (8) tag 11 waits behind them, so that no store commits. Then SQ_DEPTH - 1 stores (8) to 0xD000 + 8k with data 0x0101010101010101 times k + 1, for k = 0 to SQ_DEPTH - 2, and loads (8) of 0xD000 + 8k with tag k, for k = 0 to 10. ``ld_ready`` rises for good, and from the next edge S 0xDF00 (8) 0x7777777777777777 and a load of 0xDF00 (8) tag 15 are offered back to back.
      - After the edge that accepts tag 15, ``iss_ready`` is low on at most LQ_DEPTH + SQ_DEPTH - 1 consecutive edges (31 with the defaults). Tag k returns 0x0101010101010101 times k + 1, tag 15 returns 0x7777777777777777, and the memory takes the writes in program order.
 
-The ordering rules are model-checked with rumur before the RTL is written (``make model``, outside CI, C compiled with -O2 -mcx16). Both models work at the smallest size at which requests collide: two lines of one two-byte word each, accesses of one and two bytes, two loads and two stores in flight, queues of two, two slots, and FIFOs and an answer queue of two. Each store writes a distinct value, and idle fields are left undefined.
-
-``model/lsu_messages.m`` covers the messages between the issue port, the queues and memory. Each unit's step is one rule, the crossing FIFOs deliver after any delay, a reset of either input can fire in any state, and the memory keeps its owed reads. A reset resets both domains at once, except that each port of the other domain can complete one more transfer before its registers clear, as in the window of Resets, and the owed and drop counts follow the port registers' handshakes. A message that a state does not expect is an error, for example a line with no read owed or a fill for a slot that is not fetching. ``model/lsu_pipeline.m`` covers the forwarding pipeline cycle by cycle on one clock: the issue and skid registers, both queues with their tables, both SRAM groups with the port schedule above and the one-cycle read, the merge unit, the answer queue and the request push, with only the stalls and bypasses given here. It leaves the crossing and the resets to the messages model. Both models check that each queue entry, slot and FIFO entry has one owner at a time, that every load returns the model's value, that stores reach memory in program order, that each line read holds all writes accepted before its read, and that no state deadlocks, every queue and FIFO full included. With two slots for two lines, a load whose line has no slot always finds a free one, so the messages model is also run with a single slot, in which a load must wait for one. What the models find, and what their writer had to decide, is added to this specification, and each counterexample becomes a directed sequence of the bench.
-
 Row LS1's failing cases turn on a reset input falling just before an edge, which zero-delay RTL and a model with atomic resets can show only through their accounting. The structure is therefore checked on the synthesized netlist as well. The reset-domain check traces the asynchronous clear of every port register and of the owed count back to the reset pins, and fails if it reaches the other port's pin or finds a port register missing. It must be seen to fail on a copy of the netlist in which one such clear comes from the other pin. Signoff's crossings check does not judge reset domains, so this check is a small script of its own, and it has not been written yet.
 
-This specification was written before the RTL, the models and the bench, and none of them has been run against it.
+This specification was written before the RTL, the models and the bench. The models were run against it afterwards, and the rules that they needed are now in the sections above. With the two model counterexamples added, the bench's 12 runs pass on the RTL of 14090b1 with every line and branch covered (324 and 174), and the bench catches 29 of 30 mutants and 18 of 20 in the control logic (``signoff run signoff/lsu.toml --only design,bench,coverage,mutants``). The survivors are a load-queue entry's index left unreset, which no answer depends on, and a slot's fetching or merging term stuck at 0 in its in-use bit, which no run tells apart. Both are weaknesses of the bench, and the second leaves a slot's reuse during a merge unchecked.
+
+Verification models
+~~~~~~~~~~~~~~~~~~~
+
+The ordering rules are model-checked with rumur in two models at the smallest size at which requests collide. ``model/lsu_messages.m`` covers the messages between the issue port, the queues, the data buffer and memory. Each step of a unit is one rule, so the steps of different units interleave in every order. The crossing FIFOs pass their pointers to synchronized copies on the other side, the memory returns lines in read order after any delay, and a reset of either input can fire in any state. A message that a state does not expect is an error, for example a fill for a slot that is not fetching or a line with no read owed. ``model/lsu_pipeline.m`` covers the forwarding pipeline cycle by cycle on ``core_clk``: the issue and skid registers, both queues with their states, the drain register, both SRAM groups with the port schedule and the one-cycle read, the merge unit, the answer queue and the request push, with only the stalls and bypasses given in this specification. Its memory takes requests and returns lines in rules of its own, and the issue port and ``ld_ready`` are driven freely.
+
+Every store writes zeros except one store in a run, which writes ones. Each load takes its expected bytes in program order when it is accepted. The unit never computes on store data, so one marked store is enough to catch a load that returns the wrong store's bytes or stale ones. Once the marked bytes are left only in memory, on a line that nothing in the unit refers to, they are renamed to zeros and another store may be marked. Idle fields are left undefined, so that states which differ only in them count as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - How the models state it
+   * - Ownership of each queue entry, slot and FIFO entry
+     - A freed entry holds nothing, each load names a live store or a held slot of its line, a slot is held exactly while it is in use and no two held slots hold one line, and the fill order names each fetching slot once. Writing an entry that is still in use is an error, and so is a load that meets a store without an address.
+   * - Data each load returns
+     - The bytes that a load reads, from the store-data SRAM or a slot, equal its expected bytes.
+   * - Order of stores at memory
+     - Each write that memory takes is the oldest store not yet written.
+   * - Reads after writes at memory
+     - When memory takes a read, the line holds the expected bytes of every load waiting for it. A slot that is neither fetching nor merging holds its line as memory will once it has applied every write pushed so far.
+   * - Deadlock with every queue and FIFO full
+     - In the control runs no reachable state is stuck. The messages model has a rule that stops issue and resets, so that a state from which the unit cannot drain has no rule left to fire, and rumur looks for such states. The pipeline model is checked for states in which every rule leaves the state unchanged. Covers show that every queue and FIFO is reached full, and a cover that is never hit fails the run.
+
+A run that took more than five minutes was cut down, and the table gives what each run holds. Both models keep queues of two against the RTL's 16 loads, 16 stores and 8 slots, FIFOs of two against four, and an answer queue of two against three, because the third answer entry serves the rate, not the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 12 12
+
+   * - Run
+     - Size and checks
+     - States
+     - Seconds
+   * - ``lsu_messages_data``
+     - Two lines of two bytes, accesses of one and two bytes, two loads, two stores and two slots. Data is checked, and every answer is taken at once.
+     - 16,107,010
+     - 221
+   * - ``lsu_messages_control``
+     - The same size with every store writing zeros. The answer queue and deadlock are checked.
+     - 8,138,696
+     - 78
+   * - ``lsu_messages_one_slot``
+     - As the control run with a single slot, so that a load must wait for one
+     - 4,885,286
+     - 45
+   * - ``lsu_pipeline_data``
+     - One line of two bytes. Data and deadlock are checked.
+     - 18,626,029
+     - 223
+   * - ``lsu_pipeline_control``
+     - Two lines of one byte, with every store writing zeros. Control and deadlock are checked.
+     - 329,690
+     - 3
+
+To stay within five minutes the messages model leaves out the issue, skid, drain and head request registers, its resets are atomic, and it checks no liveness beyond deadlock. With atomic resets either input resets both domains in one step, so the window of Resets is not modelled, and row LS1 rests on the bench and the reset-domain check. The data run checks no deadlock either, because a reset can fire in every state of that run. The pipeline model has one clock, so it leaves the crossing and the resets to the messages model and keeps its FIFOs as plain queues. Two lines of two bytes did not finish within five minutes, so its data run has one line and its control run has lines of one byte, in which no load is ever covered in part.
+
+You run both models with ``make model``, which needs rumur (Debian package ``rumur``) and gcc and is not part of CI. ``model/check.sh`` writes each run's copy of its model with the run's constants under ``build/model/``, generates the checker with rumur, compiles it with -O2 -mcx16 and runs it. The verdict comes from the checker's summary, and a run whose log lacks "No error found" or a state count fails. Each log names a failing property and gives the trace that reaches it. The figures above come from one run of ``make model`` on 82ed208 with the models added, 605 s in all, at a load average of 16 to 23 on the machine's 15 cores, so the times are longer than on an idle machine.
+
+Each model was seen to fail on a copy with one rule broken. With the oldest overlapping store deciding instead of the youngest (row L1), both data runs fail on the data check. With a load that enters at its store's commit edge kept on that store instead of going to lookup, the pipeline data run reads a freed store entry. With a memory-side reset that clears only the memory-side ends of the FIFOs (row L4), both messages runs fail on the synchronized pointers. With condition 1 of the drain judged on every load instead of the older ones, the messages control run and the pipeline data run deadlock. A cover added that can never be hit fails the pipeline control run.

@@ -729,13 +729,13 @@ module lsu_tb;
       s0 = model.write_index(32'h1000, 64'hAAAA_AAAA);
       s1 = model.write_index(32'h1000, 64'hBBBB);
       first_read = model.read_index(32'h1000, -1);
-      if (s0 < 0 || s1 < 0 || s1 < s0) fail("row L1: memory did not take S0's write start_count S1's");
+      if (s0 < 0 || s1 < 0 || s1 < s0) fail("row L1: memory did not take S0's write before S1's");
       if (first_read < s1) fail("row L1: read of 0x1000 missing or ahead of S1's write");
       restore(32'h1000);
     end
   endtask
 
-  // Row L2: a waiting load must not read a held line from start_count a store
+  // Row L2: a waiting load must not read a held line from before a store
   task automatic row_l2();
     int write, second;
     for (int round = 0; round < 2; round++) begin
@@ -900,7 +900,7 @@ module lsu_tb;
         while (mreq_mode == LIMIT) @(negedge core_clk);
         core_wait(5);
       end
-      if (model.write_index(32'h7000, 64'd2) >= 0) fail("row L4: W1 written start_count the reset");
+      if (model.write_index(32'h7000, 64'd2) >= 0) fail("row L4: W1 written before the reset");
       if (one != (model.write_index(32'h7000, 64'd1) >= 0)) fail("row L4: W0 not taken as the sequence wants");
       model.clear_logs();
       apply_reset(core, !core, 3, store_at(32'h7000, 8, 64'd3));
@@ -936,6 +936,36 @@ module lsu_tb;
       if (model.answers.size() != 1) fail("row L4: an old line gave an answer");
       expect_answer(4'd2, 64'hC7C6_C5C4_C3C2_C1C0, "row L4");
     end
+  endtask
+
+  // Model counterexample of row L1: a covered load offered at every gap up to its store's commit
+  task automatic model_commit_edge();
+    $display("bench: model counterexample, load entering at its store's commit over gaps of 0 to 8 cycles");
+    for (int gap = 0; gap <= 8; gap++) begin
+      model.clear_logs();
+      send(store_at(32'h2000, 2, 64'h5555));
+      if (gap > 0) send(idle_for(gap));
+      send(load_at(32'h2000, 1, 4'd6));
+      quiesce();
+      expect_answer(4'd6, 64'h55, $sformatf("commit edge, gap %0d", gap));
+      restore(32'h2000);
+    end
+  endtask
+
+  // Model counterexample of row L2: more loads covered in part than the load queue holds
+  task automatic model_waiting_loads();
+    $display("bench: model counterexample, LQ_DEPTH + 2 loads covered in part by one store");
+    model.clear_logs();
+    send(store_at(32'h9001, 1, 64'h77));
+    for (int i = 0; i < LQ_DEPTH + 2; i++) send(load_at(32'h9000, 2, 4'(i)));
+    quiesce();
+    if (model.answers.size() != LQ_DEPTH + 2)
+      fail($sformatf("waiting loads: %0d of %0d loads answered", model.answers.size(), LQ_DEPTH + 2));
+    foreach (model.answers[i])
+      if (model.answers[i].data != 64'h7790)
+        fail($sformatf("waiting loads: tag %0d returned %h, expected 7790", model.answers[i].tag,
+                       model.answers[i].data));
+    restore(32'h9000);
   endtask
 
   // Ordering table: store covers load, forwarded and after the commit
@@ -1020,7 +1050,7 @@ module lsu_tb;
     expect_answer(4'd1, model.initial_word(29'hE400 >> 3), "L then S");
     read  = model.read_index(32'hE400, -1);
     write = model.write_index(32'hE400, 64'h5A5A_5A5A_5A5A_5A5A);
-    if (read < 0 || write < read) fail("L then S: S written start_count L's read");
+    if (read < 0 || write < read) fail("L then S: S written before L's read");
   endtask
 
   task automatic order_store_load_store();
@@ -1488,6 +1518,8 @@ module lsu_tb;
     row_l4_pointers();
     row_l4_writes();
     row_l4_lines();
+    model_commit_edge();
+    model_waiting_loads();
     row_ls1_lines();
     row_ls1_write();
     row_ls1_answers();

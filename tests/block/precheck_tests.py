@@ -189,6 +189,107 @@ def precheck_reduced_route_line(options):
     check(not again, f"no edit that the mend reverted is in the change list ({' '.join(again)})")
 
 
+# The case built for the check (its setup derives why the check must drop this removal alone)
+CASE = os.path.join("tests", "cases", "vecunit_reduced_precheck", "setup.tcl")
+CASE_OUTPUT = "precheck_case_output"
+CASE_DROPPED = "place1279"
+CASE_ITEM = ("u_vecunit.u_sequencer.execute3$_DFF_PN0_/QN", "cap")
+CHECK_LINE = re.compile(r"^chinook: check (\d+) before the route: (\d+) edits, \d+ nets estimated, (\d+) items missed,"
+                        r" (\d+) edits in their regions")
+RECORD_COUNTS = {"structural_attempts": "1", "structural_prechecked": "1", "structural_reverted": "0",
+                 "structural_route_blocked": "0", "structural_batch_dropped": "0"}
+
+
+def precheck_reduced_drop_one(options):
+    """The check drops the case's one removal, and the rest of the plan is routed once and judged."""
+    case_options = argparse.Namespace(**vars(options))
+    case_options.setup = os.path.join(options.root, CASE)
+    block = Block(case_options, "precheck_reduced_drop_one")
+    block.fresh()
+    setup = block_tests.null_eco.measure_noise(block)
+    out = block.fresh(CASE_OUTPUT)
+    code, lines = block.chinook("run", setup, "-out", out, timeout=7200, log="run.log")
+    check(code == 0, f"chinook run exits 0 ({code}), so its judgement passed every bar")
+    check(os.path.isfile(os.path.join(out, "block", f"{DESIGN}.odb")), "the routed block is written")
+    work = os.path.join(out, "work")
+
+    # the plan and the two checks before the route
+    plan = [row for row in read_table(os.path.join(work, "plan.tsv")) if row["edit"] in STRUCTURAL]
+    planned = {row["instance"]: row for row in plan}
+    say("plan: " + ", ".join(f"{row['edit']} {row['instance']}" for row in plan))
+    check(CASE_DROPPED in planned and len(plan) > 1, f"the plan holds {CASE_DROPPED} and {len(plan) - 1} other edits")
+    checks = [tuple(int(group) for group in match.groups())
+              for match in (CHECK_LINE.match(line) for line in lines) if match]
+    check([row[0] for row in checks] == [1, 2], f"the check before the route ran twice ({len(checks)} lines)")
+    check(checks[0][1] == len(plan) and checks[0][2] > 0 and checks[0][3] == 1,
+          f"check 1 holds the {len(plan)} edits and finds items with one edit in their regions")
+    check(checks[1][1] == len(plan) - 1 and checks[1][2] == 0,
+          f"check 2 holds the other {len(plan) - 1} edits and finds no item")
+
+    # the dropped edit and its item
+    dropped = read_table(os.path.join(work, "prechecked_out.tsv"))
+    check(len(dropped) == 1, f"prechecked_out.tsv lists one edit ({len(dropped)})")
+    row = dropped[0]
+    say(f"{row['instance']}: dropped for {row['pin']} {row['check']} in {row['scene']}"
+        f" ({row['slack']} against {row['target']})")
+    check(row["instance"] == CASE_DROPPED and row["rule"] == "prechecked",
+          f"the dropped edit is {CASE_DROPPED} with the rule prechecked")
+    check((row["pin"], row["check"]) == CASE_ITEM, f"its item is {' '.join(CASE_ITEM)}")
+    check(row["scene"] in scenes_of(block.commands), f"{row['scene']} is a scene of the setup")
+    others = [entry["instance"] for entry in read_table(os.path.join(work, "dropped.tsv"))
+              if entry["instance"] != CASE_DROPPED]
+    check(not others, f"no other edit is dropped by any rule ({' '.join(others)})")
+    check(not os.path.exists(os.path.join(work, "reverted.tsv")), "the mend reverted nothing")
+    records = {entry["item"]: entry["result"] for entry in read_table(os.path.join(out, "record.tsv"))}
+    for item, value in RECORD_COUNTS.items():
+        check(records.get(item) == value, f"record.tsv {item} {records.get(item)}, expected {value}")
+
+    # the pinning report
+    rules = [entry for entry in read_table(os.path.join(out, "pinning.tsv"))
+             if entry["instance"] == CASE_DROPPED and entry["kind"] == "rule"]
+    check(any(entry["rule"] == "prechecked" and entry["scene"] == row["scene"] and entry["endpoint"] == row["pin"]
+              for entry in rules),
+          f"the pinning report gives {CASE_DROPPED} the rule prechecked with {row['scene']} and {row['pin']}")
+
+    # the rest routed once
+    changes = read_table(os.path.join(out, "changes.tsv"))
+    routes = [index for index, entry in enumerate(changes) if entry["edit"] == "route"]
+    positions = [index for index, entry in enumerate(changes) if entry["edit"] in STRUCTURAL]
+    structural = [changes[index] for index in positions]
+    check(len(routes) == 1, f"the change list has one route line ({len(routes)})")
+    check(all(index < routes[0] for index in positions), "every removal and downsize comes before it")
+    routed = {(entry["edit"], entry["instance"], entry["new"]) for entry in structural}
+    kept = {(entry["edit"], entry["instance"], entry["new"]) for entry in plan if entry["instance"] != CASE_DROPPED}
+    check(routed == kept, f"the change list holds the other {len(kept)} edits of the plan and no more")
+    netlist = result_netlist(out)
+    master = master_in(netlist, CASE_DROPPED)
+    check(master is not None and cell_of(master) == cell_of(planned[CASE_DROPPED]["old"]),
+          f"{CASE_DROPPED} keeps its cell in the routed netlist ({master})")
+    for entry in plan:
+        if entry["instance"] == CASE_DROPPED:
+            continue
+        found = master_in(netlist, entry["instance"])
+        if entry["edit"] == "remove":
+            check(found is None, f"{entry['instance']} is removed from the routed netlist")
+        else:
+            check(found is not None and cell_of(found) == cell_of(entry["new"]),
+                  f"{entry['instance']} is downsized to {cell_of(entry['new'])} ({found})")
+
+    # the judgement
+    failed = [f"{entry['item']} {entry['scene']}" for entry in read_table(os.path.join(out, "record.tsv"))
+              if entry["verdict"] == "fail"]
+    check(not failed, f"no verdict of the record fails ({', '.join(failed)})")
+    block.database_unchanged()
+
+
+def result_netlist(out):
+    path = os.path.join(out, "block", f"{DESIGN}.v")
+    if not os.path.isfile(path):
+        raise Failure(f"{path} was not written")
+    with open(path) as stream:
+        return stream.read()
+
+
 def precheck_reduced_replay(options):
     """The run's batch is kept, so its change list replays a route line, which the end-to-end list may lack."""
     block = Block(options, "precheck_reduced_replay")
@@ -202,6 +303,7 @@ TESTS = {
     "precheck_reduced_attempts": precheck_reduced_attempts,
     "precheck_reduced_route_line": precheck_reduced_route_line,
     "precheck_reduced_replay": precheck_reduced_replay,
+    "precheck_reduced_drop_one": precheck_reduced_drop_one,
 }
 
 
