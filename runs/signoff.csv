@@ -27,3 +27,17 @@ vecunit-start,setup_slack_ns,-0.099646
 vecunit-start,synth_cells,53215
 vecunit-start,timed_endpoints,7652
 vecunit-start,wire_length_um,300617
+vecunit9-start,bench_cycles,3606
+vecunit9-start,cell_area_um2,7020.5
+vecunit9-start,core_area_um2,18488.4
+vecunit9-start,die_area_um2,19659.1
+vecunit9-start,excepted_endpoints,672
+vecunit9-start,exceptions,7
+vecunit9-start,hold_slack_ns,0.003225
+vecunit9-start,max_delays_ns,0.45
+vecunit9-start,period_ns,1.305
+vecunit9-start,power_mw,41.6289
+vecunit9-start,setup_slack_ns,-0.089132
+vecunit9-start,synth_cells,59623
+vecunit9-start,timed_endpoints,8394
+vecunit9-start,wire_length_um,338118
