@@ -55,7 +55,7 @@ The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 d
 
 ### Toward release 2.0
 
-Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. Neither start is frozen yet (known issues). What has landed since release 1.0:
+Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The nine-lane start is frozen (bb1e32f) and the load-store unit's is in calibration (known issues). What has landed since release 1.0:
 
 | what | commit |
 |---|---|
@@ -63,8 +63,11 @@ Release 2.0 meets the bars on the load-store unit and on the vector unit after a
 | release judgement as the tool's own command, `bin/chinook judge -signoff` (every scene by signoff and OpenSTA, violations added by pin, leakage by signoff's instance table and by flavor, area, structural rows, worst setup and hold slack at both ends), `chinook-engine SUBCOMMAND --help` | 740b076, tests 70a59f5 |
 | review row H5 fixed (coupling of routed nets to an item's cone), with five engine tests written before the fix | c740f7a |
 | cause of the null ECO's 21.85 ps endpoint and the decision to keep the reroute guard rule | a7f7cbf, `runs/vecunit/noise_endpoint.md` |
-| nine-lane configuration (`vecunit9`, 51,578 cells flat, 14 SRAMs) and its calibration run 1 | f14d8cf, 5e21da5 |
+| nine-lane configuration (`vecunit9`, 51,578 cells flat, 14 SRAMs), its calibration (runs 1 and 2) and its frozen start: stock run b1417392 at core_clk 1305 ps and io_clk 450 ps, setup miss at SS 6.8% and 7.7% of the periods, 65.1% utilization, 63,934 cells, 148.27 uW at TT by the tool, 1,571 hold buffers; whole signoff run with `--record` open only on its pending rows (`runs/vecunit9/start.md`) | f14d8cf, 5e21da5, 82ed208, bb1e32f |
 | load-store unit: specification, its design review, RTL, bench, flow and signoff configuration | 2d1b512 |
+| load-store unit: the store queue's tail write rewritten so that Verilator simulates Yosys's netlist of it as Icarus does (proved equal to the old module), after which signoff's bench, coverage and mutants pass (12 of 12 runs, 324 of 324 lines, 174 of 174 branches, 29 of 30 and 18 of 20 mutants) | 14090b1, 2ffa9b1 |
+| load-store unit: ordering models (`make model`, five rumur runs, 605 s), the rules they needed in the specification, and their two counterexamples as bench sequences M1 and M2 | 2ffa9b1 |
+| check before the route: a case on which it must drop one removal and keep the rest, and its test `precheck_reduced_drop_one` | f2d682d |
 
 ### Met
 
@@ -98,14 +101,15 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| load-store unit | Not frozen, and the tool has not run on it. The specification (`doc/lsu.rst`), its design review (rows LS1 to LS11 and the plan review's L1 to L5 in `doc/design_review.rst`), the RTL (21,207 cells flat by `scripts/count_cells.sh lsu`, five SRAMs) and the bench (12 runs pass in Verilator) landed in 2d1b512. signoff's bench and coverage pass on it (12 of 12 runs, 100% of lines and branches, on 2d1b512), but its mutants check fails before any mutant: with no mutant on, the directed run's row L1 returns `aaaaaaaa` where `aaaabbbb` is due on the RTL as Yosys reads it, so the synthesized logic may not keep row L1 and the stock runs of this RTL cannot be the start. The cause is not traced. The Murphi models (`make model`) are not landed, and the ordering RTL was written while they were still being written, against the rule that they come first. Three calibration runs (`runs/lsu/calibration.md`) were started on 2d1b512 and had not finished. |
-| vector unit with a ninth lane | Not frozen, and the tool has not run on it. Calibration run 1 at the eight-lane periods missed setup at SS by 9.2% of core_clk and 11.4% of io_clk (`runs/vecunit9/calibration.md`), so io_clk alone went to 450 ps; run 2 at 450 ps missed by 6.8% and 7.7%, inside the aim; its whole signoff run with `--record` has not been made, so the start is not frozen. The bench, coverage and mutants pass on the nine-lane RTL (12 of 12 runs, 100% of lines and branches, 29 of 30 and 20 of 20 mutants, signoff on 5e21da5). |
+| load-store unit | Not frozen, and the tool has not run on it. The specification, its design review, RTL and bench landed in 2d1b512. On that RTL signoff's mutants check failed before any mutant because Verilator 5.046 misreads the part-select with a negative base that Yosys writes for the store queue's indexed tail write, while Icarus and the gate-level netlist gave the RTL's answer. 14090b1 rewrites that write, Yosys proves the module equal, and bench, coverage and mutants pass (the survivors are listed under "load-store unit bench"). The Murphi models landed in 2ffa9b1, after the ordering RTL had been written against the rule that they come first, and the RTL matches the four rules that they added to the specification. Calibration runs A to C on 2d1b512 missed core_clk by 14.9 to 16.9% and mem_clk by 7.9 to 15.4% (`runs/lsu/calibration.md`), because the worst paths start at ports with a 40% budget. Runs D to F on 14090b1 (core_clk 1550 to 1650 ps, mem_clk 890 to 930 ps) are running. The reset-domain check of row LS1 is not written. |
+| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and the release 1.0 tool has not yet run on it, nor has the current tool. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
 | FAx1 and HAxp5 | Both are swapped from c3421f1 and 1faf6b8. HAxp5 matched the platform's dont-use pattern `*xp*`, so no run before run 11 moved one; the kit setup now names the other xp families instead. The tool has no rule of its own for a dont-use master whose flavor twin the start uses, so 13 NAND2x1p5 and 8 NOR2x1p5 cells in SLVT (`*x1p*`) stay there with the rule `no_swap_master`. |
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, and signoff's instance table uses it: the full start reads 146.79 uW to the tool and 102.93 uW to signoff, and run 11 saved 39.7% by the tool's figure and 37.2% by signoff's. |
 | rerun noise, review row H5 | Fixed in c740f7a: with the held route a bar item's region also holds every structural edit whose routed net is in or coupled to the item's cone, and the mend does not exempt such an endpoint (five engine tests written before the fix). It has not been run at full size, so the eight-lane results of release 1.0 are not yet shown on the code that carries it. Any coupling above zero counts, so a clock leaf can bring an edit into the region of every register on it. |
+| load-store unit bench | The mutants check leaves three survivors: a load-queue entry index left unreset, and a slot's fetching or merging term stuck at 0 in its in-use bit (two mutants), which no run tells apart. Sequence M1 does not catch the RTL fault that matches its own counterexample, because the committed store's word stays in the store-data SRAM until its entry is reused. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
 | gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
@@ -113,8 +117,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. |
 | full-size targets | `scripts/full_block.py` has run only its stock and start stages (nine-lane block). The swaps, every-edit, gate simulation and replay stages, and `make full` over three blocks, have not run, so no stage time or peak memory of review row L5 is recorded beyond the stock flows (nine-lane route 3,487 s and 18.6 GB). |
-| CI time | `make test` now holds 150 tests. It passed twice with the judgement tests in a worktree (626 and 661 s at loads of 16 to 47); CI on main with them has not been timed. |
-| check before the route | Run at full size in runs 10 and 11, where it missed no item. No run has yet dropped an edit in it and kept the rest after a second attempt, and its test with zero guards drops nothing (`precheck_reduced_dropped`). |
+| CI time | `make test` now holds 147 of the 151 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed). CI on main with the judgement and drop tests has not been timed. |
+| check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
 | test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). An earlier `record.tsv` in `-out` survives some bad-input errors (a bad configuration, a missing `-decks` file). |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103). `flow/common/pre_grt.tcl` names the first corner for it. |
