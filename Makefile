@@ -3,7 +3,7 @@ CMAKE_BUILD := build/cmake
 
 .PHONY: all engine test test-unit decks-reduced replay-reduced held-failure-reduced faults faults-draw stock-reduced \
 	stock-full start-full signoff-start-full signoff-start-reduced recover-full recover-full-all bench full \
-	full-vecunit full-vecunit9 full-lsu model clean-cmake
+	full-vecunit full-vecunit9 full-lsu model reset-domains-lsu clean-cmake
 
 all: engine
 
@@ -79,6 +79,10 @@ full: engine
 	scripts/full_block.py vecunit --cores $(CORES)
 	scripts/full_block.py vecunit9 --cores $(CORES)
 	scripts/full_block.py lsu --cores $(CORES)
+
+# reset domains of the load-store unit's port registers, on the synthesized netlist of its stock run
+reset-domains-lsu:
+	scripts/reset_domains.py build/stock-lsu/results/asap7/lsu/base/1_2_yosys.v
 
 # ordering models of the load-store unit, outside CI
 model:

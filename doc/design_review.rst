@@ -447,8 +447,8 @@ The load-store unit's specification (document "Load-store unit") was reviewed be
      - A reset from one input reached the other domain's port pins asynchronously. The memory owes the reads of 0x8000 and 0x8020 and offers the first line with ``mrsp_ready`` high, and ``core_rst_n`` falls 20 ps before a ``mem_clk`` edge. ``mrsp_ready`` falls at that edge, so the memory and the owed count can see the handshake differently. If only the memory sees it, the drop count is one too high, the second line is dropped, the drop count stays at 1 and the next read is never sent. If only the owed count sees it, the second line fills the new load's slot and a load of 0x8040 returns 0xA7A6A5A4A3A2A1A0 instead of 0xC7C6C5C4C3C2C1C0. In the same way a request FIFO read pointer cleared just before an edge offers entry 0 again (a write of 1 to 0x7000 after the write of 2), and an answer-queue pointer cleared by ``mem_rst_n`` offers an answer already taken (tag 7).
      - high
      - Every output pin leaves a register of its port's clock. The valid and ready bits are cleared asynchronously only by the port's own input, and for the other input at the edges of the reset, so a transfer can still complete at edge 1 (edge 1 or 2 in silicon) and counts as one from before the reset. ``mreq_valid`` and ``ld_valid`` may fall without a handshake. The owed count counts the port registers' handshakes, and the drop count is loaded at every edge of a reset. A port register loads only unreset data chosen by flops that a reset clears at edges, so it takes a whole entry at edge 1, while the Gray pointers are still reset at both ends at once (row L4). ``iss_ready`` is a register, with a skid register in front of the issue register so that a request is still accepted every cycle. The reviewer proposed clearing the port registers through a two-flop synchronizer. They are cleared at the edges of the domain's own reset instead, because a register that loads at the instant of the reset samples a changing input in any case, and a later clear would let a short reset release the domain while a read from before it is still offered and the drop count is already fixed.
-     - The three directed sequences LS1, and the reset-domain check on the synthesized netlist, which must be a script of its own because signoff's crossings check does not judge reset domains. The messages model resets both domains in one step, so it does not hold the window of a reset.
-     - fixed in the specification; the reset-domain check is open (not written)
+     - The three directed sequences LS1, and the reset-domain check on the synthesized netlist (``scripts/reset_domains.py``, block test ``reset_domains_lsu``), which is a script of its own because signoff's crossings check does not judge reset domains. The messages model resets both domains in one step, so it does not hold the window of a reset.
+     - fixed in the specification; the reset-domain check passes on the stock synthesis of the RTL of bb1e32f
    * - LS2
      - ``mrsp_ready`` had no rule outside a reset, and the statement that the memory is never held was false. At T\ :sub:`mem` = T\ :sub:`core`/4, with eight reads owed and their lines returned back to back, the four response entries are written within about one core cycle, the core fills entry 0 about three core cycles later, and the freed entry reaches the memory side three ``mem_clk`` edges after that. With ``mrsp_ready`` high throughout, the fifth line overwrites entry 0 before it is filled and the write pointer runs five ahead. Equal periods fail the same way.
      - high

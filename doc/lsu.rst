@@ -559,7 +559,56 @@ The directed sequences below cover rows L1 to L4 of the plan's design review, th
      - With ``ld_ready`` low and ``mreq_ready`` high, loads of 0x3000 (8) tags 12 to 14 fill the answer queue, and a load of 0x3020 (8) tag 11 waits behind them, so that no store commits. Then SQ_DEPTH - 1 stores (8) to 0xD000 + 8k with data 0x0101010101010101 times k + 1, for k = 0 to SQ_DEPTH - 2, and loads (8) of 0xD000 + 8k with tag k, for k = 0 to 10. ``ld_ready`` rises for good, and from the next edge S 0xDF00 (8) 0x7777777777777777 and a load of 0xDF00 (8) tag 15 are offered back to back.
      - After the edge that accepts tag 15, ``iss_ready`` is low on at most LQ_DEPTH + SQ_DEPTH - 1 consecutive edges (31 with the defaults). Tag k returns 0x0101010101010101 times k + 1, tag 15 returns 0x7777777777777777, and the memory takes the writes in program order.
 
-Row LS1's failing cases turn on a reset input falling just before an edge, which zero-delay RTL and a model with atomic resets can show only through their accounting. The structure is therefore checked on the synthesized netlist as well. The reset-domain check traces the asynchronous clear of every port register and of the owed count back to the reset pins, and fails if it reaches the other port's pin or finds a port register missing. It must be seen to fail on a copy of the netlist in which one such clear comes from the other pin. Signoff's crossings check does not judge reset domains, so this check is a small script of its own, and it has not been written yet.
+Row LS1's failing cases turn on a reset input falling just before an edge, which zero-delay RTL and a model with atomic resets can show only through their accounting. The structure is therefore checked on the synthesized netlist as well. The reset-domain check traces the asynchronous clear of every port register and of the owed count back to the reset pins, and fails if it reaches the other port's pin or finds a port register missing. It must be seen to fail on a copy of the netlist in which one such clear comes from the other pin. Signoff's crossings check does not judge reset domains, so this check is a small script of its own, ``scripts/reset_domains.py``. You run it on a flat netlist of ``lsu`` with ``FLOW_HOME`` set, for example ``scripts/reset_domains.py build/stock-lsu/results/asap7/lsu/base/1_2_yosys.v``, which is what ``make reset-domains-lsu`` does once ``flow/stock.sh lsu`` has run. It reads the SS Liberty of each ASAP7 flavor that the netlist uses and follows each flop's asynchronous set and reset pins back through buffers, inverters and reset synchronizer flops. A valid or ready bit or a bit of the owed count passes when exactly one of its asynchronous pins is live, that pin is asserted while its own port's input is low and reaches no other driver, and it passes through a synchronizer of at least two flops on the register's clock, each flop reset by the same input. Each valid and ready output must leave its named register and read low while that register is cleared. The flops behind ``ld_tag``, ``ld_data`` and the request fields must have no live asynchronous pin, and every output must be one of the listed port registers. The script prints a table by port and register and exits 0 when every register passes, 1 when one fails or is missing, and 2 when the netlist or a cell of it cannot be read.
+
+On the stock flow's synthesis of the RTL of bb1e32f (its synthesis stage alone, Yosys 0.69), every register passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 10 12 40
+
+   * - Port
+     - Register
+     - Bits
+     - Clock
+     - Cleared from
+   * - issue
+     - ``iss_ready``
+     - 1
+     - ``core_clk``
+     - ``core_rst_n``, through ``u_core_port_reset_sync`` (2 flops)
+   * - load answer
+     - ``ld_valid``
+     - 1
+     - ``core_clk``
+     - ``core_rst_n``, through ``u_core_port_reset_sync`` (2 flops)
+   * - load answer
+     - ``ld_tag``, ``ld_data``
+     - 4, 64
+     - ``core_clk``
+     - never
+   * - memory request
+     - ``mreq_valid``
+     - 1
+     - ``mem_clk``
+     - ``mem_rst_n``, through ``u_mem_port_reset_sync`` (2 flops)
+   * - memory request
+     - ``mreq_write``, ``mreq_addr``, ``mreq_wdata``, ``mreq_wmask``
+     - 1, 29, 64, 8
+     - ``mem_clk``
+     - never (``mreq_addr`` bits 2:0 are tied low)
+   * - memory response
+     - ``mrsp_ready``
+     - 1
+     - ``mem_clk``
+     - ``mem_rst_n``, through ``u_mem_port_reset_sync`` (2 flops)
+   * - memory side
+     - owed count
+     - 4
+     - ``mem_clk``
+     - ``mem_rst_n``, through ``u_mem_port_reset_sync`` (2 flops)
+
+Block test ``reset_domains_lsu`` runs the same synthesis in a folder of its own and the check on its netlist, which must pass. It then checks three copies of that netlist. With the clear of ``iss_ready`` taken from the net that clears ``mreq_valid``, the check fails and names ``iss_ready`` as cleared from ``mem_rst_n``. With one bit of the owed count deleted, it fails and names the missing bit. With the file cut in half, it exits 2. The test took 38 s at a load average of about 17. The test itself failed once, on a copy of the script without its rules on the source pin and on the synchronizer's reset and clock. The check does not judge the value to which the owed count is cleared, because no output shows it, nor the flops that a reset clears at edges, whose clear is synchronous and is left to the bench.
 
 This specification was written before the RTL, the models and the bench. The models were run against it afterwards, and the rules that they needed are now in the sections above. With the two model counterexamples added, the bench's 12 runs pass on the RTL of 14090b1 with every line and branch covered (324 and 174), and the bench catches 29 of 30 mutants and 18 of 20 in the control logic (``signoff run signoff/lsu.toml --only design,bench,coverage,mutants``). The survivors are a load-queue entry's index left unreset, which no answer depends on, and a slot's fetching or merging term stuck at 0 in its in-use bit, which no run tells apart. Both are weaknesses of the bench, and the second leaves a slot's reuse during a merge unchecked.
 

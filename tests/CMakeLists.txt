@@ -170,6 +170,16 @@ foreach(name stage_stock_key stage_stock_resume stage_stock_void stage_full_resu
   set_tests_properties(${name} PROPERTIES LABELS stages TIMEOUT 120 PROCESSORS 1)
 endforeach()
 
+# Reset domains of the load-store unit's port registers, on the stock flow's synthesis of its RTL and
+# on copies of that netlist with one register re-wired or deleted. It needs no block, so it carries its
+# own label.
+add_test(NAME reset_domains_lsu
+  COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/reset_domain_tests.py reset_domains_lsu
+    --root ${CHINOOK_ROOT}
+    --work ${BLOCK_WORK}
+  WORKING_DIRECTORY ${CHINOOK_ROOT})
+set_tests_properties(reset_domains_lsu PROPERTIES LABELS lsu TIMEOUT 900 PROCESSORS 1)
+
 block_test(noise_check_passes 1800 6 noise_rule_tests.py)
 block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)

@@ -20,10 +20,32 @@ The core path runs from the load queue's lookup through the slot comparison into
 
 ## Runs A, B and C, side by side
 
-Three candidate pairs around those figures, started together at 13:02 with four threads each, beside the nine-lane vector unit's route:
+Three candidate pairs around those figures, started together with four threads each, beside the nine-lane vector unit's route:
 
 | run | core_clk (ps) | mem_clk (ps) | stock key |
 |---|---|---|---|
 | A | 1350 | 830 | daf6f595 |
 | B | 1400 | 860 | 7757c4ad |
 | C | 1450 | 890 | 688cb959 |
+
+Each run took 2.6 to 2.9 hours on four threads beside the other jobs, about half of it in the route stage (detailed route 39 minutes, 9.0 GB at its peak). `signoff run signoff/lsu.toml --only timing` in each run's own checkout gave the worst setup slack at func_SS, which is split here by the capturing clock from signoff's `sta.tsv` (SRAM pins count as core_clk):
+
+| run | core_clk (ps) | worst core_clk slack (ps) | miss | mem_clk (ps) | worst mem_clk slack (ps) | miss |
+|---|---|---|---|---|---|---|
+| A | 1350 | -213.6 | 15.8% | 830 | -127.9 | 15.4% |
+| B | 1400 | -208.7 | 14.9% | 860 | -120.6 | 14.0% |
+| C | 1450 | -244.8 | 16.9% | 890 | -70.2 | 7.9% |
+
+The miss on core_clk did not shrink as the period grew, because the worst path is not the one the probe found. It starts at the issue port (`iss_base[1]` to `u_issue.issue_request[106]` in runs B and C), whose input budget is 40% of the period, and runs through the address adder's carry chain of FAx1 and HAxp5 cells into the load queue lookup. Only 60% of the period is left for it, so a longer period buys it 0.6 ps a ps. In run C the path takes 1,046 ps from the input pin to the register, and with setup, uncertainty and the clock tree's skew its slack is 0.6 P - 1,115 ps. A miss of 7.5% of P then needs 0.6 P - 1115 = -0.075 P, so P = 1115 / 0.675 = 1,652 ps, and run B's slack (0.6 P - 1,049 ps) gives 1,554 ps. The register paths found by the probe (run A, `u_store_queue.store_head[1]` to `u_issue.issue_request[57]`, 1,564 ps) would meet there.
+
+The worst mem_clk paths also start at ports (`mrsp_valid` into `u_memory_side.mrsp_ready` and the response FIFO, `mreq_ready` into the request head), with the same 40% budget, and their slack is 0.6 P less 604 to 636 ps, so a miss of 7.5% needs 895 to 942 ps. Run C's mem_clk at 890 ps lies in the aim.
+
+These runs were made on 2d1b512, before the store queue's tail write was rewritten (14090b1). The new module is proved equal to the old, and the block counts 84 fewer cells flat, but the start must come from the committed RTL, so the periods are tried again on it.
+
+## Runs D, E and F on 14090b1, side by side
+
+| run | core_clk (ps) | mem_clk (ps) | stock key |
+|---|---|---|---|
+| D | 1550 | 890 | ce508d1b |
+| E | 1600 | 910 | 8f9b5936 |
+| F | 1650 | 930 | e3015de1 |
