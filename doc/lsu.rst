@@ -492,7 +492,7 @@ Verification
 
 The testbench ``tb/lsu_tb.sv`` drives the ports and checks each answer, by tag, against the reference model ``tb/lsu_model.sv``. The model applies the accepted requests in program order to a byte image of memory, so each load must return the bytes the image holds after every older store. The bench's memory applies requests in the order it accepts them and checks that writes arrive in program order and only for stores accepted since the last reset, apart from a write taken in the window of a reset. After a reset the model takes the bench memory's contents as its image, and a transfer in the window counts as one from before the reset. The bench's first reset asserts both inputs. It changes a reset input only away from clock edges, so that in RTL the window is edge 1. The bench checks the ready and valid rules while either domain is in reset and outside the window, the edge bounds of Resets, the bound on ``mrsp_ready`` under Memory port, that no load accepted before a reset is answered after its window, and that no control output is unknown after reset. Its random runs mix loads and stores of all sizes over a few words in each of LB_DEPTH + 2 lines (10 with the defaults), so that requests meet often and the data buffer, the fill-order queue and the response FIFO can fill. They add random gaps on ``iss_valid``, backpressure on ``ld_ready`` and ``mreq_ready``, random response delays, clock ratios that drift between T\ :sub:`mem` = T\ :sub:`core`/4 and 2 T\ :sub:`core`, and each reset alone in mid-traffic.
 
-The directed sequences below cover rows L1 to L4 of the plan's design review, the rows of this specification's review that need one (design review, section "Load-store unit specification") and the two counterexamples that the models found while they were written (M1 and M2). The bench memory starts with byte a holding a[7:0] xor a[15:8]. Sizes are in bytes, store data is right-aligned, and offsets are 0 unless given.
+The directed sequences below cover rows L1 to L4 of the plan's design review, the rows of this specification's review that need one (design review, section "Load-store unit specification"), the two counterexamples that the models found while they were written (M1 and M2), and a slot whose merge is still pending when its last load completes (B1). The bench memory starts with byte a holding a[7:0] xor a[15:8]. Sizes are in bytes, store data is right-aligned, and offsets are 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -526,11 +526,14 @@ The directed sequences below cover rows L1 to L4 of the plan's design review, th
      - The bench memory accepts loads of 0x8000 and 0x8020 and holds their lines. Then ``core_rst_n`` low for 3 core cycles, the two old lines offered from the first ``mem_clk`` cycle after it, and a load of 0x8040 offered from the first core cycle. Repeat with ``mem_rst_n``, after which the bench memory drops the two reads.
      - After ``core_rst_n`` the old lines are taken and give no answer, and ``mreq_valid`` stays low until both are taken. In both runs the new load returns 0xC7C6C5C4C3C2C1C0.
    * - M1
-     - Model counterexample. S0 0x2000 (2) 0x5555, then a load of 0x2000 (1) tag 6 offered 0 to 8 idle cycles after S0, one gap at a time, with word 0x2000 restored after each. The gaps carry the load's entry across S0's commit edge.
-     - Tag 6 returns 0x55 at every gap.
+     - Model counterexample. S0 0x2000 (2) 0x5555, then a load of 0x2000 (1) tag 6 offered 0 to 8 idle cycles after S0, one gap at a time, with word 0x2000 restored after each. The gaps carry the load's entry across S0's commit edge. The sweep is repeated with ``ld_ready`` low and loads of 0x3000 (8) tags 12 to 14 filling the answer queue, and with SQ_DEPTH stores (8) to 0x2400 + 8k with data 0xA5A5A5A5A5A5A5A5 after the load. The last of them takes S0's freed entry and writes its store-data SRAM word. ``ld_ready`` rises 40 core cycles after the last store is accepted.
+     - Tag 6 returns 0x55 at every gap. A load left on S0 at the commit edge returns 0xA5 in the second sweep. In the first it would still read 0x55, because S0's word stays in the SRAM until its entry is taken again.
    * - M2
      - Model counterexample. S0 0x9001 (1) 0x77, then LQ_DEPTH + 2 loads of 0x9000 (2) back to back, each covered in part by S0 and more than the load queue holds.
      - Every one of the LQ_DEPTH + 2 loads is answered with 0x7790.
+   * - B1
+     - For n = 0 to LB_DEPTH - 1, with ``ld_ready`` low, loads of 0x3000 (8) tags 12 to 14 fill the answer queue. Then n loads (8) of 0xC500 + 0x20k with tag k, for k = 0 to n - 1, hold slots 0 to n - 1, and B 0xC410 (8) tag 8 takes slot n for line 0xC400. S 0xC400 (2) 0x1234, R 0xC408 (8) tag 9 and W 0xC400 (4) tag 10 follow. Once every line is in, ``ld_ready`` is raised for one cycle n times and then for two cycles, so that B reads, R reads in the next cycle and S commits while R's read is in flight. The merge into slot n is then pending with no load naming the slot, and W goes to lookup.
+     - W joins slot n, so the memory sees one read of 0xC400, and W returns 0xC7C61234. Every other load returns the bench memory's bytes.
    * - LS1
      - The bench memory accepts loads of 0x8000 and 0x8020 and holds their lines. It offers 0x8000's line, and ``core_rst_n`` falls a quarter ``mem_clk`` period before the next ``mem_clk`` edge, with ``mrsp_ready`` high, for 3 core cycles. A load of 0x8040 is offered from the first core cycle after it. Repeat with 0x8000's line taken one edge before the fall and 0x8020's line offered at edge 1.
      - The line offered at edge 1 is taken there and gives no answer. The memory side then takes and drops the line still owed, if any, and ``mreq_valid`` stays low until it has. In both runs the new load returns 0xC7C6C5C4C3C2C1C0.
@@ -610,7 +613,7 @@ On the stock flow's synthesis of the RTL of bb1e32f (its synthesis stage alone, 
 
 Block test ``reset_domains_lsu`` runs the same synthesis in a folder of its own and the check on its netlist, which must pass. It then checks three copies of that netlist. With the clear of ``iss_ready`` taken from the net that clears ``mreq_valid``, the check fails and names ``iss_ready`` as cleared from ``mem_rst_n``. With one bit of the owed count deleted, it fails and names the missing bit. With the file cut in half, it exits 2. The test took 38 s at a load average of about 17. The test itself failed once, on a copy of the script without its rules on the source pin and on the synchronizer's reset and clock. The check does not judge the value to which the owed count is cleared, because no output shows it, nor the flops that a reset clears at edges, whose clear is synchronous and is left to the bench.
 
-This specification was written before the RTL, the models and the bench. The models were run against it afterwards, and the rules that they needed are now in the sections above. With the two model counterexamples added, the bench's 12 runs pass on the RTL of 14090b1 with every line and branch covered (324 and 174), and the bench catches 29 of 30 mutants and 18 of 20 in the control logic (``signoff run signoff/lsu.toml --only design,bench,coverage,mutants``). The survivors are a load-queue entry's index left unreset, which no answer depends on, and a slot's fetching or merging term stuck at 0 in its in-use bit, which no run tells apart. Both are weaknesses of the bench, and the second leaves a slot's reuse during a merge unchecked.
+This specification was written before the RTL, the models and the bench. The models were run against it afterwards, and the rules that they needed are now in the sections above. With the second sweep of M1 and sequence B1 added, the bench's 12 runs pass on the RTL of f2d682d with every line and branch covered (324 and 174), and the bench catches 29 of 30 mutants and 19 of 20 in the control logic (``signoff run signoff/lsu.toml --only design,bench,coverage,mutants``). Neither survivor changes what the ports show. Survivor 18 leaves a load-queue entry's index unreset. Every index is written as its load enters, and it is read only for a valid entry or as the address of a data-buffer SRAM that is idle in that cycle. Survivor 105 drops slot 4's fetching term from its in-use bit, but a fetching slot is in use anyway, because the load that fetched it stays joined to it until the fill. Both were proved by k-induction with SymbiYosys on copies of the load queue and the data-buffer control, from reset and with the other inputs free, except that a load enters only with room and a lookup completes only for a valid load. That harness is not part of the repository.
 
 Verification models
 ~~~~~~~~~~~~~~~~~~~

@@ -940,15 +940,29 @@ module lsu_tb;
 
   // Model counterexample of row L1: a covered load offered at every gap up to its store's commit
   task automatic model_commit_edge();
-    $display("bench: model counterexample, load entering at its store's commit over gaps of 0 to 8 cycles");
-    for (int gap = 0; gap <= 8; gap++) begin
-      model.clear_logs();
-      send(store_at(32'h2000, 2, 64'h5555));
-      if (gap > 0) send(idle_for(gap));
-      send(load_at(32'h2000, 1, 4'd6));
-      quiesce();
-      expect_answer(4'd6, 64'h55, $sformatf("commit edge, gap %0d", gap));
-      restore(32'h2000);
+    for (int round = 0; round < 2; round++) begin
+      bit reuse = round == 1;
+      $display("bench: model counterexample, load entering at its store's commit over gaps of 0 to 8 cycles%s",
+               pick(reuse, ", store entry taken again before the load reads", ""));
+      for (int gap = 0; gap <= 8; gap++) begin
+        model.clear_logs();
+        if (reuse) fill_answers(32'h3000, 4'd12);
+        send(store_at(32'h2000, 2, 64'h5555));
+        if (gap > 0) send(idle_for(gap));
+        send(load_at(32'h2000, 1, 4'd6));
+
+        // Overwrite S0's store-data word through its freed entry while the load cannot read
+        if (reuse) begin
+          for (int k = 0; k < SQ_DEPTH; k++) send(store_at(32'h2400 + 32'(8 * k), 8, 64'hA5A5_A5A5_A5A5_A5A5));
+          wait_accepted();
+          core_wait(40);
+          release_answers();
+        end
+        quiesce();
+        ld_mode = FREE;
+        expect_answer(4'd6, 64'h55, $sformatf("commit edge%s, gap %0d", pick(reuse, " with reuse", ""), gap));
+        restore(32'h2000);
+      end
     end
   endtask
 
@@ -966,6 +980,46 @@ module lsu_tb;
         fail($sformatf("waiting loads: tag %0d returned %h, expected 7790", model.answers[i].tag,
                        model.answers[i].data));
     restore(32'h9000);
+  endtask
+
+  // Row B1: a slot whose merge is still pending when its last load completes, for every slot
+  task automatic buffer_merge_pending();
+    for (int slot = 0; slot < LB_DEPTH; slot++) begin
+      $display("bench: slot %0d merging with no load on it, looked up by a waiting load of its line", slot);
+      fill_answers(32'h3000, 4'd12);
+
+      // Hold the lower slots with older loads of other lines, so that B takes this slot for line 0xC400
+      for (int k = 0; k < slot; k++) send(load_at(32'hC500 + 32'(32 * k), 8, 4'(k)));
+      send(load_at(32'hC410, 8, 4'd8));
+      send(store_at(32'hC400, 2, 64'h1234));
+      send(load_at(32'hC408, 8, 4'd9));
+      send(load_at(32'hC400, 4, 4'd10));
+      wait_accepted();
+      wait_line(32'hC400);
+      core_wait(40);
+
+      // Let the lower slots' loads read one at a time
+      for (int k = 0; k < slot; k++) begin
+        ld_pulse = 1;
+        core_wait(10);
+      end
+
+      // B reads, R reads in the next cycle, and S commits while R's read is in flight
+      ld_pulse = 2;
+      core_wait(50);
+      release_answers();
+      quiesce();
+      ld_mode = FREE;
+      for (int k = 0; k < slot; k++)
+        expect_answer(4'(k), model.initial_word(29'((32'hC500 + 32'(32 * k)) >> 3)), "merge pending");
+      expect_answer(4'd8, model.initial_word(29'hC410 >> 3), "merge pending");
+      expect_answer(4'd9, model.initial_word(29'hC408 >> 3), "merge pending");
+      expect_answer(4'd10, 64'hC7C6_1234, "merge pending");
+      if (model.reads_of(32'hC400) != 1)
+        fail($sformatf("merge pending, slot %0d: %0d reads of 0xC400, expected one, W joining the slot", slot,
+                       model.reads_of(32'hC400)));
+      restore(32'hC400);
+    end
   endtask
 
   // Ordering table: store covers load, forwarded and after the commit
@@ -1520,6 +1574,7 @@ module lsu_tb;
     row_l4_lines();
     model_commit_edge();
     model_waiting_loads();
+    buffer_merge_pending();
     row_ls1_lines();
     row_ls1_write();
     row_ls1_answers();
