@@ -420,7 +420,7 @@ Inside your own ``openroad`` session you can do the same with ``tcl/`` on ``auto
      - The whole run. Writes ``changes.tsv``, ``pinning.tsv``, ``record.tsv``, ``violations.tsv`` and ``block/`` under ``DIR``, or ``rejected/`` instead of ``block/`` where a setup, hold, slew or capacitance bar fails.
    * - ``judge``
      - ``-block DIR -out DIR`` [``-signoff CONFIG`` [``-start DIR``] [``-decks FLOW_CONFIG``]]
-     - Times the start and the block in ``-block`` in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where the run would have, and records the leakage and area verdicts without failing on them. ``-block`` names a folder with ``DESIGN.odb`` and its SPEF files (a run's ``block/`` or ``rejected/``) or a run's output folder, whose block is taken from ``block/`` or ``rejected/`` and whose ``structural_`` rows the record then carries. With ``-signoff`` it makes the judgement of a release instead, by signoff and OpenSTA with the configuration CONFIG, and exits 1 where any bar fails, leakage and area included ("Bars", section "Release judgement"). ``-start`` takes the start from an earlier release judgement, and ``-decks`` adds signoff's DRC, LVS and equivalence check on a GDS streamed with the stock flow's configuration FLOW_CONFIG.
+     - Times the start and the block in ``-block`` in fresh sessions, judges the block by the bars, and writes ``record.tsv`` and ``violations.tsv`` under ``-out``. Exits 1 where the run would have, and records the leakage and area verdicts without failing on them. ``-block`` names a folder with ``DESIGN.odb`` and its SPEF files (a run's ``block/`` or ``rejected/``) or a run's output folder, whose block is taken from ``block/`` or ``rejected/`` and whose ``structural_`` rows the record then carries. With ``-signoff`` it makes the judgement of a release instead, by signoff and OpenSTA with the configuration CONFIG, and exits 1 where any bar fails, leakage and area included ("Bars", section "Release judgement"). ``-start`` takes the start from an earlier release judgement, and ``-decks`` adds signoff's DRC, LVS and equivalence check on a GDS streamed with the stock flow's configuration FLOW_CONFIG. Once it has read its command line, and before it checks any input, ``judge`` removes the record, violations table, start record and signoff, OpenSTA and work folders of an earlier judgement from ``-out``, so a judgement that stops leaves no record there but keeps its own logs. ``-out`` must therefore be neither the ``-block`` nor the ``-start`` folder.
    * - ``export``
      - ``-out DIR`` [``-changes FILE``]
      - Exports the start, or the start with the change list applied, as an export folder for the engine.
@@ -687,7 +687,7 @@ The judgement runs these steps in order, each named in the record:
    * - Step
      - What runs
    * - ``signoff_start``
-     - ``signoff run CONFIG -D odb=DATABASE -j N --only timing,power,placement,routing --out OUT/signoff_start``, where DATABASE is the setup's ``database``. It writes ``OUT/start.tsv`` (chapter "Data formats", section "Start record"). With ``-start DIR`` nothing runs, and the start of the earlier judgement in DIR is read instead: its ``start.tsv``, which must name a database of the same content and the same configuration, ``signoff_start/`` and the OpenSTA reports ``sta/start_SCENE/``. DIR must not be the ``-out`` folder.
+     - ``signoff run CONFIG -D odb=DATABASE -j N --only timing,power,placement,routing --out OUT/signoff_start``, where DATABASE is the setup's ``database``. ``OUT/start.tsv`` (chapter "Data formats", section "Start record") is written with the record at the end. With ``-start DIR`` nothing runs, and the start of the earlier judgement in DIR is read instead: its ``start.tsv``, which must name a database of the same content and the same configuration, ``signoff_start/`` and the OpenSTA reports ``sta/start_SCENE/``. DIR must not be the ``-out`` folder.
    * - ``signoff_result``
      - ``signoff run CONFIG -D odb=BLOCK -D start=DATABASE -D role=result -j N --only timing,power,placement,routing,frozen --out OUT/signoff_result``, where BLOCK is ``DESIGN.odb`` of the block.
    * - ``sta``
@@ -705,7 +705,7 @@ Every bar is then judged, and a bar that fails never keeps the others from being
 
 The worst setup and hold slack of each scene at both ends are recorded as well (``setup_slack`` and ``hold_slack``). Where a scene passes setup its WNS is 0 at both ends, so the worst slack shows the margin that the run took.
 
-The command writes ``record.tsv`` and ``violations.tsv`` under ``-out`` ("Data formats", sections "Release record" and "Pin lists") and keeps the signoff folders and OpenSTA reports beside them. It prints each step, then one line for each record row other than a step, ``chinook: ITEM SCENE: start S, result R`` followed by ``, limit L, VERDICT`` for a bar. It exits 0 where every bar passes. Where a bar fails it prints ``chinook: bar failed: ...`` on stderr for each one, with the figure, the start and the noise, and exits 1. Bad input exits 2 with one line ``chinook: error: FILE: ITEM: reason``, and the record and violations table are not written. A check that cannot run is bad input in this sense and never passes:
+The command writes ``record.tsv`` and ``violations.tsv`` under ``-out`` ("Data formats", sections "Release record" and "Pin lists") and keeps the signoff folders and OpenSTA reports beside them. It prints each step, then one line for each record row other than a step, ``chinook: ITEM SCENE: start S, result R`` followed by ``, limit L, VERDICT`` for a bar. It exits 0 where every bar passes. Where a bar fails it prints ``chinook: bar failed: ...`` on stderr for each one, with the figure, the start and the noise, and exits 1. Bad input exits 2 with one line ``chinook: error: FILE: ITEM: reason``, and the record, violations table and start record are not written. A check that cannot run is bad input in this sense and never passes:
 
 * a setup file, the block's database, the configuration or the flow configuration is missing, or ``signoff``, ``sta``, ``timeout`` or (with ``-decks``) ``klayout`` is not on ``PATH``
 * the configuration lacks one of its variable lines, or signoff exits with 2 (a configuration it cannot read) or with any code but 0 and 1
@@ -715,6 +715,7 @@ The command writes ``record.tsv`` and ``violations.tsv`` under ``-out`` ("Data f
 * a cell with leakage is defined by no Liberty of the setup, or a cell is defined by the typical Liberty of two flavors
 * the flow gives no result folder, or the GDS is not streamed
 * ``-start`` or ``-decks`` without ``-signoff``, or a ``-start`` folder that lacks a file named above or whose ``start.tsv`` names another database content or configuration
+* an ``-out`` folder that is the ``-block`` or the ``-start`` folder, which is left as it is
 
 Timing model
 ------------

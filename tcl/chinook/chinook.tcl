@@ -139,11 +139,36 @@ proc chinook::null_eco {setup_file args} {
         [require_option $options out null_eco]
 }
 
+proc chinook::same_folder {first second} {
+    if {![file isdirectory $first] || ![file isdirectory $second]} {
+        return [expr {$first eq $second}]
+    }
+    file stat $first first_stat
+    file stat $second second_stat
+    return [expr {$first_stat(dev) == $second_stat(dev) && $first_stat(ino) == $second_stat(ino)}]
+}
+
+# An earlier judgement in -out is removed before any input is checked, so that a judgement that
+# stops on bad input leaves no record that could be taken for its own. A folder that the judgement
+# reads is refused first, because clearing it would destroy an input.
+proc chinook::clear_judgement {out block start} {
+    foreach {folder item} [list $block block $start start] {
+        if {$folder ne "" && [same_folder $folder $out]} {
+            input_error $folder $item "must be another folder than -out"
+        }
+    }
+    foreach name {record.tsv violations.tsv start.tsv work sta signoff_start signoff_result signoff_decks
+            signoff_start.log signoff_result.log signoff_decks.log} {
+        file delete -force [file join $out $name]
+    }
+}
+
 proc chinook::judge_command {setup_file args} {
     set options [options $args {-block -out -signoff -start -decks}]
+    set out [require_option $options out judge]
+    clear_judgement $out [option_value $options block] [option_value $options start]
     set setup [setup::read $setup_file]
     lassign [judged_block $setup [require_option $options block judge]] block run
-    set out [require_option $options out judge]
     if {![dict exists $options signoff]} {
         foreach name {start decks} {
             if {[dict exists $options $name]} {

@@ -570,9 +570,6 @@ proc chinook::release::judge {setup block run out config start flow} {
         tool $name
     }
     config_variables $config [expr {$flow eq "" ? {odb start} : {odb start gds}}]
-    if {$start ne "" && [file normalize $start] eq [file normalize $out]} {
-        chinook::input_error $start start "must be another folder than -out"
-    }
     set noise [chinook::read_noise $setup]
     if {[dict get $setup noise] eq ""} {
         chinook::say "the setup names no noise file, so the setup bar allows no rerun noise"
@@ -582,9 +579,6 @@ proc chinook::release::judge {setup block run out config start flow} {
 
     file mkdir $out
     set work [file join $out work]
-    foreach name {work sta record.tsv violations.tsv start.tsv signoff_start signoff_result signoff_decks} {
-        file delete -force [file join $out $name]
-    }
     chinook::session::set_folder $work
 
     # signoff on the start, or the start of an earlier judgement
@@ -592,7 +586,6 @@ proc chinook::release::judge {setup block run out config start flow} {
         chinook::step_begin signoff_start
         set start_folder [file join $out signoff_start]
         lassign [signoff $setup $config $start_folder [list odb=$database] $start_checks $jobs] start_report peak
-        write_start [file join $out start.tsv] $setup $config
         chinook::step_end [list $peak]
     } else {
         lassign [earlier_start $setup $start $config] start_folder start_report
@@ -745,6 +738,12 @@ proc chinook::release::judge {setup block run out config start flow} {
         lappend rows {*}[chinook::run_structural_rows $run]
     }
     lappend rows {*}[chinook::step_rows]
+
+    # The start record is written with the record, because a folder with start.tsv serves a later
+    # -start, and a judgement that stopped on bad input must leave none.
+    if {$start eq ""} {
+        write_start [file join $out start.tsv] $setup $config
+    }
     chinook::write_record [file join $out record.tsv] $rows
     chinook::write_violations [file join $out violations.tsv] \
         [chinook::violation_rows $start_pins $result_pins $rows]

@@ -27,7 +27,9 @@ JUDGE_TIMEOUT = 3600
 
 RECORD_FORMAT = "#chinook record 1 run time=ps cap=fF length=um power=pW res=ohm"
 START_FORMAT = "#chinook record 1 start time=ps cap=fF length=um power=pW res=ohm"
+PINS_FORMAT = "#chinook record 1 pins time=ps cap=fF length=um power=pW res=ohm"
 RECORD_COLUMNS = ["item", "scene", "start", "result", "limit", "verdict"]
+START_COLUMNS = ["item", "value"]
 SCENE_ITEMS = ("wns", "tns", "signoff_wns", "setup_slack", "hold_slack", "hold_violations", "slew_violations",
                "cap_violations")
 SETUP_ITEMS = ("wns", "tns", "signoff_wns")
@@ -91,6 +93,19 @@ def start_block(block):
 def judge(block, setup, block_folder, out, *extra, config=CONFIG, log="judge.log"):
     return block.chinook("judge", setup, "-block", block_folder, "-out", out, "-signoff", config, *extra,
                          timeout=JUDGE_TIMEOUT, log=log)
+
+
+def stale_judgement(out):
+    """A passing record, violations table and start record of an earlier judgement in out."""
+    os.makedirs(out, exist_ok=True)
+    files = {"record.tsv": [RECORD_FORMAT, RECORD_COLUMNS,
+                            ["wns", "func_SS", "-56.3848", "-55.7396", "-56.386", "pass"]],
+             "violations.tsv": [PINS_FORMAT, ["scene", "pin", "check", "start", "result", "verdict"]],
+             "start.tsv": [START_FORMAT, START_COLUMNS, ["signoff", os.path.abspath(CONFIG)]]}
+    for name, lines in files.items():
+        with open(os.path.join(out, name), "w") as stream:
+            stream.write(lines[0] + "\n" + "".join("\t".join(fields) + "\n" for fields in lines[1:]))
+    say(f"stale record, violations table and start record written to {out}")
 
 
 def no_record_left(out):
@@ -198,15 +213,20 @@ def number(text, what):
         raise Failure(f"{what} is {text}, no number")
 
 
-def read_record(out):
-    path = os.path.join(out, "record.tsv")
+def record_rows(path, format_line, columns, kind):
+    """Rows of a record file whose format line and columns are those of its kind."""
     if not os.path.isfile(path):
         raise Failure(f"{path} was not written")
+    name = os.path.basename(path)
     with open(path) as stream:
-        check(stream.readline().rstrip("\n") == RECORD_FORMAT, "record.tsv has the run record's format line")
+        check(stream.readline().rstrip("\n") == format_line, f"{name} has the {kind}'s format line")
     rows = read_table(path)
-    check(rows and list(rows[0]) == RECORD_COLUMNS, "record.tsv has the run record's columns")
+    check(rows and list(rows[0]) == columns, f"{name} has the {kind}'s columns {' '.join(columns)}")
     return rows
+
+
+def read_record(out):
+    return record_rows(os.path.join(out, "record.tsv"), RECORD_FORMAT, RECORD_COLUMNS, "run record")
 
 
 def scenes_of(commands):
@@ -402,13 +422,7 @@ def check_bar_lines(lines, failing, noise):
 
 def check_start_record(out, block):
     """start.tsv names the setup's database, its content and the configuration as an absolute path."""
-    path = os.path.join(out, "start.tsv")
-    if not os.path.isfile(path):
-        raise Failure(f"{path} was not written")
-    with open(path) as stream:
-        check(stream.readline().rstrip("\n") == START_FORMAT, "start.tsv has the start record's format line")
-    rows = read_table(path)
-    check(rows and list(rows[0]) == ["item", "value"], "start.tsv has the columns item and value")
+    rows = record_rows(os.path.join(out, "start.tsv"), START_FORMAT, START_COLUMNS, "start record")
     values = {row["item"]: row["value"] for row in rows}
     check(sorted(values) == ["database", "database_sha256", "signoff"] and len(rows) == 3,
           f"start.tsv holds database, database_sha256 and signoff ({' '.join(values)})")
@@ -651,6 +665,7 @@ def bad_input_judge_config_odb(options):
     with open(config, "w") as stream:
         stream.write(text)
     out = os.path.join(block.work, "release")
+    stale_judgement(out)
     code, lines = judge(block, block.setup, start_block(block), out, config=config)
     expect_judge_error(lines, code, "fixed_odb.toml", ["odb"])
     no_record_left(out)
@@ -658,18 +673,30 @@ def bad_input_judge_config_odb(options):
 
 
 def bad_input_judge_config_missing(options):
+    """A missing configuration, and a missing flow configuration for -decks."""
     block = Block(options, "bad_input_judge_config_missing")
     block.fresh()
+    block_folder = start_block(block)
     config = os.path.join(block.work, "missing", f"{DESIGN}.toml")
     out = os.path.join(block.work, "release")
-    code, lines = judge(block, block.setup, start_block(block), out, config=config)
+    stale_judgement(out)
+    code, lines = judge(block, block.setup, block_folder, out, config=config)
     expect_judge_error(lines, code, config, [])
+    no_record_left(out)
+
+    say("a missing flow configuration for -decks")
+    flow = os.path.join(block.work, "missing", "config.mk")
+    out = os.path.join(block.work, "release_decks")
+    stale_judgement(out)
+    code, lines = judge(block, block.setup, block_folder, out, "-decks", flow, log="judge_decks.log")
+    expect_judge_error(lines, code, flow, ["decks"])
     no_record_left(out)
     block.database_unchanged()
 
 
 def bad_input_judge_start_other(options):
-    """-start from a judgement of another database, and with the configuration at another path."""
+    """-start from a judgement of another database, and with the configuration at another path. -out on the
+    -start folder or on a run's output folder, which must be refused and left whole."""
     block = Block(options, "bad_input_judge_start_other")
     block.fresh()
     start = fixture_folder(options, "judge_signoff_bar_failed")
@@ -686,6 +713,7 @@ def bad_input_judge_start_other(options):
     copy, copy_sum, _, _, _ = slow_copy(block, block.database, os.path.join(block.work, "other"), mode, corner, spef)
     setup = judge_setup(block, block.setup, "other_database.tcl", START_JOBS, database=copy)
     out = os.path.join(block.work, "release_database")
+    stale_judgement(out)
     code, lines = judge(block, setup, block_folder, out, "-start", start, log="judge_database.log")
     expect_judge_error(lines, code, "start.tsv", ["database"])
     no_record_left(out)
@@ -696,9 +724,30 @@ def bad_input_judge_start_other(options):
     os.makedirs(os.path.dirname(config))
     shutil.copyfile(os.path.join(block.root, CONFIG), config)
     out = os.path.join(block.work, "release_config")
+    stale_judgement(out)
     code, lines = judge(block, block.setup, block_folder, out, "-start", start, config=config, log="judge_config.log")
     expect_judge_error(lines, code, "start.tsv", ["signoff"])
     no_record_left(out)
+
+    say("-out on the -start folder")
+    record_sum = sha256(os.path.join(start, "record.tsv"))
+    code, lines = judge(block, block.setup, block_folder, start, "-start", start, log="judge_out_start.log")
+    expect_judge_error(lines, code, start, ["start", "-out"])
+    check(sha256(os.path.join(start, "record.tsv")) == record_sum, "the start judgement's record.tsv is unchanged")
+    check_reports(start, block.commands, ("start",))
+
+    # A run's output folder is told by its record.tsv, so -out on it would clear the run's own record.
+    say("-out on a run's output folder")
+    run_folder = os.path.join(block.work, "run_output")
+    stale_judgement(run_folder)
+    os.makedirs(os.path.join(run_folder, "block"))
+    os.symlink(block.database, os.path.join(run_folder, "block", f"{DESIGN}.odb"))
+    kept = {name: sha256(os.path.join(run_folder, name)) for name in ("record.tsv", "violations.tsv", "start.tsv")}
+    code, lines = judge(block, block.setup, run_folder, run_folder, log="judge_out_block.log")
+    expect_judge_error(lines, code, run_folder, ["block", "-out"])
+    check(all(sha256(os.path.join(run_folder, name)) == digest for name, digest in kept.items())
+          and sorted(os.listdir(run_folder)) == sorted(list(kept) + ["block"]),
+          f"{run_folder} is left as it was ({' '.join(sorted(os.listdir(run_folder)))})")
 
     check(sha256(os.path.join(start, "start.tsv")) == start_sum, "the start judgement's start.tsv is unchanged")
     block.database_unchanged((copy, copy_sum))

@@ -121,6 +121,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | CI time | `make test` now holds 147 of the 151 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed). CI on main with the judgement and drop tests has not been timed. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
-| test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). An earlier `record.tsv` in `-out` survives some bad-input errors (a bad configuration, a missing `-decks` file). |
+| test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103). `flow/common/pre_grt.tcl` names the first corner for it. |
 | full-size cell count | 56,046 placed cells in the frozen start, 17% over the about 48,000 aimed. The synthesized netlist had 47,402 cells, and the tree, repair and hold buffers added the rest. The logic was not cut to hit the figure. |
