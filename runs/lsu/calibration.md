@@ -49,3 +49,19 @@ These runs were made on 2d1b512, before the store queue's tail write was rewritt
 | D | 1550 | 890 | ce508d1b |
 | E | 1600 | 910 | 8f9b5936 |
 | F | 1650 | 930 | e3015de1 |
+
+Runs D and E finished after about two hours each, and run F was stopped in its global route to free its cores for the next pair, because E had already met timing at a shorter period.
+
+| run | core_clk (ps) | worst core_clk slack (ps) | miss | mem_clk (ps) | worst mem_clk slack (ps) | miss |
+|---|---|---|---|---|---|---|
+| D | 1550 | -38.2 | 2.5% | 890 | -45.3 | 5.1% |
+| E | 1600 | +20.6 | met | 910 | +1.0 | met |
+
+The linear reading of runs A to C did not hold. The flow's repair closed the input paths of the issue port at these periods, and D's worst core_clk path is now a register path, `u_load_queue.load_head[0]` to the request FIFO's `entries[1][33]`, which needs 1,588 ps. E met both clocks. The repair steps give up on a path that is far out of reach and close one that is near, so the miss is not a smooth function of the period between 1,450 ps (16.9%) and 1,550 ps (2.5%). If D's register path stays as it is, 1,500 ps misses by 88 ps (5.9%), and 1,475 ps by 113 ps (7.7%). mem_clk at 890 ps missed by 7.9% in run C and 5.1% in run D, inside the aim both times but near its lower edge in D, so the next pair keeps 890 ps in one run and tries 875 ps in the other.
+
+## Runs G and H on 14090b1, side by side
+
+| run | core_clk (ps) | mem_clk (ps) | stock key |
+|---|---|---|---|
+| G | 1500 | 890 | bcad4de1 |
+| H | 1475 | 875 | 788d0801 |
