@@ -30,7 +30,7 @@ proc chinook::session::start {name directory} {
     fconfigure $channel -blocking 0 -buffering line -encoding utf-8
     set log_channel [open $log w]
     dict set workers $name [dict create channel $channel log $log log_channel $log_channel \
-        state idle reply {} pid [pid $channel]]
+        state idle reply {} parts {} pid [pid $channel]]
     fileevent $channel readable [list chinook::session::readable $name]
     return $name
 }
@@ -40,9 +40,15 @@ proc chinook::session::readable {name} {
     set channel [dict get $workers $name channel]
     set log_channel [dict get $workers $name log_channel]
     while {[gets $channel line] >= 0} {
-        if {[string match "#chinook-reply *" $line]} {
+        if {[string match "#chinook-part *" $line]} {
+            set parts [dict get $workers $name parts]
+            append parts [string range $line [string length "#chinook-part "] end]
+            dict set workers $name parts $parts
+        } elseif {[string match "#chinook-reply *" $line]} {
             set code [lindex [split $line] 1]
-            set text [string range $line [expr {[string length "#chinook-reply $code "]}] end]
+            set text [dict get $workers $name parts]
+            append text [string range $line [expr {[string length "#chinook-reply $code "]}] end]
+            dict set workers $name parts {}
             set text [string map {\\n \n \\\\ \\} $text]
             dict set workers $name reply [list $code $text]
             dict set workers $name state done
@@ -299,8 +305,18 @@ proc chinook::session::serve {} {
         } elseif {$code != 0} {
             set code 0
         }
+
+        # Send the reply in lines of 1,000 characters at most. The standard output of openroad
+        # writes up to 12 bytes twice wherever a line crosses its 4,096-byte buffer, so a long
+        # reply would arrive with names changed. Each line is flushed, so none ever shares the buffer.
         flush stdout
-        puts "#chinook-reply $code [encode $result]"
+        set text [encode $result]
+        set piece 1000
+        for {set start 0} {[string length $text] - $start > $piece} {incr start $piece} {
+            puts "#chinook-part [string range $text $start [expr {$start + $piece - 1}]]"
+            flush stdout
+        }
+        puts "#chinook-reply $code [string range $text $start end]"
         flush stdout
     }
 }
