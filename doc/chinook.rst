@@ -303,10 +303,54 @@ The block tests keep an independent judgement of their own in Python (``e2e_redu
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
 
+A new block or a netlist drop
+-----------------------------
+
+The tool reads a block through its setup alone, so a new block needs a frozen start, a signoff configuration and a setup of its own, and no change of code. A netlist drop (new RTL for a block the tool already runs on) needs the same, because every record of the old start describes a database that no longer exists.
+
+Rebuild and record the start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route the new netlist with the block's stock flow, and check that each clock still misses setup at SS by the share of its period that your start is meant to have. If a clock falls outside, set that clock's period again and route once more. The nine-lane vector unit kept the eight-lane periods at first, and its io_clk missed by 11.4%, so io_clk alone went from 435 to 450 ps and the second route missed by 7.7% (calibration record of the nine-lane block, runs 1 and 2).
+
+Then record the start (``scripts/full_block.py DESIGN --only stock start``), run signoff on it with ``--record``, and give every check that stays open a row of ``signoff/pending`` with its reason. Expect names to move. In the nine-lane netlist synthesis kept two FIFO pointer registers under their binary name instead of their Gray name, and signoff's ``crossings`` failed on four unlisted crossings until the configuration listed them (start record of the nine-lane block). Freeze the sources and settings in a commit before the tool runs on the block.
+
+Write the setup
+~~~~~~~~~~~~~~~
+
+The setup names the design, the database and one ``mode`` line for each of the block's SDC files. A block with one mode, such as the load-store unit (``tests/cases/lsu/setup.tcl``), has three scenes, one for each corner, and every step, bar and record then covers those three. Include the kit's file as the committed setups do (``include ../asap7.tcl``).
+
+Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+
+Check the setup with ``bin/chinook check`` before anything else. On the load-store unit's setup, with the database of one of its calibration runs in place, it passed every input check in 3 scenes in 15 s.
+
+Measure again after a drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These records belong to one start and must be measured again on the new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Record
+     - How
+   * - start record and signoff's record
+     - ``scripts/full_block.py DESIGN --only stock start`` and ``signoff run CONFIG --record``
+   * - pending rows
+     - one for each check that the new start leaves open, with its own figure
+   * - null ECO
+     - ``bin/chinook null_eco`` on the nets of the new plan ("Run every edit"), or let ``scripts/recover_full.py --edits all`` measure it
+   * - engine error
+     - ``scripts/engine_error.py`` on the first run's batch, and the guards and margins set again if it exceeds them
+   * - leakage margin
+     - signoff's saving against the tool's on the first judged result
+
+
 How the tool sees a block
 -------------------------
 
-A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. The six processes run side by side. Setup, hold, slew and capacitance are checked in all six scenes.
+A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. The six processes run side by side. Each hands its results back to the tool unchanged whatever their length, in short lines, because openroad's standard output writes up to 12 bytes twice where a long line crosses its 4,096-byte buffer. Setup, hold, slew and capacitance are checked in all six scenes.
 
 Each instance is in one of three classes:
 
