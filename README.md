@@ -68,6 +68,8 @@ Release 2.0 meets the bars on the load-store unit and on the vector unit after a
 | load-store unit: the store queue's tail write rewritten so that Verilator simulates Yosys's netlist of it as Icarus does (proved equal to the old module), after which signoff's bench, coverage and mutants pass (12 of 12 runs, 324 of 324 lines, 174 of 174 branches, 29 of 30 and 18 of 20 mutants) | 14090b1, 2ffa9b1 |
 | load-store unit: ordering models (`make model`, five rumur runs, 605 s), the rules they needed in the specification, and their two counterexamples as bench sequences M1 and M2 | 2ffa9b1 |
 | check before the route: a case on which it must drop one removal and keep the rest, and its test `precheck_reduced_drop_one` | f2d682d |
+| first run of the release 1.0 tool on the nine-lane start, and the fix of the session fault that stopped it | 721e6db, d1723b9 |
+| user guide: a new block or a netlist drop, with a one-mode setup | 721e6db |
 | load-store unit: reset-domain check of review row LS1 on the synthesized netlist (`scripts/reset_domains.py`, test `reset_domains_lsu`), and bench sequences that catch the faults M1 and mutant 108 had let pass | e8cd2e3, 3ace5b3 |
 
 ### Met
@@ -103,7 +105,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | load-store unit | Not frozen, and the tool has not run on it. The specification, its design review, RTL and bench landed in 2d1b512. On that RTL signoff's mutants check failed before any mutant because Verilator 5.046 misreads the part-select with a negative base that Yosys writes for the store queue's indexed tail write, while Icarus and the gate-level netlist gave the RTL's answer. 14090b1 rewrites that write, Yosys proves the module equal, and bench, coverage and mutants pass (the survivors are listed under "load-store unit bench"). The Murphi models landed in 2ffa9b1, after the ordering RTL had been written against the rule that they come first, and the RTL matches the four rules that they added to the specification. Calibration runs A to C on 2d1b512 missed core_clk by 14.9 to 16.9% and mem_clk by 7.9 to 15.4% (`runs/lsu/calibration.md`), because the worst paths start at ports with a 40% budget. Runs D to F on 14090b1 (core_clk 1550 to 1650 ps, mem_clk 890 to 930 ps) are running. The reset-domain check of row LS1 passes on the stock synthesis of bb1e32f's RTL (e8cd2e3). |
-| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and the release 1.0 tool has not yet run on it, nor has the current tool. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
+| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392). The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. The full-size run of the current tool with every edit has not finished. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
@@ -111,6 +113,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, and signoff's instance table uses it: the full start reads 146.79 uW to the tool and 102.93 uW to signoff, and run 11 saved 39.7% by the tool's figure and 37.2% by signoff's. |
 | rerun noise, review row H5 | Fixed in c740f7a: with the held route a bar item's region also holds every structural edit whose routed net is in or coupled to the item's cone, and the mend does not exempt such an endpoint (five engine tests written before the fix). It has not been run at full size, so the eight-lane results of release 1.0 are not yet shown on the code that carries it. Any coupling above zero counts, so a clock leaf can bring an edit into the region of every register on it. |
 | load-store unit bench | The mutants check leaves two survivors of 30 and 20 (3ace5b3): a load-queue entry index left unreset, and slot 4's fetching term dropped from its in-use bit. Both leave the ports unchanged by k-induction proofs made with SymbiYosys on copies of the modules, and those proofs are not in the repository. Sequence B1 depends on the specification's cycle rules and would need new timing if the RTL's timing changed. |
+| session replies before d1723b9 | openroad's standard output wrote up to 12 bytes twice where a session's reply line crossed its 4,096-byte buffer. Every run of release 1.0 read recovery's flavor map (about 15 KB) with 166 of its 606 masters missing, which recovery uses to tell whether a round kept a trade, so the release 1.0 figures were made by a tool that may have missed kept trades. They stand as measured. No result has been remeasured with the fix yet, and its tests are being written. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
 | gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
