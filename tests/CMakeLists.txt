@@ -148,6 +148,9 @@ block_test(bad_input_sdc_object_removed 1800 6)
 block_test(tcl_divider_gate_untouchable 1800 6)
 block_test(tcl_swap_output_arcs 1800 1)
 
+# The design scene's flavor map as a session hands it back, against the setup's Liberty read as text.
+block_test(session_flavor_map_reduced 600 1 session_tests.py)
+
 # Setup files with includes and settings. All but setup_include_passes_check stop on the setup
 # before a block is loaded, so they carry their own label and run with the unit tests.
 foreach(name setup_include_same_errors setup_include_error_names_file setup_include_repeat_refused
@@ -169,6 +172,15 @@ foreach(name stage_stock_key stage_stock_resume stage_stock_void stage_full_resu
     WORKING_DIRECTORY ${CHINOOK_ROOT})
   set_tests_properties(${name} PROPERTIES LABELS stages TIMEOUT 120 PROCESSORS 1)
 endforeach()
+
+# Session replies from empty to 1.4 MB, against the same text built in the tool's process. The test
+# needs no block, so it carries its own label and runs with the unit tests.
+add_test(NAME session_reply_sizes
+  COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/session_tests.py session_reply_sizes
+    --root ${CHINOOK_ROOT}
+    --work ${BLOCK_WORK}
+  WORKING_DIRECTORY ${CHINOOK_ROOT})
+set_tests_properties(session_reply_sizes PROPERTIES LABELS session TIMEOUT 300 PROCESSORS 2)
 
 # Reset domains of the load-store unit's port registers, on the stock flow's synthesis of its RTL and
 # on copies of that netlist with one register re-wired or deleted. It needs no block, so it carries its

@@ -49,7 +49,7 @@ proc chinook::session::readable {name} {
             set text [dict get $workers $name parts]
             append text [string range $line [expr {[string length "#chinook-reply $code "]}] end]
             dict set workers $name parts {}
-            set text [string map {\\n \n \\\\ \\} $text]
+            set text [string map {\\n \n \\r \r \\\\ \\} $text]
             dict set workers $name reply [list $code $text]
             dict set workers $name state done
             set ::chinook::session::event $name
@@ -209,7 +209,7 @@ proc chinook::session::once_result {name log code message} {
         if {[regexp {^#chinook-peak (\d+)} $line -> value]} {
             set peak $value
         } elseif {[regexp {^#chinook-error (\d) (.*)$} $line -> error_code text]} {
-            set error_line [list $error_code [string map {\\n \n \\\\ \\} $text]]
+            set error_line [list $error_code [string map {\\n \n \\r \r \\\\ \\} $text]]
         }
     }
     close $channel
@@ -259,7 +259,7 @@ proc chinook::session::once_parallel {jobs} {
 # child side
 
 proc chinook::session::encode {text} {
-    return [string map {\\ \\\\ \n \\n} $text]
+    return [string map {\\ \\\\ \n \\n \r \\r} $text]
 }
 
 proc chinook::session::error_code {options} {
