@@ -68,7 +68,7 @@ Release 2.0 meets the bars on the load-store unit and on the vector unit after a
 | load-store unit: the store queue's tail write rewritten so that Verilator simulates Yosys's netlist of it as Icarus does (proved equal to the old module), after which signoff's bench, coverage and mutants pass (12 of 12 runs, 324 of 324 lines, 174 of 174 branches, 29 of 30 and 18 of 20 mutants) | 14090b1, 2ffa9b1 |
 | load-store unit: ordering models (`make model`, five rumur runs, 605 s), the rules they needed in the specification, and their two counterexamples as bench sequences M1 and M2 | 2ffa9b1 |
 | check before the route: a case on which it must drop one removal and keep the rest, and its test `precheck_reduced_drop_one` | f2d682d |
-| first run of the release 1.0 tool on the nine-lane start, and the fix of the session fault that stopped it | 721e6db, d1723b9 |
+| first run of the release 1.0 tool on the nine-lane start, and the fix of the session fault that stopped it, with its tests | 721e6db, d1723b9, bfab68a |
 | user guide: a new block or a netlist drop, with a one-mode setup | 721e6db |
 | load-store unit: reset-domain check of review row LS1 on the synthesized netlist (`scripts/reset_domains.py`, test `reset_domains_lsu`), and bench sequences that catch the faults M1 and mutant 108 had let pass | e8cd2e3, 3ace5b3 |
 
@@ -113,7 +113,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | leakage measure | The tool sums Liberty leakage without the workload's switching state, and signoff's instance table uses it: the full start reads 146.79 uW to the tool and 102.93 uW to signoff, and run 11 saved 39.7% by the tool's figure and 37.2% by signoff's. |
 | rerun noise, review row H5 | Fixed in c740f7a: with the held route a bar item's region also holds every structural edit whose routed net is in or coupled to the item's cone, and the mend does not exempt such an endpoint (five engine tests written before the fix). It has not been run at full size, so the eight-lane results of release 1.0 are not yet shown on the code that carries it. Any coupling above zero counts, so a clock leaf can bring an edit into the region of every register on it. |
 | load-store unit bench | The mutants check leaves two survivors of 30 and 20 (3ace5b3): a load-queue entry index left unreset, and slot 4's fetching term dropped from its in-use bit. Both leave the ports unchanged by k-induction proofs made with SymbiYosys on copies of the modules, and those proofs are not in the repository. Sequence B1 depends on the specification's cycle rules and would need new timing if the RTL's timing changed. |
-| session replies before d1723b9 | openroad's standard output wrote up to 12 bytes twice where a session's reply line crossed its 4,096-byte buffer. Every run of release 1.0 read recovery's flavor map (about 15 KB) with 166 of its 606 masters missing, which recovery uses to tell whether a round kept a trade, so the release 1.0 figures were made by a tool that may have missed kept trades. They stand as measured. No result has been remeasured with the fix yet, and its tests are being written. |
+| session replies before d1723b9 | openroad's standard output wrote up to 12 bytes twice where a session's reply line crossed its 4,096-byte buffer. Every run of release 1.0 read recovery's flavor map (about 15 KB) with 166 of its 606 masters missing, which recovery uses to tell whether a round kept a trade, so the release 1.0 figures were made by a tool that may have missed kept trades. They stand as measured. Its tests (`session_reply_sizes`, `session_flavor_map_reduced`, bfab68a) fail on the code before it. On the nine-lane start the swaps-only run made the same swaps in each round with and without the fix (7,977, 1,795 and 251). The eight-lane and reduced results have not been remeasured with it. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
 | gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
