@@ -1,0 +1,23 @@
+# Vector unit with nine lanes: recovery at full size
+
+Each run below is a stage of `scripts/full_block.py vecunit9` on the frozen start (stock run b1417392, bb1e32f), with the block's setup `tests/cases/vecunit9/setup.tcl`, judged by `bin/chinook judge -signoff` with signoff's drc, lvs and equiv on a GDS streamed from the result. The machine was shared with two stock flows of the load-store unit and other jobs (load average 15 to 20).
+
+## Swaps only (d1723b9, stage key 63a1c9bd)
+
+![placement by flavor after the swaps: SLVT red, LVT amber, RVT green, SRAMs grey](swap_placement.png)
+
+Recovery made 7,977, 1,795 and 251 swaps in three rounds (22 undone by the scene-level undo) and stopped when round 3 saved less than 2% of the total. The change list holds 10,045 swaps. The same run on the code before d1723b9, whose sessions returned a flavor map with masters missing, made the same swaps in each round and saved the same leakage by the tool's figure.
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 101.79 uW | 62.48 uW, 38.6% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 90.54 / 5.93 / 5.32 uW | 52.02 / 4.62 / 5.84 uW | |
+| setup WNS and TNS, func_SS | -89.13 ps, -17,113.50 ps | -88.94 ps, -17,097.06 ps | met |
+| setup WNS and TNS, half_SS | -34.86 ps, -2,150.57 ps | -34.79 ps, -2,142.26 ps | met |
+| setup at TT and FF, both modes (worst slack) | 49.49 and 92.09 ps | 49.51 and 92.11 ps | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at SS 2,156 to 2,097) | met |
+| cell area | 7,020.50 um2 | 7,020.50 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes) | | 16.6 minutes: inputs 91 s, start 97 s, rounds 245, 325 and 132 s, outputs 29 s, judgement 75 s | met |
+
+By the tool's own figure leakage fell from 148.27 to 88.63 uW (40.2%). The judgement took 1,558 s, of which signoff took 459 s on the start and 481 s on the result, OpenSTA 221 s and the decks 397 s. The whole stage took 2,586 s with a peak of 8.7 GB. Gate simulation and the replay of this result were not run.
