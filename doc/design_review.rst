@@ -426,7 +426,7 @@ The second release's additions to the plan (the load-store unit, the vector unit
      - high
      - Each block has a full-size target of its own that finishes within one session, and ``make full`` runs the three. No two vector-unit routes or six-session runs overlap. Every stage writes under a temporary name and renames its results when it ends.
      - The release run's record of stage times and peak memory
-     - fixed in the plan; the targets for the load-store unit and the ninth lane are not built, and no release run has been made
+     - targets built (3e310b3, 57611a8), with stage tests that a stopped stage is redone; the overlap rule is kept by hand, not by the targets, and an every-edit stage started beside two load-store stock routes was killed for lack of memory (nine-lane recovery record); no release run has been made
 
 Load-store unit specification
 -----------------------------
