@@ -65,3 +65,5 @@ The linear reading of runs A to C did not hold. The flow's repair closed the inp
 |---|---|---|---|
 | G | 1500 | 890 | bcad4de1 |
 | H | 1475 | 875 | 788d0801 |
+
+Run G finished after two hours. It met neither aim: at 1500 ps core_clk missed by 29.4 ps (2.0%), on a register path from `u_store_queue.store_head[1]` into the store queue's own entries, and at 890 ps mem_clk by 25.1 ps (2.8%), on the input `mrsp_valid` into the response FIFO. 817 of 4,314 endpoints miss. With D and G the stock repair ends within 40 ps of the period on both clocks wherever it can reach, while at 1,450 ps and below (runs A to C) it left the issue port's input paths more than 200 ps short, so the aim of 5 to 10% lies in a narrow band of core_clk periods between 1,450 and 1,500 ps, if anywhere. mem_clk gave 7.9%, 5.1% and 2.8% at 890 ps in runs C, D and G, so at one period its miss moves with the rest of the block by more than the aim's width.
