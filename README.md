@@ -105,7 +105,7 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| load-store unit | Not frozen, and the tool has not run on it. The specification, its design review, RTL and bench landed in 2d1b512. On that RTL signoff's mutants check failed before any mutant because Verilator 5.046 misreads the part-select with a negative base that Yosys writes for the store queue's indexed tail write, while Icarus and the gate-level netlist gave the RTL's answer. 14090b1 rewrites that write, Yosys proves the module equal, and bench, coverage and mutants pass (the survivors are listed under "load-store unit bench"). The Murphi models landed in 2ffa9b1, after the ordering RTL had been written against the rule that they come first, and the RTL matches the four rules that they added to the specification. Calibration runs A to C on 2d1b512 missed core_clk by 14.9 to 16.9% and mem_clk by 7.9 to 15.4% (`runs/lsu/calibration.md`), because the worst paths start at ports with a 40% budget. On 14090b1 the stock repair ends within 40 ps of the period wherever it reaches: run D (1550/890 ps) missed by 2.5% and 5.1%, run E (1600/910 ps) met both clocks and run G (1500/890 ps) missed by 2.0% and 2.8%, so the core_clk aim lies between 1450 and 1500 ps if anywhere. Run H (1475/875 ps) had not finished, and no start is frozen. The reset-domain check of row LS1 passes on the stock synthesis of bb1e32f's RTL (e8cd2e3). |
+| load-store unit | Not frozen, and the tool has not run on it. The specification, its design review, RTL and bench landed in 2d1b512. On that RTL signoff's mutants check failed before any mutant because Verilator 5.046 misreads the part-select with a negative base that Yosys writes for the store queue's indexed tail write, while Icarus and the gate-level netlist gave the RTL's answer. 14090b1 rewrites that write, Yosys proves the module equal, and bench, coverage and mutants pass (the survivors are listed under "load-store unit bench"). The Murphi models landed in 2ffa9b1, after the ordering RTL had been written against the rule that they come first, and the RTL matches the four rules that they added to the specification. Calibration runs A to C on 2d1b512 missed core_clk by 14.9 to 16.9% and mem_clk by 7.9 to 15.4% (`runs/lsu/calibration.md`), because the worst paths start at ports with a 40% budget. On 14090b1 the stock repair ends within 40 ps of the period wherever it reaches: run D (1550/890 ps) missed by 2.5% and 5.1%, run E (1600/910 ps) met both clocks and run G (1500/890 ps) missed by 2.0% and 2.8%, so the core_clk aim lies between 1450 and 1500 ps if anywhere. Run H (1475/875 ps) missed core_clk by 7.5%, inside the aim, and mem_clk by 12.3%, so mem_clk alone is to be set again (900, 920 and 940 ps side by side). No start is frozen, so neither first run nor full-size run of the load-store unit has been made. The reset-domain check of row LS1 passes on the stock synthesis of bb1e32f's RTL (e8cd2e3). |
 | vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392). The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). The run with every edit, gate simulation and replay have not finished. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |

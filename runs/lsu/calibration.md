@@ -67,3 +67,12 @@ The linear reading of runs A to C did not hold. The flow's repair closed the inp
 | H | 1475 | 875 | 788d0801 |
 
 Run G finished after two hours. It met neither aim: at 1500 ps core_clk missed by 29.4 ps (2.0%), on a register path from `u_store_queue.store_head[1]` into the store queue's own entries, and at 890 ps mem_clk by 25.1 ps (2.8%), on the input `mrsp_valid` into the response FIFO. 817 of 4,314 endpoints miss. With D and G the stock repair ends within 40 ps of the period on both clocks wherever it can reach, while at 1,450 ps and below (runs A to C) it left the issue port's input paths more than 200 ps short, so the aim of 5 to 10% lies in a narrow band of core_clk periods between 1,450 and 1,500 ps, if anywhere. mem_clk gave 7.9%, 5.1% and 2.8% at 890 ps in runs C, D and G, so at one period its miss moves with the rest of the block by more than the aim's width.
+
+Run H finished after 2.2 hours. At 1475 ps core_clk missed by 111.2 ps (7.5%), inside the aim, on the same register path into the store queue's entries, and mem_clk at 875 ps missed by 108.0 ps (12.3%), outside it, on `mrsp_valid` into the response FIFO. 2,663 of 4,314 endpoints miss, so here the repair stopped short across the block, as in runs A to C.
+
+| run | core_clk (ps) | worst core_clk slack (ps) | miss | mem_clk (ps) | worst mem_clk slack (ps) | miss |
+|---|---|---|---|---|---|---|
+| G | 1500 | -29.4 | 2.0% | 890 | -25.1 | 2.8% |
+| H | 1475 | -111.2 | 7.5% | 875 | -108.0 | 12.3% |
+
+core_clk keeps 1475 ps. mem_clk alone is set again. H's mem_clk path needs 0.6 P + 108 ps = 633 ps after its input budget, so a 7.5% miss needs 633 / 0.675 = 938 ps if the path stays as it is, while run E met mem_clk at 910 ps with the repair reaching it. The next runs pair core_clk 1475 ps with mem_clk 900, 920 and 940 ps side by side.
