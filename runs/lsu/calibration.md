@@ -75,4 +75,4 @@ Run H finished after 2.2 hours. At 1475 ps core_clk missed by 111.2 ps (7.5%), i
 | G | 1500 | -29.4 | 2.0% | 890 | -25.1 | 2.8% |
 | H | 1475 | -111.2 | 7.5% | 875 | -108.0 | 12.3% |
 
-core_clk keeps 1475 ps. mem_clk alone is set again. H's mem_clk path needs 0.6 P + 108 ps = 633 ps after its input budget, so a 7.5% miss needs 633 / 0.675 = 938 ps if the path stays as it is, while run E met mem_clk at 910 ps with the repair reaching it. The next runs pair core_clk 1475 ps with mem_clk 900, 920 and 940 ps side by side.
+core_clk keeps 1475 ps. mem_clk alone is set again. H's mem_clk path needs 633 ps (0.6 × 875 + 108) after its input budget, so a 7.5% miss needs 633 / 0.675 = 938 ps if the path stays as it is, while run E met mem_clk at 910 ps with the repair reaching it. The next runs pair core_clk 1475 ps with mem_clk 900, 920 and 940 ps side by side.
