@@ -118,7 +118,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
 | gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
-| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen. A comparison of the flow's KLayout deck over the whole die, start against result, by rule and place, is being written and has not landed. Its first run on the release 1.0 result, over the 146 of the die's 196 windows that hold an edited cell, a changed net or a changed shape (137 minutes, 0.43 GB), found 55 result markers with no start marker of the same rule within 0.5 nm, 49 of them in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4, against 34 start markers gone. The GDS of the start and of the result were prepared with 1,201 and 1,481 pin shapes, so these may come from the result's streaming rather than its edits. They are not traced, and until they are, release 1.0's DRC verdict rests on signoff's windows alone. The routing check and LVS cover the whole die. |
+| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen. A comparison of the flow's KLayout deck over the whole die, start against result, by rule and place, is being written and has not landed. Its first run on the release 1.0 result, over the 146 of the die's 196 windows that hold an edited cell, a changed net or a changed shape (137 minutes, 0.43 GB), found 55 result markers with no start marker of the same rule within 0.5 nm, 49 of them in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4, against 34 start markers gone. The GDS of the start and of the result were prepared with 1,201 and 1,481 pin shapes, so these may come from the result's streaming rather than its edits. They are not traced, and until they are, release 1.0's DRC verdict rests on signoff's windows alone. On a copy of the result with one narrow M3 shape drawn in, the same comparison named the planted M3.W.1 marker as well (72 minutes with the start's windows kept). The routing check and LVS cover the whole die. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. |
 | full-size targets | `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, replay and `make full` over three blocks have not run. |
