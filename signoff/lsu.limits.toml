@@ -4,17 +4,17 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.9
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 1.0
+period_ns = 1.475
 
 [[timing.clock]]
 name = "mem_clk"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 1.0
+period_ns = 0.9
 
 [[timing.port]]
 name = "*"

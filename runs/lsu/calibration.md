@@ -76,3 +76,23 @@ Run H finished after 2.2 hours. At 1475 ps core_clk missed by 111.2 ps (7.5%), i
 | H | 1475 | -111.2 | 7.5% | 875 | -108.0 | 12.3% |
 
 core_clk keeps 1475 ps. mem_clk alone is set again. H's mem_clk path needs 633 ps (0.6 × 875 + 108) after its input budget, so a 7.5% miss needs 633 / 0.675 = 938 ps if the path stays as it is, while run E met mem_clk at 910 ps with the repair reaching it. The next runs pair core_clk 1475 ps with mem_clk 900, 920 and 940 ps side by side.
+
+## Runs I, J and K on 14090b1, side by side
+
+| run | core_clk (ps) | mem_clk (ps) | stock key |
+|---|---|---|---|
+| I | 1475 | 900 | 3c3d59c1 |
+| J | 1475 | 920 | 3838cae0 |
+| K | 1475 | 940 | ee76012e |
+
+The three runs started together with four threads each, beside the nine-lane vector unit's stock flow, and took 2.1 to 2.3 hours (clock tree stage with its repair 56 to 59 minutes, route stage 49 to 71 minutes at 8.5 to 8.7 GB). `signoff run signoff/lsu.toml --only timing` in each run's checkout, split by capturing clock as before:
+
+| run | core_clk (ps) | worst core_clk slack (ps) | miss | mem_clk (ps) | worst mem_clk slack (ps) | miss |
+|---|---|---|---|---|---|---|
+| I | 1475 | -78.0 | 5.3% | 900 | -48.3 | 5.4% |
+| J | 1475 | -46.7 | 3.2% | 920 | -72.4 | 7.9% |
+| K | 1475 | -72.2 | 4.9% | 940 | -61.4 | 6.5% |
+
+At one core_clk period the core miss moved from 7.5% (run H) to 3.2% as mem_clk alone changed, so the repair's end point, not the period, sets most of the figure, and the worst core path changed in each run: `u_load_queue.load_head[0]` to the buffer control's `slot_line[1][8]` in run I, `u_store_queue.store_head[0]` into the store queue's masks in run J, and the response FIFO's read pointer into the data buffer's write data in run K. The worst mem_clk path stays the input `mrsp_valid` into the response FIFO. Every output meets setup at SS (worst 289.7 ps in run I, `mreq_valid`).
+
+Run I is the only pair inside the aim on both clocks, so the start is run I: core_clk 1475 ps and mem_clk 900 ps. At these periods T<sub>mem</sub> is 0.61 T<sub>core</sub>, so stores drain at one every second core cycle with the request FIFO keeping up, and a stream of misses is limited by the response FIFO (specification, section on rates).
