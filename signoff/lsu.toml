@@ -23,6 +23,11 @@ gds = "$gds"
 start = "$start"
 keep = ["logic", "clock_tree", "ports", "pins", "outline"]
 
+[[allow]]
+what = "constant_output"
+names = ["mreq_addr[0]", "mreq_addr[1]", "mreq_addr[2]"]
+reason = "a write names one word and a read one line, so address bits 2:0 are tied low (Load-store unit, section Ports)"
+
 [[mode]]
 name = "func"
 sdc = ["flow/lsu/func.sdc"]
@@ -41,10 +46,18 @@ scheme = "synchroniser"
 from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
 reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
 
+# Synthesis names each domain's second reset flop after the synchronizer's output.
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.reset_sync2", "u_mem_reset_sync.reset_sync2"]
+from = ["u_core_reset_sync.reset_out_n", "u_mem_reset_sync.reset_out_n"]
 reason = "each domain's reset state reaches the other through a two-flop synchronizer (u_core_alive_sync, u_mem_alive_sync), and is read there at edges to clear the port registers"
+
+# Synthesis merges the response FIFO's Gray top bit with the binary top bit, which is the same bit,
+# and keeps the binary register's name for it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_response_fifo.read_binary[2]"]
+reason = "top bit of a Gray-coded FIFO pointer, equal to the binary pointer's top bit, through the pointer's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
