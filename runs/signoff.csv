@@ -1,4 +1,18 @@
 name,figure,value
+lsu-start,bench_cycles,2621
+lsu-start,cell_area_um2,3686.39
+lsu-start,core_area_um2,8161.65
+lsu-start,die_area_um2,8943.3
+lsu-start,excepted_endpoints,760
+lsu-start,exceptions,6
+lsu-start,hold_slack_ns,0.006043
+lsu-start,max_delays_ns,0.9
+lsu-start,period_ns,1.475
+lsu-start,power_mw,19.4673
+lsu-start,setup_slack_ns,-0.07795
+lsu-start,synth_cells,23277
+lsu-start,timed_endpoints,4737
+lsu-start,wire_length_um,134594
 vecunit,bench_cycles,3419
 vecunit,cell_area_um2,6201.18
 vecunit,core_area_um2,18268.7
