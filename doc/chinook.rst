@@ -318,11 +318,39 @@ Then record the start (``scripts/full_block.py DESIGN --only stock start``), run
 Write the setup
 ~~~~~~~~~~~~~~~
 
-The setup names the design, the database and one ``mode`` line for each of the block's SDC files. A block with one mode, such as the load-store unit (``tests/cases/lsu/setup.tcl``), has three scenes, one for each corner, and every step, bar and record then covers those three. Include the kit's file as the committed setups do (``include ../asap7.tcl``).
+The setup names the design, the database and one ``mode`` line for each mode, with the SDC files that the stock flow reads for that mode (``SDC_FILE`` in the flow's ``config.mk``). Leave out a file that an SDC sources itself, such as ``flow/lsu/constraints.tcl``, because the sessions run in the setup's root and the SDC reads it there as the flow does. Name each mode as the block's signoff configuration names it (its ``[[mode]]`` tables), and keep the corners of ``tests/cases/asap7.tcl``, because ``judge -signoff`` reads signoff's slack and SPEF of each scene by these names. A block with one mode, such as the load-store unit, has three scenes, one for each corner, and every step, bar and record then covers those three.
 
-Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+The database is the stock run's ``6_final.odb``. ``flow/stock.sh DESIGN`` keeps the run under ``build/stock/`` or ``$STOCK_CACHE`` and links ``build/stock-DESIGN`` to it, as ``make stock-reduced`` does for the reduced block, and the committed setups and signoff configurations read the start through that link. Where the frozen start was routed in another checkout, link ``build/stock-DESIGN`` to its run folder instead of routing it again. For the load-store unit that is the folder of stock run 3c3d59c1574742a5.
 
-Check the setup with ``bin/chinook check`` before anything else. On the load-store unit's setup, with the database of one of its calibration runs in place, it passed every input check in 3 scenes in 15 s.
+Keep your setup at the root of your checkout as in "A first run" and include the kit's file by its path from there (``include tests/cases/asap7.tcl``). The committed setups sit two folders down, so they set ``root ../../..`` and include ``../asap7.tcl``, and you cannot include them from your own. The load-store unit's flow reads the kit's Liberty as the vector unit's does, so the kit's file serves it unchanged. It names the Liberty of both fakeram SRAMs at every corner, although the load-store unit uses ``fakeram7_128x64`` alone, and the check accepts that. A setup for the load-store unit at the root, ``lsu.tcl``, reads::
+
+    # Load-store unit, as the stock flow leaves it
+
+    design lsu
+    database build/stock-lsu/results/asap7/lsu/base/6_final.odb
+
+    mode func flow/lsu/func.sdc
+
+    include tests/cases/asap7.tcl
+
+    # No guard or margin has been measured on this block, so it takes those of the eight-lane vector unit
+    # (tests/cases/vecunit/setup.tcl).
+    guard swap 11
+    guard reroute 23
+    margin slew 2
+    margin cap 2
+    guard structural 21
+    margin structural_slew 18
+    margin structural_cap 9
+    guard structural_hold 15
+    guard reroute_hold 7
+    threads 3
+
+It differs from the committed ``tests/cases/lsu/setup.tcl`` only in its folder (no ``root`` line and the include path) and in ``threads`` (8 there).
+
+Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's, and like it they leave the leakage margin at its default of 4 points until a judged result of the block gives its own. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+
+Check the setup with ``bin/chinook check`` before anything else. With the load-store unit's frozen start linked as above, ``bin/chinook check lsu.tcl`` passed every input check in 3 scenes in 15 s and exited 0 (4d81812, load average 13 to 15 on the 15-core machine). The same file with ``include ../asap7.tcl`` stopped at once with exit 2 and the message that the included file cannot be read, because an include counts from the including file's folder.
 
 Measure again after a drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
