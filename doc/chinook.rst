@@ -378,7 +378,7 @@ These records belong to one start and must be measured again on the new one:
 How the tool sees a block
 -------------------------
 
-A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. The six processes run side by side. Each hands its results back to the tool unchanged whatever their length, in short lines, because openroad's standard output writes up to 12 bytes twice where a long line crosses its 4,096-byte buffer. Setup, hold, slew and capacitance are checked in all six scenes.
+A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes, and the load-store unit has the mode ``func`` alone, so three. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. These processes run side by side. Each hands its results back to the tool unchanged whatever their length, in short lines, because openroad's standard output writes up to 12 bytes twice where a long line crosses its 4,096-byte buffer. Setup, hold, slew and capacitance are checked in every scene.
 
 Each instance is in one of three classes:
 
@@ -440,7 +440,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``edits``
      - Any of ``swap``, ``resize`` and ``remove``. All three by default. A run of swaps alone reroutes nothing and needs no noise file.
    * - ``threads``
-     - Router threads and engine threads (6 by default). The six scene sessions run side by side whatever the figure.
+     - Router threads and engine threads (6 by default). The scene sessions run side by side whatever the figure. ``judge -signoff`` gives signoff the lower of this figure and the number of scenes as ``-j`` and runs as many OpenSTA sessions at once, so lower it in the setup that you judge with where signoff must take fewer cores.
    * - ``root``
      - The folder that paths count from, relative to the setup file's folder. Only the top file may set it.
    * - ``include``
@@ -556,7 +556,7 @@ Before the first run on a block you must measure the rerun noise. Export the sta
 
 A run then goes through six steps.
 
-**1. Inputs.** Every input check in "Errors" runs before any output is written. The first failure stops the run. When the setup names no SPEF, the start layout is extracted once in a session of its own, because ASAP7 has one rule set for SS, TT and FF, and that session checks placement and routing before it extracts. The six scene sessions are then opened with the parasitics and check the constraints and clocks. Each session reads the SPEF before the SDC, so the port budgets that the SDC takes from the tree's clock arrival see the extracted wires. The sessions stay open, so the start is recorded without loading them again. If a check in them fails, the extracted SPEF is deleted again. ``check`` opens the sessions without parasitics and extracts nothing.
+**1. Inputs.** Every input check in "Errors" runs before any output is written. The first failure stops the run. When the setup names no SPEF, the start layout is extracted once in a session of its own, because ASAP7 has one rule set for SS, TT and FF, and that session checks placement and routing before it extracts. The scene sessions are then opened with the parasitics and check the constraints and clocks. Each session reads the SPEF before the SDC, so the port budgets that the SDC takes from the tree's clock arrival see the extracted wires. The sessions stay open, so the start is recorded without loading them again. If a check in them fails, the extracted SPEF is deleted again. ``check`` opens the sessions without parasitics and extracts nothing.
 
 **2. Start.** The start is recorded in the open sessions. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix (``cells_FLAVOR``) and the leakage of each flavor (``leakage_FLAVOR``).
 
@@ -582,13 +582,13 @@ The setup line ``route block`` keeps the older route of the whole block for comp
 
 The router's passes are shown in ``work/route_*.log``, and the edits of the held route in ``work/place_*.log``. The null ECO and its record depend on the route, so a record carries the route it was measured with (``route`` row) and ``run`` refuses a record of the other route.
 
-**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup, unless the held route laid a net beside it (see below). Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
+**4. Mend.** The scene sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup, unless the held route laid a net beside it (see below). Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
 
 Where an item is left that the mend cannot clear, the structural edits in its region (as in the check before the route) are dropped, and step 3 runs again from the start database with the rest of the batch and without the first mend's swaps. The block is thus routed once from the start, so the null ECO's figures still hold for it. The items are taken from the mended state as the sessions time it. A hold, slew or capacitance bar gives every pin that it adds. A setup WNS bar gives every endpoint below the scene's WNS limit, and a setup TNS bar gives the endpoints with the largest losses against their targets, as many as account for the scene's TNS beyond its limit. Where no structural edit lies in the regions of the items, a second attempt would route the same batch again, so the whole batch is dropped at once. The run record counts the attempts, and ``work/reverted.tsv`` lists each dropped edit with the item behind it. Step 3 runs twice at most. Where the state after the second attempt still breaks a bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. Every dropped edit, whichever rule dropped it, is also written to ``work/dropped.tsv``, from which the pinning report names the rule behind each buffer kept. The reroute moves nets that no edit touched, so a bar it breaks cannot always be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps.
 
 With the held route these regions also follow the new wires. A held net keeps its wire but not its coupling, and a routed net laid beside it changes its capacitance where the engine predicts no change. On the reduced vector unit the held net ``_2166_`` gained 0.37 fF of coupling to the merged net ``_0518_`` of the removed ``place944``, and two endpoints behind it lost 2.77 ps of setup with no edit in their cones (design review, row H5). Each net that the route laid belongs to the edit behind it: the merged net to its removal, every net of a downsized cell to its downsize, and a released net to the edits that own a pin or net that its release named, or to every edit of the batch where the release named none. An item's region then also holds every edit with a routed net that is a net of the item's fanin cone or of its capturing register's pins, or that has a coupling capacitor above 0 fF to such a net in the routed extraction (``DESIGN.spef``). The register's pins include its clock pin, so an edit whose net runs beside a clock leaf lies in the region of every register on that leaf. The same nets end the setup exemption of the mend: an endpoint whose cone or capturing register has a routed net, or a net coupled to one, is mended as if an edit lay in its cone. The routed nets and their edits are written to ``work/structuralS/routed.tsv``. The check before the route has no routed extraction, so its regions keep to the cone. With ``route block`` any net may move, and the regions and the exemption keep to the cone as well.
 
-**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
+**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the open scene sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
 
 Each scene has a setup WNS limit and a TNS limit that stay fixed for the whole of recovery. Each is the lower of the scene's figure at the start and its figure in the state after the mend, as the sessions time them. The mended state passed the setup bar, so these limits are never below it, and in a run of swaps alone they are the start's own figures. A swap is chosen, a trade fits and the scene-level undo stops only where the predicted WNS and TNS are at or above these limits, with no tolerance. The engine allows only 10\ :sup:`-6` ps, because sums of the same four-decimal slacks taken in another order differ in their last bits. Rounds never take their limits from the state before the round, because that would let each round sink a little further.
 
@@ -730,7 +730,7 @@ A release is judged in fresh processes by signoff and OpenSTA, never by the run 
      - Standard-cell leakage at TT. SRAMs are left out because their models carry no real power data.
      - The result is at least 20% below the stock routed result.
    * - Setup
-     - WNS and TNS in each of the six scenes. WNS is the worst negative slack, zero where every setup endpoint of the scene passes, as OpenSTA's ``report_wns`` gives it, and TNS the sum of the negative slacks.
+     - WNS and TNS in each scene (six on the vector unit, three on the load-store unit). WNS is the worst negative slack, zero where every setup endpoint of the scene passes, as OpenSTA's ``report_wns`` gives it, and TNS the sum of the negative slacks.
      - Neither is worse than the start by more than that scene's rerun noise.
    * - Hold, slew and capacitance
      - Slack of each hold and removal endpoint and of each slew and capacitance limit pin, in each scene.
