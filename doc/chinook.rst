@@ -352,6 +352,61 @@ Guards and margins come from measurements of the block itself ("Guards, margins 
 
 Check the setup with ``bin/chinook check`` before anything else. With the load-store unit's frozen start linked as above, ``bin/chinook check lsu.tcl`` passed every input check in 3 scenes in 15 s and exited 0 (4d81812, load average 13 to 15 on the 15-core machine). The same file with ``include ../asap7.tcl`` stopped at once with exit 2 and the message that the included file cannot be read, because an include counts from the including file's folder.
 
+First run on the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Make the first run with flavor swaps alone, as in "A first run", because it needs no null ECO, and judge its result as a release is judged. ``-decks`` adds the GDS stream and signoff's DRC, LVS and equivalence check, which take long enough that you may run them apart, but a judgement without them does not judge a release. On the load-store unit the commands were these (4d81812, stock run 3c3d59c1574742a5)::
+
+    (cat lsu.tcl; echo "edits swap") > lsu_swap.tcl
+    bin/chinook run lsu_swap.tcl -out build/first/swap
+    sed 's/^threads 3$/threads 2/' lsu_swap.tcl > lsu_judge.tcl
+    bin/chinook judge lsu_judge.tcl -block build/first/swap -out build/first/release -signoff signoff/lsu.toml
+
+The judgement's setup differs in ``threads`` alone, so that signoff ran with ``-j 2``. The run exited 0 after 510 s with a peak of 1.3 GB. Its four rounds made 3,864, 515, 114 and 39 swaps, trades included, and none was undone. Round 4 saved 1.0% of what the rounds had saved, so recovery stopped there. The change list holds 4,532 swaps, and by the tool's own figure the leakage fell from 50.59 to 31.44 uW (37.9%). The judgement exited 0 after 761 s, of which signoff took 318 s on the start and 345 s on the result and OpenSTA 95 s, with a peak of 5.6 GB. Both ran at a load average of 8 to 18 beside other jobs on the 15-core machine. Its record gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bar
+     - Start
+     - Result
+     - Verdict
+   * - standard-cell leakage at TT by signoff (uW)
+     - 56.72
+     - 36.32 (36.0% less)
+     - pass
+   * - of it in SLVT, LVT and RVT cells (uW)
+     - 49.33, 3.89, 3.49
+     - 28.82, 3.80, 3.71
+     - -
+   * - func_SS setup WNS by signoff (ps)
+     - -77.950
+     - -66.761
+     - pass
+   * - func_SS setup WNS and TNS by OpenSTA (ps)
+     - -77.95, -63,927.76
+     - -66.76, -63,915.18
+     - pass
+   * - worst setup slack at func_TT and func_FF (ps)
+     - 112.20, 201.98
+     - 112.20, 201.99
+     - pass
+   * - hold, slew and capacitance pins added by OpenSTA, three scenes
+     - -
+     - none
+     - pass
+   * - cell area by signoff (um2)
+     - 3,686.39
+     - 3,686.39
+     - pass
+   * - signoff placement, routing and frozen
+     - -
+     - pass
+     - pass
+
+The stock flow's slew and capacitance pins stay in the table with the verdict ``-``: 441 slew pins at func_SS, 122 at func_TT at the start and 121 in the result, and 2 capacitance pins at func_FF by OpenSTA, where signoff counts 1. signoff ends ``SIGNOFF PARTIAL`` for both sides, with ``slack`` and ``electrical`` open on the pending rows of the load-store unit. On this block signoff reads more leakage than the tool (56.72 against 50.59 uW at the start), where it reads less on the vector unit, and its saving lies 1.9 points below the tool's, within the default leakage margin of 4 points. The judgement ran without ``-decks``, so signoff's DRC, LVS and equivalence check of this result are not part of it.
+
 Measure again after a drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -943,7 +998,7 @@ On the full vector unit run 4's batch had a largest optimistic hold error of 14.
 
 With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
 
-**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, and on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
+**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"), and on the load-store unit 36.0% against 37.9% with swaps only, 1.9 points ("A new block or a netlist drop", 4d81812). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 
 **Time budget.** The tool's own time must stay under 40 minutes a block. Routing, the null ECO and signoff's judgement of a release are not counted.
 
