@@ -346,7 +346,7 @@ Keep your setup at the root of your checkout as in "A first run" and include the
     guard reroute_hold 7
     threads 3
 
-It differs from the committed ``tests/cases/lsu/setup.tcl`` only in its folder (no ``root`` line and the include path) and in ``threads`` (8 there).
+It sets what the committed ``tests/cases/lsu/setup.tcl`` sets, except that it has no ``root`` line, includes the kit's file by its path from the root and takes ``threads 3`` (8 there).
 
 Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's, and like it they leave the leakage margin at its default of 4 points until a judged result of the block gives its own. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
 
