@@ -355,7 +355,7 @@ Check the setup with ``bin/chinook check`` before anything else. With the load-s
 First run on the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Make the first run with flavor swaps alone, as in "A first run", because it needs no null ECO, and judge its result as a release is judged. ``-decks`` adds the GDS stream and signoff's DRC, LVS and equivalence check, which take long enough that you may run them apart, but a judgement without them does not judge a release. On the load-store unit the commands were these (4d81812, stock run 3c3d59c1574742a5)::
+Make the first run with flavor swaps alone, as in "A first run", because it needs no null ECO, and judge its result as a release is judged. ``-decks`` adds the GDS stream and signoff's DRC, LVS and equivalence check. You may run them apart, but a judgement without them does not judge a release. On the load-store unit the commands were these (4d81812, stock run 3c3d59c1574742a5)::
 
     (cat lsu.tcl; echo "edits swap") > lsu_swap.tcl
     bin/chinook run lsu_swap.tcl -out build/first/swap
@@ -405,7 +405,7 @@ The judgement's setup differs in ``threads`` alone, so that signoff ran with ``-
      - pass
      - pass
 
-The stock flow's slew and capacitance pins stay in the table with the verdict ``-``: 441 slew pins at func_SS, 122 at func_TT at the start and 121 in the result, and 2 capacitance pins at func_FF by OpenSTA, where signoff counts 1. signoff ends ``SIGNOFF PARTIAL`` for both sides, with ``slack`` and ``electrical`` open on the pending rows of the load-store unit. On this block signoff reads more leakage than the tool (56.72 against 50.59 uW at the start), where it reads less on the vector unit, and its saving lies 1.9 points below the tool's, within the default leakage margin of 4 points. The judgement ran without ``-decks``, so signoff's DRC, LVS and equivalence check of this result are not part of it.
+The stock flow's slew and capacitance pins stay in ``violations.tsv`` with the verdict ``-``: 441 slew pins at func_SS, 122 at func_TT at the start and 121 in the result, and 2 capacitance pins at func_FF by OpenSTA, where signoff counts 1. signoff ends ``SIGNOFF PARTIAL`` for both sides, with ``slack`` and ``electrical`` open on the pending rows of the load-store unit. On this block signoff reads more leakage than the tool (56.72 against 50.59 uW at the start), where it reads less on the vector unit, and its saving lies 1.9 points below the tool's, within the default leakage margin of 4 points. The judgement ran without ``-decks``, so signoff's DRC, LVS and equivalence check of this result are not part of it.
 
 Measure again after a drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
