@@ -318,11 +318,94 @@ Then record the start (``scripts/full_block.py DESIGN --only stock start``), run
 Write the setup
 ~~~~~~~~~~~~~~~
 
-The setup names the design, the database and one ``mode`` line for each of the block's SDC files. A block with one mode, such as the load-store unit (``tests/cases/lsu/setup.tcl``), has three scenes, one for each corner, and every step, bar and record then covers those three. Include the kit's file as the committed setups do (``include ../asap7.tcl``).
+The setup names the design, the database and one ``mode`` line for each mode, with the SDC files that the stock flow reads for that mode (``SDC_FILE`` in the flow's ``config.mk``). Leave out a file that an SDC sources itself, such as ``flow/lsu/constraints.tcl``, because the sessions run in the setup's root and the SDC reads it there as the flow does. Name each mode as the block's signoff configuration names it (its ``[[mode]]`` tables), and keep the corners of ``tests/cases/asap7.tcl``, because ``judge -signoff`` reads signoff's slack and SPEF of each scene by these names. A block with one mode, such as the load-store unit, has three scenes, one for each corner, and every step, bar and record then covers those three.
 
-Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+The database is the stock run's ``6_final.odb``. ``flow/stock.sh DESIGN`` keeps the run under ``build/stock/`` or ``$STOCK_CACHE`` and links ``build/stock-DESIGN`` to it, as ``make stock-reduced`` does for the reduced block, and the committed setups and signoff configurations read the start through that link. Where the frozen start was routed in another checkout, link ``build/stock-DESIGN`` to its run folder instead of routing it again. For the load-store unit that is the folder of stock run 3c3d59c1574742a5.
 
-Check the setup with ``bin/chinook check`` before anything else. On the load-store unit's setup, with the database of one of its calibration runs in place, it passed every input check in 3 scenes in 15 s.
+Keep your setup at the root of your checkout as in "A first run" and include the kit's file by its path from there (``include tests/cases/asap7.tcl``). The committed setups sit two folders down, so they set ``root ../../..`` and include ``../asap7.tcl``, and you cannot include them from your own. The load-store unit's flow reads the kit's Liberty as the vector unit's does, so the kit's file serves it unchanged. It names the Liberty of both fakeram SRAMs at every corner, although the load-store unit uses ``fakeram7_128x64`` alone, and the check accepts that. A setup for the load-store unit at the root, ``lsu.tcl``, reads::
+
+    # Load-store unit, as the stock flow leaves it
+
+    design lsu
+    database build/stock-lsu/results/asap7/lsu/base/6_final.odb
+
+    mode func flow/lsu/func.sdc
+
+    include tests/cases/asap7.tcl
+
+    # No guard or margin has been measured on this block, so it takes those of the eight-lane vector unit
+    # (tests/cases/vecunit/setup.tcl).
+    guard swap 11
+    guard reroute 23
+    margin slew 2
+    margin cap 2
+    guard structural 21
+    margin structural_slew 18
+    margin structural_cap 9
+    guard structural_hold 15
+    guard reroute_hold 7
+    threads 3
+
+It sets what the committed ``tests/cases/lsu/setup.tcl`` sets, except that it has no ``root`` line, includes the kit's file by its path from the root and takes ``threads 3`` (8 there).
+
+Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's, and like it they leave the leakage margin at its default of 4 points until a judged result of the block gives its own. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+
+Check the setup with ``bin/chinook check`` before anything else. With the load-store unit's frozen start linked as above, ``bin/chinook check lsu.tcl`` passed every input check in 3 scenes in 15 s and exited 0 (4d81812, load average 13 to 15 on the 15-core machine). The same file with ``include ../asap7.tcl`` stopped at once with exit 2 and the message that the included file cannot be read, because an include counts from the including file's folder.
+
+First run on the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Make the first run with flavor swaps alone, as in "A first run", because it needs no null ECO, and judge its result as a release is judged. ``-decks`` adds the GDS stream and signoff's DRC, LVS and equivalence check. You may run them apart, but a judgement without them does not judge a release. On the load-store unit the commands were these (4d81812, stock run 3c3d59c1574742a5)::
+
+    (cat lsu.tcl; echo "edits swap") > lsu_swap.tcl
+    bin/chinook run lsu_swap.tcl -out build/first/swap
+    sed 's/^threads 3$/threads 2/' lsu_swap.tcl > lsu_judge.tcl
+    bin/chinook judge lsu_judge.tcl -block build/first/swap -out build/first/release -signoff signoff/lsu.toml
+
+The judgement's setup differs in ``threads`` alone, so that signoff ran with ``-j 2``. The run exited 0 after 510 s with a peak of 1.3 GB. Its four rounds made 3,864, 515, 114 and 39 swaps, trades included, and none was undone. Round 4 saved 1.0% of what the rounds had saved, so recovery stopped there. The change list holds 4,532 swaps, and by the tool's own figure the leakage fell from 50.59 to 31.44 uW (37.9%). The judgement exited 0 after 761 s, of which signoff took 318 s on the start and 345 s on the result and OpenSTA 95 s, with a peak of 5.6 GB. Both ran at a load average of 8 to 18 beside other jobs on the 15-core machine. Its record gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bar
+     - Start
+     - Result
+     - Verdict
+   * - standard-cell leakage at TT by signoff (uW)
+     - 56.72
+     - 36.32 (36.0% less)
+     - pass
+   * - of it in SLVT, LVT and RVT cells (uW)
+     - 49.33, 3.89, 3.49
+     - 28.82, 3.80, 3.71
+     - -
+   * - func_SS setup WNS by signoff (ps)
+     - -77.950
+     - -66.761
+     - pass
+   * - func_SS setup WNS and TNS by OpenSTA (ps)
+     - -77.95, -63,927.76
+     - -66.76, -63,915.18
+     - pass
+   * - worst setup slack at func_TT and func_FF (ps)
+     - 112.20, 201.98
+     - 112.20, 201.99
+     - pass
+   * - hold, slew and capacitance pins added by OpenSTA, three scenes
+     - -
+     - none
+     - pass
+   * - cell area by signoff (um2)
+     - 3,686.39
+     - 3,686.39
+     - pass
+   * - signoff placement, routing and frozen
+     - -
+     - pass
+     - pass
+
+The stock flow's slew and capacitance pins stay in ``violations.tsv`` with the verdict ``-``: 441 slew pins at func_SS, 122 at func_TT at the start and 121 in the result, and 2 capacitance pins at func_FF by OpenSTA, where signoff counts 1. signoff ends ``SIGNOFF PARTIAL`` for both sides, with ``slack`` and ``electrical`` open on the pending rows of the load-store unit. On this block signoff reads more leakage than the tool (56.72 against 50.59 uW at the start), where it reads less on the vector unit, and its saving lies 1.9 points below the tool's, within the default leakage margin of 4 points. The judgement ran without ``-decks``, so signoff's DRC, LVS and equivalence check of this result are not part of it.
 
 Measure again after a drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,7 +433,7 @@ These records belong to one start and must be measured again on the new one:
 How the tool sees a block
 -------------------------
 
-A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. The six processes run side by side. Each hands its results back to the tool unchanged whatever their length, in short lines, because openroad's standard output writes up to 12 bytes twice where a long line crosses its 4,096-byte buffer. Setup, hold, slew and capacitance are checked in all six scenes.
+A scene is one mode at one corner and is named ``MODE_CORNER`` (``func_SS``). The vector unit has the modes ``func`` and ``half`` and the corners SS, TT and FF, so six scenes, and the load-store unit has the mode ``func`` alone, so three. Each scene is timed in an ``openroad`` process of its own with one corner's Liberty and parasitics loaded, because OpenSTA mixes generated-clock latencies between corners that share a session. These processes run side by side. Each hands its results back to the tool unchanged whatever their length, in short lines, because openroad's standard output writes up to 12 bytes twice where a long line crosses its 4,096-byte buffer. Setup, hold, slew and capacitance are checked in every scene.
 
 Each instance is in one of three classes:
 
@@ -412,7 +495,7 @@ You describe the block in a setup file. It is a Tcl file with one command a line
    * - ``edits``
      - Any of ``swap``, ``resize`` and ``remove``. All three by default. A run of swaps alone reroutes nothing and needs no noise file.
    * - ``threads``
-     - Router threads and engine threads (6 by default). The six scene sessions run side by side whatever the figure.
+     - Router threads and engine threads (6 by default). The scene sessions run side by side whatever the figure. ``judge -signoff`` gives signoff the lower of this figure and the number of scenes as ``-j`` and runs as many OpenSTA sessions at once, so lower it in the setup that you judge with where signoff must take fewer cores.
    * - ``root``
      - The folder that paths count from, relative to the setup file's folder. Only the top file may set it.
    * - ``include``
@@ -528,7 +611,7 @@ Before the first run on a block you must measure the rerun noise. Export the sta
 
 A run then goes through six steps.
 
-**1. Inputs.** Every input check in "Errors" runs before any output is written. The first failure stops the run. When the setup names no SPEF, the start layout is extracted once in a session of its own, because ASAP7 has one rule set for SS, TT and FF, and that session checks placement and routing before it extracts. The six scene sessions are then opened with the parasitics and check the constraints and clocks. Each session reads the SPEF before the SDC, so the port budgets that the SDC takes from the tree's clock arrival see the extracted wires. The sessions stay open, so the start is recorded without loading them again. If a check in them fails, the extracted SPEF is deleted again. ``check`` opens the sessions without parasitics and extracts nothing.
+**1. Inputs.** Every input check in "Errors" runs before any output is written. The first failure stops the run. When the setup names no SPEF, the start layout is extracted once in a session of its own, because ASAP7 has one rule set for SS, TT and FF, and that session checks placement and routing before it extracts. The scene sessions are then opened with the parasitics and check the constraints and clocks. Each session reads the SPEF before the SDC, so the port budgets that the SDC takes from the tree's clock arrival see the extracted wires. The sessions stay open, so the start is recorded without loading them again. If a check in them fails, the extracted SPEF is deleted again. ``check`` opens the sessions without parasitics and extracts nothing.
 
 **2. Start.** The start is recorded in the open sessions. The record holds WNS, TNS and hold WNS of each scene, leakage at TT by flavor and cell area. The hold slack of every endpoint and the slack of every slew and capacitance limit pin in each scene are kept as well, so that the result can be compared with the start by endpoint and by pin. The record also holds the flavor mix (``cells_FLAVOR``) and the leakage of each flavor (``leakage_FLAVOR``).
 
@@ -554,13 +637,13 @@ The setup line ``route block`` keeps the older route of the whole block for comp
 
 The router's passes are shown in ``work/route_*.log``, and the edits of the held route in ``work/place_*.log``. The null ECO and its record depend on the route, so a record carries the route it was measured with (``route`` row) and ``run`` refuses a record of the other route.
 
-**4. Mend.** The six sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup, unless the held route laid a net beside it (see below). Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
+**4. Mend.** The scene sessions load the new layout and parasitics, and only what breaks a bar is mended. For setup this is a scene whose WNS or TNS fell by more than the rerun noise. An endpoint with no edit in its fanin cone that moved no more than the null ECO's largest endpoint change is left alone for setup, unless the held route laid a net beside it (see below). Hold, slew and capacitance have no such exemption, so every added violation of these is mended. Setup is mended with a faster flavor on the path, hold with a slower flavor on the short path and slew with a faster flavor of the driver. None of these needs routing. The mend must clear every added violation and every setup loss beyond the noise within its time budget.
 
 Where an item is left that the mend cannot clear, the structural edits in its region (as in the check before the route) are dropped, and step 3 runs again from the start database with the rest of the batch and without the first mend's swaps. The block is thus routed once from the start, so the null ECO's figures still hold for it. The items are taken from the mended state as the sessions time it. A hold, slew or capacitance bar gives every pin that it adds. A setup WNS bar gives every endpoint below the scene's WNS limit, and a setup TNS bar gives the endpoints with the largest losses against their targets, as many as account for the scene's TNS beyond its limit. Where no structural edit lies in the regions of the items, a second attempt would route the same batch again, so the whole batch is dropped at once. The run record counts the attempts, and ``work/reverted.tsv`` lists each dropped edit with the item behind it. Step 3 runs twice at most. Where the state after the second attempt still breaks a bar, the whole structural batch is dropped (it is kept in ``work/dropped_structural.tsv``) and flavor recovery starts from the start layout, which passes every bar by definition and needs no route. Every dropped edit, whichever rule dropped it, is also written to ``work/dropped.tsv``, from which the pinning report names the rule behind each buffer kept. The reroute moves nets that no edit touched, so a bar it breaks cannot always be traced to one edit. On the reduced vector unit the half_SS WNS fell by 0.018 ps through a tree net outside the batch, against a measured rerun noise of 0.0033 ps.
 
 With the held route these regions also follow the new wires. A held net keeps its wire but not its coupling, and a routed net laid beside it changes its capacitance where the engine predicts no change. On the reduced vector unit the held net ``_2166_`` gained 0.37 fF of coupling to the merged net ``_0518_`` of the removed ``place944``, and two endpoints behind it lost 2.77 ps of setup with no edit in their cones (design review, row H5). Each net that the route laid belongs to the edit behind it: the merged net to its removal, every net of a downsized cell to its downsize, and a released net to the edits that own a pin or net that its release named, or to every edit of the batch where the release named none. An item's region then also holds every edit with a routed net that is a net of the item's fanin cone or of its capturing register's pins, or that has a coupling capacitor above 0 fF to such a net in the routed extraction (``DESIGN.spef``). The register's pins include its clock pin, so an edit whose net runs beside a clock leaf lies in the region of every register on that leaf. The same nets end the setup exemption of the mend: an endpoint whose cone or capturing register has a routed net, or a net coupled to one, is mended as if an edit lay in its cone. The routed nets and their edits are written to ``work/structuralS/routed.tsv``. The check before the route has no routed extraction, so its regions keep to the cone. With ``route block`` any net may move, and the regions and the exemption keep to the cone as well.
 
-**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the six open sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
+**5. Flavor recovery.** On the final wires the engine plans swaps again, in order of leakage saved per ps over all scenes, with the swap guard. Each batch is applied inside the open scene sessions, which need no new parasitics because a swap keeps the layout (a remade cell with an arc between two outputs reads its own nets' parasitics again, see "How the tool sees a block").
 
 Each scene has a setup WNS limit and a TNS limit that stay fixed for the whole of recovery. Each is the lower of the scene's figure at the start and its figure in the state after the mend, as the sessions time them. The mended state passed the setup bar, so these limits are never below it, and in a run of swaps alone they are the start's own figures. A swap is chosen, a trade fits and the scene-level undo stops only where the predicted WNS and TNS are at or above these limits, with no tolerance. The engine allows only 10\ :sup:`-6` ps, because sums of the same four-decimal slacks taken in another order differ in their last bits. Rounds never take their limits from the state before the round, because that would let each round sink a little further.
 
@@ -702,7 +785,7 @@ A release is judged in fresh processes by signoff and OpenSTA, never by the run 
      - Standard-cell leakage at TT. SRAMs are left out because their models carry no real power data.
      - The result is at least 20% below the stock routed result.
    * - Setup
-     - WNS and TNS in each of the six scenes. WNS is the worst negative slack, zero where every setup endpoint of the scene passes, as OpenSTA's ``report_wns`` gives it, and TNS the sum of the negative slacks.
+     - WNS and TNS in each scene (six on the vector unit, three on the load-store unit). WNS is the worst negative slack, zero where every setup endpoint of the scene passes, as OpenSTA's ``report_wns`` gives it, and TNS the sum of the negative slacks.
      - Neither is worse than the start by more than that scene's rerun noise.
    * - Hold, slew and capacitance
      - Slack of each hold and removal endpoint and of each slew and capacitance limit pin, in each scene.
@@ -915,7 +998,7 @@ On the full vector unit run 4's batch had a largest optimistic hold error of 14.
 
 With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
 
-**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, and on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
+**Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"), and on the load-store unit 36.0% against 37.9% with swaps only, 1.9 points ("A new block or a netlist drop", 4d81812). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 
 **Time budget.** The tool's own time must stay under 40 minutes a block. Routing, the null ECO and signoff's judgement of a release are not counted.
 
