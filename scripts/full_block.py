@@ -157,7 +157,8 @@ def main():
                                  f"odb={result}", "-D", "role=result", "--out", os.path.join(out, "signoff")]],
         "replay": lambda out: [[sys.executable, "scripts/replay_full.py", "--design", design, "--run",
                                 block.path("all", "recover", "output"), "--setup",
-                                block.path("all", "recover", "recover", "setup_noise.tcl"), "--work", out]],
+                                block.path("all", "recover", "recover", "setup_noise.tcl"), "--noise",
+                                block.path("all", "recover", "recover", "null_eco", "noise.tsv"), "--work", out]],
     }
     for stage in STAGES[1:]:
         if stage in wanted:

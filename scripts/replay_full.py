@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Replay of a full-size run's change list in a fresh session, against the run's result
 #
-# usage: scripts/replay_full.py --design NAME --run DIR --setup SETUP --work DIR
+# usage: scripts/replay_full.py --design NAME --run DIR --setup SETUP --work DIR [--noise RECORD]
 # DIR is the run's output folder. The replay starts from the stock database, routes and extracts as
 # the run did, and must give the run's netlist, placement and routed nets; its block is then judged
 # in fresh sessions and every figure of that record must equal the run's own within the setup's noise.
@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--database", help="default build/stock-DESIGN/results/asap7/DESIGN/base/6_final.odb")
+    parser.add_argument("--noise", help="the run's null-ECO record where it lies now, in place of the setup's")
     arguments = parser.parse_args()
     design = arguments.design
     tests.set_design(design)
@@ -41,6 +42,13 @@ def main():
     try:
         block = tests.Block(options, "replay")
         block.fresh()
+
+        # A run's setup names its noise record where the run wrote it, which a stage renames when it ends.
+        if arguments.noise:
+            record = os.path.abspath(arguments.noise)
+            tests.check(os.path.isfile(record), f"null-ECO record {record} exists")
+            commands = [words for words in block.commands if words[0] != "noise"] + [["noise", record]]
+            block.setup = block.variant("setup_replay.tcl", commands)
         run_out = os.path.abspath(arguments.run)
         changes = os.path.join(run_out, "changes.tsv")
         tests.check(os.path.isfile(os.path.join(run_out, "block", f"{design}.odb")), "the run wrote its block")
