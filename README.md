@@ -55,7 +55,23 @@ The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 d
 
 ### Toward release 2.0
 
-Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The nine-lane start is frozen (bb1e32f) and the load-store unit's is in calibration (known issues). What has landed since release 1.0:
+Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The nine-lane start is frozen in bb1e32f and the load-store unit's in 0f945af.
+
+The load-store unit meets every bar with every edit on the current tool, judged by `bin/chinook judge -signoff` with signoff and OpenSTA in its three scenes (`runs/lsu/recovery.md`, run on 0f945af by `scripts/full_block.py lsu`):
+
+| bar on the load-store unit, after extraction | frozen start | every edit | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 56.72 uW | 36.29 uW, 36.0% lower (bar 20%) | met |
+| setup WNS and TNS, func_SS | -77.95 ps, -63,927.76 ps | -66.64 ps, -63,749.11 ps | met |
+| setup at TT and FF | no miss | no miss | met |
+| hold, slew and capacitance violations added, three scenes | | none | met |
+| cell area | 3,686.39 um2 | 3,684.91 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv and gate simulation | | pass | met |
+| tool time, reroutes excluded (aim 40 minutes) | | 12.5 minutes with the held route counted in | met |
+
+The run removed 19 of the start's 904 hold buffers and downsized 5 drivers after one held route, and the release 1.0 tool, run unchanged on the same start as the block's first run, gave the same change list and figures (`runs/lsu/first_run.md`). Swaps alone reached 36.32 uW (36.0%).
+
+What has landed since release 1.0:
 
 | what | commit |
 |---|---|
@@ -72,6 +88,10 @@ Release 2.0 meets the bars on the load-store unit and on the vector unit after a
 | user guide: a new block or a netlist drop, with a one-mode setup | 721e6db |
 | nine-lane vector unit, swaps only at full size: 38.6% by signoff, every bar met | 45254b2 |
 | load-store unit: reset-domain check of review row LS1 on the synthesized netlist (`scripts/reset_domains.py`, test `reset_domains_lsu`), and bench sequences that catch the faults M1 and mutant 108 had let pass | e8cd2e3, 3ace5b3 |
+| CI time on this machine with both caches hit (817 s) and empty (2,144 s), and the reduced block's checks outside CI passing on the current code | 722b8df |
+| load-store unit: calibration runs I to K and the start frozen at core_clk 1475 ps and mem_clk 900 ps; start record (26,540 cells, 67.6% utilization, setup miss at SS 5.3% and 5.4% of the periods, 50.59 uW at TT by the tool, 904 hold buffers) and whole signoff run with `--record` open only on its pending rows (`runs/lsu/start.md`) | 0f945af, b6a93c1, 4d81812 |
+| load-store unit: first run of the release 1.0 tool unchanged, every edit, every bar met (36.0% by signoff, 14.6 minutes of tool steps; `runs/lsu/first_run.md`) | 4869283 |
+| user guide tried on the load-store unit from the guide alone, and corrected where it assumed the vector unit (`runs/lsu/new_user.md`) | eaac8b0 |
 
 ### Met
 
@@ -105,7 +125,7 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | item | state and reason |
 |---|---|
-| load-store unit | Not frozen, and the tool has not run on it. The specification, its design review, RTL and bench landed in 2d1b512. On that RTL signoff's mutants check failed before any mutant because Verilator 5.046 misreads the part-select with a negative base that Yosys writes for the store queue's indexed tail write, while Icarus and the gate-level netlist gave the RTL's answer. 14090b1 rewrites that write, Yosys proves the module equal, and bench, coverage and mutants pass (the survivors are listed under "load-store unit bench"). The Murphi models landed in 2ffa9b1, after the ordering RTL had been written against the rule that they come first, and the RTL matches the four rules that they added to the specification. Calibration runs A to C on 2d1b512 missed core_clk by 14.9 to 16.9% and mem_clk by 7.9 to 15.4% (`runs/lsu/calibration.md`), because the worst paths start at ports with a 40% budget. On 14090b1 the stock repair ends within 40 ps of the period wherever it reaches: run D (1550/890 ps) missed by 2.5% and 5.1%, run E (1600/910 ps) met both clocks and run G (1500/890 ps) missed by 2.0% and 2.8%, so the core_clk aim lies between 1450 and 1500 ps if anywhere. Run H (1475/875 ps) missed core_clk by 7.5%, inside the aim, and mem_clk by 12.3%, so mem_clk alone is to be set again (900, 920 and 940 ps side by side). No start is frozen, so neither first run nor full-size run of the load-store unit has been made. The reset-domain check of row LS1 passes on the stock synthesis of bb1e32f's RTL (e8cd2e3). |
+| load-store unit | Frozen in 0f945af at core_clk 1475 ps and mem_clk 900 ps after calibration runs A to K (`runs/lsu/calibration.md`): the stock repair either closes to within 40 ps of a period or stops far short, so the miss moved from 7.5% to 3.2% of core_clk as mem_clk alone changed, and run I was the only one of the ten judged pairs inside the aim on both clocks (5.3% and 5.4%). The start has 26,540 cells, against the about 25,000 aimed, at 67.6% utilization, against about 65%, and neither was tuned further. signoff reads more leakage than the tool on this block (56.72 against 50.59 uW at the start), so its saving lies 1.9 points below the tool's. The setup takes the eight-lane vector unit's guards and margins, which cover this block's null ECO (largest endpoint change 6.33 ps against 23 ps, hold 0.70 ps against 7 ps); its own engine error is not yet measured. No tool change was made for this block, so no eight-lane rerun is owed for it. |
 | vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392). The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). The run with every edit, gate simulation and replay have not finished. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
