@@ -409,9 +409,10 @@ def near(layout, top, marker, start_part, result_part):
     layers = differing_layers(start_part, result_part, box)
     names = []
     for instance in layout.cell(top).each_overlapping_inst(box):
-        name = instance.property("inst_name") or instance.property(1) or layout.cell(instance.cell_index).name
-        names.append(str(name))
-    return layers, sorted(names)[:8]
+        master = layout.cell(instance.cell_index).name
+        if not master.startswith(("FILLER", "TAPCELL", "DECAP", "VIA_")):
+            names.append(f"{instance.property(1) or '?'} ({master})")
+    return layers, sorted(names)[:6]
 
 
 def main():
