@@ -1,9 +1,9 @@
 CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
-.PHONY: all engine test test-unit decks-reduced replay-reduced held-failure-reduced faults faults-draw stock-reduced \
-	stock-full start-full signoff-start-full signoff-start-reduced recover-full recover-full-all bench full \
-	full-vecunit full-vecunit9 full-lsu model reset-domains-lsu clean-cmake
+.PHONY: all engine test test-unit decks-reduced drc-compare-reduced replay-reduced held-failure-reduced faults \
+	faults-draw stock-reduced stock-full start-full signoff-start-full signoff-start-reduced recover-full \
+	recover-full-all bench full full-vecunit full-vecunit9 full-lsu model reset-domains-lsu clean-cmake
 
 all: engine
 
@@ -19,11 +19,15 @@ test-unit: engine
 TEST_JOBS ?= $(CORES)
 
 test: engine stock-reduced
-	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed|held_failure)$$'
+	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed|held_failure|drc_compare)$$'
 
 # signoff's drc, lvs and equiv on the reduced result that make test left
 decks-reduced: engine stock-reduced
 	tests/run_tests.sh $(CMAKE_BUILD) -L decks -FS e2e_run
+
+# whole-die DRC of the result that make test left against its start, and of a copy with a planted fault
+drc-compare-reduced: engine stock-reduced
+	tests/run_tests.sh $(CMAKE_BUILD) -L drc_compare -FS e2e_run
 
 # the change list of the run that make test left, replayed with its detailed route
 replay-reduced: engine stock-reduced
@@ -58,8 +62,9 @@ bench:
 	signoff run signoff/vecunit.toml --only design,bench --out build/signoff-bench
 
 # Full-size results of one block: stock flow, start record, the tool with swaps only and with every
-# edit after the null ECO, gate simulation of the result and its replay, each stage kept by the content
-# of its inputs under build/full/DESIGN (scripts/full_block.py).
+# edit after the null ECO, the result's DRC against the start over the whole die, gate simulation of
+# the result and its replay, each stage kept by the content of its inputs under build/full/DESIGN
+# (scripts/full_block.py).
 full-vecunit full-vecunit9 full-lsu: engine
 	scripts/full_block.py $(@:full-%=%) --cores $(CORES)
 

@@ -260,6 +260,23 @@ set_tests_properties(replay_reduced_routed PROPERTIES LABELS "block;routed")
 # its 20-minute aim, so they run under make decks-reduced rather than make test.
 set_tests_properties(e2e_reduced_decks PROPERTIES LABELS "block;decks")
 
+# Whole-die DRC comparison of the end-to-end result against the start, and of a copy of the result with
+# a narrow M3 stripe planted. The deck on every window of both sides takes longer than make test allows,
+# so they run under make drc-compare-reduced. The others read the GDS and deck reports that the first
+# comparison keeps in its cache.
+block_test(drc_compare_reduced 5400 2 drc_compare_tests.py)
+block_test(drc_compare_reduced_planted 3600 2 drc_compare_tests.py)
+block_test(bad_input_drc_compare_deck_stops 1800 2 drc_compare_tests.py)
+block_test(bad_input_drc_compare_window_time_out 1800 2 drc_compare_tests.py)
+block_test(bad_input_drc_compare_report_unreadable 1800 2 drc_compare_tests.py)
+set_tests_properties(drc_compare_reduced PROPERTIES FIXTURES_REQUIRED e2e_run FIXTURES_SETUP drc_compare)
+set_tests_properties(drc_compare_reduced_planted bad_input_drc_compare_deck_stops
+  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable
+  PROPERTIES FIXTURES_REQUIRED "e2e_run;drc_compare")
+set_tests_properties(drc_compare_reduced drc_compare_reduced_planted bad_input_drc_compare_deck_stops
+  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable
+  PROPERTIES LABELS "block;drc_compare")
+
 # Runs on a copy of the start with M2 over one pin of the planned batch held by another net. Their
 # held routes cannot clear that pin before the router's last pass, which takes minutes, so they run
 # under make held-failure-reduced and not make test.
