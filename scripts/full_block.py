@@ -16,7 +16,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-STAGES = ("stock", "start", "swap", "all", "gatesim", "replay")
+STAGES = ("stock", "start", "swap", "all", "drc", "gatesim", "replay")
 
 # Files of the tool and its judgement. The block's own sources and flow settings reach the later
 # stages through the stock run's key.
@@ -153,6 +153,9 @@ def main():
         "start": lambda out: [["scripts/start_record.sh", design, os.path.join(block.results, "6_final.odb"), out]],
         "swap": lambda out: [recover + ["--edits", "swap", "--work", os.path.join(out, "recover")]],
         "all": lambda out: [recover + ["--edits", "all", "--work", os.path.join(out, "recover")]],
+        "drc": lambda out: [[sys.executable, "scripts/drc_compare.py", "--design", design, "--start",
+                             os.path.join(block.results, "6_final.odb"), "--result", result, "--out",
+                             os.path.join(out, "compare"), "--jobs", str(block.cores)]],
         "gatesim": lambda out: [["signoff", "run", f"signoff/{design}.toml", "--only", "gatesim", "-D",
                                  f"odb={result}", "-D", "role=result", "--out", os.path.join(out, "signoff")]],
         "replay": lambda out: [[sys.executable, "scripts/replay_full.py", "--design", design, "--run",

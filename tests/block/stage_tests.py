@@ -30,7 +30,7 @@ STOCK_STAGES = {
     "finish": ["do-finish"],
     "gds": ["do-gds"],
 }
-FULL_STAGES = ("start", "swap", "all", "gatesim", "replay")
+FULL_STAGES = ("start", "swap", "all", "drc", "gatesim", "replay")
 
 # A fake stage command holds this much memory, so that its peak shows in stages.tsv.
 BALLAST_MB = 96
@@ -473,7 +473,7 @@ def stage_full_key(options):
 
     say("the next run")
     code, calls = tree.full()
-    check_done(tree, code, calls, FULL_STAGES[2:], "all, gatesim and replay redone")
+    check_done(tree, code, calls, FULL_STAGES[2:], "all and every later stage redone")
     second = tree.keys()
     check(all(second[stage] != first[stage] for stage in FULL_STAGES), "every stage holds a new key")
 
