@@ -18,7 +18,13 @@ import signal
 import subprocess
 import sys
 import time
+import traceback
 from xml.etree import ElementTree
+
+try:
+    import klayout.db as db
+except ImportError:
+    db = None
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DECK = os.path.join("platforms", "asap7", "drc", "asap7.lydrc")
@@ -46,15 +52,10 @@ def digest_file(path):
 
 
 def digest_parts(parts):
-    """sha256 over named parts in the order given: a part is (name, text) or (name, path of a file)."""
+    """sha256 over (name, text) parts in the order given."""
     total = hashlib.sha256()
-    for name, value in parts:
-        total.update(name.encode() + b"\0")
-        if isinstance(value, str) and os.path.isfile(value):
-            total.update(digest_file(value).encode())
-        else:
-            total.update(str(value).encode())
-        total.update(b"\n")
+    for name, text in parts:
+        total.update(f"{name}\0{text}\n".encode())
     return total.hexdigest()
 
 
@@ -101,7 +102,8 @@ def flow_inputs(design):
                  for name in os.listdir(os.path.join(platform, folder)))
     stock = [os.path.join(flow, "Makefile"), os.path.join(flow, "util", "def2stream.py"),
              os.path.join(flow, "util", "generate_klayout_tech.py"), os.path.join(platform, "config.mk")]
-    return [(path, os.path.join(ROOT, path)) for path in own] + [(path, path) for path in stock + kit]
+    return ([(path, digest_file(os.path.join(ROOT, path))) for path in own]
+            + [(path, digest_file(path)) for path in stock + kit])
 
 
 def stream_gds(design, odb, cache, tools):
@@ -112,7 +114,7 @@ def stream_gds(design, odb, cache, tools):
     flow = ["make", "-f", os.path.join(os.environ.get("FLOW_HOME", ""), "Makefile"), f"DESIGN_CONFIG={config}",
             "FLOW_VARIANT=compare"]
     script = "read_db {DATABASE}\nwrite_def {DEF}\n"
-    key = digest_parts([("database", odb), ("write_def", script), ("make", " ".join(flow + ["do-gds"]))]
+    key = digest_parts([("database", digest_file(odb)), ("write_def", script), ("make", " ".join(flow + ["do-gds"]))]
                        + flow_inputs(design) + [(name, version) for name, version in sorted(tools.items())])
     final = os.path.join(cache, "gds", key[:16])
     gds = os.path.join(final, "6_final.gds")
@@ -237,7 +239,6 @@ def run_deck(deck, gds, top, report, minutes):
 # layout
 
 def load(gds, top):
-    import klayout.db as db
     layout, options = db.Layout(), db.LoadLayoutOptions()
     options.warn_level = 0
     try:
@@ -251,7 +252,6 @@ def load(gds, top):
 
 def census(layout, top):
     """Shapes of the top cell itself by layer and datatype, and its pin shapes as a set."""
-    import klayout.db as db
     cell, counts, pins = layout.cell(top), {}, set()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -270,7 +270,6 @@ def taps(layout, top):
 
 
 def windows(layout, top):
-    import klayout.db as db
     outline = layout.cell(top).dbbox()
     columns, lines = (math.ceil(round(size / WINDOW_UM, 6)) for size in (outline.width(), outline.height()))
     xs = [outline.left + outline.width() * i / columns for i in range(columns + 1)]
@@ -281,7 +280,6 @@ def windows(layout, top):
 def cut(layout, top, window, tap_list):
     """Every shape near the window whole, so that no cut edge reads as a fault, pin shapes as metal,
     and the tap nearest the window for the latch-up rule."""
-    import klayout.db as db
     part = db.Layout()
     part.dbu = layout.dbu
     cell, zone = part.create_cell(top), window.enlarged(MARGIN_UM).to_itype(layout.dbu)
@@ -298,7 +296,6 @@ def cut(layout, top, window, tap_list):
 
 def differing_layers(first, second, box=None):
     """Layers on which two cut windows differ, within box (database units) where given."""
-    import klayout.db as db
     layers = sorted({(first.get_info(i).layer, first.get_info(i).datatype) for i in first.layer_indexes()}
                     | {(second.get_info(i).layer, second.get_info(i).datatype) for i in second.layer_indexes()})
     differ = []
@@ -314,7 +311,6 @@ def differing_layers(first, second, box=None):
 
 
 def write_window(part, path):
-    import klayout.db as db
     options = db.SaveLayoutOptions()
     options.format, options.write_context_info = "GDS2", False
     options.gds2_write_timestamps = False
@@ -404,7 +400,6 @@ def place(marker):
 def near(layout, top, marker, start_part, result_part):
     """What lies at a marker in the result: the layers that differ from the start within 0.5 um, and the
     instances whose outline it touches."""
-    import klayout.db as db
     box = db.DBox(*marker[2]).enlarged(0.5).to_itype(layout.dbu)
     layers = differing_layers(start_part, result_part, box)
     names = []
@@ -436,6 +431,11 @@ def main():
         say(f"error: {error}")
         say("CANNOT RUN: no verdict")
         return 2
+    # Any other fault is no verdict either, and must not leave exit 1 to be read as added markers.
+    except Exception:
+        traceback.print_exc()
+        say("CANNOT RUN: no verdict")
+        return 2
     return code
 
 
@@ -448,10 +448,8 @@ def compare(arguments, out, partial, cache):
     for tool in ("openroad", "klayout", "make"):
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not on PATH")
-    try:
-        import klayout.db  # noqa: F401
-    except ImportError as error:
-        raise CannotRun(f"this Python has no klayout module: {error}")
+    if db is None:
+        raise CannotRun(f"{sys.executable} has no klayout module")
     os.makedirs(cache, exist_ok=True)
     tools = {"openroad": tool_version(["openroad", "-version"]), "klayout": tool_version(["klayout", "-v"])}
     say(f"{design}: start {arguments.start}, result {arguments.result}, cache {cache}")
