@@ -357,7 +357,7 @@ def check_side(name, layout, top, cache, deck, deck_key, boxes, jobs, minutes):
             write_window(part, path)
             pending.append((number, path, report))
     say(f"  {name}: the deck runs on {len(pending)} of {len(boxes)} windows, {jobs} at a time;"
-        f" {len(boxes) - len(pending)} reports kept from earlier runs")
+        f" the other {len(boxes) - len(pending)} hold shapes already checked")
 
     def one(job):
         number, path, report = job
