@@ -302,6 +302,46 @@ The block tests keep an independent judgement of their own in Python (``e2e_redu
 
 Once a block of your own runs, measure the engine's error on it and set the guards and margins from that error, as "Guards, margins and budgets" derives them. The reduced block's swap guard of 4 ps was set in that way.
 
+Compare DRC over the whole die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff's ``drc`` runs the flow's KLayout deck on 36 of the reduced die's 49 windows of 10 um and on 40 of the full die's 196, drawn towards dense wiring, and it does not judge the markers of the rules that stock blocks break too. An edit outside those windows, or a new marker in one of those rules, is therefore not seen there. ``scripts/drc_compare.py`` closes both gaps by checking the result against its start::
+
+    export DRC_CACHE=/path/outside/the/checkout
+    scripts/drc_compare.py --design vecunit_reduced \
+        --start build/stock-vecunit_reduced/results/asap7/vecunit_reduced/base/6_final.odb \
+        --result build/first/all/block/vecunit_reduced.odb --out build/first/drc_compare --jobs 2
+
+Both databases are prepared by the same commands. Each is written as DEF in a fresh ``openroad`` session and streamed by the stock flow's ``do-gds`` target with ``flow/DESIGN/config.mk``, as ``judge -decks`` streams a result. The two GDS must hold the same pin shapes, because the ports are frozen and a difference could only come from the streaming. The die is then cut into windows of 10 um, as signoff cuts it, and every window of both sides is checked, not a sample. A window takes every shape that comes within 0.6 um of it whole, so that no cut edge reads as a fault, counts pin shapes as metal, and adds the tap cell nearest to it for the latch-up rule. The flow's deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, with its tiling and its eight threads taken out) runs on each window, ``--jobs`` windows at a time. A marker belongs to every window that it touches. The markers of the two sides are matched by rule and exact geometry, in every rule of the deck, including the rules that signoff leaves unjudged.
+
+The GDS of a database is kept in ``DRC_CACHE`` (or ``--cache``, by default ``build/drc_cache``) under the sha256 of, in this order, the database, the write and stream commands, the block's flow settings, the platform's GDS, LEF and KLayout files, the stock flow's stream scripts and the versions of ``openroad`` and ``klayout``. Each window's deck report is kept under the sha256 of the deck and of the window's shapes, sorted. A rerun on the same databases therefore runs no deck, and neither does a window whose shapes another comparison has already checked. Expect most windows of a result with swaps to change, because a swap changes the threshold layer of its cell. The output folder is written as ``OUT.partial`` and renamed when the comparison is complete:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``markers.tsv``
+     - Every marker that the result adds (``added``) or loses (``gone``): rule, box in um, window, the GDS layers on which start and result differ within 0.5 um of the marker, and up to six logic cells at it (fill, tap and decap cells left out).
+   * - ``windows.tsv``
+     - Each window: its box, whether its shapes changed, the markers of both sides, and the deck's time on it in seconds (``kept`` for a report taken from the cache).
+   * - ``summary.json``
+     - Markers of both sides, added and gone, in total and by rule, the pin-shape count, the two GDS files, the tool versions and the time taken.
+
+The command prints every added and gone marker and exits 0 when the result adds no marker and 1 when it adds any. It exits 2, prints ``CANNOT RUN`` and writes no tables when the comparison cannot be made: a database, tool or the deck is missing, a GDS is not streamed, the two GDS differ in pin shapes or outline, the deck stops or runs past ``--window-minutes`` (30 by default) on a window, a report is missing, unreadable or of another cell, or two windows declare different rules.
+
+To trace an added marker, read its layers column first. A marker whose own layer is listed lies at a shape that the result changed, so look for the edit of the cells named beside it in the change list. A marker with ``-`` lies where both sides have the same shapes within 0.5 um, so look at the window's other changes and at the streaming before you charge it to an edit. A gone marker is listed for the same reading and never fails the comparison.
+
+The figures of this section come from 0d6599e and stock run e3eacd9b, from ``make drc-compare-reduced CORES=2`` with an empty ``DRC_CACHE`` on the result that ``e2e_reduced_run`` left (five structural edits and 1,172 swaps), at a load average of 10 to 18 on the 15-core machine. The stock start holds 10,576 markers in 13 rules, every one of them a rule that signoff leaves unjudged (4,502 in ``V4.M5.AUX.2`` and 1,863 in ``V2.M3.AUX.2``, in the via arrays of the supply grid). The deck ran on the start's 49 windows and on the 36 windows of the result whose shapes changed, 1,569 s of deck time in all, and the comparison took 833 s with two jobs and exited 0 with no marker added and none gone. As a check of the windows, the same deck was run once on the start's whole die, cut as a single window by the script's own functions from a scratch script that is not committed. It took 1,141 s on one thread and gave the same 10,576 markers, equal in rule and geometry to those of the 49 windows. A copy of the result with a VSS stripe 12 nm wide and 0.4 um long drawn on M3 in the middle of the core took 57 s, because only the stripe's window held new shapes, and exited 1 with::
+
+    drc_compare:   M3.W.1: start 0, result 2, added 2, gone 0
+    drc_compare:   added  M3.W.1  31.6170  31.5840  31.8600  31.5960  24  30  _4925_ (NAND2x1_ASAP7_75t_R),...
+    drc_compare:   added  M3.W.1  31.8780  31.5840  32.0170  31.5960  24  30  _4925_ (NAND2x1_ASAP7_75t_R),...
+    drc_compare: FAIL: the result adds 2 markers
+
+The stripe reads as two markers because an M3 wire crosses it, and layer 30 (M3) in the sixth column ties both to the changed shape. ``make drc-compare-reduced`` runs these two comparisons and three that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
+
 
 A new block or a netlist drop
 -----------------------------
@@ -711,7 +751,7 @@ A release is judged in fresh processes by signoff and OpenSTA, never by the run 
      - Total standard-cell area.
      - The result is not larger than the start.
 
-The third bar is judged by endpoint and by pin, never by a count or by hold WNS. A block can keep its hold WNS and its violation count while one endpoint is cleared and another broken. The signoff checks of placement, routing, DRC, LVS, equivalence and the frozen comparison (ports, logic and clock tree unchanged, placement unchanged except the cells the change list names) must pass as well.
+The third bar is judged by endpoint and by pin, never by a count or by hold WNS. A block can keep its hold WNS and its violation count while one endpoint is cleared and another broken. The signoff checks of placement, routing, DRC, LVS, equivalence and the frozen comparison (ports, logic and clock tree unchanged, placement unchanged except the cells the change list names) must pass as well. Because signoff's DRC checks a sample of windows and leaves the rules that stock blocks break unjudged, the result must also add no marker to the start over the whole die ("A first run", section "Compare DRC over the whole die"). ``judge`` does not run that comparison, and ``scripts/full_block.py`` runs it on every full-size result with every edit.
 
 Release judgement
 ~~~~~~~~~~~~~~~~~

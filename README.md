@@ -12,7 +12,7 @@ The test command is:
 
 It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. If ctest fails and leaves no list of failed tests, `tests/run_tests.sh` fails too, because no failure can then be held to the list. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run and its null ECOs in cache folders outside the checkout (`STOCK_CACHE` and `NOISE_CACHE`), and calls `make test`. It prints the machine's core count and load average when it starts and ends, because the suite's time depends on what else runs on the machine.
 
-`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim. `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target.
+`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left. `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim. `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target. `make drc-compare-reduced` runs the flow's DRC deck on every window of the die for the start and that result and fails on any marker that the result adds (`scripts/drc_compare.py`, ctest label `drc_compare`), and on a copy of the result with a planted M3 width fault, which must fail. Set `DRC_CACHE` to a folder outside the checkout, where it keeps its GDS and deck reports by content.
 
 With every core of the machine (15) and an empty HOME, `.ci/run` from a fresh clone of a3b08df took 528 s with both caches hit (123 tests passed and the six listed misses failed, at a load average of 0.1 to 6.4). `make test` in a fresh clone took 1,014 s on f6bf3f7 with both caches empty, the reduced stock run about 9.5 minutes of it. `runs/ci.md` keeps every measurement and where the time goes.
 
@@ -72,6 +72,7 @@ Release 2.0 meets the bars on the load-store unit and on the vector unit after a
 | user guide: a new block or a netlist drop, with a one-mode setup | 721e6db |
 | nine-lane vector unit, swaps only at full size: 38.6% by signoff, every bar met | 45254b2 |
 | load-store unit: reset-domain check of review row LS1 on the synthesized netlist (`scripts/reset_domains.py`, test `reset_domains_lsu`), and bench sequences that catch the faults M1 and mutant 108 had let pass | e8cd2e3, 3ace5b3 |
+| whole-die DRC comparison of a result against its start by rule and place (`scripts/drc_compare.py`), its tests under `make drc-compare-reduced`, and stage drc of `scripts/full_block.py` on every result with every edit | 44aa234, c15a723, 08d2430 |
 
 ### Met
 
@@ -116,13 +117,13 @@ Every missed target, failing test and part not yet built, with its reason.
 | load-store unit bench | The mutants check leaves two survivors of 30 and 20 (3ace5b3): a load-queue entry index left unreset, and slot 4's fetching term dropped from its in-use bit. Both leave the ports unchanged by k-induction proofs made with SymbiYosys on copies of the modules, and those proofs are not in the repository. Sequence B1 depends on the specification's cycle rules and would need new timing if the RTL's timing changed. |
 | session replies before d1723b9 | openroad's standard output wrote up to 12 bytes twice where a session's reply line crossed its 4,096-byte buffer. Every run of release 1.0 read recovery's flavor map (about 15 KB) with 166 of its 606 masters missing, which recovery uses to tell whether a round kept a trade, so the release 1.0 figures were made by a tool that may have missed kept trades. They stand as measured. Its tests (`session_reply_sizes`, `session_flavor_map_reduced`, bfab68a) fail on the code before it. On the nine-lane start the swaps-only run made the same swaps in each round with and without the fix (7,977, 1,795 and 251). The eight-lane and reduced results have not been remeasured with it. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
-| checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
+| checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result, about 8 minutes), `make held-failure-reduced` (two held routes that meet a blocked pin, about 20 minutes) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes. `make drc-compare-reduced` (the whole-die DRC comparison of the reduced result and of a planted copy, about 16 minutes with an empty cache and 2 with a full one) is left out too. `make decks-reduced` passed on 73fd6e9, and the other two were last run on 2edb455 and e932275, before the hold guards. `make drc-compare-reduced` passed on 0d6599e. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
 | gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
-| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen. A comparison of the flow's KLayout deck over the whole die, start against result, by rule and place, is being written and has not landed. Its first run on the release 1.0 result, over the 146 of the die's 196 windows that hold an edited cell, a changed net or a changed shape (137 minutes, 0.43 GB), found 55 result markers with no start marker of the same rule within 0.5 nm, 49 of them in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4, against 34 start markers gone. The GDS of the start and of the result were prepared with 1,201 and 1,481 pin shapes, so these may come from the result's streaming rather than its edits. They are not traced, and until they are, release 1.0's DRC verdict rests on signoff's windows alone. On a copy of the result with one narrow M3 shape drawn in, the same comparison named the planted M3.W.1 marker as well (72 minutes with the start's windows kept). The routing check and LVS cover the whole die. |
+| DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in the rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen by signoff. `scripts/drc_compare.py` stands in for both: it streams start and result by the same commands (DEF from the database, the stock flow's `do-gds`), refuses a pair whose pin shapes differ, runs the flow's deck on every window of the die for both, and fails on any marker that the result adds, in any rule (user guide, section "Compare DRC over the whole die"). On 0d6599e, `make drc-compare-reduced CORES=2` with an empty cache took 964 s: the reduced end-to-end result added none of the start's 10,576 markers and lost none (36 of 49 windows changed, 833 s), and a copy with a planted 12 nm M3 stripe failed with two M3.W.1 markers (57 s). The deck run once on the whole reduced die gave the same 10,576 markers as its 49 windows. `scripts/full_block.py` runs the comparison as stage drc on each result with every edit, and that stage has not run at full size. An earlier comparison that did not land found 55 added markers on the release 1.0 result (49 in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4) between GDS prepared with 1,201 and 1,481 pin shapes. The script has not yet run on those eight-lane databases, so the 55 markers are not traced, and release 1.0's DRC verdict rests on signoff's windows until stage drc runs on it. The committed preparation gave both reduced GDS the same 127 pin shapes, and the stock flow's own `6_final.gds` of the start holds as many top-level shapes on every layer as the script's stream of its `6_final.odb`. The routing check and LVS cover the whole die. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. |
-| full-size targets | `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, replay and `make full` over three blocks have not run. |
-| CI time | `make test` now holds 150 of the 154 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed), before `reset_domains_lsu` (about 40 s) and the two session tests (about 14 s) were added. `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). CI on main with these tests has not been timed. |
+| full-size targets | `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, the whole-die DRC comparison (stage drc), replay and `make full` over three blocks have not run. |
+| CI time | `make test` now holds 150 of the 159 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed), before `reset_domains_lsu` (about 40 s) and the two session tests (about 14 s) were added. `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). CI on main with these tests has not been timed. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
 | test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). |
