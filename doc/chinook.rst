@@ -340,7 +340,7 @@ The figures of this section come from 0d6599e and stock run e3eacd9b, from ``mak
     drc_compare:   added  M3.W.1  31.8780  31.5840  32.0170  31.5960  24  30  _4925_ (NAND2x1_ASAP7_75t_R),...
     drc_compare: FAIL: the result adds 2 markers
 
-The stripe reads as two markers because an M3 wire crosses it, and layer 30 (M3) in the sixth column ties both to the changed shape. ``make drc-compare-reduced`` runs these two comparisons and three that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
+The stripe reads as two markers because an M3 wire crosses it, and layer 30 (M3) in the sixth column ties both to the changed shape. ``make drc-compare-reduced`` runs these two comparisons and four that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
 
 
 A new block or a netlist drop

@@ -259,7 +259,7 @@ def census(layout, top):
         if count:
             counts[f"{info.layer}/{info.datatype}"] = count
         if info.datatype == PIN:
-            pins.update((info.layer, str(shape.polygon)) for shape in cell.shapes(index).each())
+            pins.update((info.layer, str(shape.dpolygon)) for shape in cell.shapes(index).each())
     return counts, pins
 
 

@@ -269,12 +269,13 @@ block_test(drc_compare_reduced_planted 3600 2 drc_compare_tests.py)
 block_test(bad_input_drc_compare_deck_stops 1800 2 drc_compare_tests.py)
 block_test(bad_input_drc_compare_window_time_out 1800 2 drc_compare_tests.py)
 block_test(bad_input_drc_compare_report_unreadable 1800 2 drc_compare_tests.py)
+block_test(bad_input_drc_compare_pin_shapes 1800 2 drc_compare_tests.py)
 set_tests_properties(drc_compare_reduced PROPERTIES FIXTURES_REQUIRED e2e_run FIXTURES_SETUP drc_compare)
 set_tests_properties(drc_compare_reduced_planted bad_input_drc_compare_deck_stops
-  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable
+  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable bad_input_drc_compare_pin_shapes
   PROPERTIES FIXTURES_REQUIRED "e2e_run;drc_compare")
 set_tests_properties(drc_compare_reduced drc_compare_reduced_planted bad_input_drc_compare_deck_stops
-  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable
+  bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable bad_input_drc_compare_pin_shapes
   PROPERTIES LABELS "block;drc_compare")
 
 # Runs on a copy of the start with M2 over one pin of the planned batch held by another net. Their

@@ -172,12 +172,35 @@ def bad_input_drc_compare_report_unreadable(options):
     check(any("no readable report" in line for line in lines), "the comparison names the unreadable report")
 
 
+def bad_input_drc_compare_pin_shapes(options):
+    """A result whose GDS holds one more pin shape than the start's cannot be compared, because its
+    markers could come from the streaming."""
+    block = Block(options, "bad_input_drc_compare_pin_shapes")
+    block.fresh()
+    folder = block.fresh(os.path.join(block.work, "pinned"))
+    copy = os.path.join(folder, f"{DESIGN}.odb")
+    openroad_script(block, "pin", f"""
+read_db {{{result_database(options)}}}
+set block [ord::get_db_block]
+set pin [lindex [[$block findBTerm VSS] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set height [expr {{[$box yMax] - [$box yMin]}}]
+odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [expr {{[$box yMin] - 2 * $height}}] [$box xMax] \
+    [expr {{[$box yMax] - 2 * $height}}]
+write_db {{{copy}}}
+""")
+    code, lines, out = compare(block, copy, "compare")
+    check(code == 2 and not os.path.isdir(out), f"a GDS with another pin shape gives exit 2 and no tables (exit {code})")
+    check(any("different pin shapes" in line for line in lines), "the comparison names the pin shapes")
+
+
 TESTS = {
     "drc_compare_reduced": drc_compare_reduced,
     "drc_compare_reduced_planted": drc_compare_reduced_planted,
     "bad_input_drc_compare_deck_stops": bad_input_drc_compare_deck_stops,
     "bad_input_drc_compare_window_time_out": bad_input_drc_compare_window_time_out,
     "bad_input_drc_compare_report_unreadable": bad_input_drc_compare_report_unreadable,
+    "bad_input_drc_compare_pin_shapes": bad_input_drc_compare_pin_shapes,
 }
 
 if __name__ == "__main__":
