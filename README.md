@@ -123,7 +123,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. |
 | full-size targets | `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, the whole-die DRC comparison (stage drc), replay and `make full` over three blocks have not run. |
-| CI time | `make test` now holds 150 of the 159 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed), before `reset_domains_lsu` (about 40 s) and the two session tests (about 14 s) were added. `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). CI on main with these tests has not been timed. |
+| CI time | `make test` now holds 150 of the 160 registered tests. With `precheck_reduced_drop_one` it passed twice in a worktree in 860 and 812 s at loads of 22 to 30 (141 passed, the six listed misses failed), before `reset_domains_lsu` (about 40 s) and the two session tests (about 14 s) were added. `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). CI on main with these tests has not been timed. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
 | test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). |
