@@ -398,8 +398,8 @@ def place(marker):
 
 
 def near(layout, top, marker, start_part, result_part):
-    """What lies at a marker in the result: the layers that differ from the start within 0.5 um, and the
-    instances whose outline it touches."""
+    """What lies at a marker: the layers on which start and result differ within 0.5 um, and the logic
+    cells of the given layout whose outline comes that close."""
     box = db.DBox(*marker[2]).enlarged(0.5).to_itype(layout.dbu)
     layers = differing_layers(start_part, result_part, box)
     names = []
@@ -471,7 +471,7 @@ def compare(arguments, out, partial, cache):
     if layouts["start"].cell(design).dbbox() != layouts["result"].cell(design).dbbox():
         raise CannotRun("the two GDS have different outlines")
 
-    # the deck on every window of both sides
+    # run the deck on every window of both sides
     deck, deck_key = deck_copy(cache)
     say(f"run the flow's deck on the die's {len(boxes)} windows of {WINDOW_UM:g} um")
     sides = {side: check_side(side, layouts[side], design, cache, deck, deck_key, boxes, arguments.jobs,
@@ -484,7 +484,7 @@ def compare(arguments, out, partial, cache):
             if declared != rules:
                 raise CannotRun(f"window {number} of the {side} declares other rules than window 0 of the start")
 
-    # markers by rule and place
+    # match markers by rule and place
     found = {}
     for side, (_, results) in sides.items():
         found[side] = {}
@@ -496,7 +496,7 @@ def compare(arguments, out, partial, cache):
     gone = sorted((found["start"][key] for key in found["start"].keys() - found["result"].keys()),
                   key=lambda item: (item[0][0], item[0][2]))
 
-    # trace each change to the shapes around it
+    # trace each change to the shapes and cells around it
     rows = []
     for change, items in (("added", added), ("gone", gone)):
         for marker, number in items:
@@ -506,6 +506,7 @@ def compare(arguments, out, partial, cache):
                          ",".join(names) or "-"))
     changed = [number for number in range(len(boxes)) if sides["start"][1][number][3] != sides["result"][1][number][3]]
 
+    # write the tables
     os.makedirs(partial)
     with open(os.path.join(partial, "markers.tsv"), "w") as stream:
         stream.write("change\trule\tx1_um\ty1_um\tx2_um\ty2_um\twindow\tlayers_changed_within_0.5um\tinstances\n")
