@@ -167,7 +167,8 @@ def stream_gds(design, odb, cache, tools):
 # deck
 
 def deck_copy(cache):
-    """The flow's deck as it runs here: one thread, flat, and a last line that shows it ran to the end."""
+    """The flow's deck as it runs here: one thread, flat, and a last line that shows it ran to the end.
+    Returns its path, its sha256 and the names that it gives the GDS layers."""
     path = os.path.join(os.environ.get("FLOW_HOME", ""), DECK)
     if not os.path.isfile(path):
         raise CannotRun(f"the flow's deck {path} is missing")
@@ -187,7 +188,8 @@ def deck_copy(cache):
         with open(copy + ".partial", "w") as stream:
             stream.write(text)
         os.rename(copy + ".partial", copy)
-    return copy, key
+    layers = {int(number): name.upper() for name, number in re.findall(r"(?m)^(\w+) = input\((\d+), 0\)", text)}
+    return copy, key, layers
 
 
 def rule_name(name, description):
@@ -472,7 +474,7 @@ def compare(arguments, out, partial, cache):
         raise CannotRun("the two GDS have different outlines")
 
     # run the deck on every window of both sides
-    deck, deck_key = deck_copy(cache)
+    deck, deck_key, layer_names = deck_copy(cache)
     say(f"run the flow's deck on the die's {len(boxes)} windows of {WINDOW_UM:g} um")
     sides = {side: check_side(side, layouts[side], design, cache, deck, deck_key, boxes, arguments.jobs,
                               arguments.window_minutes) for side in ("start", "result")}
@@ -502,7 +504,8 @@ def compare(arguments, out, partial, cache):
         for marker, number in items:
             parts = [cut(layouts[side], design, boxes[number], sides[side][0]) for side in ("start", "result")]
             layers, names = near(layouts["result" if change == "added" else "start"], design, marker, *parts)
-            rows.append((change, marker[0], place(marker), number, ",".join(map(str, layers)) or "-",
+            rows.append((change, marker[0], place(marker), number,
+                         ",".join(layer_names.get(layer, str(layer)) for layer in layers) or "-",
                          ",".join(names) or "-"))
     changed = [number for number in range(len(boxes)) if sides["start"][1][number][3] != sides["result"][1][number][3]]
 
@@ -544,7 +547,7 @@ def compare(arguments, out, partial, cache):
             say(f"  {rule}: start {figures['start']}, result {figures['result']}, added {figures['added']},"
                 f" gone {figures['gone']}")
     for row in rows:
-        say("  " + "  ".join(map(str, row)))
+        say("  " + "  ".join(map(str, row)).replace("\t", "  "))
     say(f"tables in {out} ({time.time() - started:.0f} s)")
     if added:
         say(f"FAIL: the result adds {len(added)} markers")
