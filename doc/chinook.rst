@@ -323,7 +323,7 @@ The GDS of a database is kept in ``DRC_CACHE`` (or ``--cache``, by default ``bui
    * - File
      - Content
    * - ``markers.tsv``
-     - Every marker that the result adds (``added``) or loses (``gone``): rule, box in um, window, the GDS layers on which start and result differ within 0.5 um of the marker, and up to six logic cells at it (fill, tap and decap cells left out).
+     - Every marker that the result adds (``added``) or loses (``gone``): rule, box in um, window, the layers on which start and result differ within 0.5 um of the marker, named as the deck names them (``M3``, ``SLVT``), and up to six logic cells at it (fill, tap and decap cells left out).
    * - ``windows.tsv``
      - Each window: its box, whether its shapes changed, the markers of both sides, and the deck's time on it in seconds (``kept`` for a report taken from the cache).
    * - ``summary.json``
@@ -336,11 +336,11 @@ To trace an added marker, read its layers column first. A marker whose own layer
 The figures of this section come from 0d6599e and stock run e3eacd9b, from ``make drc-compare-reduced CORES=2`` with an empty ``DRC_CACHE`` on the result that ``e2e_reduced_run`` left (five structural edits and 1,172 swaps), at a load average of 10 to 18 on the 15-core machine. The stock start holds 10,576 markers in 13 rules, every one of them a rule that signoff leaves unjudged (4,502 in ``V4.M5.AUX.2`` and 1,863 in ``V2.M3.AUX.2``, in the via arrays of the supply grid). The deck ran on the start's 49 windows and on the 36 windows of the result whose shapes changed, 1,569 s of deck time in all, and the comparison took 833 s with two jobs and exited 0 with no marker added and none gone. As a check of the windows, the same deck was run once on the start's whole die, cut as a single window by the script's own functions from a scratch script that is not committed. It took 1,141 s on one thread and gave the same 10,576 markers, equal in rule and geometry to those of the 49 windows. A copy of the result with a VSS stripe 12 nm wide and 0.4 um long drawn on M3 in the middle of the core took 57 s, because only the stripe's window held new shapes, and exited 1 with::
 
     drc_compare:   M3.W.1: start 0, result 2, added 2, gone 0
-    drc_compare:   added  M3.W.1  31.6170  31.5840  31.8600  31.5960  24  30  _4925_ (NAND2x1_ASAP7_75t_R),...
-    drc_compare:   added  M3.W.1  31.8780  31.5840  32.0170  31.5960  24  30  _4925_ (NAND2x1_ASAP7_75t_R),...
+    drc_compare:   added  M3.W.1  31.6170  31.5840  31.8600  31.5960  24  M3  _4925_ (NAND2x1_ASAP7_75t_R),...
+    drc_compare:   added  M3.W.1  31.8780  31.5840  32.0170  31.5960  24  M3  _4925_ (NAND2x1_ASAP7_75t_R),...
     drc_compare: FAIL: the result adds 2 markers
 
-The stripe reads as two markers because an M3 wire crosses it, and layer 30 (M3) in the sixth column ties both to the changed shape. ``make drc-compare-reduced`` runs these two comparisons and four that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
+The stripe reads as two markers because an M3 wire 18 nm wide crosses it, and M3 in the layers column ties both to the changed shape. The lines above are those of 7c512f5, which names the layers as the deck does, and which gave the same markers in 27 s with every window already checked. ``make drc-compare-reduced`` runs these two comparisons and four that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
 
 
 A new block or a netlist drop
