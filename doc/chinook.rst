@@ -333,7 +333,7 @@ The command prints every added and gone marker and exits 0 when the result adds 
 
 To trace an added marker, read its layers column first. A marker whose own layer is listed lies at a shape that the result changed, so look for the edit of the cells named beside it in the change list. A marker with ``-`` lies where both sides have the same shapes within 0.5 um, so look at the window's other changes and at the streaming before you charge it to an edit. A gone marker is listed for the same reading and never fails the comparison.
 
-The platform's SRAM macros have no layout (their GDS cells are empty stubs), so their pins are not drawn on either side. A wire that ends on an SRAM pin is then checked without the pin's metal, and a fault against that metal is not seen. signoff's ``drc`` draws the pins of such black boxes and judges their markers apart, and ``lvs`` traces every net to its SRAM pin.
+The platform's SRAM macros have no layout (their GDS cells are empty stubs), so their pins are not drawn on either side. A wire that ends on an SRAM pin is then checked without the pin's metal, and a fault against that metal is not seen. signoff's ``drc`` draws the pins of such black boxes and leaves out the markers that lie within a pin on its own layer, and ``lvs`` traces every net to its SRAM pin.
 
 The figures of this section come from 0d6599e and stock run e3eacd9b, from ``make drc-compare-reduced CORES=2`` with an empty ``DRC_CACHE`` on the result that ``e2e_reduced_run`` left (five structural edits and 1,172 swaps), at a load average of 10 to 18 on the 15-core machine. The stock start holds 10,576 markers in 13 rules, every one of them a rule that signoff leaves unjudged (4,502 in ``V4.M5.AUX.2`` and 1,863 in ``V2.M3.AUX.2``, in the via arrays of the supply grid). The deck ran on the start's 49 windows and on the 36 windows of the result whose shapes changed, 1,569 s of deck time in all, and the comparison took 833 s with two jobs and exited 0 with no marker added and none gone. As a check of the windows, the same deck was run once on the start's whole die, cut as a single window by the script's own functions from a scratch script that is not committed. It took 1,141 s on one thread and gave the same 10,576 markers, equal in rule and geometry to those of the 49 windows. A copy of the result with a VSS stripe 12 nm wide and 0.4 um long drawn on M3 in the middle of the core took 57 s, because only the stripe's window held new shapes, and exited 1 with::
 
