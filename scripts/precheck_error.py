@@ -80,8 +80,10 @@ def main():
                 error = routed[key] - value
                 group = key[1]
             entry = worst.setdefault(group, {"count": 0, "optimistic": (-float("inf"), ""),
-                                             "pessimistic": (float("inf"), "")})
+                                             "pessimistic": (float("inf"), ""), "share": (0.0, "")})
             entry["count"] += 1
+            if start_limit and error / start_limit > entry["share"][0]:
+                entry["share"] = (error / start_limit, f"{scene} {key[0]}, limit {start_limit:.2f}")
             if error > entry["optimistic"][0]:
                 entry["optimistic"] = (error, f"{scene} {key[0]}")
             if error < entry["pessimistic"][0]:
@@ -91,8 +93,11 @@ def main():
         if group not in worst:
             continue
         entry = worst[group]
+        share = ""
+        if group in ("slew", "cap"):
+            share = f"\toptimistic share {100.0 * entry['share'][0]:.2f}% ({entry['share'][1]})"
         print(f"{group}\t{entry['count']} moved\toptimistic {entry['optimistic'][0]:.2f} ({entry['optimistic'][1]})"
-              f"\tpessimistic {-entry['pessimistic'][0]:.2f} ({entry['pessimistic'][1]})")
+              f"\tpessimistic {-entry['pessimistic'][0]:.2f} ({entry['pessimistic'][1]}){share}")
 
 
 if __name__ == "__main__":
