@@ -346,9 +346,9 @@ Keep your setup at the root of your checkout as in "A first run" and include the
     guard reroute_hold 7
     threads 3
 
-It sets what the committed ``tests/cases/lsu/setup.tcl`` sets, except that it has no ``root`` line, includes the kit's file by its path from the root and takes ``threads 3`` (8 there).
+It sets what the committed ``tests/cases/lsu/setup.tcl`` set for the block's first runs, except that it has no ``root`` line, includes the kit's file by its path from the root and takes ``threads 3`` (8 there).
 
-Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane and load-store setups take the eight-lane vector unit's, and like it they leave the leakage margin at its default of 4 points until a judged result of the block gives its own. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
+Guards and margins come from measurements of the block itself ("Guards, margins and budgets"). Before its first run a block has none, so take those of a block that has been measured and say so in the setup. The nine-lane setup takes the eight-lane vector unit's. The load-store setup took them until its first full-size run with every edit was measured, which raised its swap slew margin to 3% and left the other lines as they were ("Guards, margins and budgets"). Both leave the leakage margin at its default of 4 points until a judged result of the block gives its own. The null ECO then bounds the reroute guards from below: a run refuses a noise record whose largest endpoint change exceeds the setup's reroute guard, or whose largest hold change exceeds its reroute hold guard. On the nine-lane start the null ECO of the first run's plan (424 nets) moved one endpoint by 19.70 ps and one hold check by 4.51 ps, within the eight-lane guards of 23 and 7 ps (first run of the nine-lane block).
 
 Check the setup with ``bin/chinook check`` before anything else. With the load-store unit's frozen start linked as above, ``bin/chinook check lsu.tcl`` passed every input check in 3 scenes in 15 s and exited 0 (4d81812, load average 13 to 15 on the 15-core machine). The same file with ``include ../asap7.tcl`` stopped at once with exit 2 and the message that the included file cannot be read, because an include counts from the including file's folder.
 
@@ -425,7 +425,7 @@ These records belong to one start and must be measured again on the new one:
    * - null ECO
      - ``bin/chinook null_eco`` on the nets of the new plan ("Run every edit"), or let ``scripts/recover_full.py --edits all`` measure it
    * - engine error
-     - ``scripts/engine_error.py`` on the first run's batch, and the guards and margins set again if it exceeds them
+     - ``scripts/engine_error.py`` on the rounds and the structural batch of the first run with every edit, ``scripts/precheck_error.py`` on its check before the route and ``scripts/unreached_change.py`` on its route, and the guards and margins set again where a figure exceeds them
    * - leakage margin
      - signoff's saving against the tool's on the first judged result
 
@@ -979,6 +979,8 @@ The engine predicts an edit's effect from OpenSTA's figures and its own table lo
 
 **Slew and capacitance margins.** The engine keeps each predicted slew and load at least the margin below its limit. If the engine underestimates by a fraction *e*, a margin *m* holds when (1 - *m*)(1 + *e*) is at most 1, that is when *m* is at least *e* / (1 + *e*). In the case that set the first value, an LVT INVx2 driving 44 fF was predicted at 318 ps against a 320 ps limit and read 322 ps in OpenSTA. That is *e* = 1.3%, which needs *m* of at least 1.3%, so both margins start at 2%. With 2% the engine stops at 313.6 ps, which reads at most 317.7 ps. Each margin is then set from the measured largest relative error over limit pins, with the formula above, rounded up to a whole percent. On the reduced vector unit the largest slew underestimate, measured as for the swap guard, was 6.2 ps at SS on the net of an HAxp5 SN pin. That is 1.9% of the 320 ps limit and needs 2% by the formula above. The largest capacitance underestimate was 0.04% of its limit. Both margins therefore stay at 2%.
 
+On the load-store unit the swap guard and both margins come from the four rounds of its full-size run with every edit (stage ``all`` of ``scripts/full_block.py lsu`` on 0f945af, stock run 3c3d59c1574742a5). Round 1 was predicted from ``work/export/structural``, because the mend made no swap, and each later round from the export of the round before. The largest optimistic difference was 10.38 ps of setup at func_TT in round 1 (``u_issue.issue_request[96]/D``), so the guard is 11 ps, which the setup already gave. The largest slew underestimate was 7.36 ps at func_FF in round 2 on ``place5962/Y``, a BUFx6f moved from LVT to RVT. That is 2.30% of the 320 ps limit and needs 2.25% by the formula above, which the 2% taken from the vector unit did not cover, so the block's setup gives ``margin slew 3``. The largest capacitance underestimate was 0.04% of its limit, and the capacitance margin stays at 2% (run record "Load-store unit: engine error and the block's own guards", section "Swap rounds").
+
 **Structural guard and margins.** A removal or downsize is chosen with the structural guard plus the reroute guard on every setup target it reaches, with the structural hold guard plus the reroute hold guard on every hold target (below), and with the structural margins on slew and capacitance. They are set in the setup with ``guard structural PS``, ``margin structural_slew PERCENT`` and ``margin structural_cap PERCENT``, and default to the swap guard and to twice the slew and capacitance margins. Each is set from the error measured on a full-size run of structural edits, the engine's prediction and the pre-route estimate each against the extraction after the route. The guard is the largest optimistic setup or hold error rounded up to a whole ps, as for the swap guard. A structural margin is the largest underestimate of a slew or load taken as a share of the limit, rounded up to a whole percent. The swap rule *m* at least *e* / (1 + *e*) takes *e* as a share of the predicted value, which a structural edit's error is not: run 4's _096482_/Y was predicted at 153.7 ps and read 224.8 ps, an error of 22.2% of the 320 ps limit and of 46% of the prediction.
 
 A removal or downsize may not reach a setup or hold endpoint that passes at the start with less slack than the structural and reroute guards of its check together, even where the engine predicts a gain there. The slack is the one in the export that the engine reads (the start, for the plan), and an endpoint is reached when the edit changes its predicted slack in that view at all. A predicted gain from a removal is within the engine's structural error (21 ps at full size), and after the reroute it can turn into a loss that makes the endpoint fail. An endpoint that fails at the start may still be reached. It loses nothing, and a predicted gain there must leave it at least both guards above its start slack, because the setup bar holds a failing endpoint through its scene's WNS and TNS, and the endpoints near the WNS are kept out of reach by step 3 of "The run". Swaps keep the rule of the swap guard, under which a pin already below the guard may gain but loses nothing. The plan and the pinning report's trial removals apply the same structural rules.
@@ -994,9 +996,13 @@ The largest optimistic error over setup and hold endpoints was 20.96 ps of setup
 
 On the full vector unit run 4's batch had a largest optimistic hold error of 14.05 ps (func_SS, engine of bf98fb2, whole-block route) and run 10's batch one of 2.56 ps (func_FF, held route), so the structural hold guard is 15 ps. Run 10's held null ECO moved no hold check by more than 3.88 ps (``g_pair[0].u_ob/wd_in[6]`` at func_TT), but the plan that the hold guards free reroutes more nets (194 against 124), and its own held null ECO moved a hold check by 6.40 ps at func_TT, which refused a reroute hold guard of 4 ps (run 11). The reroute hold guard is therefore 7 ps, and a hold target of a removal keeps 22 ps, where it kept 44 ps before. The setup guards stay, because the same null ECO moved one setup endpoint by 21.85 ps and run 10's batch had a largest optimistic setup error of 24.25 ps (both at ``g_lane[1].u_lane.cross_high_low``), which the 44 ps of setup guards cover. With 44 ps on hold targets run 10 removed 1 of the block's 661 hold buffers, and its pinning report holds 228 of them by a hold check, at a median slack of 22.1 ps in the result (run record "Vector unit: recovery at full size", section "Engine error on run 10's structural batch").
 
+On the load-store unit the run with every edit of 0f945af kept a batch of 19 hold-buffer removals and 5 downsizes on 50 nets after one held route. The batch is the ``structural`` rows of the run's ``changes.tsv``, which are ``work/plan.tsv`` less the removal in ``work/dropped.tsv``. ``scripts/engine_error.py`` predicted it from ``work/export/start`` and compared it with ``work/export/structural``, and ``scripts/precheck_error.py`` compared the second check before the route (``work/precheck/1_2``) with the same export. The largest optimistic errors were 0.43 ps of setup and 0.87 ps of hold for the engine, and 0.25 ps and 1.46 ps for the pre-route estimate (``u_response_fifo.entries[3][154]/D`` at func_SS), all on endpoints that no edit reaches. They give a structural guard and a structural hold guard of 2 ps each. The largest slew underestimate was 0.63% of its limit (the engine at ``place7529/A``, func_SS) and the largest load underestimate 0.43% (the estimate at ``_25992_/Y``, func_TT), so each structural margin would be 1%. The setup's 21 and 15 ps and its 18% and 9% cover these figures, and they stay. Note that the batch holds no merged net that the router laid longer than its two old nets, the case that set the vector unit's figures, so a larger batch on this block may need more (run record "Load-store unit: engine error and the block's own guards", section "Structural batch").
+
 **Reroute guard and rerun noise.** These come from the null ECO. The rerun noise of a scene is the change of its WNS and of its TNS in that run, and it is the allowance of the setup bar. The reroute guard is the largest change of any endpoint's slack in any scene, rounded up to a whole ps. It is added to the swap guard for the structural edits of step 3, which must survive a reroute and the engine's error together. The null ECO is measured once a block, and again when a batch rips up more nets than the measured one. On the full vector unit a null ECO of 785 nets with the whole-block route moved func_SS by 0.77 ps of WNS and 112.8 ps of TNS, half_SS by 0.15 ps and 1.17 ps, and one endpoint by up to 11.52 ps (func_FF), which gave a reroute guard of 12 ps (run record "Vector unit: recovery at full size", section "Null ECO (run 3)").
 
 With the held route the record bounds the guard only from below. Its null ECO routes the old nets again where they lay, so its endpoint changes come from those routes and from the coupling of their held neighbours. A structural batch routes merged nets that the null ECO never laid, and they change the coupling of other neighbours. On the reduced vector unit the held null ECO of the plan's 10 nets moved no endpoint by more than 1.72 ps (``product_low[4]/D`` at func_SS), a guard of 2 ps. The end-to-end batch of the same plan (aecfa46) moved endpoints that no edit reaches by up to 3.58 ps at func_SS, at the same endpoint through ``_0262_``, which lost 0.20 fF of coupling to the merged output net of the removed ``place949``. The reroute guard of the held route is therefore the largest change of an endpoint that no edit reaches after a structural run's route, rounded up to a whole ps, 4 ps on the reduced block, and the setup must carry it. Where the setup gives none, the default of 10 ps stands. The record's largest endpoint change stays a floor: a given guard below it is refused, and where it lies above the default, it is rounded up and replaces the default. The reduced block's setup gives 10 ps, above both figures. The full block's setup gives 23 ps, from its held null ECO on the frozen start (22.04 ps at half_SS), because no structural run with the held route has been made at full size.
+
+On the load-store unit the held null ECO of the plan's 52 nets moved no endpoint by more than 6.33 ps (``u_issue.issue_request[84]/D`` at func_FF) and no hold check by more than 0.70 ps (``u_data_buffer[1]/we_in`` at func_SS), floors of 7 and 1 ps. After the structural route of the run above, the endpoints that no edit reaches moved by at most 1.35 ps (a gain at ``u_load_queue.entry_state[16]/D``, func_SS), and the hold checks among them by at most 0.65 ps. ``scripts/unreached_change.py`` gives these figures from the start export, the engine's prediction of the batch and the export after the route. The reroute guard therefore needs 7 ps and the reroute hold guard 1 ps, and the setup's 23 and 7 ps cover both (run record "Load-store unit: engine error and the block's own guards", section "Reroute").
 
 **Leakage margin.** The tool measures leakage in its own sessions, and signoff's figure of the same result can be lower. On the reduced block signoff read 21.9% where the tool read 26.1% ("A first run", cc17a47), a shortfall of 4.2 points, on the full block 37.2% against 39.7% in run 11, 2.5 points (known issue "leakage measure"), and on the load-store unit 36.0% against 37.9% with swaps only, 1.9 points ("A new block or a netlist drop", 4d81812). The 2% rule of step 5 stops recovery only where the tool's own saving is at least the 20% bar plus this margin, so that a run which may miss the bar by signoff's measure keeps its last rounds. The margin is the largest shortfall of signoff's saving against the tool's recorded on the block, rounded up to a whole point, so the reduced block's setup gives 5 points. The default is 4, which covers the full block. Set it with ``margin leakage POINTS``. It only holds back the 2% rule, and never a limit of timing.
 

@@ -8,12 +8,13 @@ mode func flow/lsu/func.sdc
 
 include ../asap7.tcl
 
-# The first run takes the vector unit's guards and margins as they stand, whose derivations name the
-# vector unit's runs, because no engine error has been measured on this block yet. Its own null ECO
-# then bounds the reroute guards, and the setup refuses to run where that record exceeds them.
+# Guards and margins were measured on this block's full-size run with every edit (0f945af), as the
+# chinook user guide derives them in "Guards, margins and budgets". The swap slew margin is 3% because
+# a swap read 2.30% of the slew limit above its prediction. Every other line keeps the vector unit's
+# value, which covers the block's own figure.
 guard swap 11
 guard reroute 23
-margin slew 2
+margin slew 3
 margin cap 2
 guard structural 21
 margin structural_slew 18
