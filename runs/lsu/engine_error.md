@@ -19,7 +19,7 @@ The engine was built from eaac8b0 (`make engine CORES=2`, 28 s), whose engine so
     scripts/precheck_error.py output/work 1_2
     scripts/unreached_change.py output/work/export/start OUT/structural/predicted.tsv output/work/export/structural
 
-Rounds 2 to 4 ran as round 1 did. The five `engine_error.py` calls took 13 to 16 s each (74 s in all, 0.5 GB peak), `precheck_error.py` 4 s and `unreached_change.py` 1.4 s, at two threads beside other jobs on the machine. An error is the engine's slack above OpenSTA's, or OpenSTA's slew or load above the engine's, so a positive error is optimistic. The engine's prediction with no change reads every endpoint slack of the start export exactly, so an endpoint counts as reached where the batch's prediction moves it by more than 0.0001 ps.
+Rounds 2 to 4 ran as round 1 did. The five `engine_error.py` calls took 13 to 16 s each (74 s in all, 0.5 GB peak), `precheck_error.py` 4 s and `unreached_change.py` 1.4 s, at two threads beside other jobs on the machine. An error is the engine's slack above OpenSTA's, or OpenSTA's slew or load above the engine's, so a positive error is optimistic. `chinook-engine predict` of an empty change list on the start export gave all 28,365 endpoint slacks of that export exactly (7 s), so an endpoint counts as reached where the batch's prediction moves it by more than 0.0001 ps.
 
 ## Swap rounds
 
