@@ -57,7 +57,7 @@ The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 d
 
 Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The nine-lane start is frozen in bb1e32f and the load-store unit's in 0f945af.
 
-The load-store unit meets every bar with every edit on the current tool, judged by `bin/chinook judge -signoff` with signoff and OpenSTA in its three scenes (`runs/lsu/recovery.md`, run on 0f945af by `scripts/full_block.py lsu`):
+The load-store unit meets every bar with every edit on the current tool, judged by `bin/chinook judge -signoff` with signoff and OpenSTA in its three scenes (`runs/lsu/recovery.md`, run on e4e8897 by `scripts/full_block.py lsu`):
 
 | bar on the load-store unit, after extraction | frozen start | every edit | verdict |
 |---|---|---|---|
@@ -67,9 +67,9 @@ The load-store unit meets every bar with every edit on the current tool, judged 
 | hold, slew and capacitance violations added, three scenes | | none | met |
 | cell area | 3,686.39 um2 | 3,684.91 um2 | met |
 | signoff placement, routing, frozen, drc, lvs, equiv and gate simulation | | pass | met |
-| tool time, reroutes excluded (aim 40 minutes) | | 12.5 minutes with the held route counted in | met |
+| tool time, reroutes excluded (aim 40 minutes) | | 12.1 minutes with the held route counted in | met |
 
-The run removed 19 of the start's 904 hold buffers and downsized 5 drivers after one held route, and the release 1.0 tool, run unchanged on the same start as the block's first run, gave the same change list and figures (`runs/lsu/first_run.md`). Swaps alone reached 36.32 uW (36.0%).
+The run removed 19 of the start's 904 hold buffers and downsized 5 drivers after one held route, and the release 1.0 tool, run unchanged on the same start as the block's first run, gave the same change list and figures (`runs/lsu/first_run.md`). Swaps alone reached 36.31 uW (36.0%) in 7.8 minutes.
 
 What has landed since release 1.0:
 
