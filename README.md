@@ -138,7 +138,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | session replies before d1723b9 | openroad's standard output wrote up to 12 bytes twice where a session's reply line crossed its 4,096-byte buffer. Every run of release 1.0 read recovery's flavor map (about 15 KB) with 166 of its 606 masters missing, which recovery uses to tell whether a round kept a trade, so the release 1.0 figures were made by a tool that may have missed kept trades. They stand as measured. Its tests (`session_reply_sizes`, `session_flavor_map_reduced`, bfab68a) fail on the code before it. On the nine-lane start the swaps-only run made the same swaps in each round with and without the fix (7,977, 1,795 and 251). The eight-lane and reduced results have not been remeasured with it. |
 | listed test misses | Six tests fail and stay listed in `tests/known_misses.tsv`: `engine_review_undo_ranks_by_loss`, `engine_review_undo_untaken_last`, `engine_review_traded_plain_round` and `engine_pinning_trade_kinds` assert the trade rules of review rows T2, T9 and T10 that rows U2, U7 and U8 replaced; `noise_reroute_guard_from_record` asserts the reroute guard rule that row H6 replaced; `precheck_reduced_dropped` expects the check before the route to drop an edit with zero guards, and on this block it drops none. |
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result), `make held-failure-reduced` (two held routes that meet a blocked pin) and `make replay-reduced` (the routed replay) are left out of `make test` to keep CI near twenty minutes, and so is `make drc-compare-reduced` (the whole-die DRC comparison of the reduced result and of a planted copy, about 16 minutes with an empty cache and 2 with a full one). The first three passed on 2788cb0, each run as `CORES=5 TEST_JOBS=5 taskset -c 10-14 nice -n 5 make TARGET` on the results of the clone's `.ci/run` with both caches hit, at a load average of 15.8 to 21.6: `make replay-reduced` in 47 s (1 passed), `make held-failure-reduced` in 1,676 s (2 passed) and `make decks-reduced` in 251 s (1 passed). `make drc-compare-reduced` passed on 0d6599e with an empty cache (964 s), and with a full one on 2700a46, which added the pin-shape test (142 s), and on 882dc0c (167 s). The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. |
-| gate simulation | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` now runs it on every full-size result (stage gatesim), together with a routed replay of the change list (stage replay, `scripts/replay_full.py`), but neither stage has run yet. |
+| gate simulation and full-size replay | signoff's gate simulation passed on run 11's result (24 of 24 items, 215 s, `signoff run --only gatesim`). `scripts/full_block.py` runs it on every full-size result with every edit (stage gatesim), together with a routed replay of the change list in a fresh session (stage replay, `scripts/replay_full.py`). Both passed on the load-store unit (e4e8897, `runs/lsu/recovery.md`): gate simulation 24 of 24 items, and the replay gave the run's netlist, placement, routed nets and every judged figure. The first replay stage failed because the run's setup named its null-ECO record under the renamed partial folder, fixed in 957ea96, which only the full-size stage covers, with no test of its own. The eight-lane results have not been through either stage. |
 | DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in the rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen by signoff. `scripts/drc_compare.py` stands in for both: it streams start and result by the same commands (DEF from the database, the stock flow's `do-gds`), refuses a pair whose pin shapes differ, runs the flow's deck on every window of the die for both, and fails on any marker that the result adds, in any rule (user guide, section "Compare DRC over the whole die"). On 0d6599e, `make drc-compare-reduced CORES=2` with an empty cache took 964 s: the reduced end-to-end result added none of the start's 10,576 markers and lost none (36 of 49 windows changed, 833 s), and a copy with a planted 12 nm M3 stripe failed with two M3.W.1 markers (57 s). The deck run once on the whole reduced die gave the same 10,576 markers as its 49 windows. `scripts/full_block.py` runs the comparison as stage drc on each result with every edit, and that stage has not run at full size. With the reduced end-to-end result linked in by hand as the every-edit result, `scripts/full_block.py vecunit_reduced --only drc` passed and renamed its folder (24 s, 973b5b4), and with the planted copy linked in it failed with exit 1 and kept `drc.partial`. An earlier comparison that did not land found 55 added markers on the release 1.0 result (49 in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4) between GDS prepared with 1,201 and 1,481 pin shapes. The script has not yet run on those eight-lane databases, so the 55 markers are not traced, and release 1.0's DRC verdict rests on signoff's windows until stage drc runs on it. On the nine-lane start (stock run b1417392), `scripts/drc_compare.py --design vecunit9` with the start as both sides and two jobs (7c512f5's script) ran the deck on all 225 windows of the die in 45 minutes beside other runs (5,007 s of deck time, at most 0.7 GB in one process) and found 47,335 markers in 17 rules, every one a rule that signoff leaves unjudged (5,820 of them in V5.M6.AUX.2). No nine-lane result has been compared yet. The committed preparation gave both reduced GDS the same 127 pin shapes, and the stock flow's own `6_final.gds` of the start holds as many top-level shapes on every layer as the script's stream of its `6_final.odb`. The routing check and LVS cover the whole die. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |

@@ -54,4 +54,4 @@ signoff's gate simulation passed on the every-edit result (stage gatesim, 24 of 
 
 The replay stage replayed the change list in a fresh session on the start (25 structural edits with the held route, then 4,530 swaps, 113 s), and the replayed block's netlist, placement and routed nets equal the run's, with the stock database unchanged. Judged afresh in the tool's sessions, every scene figure of its record equals the run's (stage replay, 172 s at 5.8 GB). On 0f945af the same stage had failed after a replay that itself passed, because the run's setup named its null-ECO record under the every-edit stage's partial folder, which the stage renames when it ends. 957ea96 gives the replay the record where it lies. A second attempt on 957ea96 failed on the run's netlist, because a new every-edit stage had started and deleted the folder it was reading; stages of one block must not run over each other's inputs, and that overlap was made by hand.
 
-The whole-die DRC comparison (stage drc) is in the next section.
+The whole-die DRC comparison of this result against the start (stage drc) did not finish: the machine stopped with 20 of the result's 82 windows run, after the start's 100. This result's DRC is judged by signoff's windows alone until the stage runs.
