@@ -37,3 +37,19 @@ The held route of the remaining 205 edits was then killed by the kernel at 13.2 
     Out of memory: Killed process 15554 (openroad.bin) total-vm:13932364kB, anon-rss:13191156kB
 
 This is the overlap that review row L5 warns of, and the stage was started beside the two routes by hand, against the rule that a vector unit's six-session run does not share the machine with other detailed routes. No figure of this attempt is kept beyond those above. The stage is run again alone.
+
+## Every edit, second attempt (e4e8897, stage key d9008664): the machine stopped during its judgement
+
+The stage was run again with no other vector-unit route or six-session run beside it. Its figures below were read from the stage's logs while it ran. The machine stopped while `bin/chinook judge -signoff` was judging the result, and the stage folder was lost with it, so the result was never judged and no bar is claimed from it.
+
+The null ECO took 893 s and gave the same figures as before (func_SS WNS 0.0333 ps and TNS 3.37 ps, largest endpoint change 19.70 ps, largest hold change 4.51 ps). In the first attempt of the run, the check before the route again dropped the three hold buffers on `g_pair[4].u_ob/wd_in[8]` (21.20 ps against 22 ps at func_FF), and the held route of the rest took 1,471 s at a peak of 16.0 GB, releasing one held net (`_041363_`). The mend then found func_SS WNS at -89.1681 ps against the start's -89.1323 ps with 0.0333 ps of noise, so it reverted 35 edits and the run planned again. In the second attempt the check dropped one more edit (a slew check on `_089378_/A`), the held route of the other 169 edits took 1,090 s, and the mend passed. Recovery then made 7,940, 1,893 and 266 swaps in three rounds.
+
+| figure, from the run's own log | start | result |
+|---|---|---|
+| standard-cell leakage at TT, the tool's figure | 148.27 uW | 88.04 uW, 40.6% lower |
+| removals | | 74 hold buffers and 32 other buffers |
+| downsizes | | 63 |
+| cell area | 7,020.50 um2 | 7,011.39 um2 |
+| run time | | 3,904 s, of which about 32.6 minutes were tool steps other than the two held routes |
+
+The tool's figure ran 2 points above signoff's on the swaps-only run, so this result would have been expected near 38% by signoff. The release run of `scripts/full_block.py vecunit9` repeats the stage on the same code.
