@@ -256,6 +256,11 @@ set_tests_properties(noise_record_hold_rows PROPERTIES FIXTURES_REQUIRED e2e_run
 # make replay-reduced and not make test.
 set_tests_properties(replay_reduced_routed PROPERTIES LABELS "block;routed")
 
+# scripts/replay_full.py on a copy of the run whose folder is renamed after the run, as a full-size
+# stage is. It routes the whole block twice, so it runs under make replay-reduced as well.
+block_test(replay_full_noise_reduced 3600 6 replay_noise_tests.py)
+set_tests_properties(replay_full_noise_reduced PROPERTIES FIXTURES_REQUIRED e2e_run LABELS "block;routed")
+
 # signoff's drc, lvs and equiv on the run's result add about 450 s to a suite that already runs past
 # its 20-minute aim, so they run under make decks-reduced rather than make test.
 set_tests_properties(e2e_reduced_decks PROPERTIES LABELS "block;decks")
