@@ -75,3 +75,24 @@ In `held_route_released_run` the held route released the blocking net and rerout
 The structural step, in which the router works on the blocked pin until its last pass, took 601 s in the first test and 593 s in the second, at peaks of 4.5 and 4.8 GB, and the target's process tree peaked at 7.9 GB of proportional set size. signoff passed equiv (6 of 6 items, 19 s), lvs (7 of 7, 28 s) and drc (3 of 3, 241 s) on the result, with the deck on 36 of the die's 49 windows and 8,821 markers in the 13 rules that stock blocks break too left unjudged, as the README's known issues describe under "DRC windows".
 
 `make test-unit` and the full-size targets were not run on 2788cb0.
+
+## 0dda0a6 on a new machine
+
+The machine was new, so both cache folders were empty. `CORES=4 TEST_JOBS=4 nice -n 5 .ci/run` ran from a fresh clone of 0dda0a6 with CI=true, beside the stock flows of the nine-lane vector unit (ten cores) and of the load-store unit (five cores), at a load average of 1.6 when it started and 11.6 when it ended.
+
+| part | time |
+|---|---|
+| reduced stock run e3eacd9b (route 533 s at 3.7 GB) | 851 s |
+| ctest, 150 tests on four jobs | 1,663 s |
+| whole `.ci/run` | 2,532 s |
+
+144 tests passed and the six listed misses failed. The four targets that `make test` leaves out then ran one after another in the same clone on the results that its `make test` had left, each as `CORES=3 TEST_JOBS=3 nice -n 5 make TARGET` with the cache folders of `.ci/run` and `DRC_CACHE` empty at first, beside the same two stock flows and, from 08:57, the nine-lane stage with every edit (load average 15 to 21):
+
+| command | tests | time | result |
+|---|---|---|---|
+| `make replay-reduced` | `replay_reduced_routed` (39 s) | 44 s | 1 passed |
+| `make decks-reduced` | `e2e_reduced_decks` | 209 s | 1 passed |
+| `make drc-compare-reduced` | `drc_compare_reduced` (770 s), `drc_compare_reduced_planted` (62 s) and four bad-input tests | 915 s | 6 passed |
+| `make held-failure-reduced` | `held_route_released_run` (651 s), `held_route_blocked_run` (735 s) | 1,389 s | 2 passed |
+
+The test `replay_full_noise_reduced`, added after 0dda0a6 under `make replay-reduced`, was not in these runs. It passed alone in 142 to 148 s on three cores on stock run e3eacd9b.
