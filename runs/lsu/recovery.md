@@ -54,4 +54,11 @@ signoff's gate simulation passed on the every-edit result (stage gatesim, 24 of 
 
 The replay stage replayed the change list in a fresh session on the start (25 structural edits with the held route, then 4,530 swaps, 113 s), and the replayed block's netlist, placement and routed nets equal the run's, with the stock database unchanged. Judged afresh in the tool's sessions, every scene figure of its record equals the run's (stage replay, 172 s at 5.8 GB). On 0f945af the same stage had failed after a replay that itself passed, because the run's setup named its null-ECO record under the every-edit stage's partial folder, which the stage renames when it ends. 957ea96 gives the replay the record where it lies. A second attempt on 957ea96 failed on the run's netlist, because a new every-edit stage had started and deleted the folder it was reading; stages of one block must not run over each other's inputs, and that overlap was made by hand.
 
-The whole-die DRC comparison of this result against the start (stage drc) did not finish: the machine stopped with 20 of the result's 82 windows run, after the start's 100. This result's DRC is judged by signoff's windows alone until the stage runs.
+The whole-die DRC comparison of this result against the start (stage drc) did not finish on e4e8897, because the machine stopped with 20 of the result's 82 windows run. It ran to the end on 0dda0a6 (key 5a6cd176, the same as before, 1,086 s with five jobs, 0.5 GB) and failed. The deck ran on all 100 windows of the start and on the 82 windows whose shapes the result changed, and the result adds 4 markers and loses 2:
+
+    drc_compare: 258 rules on 100 windows, 82 of them changed in the result; markers: start 25635, result 25637, added 4, gone 2
+    drc_compare:   M4.S.5: start 668, result 666, added 0, gone 2
+    drc_compare:   V5.M6.AUX.2: start 1497, result 1501, added 4, gone 0
+    drc_compare: FAIL: the result adds 4 markers
+
+V5.M6.AUX.2 asks that a V5 via be exactly as wide as the M6 wire across its length, a rule that the router does not hold and that the stock route breaks 1,497 times on this start, so signoff's DRC leaves it unjudged. Every added marker lies on a V5 via of a net that the structural batch's held route rerouted: two on `net8868`, driven by `rebuffer8869` (downsized from BUFx3 to BUFx2), and two on `_08234_`, driven by `place5764` (downsized from BUFx5 to BUFx3). The swaps change no wire. So this result fails the whole-die DRC judgement through its held route. `scripts/full_block.py` stops at a failed stage, so gate simulation and the replay of the 0dda0a6 result were run after it with `--only gatesim replay`, and both passed again (65 s, and 262 s at 5.7 GB).
