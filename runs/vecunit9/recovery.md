@@ -53,3 +53,46 @@ The null ECO took 893 s and gave the same figures as before (func_SS WNS 0.0333 
 | run time | | 3,904 s, of which about 32.6 minutes were tool steps other than the two held routes |
 
 The tool's figure ran 2 points above signoff's on the swaps-only run, so this result would have been expected near 38% by signoff. The release run of `scripts/full_block.py vecunit9` repeats the stage on the same code.
+
+## Release run of 0dda0a6: every edit, whole-die DRC and swaps only
+
+`scripts/full_block.py vecunit9 --cores 10` ran from a fresh clone of 0dda0a6 with an empty build folder, in the order stock, start, every edit, drc, then swaps only, beside the load-store unit's stages and, from 10:37, the eight-lane stock flow. The stock flow rebuilt the frozen start with a `6_final.odb` byte-identical to stock run b1417392 (sha256 765e914c...).
+
+![placement by flavor after every edit: SLVT red, LVT amber, RVT green, SRAMs grey](all_placement.png)
+
+| stage | key | verdict | seconds | peak GB |
+|---|---|---|---|---|
+| stock | b1417392 | pass | 4,852 | 18.7 |
+| start | be1f68f1 | pass | 402 | 1.6 |
+| every edit | 9b90175f | pass | 5,840 | 16.1 |
+| drc | 3a672fdc | fail | 1,254 | 0.7 |
+| swaps only | 847dbebd | pass | 5,575, of which 54 minutes held stopped beside the eight-lane route | 8.7 |
+
+The run with every edit took the same path as the lost second attempt above: null ECO 580 s (func_SS WNS 0.0333 ps, TNS 3.37 ps), three hold buffers dropped by the check before the route, a mend revert of 35 edits on func_SS WNS (-89.1681 against -89.1323 ps), one more edit dropped in the second check, and the held route of 169 edits passing. Recovery then made 7,940, 1,893 and 266 swaps.
+
+| bar, after extraction | start | every edit | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 101.79 uW | 62.01 uW, 39.1% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 90.54 / 5.93 / 5.32 uW | 51.77 / 4.39 / 5.85 uW | |
+| setup WNS and TNS, func_SS | -89.13 ps, -17,113.50 ps | -88.46 ps, -17,066.63 ps | met |
+| setup WNS and TNS, half_SS | -34.86 ps, -2,150.57 ps | -26.77 ps, -1,500.29 ps | met |
+| worst setup slack at TT and FF, both modes | 49.49 and 92.09 ps | 49.50 and 92.11 ps | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at SS 2,156 to 2,097) | met |
+| cell area | 7,020.50 um2 | 7,011.39 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| removals and downsizes | 1,571 hold buffers | 74 hold buffers and 32 other buffers removed, 63 downsized | |
+| tool time, reroutes excluded (aim 40 minutes) | | 35.9 minutes (3,716 s of run less 1,564 s in the three held-route sessions) | met |
+
+The three held-route sessions took 708, 579 and 277 s (the last after the router released `_041363_`), at a peak of 16.0 GB. With them the run took 61.9 minutes.
+
+The whole-die DRC comparison failed. The deck ran on all 225 windows of the start and the 193 that the result changed, and the result adds 48 markers and loses 17:
+
+    drc_compare: 258 rules on 225 windows, 193 of them changed in the result; markers: start 47335, result 47366, added 48, gone 17
+    drc_compare:   M4.S.5: start 3448, result 3438, added 0, gone 10
+    drc_compare:   V1.S.4: start 3628, result 3631, added 4, gone 1
+    drc_compare:   V5.M6.AUX.2: start 5820, result 5858, added 44, gone 6
+    drc_compare: FAIL: the result adds 48 markers
+
+The 44 V5.M6.AUX.2 markers are the kind that the load-store unit's held route added (load-store recovery record), but they have not been traced to nets here, and neither have the 4 V1.S.4 markers. Gate simulation and the replay of this result were not run, because `scripts/full_block.py` stops at a failed stage and the session ended before they could be run alone.
+
+The swaps-only stage gave 62.48 uW by signoff (38.6%), with func_SS WNS -88.94 ps and TNS -17,097.06 ps, the same figures as the stage of d1723b9 above, and every bar met. Its time is not a tool time, because the gate that kept it from overlapping the eight-lane route held it stopped for 54 minutes.
