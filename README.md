@@ -127,7 +127,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | load-store unit | Frozen in 0f945af at core_clk 1475 ps and mem_clk 900 ps after calibration runs A to K (`runs/lsu/calibration.md`): the stock repair either closes to within 40 ps of a period or stops far short, so the miss moved from 7.5% to 3.2% of core_clk as mem_clk alone changed, and run I was the only one of the ten judged pairs inside the aim on both clocks (5.3% and 5.4%). The start has 26,540 cells, against the about 25,000 aimed, at 67.6% utilization, against about 65%, and neither was tuned further. signoff reads more leakage than the tool on this block (56.72 against 50.59 uW at the start), so its saving lies 1.9 points below the tool's. Its first runs took the eight-lane vector unit's guards and margins. Measured on its own every-edit run, every figure lies within them but the swap slew margin, which goes to 3% (e4e8897, `runs/lsu/engine_error.md`), and the null ECO moved an endpoint by at most 6.33 ps and a hold check by 0.70 ps against guards of 23 and 7 ps. No tool change was made for this block, so no eight-lane rerun is owed for it. |
-| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392). The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). The run with every edit, gate simulation and replay have not finished. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
+| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392). The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). With every edit on 0dda0a6 every bar is met: 101.79 to 62.01 uW (39.1%), 35.9 minutes of tool steps without the held routes (`runs/vecunit9/recovery.md`). Its whole-die DRC comparison fails (known issue above), and its gate simulation and replay have not run. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
@@ -142,7 +142,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in the rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen by signoff. `scripts/drc_compare.py` stands in for both: it streams start and result by the same commands (DEF from the database, the stock flow's `do-gds`), refuses a pair whose pin shapes differ, runs the flow's deck on every window of the die for both, and fails on any marker that the result adds, in any rule (user guide, section "Compare DRC over the whole die"). On 0d6599e, `make drc-compare-reduced CORES=2` with an empty cache took 964 s: the reduced end-to-end result added none of the start's 10,576 markers and lost none (36 of 49 windows changed, 833 s), and a copy with a planted 12 nm M3 stripe failed with two M3.W.1 markers (57 s). The deck run once on the whole reduced die gave the same 10,576 markers as its 49 windows. `scripts/full_block.py` runs the comparison as stage drc on each result with every edit, and that stage has not run at full size. With the reduced end-to-end result linked in by hand as the every-edit result, `scripts/full_block.py vecunit_reduced --only drc` passed and renamed its folder (24 s, 973b5b4), and with the planted copy linked in it failed with exit 1 and kept `drc.partial`. An earlier comparison that did not land found 55 added markers on the release 1.0 result (49 in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4) between GDS prepared with 1,201 and 1,481 pin shapes. The script has not yet run on those eight-lane databases, so the 55 markers are not traced, and release 1.0's DRC verdict rests on signoff's windows until stage drc runs on it. On the nine-lane start (stock run b1417392), `scripts/drc_compare.py --design vecunit9` with the start as both sides and two jobs (7c512f5's script) ran the deck on all 225 windows of the die in 45 minutes beside other runs (5,007 s of deck time, at most 0.7 GB in one process) and found 47,335 markers in 17 rules, every one a rule that signoff leaves unjudged (5,820 of them in V5.M6.AUX.2). No nine-lane result has been compared yet. The committed preparation gave both reduced GDS the same 127 pin shapes, and the stock flow's own `6_final.gds` of the start holds as many top-level shapes on every layer as the script's stream of its `6_final.odb`. The routing check and LVS cover the whole die. |
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |
-| full-size targets | `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, the whole-die DRC comparison (stage drc), replay and `make full` over three blocks have not run. |
+| whole-die DRC of the results | `scripts/drc_compare.py` fails both results of release 2.0's code that it has judged (0dda0a6, stage drc). The load-store unit's result adds 4 V5.M6.AUX.2 markers, every one on a V5 via of a net that the held route rerouted behind a downsized buffer (`net8868` of `rebuffer8869`, `_08234_` of `place5764`), `runs/lsu/recovery.md`. The nine-lane result adds 44 V5.M6.AUX.2 and 4 V1.S.4 markers, not yet traced to nets (`runs/vecunit9/recovery.md`). The router does not hold V5.M6.AUX.2, and the stock route breaks it on every start (1,497 times on the load-store start, 5,820 on the nine-lane start). No tool change has been made for it: the held route would have to keep such markers out, or the tool would have to check the rerouted nets' windows with the deck and drop the edits that add one. Until then no full-size result with structural edits meets the whole-die DRC judgement. The swaps-only results change no wire and were not compared. |
+| full-size targets | On 0dda0a6 from a fresh clone with an empty build folder: nine-lane stock 4,852 s at 18.7 GB (the frozen start byte-identical), start 402 s, every edit 5,840 s at 16.1 GB, drc 1,254 s (fail), swaps only 5,575 s with 54 minutes held stopped; load-store stock 6,774 s at 8.8 GB, start 217 s, swaps only 1,457 s at 5.5 GB, every edit 1,747 s at 5.7 GB, drc 1,086 s (fail), gate simulation 65 s and replay 262 s at 5.7 GB (both pass); eight-lane stock 5,427 s at 18.8 GB. The eight-lane start, swap, every-edit, drc, gatesim and replay stages and the nine-lane gatesim and replay stages have not run on this code, so release 2.0 is not yet named. Earlier: `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, the whole-die DRC comparison (stage drc), replay and `make full` over three blocks have not run. |
 | CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
