@@ -143,7 +143,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |
 | whole-die DRC of the results | `scripts/drc_compare.py` fails both results of release 2.0's code that it has judged (0dda0a6, stage drc). The load-store unit's result adds 4 V5.M6.AUX.2 markers, every one on a V5 via of a net that the held route rerouted behind a downsized buffer (`net8868` of `rebuffer8869`, `_08234_` of `place5764`), `runs/lsu/recovery.md`. The nine-lane result adds 44 V5.M6.AUX.2 and 4 V1.S.4 markers, not yet traced to nets (`runs/vecunit9/recovery.md`). The router does not hold V5.M6.AUX.2, and the stock route breaks it on every start (1,497 times on the load-store start, 5,820 on the nine-lane start). No tool change has been made for it: the held route would have to keep such markers out, or the tool would have to check the rerouted nets' windows with the deck and drop the edits that add one. Until then no full-size result with structural edits meets the whole-die DRC judgement. The swaps-only results change no wire and were not compared. |
-| full-size targets | On 0dda0a6 from a fresh clone with an empty build folder: nine-lane stock 4,852 s at 18.7 GB (the frozen start byte-identical), start 402 s, every edit 5,840 s at 16.1 GB, drc 1,254 s (fail), swaps only 5,575 s with 54 minutes held stopped; load-store stock 6,774 s at 8.8 GB, start 217 s, swaps only 1,457 s at 5.5 GB, every edit 1,747 s at 5.7 GB, drc 1,086 s (fail), gate simulation 65 s and replay 262 s at 5.7 GB (both pass); eight-lane stock 5,427 s at 18.8 GB. The eight-lane start, swap, every-edit, drc, gatesim and replay stages and the nine-lane gatesim and replay stages have not run on this code, so release 2.0 is not yet named. Earlier: `scripts/full_block.py` has run its stock, start and swap stages. Stage times and peak memory so far: eight-lane stock flow rebuilt on its new key in 7,517 s at 18.9 GB, with a `6_final.odb` byte-identical to the release start; nine-lane start record 538 s at 1.6 GB and swaps-only stage 2,586 s at 8.7 GB (4e0db69). The nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, because the overlap rule of review row L5 is kept by hand and was broken; it has not been run again. Gate simulation, the whole-die DRC comparison (stage drc), replay and `make full` over three blocks have not run. |
+| full-size targets | On 0dda0a6 from a fresh clone with an empty build folder: nine-lane stock 4,852 s at 18.7 GB (the frozen start byte-identical), start 402 s, every edit 5,840 s at 16.1 GB, drc 1,254 s (fail), swaps only 5,575 s with 54 minutes held stopped; load-store stock 6,774 s at 8.8 GB, start 217 s, swaps only 1,457 s at 5.5 GB, every edit 1,747 s at 5.7 GB, drc 1,086 s (fail), gate simulation 65 s and replay 262 s at 5.7 GB (both pass); eight-lane stock 5,427 s at 18.8 GB. The eight-lane start, swap, every-edit, drc, gatesim and replay stages and the nine-lane gatesim and replay stages have not run on this code, so release 2.0 is not yet named. `make full` over three blocks has not run as one command. The overlap rule of review row L5 is still kept by hand, not by the targets: an earlier nine-lane every-edit stage was killed for lack of memory in its held route (13.2 GB) beside two load-store stock routes, and in the 0dda0a6 runs the nine-lane swaps-only stage was held stopped by hand while the eight-lane stock route ran. Earlier stage times: eight-lane stock flow 7,517 s at 18.9 GB with a `6_final.odb` byte-identical to the release start, nine-lane start record 538 s and swaps-only stage 2,586 s at 8.7 GB (4e0db69). |
 | CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |

@@ -52,7 +52,7 @@ The null ECO took 893 s and gave the same figures as before (func_SS WNS 0.0333 
 | cell area | 7,020.50 um2 | 7,011.39 um2 |
 | run time | | 3,904 s, of which about 32.6 minutes were tool steps other than the two held routes |
 
-The tool's figure ran 2 points above signoff's on the swaps-only run, so this result would have been expected near 38% by signoff. The release run of `scripts/full_block.py vecunit9` repeats the stage on the same code.
+The release run of 0dda0a6 below repeated the stage on the same code and judged it.
 
 ## Release run of 0dda0a6: every edit, whole-die DRC and swaps only
 
