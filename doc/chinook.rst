@@ -524,6 +524,8 @@ You describe the block in a setup file. It is a Tcl file with one command a line
      - The signal and clock routing layers and the global-route capacity adjustment that the router uses for edits. Give the flow's own settings (``-signal M2-M7 -clock M4-M7 -adjustment 0.25`` for the vector unit), so that rerouted nets use the layers the stock route used.
    * - ``route``
      - ``held`` (the default) routes only the edited nets and holds every other net's wires exactly. ``block`` routes the whole block as the stock route did, which moves wires that no edit touched, and is kept for comparison ("The run", step 3). The null ECO must be measured with the same route.
+   * - ``rule_check``
+     - A command that judges the routed layout of step 3 against the start, such as ``python3 scripts/drc_compare.py --design vecunit --screen --jobs 6``, which runs the flow's deck where the layout changed ("Compare DRC over the whole die"). The edits behind any marker that it adds are dropped ("The run", step 3). Without it, the route is judged by the router's own rules only.
    * - ``dont_touch``
      - Nets or instances (glob patterns) that no edit may change, besides those that the tool finds itself ("How the tool sees a block").
    * - ``dont_use``
@@ -671,7 +673,9 @@ The batch that passes is routed in detail with every other net held as it is. A 
 
 A held net can stop the router in two ways. A pin of the batch may find no access point because held wires cover it (DRT-1231), and then every held net is released that has a shape reaching into the pin's box grown by the spacing of the shape's layer, on the pin's lowest routing layer or the two above it, or a via between them. Or the router may end with violations that name held nets, and then those nets are released. A net of the clock network in any mode (as the scene sessions trace it), a dont_touch net of the setup or the database, a net that reaches a macro pin and a net with a non-default rule are never released, because the engine predicts none of their rerouting and a released clock leaf would move the clock arrival of every register on it. A released net loses its wires and is routed with the batch in a fresh route session, and it goes into the change list as a ``reroute`` edit. This is done three times at most. The null ECO's noise covers only the nets that it rerouted, so after the route the batch's ripped-up nets and the released nets together must be no more than the record's ``rerouted_nets`` and ``reroute_extra_nets`` together. A batch above that is dropped as a whole (rule ``batch_dropped``) and recovery starts from the start layout. The nets released are in ``DESIGN.reroute``, and ``DESIGN.released`` gives each of them with the pins and nets of the batch that its release named.
 
-A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net near it that may be released, where a violation names no held net that may be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router runs every pass before it gives up on a violation, and on the reduced block with four threads such a failed attempt of step 3 took 621 s where its second attempt took 70 s. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
+A held route fails where the router stops on anything but DRT-1231, where a DRT-1231 pin has no held net near it that may be released, where a violation names no held net that may be released (two nets of the batch, or a net of the batch and a special net), or where held nets still stop it after three releases. With every other net held, the router cannot move a neighbour to clear such a violation, as the route of the whole block could. The structural edits that own what the failure names are then dropped (rule ``route_blocked``, listed in ``work/route_blocked.tsv``), and step 3 runs again from the start database with the rest. An edit owns a pin of its own instance and every pin and net on a net of that instance in the start export, which includes the merged net of a removal. A failure in the second attempt, or one that names no edit, drops the whole batch (rule ``batch_dropped``, with the named pin or net and the check ``route`` as its item), and recovery starts from the start layout. The router holds the rules of the technology LEF, not every rule of the kit's deck, and the stock route itself breaks some of the deck's rules thousands of times (``V1.S.4``, ``M4.S.5``). A rerouted net can therefore add a deck marker that the router never sees. Where the setup names a ``rule_check``, the tool runs it on the routed database against the start before extraction, and treats added markers like a failed held route. In a fresh session it names every net of the route with a wire or via within 0.05 um of a marker, and every downsized cell whose outline comes that close. The edits that own those nets (as in ``work/structuralS/routed.tsv``) and cells are dropped with the rule ``route_blocked`` and the check ``drc`` (listed in ``work/rule_blocked.tsv``), and step 3 runs again from the start with the rest. A marker that names no edit, or markers after the second attempt, drop the whole batch. The check's output is ``work/structuralS/DESIGN.rule_check/`` with its log beside it, and a check that exits other than 0 or 1, or exits 1 without readable added rows in ``markers.tsv``, stops the run with exit 1. The run record counts the checks, their markers and their seconds. The null ECO, the replay and ``export -changes`` route without the check, because they reproduce routes.
+
+The router runs every pass before it gives up on a violation, and on the reduced block with four threads such a failed attempt of step 3 took 621 s where its second attempt took 70 s. The database and DEF are written directly after routing, because extraction drops the router's patches. Extraction then runs in a session of its own, and no output is ever written from a session that extracted.
 
 On the reduced vector unit the null ECO of the structural plan's 10 nets took 41 s from the edits to the routed database with the held route (34 s of it in the router), against 256 s with the route of the whole block, and it left func_SS WNS 0.0012 ps and TNS 0.27 ps from the start where the whole-block route moved them by 0.0481 ps and 58.9 ps (run record "Reduced vector unit: held route"). The router's first passes still sweep every routing tile, so most of its time is the tile sweep and not the batch.
 

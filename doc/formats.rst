@@ -41,6 +41,8 @@ The setup is a Tcl file that the Tcl layer reads in a safe interpreter, with one
      - the routing layers (``M2-M7``) and the global-route capacity adjustment used when edits are routed
    * - ``route held|block``
      - the detailed route of edits: only the edited nets with every other net held (``held``, the default), or the whole block (``block``)
+   * - ``rule_check WORD...``
+     - a command, run in the root folder, that judges each routed result of step 3 against the start; the tool appends ``--start FILE --result FILE --out DIR``, and the command exits 0 where nothing is added, 1 with the added markers in ``DIR/markers.tsv`` (columns ``change``, ``rule``, ``x1_um``, ``y1_um``, ``x2_um``, ``y2_um`` first, change ``added``), or with any other code where it cannot judge
    * - ``mode NAME FILE...``
      - the SDC files of one mode, in the order they are read
    * - ``corner NAME -role slow|typical|fast``
@@ -233,7 +235,9 @@ The structural items have ``-`` in every column but ``result``, which holds a co
    * - ``structural_attempts``
      - times step 3 ran
    * - ``structural_prechecked``, ``structural_reverted``, ``structural_route_blocked``, ``structural_batch_dropped``
-     - structural edits dropped by each rule
+     - structural edits dropped by each rule (``route_blocked`` counts the edits behind rule-check markers too)
+   * - ``rule_check_runs``, ``rule_check_markers``, ``rule_check_seconds``
+     - with ``rule_check`` in the setup: the checks made, the markers that they found added, and their time in s, which the ``structural`` steps include
    * - ``structural_removed_hold``
      - ``remove`` edits of the change list whose instance name begins with ``hold``, the name that the stock flow's hold repair gives the buffers it inserts
    * - ``structural_removed_other``

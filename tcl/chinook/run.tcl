@@ -350,7 +350,10 @@ proc chinook::apply_swaps {rows} {
 # the caller takes the failure. The held route releases no net of the clock network in KEEP_FILE,
 # and none at all with KEEP_FILE -. The placed state before the detailed route is left beside the
 # result (PREFIX.placed.odb).
-proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_file -}} {
+#
+# With CHECK, the setup's rule check judges the held route before extraction, and the added markers
+# are returned after the failure, with the check's seconds, in place of an extracted database.
+proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_file -} {check 0}} {
     file mkdir [file dirname $prefix]
     set folder [file tail [file dirname $prefix]]
     set extra_file $prefix.reroute
@@ -374,8 +377,21 @@ proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_fil
         }
         return [list $extra $peak $seconds $failure]
     }
+
+    # rule check of the routed layout
+    set markers {}
+    set check_seconds 0
+    if {$check && [llength [dict get $setup rule_check]]} {
+        set check_start [clock milliseconds]
+        set markers [structural::rule_check $setup $prefix]
+        set check_seconds [expr {([clock milliseconds] - $check_start) / 1000.0}]
+        say "rule check: [llength $markers] markers added in [number $check_seconds] s"
+        if {[llength $markers]} {
+            return [list $extra $peak $seconds {} $markers $check_seconds]
+        }
+    }
     set extract_peak [edit::extract $setup extract_$folder $prefix.odb $prefix.spef]
-    return [list $extra [expr {max($peak, $extract_peak)}] $seconds {}]
+    return [list $extra [expr {max($peak, $extract_peak)}] $seconds {} {} $check_seconds]
 }
 
 # Nets of the clock network in any mode, as the timer traces it in the open scene sessions.
@@ -757,6 +773,7 @@ proc chinook::run_setup {setup out} {
     set attempts 0
     set failures {}
     set batch_item {}
+    set rule_checks {}
     if {"resize" in $allowed || "remove" in $allowed} {
         step_begin plan
         set plan [file join $work plan.tsv]
@@ -818,7 +835,10 @@ proc chinook::run_setup {setup out} {
             set prefix [file join $work structural$suffix $design]
             set route_row [list structural route - - - - - - -]
             lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1 \
-                $clock_nets] extra peak seconds route_failure
+                $clock_nets 1] extra peak seconds route_failure markers check_seconds
+            if {$check_seconds > 0} {
+                lappend rule_checks [list $check_seconds [llength $markers]]
+            }
 
             # A held route that fails drops the edits that own what it names and runs step 3 again, and a
             # second failure, or one that names no edit, drops the whole batch.
@@ -837,6 +857,28 @@ proc chinook::run_setup {setup out} {
                 set structural [structural::without $structural $blocked]
                 say "the held route failed ($reason); dropping [llength $blocked] structural edits that own what it\
                     names, and step 3 runs again with [llength $structural] edits"
+                continue
+            }
+
+            # A route that adds rule-check markers drops the edits that own the nets and cells at them,
+            # as a failed held route does.
+            if {[llength $markers]} {
+                step_end [list $peak]
+                set blocked [structural::markers_blocked $setup $structural $markers $prefix $start_export \
+                    $extra [file join $work structural$suffix]]
+                set first [lindex $markers 0]
+                say "the rule check finds [llength $markers] markers added by the route, the first\
+                    [lindex $first 0] at [lindex $first 1] [lindex $first 2] um"
+                if {$attempts == 2 || ![llength $blocked]} {
+                    set batch_item [list - "[lindex $first 0]@[lindex $first 1],[lindex $first 2]" drc - -]
+                    say "the whole structural batch is dropped"
+                    break
+                }
+                lappend dropped {*}$blocked
+                structural::write_dropped [file join $work rule_blocked.tsv] $blocked
+                set structural [structural::without $structural $blocked]
+                say "dropping [llength $blocked] structural edits that own the nets and cells at them, and step 3\
+                    runs again with [llength $structural] edits"
                 continue
             }
 
@@ -1168,6 +1210,18 @@ proc chinook::run_setup {setup out} {
             }
         }
         lappend rows [list structural_$rule - - $count - -]
+    }
+    if {[llength [dict get $setup rule_check]]} {
+        set check_seconds 0
+        set check_markers 0
+        foreach check $rule_checks {
+            lassign $check seconds markers
+            set check_seconds [expr {$check_seconds + $seconds}]
+            incr check_markers $markers
+        }
+        lappend rows [list rule_check_runs - - [llength $rule_checks] - -]
+        lappend rows [list rule_check_markers - - $check_markers - -]
+        lappend rows [list rule_check_seconds - - [number $check_seconds] - -]
     }
     lappend rows {*}[structural_edit_rows $final]
     lappend rows {*}[step_rows]

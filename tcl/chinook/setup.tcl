@@ -2,7 +2,7 @@
 
 namespace eval chinook::setup {
     variable commands {design database spef extraction mode corner flavors liberty macro_liberty
-        dont_touch dont_use guard margin noise edits threads root routing route include}
+        dont_touch dont_use guard margin noise edits threads root routing route rule_check include}
 }
 
 proc chinook::setup::read {file} {
@@ -23,7 +23,7 @@ proc chinook::setup::read {file} {
         dont_touch_nets {} dont_touch_instances {} dont_use {} guard_swap 2 guard_reroute 10 guard_reroute_given 0 \
         guard_structural "" guard_structural_hold "" guard_reroute_hold "" guard_reroute_hold_given 0 margin_slew 2 margin_cap 2 margin_structural_slew "" margin_structural_cap "" \
         margin_leakage 4 noise "" edits {swap resize remove} threads 6 routing_signal "" \
-        routing_clock "" routing_adjustment "" route held]
+        routing_clock "" routing_adjustment "" route held rule_check {}]
 
     # Evaluate one command at a time in a safe interpreter, so errors carry the line number.
     variable interp [interp create -safe]
@@ -426,6 +426,18 @@ proc chinook::setup::command_edits {args} {
         }
     }
     dict set current edits $args
+}
+
+proc chinook::setup::command_rule_check {args} {
+    variable current
+    if {![llength $args]} {
+        error "rule_check needs a command"
+    }
+    set words {}
+    foreach word $args {
+        lappend words [expand $word]
+    }
+    dict set current rule_check $words
 }
 
 proc chinook::setup::command_threads {args} {

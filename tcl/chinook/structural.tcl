@@ -733,3 +733,209 @@ proc chinook::structural::precheck {setup rows work start_export start_spef atte
     }
     return [list $rows $dropped [dict size $batch_nets]]
 }
+
+# rule check
+
+# Run the setup's rule check on a routed database against the start. Returns the added markers as
+# {rule x1 y1 x2 y2} in um, none where the check passes. A check that cannot judge stops the run.
+proc chinook::structural::rule_check {setup prefix} {
+    set out $prefix.rule_check
+    set log $out.log
+    set command [concat [dict get $setup rule_check] [list --start [dict get $setup database] \
+        --result $prefix.odb --out $out]]
+    set previous [pwd]
+    cd [dict get $setup root]
+    set code [catch {exec {*}$command > $log 2>@1} message options]
+    cd $previous
+    set status 0
+    if {$code} {
+        set error_code [dict get $options -errorcode]
+        if {[lindex $error_code 0] eq "CHILDSTATUS"} {
+            set status [lindex $error_code 2]
+        } else {
+            set status -1
+        }
+    }
+    if {$status == 0} {
+        return {}
+    }
+    set reason "rule check '[join [dict get $setup rule_check] { }]' cannot judge [file tail $prefix.odb] (exit $status,\
+        log $log)"
+    if {$status != 1} {
+        chinook::fail $reason
+    }
+
+    # read the added markers
+    set table [file join $out markers.tsv]
+    if {![file readable $table]} {
+        chinook::fail "$reason: it exits 1 and writes no [file tail $table]"
+    }
+    set channel [open $table]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lrange [split [lindex $lines 0] \t] 0 5] ne {change rule x1_um y1_um x2_um y2_um}} {
+        chinook::fail "$reason: $table has no columns change, rule, x1_um, y1_um, x2_um, y2_um"
+    }
+    set markers {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        lassign [split $line \t] change rule x1 y1 x2 y2
+        if {$change ne "added"} {
+            continue
+        }
+        foreach value [list $x1 $y1 $x2 $y2] {
+            if {![string is double -strict $value]} {
+                chinook::fail "$reason: $table line $number has no box"
+            }
+        }
+        lappend markers [list $rule $x1 $y1 $x2 $y2]
+    }
+    if {![llength $markers]} {
+        chinook::fail "$reason: it exits 1 and $table lists no added marker"
+    }
+    return $markers
+}
+
+# Nets of the route and edited instances within 0.05 um of each marker, in a fresh session on the
+# routed database. Writes one line a marker: the marker, its nets and its instances, tab-separated.
+proc chinook::structural::at_markers {database nets instances markers out} {
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set reach [expr {round(0.05 * $dbu)}]
+    set boxes {}
+    foreach marker $markers {
+        lassign $marker rule x1 y1 x2 y2
+        lappend boxes [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+            [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+    }
+    set found [lrepeat [llength $markers] {}]
+    set placed [lrepeat [llength $markers] {}]
+
+    # nets whose wires reach a marker
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $iterator begin [$net getWire]
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set index 0
+                foreach marker_box $boxes {
+                    if {[overlap $box $marker_box] && $name ni [lindex $found $index]} {
+                        lset found $index end+1 $name
+                    }
+                    incr index
+                }
+            }
+        }
+    }
+
+    # edited instances whose outline reaches a marker
+    foreach name $instances {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set outline [$inst getBBox]
+        set box [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+        set index 0
+        foreach marker_box $boxes {
+            if {[overlap $box $marker_box]} {
+                lset placed $index end+1 $name
+            }
+            incr index
+        }
+    }
+
+    set channel [open $out w]
+    foreach marker $markers names $found cells $placed {
+        puts $channel [join [list [join $marker " "] [join $names ,] [join $cells ,]] \t]
+    }
+    close $channel
+    return [chinook::peak_mb]
+}
+
+proc chinook::structural::overlap {first second} {
+    lassign $first ax1 ay1 ax2 ay2
+    lassign $second bx1 by1 bx2 by2
+    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# Edits that own the nets and cells at added markers, as dropped rows with the rule route_blocked
+# and the check drc. A net belongs to the edits of the routed-net table, a cell to its own edit.
+proc chinook::structural::rule_blocked {rows at_file routed_file} {
+    set owners [dict create]
+    foreach row [chinook::table::read $routed_file record routed {net instance}] {
+        lassign $row net instance
+        dict lappend owners $net $instance
+    }
+    set named [dict create]
+    foreach line [chinook::edit::read_names $at_file] {
+        lassign [split $line \t] marker nets cells
+        foreach net [split $nets ,] {
+            if {[dict exists $owners $net]} {
+                foreach instance [dict get $owners $net] {
+                    if {![dict exists $named $instance]} {
+                        dict set named $instance $net
+                    }
+                }
+            }
+        }
+        foreach instance [split $cells ,] {
+            if {![dict exists $named $instance]} {
+                dict set named $instance $instance
+            }
+        }
+    }
+    set blocked {}
+    foreach row $rows {
+        set instance [lindex $row 2]
+        if {[dict exists $named $instance]} {
+            lappend blocked [concat $row route_blocked - [dict get $named $instance] drc - -]
+        }
+    }
+    return $blocked
+}
+
+# Dropped rows for the edits behind added markers. FOLDER receives the marker table and, with the
+# held route, the routed-net table that gives each net its edits.
+proc chinook::structural::markers_blocked {setup rows markers prefix start_export extra folder} {
+    set instances {}
+    foreach row $rows {
+        if {[lindex $row 1] eq "resize"} {
+            lappend instances [lindex $row 2]
+        }
+    }
+    set nets [concat [chinook::edit::read_names $prefix.placed.nets] $extra]
+    set at_file [file join $folder at_markers.txt]
+    set body [list chinook::structural::at_markers $prefix.odb $nets $instances $markers $at_file]
+    chinook::session::once at_markers_[file tail $folder] [dict get $setup root] $body
+    foreach line [chinook::edit::read_names $at_file] {
+        lassign [split $line \t] marker names cells
+        chinook::say "  marker $marker: nets [expr {$names eq "" ? "none" : $names}],\
+            cells [expr {$cells eq "" ? "none" : $cells}]"
+    }
+    if {[dict get $setup route] eq "held"} {
+        set routed_file [write_routed [file join $folder routed_check.tsv] $rows $prefix $start_export]
+    } else {
+        set routed {}
+        foreach line [chinook::edit::read_names $at_file] {
+            foreach net [split [lindex [split $line \t] 1] ,] {
+                foreach dropped [route_blocked $rows [list [list - $net]] $start_export] {
+                    lappend routed [list $net [lindex $dropped 2]]
+                }
+            }
+        }
+        set routed_file [file join $folder routed_check.tsv]
+        chinook::table::write $routed_file record routed {net instance} $routed
+    }
+    return [rule_blocked $rows $at_file $routed_file]
+}

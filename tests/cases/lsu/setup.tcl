@@ -22,3 +22,7 @@ margin structural_cap 9
 guard structural_hold 15
 guard reroute_hold 7
 threads 8
+
+# Judge each held route with the flow's deck where the layout changed, and drop the edits behind
+# any marker that it adds.
+rule_check python3 scripts/drc_compare.py --design lsu --screen --jobs 6

@@ -35,3 +35,7 @@ guard structural_hold 15
 guard reroute_hold 7
 # The ECO's detailed route covers the whole block, so this block takes more threads.
 threads 12
+
+# Judge each held route with the flow's deck where the layout changed, and drop the edits behind
+# any marker that it adds.
+rule_check python3 scripts/drc_compare.py --design vecunit9 --screen --jobs 6

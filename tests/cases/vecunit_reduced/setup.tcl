@@ -19,3 +19,7 @@ margin cap 2
 # Signoff's leakage saving fell 4.21 points short of the tool's on cc17a47 (user guide, "A first run").
 margin leakage 5
 threads 6
+
+# Judge each held route with the flow's deck where the layout changed, and drop the edits behind
+# any marker that it adds.
+rule_check python3 scripts/drc_compare.py --design vecunit_reduced --screen --jobs 4
