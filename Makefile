@@ -78,12 +78,9 @@ recover-full: engine
 recover-full-all: engine
 	scripts/full_block.py vecunit --cores $(CORES) --only stock all
 
-# Every full-size result from committed files, one block after another, because two vector-unit
-# routes or six-session runs side by side would not fit in memory.
-full: engine
-	scripts/full_block.py vecunit --cores $(CORES)
-	scripts/full_block.py vecunit9 --cores $(CORES)
-	scripts/full_block.py lsu --cores $(CORES)
+# Every full-size result from committed files. With make -j3 the three blocks run side by side, and
+# the vector units' routes and six-session stages still run one at a time under full_block.py's lock.
+full: full-vecunit full-vecunit9 full-lsu
 
 # reset domains of the load-store unit's port registers, on the synthesized netlist of its stock run
 reset-domains-lsu:

@@ -8,6 +8,8 @@
 # every stage after it. build/full/DESIGN/stages.tsv gets each stage's time and peak memory.
 
 import argparse
+import contextlib
+import fcntl
 import hashlib
 import os
 import shutil
@@ -17,6 +19,12 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = ("stock", "start", "swap", "all", "drc", "gatesim", "replay")
+
+# Stages of the vector units that take 9 to 19 GB (a detailed route or six timing sessions). Two of
+# them at once run the 48 GB machine out of memory, so they take one lock, and a second full_block.py
+# of the other vector unit waits for it.
+HEAVY_DESIGNS = ("vecunit", "vecunit9")
+HEAVY_STAGES = ("stock", "swap", "all", "replay")
 
 # Files of the tool and its judgement. The block's own sources and flow settings reach the later
 # stages through the stock run's key.
@@ -44,6 +52,33 @@ def tool_digest(design):
     if not paths:
         raise SystemExit("full_block: git lists no file of the tool")
     return digest_files(paths)
+
+
+@contextlib.contextmanager
+def heavy(design, stage):
+    """Hold the lock of the heavy stages while a vector unit runs one."""
+    if design not in HEAVY_DESIGNS or stage not in HEAVY_STAGES:
+        yield
+        return
+    path = os.path.join(ROOT, "build", "full", "heavy.lock")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "a+") as stream:
+        try:
+            fcntl.flock(stream, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            stream.seek(0)
+            say(f"{design} {stage} waits for {stream.read().strip() or 'another heavy stage'}")
+            fcntl.flock(stream, fcntl.LOCK_EX)
+        stream.seek(0)
+        stream.truncate()
+        stream.write(f"{design} {stage} (pid {os.getpid()})\n")
+        stream.flush()
+        try:
+            yield
+        finally:
+            stream.seek(0)
+            stream.truncate()
+            fcntl.flock(stream, fcntl.LOCK_UN)
 
 
 def stock_key(design):
@@ -93,6 +128,10 @@ class Block:
         if self.done(stage):
             say(f"{self.design} {stage} already done (key {self.key(stage)})")
             return
+        with heavy(self.design, stage):
+            self.run_commands(stage, commands)
+
+    def run_commands(self, stage, commands):
         final, partial = self.path(stage), self.path(stage) + ".partial"
         shutil.rmtree(final, ignore_errors=True)
         shutil.rmtree(partial, ignore_errors=True)
@@ -143,7 +182,11 @@ def main():
 
     # stock flow, kept by flow/stock.sh under its own key
     if "stock" in wanted:
-        start, status = time.time(), subprocess.call(["flow/stock.sh", design, str(block.cores)], cwd=ROOT)
+        # A finished stock run is only checked by its key, so it takes no lock.
+        link = os.path.join(ROOT, "build", f"stock-{design}")
+        finished = os.path.isfile(os.path.join(link, "stamp.gds"))
+        with heavy(design, "stock" if not finished else "checked"):
+            start, status = time.time(), subprocess.call(["flow/stock.sh", design, str(block.cores)], cwd=ROOT)
         block.record("stock", "pass" if status == 0 else "fail", time.time() - start, stock_peak(design))
         if status != 0:
             raise SystemExit(f"full_block: {design} stock flow failed")
