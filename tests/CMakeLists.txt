@@ -164,7 +164,7 @@ block_test(setup_include_passes_check 1800 6 setup_include_tests.py)
 # commands in a clone of the checkout. They need no block, so they carry their own label and run with
 # the unit tests.
 foreach(name stage_stock_key stage_stock_resume stage_stock_void stage_full_resume stage_full_key
-    stage_full_failure)
+    stage_full_failure stage_full_heavy_lock)
   add_test(NAME ${name}
     COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/stage_tests.py ${name}
       --root ${CHINOOK_ROOT}

@@ -2,6 +2,7 @@
 # Stage bookkeeping of the stock flow and the full-size stages
 
 import argparse
+import fcntl
 import glob
 import importlib.util
 import os
@@ -10,6 +11,7 @@ import shutil
 import signal
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -31,6 +33,11 @@ STOCK_STAGES = {
     "gds": ["do-gds"],
 }
 FULL_STAGES = ("start", "swap", "all", "drc", "gatesim", "replay")
+
+# Longest wait for a stage command to begin or a run to end in the lock test, and the time that a
+# waiting run is watched to show that it has not begun.
+LOCK_WAIT = 15
+LOCK_WATCH = 2
 
 # A fake stage command holds this much memory, so that its peak shows in stages.tsv.
 BALLAST_MB = 96
@@ -368,19 +375,20 @@ class FullTree(Tree):
         self.folder = self.file(os.path.join("build", "full", DESIGN))
         self.link_stock("0123456789abcdef")
 
-    def link_stock(self, key):
-        folder = self.file(os.path.join("build", "stock", DESIGN, key))
+    def link_stock(self, key, design=DESIGN):
+        folder = self.file(os.path.join("build", "stock", design, key))
         os.makedirs(folder, exist_ok=True)
-        link = self.file(f"build/stock-{DESIGN}")
+        link = self.file(f"build/stock-{design}")
         if os.path.islink(link):
             os.remove(link)
         os.symlink(folder, link)
-        say(f"build/stock-{DESIGN} names stock run {key}")
+        say(f"build/stock-{design} names stock run {key}")
 
     def full(self, stop="", commands=1):
         """Run every full-size stage after stock through Block, and return the exit code and the commands run."""
         before = len(self.calls())
-        code, _ = self.launch([sys.executable, THIS, "drive", self.path, str(commands)] + list(FULL_STAGES), stop)
+        code, _ = self.launch([sys.executable, THIS, "drive", self.path, DESIGN, str(commands)] + list(FULL_STAGES),
+                               stop)
         return code, self.calls()[before:]
 
     def final(self, stage):
@@ -513,21 +521,212 @@ def stage_full_failure(options):
     check(not missing, f"every stage has a final folder with its key ({', '.join(missing) or 'none'} missing)")
 
 
+class Driver:
+    """A run of chosen stages of one block through Block, started in the background."""
+
+    def __init__(self, tree, design, stages, hold=None):
+        self.name = f"{design} {' '.join(stages)}"
+        self.log = os.path.join(tree.work, f"{design}-{'-'.join(stages)}.log")
+        environment = dict(os.environ)
+        if hold:
+            environment["STAGE_HOLD"] = hold
+        command = [sys.executable, THIS, "drive", tree.path, design, "1"] + list(stages)
+        say(f"start: {' '.join(command)}{f' (held until {os.path.basename(hold)} exists)' if hold else ''}")
+        with open(self.log, "w") as stream:
+            self.process = subprocess.Popen(command, cwd=tree.path, stdout=stream, stderr=subprocess.STDOUT,
+                                            env=environment, start_new_session=True)
+        self.pid = self.process.pid
+        self.shown = False
+
+    def output(self):
+        with open(self.log) as stream:
+            return stream.read()
+
+    def running(self):
+        return self.process.poll() is None
+
+    def wait(self, seconds=LOCK_WAIT):
+        """Exit code, or None if the run has not ended within the time given."""
+        try:
+            code = self.process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            return None
+        self.show()
+        return code
+
+    def show(self):
+        for line in self.output().splitlines():
+            say(f"  | {self.name}: {line}")
+        self.shown = True
+
+    def kill(self):
+        try:
+            os.killpg(self.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        self.process.wait()
+        self.show()
+
+
+def until(condition, seconds=LOCK_WAIT):
+    deadline = time.monotonic() + seconds
+    while not condition():
+        if time.monotonic() > deadline:
+            return False
+        time.sleep(0.05)
+    return True
+
+
+def stage_full_heavy_lock(options):
+    tree = FullTree(options, "stage_full_heavy_lock")
+    for design in ("vecunit", "vecunit9", "lsu"):
+        tree.link_stock("0123456789abcdef", design)
+    lock = tree.file("build/full/heavy.lock")
+    events = os.path.join(tree.work, "events.log")
+    write(events, "")
+    os.environ["STAGE_EVENTS"] = events
+    gates = [os.path.join(tree.work, f"gate{number}") for number in (1, 2)]
+    drivers = []
+
+    def happened():
+        with open(events) as stream:
+            return [line.strip() for line in stream if line.strip()]
+
+    def lock_text():
+        if not os.path.isfile(lock):
+            raise Failure("build/full/heavy.lock does not exist")
+        with open(lock) as stream:
+            return stream.read()
+
+    # Try both kinds of lock, because flock and fcntl record locks do not see each other.
+    def locked():
+        with open(lock, "r+") as stream:
+            for method in (fcntl.flock, fcntl.lockf):
+                try:
+                    method(stream, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                except OSError:
+                    return True
+                method(stream, fcntl.LOCK_UN)
+        return False
+
+    def check_holder(driver, design, stage):
+        text = lock_text()
+        named = all(re.search(rf"\b{word}\b", text) for word in (design, stage, str(driver.pid)))
+        check(named, f"heavy.lock names {design}, {stage} and pid {driver.pid} ({text.strip() or 'empty'})")
+        check(locked(), "heavy.lock is locked against this process")
+
+    def check_free():
+        text = lock_text()
+        check(text == "", f"heavy.lock is empty ({len(text)} bytes)")
+        check(not locked(), "heavy.lock is not locked")
+
+    def start(*arguments, **keywords):
+        drivers.append(Driver(tree, *arguments, **keywords))
+        return drivers[-1]
+
+    try:
+        say("vecunit all begins its command and is held there")
+        holder = start("vecunit", ["all"], hold=gates[0])
+        check(until(lambda: "vecunit all 1 begin" in happened()), "vecunit all has begun its command")
+
+        say("every stage of lsu while vecunit all holds the lock")
+        other = start("lsu", FULL_STAGES)
+        code = other.wait()
+        check(code == 0, f"lsu runs start to replay and exits 0 within {LOCK_WAIT} s (exit {code})")
+        check("waits" not in other.output(), "lsu prints no wait")
+        check(holder.running() and "vecunit all 1 end" not in happened(), "vecunit all still holds the lock")
+
+        say("vecunit drc while vecunit all holds the lock")
+        other = start("vecunit", ["drc"])
+        code = other.wait()
+        check(code == 0, f"vecunit drc runs and exits 0 within {LOCK_WAIT} s (exit {code})")
+        check("waits" not in other.output(), "vecunit drc prints no wait")
+        check(holder.running(), "vecunit all still holds the lock")
+
+        say("vecunit9 swap while vecunit all holds the lock")
+        waiter = start("vecunit9", ["swap"])
+        message = f"full_block: vecunit9 swap waits for vecunit all (pid {holder.pid})"
+        check(until(lambda: message in waiter.output()), f"vecunit9 prints '{message}'")
+        time.sleep(LOCK_WATCH)
+        check(waiter.running() and "vecunit9 swap 1 begin" not in happened(),
+              f"vecunit9 swap has not begun its command {LOCK_WATCH} s later")
+        check_holder(holder, "vecunit", "all")
+
+        say("vecunit all released from its command")
+        write(gates[0], "")
+        code = holder.wait()
+        check(code == 0, f"vecunit all exits 0 (exit {code})")
+        code = waiter.wait()
+        check(code == 0, f"vecunit9 swap runs and exits 0 (exit {code})")
+        order = happened()
+        check({"vecunit all 1 end", "vecunit9 swap 1 begin"} <= set(order)
+              and order.index("vecunit9 swap 1 begin") > order.index("vecunit all 1 end"),
+              "vecunit9 swap began its command after vecunit all ended its own")
+        check(os.path.isfile(tree.file("build/full/vecunit/all/key.txt"))
+              and os.path.isfile(tree.file("build/full/vecunit9/swap/key.txt")),
+              "vecunit all and vecunit9 swap have their final folders")
+        check_free()
+
+        say("vecunit replay holds the lock and vecunit9 all waits for it")
+        holder = start("vecunit", ["replay"], hold=gates[1])
+        check(until(lambda: "vecunit replay 1 begin" in happened()), "vecunit replay has begun its command")
+        check_holder(holder, "vecunit", "replay")
+        waiter = start("vecunit9", ["all"])
+        message = f"full_block: vecunit9 all waits for vecunit replay (pid {holder.pid})"
+        check(until(lambda: message in waiter.output()), f"vecunit9 prints '{message}'")
+        time.sleep(LOCK_WATCH)
+        check(waiter.running() and "vecunit9 all 1 begin" not in happened(),
+              f"vecunit9 all has not begun its command {LOCK_WATCH} s later")
+
+        say("vecunit replay killed with SIGKILL, its command included")
+        holder.kill()
+        check(holder.process.returncode == -signal.SIGKILL, f"vecunit replay dies of SIGKILL "
+              f"(exit {holder.process.returncode})")
+        code = waiter.wait()
+        check(code == 0, f"vecunit9 all runs and exits 0 within {LOCK_WAIT} s (exit {code})")
+        order = happened()
+        check("vecunit9 all 1 begin" in order and "vecunit replay 1 end" not in order,
+              "vecunit9 all ran its command and vecunit replay never ended its own")
+        check_free()
+    finally:
+        for driver in drivers:
+            if driver.running():
+                say(f"stop: {driver.name} (pid {driver.pid})")
+                driver.kill()
+            elif not driver.shown:
+                driver.show()
+        for gate in gates:
+            write(gate, "")
+        os.environ.pop("STAGE_EVENTS", None)
+
+
 # driver and stage command of the full-size tests, each in a process of its own
 
-def drive(tree, commands, stages):
+def drive(tree, design, commands, stages):
     spec = importlib.util.spec_from_file_location("full_block", os.path.join(tree, "scripts", "full_block.py"))
     full_block = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(full_block)
-    block = full_block.Block(DESIGN, 1)
+    block = full_block.Block(design, 1)
     for stage in stages:
-        block.run(stage, lambda out, stage=stage: [[sys.executable, THIS, "step", stage, str(number), out]
+        block.run(stage, lambda out, stage=stage: [[sys.executable, THIS, "step", design, stage, str(number), out]
                                                    for number in range(1, commands + 1)])
     return 0
 
 
-def step(stage, number, out):
+# STAGE_EVENTS names a log that every command of every run appends its begin and end to, in the
+# order they happen. A command waits after its begin until the file that STAGE_HOLD names exists.
+def step(design, stage, number, out):
     append(os.environ["STAGE_CALLS"], f"{stage} {number}\n")
+    events = os.environ.get("STAGE_EVENTS")
+    if events:
+        append(events, f"{design} {stage} {number} begin\n")
+    hold = os.environ.get("STAGE_HOLD")
+    if hold:
+        deadline = time.monotonic() + TIMEOUT
+        while not os.path.exists(hold):
+            if time.monotonic() > deadline:
+                return 4
+            time.sleep(0.05)
     ballast = b"\1" * (BALLAST_MB << 20)
     result = os.path.join(out, f"result{number}.txt")
     write(result, f"{stage} {number} begin\n")
@@ -539,6 +738,8 @@ def step(stage, number, out):
         return 3
     append(result, f"{stage} {number} end\n")
     del ballast
+    if events:
+        append(events, f"{design} {stage} {number} end\n")
     return 0
 
 
@@ -549,14 +750,15 @@ TESTS = {
     "stage_full_resume": stage_full_resume,
     "stage_full_key": stage_full_key,
     "stage_full_failure": stage_full_failure,
+    "stage_full_heavy_lock": stage_full_heavy_lock,
 }
 
 
 def main():
     if sys.argv[1:2] == ["drive"]:
-        return drive(sys.argv[2], int(sys.argv[3]), sys.argv[4:])
+        return drive(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5:])
     if sys.argv[1:2] == ["step"]:
-        return step(sys.argv[2], int(sys.argv[3]), sys.argv[4])
+        return step(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5])
     parser = argparse.ArgumentParser()
     parser.add_argument("test", choices=sorted(TESTS))
     parser.add_argument("--root", required=True)
