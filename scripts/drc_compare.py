@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # DRC of a result against its start
 #
-# usage: scripts/drc_compare.py --design DESIGN --start START.odb --result RESULT.odb --out DIR [--jobs N]
+# usage: scripts/drc_compare.py --design DESIGN --start START.odb --result RESULT.odb --out DIR [--jobs N] [--screen]
 # Both databases are streamed to GDS alike, the flow's KLayout deck runs on every window of the die
-# on both, and the markers are compared by rule and place. Exit 0 when the result adds no marker,
-# 1 when it adds any, 2 when the comparison cannot be made.
+# (or, with --screen, on boxes around the shapes that differ) on both, and the markers are compared
+# by rule and place. Exit 0 when the result adds no marker that fails, 1 when it adds any, 2 when
+# the comparison cannot be made.
 
 import argparse
 import concurrent.futures
@@ -33,6 +34,20 @@ DRAWN, PIN = 0, 251
 # metal, via and pad layers of the platform's layer map, whose pin shapes count as metal
 CONDUCTORS = {19, 20, 21, 96} | {10 * n for n in range(3, 10)} | {10 * n + 5 for n in range(2, 10)}
 FINISHED = "DECK FINISHED"
+SCREEN_GROW_UM = 1.0
+
+# V5.M6.AUX.2 and V7.M8.AUX.2 as the flow's deck codes them
+SHIPPED = {
+    f"V{via}.M{metal}.AUX.2":
+        f"v{via}.not_interacting(m{metal}.enclosing(v{via}, 1.dbu, projection, two_opposite_sides_allowed)"
+        f".edges.with_angle(90)).output(\"V{via}.M{metal}.AUX.2\", \"V{via}.M{metal}.AUX.2 : V{via} must exactly be"
+        f" the same width as M{metal} along the direction perpendicular to the M{metal} length\")"
+    for via, metal in ((5, 6), (7, 8))
+}
+WAIVED = {f"{rule} as shipped": f"The flow's deck takes the vertical edges of {rule[:2]} as the flush ones, but"
+                                 f" {rule[3:5]} runs horizontally in the kit's LEF, so this check flags vias that"
+                                 f" meet the rule."
+          for rule in SHIPPED}
 
 
 class CannotRun(Exception):
@@ -167,7 +182,8 @@ def stream_gds(design, odb, cache, tools):
 # deck
 
 def deck_copy(cache):
-    """The flow's deck as it runs here: one thread, flat, and a last line that shows it ran to the end.
+    """The flow's deck as it runs here: one thread, flat, V5.M6.AUX.2 and V7.M8.AUX.2 corrected, and a
+    last line that shows it ran to the end.
     Returns its path, its sha256 and the names that it gives the GDS layers."""
     path = os.path.join(os.environ.get("FLOW_HOME", ""), DECK)
     if not os.path.isfile(path):
@@ -180,6 +196,18 @@ def deck_copy(cache):
         raise CannotRun(f"the flow's deck {path} holds no DRC script")
     # Drop the deck's tiling and its eight threads, because each window is small and runs beside others.
     text = re.sub(r"(?m)^(deep|threads\(.*|tiles\(.*|tile_borders\(.*|verbose\(.*)$", "", text)
+
+    # Check the flush edges along the metal as the rule reads, and keep the shipped check beside it.
+    lines = text.split("\n")
+    for rule, shipped in SHIPPED.items():
+        found = [number for number, line in enumerate(lines) if line == shipped]
+        if len(found) != 1:
+            raise CannotRun(f"the flow's deck {path} holds the shipped {rule} line {len(found)} times,"
+                            f" not once, so it cannot be corrected")
+        corrected = shipped.replace(".with_angle(90))", ".with_angle(0))")
+        kept = shipped.replace(f'.output("{rule}", "{rule} :', f'.output("{rule} as shipped", "{rule} as shipped :')
+        lines[found[0]] = corrected + "\n" + kept
+    text = "\n".join(lines)
     text += f'\nputs "{FINISHED}"\n'
     key = hashlib.sha256(text.encode()).hexdigest()
     copy = os.path.join(cache, "deck", f"{key[:16]}.drc")
@@ -312,6 +340,130 @@ def differing_layers(first, second, box=None):
     return differ
 
 
+def checked_layers(layouts):
+    """(layer, datatype) of every drawn layer and of every pin layer that counts as metal, on either side."""
+    found = {(layout.get_info(index).layer, layout.get_info(index).datatype)
+             for layout in layouts for index in layout.layer_indexes()}
+    return sorted(key for key in found if key[1] == DRAWN or (key[1] == PIN and key[0] in CONDUCTORS))
+
+
+def cell_digest(layout, cell, layers):
+    """sha256 of a cell's own shapes and of its instances by cell name."""
+    total = hashlib.sha256()
+    for key in layers:
+        index = layout.find_layer(*key)
+        if index is not None and not cell.shapes(index).is_empty():
+            total.update(f"{key}\n".encode())
+            total.update("\n".join(sorted(str(shape) for shape in cell.shapes(index).each())).encode())
+    total.update("\n".join(sorted(instance_key(instance) for instance in cell.each_inst())).encode())
+    return total.hexdigest()
+
+
+def instance_key(instance):
+    return f"{instance.cell.name} {instance.dcplx_trans} {instance.na} {instance.nb} {instance.da} {instance.db}"
+
+
+def differences(layouts, top):
+    """Polygons in which the two sides differ, flat, on every checked layer. The XOR is computed only
+    inside the instances and top-level shapes that differ, because the sides are equal elsewhere by
+    construction, and flattening the whole die is slow. Returns the polygons and figures."""
+    first, second = layouts["start"], layouts["result"]
+    layers = checked_layers(layouts.values())
+
+    # find the cells that both sides hold with different content
+    digests = [{cell.name: cell_digest(layout, cell, layers) for cell in layout.each_cell() if cell.name != top}
+               for layout in (first, second)]
+    differ = {name for name in digests[0].keys() & digests[1].keys() if digests[0][name] != digests[1][name]}
+
+    # take the top-level instances of one side alone
+    candidates = db.Region()
+    diff, current = db.LayoutDiff(), [None]
+
+    def begin(first_cell, second_cell):
+        current[0] = (first_cell or second_cell).name
+
+    def alone(layout):
+        def add(array, _):
+            if current[0] == top:
+                candidates.insert(array.bbox(layout))
+        return add
+
+    diff.on_begin_cell(begin)
+    diff.on_instance_in_a_only(alone(first))
+    diff.on_instance_in_b_only(alone(second))
+    diff.compare(first, second, db.LayoutDiff.Verbose | db.LayoutDiff.NoLayerNames | db.LayoutDiff.NoProperties)
+
+    # add the instances of a cell that differs under one name
+    for layout in (first, second):
+        suspect = {cell.cell_index() for cell in layout.each_cell()
+                   if cell.name in differ or any(layout.cell(index).name in differ for index in cell.called_cells())}
+        if suspect:
+            for instance in layout.cell(top).each_inst():
+                if instance.cell_index in suspect:
+                    candidates.insert(instance.bbox())
+
+    # add the top-level shapes that differ
+    for key in layers:
+        regions = []
+        for layout in (first, second):
+            index = layout.find_layer(*key)
+            regions.append(db.Region() if index is None else db.Region(layout.cell(top).shapes(index)))
+        for polygon in (regions[0] ^ regions[1]).each():
+            candidates.insert(polygon.bbox())
+    candidates.merge()
+
+    # XOR every layer inside the candidates
+    found, differing = db.Region(), []
+    for key in layers:
+        regions = []
+        for layout in (first, second):
+            index = layout.find_layer(*key)
+            if index is None or candidates.is_empty():
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(db.RecursiveShapeIterator(layout, layout.cell(top), index, candidates)))
+        xor = (regions[0] ^ regions[1]) & candidates
+        if not xor.is_empty():
+            differing.append(key[0])
+            found += xor
+    return found, {"cells_differing": len(differ), "candidate_polygons": candidates.count(),
+                   "layers": sorted(set(differing)), "xor_polygons": found.count()}
+
+
+def screen_boxes(found, die, dbu):
+    """Windows of at most WINDOW_UM around the differences: each polygon's box grown by SCREEN_GROW_UM,
+    boxes merged while any two overlap, and large boxes split evenly, within the die."""
+    grow = round(SCREEN_GROW_UM / dbu)
+    grown = db.Region()
+    for polygon in found.each():
+        grown.insert(polygon.bbox().enlarged(grow, grow))
+    grown.merge()
+    boxes = [polygon.bbox() for polygon in grown.each()]
+    while True:
+        region = db.Region()
+        for box in boxes:
+            region.insert(box)
+        merged = [polygon.bbox() for polygon in region.merged().each()]
+        if len(merged) == len(boxes):
+            break
+        boxes = merged
+
+    # Shrink each piece of a split box to the differences in it, because a merged box of a long
+    # rerouted net is mostly empty and the deck's time grows with the area.
+    size, pieces = round(WINDOW_UM / dbu), []
+    for box in boxes:
+        box = box & die
+        columns, lines = math.ceil(box.width() / size), math.ceil(box.height() / size)
+        xs = [box.left + box.width() * i // columns for i in range(columns + 1)]
+        ys = [box.bottom + box.height() * j // lines for j in range(lines + 1)]
+        for j in range(lines):
+            for i in range(columns):
+                inside = grown & db.Region(db.Box(xs[i], ys[j], xs[i + 1], ys[j + 1]))
+                if not inside.is_empty():
+                    pieces.append(inside.bbox())
+    return [box.to_dtype(dbu) for box in sorted(pieces, key=lambda box: (box.bottom, box.left))]
+
+
 def write_window(part, path):
     options = db.SaveLayoutOptions()
     options.format, options.write_context_info = "GDS2", False
@@ -421,6 +573,8 @@ def main():
     parser.add_argument("--cache", help="GDS and deck reports by content (default $DRC_CACHE or build/drc_cache)")
     parser.add_argument("--jobs", type=int, default=2, help="windows checked at once")
     parser.add_argument("--window-minutes", type=float, default=30, help="time-out of the deck on one window")
+    parser.add_argument("--screen", action="store_true",
+                        help="check only boxes around the shapes that differ, instead of every window of the die")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     cache = os.path.abspath(arguments.cache or os.environ.get("DRC_CACHE") or os.path.join(ROOT, "build", "drc_cache"))
@@ -444,6 +598,7 @@ def main():
 def compare(arguments, out, partial, cache):
     started = time.time()
     design = arguments.design
+    mode = "screen" if arguments.screen else "whole die"
     for label, path in (("start", arguments.start), ("result", arguments.result)):
         if not os.path.isfile(path):
             raise CannotRun(f"the {label} database {path} is missing")
@@ -454,7 +609,8 @@ def compare(arguments, out, partial, cache):
         raise CannotRun(f"{sys.executable} has no klayout module")
     os.makedirs(cache, exist_ok=True)
     tools = {"openroad": tool_version(["openroad", "-version"]), "klayout": tool_version(["klayout", "-v"])}
-    say(f"{design}: start {arguments.start}, result {arguments.result}, cache {cache}")
+    say(f"{design} ({mode}): start {arguments.start}, result {arguments.result}, cache {cache}")
+    deck, deck_key, layer_names = deck_copy(cache)
 
     # stream both sides alike
     say("stream both databases with the stock flow's do-gds")
@@ -469,22 +625,42 @@ def compare(arguments, out, partial, cache):
         only = sorted(pins["start"] ^ pins["result"])
         raise CannotRun(f"the two GDS hold different pin shapes ({len(pins['start'])} and {len(pins['result'])},"
                         f" {len(only)} in one alone, such as {only[:3]}), so their markers would not compare alike")
-    boxes = windows(layouts["start"], design)
     if layouts["start"].cell(design).dbbox() != layouts["result"].cell(design).dbbox():
         raise CannotRun("the two GDS have different outlines")
 
-    # run the deck on every window of both sides
-    deck, deck_key, layer_names = deck_copy(cache)
-    say(f"run the flow's deck on the die's {len(boxes)} windows of {WINDOW_UM:g} um")
-    sides = {side: check_side(side, layouts[side], design, cache, deck, deck_key, boxes, arguments.jobs,
-                              arguments.window_minutes) for side in ("start", "result")}
-    rules = sides["start"][1][0][0]
-    if not rules:
-        raise CannotRun("the deck declared no rule")
-    for side, (_, results) in sides.items():
-        for number, (declared, *_) in results.items():
-            if declared != rules:
-                raise CannotRun(f"window {number} of the {side} declares other rules than window 0 of the start")
+    # choose the windows
+    screen = None
+    if arguments.screen:
+        say("screen: XOR of every drawn layer and metal pin layer over the whole die")
+        xor_started = time.time()
+        found, screen = differences(layouts, design)
+        screen["xor_seconds"] = round(time.time() - xor_started, 1)
+        layout = layouts["start"]
+        boxes = screen_boxes(found, layout.cell(design).bbox(), layout.dbu)
+        screen["boxes"] = len(boxes)
+        say(f"  {screen['xor_polygons']} polygons differ on {len(screen['layers'])} layers"
+            f" ({', '.join(layer_names.get(layer, str(layer)) for layer in screen['layers']) or 'none'}),"
+            f" {len(boxes)} boxes, XOR in {screen['xor_seconds']} s")
+    else:
+        boxes = windows(layouts["start"], design)
+
+    # run the deck on the windows of both sides
+    if boxes:
+        say(f"run the flow's deck on {len(boxes)} windows of at most {WINDOW_UM:g} um")
+        sides = {side: check_side(side, layouts[side], design, cache, deck, deck_key, boxes, arguments.jobs,
+                                  arguments.window_minutes) for side in ("start", "result")}
+        rules = sides["start"][1][0][0]
+        if not rules:
+            raise CannotRun("the deck declared no rule")
+        for side, (_, results) in sides.items():
+            for number, (declared, *_) in results.items():
+                if declared != rules:
+                    raise CannotRun(f"window {number} of the {side} declares other rules than window 0 of the start")
+    else:
+        say("no shape differs, so the deck does not run")
+        sides, rules = {side: ([], {}) for side in ("start", "result")}, []
+    deck_seconds = round(sum(seconds for _, results in sides.values() for *_, seconds, _ in results.values()
+                             if seconds != "kept"), 1)
 
     # match markers by rule and place
     found = {}
@@ -493,17 +669,19 @@ def compare(arguments, out, partial, cache):
         for number, (_, markers, *_) in results.items():
             for marker in markers:
                 found[side].setdefault(marker[:2], (marker, number))
-    added = sorted((found["result"][key] for key in found["result"].keys() - found["start"].keys()),
-                   key=lambda item: (item[0][0], item[0][2]))
+    new = sorted((found["result"][key] for key in found["result"].keys() - found["start"].keys()),
+                 key=lambda item: (item[0][0], item[0][2]))
+    added = [item for item in new if item[0][0] not in WAIVED]
+    waived = [item for item in new if item[0][0] in WAIVED]
     gone = sorted((found["start"][key] for key in found["start"].keys() - found["result"].keys()),
                   key=lambda item: (item[0][0], item[0][2]))
 
     # trace each change to the shapes and cells around it
     rows = []
-    for change, items in (("added", added), ("gone", gone)):
+    for change, items in (("added", added), ("waived", waived), ("gone", gone)):
         for marker, number in items:
             parts = [cut(layouts[side], design, boxes[number], sides[side][0]) for side in ("start", "result")]
-            layers, names = near(layouts["result" if change == "added" else "start"], design, marker, *parts)
+            layers, names = near(layouts["start" if change == "gone" else "result"], design, marker, *parts)
             rows.append((change, marker[0], place(marker), number,
                          ",".join(layer_names.get(layer, str(layer)) for layer in layers) or "-",
                          ",".join(names) or "-"))
@@ -525,34 +703,44 @@ def compare(arguments, out, partial, cache):
     by_rule = {}
     for label in ("start", "result"):
         for rule, _ in found[label]:
-            by_rule.setdefault(rule, {"start": 0, "result": 0, "added": 0, "gone": 0})[label] += 1
-    for change, items in (("added", added), ("gone", gone)):
+            by_rule.setdefault(rule, {"start": 0, "result": 0, "added": 0, "waived": 0, "gone": 0})[label] += 1
+    for change, items in (("added", added), ("waived", waived), ("gone", gone)):
         for marker, _ in items:
             by_rule[marker[0]][change] += 1
-    summary = {"design": design, "start": os.path.abspath(arguments.start), "result": os.path.abspath(arguments.result),
-               "start_gds": gds["start"], "result_gds": gds["result"], "pin_shapes": len(pins["start"]),
-               "top_shapes": counts, "windows": len(boxes), "windows_changed": len(changed), "rules": len(rules),
+    waivers = {rule: {"reason": WAIVED[rule], "added": sum(1 for marker, _ in waived if marker[0] == rule)}
+               for rule in sorted(WAIVED)}
+    summary = {"design": design, "mode": mode, "start": os.path.abspath(arguments.start),
+               "result": os.path.abspath(arguments.result), "start_gds": gds["start"], "result_gds": gds["result"],
+               "pin_shapes": len(pins["start"]), "top_shapes": counts, "windows": len(boxes),
+               "windows_changed": len(changed), "rules": len(rules),
                "markers": {"start": len(found["start"]), "result": len(found["result"]), "added": len(added),
                            "gone": len(gone)},
-               "by_rule": by_rule, "tools": tools, "seconds": round(time.time() - started)}
+               "waived": waivers, "by_rule": by_rule, "tools": tools, "deck_seconds": deck_seconds,
+               "seconds": round(time.time() - started)}
+    if screen:
+        summary["screen"] = screen
     with open(os.path.join(partial, "summary.json"), "w") as stream:
         json.dump(summary, stream, indent=1, sort_keys=True)
     publish(partial, out)
 
-    say(f"{len(rules)} rules on {len(boxes)} windows, {len(changed)} of them changed in the result;"
-        f" markers: start {len(found['start'])}, result {len(found['result'])}, added {len(added)}, gone {len(gone)}")
+    say(f"{len(rules)} rules on {len(boxes)} windows, {len(changed)} of them changed in the result, deck"
+        f" {deck_seconds} s; markers: start {len(found['start'])}, result {len(found['result'])}, added {len(added)},"
+        f" waived {len(waived)}, gone {len(gone)}")
     for rule in sorted(by_rule):
         figures = by_rule[rule]
-        if figures["added"] or figures["gone"]:
+        if figures["added"] or figures["waived"] or figures["gone"]:
             say(f"  {rule}: start {figures['start']}, result {figures['result']}, added {figures['added']},"
-                f" gone {figures['gone']}")
+                f" waived {figures['waived']}, gone {figures['gone']}")
     for row in rows:
         say("  " + "  ".join(map(str, row)).replace("\t", "  "))
+    for rule, waiver in waivers.items():
+        if waiver["added"]:
+            say(f"  {waiver['added']} {rule} markers are waived: {waiver['reason']}")
     say(f"tables in {out} ({time.time() - started:.0f} s)")
     if added:
         say(f"FAIL: the result adds {len(added)} markers")
         return 1
-    say("PASS: the result adds no marker")
+    say(f"PASS: the result adds no marker that fails ({len(waived)} waived)")
     return 0
 
 
