@@ -283,6 +283,17 @@ set_tests_properties(drc_compare_reduced drc_compare_reduced_planted bad_input_d
   bad_input_drc_compare_window_time_out bad_input_drc_compare_report_unreadable bad_input_drc_compare_pin_shapes
   PROPERTIES LABELS "block;drc_compare")
 
+# The deck's via rule as worded and as shipped, on copies of the result with a planted V5 cut, and
+# the screen on copies of the start. They place their shapes where the GDS that drc_compare_reduced
+# streamed is clear.
+set(DRC_DECK_TESTS drc_compare_via_waived drc_compare_via_as_worded drc_compare_screen_planted
+  drc_compare_screen_split drc_compare_screen_unchanged bad_input_drc_compare_deck_line_changed)
+foreach(name ${DRC_DECK_TESTS})
+  block_test(${name} 3600 2 drc_compare_tests.py)
+endforeach()
+set_tests_properties(${DRC_DECK_TESTS} PROPERTIES FIXTURES_REQUIRED "e2e_run;drc_compare"
+  LABELS "block;drc_compare")
+
 # Runs on a copy of the start with M2 over one pin of the planned batch held by another net. Their
 # held routes cannot clear that pin before the router's last pass, which takes minutes, so they run
 # under make held-failure-reduced and not make test.
