@@ -35,4 +35,4 @@ threads 12
 
 # Judge each held route with the flow's deck where the layout changed, and drop the edits behind
 # any marker that it adds.
-rule_check python3 scripts/drc_compare.py --design vecunit --screen --jobs 6
+rule_check python3 scripts/drc_compare.py --design vecunit --screen --jobs 12
