@@ -284,8 +284,8 @@ set_tests_properties(drc_compare_reduced drc_compare_reduced_planted bad_input_d
   PROPERTIES LABELS "block;drc_compare")
 
 # The deck's via rule as worded and as shipped, on copies of the result with a planted V5 cut, and
-# the screen on copies of the start. They place their shapes where the GDS that drc_compare_reduced
-# streamed is clear.
+# the screen on copies of the start. The via tests and the split screen place their shapes where the
+# GDS that drc_compare_reduced streamed is clear.
 set(DRC_DECK_TESTS drc_compare_via_waived drc_compare_via_as_worded drc_compare_screen_planted
   drc_compare_screen_split drc_compare_screen_unchanged bad_input_drc_compare_deck_line_changed)
 foreach(name ${DRC_DECK_TESTS})
