@@ -366,7 +366,7 @@ With ``--screen`` the deck runs only where the two GDS differ, which is quick en
 
 A flat XOR of the load-store die takes about a minute on one core. The script therefore computes it only where the sides can differ: at the top cell's instances that one side holds alone (found by KLayout's ``LayoutDiff``), at every instance of a cell that the two GDS hold with different content, and at the top-level wires and vias that differ. Elsewhere both sides hold the same shapes by construction. On the load-store structural route both ways give the same 2,301 polygons on the same 18 layers, and on the result with every edit the same 6,116.
 
-The deck's time dominates the screen, at about 0.4 s for each square micron of window with its margin. The figures below come from 995c818 on the 15-core machine with five jobs, at a load average of 15 to 20 from other work. The planted copy is the load-store structural route with a VSS stripe 12 nm wide and 0.4 um long on M3 and a VIA56 inside an M6 rectangle 48 nm tall, drawn where no M5 or M6 lies within 0.4 um. Its windows near the edits had been checked by the run before it.
+The deck's time dominates the screen, at about 0.4 s for each square micron of window with its margin. The figures below come from 995c818 on the 15-core machine with five jobs, at a load average of 15 to 20 from other work. That commit only speeds up the XOR, and it follows the code of release 2.0, whose script (f3f9a8a) took 8.4 s of XOR and 260 s in all with six jobs on the same load-store route inside the release run's tool (stage all of 825b252). The planted copy is the load-store structural route with a VSS stripe 12 nm wide and 0.4 um long on M3 and a VIA56 inside an M6 rectangle 48 nm tall, drawn where no M5 or M6 lies within 0.4 um. Its windows near the edits had been checked by the run before it.
 
 .. list-table::
    :header-rows: 1
