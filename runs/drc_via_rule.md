@@ -27,7 +27,7 @@ The tool therefore judges its own route (01446b5). A setup may name a `rule_chec
 | the same route (995c818's faster XOR, 5 jobs, load average 15 to 20) | 116 | 16.2 s | 5,683 s of deck time, 1,327 s in all | 8 markers added (4 M4.S.5, 4 V1.S.4), 78 waived, 32 gone |
 | load-store block, the 24 edits of the release run's route (stage all of 825b252, 6 jobs) | 31 | 8.4 s | 1,231 s of deck time, 260 s in all | no marker added, 4 waived, 2 gone |
 
-On the nine-lane route the boxes cover about 7,500 um2 with their margins, a third of the die, against 7,000 um2 with pieces of 5 um, so the 10 um pieces stay. The deck takes about 0.4 s of one core for each square micron, so the screen of a nine-lane batch costs 6 to 8 minutes with twelve jobs, counted in the tool's structural step. So the same route that the whole-die comparison failed with 4 V1.S.4 markers also fails the screen, and the tool would drop the edits behind its 8 markers.
+On the nine-lane route the boxes cover about 7,500 um2 with their margins, a third of the die, against 7,000 um2 with pieces of 5 um, so the 10 um pieces stay. The deck takes about 0.4 s of one core for each square micron, so the screen of a nine-lane batch should take 6 to 8 minutes with twelve jobs, counted in the tool's structural step. So the same route that the whole-die comparison failed with 4 V1.S.4 markers also fails the screen, and the tool would drop the edits behind its 8 markers.
 
 ## Stub checks of the hook
 
