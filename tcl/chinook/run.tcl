@@ -380,7 +380,7 @@ proc chinook::apply_route {setup database rows prefix {take_failure 0} {keep_fil
 
     # rule check of the routed layout
     set markers {}
-    set check_seconds 0
+    set check_seconds ""
     if {$check && [llength [dict get $setup rule_check]]} {
         set check_start [clock milliseconds]
         set markers [structural::rule_check $setup $prefix]
@@ -836,7 +836,7 @@ proc chinook::run_setup {setup out} {
             set route_row [list structural route - - - - - - -]
             lassign [apply_route $setup [dict get $setup database] [concat $structural [list $route_row]] $prefix 1 \
                 $clock_nets 1] extra peak seconds route_failure markers check_seconds
-            if {$check_seconds > 0} {
+            if {$check_seconds ne ""} {
                 lappend rule_checks [list $check_seconds [llength $markers]]
             }
 

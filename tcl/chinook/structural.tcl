@@ -818,8 +818,11 @@ proc chinook::structural::at_markers {database nets instances markers out} {
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach name [lsort -unique $nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        set net [chinook::find_net $name]
+        if {$net eq "NULL"} {
+            chinook::fail "net $name of the route is not in $database"
+        }
+        if {[$net getWire] eq "NULL"} {
             continue
         }
         $iterator begin [$net getWire]
@@ -840,9 +843,9 @@ proc chinook::structural::at_markers {database nets instances markers out} {
 
     # edited instances whose outline reaches a marker
     foreach name $instances {
-        set inst [$block findInst $name]
+        set inst [chinook::find_inst $name]
         if {$inst eq "NULL"} {
-            continue
+            chinook::fail "downsized cell $name is not in $database"
         }
         set outline [$inst getBBox]
         set box [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
