@@ -1,9 +1,10 @@
 CORES ?= $(shell nproc)
 CMAKE_BUILD := build/cmake
 
-.PHONY: all engine test test-unit decks-reduced drc-compare-reduced replay-reduced held-failure-reduced faults \
-	faults-draw stock-reduced stock-full start-full signoff-start-full signoff-start-reduced recover-full \
-	recover-full-all bench full full-vecunit full-vecunit9 full-lsu model reset-domains-lsu clean-cmake
+.PHONY: all engine test test-unit decks-reduced drc-compare-reduced replay-reduced held-failure-reduced \
+	rule-check-reduced faults faults-draw stock-reduced stock-full start-full signoff-start-full \
+	signoff-start-reduced recover-full recover-full-all bench full full-vecunit full-vecunit9 full-lsu model \
+	reset-domains-lsu clean-cmake
 
 all: engine
 
@@ -19,7 +20,7 @@ test-unit: engine
 TEST_JOBS ?= $(CORES)
 
 test: engine stock-reduced
-	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed|held_failure|drc_compare)$$'
+	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -LE '^(decks|routed|held_failure|drc_compare|rule_check)$$'
 
 # signoff's drc, lvs and equiv on the reduced result that make test left
 decks-reduced: engine stock-reduced
@@ -36,6 +37,10 @@ replay-reduced: engine stock-reduced
 # runs whose held route meets a pin that held wires cover
 held-failure-reduced: engine stock-reduced
 	tests/run_tests.sh $(CMAKE_BUILD) -L held_failure
+
+# runs whose held route meets a rule check that adds a marker or cannot be judged
+rule-check-reduced: engine stock-reduced
+	tests/run_tests.sh $(CMAKE_BUILD) -j $(TEST_JOBS) -L rule_check
 
 # planted faults: run the table, or append COUNT rows of KIND (engine, tcl, constraints)
 COUNT ?= 1

@@ -290,6 +290,17 @@ block_test(held_route_released_run 10800 6 held_failure_tests.py)
 block_test(held_route_blocked_run 10800 6 held_failure_tests.py)
 set_tests_properties(held_route_released_run held_route_blocked_run PROPERTIES LABELS "block;held_failure")
 
+# Runs whose setup names a stand-in rule check (tests/cases/rule_check/marker_check.py) that adds a marker
+# on the merged net of the reduced batch or cannot be judged. Each run routes the batch and the two with a
+# marker route it twice, so they run under make rule-check-reduced and not make test.
+block_test(rule_check_marker_dropped 10800 6 rule_check_tests.py)
+block_test(rule_check_marker_every_attempt 10800 6 rule_check_tests.py)
+block_test(bad_input_rule_check_exit_2 7200 6 rule_check_tests.py)
+block_test(bad_input_rule_check_no_box 7200 6 rule_check_tests.py)
+block_test(bad_input_rule_check_no_added_row 7200 6 rule_check_tests.py)
+set_tests_properties(rule_check_marker_dropped rule_check_marker_every_attempt bad_input_rule_check_exit_2
+  bad_input_rule_check_no_box bad_input_rule_check_no_added_row PROPERTIES LABELS "block;rule_check")
+
 # Check before the detailed route: one run on a setup with no structural guard or margins, judged by
 # four tests. The run measures a null ECO of its own plan, or takes it from the cache.
 block_test(precheck_reduced_run 10800 6 precheck_tests.py)
