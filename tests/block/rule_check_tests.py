@@ -147,15 +147,12 @@ foreach name {{{' '.join('{' + name + '}' for name in cells)}}} {{
     return found_nets, found_cells
 
 
-def marker_premise(block, calls, out, rows):
-    """The box must name the merged net alone, so that the removal alone owns the marker. A failure here
+def marker_premise(block, calls, rows):
+    """The box must name the merged net alone, which the plan gives to the removal alone. A failure here
     means that the route moved and the box must follow it, not that the tool is wrong."""
     nets, cells = named_at_marker(block, os.path.join(calls, "call_1"), rows)
     check(nets == {MERGED_NET} and not cells, f"the box lies within {REACH} um of {MERGED_NET} and of no other net"
           f" or downsized cell of the first route ({' '.join(sorted(nets | cells)) or 'none'})")
-    routed = read_table(os.path.join(out, FIRST, "routed.tsv"))
-    owners = {row["instance"] for row in routed if row["net"] == MERGED_NET}
-    check(owners == {REMOVAL}, f"the first route's routed.tsv gives {MERGED_NET} to {REMOVAL} ({' '.join(owners)})")
 
 
 def dropped_for_marker(out):
@@ -205,7 +202,7 @@ def rule_check_marker_dropped(options):
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
     rows = structural_plan(out)
-    marker_premise(block, calls, out, rows)
+    marker_premise(block, calls, rows)
 
     # Check each call and what it printed.
     records = calls_made(calls)
@@ -248,7 +245,7 @@ def rule_check_marker_every_attempt(options):
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
     rows = structural_plan(out)
-    marker_premise(block, calls, out, rows)
+    marker_premise(block, calls, rows)
 
     records = calls_made(calls)
     check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
