@@ -201,18 +201,17 @@ def rule_check_marker_dropped(options):
     setup, calls = checked_setup(block, "first")
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
+    records = calls_made(calls)
+    check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
     rows = structural_plan(out)
     marker_premise(block, calls, rows)
 
     # Check each call and what it printed.
-    records = calls_made(calls)
-    check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
     called_as(block, records[0], out, FIRST)
     called_as(block, records[1], out, SECOND)
     check_log(out, FIRST, 1)
     check_log(out, SECOND, 2)
-    check(counts_printed(lines) == [1, 0], f"the run prints 1 and then 0 markers added"
-          f" ({counts_printed(lines)})")
+    check(counts_printed(lines) == [1, 0], f"the run prints 1 and then 0 markers added ({counts_printed(lines)})")
     marker_named(lines)
 
     # Drop the removal alone and route the rest again.
@@ -244,16 +243,15 @@ def rule_check_marker_every_attempt(options):
     setup, calls = checked_setup(block, "every")
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
+    records = calls_made(calls)
+    check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
     rows = structural_plan(out)
     marker_premise(block, calls, rows)
 
-    records = calls_made(calls)
-    check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
     called_as(block, records[0], out, FIRST)
     called_as(block, records[1], out, SECOND)
     check_log(out, SECOND, 2)
-    check(counts_printed(lines) == [1, 1], f"the run prints 1 marker added twice"
-          f" ({counts_printed(lines)})")
+    check(counts_printed(lines) == [1, 1], f"the run prints 1 marker added twice ({counts_printed(lines)})")
 
     # The removal goes first, then the rest of the batch with the marker as its item.
     block_written(out)
