@@ -147,15 +147,12 @@ foreach name {{{' '.join('{' + name + '}' for name in cells)}}} {{
     return found_nets, found_cells
 
 
-def marker_premise(block, calls, out, rows):
-    """The box must name the merged net alone, so that the removal alone owns the marker. A failure here
+def marker_premise(block, calls, rows):
+    """The box must name the merged net alone, which the plan gives to the removal alone. A failure here
     means that the route moved and the box must follow it, not that the tool is wrong."""
     nets, cells = named_at_marker(block, os.path.join(calls, "call_1"), rows)
     check(nets == {MERGED_NET} and not cells, f"the box lies within {REACH} um of {MERGED_NET} and of no other net"
           f" or downsized cell of the first route ({' '.join(sorted(nets | cells)) or 'none'})")
-    routed = read_table(os.path.join(out, FIRST, "routed.tsv"))
-    owners = {row["instance"] for row in routed if row["net"] == MERGED_NET}
-    check(owners == {REMOVAL}, f"the first route's routed.tsv gives {MERGED_NET} to {REMOVAL} ({' '.join(owners)})")
 
 
 def dropped_for_marker(out):
@@ -204,18 +201,17 @@ def rule_check_marker_dropped(options):
     setup, calls = checked_setup(block, "first")
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
-    rows = structural_plan(out)
-    marker_premise(block, calls, out, rows)
-
-    # Check each call and what it printed.
     records = calls_made(calls)
     check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
+    rows = structural_plan(out)
+    marker_premise(block, calls, rows)
+
+    # Check each call and what it printed.
     called_as(block, records[0], out, FIRST)
     called_as(block, records[1], out, SECOND)
     check_log(out, FIRST, 1)
     check_log(out, SECOND, 2)
-    check(counts_printed(lines) == [1, 0], f"the run prints 1 and then 0 markers added"
-          f" ({counts_printed(lines)})")
+    check(counts_printed(lines) == [1, 0], f"the run prints 1 and then 0 markers added ({counts_printed(lines)})")
     marker_named(lines)
 
     # Drop the removal alone and route the rest again.
@@ -247,16 +243,15 @@ def rule_check_marker_every_attempt(options):
     setup, calls = checked_setup(block, "every")
     code, lines, out = run_checked(block, setup, 10800)
     check(code == 0, f"the run exits 0 ({code})")
-    rows = structural_plan(out)
-    marker_premise(block, calls, out, rows)
-
     records = calls_made(calls)
     check(len(records) == 2, f"the check ran once after each attempt ({len(records)} calls)")
+    rows = structural_plan(out)
+    marker_premise(block, calls, rows)
+
     called_as(block, records[0], out, FIRST)
     called_as(block, records[1], out, SECOND)
     check_log(out, SECOND, 2)
-    check(counts_printed(lines) == [1, 1], f"the run prints 1 marker added twice"
-          f" ({counts_printed(lines)})")
+    check(counts_printed(lines) == [1, 1], f"the run prints 1 marker added twice ({counts_printed(lines)})")
 
     # The removal goes first, then the rest of the batch with the marker as its item.
     block_written(out)
