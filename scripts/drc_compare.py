@@ -412,17 +412,22 @@ def differences(layouts, top):
             candidates.insert(polygon.bbox())
     candidates.merge()
 
-    # XOR every layer inside the candidates
+    # Gather the shapes of every layer in one pass, because an iterator for each layer walks all the
+    # via instances again.
+    gathered = []
+    for layout in (first, second):
+        indexes = {layout.find_layer(*key): key for key in layers if layout.find_layer(*key) is not None}
+        shapes = {key: db.Shapes() for key in layers}
+        walk = db.RecursiveShapeIterator(layout, layout.cell(top), list(indexes), candidates)
+        while not candidates.is_empty() and not walk.at_end():
+            shapes[indexes[walk.layer()]].insert(walk.shape(), walk.trans())
+            walk.next()
+        gathered.append(shapes)
+
+    # XOR every layer within the candidates, since a shape that only touches one comes in whole
     found, differing = db.Region(), []
     for key in layers:
-        regions = []
-        for layout in (first, second):
-            index = layout.find_layer(*key)
-            if index is None or candidates.is_empty():
-                regions.append(db.Region())
-            else:
-                regions.append(db.Region(db.RecursiveShapeIterator(layout, layout.cell(top), index, candidates)))
-        xor = (regions[0] ^ regions[1]) & candidates
+        xor = (db.Region(gathered[0][key]) ^ db.Region(gathered[1][key])) & candidates
         if not xor.is_empty():
             differing.append(key[0])
             found += xor
