@@ -314,7 +314,9 @@ signoff's ``drc`` runs the flow's KLayout deck on 36 of the reduced die's 49 win
 
 Both databases are prepared by the same commands. Each is written as DEF in a fresh ``openroad`` session and streamed by the stock flow's ``do-gds`` target with ``flow/DESIGN/config.mk``, as ``judge -decks`` streams a result. The two GDS must hold the same pin shapes, because the ports are frozen and a difference could only come from the streaming. The die is then cut into windows of 10 um, as signoff cuts it, and every window of both sides is checked, not a sample. A window takes every shape that comes within 0.6 um of it whole, so that no cut edge reads as a fault, counts pin shapes as metal, and adds the tap cell nearest to it for the latch-up rule. The flow's deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, with its tiling and its eight threads taken out) runs on each window, ``--jobs`` windows at a time. A marker belongs to every window that it touches. The markers of the two sides are matched by rule and exact geometry, in every rule of the deck, including the rules that signoff leaves unjudged.
 
-The GDS of a database is kept in ``DRC_CACHE`` (or ``--cache``, by default ``build/drc_cache``) under the sha256 of, in this order, the database, the write and stream commands, the block's flow settings, the platform's GDS, LEF and KLayout files, the stock flow's stream scripts and the versions of ``openroad`` and ``klayout``. Each window's deck report is kept under the sha256 of the deck and of the window's shapes, sorted. A rerun on the same databases therefore runs no deck, and neither does a window whose shapes another comparison has already checked. Expect most windows of a result with swaps to change, because a swap changes the threshold layer of its cell. The output folder is written as ``OUT.partial`` and renamed when the comparison is complete:
+Two rules of the flow's deck are corrected in the copy that runs. V5.M6.AUX.2 and V7.M8.AUX.2 require a V5 (V7) cut to be exactly as wide as the M6 (M8) wire, measured across the wire. The kit's technology LEF makes M6 and M8 horizontal, so the flush edges of a correct cut are its horizontal ones. The deck keeps only the vertical ones (``with_angle(90)``), which is right for V4.M5.AUX.2 and V6.M7.AUX.2 on the vertical M5 and M7 but not here. The shipped check therefore passes a V5 cut only inside a vertical M6 strip exactly 24 nm wide. It flags every VIA56 (cut 24 by 32 nm) that the router lays on a 32 nm M6 wire, 1,497 times on the load-store start, and a result gets one more marker for each V5 cut that it adds. The copy checks both rules on the horizontal edges (``with_angle(0)``) under their own names. It also keeps each shipped line under the name ``V5.M6.AUX.2 as shipped`` (``V7.M8.AUX.2 as shipped``), whose markers are counted and compared like any other rule's, but whose added markers are waived and never fail the comparison. Both shipped lines must be found in the flow's deck exactly once, so a deck that has changed is never corrected silently.
+
+The GDS of a database is kept in ``DRC_CACHE`` (or ``--cache``, by default ``build/drc_cache``) under the sha256 of, in this order, the database, the write and stream commands, the block's flow settings, the platform's GDS, LEF and KLayout files, the stock flow's stream scripts and the versions of ``openroad`` and ``klayout``. Each window's deck report is kept under the sha256 of the deck copy and of the window's shapes, sorted. A rerun on the same databases therefore runs no deck, and neither does a window whose shapes another comparison has already checked. Expect most windows of a result with swaps to change, because a swap changes the threshold layer of its cell. The output folder is written as ``OUT.partial`` and renamed when the comparison is complete:
 
 .. list-table::
    :header-rows: 1
@@ -323,13 +325,13 @@ The GDS of a database is kept in ``DRC_CACHE`` (or ``--cache``, by default ``bui
    * - File
      - Content
    * - ``markers.tsv``
-     - Every marker that the result adds (``added``) or loses (``gone``): rule, box in um, window, the layers on which start and result differ within 0.5 um of the marker, named as the deck names them (``M3``, ``SLVT``), and up to six logic cells at it (fill, tap and decap cells left out).
+     - Every marker that the result adds (``added``), adds in a waived rule (``waived``) or loses (``gone``): rule, box in um, window, the layers on which start and result differ within 0.5 um of the marker, named as the deck names them (``M3``, ``SLVT``), and up to six logic cells at it (fill, tap and decap cells left out).
    * - ``windows.tsv``
-     - Each window: its box, whether its shapes changed, the markers of both sides, and the deck's time on it in seconds (``kept`` for a report taken from the cache).
+     - Each window (each box with ``--screen``): its box, whether its shapes changed, the markers of both sides, and the deck's time on it in seconds (``kept`` for a report taken from the cache).
    * - ``summary.json``
-     - Markers of both sides, added and gone, in total and by rule, the pin-shape count, the two GDS files, the tool versions and the time taken.
+     - The mode (``whole die`` or ``screen``), the markers of both sides, added, waived and gone, in total and by rule (the added count under ``markers`` takes only the markers that fail), each waived rule with its reason and added markers (``waived``), the pin-shape count, the two GDS files, the tool versions, the deck's time and the time taken. With ``--screen`` it also holds the screen's figures (``screen``): polygons and layers that differ, boxes and the XOR's time.
 
-The command prints every added and gone marker and exits 0 when the result adds no marker and 1 when it adds any. It exits 2, prints ``CANNOT RUN`` and writes no tables when the comparison cannot be made: a database, tool or the deck is missing, a GDS is not streamed, the two GDS differ in pin shapes or outline, the deck stops or runs past ``--window-minutes`` (30 by default) on a window, a report is missing, unreadable or of another cell, or two windows declare different rules.
+The command prints every added, waived and gone marker and the reason of each waived rule. It exits 0 when the result adds no marker outside the waived rules and 1 when it adds any, with ``FAIL: the result adds N markers``. It exits 2, prints ``CANNOT RUN`` and writes no tables when the comparison cannot be made: a database, tool or the deck is missing, a shipped V5.M6.AUX.2 or V7.M8.AUX.2 line is not found exactly once in the deck, a GDS is not streamed, the two GDS differ in pin shapes or outline, the deck stops or runs past ``--window-minutes`` (30 by default) on a window, a report is missing, unreadable or of another cell, or two windows declare different rules.
 
 To trace an added marker, read its layers column first. A marker whose own layer is listed lies at a shape that the result changed, so look for the edit of the cells named beside it in the change list. A marker with ``-`` lies where both sides have the same shapes within 0.5 um, so look at the window's other changes and at the streaming before you charge it to an edit. A gone marker is listed for the same reading and never fails the comparison.
 
@@ -344,6 +346,71 @@ The figures of this section come from 0d6599e and stock run e3eacd9b, from ``mak
 
 The stripe reads as two markers because an M3 wire 18 nm wide crosses it, and M3 in the layers column ties both to the changed shape. The lines above are those of 7c512f5, which names the layers as the deck does, and which gave the same markers in 27 s with every window already checked. ``make drc-compare-reduced`` runs these two comparisons and four that cannot run (chinook tests, section "Block tests") on the result that ``make test`` left. On a full-size block ``scripts/full_block.py`` runs the comparison of the result with every edit against the stock start as stage ``drc``.
 
+On the load-store unit (stock run 3c3d59c1) the comparison of 0dda0a6's result with every edit ran with f3f9a8a's corrected deck and four jobs on the die's 100 windows, 82 of them changed. It took 1,682 s (6,228 s of deck time) and exited 0. The start holds 25,635 markers, of which 1,497 are ``V5.M6.AUX.2 as shipped``, and the corrected V5.M6.AUX.2 gives none on either side. The four markers that the shipped check adds are waived, and two M4.S.5 markers are gone::
+
+    drc_compare:   V5.M6.AUX.2 as shipped: start 1497, result 1501, added 0, waived 4, gone 0
+    drc_compare:   waived  V5.M6.AUX.2 as shipped  29.0880  61.2480  29.1120  61.2800  63  M2,V1,V2,M3,...
+    drc_compare:   waived  V5.M6.AUX.2 as shipped  31.2000  61.2480  31.2240  61.2800  63  GCUT,ACTIVE,...
+    drc_compare:   waived  V5.M6.AUX.2 as shipped  35.0880  65.0240  35.1120  65.0560  63  M2,V2,M3,...
+    drc_compare:   waived  V5.M6.AUX.2 as shipped  38.4960  65.0240  38.5200  65.0560  64  M4,V4,M5,V5,M6  ...
+    drc_compare: PASS: the result adds no marker that fails (4 waived)
+
+Screen mode
+^^^^^^^^^^^
+
+With ``--screen`` the deck runs only where the two GDS differ, which is quick enough to judge a held route inside a run. Every drawn layer, and every pin layer that counts as metal, is compared flat over the whole die by an XOR. The box of each polygon of the XOR is grown by 1.0 um, boxes that overlap are merged until none do, and a box larger than 10 um in either direction is split evenly into pieces of at most 10 um. Each piece is shrunk to the grown boxes that it holds, because a merged box around a long rerouted net is mostly empty and the deck's time grows with the area. The boxes, clipped to the die, are the windows of both sides, cut with the same 0.6 um margin and nearest tap as the windows of the whole die, and their markers are matched in the same way. When no shape differs, no deck runs, the command exits 0, and ``summary.json`` reports 0 windows. Streaming, the pin-shape check, the caches, the waived rules and the exit codes do not change with the mode. The whole-die comparison stays the default and is the release judgement::
+
+    scripts/drc_compare.py --design lsu --start build/stock-lsu/results/asap7/lsu/base/6_final.odb \
+        --result build/full/lsu/all/recover/output/work/structural/lsu.odb --out build/full/lsu/screen \
+        --jobs 5 --screen
+
+A flat XOR of the load-store die takes about a minute on one core. The script therefore computes it only where the sides can differ: at the top cell's instances that one side holds alone (found by KLayout's ``LayoutDiff``), at every instance of a cell that the two GDS hold with different content, and at the top-level wires and vias that differ. Elsewhere both sides hold the same shapes by construction. On the load-store structural route both ways give the same 2,301 polygons on the same 18 layers, and on the result with every edit the same 6,116.
+
+The deck's time dominates the screen, at about 0.4 s for each square micron of window with its margin. The figures below come from 995c818 on the 15-core machine with five jobs, at a load average of 15 to 20 from other work. The planted copy is the load-store structural route with a VSS stripe 12 nm wide and 0.4 um long on M3 and a VIA56 inside an M6 rectangle 48 nm tall, drawn where no M5 or M6 lies within 0.4 um. Its windows near the edits had been checked by the run before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 14 12 20
+
+   * - Result against the stock start
+     - Boxes
+     - XOR
+     - Deck time
+     - Wall time
+     - Verdict
+   * - Load-store structural route (24 edits, no swaps)
+     - 31
+     - 3.5 s
+     - 1,232 s
+     - 288 s
+     - exit 0, 4 waived, 2 gone
+   * - The same with planted faults
+     - 30
+     - 4.1 s
+     - 678 s
+     - 206 s
+     - exit 1, 6 added
+   * - Nine-lane first held route (about 290 rerouted nets)
+     - 116
+     - 16.2 s
+     - 5,683 s
+     - 1,327 s
+     - exit 1, 8 added, 78 waived, 32 gone
+
+The planted copy failed with the stripe's five M3.W.1 markers and one V5.M6.AUX.2 marker at the via, whose shipped form is waived::
+
+    drc_compare:   added  V5.M6.AUX.2  42.6760  48.7520  42.7000  48.7840  11  M2,V1,V2,M3,V3,M4,M5,V5,M6  ...
+    drc_compare:   waived  V5.M6.AUX.2 as shipped  42.6760  48.7520  42.7000  48.7840  11  M2,V1,V2,M3,...
+    drc_compare: FAIL: the result adds 6 markers
+
+A copy of the flow whose deck has line 431 already turned to ``with_angle(0)`` stops at once::
+
+    drc_compare: error: the flow's deck .../platforms/asap7/drc/asap7.lydrc holds the shipped V5.M6.AUX.2 line 0 times, not once, so it cannot be corrected
+    drc_compare: CANNOT RUN: no verdict
+
+The nine-lane route is the first held route of 0dda0a6's release run (``work/structural`` against stock run b1417392, the run also holds a second one). Its eight added markers are four M4.S.5 and four V1.S.4, and they have not been traced. The whole-die comparison of that run's final result also added four V1.S.4 markers. On a block of that size the screen took 22 minutes with five jobs, nearly all of it in the deck.
+
+The load-store start screened against itself found no difference in 6 s, ran no deck and exited 0.
 
 A new block or a netlist drop
 -----------------------------
