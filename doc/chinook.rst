@@ -1246,6 +1246,8 @@ A check that fails after the inputs passed exits 1. No input is changed in this 
      - Even the start failed its own judgement, so the sessions time the start differently from one load to the next. The change list tried is in ``work/attempted_changes.tsv``.
    * - ``chinook: failed: held route: ...``
      - The held route of ``null_eco``, ``replay`` or ``export -changes`` did not finish, for one of the reasons of "The run", step 3 (the router's report is ``DESIGN.drc`` beside the routed database under ``work/``). ``run`` drops the edits behind such a failure and goes on. The start is unchanged. A replay routes the nets that the run released as ``reroute`` edits, so a replay that fails here does not reproduce the run. Send the change list and the route logs to the tool's owners.
+   * - ``chinook: failed: rule check '...' cannot judge DESIGN.odb ...``
+     - The setup's ``rule_check`` exited with another code than 0 or 1, or exited 1 without readable ``added`` rows in ``markers.tsv``, so the held route of step 3 has no verdict. Its log is named (``work/structuralS/DESIGN.rule_check.log``). Nothing is written, and the start is unchanged. Mend the command or its inputs and run again.
    * - ``chinook: failed: replay differs from ...``
      - ``replay -compare`` found a netlist or placement different from the run's. The first difference and their number are given.
    * - ``chinook: failed: no chinook-engine found``
