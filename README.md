@@ -10,9 +10,9 @@ The test command is:
 
     make test
 
-It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. If ctest fails and leaves no list of failed tests, `tests/run_tests.sh` fails too, because no failure can then be held to the list. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run and its null ECOs in cache folders outside the checkout (`STOCK_CACHE` and `NOISE_CACHE`), and calls `make test`. It prints the machine's core count and load average when it starts and ends, because the suite's time depends on what else runs on the machine.
+It builds the engine (CMake, C++17, zlib), runs the stock flow on the reduced vector unit, and runs every test with ctest through `tests/run_tests.sh`, which fails on any failure that `tests/known_misses.tsv` does not list and on a listed test that passes. The stock run is kept under `build/stock/` (or `$STOCK_CACHE`) in a folder named by a hash of every input's content and the tool versions, so it is redone when an input changes and never because of a date. If ctest fails and leaves no list of failed tests, `tests/run_tests.sh` fails too, because no failure can then be held to the list. `make test-unit` runs the tests that need no block. The fault tests plant each live row of `tests/faults/faults.tsv` in a copy of the repository and fail unless the row's check catches it. `make faults` runs them alone, and `make faults-draw KIND=engine COUNT=1` draws more rows (chinook tests, section "Planted faults"). CI runs `.ci/run`, which installs the packages, keeps the reduced block's stock run, its null ECOs and the DRC screen's GDS and window reports in cache folders outside the checkout (`STOCK_CACHE`, `NOISE_CACHE` and `DRC_CACHE`), and calls `make test`. It prints the machine's core count and load average when it starts and ends, because the suite's time depends on what else runs on the machine.
 
-`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left, and `scripts/replay_full.py` on a copy of that run whose folder is renamed after the run, as a full-size stage is (ctest `replay_full_noise_reduced`). `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make rule-check-reduced` runs five runs whose setup names a stand-in rule check that adds a marker on a rerouted net or cannot be judged (chinook tests, section "Block tests"), and `make test` leaves them out as well, because each runs the tool up to or through step 3. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim. `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target. `make drc-compare-reduced` runs the flow's DRC deck on every window of the die for the start and that result and fails on any marker that the result adds (`scripts/drc_compare.py`, ctest label `drc_compare`), and on a copy of the result with a planted M3 width fault, which must fail. Set `DRC_CACHE` to a folder outside the checkout, where it keeps its GDS and deck reports by content.
+`make test` replays the end-to-end run's change list only up to its route line (`bin/chinook replay -stop route`, ctest `replay_reduced`), and compares the placed netlist, placement and nets with the run's own placed state before its detailed route, so the batch is routed once. `precheck_reduced_replay` does the same with the check test's list, whose batch is kept. `make replay-reduced` runs the full replay with its detailed route and extraction (ctest `replay_reduced_routed`) on the run that `make test` left, and `scripts/replay_full.py` on a copy of that run whose folder is renamed after the run, as a full-size stage is (ctest `replay_full_noise_reduced`). `make held-failure-reduced` runs two runs whose held route meets a pin that it cannot reach (chinook tests, section "Block tests"), which `make test` leaves out because the router takes minutes to give up on such a pin. `make rule-check-reduced` runs five runs whose setup names a stand-in rule check that adds a marker on a rerouted net or cannot be judged (chinook tests, section "Block tests"), and `make test` leaves them out as well, because each runs the tool up to or through step 3. `make test` also leaves out signoff's DRC, LVS and equivalence check of the reduced result, because they would take CI past its 20-minute aim. `make decks-reduced` runs them (ctest `e2e_reduced_decks`) on the result that `make test` left, on a GDS streamed from the result's database by the stock flow's `do-gds` target. `make drc-compare-reduced` runs the flow's DRC deck on every window of the die for the start and that result and fails on any marker that the result adds (`scripts/drc_compare.py`, ctest label `drc_compare`), and on a copy of the result with a planted M3 width fault, which must fail. Its further tests plant a via that the deck's shipped V5.M6.AUX.2 line flags and the rule as worded passes, and one that the rule as worded fails, and run the screen that the tool uses after its held route (`--screen`). Set `DRC_CACHE` to a folder outside the checkout, where it keeps its GDS and deck reports by content.
 
 With every core of the machine (15) and an empty HOME, `nice -n 5 .ci/run` from a fresh clone of 2788cb0 took 817 s with both caches hit and 2,144 s with both empty, the reduced stock run 1,043 s of it, beside four stock flows at a load average of 13 to 31 (144 tests passed and the six listed misses failed in each). On a quiet machine a fresh clone of a3b08df took 528 s with both caches hit, and one of f6bf3f7 1,014 s with both empty. `runs/ci.md` keeps every measurement and where the time goes.
 
@@ -20,7 +20,7 @@ OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts (`$FLOW_HOME
 
 To use the tool on a block, start with the user guide's chapter "A first run". It builds the engine, routes the reduced block, takes it through `bin/chinook check`, `run`, `judge`, `null_eco` and `replay`, and judges the result with signoff and OpenSTA as a release is judged, with `bin/chinook judge -signoff` (its figures come from cc17a47, and those of its two judgement sections from 740b076).
 
-Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged by `bin/chinook judge` with signoff, OpenSTA and signoff's drc, lvs and equiv), and `make full` rebuilds every full-size result from committed files.
+Other targets: `make stock-full` runs the stock flow on the full vector unit, `make start-full` adds its start record (`scripts/start_record.sh`), `make recover-full` runs the tool on it with flavor swaps only and `make recover-full-all` with every edit after measuring the null ECO (`scripts/recover_full.py`, judged by `bin/chinook judge` with signoff, OpenSTA and signoff's drc, lvs and equiv), and `make full` rebuilds every full-size result of the three blocks from committed files (`make -j3 full` runs them side by side, and the vector units' stock, swap, every-edit and replay stages then wait for each other under one lock).
 
 ## Documents
 
