@@ -96,3 +96,15 @@ The machine was new, so both cache folders were empty. `CORES=4 TEST_JOBS=4 nice
 | `make held-failure-reduced` | `held_route_released_run` (651 s), `held_route_blocked_run` (735 s) | 1,389 s | 2 passed |
 
 The test `replay_full_noise_reduced`, added after 0dda0a6 under `make replay-reduced`, was not in these runs. It passed alone in 142 to 148 s on three cores on stock run e3eacd9b.
+
+## aab0a48, the rule check in the end-to-end run
+
+aab0a48 adds the rule check to the reduced setup, so `e2e_reduced_run` runs the deck screen after its held route, and CI gets a `DRC_CACHE`. `CORES=4 nice -n 5 .ci/run` ran from a fresh clone with the stock cache hit and the null-ECO and DRC caches missed for the new setup, beside the load-store and nine-lane release stages (load average 11.8 at the start and 11.2 at the end).
+
+| part | time |
+|---|---|
+| `e2e_reduced_run` | 452 s |
+| ctest, 151 tests | 2,731 s |
+| whole `.ci/run` | 2,748 s |
+
+145 tests passed and the six listed misses failed. The screen of the end-to-end batch took 69 s of the run (4 boxes). `make test` now holds 151 of 173 registered tests. With the caches hit and every core, this commit was not timed.
