@@ -107,4 +107,4 @@ aab0a48 adds the rule check to the reduced setup, so `e2e_reduced_run` runs the 
 | ctest, 151 tests | 2,731 s |
 | whole `.ci/run` | 2,748 s |
 
-145 tests passed and the six listed misses failed. The screen of the end-to-end batch took 69 s of the run (4 boxes). `make test` now holds 151 of 173 registered tests. With the caches hit and every core, this commit was not timed.
+145 tests passed and the six listed misses failed. The screen of the end-to-end batch took 73 s of that run and added no marker. `make test` now holds 151 of 173 registered tests. With the caches hit and every core, this commit was not timed.
