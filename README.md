@@ -93,6 +93,9 @@ What has landed since release 1.0:
 | load-store unit: first run of the release 1.0 tool unchanged, every edit, every bar met (36.0% by signoff, 14.6 minutes of tool steps; `runs/lsu/first_run.md`) | 4869283 |
 | user guide tried on the load-store unit from the guide alone, and corrected where it assumed the vector unit (`runs/lsu/new_user.md`) | eaac8b0 |
 | whole-die DRC comparison of a result against its start by rule and place (`scripts/drc_compare.py`), its tests under `make drc-compare-reduced`, and stage drc of `scripts/full_block.py` on every result with every edit | 44aa234, c15a723, 08d2430 |
+| the deck's V5.M6.AUX.2 and V7.M8.AUX.2 checked as their rules read, for the horizontal M6 and M8, with the shipped lines kept as waived rules that are counted but never fail, because the shipped lines flag every via that the router lays (`runs/drc_via_rule.md`); a screen mode that runs the deck only where two layouts differ; their tests under `make drc-compare-reduced` | f3f9a8a, 995c818, tests 93f42b1 |
+| rule check of the held route: a setup's `rule_check` command (the project's setups name the screen) judges each routed result of step 3 before extraction, and the edits that own the nets and cells at any marker it adds are dropped before step 3 runs again; five tests under `make rule-check-reduced` | 01446b5, 6023c37, tests 370c0f3 and later |
+| the full-size targets keep the overlap rule of review row L5 themselves: the vector units' stock, swap, every-edit and replay stages take one lock, and `make -j3 full` runs the three blocks side by side (stage test `stage_full_heavy_lock`) | 6ade548, ce70107 |
 
 ### Met
 
