@@ -62,3 +62,26 @@ The whole-die DRC comparison of this result against the start (stage drc) did no
     drc_compare: FAIL: the result adds 4 markers
 
 V5.M6.AUX.2 asks that a V5 via be exactly as wide as the M6 wire across its length, a rule that the router does not hold and that the stock route breaks 1,497 times on this start, so signoff's DRC leaves it unjudged. Every added marker lies on a V5 via of a net that the structural batch's held route rerouted: two on `net8868`, driven by `rebuffer8869` (downsized from BUFx3 to BUFx2), and two on `_08234_`, driven by `place5764` (downsized from BUFx5 to BUFx3). The swaps change no wire. So this result fails the whole-die DRC judgement through its held route. `scripts/full_block.py` stops at a failed stage, so gate simulation and the replay of the 0dda0a6 result were run after it with `--only gatesim replay`, and both passed again (65 s, and 262 s at 5.7 GB).
+
+## Release 2.0 code (20b79ad)
+
+The block was run again with `make full-lsu CORES=6` in a clone of 20b79ad, whose setup names the rule check (`runs/drc_via_rule.md`) and whose comparison checks V5.M6.AUX.2 as the rule reads. The stock stage was taken from its content-keyed folder, built in the same clone from an empty build folder on 0dda0a6 (stock key 3c3d59c1, unchanged since), and every later stage ran anew beside the nine-lane stages at a load average of 7 to 19.
+
+| stage | key | time | peak | verdict |
+|---|---|---|---|---|
+| start | c36f9948 | 223 s | 0.9 GB | pass |
+| swap | cf370250 | 1,739 s | 5.5 GB | pass |
+| all | 4e5bbf8f | 2,127 s | 5.8 GB | pass |
+| drc | 939f7032 | 706 s | 0.4 GB | pass |
+| gatesim | 5ec43973 | 69 s | 0.9 GB | pass |
+| replay | 3f3a2805 | 258 s | 5.7 GB | pass |
+
+Every figure of the results table above came out the same: 36.31 uW with swaps only and 36.29 uW with every edit by signoff's instance table, func_SS WNS -66.64 ps and TNS -63,749.11 ps, area 3,684.91 um2, no violation added, signoff placement, routing, frozen, drc, lvs and equiv passing. The plan kept the same 19 hold-buffer removals and 5 downsizes after one held route. The tool's steps took 555 s with swaps only and 806 s with every edit, the held route and the rule check counted in.
+
+The rule check screened the held route's 31 boxes in 24 s and found no marker added. Its window reports were already in the build's DRC cache from an earlier stopped run of the same route, whose screen took 260 s with six jobs (8.4 s of XOR, 1,231 s of deck time). The whole-die comparison passed:
+
+    drc_compare: 260 rules on 100 windows, 82 of them changed in the result, deck 3468.8 s; markers: start 25635, result 25637, added 0, waived 4, gone 2
+    drc_compare:   V5.M6.AUX.2 as shipped: start 1497, result 1501, added 0, waived 4, gone 0
+    drc_compare: PASS: the result adds no marker that fails (4 waived)
+
+The four waived markers are those of 0dda0a6 above, the V5 cuts of the M6 wires of `net8868` and `_08234_`, and the rule as worded finds none on either side. Gate simulation passed 24 of 24 items, and the replay gave the run's netlist, placement, routed nets and every judged figure (`PASS replay_full`).
