@@ -426,7 +426,7 @@ The second release's additions to the plan (the load-store unit, the vector unit
      - high
      - Each block has a full-size target of its own that finishes within one session, and ``make full`` runs the three. No two vector-unit routes or six-session runs overlap. Every stage writes under a temporary name and renames its results when it ends.
      - The release run's record of stage times and peak memory
-     - targets built (3e310b3, 57611a8), with stage tests that a stopped stage is redone; the overlap rule is kept by hand, not by the targets, and an every-edit stage started beside two load-store stock routes was killed for lack of memory (nine-lane recovery record); no release run has been made
+     - targets built (3e310b3, 57611a8), with stage tests that a stopped stage is redone; the overlap rule is kept by the targets since 6ade548, whose lock makes a vector unit's stock, swap, every-edit and replay stages wait for the other's (stage test ``stage_full_heavy_lock``); before it an every-edit stage started beside two load-store stock routes was killed for lack of memory (nine-lane recovery record). In release 2.0's run on 20b79ad the nine-lane swaps-only stage held the lock while the load-store stages ran beside it, at peaks of 8.7 and 5.8 GB; the release run is not complete, so the row stays open
 
 Load-store unit specification
 -----------------------------
