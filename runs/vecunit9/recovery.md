@@ -96,3 +96,19 @@ The whole-die DRC comparison failed. The deck ran on all 225 windows of the star
 The 44 V5.M6.AUX.2 markers are the kind that the load-store unit's held route added (load-store recovery record), but they have not been traced to nets here, and neither have the 4 V1.S.4 markers. Gate simulation and the replay of this result were not run, because `scripts/full_block.py` stops at a failed stage and the session ended before they could be run alone.
 
 The swaps-only stage gave 62.48 uW by signoff (38.6%), with func_SS WNS -88.94 ps and TNS -17,097.06 ps, the same figures as the stage of d1723b9 above, and every bar met. Its time is not a tool time, because the gate that kept it from overlapping the eight-lane route held it stopped for 54 minutes.
+
+## Release 2.0 code (20b79ad): the rule check at full size
+
+`make full-vecunit9 CORES=10` ran in a clone of 20b79ad beside the load-store stages, with the stock stage taken from its content-keyed folder (stock run b1417392, built in the same clone on 0dda0a6 from an empty build folder). The start stage took 503 s and the swaps-only stage 2,875 s at 8.7 GB, holding the heavy-stage lock.
+
+The every-edit stage began at 18:12. The check before the route kept 205 of the plan's 208 edits (2 hold items missed at func_FF and half_FF on `u_vecunit.g_pair[4].u_ob/wd_in[8]`). The held route released one held net (`_041363_`) and laid the same wires as on 0dda0a6, 13,687 polygons on 22 layers. Its rule check screened 116 boxes with twelve jobs in 643 s (5,211 s of deck time, XOR 11.6 s) and found 8 markers added, 78 waived and 32 gone, the same 8 that the screen of that route found by hand:
+
+    chinook:   marker M4.S.5 70.6450 26.1360 70.6460 26.1360: nets _040703_, cells none
+    chinook:   marker M4.S.5 72.3130 20.5200 72.3140 20.5200: nets _040683_,net12625, cells none
+    chinook:   marker V1.S.4 23.9580 109.8160 23.9760 109.8380: nets _020724_, cells none
+    chinook:   marker V1.S.4 105.2820 78.9280 105.3000 78.9500: nets _031606_, cells none
+    chinook:   marker V1.S.4 106.7940 82.9420 106.8120 82.9640: nets _000656_, cells none
+    chinook:   marker V1.S.4 107.5500 81.9700 107.5680 81.9920: nets net11002, cells none
+    chinook: dropping 7 structural edits that own the nets and cells at them, and step 3 runs again with 198 edits
+
+(two M4.S.5 markers on the same two nets are left out above). Each marker lay on a net of a downsized cell, and the seven downsizes were dropped with the rule `route_blocked` and the check `drc`: `place9045`, `place11003`, `place12507` (BUFx3 to BUFx2), `place11480` (BUFx6f to BUFx3) and `_089329_`, `_089349_`, `_089374_` (NOR2x2 to NOR2x1). The first structural step took 1,811 s at 16.2 GB, the held route and its release included. Step 3 then ran again with 198 edits.
