@@ -150,7 +150,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. aab0a48, whose end-to-end run screens its held route with the deck (73 s), took 2,748 s with `CORES=4 nice -n 5 .ci/run` from a fresh clone, the null-ECO and DRC caches missed for the new setup, beside the release stages at a load average of 11 to 12 (145 passed, the six listed misses failed; `make test` holds 151 of 173 registered tests). CI with the caches hit has not been timed on this code. |
 | check before the route | `precheck_reduced_drop_one` (f2d682d) covers the rule: on its case the check drops the removal of place1279 by its capacitance rule and routes the other two edits once. The case is narrow, since the engine (13.15 fF) and the check (13.73 fF) fall on either side of the line for margins from 70.3 to 71.4% only, so a change of router or extraction can move it. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
-| rule check | The screen costs about 0.4 s of one core per square micron of window (`runs/drc_via_rule.md`). A nine-lane batch changes about 7,500 um2 of the die in 116 boxes, so its screen took 1,327 s with five jobs at a load average of 15 to 20 and should take 6 to 8 minutes with the setup's twelve, counted in the tool's structural step, and a second attempt of step 3 pays it again. The load-store screen took 260 s with an empty cache. A marker that no rerouted net and no downsized cell comes within 0.05 um of (one on the filler put into a removed buffer's gap, say) names no edit, and then the whole batch is dropped. The session that names the nets at the markers is not counted in `rule_check_seconds`. A screen judges the boxes around the changes, and the whole-die comparison of stage drc stays the release judgement. |
+| rule check | The screen costs about 0.4 s of one core per square micron of window (`runs/drc_via_rule.md`). A nine-lane batch changes about 7,500 um2 of the die in 116 boxes, so its screen took 1,327 s with five jobs at a load average of 15 to 20, and 643 s with the setup's twelve inside release 2.0's run, counted in the tool's structural step. A second attempt of step 3 screens again, with the unchanged windows' reports taken from the cache. The load-store screen took 260 s with an empty cache. A marker that no rerouted net and no downsized cell comes within 0.05 um of (one on the filler put into a removed buffer's gap, say) names no edit, and then the whole batch is dropped. The session that names the nets at the markers is not counted in `rule_check_seconds`. A screen judges the boxes around the changes, and the whole-die comparison of stage drc stays the release judgement. |
 | error output | The guide says that `chinook: error:` and `chinook: failed:` lines go to stderr. OpenROAD passes the Tcl layer's stderr to stdout, so they reach the caller's stdout, where the tests look for them. |
 | test harness | The export-and-plan steps are written three times in the block tests (`tests/block/held_failure_tests.py`, `held_route_tests.py` and `null_eco.py`). The release judgement is now `bin/chinook judge -signoff` (740b076), tested by six block tests against the tests' own Python judgement (70a59f5). |
 | flow workaround | With two corners loaded the flow's power recovery calls `report_power` without a corner and stops (STA-0103). `flow/common/pre_grt.tcl` names the first corner for it. |

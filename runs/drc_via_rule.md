@@ -25,9 +25,10 @@ The tool therefore judges its own route (01446b5). A setup may name a `rule_chec
 | reduced block, 5 edits (stock run e3eacd9b, f3f9a8a's script) | 4 | 0.9 s | 130.5 s of deck time, 69 s in all with 4 jobs | no marker added |
 | nine-lane block, the 169 edits of 0dda0a6's route (f3f9a8a's script, 12 jobs) | 116 | 63.1 s at a load average of 35 | stopped by hand after 70 of the start's 116 windows in 4 minutes | not judged |
 | the same route (995c818's faster XOR, 5 jobs, load average 15 to 20) | 116 | 16.2 s | 5,683 s of deck time, 1,327 s in all | 8 markers added (4 M4.S.5, 4 V1.S.4), 78 waived, 32 gone |
-| load-store block, the 24 edits of the release run's route (stage all of 825b252, 6 jobs) | 31 | 8.4 s | 1,231 s of deck time, 260 s in all | no marker added, 4 waived, 2 gone |
+| nine-lane block, the first held route of stage all of 20b79ad (12 jobs, inside the tool) | 116 | 11.6 s | 5,211 s of deck time, 643 s in all | 8 markers added (4 M4.S.5, 4 V1.S.4), 78 waived, 32 gone; 7 downsizes dropped |
+| load-store block, the 24 edits of a stopped run's route (stage all of 825b252, 6 jobs) | 31 | 8.4 s | 1,231 s of deck time, 260 s in all | no marker added, 4 waived, 2 gone |
 
-On the nine-lane route the boxes cover about 7,500 um2 with their margins, a third of the die, against 7,000 um2 with pieces of 5 um, so the 10 um pieces stay. The deck takes about 0.4 s of one core for each square micron, so the screen of a nine-lane batch should take 6 to 8 minutes with twelve jobs, counted in the tool's structural step. So the same route that the whole-die comparison failed with 4 V1.S.4 markers also fails the screen, and the tool would drop the edits behind its 8 markers.
+On the nine-lane route the boxes cover about 7,500 um2 with their margins, a third of the die, against 7,000 um2 with pieces of 5 um, so the 10 um pieces stay. The deck takes about 0.4 s of one core for each square micron, and the screen of the nine-lane batch took 643 s with twelve jobs inside the tool, counted in its structural step. So the same route that the whole-die comparison failed with 4 V1.S.4 markers also fails the screen, and the tool would drop the edits behind its 8 markers.
 
 ## Stub checks of the hook
 
