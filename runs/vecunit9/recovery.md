@@ -112,3 +112,21 @@ The every-edit stage began at 18:12. The check before the route kept 205 of the 
     chinook: dropping 7 structural edits that own the nets and cells at them, and step 3 runs again with 198 edits
 
 (two M4.S.5 markers on the same two nets are left out above). Each marker lay on a net of a downsized cell, and the seven downsizes were dropped with the rule `route_blocked` and the check `drc`: `place9045`, `place11003`, `place12507` (BUFx3 to BUFx2), `place11480` (BUFx6f to BUFx3) and `_089329_`, `_089349_`, `_089374_` (NOR2x2 to NOR2x1). The first structural step took 1,811 s at 16.2 GB, the held route and its release included. Step 3 then ran again with 198 edits.
+
+The second held route laid the 198 edits, released `_041363_` again, and its rule check found no marker added (609 s, most windows changed again, so few reports came from the cache). The second structural step took 1,969 s at 15.9 GB. After extraction and the mend the state failed one bar:
+
+    chinook: the state after structural attempt 2 fails 1 bars
+    chinook:   setup WNS in func_SS: -89.1677 ps against start -89.1323 ps and noise 0.0333 ps
+    chinook: dropping the 198 structural edits; recovery starts from the start layout
+
+Step 3 runs twice at most, so the whole batch was dropped and flavor recovery started from the start layout, and the result holds no structural edit. On 0dda0a6 the same start kept 169 structural edits, because its first attempt, without a rule check, was judged and mended. Here the rule check took the first attempt, and the mend had no second attempt left to drop the edits behind the 0.0354 ps by which func_SS WNS missed its limit. The result is still a result of release 2.0's code, and the stage was running its flavor rounds when the session's landing was due, so its figures, its drc, gate simulation and replay stages, and the eight-lane stages come from a later run.
+
+What this shows, and what stays open:
+
+| item | figure |
+|---|---|
+| rule check on the nine-lane route | 8 markers found and traced to 7 downsizes, none left after their drop |
+| the rule check's cost | 643 s and 609 s of the two structural steps (3,780 s in all, the held routes included) |
+| structural edits kept | none, because a drop by the rule check uses up step 3's second attempt |
+
+A rule-check drop should leave the mend its own second attempt (a third route at most), or drop only the offending edits after the first route's judgement. Neither is built.
