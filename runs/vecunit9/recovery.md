@@ -130,3 +130,5 @@ What this shows, and what stays open:
 | structural edits kept | none, because a drop by the rule check uses up step 3's second attempt |
 
 A rule-check drop should leave the mend its own second attempt (a third route at most), or drop only the offending edits after the first route's judgement. Neither is built.
+
+The tool's run ended at 19:58 after three flavor rounds, at 148.27 to 88.63 uW by its own Liberty figure (40.2%), with 7,099 flavor moves of other cells and 1,361 of FAx1 and HAxp5, and no register moved. Its steps took 5,385 s: two checks before the route (307 and 160 s), two structural steps (1,812 and 1,969 s, each with a held route, a release and the rule check, whose two runs took 1,252 s), the mend (86 s), the rounds (294, 330 and 123 s) and the rest (406 s). The record counts 3 edits dropped before the route, 7 by the rule check and 198 with the batch. signoff's judgement of the result was running at the time of this record.
