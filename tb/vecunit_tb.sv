@@ -59,6 +59,10 @@ module vecunit_tb;
   bit          held_valid       = 1'b0;
   bit [31:0]   held_data        = '0;
   bit          reset_seen       = 1'b0;
+  bit          io_window        = 1'b0;
+  bit [33:0]   io_snapshot      = '0;
+  bit          window_quiescent = 1'b0;
+  bit [63:0]   window_first     = '0;
   int unsigned released_edges   = 1000;
   bit          ready_since      = 1'b1;
   int unsigned ready_bound      = 0;
@@ -163,17 +167,27 @@ module vecunit_tb;
   // Check and drive the io side
   always @(posedge io_clk) begin
     bit [31:0] wanted;
+    bit        window;
+
+    // The first edge after core_rst_n falls alone may still complete a transfer from before the reset
+    window    = io_window;
+    io_window = 1'b0;
+    if (window && {cmd_ready, rsp_valid, rsp_data} !== io_snapshot)
+      fail("cmd_ready, rsp_valid or rsp_data changed between io_clk edges when core_rst_n fell");
 
     // Judge the reset rules from the second edge on, once the asynchronous reset has acted
     if (io_edges < 2) io_edges++;
     if (!core_rst_n || !io_rst_n) begin
-      if (cmd_ready && io_edges > 1) fail("cmd_ready high during reset");
-      if (rsp_valid && io_edges > 1) fail("rsp_valid high during reset");
+      if (cmd_ready && io_edges > 1 && !window) fail("cmd_ready high during reset");
+      if (rsp_valid && io_edges > 1 && !window) fail("rsp_valid high during reset");
       released_edges = 0;
+      ready_since    = 1'b0;
+    end else if (window) begin
+      released_edges = 1;
       ready_since    = 1'b0;
     end else begin
       if (released_edges < 1000) released_edges++;
-      if (released_edges <= 4 && cmd_ready) fail($sformatf("cmd_ready high %0d io_clk edges after reset", released_edges));
+      if (released_edges <= 5 && cmd_ready) fail($sformatf("cmd_ready high %0d io_clk edges after reset", released_edges));
       if (cmd_ready) ready_since = 1'b1;
       if (!ready_since && released_edges >= ready_bound) fail($sformatf("cmd_ready still low %0d io_clk edges after reset", released_edges));
     end
@@ -194,7 +208,11 @@ module vecunit_tb;
       received++;
     end
 
-    if (cmd_valid && cmd_ready) begin
+    // Drop a command taken at the window's edge with the others in flight
+    if (cmd_valid && cmd_ready && window) begin
+      if (verbose) $display("bench: %0t command %h taken at the reset and dropped", $time, cmd_data);
+      void'(queue.pop_front());
+    end else if (cmd_valid && cmd_ready) begin
       if (verbose) $display("bench: %0t command %h, %0d responses expected before it", $time, cmd_data, model.expected.size());
       model.execute(cmd_data);
       if (model.complaint != "") fail(model.complaint);
@@ -202,7 +220,15 @@ module vecunit_tb;
       accepted++;
     end
 
-    if (!cmd_valid || cmd_ready) begin
+    // Reset the model once the window's transfers are judged, and offer the first command after the reset
+    if (window) begin
+      model.reset(window_quiescent);
+      queue.delete();
+      queue.push_back(window_first);
+      reset_seen = 1'b1;
+      cmd_valid <= 1'b1;
+      cmd_data  <= window_first;
+    end else if (!cmd_valid || cmd_ready) begin
       if (queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
         cmd_valid <= 1'b1;
         cmd_data  <= queue[0];
@@ -265,16 +291,23 @@ module vecunit_tb;
     if (core) core_rst_n = 1'b0;
     if (io) io_rst_n = 1'b0;
     if (verbose) $display("bench: %0t reset asserted (core %0d io %0d) for %0d cycles", $realtime, core, io, hold_cycles);
-    model.reset(quiescent);
-    queue.delete();
-    queue.push_back(first);
-    reset_seen = 1'b1;
-    cmd_valid  = 1'b1;
-    cmd_data   = first;
+    if (core && !io) begin
+      io_window        = 1'b1;
+      io_snapshot      = {cmd_ready, rsp_valid, rsp_data};
+      window_quiescent = quiescent;
+      window_first     = first;
+    end else begin
+      model.reset(quiescent);
+      queue.delete();
+      queue.push_back(first);
+      reset_seen = 1'b1;
+      cmd_valid  = 1'b1;
+      cmd_data   = first;
+    end
     idle_cycles(hold_cycles);
     #(io_period * ($urandom_range(40, 5) / 100.0));
     core_effective = half ? 2 * core_period : core_period;
-    ready_bound    = $rtoi(2.0 * core_effective / io_period) + 6;
+    ready_bound    = $rtoi(2.0 * core_effective / io_period) + 7;
     core_rst_n = 1'b1;
     io_rst_n   = 1'b1;
     if (verbose) $display("bench: %0t reset released", $realtime);
@@ -433,7 +466,7 @@ module vecunit_tb;
     idle_cycles(6);
     core_rst_n = 1'b1;
     io_rst_n   = 1'b1;
-    ready_bound = $rtoi(2.0 * (half ? 2 : 1) * core_period / io_period) + 6;
+    ready_bound = $rtoi(2.0 * (half ? 2 : 1) * core_period / io_period) + 7;
     case (test)
       "basic":
         directed();

@@ -45,8 +45,8 @@ set_input_delay {*}$outside -min 0 $io_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $io_period}] $io_outputs
 set_output_delay {*}$outside -min 0 $io_outputs
 
-# Reset assertion is asynchronous, and either port reaches only the two domains' reset
-# synchronizers. Bound the path to them and drop its hold check, which the synchronizers make moot.
+# Reset assertion is asynchronous, and either port reaches only reset synchronizers. Bound the
+# path to them and drop its hold check, which the synchronizers make moot.
 set_max_delay -ignore_clock_latency [expr {min($core_period, $io_period)}] \
     -from [get_ports {core_rst_n io_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n io_rst_n}]

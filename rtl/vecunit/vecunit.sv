@@ -52,7 +52,7 @@ module vecunit #(
 
   // Resets
   // Either reset input clears both domains, and each domain releases on its own clock.
-  logic reset_request_n, core_reset_n, io_reset_n, core_alive;
+  logic reset_request_n, core_reset_n, io_reset_n, io_port_reset_n, core_alive;
 
   assign reset_request_n = core_rst_n & io_rst_n;
 
@@ -68,6 +68,13 @@ module vecunit #(
     .reset_out_n (io_reset_n)
   );
 
+  // Clear the port registers at once only for the port's own reset input
+  vecunit_reset_sync u_io_port_reset_sync (
+    .clk         (io_clk),
+    .reset_in_n  (io_rst_n),
+    .reset_out_n (io_port_reset_n)
+  );
+
   vecunit_sync #(.WIDTH(1)) u_core_alive_sync (
     .clk      (io_clk),
     .reset_n  (io_reset_n),
@@ -76,46 +83,67 @@ module vecunit #(
   );
 
   // Command FIFO
-  logic        command_valid, command_pop, command_write_ready;
+  logic        command_valid, command_pop, command_room;
   logic [63:0] command;
 
   vecunit_afifo #(.WIDTH(64), .DEPTH_LOG2(FIFO_LOG2)) u_cmd_fifo (
-    .write_clk     (io_clk),
-    .write_reset_n (io_reset_n),
-    .write_valid   (cmd_valid && core_alive),
-    .write_ready   (command_write_ready),
-    .write_data    (cmd_data),
-    .write_space   (),
-    .read_clk      (core_clock),
-    .read_reset_n  (core_reset_n),
-    .read_valid    (command_valid),
-    .read_ready    (command_pop),
-    .read_data     (command)
+    .write_clk         (io_clk),
+    .write_reset_n     (io_reset_n),
+    .write_valid       (cmd_valid && cmd_ready),
+    .write_ready       (),
+    .write_ready_after (command_room),
+    .write_data        (cmd_data),
+    .write_space       (),
+    .read_clk          (core_clock),
+    .read_reset_n      (core_reset_n),
+    .read_valid        (command_valid),
+    .read_ready        (command_pop),
+    .read_data         (command)
   );
 
-  assign cmd_ready = command_write_ready && core_alive;
-
   // Response FIFO
-  logic               response_push, response_echo, response_out_valid;
-  logic [31:0]        echo_data, response_word;
+  // Both of its local pointer copies are cleared at edges: the write side's feeds the register-file
+  // enables through the read issue, and the read side's chooses the word the port register loads.
+  logic               response_push, response_echo, response_valid, response_pop;
+  logic [31:0]        echo_data, response_word, response_head;
   logic [3:0]         read_lane;
   logic [SPACE_W-1:0] response_space;
 
-  vecunit_afifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_rsp_fifo (
-    .write_clk     (core_clock),
-    .write_reset_n (core_reset_n),
-    .write_valid   (response_push),
-    .write_ready   (),
-    .write_data    (response_word),
-    .write_space   (response_space),
-    .read_clk      (io_clk),
-    .read_reset_n  (io_reset_n),
-    .read_valid    (response_out_valid),
-    .read_ready    (rsp_ready && core_alive),
-    .read_data     (rsp_data)
+  vecunit_afifo #(
+    .WIDTH            (32),
+    .DEPTH_LOG2       (FIFO_LOG2),
+    .WRITE_EDGE_CLEAR (1'b1),
+    .READ_EDGE_CLEAR  (1'b1)
+  ) u_rsp_fifo (
+    .write_clk         (core_clock),
+    .write_reset_n     (core_reset_n),
+    .write_valid       (response_push),
+    .write_ready       (),
+    .write_ready_after (),
+    .write_data        (response_word),
+    .write_space       (response_space),
+    .read_clk          (io_clk),
+    .read_reset_n      (io_reset_n),
+    .read_valid        (response_valid),
+    .read_ready        (response_pop),
+    .read_data         (response_head)
   );
 
-  assign rsp_valid = response_out_valid && core_alive;
+  // Port registers
+  vecunit_port u_port (
+    .clk            (io_clk),
+    .reset_n        (io_reset_n),
+    .port_reset_n   (io_port_reset_n),
+    .open           (core_alive),
+    .command_room   (command_room),
+    .cmd_ready      (cmd_ready),
+    .response_valid (response_valid),
+    .response_pop   (response_pop),
+    .response_data  (response_head),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data)
+  );
 
   // Sequencer
   logic [LANES-1:0]  rf_enable, ob_merge;
@@ -168,17 +196,27 @@ module vecunit #(
   logic [ELEM_W-1:0] ob_element [LANES];
   logic [63:0]       ob_word    [PAIRS];
 
+  // The core domain's flops behind every SRAM pin are cleared at edges, so the pins change only at
+  // core clock edges. Each enable's last gate takes the core domain's reset, so that a reset of
+  // either input closes the SRAMs at once while their other pins hold.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [31:0]       rf_read, rf_write_word;
     logic [ELEM_W-1:0] result;
+    logic              rf_enable_open;
 
     assign rf_element[i]  = rf_read[ELEM_W-1:0];
     assign ob_element[i]  = ob_word[i / 2][32 * (i % 2) +: ELEM_W];
     assign rf_write_word  = 32'(rf_from_lane ? result : write_data);
 
+    AND2x2_ASAP7_75t_R u_rf_enable_gate (
+      .A (rf_enable[i]),
+      .B (core_reset_n),
+      .Y (rf_enable_open)
+    );
+
     fakeram7_256x32 u_rf (
       .clk     (core_clock),
-      .ce_in   (rf_enable[i]),
+      .ce_in   (rf_enable_open),
       .we_in   (rf_write),
       .addr_in (rf_address),
       .wd_in   (rf_write_word),
@@ -207,6 +245,7 @@ module vecunit #(
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic [ELEM_W-1:0] low_element, high_element;
     logic [63:0]       ob_write_word;
+    logic              ob_enable_open;
 
     // Merge the written lane into the word read back
     assign low_element  = ob_merge[2 * p] ? write_data : ob_word[p][ELEM_W-1:0];
@@ -217,9 +256,15 @@ module vecunit #(
     end
     assign ob_write_word = {32'(high_element), 32'(low_element)};
 
+    AND2x2_ASAP7_75t_R u_ob_enable_gate (
+      .A (ob_enable[p]),
+      .B (core_reset_n),
+      .Y (ob_enable_open)
+    );
+
     fakeram7_128x64 u_ob (
       .clk     (core_clock),
-      .ce_in   (ob_enable[p]),
+      .ce_in   (ob_enable_open),
       .we_in   (ob_write),
       .addr_in (ob_address),
       .wd_in   (ob_write_word),

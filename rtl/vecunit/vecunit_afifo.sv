@@ -1,13 +1,16 @@
 // Asynchronous FIFO
 
 module vecunit_afifo #(
-  parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 3
+  parameter int WIDTH            = 32,
+  parameter int DEPTH_LOG2       = 3,
+  parameter bit WRITE_EDGE_CLEAR = 1'b0,
+  parameter bit READ_EDGE_CLEAR  = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset_n,
   input  logic                  write_valid,
   output logic                  write_ready,
+  output logic                  write_ready_after,
   input  logic [WIDTH-1:0]      write_data,
   output logic [DEPTH_LOG2:0]   write_space,
 
@@ -32,23 +35,43 @@ module vecunit_afifo #(
     return result;
   endfunction
 
+  // Full when the pointers differ only in their two top Gray bits
+  function automatic logic is_full(input logic [DEPTH_LOG2:0] write_pointer, input logic [DEPTH_LOG2:0] read_pointer);
+    return write_pointer == {~read_pointer[DEPTH_LOG2:DEPTH_LOG2-1], read_pointer[DEPTH_LOG2-2:0]};
+  endfunction
+
   logic [WIDTH-1:0]    entries [DEPTH];
   logic [DEPTH_LOG2:0] write_binary, write_gray;
   logic [DEPTH_LOG2:0] read_binary, read_gray;
   logic [DEPTH_LOG2:0] read_gray_seen, write_gray_seen;
 
   // Write side
-  wire                  write_fire        = write_valid && write_ready;
-  wire [DEPTH_LOG2:0]   write_binary_next = write_binary + 1'b1;
-  wire [DEPTH_LOG2:0]   read_binary_seen  = from_gray(read_gray_seen);
+  wire                write_fire        = write_valid && write_ready;
+  wire [DEPTH_LOG2:0] write_binary_next = write_binary + 1'b1;
+  wire [DEPTH_LOG2:0] read_binary_seen  = from_gray(read_gray_seen);
 
+  // Send the Gray write pointer across, cleared at once by a reset
   always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-    end else if (write_fire) begin
-      write_binary <= write_binary_next;
-      write_gray   <= to_gray(write_binary_next);
+    if (!write_reset_n)
+      write_gray <= '0;
+    else if (write_fire)
+      write_gray <= to_gray(write_binary_next);
+  end
+
+  // Keep a copy for the write side's own decisions, cleared at edges where an SRAM pin follows it
+  if (WRITE_EDGE_CLEAR) begin : g_write_edge_clear
+    always_ff @(posedge write_clk) begin
+      if (!write_reset_n)
+        write_binary <= '0;
+      else if (write_fire)
+        write_binary <= write_binary_next;
+    end
+  end else begin : g_write_async_clear
+    always_ff @(posedge write_clk or negedge write_reset_n) begin
+      if (!write_reset_n)
+        write_binary <= '0;
+      else if (write_fire)
+        write_binary <= write_binary_next;
     end
   end
 
@@ -57,11 +80,12 @@ module vecunit_afifo #(
       entries[write_binary[DEPTH_LOG2-1:0]] <= write_data;
   end
 
-  // Full when the pointers differ only in their wrap bit
-  assign write_ready = write_gray != {~read_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_seen[DEPTH_LOG2-2:0]};
-  assign write_space = (DEPTH_LOG2 + 1)'(DEPTH) - (write_binary - read_binary_seen);
+  // Judge room now, and after this edge's write by the synchronized read pointer as it stands
+  assign write_ready       = !is_full(to_gray(write_binary), read_gray_seen);
+  assign write_ready_after = !is_full(to_gray(write_fire ? write_binary_next : write_binary), read_gray_seen);
+  assign write_space       = (DEPTH_LOG2 + 1)'(DEPTH) - (write_binary - read_binary_seen);
 
-  vecunit_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_read_pointer_sync (
+  vecunit_sync #(.WIDTH(DEPTH_LOG2 + 1), .EDGE_CLEAR(WRITE_EDGE_CLEAR)) u_read_pointer_sync (
     .clk      (write_clk),
     .reset_n  (write_reset_n),
     .data_in  (read_gray),
@@ -69,23 +93,39 @@ module vecunit_afifo #(
   );
 
   // Read side
-  wire read_fire = read_valid && read_ready;
+  wire                read_fire        = read_valid && read_ready;
+  wire [DEPTH_LOG2:0] read_binary_next = read_binary + 1'b1;
 
+  // Send the Gray read pointer across, cleared at once by a reset
   always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
-      read_binary <= '0;
-      read_gray   <= '0;
-    end else if (read_fire) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray   <= to_gray(read_binary + 1'b1);
+    if (!read_reset_n)
+      read_gray <= '0;
+    else if (read_fire)
+      read_gray <= to_gray(read_binary_next);
+  end
+
+  // Keep a copy that chooses the head, cleared at edges where a port register loads from it
+  if (READ_EDGE_CLEAR) begin : g_read_edge_clear
+    always_ff @(posedge read_clk) begin
+      if (!read_reset_n)
+        read_binary <= '0;
+      else if (read_fire)
+        read_binary <= read_binary_next;
+    end
+  end else begin : g_read_async_clear
+    always_ff @(posedge read_clk or negedge read_reset_n) begin
+      if (!read_reset_n)
+        read_binary <= '0;
+      else if (read_fire)
+        read_binary <= read_binary_next;
     end
   end
 
-  // An entry is read only once the synchronized write pointer has passed it
-  assign read_valid = read_gray != write_gray_seen;
+  // Read an entry only once the synchronized write pointer has passed it
+  assign read_valid = to_gray(read_binary) != write_gray_seen;
   assign read_data  = entries[read_binary[DEPTH_LOG2-1:0]];
 
-  vecunit_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_write_pointer_sync (
+  vecunit_sync #(.WIDTH(DEPTH_LOG2 + 1), .EDGE_CLEAR(READ_EDGE_CLEAR)) u_write_pointer_sync (
     .clk      (read_clk),
     .reset_n  (read_reset_n),
     .data_in  (write_gray),

@@ -141,7 +141,8 @@ module vecunit_lane
   assign sum    = (accumulate_clear ? '0 : accumulator) + executed;
   assign result = funct == FN_MAC ? sum : executed;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Clear at edges, because the register-file write data follows the accumulator
+  always_ff @(posedge clk) begin
     if (!reset_n)
       accumulator <= '0;
     else if (writeback && funct == FN_MAC)

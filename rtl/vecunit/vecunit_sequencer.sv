@@ -95,7 +95,8 @@ module vecunit_sequencer
   assign command_pop = command_valid && (state == IDLE || finishing);
 
   // Command register and state
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Every flop here is cleared at edges, not at once, because the SRAM pins follow them.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       state         <= IDLE;
       lane          <= '0;
@@ -173,7 +174,7 @@ module vecunit_sequencer
   end
 
   // Element pipeline
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -210,7 +211,7 @@ module vecunit_sequencer
   assign accumulate_clear = stage5_first && clear_first;
 
   // Response push, one cycle after the read
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       response_push <= 1'b0;
       response_echo <= 1'b0;

@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module vecunit_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH      = 1,
+  parameter bit EDGE_CLEAR = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -12,13 +13,26 @@ module vecunit_sync #(
   logic [WIDTH-1:0] data_sync1;
   logic [WIDTH-1:0] data_sync2;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      data_sync1 <= '0;
-      data_sync2 <= '0;
-    end else begin
-      data_sync1 <= data_in;
-      data_sync2 <= data_sync1;
+  // Clear at clock edges where what this synchronizer qualifies must not change between edges
+  if (EDGE_CLEAR) begin : g_edge_clear
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        data_sync1 <= '0;
+        data_sync2 <= '0;
+      end else begin
+        data_sync1 <= data_in;
+        data_sync2 <= data_sync1;
+      end
+    end
+  end else begin : g_async_clear
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        data_sync1 <= '0;
+        data_sync2 <= '0;
+      end else begin
+        data_sync1 <= data_in;
+        data_sync2 <= data_sync1;
+      end
     end
   end
 
