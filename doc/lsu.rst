@@ -415,6 +415,9 @@ The two crossing FIFOs keep their entries in flops written in the source domain 
    * - lookups, fills
      - 1 per T\ :sub:`core`
      - 1 per T\ :sub:`core`
+   * - data-buffer port (a fill and a load read per miss)
+     - 1 miss per 2 T\ :sub:`core`
+     - 1 miss per 2 T\ :sub:`core`
    * - memory port, each way
      - 1 per T\ :sub:`mem`
      - 1 per T\ :sub:`mem`
@@ -425,7 +428,7 @@ The two crossing FIFOs keep their entries in flops written in the source domain 
      - 4 per (3 T\ :sub:`core` + 4 T\ :sub:`mem`)
      - 4 per (4 T\ :sub:`core` + 5 T\ :sub:`mem`)
 
-Stores drain at one every second core cycle while the request FIFO keeps up, which holds for T\ :sub:`mem` up to 5/3 T\ :sub:`core` in RTL and up to T\ :sub:`core` in silicon. Above that the request FIFO sets their rate, and in RTL the memory port does beyond 3 T\ :sub:`core`. At T\ :sub:`mem` = 2 T\ :sub:`core`, for example, stores drain at 4 per 9 core cycles at the least, and a stream of stores fills the store queue. Each miss needs a read and a line. The response FIFO is slower than the request FIFO and below one line per ``mem_clk`` cycle at any ratio, so it limits a stream of misses, except in RTL at T\ :sub:`mem` of T\ :sub:`core`/4 or less, where the lookups do. These rates leave out the memory's own latency. The calibration record gives the periods chosen and says which limit binds at them. Because a response entry costs 256 flops, the FIFOs stay at four entries.
+Stores drain at one every second core cycle while the request FIFO keeps up, which holds for T\ :sub:`mem` up to 5/3 T\ :sub:`core` in RTL and up to T\ :sub:`core` in silicon. Above that the request FIFO sets their rate, and in RTL the memory port does beyond 3 T\ :sub:`core`. At T\ :sub:`mem` = 2 T\ :sub:`core`, for example, stores drain at 4 per 9 core cycles at the least, and a stream of stores fills the store queue. Each miss needs a read and a line, and two cycles of the data-buffer port (its fill and its load read). A stream of misses is therefore limited by the data-buffer port up to T\ :sub:`mem` = 5/4 T\ :sub:`core` in RTL and 4/5 T\ :sub:`core` in silicon, and above that by the response FIFO, which is slower than the request FIFO and below one line per ``mem_clk`` cycle at any ratio. These rates leave out the memory's own latency. The calibration record gives the periods chosen and says which limit binds at them. Because a response entry costs 256 flops, the FIFOs stay at four entries.
 
 The answer queue is a shift queue whose head entry is the load port's register. The answers behind the head move up as it is taken, and a new answer enters the lowest empty entry. A read starts only while the answers held and the read in flight are fewer than three, and the count leaves out an answer taken in the same cycle so that ``ld_ready`` reaches no SRAM pin. With ``ld_ready`` high, one answer is held and one read is in flight in each cycle, so three entries sustain one answer a cycle and two would give two answers every three cycles. The fill-order queue has one entry per slot, because each slot has one read outstanding at most.
 

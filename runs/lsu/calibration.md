@@ -95,4 +95,4 @@ The three runs started together with four threads each, beside the nine-lane vec
 
 At one core_clk period the core miss moved from 7.5% (run H) to 3.2% as mem_clk alone changed, so the repair's end point, not the period, sets most of the figure, and the worst core path changed in each run: `u_load_queue.load_head[0]` to the buffer control's `slot_line[1][8]` in run I, `u_store_queue.store_head[0]` into the store queue's masks in run J, and the response FIFO's read pointer into the data buffer's write data in run K. The worst mem_clk path stays the input `mrsp_valid` into the response FIFO. Every output meets setup at SS (worst 289.7 ps in run I, `mreq_valid`).
 
-Run I is the only pair inside the aim on both clocks, so the start is run I: core_clk 1475 ps and mem_clk 900 ps. At these periods T<sub>mem</sub> is 0.61 T<sub>core</sub>, so stores drain at one every second core cycle with the request FIFO keeping up, and a stream of misses is limited by the response FIFO (document "Load-store unit", section "FIFOs").
+Run I is the only pair inside the aim on both clocks, so the start is run I: core_clk 1475 ps and mem_clk 900 ps. At these periods T<sub>mem</sub> is 0.61 T<sub>core</sub>, so stores drain at one every second core cycle with the request FIFO keeping up, and a stream of misses is limited by the data-buffer port to one miss per 2 T<sub>core</sub>, against one line per 1.36 T<sub>core</sub> for the response FIFO in RTL and 1.76 T<sub>core</sub> in silicon (document "Load-store unit", section "FIFOs").
