@@ -27,7 +27,7 @@ Ports
    * - ``core_rst_n``, ``mem_rst_n``
      - in
      - 1, 1
-     - Resets, active low, asserted asynchronously. Either one resets both domains (see Resets). ``mem_rst_n`` must be asserted at power-up.
+     - Resets, active low, asserted asynchronously. Hold a reset input low across at least two rising edges of each clock. Either one resets both domains (see Resets). ``mem_rst_n`` must be asserted at power-up.
    * - ``iss_valid``, ``iss_ready``
      - in, out
      - 1, 1

@@ -29,11 +29,11 @@ Ports
    * - ``core_rst_n``
      - in
      - 1
-     - Core reset, active low, asserted asynchronously
+     - Core reset, active low, asserted asynchronously. Hold it low across at least two rising edges of each clock, counting the core clock after the mux.
    * - ``io_rst_n``
      - in
      - 1
-     - Interface reset, active low, asserted asynchronously
+     - Interface reset, active low, asserted asynchronously. Hold it low across at least two rising edges of each clock, counting the core clock after the mux.
    * - ``half_mode``
      - in
      - 1
