@@ -31,7 +31,7 @@ Ports
    * - ``iss_valid``, ``iss_ready``
      - in, out
      - 1, 1
-     - Issue handshake on ``core_clk``. A request is accepted on a rising edge where both are high.
+     - Issue handshake on ``core_clk``. A request is accepted on a rising edge where both are high. The source may lower ``iss_valid``, or change the other fields, before the transfer.
    * - ``iss_store``
      - in
      - 1
@@ -71,7 +71,7 @@ Ports
    * - ``mrsp_valid``, ``mrsp_ready``, ``mrsp_data``
      - in, out, in
      - 1, 1, 256
-     - Memory response on ``mem_clk``, one line for each read in the order of the reads. A line is taken on a rising edge where both ``mrsp_valid`` and ``mrsp_ready`` are high.
+     - Memory response on ``mem_clk``, one line for each read in the order of the reads. A line is taken on a rising edge where both ``mrsp_valid`` and ``mrsp_ready`` are high. The memory may lower ``mrsp_valid``, or change ``mrsp_data``, before the transfer.
 
 Every output is driven directly by a flop clocked by its port's clock (the port registers of Resets).
 

@@ -41,11 +41,11 @@ Ports
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
      - in, out, in
      - 1, 1, 64
-     - Command stream on ``io_clk``. A command is accepted on a rising edge of ``io_clk`` where both ``cmd_valid`` and ``cmd_ready`` are high.
+     - Command stream on ``io_clk``. A command is accepted on a rising edge of ``io_clk`` where both ``cmd_valid`` and ``cmd_ready`` are high. The source may lower ``cmd_valid``, or change ``cmd_data``, before the transfer.
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
      - out, in, out
      - 1, 1, 32
-     - Response stream on ``io_clk``. A word is taken on a rising edge where both ``rsp_valid`` and ``rsp_ready`` are high. ``rsp_data`` holds while ``rsp_valid`` is high and ``rsp_ready`` low.
+     - Response stream on ``io_clk``. A word is taken on a rising edge where both ``rsp_valid`` and ``rsp_ready`` are high. ``rsp_valid`` and ``rsp_data`` hold until the word is taken, except at a reset.
 
 Commands
 --------
@@ -70,7 +70,7 @@ A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at
      - Returns ``count`` + 1 elements (``count`` in bits 31:24) of lane ``lane``'s register file from ``address`` on, one response word each, zero-extended. Addresses wrap at 256.
    * - 4
      - vector
-     - For element j from 0 to ``count``, in every lane: ``vd`` + j gets ``funct`` (bits 20:16) of ``vs1`` + j (bits 47:40) and either the operand buffer's element ``base`` + j (bits 39:33) or, with ``use_scalar`` (bit 32), the scalar register. Bit 8 clears the accumulator before the first element of a multiply-accumulate. Addresses wrap at 256 and 128.
+     - For element j from 0 to ``count`` (bits 31:24), in every lane: ``vd`` + j (bits 55:48) gets ``funct`` (bits 20:16) of the first operand, ``vs1`` + j (bits 47:40), and the second, either the operand buffer's element ``base`` + j (bits 39:33) or, with ``use_scalar`` (bit 32), the scalar register. Bit 8 clears the accumulator before the first element of a multiply-accumulate. Addresses wrap at 256 and 128.
    * - 5
      - scalar
      - Loads the scalar register with the low ``ELEM_W`` bits of ``data``.
@@ -80,7 +80,7 @@ A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at
 
 A lane number from ``LANES`` to 14 names no lane, so a write to it changes nothing and a read of it returns zeros. Lane 15 writes every lane, but a read of lane 15 also returns zeros.
 
-The vector functions are ``funct`` 0 add, 1 subtract, 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate, 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
+The vector functions are ``funct`` 0 add, 1 subtract (first minus second), 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate (the accumulator plus the product, which is also written to ``vd`` + j), 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low log2(``ELEM_W``) bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
 
 A vector command issues one element every second core cycle. Each element passes five pipeline stages (operand read, execute, product, alignment, writeback), so its result is written five cycles after it is issued. An element therefore reads its source after the writes of the elements up to three before it in the same command have landed. Where ``vd`` lies one or two elements above ``vs1``, the later elements read the old values.
 
@@ -130,7 +130,7 @@ No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` 
 FIFOs
 -----
 
-Both FIFOs hold four entries. ``cmd_ready`` is low while the command FIFO is full, so a stream of commands that each take one core cycle (``write_rf``, ``scalar`` and ignored opcodes) is limited by the round trip of the pointers through the synchronizers rather than by the core. A ``write_ob`` takes two core cycles, because it reads the pair's word and writes it back with the lane's half replaced. A read issues one register-file access per core cycle while the response FIFO has room for it and for the word still on its way, so ``rsp_ready`` held low stops the read without losing a word. ``rsp_data`` is undefined while ``rsp_valid`` is low.
+Both FIFOs hold four entries. A command leaves the command FIFO as it starts. ``cmd_ready`` is low while the command FIFO is full, so a stream of commands that each take one core cycle (``write_rf``, ``scalar`` and ignored opcodes) is limited by the round trip of the pointers through the synchronizers rather than by the core. A ``write_ob`` takes two core cycles, because it reads the pair's word and writes it back with the lane's half replaced. A read issues one register-file access per core cycle while the response FIFO has room for it and for the word still on its way, so ``rsp_ready`` held low stops the read without losing a word. ``rsp_data`` is undefined while ``rsp_valid`` is low.
 
 Size
 ----
