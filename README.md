@@ -143,7 +143,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | checks outside CI | `make decks-reduced` (signoff's DRC, LVS and equivalence of the reduced result), `make held-failure-reduced` (two held routes that meet a blocked pin) and `make replay-reduced` (the routed replays) are left out of `make test` to keep CI near twenty minutes, and so is `make drc-compare-reduced` (the whole-die DRC comparison of the reduced result and of a planted copy, about 16 minutes with an empty cache and 2 with a full one). All four passed on 0dda0a6, each run as `CORES=3 TEST_JOBS=3 nice -n 5 make TARGET` on the results of a fresh clone's `.ci/run`, with empty caches at first, beside full-size runs at a load average of 15 to 21: `make replay-reduced` in 44 s (1 passed), `make decks-reduced` in 209 s (1 passed), `make drc-compare-reduced` in 915 s (6 passed) and `make held-failure-reduced` in 1,389 s (2 passed) (`runs/ci.md`). `replay_full_noise_reduced`, added to `make replay-reduced` after 0dda0a6, passed alone in 142 to 148 s. The DRT-1231 release of a held net is tested only on router messages that a test writes, because the router never stopped with DRT-1231 here. `make rule-check-reduced` (five runs with a stand-in rule check) passed 5 of 5 in 1,068 s on the tests merged with 01446b5 at a load average of 16 to 25, before 6023c37 changed how the nets at a marker are found. The drc-compare tests passed 12 of 12 on f3f9a8a and on 995c818. On 0d38b8f, whose tool is that of 20b79ad, `make rule-check-reduced CORES=4 TEST_JOBS=2` passed 5 of 5 in 993 s beside the release stages. The other targets have not been run on 20b79ad. |
 | gate simulation and full-size replay | `scripts/full_block.py` runs signoff's gate simulation (stage gatesim) and a routed replay of the change list in a fresh session (stage replay, `scripts/replay_full.py`) on every full-size result with every edit. Both passed on the load-store unit on e4e8897 and again on 20b79ad (24 of 24 items, and the replay gave the run's netlist, placement, routed nets and every judged figure, `runs/lsu/recovery.md`). The nine-lane results of 0dda0a6 and 20b79ad have not been through either stage. The eight-lane results have not been through either stage. The ctest `replay_full_noise_reduced` (`make replay-reduced`) covers the replay's fix of 957ea96 on a renamed copy of the reduced run. |
 | DRC windows | signoff's DRC runs the deck on 36 of the reduced die's 49 windows and 40 of the full die's 196, chosen towards dense wiring, and does not judge the markers in the rules that stock blocks break too, so an edit outside those windows, or a new marker in one of those rules, is not seen by signoff. `scripts/drc_compare.py` stands in for both: it streams start and result by the same commands (DEF from the database, the stock flow's `do-gds`), refuses a pair whose pin shapes differ, runs the flow's deck on every window of the die for both, and fails on any marker that the result adds, in any rule (user guide, section "Compare DRC over the whole die"). On 0d6599e, `make drc-compare-reduced CORES=2` with an empty cache took 964 s: the reduced end-to-end result added none of the start's 10,576 markers and lost none (36 of 49 windows changed, 833 s), and a copy with a planted 12 nm M3 stripe failed with two M3.W.1 markers (57 s). The deck run once on the whole reduced die gave the same 10,576 markers as its 49 windows. `scripts/full_block.py` runs the comparison as stage drc on each result with every edit, and that stage has not run at full size. With the reduced end-to-end result linked in by hand as the every-edit result, `scripts/full_block.py vecunit_reduced --only drc` passed and renamed its folder (24 s, 973b5b4), and with the planted copy linked in it failed with exit 1 and kept `drc.partial`. An earlier comparison that did not land found 55 added markers on the release 1.0 result (49 in V5.M6.AUX.2, 2 each in M4.S.5, M5.S.5 and V1.S.4) between GDS prepared with 1,201 and 1,481 pin shapes. The script has not yet run on those eight-lane databases, so the 55 markers are not traced, and release 1.0's DRC verdict rests on signoff's windows until stage drc runs on it. On the nine-lane start (stock run b1417392), `scripts/drc_compare.py --design vecunit9` with the start as both sides and two jobs (7c512f5's script) ran the deck on all 225 windows of the die in 45 minutes beside other runs (5,007 s of deck time, at most 0.7 GB in one process) and found 47,335 markers in 17 rules, every one a rule that signoff leaves unjudged (5,820 of them in V5.M6.AUX.2). No nine-lane result has been compared yet. The committed preparation gave both reduced GDS the same 127 pin shapes, and the stock flow's own `6_final.gds` of the start holds as many top-level shapes on every layer as the script's stream of its `6_final.odb`. The routing check and LVS cover the whole die. Since f3f9a8a the comparison judges V5.M6.AUX.2 and V7.M8.AUX.2 as their rules read and waives the deck's shipped lines ("whole-die DRC of the results"), so the figures above that name V5.M6.AUX.2 count the shipped line. |
-| stock start faults | The stock flow leaves slew violations (1,446 pins at SS on the full block, 47 on the reduced one) and 7 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
+| stock start faults | The stock flow leaves slew violations (1,295 pins at SS on the full block, 47 on the reduced one) and 2 clock pins over the 60 ps clock slew limit at TT. They stand in signoff/pending with the designed setup miss, and the tool must add none. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |
 | whole-die DRC of the results | `scripts/drc_compare.py` failed both results with structural edits that it judged on 0dda0a6: the load-store unit's added 4 V5.M6.AUX.2 markers, the nine-lane unit's 44 V5.M6.AUX.2 and 4 V1.S.4. The flow's deck codes V5.M6.AUX.2 and V7.M8.AUX.2 for vertical metals while the kit's M6 and M8 are horizontal, so it flags every V5 cut that the router lays, in the start as in the result (`runs/drc_via_rule.md`). The comparison now judges both rules as they read and keeps the shipped lines as waived rules, counted and listed but never failing (f3f9a8a). That is a waiver of the deck as shipped, and it rests on the rule's text and the kit's LEF, not on a ruling of the kit's authors. V1.S.4, M4.S.5 and other rules that the router does not model remain, and the tool now screens each held route with the deck and drops the edits behind any marker that it adds (01446b5, 6023c37). On release 2.0's code (20b79ad) the load-store result passes the whole-die comparison with 4 waived markers and none added (`runs/lsu/recovery.md`). The nine-lane and eight-lane results of that code are listed under "full-size targets". The swaps-only results change no wire and are not compared, though a swap changes a cell's threshold layer. |
 | full-size targets | Release 2.0's run was started in a clone of 20b79ad, and stopped with the session before it ended, with `make full-lsu` and `make full-vecunit9` side by side under the heavy-stage lock. The stock stages were taken from their content-keyed folders, which the same clone built from an empty build folder on 0dda0a6 (nine-lane 4,852 s at 18.7 GB, load-store 6,774 s at 8.8 GB, eight-lane 5,427 s at 18.8 GB, keys unchanged since). Load-store unit, every stage passed: start 223 s, swaps only 1,739 s at 5.5 GB, every edit 2,127 s at 5.8 GB, drc 706 s, gate simulation 69 s, replay 258 s at 5.7 GB. Nine-lane: start 503 s, swaps only 2,875 s at 8.7 GB. Its every-edit stage finished the tool's run (40.2% by the tool's figure) and was in signoff's judgement at the stop: the rule check found 8 markers after the first held route (4 M4.S.5, 4 V1.S.4) and dropped the 7 downsizes behind them, the second route passed the check, and its mended state missed func_SS WNS by 0.0354 ps beyond the null ECO's noise, so the whole structural batch was dropped and recovery went on from the start layout (`runs/vecunit9/recovery.md`, section "Release 2.0 code"). Its figures and its drc, gate simulation and replay stages are not yet measured on 20b79ad. Eight-lane: start 510 s on 20b79ad; its swap, every-edit, drc, gate simulation and replay stages have not run on release 2.0's code, so release 2.0 is not yet named. The eight-lane results of release 1.0 have therefore not been through the whole-die comparison, gate simulation as a stage, or the replay, and their 55 markers of an earlier comparison are not traced. |
