@@ -4,7 +4,7 @@ CMAKE_BUILD := build/cmake
 .PHONY: all engine test test-unit decks-reduced drc-compare-reduced replay-reduced held-failure-reduced \
 	rule-check-reduced faults faults-draw stock-reduced stock-full start-full signoff-start-full \
 	signoff-start-reduced recover-full recover-full-all bench full full-vecunit full-vecunit9 full-lsu model \
-	reset-domains-lsu clean-cmake
+	reset-domains-lsu reset-domains-vecunit clean-cmake
 
 all: engine
 
@@ -90,6 +90,15 @@ full: full-vecunit full-vecunit9 full-lsu
 # reset domains of the load-store unit's port registers, on the synthesized netlist of its stock run
 reset-domains-lsu:
 	scripts/reset_domains.py build/stock-lsu/results/asap7/lsu/base/1_2_yosys.v
+
+# reset domains of the vector unit's port registers and SRAM pins, on the synthesized netlists of the
+# stock runs of all three builds. Each build is checked even when an earlier one fails.
+reset-domains-vecunit:
+	@status=0; \
+	for design in vecunit vecunit9 vecunit_reduced; do \
+	  scripts/reset_domains.py build/stock-$$design/results/asap7/$$design/base/1_2_yosys.v || status=1; \
+	done; \
+	exit $$status
 
 # ordering models of the load-store unit, outside CI
 model:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Reset domains of the load-store unit's port registers
+# Reset domains of port registers and SRAM pins
 
 import argparse
 import glob
@@ -9,23 +9,51 @@ import os
 import re
 import sys
 
-CLOCKS = {"core": "core_clk", "memory": "mem_clk"}
-RESETS = {"core": "core_rst_n", "memory": "mem_rst_n"}
+# Load-store unit: valid and ready bits, and the owed count, each cleared by its own port's input alone
+LSU = {
+    "clocks": {"core": "core_clk", "memory": "mem_clk"},
+    "resets": {"core": "core_rst_n", "memory": "mem_rst_n"},
+    "cleared": [
+        ("issue", "core", "iss_ready", "u_issue.iss_ready", "iss_ready"),
+        ("load answer", "core", "ld_valid", "u_answer_queue.ld_valid", "ld_valid"),
+        ("memory request", "memory", "mreq_valid", "u_memory_side.mreq_valid", "mreq_valid"),
+        ("memory response", "memory", "mrsp_ready", "u_memory_side.mrsp_ready", "mrsp_ready"),
+        ("memory side", "memory", "owed count", "u_memory_side.owed", None),
+    ],
+    "fields": [
+        ("load answer", "core", ["ld_tag", "ld_data"]),
+        ("memory request", "memory", ["mreq_write", "mreq_addr", "mreq_wdata", "mreq_wmask"]),
+    ],
+    "cones": False,
+    "srams": False,
+}
 
-# Valid and ready bits, and the owed count, each cleared by its own port's input alone
-CLEARED = [
-    ("issue", "core", "iss_ready", "u_issue.iss_ready", "iss_ready"),
-    ("load answer", "core", "ld_valid", "u_answer_queue.ld_valid", "ld_valid"),
-    ("memory request", "memory", "mreq_valid", "u_memory_side.mreq_valid", "mreq_valid"),
-    ("memory response", "memory", "mrsp_ready", "u_memory_side.mrsp_ready", "mrsp_ready"),
-    ("memory side", "memory", "owed count", "u_memory_side.owed", None),
-]
+# Vector unit: both streams on io_clk, and the SRAMs on the core clock
+VECUNIT = {
+    "clocks": {"core": "core_clk", "interface": "io_clk"},
+    "resets": {"core": "core_rst_n", "interface": "io_rst_n"},
+    "cleared": [
+        ("command", "interface", "cmd_ready", "u_port.cmd_ready", "cmd_ready"),
+        ("response", "interface", "rsp_valid", "u_port.rsp_valid", "rsp_valid"),
+    ],
+    "fields": [
+        ("response", "interface", ["rsp_data"]),
+    ],
+    "cones": True,
+    "srams": True,
+}
 
-# Port register fields, never cleared
-FIELDS = [
-    ("load answer", "core", ["ld_tag", "ld_data"]),
-    ("memory request", "memory", ["mreq_write", "mreq_addr", "mreq_wdata", "mreq_wmask"]),
-]
+# Design and register prefix by the netlist's module
+DESIGNS = {
+    "lsu": (LSU, ""),
+    "vecunit": (VECUNIT, ""),
+    "vecunit9": (VECUNIT, "u_vecunit."),
+    "vecunit_reduced": (VECUNIT, "u_vecunit."),
+}
+
+MACRO = "fakeram7_"
+SRAM_PINS = ("ce_in", "we_in", "addr_in", "wd_in")
+FEW = 3
 
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
@@ -48,9 +76,22 @@ class Cell:
         self.functions = {}
         self.state = None
         self.sequential = False
+        self.trees = {}
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
+
+    def tree(self, pin):
+        """The parsed function of an output pin, or of the next state for pin None."""
+        if pin not in self.trees:
+            text = self.state.get("next_state") if pin is None else self.functions.get(pin)
+            if not text:
+                raise Unreadable(f"{self.name} has no function for {pin or 'its next state'}")
+            try:
+                self.trees[pin] = parse_function(text)
+            except Unreadable as error:
+                raise Unreadable(f"{self.name}: {error}")
+        return self.trees[pin]
 
 
 def normal(expression):
@@ -79,6 +120,113 @@ def literal(expression):
     """(name, inverted) for a bare or negated name, else None."""
     match = re.fullmatch(r"(!?)([A-Za-z_][A-Za-z0-9_]*)", normal(expression))
     return (match.group(2), match.group(1) == "!") if match else None
+
+
+# Three-valued evaluation of Liberty functions, with None for unknown
+
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_]*)|([01])\b|([!'*&+|^()]))")
+
+
+def parse_function(text):
+    """A Liberty function as a tree of ("name", pin), ("constant", value), ("not", tree) and
+    ("and" | "or" | "xor", [trees]). Juxtaposed operands are ANDed."""
+    tokens = []
+    position = 0
+    while text[position:].strip():
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise Unreadable(f"cannot read the function {text!r} at {text[position:].strip()!r}")
+        name, constant, mark = match.groups()
+        tokens.append(("name", name) if name else ("constant", int(constant)) if constant else ("mark", mark))
+        position = match.end()
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else ("end", None)
+
+    def take(value):
+        nonlocal position
+        if peek() != ("mark", value):
+            raise Unreadable(f"cannot read the function {text!r}: expected {value!r}")
+        position += 1
+
+    def starts_operand():
+        kind, value = peek()
+        return kind in ("name", "constant") or value in ("(", "!")
+
+    def sum_of():
+        terms = [product_of()]
+        while peek() in (("mark", "+"), ("mark", "|")):
+            take(peek()[1])
+            terms.append(product_of())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def product_of():
+        factors = [xor_of()]
+        while peek() in (("mark", "*"), ("mark", "&")) or starts_operand():
+            if not starts_operand():
+                take(peek()[1])
+            factors.append(xor_of())
+        return factors[0] if len(factors) == 1 else ("and", factors)
+
+    def xor_of():
+        operands = [unary()]
+        while peek() == ("mark", "^"):
+            take("^")
+            operands.append(unary())
+        return operands[0] if len(operands) == 1 else ("xor", operands)
+
+    def unary():
+        nonlocal position
+        if peek() == ("mark", "!"):
+            take("!")
+            return ("not", unary())
+        kind, value = peek()
+        if kind in ("name", "constant"):
+            position += 1
+            tree = (kind, value)
+        elif value == "(":
+            take("(")
+            tree = sum_of()
+            take(")")
+        else:
+            raise Unreadable(f"cannot read the function {text!r}: unexpected {value or 'end'!r}")
+        while peek() == ("mark", "'"):
+            take("'")
+            tree = ("not", tree)
+        return tree
+
+    tree = sum_of()
+    if position != len(tokens):
+        raise Unreadable(f"cannot read the function {text!r}: {peek()[1]!r} left over")
+    return tree
+
+
+def names_in(tree):
+    if tree[0] == "name":
+        return {tree[1]}
+    if tree[0] == "constant":
+        return set()
+    if tree[0] == "not":
+        return names_in(tree[1])
+    return set().union(*(names_in(item) for item in tree[1]))
+
+
+def evaluate(tree, values):
+    kind = tree[0]
+    if kind == "name":
+        return values.get(tree[1])
+    if kind == "constant":
+        return tree[1]
+    if kind == "not":
+        value = evaluate(tree[1], values)
+        return None if value is None else 1 - value
+    results = [evaluate(item, values) for item in tree[1]]
+    if kind == "and":
+        return 0 if 0 in results else None if None in results else 1
+    if kind == "or":
+        return 1 if 1 in results else None if None in results else 0
+    return None if None in results else sum(results) % 2
 
 
 def read_liberty(path, wanted, cells):
@@ -387,6 +535,7 @@ class Tracer:
     def __init__(self, netlist, cells):
         self.netlist = netlist
         self.cells = cells
+        self.reached = {}
 
     def cell(self, instance):
         return self.cells[self.netlist.instances[instance][0]]
@@ -446,7 +595,7 @@ class Tracer:
         cell = self.cell(instance)
         result = []
         for key, state in (("clear", 0), ("preset", 1)):
-            if key not in cell.state:
+            if cell.state is None or key not in cell.state:
                 continue
             found = literal(cell.state[key])
             if not found:
@@ -524,6 +673,191 @@ class Tracer:
                 return chain, f"{what[0]} closes a loop"
             chain.append(what[0])
 
+    def clock_name(self, instance):
+        found = literal(self.cell(instance).state.get("clocked_on", ""))
+        if not found:
+            return "no clock pin"
+        kind, what, _ = self.follow(self.net(instance, found[0]))
+        if kind == "pin":
+            return f"the output of {what[0]}"
+        return what if kind == "port" else f"{kind} {what}"
+
+    def origin(self, net):
+        """The driver of a net behind any assigns: (port, name), (constant, value), (pin, (instance,
+        pin)) or (undriven, net)."""
+        seen = set()
+        while True:
+            if net is None:
+                return "undriven", "an open pin"
+            if net.startswith("'"):
+                return "constant", net[1:]
+            if net in seen:
+                raise Unreadable(f"net {net} is assigned from itself")
+            seen.add(net)
+            drivers = self.netlist.drivers.get(net, [])
+            if not drivers:
+                return "undriven", net
+            if len(drivers) > 1:
+                raise Unreadable(f"net {net} has {len(drivers)} drivers")
+            driver = drivers[0]
+            if driver[0] == "port":
+                return "port", driver[1]
+            if driver[0] != "alias":
+                return "pin", (driver[1], driver[2])
+            net = driver[1]
+
+    def role(self, instance):
+        kind = self.netlist.instances[instance][0]
+        cell = self.cells[kind]
+        if kind.startswith(MACRO):
+            return "macro"
+        return "flop" if cell.state is not None or cell.sequential else "gate"
+
+    def gate_inputs(self, instance, pin):
+        """The parsed function of a gate's output pin and the net on each pin that it reads."""
+        cell = self.cell(instance)
+        tree = cell.tree(pin)
+        nets = {}
+        for name in names_in(tree):
+            if cell.directions.get(name) != "input":
+                raise Unreadable(f"{cell.name}: the function of {pin} reads {name}, which is not an input")
+            nets[name] = self.net(instance, name)
+        return tree, nets
+
+    def flop_output(self, instance, pin, state):
+        """The value on a flop's output pin while its first state variable holds state."""
+        cell = self.cell(instance)
+        names = cell.state["vars"]
+        values = {names[0]: state}
+        if len(names) > 1:
+            values[names[1]] = 1 - state
+        return evaluate(cell.tree(pin), values)
+
+    def reset_ports(self, net):
+        """Input ports that can drive a net through logic and through the asynchronous controls of
+        the flops met on the way."""
+        if net in self.reached:
+            return self.reached[net]
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            kind, what = self.origin(current)
+            if kind == "port":
+                found.add(what)
+            if kind != "pin":
+                continue
+            instance, pin = what
+            role = self.role(instance)
+            if role == "gate":
+                stack += self.gate_inputs(instance, pin)[1].values()
+            elif role == "flop":
+                stack += [control[3] for control in self.active(instance)[0]]
+        self.reached[net] = found
+        return found
+
+    def resets(self, instance):
+        """Each live asynchronous control of a flop, with the state it forces and the ports that
+        can assert it."""
+        return [(pin, state, self.reset_ports(net)) for pin, _, state, net in self.active(instance)[0]]
+
+
+class Cone:
+    """The logic behind some nets, back to flop and macro outputs, ports and constants."""
+
+    def __init__(self, tracer, nets):
+        self.tracer = tracer
+        self.nodes = {}
+        self.order = []
+        for net in nets:
+            self.add(net)
+        self.keys = {node[1] for node in self.nodes.values() if node[0] == "source"}
+
+        # Count the gates to each source, so that the nearest are named first
+        self.depth = {}
+        level = dict.fromkeys(nets, 0)
+        queue = list(level)
+        for net in queue:
+            node = self.nodes[net]
+            if node[0] == "source":
+                self.depth.setdefault(node[1], level[net])
+            elif node[0] == "gate":
+                for input_net in node[2].values():
+                    if input_net not in level:
+                        level[input_net] = level[net] + 1
+                        queue.append(input_net)
+
+    def add(self, root):
+        stack = [(root, False)]
+        open_nets = set()
+        while stack:
+            net, done = stack.pop()
+            if done:
+                open_nets.discard(net)
+                self.order.append(net)
+                continue
+            if net in open_nets:
+                raise Unreadable(f"net {net} closes a loop of logic")
+            if net in self.nodes:
+                continue
+            kind, what = self.tracer.origin(net)
+            if kind == "constant":
+                node = ("constant", int(what) if what in ("0", "1") else None)
+            elif kind == "port":
+                node = ("source", ("port", what))
+            elif kind == "undriven":
+                node = ("source", ("undriven", what))
+            elif self.tracer.role(what[0]) != "gate":
+                node = ("source", (self.tracer.role(what[0]), what[0], what[1]))
+            else:
+                tree, inputs = self.tracer.gate_inputs(*what)
+                open_nets.add(net)
+                stack.append((net, True))
+                stack += [(input_net, False) for input_net in inputs.values()]
+                node = ("gate", tree, inputs)
+            self.nodes[net] = node
+            if node[0] != "gate":
+                self.order.append(net)
+
+    def flops(self):
+        """The flops of the cone, nearest first."""
+        nearest = {}
+        for key, depth in self.depth.items():
+            if key[0] == "flop":
+                nearest[key[1]] = min(depth, nearest.get(key[1], depth))
+        return by_depth(nearest)
+
+    def evaluate(self, forced):
+        """Every net's value with the given sources forced and the others unknown."""
+        values = {}
+        for net in self.order:
+            node = self.nodes[net]
+            if node[0] == "constant":
+                values[net] = node[1]
+            elif node[0] == "source":
+                values[net] = forced.get(node[1])
+            else:
+                values[net] = evaluate(node[1], {name: values.get(input_net) for name, input_net in node[2].items()})
+        return values
+
+    def in_reset(self, instance, state):
+        """Forced values of a flop's output pins in the cone while it holds state."""
+        return {key: self.tracer.flop_output(instance, key[2], state) for key in self.keys
+                if key[0] == "flop" and key[1] == instance}
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def by_depth(depths):
+    """Names ordered by their depth and then by name, with indices in numeric order."""
+    return sorted(depths, key=lambda name: (depths[name], natural(name)))
+
 
 def base_name(instance):
     return instance.split("$", 1)[0]
@@ -541,7 +875,7 @@ def register_bits(tracer, register):
     return found
 
 
-def check_cleared(tracer, domain, register, bits, output):
+def check_cleared(tracer, design, domain, register, bits, output):
     """Faults of one cleared register, and the rows of its synchronizer and source."""
     faults = []
     found = register_bits(tracer, register)
@@ -554,13 +888,13 @@ def check_cleared(tracer, domain, register, bits, output):
         faults.append(f"{register} has bits not expected: {extra}")
     instances = [instance for index in wanted for instance in found.get(index, [])]
 
-    clock = CLOCKS[domain]
-    pin = RESETS[domain]
+    clock = design["clocks"][domain]
+    pin = design["resets"][domain]
     sources = set()
     synchronizers = set()
     for instance in instances:
         if tracer.clock(instance) != clock:
-            faults.append(f"{instance} is clocked by {tracer.clock(instance) or 'no clock pin'}, not {clock}")
+            faults.append(f"{instance} is clocked by {tracer.clock_name(instance)}, not {clock}")
         live, fault = tracer.active(instance)
         if fault:
             faults.append(fault)
@@ -572,7 +906,11 @@ def check_cleared(tracer, domain, register, bits, output):
         kind, what, level = tracer.root(control_net, control_level, stages)
         sources.add(what if kind == "port" else f"{kind} {what}")
         if kind != "port":
-            faults.append(f"{instance} pin {control_pin} is cleared by {kind} {what}")
+            fault = f"{instance} pin {control_pin} is cleared by {kind} {what}"
+            asserting = sorted(tracer.reset_ports(control_net) & set(design["resets"].values()))
+            if asserting:
+                fault += f", which {' and '.join(asserting)} can assert"
+            faults.append(fault)
         elif what != pin:
             faults.append(f"{instance} pin {control_pin} is cleared from {what}, not {pin}")
         elif level != 0:
@@ -588,7 +926,7 @@ def check_cleared(tracer, domain, register, bits, output):
                 faults.append(f"synchronizer {base_name(stage)} has {len(chain)} flop")
             for flop in chain:
                 if tracer.clock(flop) != clock:
-                    faults.append(f"synchronizer flop {flop} is clocked by {tracer.clock(flop)}, not {clock}")
+                    faults.append(f"synchronizer flop {flop} is clocked by {tracer.clock_name(flop)}, not {clock}")
                 flop_live, flop_fault = tracer.active(flop)
                 if flop_fault or len(flop_live) != 1:
                     faults.append(flop_fault or f"synchronizer flop {flop} has {len(flop_live)} live controls")
@@ -606,18 +944,20 @@ def check_cleared(tracer, domain, register, bits, output):
             live, _ = tracer.active(what[0])
             if state is None or [control[2] for control in live] != [state]:
                 faults.append(f"{what[0]} does not drive {output} low while cleared")
-    return faults, len(instances), ", ".join(sorted(synchronizers)) or "-", ", ".join(sorted(sources)) or "-"
+    return (faults, len(instances), ", ".join(sorted(synchronizers)) or "-", ", ".join(sorted(sources)) or "-",
+            instances)
 
 
-def check_fields(tracer, domain, port):
+def check_fields(tracer, design, domain, port):
     """Faults of the flops that drive one output port, which no reset may clear."""
     netlist = tracer.netlist
-    clock = CLOCKS[domain]
+    clock = design["clocks"][domain]
     if netlist.ports.get(port) != "output":
-        return [f"output {port} is missing"], 0, 0, "-"
+        return [f"output {port} is missing"], 0, 0, "-", []
     faults = []
     sources = set()
     flops = tied = 0
+    instances = []
     for bit in netlist.bits(port):
         kind, what, _ = tracer.follow(bit)
         if kind == "constant":
@@ -628,8 +968,9 @@ def check_fields(tracer, domain, port):
             continue
         flops += 1
         instance = what[0]
+        instances.append((bit, instance))
         if tracer.clock(instance) != clock:
-            faults.append(f"{instance} is clocked by {tracer.clock(instance)}, not {clock}")
+            faults.append(f"{instance} is clocked by {tracer.clock_name(instance)}, not {clock}")
         live, fault = tracer.active(instance)
         if fault:
             faults.append(fault)
@@ -637,7 +978,198 @@ def check_fields(tracer, domain, port):
             kind, source, _ = tracer.root(control_net, control_level, [])
             sources.add(source)
             faults.append(f"{instance} pin {control_pin} is cleared from {kind} {source}")
-    return faults, flops, tied, ", ".join(sorted(sources)) or "none"
+    return faults, flops, tied, ", ".join(sorted(sources)) or "none", instances
+
+
+def few(items):
+    items = list(items)
+    if len(items) <= FEW:
+        return ", ".join(items)
+    return f"{', '.join(items[:FEW])} and {len(items) - FEW} more"
+
+
+def nearest(found):
+    """Names from (name, depth) pairs, nearest first, each once."""
+    depths = {}
+    for name, depth in found:
+        depths[name] = min(depth, depths.get(name, depth))
+    return by_depth(depths)
+
+
+def bit_names(pin, width, indices):
+    """Bits of a pin or port, with each run of neighbouring bits as one range."""
+    if width == 1:
+        return [pin]
+    runs = []
+    for index in sorted(indices, reverse=True):
+        if runs and runs[-1][1] == index + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return [f"{pin}[{high}]" if high == low else f"{pin}[{high}:{low}]" for high, low in runs]
+
+
+def scenarios(tracer, cone, resets):
+    """Each way in which a reset forces a source of the cone: a flop with a live asynchronous control
+    in the state that the control forces, or a reset input at 0. Gives (name, forced values, ports
+    that can assert it, depth), nearest first."""
+    found = []
+    for instance in cone.flops():
+        depth = min(depth for key, depth in cone.depth.items() if key[0] == "flop" and key[1] == instance)
+        for _, state, ports in tracer.resets(instance):
+            found.append((base_name(instance), cone.in_reset(instance, state), ports, depth))
+    for key, depth in cone.depth.items():
+        if key[0] == "port" and key[1] in resets:
+            found.append((key[1], {key: 0}, {key[1]}, depth))
+    return sorted(found, key=lambda item: (item[3], natural(item[0])))
+
+
+def data_cone(tracer, instance):
+    """A flop's next-state function, the net on each pin it reads, and the cone behind them."""
+    tree = tracer.cell(instance).tree(None)
+    nets = {name: tracer.net(instance, name) for name in names_in(tree)}
+    return tree, nets, Cone(tracer, nets.values())
+
+
+def check_idle_cone(tracer, design, domain, instances):
+    """Faults of a cleared register whose data input a reset of another input must force to the
+    cleared value."""
+    others = {pin for name, pin in design["resets"].items() if name != domain}
+    faults = []
+    for instance in instances:
+        live, _ = tracer.active(instance)
+        if len(live) != 1:
+            continue
+        tree, nets, cone = data_cone(tracer, instance)
+        judged = 0
+        failing = []
+        for name, forced, ports, depth in scenarios(tracer, cone, others):
+            if not ports & others:
+                continue
+            judged += 1
+            values = cone.evaluate(forced)
+            if evaluate(tree, {pin: values.get(net) for pin, net in nets.items()}) != live[0][2]:
+                failing.append((name, depth))
+        if failing:
+            faults.append(f"{base_name(instance)}: its data input is not forced to the cleared value by "
+                          f"{len(failing)} of {judged} sources that {' and '.join(sorted(others))} can reset, "
+                          f"each alone: {few(nearest(failing))}")
+    return faults
+
+
+def check_field_cones(tracer, design, domain, port, instances):
+    """Faults of the port flops whose data cone holds a source that a reset of another input forces."""
+    others = {pin for name, pin in design["resets"].items() if name != domain}
+    indices = []
+    found = []
+    for bit, instance in instances:
+        _, _, cone = data_cone(tracer, instance)
+        sources = [(name, depth) for name, _, ports, depth in scenarios(tracer, cone, others) if ports & others]
+        if sources:
+            match = re.search(r"\[(\d+)\]$", bit)
+            indices.append(int(match.group(1)) if match else 0)
+            found += sources
+    if not indices:
+        return []
+    names = nearest(found)
+    width = len(tracer.netlist.bits(port))
+    return [f"{few(bit_names(port, width, indices))}: the data cone{'' if len(indices) == 1 else 's'} hold"
+            f"{'s' if len(indices) == 1 else ''} {len(names)} source{'' if len(names) == 1 else 's'} that "
+            f"{' and '.join(sorted(others))} can reset: {few(names)}"]
+
+
+def check_output_cone(tracer, design, domain, port):
+    """Faults of the bits of an output that leave logic rather than a flop, named by the sources that a
+    reset of another input forces through that logic."""
+    others = {pin for name, pin in design["resets"].items() if name != domain}
+    if tracer.netlist.ports.get(port) != "output":
+        return []
+    bits = tracer.netlist.bits(port)
+    indices = []
+    found = []
+    for offset, bit in enumerate(bits):
+        kind, what, _ = tracer.follow(bit)
+        if kind != "pin" or tracer.cell(what[0]).state is not None:
+            continue
+        cone = Cone(tracer, [bit])
+        sources = [(name, depth) for name, _, ports, depth in scenarios(tracer, cone, others) if ports & others]
+        if sources:
+            indices.append(len(bits) - 1 - offset)
+            found += sources
+    if not indices:
+        return []
+    names = nearest(found)
+    return [f"{few(bit_names(port, len(bits), indices))} follow{'s' if len(indices) == 1 else ''} through logic "
+            f"{len(names)} source{'' if len(names) == 1 else 's'} that {' and '.join(sorted(others))} can reset "
+            f"at any instant: {few(names)}"]
+
+
+def check_sram(tracer, design, macro):
+    """Faults and rows of one SRAM macro's input pins."""
+    resets = set(design["resets"].values())
+    cell = tracer.cell(macro)
+    connections = tracer.netlist.instances[macro][1]
+    pins = sorted((pin for pin in cell.inputs() if pin != "clk"),
+                  key=lambda pin: (SRAM_PINS.index(pin) if pin in SRAM_PINS else len(SRAM_PINS), pin))
+    rows = []
+    faults = []
+    for pin in pins:
+        nets = connections.get(pin, [])
+        if not nets:
+            faults.append(f"{macro} {pin} is not connected")
+            rows.append([macro, pin, 0, "-", "-", "-", "FAIL"])
+            continue
+        width = len(nets)
+        pin_faults = []
+        flops = set()
+        cleared = set()
+        closers = []
+        reset_bits = []
+        reset_sources = []
+        for offset, net in enumerate(nets):
+            name = bit_names(pin, width, [width - 1 - offset])[0]
+            cone = Cone(tracer, [net])
+            flops.update(cone.flops())
+            cleared.update(instance for instance in cone.flops() if tracer.active(instance)[0])
+            found = scenarios(tracer, cone, resets)
+
+            # Data, address and write enable: no reset at all
+            if pin != "ce_in":
+                if found:
+                    reset_bits.append(offset)
+                    reset_sources += [(source, depth) for source, _, _, depth in found]
+                continue
+
+            # Enable: every reset closes it, and one of them is a reset of both inputs
+            forcing = []
+            failing = []
+            for source, forced, asserting, depth in found:
+                if cone.evaluate(forced)[net] == 0:
+                    forcing.append((source, depth, asserting))
+                else:
+                    failing.append((source, depth))
+            both = [(source, depth) for source, depth, asserting in forcing if asserting >= resets]
+            closers += both
+            if failing:
+                alone = "source alone" if len(failing) == 1 else "sources, each alone"
+                pin_faults.append(f"{macro} {name} is not forced low by the reset of {len(failing)} {alone}: "
+                                  f"{few(nearest(failing))}")
+            if not forcing:
+                pin_faults.append(f"{macro}: no reset forces {name} low")
+            elif not both:
+                pin_faults.append(f"{macro}: {name} is forced low by no source that "
+                                  f"{' and '.join(sorted(resets))} both reset, only by "
+                                  f"{few(nearest((source, depth) for source, depth, _ in forcing))}")
+
+        if reset_bits:
+            names = nearest(reset_sources)
+            bits = bit_names(pin, width, [width - 1 - offset for offset in reset_bits])
+            pin_faults.append(f"{macro} {few(bits)} follow{'s' if len(reset_bits) == 1 else ''} {len(names)} "
+                              f"asynchronously reset source{'' if len(names) == 1 else 's'}: {few(names)}")
+        rows.append([macro, pin, width, len(flops), len(cleared), few(nearest(closers)) or "-",
+                     "FAIL" if pin_faults else "ok"])
+        faults += pin_faults
+    return rows, faults
 
 
 def table(rows, header):
@@ -648,13 +1180,17 @@ def table(rows, header):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the asynchronous clear of every port register of "
-                                     "the load-store unit to its reset pin on a gate-level netlist.")
-    parser.add_argument("netlist", help="flat gate-level netlist of lsu (the stock flow's 1_2_yosys.v)")
+    parser = argparse.ArgumentParser(description="Trace the asynchronous clears behind the port registers of "
+                                     "the load-store unit or the vector unit, and behind the vector unit's "
+                                     "SRAM pins, to the reset inputs on a flat gate-level netlist.")
+    parser.add_argument("netlist", help="flat gate-level netlist of lsu, vecunit, vecunit9 or vecunit_reduced "
+                        "(the stock flow's 1_2_yosys.v)")
     parser.add_argument("--liberty", action="append", default=[],
                         help="Liberty file to read besides the ASAP7 SS files that FLOW_HOME gives")
     parser.add_argument("--lb-depth", type=int, default=8,
-                        help="LB_DEPTH of the netlist, which sets the owed count's width")
+                        help="LB_DEPTH of an lsu netlist, which sets the owed count's width")
+    parser.add_argument("--rules", choices=("all", "ports", "srams"), default="all",
+                        help="judge the port registers, the SRAM pins or both")
     options = parser.parse_args()
     if options.lb_depth < 1:
         parser.error("--lb-depth must be at least 1")
@@ -662,8 +1198,11 @@ def main():
     try:
         say(f"reset_domains: reading {options.netlist}")
         netlist = read_netlist(options.netlist)
-        if netlist.top != "lsu":
-            raise Unreadable(f"the netlist's module is {netlist.top}, not lsu")
+        if netlist.top not in DESIGNS:
+            raise Unreadable(f"the netlist's module is {netlist.top}, not one of {', '.join(DESIGNS)}")
+        design, prefix = DESIGNS[netlist.top]
+        if options.rules == "srams" and not design["srams"]:
+            raise Unreadable(f"{netlist.top} has no SRAM rules")
         types = {kind for kind, _ in netlist.instances.values()}
         say(f"reset_domains: {len(netlist.instances)} instances of {len(types)} cells")
         cells = {}
@@ -671,33 +1210,71 @@ def main():
             say(f"reset_domains: reading Liberty {os.path.basename(path)}")
             read_liberty(path, types, cells)
         connect(netlist, cells)
-        tracer = Tracer(netlist, cells)
 
+        # Parse every function now, so that an operator not understood stops the check
+        for kind in types & set(cells):
+            cell = cells[kind]
+            for pin in cell.functions:
+                cell.tree(pin)
+            if cell.state is not None and "next_state" in cell.state:
+                cell.tree(None)
+
+        tracer = Tracer(netlist, cells)
+        clocks = design["clocks"]
+
+        # Port registers
         rows = []
         faults = []
-        owed_bits = math.ceil(math.log2(options.lb_depth + 1))
-        for port, domain, label, register, output in CLEARED:
-            bits = owed_bits if output is None else 1
-            found, count, synchronizer, source = check_cleared(tracer, domain, register, bits, output)
-            rows.append([port, label, f"{count}/{bits}", CLOCKS[domain], synchronizer, source,
-                         "FAIL" if found else "ok"])
-            faults += found
-        for port, domain, outputs in FIELDS:
-            for output in outputs:
-                found, flops, tied, source = check_fields(tracer, domain, output)
-                note = f"{flops}" + (f", {tied} tied" if tied else "")
-                rows.append([port, output, note, CLOCKS[domain], "-", source, "FAIL" if found else "ok"])
+        if options.rules in ("all", "ports"):
+            say(f"reset_domains: checking the port registers of {netlist.top}")
+            owed_bits = math.ceil(math.log2(options.lb_depth + 1))
+            for port, domain, label, register, output in design["cleared"]:
+                bits = owed_bits if output is None else 1
+                found, count, synchronizer, source, instances = check_cleared(tracer, design, domain,
+                                                                              prefix + register, bits, output)
+                if design["cones"] and output == "rsp_valid":
+                    found += check_idle_cone(tracer, design, domain, instances)
+                if design["cones"] and output is not None:
+                    found += check_output_cone(tracer, design, domain, output)
+                rows.append([port, label, f"{count}/{bits}", clocks[domain], synchronizer, source,
+                             "FAIL" if found else "ok"])
                 faults += found
-        listed = {output for *_, output in CLEARED if output} | {name for *_, outputs in FIELDS for name in outputs}
-        for name, direction in sorted(netlist.ports.items()):
-            if direction != "input" and name not in listed:
-                faults.append(f"output {name} is not a listed port register")
+            for port, domain, outputs in design["fields"]:
+                for output in outputs:
+                    found, flops, tied, source, instances = check_fields(tracer, design, domain, output)
+                    if design["cones"]:
+                        found += check_field_cones(tracer, design, domain, output, instances)
+                        found += check_output_cone(tracer, design, domain, output)
+                    note = f"{flops}" + (f", {tied} tied" if tied else "")
+                    rows.append([port, output, note, clocks[domain], "-", source, "FAIL" if found else "ok"])
+                    faults += found
+            listed = ({output for *_, output in design["cleared"] if output}
+                      | {name for *_, outputs in design["fields"] for name in outputs})
+            for name, direction in sorted(netlist.ports.items()):
+                if direction != "input" and name not in listed:
+                    faults.append(f"output {name} is not a listed port register")
+
+        # SRAM pins
+        sram_rows = []
+        if design["srams"] and options.rules in ("all", "srams"):
+            macros = sorted(name for name, (kind, _) in netlist.instances.items() if kind.startswith(MACRO))
+            say(f"reset_domains: tracing the input pins of {len(macros)} SRAMs")
+            if not macros:
+                faults.append(f"the netlist has no {MACRO}* macro")
+            for macro in macros:
+                found_rows, found = check_sram(tracer, design, macro)
+                sram_rows += found_rows
+                faults += found
     except Unreadable as error:
         say(f"reset_domains: ERROR {error}")
         return 2
 
-    say("")
-    say(table(rows, ["Port", "Register", "Bits", "Clock", "Synchronizer", "Cleared from", "Result"]))
+    if rows:
+        say("")
+        say(table(rows, ["Port", "Register", "Bits", "Clock", "Synchronizer", "Cleared from", "Result"]))
+    if sram_rows:
+        say("")
+        say(table(sram_rows, ["SRAM", "Pins", "Bits", "Cone flops", "Asynchronous", "Closed by", "Result"]))
     say("")
     for fault in faults:
         say(f"reset_domains: FAIL {fault}")

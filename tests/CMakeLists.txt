@@ -192,6 +192,17 @@ add_test(NAME reset_domains_lsu
   WORKING_DIRECTORY ${CHINOOK_ROOT})
 set_tests_properties(reset_domains_lsu PROPERTIES LABELS lsu TIMEOUT 900 PROCESSORS 1)
 
+# Reset domains of the vector unit's port registers and SRAM pins, each on its own synthesis of the
+# reduced build and on copies of that netlist with one clear, data input, enable or address re-wired.
+foreach(test reset_domains_vecunit_ports reset_domains_vecunit_sram)
+  add_test(NAME ${test}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/block/reset_domain_tests.py ${test}
+      --root ${CHINOOK_ROOT}
+      --work ${BLOCK_WORK}
+    WORKING_DIRECTORY ${CHINOOK_ROOT})
+  set_tests_properties(${test} PROPERTIES LABELS vecunit TIMEOUT 900 PROCESSORS 1)
+endforeach()
+
 block_test(noise_check_passes 1800 6 noise_rule_tests.py)
 block_test(bad_input_noise_without_route_row 1800 6 noise_rule_tests.py)
 block_test(noise_reroute_guard_held 3600 6 noise_rule_tests.py)

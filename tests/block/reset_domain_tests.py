@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Reset domains of the load-store unit on its synthesized netlist
+# Reset domains of the test blocks on their synthesized netlists
 
 import argparse
 import os
@@ -16,35 +16,36 @@ SYNTH_TIMEOUT = 600
 CHECK_TIMEOUT = 120
 
 
-def synthesize(options, work):
-    """The stock flow's synthesis of lsu, as flow/stock.sh runs it, into the test's own folder."""
+def synthesize(options, work, design):
+    """The stock flow's synthesis of one block, as flow/stock.sh runs it, into the test's own folder."""
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise Failure("FLOW_HOME is not set")
     if shutil.which("yosys") is None:
         raise Failure("yosys is not on PATH")
-    with open(os.path.join(options.root, "flow", "lsu", "func.sdc")) as stream:
+    with open(os.path.join(options.root, "flow", design, "func.sdc")) as stream:
         match = re.search(r"^set core_period ([0-9.]+)", stream.read(), re.MULTILINE)
     if not match:
-        raise Failure("flow/lsu/func.sdc sets no core_period")
+        raise Failure(f"flow/{design}/func.sdc sets no core_period")
     flow = os.path.join(work, "flow")
-    command = ["make", "-f", os.path.join(flow_home, "Makefile"), "DESIGN_CONFIG=flow/lsu/config.mk",
+    command = ["make", "-f", os.path.join(flow_home, "Makefile"), f"DESIGN_CONFIG=flow/{design}/config.mk",
                f"WORK_HOME={flow}", "FLOW_VARIANT=base", "NUM_CORES=1", f"ABC_CLOCK_PERIOD_IN_PS={match.group(1)}",
                "ASAP7_USE_VT=RVT", "do-yosys-canonicalize", "do-yosys"]
     start = time.time()
     code, _ = run(command, os.path.join(work, "synth.log"), SYNTH_TIMEOUT, options.root, quiet=True)
-    check(code == 0, f"the stock flow synthesizes lsu ({time.time() - start:.0f} s)")
-    netlist = os.path.join(flow, "results", "asap7", "lsu", "base", "1_2_yosys.v")
+    check(code == 0, f"the stock flow synthesizes {design} ({time.time() - start:.0f} s)")
+    netlist = os.path.join(flow, "results", "asap7", design, "base", "1_2_yosys.v")
     if not os.path.isfile(netlist):
         raise Failure(f"synthesis left no {netlist}")
     return netlist
 
 
-def instance_block(text, register):
-    """Start and end of the instance whose name begins with the register's name."""
-    match = re.search(r"\\" + re.escape(register) + r"\$\S*\s+\(.*?\);", text, re.DOTALL)
+def instance_block(text, name):
+    """Start and end of the instance named name, or of the flop whose name begins with a register's
+    name."""
+    match = re.search(r"\\" + re.escape(name) + r"(\$\S*)?\s+\(.*?\);", text, re.DOTALL)
     if not match:
-        raise Failure(f"the netlist has no flop named {register}")
+        raise Failure(f"the netlist has no instance named {name}")
     return match.start(), match.end()
 
 
@@ -58,7 +59,22 @@ def pin_net(text, register, pin):
 
 def rewired(text, register, pin, net):
     start, end = instance_block(text, register)
-    block = re.sub(r"\." + pin + r"\([^)]*\)", f".{pin}({net})", text[start:end], count=1)
+    block = re.sub(r"\." + pin + r"\([^)]*\)", lambda _: f".{pin}({net})", text[start:end], count=1)
+    return text[:start] + block + text[end:]
+
+
+def rewired_bit(text, instance, pin, index, net):
+    """A copy with one bit of a bus pin, listed most significant first, connected to net."""
+    start, end = instance_block(text, instance)
+    block = text[start:end]
+    match = re.search(r"\." + pin + r"\(\{([^}]*)\}\)", block)
+    if not match:
+        raise Failure(f"{instance} has no concatenation on pin {pin}")
+    bits = [bit.strip() for bit in match.group(1).split(",")]
+    if index >= len(bits):
+        raise Failure(f"{instance} pin {pin} has {len(bits)} bits, not {index + 1}")
+    bits[len(bits) - 1 - index] = net.strip()
+    block = block[:match.start()] + f".{pin}({{ {' , '.join(bits)} }})" + block[match.end():]
     return text[:start] + block + text[end:]
 
 
@@ -67,16 +83,18 @@ def deleted(text, register):
     return text[:text.rindex("\n", 0, start)] + text[end:]
 
 
-def judge(options, work, name, netlist, code_wanted, names):
+def judge(options, work, name, netlist, code_wanted, names, rules="all"):
     script = os.path.join(options.root, "scripts", "reset_domains.py")
-    code, lines = run([sys.executable, script, netlist], os.path.join(work, f"{name}.log"), CHECK_TIMEOUT,
-                      options.root)
+    code, lines = run([sys.executable, script, netlist, "--rules", rules], os.path.join(work, f"{name}.log"),
+                      CHECK_TIMEOUT, options.root)
     verdict = {0: "PASS", 1: "FAIL", 2: "cannot run"}.get(code, f"exit {code}")
     check(code == code_wanted, f"{name}: the check exits {code_wanted} (it exited {code}, {verdict})")
     faults = [line for line in lines if line.startswith("reset_domains: FAIL ")
               and not line.startswith("reset_domains: FAIL (")]
-    for item in names:
-        check(any(item in line for line in faults), f"{name}: a fault line names {item}")
+    for items in names:
+        items = [items] if isinstance(items, str) else items
+        check(any(all(item in line for item in items) for line in faults),
+              f"{name}: a fault line names {' and '.join(items)}")
     if code_wanted == 0:
         check(any(line.startswith("reset_domains: PASS") for line in lines), f"{name}: the check prints PASS")
     if code_wanted == 2:
@@ -87,7 +105,7 @@ def reset_domains_lsu(options):
     work = os.path.join(options.work, "reset_domains_lsu")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    netlist = synthesize(options, work)
+    netlist = synthesize(options, work, "lsu")
     with open(netlist) as stream:
         text = stream.read()
 
@@ -113,7 +131,68 @@ def reset_domains_lsu(options):
     judge(options, work, "truncated", copy, 2, [])
 
 
-TESTS = {"reset_domains_lsu": reset_domains_lsu}
+# Core-domain flop with an asynchronous clear: the command FIFO's Gray read pointer, which crosses
+CORE_FLOP = "u_vecunit.u_cmd_fifo.read_gray[0]"
+
+
+def vecunit_netlist(options, name):
+    work = os.path.join(options.work, name)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    netlist = synthesize(options, work, "vecunit_reduced")
+    with open(netlist) as stream:
+        return work, netlist, stream.read()
+
+
+def write_copy(work, name, text):
+    copy = os.path.join(work, f"{name}.v")
+    with open(copy, "w") as stream:
+        stream.write(text)
+    return copy
+
+
+def reset_domains_vecunit_ports(options):
+    work, netlist, text = vecunit_netlist(options, "reset_domains_vecunit_ports")
+
+    judge(options, work, "synthesized", netlist, 0, [], "ports")
+
+    say("rsp_valid cleared by the net that clears the command FIFO's read pointer")
+    other = pin_net(text, CORE_FLOP, "RESETN")
+    copy = write_copy(work, "rsp_valid_from_core", rewired(text, "u_vecunit.u_port.rsp_valid", "RESETN", other))
+    judge(options, work, "rsp_valid_from_core", copy, 1, [("u_port.rsp_valid", "core_rst_n")], "ports")
+
+    say("rsp_data[5] loaded from the command FIFO's read pointer")
+    output = pin_net(text, CORE_FLOP, "QN")
+    copy = write_copy(work, "rsp_data_from_core", rewired(text, "u_vecunit.u_port.rsp_data[5]", "D", output))
+    judge(options, work, "rsp_data_from_core", copy, 1, [("rsp_data[5]", CORE_FLOP, "core_rst_n")], "ports")
+
+    say("netlist cut in half")
+    copy = write_copy(work, "truncated", text[:len(text) // 2])
+    judge(options, work, "truncated", copy, 2, [], "ports")
+
+
+def reset_domains_vecunit_sram(options):
+    work, netlist, text = vecunit_netlist(options, "reset_domains_vecunit_sram")
+
+    judge(options, work, "synthesized", netlist, 0, [], "srams")
+
+    say("register-file enable gate with its reset input tied high")
+    copy = write_copy(work, "enable_tied", rewired(text, "u_vecunit.g_lane[0].u_rf_enable_gate", "B", "1'b1"))
+    judge(options, work, "enable_tied", copy, 1, [("u_vecunit.g_lane[0].u_rf", "no reset forces ce_in low")],
+          "srams")
+
+    say("operand-buffer addr_in[0] driven from the command FIFO's read pointer")
+    output = pin_net(text, CORE_FLOP, "QN")
+    copy = write_copy(work, "address_from_core", rewired_bit(text, "u_vecunit.g_pair[0].u_ob", "addr_in", 0, output))
+    judge(options, work, "address_from_core", copy, 1, [("u_vecunit.g_pair[0].u_ob addr_in[0]", CORE_FLOP)],
+          "srams")
+
+
+TESTS = {
+    "reset_domains_lsu": reset_domains_lsu,
+    "reset_domains_vecunit_ports": reset_domains_vecunit_ports,
+    "reset_domains_vecunit_sram": reset_domains_vecunit_sram,
+}
 
 
 def main():
