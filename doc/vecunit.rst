@@ -47,6 +47,8 @@ Ports
      - 1, 1, 32
      - Response stream on ``io_clk``. A word is taken on a rising edge where both ``rsp_valid`` and ``rsp_ready`` are high. ``rsp_valid`` and ``rsp_data`` hold until the word is taken, except at a reset.
 
+Every output is driven directly by a flop clocked by ``io_clk`` (the port registers of Resets).
+
 Commands
 --------
 
@@ -125,17 +127,21 @@ Resets
 
 Either reset input asserts the reset of both domains at once. Each domain releases its reset through its own two-flop synchronizer, on its own clock, two edges after both inputs are high. A reset of one domain alone therefore clears both FIFOs, the sequencer, the scalar register and the accumulators, and drops every command in flight and every response not yet taken. The SRAM contents are kept. A vector command cut short by a reset leaves the elements it has already written, so after a reset in mid-traffic you must write again every element that the interrupted commands could have written before you read it. The divide-by-two flop has no reset, so the phase of the divided clock is arbitrary.
 
-No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` and ``rsp_valid`` are low while the interface domain is in reset and while the core domain is in reset, whose state the interface domain sees through a two-flop synchronizer. After both reset inputs are high, ``cmd_ready`` stays low on the first four rising edges of ``io_clk``, because the interface domain's own release takes two edges and the core's release then passes a two-flop synchronizer. It is high no later than edge 6 + floor(2 T\ :sub:`core` / T\ :sub:`io`), where T\ :sub:`core` is the period of the core clock after the mux (twice the ``core_clk`` period in mode half). A command offered from the first cycle after the reset ends is accepted on the first edge with ``cmd_ready`` high and executed like any other, and a response can be taken on the first edge on which ``rsp_valid`` is high. A reset asserted in the middle of traffic stops both streams at once: a command being offered is not accepted, and no response word is offered until both domains are out of reset again.
+Every SRAM pin changes only at a core clock edge, so that a reset never presents an address, lane or data word that no command named. The flops behind the pins (the sequencer, the accumulators, and the response FIFO's write-side pointer copy and read-pointer synchronizer) are cleared at every core clock edge while the core domain is in reset, not asynchronously. Each SRAM enable passes last through an AND gate with the core domain's reset, which closes the enables as soon as either input falls. At the first core clock edge after that, an SRAM either completes the access that was set up before the reset or makes none, so only the element that an interrupted command was writing may hold either value. The Gray pointers that cross between the domains and the command FIFO's read side are still cleared asynchronously.
+
+The port registers are ``cmd_ready``, ``rsp_valid`` and ``rsp_data``, on ``io_clk``. ``cmd_ready`` and ``rsp_valid`` are cleared asynchronously only by ``io_rst_n``, through a reset synchronizer of that input alone, and at every edge while the interface domain is in reset. ``rsp_data`` is never cleared. It loads only from a response FIFO entry, which a copy of the read pointer chooses and the synchronized write pointer qualifies, and both are cleared at edges. ``io_rst_n`` therefore closes the ports at once, while ``core_rst_n`` alone reaches them at an edge. Call edge 1 the first ``io_clk`` edge after ``core_rst_n`` falls alone. In RTL the port registers are cleared at edge 1. In silicon they may take at edge 1 either the value they would have taken without the reset or the cleared value, and they are cleared at edge 2 at the latest. A transfer that completes at an edge before the port registers are cleared counts as one from before the reset. A command taken there is dropped with the others in flight, and a response word taken there is one that the unit owed. No port pin changes between ``io_clk`` edges for a reset of ``core_rst_n``, and no word is offered that is not a response.
+
+``cmd_ready`` and ``rsp_valid`` stay low from then on while either domain is in reset. The interface domain sees the core domain's reset through a two-flop synchronizer. After both reset inputs are high, ``cmd_ready`` stays low on the first five rising edges of ``io_clk``, because the interface domain's own release takes two edges, the core's release then passes a two-flop synchronizer, and ``cmd_ready`` is a register. It is high no later than edge 7 + floor(2 T\ :sub:`core` / T\ :sub:`io`), where T\ :sub:`core` is the period of the core clock after the mux (twice the ``core_clk`` period in mode half). A command offered from the first cycle after the reset ends is accepted on the first edge with ``cmd_ready`` high and executed like any other, and a response can be taken on the first edge on which ``rsp_valid`` is high.
 
 FIFOs
 -----
 
-Both FIFOs hold four entries. A command leaves the command FIFO as it starts. ``cmd_ready`` is low while the command FIFO is full, so a stream of commands that each take one core cycle (``write_rf``, ``scalar`` and ignored opcodes) is limited by the round trip of the pointers through the synchronizers rather than by the core. A ``write_ob`` takes two core cycles, because it reads the pair's word and writes it back with the lane's half replaced. A read issues one register-file access per core cycle while the response FIFO has room for it and for the word still on its way, so ``rsp_ready`` held low stops the read without losing a word. ``rsp_data`` is undefined while ``rsp_valid`` is low.
+Both FIFOs hold four entries, and the response port register holds one more word. A command leaves the command FIFO as it starts. ``cmd_ready`` is low while the command FIFO is full, so a stream of commands that each take one core cycle (``write_rf``, ``scalar`` and ignored opcodes) is limited by the round trip of the pointers through the synchronizers rather than by the core. A ``write_ob`` takes two core cycles, because it reads the pair's word and writes it back with the lane's half replaced. A read issues one register-file access per core cycle while the response FIFO has room for it and for the word still on its way, so ``rsp_ready`` held low stops the read without losing a word. ``rsp_data`` is undefined while ``rsp_valid`` is low.
 
 Size
 ----
 
-The counts below come from ``scripts/count_cells.sh``, which maps the RTL with Yosys to the RVT cells of the SS Liberty with the SRAMs as black boxes. The modules are counted with the hierarchy kept, which comes to 47,326 cells for the full block because nothing is optimized across module boundaries. The stock flow adds its repair and hold buffers on top of these counts.
+The counts below come from ``scripts/count_cells.sh``, which maps the RTL with Yosys to the RVT cells of the SS Liberty with the SRAMs as black boxes. The modules are counted with the hierarchy kept, which comes to 47,101 cells for the full block because nothing is optimized across module boundaries. The stock flow adds its repair and hold buffers on top of these counts.
 
 .. list-table::
    :header-rows: 1
@@ -145,34 +151,37 @@ The counts below come from ``scripts/count_cells.sh``, which maps the RTL with Y
      - Cells
      - Count
    * - lane (operand, execute, product, alignment and writeback stages)
-     - 5,466
+     - 5,408 to 5,439
      - 8
    * - sequencer
-     - 856
+     - 734
      - 1
    * - command FIFO (4 by 64 bits)
-     - 1,039
+     - 1,055
      - 1
    * - response FIFO (4 by 32 bits)
-     - 557
+     - 575
+     - 1
+   * - port registers
+     - 105
      - 1
    * - reset and pointer synchronizers
-     - 60
+     - 64
      - 1
-   * - top level (register-file write and read muxes, operand-buffer merge, clock cells)
-     - 1,086
+   * - top level (register-file write and read muxes, operand-buffer merge, SRAM enable gates, clock cells)
+     - 1,087
      - 1
    * - ``vecunit``, flat
-     - 46,340
+     - 46,060
      -
    * - ``vecunit9``, flat
-     - 51,578
+     - 51,471
      -
    * - ``vecunit_reduced``, flat
-     - 4,405
+     - 4,480
      -
 
 Verification
 ------------
 
-The testbench ``tb/vecunit_tb.sv`` drives the ports and checks every response word, in order, against the reference model ``tb/vecunit_model.sv``, and checks the ready and valid rules while either domain is in reset. Its runs (``designs/vecunit.json``) cover both modes, random gaps on ``cmd_valid`` and backpressure on ``rsp_ready``, each reset alone, resets in mid-traffic, an access in the first cycle after each reset ends, drifting clock ratios, and a workload run for power that prints ``FIGURE cycles``.
+The testbench ``tb/vecunit_tb.sv`` drives the ports and checks every response word, in order, against the reference model ``tb/vecunit_model.sv``, and checks the ready and valid rules while either domain is in reset, including that the port pins hold until edge 1 after ``core_rst_n`` falls alone and that a transfer at that edge completes as one from before the reset. Its runs (``designs/vecunit.json``) cover both modes, random gaps on ``cmd_valid`` and backpressure on ``rsp_ready``, each reset alone, resets in mid-traffic, an access in the first cycle after each reset ends, drifting clock ratios, and a workload run for power that prints ``FIGURE cycles``.
