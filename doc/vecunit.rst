@@ -191,7 +191,7 @@ Reset-domain check
 
 Zero-delay simulation clears every flop at the same instant, so the testbench cannot show a reset that reaches two flops at different times. The structure that makes such skew harmless is therefore checked on the synthesized netlist by ``scripts/reset_domains.py``, the script that checks the load-store unit. You run it on a flat netlist of ``vecunit``, ``vecunit9`` or ``vecunit_reduced`` with ``FLOW_HOME`` set, for example ``scripts/reset_domains.py build/stock-vecunit/results/asap7/vecunit/base/1_2_yosys.v``. ``make reset-domains-vecunit`` runs it on the netlists of all three stock runs and fails if one of them is missing. The script takes the design from the netlist's module and reads the SS Liberty of each ASAP7 flavor that the netlist uses and of each SRAM.
 
-Every output must leave a register on ``io_clk``. ``cmd_ready`` and ``rsp_valid`` leave ``u_port.cmd_ready`` and ``u_port.rsp_valid``, each with exactly one live asynchronous control. That control must be asserted while ``io_rst_n`` is low, reach no other input, and pass through a synchronizer of at least two flops on ``io_clk``, each reset by ``io_rst_n``, and the output must read low while the register is cleared. The flops behind ``rsp_data`` have no live asynchronous control. The data input of each of these flops is then traced back through logic of any function to the first flops, SRAM outputs, ports and constants. A flop is counted as cleared by ``core_rst_n`` when its asynchronous control can be asserted from that input through logic and through the clears of the flops met on the way, such as reset synchronizers. No such flop may reach an ``rsp_data`` flop. For ``u_port.rsp_valid``, each one, and ``core_rst_n`` itself at 0, must force the data input to the cleared value alone, with every other source of the cone unknown, by three-valued evaluation of the Liberty functions.
+Every output must leave a register on ``io_clk``. ``cmd_ready`` and ``rsp_valid`` leave ``u_port.cmd_ready`` and ``u_port.rsp_valid``, each with exactly one live asynchronous control. That control must be asserted while ``io_rst_n`` is low, reach no other input, and pass through a synchronizer of at least two flops on ``io_clk``, each reset by ``io_rst_n``, and the output must read low while the register is cleared. The flops behind ``rsp_data`` have no live asynchronous control. The data input of each of these flops is then traced back through logic of any function to the first flops, SRAM outputs, ports and constants. A flop is counted as cleared by ``core_rst_n`` when its asynchronous control can be asserted from that input through logic and through the clears of the flops met on the way, such as reset synchronizers. No such flop may reach an ``rsp_data`` flop. For ``u_port.cmd_ready`` and ``u_port.rsp_valid``, each one, and ``core_rst_n`` itself at 0, must force the data input to the cleared value alone, with every other source of the cone unknown, by three-valued evaluation of the Liberty functions.
 
 Every input pin of every SRAM except ``clk`` is traced back in the same way. No flop with a live asynchronous control, and no reset input, may reach ``we_in``, ``addr_in`` or ``wd_in``. Each such source of ``ce_in`` must force it low alone, and at least one of them must be cleared by both reset inputs, so that a reset of either input closes the SRAM at once. An operator in a Liberty function that the script does not know stops it as an unreadable netlist does. The script prints a table of the port registers and one of the SRAM pins, with the flops in the cones of each pin group, how many of them have an asynchronous control, and the source that closes ``ce_in``. It exits 0 when every rule passes, 1 on any fault or missing register, and 2 when the netlist or a cell cannot be read. ``--rules ports`` and ``--rules srams`` judge one group alone.
 
@@ -234,4 +234,4 @@ On the stock flow's synthesis of the RTL of 53c8302 (its synthesis stage alone, 
      - 3, 16, 36
      - never
 
-Block tests ``reset_domains_vecunit_ports`` and ``reset_domains_vecunit_sram`` each synthesize the reduced build in a folder of their own and run the check with one group of rules, which must pass, and then on copies of the netlist. The port test takes the clear of ``u_port.rsp_valid`` from the net that clears the command FIFO's Gray read pointer, a core-domain flop, and the check must fail naming ``u_port.rsp_valid`` and ``core_rst_n``. It loads ``u_port.rsp_data[5]`` from that pointer, and the check must name the pointer's flop. With the file cut in half, the check must exit 2. The SRAM test ties the reset input of the register file's enable gate high, and the check must report that no reset forces ``ce_in`` low. It drives ``addr_in[0]`` of the operand buffer from the pointer, and the check must name that bit and the flop. The two tests took 18 s and 16 s at a load average of about 12, most of it in synthesis, and the check itself takes 7 s on the eight-lane block.
+Block tests ``reset_domains_vecunit_ports`` and ``reset_domains_vecunit_sram`` each synthesize the reduced build in a folder of their own and run the check with one group of rules, which must pass, and then on copies of the netlist. The port test takes the clear of ``u_port.rsp_valid`` from the net that clears the command FIFO's Gray read pointer, a core-domain flop, and the check must fail naming ``u_port.rsp_valid`` and ``core_rst_n``. It loads ``u_port.rsp_data[5]``, and in another copy ``u_port.cmd_ready``, from that pointer, and the check must name the pointer's flop. With the file cut in half, the check must exit 2. The SRAM test ties the reset input of the register file's enable gate high, and the check must report that no reset forces ``ce_in`` low. It drives ``addr_in[0]`` of the operand buffer from the pointer, and the check must name that bit and the flop. The two tests took 18 s and 16 s at a load average of about 12, most of it in synthesis, and the check itself takes 7 s on the eight-lane block.

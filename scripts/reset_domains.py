@@ -1232,7 +1232,7 @@ def main():
                 bits = owed_bits if output is None else 1
                 found, count, synchronizer, source, instances = check_cleared(tracer, design, domain,
                                                                               prefix + register, bits, output)
-                if design["cones"] and output == "rsp_valid":
+                if design["cones"] and output in ("cmd_ready", "rsp_valid"):
                     found += check_idle_cone(tracer, design, domain, instances)
                 if design["cones"] and output is not None:
                     found += check_output_cone(tracer, design, domain, output)

@@ -86,7 +86,13 @@ module vecunit #(
   logic        command_valid, command_pop, command_room;
   logic [63:0] command;
 
-  vecunit_afifo #(.WIDTH(64), .DEPTH_LOG2(FIFO_LOG2)) u_cmd_fifo (
+  // The write side's pointer copy and read-pointer synchronizer are cleared at edges, because
+  // cmd_ready loads from them.
+  vecunit_afifo #(
+    .WIDTH            (64),
+    .DEPTH_LOG2       (FIFO_LOG2),
+    .WRITE_EDGE_CLEAR (1'b1)
+  ) u_cmd_fifo (
     .write_clk         (io_clk),
     .write_reset_n     (io_reset_n),
     .write_valid       (cmd_valid && cmd_ready),

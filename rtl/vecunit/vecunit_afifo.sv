@@ -58,7 +58,7 @@ module vecunit_afifo #(
       write_gray <= to_gray(write_binary_next);
   end
 
-  // Keep a copy for the write side's own decisions, cleared at edges where an SRAM pin follows it
+  // Keep a copy for the write side's own decisions, cleared at edges where a pin follows it
   if (WRITE_EDGE_CLEAR) begin : g_write_edge_clear
     always_ff @(posedge write_clk) begin
       if (!write_reset_n)

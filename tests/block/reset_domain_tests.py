@@ -166,6 +166,10 @@ def reset_domains_vecunit_ports(options):
     copy = write_copy(work, "rsp_data_from_core", rewired(text, "u_vecunit.u_port.rsp_data[5]", "D", output))
     judge(options, work, "rsp_data_from_core", copy, 1, [("rsp_data[5]", CORE_FLOP, "core_rst_n")], "ports")
 
+    say("cmd_ready loaded from the command FIFO's read pointer")
+    copy = write_copy(work, "cmd_ready_from_core", rewired(text, "u_vecunit.u_port.cmd_ready", "D", output))
+    judge(options, work, "cmd_ready_from_core", copy, 1, [("u_port.cmd_ready", CORE_FLOP, "core_rst_n")], "ports")
+
     say("netlist cut in half")
     copy = write_copy(work, "truncated", text[:len(text) // 2])
     judge(options, work, "truncated", copy, 2, [], "ports")
