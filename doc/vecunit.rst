@@ -195,7 +195,7 @@ Every output must leave a register on ``io_clk``. ``cmd_ready`` and ``rsp_valid`
 
 Every input pin of every SRAM except ``clk`` is traced back in the same way. No flop with a live asynchronous control, and no reset input, may reach ``we_in``, ``addr_in`` or ``wd_in``. Each such source of ``ce_in`` must force it low alone, and at least one of them must be cleared by both reset inputs, so that a reset of either input closes the SRAM at once. An operator in a Liberty function that the script does not know stops it as an unreadable netlist does. The script prints a table of the port registers and one of the SRAM pins, with the flops in the cones of each pin group, how many of them have an asynchronous control, and the source that closes ``ce_in``. It exits 0 when every rule passes, 1 on any fault or missing register, and 2 when the netlist or a cell cannot be read. ``--rules ports`` and ``--rules srams`` judge one group alone.
 
-On the stock flow's synthesis of the RTL of 53c8302 (its synthesis stage alone, Yosys 0.69), every register and pin passes on all three builds. The eight-lane block gives the figures below, the same for every register file and every operand buffer.
+On the stock flow's synthesis of the RTL of 18878d3 (stock runs e2e0028d, da37c7b3 and e05ec5b9, Yosys 0.69), every register and pin passes on all three builds. The eight-lane block gives the figures below, the same for every register file and every operand buffer.
 
 .. list-table::
    :header-rows: 1
@@ -205,14 +205,10 @@ On the stock flow's synthesis of the RTL of 53c8302 (its synthesis stage alone, 
      - Clock
      - Cone flops
      - Cleared or closed by
-   * - ``cmd_ready``
+   * - ``cmd_ready``, ``rsp_valid``
      - ``io_clk``
-     - not traced
-     - ``io_rst_n``, through ``u_io_port_reset_sync`` (2 flops)
-   * - ``rsp_valid``
-     - ``io_clk``
-     - 9
-     - ``io_rst_n``, through ``u_io_port_reset_sync`` (2 flops). The two cone flops that ``core_rst_n`` clears, ``u_io_reset_sync`` and ``u_core_alive_sync``, each force its data input low.
+     - 9 each
+     - ``io_rst_n``, through ``u_io_port_reset_sync`` (2 flops). The two cone flops that ``core_rst_n`` clears, ``u_io_reset_sync`` and ``u_core_alive_sync``, each force the data input low.
    * - ``rsp_data``
      - ``io_clk``
      - 12 per bit
@@ -234,4 +230,4 @@ On the stock flow's synthesis of the RTL of 53c8302 (its synthesis stage alone, 
      - 3, 16, 36
      - never
 
-Block tests ``reset_domains_vecunit_ports`` and ``reset_domains_vecunit_sram`` each synthesize the reduced build in a folder of their own and run the check with one group of rules, which must pass, and then on copies of the netlist. The port test takes the clear of ``u_port.rsp_valid`` from the net that clears the command FIFO's Gray read pointer, a core-domain flop, and the check must fail naming ``u_port.rsp_valid`` and ``core_rst_n``. It loads ``u_port.rsp_data[5]``, and in another copy ``u_port.cmd_ready``, from that pointer, and the check must name the pointer's flop. With the file cut in half, the check must exit 2. The SRAM test ties the reset input of the register file's enable gate high, and the check must report that no reset forces ``ce_in`` low. It drives ``addr_in[0]`` of the operand buffer from the pointer, and the check must name that bit and the flop. The two tests took 18 s and 16 s at a load average of about 12, most of it in synthesis, and the check itself takes 7 s on the eight-lane block.
+Block tests ``reset_domains_vecunit_ports`` and ``reset_domains_vecunit_sram`` each synthesize the reduced build in a folder of their own and run the check with one group of rules, which must pass, and then on copies of the netlist. The port test takes the clear of ``u_port.rsp_valid`` from the net that clears the command FIFO's Gray read pointer, a core-domain flop, and the check must fail naming ``u_port.rsp_valid`` and ``core_rst_n``. It loads ``u_port.rsp_data[5]``, and in another copy ``u_port.cmd_ready``, from that pointer, and the check must name the pointer's flop. With the file cut in half, the check must exit 2. The SRAM test ties the reset input of the register file's enable gate high, and the check must report that no reset forces ``ce_in`` low. It drives ``addr_in[0]`` of the operand buffer from the pointer, and the check must name that bit and the flop. The two tests took 18 s and 16 s at a load average of about 12, most of it in synthesis, and the check itself takes 5 to 7 s on the eight-lane block.
