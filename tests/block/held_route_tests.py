@@ -407,6 +407,26 @@ proc near {held box grow} {
     return [lsort -unique $names]
 }
 puts "near_pin [near $held $box 1]"
+
+# Near nets that the release rule keeps: a clock, a rule of their own or a macro pin
+set near_names [near $held $box 1]
+set kept_near {}
+foreach net [$block getNets] {
+    set name [chinook::plain [$net getName]]
+    if {$name ni $near_names} {
+        continue
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+        if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+            set macro 1
+        }
+    }
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || $macro} {
+        lappend kept_near $name
+    }
+}
+puts "near_kept $kept_near"
 puts "near_cell [near $held [[$pin getInst] getBBox] 0]"
 
 set text "\[ERROR DRT-1231\] Pin $pin_name does not have access point"
@@ -452,7 +472,7 @@ def held_route_release_rule(options):
     for line in openroad_script(block, "release", script):
         word, _, rest = line.partition(" ")
         found[word] = rest.strip()
-    for word in ("batch", "names", "near_pin", "near_cell", "pin_release", "pin_names", "violation_clock",
+    for word in ("batch", "names", "near_pin", "near_kept", "near_cell", "pin_release", "pin_names", "violation_clock",
                  "violation_signal", "kept_release", "all_kept_release"):
         if word not in found:
             raise Failure(f"the script printed no {word} line")
@@ -464,10 +484,13 @@ def held_route_release_rule(options):
     check(names["clock"] in near_pin and names["signal"] in near_pin, "the crossing nets lie near the pin")
     check(near_pin < near_cell, "the cell holds nets that the pin's grown box does not reach")
 
-    # DRT-1231: the held nets near the pin, the clock leaf never
+    # DRT-1231: the held nets near the pin, never a clock leaf, a net with a rule of its own or a macro net
+    near_kept = set(found["near_kept"].split())
+    check(names["clock"] in near_kept, "the crossing clock leaf is among the near nets that the rule keeps")
     released = set(found["pin_release"].split())
-    check(released == near_pin - {names["clock"]},
-          f"DRT-1231 releases the held nets near the pin but the clock leaf ({' '.join(sorted(released))})")
+    check(released == near_pin - near_kept,
+          f"DRT-1231 releases the held nets near the pin but {' '.join(sorted(near_kept))} "
+          f"({' '.join(sorted(released))})")
     check(found["pin_names"] == f"{{{pin} {net}}}",
           f"the failure would name the pin and its net ({found['pin_names']})")
 
