@@ -9,4 +9,9 @@ export FLOW_SDC = $(abspath flow/vecunit9/func.sdc)
 export CORE_UTILIZATION = 62
 override export MACRO_PLACE_HALO = 2 2
 
+# Keep every SRAM at the core's edge. With the default boundary weight the macro placer left the
+# ninth register file in the middle of the core, 5.3 um from another, and the grid cannot repair the
+# 1.3 um channel between their halos (PDN-0179).
+export RTLMP_BOUNDARY_WT = 200
+
 include flow/common/vecunit.mk
