@@ -44,6 +44,11 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export RECOVER_POWER = 100
 
+# Leave buffer removal out of repair_timing. With it, the eight-lane block's hold repair after global
+# route stopped at ODB-1200 on the RTL of 18878d3: a removal left a load pin that the hold repair's
+# buffer insertion then looked for on its old net (OpenROAD issue 10213).
+export SKIP_BUFFER_REMOVAL = 1
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/common/pre_grt.tcl
 
