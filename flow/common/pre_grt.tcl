@@ -11,3 +11,40 @@ if {[info commands ::flow_report_power] eq ""} {
         ::flow_report_power {*}$args
     }
 }
+
+# Keep the hold repair off the outputs of full and half adders
+
+# The ASAP7 Liberty of FAx1 and HAxp5 has timing arcs from the CON output to the SN output. The hold
+# repair takes SN for a load of the net on CON, and its buffer insertion then stops with ODB-1200
+# (OpenROAD issue 10213). The setup repair runs first with every cell free, and the hold repair after
+# it with the adders and their CON nets marked dont_touch. The marks are cleared after the repair.
+if {[info commands ::flow_repair_timing] eq ""} {
+    rename ::repair_timing ::flow_repair_timing
+    proc ::repair_timing {args} {
+        if {"-setup" in $args || "-hold" in $args || "-recover_power" in $args} {
+            return [::flow_repair_timing {*}$args]
+        }
+        ::flow_repair_timing -setup {*}$args
+        set marked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match {FAx1_*} [[$inst getMaster] getName]]
+                    && ![string match {HAxp5_*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm CON] getNet]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend marked $inst
+            }
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend marked $net
+            }
+        }
+        puts "pre_grt: hold repair with [llength $marked] adders and CON nets marked dont_touch"
+        ::flow_repair_timing -hold {*}$args
+        foreach object $marked {
+            $object setDoNotTouch 0
+        }
+    }
+}
