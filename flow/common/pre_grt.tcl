@@ -16,8 +16,9 @@ if {[info commands ::flow_report_power] eq ""} {
 
 # The ASAP7 Liberty of FAx1 and HAxp5 has timing arcs from the CON output to the SN output. The hold
 # repair takes SN for a load of the net on CON, and its buffer insertion then stops with ODB-1200
-# (OpenROAD issue 10213). The setup repair runs first with every cell free, and the hold repair after
-# it with the adders and their CON nets marked dont_touch. The marks are cleared after the repair.
+# (OpenROAD issue 10213). The setup repair runs first with every net free, and the hold repair after
+# it with the CON nets marked dont_touch. The adders themselves stay free, because a net whose loads
+# are all dont_touch stops the hold repair too (RSZ-3009). The marks are cleared after the repair.
 if {[info commands ::flow_repair_timing] eq ""} {
     rename ::repair_timing ::flow_repair_timing
     proc ::repair_timing {args} {
@@ -32,19 +33,15 @@ if {[info commands ::flow_repair_timing] eq ""} {
                 continue
             }
             set net [[$inst findITerm CON] getNet]
-            if {![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                lappend marked $inst
-            }
             if {$net ne "NULL" && ![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
                 lappend marked $net
             }
         }
-        puts "pre_grt: hold repair with [llength $marked] adders and CON nets marked dont_touch"
+        puts "pre_grt: hold repair with [llength $marked] adder CON nets marked dont_touch"
         ::flow_repair_timing -hold {*}$args
-        foreach object $marked {
-            $object setDoNotTouch 0
+        foreach net $marked {
+            $net setDoNotTouch 0
         }
     }
 }
