@@ -192,8 +192,8 @@ def precheck_reduced_route_line(options):
 # The case built for the check (its setup derives why the check must drop this removal alone)
 CASE = os.path.join("tests", "cases", "vecunit_reduced_precheck", "setup.tcl")
 CASE_OUTPUT = "precheck_case_output"
-CASE_DROPPED = "place1279"
-CASE_ITEM = ("u_vecunit.u_sequencer.execute3$_DFF_PN0_/QN", "cap")
+CASE_DROPPED = "rebuffer1130"
+CASE_ITEM = ("rebuffer1652/Y", "cap")
 CHECK_LINE = re.compile(r"^chinook: check (\d+) before the route: (\d+) edits, \d+ nets estimated, (\d+) items missed,"
                         r" (\d+) edits in their regions")
 RECORD_COUNTS = {"structural_attempts": "1", "structural_prechecked": "1", "structural_reverted": "0",

@@ -17,18 +17,29 @@ margin cap 2
 margin leakage 5
 threads 6
 
-# Hold every load that a removal or downsize raises to 29.2% of its limit, which is 13.46 fF of the
-# 46.08 fF limit at FF (stock run e3eacd9b). The check before the route must then drop the removal of
-# place1279 and keep the other two edits of the plan, the downsize of place1026 and the removal of
-# hold1735.
+# Hold every load that a removal or downsize raises to 2.2% of its limit, which is 2.0275 fF of the
+# 92.16 fF limit of a BUFx2 output (stock run da92fa4c893a8468). The check before the route must then
+# drop the removal of rebuffer1130 and keep the other four edits of the plan, the removal of place704
+# and the downsizes of place727, place791 and place805.
 #
-# The removal hangs net1278 and its 18 loads on execute3$_DFF_PN0_/QN, which drives 0.68 fF at the
-# start. The flop is RVT, so the single margin applies. The engine keeps the extracted wire of both
-# nets and predicts 13.15 fF, so the plan keeps the removal. The check takes the merged net from the
-# estimate of its new global route, which comes out 0.58 fF above the engine, and reads 13.73 fF. The
-# two fall on either side of the line for any margin from 70.3 to 71.4.
+# The plan reaches rebuffer1130 only with a structural guard of 3 ps or less. Its removal gains 13.88 ps
+# at u_vecunit.u_cmd_fifo.write_gray[0]$_DFFE_PN0P_/D, which fails at func_SS and half_SS, and a gain
+# there must clear the structural and reroute guards together, 14 ps where the structural guard takes
+# the swap guard. The structural hold guard follows it to 3 ps and adds no edit.
 #
-# The removal of hold1735 moves _4696_/Y from 2.38 to 2.51 fF and the downsize raises no load, so both
-# stay far below the line. Neither lies in the region of the flop's pin, which holds place1279 as a load
-# of its net _0207_.
-margin structural_cap 70.8
+# The removal hangs net1129 and its two loads on rebuffer1652/Y, which drives 1.19 fF at the start at
+# FF. The buffer is LVT, so the single margin applies. The engine keeps the extracted wire of both nets
+# and predicts 2.009 fF, so the plan keeps the removal. The check takes the merged net from the estimate
+# of its new global route, which adds 0.85 fF where the engine adds 0.82 fF, and reads 2.04 fF. The two
+# fall on either side of the line for any margin from 97.79 to 97.81. At TT and SS the check reads
+# 1.86 and 1.74 fF, below the line.
+#
+# The removal of place704 moves rebuffer1424/Y from 0.71 to 1.19 fF and the downsizes raise no load,
+# so all four stay below the line. None lies in the region of rebuffer1652/Y.
+#
+# The line also keeps the downsize of place811 out of the plan, because it raises the load of _7696_/Y,
+# which drives 11.19 fF. Routed with the batch, that downsize adds a slew violation of 0.03 ps at
+# u_vecunit.u_rsp_fifo.write_gray[1]$_DFFE_PN0P_/RESETN and sends step 3 round again. The removals of
+# place678 and rebuffer1426 load SLVT drivers, which keep twice the margin and so take no added load.
+margin structural_cap 97.8
+guard structural 3
