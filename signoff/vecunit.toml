@@ -49,6 +49,13 @@ scheme = "synchroniser"
 from = ["u_cmd_fifo.read_gray", "u_cmd_fifo.write_gray", "u_rsp_fifo.read_gray", "u_rsp_fifo.write_gray"]
 reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
 
+# Synthesis merges the command FIFO's Gray read-pointer top bit with the binary top bit, which is the
+# same bit, and keeps the binary register's name for it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_binary[2]"]
+reason = "top bit of a Gray-coded FIFO pointer, equal to the binary pointer's top bit, through the pointer's two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.reset_out_n"]

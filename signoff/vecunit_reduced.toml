@@ -44,10 +44,11 @@ scheme = "reset"
 from = ["core_rst_n", "io_rst_n"]
 reason = "each domain's reset is asserted asynchronously and released through its own synchronizer"
 
-# In this netlist the pointers' top bit is one flop for binary and Gray code, which share it.
+# The command FIFO's read pointer keeps one flop for its binary and Gray top bit, which share it. The
+# other pointers' binary copies are cleared at edges, so their Gray bits stay flops of their own.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vecunit.u_cmd_fifo.read_binary[2]", "u_vecunit.u_cmd_fifo.read_gray", "u_vecunit.u_cmd_fifo.write_binary[2]", "u_vecunit.u_cmd_fifo.write_gray", "u_vecunit.u_rsp_fifo.read_binary[2]", "u_vecunit.u_rsp_fifo.read_gray", "u_vecunit.u_rsp_fifo.write_binary[2]", "u_vecunit.u_rsp_fifo.write_gray"]
+from = ["u_vecunit.u_cmd_fifo.read_binary[2]", "u_vecunit.u_cmd_fifo.read_gray", "u_vecunit.u_cmd_fifo.write_gray", "u_vecunit.u_rsp_fifo.read_gray", "u_vecunit.u_rsp_fifo.write_gray"]
 reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
 
 [[crossing]]

@@ -335,7 +335,7 @@ set_tests_properties(precheck_reduced_dropped precheck_reduced_attempts precheck
   precheck_reduced_replay PROPERTIES FIXTURES_REQUIRED precheck_run)
 
 # Check before the route on the case built for it, where one removal of the plan breaks the structural
-# capacitance margin at the check and the other two edits keep it. The test measures the null ECO of
+# capacitance margin at the check and the other edits keep it. The test measures the null ECO of
 # the case's own plan, or takes it from the cache, and needs no other test's outputs.
 block_test(precheck_reduced_drop_one 3600 6 precheck_tests.py)
 

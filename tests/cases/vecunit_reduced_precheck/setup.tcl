@@ -18,9 +18,9 @@ margin leakage 5
 threads 6
 
 # Hold every load that a removal or downsize raises to 2.2% of its limit, which is 2.0275 fF of the
-# 92.16 fF limit of a BUFx2 output (stock run da92fa4c893a8468). The check before the route must then
-# drop the removal of rebuffer1130 and keep the other four edits of the plan, the removal of place704
-# and the downsizes of place727, place791 and place805.
+# 92.16 fF limit of a BUFx2 output (stock run acc00a80d10f8100, the same layout as da92fa4c). The
+# check before the route must then drop the removal of rebuffer1130 and keep the other four edits of
+# the plan, the removal of place704 and the downsizes of place727, place791 and place805.
 #
 # The plan reaches rebuffer1130 only with a structural guard of 3 ps or less. Its removal gains 13.88 ps
 # at u_vecunit.u_cmd_fifo.write_gray[0]$_DFFE_PN0P_/D, which fails at func_SS and half_SS, and a gain

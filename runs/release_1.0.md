@@ -13,7 +13,7 @@ The release run rebuilt every full-size result from committed files with `make f
 | stock flow of the full vector unit (`make stock-full`, the first stage of `make full`) | 2a53650 | 02:11 | 83.6 min | from the empty build folder, key 961941045b845eaf |
 | `make full`: engine build, start record, swaps-only run, run with every edit | cc17a47 | 04:01 | 98.4 min, exit 0 | the stock stages were found by their key and not run again |
 
-The stock flow was started first, on the clone of 2a53650, while the last changes of the release were still being made, because it takes longer than all the rest. Its key hashes the content of every input of the flow and the tool versions, and cc17a47 gives the same key, so `make full` on cc17a47 took the stock run from the build folder by that key, as it would after a stop. The stock flow's inputs did not change between the two commits. The routed database is identical (sha256) to the one that every full-size figure of the README since 7b06447 was measured on, and the start record equals `runs/vecunit/start.md` in every figure but the stages' times.
+The stock flow was started first, on the clone of 2a53650, while the last changes of the release were still being made, because it takes longer than all the rest. Its key hashes the content of every input of the flow and the tool versions, and cc17a47 gives the same key, so `make full` on cc17a47 took the stock run from the build folder by that key, as it would after a stop. The stock flow's inputs did not change between the two commits. The routed database is identical (sha256) to the one that every full-size figure of the README since 7b06447 was measured on, and the start record equals `runs/vecunit/start_96194104.md` in every figure but the stages' times.
 
 The machine was shared. The reduced block's tests, two swap-only comparison runs and run 11 ran beside the stock flow, and a `make test`, `make decks-reduced` and a walk-through of the user guide on the reduced block beside `make full`. The load average was 2.0 to 14.2 during `make full`, sampled every five minutes.
 
@@ -52,7 +52,7 @@ The run with every edit repeated run 11 exactly. Run 11 ran on 4b733f5, which di
 | stage | time | result |
 |---|---|---|
 | engine build | under a minute | built |
-| start record (`make start-full`) | about 7 minutes | equal to `runs/vecunit/start.md` |
+| start record (`make start-full`) | about 7 minutes | equal to `runs/vecunit/start_96194104.md` |
 | swaps only (`make recover-full`) | 2,261 s, of which 818 s were tool steps | every bar met |
 | every edit (`make recover-full-all`) | 3,196 s: the plan and the null ECO, the run (1,451 s of tool steps) and the judgement with signoff's decks | every bar met |
 

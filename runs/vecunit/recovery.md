@@ -1,6 +1,6 @@
 # Vector unit: recovery at full size
 
-Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candidate start of the calibration, and runs 9 and later on the frozen start (stock run 96194104, `runs/vecunit/start.md`), each with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
+Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candidate start of the calibration, and runs 9 and later on the frozen start (stock run 96194104, `runs/vecunit/start_96194104.md`), each with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
 
 | run | commit | edits | swap guard | outcome |
 |---|---|---|---|---|

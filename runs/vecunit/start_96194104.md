@@ -1,8 +1,10 @@
-# Vector unit: start record
+# Vector unit: start record of stock run 96194104
 
-The vector unit at core_clk 1305 ps and io_clk 435 ps, routed by the stock flow (stock run key 961941045b845eaf, frozen in 7b06447, clock calibration record, run 8) and recorded by `scripts/start_record.sh vecunit`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. This is the start of every full-size result from 7b06447 on. The tool was developed on an earlier start of the same RTL (stock run 490c10e8, at 58.0% utilization with core_clk 1300 ps and io_clk 410 ps), whose record is kept as the first start's record.
+This start was built from the vector unit's RTL before 53c8302, whose SRAM pins and output pins could follow an asynchronous clear between clock edges. It is the start of every eight-lane result up to 51b70e2, and its figures stay as they were measured on it. The start of the current RTL is in `start.md`.
 
-![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
+The vector unit at core_clk 1305 ps and io_clk 435 ps, routed by the stock flow (stock run key 961941045b845eaf, frozen in 7b06447, clock calibration record, run 8) and recorded by `scripts/start_record.sh vecunit`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. It was the start of every full-size result from 7b06447 to 51b70e2. The tool was developed on an earlier start of the same RTL (stock run 490c10e8, at 58.0% utilization with core_clk 1300 ps and io_clk 410 ps), whose record is kept as the first start's record.
+
+![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_96194104_placement.png)
 
 | scene | WNS (ps) | TNS (ps) | hold WNS (ps) | hold violations | slew violations | cap violations | skew (ps) |
 |---|---|---|---|---|---|---|---|

@@ -28,4 +28,4 @@ The same settings with `flow/vecunit9/func.sdc` and `half.sdc` at 450 ps, beside
 
 Both clocks lie inside the aim, io_clk within 0.1 point of the predicted 7.6%, so run 2 gives the periods of the nine-lane start. core_clk moved from 9.2% to 6.8% although its period did not change, because the repair steps of one run do not give the same result as another's on a changed SDC. Utilization is 65.1% by signoff's figure with 63,934 placed cells, and the start reads 148.27 uW at TT by the tool's sum, 89.6% of it in SLVT cells, against 10.53 uW with every free cell at RVT. Hold repair placed 1,284 buffers after the tree and 289 at global route (1571 hold buffers in the start record), and the clock skew at the flops is 134.6 ps at SS, 122.7 at TT and 116.7 at FF (review row R12). The stock flow leaves 2,156 slew violations at SS, 134 at TT and 2 at FF.
 
-Run 2 is the frozen start of the nine-lane block. Its start record, whole signoff run with `--record` and pending rows are in the start record (`runs/vecunit9/start.md`).
+Run 2 is the frozen start of the nine-lane block. Its start record, whole signoff run with `--record` and pending rows are in the start record (`runs/vecunit9/start_b1417392.md`).

@@ -1,8 +1,10 @@
-# Vector unit with nine lanes: start record
+# Vector unit with nine lanes: start record of stock run b1417392
 
-The nine-lane vector unit at core_clk 1305 ps and io_clk 450 ps, routed by the stock flow (stock run key b1417392b1aebe5c, calibration record, run 2) and recorded by `scripts/full_block.py vecunit9 --only stock start`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics (start stage key b04dfb4c). Leakage is standard cells only, at TT. This is the start of every nine-lane result.
+This start was built from the vector unit's RTL before 53c8302, whose SRAM pins and output pins could follow an asynchronous clear between clock edges. It is the start of every nine-lane result up to 51b70e2, and its figures stay as they were measured on it. The start of the current RTL is in `start.md`.
 
-![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
+The nine-lane vector unit at core_clk 1305 ps and io_clk 450 ps, routed by the stock flow (stock run key b1417392b1aebe5c, calibration record, run 2) and recorded by `scripts/full_block.py vecunit9 --only stock start`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics (start stage key b04dfb4c). Leakage is standard cells only, at TT.
+
+![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_b1417392_placement.png)
 
 | scene | WNS (ps) | TNS (ps) | hold WNS (ps) | hold violations | slew violations | cap violations | skew (ps) |
 |---|---|---|---|---|---|---|---|

@@ -1,8 +1,10 @@
-# Reduced vector unit: start record
+# Reduced vector unit: start record of stock run c1fa1a97
+
+This start was built from the vector unit's RTL before 53c8302, whose SRAM pins and output pins could follow an asynchronous clear between clock edges. It is the start of every reduced result and CI run up to 51b70e2, and its figures stay as they were measured on it. The start of the current RTL is in `start.md`.
 
 The reduced vector unit (one lane, 16-bit elements, two SRAMs) at core_clk 710 ps and io_clk 410 ps, as CI builds it (stock run key c1fa1a977600b042, the flow of 58c763a, whose only change for this block is the divided-clock buffer's supply connection; stock run 09178b6aedc04b43 of b07fe2c's flow gave the same figures), recorded by `scripts/start_record.sh vecunit_reduced`: signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The setup miss at SS is 56.4 ps, 7.9% of the core period. The 47 slew violations at SS are the stock flow's own (reset and enable nets of the FIFO entries) and stay as the start. The skew column is the largest setup skew that `report_clock_skew` gives over the clocks of the scene, clock uncertainty included.
 
-![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
+![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_c1fa1a97_placement.png)
 
 | scene | WNS (ps) | TNS (ps) | hold WNS (ps) | hold violations | slew violations | cap violations | skew (ps) |
 |---|---|---|---|---|---|---|---|
