@@ -27,34 +27,34 @@ vecunit,setup_slack_ns,-0.119833
 vecunit,synth_cells,53215
 vecunit,timed_endpoints,7652
 vecunit,wire_length_um,287258
-vecunit-start,bench_cycles,3425
-vecunit-start,cell_area_um2,6198.82
-vecunit-start,core_area_um2,16206.5
-vecunit-start,die_area_um2,17299.4
-vecunit-start,excepted_endpoints,672
+vecunit-start,bench_cycles,3424
+vecunit-start,cell_area_um2,6476.58
+vecunit-start,core_area_um2,16392.7
+vecunit-start,die_area_um2,17475
+vecunit-start,excepted_endpoints,680
 vecunit-start,exceptions,7
-vecunit-start,hold_slack_ns,0.003773
+vecunit-start,hold_slack_ns,0.006826
 vecunit-start,max_delays_ns,0.435
 vecunit-start,period_ns,1.305
-vecunit-start,power_mw,36.757
-vecunit-start,setup_slack_ns,-0.099646
-vecunit-start,synth_cells,53215
-vecunit-start,timed_endpoints,7652
-vecunit-start,wire_length_um,300617
+vecunit-start,power_mw,36.7466
+vecunit-start,setup_slack_ns,-0.116629
+vecunit-start,synth_cells,54070
+vecunit-start,timed_endpoints,6844
+vecunit-start,wire_length_um,303651
 vecunit9-start,bench_cycles,3606
-vecunit9-start,cell_area_um2,7020.5
-vecunit9-start,core_area_um2,18488.4
-vecunit9-start,die_area_um2,19659.1
-vecunit9-start,excepted_endpoints,672
+vecunit9-start,cell_area_um2,6878.8
+vecunit9-start,core_area_um2,18473.7
+vecunit9-start,die_area_um2,19630
+vecunit9-start,excepted_endpoints,680
 vecunit9-start,exceptions,7
-vecunit9-start,hold_slack_ns,0.003225
+vecunit9-start,hold_slack_ns,0.00689
 vecunit9-start,max_delays_ns,0.45
 vecunit9-start,period_ns,1.305
-vecunit9-start,power_mw,41.6289
-vecunit9-start,setup_slack_ns,-0.089132
-vecunit9-start,synth_cells,59623
-vecunit9-start,timed_endpoints,8394
-vecunit9-start,wire_length_um,338118
+vecunit9-start,power_mw,41.9461
+vecunit9-start,setup_slack_ns,-0.105512
+vecunit9-start,synth_cells,59565
+vecunit9-start,timed_endpoints,7522
+vecunit9-start,wire_length_um,322852
 vecunit_reduced-start,bench_cycles,2767
 vecunit_reduced-start,cell_area_um2,827.663
 vecunit_reduced-start,core_area_um2,3566.95

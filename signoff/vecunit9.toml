@@ -49,11 +49,11 @@ scheme = "synchroniser"
 from = ["u_vecunit.u_cmd_fifo.read_gray", "u_vecunit.u_cmd_fifo.write_gray", "u_vecunit.u_rsp_fifo.read_gray", "u_vecunit.u_rsp_fifo.write_gray"]
 reason = "FIFO pointers in Gray code, each through a two-flop synchronizer in the other domain"
 
-# Synthesis merges each pointer's Gray top bit with the binary top bit, which is the same bit, and
-# the nine-lane netlist keeps the binary register's name for it.
+# Synthesis merges the command FIFO's Gray read-pointer top bit with the binary top bit, which is the
+# same bit, and the nine-lane netlist leaves the merged flop without a register name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vecunit.u_cmd_fifo.read_binary[2]", "u_vecunit.u_cmd_fifo.write_binary[2]", "u_vecunit.u_rsp_fifo.read_binary[2]", "u_vecunit.u_rsp_fifo.write_binary[2]"]
+from = ["_120528_"]
 reason = "top bit of a Gray-coded FIFO pointer, equal to the binary pointer's top bit, through the pointer's two-flop synchronizer"
 
 [[crossing]]
