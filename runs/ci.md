@@ -117,6 +117,6 @@ The vector unit's RTL and flow changed (53c8302 to 2f7797f), so CI's reduced sta
 |---|---|---|---|
 | 51b70e2, on the interim start e05ec5b9 | `CORES=6 TEST_JOBS=6 nice -n 5` | stock hit, null ECOs missed | 145 passed; the six listed misses failed, and `held_route_release_rule` and `precheck_reduced_drop_one` failed |
 | 04d298e, on acc00a80 | `CORES=6 TEST_JOBS=6 nice -n 5` | stock hit, most null ECOs missed | 146 passed; the six listed misses failed, and `precheck_reduced_route_line` failed; ctest 2,362 s at a load average of 15 to 17 |
-| cc22b74, on acc00a80 | `CORES=8 TEST_JOBS=8` | stock and null ECOs hit | passed: 146 passed and the seven listed misses failed; whole `.ci/run` 1,353 s, ending at a load average of 4.2, with the signoff runs of the full-size starts beside its first minutes |
+| cc22b74, on acc00a80 | `CORES=8 TEST_JOBS=8` | stock hit; every null ECO of the suite had been measured on this start by the runs before, but the log of a passing test is not kept, so the null-ECO hits are not shown | passed: 146 passed and the seven listed misses failed; whole `.ci/run` 1,353 s, ending at a load average of 4.2, with the signoff runs of the full-size starts beside its first minutes |
 
 `held_route_release_rule` expected the release to keep only the crossing clock leaf, and on the new start a second leaf lies near the pin (test fixed in f5369fc, and seen to fail with the clock clause taken out of the release rule). `precheck_reduced_drop_one` ran on a case built for the old start, which was rebuilt (bb83406). `precheck_reduced_route_line` fails because the zero-guard run drops its whole batch after its second structural attempt on this start, and it is listed (README known issues).
