@@ -2,5 +2,5 @@
 
 set mode half
 set core_period 1305
-set io_period 435
+set io_period 495
 source flow/vecunit/constraints.tcl

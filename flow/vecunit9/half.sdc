@@ -2,5 +2,5 @@
 
 set mode half
 set core_period 1305
-set io_period 450
+set io_period 490
 source flow/vecunit/constraints.tcl
