@@ -41,20 +41,20 @@ vecunit-start,setup_slack_ns,-0.116629
 vecunit-start,synth_cells,54070
 vecunit-start,timed_endpoints,6844
 vecunit-start,wire_length_um,303651
-vecunit9-start,bench_cycles,3606
-vecunit9-start,cell_area_um2,6878.8
+vecunit9-start,bench_cycles,3687
+vecunit9-start,cell_area_um2,6905.25
 vecunit9-start,core_area_um2,18473.7
 vecunit9-start,die_area_um2,19630
 vecunit9-start,excepted_endpoints,680
 vecunit9-start,exceptions,7
-vecunit9-start,hold_slack_ns,0.00689
-vecunit9-start,max_delays_ns,0.45
+vecunit9-start,hold_slack_ns,0.002282
+vecunit9-start,max_delays_ns,0.49
 vecunit9-start,period_ns,1.305
-vecunit9-start,power_mw,41.9461
-vecunit9-start,setup_slack_ns,-0.105512
+vecunit9-start,power_mw,41.5638
+vecunit9-start,setup_slack_ns,-0.077627
 vecunit9-start,synth_cells,59565
 vecunit9-start,timed_endpoints,7522
-vecunit9-start,wire_length_um,322852
+vecunit9-start,wire_length_um,324161
 vecunit_reduced-start,bench_cycles,2767
 vecunit_reduced-start,cell_area_um2,827.663
 vecunit_reduced-start,core_area_um2,3566.95

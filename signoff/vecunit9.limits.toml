@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 54000
 
 [timing]
-max_delay_ns = 0.45
+max_delay_ns = 0.49
 
 [[timing.clock]]
 name = "*"
@@ -14,7 +14,7 @@ period_ns = 1.305
 [[timing.clock]]
 name = "io_clk"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.45
+period_ns = 0.49
 
 [[timing.clock]]
 name = "core_div2"

@@ -28,4 +28,15 @@ The same settings with `flow/vecunit9/func.sdc` and `half.sdc` at 450 ps, beside
 
 Both clocks lie inside the aim, io_clk within 0.1 point of the predicted 7.6%, so run 2 gives the periods of the nine-lane start. core_clk moved from 9.2% to 6.8% although its period did not change, because the repair steps of one run do not give the same result as another's on a changed SDC. Utilization is 65.1% by signoff's figure with 63,934 placed cells, and the start reads 148.27 uW at TT by the tool's sum, 89.6% of it in SLVT cells, against 10.53 uW with every free cell at RVT. Hold repair placed 1,284 buffers after the tree and 289 at global route (1571 hold buffers in the start record), and the clock skew at the flops is 134.6 ps at SS, 122.7 at TT and 116.7 at FF (review row R12). The stock flow leaves 2,156 slew violations at SS, 134 at TT and 2 at FF.
 
-Run 2 is the frozen start of the nine-lane block. Its start record, whole signoff run with `--record` and pending rows are in the start record (`runs/vecunit9/start_b1417392.md`).
+Run 2 was the frozen start of the nine-lane block until the reset mend of 53c8302 and 18878d3 changed the RTL. Its start record, whole signoff run with `--record` and pending rows are in the start record (`runs/vecunit9/start_b1417392.md`).
+
+## Run 3: io_clk 490 ps for the RTL of the reset mend (stock run 662bd88b, ea01f31)
+
+Routed at the periods of run 2 from the RTL of 18878d3 (stock run e46fb2fc), core_clk missed by 105.51 ps (8.1%) and io_clk by 60.30 ps, 13.4% of 450 ps. The worst io_clk path now starts at the input `cmd_valid`, as on the eight-lane block (calibration record of the vector unit, run 9), so a period P misses by about 60.30 + 0.6 (450 - P) = 330.3 - 0.6 P ps. The middle of the aim, 7.5%, gives 330.3 / 0.675 = 489 ps, and io_clk goes to 490 ps (a predicted miss of 36.3 ps, 7.4%). core_clk keeps 1305 ps, and the synthesized netlist is byte-identical to that of e46fb2fc.
+
+| clock | worst setup slack at SS (ps) | share of period |
+|---|---|---|
+| core_clk | -77.63 | 5.9% |
+| io_clk | -28.11 | 5.7% |
+
+Both clocks lie inside the aim, so run 3 is the start of the nine-lane block (start record). io_clk missed by 8 ps less than predicted, and core_clk moved from 8.1% to 5.9% with its period unchanged, as it did between runs 1 and 2. The stock run took 3,445 s to route, and its hold repairs inserted 755 buffers.
