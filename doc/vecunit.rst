@@ -3,7 +3,7 @@ Vector unit
 
 The vector unit is the test block of chinook. It holds ``LANES`` lanes (eight by default) of ``ELEM_W``-bit elements (32 by default). Each lane has a register file of 256 elements in a ``fakeram7_256x32`` SRAM and shares a 128-word ``fakeram7_128x64`` operand buffer with its neighbor, so eight lanes use twelve SRAMs. Commands arrive and responses leave on ``io_clk`` through two Gray-coded asynchronous FIFOs. The lanes, the sequencer and the SRAMs run on the core clock, which is ``core_clk`` in mode func and ``core_clk`` divided by two in mode half.
 
-The nine-lane configuration, ``vecunit9``, is the netlist drop of the second release. It is the same RTL with ``LANES`` set to nine, so it has nine register files and five operand buffers, the last of which serves lane 8 alone and has the upper half of each word written with zeros, 14 SRAMs in all. It keeps the eight-lane block's ports, ``core_clk`` period and flow settings, and sets ``io_clk`` to 450 ps (435 ps on the eight-lane block).
+The nine-lane configuration, ``vecunit9``, is the netlist drop of the second release. It is the same RTL with ``LANES`` set to nine, so it has nine register files and five operand buffers, the last of which serves lane 8 alone and has the upper half of each word written with zeros, 14 SRAMs in all. It keeps the eight-lane block's ports and flow settings, and runs ``core_clk`` at 1305 ps and ``io_clk`` at 490 ps (1320 ps and 530 ps on the eight-lane block).
 
 The reduced configuration, ``vecunit_reduced``, is the same RTL with one lane of 16-bit elements and two SRAMs. It has the same ports. The upper bits of each SRAM word that a narrow element does not use are written with zeros and never read.
 

@@ -27,20 +27,20 @@ vecunit,setup_slack_ns,-0.119833
 vecunit,synth_cells,53215
 vecunit,timed_endpoints,7652
 vecunit,wire_length_um,287258
-vecunit-start,bench_cycles,3424
-vecunit-start,cell_area_um2,6476.58
+vecunit-start,bench_cycles,3576
+vecunit-start,cell_area_um2,6243.74
 vecunit-start,core_area_um2,16392.7
 vecunit-start,die_area_um2,17475
 vecunit-start,excepted_endpoints,680
 vecunit-start,exceptions,7
-vecunit-start,hold_slack_ns,0.006826
-vecunit-start,max_delays_ns,0.435
-vecunit-start,period_ns,1.305
-vecunit-start,power_mw,36.7466
-vecunit-start,setup_slack_ns,-0.116629
+vecunit-start,hold_slack_ns,0.005448
+vecunit-start,max_delays_ns,0.53
+vecunit-start,period_ns,1.32
+vecunit-start,power_mw,36.0323
+vecunit-start,setup_slack_ns,-0.123903
 vecunit-start,synth_cells,54070
 vecunit-start,timed_endpoints,6844
-vecunit-start,wire_length_um,303651
+vecunit-start,wire_length_um,288753
 vecunit9-start,bench_cycles,3687
 vecunit9-start,cell_area_um2,6905.25
 vecunit9-start,core_area_um2,18473.7

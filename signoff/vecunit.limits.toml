@@ -4,23 +4,23 @@ kit = "asap7"
 cells = 48000
 
 [timing]
-max_delay_ns = 0.435
+max_delay_ns = 0.53
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 1.305
+period_ns = 1.32
 
 [[timing.clock]]
 name = "io_clk"
 uncertainty_ns = [0.005, 0.020]
-period_ns = 0.435
+period_ns = 0.53
 
 [[timing.clock]]
 name = "core_div2"
 modes = ["half"]
 uncertainty_ns = [0.005, 0.020]
-period_ns = 2.61
+period_ns = 2.64
 
 [[timing.port]]
 name = "*"

@@ -1,6 +1,6 @@
 # vecunit constraints, mode half
 
 set mode half
-set core_period 1305
-set io_period 495
+set core_period 1320
+set io_period 530
 source flow/vecunit/constraints.tcl

@@ -111,4 +111,35 @@ The 1305 ps candidate of run 7 had finished its global route before the kernel s
 | 1305 ps | 96194104 | -97.66 ps (7.5%) | -99.65 ps (7.6%), -32.12 ps (7.4%) | 64.9% | both clocks in the range: frozen as the start |
 | 1310 ps | ed19f7b7 | not reached | none | none | stopped in its route stage once the 1305 ps candidate was read |
 
-The detailed route moved the worst core_clk path by only 2 ps here. The start is frozen at core_clk 1305 ps and io_clk 435 ps in 7b06447, and its record is the start record of the vector unit.
+The detailed route moved the worst core_clk path by only 2 ps here. The start is frozen at core_clk 1305 ps and io_clk 435 ps in 7b06447, and its record is `start_96194104.md`. It stayed the start until the reset mend of 53c8302 and 18878d3 changed the RTL.
+
+## Run 9: io_clk 495 ps for the RTL of the reset mend (stock run a3e56b73, ea01f31)
+
+The RTL of 53c8302 and 18878d3 put a port register and an edge-cleared room check in front of the command FIFO's write enable. Routed at the periods of run 8 (stock run bffe7bf8), core_clk still missed by 116.63 ps (8.9%), but io_clk missed by 72.98 ps, 16.8% of 435 ps. Its worst path now starts at the input `cmd_valid`, whose input delay is 40% of the period, and ends at `u_cmd_fifo.entries[1][44]`:
+
+    0.1740    0.4080 ^ input external delay
+    ...
+              0.6918   data arrival time
+              0.6188   data required time
+             -0.0730   slack (VIOLATED)
+
+A longer period P moves the required time by P and the arrival by 0.4 P, so the path misses by about 333.98 - 0.6 P ps. A miss of 5 to 10% of P needs P between 333.98 / 0.70 = 477 ps and 333.98 / 0.65 = 514 ps, and the middle of the aim, 7.5%, gives 333.98 / 0.675 = 495 ps. The worst register-to-register path of io_clk gains the whole period and stays behind the input path. core_clk keeps 1305 ps. Synthesis reads only the core period, and the new run's netlist is byte-identical to that of bffe7bf8, so the stages after it decide the result.
+
+| clock | worst setup slack at SS (ps) | share of period |
+|---|---|---|
+| core_clk | -140.49 | 10.8% |
+| io_clk | -61.63 | 12.5% |
+
+Neither clock landed in the aim. The worst io_clk path is the same input path into `u_cmd_fifo.entries[3][44]`, but its data took 314.8 ps from the input port to the flop's D pin, against 284 ps at 435 ps, because the stock repair left one half adder of the room check at RVT and added a buffer after it. The repair steps worked less on a path that missed by less, so the 0.6 slope overstated what a longer period buys. core_clk moved from 8.9% to 10.8% with its period unchanged. Its worst path runs from `u_sequencer.funct[3]` into `g_lane[3].u_rf/wd_in[21]`, through an OR3x1 with a 364 ps delay at a slew violation and three hold buffers, and the global-route repair had already ended 21 ps worse than in bffe7bf8 (-148.59 ps against -127.68 ps). The stock hold repairs inserted 730 buffers, against 3,261 in bffe7bf8.
+
+## Run 10: core_clk 1320 ps with io_clk at 495 and 530 ps, and 1380 ps with 530 ps
+
+Run 9 showed that the routed core_clk miss no longer settles near the global-route figure. Its worst path now runs through the sequencer's stage enables, which fan out to every lane through chains of small buffers at slew violations, so their delay changes from run to run. The io_clk miss at 495 ps also shows that the stock repair, not the period alone, sets the input path. Three candidates were therefore started side by side, each from its own copy of the checkout with five cores: core_clk 1320 ps at io_clk 495 ps (started while run 9 was routing), and, once run 9 was read, 1320 ps at 530 ps and 1380 ps at 530 ps. Synthesis reads the core period, and at 1320 ps it gave a netlist byte-identical to that of run 9.
+
+| candidate | stock key | after global-route repair (WNS at SS, core_clk) | routed and extracted: core_clk, io_clk (start record) | outcome |
+|---|---|---|---|---|
+| 1320 ps, 495 ps | 9aa16634 | -154.94 ps (11.7%), `g_lane[0].u_lane.product_low[31]` | -165.93 ps (12.6%), -41.47 ps (8.4%) | core_clk above the range |
+| 1320 ps, 530 ps | 9aa617fa | -129.42 ps (9.8%), `g_lane[0].u_lane.product_low[31]` | -123.90 ps (9.4%), -37.64 ps (7.1%) | both clocks in the range: the start |
+| 1380 ps, 530 ps | c9c7d32a | -92.39 ps (6.7%) | none | stopped in its detailed route once the 1320 ps, 530 ps candidate was read |
+
+The first candidate's worst routed path starts at `u_sequencer.execute` and passes an inverter and five buffers (BUFx2 to BUFx5) of 123 to 248 ps each before the enable of `g_lane[4].u_lane.product_low[24]`. With the same netlist and core period, the second candidate missed by 42 ps less, and its io_clk missed by 7.1% where the first missed by 8.4% at a shorter period. The second candidate's global route was paused for 24 minutes while the first finished its detailed route, so that no more than two detailed routes shared the machine with the nine-lane every-edit stage, and the 3,099 s that its record gives for global route include the pause. Its start record is the start record of the vector unit. Utilization by signoff is 64.4% with 56,118 placed cells, and the stock hold repairs inserted 777 buffers.
