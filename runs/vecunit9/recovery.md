@@ -1,6 +1,6 @@
 # Vector unit with nine lanes: recovery at full size
 
-Each run below is a stage of `scripts/full_block.py vecunit9` on the frozen start (stock run b1417392, bb1e32f), with the block's setup `tests/cases/vecunit9/setup.tcl`, judged by `bin/chinook judge -signoff` with signoff's drc, lvs and equiv on a GDS streamed from the result. The machine was shared with two stock flows of the load-store unit and other jobs (load average 15 to 20).
+Each run below is a stage of `scripts/full_block.py vecunit9` on the frozen start (stock run b1417392, bb1e32f), except those of the last section, which ran on the start of the reset mend (stock run 662bd88b), with the block's setup `tests/cases/vecunit9/setup.tcl`, judged by `bin/chinook judge -signoff` with signoff's drc, lvs and equiv on a GDS streamed from the result. The machine was shared with two stock flows of the load-store unit and other jobs (load average 15 to 20).
 
 ## Swaps only (d1723b9, stage key 63a1c9bd)
 
@@ -132,3 +132,67 @@ What this shows, and what stays open:
 A rule-check drop should leave the mend its own second attempt (a third route at most), or drop only the offending edits after the first route's judgement. Neither is built.
 
 The tool's run ended at 19:58 after three flavor rounds, at 148.27 to 88.63 uW by its own Liberty figure (40.2%), with 7,099 flavor moves of other cells and 1,361 of FAx1 and HAxp5, and no register moved. Its steps took 5,385 s: two checks before the route (307 and 160 s), two structural steps (1,812 and 1,969 s, each with a held route, a release and the rule check, whose two runs took 1,252 s), the mend (86 s), the rounds (294, 330 and 123 s) and the rest (406 s). The record counts 3 edits dropped before the route, 7 by the rule check and 198 with the batch. signoff's judgement of the result was running at the time of this record.
+
+## Start of the reset mend (stock run 662bd88b)
+
+The stages below ran on the start of calibration run 3 (io_clk 490 ps, start record), with the code of ea01f31, whose tool and setup are those of 20b79ad. The machine was shared throughout: the swaps-only stage ran beside the start's whole signoff run and two stock flows of the eight-lane calibration, at a load average of 10 to 17.
+
+### Swaps only (stage key a08df7d4)
+
+![placement by flavor after the swaps: SLVT red, LVT amber, RVT green, SRAMs grey](mend_swap_placement.png)
+
+Recovery made 7,182, 1,761 and 297 swaps in three rounds (13 undone by the scene-level undo) and stopped when round 3 saved less than 2% of the total.
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 110.10 uW | 74.36 uW, 32.5% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 99.40 / 5.38 / 5.33 uW | 64.54 / 3.99 / 5.82 uW | |
+| setup WNS and TNS, func_SS | -77.63 ps, -9,265.75 ps | -76.97 ps, -9,250.03 ps | met |
+| setup WNS and TNS, half_SS | -28.11 ps, -1,643.25 ps | -28.10 ps, -1,643.25 ps | met |
+| setup at TT and FF, both modes (worst slack) | 49.50 and 91.85 ps | 49.50 and 91.85 ps | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at TT 287 to 276) | met |
+| cell area | 6,905.25 um2 | 6,905.25 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes) | | 15.2 minutes: inputs 86 s, start 107 s, rounds 230, 233 and 138 s, outputs 35 s, judgement 81 s | met |
+
+By the tool's own figure leakage fell from 142.53 to 91.77 uW (35.6%). The judgement took 1,545 s, and the whole stage 2,476 s with a peak of 8.4 GB. The start holds 9,484 SLVT cells, and the result 5,375.
+
+### Every edit (stage key 10c8b1f4)
+
+![placement by flavor after every edit: SLVT red, LVT amber, RVT green, SRAMs grey](mend_all_placement.png)
+
+The null ECO of the structural plan held 211 nets and measured a WNS noise of 0.0145 ps and a TNS noise of 56.13 ps at func_SS (0.0028 and 0.63 ps at half_SS). Its largest endpoint change was 10.18 ps of setup at `g_pair[4].u_ob/wd_in[2]` and its largest hold change 3.92 ps, inside the reroute guards of 23 and 7 ps. The first check before the route dropped 9 of 106 edits for 26 items that its estimate found missed (slew at TT among them), and the second passed the other 97. The held route of those 97 edits ripped up 191 nets, and its rule check added no marker (772 s). The mended state passed every bar on step 3's first attempt, so the whole batch was kept: 15 hold buffers and 15 other buffers removed and 67 drivers downsized. Flavor recovery then made 7,210, 1,778 and 312 swaps in three rounds (5 undone).
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 110.10 uW | 73.91 uW, 32.9% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 99.40 / 5.38 / 5.33 uW | 64.05 / 4.04 / 5.82 uW | |
+| setup WNS and TNS, func_SS (limit with the null ECO's noise) | -77.63 ps, -9,265.75 ps | -75.60 ps, -9,237.56 ps (-77.64, -9,321.88) | met |
+| setup WNS and TNS, half_SS | -28.11 ps, -1,643.25 ps | -28.10 ps, -1,643.21 ps (-28.11, -1,643.88) | met |
+| setup at TT and FF, both modes | no miss | no miss | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at SS 1,872 to 1,870, at TT 287 to 274) | met |
+| cell area | 6,905.25 um2 | 6,901.57 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes, reroutes excluded) | | 46.1 minutes of tool steps with the held route and its rule check counted in: inputs 80 s, start 107 s, plan 13 s, check before the route 281 s, structural 1,393 s (rule check 772 s), mend 17 s, rounds 314, 198 and 199 s, outputs 54 s, judgement 111 s | see below |
+
+By the tool's own figure leakage fell from 142.53 to 91.19 uW (36.0%). The judgement took 1,712 s, and the whole stage 5,406 s with a peak of 15.4 GB, at a load average of 12 to 20 beside two stock flows of the eight-lane calibration (their detailed routes overlapped the stage's judgement). The record does not split the held route from the rest of the structural step, which took 515 s beside its rule check and export, so the time with reroutes excluded lies between 37.5 and 46.1 minutes and the aim is not decided by this run. The rule check alone takes 12.9 minutes of it (known issues, "rule check").
+
+### Whole-die DRC and gate simulation of the every-edit result
+
+Stage drc (key 5ea0194f, 1,985 s with seven jobs) ran the flow's deck on all 225 windows of the die for the start and the result, 161 of them changed, with 11,619 s of deck time. The start holds 42,544 markers and the result 42,620. The result adds no marker that fails, adds 127 in the deck's shipped V5.M6.AUX.2 line, which the comparison waives ("whole-die DRC of the results" in the README), and loses 51:
+
+    drc_compare: 260 rules on 225 windows, 161 of them changed in the result, deck 11619.3 s; markers: start 42544, result 42620, added 0, waived 127, gone 51
+    drc_compare: PASS: the result adds no marker that fails (127 waived)
+
+Stage gatesim (key 3fc6a660, 166 s) passed signoff's gate simulation of the result, 24 of 24 items.
+
+### Replay of the every-edit change list
+
+Stage replay (key 64968762, 639 s at 15.6 GB) replayed the change list in a fresh session on the start database with its held route and extraction (`scripts/replay_full.py`). The netlist, the placement and the routed nets were identical to the run's, and so was each of the 50 scene figures of the run's record:
+
+    ok: netlists identical
+    ok: placement identical
+    ok: routed nets identical
+    ok: the replay's record has every scene figure of the run's (50)
+
+Every stage of `scripts/full_block.py vecunit9` has therefore passed on this start.
