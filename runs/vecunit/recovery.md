@@ -1,6 +1,6 @@
 # Vector unit: recovery at full size
 
-Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candidate start of the calibration, and runs 9 and later on the frozen start (stock run 96194104, `runs/vecunit/start_96194104.md`), each with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
+Runs 1 to 6 ran on the first start (stock run 490c10e8), runs 7 and 8 on a candidate start of the calibration, runs 9 and later on the frozen start (stock run 96194104, `runs/vecunit/start_96194104.md`), and the last section on the start of the reset mend (stock run 9aa617fa), each with the setup of `tests/cases/vecunit/setup.tcl`, through `scripts/recover_full.py` (`make recover-full` for swaps only). The script judges every result with signoff on the start and on the written block and with a fresh OpenSTA session per scene on signoff's SPEF, as `e2e_reduced` does. Leakage figures are standard-cell leakage at TT. The machine ran other full-size runs and the reduced block's tests beside every run below, so the times are those of a loaded machine.
 
 | run | commit | edits | swap guard | outcome |
 |---|---|---|---|---|
@@ -478,3 +478,25 @@ Not run: the comparison with every edit. It was made with swaps only, so the str
 - Gate simulation, the bench and signoff's grid and ir on a result of the tool. Runs 8 to 10 were judged with drc, lvs and equiv as well as timing, power, placement, routing and the frozen comparison.
 - The engine's own error on run 10's structural batch and swaps (`scripts/engine_error.py`), so the 21 ps structural guard and the 18% and 9% margins still come from run 4 on the first start.
 - A run on an idle machine, so the times above are upper figures.
+
+## Start of the reset mend: swaps only (stock run 9aa617fa, stage key 03c733b8)
+
+`scripts/full_block.py vecunit --only stock swap` on f40061d, whose tool and setup are those of 20b79ad, on the start of calibration run 10 (core_clk 1320 ps, io_clk 530 ps), beside a CI run at a load average of 6 to 9.
+
+![placement by flavor after the swaps: SLVT red, LVT amber, RVT green, SRAMs grey](mend_swap_placement.png)
+
+Recovery made 6,164, 1,563, 508 and 197 swaps in four rounds (1 undone by the scene-level undo) and stopped when round 4 saved less than 2% of the total. SLVT cells went from 7,087 to 3,335.
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 79.29 uW | 47.44 uW, 40.2% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 69.76 / 4.62 / 4.91 uW | 38.26 / 3.87 / 5.31 uW | |
+| setup WNS and TNS, func_SS | -123.90 ps, -23,794.95 ps | -117.35 ps, -23,731.83 ps | met |
+| setup WNS and TNS, half_SS | -37.64 ps, -2,855.64 ps | -36.91 ps, -2,706.10 ps | met |
+| setup at TT and FF, both modes | no miss | no miss | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at SS 1,550 to 1,531) | met |
+| cell area | 6,243.74 um2 | 6,243.74 um2 | met |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes) | | 14.8 minutes: inputs 79 s, start 97 s, rounds 214, 147, 141 and 118 s, outputs 27 s, judgement 65 s | met |
+
+By the tool's own figure leakage fell from 110.62 to 62.94 uW (43.1%). The judgement took 1,267 s, and the whole stage 2,170 s with a peak of 7.4 GB. The every-edit, drc, gate simulation and replay stages have not run on this start.
