@@ -120,3 +120,7 @@ The vector unit's RTL and flow changed (53c8302 to 2f7797f), so CI's reduced sta
 | cc22b74, on acc00a80 | `CORES=8 TEST_JOBS=8` | stock hit; every null ECO of the suite had been measured on this start by the runs before, but the log of a passing test is not kept, so the null-ECO hits are not shown | passed: 146 passed and the seven listed misses failed; whole `.ci/run` 1,353 s, ending at a load average of 4.2, with the signoff runs of the full-size starts beside its first minutes |
 
 `held_route_release_rule` expected the release to keep only the crossing clock leaf, and on the new start a second leaf lies near the pin (test fixed in f5369fc, and seen to fail with the clock clause taken out of the release rule). `precheck_reduced_drop_one` ran on a case built for the old start, which was rebuilt (bb83406). `precheck_reduced_route_line` fails because the zero-guard run drops its whole batch after its second structural attempt on this start, and it is listed (README known issues).
+
+## The calibrated full starts
+
+c34ddd8 changes the periods, signoff limits and bench settings of the two full blocks, their records and the README, and nothing that CI reads, so the reduced stock key (acc00a80) and the null ECOs stayed the same. `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone, with an empty HOME, took 1,852 s beside the eight-lane swaps-only stage (load average 8.5 at the start, 4.5 at the end) and passed: 146 passed and the seven listed misses failed. The commits after it change only runs/ and the README.
