@@ -1,6 +1,6 @@
 # Vector unit with nine lanes: start record
 
-The nine-lane vector unit at core_clk 1305 ps and io_clk 490 ps, routed by the stock flow from the RTL of 18878d3 and the flow of 2f7797f (stock run key 662bd88b191ec78c, calibration record, run 3), and recorded by `scripts/full_block.py vecunit9 --only stock start` (start stage key 7f373d7c): signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The start of the same RTL at io_clk 450 ps is recorded in `start_e46fb2fc.md`, and that of the RTL before 53c8302, on which every nine-lane result up to 51b70e2 was made, in `start_b1417392.md`.
+The nine-lane vector unit at core_clk 1305 ps and io_clk 490 ps, routed by the stock flow from the RTL of 18878d3 and the flow of 2f7797f (stock run key 9d48a7af58be3542), and recorded by `scripts/full_block.py vecunit9 --only stock start` (start stage key 5edd0fa6): signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The run's inputs differ from those of stock run 662bd88b (calibration record, run 3) only in the first line of `flow/vecunit9/inputs`, a comment, and every table below, made again from 9d48a7af, equals that of 662bd88b to the last digit; the stage times below are 9d48a7af's, run on six cores beside the eight-lane stock flow and CI. The start of the same RTL at io_clk 450 ps is recorded in `start_e46fb2fc.md`, and that of the RTL before 53c8302, on which every nine-lane result up to 51b70e2 was made, in `start_b1417392.md`.
 
 ![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
 
@@ -34,24 +34,24 @@ Cell area 6905.248 um2, 755 hold buffers.
 | stage | seconds | peak MB |
 |---|---|---|
 | 1_1_yosys_canonicalize | 2 | 95 |
-| 1_2_yosys | 122 | 465 |
-| 1_synth | 14 | 811 |
-| 2_1_floorplan | 264 | 963 |
-| 2_2_floorplan_macro | 121 | 948 |
-| 2_3_floorplan_tapcell | 13 | 720 |
-| 2_4_floorplan_pdn | 13 | 790 |
-| 3_1_place_gp_skip_io | 34 | 838 |
-| 3_2_place_iop | 12 | 758 |
-| 3_3_place_gp | 151 | 1488 |
-| 3_4_place_resized | 33 | 1045 |
-| 3_5_place_dp | 31 | 1014 |
-| 4_1_cts | 679 | 1668 |
-| 5_1_grt | 1147 | 2399 |
-| 5_2_route | 2283 | 17653 |
-| 5_3_fillcell | 13 | 930 |
-| 6_1_fill | 12 | 826 |
-| 6_1_merge | 9 | 669 |
-| 6_report | 149 | 2332 |
+| 1_2_yosys | 193 | 465 |
+| 1_synth | 21 | 810 |
+| 2_1_floorplan | 363 | 963 |
+| 2_2_floorplan_macro | 191 | 944 |
+| 2_3_floorplan_tapcell | 18 | 720 |
+| 2_4_floorplan_pdn | 20 | 790 |
+| 3_1_place_gp_skip_io | 50 | 838 |
+| 3_2_place_iop | 16 | 757 |
+| 3_3_place_gp | 232 | 1487 |
+| 3_4_place_resized | 53 | 1045 |
+| 3_5_place_dp | 55 | 1014 |
+| 4_1_cts | 1078 | 1665 |
+| 5_1_grt | 1707 | 2393 |
+| 5_2_route | 3343 | 17352 |
+| 5_3_fillcell | 21 | 930 |
+| 6_1_fill | 16 | 826 |
+| 6_1_merge | 13 | 669 |
+| 6_report | 169 | 2338 |
 
 
 signoff placed 62,299 cells (fill, decap and taps left out) at 64.5% utilization.
@@ -60,7 +60,7 @@ signoff placed 62,299 cells (fill, decap and taps left out) at 64.5% utilization
 
 core_clk misses at SS by 5.9% of its period and io_clk by 5.7%, both inside the designed 5 to 10%. signoff names the worst paths: core_clk from `u_sequencer.funct[1]` to `g_lane[2].u_lane.accumulator[10]` (425 of 3,697 endpoints miss) and io_clk from the input `cmd_valid` to `u_cmd_fifo.entries[0][19]` (107 endpoints miss). No output misses. The stock hold repairs inserted 755 buffers, 599 after the clock tree and 156 after global route.
 
-| figure | e46fb2fc (io_clk 450 ps) | 662bd88b (io_clk 490 ps) |
+| figure | e46fb2fc (io_clk 450 ps) | 662bd88b and 9d48a7af (io_clk 490 ps) |
 |---|---|---|
 | setup WNS at func_SS, core_clk | -105.51 ps (8.1%) | -77.63 ps (5.9%) |
 | setup WNS at half_SS, io_clk | -60.30 ps (13.4%) | -28.11 ps (5.7%) |
@@ -76,3 +76,5 @@ The slew pins at SS lie mostly on the sequencer's stage enables (`execute` 551, 
 ## Whole signoff run
 
 `signoff run signoff/vecunit9.toml -j 4 --record` took 1,207 s beside the tool's swaps-only run on this start and two stock flows, and wrote the start's figures to `runs/signoff.csv`. drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings, power, grid, ir and routing pass, 23 checks in all. The crossings configuration still names the merged top bit of the command FIFO's read pointer `_120528_`, since the synthesized netlist is the same as that of e46fb2fc. The run left slack, electrical and clocks open on the rows of the earlier start, whose figures no longer held. The rows were written again from it, and `signoff run signoff/vecunit9.toml --only slack,electrical,clocks` then left all three open on them. frozen is open as well, because the start is its own start.
+
+On stock run 9d48a7af, `signoff run signoff/vecunit9.toml -j 4 --record` took 1,639 s beside the eight-lane every-edit stage and the nine-lane start stage, and gave the same verdicts: 23 checks pass, slack, electrical and clocks are open on the rows above and frozen is open. The 14 figures it wrote to `runs/signoff.csv` equal those of 662bd88b, so the file did not change.
