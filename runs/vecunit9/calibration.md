@@ -40,3 +40,5 @@ Routed at the periods of run 2 from the RTL of 18878d3 (stock run e46fb2fc), cor
 | io_clk | -28.11 | 5.7% |
 
 Both clocks lie inside the aim, so run 3 is the start of the nine-lane block (start record). io_clk missed by 8 ps less than predicted, and core_clk moved from 8.1% to 5.9% with its period unchanged, as it did between runs 1 and 2. The stock run took 3,445 s to route, and its hold repairs inserted 755 buffers.
+
+The first line of `flow/vecunit9/inputs`, a comment that the stock key reads, was then made to state the nine-lane periods, and the stock flow ran again as 9d48a7af from inputs otherwise the same. Its start record and signoff figures equal those of 662bd88b (start record), so the start of the nine-lane block is 9d48a7af, with run 3's figures.
