@@ -43,10 +43,10 @@ The vector unit's RTL changed in 53c8302 and 18878d3 so that no SRAM pin and no 
 | start, stock run | setup miss at SS, share of period | slew pins at SS | cell area | leakage at TT, tool's figure | whole signoff run | record |
 |---|---|---|---|---|---|---|
 | eight-lane, 9aa617fa (core_clk 1320 ps, io_clk 530 ps) | core_clk 123.90 ps (9.4%), io_clk 37.64 ps (7.1%) | 1,550 | 6,243.7 um2 | 110.62 uW | 23 checks pass, drc, lvs, equiv, gatesim, bench, coverage, mutants and crossings among them; slack, electrical (slew and one capacitance pin at FF), clocks and frozen open on their pending rows | `runs/vecunit/start.md` |
-| nine-lane, 662bd88b (core_clk 1305 ps, io_clk 490 ps) | core_clk 77.63 ps (5.9%), io_clk 28.11 ps (5.7%) | 1,872 | 6,905.2 um2 | 142.53 uW | 23 checks pass, drc, lvs, equiv, gatesim, bench, coverage, mutants and crossings among them; slack, electrical (slew and one capacitance pin), clocks and frozen open on their pending rows | `runs/vecunit9/start.md` |
+| nine-lane, 9d48a7af (core_clk 1305 ps, io_clk 490 ps) | core_clk 77.63 ps (5.9%), io_clk 28.11 ps (5.7%) | 1,872 | 6,905.2 um2 | 142.53 uW | 23 checks pass, drc, lvs, equiv, gatesim, bench, coverage, mutants and crossings among them; slack, electrical (slew and one capacitance pin), clocks and frozen open on their pending rows | `runs/vecunit9/start.md` |
 | reduced, acc00a80 (core_clk 710 ps, io_clk 410 ps) | core_clk 99.08 ps (14.0%), io_clk 80.96 ps (19.7%) | 160 | 827.7 um2 | 35.81 uW | 24 checks pass; slack, electrical and frozen open on their pending rows | `runs/vecunit_reduced/start.md` |
 
-The eight-lane and nine-lane stock runs were made whole on the flow of 2f7797f with the periods above. The reduced run took its stages before global route from a run of 3106769 whose inputs to those stages are the same (its start record, "Stock runs of the change").
+The eight-lane and nine-lane stock runs were made whole on the flow of 2f7797f with the periods above. The nine-lane start was first routed as stock run 662bd88b (calibration record of the nine-lane block, run 3), and routed again as 9d48a7af once the first line of `flow/vecunit9/inputs`, a comment that the stock key reads, stated the nine-lane periods. On a new machine with an empty build folder at 0bb6b27, the eight-lane start was rebuilt under its key 9aa617fa and the nine-lane one as 9d48a7af, and both start records and the nine-lane whole signoff run with `--record` (23 checks pass, the same four open) gave every figure of the earlier runs unchanged (the start records). The reduced run took its stages before global route from a run of 3106769 whose inputs to those stages are the same (its start record, "Stock runs of the change").
 
 On the nine-lane start the tool of 20b79ad, whose code and setups have not changed since, meets every bar with swaps only and with every edit (`scripts/full_block.py vecunit9`, `runs/vecunit9/recovery.md`, section "Start of the reset mend"):
 
@@ -161,8 +161,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | load-store unit | Frozen in 0f945af at core_clk 1475 ps and mem_clk 900 ps after calibration runs A to K (`runs/lsu/calibration.md`): the stock repair either closes to within 40 ps of a period or stops far short, so the miss moved from 7.5% to 3.2% of core_clk as mem_clk alone changed, and run I was the only one of the ten judged pairs inside the aim on both clocks (5.3% and 5.4%). The start has 26,540 cells, against the about 25,000 aimed, at 67.6% utilization, against about 65%, and neither was tuned further. signoff reads more leakage than the tool on this block (56.72 against 50.59 uW at the start), so its saving lies 1.9 points below the tool's. Its first runs took the eight-lane vector unit's guards and margins. Measured on its own every-edit run, every figure lies within them but the swap slew margin, which goes to 3% (e4e8897, `runs/lsu/engine_error.md`), and the null ECO moved an endpoint by at most 6.33 ps and a hold check by 0.70 ps against guards of 23 and 7 ps. No tool change was made for this block, so no eight-lane rerun is owed for it. |
-| vector-unit starts after the reset mend | The three starts were rebuilt on 2f7797f's flow, and the two full blocks calibrated again ("Vector-unit starts after the reset mend" above). Each calibration candidate is a stock run of about 1.5 hours, and the eight-lane block took four (calibration record, runs 9 and 10), because its worst core_clk paths now pass the sequencer's stage enables, whose buffer chains the stock repair leaves at slew violations, so the routed miss moved by 42 ps between two runs of the same netlist and core period. The reduced start misses by 14.0% (core_clk) and 19.7% (io_clk), and its periods were never calibrated to the range (13.5% on io_clk before). The first line of `flow/vecunit9/inputs` still says that the nine-lane block keeps the eight-lane core period, which became 1320 ps with run 10. The file is an input of the nine-lane stock run, so the line is corrected with that block's next stock run. The eight-lane start has had the tool's swaps-only run only. Its every-edit, whole-die DRC, gate simulation and replay stages have not run, so release 2.0 is not named. |
-| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and rebuilt after the reset mend at io_clk 490 ps (stock run 662bd88b), where every stage of `scripts/full_block.py vecunit9` passes ("Vector-unit starts after the reset mend" above); the other figures of this row were measured on b1417392. The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). With every edit on 0dda0a6 every bar is met: 101.79 to 62.01 uW (39.1%), 35.9 minutes of tool steps without the held routes (`runs/vecunit9/recovery.md`). Its whole-die DRC comparison fails (known issue above), and its gate simulation and replay have not run. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
+| vector-unit starts after the reset mend | The three starts were rebuilt on 2f7797f's flow, and the two full blocks calibrated again ("Vector-unit starts after the reset mend" above). Each calibration candidate is a stock run of about 1.5 hours, and the eight-lane block took four (calibration record, runs 9 and 10), because its worst core_clk paths now pass the sequencer's stage enables, whose buffer chains the stock repair leaves at slew violations, so the routed miss moved by 42 ps between two runs of the same netlist and core period. The reduced start misses by 14.0% (core_clk) and 19.7% (io_clk), and its periods were never calibrated to the range (13.5% on io_clk before). The eight-lane start has had the tool's swaps-only run only. Its every-edit, whole-die DRC, gate simulation and replay stages have not run, so release 2.0 is not named. |
+| vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and rebuilt after the reset mend at io_clk 490 ps (stock run 662bd88b, routed again as 9d48a7af with the same figures), where every stage of `scripts/full_block.py vecunit9` passes ("Vector-unit starts after the reset mend" above); the other figures of this row were measured on b1417392. The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). With every edit on 0dda0a6 every bar is met: 101.79 to 62.01 uW (39.1%), 35.9 minutes of tool steps without the held routes (`runs/vecunit9/recovery.md`). Its whole-die DRC comparison fails (known issue above), and its gate simulation and replay have not run. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. On the nine-lane start of the reset mend, swaps only took 15.2 minutes, and every edit 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20. The record does not split the route from the other 515 s of its structural step, so that run does not decide the aim. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
