@@ -500,3 +500,26 @@ Recovery made 6,164, 1,563, 508 and 197 swaps in four rounds (1 undone by the sc
 | tool time (aim 40 minutes) | | 14.8 minutes: inputs 79 s, start 97 s, rounds 214, 147, 141 and 118 s, outputs 27 s, judgement 65 s | met |
 
 By the tool's own figure leakage fell from 110.62 to 62.94 uW (43.1%). The judgement took 1,267 s, and the whole stage 2,170 s with a peak of 7.4 GB. The every-edit, drc, gate simulation and replay stages have not run on this start.
+
+## Start of the reset mend: every edit (stock run 9aa617fa, stage key 0e8e613d)
+
+`scripts/full_block.py vecunit --only stock start all drc gatesim replay` on 20d3a2c, whose tool and setup are those of 20b79ad, on a new machine whose build folder held only the rebuilt stock run (start record). For its first 50 minutes the stage ran beside the nine-lane start stage and that start's whole signoff run (load average about 14), and alone after them.
+
+The structural plan held 46 removals and 67 downsizes. Their null ECO ripped up and rerouted the 224 nets on those edits' pins with every other net held, in 622 s, and released no held net. It measured a WNS noise of 0.3504 ps and a TNS noise of 311.35 ps at func_SS (0.0037 and 0.82 ps at half_SS), a largest setup change of 4.73 ps at an endpoint and a largest hold change of 2.96 ps, inside the reroute guards of 23 and 7 ps. The check before the route passed all 113 edits (0 items missed, 155 s). The held route of the batch had to release two held nets that blocked it, `_044966_` and `g_lane[4].u_lane.combined[2]`, and its rule check added no marker (927 s). The route then had rerouted 226 nets, more than the 224 whose noise the null ECO had measured, so by the rule of the user guide (section on the held route: the batch's ripped-up nets and the released nets together may not exceed the record's `rerouted_nets` and `reroute_extra_nets`) the tool dropped the whole batch (rule `batch_dropped`, 226 against 224 in `pinning.tsv` for each planned cell) and recovered from the start layout. There was no second attempt, because the rule drops the batch outright.
+
+Flavor recovery then made the same 6,164, 1,563, 508 and 197 swaps in four rounds as the swaps-only stage above, and the result matched that stage's in every figure below, so its placement is the one pictured there.
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 79.29 uW | 47.44 uW, 40.2% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 69.76 / 4.62 / 4.91 uW | 38.26 / 3.87 / 5.31 uW | |
+| setup WNS and TNS, func_SS (limit with the null ECO's noise) | -123.90 ps, -23,794.95 ps | -117.35 ps, -23,731.83 ps (-124.25, -24,106.30) | met |
+| setup WNS and TNS, half_SS | -37.64 ps, -2,855.64 ps | -36.91 ps, -2,706.10 ps (-37.64, -2,856.46) | met |
+| setup at TT and FF, both modes | no miss | no miss | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins at SS 1,550 to 1,531) | met |
+| cell area | 6,243.74 um2 | 6,243.74 um2 | met |
+| structural edits kept | | none: 113 dropped by `batch_dropped` | |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes, reroutes excluded) | | 65.4 minutes of tool steps with the held route and its rule check counted in: inputs 103 s, start 133 s, plan 15 s, check before the route 155 s, structural 2,333 s (rule check 927 s), rounds 351, 231, 236 and 219 s, outputs 39 s, judgement 108 s | missed if the rule check counts as tool time |
+
+The record does not split the held route and its extraction from the rest of the structural step, so with every reroute excluded the tool time lies between 26.5 minutes (the whole structural step left out) and 65.4 minutes. With only the rule check's 927 s kept in, and all of the other 1,406 s of the step taken as the reroute, it is 42.0 minutes, over the aim. By the tool's own figure leakage fell from 110.62 to 62.94 uW (43.1%). The judgement took 1,704 s, and the whole stage 6,542 s with a peak of 14.6 GB.
