@@ -523,3 +523,16 @@ Flavor recovery then made the same 6,164, 1,563, 508 and 197 swaps in four round
 | tool time (aim 40 minutes, reroutes excluded) | | 65.4 minutes of tool steps with the held route and its rule check counted in: inputs 103 s, start 133 s, plan 15 s, check before the route 155 s, structural 2,333 s (rule check 927 s), rounds 351, 231, 236 and 219 s, outputs 39 s, judgement 108 s | missed if the rule check counts as tool time |
 
 The record does not split the held route and its extraction from the rest of the structural step, so with every reroute excluded the tool time lies between 26.5 minutes (the whole structural step left out) and 65.4 minutes. With only the rule check's 927 s kept in, and all of the other 1,406 s of the step taken as the reroute, it is 42.0 minutes, over the aim. By the tool's own figure leakage fell from 110.62 to 62.94 uW (43.1%). The judgement took 1,704 s, and the whole stage 6,542 s with a peak of 14.6 GB.
+
+The stage's first attempt failed in 1 s, because the script was called directly and no engine had been built in the new build folder (`make full-vecunit` builds it first). The engine was built with `make engine` and the stage ran again under the same key.
+
+### Whole-die DRC, gate simulation and replay of the every-edit result
+
+Stage drc (key d2c43956, 1,421 s with eight jobs) ran the flow's deck on all 196 windows of the die for the start and the result, 160 of them changed by the swaps' threshold layers, with 9,612 s of deck time. The start and the result hold 38,133 markers each, and the result adds, waives and loses none:
+
+    drc_compare: 260 rules on 196 windows, 160 of them changed in the result, deck 9612.5 s; markers: start 38133, result 38133, added 0, waived 0, gone 0
+    drc_compare: PASS: the result adds no marker that fails (0 waived)
+
+Stage gatesim (key e9f35d83, 116 s) passed signoff's gate simulation of the result, 24 of 24 items. Stage replay (key af4180ee, 247 s at 1.4 GB, run in a process of its own beside stage drc) replayed the change list in a fresh session on the start database (`scripts/replay_full.py`). The netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and each of the 50 scene figures of the replay's record equalled the run's. The change list holds swaps only, so the replay routed nothing.
+
+Every stage of `scripts/full_block.py vecunit` has therefore passed on this start, with no structural edit in its every-edit result.
