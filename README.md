@@ -82,7 +82,7 @@ The tool removed 31 of the 661 hold buffers and 18 other buffers, downsized 50 d
 
 ### Toward release 2.0
 
-Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The load-store unit's start is frozen in 0f945af. The nine-lane start was frozen in bb1e32f (stock run b1417392), and the nine-lane figures of this section were measured on it; the start of the current RTL is 662bd88b ("Vector-unit starts after the reset mend" above).
+Release 2.0 meets the bars on the load-store unit and on the vector unit after a ninth-lane netlist drop. The load-store unit's start is frozen in 0f945af. The nine-lane start was frozen in bb1e32f (stock run b1417392), and the nine-lane figures of this section were measured on it; the start of the current RTL is 9d48a7af, routed again after a comment in its input list changed, with the figures of 662bd88b ("Vector-unit starts after the reset mend" above).
 
 The load-store unit meets every bar with every edit on the current tool, judged by `bin/chinook judge -signoff` with signoff and OpenSTA in its three scenes (`runs/lsu/recovery.md`, run on e4e8897 by `scripts/full_block.py lsu`, and again with the same figures on release 2.0's code, 20b79ad, where the whole-die DRC comparison, gate simulation and replay pass as well):
 
