@@ -199,7 +199,7 @@ Every stage of `scripts/full_block.py vecunit9` has therefore passed on this sta
 
 ## The start routed again (stock run 9d48a7af)
 
-After the first line of `flow/vecunit9/inputs` was corrected, the start was routed again as stock run 9d48a7af, and its start record equals that of 662bd88b (start record). On a new machine, `scripts/full_block.py vecunit9 --only stock start all` ran the every-edit stage on it (stage key 57fc9f79) with the code of 20d3a2c, whose tool and setup are those of 20b79ad. The eight-lane drc and replay stages ran beside it for its first 20 minutes, and it ran alone after them.
+After the first line of `flow/vecunit9/inputs` was corrected, the start was routed again as stock run 9d48a7af, and its start record equals that of 662bd88b (start record). On a new machine, `scripts/full_block.py vecunit9 --only stock start all` ran the every-edit stage on it (stage key 57fc9f79) with the code of bfe3557, whose tool and setup are those of 20b79ad. The eight-lane drc and replay stages ran beside it for its first 20 minutes, and it ran alone after them.
 
 The run repeated the one above in every figure: a null ECO of 211 nets with a WNS noise of 0.0145 ps and a TNS noise of 56.13 ps at func_SS, an endpoint change of 10.18 ps and a hold change of 3.92 ps, then 9 of 106 edits dropped by the first check before the route and 97 passed by the second, one held route of 191 nets whose rule check added no marker (754 s), and the batch kept: 15 hold buffers and 15 other buffers removed and 67 drivers downsized. Flavor recovery made 7,210, 1,778 and 312 swaps (5 undone).
 
