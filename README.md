@@ -61,7 +61,7 @@ On the nine-lane start the tool of 20b79ad, whose code and setups have not chang
 | signoff placement, routing, frozen, drc, lvs and equiv | | pass | pass | met |
 | tool time (aim 40 minutes, reroutes excluded) | | 15.2 minutes | 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20 | not decided (known issues, "full-size tool time") |
 
-With every edit the tool kept its whole structural batch after one held route, whose rule check added no marker: 15 hold buffers and 15 other buffers removed and 67 drivers downsized, with 9,300 flavor swaps. On the every-edit result the whole-die DRC comparison adds no marker that fails (127 waived in the deck's shipped V5.M6.AUX.2 line, 51 gone), signoff's gate simulation passes, and the routed replay of the change list in a fresh session gives the run's netlist, placement, routed nets and all 50 scene figures, so every stage of `scripts/full_block.py vecunit9` has passed on this start. On the eight-lane start (stock run 9aa617fa) the same tool with swaps only meets every bar: 79.29 to 47.44 uW by signoff's instance table (40.2%), func_SS WNS -123.90 to -117.35 ps and TNS -23,794.95 to -23,731.83 ps, half_SS WNS -37.64 to -36.91 ps, no violation added, cell area unchanged, signoff's frozen, drc, lvs and equiv passing, in 14.8 minutes of tool steps (`runs/vecunit/recovery.md`, last section). With every edit (stage all, on a5c0b26 after the start was rebuilt on a new machine) every bar is met with the same figures, but no structural edit was kept: the held route of the batch of 46 removals and 67 downsizes had to release two held nets, so it rerouted 226 nets where the null ECO had measured the noise of 224, and the tool dropped the whole batch by its rule `batch_dropped` and recovered from the start layout, making the swaps-only run's 8,432 swaps. That stage took 65.4 minutes of tool steps with the held route and its rule check (15.5 minutes) counted in (known issues, "held route beyond the null ECO" and "full-size tool time"). The whole-die DRC comparison of that result adds no marker over 196 windows, signoff's gate simulation passes, and the replay gives the run's netlist, placement, routed nets and 50 scene figures, so every stage of `scripts/full_block.py vecunit` has passed on this start (`runs/vecunit/recovery.md`, last section). Release 2.0 is not named: its release run from a clean checkout has not been made on these starts.
+With every edit the tool kept its whole structural batch after one held route, whose rule check added no marker: 15 hold buffers and 15 other buffers removed and 67 drivers downsized, with 9,300 flavor swaps. On the every-edit result the whole-die DRC comparison adds no marker that fails (127 waived in the deck's shipped V5.M6.AUX.2 line, 51 gone), signoff's gate simulation passes, and the routed replay of the change list in a fresh session gives the run's netlist, placement, routed nets and all 50 scene figures, so every stage of `scripts/full_block.py vecunit9` has passed on this start. On the start routed again as 9d48a7af, the every-edit stage (on bfe3557, with the same tool) repeated every figure of the table, kept the same 97 edits, and took 39.99 minutes of tool steps with the held route and its rule check counted in, at a lower load; its gate simulation passed (24 of 24) and its routed replay gave the run's netlist, placement, routed nets and 50 scene figures (`runs/vecunit9/recovery.md`, last section). Its whole-die DRC stage has not run on 9d48a7af. On the eight-lane start (stock run 9aa617fa) the same tool with swaps only meets every bar: 79.29 to 47.44 uW by signoff's instance table (40.2%), func_SS WNS -123.90 to -117.35 ps and TNS -23,794.95 to -23,731.83 ps, half_SS WNS -37.64 to -36.91 ps, no violation added, cell area unchanged, signoff's frozen, drc, lvs and equiv passing, in 14.8 minutes of tool steps (`runs/vecunit/recovery.md`, last section). With every edit (stage all, on a5c0b26 after the start was rebuilt on a new machine) every bar is met with the same figures, but no structural edit was kept: the held route of the batch of 46 removals and 67 downsizes had to release two held nets, so it rerouted 226 nets where the null ECO had measured the noise of 224, and the tool dropped the whole batch by its rule `batch_dropped` and recovered from the start layout, making the swaps-only run's 8,432 swaps. That stage took 65.4 minutes of tool steps with the held route and its rule check (15.5 minutes) counted in (known issues, "held route beyond the null ECO" and "full-size tool time"). The whole-die DRC comparison of that result adds no marker over 196 windows, signoff's gate simulation passes, and the replay gives the run's netlist, placement, routed nets and 50 scene figures, so every stage of `scripts/full_block.py vecunit` has passed on this start (`runs/vecunit/recovery.md`, last section). Release 2.0 is not named: its release run from a clean checkout has not been made on these starts.
 
 ### Release 1.0
 
@@ -164,7 +164,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | vector-unit starts after the reset mend | The three starts were rebuilt on 2f7797f's flow, and the two full blocks calibrated again ("Vector-unit starts after the reset mend" above). Each calibration candidate is a stock run of about 1.5 hours, and the eight-lane block took four (calibration record, runs 9 and 10), because its worst core_clk paths now pass the sequencer's stage enables, whose buffer chains the stock repair leaves at slew violations, so the routed miss moved by 42 ps between two runs of the same netlist and core period. The reduced start misses by 14.0% (core_clk) and 19.7% (io_clk), and its periods were never calibrated to the range (13.5% on io_clk before). Every stage of `scripts/full_block.py` has passed on the eight-lane and nine-lane starts, the eight-lane every-edit stage with its structural batch dropped. The release run from a clean checkout has not been made on them, so release 2.0 is not named. |
 | vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and rebuilt after the reset mend at io_clk 490 ps (stock run 662bd88b, routed again as 9d48a7af with the same figures), where every stage of `scripts/full_block.py vecunit9` passes ("Vector-unit starts after the reset mend" above); the other figures of this row were measured on b1417392. The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). With every edit on 0dda0a6 every bar is met: 101.79 to 62.01 uW (39.1%), 35.9 minutes of tool steps without the held routes (`runs/vecunit9/recovery.md`). Its whole-die DRC comparison fails (known issue above), and its gate simulation and replay have not run. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | held route beyond the null ECO | The null ECO measures the noise of the nets that the structural batch rips up, and of the held nets that its own route releases. A batch whose held route releases more nets than that is dropped whole (`batch_dropped`, user guide, section on the held route), with no second attempt. On the eight-lane start of the reset mend the null ECO rerouted the batch's 224 nets and released none, and the batch's route released `_044966_` and `g_lane[4].u_lane.combined[2]`, which blocked it. All 113 edits (46 removals, 67 downsizes) were dropped for those two nets, after 38.9 minutes of structural step (a5c0b26, `runs/vecunit/recovery.md`, last section). The result still met every bar, by its swaps alone. The rule itself was not changed, since a batch kept beyond the measured noise would rest on nets whose rerouting no null ECO has timed. |
-| full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. On the nine-lane start of the reset mend, swaps only took 15.2 minutes, and every edit 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20. The record does not split the route from the other 515 s of its structural step, so that run does not decide the aim. On the eight-lane start of the reset mend, swaps only took 14.8 minutes, and every edit 65.4 minutes with its structural step (2,333 s: the held route, its extraction and its rule check of 927 s) counted in, beside other runs for its first 50 minutes; the batch was then dropped. With the whole structural step left out it took 26.5 minutes, and with the rule check kept in and all of the step's other 1,406 s taken as the reroute, 42.0 minutes, so the aim is missed on that start if the rule check counts as tool time. |
+| full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. On the nine-lane start of the reset mend, swaps only took 15.2 minutes, and every edit 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20. The record does not split the route from the other 515 s of its structural step, so that run does not decide the aim. The same stage on the start routed again as 9d48a7af, with the same edits, took 39.99 minutes with the held route and its rule check counted in, and so met the aim, by 0.3 s. On the eight-lane start of the reset mend, swaps only took 14.8 minutes, and every edit 65.4 minutes with its structural step (2,333 s: the held route, its extraction and its rule check of 927 s) counted in, beside other runs for its first 50 minutes; the batch was then dropped. With the whole structural step left out it took 26.5 minutes, and with the rule check kept in and all of the step's other 1,406 s taken as the reroute, 42.0 minutes, so the aim is missed on that start if the rule check counts as tool time. |
 | hold-buffer removals | 31 of 661 hold buffers are removed (run 11). 138 stay pinned by their own hold check with the 22 ps of hold guards added to the buffer's delay, 272 sit on failing func_SS paths, where a removal's predicted gain must clear the 44 ps of setup guards, and 105 lie in the cones of the worst endpoints. The 21.85 ps endpoint that sets the reroute guard comes from one FAx1 sum net laid beside another rerouted net (`runs/vecunit/noise_endpoint.md`). A reroute guard per endpoint would free 15 hold buffers and at most 0.72 uW by the engine's plan on the release exports, and most of the 44 ps is the structural guard, so the rule stays; this was not confirmed by a routed run. |
 | register swaps | Registers are free, and a swap is charged on its leaf clock net for launch and capture in every scene. Run 11 moved 2 of the block's 207 SLVT registers (0.09 uW by the engine's Liberty reading), because one swap charges every check on its leaf. On the reduced block 14 of the 18 leaves with an SLVT register hold capture checks that fail at SS (`runs/vecunit_reduced/registers.md`), and the full block was not counted. |
 | FAx1 and HAxp5 | Both are swapped from c3421f1 and 1faf6b8. HAxp5 matched the platform's dont-use pattern `*xp*`, so no run before run 11 moved one; the kit setup now names the other xp families instead. The tool has no rule of its own for a dont-use master whose flavor twin the start uses, so 13 NAND2x1p5 and 8 NOR2x1p5 cells in SLVT (`*x1p*`) stay there with the rule `no_swap_master`. |
@@ -179,7 +179,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | stock start faults | The stock flow leaves slew violations on the starts after the reset mend (1,550 pins at SS on the eight-lane block, 1,872 on the nine-lane block, 160 on the reduced one, most on the sequencer's stage enables and the core domain's reset net), register clock pins over the 60 ps clock slew limit at TT (5 and 1, the nine-lane one at 160.3 ps), and one capacitance violation on each full block (at FF only on the eight-lane block). They stand in signoff/pending with the setup misses, and the tool must add none. The starts of the RTL before 53c8302 had 1,295 and 2,156 slew pins, 2 and 17 clock pins and no capacitance violation. |
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |
 | whole-die DRC of the results | `scripts/drc_compare.py` failed both results with structural edits that it judged on 0dda0a6: the load-store unit's added 4 V5.M6.AUX.2 markers, the nine-lane unit's 44 V5.M6.AUX.2 and 4 V1.S.4. The flow's deck codes V5.M6.AUX.2 and V7.M8.AUX.2 for vertical metals while the kit's M6 and M8 are horizontal, so it flags every V5 cut that the router lays, in the start as in the result (`runs/drc_via_rule.md`). The comparison now judges both rules as they read and keeps the shipped lines as waived rules, counted and listed but never failing (f3f9a8a). That is a waiver of the deck as shipped, and it rests on the rule's text and the kit's LEF, not on a ruling of the kit's authors. V1.S.4, M4.S.5 and other rules that the router does not model remain, and the tool now screens each held route with the deck and drops the edits behind any marker that it adds (01446b5, 6023c37). On release 2.0's code (20b79ad) the load-store result passes the whole-die comparison with 4 waived markers and none added (`runs/lsu/recovery.md`). The nine-lane and eight-lane results of that code are listed under "full-size targets". The swaps-only results change no wire and are not compared, though a swap changes a cell's threshold layer. On the nine-lane start of the reset mend the every-edit result adds no marker that fails over all 225 windows (127 waived, 51 gone; `runs/vecunit9/recovery.md`). On the eight-lane start of the reset mend the every-edit result, whose structural batch was dropped, adds, waives and loses no marker over all 196 windows (38,133 on each side; `runs/vecunit/recovery.md`). |
-| full-size targets | Release 2.0's run was started in a clone of 20b79ad, and stopped with the session before it ended, with `make full-lsu` and `make full-vecunit9` side by side under the heavy-stage lock. The stock stages were taken from their content-keyed folders, which the same clone built from an empty build folder on 0dda0a6 (nine-lane 4,852 s at 18.7 GB, load-store 6,774 s at 8.8 GB, eight-lane 5,427 s at 18.8 GB, keys unchanged since). Load-store unit, every stage passed: start 223 s, swaps only 1,739 s at 5.5 GB, every edit 2,127 s at 5.8 GB, drc 706 s, gate simulation 69 s, replay 258 s at 5.7 GB. Nine-lane: start 503 s, swaps only 2,875 s at 8.7 GB. Its every-edit stage finished the tool's run (40.2% by the tool's figure) and was in signoff's judgement at the stop: the rule check found 8 markers after the first held route (4 M4.S.5, 4 V1.S.4) and dropped the 7 downsizes behind them, the second route passed the check, and its mended state missed func_SS WNS by 0.0354 ps beyond the null ECO's noise, so the whole structural batch was dropped and recovery went on from the start layout (`runs/vecunit9/recovery.md`, section "Release 2.0 code"). Its figures and its drc, gate simulation and replay stages are not yet measured on 20b79ad. Eight-lane: start 510 s on 20b79ad; its swap, every-edit, drc, gate simulation and replay stages have not run on release 2.0's code, so release 2.0 is not yet named. The eight-lane results of release 1.0 have therefore not been through the whole-die comparison, gate simulation as a stage, or the replay, and their 55 markers of an earlier comparison are not traced. On the starts of the reset mend, `scripts/full_block.py vecunit9` passed every stage on ea01f31's code, whose tool is that of 20b79ad: start 500 s, swaps only 2,476 s at 8.4 GB, every edit 5,406 s at 15.4 GB, drc 1,985 s, gate simulation 166 s and replay 639 s at 15.6 GB. Eight-lane, on the start of calibration run 10: start 467 s, swaps only 2,170 s at 7.4 GB, and on a new machine with the start rebuilt under the same key (a5c0b26, tool of 20b79ad): start 488 s, every edit 6,542 s at 14.6 GB, drc 1,421 s, gate simulation 116 s and replay 247 s at 1.4 GB, each passing. |
+| full-size targets | Release 2.0's run was started in a clone of 20b79ad, and stopped with the session before it ended, with `make full-lsu` and `make full-vecunit9` side by side under the heavy-stage lock. The stock stages were taken from their content-keyed folders, which the same clone built from an empty build folder on 0dda0a6 (nine-lane 4,852 s at 18.7 GB, load-store 6,774 s at 8.8 GB, eight-lane 5,427 s at 18.8 GB, keys unchanged since). Load-store unit, every stage passed: start 223 s, swaps only 1,739 s at 5.5 GB, every edit 2,127 s at 5.8 GB, drc 706 s, gate simulation 69 s, replay 258 s at 5.7 GB. Nine-lane: start 503 s, swaps only 2,875 s at 8.7 GB. Its every-edit stage finished the tool's run (40.2% by the tool's figure) and was in signoff's judgement at the stop: the rule check found 8 markers after the first held route (4 M4.S.5, 4 V1.S.4) and dropped the 7 downsizes behind them, the second route passed the check, and its mended state missed func_SS WNS by 0.0354 ps beyond the null ECO's noise, so the whole structural batch was dropped and recovery went on from the start layout (`runs/vecunit9/recovery.md`, section "Release 2.0 code"). Its figures and its drc, gate simulation and replay stages are not yet measured on 20b79ad. Eight-lane: start 510 s on 20b79ad; its swap, every-edit, drc, gate simulation and replay stages have not run on release 2.0's code, so release 2.0 is not yet named. The eight-lane results of release 1.0 have therefore not been through the whole-die comparison, gate simulation as a stage, or the replay, and their 55 markers of an earlier comparison are not traced. On the starts of the reset mend, `scripts/full_block.py vecunit9` passed every stage on ea01f31's code, whose tool is that of 20b79ad: start 500 s, swaps only 2,476 s at 8.4 GB, every edit 5,406 s at 15.4 GB, drc 1,985 s, gate simulation 166 s and replay 639 s at 15.6 GB. Eight-lane, on the start of calibration run 10: start 467 s, swaps only 2,170 s at 7.4 GB, and on a new machine with the start rebuilt under the same key (a5c0b26, tool of 20b79ad): start 488 s, every edit 6,542 s at 14.6 GB, drc 1,421 s, gate simulation 116 s and replay 247 s at 1.4 GB, each passing. Nine-lane, on the start routed again as 9d48a7af (bfe3557, same tool): start 663 s, every edit 4,849 s at 15.6 GB, gate simulation 146 s, replay 595 s at 15.6 GB, each passing; its drc stage has not run there. |
 | CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. aab0a48, whose end-to-end run screens its held route with the deck (73 s), took 2,748 s with `CORES=4 nice -n 5 .ci/run` from a fresh clone, the null-ECO and DRC caches missed for the new setup, beside the release stages at a load average of 11 to 12 (145 passed, the six listed misses failed; `make test` holds 151 of 173 registered tests). On cc22b74, whose reduced start is the one rebuilt after the reset mend (stock run acc00a80), `CORES=8 TEST_JOBS=8 .ci/run` from a fresh clone with the stock cache hit and the null ECOs measured by earlier runs on that start (their cache hits are not shown in the log) took 1,353 s and passed (146 passed, the seven listed misses failed; `runs/ci.md`). On c34ddd8, which changes only the full blocks' periods, records and documents, `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone took 1,852 s beside the eight-lane swaps-only stage and passed with the same counts. On a new machine with every cache empty, `CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 0bb6b27 rebuilt the reduced start under its key acc00a80 and passed with the same counts in 4,560 s, beside the eight-lane and nine-lane stock flows. |
 | check before the route | `precheck_reduced_drop_one` covers the rule. Its case was built on the reduced start of the RTL before 53c8302 (f2d682d, the removal of place1279 at margins of 70.3 to 71.4%) and rebuilt on the current start (bb83406): with the structural guard at 3 ps the plan reaches the removal of rebuffer1130, and with a structural capacitance margin of 97.8% the check drops it by its capacitance rule on rebuffer1652/Y at FF (engine 2.009 fF, check 2.04 fF, line 2.0275 fF) and routes the other four edits once. The case is narrower than before: the two figures fall on either side of the line for margins from 97.79 to 97.81% only, the check's figure lies one report step (0.01 fF) above the line, and the committed setup's guards give no such case on this start, because there the engine predicts every reachable removal's load above the check's estimate. The case has no rule check line. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |

@@ -216,3 +216,5 @@ The run repeated the one above in every figure: a null ECO of 211 nets with a WN
 | tool time (aim 40 minutes, reroutes excluded) | | 39.99 minutes (2,399.7 s) of tool steps with the held route and its rule check counted in: inputs 82 s, start 99 s, plan 12 s, check before the route 246 s, structural 1,238 s (rule check 754 s), mend 14 s, rounds 245, 158 and 163 s, outputs 39 s, judgement 103 s | met |
 
 The tool's steps took 6.1 minutes less than in the run above, at a lower load, and so the aim is met here even with the reroute counted in, by 0.3 s. The judgement took 1,500 s, and the whole stage 4,849 s with a peak of 15.6 GB.
+
+Stage gatesim (key c12ecac0, 146 s) passed signoff's gate simulation of the result, 24 of 24 items, and stage replay (key 1eaf18ed, 595 s at 15.6 GB, beside it) replayed the change list with its held route in a fresh session on the start database: the netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and the replay's record held each of the run's 50 scene figures. Stage drc was not run on this start, for lack of time in the session; the result's every figure and its replay equal those of the run above, whose drc stage passed.
