@@ -61,7 +61,7 @@ On the nine-lane start the tool of 20b79ad, whose code and setups have not chang
 | signoff placement, routing, frozen, drc, lvs and equiv | | pass | pass | met |
 | tool time (aim 40 minutes, reroutes excluded) | | 15.2 minutes | 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20 | not decided (known issues, "full-size tool time") |
 
-With every edit the tool kept its whole structural batch after one held route, whose rule check added no marker: 15 hold buffers and 15 other buffers removed and 67 drivers downsized, with 9,300 flavor swaps. On the every-edit result the whole-die DRC comparison adds no marker that fails (127 waived in the deck's shipped V5.M6.AUX.2 line, 51 gone), signoff's gate simulation passes, and the routed replay of the change list in a fresh session gives the run's netlist, placement, routed nets and all 50 scene figures, so every stage of `scripts/full_block.py vecunit9` has passed on this start. On the start routed again as 9d48a7af, the every-edit stage (on bfe3557, with the same tool) repeated every figure of the table, kept the same 97 edits, and took 39.99 minutes of tool steps with the held route and its rule check counted in, at a lower load; its gate simulation passed (24 of 24) and its routed replay gave the run's netlist, placement, routed nets and 50 scene figures (`runs/vecunit9/recovery.md`, last section). Its whole-die DRC stage has not run on 9d48a7af. On the eight-lane start (stock run 9aa617fa) the same tool with swaps only meets every bar: 79.29 to 47.44 uW by signoff's instance table (40.2%), func_SS WNS -123.90 to -117.35 ps and TNS -23,794.95 to -23,731.83 ps, half_SS WNS -37.64 to -36.91 ps, no violation added, cell area unchanged, signoff's frozen, drc, lvs and equiv passing, in 14.8 minutes of tool steps (`runs/vecunit/recovery.md`, last section). With every edit (stage all, on a5c0b26 after the start was rebuilt on a new machine) every bar is met with the same figures, but no structural edit was kept: the held route of the batch of 46 removals and 67 downsizes had to release two held nets, so it rerouted 226 nets where the null ECO had measured the noise of 224, and the tool dropped the whole batch by its rule `batch_dropped` and recovered from the start layout, making the swaps-only run's 8,432 swaps. That stage took 65.4 minutes of tool steps with the held route and its rule check (15.5 minutes) counted in (known issues, "held route beyond the null ECO" and "full-size tool time"). The whole-die DRC comparison of that result adds no marker over 196 windows, signoff's gate simulation passes, and the replay gives the run's netlist, placement, routed nets and 50 scene figures, so every stage of `scripts/full_block.py vecunit` has passed on this start (`runs/vecunit/recovery.md`, last section). Release 2.0 is not named: its release run from a clean checkout has not been made on these starts.
+With every edit the tool kept its whole structural batch after one held route, whose rule check added no marker: 15 hold buffers and 15 other buffers removed and 67 drivers downsized, with 9,300 flavor swaps. On the every-edit result the whole-die DRC comparison adds no marker that fails (127 waived in the deck's shipped V5.M6.AUX.2 line, 51 gone), signoff's gate simulation passes, and the routed replay of the change list in a fresh session gives the run's netlist, placement, routed nets and all 50 scene figures, so every stage of `scripts/full_block.py vecunit9` has passed on this start. On the start routed again as 9d48a7af, the every-edit stage (on bfe3557, with the same tool) repeated every figure of the table, kept the same 97 edits, and took 39.99 minutes of tool steps with the held route and its rule check counted in, at a lower load; its gate simulation passed (24 of 24) and its routed replay gave the run's netlist, placement, routed nets and 50 scene figures (`runs/vecunit9/recovery.md`, last section). Its swaps-only and whole-die DRC stages have not run on 9d48a7af. On the eight-lane start (stock run 9aa617fa) the same tool with swaps only meets every bar: 79.29 to 47.44 uW by signoff's instance table (40.2%), func_SS WNS -123.90 to -117.35 ps and TNS -23,794.95 to -23,731.83 ps, half_SS WNS -37.64 to -36.91 ps, no violation added, cell area unchanged, signoff's frozen, drc, lvs and equiv passing, in 14.8 minutes of tool steps (`runs/vecunit/recovery.md`, last section). With every edit (stage all, on a5c0b26 after the start was rebuilt on a new machine) every bar is met with the same figures, but no structural edit was kept: the held route of the batch of 46 removals and 67 downsizes had to release two held nets, so it rerouted 226 nets where the null ECO had measured the noise of 224, and the tool dropped the whole batch by its rule `batch_dropped` and recovered from the start layout, making the swaps-only run's 8,432 swaps. That stage took 65.4 minutes of tool steps with the held route and its rule check (15.5 minutes) counted in (known issues, "held route beyond the null ECO" and "full-size tool time"). The whole-die DRC comparison of that result adds no marker over 196 windows, signoff's gate simulation passes, and the replay gives the run's netlist, placement, routed nets and 50 scene figures, so every stage of `scripts/full_block.py vecunit` has passed on this start (`runs/vecunit/recovery.md`, last section). Release 2.0 is not named: its release run from a clean checkout has not been made on these starts.
 
 ### Release 1.0
 
@@ -161,7 +161,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | item | state and reason |
 |---|---|
 | load-store unit | Frozen in 0f945af at core_clk 1475 ps and mem_clk 900 ps after calibration runs A to K (`runs/lsu/calibration.md`): the stock repair either closes to within 40 ps of a period or stops far short, so the miss moved from 7.5% to 3.2% of core_clk as mem_clk alone changed, and run I was the only one of the ten judged pairs inside the aim on both clocks (5.3% and 5.4%). The start has 26,540 cells, against the about 25,000 aimed, at 67.6% utilization, against about 65%, and neither was tuned further. signoff reads more leakage than the tool on this block (56.72 against 50.59 uW at the start), so its saving lies 1.9 points below the tool's. Its first runs took the eight-lane vector unit's guards and margins. Measured on its own every-edit run, every figure lies within them but the swap slew margin, which goes to 3% (e4e8897, `runs/lsu/engine_error.md`), and the null ECO moved an endpoint by at most 6.33 ps and a hold check by 0.70 ps against guards of 23 and 7 ps. No tool change was made for this block, so no eight-lane rerun is owed for it. |
-| vector-unit starts after the reset mend | The three starts were rebuilt on 2f7797f's flow, and the two full blocks calibrated again ("Vector-unit starts after the reset mend" above). Each calibration candidate is a stock run of about 1.5 hours, and the eight-lane block took four (calibration record, runs 9 and 10), because its worst core_clk paths now pass the sequencer's stage enables, whose buffer chains the stock repair leaves at slew violations, so the routed miss moved by 42 ps between two runs of the same netlist and core period. The reduced start misses by 14.0% (core_clk) and 19.7% (io_clk), and its periods were never calibrated to the range (13.5% on io_clk before). Every stage of `scripts/full_block.py` has passed on the eight-lane and nine-lane starts, the eight-lane every-edit stage with its structural batch dropped. The release run from a clean checkout has not been made on them, so release 2.0 is not named. |
+| vector-unit starts after the reset mend | The three starts were rebuilt on 2f7797f's flow, and the two full blocks calibrated again ("Vector-unit starts after the reset mend" above). Each calibration candidate is a stock run of about 1.5 hours, and the eight-lane block took four (calibration record, runs 9 and 10), because its worst core_clk paths now pass the sequencer's stage enables, whose buffer chains the stock repair leaves at slew violations, so the routed miss moved by 42 ps between two runs of the same netlist and core period. The reduced start misses by 14.0% (core_clk) and 19.7% (io_clk), and its periods were never calibrated to the range (13.5% on io_clk before). Every stage of `scripts/full_block.py` has passed on the eight-lane start (its every-edit stage with the structural batch dropped) and on the nine-lane start as 662bd88b. On the same nine-lane start routed again as 9d48a7af the start, every-edit, gate simulation and replay stages passed with the same figures, and the swaps-only and drc stages were not run again, to land within the session's time. The release run from a clean checkout has not been made on them, so release 2.0 is not named. |
 | vector unit with a ninth lane | Frozen in bb1e32f (stock run b1417392), and rebuilt after the reset mend at io_clk 490 ps (stock run 662bd88b, routed again as 9d48a7af with the same figures), where every stage of `scripts/full_block.py vecunit9` passes ("Vector-unit starts after the reset mend" above); the other figures of this row were measured on b1417392. The release 1.0 tool's first run on it stopped in the check before the route (721e6db, `runs/vecunit9/first_run.md`): its check, export, plan and null ECO passed, and a net name corrupted by the session layer stopped the run, so no first-run result exists to judge. The fault is in the tool and fixed in d1723b9. With swaps only the current tool meets every bar on it: 101.79 to 62.48 uW by signoff's instance table (38.6%), 16.6 minutes of tool steps (45254b2, `runs/vecunit9/recovery.md`). With every edit on 0dda0a6 every bar is met: 101.79 to 62.01 uW (39.1%), 35.9 minutes of tool steps without the held routes (`runs/vecunit9/recovery.md`). Its whole-die DRC comparison fails (known issue above), and its gate simulation and replay have not run. The bench, coverage and mutants pass on the nine-lane RTL (whole signoff run of bb1e32f). |
 | held route beyond the null ECO | The null ECO measures the noise of the nets that the structural batch rips up, and of the held nets that its own route releases. A batch whose held route releases more nets than that is dropped whole (`batch_dropped`, user guide, section on the held route), with no second attempt. On the eight-lane start of the reset mend the null ECO rerouted the batch's 224 nets and released none, and the batch's route released `_044966_` and `g_lane[4].u_lane.combined[2]`, which blocked it. All 113 edits (46 removals, 67 downsizes) were dropped for those two nets, after 38.9 minutes of structural step (a5c0b26, `runs/vecunit/recovery.md`, last section). The result still met every bar, by its swaps alone. The rule itself was not changed, since a batch kept beyond the measured noise would rest on nets whose rerouting no null ECO has timed. |
 | full-size tool time | The aim is 40 minutes a block, reroutes excluded. The release run took 24.2 minutes of tool steps with every edit, the held route's structural step (350 s) counted in, at a load average of 4 to 10, and 13.6 minutes with swaps only. Run 11, the same work at a load of 7 to 21, took 31.6 minutes. No full-size run has been timed on an idle machine. On the nine-lane start of the reset mend, swaps only took 15.2 minutes, and every edit 46.1 minutes with the held route and its rule check (12.9 minutes) counted in, at a load average of 12 to 20. The record does not split the route from the other 515 s of its structural step, so that run does not decide the aim. The same stage on the start routed again as 9d48a7af, with the same edits, took 39.99 minutes with the held route and its rule check counted in, and so met the aim, by 0.3 s. On the eight-lane start of the reset mend, swaps only took 14.8 minutes, and every edit 65.4 minutes with its structural step (2,333 s: the held route, its extraction and its rule check of 927 s) counted in, beside other runs for its first 50 minutes; the batch was then dropped. With the whole structural step left out it took 26.5 minutes, and with the rule check kept in and all of the step's other 1,406 s taken as the reroute, 42.0 minutes, so the aim is missed on that start if the rule check counts as tool time. |

@@ -217,4 +217,4 @@ The run repeated the one above in every figure: a null ECO of 211 nets with a WN
 
 The tool's steps took 6.1 minutes less than in the run above, at a lower load, and so the aim is met here even with the reroute counted in, by 0.3 s. The judgement took 1,500 s, and the whole stage 4,849 s with a peak of 15.6 GB.
 
-Stage gatesim (key c12ecac0, 146 s) passed signoff's gate simulation of the result, 24 of 24 items, and stage replay (key 1eaf18ed, 595 s at 15.6 GB, beside it) replayed the change list with its held route in a fresh session on the start database: the netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and the replay's record held each of the run's 50 scene figures. Stage drc was not run on this start, for lack of time in the session; the result's every figure and its replay equal those of the run above, whose drc stage passed.
+Stage gatesim (key c12ecac0, 146 s) passed signoff's gate simulation of the result, 24 of 24 items, and stage replay (key 1eaf18ed, 595 s at 15.6 GB, beside it) replayed the change list with its held route in a fresh session on the start database: the netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and the replay's record held each of the run's 50 scene figures. Stages swap and drc were not run on this start, to land within the session's time; the result's every figure and its replay equal those of the run above, whose drc stage passed.
