@@ -180,7 +180,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | engine error | The largest optimistic setup error on swaps is 3.61 ps on the reduced block (guard 4 ps) and 10.93 ps on the full block (guard 11 ps, run 1, before the CRPR bound of c6299e5, which the full block has not been measured with). A 2.91 ps hold error on a swapped register's own check (`entries[0][24]/D`, reduced block) was not traced. The slew bound of a merged net assumes a new net no longer than the two old ones, and `engine_run4_ao21` shows it 55 ps short where the router laid the net longer, which only the 18% structural slew margin covers. On the load-store unit's every-edit run (0f945af, `runs/lsu/engine_error.md`) the largest optimistic swap errors were 10.38 ps of setup (guard 11 ps) and a slew 2.30% of its limit above the prediction, so that block's swap slew margin is 3% (e4e8897). Its structural figures (at most 1.46 ps and 0.63% of a limit) rest on one small batch of 19 removals and 5 downsizes with no merged net laid longer than the old two, so they do not test the structural margins, which keep the vector unit's values. |
 | whole-die DRC of the results | `scripts/drc_compare.py` failed both results with structural edits that it judged on 0dda0a6: the load-store unit's added 4 V5.M6.AUX.2 markers, the nine-lane unit's 44 V5.M6.AUX.2 and 4 V1.S.4. The flow's deck codes V5.M6.AUX.2 and V7.M8.AUX.2 for vertical metals while the kit's M6 and M8 are horizontal, so it flags every V5 cut that the router lays, in the start as in the result (`runs/drc_via_rule.md`). The comparison now judges both rules as they read and keeps the shipped lines as waived rules, counted and listed but never failing (f3f9a8a). That is a waiver of the deck as shipped, and it rests on the rule's text and the kit's LEF, not on a ruling of the kit's authors. V1.S.4, M4.S.5 and other rules that the router does not model remain, and the tool now screens each held route with the deck and drops the edits behind any marker that it adds (01446b5, 6023c37). On release 2.0's code (20b79ad) the load-store result passes the whole-die comparison with 4 waived markers and none added (`runs/lsu/recovery.md`). The nine-lane and eight-lane results of that code are listed under "full-size targets". The swaps-only results change no wire and are not compared, though a swap changes a cell's threshold layer. On the nine-lane start of the reset mend the every-edit result adds no marker that fails over all 225 windows (127 waived, 51 gone; `runs/vecunit9/recovery.md`). On the eight-lane start of the reset mend the every-edit result, whose structural batch was dropped, adds, waives and loses no marker over all 196 windows (38,133 on each side; `runs/vecunit/recovery.md`). |
 | full-size targets | Release 2.0's run was started in a clone of 20b79ad, and stopped with the session before it ended, with `make full-lsu` and `make full-vecunit9` side by side under the heavy-stage lock. The stock stages were taken from their content-keyed folders, which the same clone built from an empty build folder on 0dda0a6 (nine-lane 4,852 s at 18.7 GB, load-store 6,774 s at 8.8 GB, eight-lane 5,427 s at 18.8 GB, keys unchanged since). Load-store unit, every stage passed: start 223 s, swaps only 1,739 s at 5.5 GB, every edit 2,127 s at 5.8 GB, drc 706 s, gate simulation 69 s, replay 258 s at 5.7 GB. Nine-lane: start 503 s, swaps only 2,875 s at 8.7 GB. Its every-edit stage finished the tool's run (40.2% by the tool's figure) and was in signoff's judgement at the stop: the rule check found 8 markers after the first held route (4 M4.S.5, 4 V1.S.4) and dropped the 7 downsizes behind them, the second route passed the check, and its mended state missed func_SS WNS by 0.0354 ps beyond the null ECO's noise, so the whole structural batch was dropped and recovery went on from the start layout (`runs/vecunit9/recovery.md`, section "Release 2.0 code"). Its figures and its drc, gate simulation and replay stages are not yet measured on 20b79ad. Eight-lane: start 510 s on 20b79ad; its swap, every-edit, drc, gate simulation and replay stages have not run on release 2.0's code, so release 2.0 is not yet named. The eight-lane results of release 1.0 have therefore not been through the whole-die comparison, gate simulation as a stage, or the replay, and their 55 markers of an earlier comparison are not traced. On the starts of the reset mend, `scripts/full_block.py vecunit9` passed every stage on ea01f31's code, whose tool is that of 20b79ad: start 500 s, swaps only 2,476 s at 8.4 GB, every edit 5,406 s at 15.4 GB, drc 1,985 s, gate simulation 166 s and replay 639 s at 15.6 GB. Eight-lane, on the start of calibration run 10: start 467 s, swaps only 2,170 s at 7.4 GB, and on a new machine with the start rebuilt under the same key (a5c0b26, tool of 20b79ad): start 488 s, every edit 6,542 s at 14.6 GB, drc 1,421 s, gate simulation 116 s and replay 247 s at 1.4 GB, each passing. Nine-lane, on the start routed again as 9d48a7af (bfe3557, same tool): start 663 s, every edit 4,849 s at 15.6 GB, gate simulation 146 s, replay 595 s at 15.6 GB, each passing; its drc stage has not run there. |
-| CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. aab0a48, whose end-to-end run screens its held route with the deck (73 s), took 2,748 s with `CORES=4 nice -n 5 .ci/run` from a fresh clone, the null-ECO and DRC caches missed for the new setup, beside the release stages at a load average of 11 to 12 (145 passed, the six listed misses failed; `make test` holds 151 of 173 registered tests). On cc22b74, whose reduced start is the one rebuilt after the reset mend (stock run acc00a80), `CORES=8 TEST_JOBS=8 .ci/run` from a fresh clone with the stock cache hit and the null ECOs measured by earlier runs on that start (their cache hits are not shown in the log) took 1,353 s and passed (146 passed, the seven listed misses failed; `runs/ci.md`). On c34ddd8, which changes only the full blocks' periods, records and documents, `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone took 1,852 s beside the eight-lane swaps-only stage and passed with the same counts. On a new machine with every cache empty, `CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 0bb6b27 rebuilt the reduced start under its key acc00a80 and passed with the same counts in 4,560 s, beside the eight-lane and nine-lane stock flows. |
+| CI time | `make test` holds 150 of the 161 registered tests. On a new machine, `CORES=4 nice -n 5 .ci/run` from a fresh clone of 0dda0a6 with both caches empty took 2,532 s beside two stock flows (reduced stock run 851 s, ctest 1,663 s), with 144 passed and the six listed misses failed. `nice -n 5 .ci/run` from a fresh clone of 2788cb0 with every core, beside four stock flows, took 2,144 s with both caches empty (the reduced stock run 1,043 s of it) at a load average of 12.7 to 30.6, and 817 s from a second fresh clone with both caches hit at 12.9 to 26.5. Both passed with 144 tests passing and the six listed misses failing. So CI meets its 20-minute aim at this load when its caches are hit and takes 36 minutes when they are empty. With the caches hit its processes peaked at 10.1 GB (proportional set size). `make test-unit` passed on ac0d160 in 213 s (99 passed, the four listed engine misses failed). `runs/ci.md` keeps every measurement. aab0a48, whose end-to-end run screens its held route with the deck (73 s), took 2,748 s with `CORES=4 nice -n 5 .ci/run` from a fresh clone, the null-ECO and DRC caches missed for the new setup, beside the release stages at a load average of 11 to 12 (145 passed, the six listed misses failed; `make test` holds 151 of 173 registered tests). On cc22b74, whose reduced start is the one rebuilt after the reset mend (stock run acc00a80), `CORES=8 TEST_JOBS=8 .ci/run` from a fresh clone with the stock cache hit and the null ECOs measured by earlier runs on that start (their cache hits are not shown in the log) took 1,353 s and passed (146 passed, the seven listed misses failed; `runs/ci.md`). On c34ddd8, which changes only the full blocks' periods, records and documents, `CORES=6 TEST_JOBS=6 .ci/run` from a fresh clone took 1,852 s beside the eight-lane swaps-only stage and passed with the same counts. On a new machine with every cache empty, `CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 0bb6b27 rebuilt the reduced start under its key acc00a80 and passed with the same counts in 4,560 s, beside the eight-lane and nine-lane stock flows. With those caches filled, `.ci/run` from a fresh clone of 8f8204b with every core on an idle machine passed with the same counts in 1,043 s, within the 20-minute aim. |
 | check before the route | `precheck_reduced_drop_one` covers the rule. Its case was built on the reduced start of the RTL before 53c8302 (f2d682d, the removal of place1279 at margins of 70.3 to 71.4%) and rebuilt on the current start (bb83406): with the structural guard at 3 ps the plan reaches the removal of rebuffer1130, and with a structural capacitance margin of 97.8% the check drops it by its capacitance rule on rebuffer1652/Y at FF (engine 2.009 fF, check 2.04 fF, line 2.0275 fF) and routes the other four edits once. The case is narrower than before: the two figures fall on either side of the line for margins from 97.79 to 97.81% only, the check's figure lies one report step (0.01 fF) above the line, and the committed setup's guards give no such case on this start, because there the engine predicts every reachable removal's load above the check's estimate. The case has no rule check line. At full size the check has missed no item (runs 10 and 11). `precheck_reduced_dropped`, with zero guards, still drops nothing and stays listed. |
 | review rows U1 to U10 at full size | The scene-level undo ran in runs 10 and 11 (rounds with `_undone` states). The second pass on the timed state, the group undo and the move back of unsold buyers ran only in a hand-made check on the reduced block. |
 | rule check | The screen costs about 0.4 s of one core per square micron of window (`runs/drc_via_rule.md`). A nine-lane batch changes about 7,500 um2 of the die in 116 boxes, so its screen took 1,327 s with five jobs at a load average of 15 to 20, and 643 s with the setup's twelve inside release 2.0's run, counted in the tool's structural step. A second attempt of step 3 screens again, with the unchanged windows' reports taken from the cache. The load-store screen took 260 s with an empty cache. A marker that no rerouted net and no downsized cell comes within 0.05 um of (one on the filler put into a removed buffer's gap, say) names no edit, and then the whole batch is dropped. The session that names the nets at the markers is not counted in `rule_check_seconds`. A drop by the rule check takes step 3's second attempt, so a mend failure after it drops the whole batch: on the nine-lane start of release 2.0's run no structural edit was kept for that reason, where 0dda0a6 kept 169. A screen judges the boxes around the changes, and the whole-die comparison of stage drc stays the release judgement. On the nine-lane start of the reset mend the screen of a batch of 97 edits took 772 s, found no marker, and the batch was kept after one route. |

@@ -128,3 +128,5 @@ c34ddd8 changes the periods, signoff limits and bench settings of the two full b
 ## A new machine with every cache empty
 
 The machine was replaced after 1dfb6d4, so the stock, null-ECO and DRC caches and the build folder were empty. `CI=true CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 0bb6b27 (which changes only the nine-lane stock run's input list) rebuilt the reduced stock run under the same key, acc00a80 (1,304 s: route 906 s at 3.5 GB), measured every null ECO of the suite again, and passed: 146 passed and the seven listed misses failed. The whole run took 4,560 s, ctest 3,103 s of it (`e2e_reduced_run` 628 s), beside the eight-lane and nine-lane stock flows on six cores each (load average 0.6 at the start, 15.6 at the end). It left the three caches filled for the runs after it.
+
+`CI=true .ci/run` from a fresh clone of 8f8204b with every core and the three caches filled by the run above took 1,043 s on an otherwise idle machine (load average 0.3 at the start, 4.7 at the end) and passed: 146 passed and the seven listed misses failed. The commits after it change only runs/ and the README.
