@@ -503,7 +503,7 @@ By the tool's own figure leakage fell from 110.62 to 62.94 uW (43.1%). The judge
 
 ## Start of the reset mend: every edit (stock run 9aa617fa, stage key 0e8e613d)
 
-`scripts/full_block.py vecunit --only stock start all drc gatesim replay` on a5c0b26, whose tool and setup are those of 20b79ad, on a new machine whose build folder held only the rebuilt stock run (start record). For its first 50 minutes the stage ran beside the nine-lane start stage and that start's whole signoff run (load average about 14), and alone after them.
+`scripts/full_block.py vecunit --only stock start all drc gatesim replay` on a5c0b26, whose tool and setup are those of 20b79ad, on a new machine whose build folder held only the rebuilt stock run (start record). For its first 50 minutes the stage ran beside the end of the nine-lane stock flow, the nine-lane start stage and that start's whole signoff run (load average about 14), and alone after them.
 
 The structural plan held 46 removals and 67 downsizes. Their null ECO ripped up and rerouted the 224 nets on those edits' pins with every other net held, in 622 s, and released no held net. It measured a WNS noise of 0.3504 ps and a TNS noise of 311.35 ps at func_SS (0.0037 and 0.82 ps at half_SS), a largest setup change of 4.73 ps at an endpoint and a largest hold change of 2.96 ps, inside the reroute guards of 23 and 7 ps. The check before the route passed all 113 edits (0 items missed, 155 s). The held route of the batch had to release two held nets that blocked it, `_044966_` and `g_lane[4].u_lane.combined[2]`, and its rule check added no marker (927 s). The route then had rerouted 226 nets, more than the 224 whose noise the null ECO had measured, so by the rule of the user guide (section on the held route: the batch's ripped-up nets and the released nets together may not exceed the record's `rerouted_nets` and `reroute_extra_nets`) the tool dropped the whole batch (rule `batch_dropped`, 226 against 224 in `pinning.tsv` for each planned cell) and recovered from the start layout. There was no second attempt, because the rule drops the batch outright.
 

@@ -203,17 +203,7 @@ After the first line of `flow/vecunit9/inputs` was corrected, the start was rout
 
 The run repeated the one above in every figure: a null ECO of 211 nets with a WNS noise of 0.0145 ps and a TNS noise of 56.13 ps at func_SS, an endpoint change of 10.18 ps and a hold change of 3.92 ps, then 9 of 106 edits dropped by the first check before the route and 97 passed by the second, one held route of 191 nets whose rule check added no marker (754 s), and the batch kept: 15 hold buffers and 15 other buffers removed and 67 drivers downsized. Flavor recovery made 7,210, 1,778 and 312 swaps (5 undone).
 
-| bar, after extraction | start | result | verdict |
-|---|---|---|---|
-| standard-cell leakage at TT, signoff's instance table | 110.10 uW | 73.91 uW, 32.9% lower (bar 20%) | met |
-| leakage by flavor, SLVT / LVT / RVT | 99.40 / 5.38 / 5.33 uW | 64.05 / 4.04 / 5.82 uW | |
-| setup WNS and TNS, func_SS (limit with the null ECO's noise) | -77.63 ps, -9,265.75 ps | -75.60 ps, -9,237.56 ps (-77.64, -9,321.88) | met |
-| setup WNS and TNS, half_SS | -28.11 ps, -1,643.25 ps | -28.10 ps, -1,643.21 ps (-28.11, -1,643.88) | met |
-| setup at TT and FF, both modes | no miss | no miss | met |
-| hold, slew and capacitance violations added, six scenes | | none | met |
-| cell area | 6,905.25 um2 | 6,901.57 um2 | met |
-| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
-| tool time (aim 40 minutes, reroutes excluded) | | 39.99 minutes (2,399.7 s) of tool steps with the held route and its rule check counted in: inputs 82 s, start 99 s, plan 12 s, check before the route 246 s, structural 1,238 s (rule check 754 s), mend 14 s, rounds 245, 158 and 163 s, outputs 39 s, judgement 103 s | met |
+Every bar of the table above came out with the same figures (leakage 110.10 to 73.91 uW by signoff's instance table, 32.9% lower; func_SS WNS -77.63 to -75.60 ps; slew pins at SS 1,872 to 1,870 and at TT 287 to 274; cell area 6,905.25 to 6,901.57 um2; signoff placement, routing, frozen, drc, lvs and equiv passing), except the tool time: 39.99 minutes (2,399.7 s) of tool steps with the held route and its rule check counted in, against the aim of 40 minutes with reroutes excluded: inputs 82 s, start 99 s, plan 12 s, check before the route 246 s, structural 1,238 s (rule check 754 s), mend 14 s, rounds 245, 158 and 163 s, outputs 39 s, judgement 103 s.
 
 The tool's steps took 6.1 minutes less than in the run above, at a lower load, and so the aim is met here even with the reroute counted in, by 0.3 s. The judgement took 1,500 s, and the whole stage 4,849 s with a peak of 15.6 GB.
 

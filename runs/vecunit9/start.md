@@ -75,6 +75,6 @@ The slew pins at SS lie mostly on the sequencer's stage enables (`execute` 551, 
 
 ## Whole signoff run
 
-On stock run 662bd88b, `signoff run signoff/vecunit9.toml -j 4 --record` took 1,207 s beside the tool's swaps-only run on this start and two stock flows, and wrote the start's figures to `runs/signoff.csv`. drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings, power, grid, ir and routing pass, 23 checks in all. The crossings configuration still names the merged top bit of the command FIFO's read pointer `_120528_`, since the synthesized netlist is the same as that of e46fb2fc. The run left slack, electrical and clocks open on the rows of the earlier start, whose figures no longer held. The rows were written again from it, and `signoff run signoff/vecunit9.toml --only slack,electrical,clocks` then left all three open on them. frozen is open as well, because the start is its own start.
+On stock run 662bd88b, `signoff run signoff/vecunit9.toml -j 4 --record` took 1,207 s beside the tool's swaps-only run on that start and two stock flows, and wrote the start's figures to `runs/signoff.csv`. drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings, power, grid, ir and routing pass, 23 checks in all. The crossings configuration still names the merged top bit of the command FIFO's read pointer `_120528_`, since the synthesized netlist is the same as that of e46fb2fc. The run left slack, electrical and clocks open on the rows of the earlier start, whose figures no longer held. The rows were written again from it, and `signoff run signoff/vecunit9.toml --only slack,electrical,clocks` then left all three open on them. frozen is open as well, because the start is its own start.
 
 On stock run 9d48a7af, `signoff run signoff/vecunit9.toml -j 4 --record` took 1,639 s beside the eight-lane every-edit stage and the nine-lane start stage, and gave the same verdicts: 23 checks pass, slack, electrical and clocks are open on the rows above and frozen is open. The 14 figures it wrote to `runs/signoff.csv` equal those of 662bd88b, so the file did not change.
