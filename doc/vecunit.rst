@@ -82,7 +82,7 @@ A command is one 64-bit word. Bits 63 to 60 hold the opcode. Commands run one at
 
 A lane number from ``LANES`` to 14 names no lane, so a write to it changes nothing and a read of it returns zeros. Lane 15 writes every lane, but a read of lane 15 also returns zeros.
 
-The vector functions are ``funct`` 0 add, 1 subtract (first minus second), 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate (the accumulator plus the product, which is also written to ``vd`` + j), 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low log2(``ELEM_W``) bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
+The vector functions are ``funct`` 0 add, 1 subtract (first minus second), 2 multiply (low ``ELEM_W`` bits), 3 multiply-accumulate (the accumulator plus the product, which is also written to ``vd`` + j), 4 and 5 signed minimum and maximum, 6 and 7 unsigned minimum and maximum, 8 to 10 shift left, logical right and arithmetic right by the low log2(``ELEM_W``) bits of the second operand, 11 to 13 and, or and xor, 14 and 15 set on signed and unsigned less-than, 16 and 17 saturating signed add and subtract, 18 absolute difference (unsigned), 19 unsigned average rounded down, 20 and 21 rotate left and right by the same count, 22 count leading zeros and 23 population count of the first operand. Codes 24 to 31 give zero.
 
 A vector command issues one element every second core cycle. Each element passes five pipeline stages (operand read, execute, product, alignment, writeback), so its result is written five cycles after it is issued. An element therefore reads its source after the writes of the elements up to three before it in the same command have landed. Where ``vd`` lies one or two elements above ``vs1``, the later elements read the old values.
 
