@@ -44,11 +44,6 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export RECOVER_POWER = 100
 
-# Leave buffer removal out of repair_timing. It was set against the hold repair's stop at ODB-1200,
-# which comes from the adders' arcs instead (flow/common/pre_grt.tcl), and stays because the starts
-# of 3106769 and later were built with it.
-export SKIP_BUFFER_REMOVAL = 1
-
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/common/pre_grt.tcl
 
