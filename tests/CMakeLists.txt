@@ -173,6 +173,13 @@ foreach(name stage_stock_key stage_stock_resume stage_stock_void stage_full_resu
   set_tests_properties(${name} PROPERTIES LABELS stages TIMEOUT 120 PROCESSORS 1)
 endforeach()
 
+# Stock flow settings of every block, its includes and flow/stock.sh's make command, held to
+# repair_timing with all its moves on. It reads text alone, so it runs with the unit tests.
+add_test(NAME stock_settings_repair_moves
+  COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/flow/stock_settings.py --root ${CHINOOK_ROOT}
+  WORKING_DIRECTORY ${CHINOOK_ROOT})
+set_tests_properties(stock_settings_repair_moves PROPERTIES LABELS flow TIMEOUT 60 PROCESSORS 1)
+
 # Session replies from empty to 1.4 MB, against the same text built in the tool's process. The test
 # needs no block, so it carries its own label and runs with the unit tests.
 add_test(NAME session_reply_sizes
