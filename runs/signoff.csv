@@ -56,16 +56,16 @@ vecunit9-start,synth_cells,59565
 vecunit9-start,timed_endpoints,7522
 vecunit9-start,wire_length_um,324161
 vecunit_reduced-start,bench_cycles,2767
-vecunit_reduced-start,cell_area_um2,827.663
+vecunit_reduced-start,cell_area_um2,823.93
 vecunit_reduced-start,core_area_um2,3566.95
 vecunit_reduced-start,die_area_um2,4078.87
 vecunit_reduced-start,excepted_endpoints,616
 vecunit_reduced-start,exceptions,7
-vecunit_reduced-start,hold_slack_ns,0.008219
+vecunit_reduced-start,hold_slack_ns,0.007563
 vecunit_reduced-start,max_delays_ns,0.41
 vecunit_reduced-start,period_ns,0.71
-vecunit_reduced-start,power_mw,12.1949
-vecunit_reduced-start,setup_slack_ns,-0.099085
+vecunit_reduced-start,power_mw,12.1871
+vecunit_reduced-start,setup_slack_ns,-0.101744
 vecunit_reduced-start,synth_cells,5317
 vecunit_reduced-start,timed_endpoints,1818
-vecunit_reduced-start,wire_length_um,23565.7
+vecunit_reduced-start,wire_length_um,23470.6

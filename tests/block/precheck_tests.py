@@ -193,7 +193,7 @@ def precheck_reduced_route_line(options):
 CASE = os.path.join("tests", "cases", "vecunit_reduced_precheck", "setup.tcl")
 CASE_OUTPUT = "precheck_case_output"
 CASE_DROPPED = "rebuffer1130"
-CASE_ITEM = ("rebuffer1652/Y", "cap")
+CASE_ITEM = ("rebuffer1675/Y", "cap")
 CHECK_LINE = re.compile(r"^chinook: check (\d+) before the route: (\d+) edits, \d+ nets estimated, (\d+) items missed,"
                         r" (\d+) edits in their regions")
 RECORD_COUNTS = {"structural_attempts": "1", "structural_prechecked": "1", "structural_reverted": "0",
