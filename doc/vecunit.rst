@@ -195,7 +195,7 @@ Every output must leave a register on ``io_clk``. ``cmd_ready`` and ``rsp_valid`
 
 Every input pin of every SRAM except ``clk`` is traced back in the same way. No flop with a live asynchronous control, and no reset input, may reach ``we_in``, ``addr_in`` or ``wd_in``. Each such source of ``ce_in`` must force it low alone, and at least one of them must be cleared by both reset inputs, so that a reset of either input closes the SRAM at once. An operator in a Liberty function that the script does not know stops it as an unreadable netlist does. The script prints a table of the port registers and one of the SRAM pins, with the flops in the cones of each pin group, how many of them have an asynchronous control, and the source that closes ``ce_in``. It exits 0 when every rule passes, 1 on any fault or missing register, and 2 when the netlist or a cell cannot be read. ``--rules ports`` and ``--rules srams`` judge one group alone.
 
-On the stock flow's synthesis of the RTL of 18878d3 (stock runs bffe7bf8, e46fb2fc and acc00a80 of 2f7797f, Yosys 0.69), every register and pin passes on all three builds. The eight-lane block gives the figures below, the same for every register file and every operand buffer.
+On the stock flow's synthesis of the RTL of 18878d3 (stock runs 8d5ecb48, e24012aa and 69c04e10 of efc3d6b, Yosys 0.69, whose netlists are byte for byte those of 2f7797f), every register and pin passes on all three builds. The eight-lane block gives the figures below, the same for every register file and every operand buffer.
 
 .. list-table::
    :header-rows: 1

@@ -130,3 +130,10 @@ c34ddd8 changes the periods, signoff limits and bench settings of the two full b
 The machine was replaced after 1dfb6d4, so the stock, null-ECO and DRC caches and the build folder were empty. `CI=true CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 0bb6b27 (which changes only the nine-lane stock run's input list) rebuilt the reduced stock run under the same key, acc00a80 (1,304 s: route 906 s at 3.5 GB), measured every null ECO of the suite again, and passed: 146 passed and the seven listed misses failed. The whole run took 4,560 s, ctest 3,103 s of it (`e2e_reduced_run` 628 s), beside the eight-lane and nine-lane stock flows on six cores each (load average 0.6 at the start, 15.6 at the end). It left the three caches filled for the runs after it.
 
 `CI=true .ci/run` from a fresh clone of 8f8204b with every core and the three caches filled by the run above took 1,043 s on an otherwise idle machine (load average 0.3 at the start, 4.7 at the end) and passed: 146 passed and the seven listed misses failed. The commits after it change only runs/ and the README.
+
+## The starts with every stock repair move on
+
+efc3d6b turned buffer removal on again in the vector unit's stock repair, so CI's reduced start is stock run 69c04e10 and every null ECO of the suite was measured again. `CORES=3 TEST_JOBS=3 .ci/run` from a fresh clone of 9bf49e2, with the stock cache filled by a run of the same key beside it and the null ECOs missed, failed beside the two full-size stock flows: 147 passed, the six other listed misses failed, and two results differed from the list. ctest took 2,971 s.
+
+- `precheck_reduced_drop_one` failed on the name of its item alone. The check dropped the removal of rebuffer1130 and kept the other seven edits, as the case wants, but for the load on rebuffer1675/Y, the same buffer under the name that the new repair gave it (rebuffer1652 before). The case's expected item and its setup's comment were written for the new start (632b5d6), and the test then passed in 1,070 s with the two tests of its fixture.
+- `precheck_reduced_route_line` passed while listed: on this start the zero-guard run keeps its batch after its second structural attempt. It was taken off the list (632b5d6).

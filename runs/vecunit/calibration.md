@@ -143,3 +143,13 @@ Run 9 showed that the routed core_clk miss no longer settles near the global-rou
 | 1380 ps, 530 ps | c9c7d32a | -92.39 ps (6.7%) | none | stopped in its detailed route once the 1320 ps, 530 ps candidate was read |
 
 The first candidate's worst routed path starts at `u_sequencer.execute` and passes an inverter and five buffers (BUFx2 to BUFx5) of 123 to 248 ps each before the enable of `g_lane[4].u_lane.product_low[24]`. With the same netlist and core period, the second candidate missed by 42 ps less, and its io_clk missed by 7.1% where the first missed by 8.4% at a shorter period. The second candidate's global route was paused for 24 minutes while the first finished its detailed route, so that no more than two detailed routes shared the machine with the nine-lane every-edit stage, and the 3,099 s that its record gives for global route include the pause. Its start record is the start record of the vector unit. Utilization by signoff is 64.4% with 56,118 placed cells, and the stock hold repairs inserted 777 buffers.
+
+## Run 11: the periods of run 10 with every stock repair move on (stock run 8d5ecb48, efc3d6b)
+
+Runs 9 and 10 were routed with `SKIP_BUFFER_REMOVAL` set, which left the unbuffer move out of every stock `repair_timing`. With the switch removed the flow routed the same netlist at the periods of run 10 again.
+
+| core_clk, io_clk | stock run | setup WNS at global route | routed miss at SS, core_clk and io_clk | verdict |
+|---|---|---|---|---|
+| 1320 ps, 530 ps | 8d5ecb48 | -129.27 ps (9.8%) | -121.64 ps (9.2%), -39.34 ps (7.4%) | both clocks in the range: the start |
+
+Both clocks stay inside the aim, so the periods stand and no candidate was routed. The repair after the tree removed 18 buffers and the repair after global route 15. The start record compares the two runs.

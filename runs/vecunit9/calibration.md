@@ -42,3 +42,14 @@ Routed at the periods of run 2 from the RTL of 18878d3 (stock run e46fb2fc), cor
 Both clocks lie inside the aim, so run 3 is the start of the nine-lane block (start record). io_clk missed by 8 ps less than predicted, and core_clk moved from 8.1% to 5.9% with its period unchanged, as it did between runs 1 and 2. The stock run took 3,445 s to route, and its hold repairs inserted 755 buffers.
 
 The first line of `flow/vecunit9/inputs`, a comment that the stock key reads, was then made to state the nine-lane periods, and the stock flow ran again as 9d48a7af from inputs otherwise the same. Its start record and signoff figures equal those of 662bd88b (start record), so the start of the nine-lane block is 9d48a7af, with run 3's figures.
+
+## Run 4: the periods of run 3 with every stock repair move on (stock run e24012aa, efc3d6b)
+
+Run 3 was routed with `SKIP_BUFFER_REMOVAL` set, which left the unbuffer move out of every stock `repair_timing`. With the switch removed the flow routed the same netlist at the periods of run 3 again.
+
+| clock | worst setup slack at SS (ps) | share of period |
+|---|---|---|
+| core_clk | -124.43 | 9.5% |
+| io_clk | -48.75 | 9.9% |
+
+Both clocks lie inside the aim, io_clk 0.1 point inside its upper edge, so the periods stand and no candidate was routed. The repairs removed 26 buffers after the tree and 53 after global route, and the routed misses grew by 46.8 ps and 20.6 ps over run 3 with the same periods, although the repair at global route ended 1 ps better. The start record compares the two runs.
