@@ -28,33 +28,33 @@ vecunit,synth_cells,53215
 vecunit,timed_endpoints,7652
 vecunit,wire_length_um,287258
 vecunit-start,bench_cycles,3576
-vecunit-start,cell_area_um2,6243.74
+vecunit-start,cell_area_um2,6238.83
 vecunit-start,core_area_um2,16392.7
 vecunit-start,die_area_um2,17475
 vecunit-start,excepted_endpoints,680
 vecunit-start,exceptions,7
-vecunit-start,hold_slack_ns,0.005448
+vecunit-start,hold_slack_ns,0.004404
 vecunit-start,max_delays_ns,0.53
 vecunit-start,period_ns,1.32
-vecunit-start,power_mw,36.0323
-vecunit-start,setup_slack_ns,-0.123903
+vecunit-start,power_mw,36.0266
+vecunit-start,setup_slack_ns,-0.12164
 vecunit-start,synth_cells,54070
 vecunit-start,timed_endpoints,6844
-vecunit-start,wire_length_um,288753
+vecunit-start,wire_length_um,288678
 vecunit9-start,bench_cycles,3687
-vecunit9-start,cell_area_um2,6905.25
+vecunit9-start,cell_area_um2,6898.09
 vecunit9-start,core_area_um2,18473.7
 vecunit9-start,die_area_um2,19630
 vecunit9-start,excepted_endpoints,680
 vecunit9-start,exceptions,7
-vecunit9-start,hold_slack_ns,0.002282
+vecunit9-start,hold_slack_ns,0.002631
 vecunit9-start,max_delays_ns,0.49
 vecunit9-start,period_ns,1.305
-vecunit9-start,power_mw,41.5638
-vecunit9-start,setup_slack_ns,-0.077627
+vecunit9-start,power_mw,41.5527
+vecunit9-start,setup_slack_ns,-0.124434
 vecunit9-start,synth_cells,59565
 vecunit9-start,timed_endpoints,7522
-vecunit9-start,wire_length_um,324161
+vecunit9-start,wire_length_um,324296
 vecunit_reduced-start,bench_cycles,2767
 vecunit_reduced-start,cell_area_um2,823.93
 vecunit_reduced-start,core_area_um2,3566.95

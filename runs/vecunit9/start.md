@@ -78,4 +78,8 @@ The slew pins at SS lie mostly on the sequencer's stage enables (`execute` 539, 
 
 ## Whole signoff run
 
-WHOLE_SIGNOFF
+`signoff run signoff/vecunit9.toml -j 3 --record` took about 24 minutes beside the two every-edit stages, and wrote the start's figures to `runs/signoff.csv`. drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings, power, grid, ir and routing pass, 23 checks in all. slack, electrical (the slew pins and the capacitance pin) and clocks are open on the rows of `signoff/pending`, which were written from the start stage's checks before the run, and frozen is open because the start is its own start.
+
+    OPEN  slack        46 of 48 items passed
+            fail setup/func/SS: -0.12443 ns (at least 0), u_vecunit.u_sequencer.funct[1]$_SDFFE_PN0P_/Q to u_vecunit.g_lane[7].u_lane.accumulator[4]$_SDFFE_PN0P_/D; 736 of 3697 endpoints miss, by 21.4 ns in all
+            fail setup/half/SS: -0.048751 ns (at least 0), cmd_valid to u_vecunit.u_cmd_fifo.entries[0][19]$_DFFE_PP_/D; 327 of 3697 endpoints miss, by 7.335 ns in all
