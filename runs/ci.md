@@ -137,3 +137,5 @@ efc3d6b turned buffer removal on again in the vector unit's stock repair, so CI'
 
 - `precheck_reduced_drop_one` failed on the name of its item alone. The check dropped the removal of rebuffer1130 and kept the other seven edits, as the case wants, but for the load on rebuffer1675/Y, the same buffer under the name that the new repair gave it (rebuffer1652 before). The case's expected item and its setup's comment were written for the new start (632b5d6), and the test then passed in 1,070 s with the two tests of its fixture.
 - `precheck_reduced_route_line` passed while listed: on this start the zero-guard run keeps its batch after its second structural attempt. It was taken off the list (632b5d6).
+
+`CORES=4 TEST_JOBS=4 nice -n 5 .ci/run` from a fresh clone of 8fe172f, with the stock cache hit and the null ECOs of the changed check test measured anew, passed beside the nine-lane every-edit stage, the eight-lane swaps-only stage and the reduced block's checks outside CI: 148 passed and the six listed misses failed, in 2,155 s, at a load average of 8.7 at the start and 15.2 at the end.

@@ -2,7 +2,7 @@
 
 The vector unit at core_clk 1320 ps and io_clk 530 ps, routed by the stock flow from the RTL of 18878d3 and the flow of 2f7797f (stock run key 9aa617fa47f65693, calibration record, run 10), and recorded by `scripts/full_block.py vecunit --only stock start` (start stage key fe0d9dfb): signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The skew column is the largest setup skew that `report_clock_skew` gives over the clocks of the scene, clock uncertainty included. The start of the same RTL at the earlier periods is recorded in `start_bffe7bf8.md`, and that of the RTL before 53c8302, on which every eight-lane result up to 51b70e2 was made, in `start_96194104.md`. On a new machine with an empty build folder, flow/stock.sh rebuilt the start under the same key (9aa617fa, six cores beside the nine-lane stock flow and CI, route 4,404 s at 15.9 GB), and `scripts/full_block.py vecunit --only stock start` recorded it again (start stage key 9e3b6c5f, 488 s): every table of this record came out the same to the last digit. The stage times below are those of the first run.
 
-![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
+![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_9aa617fa_placement.png)
 
 | scene | WNS (ps) | TNS (ps) | hold WNS (ps) | hold violations | slew violations | cap violations | skew (ps) |
 |---|---|---|---|---|---|---|---|

@@ -208,3 +208,35 @@ Every bar of the table above came out with the same figures (leakage 110.10 to 7
 The tool's steps took 6.1 minutes less than in the run above, at a lower load, and so the aim is met here even with the reroute counted in, by 0.3 s. The judgement took 1,500 s, and the whole stage 4,849 s with a peak of 15.6 GB.
 
 Stage gatesim (key c12ecac0, 146 s) passed signoff's gate simulation of the result, 24 of 24 items, and stage replay (key 1eaf18ed, 595 s at 15.6 GB, beside it) replayed the change list with its held route in a fresh session on the start database: the netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and the replay's record held each of the run's 50 scene figures. Stages swap and drc were not run on this start, to land within the session's time; the result's every figure and its replay equal those of the run above, whose drc stage passed.
+
+## Start with every stock repair move on (stock run e24012aa)
+
+The start was routed again by the stock flow of efc3d6b, whose repair runs with buffer removal on (start record). `scripts/full_block.py vecunit9 --only stock all drc gatesim replay` ran the every-edit stage on it (stage key 12875f7f) with the code of b5ac03c, whose tool and setup are those of 20b79ad, in a second worktree of the same commit, so that it could run beside the eight-lane stage. The eight-lane stage then ran out of memory (vector unit's recovery record, last section), and this one ran on beside the whole signoff runs of the starts, the reduced block's checks outside CI and a CI run, at a load average of 7 to 25.
+
+![placement by flavor after every edit: SLVT red, LVT amber, RVT green, SRAMs grey](e24012aa_all_placement.png)
+
+The null ECO ripped up and rerouted the 207 nets of the structural plan in 553 s and released no held net. It measured a WNS noise of 1.4826 ps and a TNS noise of 356.65 ps at func_SS (0.0003 and 1.19 ps at half_SS), a largest endpoint change of 5.43 ps and a largest hold change of 3.48 ps, inside the reroute guards of 23 and 7 ps. The plan held 105 edits. The check before the route dropped one of them for the hold check at `u_vecunit.g_lane[6].u_rf/wd_in[7]` at FF (20.3796 ps against a line of 20.3825 ps) and passed the other 104. Their held route released one held net that blocked it (`_024025_`), and its rule check added 4 markers (two M4.S.5 on `net8740`, two M5.S.5 on `net8715` and `u_vecunit.rf_enable[0]`) in 635 s. The 3 edits that own those nets were dropped, and the second attempt routed the other 101 with the same released net. Its rule check added no marker (237 s), and the batch was kept: 16 hold buffers and 15 other buffers removed and 70 drivers downsized. Flavor recovery then made 7,308, 1,735, 342 and 124 swaps in four rounds.
+
+| bar, after extraction | start | result | verdict |
+|---|---|---|---|
+| standard-cell leakage at TT, signoff's instance table | 106.75 uW | 67.86 uW, 36.4% lower (bar 20%) | met |
+| leakage by flavor, SLVT / LVT / RVT | 96.00 / 5.40 / 5.35 uW | 57.74 / 4.28 / 5.84 uW | |
+| setup WNS and TNS, func_SS (limit with the null ECO's noise) | -124.43 ps, -21,404.25 ps | -121.99 ps, -21,388.10 ps (-125.92, -21,760.90) | met |
+| setup WNS and TNS, half_SS | -48.75 ps, -7,334.73 ps | -42.89 ps, -6,949.90 ps (-48.75, -7,335.93) | met |
+| setup at TT and FF, both modes | no miss | no miss | met |
+| hold, slew and capacitance violations added, six scenes | | none (slew pins 1,842 to 1,832 at SS, 260 to 258 at TT, 30 at FF) | met |
+| cell area | 6,898.09 um2 | 6,894.43 um2 | met |
+| structural edits kept | | 101: 16 hold buffers and 15 other buffers removed, 70 drivers downsized | |
+| signoff placement, routing, frozen, drc, lvs, equiv | | pass | met |
+| tool time (aim 40 minutes, reroutes excluded) | | 72.6 minutes of tool steps with both held routes and their rule checks counted in: inputs 81 s, start 106 s, plan 10 s, checks before the route 248 and 123 s, structural 1,653 s (rule check 635 s) and 1,300 s (rule check 237 s), mend 11 s, rounds 178, 142, 150 and 142 s, outputs 36 s, judgement 83 s | not decided |
+
+By the tool's own figure leakage fell from 138.51 to 84.22 uW (39.2%). The record does not split the held routes and their extraction from the rest of the structural steps, so with every reroute excluded the tool time lies between 23.4 minutes (both structural steps left out) and 72.6 minutes. With only the two rule checks' 872 s kept in, and all of the other 2,081 s of those steps taken as reroute, it is 37.9 minutes, under the aim, but those 2,081 s also hold the extraction and export after each route, which the record does not split from it. The judgement took 1,392 s, and the whole stage 6,547 s with a peak of 17.0 GB in one process.
+
+### Whole-die DRC, gate simulation and replay of the every-edit result
+
+Stage drc (key 0af77a1f, 1,857 s with seven jobs) ran the flow's deck on all 225 windows of the die for the start and the result, 174 of them changed, with 11,089 s of deck time. The result adds no marker that fails. It waives 88 in the deck's shipped V5.M6.AUX.2 line and loses 37:
+
+    drc_compare: 260 rules on 225 windows, 174 of them changed in the result, deck 11088.5 s; markers: start 42663, result 42714, added 0, waived 88, gone 37
+    drc_compare: PASS: the result adds no marker that fails (88 waived)
+
+Stage gatesim (key bd02260a, 165 s) passed signoff's gate simulation of the result, 24 of 24 items. Stage replay (key 982b8fe4, 636 s at 15.3 GB, beside the eight-lane swaps-only stage) replayed the change list with its held route in a fresh session on the start database. The netlist, the placement and the routed nets were identical to the run's, the stock database was unchanged, and the replay's record held each of the run's 50 scene figures. The swaps-only stage was not run on this start.

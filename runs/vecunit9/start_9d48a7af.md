@@ -2,7 +2,7 @@
 
 The nine-lane vector unit at core_clk 1305 ps and io_clk 490 ps, routed by the stock flow from the RTL of 18878d3 and the flow of 2f7797f (stock run key 9d48a7af58be3542), and recorded by `scripts/full_block.py vecunit9 --only stock start` (start stage key 5edd0fa6): signoff's timing and placement checks, then one fresh openroad session per scene on signoff's own parasitics. Leakage is standard cells only, at TT. The run's inputs differ from those of stock run 662bd88b (calibration record, run 3) only in the first line of `flow/vecunit9/inputs`, a comment, and every table below, made again from 9d48a7af, equals that of 662bd88b to the last digit; the stage times below are 9d48a7af's, run on six cores beside the eight-lane stock flow and CI. The start of the same RTL at io_clk 450 ps is recorded in `start_e46fb2fc.md`, and that of the RTL before 53c8302, on which every nine-lane result up to 51b70e2 was made, in `start_b1417392.md`.
 
-![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_placement.png)
+![placement by flavor: SLVT red, LVT amber, RVT green, SRAMs grey, fill and taps light grey](start_9d48a7af_placement.png)
 
 | scene | WNS (ps) | TNS (ps) | hold WNS (ps) | hold violations | slew violations | cap violations | skew (ps) |
 |---|---|---|---|---|---|---|---|
